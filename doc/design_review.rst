@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. design_review.rst  Findings against the plan and their coverage
+.. ===========================================================================
+
+==============================
+swordfish-demod design review
+==============================
+
+1. Findings
+===========
+
+The plan was worked through case by case against the requirements before
+the RTL was written. Each finding below has a failing case, a severity,
+the change made and the test or run that covers it. The testbench runs are
+named by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sampling instants near a sample boundary make one symbol take three
+       samples and the next one; with one beat a cycle the lost input cycle
+       is never won back and the channelizer falls behind.
+     - high
+     - 4-beat (8-sample) buffer; the interpolator takes one, two or three
+       samples a symbol and ``tready`` counts the samples freed in the same
+       cycle (specification 3.1).
+     - ``sample_boundary``: full rate at a boundary with loop noise, one
+       symbol a cycle and ``tready`` never low.
+   * - 2
+     - The decoder stalls for longer than the LLR FIFO in code-aided mode;
+       dropped LLRs leave their delay-line entries behind and every later
+       soft symbol is paired with the wrong entry.
+     - high
+     - Dropped LLRs are kept as runs in a 4-run queue and skipped by the
+       reader; a fifth run falls back to tentative errors and restarts the
+       pairing (specification 7.4).
+     - ``decoder_stall``: repeated stalls beyond the FIFO depth, checked
+       against the model.
+   * - 3
+     - A disable or an AXI4-Lite reset restarts the pairing while the
+       decoder still owes soft symbols, so the owed ones pair with new
+       entries.
+     - high
+     - An owed count that a disable keeps; a restart discards that many
+       arrivals (specification 7.5). The decoder's streams are reset with
+       ``rst_core_n``.
+     - ``restart``: disable and enable, and an AXI4-Lite reset alone, in
+       mid-traffic in code-aided mode.
+   * - 4
+     - With 9-bit pointers a full delay line reads as empty, and a round
+       trip of exactly 512 symbols reads and writes one address in one
+       cycle.
+     - medium
+     - 10-bit pointers with a wrap bit; a read frees its entry before a
+       write is judged; a write reaches the macro a cycle after any read of
+       its address (specification 7.1 to 7.3).
+     - ``round_trip``: round trips of 511, 512 and 513 symbols; an RTL
+       assertion that no macro address is read and written in one cycle.
+   * - 5
+     - Storing derotated outputs made the code-aided carrier loop about 520
+       cycles long, against a bound of 16.
+     - medium
+     - The delay line holds filter outputs before derotation, and a
+       code-aided derotator turns each pair by the phase at its own symbol
+       (specification 5.2).
+     - ``phase_step`` (tentative) and ``phase_step_code_aided``.
+   * - 6
+     - An asynchronous reset assertion clears configuration registers on
+       paths that no clock edge bounds, and drops ``tvalid`` in mid-cycle.
+     - medium
+     - Two-stage synchronizers for assertion and release on each clock;
+       ``test_mode`` selects the ports in scan shift; a minimum reset of
+       four cycles of its own clock (specification 8).
+     - ``resets``: each reset alone and both, at the minimum length, in
+       mid-traffic and in each cycle of a transfer.
+   * - 7
+     - When the input stops, the last two blocks stay in the traceback and
+       the decoder never receives the end of its last codeword.
+     - medium
+     - A flush by command or after an idle time drives dummy symbols until
+       the last real LLR has left (specification 6.5).
+     - ``flush``: input ending mid-block, every LLR arrives.
+   * - 8
+     - The first clock plan branched at the centre of the logic band and
+       doubled back to the delay channel, about 3.45 ns of insertion
+       against 2.7 ns.
+     - medium
+     - A scripted trunk up the west edge with branches at the logic band
+       and at the delay channel, and an insertion budget by segment.
+     - The clock report on the tree and on the final database (insertion
+       delay and skew over all sinks, macros included, slow corner).
+   * - 9
+     - In code-aided mode the error is measured against
+       ``theta - D * f_c``, so a step of the integrator feeds back
+       positively through ``D``; with ``D = 450``, ``Kp = 2**-6`` and
+       ``Ki = 2**-13`` the loop's determinant is 1.039 and it diverges.
+     - high
+     - Each code-aided update also adds ``D * iterm`` to the phase, so
+       ``theta - D * f_c`` is unchanged by the integrator's step and the
+       determinant is ``1 - Kp + Ki`` as without delay (specification 5.4).
+     - ``phase_step_code_aided`` at a round trip of about 450 symbols; the
+       reference model's code-aided acquisition run.

@@ -1,0 +1,49 @@
+# -----------------------------------------------------------------------------
+# swordfish_demod.toml
+# Sign-off configuration of the implementation
+# -----------------------------------------------------------------------------
+
+include  = "signoff/swordfish_demod.limits.toml"
+design   = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/swordfish_demod/base/1_synth.v"
+odb   = "build/flow/results/ihp-sg13g2/swordfish_demod/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/swordfish_demod/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axil_n"]
+modes  = ["func"]
+reason = "each reset enters through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axil_n"]
+modes  = ["shift"]
+reason = "test_mode selects the reset ports in place of the synchronizers in scan shift"
