@@ -1,0 +1,95 @@
+// ============================================================================
+// sample_input.sv  Sample stream slave and eight-sample buffer
+// ============================================================================
+
+module sample_input (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_enable,
+
+  input  logic [39:0]      s_axis_sample_tdata,
+  input  logic             s_axis_sample_tvalid,
+  output logic             s_axis_sample_tready,
+
+  input  logic             hold,
+  input  logic [1:0]       advance,
+  output logic             issue,
+  output logic [4:0][9:0]  window_i,
+  output logic [4:0][9:0]  window_q
+);
+
+  localparam int SAMPLES = 8;
+
+  logic                running;
+  logic [3:0]          count;
+  logic [7:0][19:0]    held;
+
+  logic [1:0]          freed;
+  logic [3:0]          remaining;
+  logic                accept;
+  logic                buffer_enable;
+  logic                buffer_clk;
+  logic [7:0][19:0]    held_next;
+  logic [10:0][19:0]   extended;
+
+  // Issue and release
+  assign issue     = running & ~hold & (count >= 4'd5);
+  assign freed     = issue ? advance : 2'd0;
+  assign remaining = count - 4'(freed);
+
+  // Ready assumes the smallest release, so the step size stays out of the
+  // port's path. A full buffer is the only case that differs.
+  assign s_axis_sample_tready = running & ~hold & (count != 4'(SAMPLES));
+  assign accept               = s_axis_sample_tvalid & s_axis_sample_tready;
+
+  // Oldest five samples feed the interpolator
+  for (genvar k = 0; k < 5; k++) begin : g_window
+    assign window_i[k] = held[k][9:0];
+    assign window_q[k] = held[k][19:10];
+  end
+
+  // Shift out released samples, append the beat behind the rest
+  assign extended = {60'd0, held};
+
+  always_comb begin
+    for (int p = 0; p < SAMPLES; p++) begin
+      if (accept && 4'(p) == remaining) begin
+        held_next[p] = s_axis_sample_tdata[19:0];
+      end else if (accept && 4'(p) == remaining + 4'd1) begin
+        held_next[p] = s_axis_sample_tdata[39:20];
+      end else begin
+        held_next[p] = extended[p + 32'(freed)];
+      end
+    end
+  end
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      count   <= 4'd0;
+    end else begin
+      running <= 1'b1;
+      count   <= remaining + (accept ? 4'd2 : 4'd0);
+    end
+  end
+
+  // Buffer
+  assign buffer_enable = accept | issue;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= held_next;
+    end
+  end
+
+endmodule
