@@ -1,0 +1,104 @@
+// ============================================================================
+// lock_detector.sv  Carrier and timing lock over 256-symbol windows
+// ============================================================================
+
+module lock_detector (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic               symbol_valid,
+  input  logic signed [11:0] w0_i,
+  input  logic signed [11:0] w0_q,
+  input  logic signed [11:0] wd_i,
+  input  logic [11:0]        carrier_threshold,
+  input  logic [11:0]        timing_threshold,
+  output logic               carrier_lock,
+  output logic               timing_lock
+);
+
+  // --------------------------------------------------------------------------
+  // Magnitudes
+  // --------------------------------------------------------------------------
+
+  // Unsigned 12 bits hold |-2048|
+  logic [11:0]        w0_i_magnitude;
+  logic [11:0]        w0_q_magnitude;
+  logic [11:0]        wd_i_magnitude;
+  logic               valid_1;
+  logic signed [12:0] carrier_value;
+  logic [11:0]        timing_value;
+
+  assign w0_i_magnitude = w0_i[11] ? -w0_i : w0_i;
+  assign w0_q_magnitude = w0_q[11] ? -w0_q : w0_q;
+  assign wd_i_magnitude = wd_i[11] ? -wd_i : wd_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1       <= 1'b0;
+      carrier_value <= '0;
+      timing_value  <= '0;
+    end else begin
+      valid_1       <= symbol_valid;
+      carrier_value <= {1'b0, w0_i_magnitude} - {1'b0, w0_q_magnitude};
+      timing_value  <= wd_i_magnitude;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window sums
+  // --------------------------------------------------------------------------
+
+  logic [7:0]         count;
+  logic signed [20:0] carrier_sum;
+  logic [19:0]        timing_sum;
+  logic               window_done;
+  logic               first;
+  logic               sum_clk;
+
+  assign first = count == 8'd0;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  // The first symbol of a window replaces the sums
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count       <= '0;
+      carrier_sum <= '0;
+      timing_sum  <= '0;
+    end else begin
+      count       <= count + 8'd1;
+      carrier_sum <= (first ? 21'sd0 : carrier_sum) + 21'(carrier_value);
+      timing_sum  <= (first ? 20'd0 : timing_sum) + 20'(timing_value);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decisions
+  // --------------------------------------------------------------------------
+
+  logic signed [20:0] carrier_limit;
+  logic [19:0]        timing_limit;
+
+  assign carrier_limit = {1'b0, carrier_threshold, 8'd0};
+  assign timing_limit  = {timing_threshold, 8'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_done  <= 1'b0;
+      carrier_lock <= 1'b0;
+      timing_lock  <= 1'b0;
+    end else begin
+      window_done <= valid_1 && count == 8'd255;
+      if (window_done) begin
+        carrier_lock <= carrier_sum >= carrier_limit;
+        timing_lock  <= timing_sum <= timing_limit;
+      end
+    end
+  end
+
+endmodule
