@@ -65,15 +65,20 @@ An address with no register reads as zero and ignores writes.
 The sample input's ``tready`` follows section 3.1 of the specification. It
 is low in reset, while the data path is disabled and during a flush.
 
-The LLR output is a 16-entry FIFO. Its ``tvalid`` is high whenever it holds
-an LLR and the core is out of reset, and ``tdata`` holds while ``tvalid`` is
+The LLR output is a 16-entry FIFO whose head is the port register, so
+``tvalid`` and ``tdata`` come straight from flip-flops. ``tvalid`` is high
+whenever the FIFO holds an LLR, and ``tdata`` holds while ``tvalid`` is
 high and ``tready`` low. An LLR that finds the FIFO full is dropped and
-counted, and consecutive drops form one run.
+counted, and consecutive drops form one run. The LLR offered when the data
+path is disabled stays offered until it is accepted, and the LLRs behind
+it are cleared. A core reset clears the FIFO, its port register included.
 
-``s_axis_soft_tready`` is high whenever the core is out of reset. The
-decoder must return exactly one soft symbol for every LLR that it accepts,
-in LLR order, and must be reset with ``rst_core_n`` because the core reset
-clears the owed count.
+``s_axis_soft_tready`` is high whenever the core is out of reset, the data
+path being enabled or not. The decoder must return exactly one soft symbol
+for every LLR that it accepts, in LLR order, and must be reset with
+``rst_core_n`` because the core reset clears the owed count. A soft symbol
+accepted in cycle ``a`` reaches the code-aided derotator in cycle
+``a + 4`` (specification, section 7.2).
 
 3. Registers
 ============
@@ -90,16 +95,16 @@ Offset  Name                    Type  Reset           Fields
                                                       3 ``FLUSH_BUSY``, 8 ``FALLBACK``, 9 ``LLR_DROP``,
                                                       10 ``DELAY_DROP``, 11 ``LATE``
 0x08    ``STATUS_CLEAR``        W1C   0x0000_0000     writing 1 to a bit of 8..11 clears that ``STATUS`` bit; reads 0
-0x0C    ``CARRIER_TENTATIVE``   RW    0x0010_0400     15..0 ``kp``, 31..16 ``ki``
-0x10    ``CARRIER_CODE_AIDED``  RW    0x0010_0400     15..0 ``kp``, 31..16 ``ki``
-0x14    ``TIMING_TENTATIVE``    RW    0x0010_0400     15..0 ``kp``, 31..16 ``ki``
-0x18    ``TIMING_CODE_AIDED``   RW    0x0001_0040     15..0 ``kp``, 31..16 ``ki``
-0x1C    ``CARRIER_SHIFTS``      RW    0x0A0E_0A0E     4..0 tentative ``kp_shift``, 12..8 tentative ``ki_shift``,
+0x0C    ``CARRIER_TENTATIVE``   RW    0x000C_1800     15..0 ``kp``, 31..16 ``ki``
+0x10    ``CARRIER_CODE_AIDED``  RW    0x000C_1800     15..0 ``kp``, 31..16 ``ki``
+0x14    ``TIMING_TENTATIVE``    RW    0x0017_9000     15..0 ``kp``, 31..16 ``ki``
+0x18    ``TIMING_CODE_AIDED``   RW    0x0017_9000     15..0 ``kp``, 31..16 ``ki``
+0x1C    ``CARRIER_SHIFTS``      RW    0x0000_0000     4..0 tentative ``kp_shift``, 12..8 tentative ``ki_shift``,
                                                       20..16 code-aided ``kp_shift``, 28..24 code-aided ``ki_shift``
-0x20    ``TIMING_SHIFTS``       RW    0x0A0E_0A0E     as ``CARRIER_SHIFTS``
+0x20    ``TIMING_SHIFTS``       RW    0x0000_0000     as ``CARRIER_SHIFTS``
 0x24    ``ISI``                 RW    table           11..0 ``ISI1``, 27..16 ``ISI2``
-0x28    ``LOCK``                RW    0x0100_0100     11..0 ``CARRIER_LOCK``, 27..16 ``TIMING_LOCK``
-0x2C    ``LIMITS``              RW    0x0400_0040     9..0 ``ZERO_RUN``, 31..16 ``IDLE_FLUSH`` (0 turns it off)
+0x28    ``LOCK``                RW    0x00C8_0080     11..0 ``CARRIER_LOCK``, 27..16 ``TIMING_LOCK``
+0x2C    ``LIMITS``              RW    0x0400_0040     9..0 ``ZERO_RUN`` (0 turns it off), 31..16 ``IDLE_FLUSH`` (0 turns it off)
 0x30    ``LLR_DROPS``           RC    0               16-bit count of dropped LLRs, saturating
 0x34    ``DELAY_DROPS``         RC    0               16-bit count of dropped delay-line entries, saturating
 0x38    ``CARRIER_FREQUENCY``   RO    0               the carrier integrator ``f_c``
@@ -109,47 +114,86 @@ Offset  Name                    Type  Reset           Fields
 0x48    ``IDENT``               RO    0x5346_0001     block identifier and revision
 ======  ======================  ====  ==============  =================================================
 
-The gain and shift defaults are placeholders chosen from the reference
-model's acquisition runs and are given again in section 5. ``ISI``'s
-default comes from the generated tables (``ISI1_DEFAULT``,
-``ISI2_DEFAULT``). Type RC is read-only and cleared by any write to its
-address. ``wstrb`` applies to RW registers byte by byte and is ignored
-elsewhere.
+The gain, shift and lock defaults come from the reference model's
+closed-loop runs at the nominal level (384 LSB envelope, Eb/N0 of 8 dB),
+in which ten starting phases and a carrier offset of 1e-4 cycles a symbol
+were acquired within 400 symbols. ``ISI``'s default comes from the
+generated tables (``ISI1_DEFAULT``, ``ISI2_DEFAULT``). Bits outside the
+listed fields are not stored, read as zero and ignore writes.
 
-4. Requests that meet
-=====================
+``wstrb`` applies to RW registers byte by byte, ``CONTROL.FLUSH`` included,
+so a flush needs ``wstrb[0]``. It is ignored by ``STATUS_CLEAR`` and by the
+RC registers. Type RC is read-only and cleared by any write to its address.
+``SYMBOLS`` counts the real LLRs that leave the detector, dropped ones
+included.
 
-The outcome wherever two requests meet on one register or resource is
-given in the following table.
+4. Timing and requests that meet
+================================
+
+The AXI4-Lite slave takes a write's address and data in holding registers,
+each as soon as it is offered, and writes the register at the next
+``clk_axil`` edge. A read samples its register at the edge that accepts
+its address. The cycles at which a write reaches the core and a read
+samples the core are given in the following table. ``E`` is the
+``clk_axil`` edge that completes a write (the later of its address and
+data handshakes) or accepts a read address, and ``E + n`` lies ``n``
+``clk_core`` cycles later.
+
+===================================  =========  ==================================================
+Event                                Edge       Note
+===================================  =========  ==================================================
+configuration register and           ``E + 2``  the next ``clk_axil`` edge
+``bvalid`` change
+core logic uses a new configuration  ``E + 3``  first core edge that captures it
+value
+``STATUS`` bit or RC counter         ``E + 3``  one core-cycle clear pulse
+cleared
+``flush_request`` high               ``E + 3``  for one core cycle, until ``E + 4``
+``ENABLE`` change reaches the data   ``E + 3``  the data path enters or leaves reset at this edge
+path reset
+read data and ``rvalid``             ``E``      core state as it stands after edge ``E - 1``
+===================================  =========  ==================================================
+
+A write is answered at ``E + 2`` at the earliest, and ``awready`` and
+``wready`` stay low from their handshake until the response has been
+accepted. ``arready`` stays low from its handshake until the read data has
+been accepted. The outcome wherever two requests meet on one register or
+resource is given in the following table.
 
 ============================================  ==========================================================
 Requests                                      Outcome
 ============================================  ==========================================================
-AXI4-Lite read and write of one register,     the read returns the value from before the write
-accepted in the same ``clk_axil`` cycle
-hardware set and ``STATUS_CLEAR`` of one bit  the bit stays set
+AXI4-Lite read and write of one register,     the read returns the value from before the write, and so
+the read accepted at or before the edge       does a read accepted at the edge that writes it
+that completes the write
+hardware set and clear of one ``STATUS`` bit  the bit stays set
 in the same core cycle
 counter increment and clear in the same       the counter becomes 1
 core cycle
-read of an RC counter and a clear             the read returns the count from before the clear
+read of an RC counter and a clear             a read accepted up to edge ``E + 2`` of the clearing
+                                              write returns the count from before the clear
 write and read channels both valid            both are accepted in the same cycle; a second write or read
                                               waits until its response has been accepted
+address and data of a write offered in        each is accepted when offered and held; the write takes
+different cycles                              place at the edge after the later of the two
 LLR FIFO full and an LLR arrives              the LLR is dropped; a read of the FIFO in the same cycle
                                               does not make room for it
 LLR FIFO empty and an LLR arrives             ``tvalid`` rises in the next cycle
-delay line full and a symbol arrives          the oldest entry is dropped unless a soft symbol frees it
-                                              in the same cycle (7.3 of the specification)
-delay line empty and a soft symbol arrives    the soft symbol is counted as late and not paired
+delay line full and a symbol arrives          the oldest entry is dropped unless a soft symbol is paired
+                                              in the same cycle (specification, section 7.3)
+delay line empty and a soft symbol arrives    the soft symbol is late and not paired; an entry that is
+                                              still in the write register counts as absent
+soft symbol in the cycle of a restart         not paired; counted in ``owed`` and discarded
+LLR dropped while the reader leaves the       the run still counts toward the fifth run
+head run
 delay-line macro, read and write of one       never happens: a write reaches the macro at least one cycle
-address                                       after any read of its address
+address                                       after any read of its address; an RTL assertion checks it
 traceback bank, read and write of one         never happens: the writer and the engines use different
 address                                       slots
 ============================================  ==========================================================
 
 A write to ``CONTROL`` with ``FLUSH`` set starts a flush, unless one is
-running. ``ENABLE`` falling clears the data path in the next core cycle.
-A configuration write reaches the core two core cycles after the
-``clk_axil`` edge at which it is accepted.
+running.
 
 5. Resets
 =========
@@ -163,17 +207,21 @@ Reset               Effect
 ``rst_core_n``      data path, detector, delay line pointers, pairing, owed count, status
                     and counters cleared; configuration kept; ``tready`` of both stream
                     inputs and ``tvalid`` of the LLR output low
-``rst_axil_n``      any AXI4-Lite transaction ended, every ready and valid low,
-                    configuration to its defaults, so the data path is disabled
+``rst_axil_n``      any AXI4-Lite transaction ended, every ready and valid low, held
+                    address and data dropped, configuration to its defaults, so the data
+                    path is disabled; status and counters kept
 both                everything above
 ==================  ====================================================================
 
 Both resets pass through a two-stage synchronizer for assertion and
 release, so a reset takes effect, and ends, two cycles of its own clock
 after the port changes. The ready outputs of the ports behind it are low
-from then until it ends.
+from then until it ends. A clear or flush request that is in flight when
+the AXI4-Lite reset takes effect is lost.
 
-After a core reset ends, the sample input's ``tready`` rises once the data
-path is enabled. After an AXI4-Lite reset ends, ``awready``, ``wready`` and
-``arready`` rise in the first ``clk_axil`` cycle after the synchronizer's
-release.
+``s_axis_soft_tready`` rises at the first ``clk_core`` edge after the core
+synchronizer releases the reset. ``awready``, ``wready`` and ``arready``
+rise at the first ``clk_axil`` edge after the AXI4-Lite synchronizer
+releases its reset, so an address offered in the first cycle after the
+release is accepted at the second edge. After a core reset ends, the
+sample input's ``tready`` rises once the data path is enabled.

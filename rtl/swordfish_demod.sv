@@ -293,6 +293,7 @@ module swordfish_demod #(
   // --------------------------------------------------------------------------
 
   logic       llr_accepted;
+  logic [4:0] llr_pending;
   logic [9:0] llr_next_index;
   logic       llr_dropped;
   logic [9:0] llr_dropped_index;
@@ -300,6 +301,7 @@ module swordfish_demod #(
   llr_output u_llr_output (
     .clk               (clk_core),
     .rst_n             (datapath_reset_n),
+    .core_reset_n      (core_reset_n),
     .scan_enable       (scan_en),
     .llr_valid         (llr_valid),
     .llr               (llr),
@@ -307,6 +309,7 @@ module swordfish_demod #(
     .m_axis_llr_tvalid (m_axis_llr_tvalid),
     .m_axis_llr_tready (m_axis_llr_tready),
     .llr_accepted      (llr_accepted),
+    .llr_pending       (llr_pending),
     .llr_next_index    (llr_next_index),
     .llr_dropped       (llr_dropped),
     .llr_dropped_index (llr_dropped_index)
@@ -334,6 +337,7 @@ module swordfish_demod #(
     .s_axis_soft_tvalid  (s_axis_soft_tvalid),
     .s_axis_soft_tready  (s_axis_soft_tready),
     .llr_accepted        (llr_accepted),
+    .llr_pending         (llr_pending),
     .llr_next_index      (llr_next_index),
     .llr_dropped         (llr_dropped),
     .llr_dropped_index   (llr_dropped_index),

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+# ============================================================================
+# vectors_delay_line.py  Delay-line and LLR-output vectors from a traffic run
+# ============================================================================
+
+import argparse
+import collections
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from delay_line import DelayLine  # noqa: E402
+from llr_output import LlrOutput  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+DELAY_LINE_INPUTS = [
+    ("rst_n", 1), ("core_reset_n", 1), ("symbol_valid", 1),
+    ("z0_i", 12), ("z0_q", 12), ("zd_i", 12), ("zd_q", 12),
+    ("s_axis_soft_tdata", 8), ("s_axis_soft_tvalid", 1),
+    ("llr_accepted", 1), ("llr_next_index", 10), ("llr_pending", 5),
+    ("llr_dropped", 1), ("llr_dropped_index", 10),
+    ("code_aided_enable", 1), ("zero_run_limit", 10),
+]
+
+DELAY_LINE_OUTPUTS = [
+    ("write_pointer", 10), ("s_axis_soft_tready", 1),
+    ("pair_valid", 1), ("pair_soft", 8), ("pair_age", 10), ("pair_index", 10),
+    ("pair_z0_i", 12), ("pair_z0_q", 12), ("pair_zd_i", 12), ("pair_zd_q", 12),
+    ("code_aided_mode", 1), ("fallback_event", 1), ("late_event", 1),
+    ("delay_drop_event", 1), ("owed_count", 11),
+]
+
+LLR_OUTPUT_INPUTS = [
+    ("rst_n", 1), ("core_reset_n", 1), ("llr_valid", 1), ("llr", 6),
+    ("m_axis_llr_tready", 1),
+]
+
+LLR_OUTPUT_OUTPUTS = [
+    ("m_axis_llr_tdata", 6), ("m_axis_llr_tvalid", 1), ("llr_accepted", 1),
+    ("llr_pending", 5), ("llr_next_index", 10), ("llr_dropped", 1),
+    ("llr_dropped_index", 10),
+]
+
+
+# ----------------------------------------------------------------------------
+# Vector files
+# ----------------------------------------------------------------------------
+
+def pack(fields, values):
+    word = 0
+    for name, bits in fields:
+        word = (word << bits) | (int(values[name]) & ((1 << bits) - 1))
+    return word
+
+
+def write_vectors(directory, name, fields, rows):
+    digits = (sum(bits for _, bits in fields) + 3) // 4
+    with open(os.path.join(directory, name), "w") as handle:
+        for row in rows:
+            handle.write(f"{pack(fields, row):0{digits}x}\n")
+
+
+def write_cycles(directory, cycles):
+    with open(os.path.join(directory, "cycles"), "w") as handle:
+        handle.write(f"{cycles}\n")
+
+
+# ----------------------------------------------------------------------------
+# Traffic
+# ----------------------------------------------------------------------------
+
+Phase = collections.namedtuple("Phase", [
+    "name", "cycles", "symbol_rate", "detector_latency", "decoder_latency",
+    "stall", "soft_gap", "zero_soft", "code_aided", "zero_run_limit",
+    "extra_soft", "disable", "core_reset", "consistent",
+])
+
+
+def phase(name, cycles, **changes):
+    base = dict(symbol_rate=0.9, detector_latency=120, decoder_latency=150,
+                stall=None, soft_gap=0.05, zero_soft=None, code_aided=1,
+                zero_run_limit=64, extra_soft=0.0, disable=None,
+                core_reset=None, consistent=True)
+    base.update(changes)
+    return Phase(name, cycles, **base)
+
+
+def schedule():
+    phases = [
+        phase("start", 300),
+        phase("steady", 5000),
+        phase("short_stalls", 4000, stall=(0.02, 4, 14)),
+        phase("stall_20", 1500, stall=(0.004, 20, 21)),
+        phase("stall_100", 3000, stall=(0.002, 60, 140)),
+        phase("stall_600", 3000, stall=(0.0007, 600, 601)),
+        phase("stall_3000", 6000, stall=(0.0004, 3000, 3001)),
+        phase("recover", 2000),
+    ]
+    for latency in (384, 386, 387, 388, 389, 390, 392):
+        phases.append(phase(f"round_trip_{latency}", 1400, symbol_rate=1.0,
+                            detector_latency=120, decoder_latency=latency,
+                            soft_gap=0.0))
+    phases += [
+        phase("zero_runs", 4000, zero_soft=(0.002, 4, 30), zero_run_limit=8),
+        phase("zero_limit_off", 1500, zero_soft=(0.01, 20, 60), zero_run_limit=0),
+        phase("code_aided_toggle", 3000, code_aided=None),
+        phase("disable_held", 3000, disable=(0.002, 4, 30), stall=(0.01, 5, 40)),
+        phase("disable_long", 2500, disable=(0.001, 200, 600)),
+        phase("core_reset", 3000, core_reset=(0.001, 4, 20)),
+        phase("near_write", 3000, symbol_rate=0.3, detector_latency=1,
+              decoder_latency=0, soft_gap=0.0),
+        phase("sparse", 3000, symbol_rate=0.05, detector_latency=30,
+              decoder_latency=20),
+        phase("stall_restart", 8000, stall=(0.0005, 1500, 4000),
+              disable=(0.0003, 10, 40)),
+        phase("extra_soft", 2000, extra_soft=0.01, consistent=False),
+        phase("final_reset", 20, core_reset=(1.0, 12, 13), consistent=False),
+        phase("after", 3000),
+    ]
+    return phases
+
+
+def soft_value(epoch, index, zero):
+    if zero:
+        return 0
+    return ((index * 73 + epoch * 31 + 5) % 255) - 127
+
+
+class Traffic:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.delay_line = DelayLine()
+        self.llr_output = LlrOutput()
+        self.delay_rows = []
+        self.llr_rows = []
+        self.checked = 0
+        self.mismatched = 0
+        self.events = collections.Counter()
+
+        self.cycle = 0
+        self.epoch = 0
+        self.symbols_written = 0
+        self.detector = collections.deque()
+        self.shadow_fifo = collections.deque()
+        self.decoder = collections.deque()
+        self.arrivals = {}
+        self.stall_left = 0
+        self.disable_left = 0
+        self.core_reset_left = 0
+        self.zero_left = 0
+        self.code_aided = 1
+        self.pending_soft = None
+
+    def draw(self, setting, counter):
+        if setting is None or counter > 0:
+            return counter
+        probability, low, high = setting
+        if self.random.random() < probability:
+            return self.random.randint(low, high)
+        return 0
+
+    def run(self, phases):
+        for item in phases:
+            for _ in range(item.cycles):
+                self.step(item)
+
+    def step(self, item):
+        rnd = self.random
+
+        # Resets
+        self.core_reset_left = self.draw(item.core_reset, self.core_reset_left)
+        self.disable_left = self.draw(item.disable, self.disable_left)
+        core_reset_n = 0 if self.core_reset_left > 0 or self.cycle < 6 else 1
+        rst_n = 0 if (not core_reset_n or self.disable_left > 0 or self.cycle < 10) else 1
+        if self.core_reset_left > 0:
+            self.core_reset_left -= 1
+        if self.disable_left > 0:
+            self.disable_left -= 1
+
+        resets = {"rst_n": rst_n, "core_reset_n": core_reset_n}
+        self.delay_line.apply_resets(resets)
+        self.llr_output.apply_resets(resets)
+        if not rst_n:
+            if self.symbols_written or self.detector:
+                self.epoch += 1
+            self.symbols_written = 0
+            self.detector.clear()
+            held = list(self.shadow_fifo)[:1] if self.llr_output.out_valid else []
+            self.shadow_fifo = collections.deque(held)
+        if not core_reset_n:
+            self.decoder.clear()
+            self.shadow_fifo.clear()
+            self.pending_soft = None
+
+        llr_out = self.llr_output.outputs()
+        delay_out = self.delay_line.outputs()
+
+        # Configuration
+        if item.code_aided is None:
+            if rnd.random() < 0.002:
+                self.code_aided ^= 1
+        else:
+            self.code_aided = item.code_aided
+
+        # Front end
+        symbol_valid = 1 if rst_n and rnd.random() < item.symbol_rate else 0
+        z = [rnd.randint(-2048, 2047) for _ in range(4)]
+        if symbol_valid:
+            index = self.symbols_written & 0x3FF
+            self.symbols_written += 1
+            self.detector.append((self.cycle + item.detector_latency, index))
+
+        # Detector stand-in
+        llr_valid = 0
+        llr = 0
+        if rst_n and self.detector and self.detector[0][0] <= self.cycle:
+            _, index = self.detector.popleft()
+            llr_valid = 1
+            llr = rnd.randint(0, 63)
+            full = self.llr_output.count + self.llr_output.out_valid == 16
+            if not full:
+                self.shadow_fifo.append((self.epoch, index))
+
+        # Decoder stand-in
+        self.stall_left = self.draw(item.stall, self.stall_left)
+        tready = 0 if self.stall_left > 0 else 1
+        if self.stall_left > 0:
+            self.stall_left -= 1
+        if not core_reset_n:
+            tready = 0
+        if llr_out["m_axis_llr_tvalid"] and tready:
+            epoch, index = self.shadow_fifo.popleft()
+            self.zero_left = self.draw(item.zero_soft, self.zero_left)
+            zero = self.zero_left > 0
+            if self.zero_left > 0:
+                self.zero_left -= 1
+            value = soft_value(epoch, index, zero)
+            self.decoder.append((self.cycle + item.decoder_latency, value, (epoch, index)))
+
+        soft_valid = 0
+        soft_data = 0
+        if core_reset_n:
+            if self.pending_soft is None:
+                if self.decoder and self.decoder[0][0] <= self.cycle and rnd.random() >= item.soft_gap:
+                    self.pending_soft = self.decoder.popleft()[1:]
+                elif rnd.random() < item.extra_soft:
+                    self.pending_soft = (rnd.randint(-127, 127), None)
+            if self.pending_soft is not None:
+                soft_valid = 1
+                soft_data = self.pending_soft[0] & 0xFF
+                if delay_out["s_axis_soft_tready"]:
+                    self.arrivals[self.cycle] = self.pending_soft[1]
+                    self.pending_soft = None
+
+        # A pair leaves four cycles after its soft symbol was accepted, and
+        # must carry the entry of the LLR that the soft symbol answers
+        if delay_out["pair_valid"] and item.consistent:
+            self.checked += 1
+            if self.arrivals.get(self.cycle - 4) != (self.epoch, delay_out["pair_index"]):
+                self.mismatched += 1
+        self.arrivals.pop(self.cycle - 4, None)
+        for name in ("fallback_event", "late_event", "delay_drop_event"):
+            self.events[name] += delay_out[name]
+        self.events["llr_dropped"] += llr_out["llr_dropped"]
+        self.events["pairs"] += delay_out["pair_valid"]
+        if delay_out["pair_valid"] and delay_out["pair_age"] == 512:
+            self.events["age_512"] += 1
+
+        # Records
+        llr_in = {"rst_n": rst_n, "core_reset_n": core_reset_n,
+                  "llr_valid": llr_valid, "llr": llr, "m_axis_llr_tready": tready}
+        delay_in = {
+            "rst_n": rst_n, "core_reset_n": core_reset_n,
+            "symbol_valid": symbol_valid,
+            "z0_i": z[0], "z0_q": z[1], "zd_i": z[2], "zd_q": z[3],
+            "s_axis_soft_tdata": soft_data, "s_axis_soft_tvalid": soft_valid,
+            "llr_accepted": llr_out["llr_accepted"],
+            "llr_next_index": llr_out["llr_next_index"],
+            "llr_pending": llr_out["llr_pending"],
+            "llr_dropped": llr_out["llr_dropped"],
+            "llr_dropped_index": llr_out["llr_dropped_index"],
+            "code_aided_enable": self.code_aided,
+            "zero_run_limit": item.zero_run_limit,
+        }
+        self.llr_rows.append((llr_in, llr_out))
+        self.delay_rows.append((delay_in, delay_out))
+
+        self.llr_output.clock(llr_in)
+        self.delay_line.clock(delay_in)
+        self.cycle += 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "delay_line"))
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    traffic = Traffic(args.seed)
+    traffic.run(schedule())
+    write_vectors(args.out, "stimulus.hex", DELAY_LINE_INPUTS, [row[0] for row in traffic.delay_rows])
+    write_vectors(args.out, "expected.hex", DELAY_LINE_OUTPUTS, [row[1] for row in traffic.delay_rows])
+    write_cycles(args.out, len(traffic.delay_rows))
+
+    summary = dict(traffic.events)
+    summary["checked"] = traffic.checked
+    summary["mismatched"] = traffic.mismatched
+    print(f"delay_line vectors: {len(traffic.delay_rows)} cycles in {args.out}")
+    print("  " + ", ".join(f"{name} {value}" for name, value in sorted(summary.items())))
+    if traffic.mismatched:
+        print("FAIL: pairs whose soft symbol belongs to another entry")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

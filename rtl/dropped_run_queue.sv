@@ -1,0 +1,98 @@
+// ============================================================================
+// dropped_run_queue.sv  Four-run queue of dropped LLR entries
+// ============================================================================
+
+module dropped_run_queue (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       llr_dropped,
+  input  logic [9:0] llr_dropped_index,
+
+  input  logic       clear,
+  input  logic       skip,
+  input  logic       advance,
+
+  output logic       run_valid,
+  output logic [9:0] run_start,
+  output logic [9:0] run_end,
+  output logic       overflow
+);
+
+  // --------------------------------------------------------------------------
+  // Slots
+  // --------------------------------------------------------------------------
+
+  // A run is kept as its first entry and the entry after its last
+  logic [9:0] slot_start [4];
+  logic [9:0] slot_end   [4];
+  logic [1:0] head;
+  logic [2:0] count;
+
+  logic [1:0] tail;
+  logic [1:0] free_slot;
+  logic [9:0] tail_end;
+  logic       extend;
+  logic       push;
+  logic       last;
+  logic       pop;
+  logic       shrink;
+
+  assign tail      = head + count[1:0] - 2'd1;
+  assign free_slot = head + count[1:0];
+  assign tail_end  = slot_end[tail];
+
+  assign run_valid = (count != 3'd0);
+  assign run_start = slot_start[head];
+  assign run_end   = slot_end[head];
+
+  // --------------------------------------------------------------------------
+  // Drops
+  // --------------------------------------------------------------------------
+
+  assign extend   = llr_dropped & run_valid & (llr_dropped_index == tail_end);
+  assign overflow = llr_dropped & ~extend & count[2];
+  assign push     = llr_dropped & ~extend & ~count[2];
+
+  // --------------------------------------------------------------------------
+  // Head
+  // --------------------------------------------------------------------------
+
+  // The read pointer skips the whole head run, or a full line drops its
+  // first entry
+  assign last   = (run_start + 10'd1 == run_end);
+  assign pop    = skip | (advance & last);
+  assign shrink = advance & ~last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head  <= 2'd0;
+      count <= 3'd0;
+    end else if (clear) begin
+      head  <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (pop) begin
+        head <= head + 2'd1;
+      end
+      count <= count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  // Slot contents are used only while counted, so they are not reset
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (!clear && push && free_slot == 2'(slot)) begin
+        slot_start[slot] <= llr_dropped_index;
+        slot_end[slot]   <= llr_dropped_index + 10'd1;
+      end
+      if (!clear && extend && tail == 2'(slot)) begin
+        slot_end[slot] <= tail_end + 10'd1;
+      end
+      if (!clear && shrink && head == 2'(slot)) begin
+        slot_start[slot] <= run_start + 10'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,204 @@
+// ============================================================================
+// soft_symbol_pairing.sv  Delay-line pointers, pairing, discards and mode
+// ============================================================================
+
+module soft_symbol_pairing (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Soft symbol from the input register
+  input  logic              soft_valid,
+  input  logic signed [7:0] soft_symbol,
+  input  logic [10:0]       owed_next,
+
+  // New symbol and the write register
+  input  logic              symbol_valid,
+  input  logic              write_pending,
+  input  logic [9:0]        write_index,
+  output logic [9:0]        write_pointer,
+
+  // LLR output
+  input  logic [9:0]        llr_next_index,
+  input  logic [4:0]        llr_pending,
+
+  // Configuration
+  input  logic              code_aided_enable,
+  input  logic [9:0]        zero_run_limit,
+
+  // Run queue
+  input  logic              run_valid,
+  input  logic [9:0]        run_start,
+  input  logic [9:0]        run_end,
+  input  logic              run_overflow,
+  output logic              run_clear,
+  output logic              run_skip,
+  output logic              run_advance,
+
+  // Macro read
+  output logic              read_enable,
+  output logic [9:0]        read_index,
+  output logic [9:0]        read_age,
+
+  // Mode and events
+  output logic              code_aided_mode,
+  output logic              fallback_event,
+  output logic              late_event,
+  output logic              delay_drop_event
+);
+
+  localparam logic [10:0] COUNT_MAX = 11'h7FF;
+
+  logic        restart_pending;
+  logic [9:0]  read_pointer;
+  logic [10:0] discard;
+  logic [10:0] late_discard;
+  logic [9:0]  zero_count;
+
+  // --------------------------------------------------------------------------
+  // Restart
+  // --------------------------------------------------------------------------
+
+  logic        restart;
+  logic [11:0] discard_sum;
+  logic [10:0] discard_load;
+
+  assign restart      = restart_pending | run_overflow;
+  assign discard_sum  = {1'b0, owed_next} + {7'd0, llr_pending};
+  assign discard_load = discard_sum[11] ? COUNT_MAX : discard_sum[10:0];
+
+  // --------------------------------------------------------------------------
+  // Entry to pair
+  // --------------------------------------------------------------------------
+
+  // The entry in the write register reaches its macro at the next edge, so
+  // it is not readable yet. Both candidates are judged before the mux to
+  // keep the compare off the macro address path.
+  logic at_run;
+  logic pointer_readable;
+  logic run_end_readable;
+  logic readable;
+
+  assign at_run           = run_valid & (read_pointer == run_start);
+  assign read_index       = at_run ? run_end : read_pointer;
+  assign pointer_readable = (read_pointer != write_pointer) & ~(write_pending & (read_pointer == write_index));
+  assign run_end_readable = (run_end != write_pointer) & ~(write_pending & (run_end == write_index));
+  assign readable         = at_run ? run_end_readable : pointer_readable;
+  assign read_age         = write_pointer - read_index;
+
+  // --------------------------------------------------------------------------
+  // Arrival
+  // --------------------------------------------------------------------------
+
+  logic arrival;
+  logic discard_empty;
+  logic late_empty;
+  logic discard_hit;
+  logic late_hit;
+  logic pair;
+  logic late;
+  logic soft_zero;
+
+  assign arrival       = soft_valid & ~restart;
+  assign discard_empty = (discard == 11'd0);
+  assign late_empty    = (late_discard == 11'd0);
+  assign discard_hit   = arrival & ~discard_empty;
+  assign late_hit      = arrival & discard_empty & ~late_empty;
+  assign pair          = arrival & discard_empty & late_empty & readable;
+  assign late          = arrival & discard_empty & (~late_empty | ~readable);
+  assign soft_zero     = (soft_symbol == 8'sd0);
+  assign read_enable   = pair & code_aided_enable & (code_aided_mode | ~soft_zero);
+
+  // --------------------------------------------------------------------------
+  // Write, judged after the read
+  // --------------------------------------------------------------------------
+
+  logic line_full;
+  logic drop;
+
+  assign line_full = ((write_pointer ^ read_pointer) == 10'h200);
+  assign drop      = symbol_valid & line_full & ~pair;
+
+  assign run_clear   = restart;
+  assign run_skip    = pair & at_run;
+  assign run_advance = drop & at_run & ~restart;
+
+  // --------------------------------------------------------------------------
+  // Mode
+  // --------------------------------------------------------------------------
+
+  logic [9:0] zero_next;
+  logic       zero_hit;
+  logic       fallback_cause;
+
+  assign zero_next      = zero_count + 10'd1;
+  assign zero_hit       = read_enable & code_aided_mode & soft_zero & (zero_run_limit != 10'd0) & (zero_next >= zero_run_limit);
+  assign fallback_cause = run_overflow | ~code_aided_enable | late | zero_hit;
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  logic late_increment;
+
+  assign late_increment = drop & ~at_run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending  <= 1'b1;
+      write_pointer    <= 10'd0;
+      read_pointer     <= 10'd0;
+      discard          <= 11'd0;
+      late_discard     <= 11'd0;
+      code_aided_mode  <= 1'b0;
+      zero_count       <= 10'd0;
+      fallback_event   <= 1'b0;
+      late_event       <= 1'b0;
+      delay_drop_event <= 1'b0;
+    end else begin
+      restart_pending <= 1'b0;
+
+      if (symbol_valid) begin
+        write_pointer <= write_pointer + 10'd1;
+      end
+
+      if (restart) begin
+        read_pointer <= llr_next_index;
+      end else if (pair) begin
+        read_pointer <= read_index + 10'd1;
+      end else if (drop) begin
+        read_pointer <= read_pointer + 10'd1;
+      end
+
+      if (restart) begin
+        discard <= discard_load;
+      end else if (discard_hit) begin
+        discard <= discard - 11'd1;
+      end
+
+      if (restart) begin
+        late_discard <= 11'd0;
+      end else if (late_hit && !late_increment) begin
+        late_discard <= late_discard - 11'd1;
+      end else if (late_increment && !late_hit && late_discard != COUNT_MAX) begin
+        late_discard <= late_discard + 11'd1;
+      end
+
+      if (code_aided_mode) begin
+        code_aided_mode <= ~fallback_cause;
+      end else begin
+        code_aided_mode <= read_enable;
+      end
+
+      if (!code_aided_mode || fallback_cause) begin
+        zero_count <= 10'd0;
+      end else if (read_enable) begin
+        zero_count <= soft_zero ? zero_next : 10'd0;
+      end
+
+      fallback_event   <= code_aided_mode & fallback_cause;
+      late_event       <= late;
+      delay_drop_event <= drop;
+    end
+  end
+
+endmodule
