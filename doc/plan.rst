@@ -29,20 +29,21 @@ register.
 Unit                         Function                                                 Latency
 ===========================  =======================================================  =========
 sample input                 AXI4-Stream slave, 8-sample (4-beat) buffer              1
-timing NCO                   basepoint and fractional delay ``mu`` for each symbol    (in buffer)
-Farrow interpolator          piecewise parabolic, alpha 1/2, two interpolants a symbol 4
-matched filter 0             C0 Laurent pulse, ``MF0_SPAN`` symbols                   4
-matched filter 1             C1 Laurent pulse, 2 symbols                              4
-derivative filter            derivative of C0, ``MF0_SPAN`` symbols                   4
-derotator                    three complex products by the carrier NCO's cos and sin  3
+timing NCO                   basepoint and fractional delay ``mu`` for each symbol    1
+Farrow interpolator          piecewise parabolic, alpha 1/2, two interpolants         3
+matched filter 0             C0 Laurent pulse, ``MF0_SPAN`` symbols                   2
+matched filter 1             C1 Laurent pulse, 2 symbols                              2
+derivative filter            derivative of C0, ``MF0_SPAN`` symbols                   2
+derotator                    ``w0``, ``w1_q`` and ``wd_i`` by the NCO's cos and sin   3
 carrier NCO                  32-bit phase accumulator, quarter-wave table             3
 trellis detector             branch metrics, add-compare-select, best state           3
-soft-output traceback        two backward engines, 64-symbol blocks                   see 6.4
-reversal buffer              64-entry register file, alternating direction            see 6.4
+soft-output traceback        two backward engines, 64-symbol blocks                   259
+reversal buffer              64-entry register file, alternating direction            included
 delay line                   512 symbols of MF0 and derivative outputs, two banks     3
-code-aided derotator         delayed pair turned by the phase at its own symbol       3
+code-aided derotator         delayed pair turned by the phase at its own symbol       7
 error detectors              carrier and timing, tentative or code-aided              1
 loop filters                 proportional-integral, two gain sets each                3
+lock detectors               carrier and timing, 256-symbol windows                   3
 LLR output                   16-entry FIFO, AXI4-Stream master, dropped-run queue     1
 register bank                AXI4-Lite slave on ``clk_axil``                          2
 ===========================  =======================================================  =========
@@ -82,16 +83,24 @@ The buffer holds up to 8 samples. ``count`` is the number held and
 
 In each cycle:
 
-* ``s_axis_sample_tready`` is high when the core is out of reset, the data
-  path is enabled, no flush is running and ``count + 2 - freed <= 8``,
-  where ``freed`` is the number of samples that the symbol issued in the
-  same cycle releases (0 if none issues).
+* ``s_axis_sample_tready`` is high when the data path has been out of
+  reset for at least one cycle, no flush is running (``hold`` low) and
+  ``count < 8``.
 * A beat is accepted when ``tvalid`` and ``tready`` are both high, and its
-  two samples are appended at the clock edge.
+  two samples are appended at the clock edge behind the samples that the
+  symbol issued in the same cycle leaves.
 
-This rule keeps ``tready`` high at full input rate through any jitter of
-the basepoint, because a step of one sample is always followed by a step
-of three before another step of one.
+A symbol issues whenever ``count`` is 7 or 8 and ``hold`` is low, and it
+releases at least one sample, so the buffer never overflows. ``tready``
+therefore depends on registers and ``hold`` alone, and not on the step
+size. With no net timing drift the count stays at 6 or 7 at full input
+rate, because a step of one sample must be undone by a step of three
+before another step of one can follow, so ``tready`` stays high through
+any jitter of the basepoint. The count reaches 8 only when the symbol rate
+is above one a cycle, and the port then holds off one beat at a time.
+
+``tready`` is low while the data-path reset is asserted and in the first
+cycle after it is released. The reset empties the buffer.
 
 3.2 Timing NCO
 --------------
@@ -101,10 +110,19 @@ and a 32-bit unsigned fraction ``frac``. The fractional delay is
 ``mu = frac[31:24]`` (unsigned, 8 bits, truncated). After a reset or a
 restart ``m = 1`` and ``frac = 0``.
 
+The NCO registers ``timing_frequency``, ``timing_adjust`` and
+``timing_adjust_valid`` as they arrive, and the rules below apply to the
+registered values. A correction presented in cycle ``u`` therefore counts
+as arriving in cycle ``u + 1``, and the step of a symbol that issues in
+cycle ``t`` uses ``f_t`` as it stood in cycle ``t - 2``. The step itself
+is precomputed into a register, so that the buffer and the interpolator
+take it without an adder in their path.
+
 A symbol issues in a cycle when samples ``m-1`` to ``m+3`` are all held
 (``base <= m-1`` and ``m+3 <= base + count - 1``, using the values
 registered at the start of the cycle), no flush is running and the data
-path is enabled. On issue:
+path is enabled. ``base`` is always ``m - 1``, so the condition is
+``count >= 5``. On issue:
 
 * the five samples and ``mu`` enter the interpolator;
 * ``(m, frac)`` advances by ``2 + (f_t + pending_t) / 2**32`` samples,
@@ -138,6 +156,11 @@ LSB. The symbol's two interpolants are ``r0`` at ``m + mu`` (from
 ``x[m-1..m+2]``) and ``r1`` at ``m + 1 + mu`` (from ``x[m..m+3]``, the
 same formula with ``m+1``). Both use the same ``mu``.
 
+The two products by ``mu`` have a pipeline stage each. ``c1`` enters the
+first product's adder tree as ``256*c1`` and ``512*x[m]`` enters the
+second's, together with the rounding constants, and the saturation to 12
+bits is applied as the interpolants enter the filter window.
+
 3.4 Matched filters
 -------------------
 
@@ -168,12 +191,67 @@ symbol (``z0``, ``z1``, ``zd``) leave the filter bank together. Before the
 stream holds ``2*S+5`` entries after a reset or restart, missing entries
 read as zero.
 
+The C0 and C1 taps are symmetric about their window's centre and the
+derivative taps are antisymmetric, so each filter adds (or subtracts) the
+two entries of a tap pair before one product by a constant in canonical
+signed digits. With the generated tables no output can reach the 12-bit
+limits, because the magnitudes are at most 1710 for ``z0``, 1190 for
+``zd`` and 124 for ``z1`` at every span. The hardware leaves out the
+clamp wherever the tables show it to be unreachable. The rule above still
+defines the result.
+
+A symbol passes the stages given in the following table, so a symbol that
+issues in cycle ``t`` sets ``symbol_valid`` in cycle ``t + 6``, together
+with its three outputs.
+
+=======  ================================================================
+Cycle    Work
+=======  ================================================================
+``t``    NCO step, sample release, ``c1`` and ``c2``
+``t+1``  first product by ``mu``, ``q``
+``t+2``  second product by ``mu``, ``rnd(r + 512*x[m], 7)``
+``t+3``  saturation, window shift, sum or difference of each tap pair
+``t+4``  constant products, two partial sums for each output
+``t+5``  final sum, ``rnd`` and output register
+=======  ================================================================
+
+The outputs keep their values between symbols. The data-path reset clears
+the window, the pipeline and the outputs.
+
 The coefficients are the C0 and C1 Laurent pulses of GMSK with BT 0.25 and
 a 4-symbol Gaussian frequency pulse, and the time derivative of C0, sampled
 at half-symbol spacing. They are produced by ``model/coefficients.py``,
 which also writes the sine table and the shifts. Its output is the package
 ``rtl/swordfish_tables_pkg.sv`` and the module ``model/tables.py``, both
 generated and committed with the script.
+
+``P0`` is scaled so that its peak is 255, and ``P1`` has the same scale so
+that the two filters keep the pulses' relative amplitude. ``PD`` is scaled
+so that its largest magnitude is 255. Every table entry is rounded to
+nearest with ties up. ``SHIFT0`` (and ``SHIFT1``, which equals it) puts the
+noise-free peak of ``|z0|`` at the optimum instant nearest 1024 on a
+logarithmic scale, for a constant envelope of 384 LSB at the input (the
+nominal level) and ``MF0_SPAN = 4``. ``SHIFTD`` does the same for the peak
+of ``|zd|`` over every sampling phase. ``ISI1_DEFAULT`` and
+``ISI2_DEFAULT`` come from a least-squares fit of ``y0`` (section 6.1) to
+the pseudo-symbols one and two symbols before and after, in a noise-free
+simulation at the nominal level. The lag-one term is zero because the
+lag-one C0 interference lies on the quadrature axis after the quarter turn.
+
+The generator wrote the values given in the following table.
+
+==================  ===============================================  ================================
+Name                Value                                            Result at the nominal level
+==================  ===============================================  ================================
+``P0[0..10]``       0, 1, 15, 85, 199, 255, 199, 85, 15, 1, 0
+``PD[0..10]``       0, 7, 84, 255, 249, 0, -249, -255, -84, -7, 0
+``P1[0..4]``        2, 15, 28, 15, 2
+``SHIFT0``          10                                               peak ``|z0|`` 1275, ``y0`` 843
+``SHIFT1``          10                                               ``y1`` 6.7
+``SHIFTD``          11                                               peak ``|zd|`` 773
+``ISI1_DEFAULT``    0                                                fit -0.1
+``ISI2_DEFAULT``    -72                                              fit -72.3
+==================  ===============================================  ================================
 
 4. Carrier recovery
 ===================
@@ -203,8 +281,21 @@ and for each of ``z0``, ``z1``, ``zd``:
    w_i = sat(rnd(z_i * c + z_q * s, 9), 12)
    w_q = sat(rnd(z_q * c - z_i * s, 9), 12)
 
-The symbol counter ``n`` counts real symbols that enter the derotator and
-is the delay line's write pointer.
+Only ``w0_i``, ``w0_q``, ``w1_q`` and ``wd_i`` are used, and only these
+four are formed. The symbol counter ``n`` counts real symbols that enter
+the derotator and is the delay line's write pointer.
+
+The derotator takes three cycles. The first selects ``(c, s)`` by
+``n mod 4`` and forms each product in two halves, the coefficient being
+split into its signed upper 5 bits and unsigned lower 5 bits. The second
+adds and rounds, and the third saturates. The coefficient register also
+holds ``-C`` and ``-S``, so that the quarter turn is a plain select.
+``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three cycles after
+the symbol was in the derotator input register.
+
+The pipeline registers load in every cycle. In a cycle without a symbol
+the outputs hold values computed from the inputs of three cycles before,
+and only the valid bit qualifies them.
 
 4.2 Carrier NCO
 ---------------
@@ -230,9 +321,11 @@ for ``k = 0 .. 255``. For a 10-bit address ``a``:
 3            ``-T[255-a[7:0]]``  ``T[a[7:0]]``
 ===========  ==================  ==================
 
-The table takes two cycles and the coefficient register one more, so a
-phase written at the end of cycle ``u`` reaches the derotator input in
-cycle ``u + 4``.
+The table takes two cycles (magnitudes, then signs) and the coefficient
+register one more, so a phase written at the end of cycle ``u`` reaches
+the derotator input in cycle ``u + 4``. The data-path reset clears
+``theta``, the table registers and the coefficient register, so the
+coefficients read zero for three cycles after the reset ends.
 
 4.3 Carrier loop timing
 -----------------------
@@ -254,9 +347,26 @@ derotator coefficient register                  1
 total                                           14
 ==============================================  ======
 
+The registers that one symbol passes are given in the following table,
+for a symbol in the derotator input register in cycle ``t``.
+
+==========  ================================================================
+Cycle       Register
+==========  ================================================================
+``t + 3``   derotator outputs (``detector_valid``, ``detector_y0``,
+            ``detector_w1_q``)
+``t + 6``   decision from the detector
+``t + 7``   error detector output
+``t + 10``  loop filter correction, taken by ``theta`` and ``f_c`` at the
+            end of the cycle
+``t + 14``  coefficient register
+==========  ================================================================
+
 A symbol in the derotator input register in cycle ``t`` gives an error
 that changes the coefficients used by the symbol in that register in cycle
-``t + 14``. The limit is 16.
+``t + 14``. The limit is 16. For the phase-step run the reference model
+takes the number of cycles from the derotator input to the coefficient
+change as a parameter (12 to 18). The hardware has 14.
 
 5. Error detectors and loop filters
 ===================================
@@ -270,31 +380,68 @@ after the add-compare-select (section 6.2), as ``dhat = +1`` for bit 0 and
 
 .. code-block:: text
 
-   e_c = sat(dhat * w0_q, 12)      carrier phase error
-   e_t = sat(dhat * wd_i, 12)      timing error
+   e_c = sat(dhat * w0_q, 12)       carrier phase error
+   e_t = sat(-dhat * wd_i, 12)      timing error
 
-Dummy symbols of a flush give no error.
+The derivative filter correlates with the derivative of C0 and so returns
+minus the slope of ``z0`` at the sampling instant. The timing error is
+negated for this reason. A late sampling instant then gives a negative
+error, which shortens the next advance of the timing NCO (3.2). Closed-loop
+runs of the reference models confirm that positive gains are stable with
+these signs and that the opposite timing sign is not.
+
+The decision arrives three cycles after the derotator outputs of its
+symbol, and ``w0_q`` and ``wd_i`` are delayed to meet it. Only a cycle with
+``decision_valid`` gives an error. Dummy symbols of a flush give no
+decision and no error.
 
 5.2 Code-aided errors
 ---------------------
 
 A paired soft symbol ``s`` (8-bit signed) comes with its delay-line entry
-(``z0`` and ``zd`` of symbol ``k``) and its age ``D``, the number of
-symbols written after it (1 to 512). The code-aided derotator turns the
-entry as in 4.1, with index ``k`` and the coefficients of the phase
+(``z0`` and ``zd`` of symbol ``k``) and its age ``D`` (1 to 512, section
+7.2). The code-aided derotator turns the entry as in 4.1, with index ``k``
+and the coefficients of the phase
 
 .. code-block:: text
 
    phi = theta - wrap32(D * f_c)        (mod 2**32)
 
-taken from a second copy of the table (two cycles) and a coefficient
-register, ``theta`` and ``f_c`` being read in the cycle in which the entry
-enters the code-aided derotator. Then:
+``theta`` and ``f_c`` being read in the cycle in which the pair is in the
+code-aided derotator's input register, which is the delay line's pair
+register. Then:
 
 .. code-block:: text
 
    e_c = sat(rnd(s * w0_q, 7), 12)
-   e_t = sat(rnd(s * wd_i, 7), 12)
+   e_t = sat(rnd(-(s * wd_i), 7), 12)
+
+The timing error is negated as in 5.1. The code-aided derotator takes
+seven cycles. Its stages are given in the following table, for a pair in
+the input register in cycle ``p``.
+
+=========  ================================================================
+Cycle      Registered at the end of the cycle
+=========  ================================================================
+``p``      ``theta``, and ``D * f_c`` as two partial products of ``D``'s
+           5-bit halves
+``p + 1``  table address ``phi[31:22] + 256 * (k mod 4)`` (mod 1024)
+``p + 2``  table magnitudes
+``p + 3``  cos and sin with their signs, used as the coefficients
+``p + 4``  rotation, half products
+``p + 5``  rotation, sum and round
+``p + 6``  saturation, ``s * w0_q``, ``s * wd_i`` and ``D * ki`` in two
+           halves
+``p + 7``  code-aided errors in the error detector
+=========  ================================================================
+
+A step of ``k mod 4`` in the table quadrant gives exactly the rotated
+coefficients of 4.1, because the table of 4.2 is symmetric under a
+quarter turn, so no separate quarter-turn select or coefficient register
+is needed. ``ki`` is the carrier loop's code-aided ``ki``, read in cycle
+``p + 6``. The error leaves the error detector in cycle ``p + 8``, and the
+correction that it causes is seen by a pair in the input register in
+cycle ``p + 12``.
 
 5.3 Mode
 --------
@@ -315,6 +462,13 @@ the cycle in which it leaves the error detector, so errors of the other
 source that are in flight at a switch are discarded.
 The integrators keep their values across both switches.
 
+The mode is ``code_aided_mode``, a registered level from the delay line.
+Each source has its own error register. In each cycle the register of the
+source that matches the mode passes to the filters if it is valid, and
+the other is dropped. A tentative error leaves the error detector in cycle
+``t + 7`` and a code-aided error in cycle ``p + 8``, so the first
+code-aided pair counts if the mode is set by cycle ``p + 8``.
+
 5.4 Loop filters
 ----------------
 
@@ -333,8 +487,42 @@ The carrier loop's phase correction is ``pterm`` for a tentative error and
 second term keeps ``theta - D * f_c`` unchanged by the integrator's step,
 so that the code-aided loop has the same characteristic polynomial as the
 tentative one. The timing loop's correction is ``pterm`` for both sources.
-The filter takes three cycles from error to correction. The error signs are
-such that positive gains close a stable loop.
+The error signs are such that positive gains close a stable loop.
+
+The filter takes three cycles from error to correction. In the cycle in
+which the error leaves the error detector, the gains of the set that
+matches the mode are read and the error is multiplied by each byte of
+``kp`` and ``ki``. The second cycle adds the halves. The third reads the
+shifts of the same set and registers the correction and ``iterm``, which
+load only for a valid error, so ``timing_adjust`` holds its value between
+corrections. The integrator takes ``iterm`` at the end of the cycle in
+which the correction is output, at the same edge as ``theta`` takes the
+correction. ``carrier_frequency`` and ``timing_frequency`` are the
+integrators.
+
+The carrier loop forms its code-aided term as
+``wrap32((e * Dk) << ki_shift)``, with ``Dk = D * ki`` (25 bits) from the
+code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki`` is
+written between cycles ``p + 6`` and ``p + 8``.
+
+The gains and shifts given in the following table acquire a carrier offset
+of 1e-4 cycles a symbol at the nominal level (384 LSB) and Eb/N0 = 8 dB in
+the reference models, with the 14-cycle carrier loop. From ten starting
+points, among them the unstable points of both detectors, both loops
+acquired within 400 symbols. The carrier loop's proportional gain is then
+0.0076 of the phase error a symbol with a damping factor near 1, and the
+spread of ``f_c`` after acquisition is about 7% of the offset.
+
+=============================================  ===========
+Registers                                      Value
+=============================================  ===========
+``CARRIER_TENTATIVE``, ``CARRIER_CODE_AIDED``  0x000C_1800
+``TIMING_TENTATIVE``, ``TIMING_CODE_AIDED``    0x0017_9000
+``CARRIER_SHIFTS``, ``TIMING_SHIFTS``          0x0000_0000
+=============================================  ===========
+
+The code-aided sets equal the tentative ones because a soft symbol of
++127 gives nearly the error of a tentative decision.
 
 5.5 Lock detectors
 ------------------
@@ -346,10 +534,47 @@ Over windows of 256 real symbols at the derotator output:
    A_c = sum(|w0_i| - |w0_q|)      carrier lock when A_c >= 256 * CARRIER_LOCK
    A_t = sum(|wd_i|)               timing lock when A_t <= 256 * TIMING_LOCK
 
-Both status bits are updated at the end of each window.
+Both status bits are updated at the end of each window. Windows count
+from the data-path reset. The magnitudes take one cycle and the sums one
+more, and the first symbol of a window replaces the sums. The status bits
+change three cycles after the window's last symbol leaves the derotator,
+with the thresholds read in the cycle before.
+
+The window means measured in the reference models at the nominal level
+and Eb/N0 = 8 dB are given in the following table, with the carrier loop
+locked.
+
+==============================  ==========================  ================
+Timing offset                   mean ``|w0_i| - |w0_q|``    mean ``|wd_i|``
+==============================  ==========================  ================
+none (both loops locked)        256 to 290                  178
+0.2 symbol                      203                         211
+0.5 symbol                      -2                          310
+==============================  ==========================  ================
+
+``CARRIER_LOCK`` = 128 and ``TIMING_LOCK`` = 200 (``LOCK`` = 0x00C8_0080)
+separate these cases. Both means scale with the signal level.
 
 6. Trellis detector
 ===================
+
+The detector takes one symbol a cycle from the derotator. It gives a
+tentative decision three cycles later and, for each real symbol, a 6-bit
+LLR about 260 cycles later, oldest first. Its registers, for a symbol
+whose derotator outputs are registered in cycle ``t + 3`` (section 4.3),
+are given in the following table.
+
+============  ================================================================
+Cycle         Register
+============  ================================================================
+``t + 3``     detector inputs (``detector_valid``, ``detector_y0``,
+              ``detector_w1_q``)
+``t + 4``     branch metrics
+``t + 5``     path metrics, decision bits and compare results
+``t + 6``     best state, ``decision_valid`` and ``decision``, survivor word
+              at the bank's port A
+``t + 265``   ``llr_valid`` and ``llr`` at full rate (6.4)
+============  ================================================================
 
 6.1 Branch metrics
 ------------------
@@ -368,6 +593,12 @@ the metric
 
 where ``ISI1`` and ``ISI2`` are 12-bit signed register values, the C0
 autocorrelation at one and two symbols at the expected signal level.
+``y1`` is not saturated, so ``w1_q = -2048`` gives ``y1 = 2048``.
+
+``ISI1 + ISI2`` and ``ISI1 - ISI2`` are registered from ``isi_config``
+every cycle, so that each metric is a single three-operand sum. A symbol at
+the detector inputs in cycle ``u`` therefore uses the ``ISI`` value that
+``isi_config`` held in cycle ``u - 1``.
 
 6.2 Add-compare-select
 ----------------------
@@ -380,12 +611,22 @@ of ``s`` is the winning ``c``, and ``delta[s] = min(rnd(diff, 2), 63)``
 where ``diff`` is the winner's metric less the loser's (0 to 2047). The
 recursion takes one cycle per symbol with no exception in the constraints.
 
+The hardware sets the decision bit when ``cand0 - cand1`` modulo 4096,
+taken as a 12-bit signed number ``d``, is negative, and takes ``diff`` as
+``|d|``. In the reachable range this is the rule above. The compare is
+one four-operand sum, so one carry chain and the 2:1 select lie on the
+loop.
+
 The best state is found from the new metrics by
 ``best = winner(winner(0, 1), winner(2, 3))``, where ``winner(u, v)`` is
 ``v`` when ``PM[v] - PM[u]`` is positive, else ``u``. Metrics start at
 zero after a reset, a restart or a flush. Branch metrics are at most 511
 apart and the trellis has a memory of two, so the metrics never spread by
 more than 1,024 and the modular comparison is exact.
+
+``decision`` is bit 1 of the best state. ``decision_valid`` is high for
+one cycle for each real symbol and never for a dummy symbol, and
+``decision`` keeps its value in the other cycles.
 
 6.3 Survivor words
 ------------------
@@ -395,7 +636,19 @@ form one word: bits 3..0 the decisions of states 3..0, bits 27..4 the
 deltas (state 0 in bits 9..4), bit 28 the dummy flag, bits 31..29 zero.
 Symbols are grouped in blocks of 64. Block ``b`` is stored in traceback
 bank ``b mod 2``, in slot ``(b div 2) mod 4`` of that bank (64 words,
-address ``64*slot + position``).
+address ``64*slot + position``). Block and position count from zero after
+a reset or a restart, and every symbol that reaches the detector, real or
+dummy, takes the next position.
+
+The use of the bank ports is given in the following table. Engine ``k``
+traces the blocks whose number has parity ``k``.
+
+========  ===============================================  ==============================
+Bank      Port A                                           Port B
+========  ===============================================  ==============================
+``k``     write of a word of a block of parity ``k``, or   read by engine ``1 - k`` in
+          read by engine ``k`` in its merge length         its decode length
+========  ===============================================  ==============================
 
 6.4 Soft-output traceback
 -------------------------
@@ -421,22 +674,75 @@ step at symbol ``t``:
    ``p`` is the competitor of ``m``, or 63 if neither exists;
 4. moves ``m`` to its survivor predecessor.
 
+``C[m]`` is never read, because step 1 reads states whose newest bit
+differs from that of ``m`` and step 3 skips ``m``. The condition
+``s != m`` in step 3 only changes ``C`` of the next ML state, so the
+hardware leaves it out without changing any LLR.
+
+Let ``T`` be the cycle in which the last word of block ``b`` is written.
+Engine ``b mod 2`` presents the address of step ``k`` (0 to 127) in cycle
+``T + 1 + k``. Steps 0 to 63 read block ``b`` and steps 64 to 127 read
+block ``b - 1``, each from position 63 down to 0. The word reaches the
+bank's read register in cycle ``T + 3 + k``, where the step is taken. A
+word is thus read at least one cycle after it is written. Block 0 after a
+reset or a restart starts no engine, since no block comes before it.
+Blocks are at least 64 cycles apart, so an engine has finished before its
+next block is complete, the decode lengths of the two engines never
+overlap, and the writer and the engines always use different slots. An
+assertion in the RTL checks in every simulation that no bank address is
+read and written in one cycle.
+
 The LLRs of a block come out newest first and pass through a 64-entry
 reversal buffer, which is read and written at the same address in the same
 cycle and changes direction every block, so that they leave oldest first.
 A dummy symbol's LLR is not sent.
 
+The step of position ``j`` in the decode length writes its LLR, with a flag
+that marks a real symbol, at buffer address ``j`` when the direction bit is
+0 and ``63 - j`` when it is 1. The entry found at that address in the same
+cycle is sent if its flag is set, with ``llr_valid`` high in the next
+cycle. The direction bit toggles after the last step of every decode
+length. The LLR of position ``p`` of block ``b`` is therefore sent in
+cycle ``T' + 68 + p``, where ``T'`` is the cycle in which the last word of
+block ``b + 2`` is written. At full rate this is 262 cycles after the
+symbol reaches the detector inputs. A reset clears the flags, and an
+entry read with its flag clear (a dummy symbol, or no write since the
+reset) is not sent.
+
 6.5 Flush
 ---------
 
 At the end of a pass the last two blocks stay inside the detector. A flush
-(``CONTROL.FLUSH``, or ``IDLE_FLUSH`` cycles with no real symbol while
-real symbols are inside) stops the sample input and symbol issue, waits 16
-cycles for the front end to drain, then feeds dummy symbols (``y0 = y1 =
-0``, dummy flag set) to the detector, one a cycle, until the last real
-LLR has entered the LLR FIFO. The detector's metrics, blocks and engines
-then restart, and ``STATUS.FLUSH_BUSY`` falls. Dummy symbols are not
-written to the delay line and give no loop error.
+starts, when none is running, in a cycle in which ``flush_request`` is
+high (``CONTROL.FLUSH``) or the idle count expires. The idle count counts
+consecutive cycles with no real symbol at the detector inputs while
+``IDLE_FLUSH`` is nonzero and real symbols are inside, that is, while the
+number of real symbols taken less the real LLRs sent is nonzero. It
+expires in the cycle that brings it to ``IDLE_FLUSH`` or more, which also
+covers a limit lowered below the count. A real symbol, an empty detector,
+``IDLE_FLUSH = 0`` or a running flush clears it.
+
+``flush_busy`` (``STATUS.FLUSH_BUSY``) is high from the cycle after the
+start. While it is high the front end issues no symbol and the sample
+input's ``tready`` is low, so samples that arrive during a flush wait at
+the port and every accepted sample still reaches the detector after it.
+The first 16 cycles of ``flush_busy`` drain the symbols already issued,
+which reach the detector 9 cycles after issue. From the 17th cycle a dummy
+symbol (``y0 = y1 = 0``, dummy flag set) enters the detector in every
+cycle. A real symbol that still arrived would take the place of the dummy.
+
+The dummy symbols complete the block of the last real symbol and the two
+blocks after it, so that its LLR leaves the reversal buffer. In the first
+cycle of the dummy phase in which no real symbol is inside, the detector
+restarts. Its metrics return to zero, the symbols in its pipeline are
+dropped, the block and position counts and the engines restart, and
+``flush_busy`` falls in the next cycle. The count of symbols inside is
+decremented by ``llr_valid``, so ``flush_busy`` falls two cycles after the
+``llr_valid`` cycle of the last real LLR. A flush that starts right after
+the last real symbol keeps ``flush_busy`` high for 279 cycles, and a flush
+with no real symbol inside for 17 cycles. At a restart no buffer entry
+holds an unsent real LLR, so the reversal buffer needs no clear. Dummy
+symbols are not written to the delay line and give no loop error.
 
 7. Delay line and pairing
 =========================
@@ -452,48 +758,150 @@ selects the bank and bits 7..0 the word. Bits 31..0 (``z0_i``, ``z0_q``,
 the oldest entry still held. Both pointers have a wrap bit, so the line is
 full when ``wr - rd = 512`` and empty when they are equal.
 
+A write is judged in the cycle in which the symbol is presented, and ``wr``
+advances at the end of that cycle. ``write_pointer`` is therefore the index
+``n`` of the symbol presented with it. The entry then waits one cycle in a
+write register and reaches its macro at the next edge. Until then it is not
+readable.
+
 7.2 Pairing
 -----------
 
 The decoder returns exactly one soft symbol for every LLR that it accepts,
-in LLR order. The k-th real LLR after a restart belongs to the entry
-written k-th after that restart, so the LLR output counts entries in step
-with ``wr``. A soft symbol that arrives while ``discard`` is nonzero
-decrements it and is not paired. Otherwise it is paired with entry ``rd``,
-after ``rd`` has skipped the head dropped run (7.4) if ``rd`` is at its
-start. The entry is read, ``rd`` advances, and the pair goes to the
-code-aided derotator with ``D = wr - rd`` taken before the advance.
+in LLR order. The k-th real LLR after a data-path reset belongs to the
+entry written k-th after that reset, so the LLR output counts LLRs in step
+with ``wr``. A soft symbol accepted on the port is registered and handled
+in the next cycle, as follows:
+
+1. While ``discard`` is nonzero, the soft symbol decrements it and is not
+   paired.
+2. Otherwise, while ``late`` is nonzero, the soft symbol decrements it, is
+   not paired and is late (7.3).
+3. Otherwise, if ``rd`` is at the start of the head dropped run, ``rd``
+   skips to the end of that run (7.4).
+4. If the entry at ``rd`` is readable, it is paired. It is read, ``rd``
+   advances past it, and ``D = wr - rd`` is taken before the advance.
+   Otherwise the soft symbol is late.
 
 A read in a cycle frees its entry before a write in the same cycle is
-judged. A write reaches the macro at least one cycle after any read of its
-address.
+judged, so a write never finds the line full in a cycle that pairs. A
+write reaches the macro at least one cycle after any read of its address.
+
+A pair is read from the macros and sent only if it counts as code-aided
+(5.3), that is if code-aided mode is on, or ``CONTROL.CODE_AIDED`` is set
+and the soft symbol is nonzero. Any other pair advances ``rd`` alone. The
+timing of a sent pair is given in the following table.
+
+=========  ==========================================================
+Cycle      Event
+=========  ==========================================================
+``a``      soft symbol accepted on ``s_axis_soft``
+``a + 1``  pairing and macro address
+``a + 3``  entry in the macro wrapper's read register
+``a + 4``  ``pair_valid`` with ``pair_soft``, ``pair_age`` (``D``),
+           ``pair_index`` (``k``) and the entry
+=========  ==========================================================
 
 7.3 Full line and late soft symbols
 -----------------------------------
 
 A write into a full line drops the oldest entry (``rd`` advances), counts
-it in ``DELAY_DROPS`` and sets ``STATUS.DELAY_DROP``. Unless the entry lies
-in the head dropped run, ``discard`` is incremented, since that entry's
-soft symbol will still arrive. Such a soft symbol is late: its arrival
-returns the loops to tentative errors (5.3).
+it in ``DELAY_DROPS`` and sets ``STATUS.DELAY_DROP``. The detector's
+latency is under 300 symbols, so the dropped entry's LLR has always been
+emitted by then. If that LLR was dropped too, the entry lies at the start
+of the head dropped run, and the run's start advances by one (the run
+still being extended counts as well). Otherwise the entry's soft symbol
+will still arrive and is late, so ``late`` is incremented.
+
+The soft symbols that a restart discards are not late, which is why
+dropped entries are counted apart from ``discard``. Arrivals use up
+``discard`` before ``late``, because a restart's discards belong to LLRs
+older than any entry that a later full line can drop. A soft symbol that
+finds no readable entry (the line empty, or holding only the entry in the
+write register) is late as well. Every late soft symbol pulses
+``late_event`` and sets ``STATUS.LATE`` in either mode, and in code-aided
+mode it returns the loops to tentative errors.
 
 7.4 Dropped LLRs
 ----------------
 
 The LLR FIFO drops an LLR when it is full, counts it in ``LLR_DROPS`` and
-sets ``STATUS.LLR_DROP``. Consecutive drops form a run (entry index of the
-first, length up to 511), kept in a 4-run queue. A drop that would need a
-fifth run returns the loops to tentative errors and restarts the pairing.
+sets ``STATUS.LLR_DROP``. A run is kept as the index of its first entry
+and the index after its last, in a 4-run queue. A drop whose index equals
+the end of the newest run extends that run, and any other drop starts a
+new one. A drop that would need a fifth run restarts the pairing (7.5) and
+returns the loops to tentative errors. A run needs no length limit,
+because a full line shrinks it from the front, so it never holds more
+entries than the line.
+
+A drop is judged against the queue as it stands at the start of its cycle.
+A run that the reader leaves in the same cycle still counts toward the
+fifth run, and a drop that would extend it is lost with it. The latter
+needs a soft symbol for a dropped LLR, so it does not occur while the
+decoder keeps the protocol.
 
 7.5 Owed count and restart
 --------------------------
 
 ``owed`` counts LLRs accepted by the decoder less soft symbols received.
-A disable keeps it and a core reset clears it. A restart (the data path
-enabled, or a fifth run) sets ``discard = owed``, sets ``rd`` to the entry
-of the next LLR that the decoder will accept and empties the run queue.
-Soft symbols that arrive while the data path is disabled are not paired
-and decrement ``owed`` only.
+It saturates at 0 and 2047. A disable keeps it and a core reset clears it.
+
+The LLR offered on the port when the data path is disabled stays offered
+until the decoder accepts it, because AXI4-Stream does not allow a valid
+beat to be withdrawn. It is counted in ``owed`` from the first cycle of
+the disable, and its acceptance does not count again. The LLRs behind it
+are cleared.
+
+A restart empties the run queue, clears ``late`` and sets ``rd`` to the
+entry of the next LLR that will reach the LLR FIFO, whether it is then
+written or dropped. It sets ``discard`` to ``owed``, as updated in that
+cycle, plus the LLRs in the FIFO that ``owed`` does not count yet,
+saturating at 2047. After an enable the FIFO holds at most the offered
+LLR, which ``owed`` already counts, so ``discard = owed``. After a fifth
+run the FIFO is full, and its LLRs are discarded as well, because the gaps
+between them were recorded only in the abandoned queue.
+
+The restart after an enable is taken in the first cycle after the data
+path leaves reset. A cycle with a restart pairs nothing, and its soft
+symbol is counted in ``owed`` and so in ``discard``. Soft symbols that
+arrive while the data path is disabled are not paired and decrement
+``owed`` only.
+
+7.6 Mode control
+----------------
+
+Code-aided mode is held in the delay line. It is set by a sent pair while
+it is off, and it is cleared, with one pulse of ``fallback_event``, by the
+causes of section 5.3 while it is on. Each cause acts in the cycle in
+which it occurs. The zero run counts consecutive zero soft symbols among
+the pairs sent in code-aided mode and is cleared by a nonzero one and by
+every fallback. The pair that brings the count to ``ZERO_RUN`` is still
+sent. ``ZERO_RUN = 0`` turns the zero-run fallback off.
+
+7.7 LLR output
+--------------
+
+The 16-entry LLR FIFO is an output register, which drives
+``m_axis_llr_tdata`` and ``m_axis_llr_tvalid``, with 15 entries behind it.
+An LLR that arrives while the FIFO holds 16 is dropped, even if the
+decoder takes one in the same cycle. An LLR that arrives at an empty FIFO
+is offered in the next cycle. Every arriving LLR, written or dropped,
+takes the next entry index, counted from zero at the data-path reset.
+
+The FIFO reports to the pairing through the signals given in the
+following table. All are registered.
+
+=======================  ===================================================
+Signal                   Meaning
+=======================  ===================================================
+``llr_accepted``         an LLR became owed in the previous cycle: the
+                         decoder took it, or it was offered while the data
+                         path was disabled
+``llr_pending``          LLRs in the FIFO that ``owed`` does not count yet
+``llr_next_index``       index of the next LLR to arrive
+``llr_dropped``          an LLR was dropped in the previous cycle
+``llr_dropped_index``    index of that LLR
+=======================  ===================================================
 
 8. Clocks, resets and modes
 ===========================
@@ -512,16 +920,27 @@ Port            Function
 ==============  ==================================================================
 
 ``clk_axil`` is a generated clock of ``clk_core``, so every path between
-the domains is timed and no data synchronizer is used. A reset must stay
-low for at least four cycles of its own clock (8 ``clk_core`` cycles for
-``rst_axil_n``), which covers the two synchronizer stages and the
-registered clear of the data path.
+the domains is timed and no data synchronizer is used. The configuration
+registers are clocked by ``clk_axil`` and drive the core directly. The
+counters, the sticky status bits and their clears are clocked by
+``clk_core`` and reset by the core reset. A write's clear or a flush
+command leaves the ``clk_axil`` domain as a request one ``clk_axil`` cycle
+long, and the core keeps only its first core cycle, so each becomes
+exactly one core-cycle pulse. The cycles at which a write reaches the core
+and a read samples it are given in the interface description, section 4.
+
+A reset must stay low for at least four cycles of its own clock (8
+``clk_core`` cycles for ``rst_axil_n``), which covers the two synchronizer
+stages and the registered clear of the data path.
 
 A core reset alone clears the data path, the pairing state, the owed count
 and the status counters, and keeps the configuration. An AXI4-Lite reset
 alone ends any transaction and returns the configuration to its defaults,
 which disables the data path. A disable (``CONTROL.ENABLE`` low) clears the
-data path, the detector and the LLR FIFO, and keeps the owed count. While
+data path, the detector and the LLR FIFO, and keeps the owed count. The
+soft-symbol input, the owed count and the LLR FIFO's output register are
+reset by the core reset alone, so soft symbols are still taken and counted,
+and an offered LLR stays offered, while the data path is disabled. While
 its reset is active a port accepts nothing.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en``
@@ -534,4 +953,5 @@ stage.
 
 Clock gates (``sg13g2_slgcp_1``) gate each register group of at least 16
 bits with a common load enable, such as the configuration registers and
-valid-qualified pipeline stages.
+valid-qualified pipeline stages. The LLR FIFO gates each 6-bit entry on
+its own write as well.
