@@ -1,0 +1,129 @@
+# ============================================================================
+# Makefile  Build targets of swordfish_demod
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+
+FLOW_WORK  := $(CURDIR)/build/flow
+STAMPS     := $(FLOW_WORK)/stamps
+RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/swordfish_demod/base
+VIEWS      := $(CURDIR)/build/views
+
+# Yosys's abc hangs with a long TMPDIR
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts route final views FORCE
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+HOOKS := flow/scripts
+
+SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk
+FLOORPLAN_INPUTS := $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
+                    $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/pdn.tcl
+PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl
+CTS_INPUTS       := $(HOOKS)/post_cts.tcl $(wildcard $(HOOKS)/cts.tcl)
+ROUTE_INPUTS     := $(HOOKS)/global_route.tcl
+FINAL_INPUTS     :=
+VIEWS_INPUTS     :=
+
+# A stage's sum covers its own inputs and the sum of the stage before. The
+# file is rewritten only when that content changes, so a stage reruns on a
+# changed input and never on a touched one.
+define stage_sum
+	@mkdir -p $(STAMPS)
+	@{ cat $(STAMPS)/$(2).sum 2>/dev/null; sha256sum $(3) /dev/null; } | sha256sum > $(STAMPS)/$(1).sum.new
+	@cmp -s $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum && rm $(STAMPS)/$(1).sum.new \
+	  || mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum
+endef
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stage_sum,synth,,$(SYNTH_INPUTS))
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
+	$(call stage_sum,floorplan,synth,$(FLOORPLAN_INPUTS))
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+	@touch $@
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
+	$(call stage_sum,place,floorplan,$(PLACE_INPUTS))
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	@touch $@
+place: $(STAMPS)/place.done
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
+	$(call stage_sum,cts,place,$(CTS_INPUTS))
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	@touch $@
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
+	$(call stage_sum,route,cts,$(ROUTE_INPUTS))
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS) do-route
+	@touch $@
+route: $(STAMPS)/route.done
+
+$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
+	$(call stage_sum,final,route,$(FINAL_INPUTS))
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+	@touch $@
+final: $(STAMPS)/final.done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output.
+$(STAMPS)/views.sum: $(STAMPS)/final.done FORCE
+	$(call stage_sum,views,final,$(VIEWS_INPUTS))
+$(STAMPS)/views.done: $(STAMPS)/views.sum
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds         $(VIEWS)/swordfish_demod.gds
+	cp $(RESULTS)/swordfish_demod.lef $(VIEWS)/swordfish_demod.lef
+	cp $(RESULTS)/swordfish_demod_slow.lib $(VIEWS)/swordfish_demod_slow.lib
+	cp $(RESULTS)/swordfish_demod_fast.lib $(VIEWS)/swordfish_demod_fast.lib
+	cp $(RESULTS)/6_final.v           $(VIEWS)/swordfish_demod.v
+	cp $(RESULTS)/6_final.spef        $(VIEWS)/swordfish_demod.spef
+	cp $(RESULTS)/6_final.sdc         $(VIEWS)/swordfish_demod.sdc
+	@touch $@
+views: $(STAMPS)/views.done
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+OPENROAD ?= openroad
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan: place
+	DB=$(RESULTS)/3_place.odb SETTINGS=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# Passes only when the check rejects the bad case
+check-floorplan-bad: place
+	@mkdir -p build/floorplan_bad
+	DB=$(RESULTS)/3_place.odb OUT=$(CURDIR)/build/floorplan_bad/placed.odb \
+	  $(OPENROAD) -exit tests/cases/floorplan_bad/move_pin.tcl
+	! DB=build/floorplan_bad/placed.odb SETTINGS=tests/cases/floorplan_bad/config.mk \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl

@@ -1,0 +1,112 @@
+# ============================================================================
+# config.mk  Flow settings of swordfish_demod for OpenROAD-flow-scripts
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HOOKS        := $(PROJECT_ROOT)/flow/scripts
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = swordfish_demod
+export DESIGN_NICKNAME = swordfish_demod
+export PLATFORM        = ihp-sg13g2
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The flow forgets SDC_FILE after synthesis. The clock tree hook reads the
+# constraints again under this name.
+export FUNC_SDC_FILE   = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Scan enable and test mode stay free in the flow, so that shift and reset
+# bypass paths are timed and repaired along with the functional ones.
+export FREE_TEST_PINS  = 1
+
+export NUM_CORES      ?= 8
+export OR_SEED         = 7
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The macros are characterized at -55 C for the fast corner, the standard
+# cells at -40 C. No matching view exists, so each keeps its own.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS     = 1
+
+# sg13g2_slgcp_1 stays in the platform's DONT_USE_CELLS: the clock gate
+# wrapper instantiates it by name, and no new gate is inferred.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core size in um (width height), fixed at RTL freeze. Left empty, the outline
+# is computed from the synthesized area.
+export CORE_SIZE             ?=
+export CORE_TARGET_UTIL       = 0.54
+
+export PRE_FLOORPLAN_TCL      = $(HOOKS)/floorplan.tcl
+export MAKE_TRACKS            = $(HOOKS)/tracks.tcl
+export FASTROUTE_TCL          = $(HOOKS)/fastroute.tcl
+export IO_CONSTRAINTS         = $(HOOKS)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(HOOKS)/macros.tcl
+export PDN_TCL                = $(HOOKS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the clock nets too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(HOOKS)/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells break rule M1.b, so only plain fill is used
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS    = 1

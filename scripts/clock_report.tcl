@@ -1,0 +1,84 @@
+# ============================================================================
+# clock_report.tcl  Clock insertion, skew and balance at the slow corner
+# ============================================================================
+
+# Usage: DB=build/flow/.../4_cts.odb [SPEF=...] openroad -exit scripts/clock_report.tcl
+
+set root     [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# ----------------------------------------------------------------------------
+# Design at the slow corner
+# ----------------------------------------------------------------------------
+
+read_db $::env(DB)
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+  read_liberty $sram/${macro}_slow_1p08V_125C.lib
+}
+
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+# Register clock pins, and the clock pins of every macro found by its master
+set sinks [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    lappend sinks [get_pins "[$inst getName]/$pin"]
+  }
+}
+
+set arrivals [dict create]
+foreach pin $sinks {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set insertion_limit 2.7
+set skew_limit      0.6
+set balance_limit   0.3
+
+puts [format "%-10s %7s %9s %9s %9s %9s" clock sinks min_ns mean_ns max_ns skew_ns]
+set all {}
+set mean [dict create]
+dict for {clock times} $arrivals {
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  dict set mean $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f" $clock [llength $times] $low \
+    [dict get $mean $clock] $high [expr {$high - $low}]]
+  lappend all {*}$times
+}
+set low  [tcl::mathfunc::min {*}$all]
+set high [tcl::mathfunc::max {*}$all]
+puts [format "%-10s %7d %9.3f %9s %9.3f %9.3f" all [llength $all] $low "" $high [expr {$high - $low}]]
+
+set balance [expr {[dict get $mean clk_axil] - [dict get $mean clk_core]}]
+puts [format "clk_axil mean less clk_core mean: %.3f ns" $balance]
+
+set failed 0
+foreach {name value limit} [list insertion $high $insertion_limit skew [expr {$high - $low}] $skew_limit \
+                                 balance [expr {abs($balance)}] $balance_limit] {
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { set failed 1 }
+  puts [format "%s %-9s %.3f ns (limit %.1f)" $verdict $name $value $limit]
+}
+exit $failed
