@@ -127,3 +127,9 @@ check-floorplan-bad: place
 	  $(OPENROAD) -exit tests/cases/floorplan_bad/move_pin.tcl
 	! DB=build/floorplan_bad/placed.odb SETTINGS=tests/cases/floorplan_bad/config.mk \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Verification, sign-off and CI
+# ----------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))

@@ -107,3 +107,44 @@ named by their ``+test=`` plusarg.
        determinant is ``1 - Kp + Ki`` as without delay (specification 5.4).
      - ``phase_step_code_aided`` at a round trip of about 450 symbols; the
        reference model's code-aided acquisition run.
+   * - 10
+     - The idle timer starts a flush, and samples resume at full rate while
+       about 190 dummy symbols occupy the detector; no rule decides between
+       dropping real symbols and mixing them with dummies.
+     - high
+     - A flush lowers the sample input's ``tready`` and stops symbol issue,
+       drains the symbols already issued, then feeds dummies, which give no
+       loop error; ``tready`` rises after the trellis restarts
+       (specification 6.5).
+     - ``flush``: samples offered during a flush wait at the port and every
+       accepted symbol gives one LLR.
+   * - 11
+     - A 1,000-cycle decoder stall drops the LLRs of entries 16 to 999; the
+       full line overwrites about 750 entries, and charging a discard for
+       each one keeps code-aided tracking from ever resuming.
+     - high
+     - An overwritten entry whose LLR was dropped advances the start of its
+       run, the run still being extended included; only the others are
+       charged (specification 7.3).
+     - ``decoder_stall``: a stall of 1,000 cycles at full rate in
+       code-aided mode, checked against the model.
+   * - 12
+     - The restart after a fifth dropped run ignores the LLRs waiting in the
+       FIFO, so every later pair is out of step by the FIFO's occupancy.
+     - high
+     - That restart sets ``discard`` to the owed count plus the FIFO's
+       occupancy, clears the run queue and pairs from the next LLR to reach
+       the FIFO (specification 7.5).
+     - ``decoder_stall``: the decoder accepting every second LLR until a
+       fifth run, checked against the model.
+   * - 13
+     - A disable or an AXI4-Lite reset alone clears the LLR FIFO while
+       ``m_axis_llr_tvalid`` is high and ``tready`` low, withdrawing a
+       beat against the AXI4-Stream rules.
+     - medium
+     - The offered LLR stays in the output register, which only the core
+       reset clears, until it is accepted; it counts as owed from the
+       disable and only the LLRs behind it are cleared (specification 7.5).
+     - ``restart``: a disable and an AXI4-Lite reset with ``tready`` held
+       low, and a bench assertion that ``tvalid`` never falls without a
+       handshake outside a core reset.

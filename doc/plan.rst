@@ -955,3 +955,152 @@ Clock gates (``sg13g2_slgcp_1``) gate each register group of at least 16
 bits with a common load enable, such as the configuration registers and
 valid-qualified pipeline stages. The LLR FIFO gates each 6-bit entry on
 its own write as well.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle 1.4 times as wide as it is high. Its core holds
+the synthesized standard cells (ABC's buffers left out, since they are
+removed before placement) and the six macros at a starting utilization of
+54%:
+
+.. code-block:: text
+
+   core_area   = (cell_area + macro_area) / 0.54
+   core_height = sqrt(core_area / 1.4)      rounded to whole rows (3.78 um)
+   core_width  = 1.4 * core_height          rounded to whole sites (0.48 um)
+
+The die adds 10.08 um on the west and east sides and 11.34 um on the south
+and north sides, whole numbers of sites, rows and Metal2 and Metal3
+tracks, so that the core origin and every macro placed from it stay on all
+grids. The outline is fixed at RTL freeze by ``CORE_SIZE`` in the flow
+settings. The figures of the first placed run are given in the following
+table.
+
+==========================  =============================
+Quantity                    First placed run
+==========================  =============================
+standard-cell area          709,191 um2 (52,776 cells)
+macro area                  500,108 um2 (6 macros)
+core                        1,770.72 x 1,266.30 um
+die                         1,790.88 x 1,288.98 um
+utilization after placement 60.2%
+==========================  =============================
+
+The block is larger than the first estimate of 31,000 cells, mainly
+because of the multipliers that the specification sets: the interpolator's
+eight products by ``mu``, the derotator's twelve and the code-aided
+derotator's and loop filters' 32 x 10 products.
+
+9.2 Macros
+----------
+
+The macros are placed by data flow, as the following table gives. Every
+macro is flush with the core edge that it names, on the 0.48 um site grid
+and the 0.42 um Metal3 track grid.
+
+=====================================  ==================================  ===========
+Macros                                 Place                               Orientation
+=====================================  ==================================  ===========
+traceback banks 0 and 1 (256x32)       south strip, flush south and east,  MX
+                                       20 um apart
+delay bank 0 (256x32 and 256x16)       north row, flush north and east     R0
+delay bank 1 (256x32 and 256x16)       second row, 100 um below the north  MX
+                                       row
+=====================================  ==================================  ===========
+
+The SRAM pins lie on the macros' bottom edge. The orientations turn them
+towards the logic: the traceback banks' pins face north into the logic
+band, and the two delay rows face each other across the 100 um channel,
+which holds the delay line's pointers and data registers and opens to the
+west. The core west of the traceback strip on the south edge is kept free
+for the clock roots. Each macro has a hard halo of 5.04 um, and the 20 um
+gaps between macros of a row carry soft blockages so that the placer does
+not pack them.
+
+The logic is placed in the band between the macro rows: the interpolator
+and timing NCO on the west, the filters west of centre, the derotators,
+carrier NCO and loop filters at the centre, and the trellis, traceback
+engines and LLR FIFO on the east above the traceback pins. The register
+bank sits in the northwest under its ports.
+
+9.3 Pins
+--------
+
+The pin edges are given in the following table.
+
+===================================  ===========================================
+Ports                                Edge
+===================================  ===========================================
+clocks and resets                    west edge at the southwest corner
+samples                              west edge
+scan                                 west edge, south of the samples
+LLRs and soft symbols                east edge, between the south strip and the
+                                     delay rows
+AXI4-Lite                            north edge, west of the delay rows
+===================================  ===========================================
+
+10. Power grid
+==============
+
+The grid has Metal1 followpins on every row and TopMetal1 vertical straps,
+which are the block's supply pins. A macro grid of Metal5 straps every
+20 um crosses the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). TopMetal2 belongs to the chip and holds nothing of the block.
+Signals route on Metal2 to Metal5, with Metal1 for cell pins. The static IR
+drop limit is 2% of the supply on each rail, fed from the TopMetal1
+straps.
+
+11. Clock tree
+==============
+
+Both clock roots sit at the southwest corner, where the chip's clock
+generator is. The limits are 2.7 ns of insertion delay and 0.6 ns of skew
+over all sinks at the slow corner, the macros' clock pins included, so the
+tree must cross the logic band to the traceback banks on the east and the
+delay rows in the northeast within its insertion cap. The Liberty fanout
+limit of 8 binds the clock nets, so a leaf drives at most 8 sinks. The
+``clk_axil`` tree is balanced to the mean insertion delay of the
+``clk_core`` tree within 0.3 ns, so that hold repair stays off the
+configuration paths.
+
+The insertion budget to the farthest sink is given in the following table.
+
+===============================================  ===========
+Segment                                          Budget (ns)
+===============================================  ===========
+port and root buffer                             0.15
+west trunk to a branch point, up to 1.3 mm       0.30
+branch east to the farthest cluster, up to 1.8 mm 0.45
+local tree, three fanout-8 levels and a gate     1.10
+total, before 5% derate                          2.00
+===============================================  ===========
+
+12. Timing
+==========
+
+Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the
+slow and fast (1.32 V, -40 C) corners, with extracted parasitics, 5% OCV
+on cells and nets, and 0.23 ns of setup and 50 ps of hold uncertainty.
+The SRAM macros have no -40 C view, so their fast corner is the kit's
+-55 C view. The add-compare-select recursion closes in one cycle with no
+exception. The survivor words, the delay-line buses and the configuration
+fanout are registered at both ends and cross the block in one full cycle.
+No multicycle or false path is used inside a clock. The resets are bounded
+by a maximum delay of one core period from their ports, because each is
+sampled by its own synchronizer.
+
+The port budgets are given in the following table. Each counts from the
+mean clock arrival at the registers.
+
+==========================  ============  ====================
+Interface                   Clock         Outside delay (ns)
+==========================  ============  ====================
+samples                     ``clk_core``  3.4
+LLRs and soft symbols       ``clk_core``  3.0
+AXI4-Lite                   ``clk_axil``  7.5 of 15.036
+scan, in ``shift``          both          12.0 of 40
+==========================  ============  ====================
