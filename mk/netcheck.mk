@@ -1,0 +1,42 @@
+# ============================================================================
+# netcheck.mk  Scan shift and reset checks on a gate-level netlist
+# ============================================================================
+
+NETCHECK_RESULTS := build/flow/results/ihp-sg13g2/swordfish_demod/base
+NETCHECK_BUILD   := build/netcheck
+
+# The final netlist by default. The chain list is the one the flow wrote
+# beside the netlist, unless SCAN_CHAINS names another.
+NETLIST     ?= $(wildcard $(NETCHECK_RESULTS)/6_final.v)
+SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
+
+.PHONY: scan-sim reset-xcheck scan-sim-bad reset-xcheck-bad netcheck-netlist
+
+netcheck-netlist:
+	@test -n "$(NETLIST)" || { echo "FAIL no $(NETCHECK_RESULTS)/6_final.v, give NETLIST=..."; exit 1; }
+
+scan-sim: netcheck-netlist
+	scripts/scan_shift_sim $(NETLIST) $(SCAN_CHAINS)
+
+reset-xcheck: netcheck-netlist
+	scripts/reset_xcheck $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each passes only when its check fails on the broken copy, and for the
+# reason that the copy was made for
+scan-sim-bad: netcheck-netlist
+	@mkdir -p $(NETCHECK_BUILD)
+	tclsh tests/cases/scan_bad/skip_cell.tcl $(NETLIST) $(SCAN_CHAINS) $(NETCHECK_BUILD)/scan_bad.v
+	@scripts/scan_shift_sim $(NETCHECK_BUILD)/scan_bad.v $(SCAN_CHAINS) > $(NETCHECK_BUILD)/scan_bad.log; \
+	  status=$$?; cat $(NETCHECK_BUILD)/scan_bad.log; test $$status -ne 0
+	@grep -q '^FAIL chain 3 .* pattern seen after' $(NETCHECK_BUILD)/scan_bad.log
+
+reset-xcheck-bad: netcheck-netlist
+	@mkdir -p $(NETCHECK_BUILD)
+	tclsh tests/cases/xcheck_bad/drop_reset.tcl $(NETLIST) $(NETCHECK_BUILD)/xcheck_bad.v
+	@scripts/reset_xcheck $(NETCHECK_BUILD)/xcheck_bad.v > $(NETCHECK_BUILD)/xcheck_bad.log; \
+	  status=$$?; cat $(NETCHECK_BUILD)/xcheck_bad.log; test $$status -ne 0
+	@grep -q '^FAIL s_axil_bvalid ' $(NETCHECK_BUILD)/xcheck_bad.log
