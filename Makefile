@@ -14,7 +14,7 @@ VIEWS      := $(CURDIR)/build/views
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final views FORCE
+.PHONY: synth floorplan place cts grt route final views FORCE
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -24,10 +24,12 @@ HOOKS := flow/scripts
 
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk
 FLOORPLAN_INPUTS := $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
-                    $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/pdn.tcl
+                    $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
+                    $(HOOKS)/pdn.tcl
 PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl
-CTS_INPUTS       := $(HOOKS)/post_cts.tcl $(wildcard $(HOOKS)/cts.tcl)
-ROUTE_INPUTS     := $(HOOKS)/global_route.tcl
+CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl
+GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
+ROUTE_INPUTS     :=
 FINAL_INPUTS     :=
 VIEWS_INPUTS     :=
 
@@ -73,10 +75,19 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 	@touch $@
 cts: $(STAMPS)/cts.done
 
-$(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
-	$(call stage_sum,route,cts,$(ROUTE_INPUTS))
+# Global routing stops here, so that overflow and timing are read before
+# detailed routing starts
+$(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
+	$(call stage_sum,grt,cts,$(GRT_INPUTS))
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+	@touch $@
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
+	$(call stage_sum,route,grt,$(ROUTE_INPUTS))
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 route: $(STAMPS)/route.done
 

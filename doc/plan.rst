@@ -30,7 +30,7 @@ Unit                         Function                                           
 ===========================  =======================================================  =========
 sample input                 AXI4-Stream slave, 8-sample (4-beat) buffer              1
 timing NCO                   basepoint and fractional delay ``mu`` for each symbol    1
-Farrow interpolator          piecewise parabolic, alpha 1/2, two interpolants         3
+Farrow interpolator          piecewise parabolic, alpha 1/2, two interpolants         5
 matched filter 0             C0 Laurent pulse, ``MF0_SPAN`` symbols                   2
 matched filter 1             C1 Laurent pulse, 2 symbols                              2
 derivative filter            derivative of C0, ``MF0_SPAN`` symbols                   2
@@ -156,10 +156,13 @@ LSB. The symbol's two interpolants are ``r0`` at ``m + mu`` (from
 ``x[m-1..m+2]``) and ``r1`` at ``m + 1 + mu`` (from ``x[m..m+3]``, the
 same formula with ``m+1``). Both use the same ``mu``.
 
-The two products by ``mu`` have a pipeline stage each. ``c1`` enters the
-first product's adder tree as ``256*c1`` and ``512*x[m]`` enters the
-second's, together with the rounding constants, and the saturation to 12
-bits is applied as the interpolants enter the filter window.
+Each product by ``mu`` takes two pipeline stages. The first forms the
+partial products by the low and high four bits of ``mu``. The second adds
+them together with ``256*c1`` (first product) or ``512*x[m]`` (second
+product) and the rounding constant. The four low bits of the low partial
+product cannot carry into the sum, because every other term is a multiple
+of 16, so they are not registered. The saturation to 12 bits is applied as
+the interpolants enter the filter window.
 
 3.4 Matched filters
 -------------------
@@ -201,18 +204,20 @@ clamp wherever the tables show it to be unreachable. The rule above still
 defines the result.
 
 A symbol passes the stages given in the following table, so a symbol that
-issues in cycle ``t`` sets ``symbol_valid`` in cycle ``t + 6``, together
+issues in cycle ``t`` sets ``symbol_valid`` in cycle ``t + 8``, together
 with its three outputs.
 
 =======  ================================================================
 Cycle    Work
 =======  ================================================================
 ``t``    NCO step, sample release, ``c1`` and ``c2``
-``t+1``  first product by ``mu``, ``q``
-``t+2``  second product by ``mu``, ``rnd(r + 512*x[m], 7)``
-``t+3``  saturation, window shift, sum or difference of each tap pair
-``t+4``  constant products, two partial sums for each output
-``t+5``  final sum, ``rnd`` and output register
+``t+1``  partial products of ``c2`` by the halves of ``mu``
+``t+2``  their sum with ``256*c1``, ``q``
+``t+3``  partial products of ``q`` by the halves of ``mu``
+``t+4``  their sum with ``512*x[m]``, ``rnd(r + 512*x[m], 7)``
+``t+5``  saturation, window shift, sum or difference of each tap pair
+``t+6``  constant products, two partial sums for each output
+``t+7``  final sum, ``rnd`` and output register
 =======  ================================================================
 
 The outputs keep their values between symbols. The data-path reset clears
@@ -259,11 +264,11 @@ Name                Value                                            Result at t
 4.1 Derotator
 -------------
 
-The carrier NCO's coefficient register holds ``(C, S)``, 10-bit cos and
-sin of the carrier phase. A symbol with index ``n`` (its delay-line write
-address, 10 bits) is turned by ``(C - jS) * (-j)**n``. The quarter turn
-removes the GMSK pseudo-symbol rotation, so that the C0 pseudo-symbol
-lies on the real axis. With ``(c, s)`` the rotated coefficient:
+The carrier NCO's table gives ``(C, S)``, 10-bit cos and sin of the
+carrier phase. A symbol with index ``n`` (its delay-line write address, 10
+bits) is turned by ``(C - jS) * (-j)**n``. The quarter turn removes the
+GMSK pseudo-symbol rotation, so that the C0 pseudo-symbol lies on the real
+axis. With ``(c, s)`` the rotated coefficient:
 
 ===========  ==========  ==========
 ``n mod 4``  ``c``       ``s``
@@ -285,13 +290,20 @@ Only ``w0_i``, ``w0_q``, ``w1_q`` and ``wd_i`` are used, and only these
 four are formed. The symbol counter ``n`` counts real symbols that enter
 the derotator and is the delay line's write pointer.
 
-The derotator takes three cycles. The first selects ``(c, s)`` by
-``n mod 4`` and forms each product in two halves, the coefficient being
-split into its signed upper 5 bits and unsigned lower 5 bits. The second
-adds and rounds, and the third saturates. The coefficient register also
-holds ``-C`` and ``-S``, so that the quarter turn is a plain select.
-``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three cycles after
-the symbol was in the derotator input register.
+The coefficient register holds ``c``, ``s`` and ``-s``, already turned for
+the symbol that will be in the derotator input register in the next cycle.
+The write pointer advances with every real symbol and clears with the
+data-path reset, so that symbol's ``n mod 4`` is taken as
+``symbol_index + symbol_valid`` (mod 4) of the current cycle. The quarter
+select thus sits ahead of the coefficient register, and the pointer from
+the delay line has a whole cycle to reach it. The recovery relies on the
+pointer advancing in this way and on its being zero when the reset ends.
+
+The derotator takes three cycles. The first forms each product in two
+halves, the coefficient being split into its signed upper 5 bits and
+unsigned lower 5 bits. The second adds and rounds, and the third
+saturates. ``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three
+cycles after the symbol was in the derotator input register.
 
 The pipeline registers load in every cycle. In a cycle without a symbol
 the outputs hold values computed from the inputs of three cycles before,
@@ -457,17 +469,24 @@ reach the loops. The loops return to tentative errors, and
 * a fifth dropped run is recorded (section 7.4);
 * ``CONTROL.CODE_AIDED`` is cleared.
 
-An error reaches the loop filters only if its source matches the mode in
-the cycle in which it leaves the error detector, so errors of the other
-source that are in flight at a switch are discarded.
-The integrators keep their values across both switches.
+An error reaches the loop filters only if its source matches the
+registered mode (below) in the cycle in which it leaves the error detector,
+so errors of the other source that are in flight at a switch are
+discarded. The integrators keep their values across both switches.
 
-The mode is ``code_aided_mode``, a registered level from the delay line.
-Each source has its own error register. In each cycle the register of the
-source that matches the mode passes to the filters if it is valid, and
-the other is dropped. A tentative error leaves the error detector in cycle
-``t + 7`` and a code-aided error in cycle ``p + 8``, so the first
-code-aided pair counts if the mode is set by cycle ``p + 8``.
+The delay line drives ``code_aided_mode`` from the far side of the block.
+The recovery registers it on arrival, and the source check and the choice
+of gain set use this copy alone, which follows the delay line's mode one
+cycle later. Each source has its own error register. In each cycle the
+register of the source that matches the registered mode passes to the
+filters if it is valid, and the other is dropped. A tentative error leaves
+the error detector in cycle ``t + 7`` and a code-aided error in cycle
+``p + 8``, so the first code-aided pair counts if the delay line sets the
+mode by cycle ``p + 7``. The delay line sets it in cycle ``p - 2``, the
+cycle after the pairing (7.2), so the switching pair always counts. In
+the first cycle after either switch the registered copy still holds the
+old mode, and an error that leaves the error detector in that cycle is
+judged by it.
 
 5.4 Loop filters
 ----------------
@@ -491,14 +510,14 @@ The error signs are such that positive gains close a stable loop.
 
 The filter takes three cycles from error to correction. In the cycle in
 which the error leaves the error detector, the gains of the set that
-matches the mode are read and the error is multiplied by each byte of
-``kp`` and ``ki``. The second cycle adds the halves. The third reads the
-shifts of the same set and registers the correction and ``iterm``, which
-load only for a valid error, so ``timing_adjust`` holds its value between
-corrections. The integrator takes ``iterm`` at the end of the cycle in
-which the correction is output, at the same edge as ``theta`` takes the
-correction. ``carrier_frequency`` and ``timing_frequency`` are the
-integrators.
+matches the registered mode are read and the error is multiplied by each
+byte of ``kp`` and ``ki``. The second cycle adds the halves. The third
+reads the shifts of the same set and registers the correction and
+``iterm``, which load only for a valid error, so ``timing_adjust`` holds
+its value between corrections. The integrator takes ``iterm`` at the end
+of the cycle in which the correction is output, at the same edge as
+``theta`` takes the correction. ``carrier_frequency`` and
+``timing_frequency`` are the integrators.
 
 The carrier loop forms its code-aided term as
 ``wrap32((e * Dk) << ki_shift)``, with ``Dk = D * ki`` (25 bits) from the
@@ -727,9 +746,12 @@ start. While it is high the front end issues no symbol and the sample
 input's ``tready`` is low, so samples that arrive during a flush wait at
 the port and every accepted sample still reaches the detector after it.
 The first 16 cycles of ``flush_busy`` drain the symbols already issued,
-which reach the detector 9 cycles after issue. From the 17th cycle a dummy
-symbol (``y0 = y1 = 0``, dummy flag set) enters the detector in every
-cycle. A real symbol that still arrived would take the place of the dummy.
+which reach the detector 11 cycles after issue. A symbol can still issue
+in the cycle in which the flush starts, so the last one reaches the
+detector in the 11th cycle of ``flush_busy``, five cycles before the drain
+ends. From the 17th cycle a dummy symbol (``y0 = y1 = 0``, dummy flag set)
+enters the detector in every cycle. A real symbol that still arrived would
+take the place of the dummy.
 
 The dummy symbols complete the block of the last real symbol and the two
 blocks after it, so that its LLR leaves the reversal buffer. In the first

@@ -73,6 +73,7 @@ export FASTROUTE_TCL          = $(HOOKS)/fastroute.tcl
 export IO_CONSTRAINTS         = $(HOOKS)/pins.tcl
 export POST_FLOORPLAN_TCL     = $(HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(HOOKS)/macros.tcl
+export TAPCELL_TCL            = $(HOOKS)/rows.tcl
 export PDN_TCL                = $(HOOKS)/pdn.tcl
 
 # ----------------------------------------------------------------------------
@@ -86,11 +87,13 @@ export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the clock nets too
+# The Liberty fanout limit of 8 binds the clock nets too. The trunk hook
+# passes these to the tree builder itself.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HOOKS)/cts.tcl
 export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
@@ -101,6 +104,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(HOOKS)/global_route.tcl
+
+# The flow's own antenna pass has no ratio margin, so the hook replaces it
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL  = $(HOOKS)/antennas.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -28,13 +28,16 @@ check-placed: place
 # ----------------------------------------------------------------------------
 
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
+# The sign-off command judges every check it has; the project's own scripts
+# cover scan shift, the four-state reset check and the clock tree limits.
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+	$(MAKE) --no-print-directory scan-sim reset-xcheck scan-sim-bad reset-xcheck-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -163,9 +163,10 @@ class CarrierTimingRecovery:
         self.reset()
 
     def reset(self):
-        # Carrier NCO
+        # Carrier NCO, and the quarter of the symbol in the derotator input
         self.phase = 0
         self.coefficients = [(0, 0)] * self.table_depth
+        self.quarter = 0
 
         # Derotator
         self.rotation1 = (0, [(0, 0)] * 4)
@@ -194,7 +195,8 @@ class CarrierTimingRecovery:
         self.pair6 = (0, 0, 0, [0] * 2)
         self.pair7 = (0, 0, 0, 0, 0)
 
-        # Error detectors
+        # Mode register and error detectors
+        self.mode = 0
         self.delayed = [(0, 0)] * 3
         self.tentative_error = (0, 0, 0)
         self.code_aided_error = (0, 0, 0, 0)
@@ -228,8 +230,11 @@ class CarrierTimingRecovery:
         # Derotator
         # --------------------------------------------------------------------
 
+        # The quarter is registered from the write pointer and valid of the
+        # cycle before, which give the pointer of this cycle
         cosine, sine = self.coefficients[-1]
-        c, s = rotated(cosine, sine, x["symbol_index"])
+        c, s = rotated(cosine, sine, self.quarter)
+        quarter = (x["symbol_index"] + x["symbol_valid"]) & 3
         rotation1 = (x["symbol_valid"], [
             term_stage1(x["z0_i"], x["z0_q"], c, s),
             term_stage1(x["z0_q"], x["z0_i"], c, -s),
@@ -335,8 +340,8 @@ class CarrierTimingRecovery:
                             sat(rnd(-timing_product, 7), 12),
                             (age_high << 8) + age_low)
 
-        # An error of the other source is dropped here
-        if x["code_aided_mode"]:
+        # An error whose source differs from the registered mode is dropped
+        if self.mode:
             error_valid, carrier_error, timing_error, age_gain = self.code_aided_error
         else:
             error_valid, carrier_error, timing_error = self.tentative_error
@@ -358,15 +363,17 @@ class CarrierTimingRecovery:
         # Loop filters and register update
         # --------------------------------------------------------------------
 
-        self.carrier_filter.clock(error_valid, x["code_aided_mode"], carrier_error, age_gain,
+        self.carrier_filter.clock(error_valid, self.mode, carrier_error, age_gain,
                                   x["carrier_tentative_gains"], x["carrier_code_aided_gains"],
                                   x["carrier_shifts"])
-        self.timing_filter.clock(error_valid, x["code_aided_mode"], timing_error, 0,
+        self.timing_filter.clock(error_valid, self.mode, timing_error, 0,
                                  x["timing_tentative_gains"], x["timing_code_aided_gains"],
                                  x["timing_shifts"])
 
         self.phase = phase
         self.coefficients = coefficients
+        self.quarter = quarter
+        self.mode = x["code_aided_mode"]
         self.rotation1 = rotation1
         self.rotation2 = rotation2
         self.detector_valid = valid3

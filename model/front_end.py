@@ -53,7 +53,9 @@ class FrontEnd:
         self.correction = 0
 
         self.coefficients = None
+        self.p_halves = None
         self.products = None
+        self.r_halves = None
         self.interpolants = None
         self.history = [(0, 0)] * (self.window_entries - 2)
         self.window = None
@@ -136,21 +138,37 @@ class FrontEnd:
             self.history = window[:self.window_entries - 2]
         self.window = window
 
-        # Farrow, second multiply
+        # Farrow, second product: sum of its halves
         interpolants = None
-        if self.products is not None:
-            mu, pairs = self.products
+        if self.r_halves is not None:
             interpolants = []
-            for (q_i, x_i), (q_q, x_q) in pairs:
-                interpolants.append((rnd(q_i * mu + 512 * x_i, 7), rnd(q_q * mu + 512 * x_q, 7)))
+            for (low_i, high_i, x_i), (low_q, high_q, x_q) in self.r_halves:
+                interpolants.append((rnd((high_i << 4) + low_i + 512 * x_i, 7),
+                                     rnd((high_q << 4) + low_q + 512 * x_q, 7)))
         self.interpolants = interpolants
 
-        # Farrow, first multiply
+        # Farrow, second product: q times each half of mu
+        r_halves = None
+        if self.products is not None:
+            mu, pairs = self.products
+            r_halves = [tuple((q * (mu & 15), q * (mu >> 4), x) for q, x in pair) for pair in pairs]
+        self.r_halves = r_halves
+
+        # Farrow, first product: q from the sum of its halves
         products = None
+        if self.p_halves is not None:
+            mu, pairs = self.p_halves
+            products = (mu, [tuple((rnd((high << 4) + low, 8) + c1, x) for low, high, c1, x in pair)
+                             for pair in pairs])
+        self.products = products
+
+        # Farrow, first product: c2 times each half of mu
+        p_halves = None
         if self.coefficients is not None:
             mu, pairs = self.coefficients
-            products = (mu, [tuple((rnd(c2 * mu, 8) + c1, x) for c2, c1, x in pair) for pair in pairs])
-        self.products = products
+            p_halves = (mu, [tuple((c2 * (mu & 15), c2 * (mu >> 4), c1, x) for c2, c1, x in pair)
+                             for pair in pairs])
+        self.p_halves = p_halves
 
         # Farrow coefficients from the five held samples
         coefficients = None

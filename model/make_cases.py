@@ -113,6 +113,9 @@ class Case:
         self.soft_policy = decision_directed()
         self.expect_age = None
         self.expect_all_llrs = False
+        self.bits = None
+        self.place = None
+        self.verify = None
         self.reset_axil(START_HIGH, AXIL_RESET_END - START_HIGH)
         self.write(AXIL_RESET_END, CONTROL, ENABLE)
         self.reset_core(CORE_RESET[0], CORE_RESET[1] - CORE_RESET[0])
@@ -140,9 +143,16 @@ class Case:
         for c in range(start, stop):
             self.sample_valid[c] = 1 if pattern is None else pattern(c)
 
+    def stop_samples(self, start, stop=None):
+        self.samples(start, stop, pattern=lambda c: 0)
+
     def stall_decoder(self, start, length):
         for c in range(start, min(start + length, self.cycles)):
             self.llr_ready[c] = 0
+
+    def decoder_ready(self, start, stop, pattern=None):
+        for c in range(start, min(stop, self.cycles)):
+            self.llr_ready[c] = 1 if pattern is None else pattern(c)
 
     # AXI4-Lite requests
     def write(self, cycle, address, data, strb=0xF, wait=0, address_first=False):
@@ -702,21 +712,178 @@ def registers():
 # Generation
 # ----------------------------------------------------------------------------
 
-class Counter:
-    """Probe that counts real symbols and records the pairing ages."""
+FIFO_DEPTH = 16
+INDEX_MASK = 0x3FF
+BLOCK = 64
+PAIR_DELAY = 4
 
-    def __init__(self):
+
+class Flush:
+    def __init__(self, start):
+        self.start = start
+        self.stop = None
+        self.offered = 0
+        self.ready = 0
+        self.last_position = None
+
+    def length(self):
+        return self.stop - self.start
+
+
+class Monitor:
+    """Probe that watches the model's ports and its pairing in every cycle.
+
+    It counts real symbols and records pairing ages, holds the LLR port to
+    the AXI4-Stream rule outside the core reset, keeps its own account of
+    the entry index of every LLR from the FIFO rules, and checks that every
+    pair sent to the code-aided derotator carries the entry of the LLR that
+    its soft symbol answers.
+    """
+
+    def __init__(self, case):
+        self.name = case.name
         self.symbols = 0
         self.ages = []
         self.delay_drops = 0
 
+        # LLR port and FIFO account
+        self.offered = None
+        self.fifo = []
+        self.arrivals = 0
+        self.accepted = []
+        self.dropped = None
+        self.overflows = []
+
+        # Soft symbols and pairs
+        self.soft_next = 0
+        self.soft_cycles = {}
+        self.pairs = []
+
+        # Data path, mode and flushes
+        self.enabled = []
+        self.mode = []
+        self.flushes = []
+        self.since_restart = 0
+        self.busy = 0
+
+    def fail(self, cycle, message):
+        raise SystemExit("make_cases: %s, cycle %d: %s" % (self.name, cycle, message))
+
     def __call__(self, cycle, model, inputs, outputs, result):
-        if model.recovery.outputs()["detector_valid"]:
-            self.symbols += 1
+        levels = model.resets()
+        running = levels["rst_n"]
+        core_running = levels["core_reset_n"]
+        recovery = model.recovery.outputs()
+        detector = model.detector.outputs()
         line = model.delay_line.outputs()
+        llr = model.llr_output.outputs()
+
+        if recovery["detector_valid"]:
+            self.symbols += 1
         if line["pair_valid"]:
             self.ages.append(line["pair_age"])
         self.delay_drops += line["delay_drop_event"]
+
+        # A beat that was offered and not taken stays, outside the core reset
+        tvalid = outputs["m_axis_llr_tvalid"]
+        tdata = outputs["m_axis_llr_tdata"]
+        tready = inputs["m_axis_llr_tready"]
+        if self.offered is not None and core_running:
+            if not tvalid:
+                self.fail(cycle, "m_axis_llr_tvalid fell without a handshake")
+            if tdata != self.offered:
+                self.fail(cycle, "m_axis_llr_tdata changed while waiting for tready")
+        self.offered = tdata if tvalid and not tready else None
+
+        # FIFO account by entry index
+        if not core_running:
+            self.fifo = []
+            self.arrivals = 0
+        elif not running:
+            self.fifo = self.fifo[:1]
+            self.arrivals = 0
+        if bool(self.fifo) != bool(tvalid):
+            self.fail(cycle, "the LLR FIFO account disagrees with tvalid")
+        if llr["llr_dropped"] != (self.dropped is not None) or (
+                self.dropped is not None and llr["llr_dropped_index"] != self.dropped):
+            self.fail(cycle, "the LLR FIFO account disagrees with the dropped LLRs")
+        self.dropped = None
+        held = len(self.fifo)
+        if tvalid and tready:
+            self.accepted.append(self.fifo.pop(0))
+        if running and detector["llr_valid"]:
+            index = self.arrivals
+            self.arrivals = (self.arrivals + 1) & INDEX_MASK
+            if held == FIFO_DEPTH:
+                self.dropped = index
+            else:
+                self.fifo.append(index)
+
+        # A drop that needs a fifth run
+        queue = model.delay_line
+        if running and llr["llr_dropped"] and not queue.restart_pending:
+            tail = queue.run_end[(queue.run_head + queue.run_count - 1) % len(queue.run_end)]
+            extend = queue.run_count != 0 and llr["llr_dropped_index"] == tail
+            if not extend and queue.run_count == len(queue.run_end):
+                self.overflows.append(cycle)
+
+        # Soft symbols, numbered by the LLR they answer
+        if not inputs["rst_core_n"]:
+            self.soft_next = len(result.llrs)
+        if inputs["s_axis_soft_tvalid"] and outputs["s_axis_soft_tready"]:
+            if inputs["s_axis_soft_tdata"] != result.soft[self.soft_next] & 0xFF:
+                self.fail(cycle, "soft symbol %d is not the one offered" % self.soft_next)
+            self.soft_cycles[cycle] = self.soft_next
+            self.soft_next += 1
+
+        # Every sent pair must carry the entry of its soft symbol's LLR
+        if line["pair_valid"]:
+            number = self.soft_cycles.get(cycle - PAIR_DELAY)
+            if number is None:
+                self.fail(cycle, "pair without a soft symbol %d cycles before" % PAIR_DELAY)
+            entry = self.accepted[number]
+            if line["pair_index"] != entry or line["pair_soft"] != result.soft[number]:
+                self.fail(cycle, "soft symbol %d of entry %d is paired with entry %d" % (
+                    number, entry, line["pair_index"]))
+            self.pairs.append((cycle, number, entry))
+
+        self.enabled.append(running)
+        self.mode.append(line["code_aided_mode"])
+
+        # Flushes, with the block position of the last real symbol before each
+        busy = detector["flush_busy"]
+        if busy and not self.busy:
+            self.flushes.append(Flush(cycle))
+        if busy:
+            flush = self.flushes[-1]
+            flush.offered += inputs["s_axis_sample_tvalid"]
+            flush.ready += outputs["s_axis_sample_tready"]
+        elif self.busy:
+            flush = self.flushes[-1]
+            flush.stop = cycle
+            if self.since_restart:
+                flush.last_position = (self.since_restart - 1) % BLOCK
+            self.since_restart = 0
+        if not running:
+            self.since_restart = 0
+        elif recovery["detector_valid"]:
+            self.since_restart += 1
+        self.busy = busy
+
+    def flush_after(self, cycle):
+        for flush in self.flushes:
+            if flush.start >= cycle:
+                return flush
+        return None
+
+    def first(self, trace, cycle, value=1):
+        for c in range(cycle, len(trace)):
+            if trace[c] == value:
+                return c
+        return None
+
+    def pairs_after(self, cycle):
+        return [pair for pair in self.pairs if pair[0] >= cycle]
 
 
 def summary(case, result, extra=""):
@@ -750,9 +917,9 @@ def calibrate(case):
     by the difference.
     """
     for _ in range(4):
-        counter = Counter()
-        simulate(case, SwordfishDemod(), counter)
-        settled = counter.ages[64:]
+        monitor = Monitor(case)
+        simulate(case, SwordfishDemod(), monitor)
+        settled = monitor.ages[64:]
         if not settled:
             case.round_trip -= 8
             continue
@@ -767,8 +934,10 @@ def calibrate(case):
 def generate(case):
     if case.expect_age is not None:
         calibrate(case)
-    counter = Counter()
-    result = simulate(case, SwordfishDemod(), counter)
+    if case.place is not None:
+        case.place(case)
+    monitor = Monitor(case)
+    result = simulate(case, SwordfishDemod(), monitor)
     check(result.requests == len(case.requests),
           "%s issues %d of %d requests" % (case.name, result.requests, len(case.requests)))
     extra = "  R %d" % case.round_trip
@@ -782,20 +951,24 @@ def generate(case):
         extra += "  %.2f Msym/s" % (intervals * 1000.0 / (span * PERIOD_NS))
 
     if case.expect_age is not None:
-        settled = counter.ages[64:]
+        settled = monitor.ages[64:]
         if case.expect_age <= 512:
-            check(max(settled) == case.expect_age and counter.delay_drops == 0,
+            check(max(settled) == case.expect_age and monitor.delay_drops == 0,
                   "%s pairs at ages %d to %d with %d drops" % (
-                      case.name, min(settled), max(settled), counter.delay_drops))
+                      case.name, min(settled), max(settled), monitor.delay_drops))
         else:
-            check(counter.delay_drops > 0, "%s drops no entry" % case.name)
+            check(monitor.delay_drops > 0, "%s drops no entry" % case.name)
         extra += "  ages %d..%d, %d delay drops" % (
-            min(settled or [0]), max(settled or [0]), counter.delay_drops)
+            min(settled or [0]), max(settled or [0]), monitor.delay_drops)
 
     if case.expect_all_llrs:
-        check(len(result.llrs) == counter.symbols,
-              "%s: %d symbols but %d LLRs" % (case.name, counter.symbols, len(result.llrs)))
-        extra += "  all %d symbols out" % counter.symbols
+        check(len(result.llrs) == monitor.symbols,
+              "%s: %d symbols but %d LLRs" % (case.name, monitor.symbols, len(result.llrs)))
+        extra += "  all %d symbols out" % monitor.symbols
+
+    if case.verify is not None:
+        extra += case.verify(case, result, monitor)
+    extra += "  %d pairs checked" % len(monitor.pairs)
 
     write_case(case, result)
     summary(case, result, extra)
@@ -808,7 +981,7 @@ def generate_candidates(case):
     streams = []
     results = []
     for latency in CANDIDATE_LATENCIES:
-        result = simulate(case, SwordfishDemod(carrier_loop_cycles=latency))
+        result = simulate(case, SwordfishDemod(carrier_loop_cycles=latency), Monitor(case))
         streams.append(result.llrs)
         results.append(result)
     longest = max(results, key=lambda r: len(r.soft))

@@ -148,21 +148,93 @@ class Stimulus:
 
 
 # ----------------------------------------------------------------------------
+# Mode switches
+# ----------------------------------------------------------------------------
+
+# The vectors open with a fixed sequence of mode changes. The mode rises two
+# cycles before the pair that set it reaches the pair register and falls in
+# the cycle after a fallback cause, as the delay line drives it. Decisions
+# and pairs are placed on both sides of each change, including the cycle in
+# which the port has changed and the registered copy has not. From cycle 220
+# the two sources alternate, so that every short pulse of the mode shows.
+MODE_CYCLES = 400
+SWITCH_RISE = 60
+SWITCH_PAIR = 62
+FALLBACK = 140
+
+
+def mode_switch_stimulus(seed):
+    rng = random.Random(seed)
+    code_aided = set(range(SWITCH_RISE, FALLBACK)) | {250} | set(range(270, 280)) | set(range(281, 301))
+    decisions = set(range(10, 81)) | {FALLBACK - 1, FALLBACK} | set(range(165, 200)) | set(range(220, 321, 2))
+    pairs = (set(range(SWITCH_PAIR, 151)) - {FALLBACK - 8}) | set(range(220, 321, 2))
+    sequence = []
+    for cycle in range(MODE_CYCLES):
+        x = {
+            "rst_n": int(cycle >= 4),
+            "symbol_valid": int(cycle >= 4),
+            "symbol_index": max(cycle - 4, 0) & 0x3FF,
+            "decision_valid": int(cycle in decisions),
+            "decision": rng.getrandbits(1),
+            "pair_valid": int(cycle in pairs),
+            "pair_soft": rng.choice([-128, 127, rng.randrange(1, 128)]),
+            "pair_age": rng.randrange(1, 513),
+            "pair_index": rng.getrandbits(10),
+            "code_aided_mode": int(cycle in code_aided),
+            "carrier_tentative_gains": 0x000C_1800,
+            "carrier_code_aided_gains": 0x000C_1800,
+            "timing_tentative_gains": 0x0017_9000,
+            "timing_code_aided_gains": 0x0017_9000,
+            "carrier_shifts": 0,
+            "timing_shifts": 0,
+            "lock_config": 0x00C8_0080,
+        }
+        for name in ("z0_i", "z0_q", "z1_i", "z1_q", "zd_i", "zd_q",
+                     "pair_z0_i", "pair_z0_q", "pair_zd_i", "pair_zd_q"):
+            x[name] = sample(rng, 300.0)
+        sequence.append(x)
+    return sequence
+
+
+def check_mode_rule(sequence, outputs):
+    """An error reaches the filters when its source matches the registered
+    mode in the cycle in which it leaves the error detector. A tentative error
+    leaves one cycle after its decision, a code-aided one eight cycles after
+    its pair, and its correction is valid three cycles later."""
+    failures = []
+    dropped = 0
+    for cycle in range(12, len(sequence) - 3):
+        mode = sequence[cycle - 1]["code_aided_mode"]
+        code_aided = sequence[cycle - 8]["pair_valid"]
+        tentative = sequence[cycle - 1]["decision_valid"]
+        accepted = code_aided if mode else tentative
+        dropped += (tentative if mode else code_aided)
+        if outputs[cycle + 3]["timing_adjust_valid"] != accepted:
+            failures.append(cycle)
+    switching_pair = outputs[SWITCH_PAIR + 11]["timing_adjust_valid"]
+    return failures, dropped, switching_pair
+
+
+# ----------------------------------------------------------------------------
 # Vector file and bench
 # ----------------------------------------------------------------------------
 
 def write_vectors(path, cycles, seed):
     model = CarrierTimingRecovery()
     stimulus = Stimulus(seed)
+    sequence = mode_switch_stimulus(seed)
+    mode_outputs = []
     counts = {"adjust": 0, "lock_changes": 0, "saturated": 0}
     previous_lock = (0, 0)
     with open(path, "w") as handle:
         handle.write("%08x\n" % cycles)
-        for _ in range(cycles):
-            x = stimulus.next()
+        for cycle in range(cycles):
+            x = sequence[cycle] if cycle < len(sequence) else stimulus.next()
             if not x["rst_n"]:
                 model.reset()
             y = model.outputs()
+            if cycle < len(sequence):
+                mode_outputs.append(y)
             model.clock(x)
             words = [x[name] & 0xFFFFFFFF for name in INPUTS]
             words += [y[name] & 0xFFFFFFFF for name in OUTPUTS]
@@ -172,6 +244,7 @@ def write_vectors(path, cycles, seed):
             counts["lock_changes"] += lock != previous_lock
             previous_lock = lock
             counts["saturated"] += abs(y["carrier_frequency"]) >= 0x7FFF_FFFF
+    counts["mode"] = check_mode_rule(sequence, mode_outputs)
     return counts
 
 
@@ -198,11 +271,18 @@ def main():
     parser.add_argument("--vectors-only", action="store_true")
     args = parser.parse_args()
 
+    if args.cycles < MODE_CYCLES:
+        parser.error("--cycles must be at least %d" % MODE_CYCLES)
     os.makedirs(BUILD, exist_ok=True)
     vectors = os.path.join(BUILD, "carrier_timing_recovery_%d.hex" % args.seed)
     counts = write_vectors(vectors, args.cycles, args.seed)
     print("vectors %s: %d cycles, %d corrections, %d lock changes, %d cycles with f_c saturated"
           % (vectors, args.cycles, counts["adjust"], counts["lock_changes"], counts["saturated"]))
+    failures, dropped, switching_pair = counts["mode"]
+    print("mode switches: switching pair %s, %d errors of the other source dropped, %d cycles against the rule"
+          % ("counted" if switching_pair else "lost", dropped, len(failures)))
+    if failures or not switching_pair:
+        return 1
     if args.vectors_only:
         return 0
     return run_bench(vectors)

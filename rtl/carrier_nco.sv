@@ -6,14 +6,14 @@ module carrier_nco (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               symbol_valid,
+  input  logic [1:0]         symbol_quarter,
   input  logic signed [31:0] frequency,
   input  logic               adjust_valid,
   input  logic signed [31:0] adjust,
   output logic [31:0]        phase,
-  output logic signed [9:0]  cosine,
-  output logic signed [9:0]  sine,
-  output logic signed [9:0]  cosine_negated,
-  output logic signed [9:0]  sine_negated
+  output logic signed [9:0]  rotated_cosine,
+  output logic signed [9:0]  rotated_sine,
+  output logic signed [9:0]  rotated_sine_negated
 );
 
   // --------------------------------------------------------------------------
@@ -49,19 +49,56 @@ module carrier_nco (
     .cosine  (table_cosine)
   );
 
-  // Placed beside the derotator multipliers. The negations are formed here
-  // so that the derotator's quarter turn is a plain select.
+  // The register holds the coefficients already turned for the symbol that
+  // enters the derotator in the next cycle, so that the multipliers take
+  // them without a select. The write pointer advances with every real
+  // symbol, so that symbol's quarter is this cycle's pointer plus its valid,
+  // and the pointer has the whole cycle to cross from the delay line.
+  logic [1:0]        next_quarter;
+  logic signed [9:0] cosine_negated;
+  logic signed [9:0] sine_negated;
+  logic signed [9:0] c;
+  logic signed [9:0] s;
+  logic signed [9:0] s_negated;
+
+  assign next_quarter   = symbol_quarter + {1'b0, symbol_valid};
+  assign cosine_negated = -table_cosine;
+  assign sine_negated   = -table_sine;
+
+  always_comb begin
+    case (next_quarter)
+      2'd0: begin
+        c         = table_cosine;
+        s         = table_sine;
+        s_negated = sine_negated;
+      end
+      2'd1: begin
+        c         = sine_negated;
+        s         = table_cosine;
+        s_negated = cosine_negated;
+      end
+      2'd2: begin
+        c         = cosine_negated;
+        s         = sine_negated;
+        s_negated = table_sine;
+      end
+      default: begin
+        c         = table_sine;
+        s         = cosine_negated;
+        s_negated = table_cosine;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine         <= '0;
-      sine           <= '0;
-      cosine_negated <= '0;
-      sine_negated   <= '0;
+      rotated_cosine       <= '0;
+      rotated_sine         <= '0;
+      rotated_sine_negated <= '0;
     end else begin
-      cosine         <= table_cosine;
-      sine           <= table_sine;
-      cosine_negated <= -table_cosine;
-      sine_negated   <= -table_sine;
+      rotated_cosine       <= c;
+      rotated_sine         <= s;
+      rotated_sine_negated <= s_negated;
     end
   end
 

@@ -60,23 +60,22 @@ module carrier_timing_recovery (
   logic               carrier_adjust_valid;
   logic [31:0]        carrier_adjust;
   logic [31:0]        carrier_phase;
-  logic signed [9:0]  cosine;
-  logic signed [9:0]  sine;
-  logic signed [9:0]  cosine_negated;
-  logic signed [9:0]  sine_negated;
+  logic signed [9:0]  rotated_cosine;
+  logic signed [9:0]  rotated_sine;
+  logic signed [9:0]  rotated_sine_negated;
 
   carrier_nco u_carrier_nco (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .symbol_valid   (symbol_valid),
-    .frequency      (carrier_frequency),
-    .adjust_valid   (carrier_adjust_valid),
-    .adjust         (carrier_adjust),
-    .phase          (carrier_phase),
-    .cosine         (cosine),
-    .sine           (sine),
-    .cosine_negated (cosine_negated),
-    .sine_negated   (sine_negated)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .symbol_valid         (symbol_valid),
+    .symbol_quarter       (symbol_index[1:0]),
+    .frequency            (carrier_frequency),
+    .adjust_valid         (carrier_adjust_valid),
+    .adjust               (carrier_adjust),
+    .phase                (carrier_phase),
+    .rotated_cosine       (rotated_cosine),
+    .rotated_sine         (rotated_sine),
+    .rotated_sine_negated (rotated_sine_negated)
   );
 
   // --------------------------------------------------------------------------
@@ -87,25 +86,23 @@ module carrier_timing_recovery (
   logic signed [11:0] wd_i;
 
   derotator u_derotator (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .symbol_valid   (symbol_valid),
-    .symbol_quarter (symbol_index[1:0]),
-    .z0_i           (z0_i),
-    .z0_q           (z0_q),
-    .z1_i           (z1_i),
-    .z1_q           (z1_q),
-    .zd_i           (zd_i),
-    .zd_q           (zd_q),
-    .cosine         (cosine),
-    .sine           (sine),
-    .cosine_negated (cosine_negated),
-    .sine_negated   (sine_negated),
-    .valid          (detector_valid),
-    .w0_i           (detector_y0),
-    .w0_q           (w0_q),
-    .w1_q           (detector_w1_q),
-    .wd_i           (wd_i)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .symbol_valid         (symbol_valid),
+    .z0_i                 (z0_i),
+    .z0_q                 (z0_q),
+    .z1_i                 (z1_i),
+    .z1_q                 (z1_q),
+    .zd_i                 (zd_i),
+    .zd_q                 (zd_q),
+    .rotated_cosine       (rotated_cosine),
+    .rotated_sine         (rotated_sine),
+    .rotated_sine_negated (rotated_sine_negated),
+    .valid                (detector_valid),
+    .w0_i                 (detector_y0),
+    .w0_q                 (w0_q),
+    .w1_q                 (detector_w1_q),
+    .wd_i                 (wd_i)
   );
 
   lock_detector u_lock_detector (
@@ -154,6 +151,22 @@ module carrier_timing_recovery (
   );
 
   // --------------------------------------------------------------------------
+  // Mode register
+  // --------------------------------------------------------------------------
+
+  // The mode comes from the delay line across the block. It is registered on
+  // arrival, and the source check and both gain selects use this copy alone.
+  logic code_aided_mode_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_aided_mode_q <= 1'b0;
+    end else begin
+      code_aided_mode_q <= code_aided_mode;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Error detectors
   // --------------------------------------------------------------------------
 
@@ -174,7 +187,7 @@ module carrier_timing_recovery (
     .timing_product  (timing_product),
     .age_gain_low    (age_gain_low),
     .age_gain_high   (age_gain_high),
-    .code_aided_mode (code_aided_mode),
+    .code_aided_mode (code_aided_mode_q),
     .error_valid     (error_valid),
     .carrier_error   (carrier_error),
     .timing_error    (timing_error),
@@ -190,7 +203,7 @@ module carrier_timing_recovery (
     .rst_n            (rst_n),
     .scan_enable      (scan_enable),
     .error_valid      (error_valid),
-    .code_aided       (code_aided_mode),
+    .code_aided       (code_aided_mode_q),
     .error            (carrier_error),
     .age_gain         (age_gain),
     .tentative_gains  (carrier_tentative_gains),
@@ -207,7 +220,7 @@ module carrier_timing_recovery (
     .rst_n            (rst_n),
     .scan_enable      (scan_enable),
     .error_valid      (error_valid),
-    .code_aided       (code_aided_mode),
+    .code_aided       (code_aided_mode_q),
     .error            (timing_error),
     .age_gain         (25'd0),
     .tentative_gains  (timing_tentative_gains),

@@ -6,56 +6,21 @@ module derotator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               symbol_valid,
-  input  logic [1:0]         symbol_quarter,
   input  logic signed [11:0] z0_i,
   input  logic signed [11:0] z0_q,
   input  logic signed [11:0] z1_i,
   input  logic signed [11:0] z1_q,
   input  logic signed [11:0] zd_i,
   input  logic signed [11:0] zd_q,
-  input  logic signed [9:0]  cosine,
-  input  logic signed [9:0]  sine,
-  input  logic signed [9:0]  cosine_negated,
-  input  logic signed [9:0]  sine_negated,
+  input  logic signed [9:0]  rotated_cosine,
+  input  logic signed [9:0]  rotated_sine,
+  input  logic signed [9:0]  rotated_sine_negated,
   output logic               valid,
   output logic signed [11:0] w0_i,
   output logic signed [11:0] w0_q,
   output logic signed [11:0] w1_q,
   output logic signed [11:0] wd_i
 );
-
-  // --------------------------------------------------------------------------
-  // Quarter turn
-  // --------------------------------------------------------------------------
-
-  logic signed [9:0] c;
-  logic signed [9:0] s;
-  logic signed [9:0] s_negated;
-
-  always_comb begin
-    case (symbol_quarter)
-      2'd0: begin
-        c         = cosine;
-        s         = sine;
-        s_negated = sine_negated;
-      end
-      2'd1: begin
-        c         = sine_negated;
-        s         = cosine;
-        s_negated = cosine_negated;
-      end
-      2'd2: begin
-        c         = cosine_negated;
-        s         = sine_negated;
-        s_negated = sine;
-      end
-      default: begin
-        c         = sine;
-        s         = cosine_negated;
-        s_negated = cosine;
-      end
-    endcase
-  end
 
   // --------------------------------------------------------------------------
   // Products
@@ -71,8 +36,8 @@ module derotator (
     .rst_n (rst_n),
     .a     (z0_i),
     .b     (z0_q),
-    .x     (c),
-    .y     (s),
+    .x     (rotated_cosine),
+    .y     (rotated_sine),
     .sum   (w0_i_sum)
   );
 
@@ -81,8 +46,8 @@ module derotator (
     .rst_n (rst_n),
     .a     (z0_q),
     .b     (z0_i),
-    .x     (c),
-    .y     (s_negated),
+    .x     (rotated_cosine),
+    .y     (rotated_sine_negated),
     .sum   (w0_q_sum)
   );
 
@@ -91,8 +56,8 @@ module derotator (
     .rst_n (rst_n),
     .a     (z1_q),
     .b     (z1_i),
-    .x     (c),
-    .y     (s_negated),
+    .x     (rotated_cosine),
+    .y     (rotated_sine_negated),
     .sum   (w1_q_sum)
   );
 
@@ -101,8 +66,8 @@ module derotator (
     .rst_n (rst_n),
     .a     (zd_i),
     .b     (zd_q),
-    .x     (c),
-    .y     (s),
+    .x     (rotated_cosine),
+    .y     (rotated_sine),
     .sum   (wd_i_sum)
   );
 

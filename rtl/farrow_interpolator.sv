@@ -24,18 +24,30 @@ module farrow_interpolator (
 
   logic                valid_1;
   logic                valid_2;
+  logic                valid_3;
+  logic                valid_4;
   logic                coefficient_clk;
-  logic                product_clk;
+  logic                p_clk;
+  logic                q_clk;
+  logic                r_clk;
   logic                level_clk;
 
   logic [7:0]          mu_1;
   logic [7:0]          mu_2;
+  logic [7:0]          mu_3;
   logic signed [11:0]  c2_1 [LANES];
   logic signed [12:0]  c1_1 [LANES];
   logic signed [9:0]   centre_1 [LANES];
-  logic signed [13:0]  q_2 [LANES];
+  logic signed [11:0]  p_low_2 [LANES];
+  logic signed [15:0]  p_high_2 [LANES];
+  logic signed [12:0]  c1_2 [LANES];
   logic signed [9:0]   centre_2 [LANES];
-  logic signed [14:0]  level_3 [LANES];
+  logic signed [13:0]  q_3 [LANES];
+  logic signed [9:0]   centre_3 [LANES];
+  logic signed [13:0]  r_low_4 [LANES];
+  logic signed [17:0]  r_high_4 [LANES];
+  logic signed [9:0]   centre_4 [LANES];
+  logic signed [14:0]  level_5 [LANES];
   logic signed [11:0]  interpolant [LANES];
 
   // --------------------------------------------------------------------------
@@ -46,11 +58,15 @@ module farrow_interpolator (
     if (!rst_n) begin
       valid_1           <= 1'b0;
       valid_2           <= 1'b0;
+      valid_3           <= 1'b0;
+      valid_4           <= 1'b0;
       interpolant_valid <= 1'b0;
     end else begin
       valid_1           <= issue;
       valid_2           <= valid_1;
-      interpolant_valid <= valid_2;
+      valid_3           <= valid_2;
+      valid_4           <= valid_3;
+      interpolant_valid <= valid_4;
     end
   end
 
@@ -61,16 +77,30 @@ module farrow_interpolator (
     .gated_clk   (coefficient_clk)
   );
 
-  clock_gate u_product_gate (
+  clock_gate u_p_gate (
     .clk         (clk),
     .enable      (valid_1),
     .test_enable (scan_enable),
-    .gated_clk   (product_clk)
+    .gated_clk   (p_clk)
+  );
+
+  clock_gate u_q_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (scan_enable),
+    .gated_clk   (q_clk)
+  );
+
+  clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (valid_3),
+    .test_enable (scan_enable),
+    .gated_clk   (r_clk)
   );
 
   clock_gate u_level_gate (
     .clk         (clk),
-    .enable      (valid_2),
+    .enable      (valid_4),
     .test_enable (scan_enable),
     .gated_clk   (level_clk)
   );
@@ -87,11 +117,19 @@ module farrow_interpolator (
     end
   end
 
-  always_ff @(posedge product_clk or negedge rst_n) begin
+  always_ff @(posedge p_clk or negedge rst_n) begin
     if (!rst_n) begin
       mu_2 <= '0;
     end else begin
       mu_2 <= mu_1;
+    end
+  end
+
+  always_ff @(posedge q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu_3 <= '0;
+    end else begin
+      mu_3 <= mu_2;
     end
   end
 
@@ -105,8 +143,12 @@ module farrow_interpolator (
     logic signed [9:0]  x [4];
     logic signed [11:0] c2;
     logic signed [12:0] c1;
-    logic signed [21:0] product_sum;
-    logic signed [22:0] level_sum;
+    logic signed [15:0] p_low;
+    logic signed [15:0] p_high;
+    logic signed [17:0] q_sum;
+    logic signed [17:0] r_low;
+    logic signed [17:0] r_high;
+    logic signed [18:0] level_sum;
 
     // x[m-1] .. x[m+2]
     for (genvar k = 0; k < 4; k++) begin : g_tap
@@ -133,37 +175,76 @@ module farrow_interpolator (
       end
     end
 
-    // q = rnd(c2 * mu, 8) + c1, with c1 folded in above the rounding bits
-    assign product_sum = 22'(c2_1[lane]) * $signed({14'd0, mu_1}) + (22'(c1_1[lane]) <<< 8) + 22'sd128;
+    // Each product by mu is split over two stages, the partial products by
+    // the halves of mu and then their sum. The four low bits of the low half
+    // never carry into the sum, since every other term is a multiple of 16,
+    // so they are dropped and the sums are formed in sixteenths.
 
-    always_ff @(posedge product_clk or negedge rst_n) begin
+    // p = c2 * mu, partial products
+    assign p_low  = 16'(c2_1[lane]) * $signed({12'd0, mu_1[3:0]});
+    assign p_high = 16'(c2_1[lane]) * $signed({12'd0, mu_1[7:4]});
+
+    always_ff @(posedge p_clk or negedge rst_n) begin
       if (!rst_n) begin
-        q_2[lane]      <= '0;
+        p_low_2[lane]  <= '0;
+        p_high_2[lane] <= '0;
+        c1_2[lane]     <= '0;
         centre_2[lane] <= '0;
       end else begin
-        q_2[lane]      <= product_sum[21:8];
+        p_low_2[lane]  <= p_low[15:4];
+        p_high_2[lane] <= p_high;
+        c1_2[lane]     <= c1_1[lane];
         centre_2[lane] <= centre_1[lane];
       end
     end
 
-    // rnd(q * mu + 512 * x[m], 7), saturated when it leaves the stage
-    assign level_sum = 23'(q_2[lane]) * $signed({15'd0, mu_2}) + (23'(centre_2[lane]) <<< 9) + 23'sd64;
+    // q = rnd(p, 8) + c1
+    assign q_sum = 18'(p_high_2[lane]) + 18'(p_low_2[lane]) + (18'(c1_2[lane]) <<< 4) + 18'sd8;
+
+    always_ff @(posedge q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        q_3[lane]      <= '0;
+        centre_3[lane] <= '0;
+      end else begin
+        q_3[lane]      <= q_sum[17:4];
+        centre_3[lane] <= centre_2[lane];
+      end
+    end
+
+    // r = q * mu, partial products
+    assign r_low  = 18'(q_3[lane]) * $signed({14'd0, mu_3[3:0]});
+    assign r_high = 18'(q_3[lane]) * $signed({14'd0, mu_3[7:4]});
+
+    always_ff @(posedge r_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r_low_4[lane]  <= '0;
+        r_high_4[lane] <= '0;
+        centre_4[lane] <= '0;
+      end else begin
+        r_low_4[lane]  <= r_low[17:4];
+        r_high_4[lane] <= r_high;
+        centre_4[lane] <= centre_3[lane];
+      end
+    end
+
+    // rnd(r + 512 * x[m], 7), saturated when it leaves the stage
+    assign level_sum = 19'(r_high_4[lane]) + 19'(r_low_4[lane]) + (19'(centre_4[lane]) <<< 5) + 19'sd4;
 
     always_ff @(posedge level_clk or negedge rst_n) begin
       if (!rst_n) begin
-        level_3[lane] <= '0;
+        level_5[lane] <= '0;
       end else begin
-        level_3[lane] <= level_sum[21:7];
+        level_5[lane] <= level_sum[17:3];
       end
     end
 
     always_comb begin
-      if (level_3[lane] > 15'sd2047) begin
+      if (level_5[lane] > 15'sd2047) begin
         interpolant[lane] = 12'sd2047;
-      end else if (level_3[lane] < -15'sd2048) begin
+      end else if (level_5[lane] < -15'sd2048) begin
         interpolant[lane] = -12'sd2048;
       end else begin
-        interpolant[lane] = level_3[lane][11:0];
+        interpolant[lane] = level_5[lane][11:0];
       end
     end
   end

@@ -32,17 +32,23 @@ if {[info exists ::env(SPEF)]} {
 # Sinks
 # ----------------------------------------------------------------------------
 
-# Register clock pins, and the clock pins of every macro found by its master
-set sinks [all_registers -clock_pins]
+# Register clock pins, and the clock pins of every macro found by its master.
+# The SRAM views declare their clocks as registers too, so each pin is kept
+# once by name.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {A_CLK B_CLK} {
-    lappend sinks [get_pins "[$inst getName]/$pin"]
+    set pin [get_pins "[$inst getName]/$pin"]
+    dict set sinks [get_full_name $pin] $pin
   }
 }
 
 set arrivals [dict create]
-foreach pin $sinks {
+foreach pin [dict values $sinks] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} continue
   dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]

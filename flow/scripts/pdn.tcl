@@ -25,11 +25,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # The rails rise to TopMetal1 in via stacks where the straps cross them.
-# Metal5 straps over the rows are left out of this grid, because pdngen
-# then rejects the rows beside each strap pair as unconnected (PDN-0179).
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 13.6
 
+# Metal5 straps run along the middle of a row, 0.89 um clear of both rails.
+# A strap over a rail blocks that rail's stacks to TopMetal1, and pdngen
+# then stops with PDN-0179. The offset is to the strap centre.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 35.8 -pitch 75.6 -offset 1.89
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # SRAM grid

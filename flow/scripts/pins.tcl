@@ -18,7 +18,8 @@ proc port_names {patterns} {
   return $names
 }
 
-# Pins from a start point along an edge, on a whole number of tracks
+# Pins from a start point along an edge, on a whole number of tracks. A pin
+# is centred on its location, so it is pushed inside the die edge.
 proc place_edge_pins {edge names start step} {
   set block  [ord::get_db_block]
   set die_ux [expr {[[$block getDieArea] xMax] / double([$block getDefUnits])}]
@@ -26,9 +27,9 @@ proc place_edge_pins {edge names start step} {
   set position $start
   foreach name $names {
     switch $edge {
-      west  { place_pin -pin_name $name -layer Metal3 -location [list 0.0 $position]     -pin_size {1.0 0.2} }
-      east  { place_pin -pin_name $name -layer Metal3 -location [list $die_ux $position] -pin_size {1.0 0.2} }
-      north { place_pin -pin_name $name -layer Metal2 -location [list $position $die_uy] -pin_size {0.2 1.0} }
+      west  { place_pin -pin_name $name -layer Metal3 -location [list 0.0 $position]     -pin_size {1.0 0.2} -force_to_die_boundary }
+      east  { place_pin -pin_name $name -layer Metal3 -location [list $die_ux $position] -pin_size {1.0 0.2} -force_to_die_boundary }
+      north { place_pin -pin_name $name -layer Metal2 -location [list $position $die_uy] -pin_size {0.2 1.0} -force_to_die_boundary }
     }
     set position [expr {$position + $step}]
   }

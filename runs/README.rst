@@ -1,0 +1,29 @@
+.. ===========================================================================
+.. README.rst  Implementation runs of swordfish_demod
+.. ===========================================================================
+
+====================
+swordfish-demod runs
+====================
+
+1. Runs
+=======
+
+Every run uses 8 threads and seed 7. Timing is the flow's own reading at
+the slow corner at the last stage reached, with the hold figure from its
+repair at both corners. Cell area excludes the macros (500,108 um2) and
+fill, on a core of 1,770.72 x 1,266.30 um (2,242,263 um2).
+
+The runs are given in the following table.
+
+==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
+Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area
+                                                                                                     (um2)
+==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
+2026-12-23  none                   placement       -0.35     -4.96     not read   not read  not run  850,770
+2026-12-23  first pass             global route    -0.392    -28.5     -0.011     0         not run  956,887
+==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
+
+The placement figures were read with ideal clocks. The first pass ran the
+stock clock tree, which misses the insertion, skew and balance limits, so
+its timing will change once the scripted trunk is in the flow.
