@@ -26,7 +26,7 @@ SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/confi
 FLOORPLAN_INPUTS := $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
-PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl
+PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
 ROUTE_INPUTS     :=

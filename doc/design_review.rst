@@ -116,8 +116,9 @@ named by their ``+test=`` plusarg.
        drains the symbols already issued, then feeds dummies, which give no
        loop error; ``tready`` rises after the trellis restarts
        (specification 6.5).
-     - ``flush``: samples offered during a flush wait at the port and every
-       accepted symbol gives one LLR.
+     - ``flush``: samples offered at full rate through a flush by command
+       and through an idle flush after a symbol at block position 0 wait at
+       the port, and every accepted symbol gives one LLR, in order.
    * - 11
      - A 1,000-cycle decoder stall drops the LLRs of entries 16 to 999; the
        full line overwrites about 750 entries, and charging a discard for
@@ -127,7 +128,8 @@ named by their ``+test=`` plusarg.
        run, the run still being extended included; only the others are
        charged (specification 7.3).
      - ``decoder_stall``: a stall of 1,000 cycles at full rate in
-       code-aided mode, checked against the model.
+       code-aided mode, checked against the model, whose every pair the case
+       generator checks against the entry of its LLR.
    * - 12
      - The restart after a fifth dropped run ignores the LLRs waiting in the
        FIFO, so every later pair is out of step by the FIFO's occupancy.
@@ -136,7 +138,8 @@ named by their ``+test=`` plusarg.
        occupancy, clears the run queue and pairs from the next LLR to reach
        the FIFO (specification 7.5).
      - ``decoder_stall``: the decoder accepting every second LLR until a
-       fifth run, checked against the model.
+       fifth run with the FIFO full, checked against the model and its
+       pairs as for finding 11.
    * - 13
      - A disable or an AXI4-Lite reset alone clears the LLR FIFO while
        ``m_axis_llr_tvalid`` is high and ``tready`` low, withdrawing a
@@ -145,6 +148,7 @@ named by their ``+test=`` plusarg.
      - The offered LLR stays in the output register, which only the core
        reset clears, until it is accepted; it counts as owed from the
        disable and only the LLRs behind it are cleared (specification 7.5).
-     - ``restart``: a disable and an AXI4-Lite reset with ``tready`` held
-       low, and a bench assertion that ``tvalid`` never falls without a
-       handshake outside a core reset.
+     - ``restart``: a disable and an AXI4-Lite reset with an LLR offered
+       and ``tready`` held low, and a bench assertion in every run that
+       ``tvalid`` never falls without a handshake, nor ``tdata`` changes,
+       outside a core reset.

@@ -95,15 +95,15 @@ Offset  Name                    Type  Reset           Fields
                                                       3 ``FLUSH_BUSY``, 8 ``FALLBACK``, 9 ``LLR_DROP``,
                                                       10 ``DELAY_DROP``, 11 ``LATE``
 0x08    ``STATUS_CLEAR``        W1C   0x0000_0000     writing 1 to a bit of 8..11 clears that ``STATUS`` bit; reads 0
-0x0C    ``CARRIER_TENTATIVE``   RW    0x000C_1800     15..0 ``kp``, 31..16 ``ki``
-0x10    ``CARRIER_CODE_AIDED``  RW    0x000C_1800     15..0 ``kp``, 31..16 ``ki``
-0x14    ``TIMING_TENTATIVE``    RW    0x0017_9000     15..0 ``kp``, 31..16 ``ki``
-0x18    ``TIMING_CODE_AIDED``   RW    0x0017_9000     15..0 ``kp``, 31..16 ``ki``
+0x0C    ``CARRIER_TENTATIVE``   RW    0x0008_4000     15..0 ``kp``, 31..16 ``ki``
+0x10    ``CARRIER_CODE_AIDED``  RW    0x0010_2000     15..0 ``kp``, 31..16 ``ki``
+0x14    ``TIMING_TENTATIVE``    RW    0x0002_8000     15..0 ``kp``, 31..16 ``ki``
+0x18    ``TIMING_CODE_AIDED``   RW    0x0001_2000     15..0 ``kp``, 31..16 ``ki``
 0x1C    ``CARRIER_SHIFTS``      RW    0x0000_0000     4..0 tentative ``kp_shift``, 12..8 tentative ``ki_shift``,
                                                       20..16 code-aided ``kp_shift``, 28..24 code-aided ``ki_shift``
-0x20    ``TIMING_SHIFTS``       RW    0x0000_0000     as ``CARRIER_SHIFTS``
+0x20    ``TIMING_SHIFTS``       RW    0x0000_0002     as ``CARRIER_SHIFTS``
 0x24    ``ISI``                 RW    table           11..0 ``ISI1``, 27..16 ``ISI2``
-0x28    ``LOCK``                RW    0x00C8_0080     11..0 ``CARRIER_LOCK``, 27..16 ``TIMING_LOCK``
+0x28    ``LOCK``                RW    0x00D8_0080     11..0 ``CARRIER_LOCK``, 27..16 ``TIMING_LOCK``
 0x2C    ``LIMITS``              RW    0x0400_0040     9..0 ``ZERO_RUN`` (0 turns it off), 31..16 ``IDLE_FLUSH`` (0 turns it off)
 0x30    ``LLR_DROPS``           RC    0               16-bit count of dropped LLRs, saturating
 0x34    ``DELAY_DROPS``         RC    0               16-bit count of dropped delay-line entries, saturating
@@ -115,9 +115,12 @@ Offset  Name                    Type  Reset           Fields
 ======  ======================  ====  ==============  =================================================
 
 The gain, shift and lock defaults come from the reference model's
-closed-loop runs at the nominal level (384 LSB envelope, Eb/N0 of 8 dB),
-in which ten starting phases and a carrier offset of 1e-4 cycles a symbol
-were acquired within 400 symbols. ``ISI``'s default comes from the
+closed-loop runs at the nominal level (384 LSB envelope, Eb/N0 of 8 dB,
+a carrier offset of 1e-4 cycles a symbol, random phase and timing, a
+round trip of 451 symbols), in which ten seeds acquired within 270
+symbols in tentative mode and within 1,636 symbols with ``CODE_AIDED`` set
+together with ``ENABLE``. ``CODE_AIDED`` is best set once both lock bits
+are set (``python3 model/make_cases.py --acquisition`` repeats the runs). ``ISI``'s default comes from the
 generated tables (``ISI1_DEFAULT``, ``ISI2_DEFAULT``). Bits outside the
 listed fields are not stored, read as zero and ignore writes.
 

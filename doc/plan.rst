@@ -998,19 +998,19 @@ removed before placement) and the six macros at a starting utilization of
 The die adds 10.08 um on the west and east sides and 11.34 um on the south
 and north sides, whole numbers of sites, rows and Metal2 and Metal3
 tracks, so that the core origin and every macro placed from it stay on all
-grids. The outline is fixed at RTL freeze by ``CORE_SIZE`` in the flow
-settings. The figures of the first placed run are given in the following
-table.
+grids. The outline was fixed at RTL freeze from the frozen synthesis
+(run 2 of the run table), and ``CORE_SIZE`` in the flow settings holds it.
+The figures are given in the following table.
 
-==========================  =============================
-Quantity                    First placed run
-==========================  =============================
-standard-cell area          709,191 um2 (52,776 cells)
-macro area                  500,108 um2 (6 macros)
-core                        1,770.72 x 1,266.30 um
-die                         1,790.88 x 1,288.98 um
-utilization after placement 60.2%
-==========================  =============================
+================================  ==================================
+Quantity                          Frozen synthesis (run 2)
+================================  ==================================
+standard-cell area                723,521 um2 (53,092 cells)
+macro area                        500,108 um2 (6 macros)
+core                              1,781.28 x 1,273.86 um
+die                               1,801.44 x 1,296.54 um
+utilization at the floorplan      53.9%
+================================  ==================================
 
 The block is larger than the first estimate of 31,000 cells, mainly
 because of the multipliers that the specification sets: the interpolator's
@@ -1091,15 +1091,15 @@ configuration paths.
 
 The insertion budget to the farthest sink is given in the following table.
 
-===============================================  ===========
-Segment                                          Budget (ns)
-===============================================  ===========
-port and root buffer                             0.15
-west trunk to a branch point, up to 1.3 mm       0.30
-branch east to the farthest cluster, up to 1.8 mm 0.45
-local tree, three fanout-8 levels and a gate     1.10
-total, before 5% derate                          2.00
-===============================================  ===========
+==================================================  ===========
+Segment                                             Budget (ns)
+==================================================  ===========
+port and root buffer                                0.15
+west trunk to a branch point, up to 1.3 mm          0.30
+branch east to the farthest cluster, up to 1.8 mm   0.45
+local tree, three fanout-8 levels and a gate        1.10
+total, before 5% derate                             2.00
+==================================================  ===========
 
 12. Timing
 ==========

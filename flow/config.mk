@@ -82,6 +82,7 @@ export PDN_TCL                = $(HOOKS)/pdn.tcl
 
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(HOOKS)/post_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

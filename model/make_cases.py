@@ -10,6 +10,7 @@ import sys
 import numpy as np
 
 import gmsk
+import register_bank
 import tables
 from register_bank import (CARRIER_CODE_AIDED, CARRIER_FREQUENCY, CARRIER_SHIFTS,
                            CARRIER_TENTATIVE, CONTROL, DELAY_DROPS, IDENT, ISI, LIMITS,
@@ -410,8 +411,8 @@ def write_case(case, result, candidates=None, first_latency=0):
 # ----------------------------------------------------------------------------
 
 # Loop gains for the nominal signal level: about 0.02 of the carrier error and
-# 0.01 of the timing error a symbol. The register defaults are not stable.
-# The code-aided timing error is a round trip old, so its gains are about 8
+# 0.01 of the timing error a symbol. The cases program them so that they do
+# not depend on the register defaults. The code-aided timing error is a round trip old, so its gains are about 8
 # and 100 times lower to keep that loop stable.
 GAINS = {
     CARRIER_TENTATIVE: 162 << 16 | 1016,
@@ -449,6 +450,42 @@ def signal(symbols, seed, delay=DELAY, phase=PHASE, frequency=0.0, ebn0=EBN0, st
         in_phase = in_phase[:2 * at] + stepped_i[2 * at:]
         quadrature = quadrature[:2 * at] + stepped_q[2 * at:]
     return gmsk.pack_beats(in_phase, quadrature)
+
+
+def message(symbols, seed):
+    """The data bits that signal() modulates for a seed."""
+    rng = np.random.default_rng(seed)
+    return [int(b) for b in rng.integers(0, 2, symbols)]
+
+
+def bit_errors(bits, llrs, first=0, lags=8):
+    """Flags each LLR whose sign disagrees with the data.
+
+    The lag and polarity are those with the fewest errors from LLR first
+    on. An LLR without a data bit at that lag counts as an error.
+    """
+    hard = [1 if value < 0 else 0 for value in llrs]
+    best = None
+    for lag in range(-lags, lags + 1):
+        for polarity in (0, 1):
+            flags = [not (0 <= k + lag < len(bits)) or hard[k] != bits[k + lag] ^ polarity
+                     for k in range(len(hard))]
+            count = sum(flags[first:])
+            if best is None or count < best[0]:
+                best = (count, lag, polarity, flags)
+    return best[1], best[2], best[3]
+
+
+def order_errors(bits, llrs, skip=200):
+    """Errors after the first skip LLRs, and the most in any block of 64.
+
+    A lost or repeated symbol shows as a block of about half errors.
+    """
+    lag, polarity, flags = bit_errors(bits, llrs, first=skip)
+    blocks = [0] * (len(flags) // BLOCK + 1)
+    for k in range(skip, len(flags)):
+        blocks[k // BLOCK] += flags[k]
+    return lag, polarity, sum(flags[skip:]), max(blocks)
 
 
 def configure(case, cycle, control, gains=GAINS, extra=None):
@@ -508,9 +545,13 @@ def phase_step(code_aided):
     return case
 
 
+LONG_STALL = (4900, 1000)
+ALTERNATION = 6700
+
+
 def decoder_stall():
-    case = Case("decoder_stall", 5600, round_trip=150)
-    case.beats = signal(5600, seed=13)
+    case = Case("decoder_stall", 7600, round_trip=150)
+    case.beats = signal(7600, seed=13)
     configure(case, START, ENABLE | CODE_AIDED, extra={LIMITS: 0x0400_0020})
     case.samples(START)
 
@@ -522,11 +563,48 @@ def decoder_stall():
     # A run of zero soft symbols longer than ZERO_RUN
     case.soft_policy = soft_with_zeros([(3900, 3940)])
 
-    for cycle in (1600, 2300, 3000, 3800, 4700):
+    # A stall of 1,000 cycles at full rate, which overfills the delay line
+    case.stall_decoder(*LONG_STALL)
+
+    # Every second LLR taken until a fifth run, placed by place_alternation()
+    case.place = place_alternation
+    case.verify = verify_decoder_stall
+
+    for cycle in (1600, 2300, 3000, 3800, 4700, 5400, 6200, 7000):
         status_reads(case, cycle)
         case.write(cycle + 60, STATUS_CLEAR, STATUS_STICKY)
-    status_reads(case, 5450)
+    status_reads(case, 7450)
     return case
+
+
+def place_alternation(case, span=400):
+    """Takes every second LLR from ALTERNATION until a drop needs a fifth run."""
+    case.decoder_ready(ALTERNATION, ALTERNATION + span, pattern=lambda c: (c - ALTERNATION) % 2)
+    monitor = Monitor(case)
+    simulate(case, SwordfishDemod(), monitor)
+    fifth = [c for c in monitor.overflows if c >= ALTERNATION]
+    check(fifth, "%s: no fifth run within %d cycles of %d" % (case.name, span, ALTERNATION))
+    case.fifth_run = fifth[0]
+    case.decoder_ready(case.fifth_run + 1, ALTERNATION + span)
+
+
+def verify_decoder_stall(case, result, monitor):
+    check(case.fifth_run in monitor.overflows, "%s: the fifth run moved" % case.name)
+    text = ""
+    events = (("stall", LONG_STALL[0], sum(LONG_STALL), ALTERNATION),
+              ("fifth run", ALTERNATION, case.fifth_run + 1, case.cycles))
+    for label, start, end, limit in events:
+        off = monitor.first(monitor.mode, start, 0)
+        check(off is not None and off < limit, "%s: code-aided mode stays on through the %s" % (
+            case.name, label))
+        on = monitor.first(monitor.mode, max(off, end), 1)
+        check(on is not None and on < limit, "%s: code-aided mode does not return after the %s" % (
+            case.name, label))
+        resumed = [pair for pair in monitor.pairs_after(end) if pair[0] < limit]
+        check(len(resumed) > 100, "%s: %d pairs after the %s" % (case.name, len(resumed), label))
+        text += "  %s to %d, code-aided again from %d (entry %d first)" % (
+            label, end, on, resumed[0][2])
+    return text
 
 
 def restart():
@@ -552,7 +630,35 @@ def restart():
     # Code-aided mode cleared
     case.write(5000, CONTROL, ENABLE)
     status_reads(case, 5800)
+
+    # The decoder holds off across the disable and the AXI4-Lite reset
+    case.place = place_restart_stalls
+    case.verify = verify_restart
     return case
+
+
+def place_restart_stalls(case, lead=6, length=40):
+    """Lowers tready from a few cycles before each data-path disable."""
+    monitor = Monitor(case)
+    simulate(case, SwordfishDemod(), monitor)
+    case.disables = []
+    for after in (1500, 3201):
+        cycle = monitor.first(monitor.enabled, after, 0)
+        check(cycle is not None, "%s: no disable after cycle %d" % (case.name, after))
+        case.stall_decoder(cycle - lead, length)
+        case.disables.append(cycle)
+
+
+def verify_restart(case, result, monitor):
+    text = ""
+    for cycle in case.disables:
+        check(monitor.first(monitor.enabled, cycle - 8, 0) == cycle,
+              "%s: the disable moved from cycle %d" % (case.name, cycle))
+        check(result.expected[cycle] >> 6 & 1 and not case.llr_ready[cycle],
+              "%s: no LLR waits at the disable in cycle %d" % (case.name, cycle))
+        taken = min(c for c in result.llr_cycles if c > cycle)
+        text += "  LLR held from disable %d to %d" % (cycle, taken)
+    return text
 
 
 def round_trip(symbols):
@@ -569,9 +675,13 @@ def round_trip(symbols):
     return case
 
 
+COMMAND_FLUSH = 3800
+
+
 def flush():
-    case = Case("flush", 3400, round_trip=150)
-    case.beats = signal(3400, seed=16)
+    case = Case("flush", 6000, round_trip=150)
+    case.beats = signal(6000, seed=16)
+    case.bits = message(6000, seed=16)
     configure(case, START, ENABLE | CODE_AIDED)
 
     # Input stops inside a block, then a flush by command
@@ -586,8 +696,60 @@ def flush():
     case.samples(1900, 2700, pattern=lambda c: 0 if c % 4 == 3 else 1)
     case.read(2950, STATUS)
     status_reads(case, 3300)
+
+    # Full-rate input through a flush by command
+    case.samples(3400, 4400)
+    case.write(COMMAND_FLUSH, CONTROL, ENABLE | CODE_AIDED | FLUSH)
+    case.read(COMMAND_FLUSH + 2, STATUS)
+
+    # Input stopped after the first symbol of a block, then offered at full
+    # rate through the idle flush, placed by place_flush()
+    case.place = place_flush
+    case.verify = verify_flush
+    status_reads(case, 5850)
     case.expect_all_llrs = True
     return case
+
+
+def place_flush(case, stop=4400, burst=700):
+    """Moves the input stop until the last real symbol opens its block."""
+    for _ in range(8):
+        case.samples(3400, stop)
+        case.stop_samples(stop)
+        monitor = Monitor(case)
+        simulate(case, SwordfishDemod(), monitor)
+        idle = monitor.flush_after(stop)
+        check(idle is not None and idle.last_position is not None,
+              "%s: no idle flush after cycle %d" % (case.name, stop))
+        if idle.last_position == 0:
+            case.idle_flush = idle.start
+            case.samples(idle.start, idle.start + burst)
+            return
+        if idle.last_position < BLOCK // 2:
+            stop -= idle.last_position
+        else:
+            stop += BLOCK - idle.last_position
+    raise SystemExit("make_cases: %s: no input stop puts a symbol at position 0" % case.name)
+
+
+def verify_flush(case, result, monitor):
+    command = monitor.flush_after(COMMAND_FLUSH)
+    idle = monitor.flush_after(case.idle_flush)
+    check(command is not None and command.start < case.idle_flush and idle.start == case.idle_flush,
+          "%s: the flushes moved" % case.name)
+    for label, flush in (("command", command), ("idle", idle)):
+        check(flush.stop is not None, "%s: the %s flush does not end" % (case.name, label))
+        check(flush.offered == flush.length() and flush.ready == 0,
+              "%s: samples are not held off through the %s flush" % (case.name, label))
+    check(idle.last_position == 0, "%s: the idle flush follows position %d" % (
+        case.name, idle.last_position))
+
+    _, _, errors, worst = order_errors(case.bits, result.llrs)
+    check(errors <= len(result.llrs) // 100 and worst <= BLOCK // 4,
+          "%s: the LLRs do not follow the data (%d errors, %d in one block)" % (
+              case.name, errors, worst))
+    return "  flushes of %d (command) and %d (idle) cycles with samples held, %d LLR errors" % (
+        command.length(), idle.length(), errors)
 
 
 def reset_core():
@@ -1001,6 +1163,121 @@ def generate_candidates(case):
         first_difference, min(len(s) for s in streams), max(len(s) for s in streams), extra))
 
 
+# ----------------------------------------------------------------------------
+# Acquisition with the proposed register defaults
+# ----------------------------------------------------------------------------
+
+# A code-aided carrier error moves the phase by kp + D * ki, and an error in
+# f_c shows as D times that phase error, so the code-aided carrier set has
+# half the tentative kp and the tentative ki is small. The code-aided timing
+# error is a round trip old, so its kp times D is near 0.25 at D = 450.
+PROPOSED = {
+    CARRIER_TENTATIVE: 0x0008_4000,
+    CARRIER_CODE_AIDED: 0x0010_2000,
+    TIMING_TENTATIVE: 0x0002_8000,
+    TIMING_CODE_AIDED: 0x0001_2000,
+    CARRIER_SHIFTS: 0x0000_0000,
+    TIMING_SHIFTS: 0x0000_0002,
+    LOCK: 0x00D8_0080,
+}
+
+ACQUISITION_SEEDS = range(10)
+ACQUISITION_ROUND_TRIP = 184
+ACQUISITION_LIMIT = 2000
+SWITCH = 2000
+
+
+class LockTrace:
+    def __init__(self):
+        self.ages = []
+        self.locks = []
+        self.symbols = []
+
+    def __call__(self, cycle, model, inputs, outputs, result):
+        line = model.delay_line.outputs()
+        if line["pair_valid"]:
+            self.ages.append(line["pair_age"])
+        recovery = model.recovery.outputs()
+        self.locks.append(recovery["carrier_lock"] & recovery["timing_lock"])
+        count = self.symbols[-1] if self.symbols else 0
+        self.symbols.append(count + recovery["detector_valid"])
+
+
+def acquisition_run(seed, mode, symbols=4000):
+    """One acquisition at 8 dB and 1e-4 cycles a symbol, from a random start.
+
+    mode is tentative (CODE_AIDED never set), code_aided (set with ENABLE)
+    or switch (set SWITCH cycles after ENABLE).
+    """
+    rng = np.random.default_rng(5000 + seed)
+    phase = float(rng.uniform(-180.0, 180.0))
+    delay = float(rng.uniform(0.0, 1.0))
+    if mode == "switch":
+        symbols += 1000
+    case = Case("acquisition", symbols + 100, round_trip=ACQUISITION_ROUND_TRIP)
+    case.beats = signal(symbols + 20, seed=seed, delay=delay, phase=phase, frequency=1e-4,
+                        ebn0=8.0)
+    control = ENABLE | (CODE_AIDED if mode == "code_aided" else 0)
+    configure(case, START, control, gains=PROPOSED)
+    if mode == "switch":
+        case.write(START + SWITCH, CONTROL, ENABLE | CODE_AIDED)
+    case.samples(START)
+
+    trace = LockTrace()
+    result = simulate(case, SwordfishDemod(), trace)
+    llrs = result.llrs
+    _, _, flags = bit_errors(message(symbols + 20, seed), llrs, first=len(llrs) - 1000)
+
+    # Acquired after the last 100 LLRs with more than 10 errors
+    acquired = 0
+    window = 100
+    for k in range(len(flags) - window + 1):
+        if sum(flags[k:k + window]) > window // 10:
+            acquired = k + window
+    measured = flags[ACQUISITION_LIMIT:len(flags) - 50]
+
+    # Both lock bits set from this symbol to the end
+    locked = None
+    for c in range(len(trace.locks) - 1, -1, -1):
+        if not trace.locks[c]:
+            break
+        locked = trace.symbols[c]
+    ages = sorted(trace.ages[len(trace.ages) // 2:])
+    return {
+        "phase": phase, "delay": delay, "acquired": acquired,
+        "errors": sum(measured), "bits": len(measured),
+        "locked": locked,
+        "age": ages[len(ages) // 2] if ages else 0,
+    }
+
+
+def acquisition():
+    """Prints acquisition time and BER of the proposed defaults for each seed."""
+    defaults = {address: value for address, (_, value, _) in register_bank.CONFIG.items()}
+    if any(defaults[address] != value for address, value in PROPOSED.items()):
+        print("register defaults differ from the proposed values, which are written instead")
+    print("%-10s %4s %7s %5s %9s %9s %8s %5s" % (
+        "mode", "seed", "phase", "delay", "acquired", "locked", "BER", "D"))
+    for mode in ("tentative", "code_aided", "switch"):
+        worst = 0
+        errors = 0
+        bits = 0
+        for seed in ACQUISITION_SEEDS:
+            run = acquisition_run(seed, mode)
+            worst = max(worst, run["acquired"])
+            errors += run["errors"]
+            bits += run["bits"]
+            print("%-10s %4d %7.1f %5.2f %9d %9s %8.5f %5d" % (
+                mode, seed, run["phase"], run["delay"], run["acquired"],
+                run["locked"] if run["locked"] is not None else "never",
+                run["errors"] / float(run["bits"]), run["age"]))
+            check(run["locked"] is not None, "%s seed %d never holds both lock bits" % (mode, seed))
+        print("%-10s worst acquisition %d symbols, BER %.5f (%d of %d) from symbol %d" % (
+            mode, worst, errors / float(bits), errors, bits, ACQUISITION_LIMIT))
+        check(worst <= ACQUISITION_LIMIT, "%s acquisition takes %d symbols" % (mode, worst))
+    return 0
+
+
 RUNS = {
     "workload": workload,
     "phase_step": lambda: phase_step(False),
@@ -1020,7 +1297,11 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench cases in tests/cases.")
     parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("--acquisition", action="store_true",
+                        help="measure acquisition with the proposed defaults, write nothing")
     args = parser.parse_args()
+    if args.acquisition:
+        return acquisition()
     for name in args.names or RUNS:
         check(name in RUNS, "no run named %s" % name)
         case = RUNS[name]()

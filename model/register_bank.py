@@ -38,16 +38,16 @@ IDENT_VALUE = 0x5346_0001
 # Configuration registers: name, reset value, stored bits
 CONFIG = {
     CONTROL: ("control", 0x0000_0000, 0x0000_0003),
-    CARRIER_TENTATIVE: ("carrier_tentative_gains", 0x000C_1800, 0xFFFF_FFFF),
-    CARRIER_CODE_AIDED: ("carrier_code_aided_gains", 0x000C_1800, 0xFFFF_FFFF),
-    TIMING_TENTATIVE: ("timing_tentative_gains", 0x0017_9000, 0xFFFF_FFFF),
-    TIMING_CODE_AIDED: ("timing_code_aided_gains", 0x0017_9000, 0xFFFF_FFFF),
+    CARRIER_TENTATIVE: ("carrier_tentative_gains", 0x0008_4000, 0xFFFF_FFFF),
+    CARRIER_CODE_AIDED: ("carrier_code_aided_gains", 0x0010_2000, 0xFFFF_FFFF),
+    TIMING_TENTATIVE: ("timing_tentative_gains", 0x0002_8000, 0xFFFF_FFFF),
+    TIMING_CODE_AIDED: ("timing_code_aided_gains", 0x0001_2000, 0xFFFF_FFFF),
     CARRIER_SHIFTS: ("carrier_shifts", 0x0000_0000, 0x1F1F_1F1F),
-    TIMING_SHIFTS: ("timing_shifts", 0x0000_0000, 0x1F1F_1F1F),
+    TIMING_SHIFTS: ("timing_shifts", 0x0000_0002, 0x1F1F_1F1F),
     ISI: ("isi_config",
           (tables.ISI1_DEFAULT & 0xFFF) | (tables.ISI2_DEFAULT & 0xFFF) << 16,
           0x0FFF_0FFF),
-    LOCK: ("lock_config", 0x00C8_0080, 0x0FFF_0FFF),
+    LOCK: ("lock_config", 0x00D8_0080, 0x0FFF_0FFF),
     LIMITS: ("limits_config", 0x0400_0040, 0xFFFF_03FF),
 }
 

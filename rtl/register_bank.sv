@@ -82,13 +82,13 @@ module register_bank (
   localparam logic [5:0] IDENT              = 6'h12;
 
   localparam logic [31:0] IDENT_VALUE                = 32'h5346_0001;
-  localparam logic [31:0] CARRIER_TENTATIVE_DEFAULT  = 32'h000C_1800;
-  localparam logic [31:0] CARRIER_CODE_AIDED_DEFAULT = 32'h000C_1800;
-  localparam logic [31:0] TIMING_TENTATIVE_DEFAULT   = 32'h0017_9000;
-  localparam logic [31:0] TIMING_CODE_AIDED_DEFAULT  = 32'h0017_9000;
+  localparam logic [31:0] CARRIER_TENTATIVE_DEFAULT  = 32'h0008_4000;
+  localparam logic [31:0] CARRIER_CODE_AIDED_DEFAULT = 32'h0010_2000;
+  localparam logic [31:0] TIMING_TENTATIVE_DEFAULT   = 32'h0002_8000;
+  localparam logic [31:0] TIMING_CODE_AIDED_DEFAULT  = 32'h0001_2000;
   localparam logic [31:0] CARRIER_SHIFTS_DEFAULT     = 32'h0000_0000;
-  localparam logic [31:0] TIMING_SHIFTS_DEFAULT      = 32'h0000_0000;
-  localparam logic [31:0] LOCK_DEFAULT               = 32'h00C8_0080;
+  localparam logic [31:0] TIMING_SHIFTS_DEFAULT      = 32'h0000_0002;
+  localparam logic [31:0] LOCK_DEFAULT               = 32'h00D8_0080;
   localparam logic [31:0] LIMITS_DEFAULT             = 32'h0400_0040;
   localparam logic [31:0] ISI_DEFAULT                = {4'd0, swordfish_tables_pkg::ISI2_DEFAULT,
                                                         4'd0, swordfish_tables_pkg::ISI1_DEFAULT};

@@ -47,3 +47,14 @@ scheme = "other"
 from   = ["rst_core_n", "rst_axil_n"]
 modes  = ["shift"]
 reason = "test_mode selects the reset ports in place of the synchronizers in scan shift"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY; unmapped addresses read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit and word-aligned, so the byte-address bits 1..0 select nothing"

@@ -102,10 +102,13 @@ lappend chains [snake [dict get $units clk_axil]]
 # ----------------------------------------------------------------------------
 
 # Every scan port keeps a buffer of its own. One is made at the core edge
-# beside the pin wherever port buffering left none.
+# beside the pin wherever port buffering left none. Its name carries no
+# brackets, because the extracted parasitics and the power analysis escape
+# them differently and then lose the buffer's nets.
 proc port_buffer {bterm} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "[$bterm getName]_buffer"]
+  set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
   set core [$block getCoreArea]
   set box [$bterm getBBox]
   set x [expr {max([$core xMin], min([$core xMax], [$box xMin]))}]
