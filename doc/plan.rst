@@ -999,17 +999,17 @@ The die adds 10.08 um on the west and east sides and 11.34 um on the south
 and north sides, whole numbers of sites, rows and Metal2 and Metal3
 tracks, so that the core origin and every macro placed from it stay on all
 grids. The outline was fixed at RTL freeze from the frozen synthesis
-(run 2 of the run table), and ``CORE_SIZE`` in the flow settings holds it.
+(run 3 of the run table), and ``CORE_SIZE`` in the flow settings holds it.
 The figures are given in the following table.
 
 ================================  ==================================
-Quantity                          Frozen synthesis (run 2)
+Quantity                          Frozen synthesis (run 3)
 ================================  ==================================
-standard-cell area                723,521 um2 (53,092 cells)
+standard-cell area                725,239 um2 (53,176 cells)
 macro area                        500,108 um2 (6 macros)
-core                              1,781.28 x 1,273.86 um
-die                               1,801.44 x 1,296.54 um
-utilization at the floorplan      53.9%
+core                              1,782.24 x 1,273.86 um
+die                               1,802.40 x 1,296.54 um
+utilization at the floorplan      54.0%
 ================================  ==================================
 
 The block is larger than the first estimate of 31,000 cells, mainly

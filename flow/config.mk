@@ -62,9 +62,10 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size in um (width height), fixed at RTL freeze. Left empty, the outline
-# is computed from the synthesized area.
-export CORE_SIZE             ?=
+# Core size in um (width height), fixed at RTL freeze from the frozen
+# synthesis (54% of 725,239 um2 of cells and 500,108 um2 of macros, 1.4:1).
+# Left empty, the outline is computed from the synthesized area.
+export CORE_SIZE            ?= 1782.24 1273.86
 export CORE_TARGET_UTIL       = 0.54
 
 export PRE_FLOORPLAN_TCL      = $(HOOKS)/floorplan.tcl

@@ -9,8 +9,8 @@ swordfish-demod runs
 1. Runs
 =======
 
-Every run uses 8 threads and seed 7. Timing is the flow's own reading at
-the slow corner at the last stage reached, with the hold figure from its
+Every run uses seed 7, and 8 threads unless its record says otherwise. Timing is the flow's own reading at
+the slow corner at the last stage reached (sign-off's, where sign-off ran), with the hold figure from its
 repair at both corners. Cell area excludes the macros (500,108 um2) and
 fill, on a core of 1,770.72 x 1,266.30 um (2,242,263 um2).
 
@@ -22,6 +22,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 2026-12-23  none                   placement       -0.35     -4.96     not read   not read  not run  850,770
 2026-12-23  first pass             global route    -0.392    -28.5     -0.011     0         not run  956,887
+2026-12-23  run 2, first GDS       GDS, sign-off   -0.803    -41.6     -0.079     0         0         963,930
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 The placement figures were read with ideal clocks. The first pass ran the

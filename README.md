@@ -9,26 +9,41 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The layout picture and the table of results are added with the first
-placed run.
+![Routed layout, run 2](runs/img/run2_routed.png)
+
+The routed block (run 2): six SRAM macros, the traceback banks on the south
+edge and the two delay rows in the northeast, with the logic band between
+them. The core is 1,782.24 x 1,273.86 um at a starting utilization of 54%.
 
 ## Targets and results
 
-The targets are the specification's. Measured figures name their run in
-runs/.
+The targets are the specification's. Each measured figure names its run in
+runs/ (commit of the run in parentheses). Timing and clock figures are
+sign-off's own, on extracted parasitics; those marked "own" come from the
+project's scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 133 Msym/s | not measured yet | |
-| Carrier-loop latency | at most 16 cycles | not measured yet | |
-| Setup slack, slow corner, `func` | positive at 7.518 ns | not measured yet | |
-| Hold slack, fast corner | positive | not measured yet | |
-| Clock insertion delay | at most 2.7 ns | not measured yet | |
-| Clock skew | at most 0.6 ns | not measured yet | |
-| Static IR drop | at most 2% per rail | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| Throughput | 133 Msym/s | 133.01 Msym/s | bench, RTL (9d1de5e) |
+| Carrier-loop latency | at most 16 cycles | 14 cycles | bench, RTL (9d1de5e) |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -0.803 ns, 98 endpoints | run 2 (6ece6ab) |
+| Hold slack, fast corner | at least 0 | -0.079 ns, 5 endpoints | run 2 (6ece6ab) |
+| Clock insertion delay (own) | at most 2.7 ns | 2.780 ns | run 2 (6ece6ab) |
+| Clock skew, all sinks (own) | at most 0.6 ns | 1.774 ns | run 2 (6ece6ab) |
+| `clk_axil` balance (own) | within 0.3 ns | 0.173 ns | run 2 (6ece6ab) |
+| Static IR drop | at most 2% per rail | not judged (flow estimate 1.78% VDD, 2.42% VSS) | run 2 (6ece6ab) |
+| Routing | no marker, no overflow | 0 markers, 0 overflow | run 2 (6ece6ab) |
+| LVS | clean | pass | run 2 (6ece6ab) |
+| Equivalence, gate simulation | pass | pass | run 2 (6ece6ab) |
+| Scan shift, 8 chains (own) | every chain | 8 passed | run 2 (6ece6ab) |
+| Coverage, lines and branches | 90% | 98.5% and 94.9% | bench, RTL (dfd43fa) |
 
-The design is not signed off.
+The design is not signed off. The open items, each with its figure, are
+listed in signoff/pending and described in the run records.
+
+RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
+then from the frozen synthesis (specification, section 9.1). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Tools
 
