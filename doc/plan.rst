@@ -1068,13 +1068,27 @@ AXI4-Lite                            north edge, west of the delay rows
 10. Power grid
 ==============
 
-The grid has Metal1 followpins on every row and TopMetal1 vertical straps,
-which are the block's supply pins. A macro grid of Metal5 straps every
-20 um crosses the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``). TopMetal2 belongs to the chip and holds nothing of the block.
-Signals route on Metal2 to Metal5, with Metal1 for cell pins. The static IR
-drop limit is 2% of the supply on each rail, fed from the TopMetal1
-straps.
+The grid is given in the following table. The TopMetal1 straps are the
+block's supply pins, and TopMetal2 belongs to the chip and holds nothing
+of the block.
+
+===========  ===========  ==========  ===========  =============================
+Layer        Direction    Width (um)  Pitch (um)   Use
+===========  ===========  ==========  ===========  =============================
+Metal1       horizontal   0.44        3.78 (row)   followpins on every row
+Metal5       horizontal   2.0         75.6         straps over the rows, mid-row
+TopMetal1    vertical     2.2         75.6         straps, block supply pins
+Metal5       horizontal   2.0         20.0         macro grid over each SRAM
+===========  ===========  ==========  ===========  =============================
+
+The Metal5 row straps stand in the middle of a row, 0.89 um clear of both
+rails, because a strap over a rail blocks that rail's via stack to
+TopMetal1. The macro grid crosses the SRAMs' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). Row pieces shorter than 40 um in the gaps between
+macros are removed, since no TopMetal1 strap reaches them and they carry
+only wires. Signals route on Metal2 to Metal5, with Metal1 for cell pins.
+The static IR drop limit is 2% of the supply on each rail, fed from the
+TopMetal1 straps.
 
 11. Clock tree
 ==============

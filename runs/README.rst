@@ -23,6 +23,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-23  none                   placement       -0.35     -4.96     not read   not read  not run  850,770
 2026-12-23  first pass             global route    -0.392    -28.5     -0.011     0         not run  956,887
 2026-12-23  run 2, first GDS       GDS, sign-off   -0.803    -41.6     -0.079     0         0         963,930
+2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0         960,763
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 The placement figures were read with ideal clocks. The first pass ran the

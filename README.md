@@ -9,33 +9,35 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-![Routed layout, run 2](runs/img/run2_routed.png)
+![Routed layout, run 3](runs/img/run3_routed.png)
 
-The routed block (run 2): six SRAM macros, the traceback banks on the south
+The routed block (run 3): six SRAM macros, the traceback banks on the south
 edge and the two delay rows in the northeast, with the logic band between
 them. The core is 1,782.24 x 1,273.86 um at a starting utilization of 54%.
 
 ## Targets and results
 
 The targets are the specification's. Each measured figure names its run in
-runs/ (commit of the run in parentheses). Timing and clock figures are
-sign-off's own, on extracted parasitics; those marked "own" come from the
-project's scripts.
+runs/ and the commit it was built from. Timing, clock, power and IR
+figures are sign-off's own, on extracted parasitics; those marked "own"
+come from the project's scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 133 Msym/s | 133.01 Msym/s | bench, RTL (9d1de5e) |
 | Carrier-loop latency | at most 16 cycles | 14 cycles | bench, RTL (9d1de5e) |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -0.803 ns, 98 endpoints | run 2 (6ece6ab) |
-| Hold slack, fast corner | at least 0 | -0.079 ns, 5 endpoints | run 2 (6ece6ab) |
-| Clock insertion delay (own) | at most 2.7 ns | 2.780 ns | run 2 (6ece6ab) |
-| Clock skew, all sinks (own) | at most 0.6 ns | 1.774 ns | run 2 (6ece6ab) |
-| `clk_axil` balance (own) | within 0.3 ns | 0.173 ns | run 2 (6ece6ab) |
-| Static IR drop | at most 2% per rail | not judged (flow estimate 1.78% VDD, 2.42% VSS) | run 2 (6ece6ab) |
-| Routing | no marker, no overflow | 0 markers, 0 overflow | run 2 (6ece6ab) |
-| LVS | clean | pass | run 2 (6ece6ab) |
-| Equivalence, gate simulation | pass | pass | run 2 (6ece6ab) |
-| Scan shift, 8 chains (own) | every chain | 8 passed | run 2 (6ece6ab) |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -1.522 ns, 120 endpoints (best: -0.803 ns, run 2) | run 3 (9d1de5e) |
+| Hold slack, fast corner | at least 0 | -0.007 ns, 1 endpoint | run 3 (9d1de5e) |
+| Clock insertion delay (own) | at most 2.7 ns | 2.381 ns | run 3 (9d1de5e) |
+| Clock skew, all sinks (own) | at most 0.6 ns | 1.364 ns | run 3 (9d1de5e) |
+| `clk_axil` balance (own) | within 0.3 ns | 0.128 ns | run 3 (9d1de5e) |
+| Static IR drop | at most 2% per rail | 0.197% | run 3 (9d1de5e) |
+| Power, workload | | 122.96 mW | run 3 (9d1de5e) |
+| Routing | no marker, no overflow | 0 markers, 0 overflow | run 3 (9d1de5e) |
+| DRC and LVS | clean | pass on run 2's GDS (6ece6ab) | run 2 |
+| Equivalence, RTL, gate simulation | pass | pass | run 3 (9d1de5e) |
+| Scan shift, 8 chains (own) | every chain | 8 passed | run 3 (9d1de5e) |
+| Reset four-state check (own) | no unknown output | 19 passed | run 3 (9d1de5e) |
 | Coverage, lines and branches | 90% | 98.5% and 94.9% | bench, RTL (dfd43fa) |
 
 The design is not signed off. The open items, each with its figure, are
@@ -53,15 +55,31 @@ signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3 with NumPy,
 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
+## Own checks
+
+The sign-off command judges every check that it has. The project's own
+scripts cover what it leaves out: `make scan-sim` shifts a pattern through
+every scan chain of the final netlist, `make reset-xcheck` runs a
+four-state Icarus simulation in which no control output may be unknown
+after reset, `scripts/clock_report.tcl` measures insertion delay, skew and
+the `clk_axil` balance over all sinks, macros included, and
+`scripts/check_floorplan.tcl` and `scripts/check_placed.tcl` hold the placed
+design to the floorplan, scan and supply targets. Each is shown failing on
+a deliberately broken input (`make scan-sim-bad reset-xcheck-bad
+check-floorplan-bad`).
+
 ## Test command
 
 ```
 make ci
 ```
 
-runs what CI runs: the sign-off command's lock, design and bench groups,
-the flow through global placement, the early sign-off run on the placed
-database and the floorplan check.
+runs what CI runs: the sign-off command's lock, design, bench, coverage
+and mutant checks, the flow through placement, the early sign-off run on
+the placed database, and the placement and floorplan checks. `make
+signoff` builds everything to the hand-off views (`make views`, into
+build/views/) and runs the whole sign-off and the own checks; it takes
+about two hours.
 
 ## Layout of the repository
 
