@@ -41,8 +41,8 @@ parasitics on every loaded net         all              32 missing      pass
 power, workload                                         not judged      122.96 mW
 static IR drop                         2%               not judged      0.197%
 routing, antennas, grid, macros        pass             pass            pass
-LVS                                    pass             pass            see 4
-DRC                                    pass             pass            see 4
+LVS                                    pass             pass            pass
+DRC                                    pass             pass            pass
 equivalence, RTL, gate simulation      pass             pass            pass
 structure, crossings, size             pass             structure fail  pass
 scan shift, own (8 chains)             all              8 passed        8 passed
@@ -75,8 +75,9 @@ not the logic depth.
 4. Not run or open
 ==================
 
-* DRC and LVS on this GDS were still running when this record was written;
-  run 2's GDS passed both (DRC in 32 minutes).
+* DRC (the kit's main rules, 24 minutes) and LVS (12 minutes) pass on this
+  GDS. The extra rules, which sign-off leaves out below a release for a
+  block of over 10,000 cells, were not run.
 * ``make signoff`` as one run from a clean checkout has not been run; the
   sign-off ran in parts (timing and layout, decks, logic and gate
   simulation, and the bench group at 9d1de5e).

@@ -34,7 +34,7 @@ come from the project's scripts.
 | Static IR drop | at most 2% per rail | 0.197% | run 3 (9d1de5e) |
 | Power, workload | | 122.96 mW | run 3 (9d1de5e) |
 | Routing | no marker, no overflow | 0 markers, 0 overflow | run 3 (9d1de5e) |
-| DRC and LVS | clean | pass on run 2's GDS (6ece6ab) | run 2 |
+| DRC and LVS | clean | pass (KLayout DRC, main rules; LVS) | run 3 (9d1de5e) |
 | Equivalence, RTL, gate simulation | pass | pass | run 3 (9d1de5e) |
 | Scan shift, 8 chains (own) | every chain | 8 passed | run 3 (9d1de5e) |
 | Reset four-state check (own) | no unknown output | 19 passed | run 3 (9d1de5e) |
