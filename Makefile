@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS := $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastrout
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
 PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/post_place.tcl
-CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl
+CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
 ROUTE_INPUTS     :=
 FINAL_INPUTS     :=

@@ -1115,6 +1115,28 @@ local tree, three fanout-8 levels and a gate        1.10
 total, before 5% derate                             2.00
 ==================================================  ===========
 
+11.1 Clock gates and latency balancing
+--------------------------------------
+
+The RTL places 127 clock gates (``sg13g2_slgcp_1``), which clock 3,244 of
+the 5,519 sinks. A gate with more than 16 sinks is cloned before the tree is
+built, one clone for each group of nearby sinks, so that every gate stands
+at a leaf of its tap's tree. The gated registers then arrive within one
+buffer level of the ungated ones, and each gate is clocked close to the
+registers that launch its enable. A single gate for a large group arrived
+up to 1.1 ns after the ungated registers and took the same time from its
+enable path.
+
+After the tree is built, the latest sink arrival below every clock cell is
+read at the slow corner. Delay cells (``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``) are put ahead of each
+subtree that arrives early, as high in the tree as its own latest sink
+allows, until every sink is within one quantum (0.1 ns) of the latest
+arrival. Sinks that share a leaf with later ones get one delay chain that
+ends in a ``sg13g2_buf_2``, so that their clock pins keep a sharp slew. The
+delay estimates lean long, so a pass falls short and the second pass tops
+it up.
+
 12. Timing
 ==========
 

@@ -99,6 +99,11 @@ export PRE_CTS_TCL            = $(HOOKS)/cts.tcl
 export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Repair without its rebuffer move, which strings dozens of buffers on side
+# paths and then fails on them (one chain of 60 cost 1.1 ns after the tree).
+# Sizing, cloning and load splitting reached -0.12 ns there without them.
+export SETUP_MOVE_SEQUENCE    = unbuffer,sizeup,swap,clone,split
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

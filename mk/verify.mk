@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
 
-.PHONY: bench cases check-placed signoff-rtl signoff-early signoff ci
+.PHONY: bench cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -24,6 +24,24 @@ check-placed: place
 	DB=$(RESULTS)/3_place.odb $(OPENROAD) -exit scripts/check_placed.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------------
+
+CLOCK_BUILD := build/clock_report
+
+clock-report: final
+	DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(OPENROAD) -exit scripts/clock_report.tcl
+
+# Passes only when the report rejects the bad case
+clock-report-bad: final
+	@mkdir -p $(CLOCK_BUILD)
+	DB=$(RESULTS)/6_final.odb OUT=$(CLOCK_BUILD)/late_register.odb \
+	  $(OPENROAD) -exit tests/cases/clock_bad/late_register.tcl
+	@DB=$(CLOCK_BUILD)/late_register.odb $(OPENROAD) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_BUILD)/late_register.log; status=$$?; cat $(CLOCK_BUILD)/late_register.log; test $$status -ne 0
+	@grep -q '^FAIL skew ' $(CLOCK_BUILD)/late_register.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -35,9 +53,15 @@ signoff-early: place
 
 # The sign-off command judges every check it has; the project's own scripts
 # cover scan shift, the four-state reset check and the clock tree limits.
+# Every own check runs even when the sign-off command fails, and the target
+# fails if any of them did.
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
-	$(MAKE) --no-print-directory scan-sim reset-xcheck scan-sim-bad reset-xcheck-bad
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
+	for check in scan-sim reset-xcheck clock-report scan-sim-bad reset-xcheck-bad clock-report-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -99,6 +99,88 @@ proc centroid {pins} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate with more than 16 sinks is cloned, one clone to each group of
+# nearby sinks, so that every gate sits at the leaves of the tree. Behind a
+# single gate, a large group arrived up to 1.1 ns after the ungated
+# registers, and the gate itself, clocked that much earlier, took as much
+# from the time its enable had.
+set clone_size 16
+
+proc location_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves a group across its wider side until each part is small enough
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lappend sinks [list $iterm {*}[location_of $iterm]]
+  }
+  if {[llength $sinks] <= $clone_size} continue
+  set groups [split_sinks $sinks $clone_size]
+  for {set k 1} {$k < [llength $groups]} {incr k} {
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$k"]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone_$k"]
+    [$clone findITerm GCLK] connect $net
+    set sx 0
+    set sy 0
+    foreach sink [lindex $groups $k] {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength [lindex $groups $k]]
+    $clone setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  # The original keeps the first group and moves to its centre
+  set sx 0
+  set sy 0
+  foreach sink [lindex $groups 0] {
+    incr sx [lindex $sink 1]
+    incr sy [lindex $sink 2]
+  }
+  set count [llength [lindex $groups 0]]
+  $gate setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+}
+global_connect
+puts "Clock: [llength $gates] clock gates, $clones clones added"
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,197 @@
+# ============================================================================
+# clock_balance.tcl  Latency balancing of the built clock trees
+# ============================================================================
+
+# The tree builder serves each tap and each gated clock net on its own, so a
+# register behind a clock gate and a large gated tree arrives up to 1.1 ns
+# after an ungated register of the same tap. This pass walks each tree from
+# its port, takes the latest sink arrival below every clock cell (slow
+# corner, placement parasitics), and puts delay cells ahead of each subtree
+# that arrives early, as high in the tree as the subtree's own latest sink
+# allows. Direct sinks of a net that arrive early share one delay chain that
+# ends in a buffer, so that their clock pins keep a sharp slew.
+#
+# clock_balance {target quantum} brings every sink up to the target, or to
+# the latest arrival when the target is empty, and returns the target used.
+# Sinks later than the target are left as they are.
+
+namespace eval clock_balance {
+  # Delay of each cell at the slow corner, in ns, read from the Liberty
+  # tables at 0.1 ns input slew and about 20 fF. The figures lean long, so
+  # that a pass falls short of the target and the next one tops it up; a
+  # delay that overshoots can't be taken back.
+  variable cells {
+    sg13g2_dlygate4sd3_1 0.72
+    sg13g2_dlygate4sd2_1 0.40
+    sg13g2_dlygate4sd1_1 0.31
+    sg13g2_buf_1         0.17
+  }
+  variable sink_driver       sg13g2_buf_2
+  variable sink_driver_delay 0.20
+  variable count 0
+}
+
+# Clock cells: buffers, inverters, delay cells and clock gates. Returns the
+# output pin that carries the clock on, or nothing for a sink.
+proc clock_balance::output_of {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp_* $master]} {
+    set out GCLK
+  } elseif {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
+    set out X
+  } elseif {[string match sg13g2_inv_* $master]} {
+    set out Y
+  } else {
+    return ""
+  }
+  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    if {[get_property $output lib_pin_name] eq $out} { return $output }
+  }
+  return ""
+}
+
+proc clock_balance::arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double -strict $value]} { return "" }
+  return $value
+}
+
+# Latest sink arrival below a net, memoized by net name. Fills the child
+# lists: internal loads (clock cells) and direct sinks.
+proc clock_balance::walk {net} {
+  variable latest
+  variable internal
+  variable sinks
+  set name [get_full_name $net]
+  if {[info exists latest($name)]} { return $latest($name) }
+  set late ""
+  set internal($name) {}
+  set sinks($name) {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set output [output_of $pin]
+    if {$output ne ""} {
+      set child [get_nets -quiet -of_objects $output]
+      if {$child eq "" || $child eq "NULL"} continue
+      set below [walk $child]
+      if {$below eq ""} continue
+      lappend internal($name) [list $pin $below $child]
+    } else {
+      set below [arrival $pin]
+      if {$below eq ""} continue
+      lappend sinks($name) [list $pin $below]
+    }
+    if {$late eq "" || $below > $late} { set late $below }
+  }
+  set latest($name) $late
+  return $late
+}
+
+# Cells whose delays add up to about the given delay, longest first
+proc clock_balance::chain_for {delay} {
+  variable cells
+  set chain {}
+  foreach {cell step} $cells {
+    while {$delay >= $step} {
+      lappend chain $cell
+      set delay [expr {$delay - $step}]
+    }
+  }
+  return $chain
+}
+
+proc clock_balance::location {pins} {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set n [llength $pins]
+  return [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+}
+
+# Puts the chain between the net and the given loads. The cell next to the
+# loads is inserted first; each further cell drives the one before it.
+proc clock_balance::insert {chain pins} {
+  variable count
+  set location [location $pins]
+  set loads $pins
+  foreach cell [lreverse $chain] {
+    set name clock_balance_$count
+    incr count
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name $name -net_name $name]
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+}
+
+# Brings every sink below the net to the target, given the delay already
+# put ahead of the net.
+proc clock_balance::balance_net {net target applied quantum} {
+  variable internal
+  variable sinks
+  variable sink_driver
+  variable sink_driver_delay
+  set name [get_full_name $net]
+  foreach entry $internal($name) {
+    lassign $entry iterm below child
+    set need [expr {$target - $below - $applied}]
+    if {$need >= $quantum} {
+      set chain [chain_for $need]
+      if {[llength $chain]} {
+        insert $chain [list $iterm]
+        set done 0.0
+        foreach cell $chain { set done [expr {$done + [dict get $clock_balance::cells $cell]}] }
+        balance_net $child $target [expr {$applied + $done}] $quantum
+        continue
+      }
+    }
+    balance_net $child $target $applied $quantum
+  }
+  # Direct sinks share one chain, sized for the earliest of those that miss
+  set early {}
+  set need_max 0.0
+  foreach entry $sinks($name) {
+    lassign $entry iterm arrival
+    set need [expr {$target - $arrival - $applied}]
+    if {$need >= $quantum + $sink_driver_delay} {
+      lappend early $iterm
+      set need_max [expr {max($need_max, $need)}]
+    }
+  }
+  if {[llength $early]} {
+    set need [expr {$need_max - $sink_driver_delay}]
+    insert [list {*}[chain_for $need] $sink_driver] $early
+  }
+}
+
+proc clock_balance {target quantum} {
+  set clock_balance::count_start $clock_balance::count
+  array unset clock_balance::latest
+  array unset clock_balance::internal
+  array unset clock_balance::sinks
+  set roots {}
+  set latest_all ""
+  foreach port {clk_core clk_axil} {
+    set net [get_nets $port]
+    set late [clock_balance::walk $net]
+    lappend roots $net
+    if {$latest_all eq "" || $late > $latest_all} { set latest_all $late }
+  }
+  if {$target eq ""} { set target $latest_all }
+  set arrivals {}
+  foreach {name entries} [array get clock_balance::sinks] {
+    foreach entry $entries { lappend arrivals [lindex $entry 1] }
+  }
+  puts [format "Clock balance: %d sinks from %.3f to %.3f ns, target %.3f ns, quantum %.3f ns" \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $quantum]
+  foreach net $roots {
+    clock_balance::balance_net $net $target 0.0 $quantum
+  }
+  set inserted [expr {$clock_balance::count - $clock_balance::count_start}]
+  puts "Clock balance: $inserted cells inserted"
+  return $target
+}
