@@ -105,6 +105,7 @@ class Case:
         self.llr_ready = [1] * cycles
         self.core_reset_n = [1] * cycles
         self.axil_reset_n = [1] * cycles
+        self.test_mode = [0] * cycles
         self.beats = []
         self.requests = []
         self.flags = FLAG_CYCLE_CHECK
@@ -137,6 +138,10 @@ class Case:
             stop += 1
         for c in range(start, min(stop, self.cycles)):
             self.axil_reset_n[c] = 0
+
+    def test(self, start, stop):
+        for c in range(start, min(stop, self.cycles)):
+            self.test_mode[c] = 1
 
     # Streams
     def samples(self, start, stop=None, pattern=None):
@@ -284,11 +289,12 @@ def simulate(case, model, probe=None):
             "s_axil_arvalid": ar_pending,
             "s_axil_rready": int(r_pending and response_hold == 0),
             "scan_en": 0,
-            "test_mode": 0,
+            "test_mode": case.test_mode[cycle],
             "scan_in": 0,
         }
 
         # Observe
+        model.drive(inputs)
         outputs = dict(model.outputs())
         outputs.update(model.comb(inputs))
         word = 0
@@ -392,8 +398,9 @@ def write_case(case, result, candidates=None, first_latency=0):
     stimulus = []
     for c in range(case.cycles):
         stimulus.append(case.sample_valid[c] | case.llr_ready[c] << 1 |
-                        case.core_reset_n[c] << 2 | case.axil_reset_n[c] << 3)
-    write_hex(os.path.join(folder, "stimulus.hex"), stimulus, 1)
+                        case.core_reset_n[c] << 2 | case.axil_reset_n[c] << 3 |
+                        case.test_mode[c] << 4)
+    write_hex(os.path.join(folder, "stimulus.hex"), stimulus, 2)
     write_hex(os.path.join(folder, "expected.hex"), result.expected, 5)
     write_hex(os.path.join(folder, "beats.hex"), case.beats[:result.beats], 10)
     write_hex(os.path.join(folder, "soft.hex"), result.soft, 2)
@@ -563,8 +570,11 @@ def decoder_stall():
     # A run of zero soft symbols longer than ZERO_RUN
     case.soft_policy = soft_with_zeros([(3900, 3940)])
 
-    # A stall of 1,000 cycles at full rate, which overfills the delay line
+    # A stall of 1,000 cycles at full rate, which overfills the delay line.
+    # One LLR taken in its middle splits the dropped run, so that the line
+    # drops 17 entries whose soft symbols are still to come.
     case.stall_decoder(*LONG_STALL)
+    case.decoder_ready(LONG_STALL[0] + 500, LONG_STALL[0] + 501)
 
     # Every second LLR taken until a fifth run, placed by place_alternation()
     case.place = place_alternation
@@ -590,7 +600,12 @@ def place_alternation(case, span=400):
 
 def verify_decoder_stall(case, result, monitor):
     check(case.fifth_run in monitor.overflows, "%s: the fifth run moved" % case.name)
-    text = ""
+
+    # The count must be odd, because a stuck or inverted bit in the
+    # increment of late cancels out over an even number of increments
+    late = sum(monitor.late[LONG_STALL[0]:ALTERNATION])
+    check(late % 2 == 1, "%s: %d late soft symbols after the stall, not odd" % (case.name, late))
+    text = "  %d late after the stall" % late
     events = (("stall", LONG_STALL[0], sum(LONG_STALL), ALTERNATION),
               ("fifth run", ALTERNATION, case.fifth_run + 1, case.cycles))
     for label, start, end, limit in events:
@@ -843,6 +858,18 @@ def registers():
         case.write(START, address, 0xFFFF_FFFF, address_first=True)
         case.read(START, address)
 
+    # Test mode entered and left under both resets, because test_mode
+    # switches the reset nets. In it the data path runs with ENABLE low, and
+    # each reset acts at once.
+    case.reset_core(556, 18)
+    case.reset_axil(557, 18)
+    case.test(566, 670)
+    case.reset_core(600, 4)
+    case.read(610, STATUS)
+    case.reset_axil(621, 8)
+    case.reset_core(656, 18)
+    case.reset_axil(657, 18)
+
     # Traffic in tentative mode
     configure(case, 700, ENABLE, extra={ISI: (tables.ISI1_DEFAULT & 0xFFF) |
                                              (tables.ISI2_DEFAULT & 0xFFF) << 16})
@@ -876,6 +903,7 @@ def registers():
 
 FIFO_DEPTH = 16
 INDEX_MASK = 0x3FF
+RESET_CYCLES = 4
 BLOCK = 64
 PAIR_DELAY = 4
 
@@ -899,7 +927,9 @@ class Monitor:
     the AXI4-Stream rule outside the core reset, keeps its own account of
     the entry index of every LLR from the FIFO rules, and checks that every
     pair sent to the code-aided derotator carries the entry of the LLR that
-    its soft symbol answers.
+    its soft symbol answers. test_mode may change only under both resets,
+    and no symbol or pair may move in test mode, where the macros are
+    disabled and the model leaves them out.
     """
 
     def __init__(self, case):
@@ -921,9 +951,15 @@ class Monitor:
         self.soft_cycles = {}
         self.pairs = []
 
-        # Data path, mode and flushes
+        # Reset ports held low, for the test_mode rule
+        self.test_mode = 0
+        self.core_low = 0
+        self.axil_low = 0
+
+        # Data path, mode, late soft symbols and flushes
         self.enabled = []
         self.mode = []
+        self.late = []
         self.flushes = []
         self.since_restart = 0
         self.busy = 0
@@ -935,10 +971,23 @@ class Monitor:
         levels = model.resets()
         running = levels["rst_n"]
         core_running = levels["core_reset_n"]
+        front = model.front_end.outputs()
         recovery = model.recovery.outputs()
         detector = model.detector.outputs()
         line = model.delay_line.outputs()
         llr = model.llr_output.outputs()
+
+        # test_mode changes under both resets, and the model leaves out the
+        # macros that it disables
+        self.core_low = 0 if inputs["rst_core_n"] else self.core_low + 1
+        self.axil_low = 0 if inputs["rst_axil_n"] else self.axil_low + 1
+        if inputs["test_mode"] != self.test_mode and (self.core_low <= RESET_CYCLES or
+                                                      self.axil_low <= 2 * RESET_CYCLES):
+            self.fail(cycle, "test_mode changes without both resets held")
+        self.test_mode = inputs["test_mode"]
+        if inputs["test_mode"] and (front["symbol_valid"] or recovery["detector_valid"] or
+                                    detector["llr_valid"] or line["pair_valid"]):
+            self.fail(cycle, "a symbol or pair moves in test mode")
 
         if recovery["detector_valid"]:
             self.symbols += 1
@@ -1011,6 +1060,7 @@ class Monitor:
 
         self.enabled.append(running)
         self.mode.append(line["code_aided_mode"])
+        self.late.append(line["late_event"])
 
         # Flushes, with the block position of the last real symbol before each
         busy = detector["flush_busy"]

@@ -16,12 +16,18 @@ from register_bank import RegisterBank  # noqa: E402
 
 
 class SwordfishDemod:
-    """The units wired as in rtl/swordfish_demod.sv, with test_mode low.
+    """The units wired as in rtl/swordfish_demod.sv.
 
     clock(inputs) commits one clk_core rising edge. clk_axil rises on the
     first edge after reset() and on every second edge from then on, which is
     the bench's clock generation. The reset synchronizers, the data-path
     enable register and the unit models start in their reset state.
+
+    While test_mode is high the reset ports act directly, and rst_core_n is
+    the data-path reset in place of the enable register. They then change
+    between edges, so drive(inputs) must be called before outputs() in
+    every cycle. The macros are disabled in test mode and are not modelled
+    there, so no symbol may pass while it is high.
     """
 
     def __init__(self, mf0_span=4, carrier_loop_cycles=14):
@@ -38,6 +44,8 @@ class SwordfishDemod:
         self.core_sync = [0, 0]
         self.axil_sync = [0, 0]
         self.datapath_enable = 0
+        self.test_mode = 0
+        self.reset_ports = (1, 1)
         self.register_bank.reset()
         self.front_end.reset()
         self.recovery.reset()
@@ -50,13 +58,25 @@ class SwordfishDemod:
     # ------------------------------------------------------------------------
 
     def resets(self):
+        if self.test_mode:
+            core, axil = self.reset_ports
+            return {"core_reset_n": core, "axil_reset_n": axil, "rst_n": core}
         return {
             "core_reset_n": self.core_sync[1],
             "axil_reset_n": self.axil_sync[1],
             "rst_n": self.datapath_enable,
         }
 
+    def drive(self, inputs):
+        before = self.resets()
+        self.test_mode = inputs.get("test_mode", 0) & 1
+        self.reset_ports = (inputs["rst_core_n"] & 1, inputs["rst_axil_n"] & 1)
+        if self.resets() != before:
+            self.apply_resets()
+
     def apply_resets(self):
+        if not self.resets()["core_reset_n"]:
+            self.datapath_enable = 0
         levels = self.resets()
         self.register_bank.apply_resets(levels)
         self.llr_output.apply_resets(levels)
@@ -211,8 +231,6 @@ class SwordfishDemod:
         self.core_sync = [inputs["rst_core_n"] & 1, self.core_sync[0]]
         if axil_edge:
             self.axil_sync = [inputs["rst_axil_n"] & 1, self.axil_sync[0]]
-        if not self.core_sync[1]:
-            self.datapath_enable = 0
 
         self.edge += 1
         self.apply_resets()
