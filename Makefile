@@ -14,7 +14,7 @@ VIEWS      := $(CURDIR)/build/views
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route final views FORCE
+.PHONY: synth floorplan place cts grt route eco final views FORCE
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -30,6 +30,8 @@ PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
 ROUTE_INPUTS     :=
+ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock_balance.tcl \
+                    $(HOOKS)/global_route.tcl
 FINAL_INPUTS     :=
 VIEWS_INPUTS     :=
 
@@ -87,12 +89,23 @@ grt: $(STAMPS)/grt.done
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	$(call stage_sum,route,grt,$(ROUTE_INPUTS))
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
 	@touch $@
 route: $(STAMPS)/route.done
 
-$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
-	$(call stage_sum,final,route,$(FINAL_INPUTS))
+# The timing ECO runs on the routed database ahead of fill, in the flow's
+# fill step, so that a change to it reruns only this stage and the last.
+$(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
+	$(call stage_sum,eco,route,$(ECO_INPUTS))
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
+	@touch $@
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/final.sum: $(STAMPS)/eco.done FORCE
+	$(call stage_sum,final,eco,$(FINAL_INPUTS))
 $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
 	@touch $@

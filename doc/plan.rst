@@ -1119,9 +1119,11 @@ total, before 5% derate                             2.00
 --------------------------------------
 
 The RTL places 127 clock gates (``sg13g2_slgcp_1``), which clock 3,244 of
-the 5,519 sinks. A gate with more than 16 sinks is cloned before the tree is
-built, one clone for each group of nearby sinks, so that every gate stands
-at a leaf of its tap's tree. The gated registers then arrive within one
+the 5,519 sinks. Before the tree is built, each gate is cloned for every
+group of at most 16 of its sinks that lie within 150 um (half perimeter),
+so that every gate stands at a leaf of its tap's tree. The delay line's
+gated registers are scattered over the die, and a group of them left on one
+gate gave a 1 mm leaf net whose clock pins missed the slew limit. The gated registers then arrive within one
 buffer level of the ungated ones, and each gate is clocked close to the
 registers that launch its enable. A single gate for a large group arrived
 up to 1.1 ns after the ungated registers and took the same time from its
@@ -1150,6 +1152,17 @@ fanout are registered at both ends and cross the block in one full cycle.
 No multicycle or false path is used inside a clock. The resets are bounded
 by a maximum delay of one core period from their ports, because each is
 sampled by its own synchronizer.
+
+The last timing repair runs on the routed database ahead of fill, on
+parasitics extracted from the routed wires with the nominal rules taken 11%
+up for the slow corner and 11% down for the fast one. Estimates at global
+routing miss the nets that leave the channel between the delay rows. They
+detour round the lower row, because Metal5 runs across it and the macros
+block the layers below, and reach five times their estimated capacitance.
+The repair holds slew to 40% and capacitance to 70% of their limits, so
+that those nets get stronger drivers, rebalances the clock arrivals, and
+repairs setup with 0.1 ns in hand and then hold. Only the nets whose pins
+change or move are routed again.
 
 The port budgets are given in the following table. Each counts from the
 mean clock arrival at the registers.

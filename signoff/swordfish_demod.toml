@@ -7,10 +7,14 @@ include  = "signoff/swordfish_demod.limits.toml"
 design   = "design.json"
 patience = 6
 
+# The flow's work folder; another can be judged with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/swordfish_demod/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/swordfish_demod/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/swordfish_demod/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/swordfish_demod/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/swordfish_demod/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/swordfish_demod/base/6_final.gds"
 
 # Modes
 [[mode]]

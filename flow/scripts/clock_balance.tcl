@@ -69,6 +69,7 @@ proc clock_balance::walk {net} {
   set internal($name) {}
   set sinks($name) {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set output [output_of $pin]
     if {$output ne ""} {
       set child [get_nets -quiet -of_objects $output]

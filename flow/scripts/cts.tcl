@@ -102,12 +102,14 @@ proc centroid {pins} {
 # Clock gate clones
 # ----------------------------------------------------------------------------
 
-# A gate with more than 16 sinks is cloned, one clone to each group of
-# nearby sinks, so that every gate sits at the leaves of the tree. Behind a
-# single gate, a large group arrived up to 1.1 ns after the ungated
-# registers, and the gate itself, clocked that much earlier, took as much
-# from the time its enable had.
-set clone_size 16
+# A gate is cloned for each group of at most 16 sinks within 150 um
+# (half perimeter), so that every gate sits at the leaves of the tree.
+# Behind a single gate, a large group arrived up to 1.1 ns after the
+# ungated registers, and the gate itself, clocked that much earlier, took
+# as much from the time its enable had. A scattered group gave a leaf net
+# of 1 mm whose clock pins missed the slew limit.
+set clone_size   16
+set clone_extent [expr {150 * $dbu}]
 
 proc location_of {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -115,8 +117,8 @@ proc location_of {iterm} {
 }
 
 # Halves a group across its wider side until each part is small enough
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} { return [list $sinks] }
+proc split_sinks {sinks size extent} {
+  if {[llength $sinks] <= 1} { return [list $sinks] }
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -125,11 +127,12 @@ proc split_sinks {sinks size} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $extent} { return [list $sinks] }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_sinks [lrange $sorted $half end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+                 [split_sinks [lrange $sorted $half end] $size $extent]]
 }
 
 set gates {}
@@ -144,8 +147,8 @@ foreach gate $gates {
     if {[$iterm getInst] eq $gate} continue
     lappend sinks [list $iterm {*}[location_of $iterm]]
   }
-  if {[llength $sinks] <= $clone_size} continue
-  set groups [split_sinks $sinks $clone_size]
+  set groups [split_sinks $sinks $clone_size $clone_extent]
+  if {[llength $groups] == 1} continue
   for {set k 1} {$k < [llength $groups]} {incr k} {
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$k"]
     foreach pin {CLK GATE SCE} {

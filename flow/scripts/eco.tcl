@@ -1,0 +1,96 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database, ahead of fill
+# ============================================================================
+
+# Global-route parasitics misjudge the nets that detour round the delay rows
+# (five times the capacitance of their estimate) and the clock arrivals, so
+# the last repair runs here, on parasitics extracted from the routed wires
+# (flow/scripts/eco_extract.tcl). Only the nets whose pins change or move
+# lose their wires and are routed again.
+
+set block [ord::get_db_block]
+set hooks [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_eco_$corner.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+# Every instance's master and place before the changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+source [file join $hooks global_route.tcl]
+global_route -start_incremental
+
+# Clock arrivals read from the routed tree, brought to the latest once more
+source [file join $hooks clock_balance.tcl]
+clock_balance "" 0.10
+
+# Slew and capacitance first, held to 40% of the slew limit and 70% of the
+# capacitance limit so that the long detours get stronger drivers, then
+# setup with 0.1 ns in hand, then hold with the margin of the earlier stages
+repair_design -slew_margin 60 -cap_margin 30 -verbose
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
+  -sequence $::env(SETUP_MOVE_SEQUENCE) -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+
+# Nets whose pins changed or moved lose their wires
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: $changed instances new, resized or moved, [dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file \
+  [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
+  -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+global_connect
+
+# New and changed nets carry estimates only, so these figures lean hopeful
+report_worst_slack -max
+report_worst_slack -min
+report_tns
