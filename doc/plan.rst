@@ -1159,7 +1159,7 @@ up for the slow corner and 11% down for the fast one. Estimates at global
 routing miss the nets that leave the channel between the delay rows. They
 detour round the lower row, because Metal5 runs across it and the macros
 block the layers below, and reach five times their estimated capacitance.
-The repair holds slew to 40% and capacitance to 70% of their limits, so
+The repair holds slew to 60% and capacitance to 80% of their limits, so
 that those nets get stronger drivers, rebalances the clock arrivals, and
 repairs setup with 0.1 ns in hand and then hold. Only the nets whose pins
 change or move are routed again.

@@ -12,7 +12,9 @@ swordfish-demod runs
 Every run uses seed 7, and 8 threads unless its record says otherwise. Timing is the flow's own reading at
 the slow corner at the last stage reached (sign-off's, where sign-off ran), with the hold figure from its
 repair at both corners. Cell area excludes the macros (500,108 um2) and
-fill, on a core of 1,770.72 x 1,266.30 um (2,242,263 um2).
+fill. Run 3 and later use the frozen outline, a core of 1,782.24 x
+1,273.86 um (2,270,345 um2); the placement and the first pass had a core
+of 1,770.72 x 1,266.30 um (2,242,263 um2).
 
 The runs are given in the following table.
 
@@ -24,6 +26,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-23  first pass             global route    -0.392    -28.5     -0.011     0         not run  956,887
 2026-12-23  run 2, first GDS       GDS, sign-off   -0.803    -41.6     -0.079     0         0         963,930
 2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0         960,763
+2026-12-24  run 4, clock balance   GDS, sign-off   -0.832    -43.2     -0.022     0         0         966,415
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 The placement figures were read with ideal clocks. The first pass ran the

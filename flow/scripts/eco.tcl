@@ -19,6 +19,9 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Placement estimates first, so that the nets the repair changes are
+# estimated from their pins, then the extracted values for the rest
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_eco_$corner.spef]
 }
@@ -43,10 +46,10 @@ global_route -start_incremental
 source [file join $hooks clock_balance.tcl]
 clock_balance "" 0.10
 
-# Slew and capacitance first, held to 40% of the slew limit and 70% of the
+# Slew and capacitance first, held to 60% of the slew limit and 80% of the
 # capacitance limit so that the long detours get stronger drivers, then
 # setup with 0.1 ns in hand, then hold with the margin of the earlier stages
-repair_design -slew_margin 60 -cap_margin 30 -verbose
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $::env(SETUP_MOVE_SEQUENCE) -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -83,8 +86,8 @@ global_route -end_incremental -congestion_report_file \
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
   -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas]} {
-  repair_antennas -iterations 5 -ratio_margin 30
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
