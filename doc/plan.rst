@@ -1161,8 +1161,8 @@ detour round the lower row, because Metal5 runs across it and the macros
 block the layers below, and reach five times their estimated capacitance.
 The repair holds slew to 60% and capacitance to 80% of their limits, so
 that those nets get stronger drivers, rebalances the clock arrivals, and
-repairs setup with 0.1 ns in hand and then hold. Only the nets whose pins
-change or move are routed again.
+repairs setup with 0.1 ns in hand and then hold. The signal nets are then
+routed again from fresh global routes.
 
 The port budgets are given in the following table. Each counts from the
 mean clock arrival at the registers.

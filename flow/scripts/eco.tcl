@@ -5,8 +5,7 @@
 # Global-route parasitics misjudge the nets that detour round the delay rows
 # (five times the capacitance of their estimate) and the clock arrivals, so
 # the last repair runs here, on parasitics extracted from the routed wires
-# (flow/scripts/eco_extract.tcl). Only the nets whose pins change or move
-# lose their wires and are routed again.
+# (flow/scripts/eco_extract.tcl). The signal nets are then routed again.
 
 set block [ord::get_db_block]
 set hooks [file dirname [info script]]
@@ -39,9 +38,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-source [file join $hooks global_route.tcl]
-global_route -start_incremental
-
 # Clock arrivals read from the routed tree, brought to the latest once more
 source [file join $hooks clock_balance.tcl]
 clock_balance "" 0.10
@@ -57,31 +53,28 @@ repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Reroute
-# ----------------------------------------------------------------------------
-
-# Nets whose pins changed or moved lose their wires
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: $changed instances new, resized or moved, [dict size $touched] nets to route again"
+puts "ECO: $changed instances new, resized or moved"
 
-global_route -end_incremental -congestion_report_file \
-  [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+
+# Every signal net is routed again from fresh global routes. Incremental
+# global routing stopped inside the repair (GRT-0703) on one database, and a
+# full detailed route takes about as long as the incremental one here.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+source [file join $hooks global_route.tcl]
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+repair_antennas -iterations 5 -ratio_margin 30
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
   -or_seed $::env(OR_SEED) -verbose 1]
@@ -92,6 +85,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 global_connect
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
 
 # New and changed nets carry estimates only, so these figures lean hopeful
 report_worst_slack -max
