@@ -102,6 +102,25 @@ which then read 1.94 ns of slew against 0.60, and one rerouted macro input
 broke the antenna ratio (212 against 200). The ECO now estimates changed
 nets from placement and repeats antenna repair up to three times.
 
+A second ECO trial on the same database, with those changes, read in
+sign-off:
+
+=====================================  ===============  ==============  ==============
+Figure                                 Run 4            First ECO       Second ECO
+=====================================  ===============  ==============  ==============
+setup slack, ``func``, slow            -0.832 ns        -0.471 ns       -0.358 ns
+setup endpoints missed, TNS            138, -43.2 ns    45, -7.15 ns    36, -3.04 ns
+hold slack, fast                       -0.022 ns        pass            pass
+antenna                                pass             1 net           pass
+slew over the limit, slow              9 pins           29 pins         3 pins
+=====================================  ===============  ==============  ==============
+
+The worst path left is pure logic, from ``pair_age`` in the delay line to
+``low_product_1`` in the code-aided derotator: a 32 x 5 multiply whose
+carry chain of about 30 NAND stages takes 5.9 ns between the registers.
+Repair by sizing does not reach it. Three delay-bank ``A_DIN`` pins still
+miss the macros' slew limit on nets that detour round the lower row.
+
 5. Not run or open
 ==================
 

@@ -101,11 +101,13 @@ proc clock_balance::chain_for {delay} {
   return $chain
 }
 
+# Centre of the pins themselves, so that a chain for a macro's clock pin
+# stands at the pin's edge and not in the middle of the macro
 proc clock_balance::location {pins} {
   set sx 0.0
   set sy 0.0
   foreach pin $pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
     set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
   }
@@ -169,6 +171,10 @@ proc clock_balance::balance_net {net target applied quantum} {
   }
 }
 
+# Share of the sinks below the target when none is given: 1.0 takes the
+# latest arrival, a little less leaves a few late outliers above it
+set clock_balance::share 1.0
+
 proc clock_balance {target quantum} {
   set clock_balance::count_start $clock_balance::count
   array unset clock_balance::latest
@@ -182,10 +188,14 @@ proc clock_balance {target quantum} {
     lappend roots $net
     if {$latest_all eq "" || $late > $latest_all} { set latest_all $late }
   }
-  if {$target eq ""} { set target $latest_all }
   set arrivals {}
   foreach {name entries} [array get clock_balance::sinks] {
     foreach entry $entries { lappend arrivals [lindex $entry 1] }
+  }
+  if {$target eq ""} {
+    set sorted [lsort -real $arrivals]
+    set index [expr {min([llength $sorted] - 1, int($clock_balance::share * [llength $sorted]))}]
+    set target [lindex $sorted $index]
   }
   puts [format "Clock balance: %d sinks from %.3f to %.3f ns, target %.3f ns, quantum %.3f ns" \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $quantum]

@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Clock arrivals read from the routed tree, brought to the latest once more
+# Clock arrivals read from the routed tree, brought once more to the latest
+# but for the last 0.2%, since a delay once inserted can't be taken back
 source [file join $hooks clock_balance.tcl]
+set clock_balance::share 0.998
 clock_balance "" 0.10
 
 # Slew and capacitance first, held to 60% of the slew limit and 80% of the
