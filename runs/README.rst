@@ -27,6 +27,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-23  run 2, first GDS       GDS, sign-off   -0.803    -41.6     -0.079     0         0         963,930
 2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0         960,763
 2026-12-24  run 4, clock balance   GDS, sign-off   -0.832    -43.2     -0.022     0         0         966,415
+2026-12-24  run 5, make signoff    GDS, sign-off   -1.514    -89.2     0.048      0         0         982,362
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 The placement figures were read with ideal clocks. The first pass ran the
