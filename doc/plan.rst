@@ -40,7 +40,7 @@ trellis detector             branch metrics, add-compare-select, best state     
 soft-output traceback        two backward engines, 64-symbol blocks                   259
 reversal buffer              64-entry register file, alternating direction            included
 delay line                   512 symbols of MF0 and derivative outputs, two banks     3
-code-aided derotator         delayed pair turned by the phase at its own symbol       7
+code-aided derotator         delayed pair turned by the phase at its own symbol       8
 error detectors              carrier and timing, tentative or code-aided              1
 loop filters                 proportional-integral, two gain sets each                3
 lock detectors               carrier and timing, 256-symbol windows                   3
@@ -175,24 +175,40 @@ is the newest entry (``r1`` of that symbol).
 ================  ==========================  ======================  ==========
 Filter            Taps                        Entries used            Shift
 ================  ==========================  ======================  ==========
-matched filter 0  ``h0[i]``, ``2*S+1`` taps   ``i = 0 .. 2*S``        ``SHIFT0``
-matched filter 1  ``h1[i]``, 5 taps           ``i = S .. S+4``        ``SHIFT1``
-derivative        ``hd[i]``, ``2*S+1`` taps   ``i = 0 .. 2*S``        ``SHIFTD``
+matched filter 0  ``h0[i]``, ``2*S+1`` taps   ``i = C-S .. C+S``      ``SHIFT0``
+matched filter 1  ``h1[i]``, 5 taps           ``i = C .. C+4``        ``SHIFT1``
+derivative        ``hd[i]``, ``2*S+1`` taps   ``i = C-S .. C+S``      ``SHIFTD``
 ================  ==========================  ======================  ==========
 
-Here ``S = MF0_SPAN``. The generated tables are indexed by time.
-``P0[j]`` is C0 at ``j - 5`` half-symbols from its peak (``j = 0 .. 10``),
-``PD[j]`` the derivative of C0 at the same times and ``P1[j]`` C1 at
-``j - 2`` half-symbols from its peak (``j = 0 .. 4``). Entry ``i`` of a
-window is ``S - i`` half-symbols later than matched filter 0's centre, so
-``h0[i] = P0[5 + S - i]``, ``hd[i] = PD[5 + S - i]`` and
-``h1[i] = P1[S + 4 - i]``. Each output is ``sat(rnd(sum(h[i] * e[i]), SHIFT), 12)``
-for I and Q alike, where ``e[i]`` is the stream entry. Matched filter 1's
-window is centred one symbol (two entries) older than matched filter 0's,
-because the C1 pulse peaks one symbol before C0. The three outputs of a
-symbol (``z0``, ``z1``, ``zd``) leave the filter bank together. Before the
-stream holds ``2*S+5`` entries after a reset or restart, missing entries
-read as zero.
+Here ``S = MF0_SPAN`` and ``C = S + (S mod 2)`` is matched filter 0's
+centre. The centre is an ``r1`` entry at every span, so that the filters
+sample a given input at the same instant whatever the span. An odd span
+leaves out entry 0, and a span of 5 delays the outputs by one symbol
+against spans 3 and 4. With the centre on an ``r0`` entry an odd span
+would sample half a symbol away from that instant. The timing loop would
+then move the basepoint by a whole sample as it pulls in, and the buffer
+count (section 3.1) would sit at 7 and reach 8 with the next step of one
+sample.
+
+The generated tables are indexed by time. ``P0[j]`` is C0 at ``j - 5``
+half-symbols from its peak (``j = 0 .. 10``), ``PD[j]`` the derivative of
+C0 at the same times and ``P1[j]`` C1 at ``j - 2`` half-symbols from its
+peak (``j = 0 .. 4``). Entry ``i`` of a window is ``C - i`` half-symbols
+later than matched filter 0's centre, so ``h0[i] = P0[5 + C - i]``,
+``hd[i] = PD[5 + C - i]`` and ``h1[i] = P1[C + 4 - i]``. Each output is
+``sat(rnd(sum(h[i] * e[i]), SHIFT), 12)`` for I and Q alike, where
+``e[i]`` is the stream entry. Matched filter 1's window is centred one
+symbol (two entries) older than matched filter 0's, because the C1 pulse
+peaks one symbol before C0. The three outputs of a symbol (``z0``, ``z1``,
+``zd``) leave the filter bank together. The window holds
+``C + max(S + 1, 5)`` entries, and entries that the stream has not filled
+since a reset or restart read as zero.
+
+``MF0_SPAN`` is 3. The requirements accept a span of 3 to 5 and leave the
+throughput unchanged by it, and the span chosen is the one whose
+synthesized cell count comes nearest the planned size. Every span
+synthesizes above the plan, so the smallest is taken. Without ABC's
+buffers, span 3 gives 52,859 cells and span 4 gave 53,174 (run 5).
 
 The C0 and C1 taps are symmetric about their window's centre and the
 derivative taps are antisymmetric, so each filter adds (or subtracts) the
@@ -429,31 +445,38 @@ register. Then:
    e_t = sat(rnd(-(s * wd_i), 7), 12)
 
 The timing error is negated as in 5.1. The code-aided derotator takes
-seven cycles. Its stages are given in the following table, for a pair in
+eight cycles. Its stages are given in the following table, for a pair in
 the input register in cycle ``p``.
 
 =========  ================================================================
 Cycle      Registered at the end of the cycle
 =========  ================================================================
-``p``      ``theta``, and ``D * f_c`` as two partial products of ``D``'s
-           5-bit halves
-``p + 1``  table address ``phi[31:22] + 256 * (k mod 4)`` (mod 1024)
-``p + 2``  table magnitudes
-``p + 3``  cos and sin with their signs, used as the coefficients
-``p + 4``  rotation, half products
-``p + 5``  rotation, sum and round
-``p + 6``  saturation, ``s * w0_q``, ``s * wd_i`` and ``D * ki`` in two
+``p``      ``theta``, and ``D * f_c`` as four partial products of the
+           16-bit halves of ``f_c`` and the 5-bit halves of ``D``
+``p + 1``  ``phi[31:16]`` without the carry from the lower half, and that
+           carry (-2 to 0)
+``p + 2``  table address ``phi[31:22] + 256 * (k mod 4)`` (mod 1024)
+``p + 3``  table magnitudes
+``p + 4``  cos, sin and ``-sin`` with their signs, used as the
+           coefficients
+``p + 5``  rotation, half products
+``p + 6``  rotation, sum and round
+``p + 7``  saturation, ``s * w0_q``, ``s * wd_i`` and ``D * ki`` in two
            halves
-``p + 7``  code-aided errors in the error detector
+``p + 8``  code-aided errors in the error detector
 =========  ================================================================
+
+The lower 16 bits of ``phi`` are kept only as their carry, so that no
+stage holds a carry chain longer than 21 bits.
 
 A step of ``k mod 4`` in the table quadrant gives exactly the rotated
 coefficients of 4.1, because the table of 4.2 is symmetric under a
 quarter turn, so no separate quarter-turn select or coefficient register
 is needed. ``ki`` is the carrier loop's code-aided ``ki``, read in cycle
-``p + 6``. The error leaves the error detector in cycle ``p + 8``, and the
+``p + 7``. The error leaves the error detector in cycle ``p + 9``, and the
 correction that it causes is seen by a pair in the input register in
-cycle ``p + 12``.
+cycle ``p + 13``, so the code-aided loop is 13 cycles long against the
+limit of 16.
 
 5.3 Mode
 --------
@@ -481,8 +504,8 @@ cycle later. Each source has its own error register. In each cycle the
 register of the source that matches the registered mode passes to the
 filters if it is valid, and the other is dropped. A tentative error leaves
 the error detector in cycle ``t + 7`` and a code-aided error in cycle
-``p + 8``, so the first code-aided pair counts if the delay line sets the
-mode by cycle ``p + 7``. The delay line sets it in cycle ``p - 2``, the
+``p + 9``, so the first code-aided pair counts if the delay line sets the
+mode by cycle ``p + 8``. The delay line sets it in cycle ``p - 2``, the
 cycle after the pairing (7.2), so the switching pair always counts. In
 the first cycle after either switch the registered copy still holds the
 old mode, and an error that leaves the error detector in that cycle is
@@ -522,7 +545,7 @@ of the cycle in which the correction is output, at the same edge as
 The carrier loop forms its code-aided term as
 ``wrap32((e * Dk) << ki_shift)``, with ``Dk = D * ki`` (25 bits) from the
 code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki`` is
-written between cycles ``p + 6`` and ``p + 8``.
+written between cycles ``p + 7`` and ``p + 9``.
 
 The gains and shifts given in the following table acquire a carrier offset
 of 1e-4 cycles a symbol at the nominal level (384 LSB) and Eb/N0 = 8 dB in
@@ -924,6 +947,11 @@ Signal                   Meaning
 ``llr_dropped``          an LLR was dropped in the previous cycle
 ``llr_dropped_index``    index of that LLR
 =======================  ===================================================
+
+``LLR_DROPS`` counts from its own register, ``llr_drop_event``, which is
+loaded like ``llr_dropped``. The two are kept apart through synthesis, so
+that the pairing's copy is placed at the delay line and the counter's at
+the register bank.
 
 8. Clocks, resets and modes
 ===========================

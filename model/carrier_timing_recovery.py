@@ -188,12 +188,13 @@ class CarrierTimingRecovery:
 
         # Code-aided derotator
         self.pair1 = (0, 0, 0, 0, 0, 0, 0, (0, 0, 0, 0))
-        self.pair2 = (0, 0, 0, 0, (0, 0, 0, 0))
-        self.pair3 = (0, 0, 0, 0, 0, (0, 0), (0, 0, 0, 0))
-        self.pair4 = (0, 0, 0, 0, 0, (0, 0, 0, 0))
-        self.pair5 = (0, 0, 0, [(0, 0)] * 2)
-        self.pair6 = (0, 0, 0, [0] * 2)
-        self.pair7 = (0, 0, 0, 0, 0)
+        self.pair2 = (0, 0, 0, 0, 0, (0, 0, 0, 0))
+        self.pair3 = (0, 0, 0, 0, (0, 0, 0, 0))
+        self.pair4 = (0, 0, 0, 0, 0, (0, 0), (0, 0, 0, 0))
+        self.pair5 = (0, 0, 0, 0, 0, (0, 0, 0, 0))
+        self.pair6 = (0, 0, 0, [(0, 0)] * 2)
+        self.pair7 = (0, 0, 0, [0] * 2)
+        self.pair8 = (0, 0, 0, 0, 0)
 
         # Mode register and error detectors
         self.mode = 0
@@ -285,41 +286,44 @@ class CarrierTimingRecovery:
                  x["pair_soft"], age, x["pair_index"] & 3, pair_z)
 
         valid, phase1, low, high, soft, age1, index, z = self.pair1
-        address = ((wrap32(phase1 - low - (high << 5)) >> 22) + (index << 8)) & 0x3FF
-        pair2 = (valid, address, soft, age1, z)
+        pair2 = (valid, wrap32(phase1 - low - (high << 5)), soft, age1, index, z)
 
-        valid, address, soft, age2, z = self.pair2
+        valid, entry_phase, soft, age2, index, z = self.pair2
+        address = ((entry_phase >> 22) + (index << 8)) & 0x3FF
+        pair3 = (valid, address, soft, age2, z)
+
+        valid, address, soft, age3, z = self.pair3
         sine_low = QUARTER_SINE[address & 0xFF]
         sine_high = QUARTER_SINE[255 - (address & 0xFF)]
         quadrant = (address >> 8) & 3
-        pair3 = (valid,
+        pair4 = (valid,
                  sine_high if quadrant & 1 else sine_low,
                  sine_low if quadrant & 1 else sine_high,
                  quadrant >> 1, (quadrant >> 1) ^ (quadrant & 1),
-                 (soft, age2), z)
+                 (soft, age3), z)
 
-        valid, sine_magnitude, cosine_magnitude, sine_negative, cosine_negative, carried, z = self.pair3
-        pair4 = (valid,
+        valid, sine_magnitude, cosine_magnitude, sine_negative, cosine_negative, carried, z = self.pair4
+        pair5 = (valid,
                  -cosine_magnitude if cosine_negative else cosine_magnitude,
                  -sine_magnitude if sine_negative else sine_magnitude,
                  carried[0], carried[1], z)
 
-        valid, c, s, soft, age4, z = self.pair4
-        pair5 = (valid, soft, age4, [
+        valid, c, s, soft, age5, z = self.pair5
+        pair6 = (valid, soft, age5, [
             term_stage1(z[1], z[0], c, -s),
             term_stage1(z[2], z[3], c, s),
         ])
 
-        valid, soft, age5, terms = self.pair5
-        pair6 = (valid, soft, age5, [term_stage2(*t) for t in terms])
+        valid, soft, age6, terms = self.pair6
+        pair7 = (valid, soft, age6, [term_stage2(*t) for t in terms])
 
-        valid, soft, age6, sums = self.pair6
+        valid, soft, age7, sums = self.pair7
         ki = (x["carrier_code_aided_gains"] >> 16) & 0xFFFF
-        pair7 = (valid,
+        pair8 = (valid,
                  soft * sat(sums[0], 12),
                  soft * sat(sums[1], 12),
-                 age6 * (ki & 0xFF),
-                 age6 * (ki >> 8))
+                 age7 * (ki & 0xFF),
+                 age7 * (ki >> 8))
 
         # --------------------------------------------------------------------
         # Error detectors
@@ -334,7 +338,7 @@ class CarrierTimingRecovery:
         else:
             tentative_error = (x["decision_valid"], w0_q, sat(-wd_i, 12))
 
-        valid, carrier_product, timing_product, age_low, age_high = self.pair7
+        valid, carrier_product, timing_product, age_low, age_high = self.pair8
         code_aided_error = (valid,
                             sat(rnd(carrier_product, 7), 12),
                             sat(rnd(-timing_product, 7), 12),
@@ -392,6 +396,7 @@ class CarrierTimingRecovery:
         self.pair5 = pair5
         self.pair6 = pair6
         self.pair7 = pair7
+        self.pair8 = pair8
         self.delayed = delayed
         self.tentative_error = tentative_error
         self.code_aided_error = code_aided_error

@@ -33,14 +33,19 @@ class FrontEnd:
     timing_adjust are 32-bit values, signed or unsigned.
     """
 
-    def __init__(self, span=4):
+    def __init__(self, span=3):
         if span not in (3, 4, 5):
             raise ValueError("span must be 3, 4 or 5")
         self.span = span
-        self.window_entries = max(2 * span + 1, span + 5)
-        self.h0 = [tables.P0[5 + span - i] for i in range(2 * span + 1)]
-        self.hd = [tables.PD[5 + span - i] for i in range(2 * span + 1)]
-        self.h1 = [tables.P1[span + 4 - i] for i in range(span, span + 5)]
+
+        # Matched filter 0 is centred on an r1 entry at every span. An odd
+        # span therefore leaves out the newest entry.
+        self.centre = span + span % 2
+        self.first = self.centre - span
+        self.window_entries = self.centre + max(span + 1, 5)
+        self.h0 = [tables.P0[5 + span - k] for k in range(2 * span + 1)]
+        self.hd = [tables.PD[5 + span - k] for k in range(2 * span + 1)]
+        self.h1 = [tables.P1[4 - k] for k in range(5)]
         self.reset()
 
     def reset(self):
@@ -121,9 +126,9 @@ class FrontEnd:
         sums = None
         if self.window is not None:
             window = self.window
-            span = self.span
             sums = {}
-            for name, taps, first in (("z0", self.h0, 0), ("zd", self.hd, 0), ("z1", self.h1, span)):
+            for name, taps, first in (("z0", self.h0, self.first), ("zd", self.hd, self.first),
+                                      ("z1", self.h1, self.centre)):
                 total_i = sum(h * window[first + k][0] for k, h in enumerate(taps))
                 total_q = sum(h * window[first + k][1] for k, h in enumerate(taps))
                 sums[name] = (total_i, total_q)

@@ -39,6 +39,7 @@ STATUS_STICKY = 0xF00
 # ----------------------------------------------------------------------------
 
 PERIOD_NS = 7.518
+DEFAULT_SPAN = 3
 CANDIDATE_LATENCIES = list(range(12, 19))
 LATENCY_LIMIT = 16
 
@@ -46,7 +47,7 @@ CONFIG_WORDS = [
     "cycles", "round_trip", "beats", "llrs", "reads", "requests", "flags",
     "judge_from", "candidates", "first_latency", "soft", "rate_first",
     "rate_intervals", "writes", "full_rate_from", "full_rate_to", "latency_limit",
-] + ["length_%d" % j for j in range(len(CANDIDATE_LATENCIES))]
+] + ["length_%d" % j for j in range(len(CANDIDATE_LATENCIES))] + ["span"]
 
 FLAG_CYCLE_CHECK = 0x1
 FLAG_FULL_RATE = 0x2
@@ -97,10 +98,11 @@ def signed(value, width):
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, cycles, round_trip=200):
+    def __init__(self, name, cycles, round_trip=200, span=DEFAULT_SPAN):
         self.name = name
         self.cycles = cycles
         self.round_trip = round_trip
+        self.span = span
         self.sample_valid = [0] * cycles
         self.llr_ready = [1] * cycles
         self.core_reset_n = [1] * cycles
@@ -170,6 +172,11 @@ class Case:
 
     def write_read(self, cycle, address, data, strb=0xF):
         self.requests.append((cycle, WRITE | READ, 0, strb, address, data & 0xFFFFFFFF))
+
+
+def demodulator(case, **options):
+    """The top-level model at the case's MF0_SPAN."""
+    return SwordfishDemod(mf0_span=case.span, **options)
 
 
 def decision_directed(magnitude=96, zero_every=0):
@@ -390,6 +397,7 @@ def write_case(case, result, candidates=None, first_latency=0):
         "full_rate_from": case.full_rate[0],
         "full_rate_to": case.full_rate[1],
         "latency_limit": LATENCY_LIMIT,
+        "span": case.span,
     }
     for j in range(len(CANDIDATE_LATENCIES)):
         config["length_%d" % j] = len(candidates[j]) if candidates else 0
@@ -542,6 +550,19 @@ def workload():
     return case
 
 
+def full_rate(span):
+    """A short workload for a DUT built at another MF0_SPAN."""
+    case = Case("full_rate_span%d" % span, 3000, round_trip=180, span=span)
+    case.beats = signal(3000, seed=20, frequency=1e-4)
+    configure(case, START, ENABLE | CODE_AIDED)
+    case.samples(START)
+    case.soft_policy = decision_directed(zero_every=97)
+    status_reads(case, 2850)
+    case.flags |= FLAG_FULL_RATE | FLAG_RATE
+    case.rate_window = (256, 2048)
+    return case
+
+
 def phase_step(code_aided):
     name = "phase_step_code_aided" if code_aided else "phase_step"
     case = Case(name, 3600, round_trip=150)
@@ -591,7 +612,7 @@ def place_alternation(case, span=400):
     """Takes every second LLR from ALTERNATION until a drop needs a fifth run."""
     case.decoder_ready(ALTERNATION, ALTERNATION + span, pattern=lambda c: (c - ALTERNATION) % 2)
     monitor = Monitor(case)
-    simulate(case, SwordfishDemod(), monitor)
+    simulate(case, demodulator(case), monitor)
     fifth = [c for c in monitor.overflows if c >= ALTERNATION]
     check(fifth, "%s: no fifth run within %d cycles of %d" % (case.name, span, ALTERNATION))
     case.fifth_run = fifth[0]
@@ -655,7 +676,7 @@ def restart():
 def place_restart_stalls(case, lead=6, length=40):
     """Lowers tready from a few cycles before each data-path disable."""
     monitor = Monitor(case)
-    simulate(case, SwordfishDemod(), monitor)
+    simulate(case, demodulator(case), monitor)
     case.disables = []
     for after in (1500, 3201):
         cycle = monitor.first(monitor.enabled, after, 0)
@@ -732,7 +753,7 @@ def place_flush(case, stop=4400, burst=700):
         case.samples(3400, stop)
         case.stop_samples(stop)
         monitor = Monitor(case)
-        simulate(case, SwordfishDemod(), monitor)
+        simulate(case, demodulator(case), monitor)
         idle = monitor.flush_after(stop)
         check(idle is not None and idle.last_position is not None,
               "%s: no idle flush after cycle %d" % (case.name, stop))
@@ -1130,7 +1151,7 @@ def calibrate(case):
     """
     for _ in range(4):
         monitor = Monitor(case)
-        simulate(case, SwordfishDemod(), monitor)
+        simulate(case, demodulator(case), monitor)
         settled = monitor.ages[64:]
         if not settled:
             case.round_trip -= 8
@@ -1149,7 +1170,7 @@ def generate(case):
     if case.place is not None:
         case.place(case)
     monitor = Monitor(case)
-    result = simulate(case, SwordfishDemod(), monitor)
+    result = simulate(case, demodulator(case), monitor)
     check(result.requests == len(case.requests),
           "%s issues %d of %d requests" % (case.name, result.requests, len(case.requests)))
     extra = "  R %d" % case.round_trip
@@ -1159,8 +1180,13 @@ def generate(case):
     if case.flags & FLAG_RATE:
         first, intervals = case.rate_window
         check(len(result.llrs) > first + intervals, "%s has too few LLRs for its window" % case.name)
-        span = result.llr_cycles[first + intervals] - result.llr_cycles[first]
-        extra += "  %.2f Msym/s" % (intervals * 1000.0 / (span * PERIOD_NS))
+        start = result.llr_cycles[first]
+        stop = result.llr_cycles[first + intervals]
+        extra += "  %.2f Msym/s" % (intervals * 1000.0 / ((stop - start) * PERIOD_NS))
+        beats = sum(1 for c in range(start + 1, stop + 1)
+                    if case.sample_valid[c] and result.expected[c] >> 7 & 1)
+        if beats != intervals:
+            extra += "  %d LLR intervals against %d beats" % (intervals, beats)
 
     if case.expect_age is not None:
         settled = monitor.ages[64:]
@@ -1188,12 +1214,12 @@ def generate(case):
 
 def generate_candidates(case):
     """Expected LLR streams for each carrier-loop latency on one soft stream."""
-    nominal = simulate(case, SwordfishDemod())
+    nominal = simulate(case, demodulator(case))
     case.soft_policy = fixed_soft(nominal.soft)
     streams = []
     results = []
     for latency in CANDIDATE_LATENCIES:
-        result = simulate(case, SwordfishDemod(carrier_loop_cycles=latency), Monitor(case))
+        result = simulate(case, demodulator(case, carrier_loop_cycles=latency), Monitor(case))
         streams.append(result.llrs)
         results.append(result)
     longest = max(results, key=lambda r: len(r.soft))
@@ -1341,6 +1367,8 @@ RUNS = {
     "reset_core": reset_core,
     "reset_axil": reset_axil,
     "registers": registers,
+    "full_rate_span3": lambda: full_rate(3),
+    "full_rate_span5": lambda: full_rate(5),
 }
 
 

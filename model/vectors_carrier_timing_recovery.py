@@ -161,13 +161,14 @@ MODE_CYCLES = 400
 SWITCH_RISE = 60
 SWITCH_PAIR = 62
 FALLBACK = 140
+PAIR_TO_ERROR = 9
 
 
 def mode_switch_stimulus(seed):
     rng = random.Random(seed)
     code_aided = set(range(SWITCH_RISE, FALLBACK)) | {250} | set(range(270, 280)) | set(range(281, 301))
     decisions = set(range(10, 81)) | {FALLBACK - 1, FALLBACK} | set(range(165, 200)) | set(range(220, 321, 2))
-    pairs = (set(range(SWITCH_PAIR, 151)) - {FALLBACK - 8}) | set(range(220, 321, 2))
+    pairs = (set(range(SWITCH_PAIR, 151)) - {FALLBACK - PAIR_TO_ERROR}) | set(range(220, 321, 2))
     sequence = []
     for cycle in range(MODE_CYCLES):
         x = {
@@ -199,19 +200,19 @@ def mode_switch_stimulus(seed):
 def check_mode_rule(sequence, outputs):
     """An error reaches the filters when its source matches the registered
     mode in the cycle in which it leaves the error detector. A tentative error
-    leaves one cycle after its decision, a code-aided one eight cycles after
+    leaves one cycle after its decision, a code-aided one nine cycles after
     its pair, and its correction is valid three cycles later."""
     failures = []
     dropped = 0
     for cycle in range(12, len(sequence) - 3):
         mode = sequence[cycle - 1]["code_aided_mode"]
-        code_aided = sequence[cycle - 8]["pair_valid"]
+        code_aided = sequence[cycle - PAIR_TO_ERROR]["pair_valid"]
         tentative = sequence[cycle - 1]["decision_valid"]
         accepted = code_aided if mode else tentative
         dropped += (tentative if mode else code_aided)
         if outputs[cycle + 3]["timing_adjust_valid"] != accepted:
             failures.append(cycle)
-    switching_pair = outputs[SWITCH_PAIR + 11]["timing_adjust_valid"]
+    switching_pair = outputs[SWITCH_PAIR + PAIR_TO_ERROR + 3]["timing_adjust_valid"]
     return failures, dropped, switching_pair
 
 

@@ -13,6 +13,7 @@ import sys
 import numpy as np
 
 import gmsk
+import tables
 from front_end import FrontEnd
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -273,6 +274,56 @@ def write_case(directory, stimulus, expected):
 
 
 # ----------------------------------------------------------------------------
+# Sampling instant at every span
+# ----------------------------------------------------------------------------
+
+def instant_outputs(span, stream, cycles):
+    """z0 and zd of each symbol at full rate with the timing held still."""
+    model = FrontEnd(span)
+    inputs = {"hold": 0, "timing_frequency": 0, "timing_adjust": 0, "timing_adjust_valid": 0,
+              "s_axis_sample_tvalid": 1}
+    pointer = 0
+    symbols = []
+    for _ in range(cycles):
+        outputs = model.outputs()
+        if outputs["symbol_valid"]:
+            symbols.append(tuple(outputs[name] for name in ("z0_i", "z0_q", "zd_i", "zd_q")))
+        inputs["s_axis_sample_tdata"] = pack(stream[pointer], stream[pointer + 1])
+        if model.comb(inputs)["s_axis_sample_tready"]:
+            pointer += 2
+        model.clock(inputs)
+    return symbols
+
+
+def check_instant(seed, cycles=2000, settle=16):
+    """Every span must sample at the instant that span 4 samples at.
+
+    A span leaves out or adds outer taps only, so its z0 and zd may differ
+    from span 4's by no more than those taps can give. The comparison
+    allows for the symbols by which a wider window delays its outputs.
+    """
+    stream = gmsk_samples(2 * cycles + 16, seed, delay=0.5, ebn0_db=30.0)
+    reference = instant_outputs(4, stream, cycles)
+    failures = 0
+    for span in SPANS:
+        symbols = instant_outputs(span, stream, cycles)
+        lag = (FrontEnd(span).centre - FrontEnd(4).centre) // 2
+        bounds = []
+        for table, shift in ((tables.P0, tables.SHIFT0), (tables.PD, tables.SHIFTD)):
+            outer = sum(abs(table[j]) for j in range(11) if min(span, 4) < abs(j - 5) <= max(span, 4))
+            bounds.append((outer * 2048 >> shift) + 1)
+        worst = [0, 0]
+        for k in range(settle, min(len(reference), len(symbols) - lag)):
+            for index in range(4):
+                worst[index // 2] = max(worst[index // 2], abs(symbols[k + lag][index] - reference[k][index]))
+        passed = worst[0] <= bounds[0] and worst[1] <= bounds[1]
+        failures += not passed
+        print("span %d: sampling instant against span 4, z0 within %d (limit %d), zd within %d (limit %d)  %s"
+              % (span, worst[0], bounds[0], worst[1], bounds[1], "PASS" if passed else "FAIL"))
+    return failures
+
+
+# ----------------------------------------------------------------------------
 # Bench
 # ----------------------------------------------------------------------------
 
@@ -297,7 +348,7 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args()
 
-    failures = 0
+    failures = check_instant(arguments.seed)
     for span in SPANS:
         directory = os.path.join(BUILD, "vectors", "span%d" % span)
         stimulus, expected, stats = build_case(span, arguments.seed + span, arguments.cycles)
@@ -311,7 +362,7 @@ def main():
             failures += 1
 
     if arguments.run:
-        print("%d passed, %d failed" % (len(SPANS) - failures, failures))
+        print("%d passed, %d failed" % (2 * len(SPANS) - failures, failures))
     return 1 if failures else 0
 
 

@@ -39,14 +39,16 @@ module carrier_nco (
   // --------------------------------------------------------------------------
 
   logic signed [9:0] table_sine;
+  logic signed [9:0] sine_negated;
   logic signed [9:0] table_cosine;
 
   sine_table u_table (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .address (phase[31:22]),
-    .sine    (table_sine),
-    .cosine  (table_cosine)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .address      (phase[31:22]),
+    .sine         (table_sine),
+    .sine_negated (sine_negated),
+    .cosine       (table_cosine)
   );
 
   // The register holds the coefficients already turned for the symbol that
@@ -56,14 +58,12 @@ module carrier_nco (
   // and the pointer has the whole cycle to cross from the delay line.
   logic [1:0]        next_quarter;
   logic signed [9:0] cosine_negated;
-  logic signed [9:0] sine_negated;
   logic signed [9:0] c;
   logic signed [9:0] s;
   logic signed [9:0] s_negated;
 
   assign next_quarter   = symbol_quarter + {1'b0, symbol_valid};
   assign cosine_negated = -table_cosine;
-  assign sine_negated   = -table_sine;
 
   always_comb begin
     case (next_quarter)

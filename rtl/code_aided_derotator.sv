@@ -27,34 +27,37 @@ module code_aided_derotator (
   // Pair pipeline
   // --------------------------------------------------------------------------
 
-  logic [6:1]        valid_delay;
-  logic signed [7:0] soft_delay [1:6];
-  logic [9:0]        age_delay [1:6];
-  logic [47:0]       data_delay [1:4];
+  logic [7:1]        valid_delay;
+  logic signed [7:0] soft_delay [1:7];
+  logic [9:0]        age_delay [1:7];
+  logic [47:0]       data_delay [1:5];
   logic [1:0]        quarter_1;
+  logic [1:0]        quarter_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
       quarter_1   <= '0;
-      for (int stage = 1; stage <= 6; stage++) begin
+      quarter_2   <= '0;
+      for (int stage = 1; stage <= 7; stage++) begin
         soft_delay[stage] <= '0;
         age_delay[stage]  <= '0;
       end
-      for (int stage = 1; stage <= 4; stage++) begin
+      for (int stage = 1; stage <= 5; stage++) begin
         data_delay[stage] <= '0;
       end
     end else begin
-      valid_delay   <= {valid_delay[5:1], pair_valid};
+      valid_delay   <= {valid_delay[6:1], pair_valid};
       quarter_1     <= pair_quarter;
+      quarter_2     <= quarter_1;
       soft_delay[1] <= pair_soft;
       age_delay[1]  <= pair_age;
       data_delay[1] <= {pair_zd_q, pair_zd_i, pair_z0_q, pair_z0_i};
-      for (int stage = 2; stage <= 6; stage++) begin
+      for (int stage = 2; stage <= 7; stage++) begin
         soft_delay[stage] <= soft_delay[stage - 1];
         age_delay[stage]  <= age_delay[stage - 1];
       end
-      for (int stage = 2; stage <= 4; stage++) begin
+      for (int stage = 2; stage <= 5; stage++) begin
         data_delay[stage] <= data_delay[stage - 1];
       end
     end
@@ -64,39 +67,62 @@ module code_aided_derotator (
   // Phase at the entry's own symbol
   // --------------------------------------------------------------------------
 
-  // theta - D * f_c, with D split in 5-bit halves. Only the low 27 bits of
-  // the high product survive the shift by 5.
-  logic [31:0] low_product;
-  logic [26:0] high_product;
+  // theta - D * f_c from four partial products, f_c split in 16-bit and D
+  // in 5-bit halves. Only the bits below 2**32 are kept.
+  logic [20:0] low_low;
+  logic [20:0] low_high;
+  logic [15:0] high_low;
+  logic [10:0] high_high;
   logic [31:0] phase_1;
-  logic [31:0] low_product_1;
-  logic [26:0] high_product_1;
-  logic [31:0] entry_phase;
-  logic [9:0]  table_address;
-
-  assign low_product  = frequency * {27'd0, pair_age[4:0]};
-  assign high_product = frequency[26:0] * {22'd0, pair_age[9:5]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_1        <= '0;
-      low_product_1  <= '0;
-      high_product_1 <= '0;
+      phase_1   <= '0;
+      low_low   <= '0;
+      low_high  <= '0;
+      high_low  <= '0;
+      high_high <= '0;
     end else begin
-      phase_1        <= phase;
-      low_product_1  <= low_product;
-      high_product_1 <= high_product;
+      phase_1   <= phase;
+      low_low   <= frequency[15:0] * {11'd0, pair_age[4:0]};
+      low_high  <= frequency[15:0] * {11'd0, pair_age[9:5]};
+      high_low  <= 16'(frequency[31:16] * {11'd0, pair_age[4:0]});
+      high_high <= frequency[26:16] * {6'd0, pair_age[9:5]};
+    end
+  end
+
+  // Halves of the phase
+  // The lower half is kept only as its carry into the upper half, which
+  // lies between -2 and 0, so that no stage holds a 32-bit carry chain.
+  logic signed [17:0] lower_half;
+  logic [15:0]        upper_half;
+  logic signed [1:0]  lower_carry;
+  logic [15:0]        upper_half_2;
+  logic [15:0]        entry_phase;
+  logic [9:0]         table_address;
+
+  assign lower_half = 18'(phase_1[15:0]) - 18'(low_low[15:0]) - 18'({low_high[10:0], 5'b00000});
+  assign upper_half = phase_1[31:16] - 16'(low_low[20:16]) - 16'(low_high[20:11])
+                    - high_low - {high_high, 5'b00000};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_carry  <= '0;
+      upper_half_2 <= '0;
+    end else begin
+      lower_carry  <= lower_half[17:16];
+      upper_half_2 <= upper_half;
     end
   end
 
   // The entry's quarter turn is a step of the table quadrant
-  assign entry_phase = phase_1 - low_product_1 - {high_product_1, 5'b00000};
+  assign entry_phase = upper_half_2 + 16'(lower_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_address <= '0;
     end else begin
-      table_address <= entry_phase[31:22] + {quarter_1, 8'd0};
+      table_address <= entry_phase[15:6] + {quarter_2, 8'd0};
     end
   end
 
@@ -115,18 +141,18 @@ module code_aided_derotator (
   logic signed [12:0] wd_i_sum;
 
   sine_table u_table (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .address (table_address),
-    .sine    (s),
-    .cosine  (c)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .address      (table_address),
+    .sine         (s),
+    .sine_negated (s_negated),
+    .cosine       (c)
   );
 
-  assign s_negated = -s;
-  assign z0_i      = data_delay[4][11:0];
-  assign z0_q      = data_delay[4][23:12];
-  assign zd_i      = data_delay[4][35:24];
-  assign zd_q      = data_delay[4][47:36];
+  assign z0_i = data_delay[5][11:0];
+  assign z0_q = data_delay[5][23:12];
+  assign zd_i = data_delay[5][35:24];
+  assign zd_q = data_delay[5][47:36];
 
   rotation_term u_w0_q (
     .clk   (clk),
@@ -175,11 +201,11 @@ module code_aided_derotator (
       age_gain_low    <= '0;
       age_gain_high   <= '0;
     end else begin
-      product_valid   <= valid_delay[6];
-      carrier_product <= soft_delay[6] * w0_q;
-      timing_product  <= soft_delay[6] * wd_i;
-      age_gain_low    <= age_delay[6] * integral_gain[7:0];
-      age_gain_high   <= age_delay[6] * integral_gain[15:8];
+      product_valid   <= valid_delay[7];
+      carrier_product <= soft_delay[7] * w0_q;
+      timing_product  <= soft_delay[7] * wd_i;
+      age_gain_low    <= age_delay[7] * integral_gain[7:0];
+      age_gain_high   <= age_delay[7] * integral_gain[15:8];
     end
   end
 

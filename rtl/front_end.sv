@@ -3,7 +3,7 @@
 // ============================================================================
 
 module front_end #(
-  parameter int MF0_SPAN = 4
+  parameter int MF0_SPAN = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -27,9 +27,12 @@ module front_end #(
   output logic signed [11:0] zd_q
 );
 
-  // Matched filter 1 reaches two entries past the centre of its window,
-  // which lies beyond matched filter 0's window when the span is 3.
-  localparam int ENTRIES = (2 * MF0_SPAN + 1 > MF0_SPAN + 5) ? 2 * MF0_SPAN + 1 : MF0_SPAN + 5;
+  // Matched filter 0 is centred on an r1 entry at every span, so an odd
+  // span leaves out the newest entry. An r0 centre puts the filters half a
+  // symbol from the instant that the timing loop starts on, and the loop
+  // then moves the basepoint a whole sample, which can fill the sample buffer.
+  localparam int CENTRE  = MF0_SPAN + MF0_SPAN % 2;
+  localparam int ENTRIES = CENTRE + ((MF0_SPAN + 1 > 5) ? MF0_SPAN + 1 : 5);
 
   // --------------------------------------------------------------------------
   // Sample input and timing NCO
@@ -130,6 +133,7 @@ module front_end #(
 
   matched_filter_c0 #(
     .SPAN    (MF0_SPAN),
+    .CENTRE  (CENTRE),
     .ENTRIES (ENTRIES)
   ) u_matched_filter_c0 (
     .clk               (clk),
@@ -144,8 +148,9 @@ module front_end #(
     .z_q               (z0_q)
   );
 
+  // Matched filter 1 is centred one symbol older than matched filter 0
   matched_filter_c1 #(
-    .SPAN    (MF0_SPAN),
+    .CENTRE  (CENTRE + 2),
     .ENTRIES (ENTRIES)
   ) u_matched_filter_c1 (
     .clk               (clk),
@@ -162,6 +167,7 @@ module front_end #(
 
   derivative_filter #(
     .SPAN    (MF0_SPAN),
+    .CENTRE  (CENTRE),
     .ENTRIES (ENTRIES)
   ) u_derivative_filter (
     .clk               (clk),

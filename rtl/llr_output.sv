@@ -22,7 +22,10 @@ module llr_output (
   output logic [4:0] llr_pending,
   output logic [9:0] llr_next_index,
   output logic       llr_dropped,
-  output logic [9:0] llr_dropped_index
+  output logic [9:0] llr_dropped_index,
+
+  // Drop count
+  output logic       llr_drop_event
 );
 
   // The output register is the head entry, so 15 entries stand behind it
@@ -139,15 +142,32 @@ module llr_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      llr_next_index    <= 10'd0;
+      llr_next_index <= 10'd0;
+    end else if (arrive) begin
+      llr_next_index <= llr_next_index + 10'd1;
+    end
+  end
+
+  // The pairing and the status counter take their own copies of the drop,
+  // so that each is placed at its reader. Both blocks carry keep, because
+  // synthesis would merge the two equal registers.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       llr_dropped       <= 1'b0;
       llr_dropped_index <= 10'd0;
     end else begin
       llr_dropped       <= drop;
       llr_dropped_index <= llr_next_index;
-      if (arrive) begin
-        llr_next_index <= llr_next_index + 10'd1;
-      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_drop_event <= 1'b0;
+    end else begin
+      llr_drop_event <= drop;
     end
   end
 

@@ -4,6 +4,7 @@
 
 module matched_filter_c0 #(
   parameter int SPAN    = 4,
+  parameter int CENTRE  = 4,
   parameter int ENTRIES = 9
 ) (
   input  logic                      clk,
@@ -101,9 +102,9 @@ module matched_filter_c0 #(
         centre <= '0;
       end else begin
         for (int j = 0; j < SPAN; j++) begin
-          pair[j] <= 13'(entry[j]) + 13'(entry[2 * SPAN - j]);
+          pair[j] <= 13'(entry[CENTRE - SPAN + j]) + 13'(entry[CENTRE + SPAN - j]);
         end
-        centre <= entry[SPAN];
+        centre <= entry[CENTRE];
       end
     end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module matched_filter_c1 #(
-  parameter int SPAN    = 4,
+  parameter int CENTRE  = 6,
   parameter int ENTRIES = 9
 ) (
   input  logic                      clk,
@@ -47,9 +47,6 @@ module matched_filter_c1 #(
 
   // The clamp is built only where the taps can reach the 12-bit limits
   localparam bit SATURATES = (LARGEST >> SHIFT1) + 1 > 2047;
-
-  // The window is centred one symbol older than matched filter 0's
-  localparam int CENTRE = SPAN + 2;
 
   logic               pair_clk;
   logic               partial_clk;

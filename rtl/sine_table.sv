@@ -7,6 +7,7 @@ module sine_table (
   input  logic              rst_n,
   input  logic [9:0]        address,
   output logic signed [9:0] sine,
+  output logic signed [9:0] sine_negated,
   output logic signed [9:0] cosine
 );
 
@@ -53,11 +54,13 @@ module sine_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sine   <= '0;
-      cosine <= '0;
+      sine         <= '0;
+      sine_negated <= '0;
+      cosine       <= '0;
     end else begin
-      sine   <= sine_negative ? -sine_value : sine_value;
-      cosine <= cosine_negative ? -cosine_value : cosine_value;
+      sine         <= sine_negative ? -sine_value : sine_value;
+      sine_negated <= sine_negative ? sine_value : -sine_value;
+      cosine       <= cosine_negative ? -cosine_value : cosine_value;
     end
   end
 

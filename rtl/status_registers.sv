@@ -118,13 +118,16 @@ module status_registers (
     end
   end
 
+  // The upper half counts on the lower half's all-ones, so that no carry
+  // runs through all 32 bits in one cycle
   always_ff @(posedge symbols_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbols <= 32'd0;
     end else if (pulse[7]) begin
       symbols <= {31'd0, symbol_detected};
     end else if (symbol_detected) begin
-      symbols <= symbols + 32'd1;
+      symbols[15:0]  <= symbols[15:0] + 16'd1;
+      symbols[31:16] <= symbols[31:16] + {15'd0, &symbols[15:0]};
     end
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module swordfish_demod #(
-  parameter int MF0_SPAN = 4
+  parameter int MF0_SPAN = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_axil,
@@ -312,10 +312,9 @@ module swordfish_demod #(
     .llr_pending       (llr_pending),
     .llr_next_index    (llr_next_index),
     .llr_dropped       (llr_dropped),
-    .llr_dropped_index (llr_dropped_index)
+    .llr_dropped_index (llr_dropped_index),
+    .llr_drop_event    (llr_drop_event)
   );
-
-  assign llr_drop_event = llr_dropped;
 
   // --------------------------------------------------------------------------
   // Delay line and soft-symbol pairing
