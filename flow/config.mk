@@ -82,6 +82,13 @@ export PDN_TCL                = $(HOOKS)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Every repair_design of the flow holds slew to 60% and capacitance to 80%
+# of the Liberty limits, macro input pins included, as the ECO does. A
+# route that comes out longer than its placement estimate then still meets
+# the limits.
+export SLEW_MARGIN            = 40
+export CAP_MARGIN             = 20
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(HOOKS)/post_place.tcl
 

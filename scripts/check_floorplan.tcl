@@ -95,8 +95,10 @@ lassign [box_of [lindex $delay_low 0]]  n0_lx n0_ly n0_ux n0_uy
 lassign [box_of [lindex $delay_high 0]] n1_lx n1_ly n1_ux n1_uy
 lassign [box_of [lindex $delay_low 1]]  s0_lx s0_ly s0_ux s0_uy
 lassign [box_of [lindex $delay_high 1]] s1_lx s1_ly s1_ux s1_uy
-verdict [expr {[near $n0_uy $core_uy 0.5] && [near $n1_uy $core_uy 0.5] && [near $n1_ux $core_ux 1.0]}] \
-  "delay bank 0 flush with the north and east core edges"
+verdict [expr {[near $n0_uy $core_uy 0.5] && [near $n1_uy $core_uy 0.5]}] \
+  "delay bank 0 flush with the north core edge"
+verdict [near [expr {$core_ux - $n0_ux}] 60.0 1.0] [format "east opening %.2f um (60)" [expr {$core_ux - $n0_ux}]]
+verdict [near [expr {$n0_lx - $n1_ux}] 60.0 1.0] [format "delay row passage %.2f um (60)" [expr {$n0_lx - $n1_ux}]]
 verdict [near [expr {$n0_ly - $s0_uy}] 100.0 1.0] [format "delay channel %.2f um (100)" [expr {$n0_ly - $s0_uy}]]
 verdict [expr {[near $s0_lx $n0_lx 0.5] && [near $s1_lx $n1_lx 0.5]}] "delay rows aligned"
 
@@ -119,8 +121,9 @@ foreach inst [list [lindex $delay_low 1] [lindex $delay_high 1]] {
 set keepouts [list \
   "clock root corner" $core_lx $core_ly [expr {$t0_lx - 5.0}] $t0_uy \
   "traceback channel" $t0_ux $t0_ly $t1_lx $t0_uy \
-  "north row channel" $n0_ux $n0_ly $n1_lx $n0_uy \
-  "second row channel" $s0_ux $s0_ly $s1_lx $s0_uy]
+  "north row passage" $n1_ux $n0_ly $n0_lx $n0_uy \
+  "second row passage" $s1_ux $s0_ly $s0_lx $s0_uy \
+  "east opening" [expr {$n0_ux + 5.0}] $s0_ly $core_ux $core_uy]
 foreach {name x1 y1 x2 y2} $keepouts {
   set intruders 0
   foreach inst [$block getInsts] {
@@ -139,7 +142,7 @@ set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft }
 }
-verdict [expr {$soft >= 4}] "$soft soft blockages over the clock corner and the channels"
+verdict [expr {$soft >= 5}] "$soft soft blockages over the clock corner, the channels and the passages"
 
 # ----------------------------------------------------------------------------
 # Pin sides

@@ -5,7 +5,8 @@
 # Global-route parasitics misjudge the nets that detour round the delay rows
 # (five times the capacitance of their estimate) and the clock arrivals, so
 # the last repair runs here, on parasitics extracted from the routed wires
-# (flow/scripts/eco_extract.tcl). The signal nets are then routed again.
+# (flow/scripts/eco_extract.tcl). Only the nets that the repair changed are
+# routed again.
 
 set block [ord::get_db_block]
 set hooks [file dirname [info script]]
@@ -17,6 +18,11 @@ set hooks [file dirname [info script]]
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The global router follows every change from here on, so that only the
+# changed nets are routed again at the end
+source [file join $hooks global_route.tcl]
+global_route -start_incremental
 
 # Placement estimates first, so that the nets the repair changes are
 # estimated from their pins, then the extracted values for the rest
@@ -52,30 +58,44 @@ repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $::env(SETUP_MOVE_SEQUENCE) -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
-detailed_placement
-check_placement -verbose
-
-set changed 0
+# Only new and resized cells move in legalization. The others are locked
+# and put back to placed afterwards.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-puts "ECO: $changed instances new, resized or moved"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
 
-# Every signal net is routed again from fresh global routes. Incremental
-# global routing stopped inside the repair (GRT-0703) on one database, and a
-# full detailed route takes about as long as the incremental one here.
+# Only the nets whose pins changed or moved get new global routes. Every
+# signal wire then goes and the detailed router follows the kept guides:
+# with the other wires in place it found no access point on pins of cells
+# beside the moved ones (DRT-1231), also after their own nets and those of
+# every neighbour in the row lost their wires.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  incr changed
+}
+puts "ECO: $changed instances new, resized or moved"
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
-source [file join $hooks global_route.tcl]
-global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 repair_antennas -iterations 5 -ratio_margin 30
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \

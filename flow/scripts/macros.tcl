@@ -57,17 +57,28 @@ foreach inst $traceback_banks {
   set x [on_grid [expr {$x + $wide_width + $gap}] 0.48]
 }
 
+# No layer below Metal5 crosses a macro, so the delay channel is open at
+# both ends and a passage splits each delay row. Nets leave the channel
+# for the logic band through the passage and for the east edge through
+# the east opening. Plan section 9.2 derives the widths.
+set passage      60.0
+set east_opening 60.0
+
+# The narrow macros stand west of the passage, so that it lies near the
+# middle of the block, where the code-aided derotator and the loop filters
+# read the delay line.
+set row_lx [on_grid [expr {$core_ux - $east_opening - $wide_width - $passage - $narrow_width}] 0.48]
+set low_x  [on_grid [expr {$row_lx + $narrow_width + $passage}] 0.48]
+
 # Delay bank 0 in the north row, pins facing south
 set north_y [on_grid [expr {$core_uy - $macro_height}] 0.42]
-set row_lx  [on_grid [expr {$core_ux - $wide_width - $gap - $narrow_width}] 0.48]
-set high_x  [on_grid [expr {$row_lx + $wide_width + $gap}] 0.48]
-place_macro -macro_name [[lindex $delay_low 0] getName]  -location [list $row_lx $north_y] -orientation R0
-place_macro -macro_name [[lindex $delay_high 0] getName] -location [list $high_x $north_y] -orientation R0
+place_macro -macro_name [[lindex $delay_high 0] getName] -location [list $row_lx $north_y] -orientation R0
+place_macro -macro_name [[lindex $delay_low 0] getName]  -location [list $low_x $north_y] -orientation R0
 
 # Delay bank 1 in the second row across the delay channel, pins facing north
 set second_y [on_grid [expr {$north_y - $channel - $macro_height}] 0.42]
-place_macro -macro_name [[lindex $delay_low 1] getName]  -location [list $row_lx $second_y] -orientation MX
-place_macro -macro_name [[lindex $delay_high 1] getName] -location [list $high_x $second_y] -orientation MX
+place_macro -macro_name [[lindex $delay_high 1] getName] -location [list $row_lx $second_y] -orientation MX
+place_macro -macro_name [[lindex $delay_low 1] getName]  -location [list $low_x $second_y] -orientation MX
 
 foreach inst [concat $traceback_banks $delay_low $delay_high] {
   $inst setPlacementStatus FIRM
@@ -92,14 +103,17 @@ foreach inst [concat $traceback_banks $delay_low $delay_high] {
            [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}] 0
 }
 
-# Narrow channels between macros carry wires only. Soft blockages keep the
-# global placer out and still let buffers legalize there.
+# Narrow channels between macros, the passages and the east opening carry
+# wires only. Their rows are cut (flow/scripts/rows.tcl), and soft
+# blockages keep the global placer out of them as well.
 set traceback_gap_lx [expr {[[[lindex $traceback_banks 0] getBBox] xMax] / double($dbu)}]
 set traceback_gap_ux [expr {[[[lindex $traceback_banks 1] getBBox] xMin] / double($dbu)}]
 blockage $traceback_gap_lx $core_ly $traceback_gap_ux [expr {$core_ly + $macro_height}] 1
-set delay_gap_lx [expr {$row_lx + $wide_width}]
-blockage $delay_gap_lx $north_y  $high_x [expr {$north_y + $macro_height}] 1
-blockage $delay_gap_lx $second_y $high_x [expr {$second_y + $macro_height}] 1
+set passage_lx [expr {$row_lx + $narrow_width}]
+blockage $passage_lx $north_y  $low_x [expr {$north_y + $macro_height}] 1
+blockage $passage_lx $second_y $low_x [expr {$second_y + $macro_height}] 1
+set opening_lx [expr {$low_x + $wide_width + $halo}]
+blockage $opening_lx $second_y $core_ux $core_uy 1
 
 # The core west of the traceback strip is kept for the clock roots
 blockage $core_lx $core_ly [expr {$strip_lx - $halo}] [expr {$core_ly + $macro_height + $halo}] 1

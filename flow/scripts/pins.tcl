@@ -70,8 +70,9 @@ place_edge_pins east $decoder_ports $decoder_start 4.2
 # North edge: AXI4-Lite, west of the delay rows
 # ----------------------------------------------------------------------------
 
+# The delay rows span both macros, the passage and the east opening
 set delay_row_width [expr {([[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getWidth] +
-                            [[[ord::get_db] findMaster RM_IHPSG13_2P_256x16_c2_bm_bist] getWidth]) / double($dbu) + 20.0}]
+                            [[[ord::get_db] findMaster RM_IHPSG13_2P_256x16_c2_bm_bist] getWidth]) / double($dbu) + 120.0}]
 set delay_row_lx [expr {$core_ux - $delay_row_width}]
 
 set axil_ports [port_names {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
