@@ -33,7 +33,7 @@ ROUTE_INPUTS     :=
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock_balance.tcl \
                     $(HOOKS)/global_route.tcl
 FINAL_INPUTS     :=
-VIEWS_INPUTS     :=
+VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl
 
 # A stage's sum covers its own inputs and the sum of the stage before. The
 # file is rewritten only when that content changes, so a stage reruns on a
@@ -116,7 +116,10 @@ final: $(STAMPS)/final.done
 # ----------------------------------------------------------------------------
 
 # Each Liberty view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output.
+# corners loaded the fast view takes the slow clock-to-output. The SPEF of
+# each corner comes from the routed wires with the nominal rules 11% up and
+# down, as for the ECO. VIEWS_RUN names the run in the manifest.
+VIEWS_RUN ?= unrecorded
 $(STAMPS)/views.sum: $(STAMPS)/final.done FORCE
 	$(call stage_sum,views,final,$(VIEWS_INPUTS))
 $(STAMPS)/views.done: $(STAMPS)/views.sum
@@ -128,8 +131,15 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	cp $(RESULTS)/swordfish_demod_slow.lib $(VIEWS)/swordfish_demod_slow.lib
 	cp $(RESULTS)/swordfish_demod_fast.lib $(VIEWS)/swordfish_demod_fast.lib
 	cp $(RESULTS)/6_final.v           $(VIEWS)/swordfish_demod.v
-	cp $(RESULTS)/6_final.spef        $(VIEWS)/swordfish_demod.spef
-	cp $(RESULTS)/6_final.sdc         $(VIEWS)/swordfish_demod.sdc
+	DB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/views_extract.log
+	cp $(RESULTS)/6_final.sdc         $(VIEWS)/swordfish_demod_func.sdc
+	cp constraints/shift.sdc          $(VIEWS)/swordfish_demod_shift.sdc
+	{ echo "swordfish_demod views"; \
+	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' (with uncommitted changes)')"; \
+	  echo "run     $(VIEWS_RUN)"; \
+	  echo "written $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  cd $(VIEWS) && sha256sum swordfish_demod*; } > $(VIEWS)/MANIFEST
 	@touch $@
 views: $(STAMPS)/views.done
 

@@ -31,8 +31,10 @@ named by their ``+test=`` plusarg.
      - 4-beat (8-sample) buffer; the interpolator takes one, two or three
        samples a symbol and ``tready`` counts the samples freed in the same
        cycle (specification 3.1).
-     - ``sample_boundary``: full rate at a boundary with loop noise, one
-       symbol a cycle and ``tready`` never low.
+     - ``workload``: full rate with the sampling instants on a sample
+       boundary and noise on the loops, one symbol a cycle and ``tready``
+       never low; ``full_rate_span3`` and ``full_rate_span5`` at the other
+       spans.
    * - 2
      - The decoder stalls for longer than the LLR FIFO in code-aided mode;
        dropped LLRs leave their delay-line entries behind and every later
@@ -78,8 +80,10 @@ named by their ``+test=`` plusarg.
      - Two-stage synchronizers for assertion and release on each clock;
        ``test_mode`` selects the ports in scan shift; a minimum reset of
        four cycles of its own clock (specification 8).
-     - ``resets``: each reset alone and both, at the minimum length, in
-       mid-traffic and in each cycle of a transfer.
+     - ``reset_core`` and ``reset_axil``: each reset alone and both, at
+       the minimum length, in mid-traffic and in each cycle of a transfer;
+       the four-state reset check on the final netlist (``make
+       reset-xcheck``).
    * - 7
      - When the input stops, the last two blocks stay in the traceback and
        the decoder never receives the end of its last codeword.
@@ -152,3 +156,85 @@ named by their ``+test=`` plusarg.
        and ``tready`` held low, and a bench assertion in every run that
        ``tvalid`` never falls without a handshake, nor ``tdata`` changes,
        outside a core reset.
+   * - 14
+     - The two delay rows face each other across a channel that opens only
+       to the west, and no layer below Metal5 crosses a macro. Nets from
+       the channel to the logic band, or from the east edge into it,
+       detour round the second row, up to about 1.7 mm (run 5: 91 failing
+       endpoints, 12 macro inputs over the slew limit, 6 nets over
+       300 fF).
+     - high
+     - The rows stand 60 um from the east edge, and a 60 um passage splits
+       both rows near the middle of the block; both carry wires only
+       (specification 9.2).
+     - Run 6 at global route: capacitance of the nets that leave the delay
+       rows against their placement estimate; the floorplan check (east
+       opening, passages as keep-outs) and its bad case.
+   * - 15
+     - One register, ``llr_dropped``, drives the LLR output on the east
+       edge and the delay line's pairing, so a control net of the pairing
+       spans the block.
+     - medium
+     - ``llr_output`` keeps one copy for the pairing and one for the status
+       counter, each kept apart through synthesis (specification 7).
+     - The ``llr_output`` unit bench (both copies equal in every cycle);
+       equivalence and timing in run 6.
+   * - 16
+     - The code-aided derotator's 32 x 5 low product is one stage, with
+       5.6 to 5.9 ns of logic at the slow corner (run 5).
+     - medium
+     - Four partial products in one stage and the phase sum over the next
+       two; the code-aided loop takes 13 cycles (specification 5.2).
+     - ``phase_step`` and ``phase_step_code_aided`` (14 cycles, limit 16);
+       the model's vector check of the mode switch; timing in run 6.
+   * - 17
+     - Placement and global-route repair held slew and capacitance to the
+       Liberty limits, so any longer route became a violation, and only
+       the ECO held margins.
+     - medium
+     - Every repair holds 60% of the slew limit and 80% of the capacitance
+       limit (specification 12).
+     - The electrical check of run 6.
+   * - 18
+     - The ECO routed every signal net again from fresh global routes and
+       read -1.514 ns in run 5, where a trial with incremental routing had
+       read -0.358 ns.
+     - medium
+     - Incremental global routing around the repair, unchanged cells
+       locked, then detailed routing along the kept routes (specification
+       12). Routing only the changed nets stopped with DRT-1231 on pins
+       beside moved cells in two trials on run 5's database. GRT-0703,
+       seen once inside the repair earlier, did not recur in those trials;
+       its cause was not found.
+     - Run 6 (ECO log and sign-off slack).
+   * - 19
+     - At ``MF0_SPAN`` 3, six of twelve full-rate runs saw
+       ``s_axis_sample_tready`` low: at an odd span the filters were
+       centred on an ``r0`` entry, half a symbol from the timing loop's
+       start, and the loop pulled in across a sample boundary.
+     - medium
+     - The filters are centred on an ``r1`` entry at every span, and
+       ``MF0_SPAN`` is 3 (specification 3.4).
+     - ``full_rate_span3`` and ``full_rate_span5`` (seen failing on the
+       old filters); the model's front-end check that every span samples
+       at the instant of span 4.
+   * - 20
+     - The plan's 31,000 cells stood against 53,176 synthesized and
+       64,932 placed, corrected in one sentence.
+     - low
+     - A table of cells and area by unit from the synthesis of the current
+       netlist (specification 9.1).
+     - The table's generator (``make unit-cells``).
+   * - 21
+     - This table named runs that the bench does not have
+       (``sample_boundary``, ``resets``).
+     - low
+     - Rows 1 and 6 name the runs that cover them.
+     - This table.
+   * - 22
+     - The kit's extra DRC rules were thought never to have run.
+     - low
+     - The sign-off's drc check runs the main and the extra rules, the
+       latch-up rules among them, on every full run below a release; run
+       5 had no marker from them.
+     - drc in run 6.

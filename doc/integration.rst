@@ -21,7 +21,7 @@ abstract                    ``swordfish_demod.lef``
 timing, slow corner         ``swordfish_demod_slow.lib`` (1.08 V, 125 C)
 timing, fast corner         ``swordfish_demod_fast.lib`` (1.32 V, -40 C)
 netlist                     ``swordfish_demod.v``
-parasitics                  ``swordfish_demod.spef``
+parasitics                  ``swordfish_demod_slow.spef``, ``swordfish_demod_fast.spef``
 constraints                 ``swordfish_demod.sdc`` and ``constraints/func.sdc``,
                             ``constraints/shift.sdc``
 ==========================  ==========================================================

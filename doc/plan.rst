@@ -208,7 +208,8 @@ since a reset or restart read as zero.
 throughput unchanged by it, and the span chosen is the one whose
 synthesized cell count comes nearest the planned size. Every span
 synthesizes above the plan, so the smallest is taken. Without ABC's
-buffers, span 3 gives 52,859 cells and span 4 gave 53,174 (run 5).
+buffers, run 5's RTL gave 53,174 cells at span 4 and 52,859 with only the
+span changed to 3.
 
 The C0 and C1 taps are symmetric about their window's centre and the
 derivative taps are antisymmetric, so each filter adds (or subtracts) the
@@ -1040,36 +1041,78 @@ die                               1,802.40 x 1,296.54 um
 utilization at the floorplan      54.0%
 ================================  ==================================
 
-The block is larger than the first estimate of 31,000 cells, mainly
-because of the multipliers that the specification sets: the interpolator's
-eight products by ``mu``, the derotator's twelve and the code-aided
-derotator's and loop filters' 32 x 10 products.
+The block is about 70% larger than the first estimate of 31,000 cells.
+The size is divided among the units by ``make unit-cells``
+(``scripts/unit_cells.py``), which synthesizes the current RTL a second
+time with the units kept apart and writes the tables below. The carrier
+and timing recovery takes close to half of the standard-cell area, mostly
+in the derotator's twelve products and the code-aided derotator's and
+loop filters' 32 x 10 products. The front end takes about a third, and
+its Farrow interpolator, with the products by ``mu``, is the largest
+sub-unit after the code-aided derotator. The detector, the delay line,
+the register bank and the LLR output share the rest. The areas are the
+slow-corner Liberty areas, which differ from the cell sizes that the
+outline adds up by less than 0.01%.
+
+.. include:: unit_cells.rst
 
 9.2 Macros
 ----------
 
 The macros are placed by data flow, as the following table gives. Every
-macro is flush with the core edge that it names, on the 0.48 um site grid
-and the 0.42 um Metal3 track grid.
+macro stands on the 0.48 um site grid and the 0.42 um Metal3 track grid.
 
 =====================================  ==================================  ===========
 Macros                                 Place                               Orientation
 =====================================  ==================================  ===========
 traceback banks 0 and 1 (256x32)       south strip, flush south and east,  MX
                                        20 um apart
-delay bank 0 (256x32 and 256x16)       north row, flush north and east     R0
-delay bank 1 (256x32 and 256x16)       second row, 100 um below the north  MX
-                                       row
+delay bank 0 (256x16 west, 256x32      north row, flush north, 60 um       R0
+east)                                  from the east edge, a 60 um
+                                       passage between the macros
+delay bank 1 (256x16 west, 256x32      second row, 100 um below the north  MX
+east)                                  row and aligned with it
 =====================================  ==================================  ===========
 
 The SRAM pins lie on the macros' bottom edge. The orientations turn them
 towards the logic: the traceback banks' pins face north into the logic
-band, and the two delay rows face each other across the 100 um channel,
-which holds the delay line's pointers and data registers and opens to the
-west. The core west of the traceback strip on the south edge is kept free
-for the clock roots. Each macro has a hard halo of 5.04 um, and the 20 um
-gaps between macros of a row carry soft blockages so that the placer does
-not pack them.
+band, and the two delay rows face each other across the 100 um delay
+channel. Every write word goes to the same bit position of both banks and
+every read word comes from it, so the channel holds the delay line's write
+and read registers between the two pins of each bit. The core west of the
+traceback strip on the south edge is kept free for the clock roots. Each
+macro has a hard halo of 5.04 um.
+
+No layer below Metal5 crosses a macro, so a net from the channel reaches
+the logic band only through an opening in the rows. With the channel open
+to the west alone, such nets detoured round the second row, up to about
+1.7 mm and five times their placement estimate (run 5: 91 failing
+endpoints, 12 macro inputs over the slew limit). The channel now has three
+exits: its west mouth, a passage through both rows between the narrow and
+the wide macro, and an opening between the rows' east end and the east
+core edge. The passage lies near the middle of the block, where the
+code-aided derotator and the loop filters read the pairs, and the east
+opening faces the decoder ports and the LLR output, which steer the
+pairing. The widths follow from the routing tracks, as the following
+table gives.
+
+====================================  =================================================
+Quantity                              Value
+====================================  =================================================
+nets between the channel and the      about 200 (run 5)
+rest of the block
+vertical tracks in 60 um              125 on Metal2 and 125 on Metal4 (0.48 um pitch)
+usable after the global-route         44 on Metal2 (0.65 taken) and 106 on Metal4
+adjustments                           (0.15 taken), 150 in all
+exits to the logic band               passage and east opening, 300 tracks in all
+horizontal tracks at the west mouth   238 a layer on Metal3 and Metal5 (0.42 um pitch)
+====================================  =================================================
+
+Each exit thus carries the nets that need it at less than half its usable
+tracks. The passage and the opening are 60 um wide, so their row pieces,
+55 um between the halos, would hold a TopMetal1 strap of only one supply.
+Their rows are cut, so that they carry wires only, and soft blockages
+cover them and the 20 um gaps between macros.
 
 The logic is placed in the band between the macro rows: the interpolator
 and timing NCO on the west, the filters west of centre, the derotators,
@@ -1181,16 +1224,16 @@ No multicycle or false path is used inside a clock. The resets are bounded
 by a maximum delay of one core period from their ports, because each is
 sampled by its own synchronizer.
 
-The last timing repair runs on the routed database ahead of fill, on
-parasitics extracted from the routed wires with the nominal rules taken 11%
-up for the slow corner and 11% down for the fast one. Estimates at global
-routing miss the nets that leave the channel between the delay rows. They
-detour round the lower row, because Metal5 runs across it and the macros
-block the layers below, and reach five times their estimated capacitance.
-The repair holds slew to 60% and capacitance to 80% of their limits, so
-that those nets get stronger drivers, rebalances the clock arrivals, and
-repairs setup with 0.1 ns in hand and then hold. The signal nets are then
-routed again from fresh global routes.
+Every repair of the flow holds slew to 60% and capacitance to 80% of the
+Liberty limits, macro input pins included, so that a route that comes out
+longer than its estimate still meets them. The last timing repair runs on
+the routed database ahead of fill, on parasitics extracted from the routed
+wires with the nominal rules taken 11% up for the slow corner and 11% down
+for the fast one. It rebalances the clock arrivals and repairs slew and
+capacitance, setup with 0.1 ns in hand, and then hold. Only the changed and
+new cells move. The global router follows every change, so that only the
+nets that changed get new global routes, and the detailed router then
+routes the block along the kept routes.
 
 The port budgets are given in the following table. Each counts from the
 mean clock arrival at the registers.
