@@ -29,6 +29,48 @@ constraints                 ``swordfish_demod.sdc`` and ``constraints/func.sdc``
 Each Liberty view is written in a session with only its own corner loaded,
 so the fast view holds the fast clock-to-output delays.
 
+1.1 Abstract and timing model checks
+------------------------------------
+
+``make check-abstract`` reads the LEF view into OpenROAD as a chip's
+database would, beside the block's routed database, and fails unless the
+view meets every rule given in the following table.
+
+==================  ==========================================================
+Item                Rule
+==================  ==========================================================
+``SIZE``            equal to the die of the routed database, origin at 0 0,
+                    ``CLASS BLOCK``
+signal pins         one pin for every port, each on the edge and region of
+                    the specification, section 9.3, on Metal3 on the west and
+                    east edges and on Metal2 on the north edge
+supply pins         ``VDD`` with ``USE POWER`` and ``VSS`` with ``USE
+                    GROUND``, every shape a vertical TopMetal1 strap over the
+                    full core height
+TopMetal2           no obstruction and no pin shape
+==================  ==========================================================
+
+``make check-liberty`` times each Liberty view in OpenSTA, instantiated
+once in a generated top-level netlist whose ports carry the block's pin
+names, with ``constraints/func.sdc`` and the sign-off's libraries of the
+same corner. The port budgets count from the mean clock arrival at the
+block's registers, so each port delay is moved by the insertion delay that
+the view carries (midway between its minimum and maximum clock tree paths),
+derated as the constraints derate cell delays. The clock-to-output arcs of
+the views are nominal, and the constraints' derates apply to them as to
+any other cell. The routed block is timed in OpenROAD with the same
+constraints on the final database and its SPEF. The worst setup and hold
+slack at every port must agree within 0.1 ns at both corners, and a port
+that is timed in only one of the two fails.
+
+The tolerance covers what a view cannot hold exactly: table interpolation
+at the port loads, input slews that differ from the characterized ones, and
+the reference register of the block, which is the one nearest the mean
+arrival rather than the mean itself. These stay within a few tens of
+picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
+uncertainty and about 1.3% of the core period, so a larger one would take
+a real share of the margin that a chip's timing gets from the view.
+
 2. Placement and power
 ======================
 

@@ -73,8 +73,11 @@ after reset, `make clock-report` (`scripts/clock_report.tcl`) measures insertion
 delay, skew and the `clk_axil` balance over all sinks, macros included, on
 the final database and its SPEF, and `scripts/check_floorplan.tcl` and
 `scripts/check_placed.tcl` hold the placed design to the floorplan, scan and
-supply targets. Each is shown failing on a deliberately broken input (`make
-scan-sim-bad reset-xcheck-bad clock-report-bad check-floorplan-bad`).
+supply targets. `make check-abstract` and `make check-liberty` hold the LEF
+and Liberty views to the outline, the pin plan and the routed block's port
+timing (integration notes, section 1.1). Each is shown failing on a
+deliberately broken input (`make scan-sim-bad reset-xcheck-bad
+clock-report-bad check-floorplan-bad check-abstract-bad check-liberty-bad`).
 
 ## Test command
 
