@@ -33,7 +33,8 @@ ROUTE_INPUTS     :=
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock_balance.tcl \
                     $(HOOKS)/global_route.tcl
 FINAL_INPUTS     :=
-VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl
+VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
+                    scripts/liberty_scale.py scripts/liberty_merge.py
 
 # A stage's sum covers its own inputs and the sum of the stage before. The
 # file is rewritten only when that content changes, so a stage reruns on a
@@ -116,9 +117,12 @@ final: $(STAMPS)/final.done
 # ----------------------------------------------------------------------------
 
 # Each Liberty view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output. The SPEF of
-# each corner comes from the routed wires with the nominal rules 11% up and
-# down, as for the ECO. VIEWS_RUN names the run in the manifest.
+# corners loaded the fast view takes the slow clock-to-output. Its check
+# arcs come from a second model with the 5% derate in the libraries
+# (flow/scripts/timing_model.tcl), since the model writer ignores derates.
+# The SPEF of each corner comes from the routed wires with the nominal
+# rules 11% up and down, as for the ECO. VIEWS_RUN names the run in the
+# manifest.
 VIEWS_RUN ?= unrecorded
 $(STAMPS)/views.sum: $(STAMPS)/final.done FORCE
 	$(call stage_sum,views,final,$(VIEWS_INPUTS))
@@ -128,8 +132,15 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds         $(VIEWS)/swordfish_demod.gds
 	cp $(RESULTS)/swordfish_demod.lef $(VIEWS)/swordfish_demod.lef
-	cp $(RESULTS)/swordfish_demod_slow.lib $(VIEWS)/swordfish_demod_slow.lib
-	cp $(RESULTS)/swordfish_demod_fast.lib $(VIEWS)/swordfish_demod_fast.lib
+	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(FLOW_WORK)/view_libraries.txt
+	for corner in slow fast; do \
+	  CORNER=$$corner LIBRARIES=$(FLOW_WORK)/view_libraries.txt DB=$(RESULTS)/6_final.odb \
+	    SPEF=$(RESULTS)/6_final.spef SDC=$(RESULTS)/6_final.sdc WORK=$(FLOW_WORK)/timing_model/$$corner \
+	    OUT=$(FLOW_WORK)/timing_model/swordfish_demod_$${corner}_ocv.lib \
+	    $(OPENROAD) -exit $(HOOKS)/timing_model.tcl > $(FLOW_WORK)/timing_model_$$corner.log || exit 1; \
+	  python3 scripts/liberty_merge.py $(RESULTS)/swordfish_demod_$$corner.lib \
+	    $(FLOW_WORK)/timing_model/swordfish_demod_$${corner}_ocv.lib $(VIEWS)/swordfish_demod_$$corner.lib || exit 1; \
+	done
 	cp $(RESULTS)/6_final.v           $(VIEWS)/swordfish_demod.v
 	DB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/views_extract.log

@@ -22,12 +22,25 @@ timing, slow corner         ``swordfish_demod_slow.lib`` (1.08 V, 125 C)
 timing, fast corner         ``swordfish_demod_fast.lib`` (1.32 V, -40 C)
 netlist                     ``swordfish_demod.v``
 parasitics                  ``swordfish_demod_slow.spef``, ``swordfish_demod_fast.spef``
-constraints                 ``swordfish_demod.sdc`` and ``constraints/func.sdc``,
-                            ``constraints/shift.sdc``
+constraints, ``func``       ``swordfish_demod_func.sdc`` (the flow's final SDC, with
+                            ``constraints/func.sdc`` as its source)
+constraints, ``shift``      ``swordfish_demod_shift.sdc`` (``constraints/shift.sdc``)
+manifest                    ``MANIFEST``: the commit and run that made the views and
+                            the SHA-256 sum of each
 ==========================  ==========================================================
 
 Each Liberty view is written in a session with only its own corner loaded,
-so the fast view holds the fast clock-to-output delays.
+so the fast view holds the fast clock-to-output delays. OpenSTA's timing
+model writer ignores the constraints' 5% derate. The chip's own derate
+reaches the view's delay arcs, but no derate reaches a setup or hold arc,
+so the views take their check arcs from a second model written from
+libraries whose late delays are 5% up and early delays 5% down
+(``flow/scripts/timing_model.tcl``, ``scripts/liberty_merge.py``). Their
+delay arcs and clock tree paths stay nominal. The SPEF of each
+corner is extracted from the routed wires with the nominal rules 11% up
+(slow) and 11% down (fast). ``make views VIEWS_RUN=NAME`` names the run in
+the manifest. The views of release 1.0 and their figures below come from
+run 6 (section 7).
 
 1.1 Abstract and timing model checks
 ------------------------------------
@@ -71,41 +84,91 @@ picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
-2. Placement and power
-======================
+2. Abstract
+===========
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-its grid. Its supply pins are the TopMetal1 vertical straps (``VDD`` and
-``VSS``), which the chip's TopMetal2 grid must contact along their length.
-TopMetal2 is free over the whole block. The static IR drop limit of the
-specification is 2% per rail inside the block, and the chip's own drop to
-the straps comes on top of it, so the chip's budget for the block's feed
-must be agreed with that sum in mind.
+The block's outline and pins are given in the following table.
 
-The pins lie on the edges given in the specification, section 9.3. Both
-clocks and both resets enter at the southwest corner, where the chip's
-clock generator sits. The decoder's streams are on the east edge, so the
-decoder abuts the block there, and the AXI4-Lite port is on the north
-edge.
+=======================  ===========================================================
+Item                     Value
+=======================  ===========================================================
+die                      1,802.40 x 1,296.54 um, origin at 0 0
+core                     1,782.24 x 1,273.86 um, 10.08 um in from the west and east
+                         edges and 11.34 um from the south and north edges
+west edge, Metal3        ``clk_core``, ``clk_axil``, ``rst_core_n``, ``rst_axil_n``
+                         at the southwest corner; samples at mid-height; scan
+                         ports between them
+east edge, Metal3        LLR output and soft-symbol input, between the south
+                         macro strip and the delay rows
+north edge, Metal2       AXI4-Lite, west of the delay rows
+supply pins              ``VDD`` and ``VSS``, vertical TopMetal1 straps 2.2 um wide
+                         on a 75.6 um pitch over the full core height
+obstructions             Metal1 to TopMetal1 over the block
+free for the chip        TopMetal2 over the whole block
+=======================  ===========================================================
+
+The chip's TopMetal2 grid must run across the TopMetal1 straps and drop
+vias onto them along their length. Signals of the chip may cross the block
+on TopMetal2 only. The macros' BIST ports are tied off inside the block.
 
 3. Clocks and resets
 ====================
 
-``clk_axil`` must be ``clk_core`` divided by two with rising edges aligned,
-because every path between the domains is timed as synchronous. The
-block's own tree balances ``clk_axil`` to ``clk_core`` inside the block, so
-the two must arrive at the block's pins with the same latency. The port
-budgets of the specification (3.4 ns for samples, 3.0 ns for the decoder's
-streams, 7.5 ns for AXI4-Lite) count from the mean clock arrival at the
-block's registers, which the Liberty views carry.
+Both clocks and both resets enter at the southwest corner, where the
+chip's clock generator sits. ``clk_axil`` must be ``clk_core`` divided by
+two with rising edges aligned, because every path between the domains is
+timed as synchronous. The block's own tree balances ``clk_axil`` to
+``clk_core`` inside the block, so the two must arrive at the block's pins
+with the same latency. The insertion delay and skew of the block's tree,
+for balancing with the sibling channel, are given in the following table
+(run 6).
+
+CLOCK_TABLE
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
-its own clock. The decoder's stream interfaces must be reset by
-``rst_core_n`` as well, because the core reset clears the count of soft
-symbols owed by the decoder.
+its own clock, and both may be asserted together. The decoder's stream
+interfaces must be reset by ``rst_core_n`` as well, because the core reset
+clears the count of soft symbols owed by the decoder.
 
-4. Decoder
+3.1 Port budgets
+----------------
+
+The port budgets are given in the following table. Each counts from the
+mean clock arrival at the block's registers, which the Liberty views carry
+as their insertion delay, so the chip's paths to and from the block are
+timed against the clock at the block's pins plus that delay.
+
+==========================  ============  =============================
+Interface                   Clock         Delay outside the block (ns)
+==========================  ============  =============================
+samples                     ``clk_core``  3.4 of 7.518
+LLRs and soft symbols       ``clk_core``  3.0 of 7.518 (the decoder abuts)
+AXI4-Lite                   ``clk_axil``  7.5 of 15.036
+scan, in ``shift``          both          12.0 of 40
+==========================  ============  =============================
+
+3.2 Modes
+---------
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are held low. In ``shift``
+mode both are high and both clocks run at 25 MHz in phase. There are eight
+chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
+``clk_core`` and chain 7 on ``clk_axil``. ``test_mode`` selects the reset
+ports in place of the synchronizers and disables the SRAM macros.
+
+4. Power
+========
+
+The block's figures for the chip's power plan are given in the following
+table (run 6). The static IR drop limit of the specification is 2% per
+rail inside the block. The chip's own drop to the straps comes on top of
+it, so the block's share of a chip budget is its own figure against that
+budget.
+
+POWER_TABLE
+
+5. Decoder
 ==========
 
 The decoder must return exactly one soft symbol for every LLR that it
@@ -117,12 +180,22 @@ the detector takes about 270 of them. A longer round trip is handled
 (entries are dropped and counted, and the loops fall back to tentative
 decisions) but gives no code-aided errors.
 
-5. Test
-=======
+6. What the views rest on
+=========================
 
-In scan shift, ``scan_en`` and ``test_mode`` are high and both clocks run
-at 25 MHz in phase. There are eight chains from ``scan_in[i]`` to
-``scan_out[i]``: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_axil``.
-``test_mode`` selects the reset ports in place of the synchronizers and
-disables the SRAM macros. The macros' BIST ports are tied off inside the
-block and are not reachable from the chip.
+The SRAM macros are the kit's black boxes: their Liberty views (slow,
+typical and fast, the fast one at -55 C, since no -40 C view exists) and
+their LEF are taken as given, and DRC and LVS check only their pins,
+spacing and shorts to their metal. The power figure is at the typical
+corner with the workload's activity, and the macros' share of it rests on
+their Liberty power tables. The Liberty views of the block are abstracts
+written by OpenSTA's timing model writer; how far they agree with the
+routed block at its ports is the subject of the check in section 1.1 and
+of run 6's record.
+
+7. Release
+==========
+
+Release 1.0 is built from the commit named in the README's run table, by
+``make signoff`` in a clean checkout (run 6). The views name that commit
+and run in their manifest.
