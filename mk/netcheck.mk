@@ -1,5 +1,5 @@
 # ============================================================================
-# netcheck.mk  Scan shift and reset checks on a gate-level netlist
+# netcheck.mk  Own checks on a gate-level netlist
 # ============================================================================
 
 NETCHECK_RESULTS := build/flow/results/ihp-sg13g2/swordfish_demod/base
@@ -10,7 +10,14 @@ NETCHECK_BUILD   := build/netcheck
 NETLIST     ?= $(wildcard $(NETCHECK_RESULTS)/6_final.v)
 SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
 
-.PHONY: scan-sim reset-xcheck scan-sim-bad reset-xcheck-bad netcheck-netlist
+# Phase-step runs take their cases from PHASE_STEP_CASES and run with the
+# slow-corner SDF unless PHASE_STEP_TIMING is none
+PHASE_STEP_CASES   ?= tests/cases
+PHASE_STEP_TIMING  ?= slow
+PHASE_STEP_LATENCY ?= 14
+
+.PHONY: scan-sim reset-xcheck netlist-phase-step netcheck-netlist
+.PHONY: scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
 
 netcheck-netlist:
 	@test -n "$(NETLIST)" || { echo "FAIL no $(NETCHECK_RESULTS)/6_final.v, give NETLIST=..."; exit 1; }
@@ -20,6 +27,9 @@ scan-sim: netcheck-netlist
 
 reset-xcheck: netcheck-netlist
 	scripts/reset_xcheck $(NETLIST)
+
+netlist-phase-step: netcheck-netlist
+	TIMING=$(PHASE_STEP_TIMING) scripts/netlist_phase_step $(NETLIST) $(PHASE_STEP_CASES)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -40,3 +50,14 @@ reset-xcheck-bad: netcheck-netlist
 	@scripts/reset_xcheck $(NETCHECK_BUILD)/xcheck_bad.v > $(NETCHECK_BUILD)/xcheck_bad.log; \
 	  status=$$?; cat $(NETCHECK_BUILD)/xcheck_bad.log; test $$status -ne 0
 	@grep -q '^FAIL s_axil_bvalid ' $(NETCHECK_BUILD)/xcheck_bad.log
+
+netlist-phase-step-bad: netcheck-netlist
+	@mkdir -p $(NETCHECK_BUILD)
+	tclsh tests/cases/phase_step_bad/wrong_latency.tcl $(PHASE_STEP_CASES) $(PHASE_STEP_LATENCY) \
+	  $(NETCHECK_BUILD)/phase_step_bad
+	@TIMING=$(PHASE_STEP_TIMING) NETSIM_BUILD=$(NETCHECK_BUILD)/phase_step_bad_run \
+	  scripts/netlist_phase_step $(NETLIST) $(NETCHECK_BUILD)/phase_step_bad \
+	  > $(NETCHECK_BUILD)/phase_step_bad.log; status=$$?; cat $(NETCHECK_BUILD)/phase_step_bad.log; \
+	  test $$status -ne 0
+	@grep -q '^FAIL phase_step .*netlist: BENCH FAIL the LLR stream matches no carrier-loop latency' \
+	  $(NETCHECK_BUILD)/phase_step_bad.log

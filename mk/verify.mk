@@ -52,15 +52,16 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
 # The sign-off command judges every check it has; the project's own scripts
-# cover scan shift, the four-state reset check, the clock tree limits and
-# the abstract and Liberty views.
+# cover scan shift, the four-state reset check, the phase-step runs on the
+# final netlist, the clock tree limits and the abstract and Liberty views.
 # Every own check runs even when the sign-off command fails, and the target
 # fails if any of them did.
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
-	for check in scan-sim reset-xcheck clock-report check-abstract check-liberty \
-	             scan-sim-bad reset-xcheck-bad clock-report-bad check-abstract-bad check-liberty-bad; do \
+	for check in scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
+	             scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
+	             check-abstract-bad check-liberty-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -69,15 +69,19 @@ The sign-off command judges every check that it has. The project's own
 scripts cover what it leaves out: `make scan-sim` shifts a pattern through
 every scan chain of the final netlist, `make reset-xcheck` runs a
 four-state Icarus simulation in which no control output may be unknown
-after reset, `make clock-report` (`scripts/clock_report.tcl`) measures insertion
-delay, skew and the `clk_axil` balance over all sinks, macros included, on
-the final database and its SPEF, and `scripts/check_floorplan.tcl` and
+after reset, `make netlist-phase-step` runs the two phase-step cases on the
+final netlist with its slow-corner SDF and holds every candidate latency's
+verdict and the carrier-loop figure to those of the RTL, `make
+clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew
+and the `clk_axil` balance over all sinks, macros included, on the final
+database and its SPEF, and `scripts/check_floorplan.tcl` and
 `scripts/check_placed.tcl` hold the placed design to the floorplan, scan and
 supply targets. `make check-abstract` and `make check-liberty` hold the LEF
 and Liberty views to the outline, the pin plan and the routed block's port
 timing (integration notes, section 1.1). Each is shown failing on a
 deliberately broken input (`make scan-sim-bad reset-xcheck-bad
-clock-report-bad check-floorplan-bad check-abstract-bad check-liberty-bad`).
+netlist-phase-step-bad clock-report-bad check-floorplan-bad
+check-abstract-bad check-liberty-bad`).
 
 ## Test command
 
