@@ -28,6 +28,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0         960,763
 2026-12-24  run 4, clock balance   GDS, sign-off   -0.832    -43.2     -0.022     0         0         966,415
 2026-12-24  run 5, make signoff    GDS, sign-off   -1.514    -89.2     0.048      0         0         982,362
+2026-12-24  run 6, closure         GDS, sign-off   -0.180    -1.37     0.061      0         0         974,126
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 The placement figures were read with ideal clocks. The first pass ran the
