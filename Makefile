@@ -8,6 +8,7 @@ NUM_CORES  ?= 8
 FLOW_WORK  := $(CURDIR)/build/flow
 STAMPS     := $(FLOW_WORK)/stamps
 RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/swordfish_demod/base
+LOGS       := $(FLOW_WORK)/logs/ihp-sg13g2/swordfish_demod/base
 VIEWS      := $(CURDIR)/build/views
 
 # Yosys's abc hangs with a long TMPDIR
@@ -30,8 +31,8 @@ PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
 ROUTE_INPUTS     :=
-ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock_balance.tcl \
-                    $(HOOKS)/global_route.tcl
+ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/eco_round.tcl \
+                    $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl
 FINAL_INPUTS     :=
 VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
                     scripts/liberty_scale.py scripts/liberty_merge.py
@@ -95,13 +96,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 route: $(STAMPS)/route.done
 
 # The timing ECO runs on the routed database ahead of fill, in the flow's
-# fill step, so that a change to it reruns only this stage and the last.
+# fill step, so that a change to it reruns only this stage and the last. A
+# second round repeats it on the filled result, extracted again.
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
+	$(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
+	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log
+	ECO_SPEF=5_3_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_round.tcl RUN_LOG_NAME_STEM=5_3_eco_round
+	@grep -q '^ECO round: written' $(LOGS)/5_3_eco_round.log || { echo "ECO round did not finish"; exit 1; }
+	$(ORFS) do-5_route do-5_route.sdc
 	@touch $@
 eco: $(STAMPS)/eco.done
 

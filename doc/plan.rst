@@ -1233,7 +1233,9 @@ for the fast one. It rebalances the clock arrivals and repairs slew and
 capacitance, setup with 0.1 ns in hand, and then hold. Only the changed and
 new cells move. The global router follows every change, so that only the
 nets that changed get new global routes, and the detailed router then
-routes the block along the kept routes.
+routes the block along the kept routes. The changed nets are timed on
+placement estimates, so a second round extracts the filled result again
+and repeats the repair and the routing on it.
 
 The port budgets are given in the following table. Each counts from the
 mean clock arrival at the registers.

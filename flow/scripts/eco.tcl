@@ -25,10 +25,12 @@ source [file join $hooks global_route.tcl]
 global_route -start_incremental
 
 # Placement estimates first, so that the nets the repair changes are
-# estimated from their pins, then the extracted values for the rest
+# estimated from their pins, then the extracted values for the rest.
+# ECO_SPEF names the extraction of the round (5_2_eco in the first).
+set spef_prefix [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_2_eco"}]
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_eco_$corner.spef]
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) ${spef_prefix}_$corner.spef]
 }
 report_worst_slack -max
 report_worst_slack -min
