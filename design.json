@@ -27,6 +27,7 @@
     "rtl/loop_filter.sv",
     "rtl/matched_filter_c0.sv",
     "rtl/matched_filter_c1.sv",
+    "rtl/prefix_adder.sv",
     "rtl/register_bank.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/reversal_buffer.sv",

@@ -238,3 +238,13 @@ named by their ``+test=`` plusarg.
        latch-up rules among them, on every full run below a release; run
        5 had no marker from them.
      - drc in run 6.
+   * - 23
+     - The carrier NCO's 32-bit, three-operand phase sum closes a one-cycle
+       loop, and area mapping makes it a ripple chain of about 30 gate
+       levels (6.3 ns of logic; run 6: -0.180 ns at the slow corner).
+     - medium
+     - A carry-save stage and a Kogge-Stone carry tree
+       (``rtl/prefix_adder.sv``); same function and latency.
+     - The bench and the unit vector check; a SAT proof by hand that the
+       adder equals ``a + b + c`` at 16, 32 and 34 bits (Yosys ``sat
+       -prove``, not kept as a check); timing in run 7.

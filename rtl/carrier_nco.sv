@@ -22,15 +22,27 @@ module carrier_nco (
 
   logic [31:0] phase_step;
   logic [31:0] phase_adjust;
+  logic [31:0] phase_next;
 
   assign phase_step   = symbol_valid ? frequency : 32'd0;
   assign phase_adjust = adjust_valid ? adjust : 32'd0;
+
+  // The sum closes a one-cycle loop, so it takes a carry tree rather than
+  // the ripple chain that area mapping gives (6.3 ns of logic in run 6).
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_phase_sum (
+    .a   (phase),
+    .b   (phase_step),
+    .c   (phase_adjust),
+    .sum (phase_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= phase + phase_step + phase_adjust;
+      phase <= phase_next;
     end
   end
 

@@ -1,0 +1,50 @@
+// ============================================================================
+// prefix_adder.sv  Three-operand adder with a Kogge-Stone carry tree
+// ============================================================================
+
+module prefix_adder #(
+  parameter int WIDTH = 32
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum
+);
+
+  localparam int LEVELS = $clog2(WIDTH);
+
+  // Carry-save stage
+  logic [WIDTH-1:0] partial;
+  logic [WIDTH-1:0] carries;
+
+  assign partial = a ^ b ^ c;
+  assign carries = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) |
+                    (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
+
+  // Generate and propagate, combined over spans of 1, 2, 4 and more bits
+  logic [WIDTH-1:0] generate_bits  [LEVELS+1];
+  logic [WIDTH-1:0] propagate_bits [LEVELS+1];
+
+  assign generate_bits[0]  = partial & carries;
+  assign propagate_bits[0] = partial ^ carries;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int SPAN = 1 << level;
+
+    for (genvar position = 0; position < WIDTH; position++) begin : g_position
+      if (position >= SPAN) begin : g_combine
+        assign generate_bits[level + 1][position]  = generate_bits[level][position] |
+                                                     (propagate_bits[level][position] &
+                                                      generate_bits[level][position - SPAN]);
+        assign propagate_bits[level + 1][position] = propagate_bits[level][position] &
+                                                     propagate_bits[level][position - SPAN];
+      end else begin : g_pass
+        assign generate_bits[level + 1][position]  = generate_bits[level][position];
+        assign propagate_bits[level + 1][position] = propagate_bits[level][position];
+      end
+    end
+  end
+
+  assign sum = propagate_bits[0] ^ {generate_bits[LEVELS][WIDTH-2:0], 1'b0};
+
+endmodule
