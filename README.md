@@ -9,11 +9,12 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-![Routed layout, run 5](runs/img/run5_release.png)
+![Routed layout, run 6](runs/img/run6_closure.png)
 
-The routed block (run 5): six SRAM macros, the traceback banks on the south
-edge and the two delay rows in the northeast, with the logic band between
-them. The core is 1,782.24 x 1,273.86 um at a starting utilization of 54%.
+The routed block (run 6): six SRAM macros, the traceback banks on the south
+edge and the two delay rows in the northeast, opened by a passage and an
+east opening, with the logic band between them. The core is 1,782.24 x
+1,273.86 um at a starting utilization of 54%.
 
 ## Targets and results
 
@@ -22,38 +23,46 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-All figures below come from run 5, one `make signoff` in a clean clone of
-commit 202a5ae (runs/2026-12-24-run5-release.rst), which reached SIGNOFF
-FAIL with slack and electrical open and two stale rows of the pending list
-failing the clocks check.
+All figures below come from run 6, one `make signoff` in a clean clone of
+commit 43fa116 (runs/2026-12-24-run6-closure.rst), which reached SIGNOFF
+OPEN with setup and one macro pin's load open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 133 Msym/s | 133.01 Msym/s | run 5 (202a5ae) |
-| Carrier-loop latency | at most 16 cycles | 14 cycles | run 5 (202a5ae) |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -1.514 ns, 100 endpoints (best: -0.358 ns, ECO trial in run 4) | run 5 (202a5ae) |
-| Hold slack, fast corner | at least 0 | 0.048 ns | run 5 (202a5ae) |
-| Clock insertion delay (own) | at most 2.7 ns | 2.293 ns | run 5 (202a5ae) |
-| Clock skew, all sinks (own) | at most 0.6 ns | 0.287 ns | run 5 (202a5ae) |
-| `clk_axil` balance (own) | within 0.3 ns | 0.017 ns | run 5 (202a5ae) |
-| Clock pin slew, typical | at most 150 ps | 57 ps | run 5 (202a5ae) |
-| Slew, capacitance, fanout | Liberty's limits | 12 macro input pins over the slew limit, 6 nets over 300 fF | run 5 (202a5ae) |
-| Static IR drop | at most 2% per rail | 0.153% | run 5 (202a5ae) |
-| Power, workload | | 129.69 mW (clock tree 43.53 mW) | run 5 (202a5ae) |
-| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 5 (202a5ae) |
-| DRC and LVS | clean | pass (KLayout DRC, main rules; LVS) | run 5 (202a5ae) |
-| Equivalence, RTL, gate simulation | pass | pass | run 5 (202a5ae) |
-| Scan shift, 8 chains (own) | every chain | 8 passed | run 5 (202a5ae) |
-| Reset four-state check (own) | no unknown output | 19 passed | run 5 (202a5ae) |
-| Coverage, lines and branches | 90% | 98.995% and 95.933% | run 5 (202a5ae) |
-| Mutants, all and control | 85% and 70% | 29 of 30 and 19 of 20 | run 5 (202a5ae) |
+| Throughput | 133 Msym/s | 133.01 Msym/s | run 6 (43fa116) |
+| Carrier-loop latency, RTL | at most 16 cycles | 14 cycles | run 6 (43fa116) |
+| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 14 cycles, every verdict as on RTL | run 6 netlist (43fa116) |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -0.180 ns, 12 endpoints | run 6 (43fa116) |
+| Add-compare-select recursion, slow and fast | positive, no exception | +1.201 ns and +4.860 ns | run 6 (43fa116) |
+| Hold slack, fast corner | at least 0 | 0.061 ns | run 6 (43fa116) |
+| Clock insertion delay (own) | at most 2.7 ns | 2.198 ns | run 6 (43fa116) |
+| Clock skew, all sinks (own) | at most 0.6 ns | 0.299 ns | run 6 (43fa116) |
+| `clk_axil` balance (own) | within 0.3 ns | 0.026 ns | run 6 (43fa116) |
+| Slew, capacitance, fanout | Liberty's limits | 1 macro output pin 0.58 fF over (64.58 of 64 fF) | run 6 (43fa116) |
+| Static IR drop | at most 2% per rail | 0.149% | run 6 (43fa116) |
+| Power, workload | | 127.62 mW (clock tree 41.87 mW) | run 6 (43fa116) |
+| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 6 (43fa116) |
+| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 6 (43fa116) |
+| DRC and LVS | clean | pass (KLayout DRC, main and extra rules; LVS) | run 6 (43fa116) |
+| Equivalence, RTL, gate simulation | pass | pass | run 6 (43fa116) |
+| Scan shift, 8 chains (own) | every chain | 8 passed | run 6 (43fa116) |
+| Reset four-state check (own) | no unknown output | 19 passed | run 6 (43fa116) |
+| Coverage, lines and branches | 90% | 99.02% and 96.0% | run 6 (43fa116) |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | run 6 (43fa116) |
 
-The design is not signed off. The open items, each with its figure, are
-listed in signoff/pending and described in the run records.
+The design is not signed off. Closed: function, throughput, loop latency
+on RTL and netlist, the recursion at both corners, hold, the clock tree
+limits, IR drop, routing, DRC and LVS. Open: setup at the slow corner
+(-0.180 ns on 12 endpoints), one SRAM output pin 0.58 fF over its load
+limit, and the Liberty views' agreement with the block at a few ports.
+Each open item stands in signoff/pending with its figure and is described
+in the run records.
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test; those of
+commit d213cd2 rest on run 5's timing and a failing full-rate run at span
+3 (design review, findings 15, 16 and 19).
 
 ## Tools
 
