@@ -2,20 +2,27 @@
 # clock_report.tcl  Clock insertion, skew and balance at the slow corner
 # ============================================================================
 
-# Usage: DB=build/flow/.../4_cts.odb [SPEF=...] openroad -exit scripts/clock_report.tcl
+# Usage: DB=build/flow/.../4_cts.odb [SPEF=...] [CORNER=fast] openroad -exit scripts/clock_report.tcl
 
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # ----------------------------------------------------------------------------
-# Design at the slow corner
+# Design at one corner
 # ----------------------------------------------------------------------------
 
+# CORNER=fast reads the fast views instead, for the integration notes. The
+# limits are those of the slow corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set cell_view  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+puts "Clock report at the $corner corner"
+
 read_db $::env(DB)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_${cell_view}.lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-  read_liberty $sram/${macro}_slow_1p08V_125C.lib
+  read_liberty $sram/${macro}_${macro_view}.lib
 }
 
 set ::clock_tree_built 1
