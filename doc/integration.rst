@@ -121,9 +121,18 @@ timed as synchronous. The block's own tree balances ``clk_axil`` to
 ``clk_core`` inside the block, so the two must arrive at the block's pins
 with the same latency. The insertion delay and skew of the block's tree,
 for balancing with the sibling channel, are given in the following table
-(run 6).
+(run 6, on the flow's SPEF).
 
-CLOCK_TABLE
+=====================================  ================  ================
+Figure (own clock report, all sinks)   Slow corner       Fast corner
+=====================================  ================  ================
+``clk_core`` insertion, min to max     1.899 to 2.198    0.867 to 1.002
+                                       ns                ns
+``clk_core`` mean insertion            2.082 ns          0.956 ns
+``clk_axil`` mean insertion            2.108 ns          0.956 ns
+skew over all 5,448 sinks              0.299 ns          0.134 ns
+limit (specification)                  2.7 ns, 0.6 ns    (slow only)
+=====================================  ================  ================
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
@@ -162,11 +171,21 @@ ports in place of the synchronizers and disables the SRAM macros.
 
 The block's figures for the chip's power plan are given in the following
 table (run 6). The static IR drop limit of the specification is 2% per
-rail inside the block. The chip's own drop to the straps comes on top of
-it, so the block's share of a chip budget is its own figure against that
-budget.
+rail, and the chip's own drop to the straps comes on top of the block's.
+The block's drop was computed with ideal supplies on every TopMetal1
+strap, and it uses 0.149% of a 2% budget, about a fourteenth, which leaves
+1.85% to the chip's grid down to the straps if the chip holds the sum to
+2%.
 
-POWER_TABLE
+======================================  ====================================
+Figure                                  Value
+======================================  ====================================
+static IR drop, worst rail              0.149% (1.78 mV of 1.2 V), against
+                                        the block's limit of 2%
+power at the workload (typical)         127.6 mW, of which the clock tree
+                                        41.9 mW and the SRAMs 22.1 mW
+leakage (typical)                       0.015 mW
+======================================  ====================================
 
 5. Decoder
 ==========
