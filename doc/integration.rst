@@ -84,6 +84,28 @@ picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
+Three ports differ by more than the tolerance on run 6's views, as the
+following table gives. The chip must allow the difference at
+``s_axis_sample_tready`` when it times hold there, or time that port from
+the block's netlist and SPEF. The views are pessimistic at the two reset
+ports.
+
+========================  ======================  ============  ============
+Port                      Item                    Slow corner   Fast corner
+========================  ======================  ============  ============
+``s_axis_sample_tready``  hold, view optimistic   0.571 ns      0.250 ns
+``rst_core_n``            recovery, view          1.039 ns      0.366 ns
+                          pessimistic
+``rst_axil_n``            recovery, view          0.102 ns      within
+                          pessimistic                           tolerance
+========================  ======================  ============  ============
+
+The views have one clock-to-output arc per output, and at
+``s_axis_sample_tready`` it holds the long path (through the buffer's hold
+signal), which hold then takes as well. The resets are bounded by a
+maximum delay from their ports, which a recovery arc can only hold with
+the clock tree's delay folded in.
+
 2. Abstract
 ===========
 
