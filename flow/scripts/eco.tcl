@@ -55,9 +55,14 @@ clock_balance "" 0.10
 # Slew and capacitance first, held to 60% of the slew limit and 80% of the
 # capacitance limit so that the long detours get stronger drivers, then
 # setup with 0.1 ns in hand, then hold with the margin of the earlier stages
+#
+# No pin is swapped here. With the global router following the changes,
+# a swap left a net whose route no longer reached its pin, and the repair
+# stopped with GRT-0703 ("No segment was found in the routing that connects
+# to the pin position") in the iteration after five swaps (run 7).
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
-  -sequence $::env(SETUP_MOVE_SEQUENCE) -verbose
+  -sequence $::env(SETUP_MOVE_SEQUENCE) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Only new and resized cells move in legalization. The others are locked
