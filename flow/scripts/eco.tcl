@@ -56,13 +56,15 @@ clock_balance "" 0.10
 # capacitance limit so that the long detours get stronger drivers, then
 # setup with 0.1 ns in hand, then hold with the margin of the earlier stages
 #
-# No pin is swapped here. With the global router following the changes,
-# a swap left a net whose route no longer reached its pin, and the repair
-# stopped with GRT-0703 ("No segment was found in the routing that connects
-# to the pin position") in the iteration after five swaps (run 7).
+# No buffer is removed here. With the global router following the changes,
+# a removal merges the routes of the buffer's two nets at its pins, and a
+# route loaded from the guides need not have a segment that ends there:
+# the repair stopped with GRT-0703 ("No segment was found in the routing
+# that connects to the pin position") on run 5's and run 7's databases.
+set moves [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUENCE) ,] unbuffer] ,]
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
-  -sequence $::env(SETUP_MOVE_SEQUENCE) -skip_pin_swap -verbose
+  -sequence $moves -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Only new and resized cells move in legalization. The others are locked
