@@ -23,9 +23,14 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-All figures below come from run 6, one `make signoff` in a clean clone of
-commit 43fa116 (runs/2026-12-24-run6-closure.rst), which reached SIGNOFF
-OPEN with setup and one macro pin's load open.
+Release 1.0 is run 6's database, built by one `make signoff` in a clean
+clone of commit 43fa116 (runs/2026-12-24-run6-closure.rst), which reached
+SIGNOFF OPEN with setup and one macro pin's load open. `signoff run
+signoff/swordfish_demod.toml --release` on it gave SIGNOFF FAIL (28 passed;
+slack and electrical failed, since a release allows nothing open). Run 7
+(runs/2026-12-24-run7-release.rst, commit be5ca7a, the current flow) came
+out worse, at -0.638 ns with two clock buffers over the fanout limit, so
+release 1.0 stays on run 6. All figures below are run 6's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -104,10 +109,11 @@ the placed database, and the placement and floorplan checks. `make
 signoff` builds everything to the hand-off views (`make views`, into
 build/views/), runs the whole sign-off with `--record` (which writes
 runs/signoff.csv) and then every own check and its bad case, and fails if
-any of them fails; it takes about two hours at 8 threads. The flow's
+any of them fails; it takes about three hours at 8 threads. The flow's
 stages are `synth floorplan place cts grt route eco final views`, each
 rerun only when the content of its inputs changes. The `eco` stage is the
-timing ECO on the routed database (specification, section 12).
+timing ECO on the routed database, in two rounds (specification, section
+12).
 
 ## Layout of the repository
 
