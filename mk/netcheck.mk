@@ -14,7 +14,7 @@ SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
 # slow-corner SDF unless PHASE_STEP_TIMING is none
 PHASE_STEP_CASES   ?= tests/cases
 PHASE_STEP_TIMING  ?= slow
-PHASE_STEP_LATENCY ?= 14
+PHASE_STEP_LATENCY ?= 15
 
 .PHONY: scan-sim reset-xcheck netlist-phase-step netcheck-netlist
 .PHONY: scan-sim-bad reset-xcheck-bad netlist-phase-step-bad

@@ -87,10 +87,10 @@ class LoopFilter:
         self.code_aided1 = 0
         self.products1 = (0, 0, 0, 0, 0, 0)
         self.valid2 = 0
-        self.code_aided2 = 0
         self.proportional2 = 0
         self.integral2 = 0
         self.age2 = 0
+        self.shifts2 = (0, 0)
         self.correction_valid = 0
         self.correction = 0
         self.integral_term = 0
@@ -111,16 +111,16 @@ class LoopFilter:
             error * (age_gain >> 13),
         )
 
-        # Stage 2
+        # Stage 2, with the shifts of the set
         p = self.products1
         proportional2 = (p[1] << 8) + p[0]
         integral2 = (p[3] << 8) + p[2]
         age2 = wrap32((p[5] << 13) + p[4])
+        set_shift = 16 if self.code_aided1 else 0
+        shifts2 = ((shifts >> set_shift) & 31, (shifts >> (set_shift + 8)) & 31)
 
         # Stage 3, loads on a valid error only
-        set_shift = 16 if self.code_aided2 else 0
-        kp_shift = (shifts >> set_shift) & 31
-        ki_shift = (shifts >> (set_shift + 8)) & 31
+        kp_shift, ki_shift = self.shifts2
         correction = self.correction
         integral_term = self.integral_term
         if self.valid2:
@@ -137,10 +137,10 @@ class LoopFilter:
         self.integral_term = integral_term
         self.frequency = frequency
         self.valid2 = self.valid1
-        self.code_aided2 = self.code_aided1
         self.proportional2 = proportional2
         self.integral2 = integral2
         self.age2 = age2
+        self.shifts2 = shifts2
         self.valid1 = valid
         self.code_aided1 = code_aided
         self.products1 = products1
@@ -151,20 +151,22 @@ class CarrierTimingRecovery:
 
     carrier_loop_cycles moves the coefficient change relative to the
     derotator input for latency identification runs and changes nothing
-    else. The hardware has 14.
+    else. The hardware has 15.
     """
 
-    def __init__(self, carrier_loop_cycles=14):
+    def __init__(self, carrier_loop_cycles=15):
         if not 12 <= carrier_loop_cycles <= 18:
             raise ValueError("carrier_loop_cycles must lie in 12 to 18")
-        self.table_depth = carrier_loop_cycles - 11
+        self.table_depth = carrier_loop_cycles - 12
         self.carrier_filter = LoopFilter()
         self.timing_filter = LoopFilter()
         self.reset()
 
     def reset(self):
         # Carrier NCO, and the quarter of the symbol in the derotator input
+        self.increment = 0
         self.phase = 0
+        self.phase_frequency = 0
         self.coefficients = [(0, 0)] * self.table_depth
         self.quarter = 0
 
@@ -233,7 +235,8 @@ class CarrierTimingRecovery:
 
         # The quarter is registered from the write pointer and valid of the
         # cycle before, which give the pointer of this cycle
-        cosine, sine = self.coefficients[-1]
+        table = [sine_cosine((self.phase >> 22) & 0x3FF)[::-1]] + self.coefficients
+        cosine, sine = table[self.table_depth]
         c, s = rotated(cosine, sine, self.quarter)
         quarter = (x["symbol_index"] + x["symbol_valid"]) & 3
         rotation1 = (x["symbol_valid"], [
@@ -276,7 +279,7 @@ class CarrierTimingRecovery:
         # --------------------------------------------------------------------
 
         age = x["pair_age"]
-        frequency = self.carrier_filter.frequency
+        frequency = self.phase_frequency
         pair_z = (x["pair_z0_i"], x["pair_z0_q"], x["pair_zd_i"], x["pair_zd_q"])
 
         # Phase product, age split in 5-bit halves
@@ -355,13 +358,17 @@ class CarrierTimingRecovery:
         # Carrier NCO
         # --------------------------------------------------------------------
 
-        phase = self.phase
+        # The step and the correction pass through the increment register,
+        # and f_c for the code-aided derotator follows theta by that cycle
+        increment = 0
         if x["symbol_valid"]:
-            phase += self.carrier_filter.frequency
+            increment += self.carrier_filter.frequency
         if self.carrier_filter.correction_valid:
-            phase += self.carrier_filter.correction
-        phase = wrap32(phase)
-        coefficients = [sine_cosine((self.phase >> 22) & 0x3FF)[::-1]] + self.coefficients[:-1]
+            increment += self.carrier_filter.correction
+        increment = wrap32(increment)
+        phase = wrap32(self.phase + self.increment)
+        phase_frequency = self.carrier_filter.frequency
+        coefficients = table[:self.table_depth]
 
         # --------------------------------------------------------------------
         # Loop filters and register update
@@ -374,7 +381,9 @@ class CarrierTimingRecovery:
                                  x["timing_tentative_gains"], x["timing_code_aided_gains"],
                                  x["timing_shifts"])
 
+        self.increment = increment
         self.phase = phase
+        self.phase_frequency = phase_frequency
         self.coefficients = coefficients
         self.quarter = quarter
         self.mode = x["code_aided_mode"]

@@ -41,6 +41,7 @@ STATUS_STICKY = 0xF00
 PERIOD_NS = 7.518
 DEFAULT_SPAN = 3
 CANDIDATE_LATENCIES = list(range(12, 19))
+DESIGN_LATENCY = 15
 LATENCY_LIMIT = 16
 
 CONFIG_WORDS = [
@@ -1227,7 +1228,7 @@ def generate_candidates(case):
         for k in range(j):
             check(streams[j] != streams[k], "%s: latencies %d and %d give one stream" % (
                 case.name, CANDIDATE_LATENCIES[j], CANDIDATE_LATENCIES[k]))
-    reference = results[CANDIDATE_LATENCIES.index(14)]
+    reference = results[CANDIDATE_LATENCIES.index(DESIGN_LATENCY)]
     check(reference.llrs == nominal.llrs, "%s: the fixed soft stream changes the run" % case.name)
     first_difference = min(
         next(i for i, (a, b) in enumerate(zip(stream, reference.llrs)) if a != b)

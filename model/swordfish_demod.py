@@ -30,7 +30,7 @@ class SwordfishDemod:
     there, so no symbol may pass while it is high.
     """
 
-    def __init__(self, mf0_span=3, carrier_loop_cycles=14):
+    def __init__(self, mf0_span=3, carrier_loop_cycles=15):
         self.register_bank = RegisterBank()
         self.front_end = FrontEnd(mf0_span)
         self.recovery = CarrierTimingRecovery(carrier_loop_cycles=carrier_loop_cycles)

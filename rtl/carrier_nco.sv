@@ -11,6 +11,7 @@ module carrier_nco (
   input  logic               adjust_valid,
   input  logic signed [31:0] adjust,
   output logic [31:0]        phase,
+  output logic signed [31:0] phase_frequency,
   output logic signed [9:0]  rotated_cosine,
   output logic signed [9:0]  rotated_sine,
   output logic signed [9:0]  rotated_sine_negated
@@ -22,27 +23,42 @@ module carrier_nco (
 
   logic [31:0] phase_step;
   logic [31:0] phase_adjust;
+  logic [31:0] increment;
   logic [31:0] phase_next;
 
   assign phase_step   = symbol_valid ? frequency : 32'd0;
   assign phase_adjust = adjust_valid ? adjust : 32'd0;
 
-  // The sum closes a one-cycle loop, so it takes a carry tree rather than
-  // the ripple chain that area mapping gives (6.3 ns of logic in run 6).
+  // The step and the correction are summed a cycle ahead into a local
+  // register, so that the one-cycle recurrence starts and ends beside the
+  // accumulator. This delays theta by one cycle against the loop filter.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment <= phase_step + phase_adjust;
+    end
+  end
+
+  // The recurrence takes a carry tree, since area mapping gives a ripple chain.
   prefix_adder #(
     .WIDTH (32)
   ) u_phase_sum (
     .a   (phase),
-    .b   (phase_step),
-    .c   (phase_adjust),
+    .b   (increment),
+    .c   (32'd0),
     .sum (phase_next)
   );
 
+  // f_c follows theta by the same cycle, so that theta - D * f_c in the
+  // code-aided derotator stays unchanged by an integrator step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
+      phase           <= '0;
+      phase_frequency <= '0;
     end else begin
-      phase <= phase_next;
+      phase           <= phase_next;
+      phase_frequency <= frequency;
     end
   end
 

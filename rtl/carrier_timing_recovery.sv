@@ -60,6 +60,7 @@ module carrier_timing_recovery (
   logic               carrier_adjust_valid;
   logic [31:0]        carrier_adjust;
   logic [31:0]        carrier_phase;
+  logic signed [31:0] carrier_phase_frequency;
   logic signed [9:0]  rotated_cosine;
   logic signed [9:0]  rotated_sine;
   logic signed [9:0]  rotated_sine_negated;
@@ -73,6 +74,7 @@ module carrier_timing_recovery (
     .adjust_valid         (carrier_adjust_valid),
     .adjust               (carrier_adjust),
     .phase                (carrier_phase),
+    .phase_frequency      (carrier_phase_frequency),
     .rotated_cosine       (rotated_cosine),
     .rotated_sine         (rotated_sine),
     .rotated_sine_negated (rotated_sine_negated)
@@ -141,7 +143,7 @@ module carrier_timing_recovery (
     .pair_zd_i       (pair_zd_i),
     .pair_zd_q       (pair_zd_q),
     .phase           (carrier_phase),
-    .frequency       (carrier_frequency),
+    .frequency       (carrier_phase_frequency),
     .integral_gain   (carrier_code_aided_gains[31:16]),
     .product_valid   (product_valid),
     .carrier_product (carrier_product),

@@ -80,27 +80,32 @@ module loop_filter (
   logic signed [27:0] proportional_high_part;
   logic signed [27:0] integral_high_part;
   logic               valid_2;
-  logic               code_aided_2;
   logic signed [27:0] proportional;
   logic signed [27:0] integral;
   logic [31:0]        age_term;
+  logic [4:0]         kp_shift;
+  logic [4:0]         ki_shift;
 
   assign proportional_high_part = {proportional_high, 8'd0};
   assign integral_high_part     = {integral_high, 8'd0};
 
+  // The shifts of the set are selected here, a stage ahead of their use, so
+  // that the shift and add of the correction start at local registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2      <= 1'b0;
-      code_aided_2 <= 1'b0;
       proportional <= '0;
       integral     <= '0;
       age_term     <= '0;
+      kp_shift     <= '0;
+      ki_shift     <= '0;
     end else begin
       valid_2      <= valid_1;
-      code_aided_2 <= code_aided_1;
       proportional <= proportional_high_part + 28'(proportional_low);
       integral     <= integral_high_part + 28'(integral_low);
       age_term     <= {age_term_high, 13'd0} + 32'(age_term_low);
+      kp_shift     <= code_aided_1 ? shifts[20:16] : shifts[4:0];
+      ki_shift     <= code_aided_1 ? shifts[28:24] : shifts[12:8];
     end
   end
 
@@ -108,15 +113,11 @@ module loop_filter (
   // Shifts and correction
   // --------------------------------------------------------------------------
 
-  logic [4:0]         kp_shift;
-  logic [4:0]         ki_shift;
   logic [31:0]        proportional_wide;
   logic [31:0]        integral_wide;
   logic signed [31:0] integral_term;
   logic               stage_3_clk;
 
-  assign kp_shift          = code_aided_2 ? shifts[20:16] : shifts[4:0];
-  assign ki_shift          = code_aided_2 ? shifts[28:24] : shifts[12:8];
   assign proportional_wide = 32'(proportional);
   assign integral_wide     = 32'(integral);
 
