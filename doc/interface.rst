@@ -11,46 +11,49 @@ swordfish-demod interface
 
 The ports are given in the following table, grouped by interface. Budgets
 are the specification's, counted from the mean clock arrival at the
-registers.
+registers. Every output comes straight from a flip-flop or is tied to a
+constant, so each output has one clock-to-output path. ``scan_out`` is
+tied low in the RTL and comes from the last flip-flop of its chain once the
+chains are stitched.
 
-=============================  =====  ======  ============  ======  ===========
-Port                           Dir    Width   Clock         Edge    Budget (ns)
-=============================  =====  ======  ============  ======  ===========
+=============================  =====  ======  ============  ======  ===========  =============
+Port                           Dir    Width   Clock         Edge    Budget (ns)  Driver
+=============================  =====  ======  ============  ======  ===========  =============
 ``clk_core``                   in     1                     SW
 ``clk_axil``                   in     1                     SW
 ``rst_core_n``                 in     1                     SW
 ``rst_axil_n``                 in     1                     SW
 ``s_axis_sample_tdata``        in     40      ``clk_core``  W       3.4
 ``s_axis_sample_tvalid``       in     1       ``clk_core``  W       3.4
-``s_axis_sample_tready``       out    1       ``clk_core``  W       3.4
-``m_axis_llr_tdata``           out    6       ``clk_core``  E       3.0
-``m_axis_llr_tvalid``          out    1       ``clk_core``  E       3.0
+``s_axis_sample_tready``       out    1       ``clk_core``  W       3.4          register
+``m_axis_llr_tdata``           out    6       ``clk_core``  E       3.0          register
+``m_axis_llr_tvalid``          out    1       ``clk_core``  E       3.0          register
 ``m_axis_llr_tready``          in     1       ``clk_core``  E       3.0
 ``s_axis_soft_tdata``          in     8       ``clk_core``  E       3.0
 ``s_axis_soft_tvalid``         in     1       ``clk_core``  E       3.0
-``s_axis_soft_tready``         out    1       ``clk_core``  E       3.0
+``s_axis_soft_tready``         out    1       ``clk_core``  E       3.0          register
 ``s_axil_awaddr``              in     8       ``clk_axil``  N       7.5
 ``s_axil_awvalid``             in     1       ``clk_axil``  N       7.5
-``s_axil_awready``             out    1       ``clk_axil``  N       7.5
+``s_axil_awready``             out    1       ``clk_axil``  N       7.5          register
 ``s_axil_wdata``               in     32      ``clk_axil``  N       7.5
 ``s_axil_wstrb``               in     4       ``clk_axil``  N       7.5
 ``s_axil_wvalid``              in     1       ``clk_axil``  N       7.5
-``s_axil_wready``              out    1       ``clk_axil``  N       7.5
-``s_axil_bresp``               out    2       ``clk_axil``  N       7.5
-``s_axil_bvalid``              out    1       ``clk_axil``  N       7.5
+``s_axil_wready``              out    1       ``clk_axil``  N       7.5          register
+``s_axil_bresp``               out    2       ``clk_axil``  N       7.5          tied low
+``s_axil_bvalid``              out    1       ``clk_axil``  N       7.5          register
 ``s_axil_bready``              in     1       ``clk_axil``  N       7.5
 ``s_axil_araddr``              in     8       ``clk_axil``  N       7.5
 ``s_axil_arvalid``             in     1       ``clk_axil``  N       7.5
-``s_axil_arready``             out    1       ``clk_axil``  N       7.5
-``s_axil_rdata``               out    32      ``clk_axil``  N       7.5
-``s_axil_rresp``               out    2       ``clk_axil``  N       7.5
-``s_axil_rvalid``              out    1       ``clk_axil``  N       7.5
+``s_axil_arready``             out    1       ``clk_axil``  N       7.5          register
+``s_axil_rdata``               out    32      ``clk_axil``  N       7.5          register
+``s_axil_rresp``               out    2       ``clk_axil``  N       7.5          tied low
+``s_axil_rvalid``              out    1       ``clk_axil``  N       7.5          register
 ``s_axil_rready``              in     1       ``clk_axil``  N       7.5
 ``scan_en``                    in     1       both          W
 ``test_mode``                  in     1       both          W
 ``scan_in``                    in     8       both          W
-``scan_out``                   out    8       both          W
-=============================  =====  ======  ============  ======  ===========
+``scan_out``                   out    8       both          W                    scan chain
+=============================  =====  ======  ============  ======  ===========  =============
 
 ``s_axis_sample_tdata`` holds I0, Q0, I1, Q1 from bit 0, 10 bits each.
 ``m_axis_llr_tdata`` is a signed LLR, positive for bit 0.
@@ -63,7 +66,11 @@ An address with no register reads as zero and ignores writes.
 ===================
 
 The sample input's ``tready`` follows section 3.1 of the specification. It
-is low in reset, while the data path is disabled and during a flush.
+is low in reset, while the data path is disabled and during a flush. It
+comes from a flip-flop that each ``clk_core`` edge loads from the buffer
+count and the flush state that the same edge loads, so it is high only in
+a cycle in which the buffer can take a beat. A beat offered while
+``tready`` is high is always accepted, and the input has no skid register.
 
 The LLR output is a 16-entry FIFO whose head is the port register, so
 ``tvalid`` and ``tdata`` come straight from flip-flops. ``tvalid`` is high

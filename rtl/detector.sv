@@ -19,7 +19,8 @@ module detector (
   output logic               decision,
   output logic               llr_valid,
   output logic [5:0]         llr,
-  output logic               flush_busy
+  output logic               flush_busy,
+  output logic               flush_busy_next
 );
 
   // --------------------------------------------------------------------------
@@ -37,6 +38,7 @@ module detector (
     .flush_request    (flush_request),
     .idle_flush_limit (idle_flush_limit),
     .flush_busy       (flush_busy),
+    .flush_busy_next  (flush_busy_next),
     .inject_dummy     (inject_dummy),
     .restart          (restart)
   );

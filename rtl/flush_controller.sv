@@ -12,6 +12,7 @@ module flush_controller (
   input  logic [15:0] idle_flush_limit,
 
   output logic        flush_busy,
+  output logic        flush_busy_next,
   output logic        inject_dummy,
   output logic        restart
 );
@@ -68,6 +69,9 @@ module flush_controller (
     endcase
   end
 
+  // The sample input registers its ready from this
+  assign flush_busy_next = (next_state != FLUSH_IDLE);
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -83,7 +87,7 @@ module flush_controller (
       pending     <= 9'd0;
     end else begin
       flush_state <= next_state;
-      flush_busy  <= (next_state != FLUSH_IDLE);
+      flush_busy  <= flush_busy_next;
       drain_count <= (flush_state == FLUSH_DRAIN) ? drain_count + 4'd1 : 4'd0;
       idle_count  <= idle ? idle_count_next[15:0] : 16'd0;
       pending     <= pending + {8'd0, detector_valid} - {8'd0, llr_valid};

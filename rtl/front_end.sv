@@ -14,6 +14,7 @@ module front_end #(
   output logic               s_axis_sample_tready,
 
   input  logic               hold,
+  input  logic               hold_next,
   input  logic [31:0]        timing_frequency,
   input  logic [31:0]        timing_adjust,
   input  logic               timing_adjust_valid,
@@ -52,6 +53,7 @@ module front_end #(
     .s_axis_sample_tvalid (s_axis_sample_tvalid),
     .s_axis_sample_tready (s_axis_sample_tready),
     .hold                 (hold),
+    .hold_next            (hold_next),
     .advance              (advance),
     .issue                (issue),
     .window_i             (sample_i),

@@ -12,6 +12,7 @@ module sample_input (
   output logic             s_axis_sample_tready,
 
   input  logic             hold,
+  input  logic             hold_next,
   input  logic [1:0]       advance,
   output logic             issue,
   output logic [4:0][9:0]  window_i,
@@ -23,10 +24,12 @@ module sample_input (
   logic                running;
   logic [3:0]          count;
   logic [7:0][19:0]    held;
+  logic                ready;
 
   logic [1:0]          freed;
   logic [3:0]          remaining;
   logic                accept;
+  logic [3:0]          count_next;
   logic                buffer_enable;
   logic                buffer_clk;
   logic [7:0][19:0]    held_next;
@@ -37,10 +40,10 @@ module sample_input (
   assign freed     = issue ? advance : 2'd0;
   assign remaining = count - 4'(freed);
 
-  // Ready assumes the smallest release, so the step size stays out of the
-  // port's path. A full buffer is the only case that differs.
-  assign s_axis_sample_tready = running & ~hold & (count != 4'(SAMPLES));
-  assign accept               = s_axis_sample_tvalid & s_axis_sample_tready;
+  // Admission assumes the smallest release, so a beat is refused only by a
+  // full buffer.
+  assign accept     = s_axis_sample_tvalid & ready;
+  assign count_next = remaining + (accept ? 4'd2 : 4'd0);
 
   // Oldest five samples feed the interpolator
   for (genvar k = 0; k < 5; k++) begin : g_window
@@ -64,15 +67,25 @@ module sample_input (
   end
 
   // Control
+  //
+  // Ready is a register so that the port has one clock-to-output path. It is
+  // formed from the next count and the next hold, so after reset it equals
+  // running & ~hold & (count != 8) in every cycle and needs no skid register.
+  // hold_next must therefore be the D input of the register that drives
+  // hold, and that register must share this reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       count   <= 4'd0;
+      ready   <= 1'b0;
     end else begin
       running <= 1'b1;
-      count   <= remaining + (accept ? 4'd2 : 4'd0);
+      count   <= count_next;
+      ready   <= ~hold_next & (count_next != 4'(SAMPLES));
     end
   end
+
+  assign s_axis_sample_tready = ready;
 
   // Buffer
   assign buffer_enable = accept | issue;

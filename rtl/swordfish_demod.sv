@@ -107,6 +107,7 @@ module swordfish_demod #(
   logic        timing_lock;
   logic        code_aided_mode;
   logic        flush_busy;
+  logic        flush_busy_next;
   logic        fallback_event;
   logic        late_event;
   logic        llr_drop_event;
@@ -189,6 +190,7 @@ module swordfish_demod #(
     .s_axis_sample_tvalid (s_axis_sample_tvalid),
     .s_axis_sample_tready (s_axis_sample_tready),
     .hold                 (flush_busy),
+    .hold_next            (flush_busy_next),
     .timing_frequency     (timing_frequency),
     .timing_adjust        (timing_adjust),
     .timing_adjust_valid  (timing_adjust_valid),
@@ -283,7 +285,8 @@ module swordfish_demod #(
     .decision          (decision),
     .llr_valid         (llr_valid),
     .llr               (llr),
-    .flush_busy        (flush_busy)
+    .flush_busy        (flush_busy),
+    .flush_busy_next   (flush_busy_next)
   );
 
   assign symbol_detected = llr_valid;
