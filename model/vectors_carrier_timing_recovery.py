@@ -261,7 +261,13 @@ def run_bench(vectors):
     if build.returncode:
         sys.stderr.write(build.stderr)
         return build.returncode
-    result = subprocess.run([os.path.join(obj, "carrier_timing_recovery_tb"), "+vectors=" + vectors])
+    result = subprocess.run([os.path.join(obj, "carrier_timing_recovery_tb"), "+vectors=" + vectors],
+                            capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    sys.stderr.write(result.stderr)
+    if result.returncode == 0 and "PASS carrier_timing_recovery" not in result.stdout:
+        sys.stderr.write("FAIL carrier_timing_recovery: no PASS line\n")
+        return 1
     return result.returncode
 
 

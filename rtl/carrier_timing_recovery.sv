@@ -157,14 +157,37 @@ module carrier_timing_recovery (
   // --------------------------------------------------------------------------
 
   // The mode comes from the delay line across the block. It is registered on
-  // arrival, and the source check and both gain selects use this copy alone.
-  logic code_aided_mode_q;
+  // arrival in one copy for each reader, so that each copy can be placed
+  // beside its gain selects. The copies carry keep, because synthesis would
+  // merge the equal registers.
+  logic detector_mode;
+  logic carrier_filter_mode;
+  logic timing_filter_mode;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_aided_mode_q <= 1'b0;
+      detector_mode <= 1'b0;
     end else begin
-      code_aided_mode_q <= code_aided_mode;
+      detector_mode <= code_aided_mode;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_filter_mode <= 1'b0;
+    end else begin
+      carrier_filter_mode <= code_aided_mode;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_filter_mode <= 1'b0;
+    end else begin
+      timing_filter_mode <= code_aided_mode;
     end
   end
 
@@ -189,7 +212,7 @@ module carrier_timing_recovery (
     .timing_product  (timing_product),
     .age_gain_low    (age_gain_low),
     .age_gain_high   (age_gain_high),
-    .code_aided_mode (code_aided_mode_q),
+    .code_aided_mode (detector_mode),
     .error_valid     (error_valid),
     .carrier_error   (carrier_error),
     .timing_error    (timing_error),
@@ -205,7 +228,7 @@ module carrier_timing_recovery (
     .rst_n            (rst_n),
     .scan_enable      (scan_enable),
     .error_valid      (error_valid),
-    .code_aided       (code_aided_mode_q),
+    .code_aided       (carrier_filter_mode),
     .error            (carrier_error),
     .age_gain         (age_gain),
     .tentative_gains  (carrier_tentative_gains),
@@ -222,7 +245,7 @@ module carrier_timing_recovery (
     .rst_n            (rst_n),
     .scan_enable      (scan_enable),
     .error_valid      (error_valid),
-    .code_aided       (code_aided_mode_q),
+    .code_aided       (timing_filter_mode),
     .error            (timing_error),
     .age_gain         (25'd0),
     .tentative_gains  (timing_tentative_gains),
