@@ -24,15 +24,15 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 HOOKS := flow/scripts
 
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk
-FLOORPLAN_INPUTS := $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
+FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
-PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/post_place.tcl
+PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
 ROUTE_INPUTS     :=
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/eco_round.tcl \
-                    $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl
+                    $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl
 FINAL_INPUTS     :=
 VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
                     scripts/liberty_scale.py scripts/liberty_merge.py
@@ -90,14 +90,25 @@ grt: $(STAMPS)/grt.done
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	$(call stage_sum,route,grt,$(ROUTE_INPUTS))
+# Detailed routing starts only when setup after repair at global route,
+# on the calibrated estimates, is at least ROUTE_GATE_WNS
+ROUTE_GATE_WNS ?= 0
 $(STAMPS)/route.done: $(STAMPS)/route.sum
+	@wns=$$(sed -n 's/^GRT gate: setup WNS \(.*\) ns$$/\1/p' $(LOGS)/5_1_grt.log | tail -1); \
+	  test -n "$$wns" || { echo "GRT gate: no setup figure in 5_1_grt.log"; exit 1; }; \
+	  awk -v wns=$$wns -v gate=$(ROUTE_GATE_WNS) 'BEGIN { exit !(wns >= gate) }' \
+	    || { echo "GRT gate: setup WNS $$wns ns is below $(ROUTE_GATE_WNS) ns"; exit 1; }; \
+	  echo "GRT gate: setup WNS $$wns ns, gate $(ROUTE_GATE_WNS) ns"
 	$(ORFS) do-5_2_route
 	@touch $@
 route: $(STAMPS)/route.done
 
 # The timing ECO runs on the routed database ahead of fill, in the flow's
 # fill step, so that a change to it reruns only this stage and the last. A
-# second round repeats it on the filled result, extracted again.
+# second round repeats it on the filled result, extracted again. That round
+# is kept only if its own extraction shows a better setup WNS and no new
+# hold, slew, capacitance or fanout violation. Otherwise the database from
+# before it is put back.
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
@@ -106,8 +117,23 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
 	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb
+	ECO_DB=5_3_eco_before.odb ECO_SPEF=5_3_eco ECO_FIGURES=$(RESULTS)/5_3_eco_before.figures \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge_before
 	ECO_SPEF=5_3_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_round.tcl RUN_LOG_NAME_STEM=5_3_eco_round
 	@grep -q '^ECO round: written' $(LOGS)/5_3_eco_round.log || { echo "ECO round did not finish"; exit 1; }
+	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco_after FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_judge_extract.log
+	ECO_DB=5_3_fillcell.odb ECO_SPEF=5_3_eco_after ECO_FIGURES=$(RESULTS)/5_3_eco_after.figures \
+	  ECO_BASELINE=$(RESULTS)/5_3_eco_before.figures \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge
+	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge.log; then \
+	  echo "ECO round 2 kept"; \
+	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge.log; then \
+	  cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && echo "ECO round 2 discarded"; \
+	else \
+	  echo "ECO judge gave no verdict"; exit 1; \
+	fi
 	$(ORFS) do-5_route do-5_route.sdc
 	@touch $@
 eco: $(STAMPS)/eco.done

@@ -51,6 +51,10 @@ export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 # ----------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
+# Area mapping stays. On one synthesis each of the same RTL, the delay
+# script gave 8% more cells and 6% more area, and its worst stage (the loop
+# filters' gain products behind the mode select) came out at 11.5 ns of cell
+# delay against 7.7 ns, since the unbuffered selects load it more.
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS     = 1
@@ -67,6 +71,10 @@ export REMOVE_ABC_BUFFERS     = 1
 # Left empty, the outline is computed from the synthesized area.
 export CORE_SIZE            ?= 1782.24 1273.86
 export CORE_TARGET_UTIL       = 0.54
+
+# Layer resistance and capacitance for estimates, fitted to the sign-off
+# extraction of a routed database, in place of the platform's values
+export LAYER_PARASITICS_FILE  = $(HOOKS)/set_rc.tcl
 
 export PRE_FLOORPLAN_TCL      = $(HOOKS)/floorplan.tcl
 export MAKE_TRACKS            = $(HOOKS)/tracks.tcl
@@ -105,6 +113,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HOOKS)/cts.tcl
 export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+
+# Setup is repaired at the tree and at global route with 0.4 ns in hand,
+# the median by which the calibrated estimates still lead the sign-off
+# extraction on the 20 worst endpoints of runs 6 and 7
+export SETUP_SLACK_MARGIN     = 0.4
 
 # Repair without its rebuffer move, which strings dozens of buffers on side
 # paths and then fails on them (one chain of 60 cost 1.1 ns after the tree).

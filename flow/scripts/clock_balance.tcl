@@ -206,3 +206,141 @@ proc clock_balance {target quantum} {
   puts "Clock balance: $inserted cells inserted"
   return $target
 }
+
+# ----------------------------------------------------------------------------
+# Clock net fanout
+# ----------------------------------------------------------------------------
+
+# A delay chain takes over loads of one net and drives no more than it took,
+# so balancing never raises a fanout. The tree builder can: where it joins
+# tree levels without a buffer between them, one buffer drives the next
+# level's buffers directly (16 of them on run 7's channel_1 tap, against
+# the Liberty limit of 8). Repair design passes clock nets by.
+
+# Every net of both trees, from the ports through the clock cells, with
+# their loads (antenna diodes count towards the fanout limit too)
+proc clock_balance::tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [$block findNet clk_core] [$block findNet clk_axil]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_slgcp_* [$master getName]]} {
+        set output GCLK
+      } elseif {[regexp {^sg13g2_(buf|dlygate4sd[123])_} [$master getName]]} {
+        set output X
+      } elseif {[string match sg13g2_inv_* [$master getName]]} {
+        set output Y
+      } else {
+        continue
+      }
+      set child [[[$iterm getInst] findITerm $output] getNet]
+      if {$child ne "NULL"} { lappend queue $child }
+    }
+  }
+  return $nets
+}
+
+proc clock_balance::loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Halves a list of loads across its wider side until each part is at most
+# the limit
+proc clock_balance::split_loads {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set entries {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend entries [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap entry [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc clock_balance::centre {loads} {
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+}
+
+# Each clock cell that drives more than the limit gets twins of its own
+# master on the same inputs, and its loads are split between them by
+# position. The stage count is kept, so arrivals move only by the lighter
+# load. Every copy stands at the centre of its loads and is left PLACED for
+# the next legalization.
+proc clock_balance::split_fanout {limit} {
+  set block [ord::get_db_block]
+  set twins 0
+  foreach net [tree_nets] {
+    set loads [loads_of $net]
+    if {[llength $loads] <= $limit} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Clock fanout: [$net getName] has [llength $loads] loads and no cell driver"
+      continue
+    }
+    set inst [$driver getInst]
+    set groups [split_loads $loads $limit]
+    puts "Clock fanout: [$net getName] has [llength $loads] loads, split over [llength $groups] copies of [$inst getName]"
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+      set name "[$inst getName]_split_$index"
+      set twin [odb::dbInst_create $block [$inst getMaster] $name]
+      if {$twin eq "NULL"} { error "Clock fanout: can't create $name" }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set twin_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+      foreach iterm [lindex $groups $index] {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      $twin setLocation {*}[centre [lindex $groups $index]]
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+    $inst setLocation {*}[centre [lindex $groups 0]]
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  return $twins
+}
+
+# Number of clock nets above the limit, each one reported
+proc clock_balance::check_fanout {limit} {
+  set over 0
+  foreach net [tree_nets] {
+    set count [llength [loads_of $net]]
+    if {$count > $limit} {
+      puts "Clock fanout: [$net getName] drives $count loads, limit $limit"
+      incr over
+    }
+  }
+  return $over
+}

@@ -24,6 +24,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join $hooks global_route.tcl]
 global_route -start_incremental
 
+# Every instance's master and place before the changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Clock nets above the Liberty fanout limit of 8 are split ahead of the
+# parasitics, so that the new nets get placement estimates. The split nets
+# keep their extracted values, which count the wire to every former load.
+source [file join $hooks clock_balance.tcl]
+clock_balance::split_fanout 8
+
 # Placement estimates first, so that the nets the repair changes are
 # estimated from their pins, then the extracted values for the rest.
 # ECO_SPEF names the extraction of the round (5_2_eco in the first).
@@ -40,17 +52,17 @@ report_tns
 # Changes
 # ----------------------------------------------------------------------------
 
-# Every instance's master and place before the changes
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # Clock arrivals read from the routed tree, brought once more to the latest
-# but for the last 0.2%, since a delay once inserted can't be taken back
-source [file join $hooks clock_balance.tcl]
-set clock_balance::share 0.998
-clock_balance "" 0.10
+# but for the last 0.2%, since a delay once inserted can't be taken back.
+# The second round leaves the tree alone (ECO_CLOCK_BALANCE 0). On run 7
+# its pass added 86 delay cells to a tree that had been balanced once.
+if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE)} {
+  set clock_balance::share 0.998
+  clock_balance "" 0.10
+}
+if {[clock_balance::check_fanout 8]} {
+  error "ECO: clock nets above the fanout limit"
+}
 
 # Slew and capacitance first, held to 60% of the slew limit and 80% of the
 # capacitance limit so that the long detours get stronger drivers, then

@@ -5,13 +5,29 @@
 # Usage: DB=5_2_route.odb OUT=prefix openroad -exit flow/scripts/eco_extract.tcl
 
 # Runs in a session of its own, because extraction drops the router's patches
-# from the database it works on. The slow and fast corners take the nominal
-# resistance and capacitance 11% up and down.
+# from the database it works on. Rules, cut resistances and corner scaling
+# are those of the sign-off extraction, so that the ECO and the hand-off
+# views see the parasitics that sign-off times.
 read_db $::env(DB)
+
+# Cut resistances
+# The flow's layer RC file writes its own via values into the technology of
+# every database it saves, so the kit's cut resistances are put back here.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# Nominal extraction
+# The platform's rules file is byte for byte the kit's OpenRCX rules that
+# sign-off reads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+
+# Corners
+# Sign-off scales capacitance 12% up and down and leaves resistance nominal.
+# Each adjust_rc applies to the nominal extraction, not to the one before.
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(OUT)_slow.spef
-set fast [expr {0.89 / 1.11}]
-adjust_rc -res_factor $fast -cc_factor $fast -gndc_factor $fast
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(OUT)_fast.spef

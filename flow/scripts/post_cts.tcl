@@ -7,11 +7,19 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The tree builder can leave a level out and hang 16 buffers on one
+# (run 7's channel tap), against the Liberty fanout limit of 8
+clock_balance::split_fanout 8
+detailed_placement
+estimate_parasitics -placement
+
 set target [clock_balance "" 0.10]
 detailed_placement
 estimate_parasitics -placement
 clock_balance $target 0.10
 detailed_placement
+clock_balance::check_fanout 8
 
 # Port budgets count from the mean clock arrival, which exists only now
 source $::env(FUNC_SDC_FILE)

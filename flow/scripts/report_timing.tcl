@@ -26,7 +26,7 @@ read_sdc $root/constraints/$mode.sdc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
-  source $platform/setRC.tcl
+  source [file join [file dirname [info script]] set_rc.tcl]
   estimate_parasitics -placement
 }
 

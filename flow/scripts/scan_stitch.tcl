@@ -170,3 +170,9 @@ foreach chain $chains {
   incr index
 }
 close $chain_list
+
+# ----------------------------------------------------------------------------
+# SRAM read-data buffers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] macro_buffers.tcl]
