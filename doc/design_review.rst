@@ -184,8 +184,10 @@ named by their ``+test=`` plusarg.
        5.6 to 5.9 ns of logic at the slow corner (run 5).
      - medium
      - Four partial products in one stage and the phase sum over the next
-       two; the code-aided loop takes 13 cycles (specification 5.2).
-     - ``phase_step`` and ``phase_step_code_aided`` (14 cycles, limit 16);
+       two; the code-aided loop took 13 cycles, 14 since row 24
+       (specification 5.2).
+     - ``phase_step`` and ``phase_step_code_aided`` (15 cycles since row
+       24, limit 16);
        the model's vector check of the mode switch; timing in run 6.
    * - 17
      - Placement and global-route repair held slew and capacitance to the
@@ -248,3 +250,181 @@ named by their ``+test=`` plusarg.
      - The bench and the unit vector check; a SAT proof by hand that the
        adder equals ``a + b + c`` at 16, 32 and 34 bits (Yosys ``sat
        -prove``, not kept as a check); timing in run 7.
+   * - 24
+     - The carrier NCO's phase sum read ``symbol_valid`` and the loop
+       filter's correction through selects, so its one-cycle loop carried
+       paths from across the block (run 6: -0.180 ns).
+     - medium
+     - The gated frequency and correction are summed into a local
+       ``increment`` register a cycle ahead, and the code-aided derotator
+       reads the frequency one cycle late to stay aligned with the phase.
+       Tentative loop 15 cycles, code-aided 14 (specification 4.3).
+     - ``phase_step`` and ``phase_step_code_aided`` (15 cycles, limit 16);
+       the carrier and timing recovery vector check (100,000 cycles, seen
+       failing against the old model and with the undelayed frequency).
+   * - 25
+     - The loop filter selected its shift amounts from ``code_aided_2``
+       ahead of two barrel shifts and the add into ``correction`` (run 7:
+       -0.638 ns, 7.3 ns of cell delay).
+     - medium
+     - The shift amounts are registered a stage earlier, with no cycle
+       added (specification 5.4).
+     - The carrier and timing recovery vector check and the bench.
+   * - 26
+     - ``s_axis_sample_tready`` was driven through logic, so the Liberty
+       view's one clock-to-output arc was 0.678 ns optimistic for hold
+       (run 7, the Liberty check).
+     - medium
+     - The port is driven by a flip-flop that loads the next value of the
+       accept condition, using the flush controller's next state. No skid
+       register is needed, since ``tready`` is never high in a cycle where
+       the beat can't be taken.
+     - The bench (``flush``, ``registers`` and the front-end unit bench seen
+       failing with ``tready`` from the current hold state); the Liberty
+       check of the next full run.
+
+2. Review of the carrier-loop change
+====================================
+
+The change places a local ``increment`` register ahead of the carrier NCO's
+phase sum, feeds the code-aided derotator with ``f_theta`` (the integrator
+delayed by one cycle), and registers the loop filters' shift amounts in the
+second stage. It was checked against the specification and the plan,
+sections 4.2, 4.3, 5.2 and 5.4. The top-level testbench passed 14 of 14
+cases (``phase_step`` and ``phase_step_code_aided`` report 15 cycles), and
+the recovery unit vectors matched the RTL over 100,000 cycles with the mode
+rule held in every cycle. Two mutants were run on both benches. The
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 66 10 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+   * - 1
+     - The unit testbench ended with ``$finish(errors != 0)``, whose argument
+       is a message level and not an exit status, so the simulator and
+       ``model/vectors_carrier_timing_recovery.py`` exit 0 after a FAIL. Both
+       mutants below printed FAIL and returned 0.
+     - defect
+     - none
+   * - 2
+     - The shift set still matches the gain set of the same error. Gains are
+       selected by ``code_aided`` in the cycle in which the error leaves the
+       error detector, and the shifts by ``code_aided_1``, which holds that
+       same value one cycle later. The shift values are now sampled in the
+       second cycle instead of the third. Because ``pterm``, ``iterm`` and
+       the ``D * ki`` term share one registered ``ki_shift``, the exception
+       of 5.4 (``ki`` written between ``p + 7`` and ``p + 9``) gains no new
+       case.
+     - note
+     - unit vectors (random segments with random shifts and mode toggles)
+   * - 3
+     - The top-level testbench does not see a wrong shift set at a mode
+       switch. A mutant that selects the shifts by ``code_aided`` (one cycle
+       early, so that the other set is taken at each switch) passed 14 of 14
+       cases. Only the unit vectors caught it (370,665 mismatches), and they
+       are not run by make or CI and do not fail by exit status (finding 1).
+       The directed mode-switch vectors use equal gain sets and zero shifts
+       in both modes, so they cannot catch it either.
+     - risk
+     - unit vectors only
+   * - 4
+     - The code-aided phase stays consistent. A correction taken at the end
+       of cycle ``c`` reaches ``theta`` and ``f_theta`` together in cycle
+       ``c + 2``, so ``theta - D * f_theta`` moves by ``pterm`` alone. A
+       mutant in which the code-aided derotator reads the undelayed ``f_c``
+       failed 11 of 14 top-level cases and the unit vectors (353,114
+       mismatches).
+     - note
+     - ``workload``, ``phase_step_code_aided``, ``decoder_stall``,
+       ``restart``, unit vectors
+   * - 5
+     - The loop lengths are within the limit of 16. The tentative loop is 15
+       cycles (correction in ``t + 10``, ``increment`` in ``t + 11``,
+       ``theta`` in ``t + 12``, coefficients in ``t + 15``). The code-aided
+       loop is 14 (error in ``p + 9``, correction in ``p + 12``, ``theta`` in
+       ``p + 14``). One cycle of margin remains, so a carry-tree or pipeline
+       fix of the loop filter's integrator cannot take another cycle in this
+       loop.
+     - note
+     - ``phase_step`` (15 cycles); netlist phase-step not run on this change
+   * - 6
+     - ``phase_step_code_aided`` reports 15 cycles, although the code-aided
+       loop is 14 (5.2). The model's latency parameter moves only the table
+       depth between ``theta`` and the coefficient register, and the
+       code-aided derotator reads ``theta`` directly. The code-aided loop
+       length is therefore never identified by a testbench and rests on bit
+       exactness against the model.
+     - note
+     - bit-exact comparison in every code-aided case
+   * - 7
+     - The stability and damping claims of 5.4 hold at 15 cycles. For the
+       plan's gains (``kp`` 0.0076, ``ki = kp/512``) a discrete loop model
+       gives a phase margin of 69.9 degrees at 14 cycles and 69.5 degrees at
+       15, with the dominant roots still real, and the largest stable
+       ``kp`` falls from 0.115 to 0.107. For the register defaults of the
+       interface (``CARRIER_TENTATIVE`` 0x0008_4000, ``kp`` 0.020) the
+       margin falls from 73.1 to 72.0 degrees.
+     - note
+     - none in the testbench (``make_cases.py --acquisition`` outside it)
+   * - 8
+     - The evidence in 5.4 at 15 cycles is partial. Only tentative
+       acquisition from ten random starts (326 symbols) was repeated. The
+       acquisition of both loops from the detectors' unstable points, the
+       7% spread of ``f_c`` and code-aided acquisition are still the 14-cycle
+       figures. The gains in the table of 5.4 (0x000C_1800, 0x0017_9000,
+       zero shifts) are not the register reset values of the interface
+       (0x0008_4000, 0x0010_2000, 0x0002_8000, 0x0001_2000, ``TIMING_SHIFTS``
+       0x0000_0002), so the damping stated there does not describe the
+       block as reset.
+     - risk
+     - ``make_cases.py --acquisition`` (not run in this review)
+   * - 9
+     - The adder ahead of ``increment`` is a plain ``+``, which area mapping
+       builds as a chain, and it starts at ``symbol_valid`` from the front
+       end and at the loop filter's correction and integrator. Run 6 failed
+       on ``symbol_valid`` through a chained phase sum. In an isolated
+       slow-corner synthesis with ideal wires the port-to-``increment`` path
+       took 5.83 ns against 4.93 ns for the old port-to-``theta`` path
+       (default mapping), and 4.20 ns against 3.27 ns with the flow's area
+       script. The recurrence took 5.05 ns against 5.31 ns and 4.41 ns
+       against 3.49 ns, so the cycle spent in the loop has no logic-depth
+       gain to show until a placed run. Plan 4.2 states a carry tree only
+       for the recurrence, and 12.1 limits a stage that starts on a net from
+       another unit.
+     - risk
+     - none (no flow run on this change)
+   * - 10
+     - ``prefix_adder`` is used with ``c`` tied to zero but keeps its
+       carry-save layer, so the recurrence passes ``a ^ b`` and
+       ``(a & b) << 1`` through one extra level ahead of the tree. Its
+       banner still reads as a three-operand adder.
+     - note
+     - bit exactness in every case
+   * - 11
+     - Reset behaviour is as 4.2 states. ``increment``, ``f_theta`` and both
+       shift registers are cleared by the data-path reset, ``theta`` stays
+       zero for two cycles after the reset ends, and the coefficients read
+       zero for three.
+     - note
+     - ``reset_core``, ``reset_axil``, unit vectors (reset segments)
+   * - 12
+     - The plan text agrees with the RTL and the model in 4.2 (``c + 2``),
+       4.3 (stage table total 15, register table), 5.2 (``p + 14``), 5.4
+       (shifts registered in the second cycle, integrator and ``increment``
+       on one edge) and the unit table of section 1 (NCO latency 4). The
+       README's table of targets still gives 14 cycles for the RTL and the
+       netlist, from run 6.
+     - note
+     - ``phase_step`` for the RTL figure; netlist phase-step not run
+
+Finding 1 is fixed: the unit testbench ends in ``$fatal`` on a mismatch,
+and the vector script also requires the PASS line. Findings 3, 8 and 9 stay
+open: the top-level bench can't see a wrong shift set at a mode switch,
+the plan's acquisition figures at 15 cycles are partly from 14, and the
+adder into ``increment`` is a plain sum.
+

@@ -35,7 +35,7 @@ matched filter 0             C0 Laurent pulse, ``MF0_SPAN`` symbols             
 matched filter 1             C1 Laurent pulse, 2 symbols                              2
 derivative filter            derivative of C0, ``MF0_SPAN`` symbols                   2
 derotator                    ``w0``, ``w1_q`` and ``wd_i`` by the NCO's cos and sin   3
-carrier NCO                  32-bit phase accumulator, quarter-wave table             3
+carrier NCO                  32-bit phase accumulator, quarter-wave table             4
 trellis detector             branch metrics, add-compare-select, best state           3
 soft-output traceback        two backward engines, 64-symbol blocks                   259
 reversal buffer              64-entry register file, alternating direction            included
@@ -333,7 +333,9 @@ The phase ``theta`` is 32 bits, a full turn being ``2**32``. Each cycle:
 
 .. code-block:: text
 
-   theta <= theta + (symbol ? f_c : 0) + (adjust_valid ? adjust : 0)    (mod 2**32)
+   increment <= (symbol ? f_c : 0) + (adjust_valid ? adjust : 0)    (mod 2**32)
+   theta     <= theta + increment                                   (mod 2**32)
+   f_theta   <= f_c
 
 where ``symbol`` is a real symbol in the derotator input register,
 ``f_c`` the carrier loop's integrator and ``adjust`` the loop filter's
@@ -353,8 +355,17 @@ for ``k = 0 .. 255``. For a 10-bit address ``a``:
 The table takes two cycles (magnitudes, then signs) and the coefficient
 register one more, so a phase written at the end of cycle ``u`` reaches
 the derotator input in cycle ``u + 4``. The data-path reset clears
-``theta``, the table registers and the coefficient register, so the
-coefficients read zero for three cycles after the reset ends.
+``increment``, ``theta``, ``f_theta``, the table registers and the
+coefficient register, so the coefficients read zero for three cycles after
+the reset ends.
+
+The increment register stands beside the accumulator, so the one-cycle
+recurrence is a two-operand sum of local registers on a carry tree. The
+symbol valid from the front end and the correction from the loop filter
+end at the increment register, and a step or correction presented in
+cycle ``c`` is in ``theta`` from cycle ``c + 2``. ``f_theta`` is the
+integrator delayed by one cycle to match, and the code-aided derotator
+(5.2) reads it in place of ``f_c``.
 
 4.3 Carrier loop timing
 -----------------------
@@ -370,10 +381,11 @@ derotator multiply, round and saturate          3
 branch metrics, add-compare-select, best state  3
 phase detector                                  1
 loop filter                                     3
+NCO increment register                          1
 NCO phase accumulate                            1
 sine and cosine table                           2
 derotator coefficient register                  1
-total                                           14
+total                                           15
 ==============================================  ======
 
 The registers that one symbol passes are given in the following table,
@@ -386,16 +398,18 @@ Cycle       Register
             ``detector_w1_q``)
 ``t + 6``   decision from the detector
 ``t + 7``   error detector output
-``t + 10``  loop filter correction, taken by ``theta`` and ``f_c`` at the
-            end of the cycle
-``t + 14``  coefficient register
+``t + 10``  loop filter correction, taken by ``increment`` and ``f_c`` at
+            the end of the cycle
+``t + 11``  ``increment``, and the integrator ``f_c``
+``t + 12``  ``theta`` and ``f_theta``
+``t + 15``  coefficient register
 ==========  ================================================================
 
 A symbol in the derotator input register in cycle ``t`` gives an error
 that changes the coefficients used by the symbol in that register in cycle
-``t + 14``. The limit is 16. For the phase-step run the reference model
+``t + 15``. The limit is 16. For the phase-step run the reference model
 takes the number of cycles from the derotator input to the coefficient
-change as a parameter (12 to 18). The hardware has 14.
+change as a parameter (12 to 18). The hardware has 15.
 
 5. Error detectors and loop filters
 ===================================
@@ -434,11 +448,11 @@ and the coefficients of the phase
 
 .. code-block:: text
 
-   phi = theta - wrap32(D * f_c)        (mod 2**32)
+   phi = theta - wrap32(D * f_theta)        (mod 2**32)
 
-``theta`` and ``f_c`` being read in the cycle in which the pair is in the
-code-aided derotator's input register, which is the delay line's pair
-register. Then:
+``theta`` and ``f_theta`` (4.2) being read in the cycle in which the pair
+is in the code-aided derotator's input register, which is the delay line's
+pair register. Then:
 
 .. code-block:: text
 
@@ -452,8 +466,8 @@ the input register in cycle ``p``.
 =========  ================================================================
 Cycle      Registered at the end of the cycle
 =========  ================================================================
-``p``      ``theta``, and ``D * f_c`` as four partial products of the
-           16-bit halves of ``f_c`` and the 5-bit halves of ``D``
+``p``      ``theta``, and ``D * f_theta`` as four partial products of the
+           16-bit halves of ``f_theta`` and the 5-bit halves of ``D``
 ``p + 1``  ``phi[31:16]`` without the carry from the lower half, and that
            carry (-2 to 0)
 ``p + 2``  table address ``phi[31:22] + 256 * (k mod 4)`` (mod 1024)
@@ -476,7 +490,7 @@ quarter turn, so no separate quarter-turn select or coefficient register
 is needed. ``ki`` is the carrier loop's code-aided ``ki``, read in cycle
 ``p + 7``. The error leaves the error detector in cycle ``p + 9``, and the
 correction that it causes is seen by a pair in the input register in
-cycle ``p + 13``, so the code-aided loop is 13 cycles long against the
+cycle ``p + 14``, so the code-aided loop is 14 cycles long against the
 limit of 16.
 
 5.3 Mode
@@ -527,21 +541,23 @@ code-aided, each with two 16-bit unsigned gains ``kp`` and ``ki`` and two
 
 The carrier loop's phase correction is ``pterm`` for a tentative error and
 ``wrap32(pterm + D * iterm)`` for a code-aided error of age ``D``. The
-second term keeps ``theta - D * f_c`` unchanged by the integrator's step,
-so that the code-aided loop has the same characteristic polynomial as the
-tentative one. The timing loop's correction is ``pterm`` for both sources.
+second term keeps ``theta - D * f_theta`` unchanged by the integrator's
+step, so that the code-aided loop has the same characteristic polynomial
+as the tentative one. The timing loop's correction is ``pterm`` for both
+sources.
 The error signs are such that positive gains close a stable loop.
 
 The filter takes three cycles from error to correction. In the cycle in
 which the error leaves the error detector, the gains of the set that
 matches the registered mode are read and the error is multiplied by each
-byte of ``kp`` and ``ki``. The second cycle adds the halves. The third
-reads the shifts of the same set and registers the correction and
+byte of ``kp`` and ``ki``. The second cycle adds the halves and
+registers the shifts of the same set, so that the third starts at local
+registers. The third shifts, adds and registers the correction and
 ``iterm``, which load only for a valid error, so ``timing_adjust`` holds
 its value between corrections. The integrator takes ``iterm`` at the end
-of the cycle in which the correction is output, at the same edge as
-``theta`` takes the correction. ``carrier_frequency`` and
-``timing_frequency`` are the integrators.
+of the cycle in which the correction is output, at the same edge as the
+carrier NCO's ``increment`` takes the correction. ``carrier_frequency``
+and ``timing_frequency`` are the integrators.
 
 The carrier loop forms its code-aided term as
 ``wrap32((e * Dk) << ki_shift)``, with ``Dk = D * ki`` (25 bits) from the
@@ -550,11 +566,13 @@ written between cycles ``p + 7`` and ``p + 9``.
 
 The gains and shifts given in the following table acquire a carrier offset
 of 1e-4 cycles a symbol at the nominal level (384 LSB) and Eb/N0 = 8 dB in
-the reference models, with the 14-cycle carrier loop. From ten starting
-points, among them the unstable points of both detectors, both loops
-acquired within 400 symbols. The carrier loop's proportional gain is then
-0.0076 of the phase error a symbol with a damping factor near 1, and the
-spread of ``f_c`` after acquisition is about 7% of the offset.
+the reference models. With a carrier loop of 14 cycles, both loops
+acquired within 400 symbols from ten starting points, among them the
+unstable points of both detectors. With the present 15 cycles, tentative
+acquisition from ten random starts of phase and timing took at most 326
+symbols. The carrier loop's proportional gain is 0.0076 of the phase error
+a symbol with a damping factor near 1, and the spread of ``f_c`` after
+acquisition is about 7% of the offset.
 
 =============================================  ===========
 Registers                                      Value
@@ -1226,16 +1244,25 @@ sampled by its own synchronizer.
 
 Every repair of the flow holds slew to 60% and capacitance to 80% of the
 Liberty limits, macro input pins included, so that a route that comes out
-longer than its estimate still meets them. The last timing repair runs on
-the routed database ahead of fill, on parasitics extracted from the routed
-wires with the nominal rules taken 11% up for the slow corner and 11% down
-for the fast one. It rebalances the clock arrivals and repairs slew and
+longer than its estimate still meets them. After placement, every net
+longer than 250 um is buffered along its length, and every SRAM read-data
+pin drives only a buffer beside the macro. Estimates use layer values
+fitted to the sign-off extraction of a routed database (12.2), and setup
+is repaired at the clock tree and at global route with 0.4 ns in hand.
+Detailed routing starts only when setup at global route, after repair, is
+at least 0 ns.
+
+The last timing repair runs on the routed database ahead of fill, on
+parasitics extracted as the sign-off extracts them. It splits clock nets
+above a fanout of 8, rebalances the clock arrivals and repairs slew and
 capacitance, setup with 0.1 ns in hand, and then hold. Only the changed and
 new cells move. The global router follows every change, so that only the
 nets that changed get new global routes, and the detailed router then
 routes the block along the kept routes. The changed nets are timed on
 placement estimates, so a second round extracts the filled result again
-and repeats the repair and the routing on it.
+and repeats the repair and the routing on it, without clock rebalancing.
+The second round is kept only if a fresh extraction of its result shows a
+better setup slack and no new hold, slew, capacitance or fanout violation.
 
 The port budgets are given in the following table. Each counts from the
 mean clock arrival at the registers.
@@ -1248,3 +1275,58 @@ LLRs and soft symbols       ``clk_core``  3.0
 AXI4-Lite                   ``clk_axil``  7.5 of 15.036
 scan, in ``shift``          both          12.0 of 40
 ==========================  ============  ====================
+
+12.1 Stage budget
+-----------------
+
+The cell delay that one register-to-register stage may take at the slow
+corner follows from the period less the fixed terms, given in the
+following table. The skew is the spread of clock arrivals measured on
+run 6 by the project's clock report, and the wire term is the mean wire
+delay on the 200 worst sign-off paths of runs 6 and 7.
+
+====================================  ==========
+Term                                  ns
+====================================  ==========
+clock period                          7.518
+setup uncertainty                     -0.230
+setup time (``sg13g2_sdfrbpq_1``)     -0.36
+clock skew, worst case                -0.30
+5% OCV on about 6.5 ns of clock and   -0.35
+data, less reconvergence credit
+wire delay                            -0.08
+cell delay budget                     6.2
+====================================  ==========
+
+A stage may take 6.2 ns of cell delay, clock-to-output included. On the
+200 worst endpoints of run 7, routing added 0.06 ns to a path's cell and
+wire delay at the median, 0.48 ns at the 90th percentile and 0.68 ns at
+most (placed database with ideal clocks against the sign-off paths), so a
+stage should stay under 5.5 ns, and under 5 ns where it drives a net that
+leaves its unit. The stage list comes from ``scripts/stage_paths.tcl`` and
+``scripts/stage_report.py`` on the placed database with ideal clocks.
+
+12.2 Estimate correlation
+-------------------------
+
+The layer values for estimates were fitted on run 7's routed database
+against its sign-off extraction (``scripts/rc_correlation.tcl``). The
+ratios of extracted to estimated values over every signal net are given
+in the following table, as medians, before and after the fit.
+
+==============================  ==============  ==============
+Estimate                        Capacitance     Resistance
+==============================  ==============  ==============
+placement, platform values      0.998           3.19
+placement, fitted values        0.971           1.34
+global route, platform values   0.574           1.52
+global route, fitted values     0.562           0.695
+==============================  ==============  ==============
+
+Global route overstates the capacitance of short nets about twice with
+any layer values, which is pessimistic. On the 20 worst sign-off
+endpoints, the fitted estimates still lead the extraction by 0.45 to
+0.55 ns of setup slack (median), and by up to 1.3 ns on single endpoints
+whose nets detour round the delay rows. The median sets the setup margin
+of the pre-route repairs, and the long-net buffering covers the detours.
+
