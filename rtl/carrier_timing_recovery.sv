@@ -213,6 +213,8 @@ module carrier_timing_recovery (
     .age_gain_low    (age_gain_low),
     .age_gain_high   (age_gain_high),
     .code_aided_mode (detector_mode),
+    .carrier_mode    (carrier_filter_mode),
+    .timing_mode     (timing_filter_mode),
     .error_valid     (error_valid),
     .carrier_error   (carrier_error),
     .timing_error    (timing_error),

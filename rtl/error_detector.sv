@@ -15,6 +15,8 @@ module error_detector (
   input  logic [16:0]        age_gain_low,
   input  logic [16:0]        age_gain_high,
   input  logic               code_aided_mode,
+  input  logic               carrier_mode,
+  input  logic               timing_mode,
   output logic               error_valid,
   output logic signed [11:0] carrier_error,
   output logic signed [11:0] timing_error,
@@ -101,10 +103,12 @@ module error_detector (
   // Source selection
   // --------------------------------------------------------------------------
 
-  // An error whose source differs from the mode in this cycle is dropped
+  // An error whose source differs from the mode in this cycle is dropped.
+  // Each error is selected by the mode copy of the loop filter that takes
+  // it, so that no select spans both filters. The copies are always equal.
   assign error_valid   = code_aided_mode ? code_aided_valid : tentative_valid;
-  assign carrier_error = code_aided_mode ? code_aided_carrier : tentative_carrier;
-  assign timing_error  = code_aided_mode ? code_aided_timing : tentative_timing;
-  assign age_gain      = code_aided_mode ? code_aided_age_gain : 25'd0;
+  assign carrier_error = carrier_mode ? code_aided_carrier : tentative_carrier;
+  assign timing_error  = timing_mode ? code_aided_timing : tentative_timing;
+  assign age_gain      = carrier_mode ? code_aided_age_gain : 25'd0;
 
 endmodule
