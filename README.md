@@ -63,6 +63,20 @@ limit, and the Liberty views' agreement with the block at a few ports.
 Each open item stands in signoff/pending with its figure and is described
 in the run records.
 
+Since run 6 the head has changed in ways that no full run has measured
+yet (runs/2026-12-24-run8-stage-budget.rst). The carrier NCO adds a local
+increment register, so the tentative carrier loop takes 15 cycles and the
+code-aided loop 14 (bench on RTL at commit cdc41e6: `phase_step` 15, limit
+16). The loop filters select their shifts a stage earlier and take their
+own copies of the mode register, `s_axis_sample_tready` comes from a
+flip-flop, and the flow estimates with layer values fitted to the sign-off
+extraction, repairs setup with 0.4 ns in hand, buffers nets over 250 um
+and every SRAM read-data pin, and starts detailed routing only at a
+global-route setup slack of 0 or better. Run 8 took these changes to
+global route only; the table above and the pending list stay run 6's and
+run 7's until a full run replaces them. The targets table's carrier-loop
+figures (14 cycles) are run 6's RTL and netlist.
+
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
 changes need a reason from a report, a review or a failing test; those of
@@ -109,7 +123,7 @@ the placed database, and the placement and floorplan checks. `make
 signoff` builds everything to the hand-off views (`make views`, into
 build/views/), runs the whole sign-off with `--record` (which writes
 runs/signoff.csv) and then every own check and its bad case, and fails if
-any of them fails; it takes about three hours at 8 threads. The flow's
+any of them fails; it takes about three hours at 8 threads. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
 stages are `synth floorplan place cts grt route eco final views`, each
 rerun only when the content of its inputs changes. The `eco` stage is the
 timing ECO on the routed database, in two rounds (specification, section
