@@ -153,8 +153,8 @@ final: $(STAMPS)/final.done
 # corners loaded the fast view takes the slow clock-to-output. Its check
 # arcs come from a second model with the 5% derate in the libraries
 # (flow/scripts/timing_model.tcl), since the model writer ignores derates.
-# The SPEF of each corner comes from the routed wires with the nominal
-# rules 11% up and down, as for the ECO. VIEWS_RUN names the run in the
+# The SPEF of each corner is extracted as the sign-off and the ECO extract
+# it (flow/scripts/eco_extract.tcl). VIEWS_RUN names the run in the
 # manifest.
 VIEWS_RUN ?= unrecorded
 $(STAMPS)/views.sum: $(STAMPS)/final.done FORCE

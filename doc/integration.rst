@@ -37,10 +37,11 @@ so the views take their check arcs from a second model written from
 libraries whose late delays are 5% up and early delays 5% down
 (``flow/scripts/timing_model.tcl``, ``scripts/liberty_merge.py``). Their
 delay arcs and clock tree paths stay nominal. The SPEF of each
-corner is extracted from the routed wires with the nominal rules 11% up
-(slow) and 11% down (fast). ``make views VIEWS_RUN=NAME`` names the run in
-the manifest. The views of release 1.0 and their figures below come from
-run 6 (section 7).
+corner is extracted as the sign-off extracts it, with the kit's cut
+resistances and capacitance 12% up (slow) and 12% down (fast); run 6's
+views took the nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run in
+the manifest. The views and figures below come from run 6, the best routed database
+(section 7); no release has been made yet.
 
 1.1 Abstract and timing model checks
 ------------------------------------
@@ -237,6 +238,7 @@ of run 6's record.
 7. Release
 ==========
 
-Release 1.0 is built from the commit named in the README's run table, by
-``make signoff`` in a clean checkout (run 6). The views name that commit
+Release 1.0 will be built from the commit named in the README's run
+table, by ``make signoff`` in a clean checkout. None has been made; run 6
+is the best routed database. The views name that commit
 and run in their manifest.

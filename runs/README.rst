@@ -28,15 +28,20 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0         960,763
 2026-12-24  run 4, clock balance   GDS, sign-off   -0.832    -43.2     -0.022     0         0         966,415
 2026-12-24  run 5, make signoff    GDS, sign-off   -1.514    -89.2     0.048      0         0         982,362
-2026-12-24  run 6, release 1.0     GDS, sign-off   -0.180    -1.37     0.061      0         0         974,126
+2026-12-24  run 6, best database  GDS, sign-off   -0.180    -1.37     0.061      0         0         974,126
 2026-12-24  run 7, two ECO rounds  GDS, sign-off   -0.638    -2.78     0.063      0         0         987,587
+2026-12-24  run 8, trials to GRT   global route    -0.719    -59.6     0.05       0         not run   not read
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
-The placement figures were read with ideal clocks. The first pass ran the
+Run 8's figures are trial C's at global route after repair, on the fitted
+layer values (hold from the clock tree stage); no detailed routing ran,
+since the gate for it was not met. The placement figures were read with
+ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
 
-Release 1.0 is run 6's database, built from commit 43fa116, the best
-routed database; run 7 came out worse. Its views with derated check arcs
+Run 6's database, built from commit 43fa116, is the best routed database;
+run 7 came out worse. No release has been made, since the head's ``make
+signoff`` no longer rebuilds it. Its views with derated check arcs
 were written from that database by the scripts of the later views recipe
 (``flow/scripts/timing_model.tcl``, ``scripts/liberty_merge.py``).

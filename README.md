@@ -23,14 +23,17 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-Release 1.0 is run 6's database, built by one `make signoff` in a clean
-clone of commit 43fa116 (runs/2026-12-24-run6-closure.rst), which reached
-SIGNOFF OPEN with setup and one macro pin's load open. `signoff run
-signoff/swordfish_demod.toml --release` on it gave SIGNOFF FAIL (28 passed;
-slack and electrical failed, since a release allows nothing open). Run 7
-(runs/2026-12-24-run7-release.rst, commit be5ca7a, the current flow) came
-out worse, at -0.638 ns with two clock buffers over the fanout limit, so
-release 1.0 stays on run 6. All figures below are run 6's.
+No release has been made. The best routed database is run 6's, built by
+one `make signoff` in a clean clone of commit 43fa116
+(runs/2026-12-24-run6-closure.rst), which reached SIGNOFF OPEN with setup
+and one macro pin's load open. `signoff run signoff/swordfish_demod.toml
+--release` on it gave SIGNOFF FAIL (28 passed; slack and electrical
+failed, since a release allows nothing open). The head's `make signoff`
+no longer rebuilds that database, so it is not called a release. Run 7
+(runs/2026-12-24-run7-release.rst, commit be5ca7a) came out worse, at
+-0.638 ns with two clock buffers over the fanout limit. Release 1.0 will
+be the commit whose own clean `make signoff` produced every figure here.
+All figures below are run 6's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
