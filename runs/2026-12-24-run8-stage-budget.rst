@@ -17,7 +17,9 @@ before a full run:
   selected a stage earlier, registered ``tready``) with the new flow, from
   synthesis; stopped in the global-route repair once trial C was ahead;
 * trial C, 6 threads, as A plus one mode register copy for the error
-  detector and each loop filter (commit 49bccda, flow of 5666004).
+  detector and each loop filter (commit 49bccda, flow of 5666004);
+* trial D, 8 threads, as C with each error selected by its filter's mode
+  copy (commit cdc41e6), started once trial A was stopped.
 
 A first start of both trials stopped in global placement with EST-0104
 ("inconsistent parasitics state"): the SRAM read buffers were inserted
@@ -77,8 +79,7 @@ units, are the cause, as the earlier records suspected.
   stage from -0.70 to -0.20 ns (section 4). The placed report of trial C
   still shows the timing filter's products behind ``detector_mode``: the
   error detector selected both errors with its own copy. Commit cdc41e6
-  selects each error with its filter's copy; it has not been through the
-  flow yet.
+  selects each error with its filter's copy (trial D).
 * Still over the budget and not changed in this round: the timing NCO's
   ``position`` and ``pending``, the derotators' partial sums, the branch
   metrics, the lock detectors' sums, the pairing's ``late_discard``,
@@ -119,18 +120,19 @@ and its fast corner was scaled twice (0.80 in place of 0.89).
 The figures are the flow's own, on the fitted estimates, with the 0.4 ns
 margin shown separately. They are given in the following table.
 
-=====================================  ===============  ===============
-Point                                  Trial A          Trial C
-=====================================  ===============  ===============
-clock nets over fanout 8 after split   0 (2 split)      0 (2 split)
-clock tree stage, setup WNS            -0.70 ns         -0.20 ns
-clock tree stage, TNS                  -22.34 ns        -5.86 ns
-clock tree stage, hold WNS             0.05 ns          0.05 ns
-global route, before repair                             -1.745 ns
-global route, after repair (gate)      stopped at       -0.719 ns
+=====================================  ============  ============  ============
+Point                                  Trial A       Trial C       Trial D
+=====================================  ============  ============  ============
+clock nets over fanout 8 after split   0 (2 split)   0 (2 split)   0 (2 split)
+clock tree stage, setup WNS            -0.70 ns      -0.20 ns      -0.27 ns
+clock tree stage, TNS                  -22.34 ns     -5.86 ns      -1.11 ns
+clock tree stage, hold WNS             0.05 ns       0.05 ns       0.05 ns
+global route, before repair                          -1.745 ns     -1.730 ns
+global route, after repair (gate)      stopped at    -0.719 ns     -0.507 ns
                                        -1.07 ns
-global route overflow                                   0
-=====================================  ===============  ===============
+global route overflow                                0             0
+cells at global route                                65,848        67,023
+=====================================  ============  ============  ============
 
 Trial A's clock-tree worst endpoint was a clock gate's enable in
 ``u_llr_output``; at global route the carrier filter's products led again.
@@ -145,7 +147,10 @@ round did not change. The gate for detailed routing printed:
 
    GRT gate: setup WNS -0.719 ns
 
-so the Makefile would not start detailed routing, and the round ends here.
+so the Makefile would not start detailed routing. Trial D, with each
+error selected by its filter's mode copy, printed ``GRT gate: setup WNS
+-0.507 ns`` with no overflow, its worst endpoint again the timing NCO's
+``position``, and the round ends there.
 The remaining violations are the logic-depth stages of section 2; on
 run 6's flow the same point read -0.466 ns on the platform values, which
 the fit showed to lean further from the sign-off extraction.

@@ -30,10 +30,10 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-24  run 5, make signoff    GDS, sign-off   -1.514    -89.2     0.048      0         0         982,362
 2026-12-24  run 6, best database  GDS, sign-off   -0.180    -1.37     0.061      0         0         974,126
 2026-12-24  run 7, two ECO rounds  GDS, sign-off   -0.638    -2.78     0.063      0         0         987,587
-2026-12-24  run 8, trials to GRT   global route    -0.719    -59.6     0.05       0         not run   not read
+2026-12-24  run 8, trials to GRT   global route    -0.507    -45.6     0.05       0         not run   not read
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
-Run 8's figures are trial C's at global route after repair, on the fitted
+Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
 layer values (hold from the clock tree stage); no detailed routing ran,
 since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the

@@ -76,7 +76,8 @@ flip-flop, and the flow estimates with layer values fitted to the sign-off
 extraction, repairs setup with 0.4 ns in hand, buffers nets over 250 um
 and every SRAM read-data pin, and starts detailed routing only at a
 global-route setup slack of 0 or better. Run 8 took these changes to
-global route only; the table above and the pending list stay run 6's and
+global route only (setup -0.507 ns after repair, so the gate held detailed
+routing back); the table above and the pending list stay run 6's and
 run 7's until a full run replaces them. The targets table's carrier-loop
 figures (14 cycles) are run 6's RTL and netlist.
 
