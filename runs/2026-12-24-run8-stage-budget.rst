@@ -150,7 +150,9 @@ round did not change. The gate for detailed routing printed:
 so the Makefile would not start detailed routing. Trial D, with each
 error selected by its filter's mode copy, printed ``GRT gate: setup WNS
 -0.507 ns`` with no overflow, its worst endpoint again the timing NCO's
-``position``, and the round ends there.
+``position``, and the round ends there. Its layout at global route:
+
+.. image:: img/run8_trial_d_grt.png
 The remaining violations are the logic-depth stages of section 2; on
 run 6's flow the same point read -0.466 ns on the platform values, which
 the fit showed to lean further from the sign-off extraction.
