@@ -7,7 +7,6 @@
     "rtl/branch_metric.sv",
     "rtl/carrier_nco.sv",
     "rtl/carrier_timing_recovery.sv",
-    "rtl/carry_select_adder.sv",
     "rtl/clock_gate.sv",
     "rtl/code_aided_derotator.sv",
     "rtl/config_register.sv",

@@ -282,6 +282,56 @@ named by their ``+test=`` plusarg.
      - The bench (``flush``, ``registers`` and the front-end unit bench seen
        failing with ``tready`` from the current hold state); the Liberty
        check of the next full run.
+   * - 27
+     - The loop filters' gain products started at the mode copies, which
+       selected the error in the error detector and the gain set in the
+       filter, so each product stage carried one select and a buffer tree
+       of about 60 loads ahead of the multipliers (run 8 trial D, global
+       route: -0.42 ns, 1.6 to 2.0 ns of buffers).
+     - medium
+     - The error detector's outputs and each filter's gain set are
+       registers that load through the select from the incoming mode, which
+       is the mode copies' next value, so the products start at local
+       registers and no cycle is added. A new gain value now applies one
+       cycle after the write reaches the core (interface, configuration
+       registers), and the model holds the gain register too.
+     - The carrier and timing recovery vector check (failed with 322,264
+       mismatches until the model took the gain register), the bench.
+   * - 28
+     - The timing NCO's position sum started at ``adjust_valid``, which
+       gated the correction into five adders, and used carry-select adders
+       (run 8 trial D, global route: -0.500 ns, the worst endpoint).
+     - medium
+     - The correction is a register that holds the adjustment in its valid
+       cycle and zero otherwise, and the five adders are prefix adders.
+     - The front-end vector check (three spans), the bench.
+   * - 29
+     - The branch metrics summed ``y0``, ``w1`` and an ISI term in chained
+       15-bit adders behind the derotator (run 8 trial D, global route:
+       -0.409 ns, 6.8 ns of logic).
+     - medium
+     - Each metric is one three-operand prefix adder. Negated operands
+       enter inverted, and their ones go into eight branch constants,
+       registered from the configuration as the ISI terms were.
+     - The detector vector check, the bench.
+   * - 30
+     - The lock detector's window sums read ``count == 0`` through a
+       compare and a select ahead of ripple adders (run 8 trial D, placed:
+       7.35 ns of cell delay).
+     - low
+     - ``first`` is a register equal to ``count == 0``, and the sums use
+       prefix adders.
+     - The carrier and timing recovery vector check (109 lock changes in
+       100,000 cycles).
+   * - 31
+     - The derotators' rotation terms multiplied in array form, up to
+       6.85 ns of logic for one half of a product pair (run 8 trial D,
+       global route, ``u_derotator.u_wd_i``).
+     - low
+     - Each half is a sum of ten or eleven partial-product rows, reduced in
+       four carry-save levels into a prefix adder. A negative weight enters
+       inverted with its one in a constant row.
+     - The carrier and timing recovery vector check, the bench.
 
 2. Review of the carrier-loop change
 ====================================
@@ -402,7 +452,9 @@ findings are given in the following table.
      - ``prefix_adder`` is used with ``c`` tied to zero but keeps its
        carry-save layer, so the recurrence passes ``a ^ b`` and
        ``(a & b) << 1`` through one extra level ahead of the tree. Its
-       banner still reads as a three-operand adder.
+       banner still reads as a three-operand adder. Closed after this
+       review: an ``OPERANDS`` parameter of 2 leaves the layer out, and
+       every instance with ``c`` tied to zero sets it.
      - note
      - bit exactness in every case
    * - 11

@@ -129,7 +129,10 @@ symbols in tentative mode and within 1,636 symbols with ``CODE_AIDED`` set
 together with ``ENABLE``. ``CODE_AIDED`` is best set once both lock bits
 are set (``python3 model/make_cases.py --acquisition`` repeats the runs). ``ISI``'s default comes from the
 generated tables (``ISI1_DEFAULT``, ``ISI2_DEFAULT``). Bits outside the
-listed fields are not stored, read as zero and ignore writes.
+listed fields are not stored, read as zero and ignore writes. The data path
+registers the selected gain set and the ISI terms, so a new gain or ``ISI``
+value applies to errors and metrics one core cycle after the core domain
+sees the write.
 
 ``wstrb`` applies to RW registers byte by byte, ``CONTROL.FLUSH`` included,
 so a flush needs ``wstrb[0]``. It is ignored by ``STATUS_CLEAR`` and by the

@@ -83,6 +83,7 @@ class LoopFilter:
         self.reset()
 
     def reset(self):
+        self.gains = 0
         self.valid1 = 0
         self.code_aided1 = 0
         self.products1 = (0, 0, 0, 0, 0, 0)
@@ -96,8 +97,11 @@ class LoopFilter:
         self.integral_term = 0
         self.frequency = 0
 
-    def clock(self, valid, code_aided, error, age_gain, tentative_gains, code_aided_gains, shifts):
-        gains = code_aided_gains if code_aided else tentative_gains
+    def clock(self, valid, code_aided, error, age_gain, tentative_gains, code_aided_gains, shifts,
+              code_aided_next):
+        # The gain set is a register loaded from the next mode, so a new
+        # gain value applies one cycle after it is configured
+        gains = self.gains
         kp = gains & 0xFFFF
         ki = (gains >> 16) & 0xFFFF
 
@@ -144,6 +148,7 @@ class LoopFilter:
         self.valid1 = valid
         self.code_aided1 = code_aided
         self.products1 = products1
+        self.gains = code_aided_gains if code_aided_next else tentative_gains
 
 
 class CarrierTimingRecovery:
@@ -376,10 +381,10 @@ class CarrierTimingRecovery:
 
         self.carrier_filter.clock(error_valid, self.mode, carrier_error, age_gain,
                                   x["carrier_tentative_gains"], x["carrier_code_aided_gains"],
-                                  x["carrier_shifts"])
+                                  x["carrier_shifts"], x["code_aided_mode"])
         self.timing_filter.clock(error_valid, self.mode, timing_error, 0,
                                  x["timing_tentative_gains"], x["timing_code_aided_gains"],
-                                 x["timing_shifts"])
+                                 x["timing_shifts"], x["code_aided_mode"])
 
         self.increment = increment
         self.phase = phase

@@ -19,6 +19,7 @@ BUILD = os.path.join(ROOT, "build", "detector")
 RTL_FILES = [
     "rtl/detector.sv",
     "rtl/flush_controller.sv",
+    "rtl/prefix_adder.sv",
     "rtl/branch_metric.sv",
     "rtl/add_compare_select.sv",
     "rtl/best_state.sv",

@@ -20,27 +20,46 @@ module branch_metric (
 );
 
   // --------------------------------------------------------------------------
-  // ISI terms
+  // Branch constants
   // --------------------------------------------------------------------------
 
-  // The two ISI combinations are registered from the configuration so that
-  // a metric is a three-operand sum. A new ISI value therefore applies one
-  // cycle later than the configuration port shows it.
-  logic signed [11:0] isi1;
-  logic signed [11:0] isi2;
-  logic signed [12:0] isi_sum;
-  logic signed [12:0] isi_difference;
+  // Index 4*a + 2*b + c is the branch from state 2*b + c to state 2*a + b.
+  // Each metric is +-y0 +- w1 +- an ISI combination + 4, where the 4 rounds
+  // before the shift by 3 and y1 = -w1 is folded into the signs. A negated
+  // operand enters inverted, and its 1 goes into the branch constant, which
+  // is registered from the configuration with the ISI term. A new ISI value
+  // therefore applies one cycle later than the configuration port shows it.
+  localparam logic [7:0] NEGATE_Y0  = 8'b1111_0000;
+  localparam logic [7:0] NEGATE_W1  = 8'b0110_1001;
+  localparam logic [7:0] USE_SUM    = 8'b1001_1001;
+  localparam logic [7:0] NEGATE_ISI = 8'b1100_0011;
 
-  assign isi1 = isi_config[11:0];
-  assign isi2 = isi_config[27:16];
+  logic signed [14:0] isi1;
+  logic signed [14:0] isi2;
+  logic signed [14:0] isi_sum;
+  logic signed [14:0] isi_difference;
+  logic [7:0][14:0]   constant_next;
+  logic [7:0][14:0]   branch_constant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      isi_sum        <= 13'sd0;
-      isi_difference <= 13'sd0;
-    end else begin
-      isi_sum        <= {isi1[11], isi1} + {isi2[11], isi2};
-      isi_difference <= {isi1[11], isi1} - {isi2[11], isi2};
+  assign isi1           = 15'(signed'(isi_config[11:0]));
+  assign isi2           = 15'(signed'(isi_config[27:16]));
+  assign isi_sum        = isi1 + isi2;
+  assign isi_difference = isi1 - isi2;
+
+  for (genvar branch = 0; branch < 8; branch++) begin : g_constant
+    localparam logic [14:0] OFFSET = 15'd4 + 15'(NEGATE_Y0[branch]) + 15'(NEGATE_W1[branch]);
+
+    logic signed [14:0] isi_term;
+
+    assign isi_term = USE_SUM[branch] ? isi_sum : isi_difference;
+    assign constant_next[branch] = (NEGATE_ISI[branch] ? -isi_term : isi_term) + OFFSET;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        branch_constant[branch] <= OFFSET;
+      end else begin
+        branch_constant[branch] <= constant_next[branch];
+      end
     end
   end
 
@@ -48,30 +67,26 @@ module branch_metric (
   // Metric sums
   // --------------------------------------------------------------------------
 
-  // Dummy symbols carry y0 = y1 = 0. y1 is -w1_q, folded into the signs below.
+  // Dummy symbols carry y0 = y1 = 0
   logic               symbol_valid;
   logic signed [14:0] y0;
   logic signed [14:0] w1;
-  logic signed [14:0] sum;
-  logic signed [14:0] difference;
   logic signed [14:0] metric_sum [8];
 
   assign symbol_valid = detector_valid | inject_dummy;
   assign y0           = detector_valid ? 15'(detector_y0) : 15'sd0;
   assign w1           = detector_valid ? 15'(detector_w1_q) : 15'sd0;
-  assign sum          = 15'(isi_sum);
-  assign difference   = 15'(isi_difference);
 
-  // Index 4*a + 2*b + c is the branch from state 2*b + c to state 2*a + b.
-  // The constant 4 rounds before the shift by 3.
-  assign metric_sum[0] =  y0 - w1 - sum + 15'sd4;
-  assign metric_sum[1] =  y0 + w1 - difference + 15'sd4;
-  assign metric_sum[2] =  y0 + w1 + difference + 15'sd4;
-  assign metric_sum[3] =  y0 - w1 + sum + 15'sd4;
-  assign metric_sum[4] = -y0 + w1 + sum + 15'sd4;
-  assign metric_sum[5] = -y0 - w1 + difference + 15'sd4;
-  assign metric_sum[6] = -y0 - w1 - difference + 15'sd4;
-  assign metric_sum[7] = -y0 + w1 - sum + 15'sd4;
+  for (genvar branch = 0; branch < 8; branch++) begin : g_sum
+    prefix_adder #(
+      .WIDTH (15)
+    ) u_adder (
+      .a   (NEGATE_Y0[branch] ? ~y0 : y0),
+      .b   (NEGATE_W1[branch] ? ~w1 : w1),
+      .c   (branch_constant[branch]),
+      .sum (metric_sum[branch])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Round and saturate to 9 bits

@@ -42,7 +42,8 @@ module carrier_nco (
 
   // The recurrence takes a carry tree, since area mapping gives a ripple chain.
   prefix_adder #(
-    .WIDTH (32)
+    .WIDTH    (32),
+    .OPERANDS (2)
   ) u_phase_sum (
     .a   (phase),
     .b   (increment),

@@ -156,22 +156,13 @@ module carrier_timing_recovery (
   // Mode register
   // --------------------------------------------------------------------------
 
-  // The mode comes from the delay line across the block. It is registered on
-  // arrival in one copy for each reader, so that each copy can be placed
-  // beside its gain selects. The copies carry keep, because synthesis would
-  // merge the equal registers.
-  logic detector_mode;
+  // The mode comes from the delay line across the block. The error
+  // detector's output registers and each loop filter's gain register load
+  // from the incoming mode, so that the selects sit ahead of registers. Each
+  // loop filter also takes a registered copy for its shift select. The
+  // copies carry keep, because synthesis would merge the equal registers.
   logic carrier_filter_mode;
   logic timing_filter_mode;
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      detector_mode <= 1'b0;
-    end else begin
-      detector_mode <= code_aided_mode;
-    end
-  end
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,9 +203,7 @@ module carrier_timing_recovery (
     .timing_product  (timing_product),
     .age_gain_low    (age_gain_low),
     .age_gain_high   (age_gain_high),
-    .code_aided_mode (detector_mode),
-    .carrier_mode    (carrier_filter_mode),
-    .timing_mode     (timing_filter_mode),
+    .code_aided_mode (code_aided_mode),
     .error_valid     (error_valid),
     .carrier_error   (carrier_error),
     .timing_error    (timing_error),
@@ -231,6 +220,7 @@ module carrier_timing_recovery (
     .scan_enable      (scan_enable),
     .error_valid      (error_valid),
     .code_aided       (carrier_filter_mode),
+    .code_aided_next  (code_aided_mode),
     .error            (carrier_error),
     .age_gain         (age_gain),
     .tentative_gains  (carrier_tentative_gains),
@@ -248,6 +238,7 @@ module carrier_timing_recovery (
     .scan_enable      (scan_enable),
     .error_valid      (error_valid),
     .code_aided       (timing_filter_mode),
+    .code_aided_next  (code_aided_mode),
     .error            (timing_error),
     .age_gain         (25'd0),
     .tentative_gains  (timing_tentative_gains),

@@ -15,8 +15,6 @@ module error_detector (
   input  logic [16:0]        age_gain_low,
   input  logic [16:0]        age_gain_high,
   input  logic               code_aided_mode,
-  input  logic               carrier_mode,
-  input  logic               timing_mode,
   output logic               error_valid,
   output logic signed [11:0] carrier_error,
   output logic signed [11:0] timing_error,
@@ -40,9 +38,11 @@ module error_detector (
   // with C0' and so returns minus the slope of z0.
   logic signed [11:0] w0_q_delay [1:3];
   logic signed [11:0] wd_i_delay [1:3];
-  logic               tentative_valid;
   logic signed [11:0] tentative_carrier;
   logic signed [11:0] tentative_timing;
+
+  assign tentative_carrier = decision ? negate(w0_q_delay[3]) : w0_q_delay[3];
+  assign tentative_timing  = decision ? wd_i_delay[3] : negate(wd_i_delay[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,9 +50,6 @@ module error_detector (
         w0_q_delay[stage] <= '0;
         wd_i_delay[stage] <= '0;
       end
-      tentative_valid   <= 1'b0;
-      tentative_carrier <= '0;
-      tentative_timing  <= '0;
     end else begin
       w0_q_delay[1] <= w0_q;
       wd_i_delay[1] <= wd_i;
@@ -60,9 +57,6 @@ module error_detector (
         w0_q_delay[stage] <= w0_q_delay[stage - 1];
         wd_i_delay[stage] <= wd_i_delay[stage - 1];
       end
-      tentative_valid   <= decision_valid;
-      tentative_carrier <= decision ? negate(w0_q_delay[3]) : w0_q_delay[3];
-      tentative_timing  <= decision ? wd_i_delay[3] : negate(wd_i_delay[3]);
     end
   end
 
@@ -80,35 +74,35 @@ module error_detector (
     end
   endfunction
 
-  logic               code_aided_valid;
   logic signed [11:0] code_aided_carrier;
   logic signed [11:0] code_aided_timing;
   logic [24:0]        code_aided_age_gain;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      code_aided_valid    <= 1'b0;
-      code_aided_carrier  <= '0;
-      code_aided_timing   <= '0;
-      code_aided_age_gain <= '0;
-    end else begin
-      code_aided_valid    <= product_valid;
-      code_aided_carrier  <= round_product(carrier_product);
-      code_aided_timing   <= round_product(-timing_product);
-      code_aided_age_gain <= {age_gain_high, 8'd0} + {8'd0, age_gain_low};
-    end
-  end
+  assign code_aided_carrier  = round_product(carrier_product);
+  assign code_aided_timing   = round_product(-timing_product);
+  assign code_aided_age_gain = {age_gain_high, 8'd0} + {8'd0, age_gain_low};
 
   // --------------------------------------------------------------------------
   // Source selection
   // --------------------------------------------------------------------------
 
-  // An error whose source differs from the mode in this cycle is dropped.
-  // Each error is selected by the mode copy of the loop filter that takes
-  // it, so that no select spans both filters. The copies are always equal.
-  assign error_valid   = code_aided_mode ? code_aided_valid : tentative_valid;
-  assign carrier_error = carrier_mode ? code_aided_carrier : tentative_carrier;
-  assign timing_error  = timing_mode ? code_aided_timing : tentative_timing;
-  assign age_gain      = carrier_mode ? code_aided_age_gain : 25'd0;
+  // An error whose source differs from the mode is dropped. The mode input
+  // is the mode register's next value, so that each output register holds
+  // the error of the mode that the loop filters see in the cycle after: the
+  // select sits ahead of the register and not between it and the gain
+  // products.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid   <= 1'b0;
+      carrier_error <= '0;
+      timing_error  <= '0;
+      age_gain      <= '0;
+    end else begin
+      error_valid   <= code_aided_mode ? product_valid : decision_valid;
+      carrier_error <= code_aided_mode ? code_aided_carrier : tentative_carrier;
+      timing_error  <= code_aided_mode ? code_aided_timing : tentative_timing;
+      age_gain      <= code_aided_mode ? code_aided_age_gain : 25'd0;
+    end
+  end
 
 endmodule

@@ -54,8 +54,10 @@ module lock_detector (
   logic               window_done;
   logic               first;
   logic               sum_clk;
-
-  assign first = count == 8'd0;
+  logic signed [20:0] carrier_base;
+  logic [19:0]        timing_base;
+  logic [20:0]        carrier_sum_next;
+  logic [19:0]        timing_sum_next;
 
   clock_gate u_sum_gate (
     .clk         (clk),
@@ -64,16 +66,43 @@ module lock_detector (
     .gated_clk   (sum_clk)
   );
 
-  // The first symbol of a window replaces the sums
+  // The first symbol of a window replaces the sums. first is a register
+  // equal to count == 0, so that no compare lies ahead of the adders, and
+  // the adders have a prefix carry tree.
+  assign carrier_base = first ? 21'sd0 : carrier_sum;
+  assign timing_base  = first ? 20'd0 : timing_sum;
+
+  prefix_adder #(
+    .WIDTH    (21),
+    .OPERANDS (2)
+  ) u_carrier_adder (
+    .a   (carrier_base),
+    .b   (21'(carrier_value)),
+    .c   (21'd0),
+    .sum (carrier_sum_next)
+  );
+
+  prefix_adder #(
+    .WIDTH    (20),
+    .OPERANDS (2)
+  ) u_timing_adder (
+    .a   (timing_base),
+    .b   (20'(timing_value)),
+    .c   (20'd0),
+    .sum (timing_sum_next)
+  );
+
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       count       <= '0;
+      first       <= 1'b1;
       carrier_sum <= '0;
       timing_sum  <= '0;
     end else begin
       count       <= count + 8'd1;
-      carrier_sum <= (first ? 21'sd0 : carrier_sum) + 21'(carrier_value);
-      timing_sum  <= (first ? 20'd0 : timing_sum) + 20'(timing_value);
+      first       <= count == 8'd255;
+      carrier_sum <= carrier_sum_next;
+      timing_sum  <= timing_sum_next;
     end
   end
 

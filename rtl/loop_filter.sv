@@ -8,6 +8,7 @@ module loop_filter (
   input  logic               scan_enable,
   input  logic               error_valid,
   input  logic               code_aided,
+  input  logic               code_aided_next,
   input  logic signed [11:0] error,
   input  logic [24:0]        age_gain,
   input  logic [31:0]        tentative_gains,
@@ -30,7 +31,18 @@ module loop_filter (
   logic signed [13:0] age_low;
   logic signed [12:0] age_high;
 
-  assign gains    = code_aided ? code_aided_gains : tentative_gains;
+  // The gain set is registered from the mode register's next value, so the
+  // register equals the set of the mode that code_aided shows, and the
+  // products start at local registers. A new gain value in the
+  // configuration therefore applies one cycle later than its port shows it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gains <= '0;
+    end else begin
+      gains <= code_aided_next ? code_aided_gains : tentative_gains;
+    end
+  end
+
   assign kp_low   = {1'b0, gains[7:0]};
   assign kp_high  = {1'b0, gains[15:8]};
   assign ki_low   = {1'b0, gains[23:16]};
@@ -118,8 +130,20 @@ module loop_filter (
   logic signed [31:0] integral_term;
   logic               stage_3_clk;
 
+  logic [31:0]        correction_sum;
+
   assign proportional_wide = 32'(proportional);
   assign integral_wide     = 32'(integral);
+
+  prefix_adder #(
+    .WIDTH    (32),
+    .OPERANDS (2)
+  ) u_correction_adder (
+    .a   (proportional_wide << kp_shift),
+    .b   (age_term << ki_shift),
+    .c   (32'd0),
+    .sum (correction_sum)
+  );
 
   // Correction and integral term load on a valid error only, so the
   // correction port holds between errors
@@ -143,7 +167,7 @@ module loop_filter (
       correction    <= '0;
       integral_term <= '0;
     end else begin
-      correction    <= (proportional_wide << kp_shift) + (age_term << ki_shift);
+      correction    <= correction_sum;
       integral_term <= integral_wide << ki_shift;
     end
   end
@@ -155,7 +179,15 @@ module loop_filter (
   logic signed [32:0] frequency_sum;
   logic               integrator_clk;
 
-  assign frequency_sum = frequency + integral_term;
+  prefix_adder #(
+    .WIDTH    (33),
+    .OPERANDS (2)
+  ) u_frequency_adder (
+    .a   (33'(frequency)),
+    .b   (33'(integral_term)),
+    .c   (33'd0),
+    .sum (frequency_sum)
+  );
 
   clock_gate u_integrator_gate (
     .clk         (clk),

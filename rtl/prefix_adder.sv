@@ -1,9 +1,10 @@
 // ============================================================================
-// prefix_adder.sv  Three-operand adder with a Kogge-Stone carry tree
+// prefix_adder.sv  Two- or three-operand Kogge-Stone adder
 // ============================================================================
 
 module prefix_adder #(
-  parameter int WIDTH = 32
+  parameter int WIDTH    = 32,
+  parameter int OPERANDS = 3
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -13,13 +14,18 @@ module prefix_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  // Carry-save stage
+  // Carry-save stage, left out for two operands (c unused)
   logic [WIDTH-1:0] partial;
   logic [WIDTH-1:0] carries;
 
-  assign partial = a ^ b ^ c;
-  assign carries = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) |
-                    (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
+  if (OPERANDS == 3) begin : g_carry_save
+    assign partial = a ^ b ^ c;
+    assign carries = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) |
+                      (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
+  end else begin : g_two_operands
+    assign partial = a;
+    assign carries = b;
+  end
 
   // Generate and propagate, combined over spans of 1, 2, 4 and more bits
   logic [WIDTH-1:0] generate_bits  [LEVELS+1];

@@ -21,7 +21,7 @@ module timing_nco (
 
   // Inputs registered on arrival
   logic signed [31:0] frequency;
-  logic signed [31:0] adjust;
+  logic signed [31:0] correction;
   logic               adjust_valid;
 
   // State. position holds frac + pending + the frequency register of the
@@ -30,7 +30,6 @@ module timing_nco (
   logic signed [31:0] pending;
   logic signed [33:0] position;
 
-  logic signed [31:0] correction;
   logic [32:0]        accumulated;
   logic               overflow;
   logic signed [31:0] pending_next;
@@ -39,7 +38,8 @@ module timing_nco (
   logic signed [33:0] position_max;
   logic signed [33:0] position_min;
   logic signed [33:0] position_next;
-  logic               adjust_clk;
+  logic               correction_enable;
+  logic               correction_clk;
   logic               frac_clk;
   logic               state_enable;
   logic               state_clk;
@@ -61,11 +61,7 @@ module timing_nco (
   logic [33:0] frequency_wide;
   logic [33:0] pending_wide;
   logic [33:0] correction_wide;
-  logic [67:0] issue_row;
-  logic [67:0] sum_row_1;
-  logic [67:0] sum_row_2;
-  logic [67:0] max_row;
-  logic [67:0] min_row;
+  logic [67:0] sum_row;
 
   assign frac_wide       = {2'b00, frac};
   assign frequency_wide  = 34'(frequency);
@@ -73,13 +69,13 @@ module timing_nco (
   assign correction_wide = 34'(correction);
 
   // Corrections accumulate with saturation while no symbol issues
-  assign correction = adjust_valid ? adjust : 32'sd0;
-
-  carry_select_adder #(
-    .WIDTH (33)
+  prefix_adder #(
+    .WIDTH    (33),
+    .OPERANDS (2)
   ) u_accumulate (
     .a   (33'(pending)),
     .b   (33'(correction)),
+    .c   (33'd0),
     .sum (accumulated)
   );
 
@@ -95,43 +91,43 @@ module timing_nco (
     end
   end
 
-  // Next position. Every case is summed in parallel, in carry-save rows and
-  // split adders, because the buffer needs the step in the following cycle.
-  assign issue_row = compress({2'b00, position[31:0]}, frequency_wide, correction_wide);
-  assign sum_row_1 = compress(frac_wide, frequency_wide, pending_wide);
-  assign sum_row_2 = compress(sum_row_1[33:0], sum_row_1[67:34], correction_wide);
-  assign max_row   = compress(frac_wide, frequency_wide, PENDING_MAX);
-  assign min_row   = compress(frac_wide, frequency_wide, PENDING_MIN);
+  // Next position. Every case is summed in parallel, in a carry-save row and
+  // prefix adders, because the buffer needs the step in the following cycle.
+  assign sum_row = compress(frac_wide, frequency_wide, pending_wide);
 
-  carry_select_adder #(
+  prefix_adder #(
     .WIDTH (34)
   ) u_issue_adder (
-    .a   (issue_row[33:0]),
-    .b   (issue_row[67:34]),
+    .a   ({2'b00, position[31:0]}),
+    .b   (frequency_wide),
+    .c   (correction_wide),
     .sum (position_issue)
   );
 
-  carry_select_adder #(
+  prefix_adder #(
     .WIDTH (34)
   ) u_sum_adder (
-    .a   (sum_row_2[33:0]),
-    .b   (sum_row_2[67:34]),
+    .a   (sum_row[33:0]),
+    .b   (sum_row[67:34]),
+    .c   (correction_wide),
     .sum (position_sum)
   );
 
-  carry_select_adder #(
+  prefix_adder #(
     .WIDTH (34)
   ) u_max_adder (
-    .a   (max_row[33:0]),
-    .b   (max_row[67:34]),
+    .a   (frac_wide),
+    .b   (frequency_wide),
+    .c   (PENDING_MAX),
     .sum (position_max)
   );
 
-  carry_select_adder #(
+  prefix_adder #(
     .WIDTH (34)
   ) u_min_adder (
-    .a   (min_row[33:0]),
-    .b   (min_row[67:34]),
+    .a   (frac_wide),
+    .b   (frequency_wide),
+    .c   (PENDING_MIN),
     .sum (position_min)
   );
 
@@ -145,7 +141,8 @@ module timing_nco (
     end
   end
 
-  // Input registers
+  // Input registers. The correction register holds the adjustment in its
+  // valid cycle and zero otherwise, so no select lies behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency    <= '0;
@@ -156,18 +153,20 @@ module timing_nco (
     end
   end
 
-  clock_gate u_adjust_gate (
+  assign correction_enable = timing_adjust_valid | adjust_valid;
+
+  clock_gate u_correction_gate (
     .clk         (clk),
-    .enable      (timing_adjust_valid),
+    .enable      (correction_enable),
     .test_enable (scan_enable),
-    .gated_clk   (adjust_clk)
+    .gated_clk   (correction_clk)
   );
 
-  always_ff @(posedge adjust_clk or negedge rst_n) begin
+  always_ff @(posedge correction_clk or negedge rst_n) begin
     if (!rst_n) begin
-      adjust <= '0;
+      correction <= '0;
     end else begin
-      adjust <= $signed(timing_adjust);
+      correction <= timing_adjust_valid ? $signed(timing_adjust) : 32'sd0;
     end
   end
 
