@@ -5,7 +5,8 @@
 # Usage, on a flow database with placement estimates and ideal clocks:
 #   DB=3_place.odb SDC=3_place.sdc LIBS="a.lib b.lib" OUT=folder \
 #     openroad -exit scripts/stage_paths.tcl
-# or on the sign-off's own inputs of one corner and mode, with extracted
+# with STAGE=grt on a global-routed database (propagated clocks, global-route
+# estimates), or on the sign-off's own inputs of one corner and mode, with extracted
 # parasitics and the routed clock tree:
 #   TIMING=build/signoff/full/timing/func/CORNER OUT=folder \
 #     openroad -exit scripts/stage_paths.tcl
@@ -47,7 +48,13 @@ if {[info exists ::env(TIMING)]} {
   read_db $::env(DB)
   read_sdc $::env(SDC)
   if {[info exists ::env(SET_RC)]} { source $::env(SET_RC) }
-  estimate_parasitics -placement
+  if {[info exists ::env(STAGE)] && $::env(STAGE) eq "grt"} {
+    # A global-routed database: the tree is built and the guides are stored
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 file mkdir $::env(OUT)

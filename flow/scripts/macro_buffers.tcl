@@ -53,7 +53,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     # insert_buffer crashes without both names, and appends a number to each
     insert_buffer -buffer_cell $read_buffer_cell -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name macro_read_buffer -net_name macro_read_data]
+      -buffer_name macro_read_buffer -net_name macro_read_data
 
     # The pin's own net is kept, so that timing repair can't take the
     # buffer out again. The buffer may still be resized.
