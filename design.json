@@ -33,6 +33,7 @@
     "rtl/rotation_term.sv",
     "rtl/sample_input.sv",
     "rtl/sine_table.sv",
+    "rtl/soft_product.sv",
     "rtl/soft_symbol_pairing.sv",
     "rtl/sram_2p_256x16.sv",
     "rtl/sram_2p_256x32.sv",

@@ -34,7 +34,7 @@ OUTPUTS = [
 
 RTL = [
     "rtl/swordfish_tables_pkg.sv", "rtl/clock_gate.sv", "tb/models/sg13g2_slgcp_1.v",
-    "rtl/sine_table.sv", "rtl/prefix_adder.sv", "rtl/carrier_nco.sv", "rtl/rotation_term.sv", "rtl/derotator.sv",
+    "rtl/sine_table.sv", "rtl/prefix_adder.sv", "rtl/carrier_nco.sv", "rtl/rotation_term.sv", "rtl/soft_product.sv", "rtl/derotator.sv",
     "rtl/code_aided_derotator.sv", "rtl/error_detector.sv", "rtl/loop_filter.sv",
     "rtl/lock_detector.sv", "rtl/carrier_timing_recovery.sv",
     "tb/unit/carrier_timing_recovery_tb.sv",

@@ -42,8 +42,9 @@ module carrier_nco (
 
   // The recurrence takes a carry tree, since area mapping gives a ripple chain.
   prefix_adder #(
-    .WIDTH    (32),
-    .OPERANDS (2)
+    .WIDTH     (32),
+    .OPERANDS  (2),
+    .KEEP_TREE (1)
   ) u_phase_sum (
     .a   (phase),
     .b   (increment),

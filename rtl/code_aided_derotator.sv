@@ -192,6 +192,21 @@ module code_aided_derotator (
   assign w0_q = saturate(w0_q_sum);
   assign wd_i = saturate(wd_i_sum);
 
+  logic signed [19:0] carrier_next;
+  logic signed [19:0] timing_next;
+
+  soft_product u_carrier_product (
+    .symbol  (soft_delay[7]),
+    .value   (w0_q),
+    .product (carrier_next)
+  );
+
+  soft_product u_timing_product (
+    .symbol  (soft_delay[7]),
+    .value   (wd_i),
+    .product (timing_next)
+  );
+
   // D * ki for the carrier correction, in byte halves of ki
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,8 +217,8 @@ module code_aided_derotator (
       age_gain_high   <= '0;
     end else begin
       product_valid   <= valid_delay[7];
-      carrier_product <= soft_delay[7] * w0_q;
-      timing_product  <= soft_delay[7] * wd_i;
+      carrier_product <= carrier_next;
+      timing_product  <= timing_next;
       age_gain_low    <= age_delay[7] * integral_gain[7:0];
       age_gain_high   <= age_delay[7] * integral_gain[15:8];
     end

@@ -117,14 +117,16 @@ module llr_output (
   end
 
   // Entries reach the port only through the output register, so they are
-  // not reset
+  // not reset. An LLR that bypasses the storage is written too, into the
+  // free slot that the next store overwrites, so that the clock gate's
+  // enable does not wait for tready.
   for (genvar slot = 0; slot < STORAGE; slot++) begin : g_entry
     logic       entry_clk;
     logic [5:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (store & (write_slot == 4'(slot))),
+      .enable      (push & (write_slot == 4'(slot))),
       .test_enable (scan_enable),
       .gated_clk   (entry_clk)
     );

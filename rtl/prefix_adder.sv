@@ -3,8 +3,9 @@
 // ============================================================================
 
 module prefix_adder #(
-  parameter int WIDTH    = 32,
-  parameter int OPERANDS = 3
+  parameter int WIDTH     = 32,
+  parameter int OPERANDS  = 3,
+  parameter bit KEEP_TREE = 0
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -37,17 +38,36 @@ module prefix_adder #(
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
 
+    logic [WIDTH-1:0] level_generate;
+    logic [WIDTH-1:0] level_propagate;
+
     for (genvar position = 0; position < WIDTH; position++) begin : g_position
       if (position >= SPAN) begin : g_combine
-        assign generate_bits[level + 1][position]  = generate_bits[level][position] |
-                                                     (propagate_bits[level][position] &
-                                                      generate_bits[level][position - SPAN]);
-        assign propagate_bits[level + 1][position] = propagate_bits[level][position] &
-                                                     propagate_bits[level][position - SPAN];
+        assign level_generate[position]  = generate_bits[level][position] |
+                                           (propagate_bits[level][position] &
+                                            generate_bits[level][position - SPAN]);
+        assign level_propagate[position] = propagate_bits[level][position] &
+                                           propagate_bits[level][position - SPAN];
       end else begin : g_pass
-        assign generate_bits[level + 1][position]  = generate_bits[level][position];
-        assign propagate_bits[level + 1][position] = propagate_bits[level][position];
+        assign level_generate[position]  = generate_bits[level][position];
+        assign level_propagate[position] = propagate_bits[level][position];
       end
+    end
+
+    // Area mapping folds a tree back into a ripple chain wherever the
+    // block's longest cone leaves it slack in ABC's own model, so the
+    // recurrences keep each level as a net of its own
+    if (KEEP_TREE) begin : g_kept
+      (* keep *) logic [WIDTH-1:0] kept_generate;
+      (* keep *) logic [WIDTH-1:0] kept_propagate;
+
+      assign kept_generate              = level_generate;
+      assign kept_propagate             = level_propagate;
+      assign generate_bits[level + 1]  = kept_generate;
+      assign propagate_bits[level + 1] = kept_propagate;
+    end else begin : g_free
+      assign generate_bits[level + 1]  = level_generate;
+      assign propagate_bits[level + 1] = level_propagate;
     end
   end
 

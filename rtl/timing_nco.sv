@@ -70,8 +70,9 @@ module timing_nco (
 
   // Corrections accumulate with saturation while no symbol issues
   prefix_adder #(
-    .WIDTH    (33),
-    .OPERANDS (2)
+    .WIDTH     (33),
+    .OPERANDS  (2),
+    .KEEP_TREE (1)
   ) u_accumulate (
     .a   (33'(pending)),
     .b   (33'(correction)),
@@ -96,7 +97,8 @@ module timing_nco (
   assign sum_row = compress(frac_wide, frequency_wide, pending_wide);
 
   prefix_adder #(
-    .WIDTH (34)
+    .WIDTH     (34),
+    .KEEP_TREE (1)
   ) u_issue_adder (
     .a   ({2'b00, position[31:0]}),
     .b   (frequency_wide),
@@ -105,7 +107,8 @@ module timing_nco (
   );
 
   prefix_adder #(
-    .WIDTH (34)
+    .WIDTH     (34),
+    .KEEP_TREE (1)
   ) u_sum_adder (
     .a   (sum_row[33:0]),
     .b   (sum_row[67:34]),
@@ -114,7 +117,8 @@ module timing_nco (
   );
 
   prefix_adder #(
-    .WIDTH (34)
+    .WIDTH     (34),
+    .KEEP_TREE (1)
   ) u_max_adder (
     .a   (frac_wide),
     .b   (frequency_wide),
@@ -123,7 +127,8 @@ module timing_nco (
   );
 
   prefix_adder #(
-    .WIDTH (34)
+    .WIDTH     (34),
+    .KEEP_TREE (1)
   ) u_min_adder (
     .a   (frac_wide),
     .b   (frequency_wide),
