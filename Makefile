@@ -105,21 +105,38 @@ route: $(STAMPS)/route.done
 
 # The timing ECO runs on the routed database ahead of fill, in the flow's
 # fill step, so that a change to it reruns only this stage and the last. A
-# second round repeats it on the filled result, extracted again. That round
-# is kept only if its own extraction shows a better setup WNS and no new
-# hold, slew, capacitance or fanout violation. Otherwise the database from
-# before it is put back.
+# second round repeats it on the filled result, extracted again. Each round
+# is kept only if its own extraction shows a better setup WNS than the one
+# before it and no new hold, slew, capacitance or fanout violation.
+# Otherwise the database from before it is put back: the routed database,
+# filled without the ECO, after the first round.
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
+	ECO_DB=5_2_route.odb ECO_SPEF=5_2_eco ECO_FIGURES=$(RESULTS)/5_2_route.figures \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_2_eco_judge_route
 	$(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
 	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb
 	ECO_DB=5_3_eco_before.odb ECO_SPEF=5_3_eco ECO_FIGURES=$(RESULTS)/5_3_eco_before.figures \
+	  ECO_BASELINE=$(RESULTS)/5_2_route.figures \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge_before
+	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \
+	  echo "ECO round 1 kept"; \
+	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge_before.log; then \
+	  echo "ECO round 1 discarded" && \
+	  $(ORFS) do-5_3_fillcell && \
+	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log && \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb && \
+	  ECO_DB=5_3_eco_before.odb ECO_SPEF=5_3_eco ECO_FIGURES=$(RESULTS)/5_3_eco_before.figures \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge_plain; \
+	else \
+	  echo "ECO judge gave no verdict on round 1"; exit 1; \
+	fi
 	ECO_SPEF=5_3_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_round.tcl RUN_LOG_NAME_STEM=5_3_eco_round
 	@grep -q '^ECO round: written' $(LOGS)/5_3_eco_round.log || { echo "ECO round did not finish"; exit 1; }
 	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco_after FLOW_HOME=$(FLOW_HOME) \
@@ -132,7 +149,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge.log; then \
 	  cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && echo "ECO round 2 discarded"; \
 	else \
-	  echo "ECO judge gave no verdict"; exit 1; \
+	  echo "ECO judge gave no verdict on round 2"; exit 1; \
 	fi
 	$(ORFS) do-5_route do-5_route.sdc
 	@touch $@

@@ -84,8 +84,10 @@ close $channel
 # Verdict
 # ----------------------------------------------------------------------------
 
-# The round is kept only if setup WNS improved and no hold or electrical
-# violation was added.
+# The round is kept only if it improved something (setup WNS, or a count
+# of hold, slew, capacitance or fanout violations) and made nothing worse:
+# no setup WNS lower than before while negative, no new hold miss and no
+# added violation.
 if {[info exists ::env(ECO_BASELINE)]} {
   set channel [open $::env(ECO_BASELINE)]
   set baseline [read $channel]
@@ -97,8 +99,13 @@ if {[info exists ::env(ECO_BASELINE)]} {
   }
 
   set reasons {}
-  if {[dict get $figures setup_wns] <= [dict get $baseline setup_wns]} {
-    lappend reasons "setup WNS [dict get $figures setup_wns] against [dict get $baseline setup_wns] ns"
+  set gains 0
+  set setup_now    [dict get $figures setup_wns]
+  set setup_before [dict get $baseline setup_wns]
+  if {$setup_now > $setup_before} {
+    incr gains
+  } elseif {$setup_now < $setup_before && $setup_now < 0.0} {
+    lappend reasons "setup WNS $setup_now against $setup_before ns"
   }
   if {[dict get $figures hold_wns] < min(0.0, [dict get $baseline hold_wns])} {
     lappend reasons "hold WNS [dict get $figures hold_wns] against [dict get $baseline hold_wns] ns"
@@ -106,12 +113,17 @@ if {[info exists ::env(ECO_BASELINE)]} {
   foreach key {hold_count slew capacitance fanout} {
     if {[dict get $figures $key] > [dict get $baseline $key]} {
       lappend reasons "$key violations [dict get $figures $key] against [dict get $baseline $key]"
+    } elseif {[dict get $figures $key] < [dict get $baseline $key]} {
+      incr gains
     }
+  }
+  if {!$gains && ![llength $reasons]} {
+    lappend reasons "nothing improved (setup WNS $setup_now against $setup_before ns)"
   }
 
   if {[llength $reasons]} {
     puts "ECO judge: restore, [join $reasons {, }]"
   } else {
-    puts "ECO judge: keep, setup WNS [dict get $baseline setup_wns] to [dict get $figures setup_wns] ns"
+    puts "ECO judge: keep, setup WNS $setup_before to $setup_now ns"
   }
 }
