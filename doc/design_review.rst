@@ -303,7 +303,8 @@ named by their ``+test=`` plusarg.
        (run 8 trial D, global route: -0.500 ns, the worst endpoint).
      - medium
      - The correction is a register that holds the adjustment in its valid
-       cycle and zero otherwise, and the five adders are prefix adders.
+       cycle and zero otherwise, and the five adders are prefix adders
+       with kept trees (finding 32).
      - The front-end vector check (three spans), the bench.
    * - 29
      - The branch metrics summed ``y0``, ``w1`` and an ISI term in chained
@@ -332,6 +333,38 @@ named by their ``+test=`` plusarg.
        four carry-save levels into a prefix adder. A negative weight enters
        inverted with its one in a constant row.
      - The carrier and timing recovery vector check, the bench.
+   * - 32
+     - Prefix adders written in the RTL came out of synthesis as ripple
+       chains. The flow's area script maps every cone for area against the
+       block's longest cone, so the carrier phase sum was 36 gates deep
+       (run 9 trial E, global route: -0.566 ns) although the same adder
+       alone synthesized to 3.2 ns. The script takes no delay target, and
+       a required time given to it made placed stages slower (trials F and
+       G: -1.690 ns).
+     - medium
+     - ``prefix_adder`` has a ``KEEP_TREE`` parameter that keeps each level
+       of the tree as a net. It is set on the six NCO adders. On every
+       adder it cost 17% of synthesized area, so the others stay free.
+     - Trial H at global route (-0.344 ns, with both NCOs off the list);
+       the bench and the vector checks.
+   * - 33
+     - After trial H one register group was still negative at global
+       route: the code-aided ``timing_product`` (-0.344 ns), a signed
+       8 by 12 multiply behind the rotation term's saturation.
+     - medium
+     - The soft-symbol products are carry-save rows (``soft_product``), one
+       per bit of the soft symbol with the sign row inverted, into a kept
+       prefix adder.
+     - The carrier and timing recovery vector check, the bench; run 9.
+   * - 34
+     - The LLR FIFO's entry clock gates were enabled by ``store``, which
+       waits for ``m_axis_llr_tready``, so the gate enables were the worst
+       paths after the tree stage (trial H, -0.216 ns).
+     - low
+     - The gates are enabled by ``push``. An LLR that bypasses the storage
+       is also written into the free slot, which the next store overwrites
+       before any read.
+     - The LLR output unit bench (every output every cycle), the bench.
 
 2. Review of the carrier-loop change
 ====================================

@@ -1304,7 +1304,17 @@ wire delay at the median, 0.48 ns at the 90th percentile and 0.68 ns at
 most (placed database with ideal clocks against the sign-off paths), so a
 stage should stay under 5.5 ns, and under 5 ns where it drives a net that
 leaves its unit. The stage list comes from ``scripts/stage_paths.tcl`` and
-``scripts/stage_report.py`` on the placed database with ideal clocks.
+``scripts/stage_report.py`` on the placed database with ideal clocks, or
+with ``STAGE=grt`` on the global-routed database with propagated clocks.
+
+Synthesis maps the block with the flow's area script, which takes no
+delay target and maps every cone for area against the block's longest
+cone. An adder that is not on that cone comes out as a ripple chain even
+when the RTL writes a prefix tree. The recurrences that need a tree (the
+carrier phase and the timing NCO's position and pending sums) therefore
+keep each level of the tree as a net (``prefix_adder``, ``KEEP_TREE``).
+Keeping every adder's tree cost 17% of synthesized area, so the others
+are left to the mapper.
 
 12.2 Estimate correlation
 -------------------------
