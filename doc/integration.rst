@@ -40,8 +40,8 @@ delay arcs and clock tree paths stay nominal. The SPEF of each
 corner is extracted as the sign-off extracts it, with the kit's cut
 resistances and capacitance 12% up (slow) and 12% down (fast); run 6's
 views took the nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run in
-the manifest. The views and figures below come from run 6, the best routed database
-(section 7); no release has been made yet.
+the manifest. The views and figures below come from run 9, release 1.0
+(section 7).
 
 1.1 Abstract and timing model checks
 ------------------------------------
@@ -85,27 +85,21 @@ picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
-Three ports differ by more than the tolerance on run 6's views, as the
-following table gives. The chip must allow the difference at
-``s_axis_sample_tready`` when it times hold there, or time that port from
-the block's netlist and SPEF. The views are pessimistic at the two reset
-ports.
+One port differs by more than the tolerance on run 9's views, as the
+following table gives. The view is pessimistic there, and every other port
+agrees within 0.06 ns at both corners.
 
 ========================  ======================  ============  ============
 Port                      Item                    Slow corner   Fast corner
 ========================  ======================  ============  ============
-``s_axis_sample_tready``  hold, view optimistic   0.571 ns      0.250 ns
-``rst_core_n``            recovery, view          1.039 ns      0.366 ns
+``rst_core_n``            recovery, view          0.996 ns      0.372 ns
                           pessimistic
-``rst_axil_n``            recovery, view          0.102 ns      within
-                          pessimistic                           tolerance
 ========================  ======================  ============  ============
 
-The views have one clock-to-output arc per output, and at
-``s_axis_sample_tready`` it holds the long path (through the buffer's hold
-signal), which hold then takes as well. The resets are bounded by a
-maximum delay from their ports, which a recovery arc can only hold with
-the clock tree's delay folded in.
+The reset is bounded by a maximum delay from its port, which a recovery
+arc can only hold with the clock tree's delay folded in.
+``s_axis_sample_tready`` is driven by a flip-flop, so its one
+clock-to-output arc is exact for setup and hold.
 
 2. Abstract
 ===========
@@ -144,18 +138,22 @@ timed as synchronous. The block's own tree balances ``clk_axil`` to
 ``clk_core`` inside the block, so the two must arrive at the block's pins
 with the same latency. The insertion delay and skew of the block's tree,
 for balancing with the sibling channel, are given in the following table
-(run 6, on the flow's SPEF).
+(run 9, slow corner, on the sign-off's SPEF).
 
-=====================================  ================  ================
-Figure (own clock report, all sinks)   Slow corner       Fast corner
-=====================================  ================  ================
-``clk_core`` insertion, min to max     1.899 to 2.198    0.867 to 1.002
-                                       ns                ns
-``clk_core`` mean insertion            2.082 ns          0.956 ns
-``clk_axil`` mean insertion            2.108 ns          0.956 ns
-skew over all 5,448 sinks              0.299 ns          0.134 ns
-limit (specification)                  2.7 ns, 0.6 ns    (slow only)
-=====================================  ================  ================
+=====================================  ================
+Figure (own clock report, all sinks)   Slow corner
+=====================================  ================
+``clk_core`` insertion, min to max     1.802 to 2.182
+                                       ns
+``clk_core`` mean insertion            2.039 ns
+``clk_axil`` mean insertion            2.019 ns
+skew over all 5,630 sinks              0.380 ns
+limit (specification)                  2.7 ns, 0.6 ns
+=====================================  ================
+
+The Liberty views carry the mean insertion of their own corner (fast:
+0.902 ns for ``clk_core`` and 0.881 ns for ``clk_axil``, from the Liberty
+check).
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
@@ -193,20 +191,19 @@ ports in place of the synchronizers and disables the SRAM macros.
 ========
 
 The block's figures for the chip's power plan are given in the following
-table (run 6). The static IR drop limit of the specification is 2% per
+table (run 9). The static IR drop limit of the specification is 2% per
 rail, and the chip's own drop to the straps comes on top of the block's.
 The block's drop was computed with ideal supplies on every TopMetal1
-strap, and it uses 0.149% of a 2% budget, about a fourteenth, which leaves
-1.85% to the chip's grid down to the straps if the chip holds the sum to
-2%.
+strap, and it uses 0.127% of a 2% budget, which leaves about 1.87% to the
+chip's grid down to the straps if the chip holds the sum to 2%.
 
 ======================================  ====================================
 Figure                                  Value
 ======================================  ====================================
-static IR drop, worst rail              0.149% (1.78 mV of 1.2 V), against
+static IR drop, worst rail              0.127% (1.5 mV of 1.2 V), against
                                         the block's limit of 2%
-power at the workload (typical)         127.6 mW, of which the clock tree
-                                        41.9 mW and the SRAMs 22.1 mW
+power at the workload (typical)         132.5 mW, of which the clock tree
+                                        43.7 mW and the SRAMs 22.0 mW
 leakage (typical)                       0.015 mW
 ======================================  ====================================
 
@@ -233,12 +230,16 @@ corner with the workload's activity, and the macros' share of it rests on
 their Liberty power tables. The Liberty views of the block are abstracts
 written by OpenSTA's timing model writer; how far they agree with the
 routed block at its ports is the subject of the check in section 1.1 and
-of run 6's record.
+of run 9's record.
 
 7. Release
 ==========
 
-Release 1.0 will be built from the commit named in the README's run
-table, by ``make signoff`` in a clean checkout. None has been made; run 6
-is the best routed database. The views name that commit
-and run in their manifest.
+Release 1.0 is commit c467aad (run 9). Its databases and views were
+built by ``make signoff`` in a clean checkout of 1dbabdd with
+``ROUTE_GATE_WNS=-0.7``, and its sign-off was run at 9cf0a46, which
+changes only the pending list. The block is not signed off: setup misses
+by 0.366 ns at the slow corner on four endpoints inside the block (the
+carrier NCO's ``increment`` register), and ``signoff run --release`` gave
+SIGNOFF FAIL on that item alone. The views name the run in their
+manifest.

@@ -31,6 +31,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-24  run 6, best database  GDS, sign-off   -0.180    -1.37     0.061      0         0         974,126
 2026-12-24  run 7, two ECO rounds  GDS, sign-off   -0.638    -2.78     0.063      0         0         987,587
 2026-12-24  run 8, trials to GRT   global route    -0.507    -45.6     0.05       0         not run   not read
+2026-12-24  run 9, release 1.0    GDS, sign-off   -0.366    -1.01     0.037      0         0         1,021,837
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -40,8 +41,10 @@ ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
 
-Run 6's database, built from commit 43fa116, is the best routed database;
-run 7 came out worse. No release has been made, since the head's ``make
-signoff`` no longer rebuilds it. Its views with derated check arcs
-were written from that database by the scripts of the later views recipe
-(``flow/scripts/timing_model.tcl``, ``scripts/liberty_merge.py``).
+Run 9 is release 1.0 (commit c467aad; databases from one ``make signoff``
+in a clean clone of 1dbabdd with ``ROUTE_GATE_WNS=-0.7``, sign-off at
+9cf0a46). Its verdicts were SIGNOFF OPEN with setup open, and SIGNOFF FAIL
+for ``--release``. Run 6 (commit 43fa116) missed setup by less, -0.180 ns,
+but also missed a macro pin's load limit. Run 9a, a test of the flow's
+later stages on 1674ce6 with nets renamed by hand in its routed database,
+is described in run 9's record and is not a run of this table.

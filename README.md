@@ -9,12 +9,12 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-![Routed layout, run 6](runs/img/run6_closure.png)
+![Routed layout, run 9](runs/img/run9_release.png)
 
-The routed block (run 6): six SRAM macros, the traceback banks on the south
-edge and the two delay rows in the northeast, opened by a passage and an
-east opening, with the logic band between them. The core is 1,782.24 x
-1,273.86 um at a starting utilization of 54%.
+The routed block (run 9, release 1.0): six SRAM macros, the traceback
+banks on the south edge and the two delay rows in the northeast, with the
+logic band between them. The core is 1,782.24 x 1,273.86 um; the placed
+cells fill 67% of it.
 
 ## Targets and results
 
@@ -23,69 +23,59 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-No release has been made. The best routed database is run 6's, built by
-one `make signoff` in a clean clone of commit 43fa116
-(runs/2026-12-24-run6-closure.rst), which reached SIGNOFF OPEN with setup
-and one macro pin's load open. `signoff run signoff/swordfish_demod.toml
---release` on it gave SIGNOFF FAIL (28 passed; slack and electrical
-failed, since a release allows nothing open). The head's `make signoff`
-no longer rebuilds that database, so it is not called a release. Run 7
-(runs/2026-12-24-run7-release.rst, commit be5ca7a) came out worse, at
--0.638 ns with two clock buffers over the fanout limit. Release 1.0 will
-be the commit whose own clean `make signoff` produced every figure here.
-All figures below are run 6's.
+Release 1.0 is commit c467aad, built as run 9
+(runs/2026-12-24-run9-release.rst). Its databases came from one `make
+signoff NUM_CORES=8` in a clean clone of commit 1dbabdd, resumed with
+`ROUTE_GATE_WNS=-0.7` after the global-route gate (0 ns) stopped it at
+-0.667 ns. The sign-off and own checks were run by `make signoff` again
+after the clone was advanced to commit 9cf0a46 (pending list only), and
+c467aad adds only the sign-off's figure record. No stage input of the
+flow differs between the three commits. The sign-off step gave SIGNOFF
+OPEN (28 passed, setup open on its pending row). `signoff run
+signoff/swordfish_demod.toml --release` gave SIGNOFF FAIL
+(29 passed, slack failed, since a release allows nothing open).
+The block is not signed off: setup misses by 0.366 ns on four endpoints.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 133 Msym/s | 133.01 Msym/s | run 6 (43fa116) |
-| Carrier-loop latency, RTL | at most 16 cycles | 14 cycles | run 6 (43fa116) |
-| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 14 cycles, every verdict as on RTL | run 6 netlist (43fa116) |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -0.180 ns, 12 endpoints | run 6 (43fa116) |
-| Add-compare-select recursion, slow and fast | positive, no exception | +1.201 ns and +4.860 ns | run 6 (43fa116) |
-| Hold slack, fast corner | at least 0 | 0.061 ns | run 6 (43fa116) |
-| Clock insertion delay (own) | at most 2.7 ns | 2.198 ns | run 6 (43fa116) |
-| Clock skew, all sinks (own) | at most 0.6 ns | 0.299 ns | run 6 (43fa116) |
-| `clk_axil` balance (own) | within 0.3 ns | 0.026 ns | run 6 (43fa116) |
-| Slew, capacitance, fanout | Liberty's limits | 1 macro output pin 0.58 fF over (64.58 of 64 fF) | run 6 (43fa116) |
-| Static IR drop | at most 2% per rail | 0.149% | run 6 (43fa116) |
-| Power, workload | | 127.62 mW (clock tree 41.87 mW) | run 6 (43fa116) |
-| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 6 (43fa116) |
-| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 6 (43fa116) |
-| DRC and LVS | clean | pass (KLayout DRC, main and extra rules; LVS) | run 6 (43fa116) |
-| Equivalence, RTL, gate simulation | pass | pass | run 6 (43fa116) |
-| Scan shift, 8 chains (own) | every chain | 8 passed | run 6 (43fa116) |
-| Reset four-state check (own) | no unknown output | 19 passed | run 6 (43fa116) |
-| Coverage, lines and branches | 90% | 99.02% and 96.0% | run 6 (43fa116) |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | run 6 (43fa116) |
+| Throughput | 133 Msym/s | 133.01 Msym/s | run 9 (c467aad) |
+| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles (tentative; code-aided 14 by the plan's count) | run 9 (c467aad) |
+| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | run 9 (c467aad) |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -0.366 ns, 4 endpoints | run 9 (c467aad) |
+| Add-compare-select recursion, slow and fast | positive, no exception | +1.125 ns and +4.845 ns | run 9 (c467aad) |
+| Hold slack, fast corner | at least 0 | 0.037 ns | run 9 (c467aad) |
+| Clock insertion delay (own) | at most 2.7 ns | 2.182 ns | run 9 (c467aad) |
+| Clock skew, all sinks (own) | at most 0.6 ns | 0.380 ns | run 9 (c467aad) |
+| `clk_axil` balance (own) | within 0.3 ns | 0.019 ns | run 9 (c467aad) |
+| Slew, capacitance, fanout | Liberty's limits | pass | run 9 (c467aad) |
+| Static IR drop | at most 2% per rail | 0.127% | run 9 (c467aad) |
+| Power, workload | | 132.51 mW (clock tree 43.70 mW) | run 9 (c467aad) |
+| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 9 (c467aad) |
+| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 9 (c467aad) |
+| DRC and LVS | clean | pass (KLayout DRC; LVS) | run 9 (c467aad) |
+| Equivalence, RTL, gate simulation | pass | pass | run 9 (c467aad) |
+| Scan shift, 8 chains (own) | every chain | 8 passed | run 9 (c467aad) |
+| Reset four-state check (own) | no unknown output | 19 passed | run 9 (c467aad) |
+| Coverage, lines and branches | 90% | 99.05% and 96.47% | run 9 (c467aad) |
+| Mutants, all and control | 85% and 70% | 26 of 30 and 19 of 20 | run 9 (c467aad) |
 
-The design is not signed off. Closed: function, throughput, loop latency
-on RTL and netlist, the recursion at both corners, hold, the clock tree
-limits, IR drop, routing, DRC and LVS. Open: setup at the slow corner
-(-0.180 ns on 12 endpoints), one SRAM output pin 0.58 fF over its load
-limit, and the Liberty views' agreement with the block at a few ports.
-Each open item stands in signoff/pending with its figure and is described
-in the run records.
-
-Since run 6 the head has changed in ways that no full run has measured
-yet (runs/2026-12-24-run8-stage-budget.rst). The carrier NCO adds a local
-increment register, so the tentative carrier loop takes 15 cycles and the
-code-aided loop 14 (bench on RTL at commit cdc41e6: `phase_step` 15, limit
-16). The loop filters select their shifts a stage earlier and take their
-own copies of the mode register, `s_axis_sample_tready` comes from a
-flip-flop, and the flow estimates with layer values fitted to the sign-off
-extraction, repairs setup with 0.4 ns in hand, buffers nets over 250 um
-and every SRAM read-data pin, and starts detailed routing only at a
-global-route setup slack of 0 or better. Run 8 took these changes to
-global route only (setup -0.507 ns after repair, so the gate held detailed
-routing back); the table above and the pending list stay run 6's and
-run 7's until a full run replaces them. The targets table's carrier-loop
-figures (14 cycles) are run 6's RTL and netlist.
+Closed: function, throughput, loop latency, hold, the electrical limits,
+IR drop, routing, DRC and LVS. Open: setup at the slow corner (-0.366 ns,
+every failing path from the front end's `symbol_valid` to the carrier
+NCO's `increment` register, through its gating select and a plain 32-bit
+add; design review, section 2, finding 9), and the Liberty views'
+agreement with the block at the reset ports. Each open item stands in
+signoff/pending with its figure. Run 6 (commit 43fa116) missed setup by
+less (-0.180 ns) but also missed a macro pin's load limit and had a
+Liberty view 0.571 ns optimistic for hold at `s_axis_sample_tready`.
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
 changes need a reason from a report, a review or a failing test; those of
 commit d213cd2 rest on run 5's timing and a failing full-rate run at span
-3 (design review, findings 15, 16 and 19).
+3 (design review, findings 15, 16 and 19), and those of release 1.0 on the
+stage reports and timing of runs 6 to 9 (design review, findings 24 to
+34).
 
 ## Tools
 
