@@ -478,9 +478,12 @@ findings are given in the following table.
        against 3.49 ns, so the cycle spent in the loop has no logic-depth
        gain to show until a placed run. Plan 4.2 states a carry tree only
        for the recurrence, and 12.1 limits a stage that starts on a net from
-       another unit.
+       another unit. Run 9 confirmed it: its only setup misses are the four
+       paths from ``symbol_valid`` to ``increment`` (-0.366 ns at
+       sign-off). The fix, a kept-tree sum of frequency and correction with
+       the ``symbol_valid`` select after it, was not run.
      - risk
-     - none (no flow run on this change)
+     - run 9 (open on the pending list)
    * - 10
      - ``prefix_adder`` is used with ``c`` tied to zero but keeps its
        carry-save layer, so the recurrence passes ``a ^ b`` and
