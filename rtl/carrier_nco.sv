@@ -21,22 +21,34 @@ module carrier_nco (
   // Phase accumulator
   // --------------------------------------------------------------------------
 
-  logic [31:0] phase_step;
   logic [31:0] phase_adjust;
+  logic [31:0] stepped_adjust;
   logic [31:0] increment;
   logic [31:0] phase_next;
 
-  assign phase_step   = symbol_valid ? frequency : 32'd0;
   assign phase_adjust = adjust_valid ? adjust : 32'd0;
 
   // The step and the correction are summed a cycle ahead into a local
   // register, so that the one-cycle recurrence starts and ends beside the
   // accumulator. This delays theta by one cycle against the loop filter.
+  // symbol_valid arrives late from the front end, so both sums are formed
+  // and symbol_valid only selects between them ahead of the register.
+  prefix_adder #(
+    .WIDTH     (32),
+    .OPERANDS  (2),
+    .KEEP_TREE (1)
+  ) u_step_sum (
+    .a   (frequency),
+    .b   (phase_adjust),
+    .c   (32'd0),
+    .sum (stepped_adjust)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= '0;
     end else begin
-      increment <= phase_step + phase_adjust;
+      increment <= symbol_valid ? stepped_adjust : phase_adjust;
     end
   end
 
