@@ -412,9 +412,12 @@ findings are given in the following table.
        cases. Only the unit vectors caught it (370,665 mismatches), and they
        are not run by make or CI and do not fail by exit status (finding 1).
        The directed mode-switch vectors use equal gain sets and zero shifts
-       in both modes, so they cannot catch it either.
+       in both modes, so they cannot catch it either. Closed after this
+       review for CI: ``make unit-vectors`` runs every unit bench against
+       its model, and ``make ci`` runs it. The top-level testbench still
+       does not catch this mutant.
      - risk
-     - unit vectors only
+     - unit vectors (``make unit-vectors``, in CI)
    * - 4
      - The code-aided phase stays consistent. A correction taken at the end
        of cycle ``c`` reaches ``theta`` and ``f_theta`` together in cycle

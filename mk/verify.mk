@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
 
-.PHONY: bench cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff ci
+.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -15,6 +15,15 @@ cases:
 
 bench:
 	scripts/run_bench.sh
+
+# Unit benches against the unit models, every output in every cycle
+unit-vectors:
+	tb/unit/run_delay_line.sh
+	tb/unit/run_llr_output.sh
+	tb/unit/run_register_bank.sh
+	python3 model/vectors_carrier_timing_recovery.py
+	python3 model/vectors_detector.py
+	python3 model/vectors_front_end.py
 
 # ----------------------------------------------------------------------------
 # Placement checks
@@ -70,4 +79,4 @@ signoff: views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-rtl signoff-early check-placed check-floorplan check-floorplan-bad
+ci: unit-vectors signoff-rtl signoff-early check-placed check-floorplan check-floorplan-bad

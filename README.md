@@ -111,8 +111,9 @@ check-abstract-bad check-liberty-bad`).
 make ci
 ```
 
-runs what CI runs: the sign-off command's lock, design, bench, coverage
-and mutant checks, the flow through placement, the early sign-off run on
+runs what CI runs: the unit benches against the unit models (`make
+unit-vectors`, every output in every cycle), the sign-off command's lock,
+design, bench, coverage and mutant checks, the flow through placement, the early sign-off run on
 the placed database, and the placement and floorplan checks. `make
 signoff` builds everything to the hand-off views (`make views`, into
 build/views/), runs the whole sign-off with `--record` (which writes
