@@ -414,8 +414,10 @@ findings are given in the following table.
        The directed mode-switch vectors use equal gain sets and zero shifts
        in both modes, so they cannot catch it either. Closed after this
        review for CI: ``make unit-vectors`` runs every unit bench against
-       its model, and ``make ci`` runs it. The top-level testbench still
-       does not catch this mutant.
+       its model, and ``make ci`` runs it. With the mutant applied by hand
+       to a copy of the RTL, the carrier and timing recovery bench exits 1
+       with 375,107 mismatches. The top-level testbench still does not
+       catch it.
      - risk
      - unit vectors (``make unit-vectors``, in CI)
    * - 4
