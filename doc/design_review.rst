@@ -468,9 +468,17 @@ findings are given in the following table.
        zero shifts) are not the register reset values of the interface
        (0x0008_4000, 0x0010_2000, 0x0002_8000, 0x0001_2000, ``TIMING_SHIFTS``
        0x0000_0002), so the damping stated there does not describe the
-       block as reset.
+       block as reset. After this review ``make_cases.py --acquisition``
+       was run on the model at fade11e (15 cycles, register reset values,
+       8 dB, 1e-4 cycles a symbol, ten random phases and delays in each
+       mode). Every run held both lock bits to its end. The worst
+       acquisition was 151 symbols tentative, 1,636 code-aided (seed 4,
+       phase -149.9 degrees) and 232 with the switch, against the limit of
+       2,000, with a BER of 0.00096, 0.00156 and 0.00236 after it. Starts at
+       the detectors' unstable points and the spread of ``f_c`` were not
+       repeated.
      - risk
-     - ``make_cases.py --acquisition`` (not run in this review)
+     - ``make_cases.py --acquisition`` (model only, not in CI)
    * - 9
      - The adder ahead of ``increment`` is a plain ``+``, which area mapping
        builds as a chain, and it starts at ``symbol_valid`` from the front
