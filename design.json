@@ -90,7 +90,9 @@
       "+test=flush",
       "+test=reset_core",
       "+test=reset_axil +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=clock_offset",
+      "+test=soft_magnitude"
     ]
   },
   "spec": "doc/plan.rst",

@@ -189,6 +189,11 @@ def decision_directed(magnitude=96, zero_every=0):
     return policy
 
 
+def graded_soft(index, llr):
+    """Soft symbols that follow the LLR in magnitude, 127 for an LLR of 31."""
+    return max(-127, min(127, (254 * llr + 31) // 62))
+
+
 def fixed_soft(values):
     def policy(index, llr):
         return values[index] if index < len(values) else 0
@@ -447,7 +452,8 @@ DELAY = 0.5
 EBN0 = 10.0
 
 
-def signal(symbols, seed, delay=DELAY, phase=PHASE, frequency=0.0, ebn0=EBN0, step=None):
+def signal(symbols, seed, delay=DELAY, phase=PHASE, frequency=0.0, ebn0=EBN0, step=None,
+           clock_offset=0.0):
     """Sample beats of random data. step = (symbol, degrees) adds a phase step."""
     rng = np.random.default_rng(seed)
     bits = rng.integers(0, 2, symbols)
@@ -456,7 +462,7 @@ def signal(symbols, seed, delay=DELAY, phase=PHASE, frequency=0.0, ebn0=EBN0, st
 
     def samples(carrier_phase):
         return gmsk.modulate(modulated, delay=delay, carrier_phase=np.radians(carrier_phase),
-                             frequency=frequency, ebn0_db=ebn0,
+                             frequency=frequency, clock_offset=clock_offset, ebn0_db=ebn0,
                              rng=np.random.default_rng(noise_seed))
 
     in_phase, quadrature = samples(phase)
@@ -528,6 +534,12 @@ def soft_with_zeros(ranges, magnitude=96):
     return policy
 
 
+def random_pattern(case, seed, share):
+    """A valid pattern that is low in a random share of the cycles."""
+    gaps = np.random.default_rng(seed).random(case.cycles) < share
+    return lambda c: 0 if gaps[c] else 1
+
+
 def first_ready(result, start=0):
     for cycle in range(start, len(result.expected)):
         if result.expected[cycle] >> 7 & 1:
@@ -572,6 +584,61 @@ def phase_step(code_aided):
     case.samples(START)
     case.flags |= FLAG_FULL_RATE
     return case
+
+
+# A symbol rate 1e-4 above half the sample rate needs fewer than two samples
+# a symbol, so f_t settles negative. The input then has random gaps, so that
+# the NCO steps between issues while f_t is negative. A gap in every fourth
+# cycle would find the pending corrections zero nearly every time.
+CLOCK_OFFSET = 1e-4
+GAPS_FROM = 1000
+
+
+def clock_offset():
+    case = Case("clock_offset", 3000, round_trip=150)
+    case.beats = signal(3000, seed=21, clock_offset=CLOCK_OFFSET)
+    configure(case, START, ENABLE)
+    case.samples(START, GAPS_FROM)
+    case.samples(GAPS_FROM, pattern=random_pattern(case, 21, 0.25))
+    for cycle in (900, 1900, 2850):
+        status_reads(case, cycle)
+    case.verify = verify_clock_offset
+    return case
+
+
+def verify_clock_offset(case, result, monitor):
+    steps = [c for c in monitor.negative_steps if c >= GAPS_FROM]
+    check(len(steps) >= 50, "%s: %d steps between issues with f_t and the pending corrections "
+          "negative" % (case.name, len(steps)))
+    # TIMING_FREQUENCY is the last of each group of status reads
+    frequencies = [signed(value, 32) for value in result.reads[6::7]]
+    check(all(value < 0 for value in frequencies), "%s: TIMING_FREQUENCY reads %s" % (
+        case.name, ", ".join("%d" % value for value in frequencies)))
+    return "  f_t %s, %d negative steps between issues" % (
+        ", ".join("%d" % value for value in frequencies), len(steps))
+
+
+def soft_magnitude():
+    case = Case("soft_magnitude", 3000, round_trip=150)
+    case.beats = signal(3000, seed=22)
+    configure(case, START, ENABLE | CODE_AIDED)
+    case.samples(START)
+    case.soft_policy = graded_soft
+    for cycle in range(800, 2900, 300):
+        case.read(cycle, CARRIER_FREQUENCY)
+    status_reads(case, 2900)
+    case.verify = verify_soft_magnitude
+    return case
+
+
+def verify_soft_magnitude(case, result, monitor):
+    # Every row of the soft-symbol products must see both values of its bit
+    paired = [result.soft[number] & 0xFF for _, number, _ in monitor.pairs]
+    for bit in range(8):
+        ones = sum(value >> bit & 1 for value in paired)
+        check(0 < ones < len(paired), "%s: bit %d of the paired soft symbols is constant" % (
+            case.name, bit))
+    return "  %d soft magnitudes" % len(set(abs(signed(value, 8)) for value in paired))
 
 
 LONG_STALL = (4900, 1000)
@@ -951,7 +1018,8 @@ class Monitor:
     pair sent to the code-aided derotator carries the entry of the LLR that
     its soft symbol answers. test_mode may change only under both resets,
     and no symbol or pair may move in test mode, where the macros are
-    disabled and the model leaves them out.
+    disabled and the model leaves them out. It also notes the timing NCO
+    steps formed between issues from negative values.
     """
 
     def __init__(self, case):
@@ -985,6 +1053,10 @@ class Monitor:
         self.flushes = []
         self.since_restart = 0
         self.busy = 0
+
+        # Timing NCO steps formed between issues, for the next issue
+        self.negative_steps = []
+        self.negative_step = None
 
     def fail(self, cycle, message):
         raise SystemExit("make_cases: %s, cycle %d: %s" % (self.name, cycle, message))
@@ -1079,6 +1151,15 @@ class Monitor:
                 self.fail(cycle, "soft symbol %d of entry %d is paired with entry %d" % (
                     number, entry, line["pair_index"]))
             self.pairs.append((cycle, number, entry))
+
+        # A step formed without an issue from a negative f_t and negative
+        # pending corrections, and taken by an issue in the next cycle
+        nco = model.front_end
+        issue = nco._issue(detector["flush_busy"])
+        if issue and self.negative_step is not None:
+            self.negative_steps.append(self.negative_step)
+        negative = nco.frequency < 0 and nco.pending < 0
+        self.negative_step = cycle if nco.running and not issue and negative else None
 
         self.enabled.append(running)
         self.mode.append(line["code_aided_mode"])
@@ -1368,6 +1449,8 @@ RUNS = {
     "reset_core": reset_core,
     "reset_axil": reset_axil,
     "registers": registers,
+    "clock_offset": clock_offset,
+    "soft_magnitude": soft_magnitude,
     "full_rate_span3": lambda: full_rate(3),
     "full_rate_span5": lambda: full_rate(5),
 }
