@@ -109,7 +109,10 @@ route: $(STAMPS)/route.done
 # is kept only if its own extraction shows a better setup WNS than the one
 # before it and no new hold, slew, capacitance or fanout violation.
 # Otherwise the database from before it is put back: the routed database,
-# filled without the ECO, after the first round.
+# filled without the ECO, after the first round. A second round that stops
+# with a tool error is discarded the same way, since the first round's
+# database has been judged already (run 10 stopped in its second design
+# repair with RSZ-0074 on a new hold buffer's net).
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
@@ -137,19 +140,23 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	else \
 	  echo "ECO judge gave no verdict on round 1"; exit 1; \
 	fi
-	ECO_SPEF=5_3_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_round.tcl RUN_LOG_NAME_STEM=5_3_eco_round
-	@grep -q '^ECO round: written' $(LOGS)/5_3_eco_round.log || { echo "ECO round did not finish"; exit 1; }
-	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco_after FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_judge_extract.log
-	ECO_DB=5_3_fillcell.odb ECO_SPEF=5_3_eco_after ECO_FIGURES=$(RESULTS)/5_3_eco_after.figures \
-	  ECO_BASELINE=$(RESULTS)/5_3_eco_before.figures \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge
-	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge.log; then \
-	  echo "ECO round 2 kept"; \
-	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge.log; then \
-	  cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && echo "ECO round 2 discarded"; \
+	-ECO_SPEF=5_3_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_round.tcl RUN_LOG_NAME_STEM=5_3_eco_round
+	@if ! grep -q '^ECO round: written' $(LOGS)/5_3_eco_round.log; then \
+	  cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && \
+	  echo "ECO round 2 stopped before writing its result (5_3_eco_round.log), discarded"; \
 	else \
-	  echo "ECO judge gave no verdict on round 2"; exit 1; \
+	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco_after FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_judge_extract.log && \
+	  ECO_DB=5_3_fillcell.odb ECO_SPEF=5_3_eco_after ECO_FIGURES=$(RESULTS)/5_3_eco_after.figures \
+	    ECO_BASELINE=$(RESULTS)/5_3_eco_before.figures \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge || exit 1; \
+	  if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge.log; then \
+	    echo "ECO round 2 kept"; \
+	  elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge.log; then \
+	    cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && echo "ECO round 2 discarded"; \
+	  else \
+	    echo "ECO judge gave no verdict on round 2"; exit 1; \
+	  fi; \
 	fi
 	$(ORFS) do-5_route do-5_route.sdc
 	@touch $@
