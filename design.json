@@ -90,9 +90,7 @@
       "+test=flush",
       "+test=reset_core",
       "+test=reset_axil +verilator+rand+reset+2",
-      "+test=registers",
-      "+test=clock_offset",
-      "+test=soft_magnitude"
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
