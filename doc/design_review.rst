@@ -493,10 +493,14 @@ findings are given in the following table.
        for the recurrence, and 12.1 limits a stage that starts on a net from
        another unit. Run 9 confirmed it: its only setup misses are the four
        paths from ``symbol_valid`` to ``increment`` (-0.366 ns at
-       sign-off). The fix, a kept-tree sum of frequency and correction with
-       the ``symbol_valid`` select after it, was not run.
-     - risk
-     - run 9 (open on the pending list)
+       sign-off). Closed after this review (f79716a): a kept-tree adder
+       sums frequency and correction, and ``symbol_valid`` selects between
+       that sum and the correction alone ahead of the register. Bit
+       exactness is unchanged (unit vectors, bench). In run 10 the setup
+       WNS at global route was +0.089 ns and every sign-off slack item
+       passed.
+     - note
+     - run 10, unit vectors, bench
    * - 10
      - ``prefix_adder`` is used with ``c`` tied to zero but keeps its
        carry-save layer, so the recurrence passes ``a ^ b`` and
