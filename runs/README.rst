@@ -24,14 +24,15 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 2026-12-23  none                   placement       -0.35     -4.96     not read   not read  not run  850,770
 2026-12-23  first pass             global route    -0.392    -28.5     -0.011     0         not run  956,887
-2026-12-23  run 2, first GDS       GDS, sign-off   -0.803    -41.6     -0.079     0         0         963,930
-2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0         960,763
-2026-12-24  run 4, clock balance   GDS, sign-off   -0.832    -43.2     -0.022     0         0         966,415
-2026-12-24  run 5, make signoff    GDS, sign-off   -1.514    -89.2     0.048      0         0         982,362
-2026-12-24  run 6, best database  GDS, sign-off   -0.180    -1.37     0.061      0         0         974,126
-2026-12-24  run 7, two ECO rounds  GDS, sign-off   -0.638    -2.78     0.063      0         0         987,587
-2026-12-24  run 8, trials to GRT   global route    -0.507    -45.6     0.05       0         not run   not read
-2026-12-24  run 9, release 1.0    GDS, sign-off   -0.366    -1.01     0.037      0         0         1,021,837
+2026-12-23  run 2, first GDS       GDS, sign-off   -0.803    -41.6     -0.079     0         0        963,930
+2026-12-23  run 3, frozen RTL      GDS, sign-off   -1.522    -88.6     -0.007     0         0        960,763
+2026-12-24  run 4, clock balance   GDS, sign-off   -0.832    -43.2     -0.022     0         0        966,415
+2026-12-24  run 5, make signoff    GDS, sign-off   -1.514    -89.2     0.048      0         0        982,362
+2026-12-24  run 6, best database   GDS, sign-off   -0.180    -1.37     0.061      0         0        974,126
+2026-12-24  run 7, two ECO rounds  GDS, sign-off   -0.638    -2.78     0.063      0         0        987,587
+2026-12-24  run 8, trials to GRT   global route    -0.507    -45.6     0.05       0         not run  not read
+2026-12-24  run 9, release 1.0     GDS, sign-off   -0.366    -1.01     0.037      0         0        1,021,837
+2026-12-25  run 10, release 1.1    GDS, sign-off   +0.263    0         0.044      0         0        1,032,279
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -40,6 +41,12 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 10 is release 1.1 (databases from ``make views`` in a clean clone of
+f79716a, with the ECO stage rerun at ce98ecd; sign-off at 46dbb37). Its
+sign-off gave SIGNOFF PASS, the first of these runs to meet every item of
+the sign-off command; the project's Liberty check still fails (run 10's
+record, section 6).
 
 Run 9 is release 1.0 (commit c467aad; databases from one ``make signoff``
 in a clean clone of 1dbabdd with ``ROUTE_GATE_WNS=-0.7``, sign-off at
