@@ -40,7 +40,7 @@ delay arcs and clock tree paths stay nominal. The SPEF of each
 corner is extracted as the sign-off extracts it, with the kit's cut
 resistances and capacitance 12% up (slow) and 12% down (fast); run 6's
 views took the nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run in
-the manifest. The views and figures below come from run 9, release 1.0
+the manifest. The views and figures below come from run 10, release 1.1
 (section 7).
 
 1.1 Abstract and timing model checks
@@ -85,19 +85,32 @@ picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
-One port differs by more than the tolerance on run 9's views, as the
-following table gives. The view is pessimistic there, and every other port
-agrees within 0.06 ns at both corners.
+On run 10's views the check fails on 21 of 178 ports at the slow corner
+and 2 at the fast corner, as the following table gives.
 
-========================  ======================  ============  ============
-Port                      Item                    Slow corner   Fast corner
-========================  ======================  ============  ============
-``rst_core_n``            recovery, view          0.996 ns      0.372 ns
-                          pessimistic
-========================  ======================  ============  ============
+==========================  ======================  ============  ============
+Port                        Item                    Slow corner   Fast corner
+==========================  ======================  ============  ============
+``rst_core_n``              recovery, view          1.000 ns      0.324 ns
+                            pessimistic
+``rst_axil_n``              recovery, view          0.598 ns      0.313 ns
+                            optimistic
+19 ``clk_core`` ports       setup pessimistic,      0.100 to      within
+(LLR, ``tready``, scan,     hold optimistic by up   0.102 ns      0.044 ns
+``s_axis_soft_tdata[2]``)   to 0.093 ns
+==========================  ======================  ============  ============
 
-The reset is bounded by a maximum delay from its port, which a recovery
-arc can only hold with the clock tree's delay folded in.
+The resets are bounded by a maximum delay from their ports, which a
+recovery arc can only hold with the clock tree's delay folded in. Their
+slack in the block is 6.3 ns or more at the slow corner, so the optimistic
+``rst_axil_n`` arc hides no miss at a chip's top. At the slow corner every
+``clk_core`` port is 0.03 to 0.10 ns off in the same direction, which
+follows the view's ``clk_core`` insertion of 1.909 ns against a mean
+arrival of 1.995 ns at the block's registers. In run 9 the same ports
+agreed within 0.06 ns. A chip that times the LLR, ``tready`` and scan
+outputs against these views should allow 0.1 ns of hold margin at the slow
+corner. At the fast corner, where hold binds, every port other than the
+resets agrees within 0.044 ns.
 ``s_axis_sample_tready`` is driven by a flip-flop, so its one
 clock-to-output arc is exact for setup and hold.
 
@@ -138,21 +151,21 @@ timed as synchronous. The block's own tree balances ``clk_axil`` to
 ``clk_core`` inside the block, so the two must arrive at the block's pins
 with the same latency. The insertion delay and skew of the block's tree,
 for balancing with the sibling channel, are given in the following table
-(run 9, slow corner, on the sign-off's SPEF).
+(run 10, slow corner, on the sign-off's SPEF).
 
 =====================================  ================
 Figure (own clock report, all sinks)   Slow corner
 =====================================  ================
-``clk_core`` insertion, min to max     1.802 to 2.182
+``clk_core`` insertion, min to max     1.805 to 2.205
                                        ns
-``clk_core`` mean insertion            2.039 ns
-``clk_axil`` mean insertion            2.019 ns
-skew over all 5,630 sinks              0.380 ns
+``clk_core`` mean insertion            2.094 ns
+``clk_axil`` mean insertion            2.158 ns
+skew over all 5,630 sinks              0.422 ns
 limit (specification)                  2.7 ns, 0.6 ns
 =====================================  ================
 
 The Liberty views carry the mean insertion of their own corner (fast:
-0.902 ns for ``clk_core`` and 0.881 ns for ``clk_axil``, from the Liberty
+0.885 ns for ``clk_core`` and 0.918 ns for ``clk_axil``, from the Liberty
 check).
 
 Each reset is synchronized inside the block on its own clock, for both
@@ -191,20 +204,20 @@ ports in place of the synchronizers and disables the SRAM macros.
 ========
 
 The block's figures for the chip's power plan are given in the following
-table (run 9). The static IR drop limit of the specification is 2% per
+table (run 10). The static IR drop limit of the specification is 2% per
 rail, and the chip's own drop to the straps comes on top of the block's.
 The block's drop was computed with ideal supplies on every TopMetal1
-strap, and it uses 0.127% of a 2% budget, which leaves about 1.87% to the
+strap, and it uses 0.136% of a 2% budget, which leaves about 1.86% to the
 chip's grid down to the straps if the chip holds the sum to 2%.
 
 ======================================  ====================================
 Figure                                  Value
 ======================================  ====================================
-static IR drop, worst rail              0.127% (1.5 mV of 1.2 V), against
+static IR drop, worst rail              0.136% (1.6 mV of 1.2 V), against
                                         the block's limit of 2%
-power at the workload (typical)         132.5 mW, of which the clock tree
-                                        43.7 mW and the SRAMs 22.0 mW
-leakage (typical)                       0.015 mW
+power at the workload (typical)         133.6 mW, of which the clock tree
+                                        44.0 mW and the SRAMs 22.0 mW
+leakage (typical)                       0.016 mW
 ======================================  ====================================
 
 5. Decoder
@@ -230,16 +243,18 @@ corner with the workload's activity, and the macros' share of it rests on
 their Liberty power tables. The Liberty views of the block are abstracts
 written by OpenSTA's timing model writer; how far they agree with the
 routed block at its ports is the subject of the check in section 1.1 and
-of run 9's record.
+of run 10's record.
 
 7. Release
 ==========
 
-Release 1.0 is commit c467aad (run 9). Its databases and views were
-built by ``make signoff`` in a clean checkout of 1dbabdd with
-``ROUTE_GATE_WNS=-0.7``, and its sign-off was run at 9cf0a46, which
-changes only the pending list. The block is not signed off: setup misses
-by 0.366 ns at the slow corner on four endpoints inside the block (the
-carrier NCO's ``increment`` register), and ``signoff run --release`` gave
-SIGNOFF FAIL on that item alone. The views name the run in their
-manifest.
+Release 1.1 is commit 1f59569 (run 10). Its databases and views were
+built by ``make views`` in a clean checkout of f79716a, with the ECO stage
+rerun at ce98ecd, and its sign-off was run at 46dbb37 with ``--record``.
+``signoff run --release`` at 1f59569 gave SIGNOFF PASS. The Liberty views
+differ from the block by more than the check's 0.1 ns at the ports of
+section 1.1. The views name the run in their manifest.
+
+Release 1.0 (commit c467aad, run 9) missed setup by 0.366 ns on four
+endpoints of the carrier NCO's ``increment`` register and is replaced by
+release 1.1.

@@ -23,8 +23,8 @@ had 14 runs against the sign-off's limit of 12, and its sign-off process
 was stopped. Its own checks ran on to the end and are the ones reported
 in section 6. ``signoff run signoff/swordfish_demod.toml -j 8 --record
 --out build/signoff/full``, the sign-off step of ``make signoff``, was then
-run at 46dbb37 and gave SIGNOFF PASS. Release 1.1 is the commit that adds
-its figure record and this record.
+run at 46dbb37 and gave SIGNOFF PASS. Release 1.1 is commit 1f59569,
+which adds its figure record and the pending list.
 
 .. image:: img/run10_release.png
 
@@ -118,8 +118,18 @@ The sign-off step at 46dbb37 printed:
    PASS  drc          3 of 3 items passed, 1928 s
    SIGNOFF PASS swordfish_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``signoff run signoff/swordfish_demod.toml --release`` on the commit with
-the figure record is given in the runs table (runs/README.rst).
+``signoff run signoff/swordfish_demod.toml --release`` at 1f59569, which
+adds the figure record and the pending list from section 6, in the same
+clone, printed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 620 s
+   PASS  drc          3 of 3 items passed, 668 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS swordfish_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is commit 1f59569.
 
 Mutants: with the extra bench (``clock_offset``, ``soft_magnitude``) 28 of
 30 of the draw over all modules are caught (93.3%) and 19 of 20 of the

@@ -9,9 +9,9 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-![Routed layout, run 9](runs/img/run9_release.png)
+![Routed layout, run 10](runs/img/run10_release.png)
 
-The routed block (run 9, release 1.0): six SRAM macros, the traceback
+The routed block (run 10, release 1.1): six SRAM macros, the traceback
 banks on the south edge and the two delay rows in the northeast, with the
 logic band between them. The core is 1,782.24 x 1,273.86 um; the placed
 cells fill 67% of it.
@@ -23,51 +23,52 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-Release 1.0 is commit c467aad, built as run 9
-(runs/2026-12-24-run9-release.rst). Its databases came from one `make
-signoff NUM_CORES=8` in a clean clone of commit 1dbabdd, resumed with
-`ROUTE_GATE_WNS=-0.7` after the global-route gate (0 ns) stopped it at
--0.667 ns. The sign-off and own checks were run by `make signoff` again
-after the clone was advanced to commit 9cf0a46 (pending list only), and
-c467aad adds only the sign-off's figure record. No stage input of the
-flow differs between the three commits. The sign-off step gave SIGNOFF
-OPEN (28 passed, setup open on its pending row). `signoff run
-signoff/swordfish_demod.toml --release` gave SIGNOFF FAIL
-(29 passed, slack failed, since a release allows nothing open).
-The block is not signed off: setup misses by 0.366 ns on four endpoints.
+Release 1.1 is commit 1f59569, built as run 10
+(runs/2026-12-25-run10-release.rst). Its databases and views came from
+`make views NUM_CORES=8` in a clean clone of commit f79716a, advanced to
+ce98ecd after the ECO's second round stopped with a tool error (that
+commit discards such a round; only the ECO stage and those after it were
+rerun). The sign-off, `signoff run signoff/swordfish_demod.toml -j 8
+--record` as `make signoff` runs it, was run at commit 46dbb37 and gave
+SIGNOFF PASS (29 passed). The own checks ran on the same databases. No
+stage input of the flow differs between ce98ecd, 46dbb37 and 1f59569,
+which adds the sign-off's figure record and the pending list from run
+10's own checks. `signoff run signoff/swordfish_demod.toml --release` at
+1f59569 gave SIGNOFF PASS (30 passed, the record check included). The
+block is signed off by the sign-off command; the project's own Liberty
+check still fails (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 133 Msym/s | 133.01 Msym/s | run 9 (c467aad) |
-| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles (tentative; code-aided 14 by the plan's count) | run 9 (c467aad) |
-| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | run 9 (c467aad) |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | -0.366 ns, 4 endpoints | run 9 (c467aad) |
-| Add-compare-select recursion, slow and fast | positive, no exception | +1.125 ns and +4.845 ns | run 9 (c467aad) |
-| Hold slack, fast corner | at least 0 | 0.037 ns | run 9 (c467aad) |
-| Clock insertion delay (own) | at most 2.7 ns | 2.182 ns | run 9 (c467aad) |
-| Clock skew, all sinks (own) | at most 0.6 ns | 0.380 ns | run 9 (c467aad) |
-| `clk_axil` balance (own) | within 0.3 ns | 0.019 ns | run 9 (c467aad) |
-| Slew, capacitance, fanout | Liberty's limits | pass | run 9 (c467aad) |
-| Static IR drop | at most 2% per rail | 0.127% | run 9 (c467aad) |
-| Power, workload | | 132.51 mW (clock tree 43.70 mW) | run 9 (c467aad) |
-| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 9 (c467aad) |
-| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 9 (c467aad) |
-| DRC and LVS | clean | pass (KLayout DRC; LVS) | run 9 (c467aad) |
-| Equivalence, RTL, gate simulation | pass | pass | run 9 (c467aad) |
-| Scan shift, 8 chains (own) | every chain | 8 passed | run 9 (c467aad) |
-| Reset four-state check (own) | no unknown output | 19 passed | run 9 (c467aad) |
-| Coverage, lines and branches | 90% | 99.05% and 96.47% | run 9 (c467aad) |
-| Mutants, all and control | 85% and 70% | 26 of 30 and 19 of 20 | run 9 (c467aad) |
+| Throughput | 133 Msym/s | 133.01 Msym/s | run 10 (1f59569) |
+| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles (tentative; code-aided 14 by the plan's count) | run 10 (1f59569) |
+| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | run 10 (1f59569) |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.263 ns | run 10 (1f59569) |
+| Add-compare-select recursion, slow and fast | positive, no exception | +0.984 ns and +4.836 ns | run 10 (1f59569) |
+| Hold slack, fast corner | at least 0 | 0.044 ns | run 10 (1f59569) |
+| Clock insertion delay (own) | at most 2.7 ns | 2.227 ns | run 10 (1f59569) |
+| Clock skew, all sinks (own) | at most 0.6 ns | 0.422 ns | run 10 (1f59569) |
+| `clk_axil` balance (own) | within 0.3 ns | 0.064 ns | run 10 (1f59569) |
+| Slew, capacitance, fanout | Liberty's limits | pass | run 10 (1f59569) |
+| Static IR drop | at most 2% per rail | 0.136% | run 10 (1f59569) |
+| Power, workload | | 133.59 mW (clock tree 43.98 mW) | run 10 (1f59569) |
+| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 10 (1f59569) |
+| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 10 (1f59569) |
+| DRC and LVS | clean | pass (KLayout DRC; LVS) | run 10 (1f59569) |
+| Equivalence, RTL, gate simulation | pass | pass | run 10 (1f59569) |
+| Scan shift, 8 chains (own) | every chain | 8 passed | run 10 (1f59569) |
+| Reset four-state check (own) | no unknown output | 19 passed | run 10 (1f59569) |
+| Coverage, lines and branches | 90% | 99.05% and 96.47% | run 10 (1f59569) |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 with the extra bench; 26 of 30 and 19 of 20 by the design's bench alone, which binds at a release | run 10 (1f59569) |
 
-Closed: function, throughput, loop latency, hold, the electrical limits,
-IR drop, routing, DRC and LVS. Open: setup at the slow corner (-0.366 ns,
-every failing path from the front end's `symbol_valid` to the carrier
-NCO's `increment` register, through its gating select and a plain 32-bit
-add; design review, section 2, finding 9), and the Liberty views'
-agreement with the block at the reset ports. Each open item stands in
-signoff/pending with its figure. Run 6 (commit 43fa116) missed setup by
-less (-0.180 ns) but also missed a macro pin's load limit and had a
-Liberty view 0.571 ns optimistic for hold at `s_axis_sample_tready`.
+Closed: function, throughput, loop latency, setup and hold at every
+corner and mode, the electrical limits, IR drop, routing, DRC and LVS, all
+by the sign-off command in run 10. Open, on the project's own checks only:
+the Liberty views' agreement with the block (`make check-liberty` fails on
+the two reset ports and on 19 `clk_core` ports at 0.100 to 0.102 ns
+against a tolerance of 0.1 ns; integration notes, section 1.1). It stands
+in signoff/pending with its figures. Release 1.0 (commit c467aad, run 9)
+missed setup by 0.366 ns on the paths that run 10's RTL change fixed.
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
