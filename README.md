@@ -76,7 +76,8 @@ changes need a reason from a report, a review or a failing test; those of
 commit d213cd2 rest on run 5's timing and a failing full-rate run at span
 3 (design review, findings 15, 16 and 19), and those of release 1.0 on the
 stage reports and timing of runs 6 to 9 (design review, findings 24 to
-34).
+34), and the one of release 1.1 (commit f79716a) on run 9's setup miss
+(design review, section 2, finding 9).
 
 ## Tools
 
