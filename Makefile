@@ -28,11 +28,13 @@ FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.t
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
 PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
-CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl
-GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl
+CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/shift_hold.tcl
+GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl $(HOOKS)/shift_hold.tcl \
+                    $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     :=
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/eco_round.tcl \
-                    $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl
+                    $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl \
+                    $(HOOKS)/shift_hold.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
 VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
                     scripts/liberty_scale.py scripts/liberty_merge.py
@@ -46,6 +48,14 @@ define stage_sum
 	@cmp -s $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum && rm $(STAMPS)/$(1).sum.new \
 	  || mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum
 endef
+
+# Timing of both modes on a database, shift first, since the functional
+# run gives the verdict: database, its extraction, figures, log stem, and
+# the figures before the round for a verdict
+judge = ECO_DB=$(1) ECO_SPEF=$(2) ECO_FIGURES=$(RESULTS)/$(3) ECO_MODE=shift \
+          $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=$(4)_shift && \
+        ECO_DB=$(1) ECO_SPEF=$(2) ECO_FIGURES=$(RESULTS)/$(3) ECO_MODE=func $(if $(5),ECO_BASELINE=$(RESULTS)/$(5)) \
+          $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=$(4)
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -85,20 +95,27 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
 	$(call stage_sum,grt,cts,$(GRT_INPUTS))
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
+	ECO_DB=5_1_grt.odb ECO_FIGURES=$(RESULTS)/5_1_grt.figures ECO_MODE=shift \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
 	@touch $@
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	$(call stage_sum,route,grt,$(ROUTE_INPUTS))
-# Detailed routing starts only when setup after repair at global route,
-# on the calibrated estimates, is at least ROUTE_GATE_WNS
+# Detailed routing starts only when functional setup after repair at
+# global route, on the calibrated estimates, is at least ROUTE_GATE_WNS,
+# and shift-mode setup at its own period is met
 ROUTE_GATE_WNS ?= 0
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	@wns=$$(sed -n 's/^GRT gate: setup WNS \(.*\) ns$$/\1/p' $(LOGS)/5_1_grt.log | tail -1); \
 	  test -n "$$wns" || { echo "GRT gate: no setup figure in 5_1_grt.log"; exit 1; }; \
 	  awk -v wns=$$wns -v gate=$(ROUTE_GATE_WNS) 'BEGIN { exit !(wns >= gate) }' \
 	    || { echo "GRT gate: setup WNS $$wns ns is below $(ROUTE_GATE_WNS) ns"; exit 1; }; \
-	  echo "GRT gate: setup WNS $$wns ns, gate $(ROUTE_GATE_WNS) ns"
+	  shift=$$(sed -n 's/.*setup_wns \([-0-9.]*\).*/\1/p' $(RESULTS)/5_1_grt.figures.shift); \
+	  test -n "$$shift" || { echo "GRT gate: no shift-mode setup figure"; exit 1; }; \
+	  awk -v wns=$$shift 'BEGIN { exit !(wns >= 0) }' \
+	    || { echo "GRT gate: shift-mode setup WNS $$shift ns is below 0 ns"; exit 1; }; \
+	  echo "GRT gate: setup WNS $$wns ns, gate $(ROUTE_GATE_WNS) ns; shift-mode setup WNS $$shift ns"
 	$(ORFS) do-5_2_route
 	@touch $@
 route: $(STAMPS)/route.done
@@ -106,27 +123,23 @@ route: $(STAMPS)/route.done
 # The timing ECO runs on the routed database ahead of fill, in the flow's
 # fill step, so that a change to it reruns only this stage and the last. A
 # second round repeats it on the filled result, extracted again. Each round
-# is kept only if its own extraction shows a better setup WNS than the one
-# before it and no new hold, slew, capacitance or fanout violation.
+# is judged on its own extraction in both modes (flow/scripts/eco_judge.tcl)
+# and kept when it opens no failing class and clears or improves one.
 # Otherwise the database from before it is put back: the routed database,
 # filled without the ECO, after the first round. A second round that stops
 # with a tool error is discarded the same way, since the first round's
-# database has been judged already (run 10 stopped in its second design
-# repair with RSZ-0074 on a new hold buffer's net).
+# database has been judged already.
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
-	ECO_DB=5_2_route.odb ECO_SPEF=5_2_eco ECO_FIGURES=$(RESULTS)/5_2_route.figures \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_2_eco_judge_route
+	$(call judge,5_2_route.odb,5_2_eco,5_2_route.figures,5_2_eco_judge_route)
 	$(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
 	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb
-	ECO_DB=5_3_eco_before.odb ECO_SPEF=5_3_eco ECO_FIGURES=$(RESULTS)/5_3_eco_before.figures \
-	  ECO_BASELINE=$(RESULTS)/5_2_route.figures \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge_before
+	$(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_before,5_2_route.figures)
 	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \
 	  echo "ECO round 1 kept"; \
 	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge_before.log; then \
@@ -135,8 +148,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb && \
-	  ECO_DB=5_3_eco_before.odb ECO_SPEF=5_3_eco ECO_FIGURES=$(RESULTS)/5_3_eco_before.figures \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge_plain; \
+	  $(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_plain); \
 	else \
 	  echo "ECO judge gave no verdict on round 1"; exit 1; \
 	fi
@@ -147,9 +159,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	else \
 	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco_after FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_judge_extract.log && \
-	  ECO_DB=5_3_fillcell.odb ECO_SPEF=5_3_eco_after ECO_FIGURES=$(RESULTS)/5_3_eco_after.figures \
-	    ECO_BASELINE=$(RESULTS)/5_3_eco_before.figures \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=5_3_eco_judge || exit 1; \
+	  $(call judge,5_3_fillcell.odb,5_3_eco_after,5_3_eco_after.figures,5_3_eco_judge,5_3_eco_before.figures) || exit 1; \
 	  if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge.log; then \
 	    echo "ECO round 2 kept"; \
 	  elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge.log; then \

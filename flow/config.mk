@@ -21,9 +21,13 @@ export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
 # constraints again under this name.
 export FUNC_SDC_FILE   = $(PROJECT_ROOT)/constraints/func.sdc
 
-# Scan enable and test mode stay free in the flow, so that shift and reset
-# bypass paths are timed and repaired along with the functional ones.
-export FREE_TEST_PINS  = 1
+# The flow times the functional mode, as sign-off does, and repairs hold
+# of the shift mode once more with scan_en and test_mode at 1
+# (flow/scripts/shift_hold.tcl). Only there do the test-mode address and
+# reset bypass paths into the SRAMs exist, and they come within 0.05 ns of
+# hold at the fast corner. The scan flops' SCD hold checks have no
+# condition in the Liberty, so the functional repair covers the chains.
+export SHIFT_SDC_FILE  = $(PROJECT_ROOT)/constraints/shift.sdc
 
 export NUM_CORES      ?= 8
 export OR_SEED         = 7

@@ -18,7 +18,6 @@ set block [ord::get_db_block]
 
 # Constraints as sign-off reads them
 set ::clock_tree_built 1
-set ::env(FREE_TEST_PINS) 1
 source $::env(SDC)
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1

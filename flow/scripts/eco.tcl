@@ -77,12 +77,18 @@ set moves [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUE
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
 
 # Setup repair clones and rebuffers onto existing buffers, which left nets
 # of 9 to 13 loads against the fanout limit of 8 (run 9a, after round 1).
 # A second design repair splits them.
 repair_design -slew_margin 40 -cap_margin 20 -verbose
+
+# Hold comes last. A design repair after it stopped on a new hold buffer's
+# net, whose global route reached only one of its two pins (RSZ-0074 in
+# run 10's second round).
+repair_timing -hold -hold_margin 0.05 -verbose
+source [file join $hooks shift_hold.tcl]
+repair_shift_hold
 
 # Only new and resized cells move in legalization. The others are locked
 # and put back to placed afterwards.

@@ -25,6 +25,8 @@ clock_balance::check_fanout 8
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] shift_hold.tcl]
+repair_shift_hold
 
 detailed_placement
 check_placement -verbose

@@ -20,7 +20,6 @@ set ::clock_tree_built 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf* [$inst getName]]} { set ::clock_tree_built 1 ; break }
 }
-unset -nocomplain ::env(FREE_TEST_PINS)
 read_sdc $root/constraints/$mode.sdc
 
 if {[info exists ::env(SPEF)]} {
