@@ -9,6 +9,7 @@
 # ECO_BASELINE, the prefix of the figures before a round, the functional
 # run also gives the verdict on the round from both modes' figures, so the
 # shift run goes first.
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_DB)
 source $::env(LAYER_PARASITICS_FILE)

@@ -70,6 +70,19 @@ against a tolerance of 0.1 ns; integration notes, section 1.1). It stands
 in signoff/pending with its figures. Release 1.0 (commit c467aad, run 9)
 missed setup by 0.366 ns on the paths that run 10's RTL change fixed.
 
+A clean rebuild of release 1.1 does not repeat run 10. `make signoff` at
+8 threads from two clean checkouts of commit 4b1d8a9 in different folders
+stopped at the global-route gate in both, at -0.255 ns and -0.202 ns of
+setup on the estimates (run 10: +0.089 ns). Carried on past the gate with
+`ROUTE_GATE_WNS=-0.3` only to see where they end, the first gave SIGNOFF
+PASS (setup +0.4065 ns) and the second missed setup by 0.099 ns at the
+sign-off on two endpoints (`u_delay_line.u_run_queue.head[1]` to
+`u_delay_line.u_pairing.late_discard[9]`). Two causes are known: synthesis
+writes the netlist's instances in an order that changes from run to run,
+so each build is a different placement, and the flow timed `test_mode`
+and `scan_en` as free inputs at the functional period, paths that no mode
+has.
+
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
 changes need a reason from a report, a review or a failing test; those of
