@@ -32,7 +32,7 @@ CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balanc
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl $(HOOKS)/shift_hold.tcl \
                     $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     :=
-ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/eco_round.tcl \
+ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl \
                     $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl \
                     $(HOOKS)/shift_hold.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
@@ -121,52 +121,32 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 route: $(STAMPS)/route.done
 
 # The timing ECO runs on the routed database ahead of fill, in the flow's
-# fill step, so that a change to it reruns only this stage and the last. A
-# second round repeats it on the filled result, extracted again. Each round
-# is judged on its own extraction in both modes (flow/scripts/eco_judge.tcl)
-# and kept when it opens no failing class and clears or improves one.
-# Otherwise the database from before it is put back: the routed database,
-# filled without the ECO, after the first round. A second round that stops
-# with a tool error is discarded the same way, since the first round's
-# database has been judged already.
+# fill step, so that a change to it reruns only this stage and the last.
+# Its result is judged on its own extraction in both modes
+# (flow/scripts/eco_judge.tcl) and kept when it opens no failing class and
+# clears or improves one. Otherwise, or when the round stops with a tool
+# error, the routed database is filled without it. A second round was
+# taken out: its design repair stopped with RSZ-0074 in two builds of
+# three (doc/plan.rst, section 12).
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
 	$(call judge,5_2_route.odb,5_2_eco,5_2_route.figures,5_2_eco_judge_route)
-	$(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl
-	DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log
-	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb
-	$(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_before,5_2_route.figures)
-	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \
-	  echo "ECO round 1 kept"; \
-	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge_before.log; then \
-	  echo "ECO round 1 discarded" && \
-	  $(ORFS) do-5_3_fillcell && \
+	@if $(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl; then \
 	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb && \
-	  $(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_plain); \
+	  $(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_before,5_2_route.figures) || exit 1; \
 	else \
-	  echo "ECO judge gave no verdict on round 1"; exit 1; \
+	  echo "ECO stopped with a tool error (5_3_fillcell.log)" > $(LOGS)/5_3_eco_judge_before.log; \
 	fi
-	-ECO_SPEF=5_3_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_round.tcl RUN_LOG_NAME_STEM=5_3_eco_round
-	@if ! grep -q '^ECO round: written' $(LOGS)/5_3_eco_round.log; then \
-	  cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && \
-	  echo "ECO round 2 stopped before writing its result (5_3_eco_round.log), discarded"; \
+	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \
+	  echo "ECO round kept"; \
 	else \
-	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco_after FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_judge_extract.log && \
-	  $(call judge,5_3_fillcell.odb,5_3_eco_after,5_3_eco_after.figures,5_3_eco_judge,5_3_eco_before.figures) || exit 1; \
-	  if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge.log; then \
-	    echo "ECO round 2 kept"; \
-	  elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge.log; then \
-	    cp $(RESULTS)/5_3_eco_before.odb $(RESULTS)/5_3_fillcell.odb && echo "ECO round 2 discarded"; \
-	  else \
-	    echo "ECO judge gave no verdict on round 2"; exit 1; \
-	  fi; \
+	  echo "ECO round discarded: $$(grep -h '^ECO judge: restore\|^ECO stopped' $(LOGS)/5_3_eco_judge_before.log)" && \
+	  $(ORFS) do-5_3_fillcell; \
 	fi
 	$(ORFS) do-5_route do-5_route.sdc
 	@touch $@

@@ -1252,17 +1252,39 @@ is repaired at the clock tree and at global route with 0.4 ns in hand.
 Detailed routing starts only when setup at global route, after repair, is
 at least 0 ns.
 
+The flow times the modes that the sign-off reads. Repair, the routing
+gate and the ECO judge hold ``scan_en`` and ``test_mode`` at 0 by case
+analysis, as ``func`` does, so no repair works on a path that no mode
+has. Hold of ``shift`` is repaired once more at the tree, at global route
+and in the ECO with both pins at 1, because paths that only test mode
+opens (into the SRAM address pins among them) came within 0.05 ns of hold
+at the fast corner. The scan flops' hold checks on their scan data pins
+carry no condition in the Liberty, so the functional repair covers the
+chains. The gate also reads ``shift`` at its own 40 ns period in a
+session of its own.
+
 The last timing repair runs on the routed database ahead of fill, on
 parasitics extracted as the sign-off extracts them. It splits clock nets
 above a fanout of 8, rebalances the clock arrivals and repairs slew and
-capacitance, setup with 0.1 ns in hand, and then hold. Only the changed and
-new cells move. The global router follows every change, so that only the
-nets that changed get new global routes, and the detailed router then
-routes the block along the kept routes. The changed nets are timed on
-placement estimates, so a second round extracts the filled result again
-and repeats the repair and the routing on it, without clock rebalancing.
-The second round is kept only if a fresh extraction of its result shows a
-better setup slack and no new hold, slew, capacitance or fanout violation.
+capacitance, setup with 0.1 ns in hand, and then hold of both modes. Only
+the changed and new cells move. The global router follows every change,
+so that only the nets that changed get new global routes, and the
+detailed router then routes the block along the kept routes. The result
+is extracted again and judged in both modes on every class that the
+sign-off fails on: setup and hold slack, and slew, capacitance and fanout
+violations. It is kept when it opens no class, worsens no failing class,
+and clears or improves one; with no class failing before it, only a
+better setup slack keeps it. Otherwise, or when the repair stops with a
+tool error, the routed database is filled without it.
+
+An earlier flow repeated the repair in a second round on the filled
+result. Its second design repair stopped with RSZ-0074 in run 10, in its
+rerun and in one of two clean rebuilds of release 1.1. The route tree
+that the resizer builds from the global route of one net reached only one
+of the two pins at the driver's grid point. Putting hold repair after the
+second design repair, and a fresh global route at the start of the round,
+each gave the same error on the same net of run 10, so the cause lies in
+the tool and the second round was taken out.
 
 The port budgets are given in the following table. Each counts from the
 mean clock arrival at the registers.

@@ -38,8 +38,7 @@ clock_balance::split_fanout 8
 
 # Placement estimates first, so that the nets the repair changes are
 # estimated from their pins, then the extracted values for the rest.
-# ECO_SPEF names the extraction of the round (5_2_eco in the first).
-set spef_prefix [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_2_eco"}]
+set spef_prefix 5_2_eco
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) ${spef_prefix}_$corner.spef]
@@ -53,13 +52,9 @@ report_tns
 # ----------------------------------------------------------------------------
 
 # Clock arrivals read from the routed tree, brought once more to the latest
-# but for the last 0.2%, since a delay once inserted can't be taken back.
-# The second round leaves the tree alone (ECO_CLOCK_BALANCE 0). On run 7
-# its pass added 86 delay cells to a tree that had been balanced once.
-if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE)} {
-  set clock_balance::share 0.998
-  clock_balance "" 0.10
-}
+# but for the last 0.2%, since a delay once inserted can't be taken back
+set clock_balance::share 0.998
+clock_balance "" 0.10
 if {[clock_balance::check_fanout 8]} {
   error "ECO: clock nets above the fanout limit"
 }
@@ -77,18 +72,14 @@ set moves [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUE
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
-
-# Setup repair clones and rebuffers onto existing buffers, which left nets
-# of 9 to 13 loads against the fanout limit of 8 (run 9a, after round 1).
-# A second design repair splits them.
-repair_design -slew_margin 40 -cap_margin 20 -verbose
-
-# Hold comes last. A design repair after it stopped on a new hold buffer's
-# net, whose global route reached only one of its two pins (RSZ-0074 in
-# run 10's second round).
 repair_timing -hold -hold_margin 0.05 -verbose
 source [file join $hooks shift_hold.tcl]
 repair_shift_hold
+
+# Setup repair clones and rebuffers onto existing buffers, which left nets
+# of 9 to 13 loads against the fanout limit of 8 (run 9a). A second design
+# repair splits them.
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 
 # Only new and resized cells move in legalization. The others are locked
 # and put back to placed afterwards.
