@@ -189,9 +189,13 @@ def decision_directed(magnitude=96, zero_every=0):
     return policy
 
 
-def graded_soft(index, llr):
+def graded_soft(zero_every=0):
     """Soft symbols that follow the LLR in magnitude, 127 for an LLR of 31."""
-    return max(-127, min(127, (254 * llr + 31) // 62))
+    def policy(index, llr):
+        if zero_every and index % zero_every == zero_every - 1:
+            return 0
+        return max(-127, min(127, (254 * llr + 31) // 62))
+    return policy
 
 
 def fixed_soft(values):
@@ -540,6 +544,16 @@ def random_pattern(case, seed, share):
     return lambda c: 0 if gaps[c] else 1
 
 
+def reads_of(case, result, address, after=0):
+    """Signed values of the reads of one address requested from a cycle on.
+
+    The master completes its requests in order, one at a time.
+    """
+    requested = [(request[0], request[4]) for request in case.requests if request[1] & READ]
+    return [signed(value, 32) for (start, target), value in zip(requested, result.reads)
+            if target == address and start >= after]
+
+
 def first_ready(result, start=0):
     for cycle in range(start, len(result.expected)):
         if result.expected[cycle] >> 7 & 1:
@@ -556,11 +570,29 @@ def workload():
     case.beats = signal(5400, seed=11, frequency=1e-4)
     configure(case, START, ENABLE | CODE_AIDED)
     case.samples(START)
-    case.soft_policy = decision_directed(zero_every=97)
+
+    # Graded soft symbols, because one magnitude leaves the low bits of
+    # the code-aided products constant
+    case.soft_policy = graded_soft(zero_every=97)
+    for cycle in range(800, 5200, 300):
+        case.read(cycle, CARRIER_FREQUENCY)
     status_reads(case, 5200)
+    case.verify = verify_soft_magnitude
     case.flags |= FLAG_FULL_RATE | FLAG_RATE
     case.rate_window = (256, 4096)
     return case
+
+
+def verify_soft_magnitude(case, result, monitor):
+    # Every row of the soft-symbol products must see both values of its bit
+    paired = [result.soft[number] & 0xFF for _, number, _ in monitor.pairs]
+    for bit in range(8):
+        ones = sum(value >> bit & 1 for value in paired)
+        check(0 < ones < len(paired), "%s: bit %d of the paired soft symbols is constant" % (
+            case.name, bit))
+    frequencies = reads_of(case, result, CARRIER_FREQUENCY)
+    return "  %d soft magnitudes, %d CARRIER_FREQUENCY reads" % (
+        len(set(abs(signed(value, 8)) for value in paired)), len(frequencies))
 
 
 def full_rate(span):
@@ -584,61 +616,6 @@ def phase_step(code_aided):
     case.samples(START)
     case.flags |= FLAG_FULL_RATE
     return case
-
-
-# A symbol rate 1e-4 above half the sample rate needs fewer than two samples
-# a symbol, so f_t settles negative. The input then has random gaps, so that
-# the NCO steps between issues while f_t is negative. A gap in every fourth
-# cycle would find the pending corrections zero nearly every time.
-CLOCK_OFFSET = 1e-4
-GAPS_FROM = 1000
-
-
-def clock_offset():
-    case = Case("clock_offset", 3000, round_trip=150)
-    case.beats = signal(3000, seed=21, clock_offset=CLOCK_OFFSET)
-    configure(case, START, ENABLE)
-    case.samples(START, GAPS_FROM)
-    case.samples(GAPS_FROM, pattern=random_pattern(case, 21, 0.25))
-    for cycle in (900, 1900, 2850):
-        status_reads(case, cycle)
-    case.verify = verify_clock_offset
-    return case
-
-
-def verify_clock_offset(case, result, monitor):
-    steps = [c for c in monitor.negative_steps if c >= GAPS_FROM]
-    check(len(steps) >= 50, "%s: %d steps between issues with f_t and the pending corrections "
-          "negative" % (case.name, len(steps)))
-    # TIMING_FREQUENCY is the last of each group of status reads
-    frequencies = [signed(value, 32) for value in result.reads[6::7]]
-    check(all(value < 0 for value in frequencies), "%s: TIMING_FREQUENCY reads %s" % (
-        case.name, ", ".join("%d" % value for value in frequencies)))
-    return "  f_t %s, %d negative steps between issues" % (
-        ", ".join("%d" % value for value in frequencies), len(steps))
-
-
-def soft_magnitude():
-    case = Case("soft_magnitude", 3000, round_trip=150)
-    case.beats = signal(3000, seed=22)
-    configure(case, START, ENABLE | CODE_AIDED)
-    case.samples(START)
-    case.soft_policy = graded_soft
-    for cycle in range(800, 2900, 300):
-        case.read(cycle, CARRIER_FREQUENCY)
-    status_reads(case, 2900)
-    case.verify = verify_soft_magnitude
-    return case
-
-
-def verify_soft_magnitude(case, result, monitor):
-    # Every row of the soft-symbol products must see both values of its bit
-    paired = [result.soft[number] & 0xFF for _, number, _ in monitor.pairs]
-    for bit in range(8):
-        ones = sum(value >> bit & 1 for value in paired)
-        check(0 < ones < len(paired), "%s: bit %d of the paired soft symbols is constant" % (
-            case.name, bit))
-    return "  %d soft magnitudes" % len(set(abs(signed(value, 8)) for value in paired))
 
 
 LONG_STALL = (4900, 1000)
@@ -923,9 +900,28 @@ def reset_axil():
     return case
 
 
+# A symbol rate 1e-4 above half the sample rate needs fewer than two samples
+# a symbol, so f_t settles negative. The input then has random gaps, so that
+# the NCO steps between issues while f_t is negative. A gap in every fourth
+# cycle would find the pending corrections zero nearly every time.
+CLOCK_OFFSET = 1e-4
+
+
+def verify_clock_offset(case, result, monitor):
+    steps = [c for c in monitor.negative_steps if c >= case.gaps_from]
+    check(len(steps) >= 50, "%s: %d steps between issues with f_t and the pending corrections "
+          "negative" % (case.name, len(steps)))
+    frequencies = reads_of(case, result, TIMING_FREQUENCY, after=case.settled)
+    check(len(frequencies) >= 3 and all(value < 0 for value in frequencies),
+          "%s: TIMING_FREQUENCY reads %s" % (
+              case.name, ", ".join("%d" % value for value in frequencies)))
+    return "  f_t %s, %d negative steps between issues" % (
+        ", ".join("%d" % value for value in frequencies), len(steps))
+
+
 def registers():
-    case = Case("registers", 3000, round_trip=150)
-    case.beats = signal(3000, seed=19)
+    case = Case("registers", 4400, round_trip=150)
+    case.beats = signal(4400, seed=19, clock_offset=CLOCK_OFFSET)
     every = list(range(0, 0x4C, 4)) + [0x4C, 0xFC]
     for address in every:
         case.read(START, address)
@@ -959,10 +955,14 @@ def registers():
     case.reset_core(656, 18)
     case.reset_axil(657, 18)
 
-    # Traffic in tentative mode
+    # Traffic in tentative mode, at full input rate until f_t has settled
+    # negative and then with random gaps
     configure(case, 700, ENABLE, extra={ISI: (tables.ISI1_DEFAULT & 0xFFF) |
                                              (tables.ISI2_DEFAULT & 0xFFF) << 16})
-    case.samples(700)
+    case.settled = 1700
+    case.gaps_from = 2000
+    case.samples(700, case.gaps_from)
+    case.samples(case.gaps_from, pattern=random_pattern(case, 19, 0.25))
 
     # Status set and clear, counter increment and clear, during drops
     case.stall_decoder(1500, 80)
@@ -983,6 +983,9 @@ def registers():
     case.write(2400, CONTROL, ENABLE | FLUSH)
     case.read(2402, STATUS)
     status_reads(case, 2900)
+    case.read(3600, TIMING_FREQUENCY)
+    status_reads(case, 4300)
+    case.verify = verify_clock_offset
     return case
 
 
@@ -1449,8 +1452,6 @@ RUNS = {
     "reset_core": reset_core,
     "reset_axil": reset_axil,
     "registers": registers,
-    "clock_offset": clock_offset,
-    "soft_magnitude": soft_magnitude,
     "full_rate_span3": lambda: full_rate(3),
     "full_rate_span5": lambda: full_rate(5),
 }

@@ -24,8 +24,6 @@ runs=(
   "+test=reset_core"
   "+test=reset_axil +verilator+rand+reset+2"
   "+test=registers"
-  "+test=clock_offset"
-  "+test=soft_magnitude"
 )
 
 # Runs at the other accepted spans, each on its own build

@@ -25,12 +25,6 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
-# Runs beyond the twelve of the design's bench, for coverage and mutants
-[[extra_bench]]
-top      = "swordfish_demod_tb"
-files    = ["tb/swordfish_demod_tb.sv"]
-plusargs = ["+test=clock_offset", "+test=soft_magnitude"]
-
 # Macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
