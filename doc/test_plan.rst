@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. test_plan.rst  Verification of the swordfish-demod block
+.. ===========================================================================
+
+=============================
+swordfish-demod test plan
+=============================
+
+1. Verification
+===============
+
+The RTL must match the reference model (``model/swordfish_demod.py``) bit
+for bit at every output and register. The self-checking top-level
+testbench (``tb/swordfish_demod_tb.sv``) replays cases that
+``model/make_cases.py`` writes from the model with a copy of the bench's
+own drivers. Each run compares every output port in every cycle, every LLR
+in value and order and every register read, and holds the LLR port to the
+AXI4-Stream rule. The runs, their case files and the checks that the
+generator makes on the model are described in the swordfish-demod testbench
+cases. Unit benches compare each unit against its own model
+(``make unit-vectors``).
+
+The sign-off's bench is the twelve runs at the default ``MF0_SPAN``. The
+sign-off runs them on the RTL, on both netlists and under mutants, and
+measures coverage with them. The two span runs (``full_rate_span3`` and
+``full_rate_span5``) are run by ``scripts/run_bench.sh`` alone, because
+each needs its own build.
+
+2. Coverage of the specification
+================================
+
+The runs that cover each part of the specification are given in the
+following table.
+
+=================================================  ==============================================
+Function                                           Runs
+=================================================  ==============================================
+One symbol a cycle at full input rate              ``workload``, ``full_rate_span3``,
+(specification, section 3.1)                       ``full_rate_span5``, the round-trip runs
+Timing NCO with ``f_t`` negative and the step      ``registers``
+formed in input gaps (section 3.2)
+Carrier-loop latency of at most 16 cycles          ``phase_step``, ``phase_step_code_aided``
+(section 4.3)
+Code-aided errors with every soft-symbol bit in    ``workload``
+use (section 5.2), ``CARRIER_FREQUENCY`` reads
+Mode change and fallback (sections 5.3 and 7.6)    ``decoder_stall``, ``restart``
+Flush by command and idle flush (section 6.5)      ``flush``, ``registers``
+Round trip at 511, 512 and 513 symbols             ``round_trip_511``, ``round_trip_512``,
+(sections 7.1 to 7.3)                              ``round_trip_513``
+Dropped LLRs, dropped runs and the fifth run       ``decoder_stall``
+(sections 7.4 and 7.5)
+Owed count and restart (section 7.5)               ``restart``, ``reset_core``, ``reset_axil``
+Register access, ``wstrb``, read-only and          ``registers``
+unmapped addresses, requests that meet
+(interface, sections 3 and 4)
+Resets and ``test_mode`` (interface, section 5)    see section 3
+=================================================  ==============================================
+
+3. Resets
+=========
+
+Every reset is at least four cycles of its own clock long (specification,
+section 8), and every run starts with each reset falling once from any
+state. The reset cases beyond that start are given in the following table.
+An access means an AXI4-Lite request or, for the core, the sample and
+soft-symbol streams, which offer a beat in every cycle of traffic.
+
+=============================================  ================================================
+Case                                           Run
+=============================================  ================================================
+Core reset alone in mid-traffic at 4 cycles,   ``reset_core``, cycle 1,201, reads from cycle
+a read in the first cycle after the port       1,205
+rises
+Core reset in each of 9 core cycles around a   ``reset_core``
+configuration write and around a status read
+AXI4-Lite reset alone in mid-traffic at 8      ``reset_axil``, cycle 1,201, and ``restart``,
+core cycles, the configuration written from    cycle 3,201, with an LLR waiting
+its first cycle
+AXI4-Lite reset in each of 6 ``clk_axil``      ``reset_axil``
+cycles around a write and around a read
+Both resets together at their minimum          ``reset_axil``, cycle 2,701
+lengths
+Random start state                             ``reset_axil`` (``+verilator+rand+reset+2``),
+                                               and the sign-off's gate simulation of every run
+                                               from three random starts and from all ones
+Data-path reset by a disable with soft         ``restart``
+symbols owed and an LLR waiting
+Each reset acting at once in test mode         ``registers``
+=============================================  ================================================
+
+4. Mutants
+==========
+
+The sign-off draws 30 mutants over all modules and 20 more in control
+logic, and replaces one that a proof shows to change no output. The
+design's bench catches 28 of 30 and 19 of 20, against bars of 85% and 70%.
+``registers`` catches the mutant in the carry-save row of the timing NCO
+(``timing_nco.sv``, line 56), and ``workload`` the one in the rows of the
+carrier product (``soft_product.sv``, line 19). Three mutants survive every
+run. Each changes no output under any stimulus that the interface allows,
+so no run can catch it. They are given in the following table.
+
+=====================================  ======================================================================
+Mutant                                 Why no output changes
+=====================================  ======================================================================
+``dropped_run_queue.sv``, line 71:     ``clear`` still clears ``count``, so the queue is empty after it, and
+``head`` keeps its value on a          the pairing raises ``skip`` and ``advance`` only while a run is
+``clear``                              counted. Every slot that the queue writes or reads is addressed from
+                                       ``head`` (the free slot at ``head + count``, the tail one below it,
+                                       the head run at ``head``), so the mutant holds the same runs in
+                                       rotated slots and its outputs equal the original's in every cycle.
+                                       Either reset port clears ``head`` through the data-path reset ahead
+                                       of the ``clear`` that follows it, so only a fifth run leaves ``head``
+                                       away from slot 0. A one-step k-induction (SymbiYosys) on the pairing
+                                       and the queue, original against mutant with free inputs, proved the
+                                       two equal under the invariant of equal pairing state, equal count
+                                       and equal slots relative to ``head``. The same harness fails at step
+                                       2 when the clear of ``count`` is also left out, and that fault fails
+                                       ``decoder_stall``.
+``best_state.sv``, line 106:           Its only reader is ``error_valid`` in the error detector, which is
+``decision_valid`` without its         reset by the same data-path reset. That reset is asserted and
+reset                                  released on ``clk_core`` edges (at once in test mode) and lasts at
+                                       least one edge, at which the mutant loads ``acs_valid`` and not
+                                       ``acs_dummy``. This is 0, because ``acs_valid`` is reset by the same
+                                       net. The mutant therefore differs only from the assertion of the
+                                       reset to the next edge, while ``error_valid`` is held in reset. A
+                                       difference at a port needs a reset pulse with no rising edge of
+                                       ``clk_core``, which the minimum reset length excludes.
+``matched_filter_c0.sv``, line 168:    ``z`` loads on the output clock gate, which opens on
+``z`` without its reset                ``partial_valid``, and ``symbol_valid`` is ``partial_valid`` one
+                                       cycle later under the same data-path reset. Both therefore change at
+                                       the same edge, and the value held from before a reset (core reset,
+                                       disable or restart) is replaced at the edge that raises
+                                       ``symbol_valid`` for the first symbol after it, with the value that
+                                       the cleared window and partial sums give in both. A k-induction
+                                       (SymbiYosys, multiclock, depth 12) on a copy of the front end that
+                                       holds ``z`` and a second register without the reset, with free
+                                       inputs, reset and ``scan_en``, proved the two equal in every cycle
+                                       with ``symbol_valid`` high. The same harness fails in BMC step 25
+                                       when the second register loads on the partial-sum clock. That no
+                                       reader uses ``z0`` while ``symbol_valid`` is low is a hand argument.
+                                       The delay-line write register is clocked on ``symbol_valid``, and the
+                                       derotator multiplies in every cycle but its results are used only
+                                       under its own valid by the branch metrics, the lock detector and the
+                                       error detector. The twelve runs passed with ``z0`` replaced by a
+                                       pseudo-random word in every cycle with ``symbol_valid`` low, and all
+                                       failed when it was replaced in the cycles with ``symbol_valid`` high.
+=====================================  ======================================================================
+
+The first two mutants were each applied by hand to a copy of the RTL with
+a probe, and the twelve runs passed on both. The bench reaches the state in
+which each differs from the original. The queue mutant kept ``head`` at 3
+and then 2 through the two fifth runs of ``decoder_stall``, and the
+``decision_valid`` mutant was high at 25 edges inside a data-path reset
+(20 in ``reset_core``, 3 in ``reset_axil`` and 2 in ``restart``).
+
+The k-induction harnesses, the probes and the bench builds with a replaced
+``z0`` were run by hand and are not kept in the project, so they stand as
+a reading, not as a check of the project. The front-end harness used the
+behavioural clock gate of the project's own simulations, not the kit's
+cell. The harnesses and the ``z0`` builds ran on the runs of their time,
+before ``workload`` and ``registers`` took their present stimulus.
