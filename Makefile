@@ -28,13 +28,13 @@ FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.t
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
 PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
-CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/shift_hold.tcl
-GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/antennas.tcl $(HOOKS)/shift_hold.tcl \
+CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/test_pins.tcl
+GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/test_pins.tcl \
                     $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     :=
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl \
                     $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl \
-                    $(HOOKS)/shift_hold.tcl constraints/shift.sdc
+                    $(HOOKS)/test_pins.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
 VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
                     scripts/liberty_scale.py scripts/liberty_merge.py

@@ -33,9 +33,13 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan and test controls are low in functional mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan and test controls are low in functional mode. The flow reads this
+# file with FREE_TEST_PINS=1 and holds them only around timing repair, so
+# that electrical repair still buffers their nets.
+if {![info exists ::env(FREE_TEST_PINS)] || !$::env(FREE_TEST_PINS)} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

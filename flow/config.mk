@@ -21,12 +21,16 @@ export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
 # constraints again under this name.
 export FUNC_SDC_FILE   = $(PROJECT_ROOT)/constraints/func.sdc
 
-# The flow times the functional mode, as sign-off does, and repairs hold
-# of the shift mode once more with scan_en and test_mode at 1
-# (flow/scripts/shift_hold.tcl). Only there do the test-mode address and
-# reset bypass paths into the SRAMs exist, and they come within 0.05 ns of
-# hold at the fast corner. The scan flops' SCD hold checks have no
-# condition in the Liberty, so the functional repair covers the chains.
+# Timing repair, the routing gate and the ECO judge hold scan_en and
+# test_mode at 0, as the functional mode does, and hold of the shift mode
+# is repaired once more with both at 1 (flow/scripts/test_pins.tcl). Only
+# there do paths that test_mode opens (into the SRAM address pins among
+# them) exist, and they came within 0.05 ns of hold at the fast corner.
+# The scan flops' SCD hold checks have no condition in the Liberty, so the
+# functional repair covers the chains. The pins stay free for electrical
+# repair: held by case analysis, their nets are left unbuffered (scan_en
+# drove 6,037 pins after placement).
+export FREE_TEST_PINS  = 1
 export SHIFT_SDC_FILE  = $(PROJECT_ROOT)/constraints/shift.sdc
 
 export NUM_CORES      ?= 8
@@ -136,9 +140,11 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(HOOKS)/global_route.tcl
 
-# The flow's own antenna pass has no ratio margin, so the hook replaces it
+# The flow's own repair holds no test pins and its antenna pass has no
+# ratio margin, so the hook replaces both
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL  = $(HOOKS)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(HOOKS)/post_grt.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -43,9 +43,12 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) ${spef_prefix}_$corner.spef]
 }
+source [file join $hooks test_pins.tcl]
+hold_test_pins
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+free_test_pins
 
 # ----------------------------------------------------------------------------
 # Changes
@@ -70,11 +73,12 @@ if {[clock_balance::check_fanout 8]} {
 # that connects to the pin position") on run 5's and run 7's databases.
 set moves [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUENCE) ,] unbuffer] ,]
 repair_design -slew_margin 40 -cap_margin 20 -verbose
+hold_test_pins
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-source [file join $hooks shift_hold.tcl]
 repair_shift_hold
+free_test_pins
 
 # Setup repair clones and rebuffers onto existing buffers, which left nets
 # of 9 to 13 loads against the fanout limit of 8 (run 9a). A second design
@@ -136,6 +140,8 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # New and changed nets carry estimates only, so these figures lean hopeful
+hold_test_pins
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+free_test_pins

@@ -17,6 +17,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set mode $::env(ECO_MODE)
 set sdc [dict get [dict create func $::env(FUNC_SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
 set ::clock_tree_built 1
+set ::env(FREE_TEST_PINS) 0
 read_sdc $sdc
 
 # ----------------------------------------------------------------------------

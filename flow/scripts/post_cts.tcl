@@ -24,8 +24,9 @@ clock_balance::check_fanout 8
 # Port budgets count from the mean clock arrival, which exists only now
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] test_pins.tcl]
+hold_test_pins
 repair_timing_helper
-source [file join [file dirname [info script]] shift_hold.tcl]
 repair_shift_hold
 
 detailed_placement
@@ -35,3 +36,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+free_test_pins

@@ -1,14 +1,26 @@
 # ============================================================================
-# antennas.tcl  Shift-mode hold, antenna repair and the routing gate
+# post_grt.tcl  Repair on global routes, antennas and the routing gate
 # ============================================================================
 
-# Shift-mode hold on global-route parasitics
-source [file join [file dirname [info script]] shift_hold.tcl]
+# The flow's own repair at this step is skipped (SKIP_INCREMENTAL_REPAIR),
+# since it repairs timing with the test pins free. The same steps run here,
+# electrical repair with the pins free and timing repair with them held.
+source [file join [file dirname [info script]] test_pins.tcl]
 estimate_parasitics -global_routing
+
 global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+hold_test_pins
+global_route -start_incremental
+repair_timing_helper
 repair_shift_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+free_test_pins
 
 # The margin of 30% leaves room for the detours that detailed routing adds
 repair_antennas -iterations 5 -ratio_margin 30
@@ -19,18 +31,17 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # Gate for detailed routing
 # ----------------------------------------------------------------------------
 
-# The Makefile starts detailed routing only when the setup figure meets
-# its gate. The session holds the functional constraints; the shift mode's
-# hold is read with its case values and its setup at 40 ns in a session of
-# its own (flow/scripts/mode_figures.tcl).
+# The Makefile starts detailed routing only when the functional setup
+# figure meets its gate. The shift mode's setup at 40 ns is read in a
+# session of its own (flow/scripts/eco_judge.tcl).
 estimate_parasitics -global_routing
+hold_test_pins
 puts [format "GRT gate: setup WNS %.3f ns" [sta::worst_slack -max -scene slow]]
 puts [format "GRT gate: hold WNS %.3f ns" [sta::worst_slack -min -scene fast]]
 report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scene fast -digits 3
 
-set test_pins [get_ports {scan_en test_mode}]
-set_case_analysis 1 $test_pins
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 puts [format "GRT gate: shift-mode hold WNS %.3f ns" [sta::worst_slack -min -scene fast]]
 report_checks -path_delay min -scene fast -digits 3
-set_case_analysis 0 $test_pins
+free_test_pins
