@@ -1252,10 +1252,11 @@ is repaired at the clock tree and at global route with 0.4 ns in hand.
 Detailed routing starts only when setup at global route, after repair, is
 at least 0 ns.
 
-The flow times the modes that the sign-off reads. Repair, the routing
-gate and the ECO judge hold ``scan_en`` and ``test_mode`` at 0 by case
-analysis, as ``func`` does, so no repair works on a path that no mode
-has. Hold of ``shift`` is repaired once more at the tree, at global route
+The flow times the modes that the sign-off reads. Timing repair, the
+routing gate and the ECO judge hold ``scan_en`` and ``test_mode`` at 0 by
+case analysis, as ``func`` does, so no repair works on a path that no
+mode has. Electrical repair sees them free, because the resizer leaves a
+net under case analysis unbuffered (``scan_en`` drove 6,037 pins). Hold of ``shift`` is repaired once more at the tree, at global route
 and in the ECO with both pins at 1, because paths that only test mode
 opens (into the SRAM address pins among them) came within 0.05 ns of hold
 at the fast corner. The scan flops' hold checks on their scan data pins
