@@ -173,30 +173,38 @@ final: $(STAMPS)/final.done
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each Liberty view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output. Its check
-# arcs come from a second model with the 5% derate in the libraries
-# (flow/scripts/timing_model.tcl), since the model writer ignores derates.
-# The SPEF of each corner is extracted as the sign-off and the ECO extract
-# it (flow/scripts/eco_extract.tcl). VIEWS_RUN names the run in the
-# manifest.
-VIEWS_RUN ?= unrecorded
+# Each Liberty view is written in sessions of its own corner, because with
+# both corners loaded the fast view takes the slow clock-to-output. The
+# nominal model gives the delay arcs and the ocv model, with the 5% derate
+# in the libraries, the check arcs, since the model writer ignores derates
+# (flow/scripts/timing_model.tcl). The nominal session also measures the
+# insertion delay that the port budgets count from and the reset ports'
+# delays, which scripts/liberty_merge.py puts into the view. Of the flow's
+# abstract step only the LEF is used. The SPEF of each corner is extracted as
+# the sign-off and the ECO extract it (flow/scripts/eco_extract.tcl).
+# VIEWS_RUN names the run in the manifest.
+VIEWS_RUN   ?= unrecorded
+RESET_PORTS := rst_core_n rst_axil_n
+MODELS      := $(FLOW_WORK)/timing_model
 $(STAMPS)/views.sum: $(STAMPS)/final.done FORCE
 	$(call stage_sum,views,final,$(VIEWS_INPUTS))
 $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds         $(VIEWS)/swordfish_demod.gds
 	cp $(RESULTS)/swordfish_demod.lef $(VIEWS)/swordfish_demod.lef
 	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(FLOW_WORK)/view_libraries.txt
 	for corner in slow fast; do \
-	  CORNER=$$corner LIBRARIES=$(FLOW_WORK)/view_libraries.txt DB=$(RESULTS)/6_final.odb \
-	    SPEF=$(RESULTS)/6_final.spef SDC=$(RESULTS)/6_final.sdc WORK=$(FLOW_WORK)/timing_model/$$corner \
-	    OUT=$(FLOW_WORK)/timing_model/swordfish_demod_$${corner}_ocv.lib \
-	    $(OPENROAD) -exit $(HOOKS)/timing_model.tcl > $(FLOW_WORK)/timing_model_$$corner.log || exit 1; \
-	  python3 scripts/liberty_merge.py $(RESULTS)/swordfish_demod_$$corner.lib \
-	    $(FLOW_WORK)/timing_model/swordfish_demod_$${corner}_ocv.lib $(VIEWS)/swordfish_demod_$$corner.lib || exit 1; \
+	  for model in nominal ocv; do \
+	    MODEL=$$model CORNER=$$corner LIBRARIES=$(FLOW_WORK)/view_libraries.txt DB=$(RESULTS)/6_final.odb \
+	      SPEF=$(RESULTS)/6_final.spef SDC=$(RESULTS)/6_final.sdc WORK=$(MODELS)/$$corner/$$model \
+	      OUT=$(MODELS)/swordfish_demod_$${corner}_$$model.lib FIGURES=$(MODELS)/swordfish_demod_$$corner.figures \
+	      RESET_PORTS="$(RESET_PORTS)" \
+	      $(OPENROAD) -exit $(HOOKS)/timing_model.tcl > $(FLOW_WORK)/timing_model_$${corner}_$$model.log || exit 1; \
+	  done; \
+	  python3 scripts/liberty_merge.py $(MODELS)/swordfish_demod_$${corner}_nominal.lib \
+	    $(MODELS)/swordfish_demod_$${corner}_ocv.lib $(MODELS)/swordfish_demod_$$corner.figures \
+	    $(VIEWS)/swordfish_demod_$$corner.lib || exit 1; \
 	done
 	cp $(RESULTS)/6_final.v           $(VIEWS)/swordfish_demod.v
 	DB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
