@@ -29,19 +29,31 @@ manifest                    ``MANIFEST``: the commit and run that made the views
                             the SHA-256 sum of each
 ==========================  ==========================================================
 
-Each Liberty view is written in a session with only its own corner loaded,
-so the fast view holds the fast clock-to-output delays. OpenSTA's timing
-model writer ignores the constraints' 5% derate. The chip's own derate
-reaches the view's delay arcs, but no derate reaches a setup or hold arc,
-so the views take their check arcs from a second model written from
-libraries whose late delays are 5% up and early delays 5% down
-(``flow/scripts/timing_model.tcl``, ``scripts/liberty_merge.py``). Their
-delay arcs and clock tree paths stay nominal. The SPEF of each
-corner is extracted as the sign-off extracts it, with the kit's cut
-resistances and capacitance 12% up (slow) and 12% down (fast); run 6's
-views took the nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run in
-the manifest. The views and figures below come from run 10, release 1.1
+Each Liberty view is written from two timing models of its own corner,
+each in a session with only that corner loaded, so the fast view holds the
+fast clock-to-output delays. OpenSTA's timing model writer ignores the
+constraints' 5% derate. The chip's own derate reaches the view's delay
+arcs, but no derate reaches a setup or hold arc, so the views take their
+check arcs from a second model written from libraries whose late delays
+are 5% up and early delays 5% down (``flow/scripts/timing_model.tcl``,
+``scripts/liberty_merge.py``). Their delay arcs stay nominal. Both models
+are written from the final constraints without ``set_driving_cell``,
+because the writer counts a port's driver into every arc and the chip puts
+its own driver in front of the pin again. The SPEF of each corner is
+extracted as the sign-off extracts it, with the kit's cut resistances and
+capacitance 12% up (slow) and 12% down (fast); run 6's views took the
+nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run
+in the manifest. The views and figures below come from run 10, release 1.1
 (section 7).
+
+The writer gives a clock pin the earliest and the latest latency of all the
+clock's sinks as its minimum and maximum clock tree paths. The port budgets
+count instead from the clock arrival at a reference register, the one
+nearest the mean arrival of the clock's registers, so both clock tree paths
+of the views carry that register's latency, midway between its early and
+late arrival under the block's constraints. A chip that balances its tree
+to the view's insertion delay then clocks its own registers where the
+budgets assume. The spread of the block's tree is given in section 3.
 
 1.1 Abstract and timing model checks
 ------------------------------------
@@ -78,41 +90,90 @@ slack at every port must agree within 0.1 ns at both corners, and a port
 that is timed in only one of the two fails.
 
 The tolerance covers what a view cannot hold exactly: table interpolation
-at the port loads, input slews that differ from the characterized ones, and
-the reference register of the block, which is the one nearest the mean
-arrival rather than the mean itself. These stay within a few tens of
-picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
+at the port loads, and input and clock slews that differ from the
+characterized ones. These stay within a few tens of picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
-On run 10's views the check fails on 21 of 178 ports at the slow corner
-and 2 at the fast corner, as the following table gives.
+The check's results on run 10's database are given in the following table,
+for the views of release 1.1 and for views rebuilt by ``make views`` from
+the same database. A difference is the view's slack minus the block's, so
+a positive one is optimistic.
 
-==========================  ======================  ============  ============
-Port                        Item                    Slow corner   Fast corner
-==========================  ======================  ============  ============
-``rst_core_n``              recovery, view          1.000 ns      0.324 ns
-                            pessimistic
-``rst_axil_n``              recovery, view          0.598 ns      0.313 ns
-                            optimistic
-19 ``clk_core`` ports       setup pessimistic,      0.100 to      within
-(LLR, ``tready``, scan,     hold optimistic by up   0.102 ns      0.044 ns
-``s_axis_soft_tdata[2]``)   to 0.093 ns
-==========================  ======================  ============  ============
+==============================  =============  =============  =============  =============
+Figure                          Slow, 1.1      Slow, rebuilt  Fast, 1.1      Fast, rebuilt
+==============================  =============  =============  =============  =============
+ports beyond 0.1 ns             21 of 178      0 of 178       2 of 178       0 of 178
+``clk_core`` insertion, view    1.909 ns       1.995 ns       0.885 ns       0.919 ns
+``clk_core`` mean, block        1.995 ns       1.995 ns       0.919 ns       0.919 ns
+``rst_core_n``                  -1.000 ns      -0.008 ns      -0.324 ns      -0.004 ns
+``rst_axil_n``                  +0.598 ns      -0.008 ns      +0.313 ns      -0.004 ns
+largest, other ports            -0.102 ns      +0.021 ns      -0.042 ns      +0.007 ns
+==============================  =============  =============  =============  =============
 
-The resets are bounded by a maximum delay from their ports, which a
-recovery arc can only hold with the clock tree's delay folded in. Their
-slack in the block is 6.3 ns or more at the slow corner, so the optimistic
-``rst_axil_n`` arc hides no miss at a chip's top. At the slow corner every
-``clk_core`` port is 0.03 to 0.10 ns off in the same direction, which
-follows the view's ``clk_core`` insertion of 1.909 ns against a mean
-arrival of 1.995 ns at the block's registers. In run 9 the same ports
-agreed within 0.06 ns. A chip that times the LLR, ``tready`` and scan
-outputs against these views should allow 0.1 ns of hold margin at the slow
-corner. At the fast corner, where hold binds, every port other than the
-resets agrees within 0.044 ns.
-``s_axis_sample_tready`` is driven by a flip-flop, so its one
-clock-to-output arc is exact for setup and hold.
+In the views of release 1.1 the ``clk_core`` insertion was the midpoint of
+the tree's two outlying sinks, 0.086 ns early at the slow corner, and every
+``clk_core`` port was off in the same direction by up to 0.102 ns (hold of
+the LLR, ``tready`` and scan outputs optimistic by up to 0.093 ns). The
+rebuilt views carry the reference register's latency and agree with the
+block within 0.021 ns at every other port. The rest comes from the edge at
+the pins. The models are written without drivers, so their arcs assume an
+ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
+an edge of 0.035 ns, which slows the tree's root buffer by 0.019 ns at the
+slow corner. ``s_axis_sample_tready`` is driven by a
+flip-flop, so its one clock-to-output arc is exact for setup and hold.
+
+1.2 Reset ports
+---------------
+
+Each reset port is bounded only by a maximum delay of 7.5 ns from the pin,
+with clock latency ignored and no hold check (``constraints/func.sdc`` and
+``constraints/shift.sdc``, Resets). The writer turns such a bound into a
+setup arc from which the clock tree's latency has been subtracted, which
+made ``rst_axil_n`` optimistic in the views of release 1.1. The views
+therefore give each reset port a setup arc on its own clock whose value is
+the delay from the pin to the registers that the reset reaches, plus their
+setup or recovery time, late derated and with no credit for clock latency.
+There are two arcs, conditional on ``test_mode``. With ``test_mode`` low
+the reset reaches only the first stage of its synchronizer, and with
+``test_mode`` high it reaches the registers' clears directly. The arcs of
+run 10 are given in the following table, in ns for the release and the
+assertion edge.
+
+==============  =============  ================  ================
+Port            ``test_mode``  Slow corner       Fast corner
+==============  =============  ================  ================
+``rst_core_n``  0              1.165, 1.057      0.478, 0.429
+``rst_core_n``  1              3.973, 3.481      1.667, 1.480
+``rst_axil_n``  0              1.206, 1.092      0.496, 0.444
+``rst_axil_n``  1              2.479, 1.092      1.031, 0.444
+==============  =============  ================  ================
+
+A chip times a reset port as the block does, with a maximum delay from the
+reset's source through the pin under ``-ignore_clock_latency``,
+``set_false_path -hold`` from the same source, and case analysis on
+``test_mode`` for the mode. The arc then adds the path inside the block to
+the chip's own, so the chip's bound covers the whole path to the register.
+The pessimism that remains is given in the following table.
+
+==============================  ================  ==================================
+Item                            Figure            Reason
+==============================  ================  ==================================
+driver delay                    0.008 ns slow,    the arcs are measured with the
+                                0.004 ns fast     constraints' ``sg13g2_buf_4`` at
+                                                  the pin, and the chip adds its own
+                                                  driver again
+``test_mode`` left free         up to 2.808 ns    both arcs apply, and the larger
+                                slow              one of test mode binds
+timed against the clock         1.91 and 1.98 ns  a chip that times the port
+without                         slow, 0.87 and    without ``-ignore_clock_latency``
+``-ignore_clock_latency``       0.89 ns fast      gets no credit for the block's
+                                                  clock latency at the synchronizer
+==============================  ================  ==================================
+
+The arcs assume the edge of an ``sg13g2_buf_4`` at the pin, the port driver
+of the constraints. A weaker driver slows the first buffer behind the pin,
+and the chip must then leave that difference as margin.
 
 2. Abstract
 ===========
@@ -164,9 +225,10 @@ skew over all 5,630 sinks              0.422 ns
 limit (specification)                  2.7 ns, 0.6 ns
 =====================================  ================
 
-The Liberty views carry the mean insertion of their own corner (fast:
-0.885 ns for ``clk_core`` and 0.918 ns for ``clk_axil``, from the Liberty
-check).
+The Liberty views carry the latency of the reference register that the
+port budgets count from (section 1), at the slow corner 1.995 ns for
+``clk_core`` and 2.055 ns for ``clk_axil``, and at the fast corner
+0.919 ns and 0.932 ns.
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
@@ -252,8 +314,10 @@ Release 1.1 is commit 1f59569 (run 10). Its databases and views were
 built by ``make views`` in a clean checkout of f79716a, with the ECO stage
 rerun at ce98ecd, and its sign-off was run at 46dbb37 with ``--record``.
 ``signoff run --release`` at 1f59569 gave SIGNOFF PASS. The Liberty views
-differ from the block by more than the check's 0.1 ns at the ports of
-section 1.1. The views name the run in their manifest.
+of the release differ from the block by more than the check's 0.1 ns at
+the ports of section 1.1. Views written again from its database by the
+current ``make views`` pass the check at both corners. The views name the
+run in their manifest.
 
 Release 1.0 (commit c467aad, run 9) missed setup by 0.366 ns on four
 endpoints of the carrier NCO's ``increment`` register and is replaced by
