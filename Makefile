@@ -199,7 +199,10 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	cp $(RESULTS)/6_final.v           $(VIEWS)/swordfish_demod.v
 	DB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/views_extract.log
-	cp $(RESULTS)/6_final.sdc         $(VIEWS)/swordfish_demod_func.sdc
+	# The flow writes its constraints with the test pins free; the hand-off
+	# copy holds them as the functional mode does
+	{ cat $(RESULTS)/6_final.sdc; echo "set_case_analysis 0 [get_ports {scan_en test_mode}]"; } \
+	  > $(VIEWS)/swordfish_demod_func.sdc
 	cp constraints/shift.sdc          $(VIEWS)/swordfish_demod_shift.sdc
 	{ echo "swordfish_demod views"; \
 	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' (with uncommitted changes)')"; \
