@@ -138,9 +138,28 @@ module soft_symbol_pairing (
   // Registers
   // --------------------------------------------------------------------------
 
-  logic late_increment;
+  logic        late_increment;
+  logic [10:0] late_sum_up;
+  logic [10:0] late_sum_down;
+  logic [10:0] late_up;
+  logic [10:0] late_down;
 
   assign late_increment = drop & ~at_run;
+  assign late_sum_up    = late_discard + 11'd1;
+  assign late_sum_down  = late_discard - 11'd1;
+
+  // The late count's neighbours are formed ahead of the arrival decision,
+  // which comes last through the run compare, and kept bit by bit, since
+  // area mapping otherwise folds the decision into a shared incrementer
+  for (genvar position = 0; position < 11; position++) begin : g_late
+    (* keep *) logic kept_up;
+    (* keep *) logic kept_down;
+
+    assign kept_up             = late_sum_up[position];
+    assign kept_down           = late_sum_down[position];
+    assign late_up[position]   = kept_up;
+    assign late_down[position] = kept_down;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,9 +197,9 @@ module soft_symbol_pairing (
       if (restart) begin
         late_discard <= 11'd0;
       end else if (late_hit && !late_increment) begin
-        late_discard <= late_discard - 11'd1;
+        late_discard <= late_down;
       end else if (late_increment && !late_hit && late_discard != COUNT_MAX) begin
-        late_discard <= late_discard + 11'd1;
+        late_discard <= late_up;
       end
 
       if (code_aided_mode) begin
