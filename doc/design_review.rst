@@ -533,3 +533,44 @@ open: the top-level bench can't see a wrong shift set at a mode switch,
 the plan's acquisition figures at 15 cycles are partly from 14, and the
 adder into ``increment`` is a plain sum.
 
+
+3. RTL changes for release 1.2
+==============================
+
+Two RTL changes were made after release 1.1. Neither changes the function
+or the latency of any unit. Each is listed in the following table with its
+reason and the tests and runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 30 20
+
+   * - No.
+     - Change
+     - Reason
+     - Covered by
+   * - 1
+     - ``soft_symbol_pairing``: the late count's increment and decrement
+       are formed from the count alone and kept bit by bit, and the arrival
+       decision only selects between them, the count and zero.
+     - The worst stage at global route in two of three draws of the
+       release 1.1 RTL under the new flow (``head`` in the run queue to
+       ``late_discard``, +0.070 and +0.091 ns), and in the first synthesis
+       with the prefix adder of change 2 (-0.152 ns). The path ran through
+       26 cells: the run compare and the arrival decision, then an
+       incrementer whose direction the decision chose. This was release
+       1.1's sign-off miss in one clean rebuild (-0.099 ns).
+     - ``make unit-vectors`` (delay line against its model, every output
+       in every cycle), the design bench, the draws of run 11
+   * - 2
+     - ``prefix_adder``: each combining node of a kept tree is kept as a
+       one-bit net, and bits that a level passes on unchanged are not kept.
+     - Synthesis did not repeat. A kept level bus was split into bits in an
+       order taken from pointers, and each kept pass-through bit, an alias
+       of a lower level's net, got a buffer. The 930 buffers took their
+       names in that order, so about 500 of them sat on other nets in each
+       run, and each build placed differently.
+     - ``make unit-vectors``, the design bench, an equivalence proof of
+       old against new ``prefix_adder`` for the ten parameter sets in use
+       (Yosys ``sat``, run by hand and not kept in the project), and byte
+       for byte equal netlists from two clean checkouts (run 11)
