@@ -38,36 +38,39 @@ module prefix_adder #(
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
 
-    logic [WIDTH-1:0] level_generate;
-    logic [WIDTH-1:0] level_propagate;
-
     for (genvar position = 0; position < WIDTH; position++) begin : g_position
       if (position >= SPAN) begin : g_combine
-        assign level_generate[position]  = generate_bits[level][position] |
-                                           (propagate_bits[level][position] &
-                                            generate_bits[level][position - SPAN]);
-        assign level_propagate[position] = propagate_bits[level][position] &
-                                           propagate_bits[level][position - SPAN];
+        logic combined_generate;
+        logic combined_propagate;
+
+        assign combined_generate  = generate_bits[level][position] |
+                                    (propagate_bits[level][position] &
+                                     generate_bits[level][position - SPAN]);
+        assign combined_propagate = propagate_bits[level][position] &
+                                    propagate_bits[level][position - SPAN];
+
+        // Area mapping folds a tree back into a ripple chain wherever the
+        // block's longest cone leaves it slack in ABC's own model, so the
+        // recurrences keep every combining node as a net of its own. Nodes
+        // are kept as single bits and passed bits are not kept at all,
+        // because synthesis splits a kept bus in pointer order and buffers
+        // every kept alias, which reordered the netlist from run to run.
+        if (KEEP_TREE) begin : g_kept
+          (* keep *) logic kept_generate;
+          (* keep *) logic kept_propagate;
+
+          assign kept_generate                       = combined_generate;
+          assign kept_propagate                      = combined_propagate;
+          assign generate_bits[level + 1][position]  = kept_generate;
+          assign propagate_bits[level + 1][position] = kept_propagate;
+        end else begin : g_free
+          assign generate_bits[level + 1][position]  = combined_generate;
+          assign propagate_bits[level + 1][position] = combined_propagate;
+        end
       end else begin : g_pass
-        assign level_generate[position]  = generate_bits[level][position];
-        assign level_propagate[position] = propagate_bits[level][position];
+        assign generate_bits[level + 1][position]  = generate_bits[level][position];
+        assign propagate_bits[level + 1][position] = propagate_bits[level][position];
       end
-    end
-
-    // Area mapping folds a tree back into a ripple chain wherever the
-    // block's longest cone leaves it slack in ABC's own model, so the
-    // recurrences keep each level as a net of its own
-    if (KEEP_TREE) begin : g_kept
-      (* keep *) logic [WIDTH-1:0] kept_generate;
-      (* keep *) logic [WIDTH-1:0] kept_propagate;
-
-      assign kept_generate              = level_generate;
-      assign kept_propagate             = level_propagate;
-      assign generate_bits[level + 1]  = kept_generate;
-      assign propagate_bits[level + 1] = kept_propagate;
-    end else begin : g_free
-      assign generate_bits[level + 1]  = level_generate;
-      assign propagate_bits[level + 1] = level_propagate;
     end
   end
 
