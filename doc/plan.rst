@@ -1335,7 +1335,9 @@ delay target and maps every cone for area against the block's longest
 cone. An adder that is not on that cone comes out as a ripple chain even
 when the RTL writes a prefix tree. The recurrences that need a tree (the
 carrier phase and the timing NCO's position and pending sums) therefore
-keep each level of the tree as a net (``prefix_adder``, ``KEEP_TREE``).
+keep every combining node of the tree as a one-bit net (``prefix_adder``,
+``KEEP_TREE``). Bits that a level passes on unchanged are not kept,
+because a kept net that equals another gets a buffer from synthesis.
 Keeping every adder's tree cost 17% of synthesized area, so the others
 are left to the mapper.
 
