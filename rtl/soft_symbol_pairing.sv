@@ -73,7 +73,7 @@ module soft_symbol_pairing (
   // The entry in the write register reaches its macro at the next edge, so
   // it is not readable yet. Both candidates are judged before the mux to
   // keep the compare off the macro address path.
-  logic at_run;
+  (* keep *) logic at_run;
   logic pointer_readable;
   logic run_end_readable;
   logic readable;
@@ -138,27 +138,45 @@ module soft_symbol_pairing (
   // Registers
   // --------------------------------------------------------------------------
 
-  logic        late_increment;
-  logic [10:0] late_sum_up;
-  logic [10:0] late_sum_down;
+  // The late count's next value is formed for both outcomes of the run
+  // compare, which arrives last from the queue's head slot, and each is
+  // kept bit by bit. Only the compare then selects, since area mapping
+  // otherwise folds it into the count's incrementer (26 cells from head to
+  // late_discard).
+  logic        late_free_increment;
   logic [10:0] late_up;
   logic [10:0] late_down;
+  logic [10:0] late_at_run;
+  logic [10:0] late_off_run;
+  logic [10:0] late_next;
 
-  assign late_increment = drop & ~at_run;
-  assign late_sum_up    = late_discard + 11'd1;
-  assign late_sum_down  = late_discard - 11'd1;
+  assign late_free_increment = symbol_valid & line_full &
+                               ~(arrival & discard_empty & late_empty & pointer_readable);
+  assign late_up             = late_discard + 11'd1;
+  assign late_down           = late_discard - 11'd1;
 
-  // The late count's neighbours are formed ahead of the arrival decision,
-  // which comes last through the run compare, and kept bit by bit, since
-  // area mapping otherwise folds the decision into a shared incrementer
+  always_comb begin
+    if (restart) begin
+      late_at_run  = 11'd0;
+      late_off_run = 11'd0;
+    end else begin
+      late_at_run  = late_hit ? late_down : late_discard;
+      late_off_run = late_discard;
+      if (late_hit && !late_free_increment) begin
+        late_off_run = late_down;
+      end else if (late_free_increment && !late_hit && late_discard != COUNT_MAX) begin
+        late_off_run = late_up;
+      end
+    end
+  end
+
   for (genvar position = 0; position < 11; position++) begin : g_late
-    (* keep *) logic kept_up;
-    (* keep *) logic kept_down;
+    (* keep *) logic kept_at_run;
+    (* keep *) logic kept_off_run;
 
-    assign kept_up             = late_sum_up[position];
-    assign kept_down           = late_sum_down[position];
-    assign late_up[position]   = kept_up;
-    assign late_down[position] = kept_down;
+    assign kept_at_run         = late_at_run[position];
+    assign kept_off_run        = late_off_run[position];
+    assign late_next[position] = at_run ? kept_at_run : kept_off_run;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,13 +212,7 @@ module soft_symbol_pairing (
         discard <= discard - 11'd1;
       end
 
-      if (restart) begin
-        late_discard <= 11'd0;
-      end else if (late_hit && !late_increment) begin
-        late_discard <= late_down;
-      end else if (late_increment && !late_hit && late_discard != COUNT_MAX) begin
-        late_discard <= late_up;
-      end
+      late_discard <= late_next;
 
       if (code_aided_mode) begin
         code_aided_mode <= ~fallback_cause;
