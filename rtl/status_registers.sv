@@ -118,16 +118,29 @@ module status_registers (
     end
   end
 
-  // The upper half counts on the lower half's all-ones, so that no carry
-  // runs through all 32 bits in one cycle
+  // The count steps through the kept prefix tree. Area mapping builds a
+  // plain increment as a ripple chain once its cone is off the block's
+  // longest, which left 32 stages and -1.7 ns after the clock tree.
+  logic [31:0] symbols_next;
+
+  prefix_adder #(
+    .WIDTH     (32),
+    .OPERANDS  (2),
+    .KEEP_TREE (1)
+  ) u_symbols_sum (
+    .a   (symbols),
+    .b   (32'd1),
+    .c   (32'd0),
+    .sum (symbols_next)
+  );
+
   always_ff @(posedge symbols_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbols <= 32'd0;
     end else if (pulse[7]) begin
       symbols <= {31'd0, symbol_detected};
     end else if (symbol_detected) begin
-      symbols[15:0]  <= symbols[15:0] + 16'd1;
-      symbols[31:16] <= symbols[31:16] + {15'd0, &symbols[15:0]};
+      symbols <= symbols_next;
     end
   end
 
