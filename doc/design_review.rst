@@ -537,9 +537,9 @@ adder into ``increment`` is a plain sum.
 3. RTL changes for release 1.2
 ==============================
 
-Two RTL changes were made after release 1.1. Neither changes the function
-or the latency of any unit. Each is listed in the following table with its
-reason and the tests and runs that cover it.
+Three RTL changes were made after release 1.1. None changes the function
+or the latency of any unit. Each is listed in the following table with
+its reason and the tests and runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -550,18 +550,22 @@ reason and the tests and runs that cover it.
      - Reason
      - Covered by
    * - 1
-     - ``soft_symbol_pairing``: the late count's increment and decrement
-       are formed from the count alone and kept bit by bit, and the arrival
-       decision only selects between them, the count and zero.
+     - ``soft_symbol_pairing``: the late count's next value is formed for
+       both outcomes of the run compare (the read pointer at the head run
+       or not) from the early signals, and both are kept bit by bit. The
+       run compare is kept as a net and only selects between them.
      - The worst stage at global route in two of three draws of the
        release 1.1 RTL under the new flow (``head`` in the run queue to
        ``late_discard``, +0.070 and +0.091 ns), and in the first synthesis
-       with the prefix adder of change 2 (-0.152 ns). The path ran through
-       26 cells: the run compare and the arrival decision, then an
-       incrementer whose direction the decision chose. This was release
-       1.1's sign-off miss in one clean rebuild (-0.099 ns).
-     - ``make unit-vectors`` (delay line against its model, every output
-       in every cycle), the design bench, the draws of run 11
+       with change 2 (-0.152 ns). The path ran through 26 cells: the run
+       compare on the head slot, the arrival decision, and an incrementer
+       whose direction the decision chose. It was release 1.1's sign-off
+       miss in one clean rebuild (-0.099 ns). Forming the increment and
+       decrement ahead alone (commit d664350) was not enough: area mapping
+       folded the decision back in, and its three draws missed the gate by
+       up to 0.245 ns on the same endpoint.
+     - ``make unit-vectors`` (the delay line against its model, every
+       output in every cycle), the design bench, run 11 and run 12
    * - 2
      - ``prefix_adder``: each combining node of a kept tree is kept as a
        one-bit net, and bits that a level passes on unchanged are not kept.
@@ -572,5 +576,18 @@ reason and the tests and runs that cover it.
        run, and each build placed differently.
      - ``make unit-vectors``, the design bench, an equivalence proof of
        old against new ``prefix_adder`` for the ten parameter sets in use
-       (Yosys ``sat``, run by hand and not kept in the project), and byte
-       for byte equal netlists from two clean checkouts (run 11)
+       (Yosys ``sat``, run by hand and not kept in the project), and equal
+       netlists, byte for byte, from clean checkouts in other folders
+       (runs 11 and 12)
+   * - 3
+     - ``status_registers``: the symbol count steps through a kept 32-bit
+       prefix tree instead of two 16-bit halves, the upper one stepping on
+       the lower one's all-ones.
+     - With change 1 the block's longest cone got shorter, and area mapping
+       then built the split increment as a ripple chain of 32 stages
+       (-1.72 ns after the clock tree, the first synthesis with changes 1
+       and 2).
+     - ``make unit-vectors`` (register bank), the design bench, a SAT
+       miter of the two increments over every 32-bit count (run by hand
+       and not kept; it fails when the carry into the upper half is left
+       out), run 12

@@ -1330,6 +1330,15 @@ leaves its unit. The stage list comes from ``scripts/stage_paths.tcl`` and
 ``scripts/stage_report.py`` on the placed database with ideal clocks, or
 with ``STAGE=grt`` on the global-routed database with propagated clocks.
 
+An enable into a clock gate is captured at the gate's own clock pin,
+which sits above the gated registers in the tree. On run 12's clock tree
+the delay line's gate (``u_stage1_gate``) was clocked at 1.51 ns against
+about 2.0 ns at its registers, and its setup time is 0.33 ns, like a
+register's. An enable stage therefore has about 0.5 ns less than a
+register stage, 5.7 ns of cell delay, and its worst case (``count`` in
+the run queue to the gate, through the pairing's read decision) had
+0.48 ns of slack there.
+
 Synthesis maps the block with the flow's area script, which takes no
 delay target and maps every cone for area against the block's longest
 cone. An adder that is not on that cone comes out as a ripple chain even

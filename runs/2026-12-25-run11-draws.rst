@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. 2026-12-25-run11-draws.rst  Modes in the flow, draws to global route
+.. ===========================================================================
+
+==========================================================
+swordfish-demod run 11, draws to global route, 2026-12-25
+==========================================================
+
+1. Runs
+=======
+
+Run 11 is a set of clean clones, each taken through global route with
+``make grt`` and seed 7, to judge the flow's timing modes and the RTL
+changes of release 1.2 at the routing gate. A clean rebuild of release
+1.1 (commit 4b1d8a9) had stopped at the gate in two checkouts of two, at
+-0.255 and -0.202 ns, and the synthesized netlist differed from run to
+run, so each build was a different placement (a draw). The clones are
+given in the following table.
+
+=====  ========  =======  =================================================
+Draw   Commit    Threads  Content
+=====  ========  =======  =================================================
+A B D  2566579   4        release 1.1 RTL, flow timing the modes
+E F G  d664350   4        A's flow, late count's incrementer split
+S      2e9f95d   4        A's flow and RTL with the prefix adder change
+J      af276e7   8        final RTL: late count selected by the run compare
+=====  ========  =======  =================================================
+
+Draws A, B and D, and E, F and G, each came from three clean syntheses of
+one commit, whose netlists all differed (``sha256sum`` of
+``1_2_yosys.v``). A fourth synthesis of 7cff43f had equalled one of the
+first three and is not counted. Draw S was stopped after global route.
+
+2. Modes in the flow
+====================
+
+The flow read the functional constraints with ``scan_en`` and
+``test_mode`` free, so repair, the gate and the ECO judge timed paths from
+them at the functional period. No mode has those paths: ``func`` holds
+both pins at 0 and ``shift`` at 1 with a 40 ns period. Timing repair, the
+gate and the judge now hold them at 0, and hold of ``shift`` is repaired
+once more with both at 1. Electrical repair still sees them free. A first
+attempt held them for every step, and the resizer then left ``scan_en``
+unbuffered on 6,037 pins, where the antenna check stalled for over 15
+minutes. The gate also reads ``shift`` at 40 ns in a session of its own.
+
+On draw A's global-routed database, the same estimates read as follows.
+
+================================  ===========  =========================================
+Reading                           Setup (ns)   Worst path
+================================  ===========  =========================================
+test pins free (the old reading)  -5.210       from ``test_mode`` (TNS -2,951 ns)
+``func`` case analysis (gate)     +0.297       ``ki_shift[1]`` to ``correction[31]``
+                                               in the carrier filter
+``shift`` at 40 ns                +1.318       ``rst_core_n`` to ``pair_soft[1]``
+================================  ===========  =========================================
+
+On run 10's routed database, whose worst path is a functional one, both
+readings of the ECO judge give +0.243 ns, from ``symbol_valid`` to the
+carrier NCO's ``increment[21]``, against +0.263 ns at the sign-off after
+the ECO. The gate's figure read again in a session of its own on
+run 10's global-routed database is +0.089 ns, equal to the flow's.
+
+The three draws of the release 1.1 RTL with the new flow gave the
+following figures, against the two clean rebuilds of release 1.1.
+
+====================================  ============  ==========  ==========  ==========
+Figure (ns)                           1.1 rebuilds  A           B           D
+====================================  ============  ==========  ==========  ==========
+clock tree, after repair              -0.143        +0.31       +0.39       +0.40
+                                      -0.139
+global-route gate, ``func`` setup     -0.255        +0.297      +0.070      +0.091
+                                      -0.202
+global route, ``func`` hold (fast)    not read      +0.054      +0.065      +0.068
+global route, ``shift`` hold (fast)   not read      +0.083      +0.068      +0.071
+global route, ``shift`` setup         not read      +1.318      +1.669      +2.034
+====================================  ============  ==========  ==========  ==========
+
+Every draw passed the gate with no overflow. The worst functional
+endpoint of B and D was the pairing's late count:
+
+.. code-block:: text
+
+   A  u_recovery.u_carrier_filter.ki_shift[1] -> u_recovery.u_carrier_filter.correction[31]   +0.297
+   B  u_delay_line.u_run_queue.head[1]       -> u_delay_line.u_pairing.late_discard[10]      +0.070
+   D  u_delay_line.u_run_queue.head[1]       -> u_delay_line.u_pairing.late_discard[9]       +0.091
+
+3. The pairing's late count
+===========================
+
+B's path ran through 26 cells with nets of 0.01 to 0.08 pF, so it is
+logic, not placement: the run compare on the queue's head slot (a 4-to-1
+select of ten bits and a ten-bit compare), the arrival decision, and an
+incrementer whose direction the decision chose, 2.3 ns after the decision.
+Draw S, the prefix adder change alone, missed the gate on the same path by
+0.152 ns, with every other endpoint at +0.27 ns or better.
+
+Commit d664350 formed the increment and the decrement ahead of the
+decision. Its three draws missed the gate (E -0.025, F -0.245, G -0.217
+ns), again on ``late_discard``: area mapping had folded the decision back
+into the selects, and the path still had 35 cells. Commit af276e7 forms
+the count's next value for both outcomes of the run compare from the
+early signals, keeps both bit by bit, and keeps the compare, which then
+only selects.
+
+4. Open
+=======
+
+Run 11's draws were taken through global route only. The figures of
+draw J and of the release build are in run 12's record.
