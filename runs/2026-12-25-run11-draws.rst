@@ -17,19 +17,20 @@ changes of release 1.2 at the routing gate. A clean rebuild of release
 run, so each build was a different placement (a draw). The clones are
 given in the following table.
 
-=====  ========  =======  =================================================
+=====  ========  =======  =====================================================
 Draw   Commit    Threads  Content
-=====  ========  =======  =================================================
+=====  ========  =======  =====================================================
 A B D  2566579   4        release 1.1 RTL, flow timing the modes
 E F G  d664350   4        A's flow, late count's incrementer split
 S      2e9f95d   4        A's flow and RTL with the prefix adder change
-J      af276e7   8        final RTL: late count selected by the run compare
-=====  ========  =======  =================================================
+J1     af276e7   8        late count selected by the run compare, prefix adder
+J      274c705   8        final RTL, with the symbol count's prefix tree
+=====  ========  =======  =====================================================
 
 Draws A, B and D, and E, F and G, each came from three clean syntheses of
 one commit, whose netlists all differed (``sha256sum`` of
 ``1_2_yosys.v``). A fourth synthesis of 7cff43f had equalled one of the
-first three and is not counted. Draw S was stopped after global route.
+first three and is not counted. Draw J1 was stopped after the clock tree.
 
 2. Modes in the flow
 ====================
@@ -103,8 +104,66 @@ the count's next value for both outcomes of the run compare from the
 early signals, keeps both bit by bit, and keeps the compare, which then
 only selects.
 
-4. Open
+Draw J1 (af276e7) moved the pairing off the top of the list, but the
+clock tree stage read -1.72 ns: the status block's symbol count, two
+16-bit increments with the upper one stepping on the lower one's
+all-ones, had been mapped as a ripple chain of 32 NAND and inverter
+stages. Area mapping takes the block's longest cone as its target, and
+with the pairing's cone shorter the count's cone was no longer on it.
+Commit 274c705 steps the count through a kept 32-bit prefix tree. Both
+increments were shown equal over every 32-bit count by a SAT miter (run
+by hand; it fails when the carry into the upper half is left out).
+
+Draw J, the final RTL, gave the following figures, equal in both clean
+checkouts of run 12.
+
+=====================================  ==========
+Figure (ns)                            Draw J
+=====================================  ==========
+clock tree, after repair               +0.41
+global-route gate, ``func`` setup      +0.258
+global route, ``func`` hold (fast)     +0.055
+global route, ``shift`` hold (fast)    +0.058
+global route, ``shift`` setup          +1.506
+=====================================  ==========
+
+4. Repeat
+=========
+
+The prefix adder change (design review, section 3, change 2) makes
+synthesis repeat. Draw J (a clean checkout in a folder of its own, 8 threads) and the
+release build of run 12 (another folder, 8 threads) wrote the same
+``1_2_yosys.v``, and every database from synthesis through the clock
+tree had the same ``sha256sum``.
+
+.. code-block:: text
+
+   9776ec7e70c038ba  1_2_yosys.v          same
+   8d94dc0a34eb6032  1_synth.odb          same
+   5dc3f527a62ddb6e  2_1_floorplan.odb    same
+   1b91d84ee6d7cee0  2_4_floorplan_pdn.odb, 3_1, 3_2   same
+   331aecc6bfa735f0  3_3_place_gp.odb     same
+   e4779a11fe28fde9  3_4_place_resized.odb  same
+   5c5ac8f718831324  3_5_place_dp.odb     same
+   660fc6b1d8ba2ef7  4_1_cts.odb          same
+   6d3365f055d5c4a7  5_1_grt.odb          differs (fb77a9929158f690)
+   7645b5df6e96cead  5_1_grt.sdc          same
+
+The two global-routed databases differed in 417 bytes of 61,411,152. The
+DEF written from each, every global-route guide in database order, every
+pin's preferred access point, the SDC and the gate figures were equal.
+The global-route step was then run again in draw J's folder from its own
+clock-tree database, at 8 threads: it wrote the release build's sum
+(6d3365f055d5c4a7) and the same gate figures. So the step itself does not
+repeat byte for byte, in one folder or two, while everything that the
+later stages read from it (routes, placement, access points) did repeat.
+The differing bytes were not traced to an object. This is a miss against
+equal sums at every stage through global route.
+
+5. Open
 =======
 
-Run 11's draws were taken through global route only. The figures of
-draw J and of the release build are in run 12's record.
+The draws were taken through global route only. The release build's
+later stages are in run 12's record. The global-route step wrote two
+different databases in three runs of one input, 417 bytes apart, and the
+cause was not found.

@@ -77,6 +77,10 @@ hold_test_pins
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# The fill step that runs this script does not carry the flow's hold
+# margin, which the shift-mode repair reads
+set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_shift_hold
 free_test_pins
 
