@@ -43,7 +43,7 @@ its own driver in front of the pin again. The SPEF of each corner is
 extracted as the sign-off extracts it, with the kit's cut resistances and
 capacitance 12% up (slow) and 12% down (fast); run 6's views took the
 nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run
-in the manifest. The views and figures below come from run 10, release 1.1
+in the manifest. The views and figures below come from run 12, release 1.2
 (section 7).
 
 The writer gives a clock pin the earliest and the latest latency of all the
@@ -95,32 +95,33 @@ characterized ones. These stay within a few tens of picoseconds. An error of 0.1
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
-The check's results on run 10's database are given in the following table,
-for the views of release 1.1 and for views rebuilt by ``make views`` from
-the same database. A difference is the view's slack minus the block's, so
-a positive one is optimistic.
+The check's results are given in the following table, for the views of
+release 1.1 on run 10's database and for those of release 1.2 on run
+12's. A difference is the view's slack minus the block's, so a positive
+one is optimistic.
 
 ==============================  =============  =============  =============  =============
-Figure                          Slow, 1.1      Slow, rebuilt  Fast, 1.1      Fast, rebuilt
+Figure                          Slow, 1.1      Slow, 1.2      Fast, 1.1      Fast, 1.2
 ==============================  =============  =============  =============  =============
 ports beyond 0.1 ns             21 of 178      0 of 178       2 of 178       0 of 178
-``clk_core`` insertion, view    1.909 ns       1.995 ns       0.885 ns       0.919 ns
-``clk_core`` mean, block        1.995 ns       1.995 ns       0.919 ns       0.919 ns
-``rst_core_n``                  -1.000 ns      -0.008 ns      -0.324 ns      -0.004 ns
-``rst_axil_n``                  +0.598 ns      -0.008 ns      +0.313 ns      -0.004 ns
-largest, other ports            -0.102 ns      +0.021 ns      -0.042 ns      +0.007 ns
+``clk_core`` insertion, view    1.909 ns       2.037 ns       0.885 ns       0.968 ns
+``clk_core`` reference, block   1.995 ns       2.037 ns       0.919 ns       0.968 ns
+``rst_core_n``                  -1.000 ns      -0.004 ns      -0.324 ns      -0.002 ns
+``rst_axil_n``                  +0.598 ns      -0.043 ns      +0.313 ns      -0.018 ns
+largest, other ports            -0.102 ns      +0.027 ns      -0.042 ns      +0.011 ns
 ==============================  =============  =============  =============  =============
 
 In the views of release 1.1 the ``clk_core`` insertion was the midpoint of
 the tree's two outlying sinks, 0.086 ns early at the slow corner, and every
 ``clk_core`` port was off in the same direction by up to 0.102 ns (hold of
 the LLR, ``tready`` and scan outputs optimistic by up to 0.093 ns). The
-rebuilt views carry the reference register's latency and agree with the
-block within 0.021 ns at every other port. The rest comes from the edge at
-the pins. The models are written without drivers, so their arcs assume an
+views of release 1.2 carry the reference register's latency and agree
+with the block within 0.027 ns at every other port
+(``s_axis_sample_tdata[24]``, setup). The rest comes from the edge at the
+pins. The models are written without drivers, so their arcs assume an
 ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
-an edge of 0.035 ns, which slows the tree's root buffer by 0.019 ns at the
-slow corner. ``s_axis_sample_tready`` is driven by a
+an edge of about 0.035 ns, which slows the tree's root buffer by about
+0.02 ns at the slow corner. ``s_axis_sample_tready`` is driven by a
 flip-flop, so its one clock-to-output arc is exact for setup and hold.
 
 1.2 Reset ports
@@ -137,16 +138,16 @@ setup or recovery time, late derated and with no credit for clock latency.
 There are two arcs, conditional on ``test_mode``. With ``test_mode`` low
 the reset reaches only the first stage of its synchronizer, and with
 ``test_mode`` high it reaches the registers' clears directly. The arcs of
-run 10 are given in the following table, in ns for the release and the
+run 12 are given in the following table, in ns for the release and the
 assertion edge.
 
 ==============  =============  ================  ================
 Port            ``test_mode``  Slow corner       Fast corner
 ==============  =============  ================  ================
-``rst_core_n``  0              1.165, 1.057      0.478, 0.429
-``rst_core_n``  1              3.973, 3.481      1.667, 1.480
-``rst_axil_n``  0              1.206, 1.092      0.496, 0.444
-``rst_axil_n``  1              2.479, 1.092      1.031, 0.444
+``rst_core_n``  0              1.213, 1.125      0.494, 0.453
+``rst_core_n``  1              5.307, 4.457      2.205, 1.855
+``rst_axil_n``  0              1.006, 0.929      0.408, 0.373
+``rst_axil_n``  1              2.626, 0.929      1.085, 0.373
 ==============  =============  ================  ================
 
 A chip times a reset port as the block does, with a maximum delay from the
@@ -159,16 +160,18 @@ The pessimism that remains is given in the following table.
 ==============================  ================  ==================================
 Item                            Figure            Reason
 ==============================  ================  ==================================
-driver delay                    0.008 ns slow,    the arcs are measured with the
-                                0.004 ns fast     constraints' ``sg13g2_buf_4`` at
-                                                  the pin, and the chip adds its own
+driver delay                    up to 0.043 ns    the arcs are measured with the
+                                slow, 0.018 ns    constraints' ``sg13g2_buf_4`` at
+                                fast              the pin, and the chip adds its own
                                                   driver again
-``test_mode`` left free         up to 2.808 ns    both arcs apply, and the larger
+``test_mode`` left free         up to 4.094 ns    both arcs apply, and the larger
                                 slow              one of test mode binds
-timed against the clock         1.91 and 1.98 ns  a chip that times the port
-without                         slow, 0.87 and    without ``-ignore_clock_latency``
-``-ignore_clock_latency``       0.89 ns fast      gets no credit for the block's
-                                                  clock latency at the synchronizer
+timed against the clock         about the clock   a chip that times the port
+without                         latency at the    without ``-ignore_clock_latency``
+``-ignore_clock_latency``       synchronizer      gets no credit for the block's
+                                (about 2.0 ns     clock latency at the synchronizer
+                                slow, 0.9 ns
+                                fast)
 ==============================  ================  ==================================
 
 The arcs assume the edge of an ``sg13g2_buf_4`` at the pin, the port driver
@@ -212,23 +215,23 @@ timed as synchronous. The block's own tree balances ``clk_axil`` to
 ``clk_core`` inside the block, so the two must arrive at the block's pins
 with the same latency. The insertion delay and skew of the block's tree,
 for balancing with the sibling channel, are given in the following table
-(run 10, slow corner, on the sign-off's SPEF).
+(run 12, slow corner, on the sign-off's SPEF).
 
 =====================================  ================
 Figure (own clock report, all sinks)   Slow corner
 =====================================  ================
-``clk_core`` insertion, min to max     1.805 to 2.205
+``clk_core`` insertion, min to max     1.901 to 2.287
                                        ns
-``clk_core`` mean insertion            2.094 ns
-``clk_axil`` mean insertion            2.158 ns
-skew over all 5,630 sinks              0.422 ns
+``clk_core`` mean insertion            2.139 ns
+``clk_axil`` mean insertion            2.076 ns
+skew over all 5,630 sinks              0.386 ns
 limit (specification)                  2.7 ns, 0.6 ns
 =====================================  ================
 
 The Liberty views carry the latency of the reference register that the
-port budgets count from (section 1), at the slow corner 1.995 ns for
-``clk_core`` and 2.055 ns for ``clk_axil``, and at the fast corner
-0.919 ns and 0.932 ns.
+port budgets count from (section 1), at the slow corner 2.037 ns for
+``clk_core`` and 1.977 ns for ``clk_axil``, and at the fast corner
+0.968 ns and 0.901 ns.
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
@@ -266,20 +269,20 @@ ports in place of the synchronizers and disables the SRAM macros.
 ========
 
 The block's figures for the chip's power plan are given in the following
-table (run 10). The static IR drop limit of the specification is 2% per
+table (run 12). The static IR drop limit of the specification is 2% per
 rail, and the chip's own drop to the straps comes on top of the block's.
 The block's drop was computed with ideal supplies on every TopMetal1
-strap, and it uses 0.136% of a 2% budget, which leaves about 1.86% to the
+strap, and it uses 0.143% of a 2% budget, which leaves about 1.86% to the
 chip's grid down to the straps if the chip holds the sum to 2%.
 
 ======================================  ====================================
 Figure                                  Value
 ======================================  ====================================
-static IR drop, worst rail              0.136% (1.6 mV of 1.2 V), against
+static IR drop, worst rail              0.143% (1.7 mV of 1.2 V), against
                                         the block's limit of 2%
-power at the workload (typical)         133.6 mW, of which the clock tree
-                                        44.0 mW and the SRAMs 22.0 mW
-leakage (typical)                       0.016 mW
+power at the workload (typical)         132.6 mW, of which the clock tree
+                                        43.0 mW and the SRAMs 22.1 mW
+leakage (typical)                       0.015 mW
 ======================================  ====================================
 
 5. Decoder
@@ -305,20 +308,19 @@ corner with the workload's activity, and the macros' share of it rests on
 their Liberty power tables. The Liberty views of the block are abstracts
 written by OpenSTA's timing model writer; how far they agree with the
 routed block at its ports is the subject of the check in section 1.1 and
-of run 10's record.
+of run 12's record.
 
 7. Release
 ==========
 
-Release 1.1 is commit 1f59569 (run 10). Its databases and views were
-built by ``make views`` in a clean checkout of f79716a, with the ECO stage
-rerun at ce98ecd, and its sign-off was run at 46dbb37 with ``--record``.
-``signoff run --release`` at 1f59569 gave SIGNOFF PASS. The Liberty views
-of the release differ from the block by more than the check's 0.1 ns at
-the ports of section 1.1. Views written again from its database by the
-current ``make views`` pass the check at both corners. The views name the
-run in their manifest.
+Release 1.2 is commit RELEASE_COMMIT (run 12). Its databases and views
+were built by one ``make signoff NUM_CORES=8`` in a clean checkout of
+7c41352, which also ran the sign-off with ``--record`` and every own
+check, and all passed. ``signoff run --release`` at RELEASE_COMMIT gave
+RELEASE_VERDICT. The views' manifest names the commit 7c41352 and run 12.
 
-Release 1.0 (commit c467aad, run 9) missed setup by 0.366 ns on four
-endpoints of the carrier NCO's ``increment`` register and is replaced by
-release 1.1.
+Release 1.1 (commit 1f59569, run 10) passed the sign-off too, but its
+Liberty views missed the block by more than 0.1 ns at 21 ports (section
+1.1), and a clean rebuild of it did not repeat run 10. Release 1.0
+(commit c467aad, run 9) missed setup by 0.366 ns. Both are replaced by
+release 1.2.

@@ -153,17 +153,22 @@ The two global-routed databases differed in 417 bytes of 61,411,152. The
 DEF written from each, every global-route guide in database order, every
 pin's preferred access point, the SDC and the gate figures were equal.
 The global-route step was then run again in draw J's folder from its own
-clock-tree database, at 8 threads: it wrote the release build's sum
-(6d3365f055d5c4a7) and the same gate figures. So the step itself does not
-repeat byte for byte, in one folder or two, while everything that the
-later stages read from it (routes, placement, access points) did repeat.
-The differing bytes were not traced to an object. This is a miss against
-equal sums at every stage through global route.
+clock-tree database, at 8 threads, and it wrote the release build's sum
+(6d3365f055d5c4a7) and the same gate figures. A third clean checkout of
+7c41352 in another folder, taken through global route for the release
+(run 12), wrote fb77a9929158f690
+again. Over five runs of the step from one clock-tree database, three
+wrote one database and two the other, with equal gate figures in all five
+and equal sums at every earlier stage. Everything that the later stages
+read from it (routes, placement, access points) was equal where it was
+compared. The differing bytes were not traced to an object. Equal sums
+through the clock tree hold for every checkout, but the global-route step
+does not repeat byte for byte.
 
 5. Open
 =======
 
 The draws were taken through global route only. The release build's
-later stages are in run 12's record. The global-route step wrote two
-different databases in three runs of one input, 417 bytes apart, and the
-cause was not found.
+later stages are in run 12's record. The global-route step wrote one of
+two databases, 417 bytes apart, in five runs from one input, and the cause
+was not found.

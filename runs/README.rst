@@ -34,6 +34,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-24  run 9, release 1.0     GDS, sign-off   -0.366    -1.01     0.037      0         0        1,021,837
 2026-12-25  run 10, release 1.1    GDS, sign-off   +0.263    0         0.044      0         0        1,032,279
 2026-12-25  run 11, draws to GRT   global route    +0.258    0         0.055      0         not run  not read
+2026-12-25  run 12, release 1.2    GDS, sign-off   +0.160    0         0.050      0         0        1,020,778
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -42,6 +43,10 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 12 is release 1.2, one ``make signoff NUM_CORES=8`` in a clean
+checkout of 7c41352 with the default gate: SIGNOFF PASS, and every own
+check passed, the Liberty views' agreement with the block among them.
 
 Run 11 is a set of clean clones taken through global route to judge the
 flow's timing modes and the RTL changes of release 1.2; its figures are

@@ -9,9 +9,9 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-![Routed layout, run 10](runs/img/run10_release.png)
+![Routed layout, run 12](runs/img/run12_release.png)
 
-The routed block (run 10, release 1.1): six SRAM macros, the traceback
+The routed block (run 12, release 1.2): six SRAM macros, the traceback
 banks on the south edge and the two delay rows in the northeast, with the
 logic band between them. The core is 1,782.24 x 1,273.86 um; the placed
 cells fill 67% of it.
@@ -23,65 +23,64 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-Release 1.1 is commit 1f59569, built as run 10
-(runs/2026-12-25-run10-release.rst). Its databases and views came from
-`make views NUM_CORES=8` in a clean clone of commit f79716a, advanced to
-ce98ecd after the ECO's second round stopped with a tool error (that
-commit discards such a round; only the ECO stage and those after it were
-rerun). The sign-off, `signoff run signoff/swordfish_demod.toml -j 8
---record` as `make signoff` runs it, was run at commit 46dbb37 and gave
-SIGNOFF PASS (29 passed). The own checks ran on the same databases. No
-stage input of the flow differs between ce98ecd, 46dbb37 and 1f59569,
-which adds the sign-off's figure record and the pending list from run
-10's own checks. `signoff run signoff/swordfish_demod.toml --release` at
-1f59569 gave SIGNOFF PASS (30 passed, the record check included). The
-block is signed off by the sign-off command; the project's own Liberty
-check still fails (below).
+Release 1.2 is commit RELEASE_COMMIT, built as run 12
+(runs/2026-12-25-run12-release.rst) by one `make signoff NUM_CORES=8`
+in a clean checkout of commit 7c41352, with the default global-route gate
+and nothing advanced or resumed. Its sign-off gave SIGNOFF PASS (29
+passed) and every own check passed. A second clean checkout of 7c41352 in
+another folder wrote the same synthesized netlist and the same database
+at every stage through the clock tree, and the same gate figure, but a
+global-routed database 417 bytes different (run 11's record, section 4). No stage input of the flow differs between 7c41352
+and RELEASE_COMMIT, which adds the figure record, the pending list and the
+documents. `signoff run signoff/swordfish_demod.toml --release` at
+RELEASE_COMMIT gave RELEASE_VERDICT.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 133 Msym/s | 133.01 Msym/s | run 10 (1f59569) |
-| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles (tentative; code-aided 14 by the plan's count) | run 10 (1f59569) |
-| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | run 10 (1f59569) |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.263 ns | run 10 (1f59569) |
-| Add-compare-select recursion, slow and fast | positive, no exception | +0.984 ns and +4.836 ns | run 10 (1f59569) |
-| Hold slack, fast corner | at least 0 | 0.044 ns | run 10 (1f59569) |
-| Clock insertion delay (own) | at most 2.7 ns | 2.227 ns | run 10 (1f59569) |
-| Clock skew, all sinks (own) | at most 0.6 ns | 0.422 ns | run 10 (1f59569) |
-| `clk_axil` balance (own) | within 0.3 ns | 0.064 ns | run 10 (1f59569) |
-| Slew, capacitance, fanout | Liberty's limits | pass | run 10 (1f59569) |
-| Static IR drop | at most 2% per rail | 0.136% | run 10 (1f59569) |
-| Power, workload | | 133.59 mW (clock tree 43.98 mW) | run 10 (1f59569) |
-| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 10 (1f59569) |
-| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 10 (1f59569) |
-| DRC and LVS | clean | pass (KLayout DRC; LVS) | run 10 (1f59569) |
-| Equivalence, RTL, gate simulation | pass | pass | run 10 (1f59569) |
-| Scan shift, 8 chains (own) | every chain | 8 passed | run 10 (1f59569) |
-| Reset four-state check (own) | no unknown output | 19 passed | run 10 (1f59569) |
-| Coverage, lines and branches | 90% | 99.05% and 96.47% | run 10 (1f59569) |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 with the extra bench; 26 of 30 and 19 of 20 by the design's bench alone, which binds at a release | run 10 (1f59569) |
+| Throughput | 133 Msym/s | 133.01 Msym/s | run 12 (7c41352) |
+| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles (tentative; code-aided 14 by the plan's count) | run 12 (7c41352) |
+| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | run 12 (7c41352) |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.160 ns | run 12 (7c41352) |
+| Add-compare-select recursion, slow and fast | positive, no exception | +1.233 ns and +4.906 ns | run 12 (7c41352) |
+| Hold slack, fast corner | at least 0 | +0.050 ns | run 12 (7c41352) |
+| Clock insertion delay (own) | at most 2.7 ns | 2.287 ns | run 12 (7c41352) |
+| Clock skew, all sinks (own) | at most 0.6 ns | 0.386 ns | run 12 (7c41352) |
+| `clk_axil` balance (own) | within 0.3 ns | 0.063 ns | run 12 (7c41352) |
+| Slew, capacitance, fanout | Liberty's limits | pass | run 12 (7c41352) |
+| Static IR drop | at most 2% per rail | 0.143% | run 12 (7c41352) |
+| Power, workload | | 132.57 mW (clock tree 43.04 mW) | run 12 (7c41352) |
+| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 12 (7c41352) |
+| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 12 (7c41352) |
+| DRC and LVS | clean | pass (KLayout DRC; LVS) | run 12 (7c41352) |
+| Equivalence, RTL, gate simulation | pass | pass | run 12 (7c41352) |
+| Scan shift, 8 chains (own) | every chain | 8 passed | run 12 (7c41352) |
+| Reset four-state check (own) | no unknown output | 19 passed | run 12 (7c41352) |
+| Liberty views against the block (own) | within 0.1 ns at every port | 0 of 178 ports beyond 0.1 ns at both corners; worst `rst_axil_n`, 0.043 ns pessimistic | run 12 (7c41352) |
+| Coverage, lines and branches | 90% | 98.86% and 96.29% | run 12 (7c41352) |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20, by the design's bench alone | run 12 (7c41352) |
 
 Closed: function, throughput, loop latency, setup and hold at every
 corner and mode, the electrical limits, IR drop, routing, DRC and LVS, all
-by the sign-off command in run 10. Open, on the project's own checks only:
-the Liberty views' agreement with the block (`make check-liberty` fails on
-the two reset ports and on 19 `clk_core` ports at 0.100 to 0.102 ns
-against a tolerance of 0.1 ns; integration notes, section 1.1). It stands
-in signoff/pending with its figures. Release 1.0 (commit c467aad, run 9)
-missed setup by 0.366 ns on the paths that run 10's RTL change fixed.
+by the sign-off command in run 12, and every own check. Open: the global-route step wrote one of
+two databases, 417 bytes apart, in five runs from the same input, while
+the gate figures and the routes, placement and access points that the
+later stages read were equal (run 11's record, section 4).
 
-A clean rebuild of release 1.1 does not repeat run 10. `make signoff` at
-8 threads from two clean checkouts of commit 4b1d8a9 in different folders
-stopped at the global-route gate in both, at -0.255 ns and -0.202 ns of
-setup on the estimates (run 10: +0.089 ns). Carried on past the gate with
+Release 1.1 (commit 1f59569, run 10) also gave SIGNOFF PASS, but a clean
+rebuild of it did not repeat run 10. `make signoff` at 8 threads from two
+clean checkouts of commit 4b1d8a9 in different folders stopped at the
+global-route gate in both, at -0.255 ns and -0.202 ns of setup on the
+estimates (run 10: +0.089 ns). Carried on past the gate with
 `ROUTE_GATE_WNS=-0.3` only to see where they end, the first gave SIGNOFF
 PASS (setup +0.4065 ns) and the second missed setup by 0.099 ns at the
 sign-off on two endpoints (`u_delay_line.u_run_queue.head[1]` to
-`u_delay_line.u_pairing.late_discard[9]`). Two causes are known: synthesis
-writes the netlist's instances in an order that changes from run to run,
-so each build is a different placement, and the flow timed `test_mode`
-and `scan_en` as free inputs at the functional period, paths that no mode
-has.
+`u_delay_line.u_pairing.late_discard[9]`). Synthesis wrote the netlist's
+instances in an order that changed from run to run, so each build was a
+different placement, and the flow timed `test_mode` and `scan_en` as
+free inputs at the functional period, paths that no mode has. Release
+1.2 fixes both (runs 11 and 12), and its own Liberty views, which
+release 1.1's check failed on 21 ports, now pass (integration notes,
+section 1.1).
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
@@ -89,8 +88,10 @@ changes need a reason from a report, a review or a failing test; those of
 commit d213cd2 rest on run 5's timing and a failing full-rate run at span
 3 (design review, findings 15, 16 and 19), and those of release 1.0 on the
 stage reports and timing of runs 6 to 9 (design review, findings 24 to
-34), and the one of release 1.1 (commit f79716a) on run 9's setup miss
-(design review, section 2, finding 9).
+34), the one of release 1.1 (commit f79716a) on run 9's setup miss
+(design review, section 2, finding 9), and the three of release 1.2 on
+the draws of run 11 and the repeat of synthesis (design review, section
+3).
 
 ## Tools
 
