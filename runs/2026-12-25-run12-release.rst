@@ -19,9 +19,13 @@ A first build of the same RTL from commit 274c705 reached the ECO, whose
 shift-mode hold repair stopped on a variable that the fill step does not
 carry (``HOLD_SLACK_MARGIN``). The flow discarded the round as it should
 and went on with the routed database, which had one fanout violation.
-That build was stopped, commit 7c41352 gives the repair its margin, and
-the build was carried on from the ECO stage in its own folder (build B
-below) while run 12 started clean in another.
+That build was stopped, and commit 7c41352 gives the repair its margin.
+Run 12 then started clean in another folder. The first build was carried
+on from its ECO stage at 7c41352 as a check only, and its final database
+came out equal to run 12's (the same ``sha256sum`` of ``6_final.odb``,
+``6_final.v`` and the Liberty and LEF views), with the same sign-off
+figures. The SPEF files differ only in their ``*DATE`` line, and KLayout's
+layout compare finds the two GDS layouts equal.
 
 .. image:: img/run12_release.png
 
@@ -144,5 +148,5 @@ The pairing's mode register (``code_aided_mode``) is the worst setup
 endpoint, at +0.160 ns, after the ECO's reroute took 0.195 ns from it.
 Its path through the run compare was not restructured. The global-route
 step is not shown to repeat byte for byte (run 11's record, section 4).
-Build B's figures were read from its own folder and are not part of this
-record except where the text says so.
+A third clean checkout of 7c41352 was taken through global route only,
+for the repeat (run 11's record, section 4).

@@ -23,17 +23,17 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-Release 1.2 is commit RELEASE_COMMIT, built as run 12
+Release 1.2 is built as run 12
 (runs/2026-12-25-run12-release.rst) by one `make signoff NUM_CORES=8`
 in a clean checkout of commit 7c41352, with the default global-route gate
 and nothing advanced or resumed. Its sign-off gave SIGNOFF PASS (29
 passed) and every own check passed. A second clean checkout of 7c41352 in
 another folder wrote the same synthesized netlist and the same database
 at every stage through the clock tree, and the same gate figure, but a
-global-routed database 417 bytes different (run 11's record, section 4). No stage input of the flow differs between 7c41352
-and RELEASE_COMMIT, which adds the figure record, the pending list and the
-documents. `signoff run signoff/swordfish_demod.toml --release` at
-RELEASE_COMMIT gave RELEASE_VERDICT.
+global-routed database 417 bytes different (run 11's record, section 4). The release commit adds run 12's figure
+record, the pending list and the documents to 7c41352, and no stage input
+of the flow; `signoff run signoff/swordfish_demod.toml --release` is run
+on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
