@@ -313,12 +313,12 @@ of run 12's record.
 7. Release
 ==========
 
-Release 1.2 is run 12. Its databases and views were built by one ``make
-signoff NUM_CORES=8`` in a clean checkout of 7c41352, which also ran the
-sign-off with ``--record`` and every own check, and all passed. The
-release commit adds the figure record and the documents, and
-``signoff run --release`` is run on it. The views' manifest names the
-commit 7c41352 and run 12.
+Release 1.2 is commit 155c2db (run 12). Its databases and views were
+built by one ``make signoff NUM_CORES=8`` in a clean checkout of 7c41352,
+which also ran the sign-off with ``--record`` and every own check, and all
+passed. Commit 155c2db adds the figure record and the documents, and
+``signoff run --release`` at 155c2db gave SIGNOFF PASS. The views'
+manifest names the commit 7c41352 and run 12.
 
 Release 1.1 (commit 1f59569, run 10) passed the sign-off too, but its
 Liberty views missed the block by more than 0.1 ns at 21 ports (section

@@ -111,6 +111,10 @@ script on the sign-off's timing)
    PASS hold/func/fast_1p32V_m40C: 0.050198 ns (at least 0), u_delay_line.pair_zd_i[10]$_DFF_PN0_/Q to u_recovery.u_code_aided_derotator.data_delay[226]$_DFF_PN0_/D
    SIGNOFF PASS swordfish_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+``signoff run signoff/swordfish_demod.toml --release -j 8`` at commit
+155c2db, which adds this record and the figure record to 7c41352, on the
+same build gave SIGNOFF PASS, 30 passed, the record check included.
+
 The mutant check drew 30 mutants and 20 in control logic, and the design
 bench alone caught 28 and 19. The survivors are
 ``dropped_run_queue.sv:71``, ``matched_filter_c0.sv:168`` and

@@ -23,17 +23,19 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-Release 1.2 is built as run 12
+Release 1.2 is commit 155c2db, built as run 12
 (runs/2026-12-25-run12-release.rst) by one `make signoff NUM_CORES=8`
 in a clean checkout of commit 7c41352, with the default global-route gate
 and nothing advanced or resumed. Its sign-off gave SIGNOFF PASS (29
 passed) and every own check passed. A second clean checkout of 7c41352 in
 another folder wrote the same synthesized netlist and the same database
 at every stage through the clock tree, and the same gate figure, but a
-global-routed database 417 bytes different (run 11's record, section 4). The release commit adds run 12's figure
-record, the pending list and the documents to 7c41352, and no stage input
-of the flow; `signoff run signoff/swordfish_demod.toml --release` is run
-on it.
+global-routed database 417 bytes different (run 11's record, section 4). Commit 155c2db adds run 12's figure record,
+the pending list and the documents to 7c41352, and no stage input of the
+flow. `signoff run signoff/swordfish_demod.toml --release` at 155c2db,
+on run 12's build, gave SIGNOFF PASS (30 passed, the record check
+included), with mutants at 28 of 30 and 19 of 20 by the design's bench
+alone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
