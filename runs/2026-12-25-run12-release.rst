@@ -11,7 +11,7 @@ swordfish-demod run 12, ``make signoff``, 2026-12-25
 
 Run 12 is ``make signoff NUM_CORES=8 VIEWS_RUN="run 12"`` in a clean
 checkout of commit 7c41352, with the default global-route gate of 0 ns,
-started at 05:52 and not advanced or resumed. It holds the RTL changes of
+started at 05:52 and ended at 07:43, not advanced or resumed. It holds the RTL changes of
 the design review, section 3, the flow that times the sign-off's modes,
 and the ECO in one judged round (plan, section 12).
 

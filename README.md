@@ -136,7 +136,7 @@ the placed database, and the placement and floorplan checks. `make
 signoff` builds everything to the hand-off views (`make views`, into
 build/views/), runs the whole sign-off with `--record` (which writes
 runs/signoff.csv) and then every own check and its bad case, and fails if
-any of them fails; it takes about three hours at 8 threads. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
+any of them fails; it took 1 h 51 min at 8 threads in run 12. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
 stages are `synth floorplan place cts grt route eco final views`, each
 rerun only when the content of its inputs changes. The `eco` stage is the
 timing ECO on the routed database, in one round that is kept only when
