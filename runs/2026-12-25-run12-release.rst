@@ -57,16 +57,14 @@ judged on it: it cleared the fanout class and opened none, and was kept.
    ECO judge: func, 5_3_eco_before.odb on 5_3_eco: setup WNS 0.160 ns, TNS 0.000 ns, hold WNS 0.042 ns (0 endpoints), slew 0, capacitance 0, fanout 0
    ECO judge: keep, fanout cleared (1 to 0)
 
-The worst paths of each reading are given in the following table.
+The worst ``func`` setup path of each reading is given below.
 
-================  =================================================================================  ========
-Reading           Worst ``func`` setup path                                                          Slack
-================  =================================================================================  ========
-gate              ``u_front_end.u_matched_filter_c0.z_i[4]`` to ``u_recovery.u_derotator.u_w0_i.low_sum[17]``   +0.258
-route judge       ``u_delay_line.u_run_queue.head[1]`` to ``u_delay_line.u_pairing.code_aided_mode``          +0.355
-ECO judge         ``u_delay_line.u_run_queue.head[1]`` to ``u_delay_line.u_pairing.code_aided_mode``          +0.160
-sign-off          ``u_delay_line.u_run_queue.head[1]`` to ``u_delay_line.u_pairing.code_aided_mode``          +0.160
-================  =================================================================================  ========
+.. code-block:: text
+
+   gate         +0.258  u_front_end.u_matched_filter_c0.z_i[4] -> u_recovery.u_derotator.u_w0_i.low_sum[17]
+   route judge  +0.355  u_delay_line.u_run_queue.head[1] -> u_delay_line.u_pairing.code_aided_mode
+   ECO judge    +0.160  u_delay_line.u_run_queue.head[1] -> u_delay_line.u_pairing.code_aided_mode
+   sign-off     +0.160  u_delay_line.u_run_queue.head[1] -> u_delay_line.u_pairing.code_aided_mode (0.15962)
 
 The ECO reroutes every signal net along the kept guides, and the pairing's
 mode register lost 0.195 ns in it, on a path that the design review's
