@@ -66,6 +66,11 @@ The worst ``func`` setup path of each reading is given below.
    ECO judge    +0.160  u_delay_line.u_run_queue.head[1] -> u_delay_line.u_pairing.code_aided_mode
    sign-off     +0.160  u_delay_line.u_run_queue.head[1] -> u_delay_line.u_pairing.code_aided_mode (0.15962)
 
+On the final database, with the ECO judge's extraction, run 10's worst
+stage (``symbol_valid`` to the carrier NCO's ``increment``) had +0.988
+ns, and the sample input's stage from ``s_axis_sample_tvalid`` (worst
+in one clean rebuild of release 1.1) +0.594 ns.
+
 The ECO reroutes every signal net along the kept guides, and the pairing's
 mode register lost 0.195 ns in it, on a path that the design review's
 change 1 did not shorten (the run compare into the mode's fallback
