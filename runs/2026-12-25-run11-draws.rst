@@ -25,6 +25,7 @@ E F G  d664350   4        A's flow, late count's incrementer split
 S      2e9f95d   4        A's flow and RTL with the prefix adder change
 J1     af276e7   8        late count selected by the run compare, prefix adder
 J      274c705   8        final RTL, with the symbol count's prefix tree
+K1-K3  5e25ad8   4        final RTL with release 1.1's prefix adder (scratch)
 =====  ========  =======  =====================================================
 
 Draws A, B and D, and E, F and G, each came from three clean syntheses of
@@ -127,6 +128,34 @@ global route, ``shift`` hold (fast)    +0.058
 global route, ``shift`` setup          +1.506
 =====================================  ==========
 
+The final RTL's synthesis repeats, so its draws are equal. To see how
+its margin holds against placement, three more draws (K1 to K3) took the
+final RTL with release 1.1's prefix adder, whose synthesis still varies,
+from a scratch commit (5e25ad8, not on main). Their three netlists
+differed, and they gave the following figures.
+
+=====================================  ==========  ==========  ==========
+Figure (ns)                            K1          K2          K3
+=====================================  ==========  ==========  ==========
+clock tree, after repair               +0.40       +0.40       +0.40
+global-route gate, ``func`` setup      +0.107      +0.234      -0.012
+global route, ``func`` hold (fast)     +0.054      +0.051      +0.051
+global route, ``shift`` hold (fast)    +0.054      +0.074      +0.071
+=====================================  ==========  ==========  ==========
+
+.. code-block:: text
+
+   K1  u_delay_line.u_run_queue.head[1]  -> u_delay_line.u_pairing.zero_count[2]            +0.107
+   K2  s_axis_sample_tvalid              -> u_front_end.u_sample_input.extended[101]        +0.234
+   K3  u_delay_line.u_run_queue.count[1] -> u_delay_line.u_pairing.zero_count[1]            -0.012
+
+``late_discard`` no longer binds in any draw, but the same run compare
+still reaches the pairing's other registers (``zero_count`` through the
+read enable, and ``code_aided_mode``, run 12's worst at +0.160 ns), and K3
+missed the gate there by 0.012 ns. All three had no overflow. The three
+draws of one RTL with different instance orders do not yet all pass the
+gate, so the pairing's run compare is the next stage to shorten.
+
 4. Repeat
 =========
 
@@ -168,7 +197,9 @@ does not repeat byte for byte.
 5. Open
 =======
 
-The draws were taken through global route only. The release build's
+Draw K3 missed the gate by 0.012 ns on the pairing's ``zero_count``; the
+run compare into the read enable and the mode's fallback cause was not
+restructured. The draws were taken through global route only. The release build's
 later stages are in run 12's record. The global-route step wrote one of
 two databases, 417 bytes apart, in five runs from one input, and the cause
 was not found.
