@@ -66,7 +66,11 @@ corner and mode, the electrical limits, IR drop, routing, DRC and LVS, all
 by the sign-off command in run 12, and every own check. Open: the global-route step wrote one of
 two databases, 417 bytes apart, in five runs from the same input, while
 the gate figures and the routes, placement and access points that the
-later stages read were equal (run 11's record, section 4).
+later stages read were equal (run 11's record, section 4). Three draws
+of the final RTL with release 1.1's varying synthesis gave +0.107,
++0.234 and -0.012 ns at the routing gate, the last on the pairing's
+`zero_count` behind the same run compare that binds run 12's setup
+(+0.160 ns on `code_aided_mode`; run 11's record, section 3).
 
 Release 1.1 (commit 1f59569, run 10) also gave SIGNOFF PASS, but a clean
 rebuild of it did not repeat run 10. `make signoff` at 8 threads from two
