@@ -591,3 +591,101 @@ its reason and the tests and runs that cover it.
        miter of the two increments over every 32-bit count (run by hand
        and not kept; it fails when the carry into the upper half is left
        out), run 12
+
+
+4. Review of revision 2
+=======================
+
+The plan of revision 2 (specification, section 13) was worked through case
+by case against the requirements and the rest of the specification. Four
+findings changed the plan. The fifth rested on a rule that the
+specification did not state for the request, and its section 13.1 and
+the interface description, section 6, now state it. The findings are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2.1
+     - The first ECO plan placed the new cells, unlocked the base cells,
+       routed the changed nets and only then repaired timing. The request's
+       inputs (up to 1.3 mm) and the loads added to ``scan_en``, the resets
+       and the clock leaves need buffers or sizing. Each buffer is then
+       legalized among routed cells, which can shift unlocked base cells,
+       and it splits a routed net into two that nothing routes, so the
+       frozen placement check, the route check and LVS fail.
+     - high
+     - Slew, capacitance, fanout, setup and hold are repaired on the ECO's
+       nets after placement and before routing, with every base cell
+       locked. A miss after routing goes back through placement and repair
+       and is routed again (specification 13.3).
+     - The ECO's run record (repairs made before routing, cells moved 0);
+       the frozen placement check of revision 2's sign-off.
+   * - R2.2
+     - The first rule took any leaf of the right clock with fewer than 8
+       sinks. In the register bank most part-filled leaves are the tails of
+       gated groups of 16 bits or more. ``AUTO_CODE_AIDED`` on the leaf of a
+       gain register's gate gets no edge when ``CONTROL`` is written, so bit
+       3 reads back 0 and automatic entry never happens. Scan shift forces
+       the gates open, so the shift simulation and shift timing still pass.
+     - high
+     - Each new flip-flop takes an ungated leaf of its own clock (for
+       ``AUTO_CODE_AIDED`` the leaf of the other ``CONTROL`` bits). The
+       script checks that no clock gate lies between the root and that
+       leaf, and reports the leaf's other sinks before and after the
+       reroute (specification 13.2).
+     - The bench's write and read-back of ``CONTROL`` bit 3 and the
+       automatic entry, on revision 2's final netlist with its SDF; the
+       clock report on revision 2.
+   * - R2.3
+     - The final database is filled after routing, so placing new cells in
+       free sites with every base cell locked fails legalization, and
+       removing filler to make room is a change that the frozen placement
+       check reports.
+     - high
+     - The ECO removes filler cells in windows around the new cells'
+       places and fills the windows again after routing. The frozen table
+       excepts the removed filler cells by name with that reason
+       (specification 13.3 and 13.5).
+     - Revision 2's sign-off (placement, frozen, routing, DRC); the ECO's
+       run record (cells added, removed and moved).
+   * - R2.4
+     - With ``AUTO_CODE_AIDED`` set in code-aided mode, ``CARRIER_LOCK``
+       clears at a window end and the request falls. The plan of revision 2
+       named no fallback for a falling request, so on the plan alone the
+       block would leave code-aided mode with ``FALLBACK`` clear.
+       The plan also left open whether a disable clears the lock bits; a
+       kept lock would raise the request at once after a re-enable.
+     - medium (plan text)
+     - No new logic. A request that falls in code-aided mode is already a
+       fallback cause, as a software clear of ``CODE_AIDED`` is, and the
+       lock detectors are reset with the data path by a disable or a core
+       reset. The specification, 13.1, and the interface description,
+       section 6, state both.
+     - A bench case that clears a lock bit in code-aided mode under
+       ``AUTO_CODE_AIDED`` and reads ``FALLBACK``; one that disables and
+       enables again with ``AUTO_CODE_AIDED`` set and checks that the
+       request waits for a new window of lock.
+   * - R2.5
+     - The request flip-flop sits beside the pairing in the delay channel,
+       while a chain's end lies near ``scan_out`` on the west edge. Added
+       there, it makes two nets of 1.1 to 2 mm (the old last cell's output
+       to the new scan input, and the new output to ``scan_out``), about
+       2 ns of slew at the slow corner on a small flip-flop output, and one
+       of them loads the request's own path into the pairing.
+     - medium
+     - Each new flip-flop is inserted directly after the scan cell nearest
+       to it in its clock's chain, so the new scan wiring stays within
+       about 100 um, and the shift simulation's chain list grows by one
+       cell (specification 13.2).
+     - The shift simulation through every chain of revision 2's netlist;
+       the slew and capacitance checks of its sign-off.
+
+The bench cases in the last column come with revision 2's patches, and
+none of the tests or runs named there has been made on revision 2 yet.

@@ -97,7 +97,8 @@ live in the core domain and are cleared by the core reset.
 ======  ======================  ====  ==============  =================================================
 Offset  Name                    Type  Reset           Fields
 ======  ======================  ====  ==============  =================================================
-0x00    ``CONTROL``             RW    0x0000_0000     0 ``ENABLE``, 1 ``CODE_AIDED``, 2 ``FLUSH`` (W, reads 0)
+0x00    ``CONTROL``             RW    0x0000_0000     0 ``ENABLE``, 1 ``CODE_AIDED``, 2 ``FLUSH`` (W, reads 0),
+                                                      3 ``AUTO_CODE_AIDED`` (revision 2 only)
 0x04    ``STATUS``              RO    0x0000_0000     0 ``CARRIER_LOCK``, 1 ``TIMING_LOCK``, 2 ``CODE_AIDED_ACTIVE``,
                                                       3 ``FLUSH_BUSY``, 8 ``FALLBACK``, 9 ``LLR_DROP``,
                                                       10 ``DELAY_DROP``, 11 ``LATE``
@@ -118,7 +119,8 @@ Offset  Name                    Type  Reset           Fields
 0x3C    ``TIMING_FREQUENCY``    RO    0               the timing integrator ``f_t``
 0x40    ``SYMBOLS``             RC    0               32-bit count of real symbols detected, wrapping
 0x44    ``OWED``                RO    0               10..0 owed soft symbols
-0x48    ``IDENT``               RO    0x5346_0001     block identifier and revision
+0x48    ``IDENT``               RO    by revision     block identifier and revision, 0x5346_0001 in
+                                                      revision 1 and 0x5346_0002 in revision 2
 ======  ======================  ====  ==============  =================================================
 
 The gain, shift and lock defaults come from the reference model's
@@ -139,6 +141,13 @@ so a flush needs ``wstrb[0]``. It is ignored by ``STATUS_CLEAR`` and by the
 RC registers. Type RC is read-only and cleared by any write to its address.
 ``SYMBOLS`` counts the real LLRs that leave the detector, dropped ones
 included.
+
+``CONTROL`` bit 3 is not stored in revision 1 and reads as zero. In
+revision 2 it is ``AUTO_CODE_AIDED``, a RW bit with a reset value of 0.
+It lies in byte 0, so it is written under ``wstrb[0]`` together with
+``ENABLE``, ``CODE_AIDED`` and ``FLUSH``, and a write that changes one of
+them must carry the current value of the others. Section 6 gives its
+function.
 
 4. Timing and requests that meet
 ================================
@@ -248,3 +257,132 @@ are disabled in this mode, so no result is defined for a symbol that
 passes while it is high. ``test_mode`` selects the reset nets, so it may
 change only while both reset ports have been low for at least their
 minimum length. A change with a reset released can glitch that reset.
+
+6. Revisions
+============
+
+The block exists in the two revisions given in the following table.
+Revision 2 is a functional ECO on the layout of release 1.2 and adds
+automatic entry to code-aided mode. Everything else at the ports and
+registers is the same in both, and software tells them apart by
+``IDENT``.
+
+========  ==============  ===========  =========================================
+Revision  Release         ``IDENT``    Change
+========  ==============  ===========  =========================================
+1         1.2             0x5346_0001  base design
+2         ECO on 1.2      0x5346_0002  ``CONTROL.AUTO_CODE_AIDED``, automatic
+                                       code-aided entry
+========  ==============  ===========  =========================================
+
+6.1 Code-aided request
+----------------------
+
+In revision 2 the pairing takes its code-aided enable from a request
+instead of ``CONTROL.CODE_AIDED``:
+
+.. code-block:: text
+
+   request = CODE_AIDED | (AUTO_CODE_AIDED & CARRIER_LOCK & TIMING_LOCK)
+
+The request is a ``clk_core`` flip-flop loaded in every cycle from
+``CONTROL`` and the lock bits, so it follows both one core cycle late.
+Wherever sections 5.3 and 7.2 of the specification name
+``CONTROL.CODE_AIDED``, revision 2 reads the request. With
+``AUTO_CODE_AIDED`` clear the request is ``CODE_AIDED`` delayed by one
+core cycle, and the block behaves as revision 1 apart from that cycle.
+
+The request acts as follows.
+
+* Code-aided mode is entered at the end of the first cycle in which the
+  request is high and a nonzero soft symbol is paired (the pairing cycle
+  ``a + 1`` of the specification, section 7.2). Soft symbols that a
+  restart discards, and late ones, are not paired and never start it.
+  Under ``AUTO_CODE_AIDED`` alone this is the first nonzero soft symbol
+  paired after both lock bits are set.
+* A pair is read and sent to the code-aided derotator only in a cycle in
+  which the request is high.
+* In code-aided mode, a cycle in which the request is low returns the
+  loops to tentative errors and sets ``STATUS.FALLBACK``, like the other
+  causes of the specification, section 5.3. The request falls when
+  software clears ``CODE_AIDED`` or ``AUTO_CODE_AIDED`` and the other term
+  is low, or, with ``AUTO_CODE_AIDED`` set and ``CODE_AIDED`` clear, when
+  a lock bit clears.
+* ``CODE_AIDED`` set holds the request high, so a lock loss then has no
+  effect on the mode.
+
+The lock bits change only at the end of a 256-symbol window
+(specification, section 5.5) or when the data path is reset, which clears
+them. While the data path runs, the automatic term therefore changes at
+most once a window.
+
+The edges at which the request and the mode change are given in the
+following table. ``E`` is the ``clk_axil`` edge that completes a
+``CONTROL`` write, as in section 4, and ``L`` is the ``clk_core`` edge at
+which a lock bit changes.
+
+=============================================  ==========  ==========
+Event                                          Write       Lock bit
+=============================================  ==========  ==========
+``CONTROL`` or the lock bit changes            ``E + 2``   ``L``
+request changes                                ``E + 3``   ``L + 1``
+mode entered (at the earliest) or left, and    ``E + 4``   ``L + 2``
+``STATUS.CODE_AIDED_ACTIVE`` with it
+``STATUS.FALLBACK`` set after a fallback       ``E + 5``   ``L + 3``
+=============================================  ==========  ==========
+
+In revision 1 the mode acts on a ``CONTROL`` write one cycle earlier, at
+``E + 3``, with ``FALLBACK`` set at ``E + 4``. As with every fallback
+cause, ``FALLBACK`` is set one core cycle after ``CODE_AIDED_ACTIVE``
+clears, so a ``STATUS`` read can show the mode left with ``FALLBACK``
+still clear.
+
+The outcome wherever two events meet at the request is given in the
+following table.
+
+============================================  ==========================================================
+Events                                        Outcome
+============================================  ==========================================================
+``CODE_AIDED`` cleared while                  the request stays high and code-aided mode continues
+``AUTO_CODE_AIDED`` and both lock bits are
+set
+a lock bit clears while ``CODE_AIDED`` is     the request stays high
+set
+a ``CONTROL`` write and a lock-bit change     the request takes both new values at the same edge
+reach the request in the same cycle
+the request falls in the cycle of another     one fallback and one ``FALLBACK`` set; a late soft symbol
+fallback cause                                still sets ``LATE``
+the request rises and falls outside           no entry, and ``FALLBACK`` stays clear, because only
+code-aided mode before a nonzero soft         code-aided mode falls back
+symbol is paired
+============================================  ==========================================================
+
+6.2 Resets and disable in revision 2
+------------------------------------
+
+The effect of each reset and of a disable on the request, the lock bits
+and ``AUTO_CODE_AIDED`` is given in the following table. It adds to the
+table of section 5.
+
+==================  ====================================================================
+Event               Effect
+==================  ====================================================================
+``rst_core_n``      request, lock bits and code-aided mode cleared, ``AUTO_CODE_AIDED``
+                    kept; from the first core edge after the reset ends the request
+                    follows ``CONTROL`` again, and its automatic term waits for a
+                    window of lock after the data path leaves reset
+``rst_axil_n``      ``AUTO_CODE_AIDED`` cleared with the rest of ``CONTROL``; the
+                    request falls at the first core edge after the reset takes
+                    effect, which is the edge at which the data path enters reset,
+                    and ``FALLBACK`` is not set
+disable             lock bits and code-aided mode cleared with the data path at
+                    ``E + 3``, and ``FALLBACK`` not set; the request is not reset and
+                    holds ``CODE_AIDED`` alone from ``E + 4``
+re-enable           windows count from the data path's release, so the automatic term
+                    stays low for at least the first window of 256 real symbols and
+                    rises at ``L + 1`` of the first window end with both lock bits set
+==================  ====================================================================
+
+With ``CODE_AIDED`` set the request stays high through a disable, and
+after a core reset it is high from the first core edge after the reset
+ends.

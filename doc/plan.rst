@@ -1374,3 +1374,169 @@ endpoints, the fitted estimates still lead the extraction by 0.45 to
 whose nets detour round the delay rows. The median sets the setup margin
 of the pre-route repairs, and the long-net buffering covers the detours.
 
+
+13. Revision 2
+==============
+
+13.1 Function
+-------------
+
+Revision 2 adds automatic entry to code-aided mode. ``CONTROL`` gains bit
+3, ``AUTO_CODE_AIDED``, and the delay line's pairing takes its enable from
+a registered request, ``CODE_AIDED | (AUTO_CODE_AIDED & CARRIER_LOCK &
+TIMING_LOCK)``, in place of ``CODE_AIDED``. Entry and fallback follow
+sections 5.3, 7.2 and 7.6 with the request in place of ``CODE_AIDED``. A
+request that falls in code-aided mode is already a fallback cause there,
+so a lock loss under ``AUTO_CODE_AIDED`` sets ``FALLBACK`` as a software
+clear does, and no new logic is needed for it. The lock detectors belong
+to the data path, so a disable or a core reset clears the lock bits and
+the automatic term waits for a new window of lock. ``IDENT`` reads
+0x5346_0002. The behaviour at the registers is specified in the interface
+description, section 6.
+
+Release 1.2 is the base. Revision 2 is made as a functional ECO on its
+final database, so the base layout is kept apart from the new cells and
+the nets that reach them. The base RTL and flow scripts stay as release
+1.2 has them, and ``make`` still rebuilds release 1.2's database. The RTL,
+model, testbench and case changes of revision 2 are patches in ``eco/``
+that ``make`` applies to a copy of the sources (``make rev2-source``).
+
+13.2 Logic and timing
+---------------------
+
+The change adds two flip-flops and a few gates, as the following table
+gives.
+
+===========================  ============  =================================================
+Item                         Clock         Logic
+===========================  ============  =================================================
+``AUTO_CODE_AIDED``          ``clk_axil``  loaded with the other ``CONTROL`` bits under the
+                                           same write enable
+request                      ``clk_core``  AND-OR of ``CODE_AIDED``, ``AUTO_CODE_AIDED`` and
+                                           both lock bits
+``CONTROL`` read data        none          bit 3 of the read value at offset 0x00
+``IDENT``                    none          bits 1..0 of the constant
+===========================  ============  =================================================
+
+The request flip-flop is placed beside the pairing in the delay channel.
+The pairing's mode inputs therefore still come from a register next to
+it, and the worst stage of release 1.2 (the run queue's head into
+``code_aided_mode``, +0.160 ns at the sign-off of run 12) gains no logic.
+The cost is one core cycle of lag behind ``CONTROL`` and the lock bits.
+
+The request's inputs come from the register bank in the northwest and the
+lock detectors at the centre of the logic band, up to 1.3 mm away, and
+both must arrive in one core cycle. Each path holds one AND-OR gate and
+the buffers of its wire, well inside the 5 ns that section 12.1 allows a
+stage whose net leaves its unit. The path from
+``AUTO_CODE_AIDED`` crosses from ``clk_axil`` to ``clk_core``. It is timed
+as one core period, because ``clk_axil`` is ``clk_core`` divided by two
+with aligned rising edges, so the request captures at the core edge after
+the launch.
+
+Both new flip-flops are scan flip-flops. Each is inserted in the chain of
+its own clock directly after the scan cell nearest to it: chain 7 for
+``AUTO_CODE_AIDED``, and the ``clk_core`` chain that holds the nearest
+``clk_core`` scan cell for the request. The nearest cell is taken among
+the cells that are not a synchronizer's first stage, because a first stage
+shifts straight into its second. The new scan wiring thus stays within
+about 100 um, two scan connections change for each flip-flop, and the
+chain list that the shift simulation reads grows by one cell in each of
+the two chains.
+
+Each new flip-flop takes its clock from an ungated leaf buffer of its own
+clock that has fewer than 8 sinks and lies near its place, so the leaf
+stays within the fanout limit of 8 (section 11). ``AUTO_CODE_AIDED`` takes
+the leaf that clocks ``ENABLE`` and ``CODE_AIDED``, which have no gate
+because they are fewer than 16 bits. The request takes an ungated
+``clk_core`` leaf near the delay channel. The script checks that no clock
+gate lies between the root and the chosen leaf. A leaf behind the gate of
+a configuration group gets no edge when ``CONTROL`` is written, so the
+bit would read back 0, while scan shift forces the gates open and would
+not show it. The leaf net is rerouted with its new pin, so the arrivals
+of its other sinks are reported before and after the ECO.
+
+13.3 ECO flow
+-------------
+
+The ECO is a scripted stage on release 1.2's final database, separate
+from the base flow's timing repair on the routed database (section 12).
+It takes the following steps.
+
+1. The patched RTL is synthesized with the base settings. Its netlist is
+   compared with the base netlist register by register, since registers
+   keep their names, and the new and changed cones are derived.
+2. Filler cells are removed in windows around the places intended for the
+   new cells, because the final database is filled and has no free site.
+   The cones' cells are added with an ``eco_`` prefix and connected, and
+   gates that no longer drive anything are removed. The new cells are
+   placed in the windows with every base cell locked.
+3. With the base cells still locked, slew, capacitance, fanout, setup and
+   hold are repaired on the nets that the ECO created or loaded, with the
+   base margins of section 12. These are the request's inputs, the scan
+   and clock-leaf nets, ``scan_en`` and the resets. What the repair adds
+   is legalized, and no base cell moves. The repair comes before routing
+   because a buffer inserted after routing must be legalized among routed
+   cells and splits a routed net into two unrouted ones.
+4. Only the nets whose pins changed are routed again. They get an
+   incremental global route, their wires are removed and they are routed
+   in detail, and every other wire stays. Antenna repair acts on those
+   nets alone, and the windows are filled again.
+5. The result is timed in ``func`` and ``shift``. A miss goes back to step
+   2 or 3 and is routed again, and is never patched on the routed
+   database.
+6. The database, the GDS and the hand-off views of revision 2 are written.
+
+13.4 ECO plan
+-------------
+
+The counts of the ECO are derived from the patch before its first run, and
+the goals of its sign-off (13.5) are set from them. The derived counts are
+given in table N below.
+
+======================================  =======  =============================================
+Item                                    Count    Derivation
+======================================  =======  =============================================
+cells added
+cells removed (gates)
+filler cells removed
+nets whose pins change
+scan insertions
+clock leaves
+goal ``cells_moved``                    0        no base cell moves
+goal ``cells_added``                             twice the cells added
+goal ``nets_rerouted``                           twice the nets whose pins change
+======================================  =======  =============================================
+
+13.5 Sign-off
+-------------
+
+Revision 2 has its own sign-off configuration,
+``signoff/swordfish_demod_rev2.toml``. It includes the specification's
+locked limits, the same as release 1.2, and equivalence is proved against
+the resynthesized patched RTL. Its ``[frozen]`` table starts from release
+1.2's final database and keeps the items given in the following table.
+
+=================  ================================================================
+Kept item          Exceptions
+=================  ================================================================
+``ports``
+``pins``
+``pin_order``
+``outline``
+``placement``      the removed gates and filler cells, by name, with their reason
+``clock_tree``     the two new sinks
+=================  ================================================================
+
+Its own targets are the three goals of 13.4. No base cell may move, and
+the cells added and the nets rerouted may reach at most twice the counts
+derived there.
+
+``make signoff`` builds release 1.2 and signs it off, then applies the
+ECO and signs revision 2 off, and runs the project's own checks on both.
+The bench, coverage and mutants of revision 2 run on the patched copy,
+and the bench must cover the write and read-back of ``CONTROL`` bit 3,
+automatic entry, a lock loss under ``AUTO_CODE_AIDED`` that sets
+``FALLBACK``, and a disable and re-enable after which the request waits
+for a new window of lock. The phase-step run keeps the carrier loop at 15
+cycles on revision 2's netlist.
