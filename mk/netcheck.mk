@@ -3,7 +3,7 @@
 # ============================================================================
 
 NETCHECK_RESULTS := build/flow/results/ihp-sg13g2/swordfish_demod/base
-NETCHECK_BUILD   := build/netcheck
+NETCHECK_BUILD   ?= build/netcheck
 
 # The final netlist by default. The chain list is the one the flow wrote
 # beside the netlist, unless SCAN_CHAINS names another.

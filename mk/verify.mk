@@ -3,8 +3,9 @@
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
+SIGNOFF_REV2   := signoff/swordfish_demod_rev2.toml
 
-.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff ci
+.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff signoff-base signoff-rev2 ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -36,15 +37,16 @@ check-placed: place
 # Clock tree report
 # ----------------------------------------------------------------------------
 
-CLOCK_BUILD := build/clock_report
+CLOCK_BUILD   ?= build/clock_report
+CLOCK_RESULTS ?= $(RESULTS)
 
 clock-report: final
-	DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(OPENROAD) -exit scripts/clock_report.tcl
+	DB=$(CLOCK_RESULTS)/6_final.odb SPEF=$(CLOCK_RESULTS)/6_final.spef $(OPENROAD) -exit scripts/clock_report.tcl
 
 # Passes only when the report rejects the bad case
 clock-report-bad: final
 	@mkdir -p $(CLOCK_BUILD)
-	DB=$(RESULTS)/6_final.odb OUT=$(CLOCK_BUILD)/late_register.odb \
+	DB=$(CLOCK_RESULTS)/6_final.odb OUT=$(CLOCK_BUILD)/late_register.odb \
 	  $(OPENROAD) -exit tests/cases/clock_bad/late_register.tcl
 	@DB=$(CLOCK_BUILD)/late_register.odb $(OPENROAD) -exit scripts/clock_report.tcl \
 	  > $(CLOCK_BUILD)/late_register.log; status=$$?; cat $(CLOCK_BUILD)/late_register.log; test $$status -ne 0
@@ -60,18 +62,35 @@ signoff-rtl:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
-# The sign-off command judges every check it has; the project's own scripts
-# cover scan shift, the four-state reset check, the phase-step runs on the
-# final netlist, the clock tree limits and the abstract and Liberty views.
-# Every own check runs even when the sign-off command fails, and the target
+# The sign-off command judges every check that it has; the project's own
+# scripts cover scan shift, the four-state reset check, the phase-step runs on
+# the final netlist, the clock tree limits and the abstract and Liberty views.
+# Release 1.2 and revision 2 are signed off side by side (make -j2 signoff).
+# Every own check runs even when the sign-off command fails, and a target
 # fails if any of them did.
-signoff: views
+OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
+              scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
+              check-abstract-bad check-liberty-bad
+
+signoff: signoff-base signoff-rev2
+
+signoff-base: views-base
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
-	for check in scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
-	             scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
-	             check-abstract-bad check-liberty-bad; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 7 --record --out build/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check VIEWS=$(VIEWS_BASE) || status=1; \
+	done; \
+	exit $$status
+
+signoff-rev2: views
+	status=0; \
+	signoff run $(SIGNOFF_REV2) -j 7 --record --out build/signoff/rev2 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(REV2_RESULTS)/6_final.v \
+	    PHASE_STEP_CASES=$(REV2_SRC)/tests/cases RTL_DIR=$(REV2_SRC)/rtl CLOCK_RESULTS=$(REV2_RESULTS) \
+	    VIEWS_RESULTS=$(REV2_RESULTS) SIGNOFF_TIMING=$(CURDIR)/build/signoff/rev2/timing/func \
+	    NETCHECK_BUILD=build/netcheck_rev2 CLOCK_BUILD=build/clock_report_rev2 \
+	    VIEWS_BUILD=$(CURDIR)/build/views_check_rev2 || status=1; \
 	done; \
 	exit $$status
 

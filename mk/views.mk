@@ -7,7 +7,7 @@
 # SIGNOFF_TIMING the sign-off's timing run whose library lists are used.
 VIEWS_RESULTS  ?= $(RESULTS)
 SIGNOFF_TIMING ?= $(CURDIR)/build/signoff/full/timing/func
-VIEWS_BUILD    := $(CURDIR)/build/views_check
+VIEWS_BUILD    ?= $(CURDIR)/build/views_check
 STA            ?= sta
 
 LIBERTY_CHECK = DB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_RESULTS)/6_final.spef \

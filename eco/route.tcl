@@ -1,0 +1,161 @@
+# ============================================================================
+# route.tcl  Revision 2's changed nets routed, every other wire kept
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [file join $::env(RESULTS_DIR) 7_3_eco_repair.odb]
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set log   [open [file join $::env(RESULTS_DIR) eco_route.log] w]
+
+proc record {args} {
+  puts $::log [join $args]
+  flush $::log
+  puts "ECO route: [join $args]"
+}
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+
+# The nets whose pins changed, and the nets that an earlier round found in
+# a routing violation beside them, which are routed again with them
+set changed [dict create]
+foreach list {eco_changed_nets.txt eco_released_nets.txt} {
+  set path [file join $::env(RESULTS_DIR) $list]
+  if {![file exists $path]} continue
+  set file [open $path]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} { dict set changed $name 1 }
+  }
+  close $file
+}
+
+# The detailed router routes every regular net again, also in a session of
+# its own. Every net whose pins did not change is therefore held for the
+# routing as a special net, with its wires copied as special wires, which the
+# router only avoids. Its own wires stay in place and come back afterwards.
+set held {}
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {[dict exists $changed [$net getName]]} {
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    continue
+  }
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        set point [$shape cget -point]
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  $net setSpecial
+  $net clearGuides
+  lappend held $net
+}
+record held_nets [llength $held] shapes $boxes
+record routed_nets [dict size $changed]
+
+# The router writes access points for every pin, and stops on a pin of a
+# held net that still has the ones of the base route (signal 11 in
+# dbITerm::setAccessPoint). Every pin's preferred access points are taken
+# off first.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+source [file join $::env(FLOW_HOOKS) global_route.tcl]
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_rev2.rpt]
+
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] \
+  -or_seed $::env(OR_SEED) -verbose 1]
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} { lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) }
+detailed_route {*}$route_args
+set antennas [check_antennas]
+record antenna_violations $antennas
+
+# Held nets in a violation are released for the next round
+set report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
+set violations 0
+set release [dict create]
+if {[file exists $report]} {
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} { incr violations }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {![string match net:* $source]} continue
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net isSpecial] && ![dict exists $changed $name] && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set release $name 1
+        }
+      }
+    }
+  }
+  close $file
+}
+record drc_violations $violations released [dict size $release]
+if {$violations > 0} {
+  set file [open [file join $::env(RESULTS_DIR) eco_released_nets.txt] a]
+  foreach name [dict keys $release] { puts $file $name }
+  close $file
+  if {[dict size $release] > 0 && ![info exists ::env(ECO_ROUTE_LAST)]} {
+    error "ECO route: $violations routing violations; [dict size $release] held nets released for the next round"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Held wires back
+# ----------------------------------------------------------------------------
+
+foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+}
+set routed 0
+set open {}
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open $name
+  } else {
+    incr routed
+  }
+}
+record routed $routed unrouted [llength $open] $open
+if {[llength $open]} { error "ECO route: [llength $open] changed nets left without wires" }
+
+# ----------------------------------------------------------------------------
+# Fill and result
+# ----------------------------------------------------------------------------
+
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+file copy -force [file join $::env(ECO_BASE_RESULTS) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+record database 6_1_fill.odb
+close $log
