@@ -1498,8 +1498,10 @@ or merged under another name, are matched by the values of their inputs.
 It finds 21 compare points new or changed: the two new registers' inputs,
 bits 0, 1 and 3 of the read data, and 12 registers of the pairing whose
 only change is that ``CODE_AIDED`` is read from the request. For those 12
-the plan moves the pins that read ``CODE_AIDED`` to the request and copies
-the three gates on the way that also feed other logic. The read data bits
+the plan moves the two pins that read ``CODE_AIDED`` to the request. The
+gates behind them also feed logic that does not depend on ``CODE_AIDED``,
+which the check below confirms, so no gate is copied. (A first plan copied
+three such gates, and the copies added 0.6 ns to the pairing's worst path.) The read data bits
 take their new cones from the patched netlist, down to the nets whose
 value the base already has. A simulation of the base with the plan's
 edits against the patched netlist, 4 times 1,024 random vectors, checks
@@ -1509,22 +1511,20 @@ following table.
 ======================================  =======  =============================================
 Item                                    Count    Derivation
 ======================================  =======  =============================================
-cells added                             58       2 scan flip-flops and 56 gates: 50 in the
+cells added                             55       2 scan flip-flops and 53 gates: 50 in the
                                                  three read data cones, 2 for the request's
-                                                 AND-OR, 1 load multiplexer for bit 3 and 3
-                                                 copies of pairing gates that also feed
-                                                 other logic
+                                                 AND-OR and 1 load multiplexer for bit 3
 cells removed (gates)                   41       base gates left driving nothing, counted
                                                  in the base synthesis without its buffers
 filler cells removed                    --       set at placement by the runs of filler that
-                                                 the 58 cells take; excepted by name
-nets whose pins change                  262      58 new, 82 base nets that gain a load, 116
+                                                 the 55 cells take; excepted by name
+nets whose pins change                  255      55 new, 80 base nets that gain a load, 114
                                                  that lose one, 4 scan and 2 clock leaves
 scan insertions                         2        one in chain 7, one in a ``clk_core`` chain
 clock leaves                            2        one of each clock
 goal ``cells_moved``                    0        no base cell moves
-goal ``cells_added``                    116      twice the cells added
-goal ``nets_rerouted``                  524      twice the nets whose pins change
+goal ``cells_added``                    110      twice the cells added
+goal ``nets_rerouted``                  510      twice the nets whose pins change
 ======================================  =======  =============================================
 
 13.5 Sign-off

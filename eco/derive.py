@@ -469,15 +469,40 @@ def main():
     referenced = {r["base"][0] for entry in gates + registers for r in entry["pins"].values() if "base" in r}
 
     # Pins that read the old leaf inside the substituted cones move to the
-    # new register. A gate of those cones that also feeds other logic keeps
-    # its inputs and gets an ECO copy for the substituted cones.
-    for old, replacement in sorted({s for _, s in substitutions}):
-        points = [p for p, s in substitutions if s == (old, replacement)]
-        register = [r for r in new_registers if new.key(r) == replacement[5:-2]][0]
-        target = {"new": new.instances[register][1]["Q"]}
-        substitute_edits(base, [base_points[p] for p in points],
-                         {tuple(p.rsplit("/", 1)) for p in points}, old, target, gates, rewires, counter,
-                         referenced)
+    # new register. A gate of those cones that also feeds other logic is
+    # first moved as well, which holds wherever that logic does not depend on
+    # the old leaf; otherwise it keeps its inputs and gets an ECO copy for the
+    # substituted cones. Copies lengthen the paths through them.
+    def check(gates_trial, rewires_trial):
+        edited = apply_plan(base, registers, gates_trial, rewires_trial)
+        for _ in range(ROUNDS):
+            table.clear()
+            edited_values = edited.simulate(leaf_values)
+            trial_values = new.simulate(leaf_values)
+            edited_points = edited.compare_points()
+            for point, net in new_points.items():
+                if point not in edited_points:
+                    return False
+                if not np.array_equal(trial_values[net], edited_values[edited_points[point]]):
+                    return False
+        return True
+
+    for copy_shared in (False, True):
+        gates_trial = list(gates)
+        rewires_trial = list(rewires)
+        counter_trial = [counter[0]]
+        for old, replacement in sorted({s for _, s in substitutions}):
+            points = [p for p, s in substitutions if s == (old, replacement)]
+            register = [r for r in new_registers if new.key(r) == replacement[5:-2]][0]
+            target = {"new": new.instances[register][1]["Q"]}
+            substitute_edits(base, [base_points[p] for p in points],
+                             {tuple(p.rsplit("/", 1)) for p in points}, old, target, gates_trial,
+                             rewires_trial, counter_trial, referenced if copy_shared else set(), copy_shared)
+        if not substitutions or check(gates_trial, rewires_trial):
+            break
+    gates[:] = gates_trial
+    rewires[:] = rewires_trial
+    print(f"derive: substitution {'with' if copy_shared else 'without'} copies of shared gates", flush=True)
 
     # Counts that the ECO's goals derive from. Gates are counted without the
     # synthesis buffers, which the floorplan removes; the nets are those of
@@ -576,7 +601,8 @@ def real_loads(design, net):
     return loads
 
 
-def substitute_edits(design, point_nets, point_pins, old, target, gates, rewires, counter, referenced):
+def substitute_edits(design, point_nets, point_pins, old, target, gates, rewires, counter, referenced,
+                     copy_shared):
     # Gates of the points' cones that depend on the old leaf, in order
     cone = set()
     stack = list(point_nets)
@@ -610,7 +636,8 @@ def substitute_edits(design, point_nets, point_pins, old, target, gates, rewires
         if name not in dependent:
             continue
         loads = real_loads(design, output(name))
-        if name not in referenced and all(load[0] in private or (design.key(load[0]), load[1]) in point_pins for load in loads):
+        if not copy_shared or (name not in referenced and all(
+                load[0] in private or (design.key(load[0]), load[1]) in point_pins for load in loads)):
             private.add(name)
     copies = {}
     for name in order:

@@ -632,6 +632,11 @@ if {[catch {repair_design -slew_margin 40 -cap_margin 20 -verbose} message]} {
   record repair_design_stopped $message
 }
 hold_test_pins
+# Setup with the base margin of the tree and global-route stages, which
+# sizes and buffers only what the ECO added
+if {[catch {repair_timing -setup -setup_margin 0.4 -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
+  record repair_setup_stopped $message
+}
 if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} message]} {
   record repair_hold_stopped $message
 }
@@ -678,6 +683,13 @@ hold_test_pins
 report_worst_slack -max
 report_worst_slack -min
 free_test_pins
+
+# The new cells, whose pins the routing step keeps clear
+set cell_file [open [file join $::env(RESULTS_DIR) eco_new_cells.txt] w]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_places [$inst getName]]} { puts $cell_file [$inst getName] }
+}
+close $cell_file
 
 # The nets whose pins changed, for the routing step
 set changed_file [open [file join $::env(RESULTS_DIR) eco_changed_nets.txt] w]

@@ -33,6 +33,24 @@ foreach list {eco_changed_nets.txt eco_released_nets.txt} {
   close $file
 }
 
+# A held wire on Metal1 or Metal2 over a new cell's pin would leave the pin
+# without access, so the nets of such wires are routed again too
+set pins {}
+set file [open [file join $::env(RESULTS_DIR) eco_new_cells.txt]]
+foreach name [split [read $file] \n] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set box [$iterm getBBox]
+    lappend pins [list [expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] \
+                       [expr {[$box xMax] + 300}] [expr {[$box yMax] + 300}]]
+  }
+}
+close $file
+set lower_layers {Metal1 Metal2 Via1}
+set cleared 0
+
 # The detailed router routes every regular net again, also in a session of
 # its own. Every net whose pins did not change is therefore held for the
 # routing as a special net, with its wires copied as special wires, which the
@@ -49,6 +67,34 @@ foreach net [$block getNets] {
     continue
   }
   if {$wire eq "NULL"} continue
+
+  # Over a new cell's pin: routed again
+  set near 0
+  set wire_box [$wire getBBox]
+  foreach pin $pins {
+    lassign $pin x1 y1 x2 y2
+    if {[$wire_box xMax] < $x1 || [$wire_box xMin] > $x2 || [$wire_box yMax] < $y1 || [$wire_box yMin] > $y2} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {!$near && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        set layer [expr {[$box isVia] ? "Via1" : [[$box getTechLayer] getName]}]
+        if {$layer ni $lower_layers} continue
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    dict set changed [$net getName] 1
+    incr cleared
+    continue
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -70,6 +116,7 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend held $net
 }
+record cleared_over_pins $cleared
 record held_nets [llength $held] shapes $boxes
 record routed_nets [dict size $changed]
 
@@ -94,6 +141,24 @@ if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} { lappend route_args -droute_end_
 detailed_route {*}$route_args
 set antennas [check_antennas]
 record antenna_violations $antennas
+
+# Antenna diodes go in with every other cell locked, and only their nets are
+# routed again, in this session's incremental mode
+if {$antennas > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -ratio_margin 30
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  detailed_route {*}$route_args
+  set antennas [check_antennas]
+  record antenna_violations_after_repair $antennas
+}
 
 # Held nets in a violation are released for the next round
 set report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
@@ -127,35 +192,14 @@ if {$violations > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Held wires back
+# Result
 # ----------------------------------------------------------------------------
 
-foreach net $held {
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-}
-set routed 0
-set open {}
-dict for {name flag} $changed {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open $name
-  } else {
-    incr routed
-  }
-}
-record routed $routed unrouted [llength $open] $open
-if {[llength $open]} { error "ECO route: [llength $open] changed nets left without wires" }
-
-# ----------------------------------------------------------------------------
-# Fill and result
-# ----------------------------------------------------------------------------
-
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-file copy -force [file join $::env(ECO_BASE_RESULTS) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-record database 6_1_fill.odb
+# The router has taken the held nets' own wires out of this database, so it
+# only carries the routed nets to the merge step (eco/merge.tcl)
+set file [open [file join $::env(RESULTS_DIR) eco_routed_nets.txt] w]
+foreach name [lsort [dict keys $changed]] { puts $file $name }
+close $file
+write_db [file join $::env(RESULTS_DIR) 7_4_eco_route.odb]
+record database 7_4_eco_route.odb
 close $log

@@ -1,0 +1,92 @@
+# ============================================================================
+# merge.tcl  Routed changed nets merged into the ECO database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [file join $::env(RESULTS_DIR) 7_3_eco_repair.odb]
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set log   [open [file join $::env(RESULTS_DIR) eco_merge.log] w]
+
+proc record {args} {
+  puts $::log [join $args]
+  flush $::log
+  puts "ECO merge: [join $args]"
+}
+
+# The routing step's database holds the new wires of the routed nets
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db [file join $::env(RESULTS_DIR) 7_4_eco_route.odb]
+set routed [[$routed_db getChip] getBlock]
+
+# ----------------------------------------------------------------------------
+# Cells that the routing step added
+# ----------------------------------------------------------------------------
+
+# Antenna diodes, each with its place and net
+set diodes 0
+foreach inst [$routed getInsts] {
+  if {[$block findInst [$inst getName]] ne "NULL"} continue
+  set master [[ord::get_db] findMaster [[$inst getMaster] getName]]
+  set copy [odb::dbInst_create $block $master [$inst getName]]
+  $copy setOrient [$inst getOrient]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus [$inst getPlacementStatus]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$block findNet [[$iterm getNet] getName]]
+  }
+  incr diodes
+}
+record cells_from_routing $diodes
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# The routing step's database was read from the same file as this one and
+# only gained cells after it, so layers, vias and pins have the same
+# indices in both, and a wire's data can be appended as it is
+proc copy_wire {source net} {
+  set wire [odb::dbWire_create $net]
+  $wire append $source
+}
+
+set copied 0
+set file [open [file join $::env(RESULTS_DIR) eco_routed_nets.txt]]
+foreach name [split [read $file] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  set source [$routed findNet $name]
+  if {$net eq "NULL" || $source eq "NULL"} { error "ECO merge: net $name is missing" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[$source getWire] eq "NULL"} continue
+  copy_wire [$source getWire] $net
+  incr copied
+}
+close $file
+record nets_copied $copied
+
+# Every other net keeps the wire of the base, which this database carries
+set wired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+}
+record nets_with_wires $wired
+
+# ----------------------------------------------------------------------------
+# Fill and result
+# ----------------------------------------------------------------------------
+
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set antennas [check_antennas]
+record antenna_violations $antennas
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+file copy -force [file join $::env(ECO_BASE_RESULTS) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+record database 6_1_fill.odb
+close $log
