@@ -42,9 +42,9 @@ foreach name [split [read $file] \n] {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-    set box [$iterm getBBox]
-    lappend pins [list [expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] \
-                       [expr {[$box xMax] + 300}] [expr {[$box yMax] + 300}]]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} continue
+    lappend pins [list [expr {$x - 600}] [expr {$y - 600}] [expr {$x + 600}] [expr {$y + 600}]]
   }
 }
 close $file
