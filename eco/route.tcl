@@ -35,7 +35,7 @@ foreach list {eco_changed_nets.txt eco_released_nets.txt} {
 
 # A held wire on Metal1 or Metal2 over a new cell's pin would leave the pin
 # without access, so the nets of such wires are routed again too
-set pins {}
+set pins [dict create]
 set file [open [file join $::env(RESULTS_DIR) eco_new_cells.txt]]
 foreach name [split [read $file] \n] {
   if {$name eq ""} continue
@@ -44,17 +44,24 @@ foreach name [split [read $file] \n] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} continue
-    lappend pins [list [expr {$x - 600}] [expr {$y - 600}] [expr {$x + 600}] [expr {$y + 600}]]
+    set window [list [expr {$x - 600}] [expr {$y - 600}] [expr {$x + 600}] [expr {$y + 600}]]
+    for {set bx [expr {([lindex $window 0]) / 10000}]} {$bx <= [lindex $window 2] / 10000} {incr bx} {
+      for {set by [expr {([lindex $window 1]) / 10000}]} {$by <= [lindex $window 3] / 10000} {incr by} {
+        dict lappend pins $bx,$by $window
+      }
+    }
   }
 }
 close $file
-set lower_layers {Metal1 Metal2 Via1}
+set lower_layers {Metal1 Metal2}
 set cleared 0
 
 # The detailed router routes every regular net again, also in a session of
 # its own. Every net whose pins did not change is therefore held for the
 # routing as a special net, with its wires copied as special wires, which the
-# router only avoids. Its own wires stay in place and come back afterwards.
+# router only avoids. The router takes their own wires out of this database,
+# so the merge step (eco/merge.tcl) puts the routed nets into the repaired
+# database, which keeps them.
 set held {}
 set path  [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
@@ -68,34 +75,9 @@ foreach net [$block getNets] {
   }
   if {$wire eq "NULL"} continue
 
-  # Over a new cell's pin: routed again
+  # The wire's shapes, and whether one lies over a new cell's pin
+  set shapes {}
   set near 0
-  set wire_box [$wire getBBox]
-  foreach pin $pins {
-    lassign $pin x1 y1 x2 y2
-    if {[$wire_box xMax] < $x1 || [$wire_box xMin] > $x2 || [$wire_box yMax] < $y1 || [$wire_box yMin] > $y2} continue
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    while {!$near && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        set layer [expr {[$box isVia] ? "Via1" : [[$box getTechLayer] getName]}]
-        if {$layer ni $lower_layers} continue
-        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-        set near 1
-        break
-      }
-    }
-    if {$near} break
-  }
-  if {$near} {
-    odb::dbWire_destroy $wire
-    dict set changed [$net getName] 1
-    incr cleared
-    continue
-  }
-
-  set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   while {[$paths getNextPath $path]} {
@@ -105,12 +87,43 @@ foreach net [$block getNets] {
         set via [$box getTechVia]
         if {$via eq "NULL"} { set via [$box getVia] }
         set point [$shape cget -point]
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        lappend shapes [list via $via [$point getX] [$point getY]]
+        set layer [[$via getBottomLayer] getName]
       } else {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        lappend shapes [list wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$box getTechLayer] getName]
       }
-      incr boxes
+      if {$near || $layer ni $lower_layers} continue
+      set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+      for {set bx [expr {$x1 / 10000}]} {!$near && $bx <= $x2 / 10000} {incr bx} {
+        for {set by [expr {$y1 / 10000}]} {!$near && $by <= $y2 / 10000} {incr by} {
+          if {![dict exists $pins $bx,$by]} continue
+          foreach window [dict get $pins $bx,$by] {
+            lassign $window wx1 wy1 wx2 wy2
+            if {$x2 < $wx1 || $x1 > $wx2 || $y2 < $wy1 || $y1 > $wy2} continue
+            set near 1
+            break
+          }
+        }
+      }
     }
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    dict set changed [$net getName] 1
+    incr cleared
+    continue
+  }
+
+  # Held: its shapes as special wires
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $shapes {
+    if {[lindex $item 0] eq "via"} {
+      odb::dbSBox_create $swire [lindex $item 1] [lindex $item 2] [lindex $item 3] NONE
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+    }
+    incr boxes
   }
   $net setSpecial
   $net clearGuides
