@@ -1375,6 +1375,37 @@ whose nets detour round the delay rows. The median sets the setup margin
 of the pre-route repairs, and the long-net buffering covers the detours.
 
 
+12.3 Fanout after the route stage's antenna repair
+--------------------------------------------------
+
+Run 12's timing ECO on the routed database had one failing class, a
+fanout of 11 against the Liberty limit of 8 on ``u_detector.metric_valid``
+(the enable of the decision clock gate and its three clones). The net had
+6 sinks at the clock tree and after the repair and antenna pass at global
+route. The flow's route stage then ran its own antenna repair after
+detailed routing (``MAX_REPAIR_ANTENNAS_ITER_DRT`` keeps its default of 5,
+and only the global-route setting is blanked), which put 5 diodes on the
+net, and each diode counts as one load. Nothing after that step repairs
+design rules, so the routed database held the violation, and the ECO's
+design repair cleared it with one buffer.
+
+The ECO then routed every signal net again, because ``eco.tcl`` removes
+every wire ahead of detailed routing, and a detailed route started in a
+new session reroutes every regular net in any case (revision 2's ECO saw
+2.45 m of wire routed again for 189 changed nets). The worst endpoint lost
+0.195 ns in the round: 0.112 ns from a clock balancing buffer above the
+launching register and 0.085 ns from the rerouted wires.
+
+The fix for the next base release is a hook after the route stage's
+antenna loop (``POST_DETAIL_ROUTE_TCL``) that reads
+``report_check_types -max_fanout -violators`` and splits each violating
+net with ``insert_buffer``, diodes among the moved loads, with every other
+cell locked, followed by an incremental detailed route in the same
+session, and a fanout report after ``repair_antennas`` at global route as
+a gate check. The base ECO's reroute would then hold the unchanged nets as
+revision 2's routing step does (13.3). The base flow is not changed in
+revision 2, so release 1.2 still builds as it was signed off.
+
 13. Revision 2
 ==============
 
@@ -1478,10 +1509,19 @@ It takes the following steps.
    is legalized, and no base cell moves. The repair comes before routing
    because a buffer inserted after routing must be legalized among routed
    cells and splits a routed net into two unrouted ones.
-4. Only the nets whose pins changed are routed again. They get an
-   incremental global route, their wires are removed and they are routed
-   in detail, and every other wire stays. Antenna repair acts on those
-   nets alone, and the windows are filled again.
+4. Only the nets whose pins changed are routed again. A detailed route
+   started in a new session routes every regular net again, so every other
+   net is held as a special net with its wires copied as special wires,
+   which the router avoids and does not change. The nets whose Metal1 or
+   Metal2 wires lie over a new cell's pin are routed again too, since they
+   would leave the pin without access. The changed nets get a global route
+   and are routed in detail, and antenna repair acts on them alone, with
+   every cell locked. A held net found in a routing violation beside a
+   changed net is released, and the routing is run again from the
+   repaired database, up to four rounds. The router takes the held nets'
+   wires out of its own database, so the routed nets' wires are then
+   appended to the repaired database, which keeps every other wire of the
+   base, and the windows are filled again.
 5. The result is timed in ``func`` and ``shift``. A miss goes back to step
    2 or 3 and is routed again, and is never patched on the routed
    database.

@@ -62,8 +62,8 @@ $(STAMPS)/rev2_eco.done: $(STAMPS)/rev2_eco.sum
 	# Each routing round releases the held nets found in a violation beside
 	# a changed net; the fourth round keeps what is left for the sign-off
 	for round in 1 2 3 4; do \
-	  last=$$( [ $$round = 4 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=30 ); \
-	  env ECO_ROUTE_ITERATIONS=16 $$last ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDIR)/$(HOOKS) \
+	  last=$$( [ $$round = 4 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=20 ); \
+	  env ECO_ROUTE_ITERATIONS=8 $$last ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDIR)/$(HOOKS) \
 	    $(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round \
 	    && break; \
 	  grep -q 'released for the next round' $(REV2_LOGS)/7_eco_route_$$round.log || exit 1; \

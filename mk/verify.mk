@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
 SIGNOFF_REV2   := signoff/swordfish_demod_rev2.toml
 
-.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff signoff-base signoff-rev2 ci
+.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff signoff-base signoff-rev2 signoff-rtl-rev2 ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -59,6 +59,10 @@ clock-report-bad: final
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
 
+# Revision 2's lock, design, bench, mutants and coverage on the patched copy
+signoff-rtl-rev2: rev2-source
+	signoff run $(SIGNOFF_REV2) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl_rev2
+
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
@@ -98,4 +102,5 @@ signoff-rev2: views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: unit-vectors signoff-rtl signoff-early check-placed check-floorplan check-floorplan-bad
+ci: unit-vectors signoff-rtl rev2-unit-vectors signoff-rtl-rev2 signoff-early check-placed check-floorplan \
+    check-floorplan-bad
