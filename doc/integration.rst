@@ -10,8 +10,9 @@ swordfish-demod integration notes
 ========
 
 The block is delivered as a hard macro with the views given in the
-following table. ``make views`` writes them into ``build/views/`` from the
-final database.
+following table. ``make views`` writes them into ``build/views/`` from
+revision 2's final database (section 8), and ``make views-base`` writes
+release 1.2's into ``build/views_base/``.
 
 ==========================  ==========================================================
 View                        File
@@ -325,3 +326,39 @@ Liberty views missed the block by more than 0.1 ns at 21 ports (section
 1.1), and a clean rebuild of it did not repeat run 10. Release 1.0
 (commit c467aad, run 9) missed setup by 0.366 ns. Both are replaced by
 release 1.2.
+
+8. Revision 2
+=============
+
+Revision 2 is the block with automatic code-aided entry, made as a
+functional ECO on release 1.2's final database (plan, section 13). Its
+ports, pin shapes and order, outline, abstract and power grid are those
+of release 1.2, so a chip floorplanned with release 1.2's LEF takes it
+without change. Software tells the revisions apart by ``IDENT``.
+
+The register map differs from release 1.2's in the two rows given in the
+following table. Every other register, and every port's function, is the
+same.
+
+======  ===========  ====  ===========  ==================================================
+Offset  Register     Bits  Reset        Revision 2
+======  ===========  ====  ===========  ==================================================
+0x00    ``CONTROL``  3     0            ``AUTO_CODE_AIDED`` (RW, ``wstrb[0]``): enter
+                                        code-aided mode once ``CARRIER_LOCK`` and
+                                        ``TIMING_LOCK`` are both set, and fall back, with
+                                        ``FALLBACK`` set, when either clears
+0x48    ``IDENT``    31:0  0x5346_0002  revision 2 (release 1.2 reads 0x5346_0001)
+======  ===========  ====  ===========  ==================================================
+
+The code-aided request is registered in the core domain, so it follows
+``CONTROL`` and the lock bits one core cycle late (interface description,
+section 6). A driver that sets ``CODE_AIDED`` keeps working as with
+release 1.2.
+
+The views of revision 2 are written from its own final database and
+extraction, in the same way as release 1.2's (section 1). Its timing
+differs from release 1.2's on the paths through the new cells and the
+rerouted nets. At the ports, the arcs that change are those of
+``s_axil_araddr`` into bits 0, 1 and 3 of the read data, whose cones are
+new, and the Liberty check of section 1.1 is run on revision 2's views
+too.

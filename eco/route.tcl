@@ -155,9 +155,68 @@ detailed_route {*}$route_args
 set antennas [check_antennas]
 record antenna_violations $antennas
 
+# Held nets with a wire within 2 um of a violation are released for the next
+# round, so the router can move both sides
+proc read_violations {report} {
+  set windows {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend windows [list [expr {int(($x1 - 2) * 1000)}] [expr {int(($y1 - 2) * 1000)}] \
+                            [expr {int(($x2 + 2) * 1000)}] [expr {int(($y2 + 2) * 1000)}]]
+    }
+  }
+  close $file
+  return $windows
+}
+
+proc release_near {windows} {
+  global held changed
+  set grid [dict create]
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    for {set bx [expr {$x1 / 10000}]} {$bx <= $x2 / 10000} {incr bx} {
+      for {set by [expr {$y1 / 10000}]} {$by <= $y2 / 10000} {incr by} {
+        dict lappend grid $bx,$by $window
+      }
+    }
+  }
+  set release {}
+  foreach net $held {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set near 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+        for {set bx [expr {$x1 / 10000}]} {!$near && $bx <= $x2 / 10000} {incr bx} {
+          for {set by [expr {$y1 / 10000}]} {!$near && $by <= $y2 / 10000} {incr by} {
+            if {![dict exists $grid $bx,$by]} continue
+            foreach window [dict get $grid $bx,$by] {
+              lassign $window wx1 wy1 wx2 wy2
+              if {$x2 < $wx1 || $x1 > $wx2 || $y2 < $wy1 || $y1 > $wy2} continue
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} break
+      }
+      if {$near} break
+    }
+    if {$near} { lappend release [$net getName] }
+  }
+  return $release
+}
+
+set report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
+set windows [expr {[file exists $report] ? [read_violations $report] : {}}]
+set violations [llength $windows]
+
 # Antenna diodes go in with every other cell locked, and only their nets are
-# routed again, in this session's incremental mode
-if {$antennas > 0} {
+# routed again, in this session's incremental mode. It is done once the
+# route has no violation, or in the last round, because a diode's pin can
+# lie under a held wire.
+if {$antennas > 0 && ($violations == 0 || [info exists ::env(ECO_ROUTE_LAST)])} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -171,36 +230,18 @@ if {$antennas > 0} {
   detailed_route {*}$route_args
   set antennas [check_antennas]
   record antenna_violations_after_repair $antennas
+  set windows [read_violations $report]
+  set violations [llength $windows]
 }
 
-# Held nets in a violation are released for the next round
-set report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
-set violations 0
-set release [dict create]
-if {[file exists $report]} {
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" $line]} { incr violations }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {![string match net:* $source]} continue
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net isSpecial] && ![dict exists $changed $name] && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set release $name 1
-        }
-      }
-    }
-  }
-  close $file
-}
-record drc_violations $violations released [dict size $release]
-if {$violations > 0} {
+set release [release_near $windows]
+record drc_violations $violations released [llength $release]
+if {$violations > 0 || $antennas > 0} {
   set file [open [file join $::env(RESULTS_DIR) eco_released_nets.txt] a]
-  foreach name [dict keys $release] { puts $file $name }
+  foreach name $release { puts $file $name }
   close $file
-  if {[dict size $release] > 0 && ![info exists ::env(ECO_ROUTE_LAST)]} {
-    error "ECO route: $violations routing violations; [dict size $release] held nets released for the next round"
+  if {![info exists ::env(ECO_ROUTE_LAST)]} {
+    error "ECO route: $violations routing violations, $antennas antenna violations; [llength $release] held nets released for the next round"
   }
 }
 
