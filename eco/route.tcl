@@ -148,6 +148,19 @@ foreach inst [$block getInsts] {
 source [file join $::env(FLOW_HOOKS) global_route.tcl]
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_rev2.rpt]
 
+# Antenna diodes on the global routes go in ahead of detailed routing, with
+# every other cell locked, so that their pins are routed with the rest
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_antennas -ratio_margin 30
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] \
   -or_seed $::env(OR_SEED) -verbose 1]
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} { lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) }
