@@ -291,6 +291,17 @@ proc find_slot {width x y} {
   return $best
 }
 
+proc take_slot {slot} {
+  global fillers removed_filler
+  lassign $slot row first last start
+  set list [dict get $fillers $row]
+  foreach item [lrange $list $first $last] {
+    lappend removed_filler [[lindex $item 2] getName]
+    odb::dbInst_destroy [lindex $item 2]
+  }
+  dict set fillers $row [lreplace $list $first $last]
+}
+
 set removed_filler {}
 foreach cell $cells {
   set entry [dict get $cell entry]
@@ -300,19 +311,9 @@ foreach cell $cells {
   lassign [dict get $places [dict get $entry name]] x y
   set slot [find_slot $width $x $y]
   if {$slot eq ""} { error "ECO: no filler run for [dict get $entry name]" }
-  lassign $slot row first last start
-  set list [dict get $fillers $row]
-  foreach item [lrange $list $first $last] {
-    lappend removed_filler [[lindex $item 2] getName]
-    odb::dbInst_destroy [lindex $item 2]
-  }
-  dict set fillers $row [lreplace $list $first $last]
-  dict set places [dict get $entry name] [list $start $row]
+  take_slot $slot
+  dict set places [dict get $entry name] [list [lindex $slot 3] [lindex $slot 0]]
 }
-record filler_removed [llength $removed_filler]
-set filler_file [open [file join $::env(RESULTS_DIR) eco_removed_filler.txt] w]
-puts $filler_file [join [lsort $removed_filler] \n]
-close $filler_file
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -369,12 +370,12 @@ proc inst_xy {inst} {
 
 # The net of a base signal nearest to a pin: its own or one below a buffer
 proc nearest_tap {net xy} {
-  set best $net
+  set best ""
   set best_distance inf
   foreach candidate [signal_tree $net] {
     set loads 0
     foreach iterm [$candidate getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    if {$loads >= 7} continue
+    if {$loads >= 8} continue
     set driver [driver_of $candidate]
     if {$driver eq ""} {
       set here [pin_xy [lindex [$candidate getITerms] 0]]
@@ -388,6 +389,46 @@ proc nearest_tap {net xy} {
     }
   }
   return $best
+}
+
+# A base signal whose nets all have 8 loads, the Liberty fanout limit, gets
+# a copy of its driving gate beside the new cells, in a filler run of its
+# own, and the new loads go to the copy
+set clones [dict create]
+set clone_count 0
+proc tap_or_clone {net xy} {
+  global clones clone_count block db added places
+  set tap [nearest_tap $net $xy]
+  if {$tap ne ""} { return $tap }
+  set key [$net getName]
+  if {[dict exists $clones $key] && [nearest_tap [dict get $clones $key] $xy] ne ""} {
+    return [dict get $clones $key]
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} { record fanout_full $key port; return $net }
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {[string match *dfrbp* [$master getName]]} { record fanout_full $key register; return $net }
+  incr clone_count
+  set name eco_clone_$clone_count
+  set slot [find_slot [$master getWidth] [lindex $xy 0] [lindex $xy 1]]
+  if {$slot eq ""} { error "ECO: no filler run for $name" }
+  take_slot $slot
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [lindex $slot 3] [lindex $slot 0]
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set input [nearest_tap [$iterm getNet] $xy]
+    if {$input eq ""} { set input [$iterm getNet] }
+    connect_pin $inst [[$iterm getMTerm] getName] $input
+  }
+  set output [odb::dbNet_create $block eco_clone_net_$clone_count]
+  connect_pin $inst [[$driver getMTerm] getName] $output
+  dict set clones $key $output
+  record clone $name of [$source getName] for $key
+  return $output
 }
 
 proc connect_pin {inst pin net} {
@@ -470,7 +511,7 @@ foreach cell $cells {
     } elseif {[dict exists $reference const]} {
       error "ECO: constant inputs are not handled ($name/$pin)"
     } else {
-      connect_pin $inst $pin [nearest_tap [base_net $reference] $xy]
+      connect_pin $inst $pin [tap_or_clone [base_net $reference] $xy]
     }
   }
 }
@@ -482,7 +523,7 @@ foreach rewire [dict get $plan rewires] {
   if {[dict exists $reference new]} {
     set net [new_net [dict get $reference new]]
   } else {
-    set net [nearest_tap [base_net $reference] [inst_xy $inst]]
+    set net [tap_or_clone [base_net $reference] [inst_xy $inst]]
   }
   connect_pin $inst [dict get $rewire pin] $net
   record rewire [dict get $rewire inst]/[dict get $rewire pin] [$net getName]
@@ -551,7 +592,6 @@ foreach line [split [read $chain_file] \n] {
 }
 close $chain_file
 
-set scan_en [nearest_tap [[$block findBTerm scan_en] getNet] {0 0}]
 foreach cell $cells {
   if {[dict get $cell kind] ne "register"} continue
   set name [db_name [dict get [dict get $cell entry] name]]
@@ -583,7 +623,7 @@ foreach cell $cells {
   set scan_net [[$next findITerm SCD] getNet]
   connect_pin $inst SCD $scan_net
   connect_pin $next SCD [[$inst findITerm Q] getNet]
-  connect_pin $inst SCE [nearest_tap [[$block findBTerm scan_en] getNet] $xy]
+  connect_pin $inst SCE [tap_or_clone [[$block findBTerm scan_en] getNet] $xy]
   record scan $name chain $chain after $previous_name before $next_name [format %.1f [expr {$best_distance / double($dbu)}]] um
   set chains [linsert $chains [expr {$best + 1}] [list $chain x $name]]
 }
@@ -683,6 +723,11 @@ hold_test_pins
 report_worst_slack -max
 report_worst_slack -min
 free_test_pins
+
+record filler_removed [llength $removed_filler]
+set filler_file [open [file join $::env(RESULTS_DIR) eco_removed_filler.txt] w]
+puts $filler_file [join [lsort $removed_filler] \n]
+close $filler_file
 
 # The new cells, whose pins the routing step keeps clear
 set cell_file [open [file join $::env(RESULTS_DIR) eco_new_cells.txt] w]

@@ -54,20 +54,24 @@ rev2-plan: $(STAMPS)/rev2_plan.done
 # The ECO on release 1.2's final database, written as the fill step's
 # result of the revision 2 variant; the flow's report and GDS steps finish it
 $(STAMPS)/rev2_eco.sum: $(STAMPS)/rev2_plan.done $(STAMPS)/final.done FORCE
-	$(call stage_sum,rev2_eco,rev2_plan,$(RESULTS)/6_final.odb eco/eco.tcl eco/route.tcl $(HOOKS)/test_pins.tcl $(HOOKS)/global_route.tcl)
+	$(call stage_sum,rev2_eco,rev2_plan,$(RESULTS)/6_final.odb eco/eco.tcl eco/route.tcl eco/merge.tcl \
+	  $(HOOKS)/test_pins.tcl $(HOOKS)/global_route.tcl)
 $(STAMPS)/rev2_eco.done: $(STAMPS)/rev2_eco.sum
 	ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_BASE_RESULTS=$(RESULTS) ECO_PLAN=$(REV2_RESULTS)/eco_plan.json \
 	  ECO_LOG=$(REV2_RESULTS)/eco.log ECO_HOOKS=$(CURDIR)/eco FLOW_HOOKS=$(CURDIR)/$(HOOKS) \
 	  $(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	# Each routing round releases the held nets found in a violation beside
-	# a changed net; the fourth round keeps what is left for the sign-off
-	for round in 1 2 3 4; do \
-	  last=$$( [ $$round = 4 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=20 ); \
-	  env ECO_ROUTE_ITERATIONS=8 $$last ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDIR)/$(HOOKS) \
+	# Each routing round releases the held nets within 2 um of a violation,
+	# and the sixth keeps what is left for the sign-off. The routed nets'
+	# wires then go into the repaired database.
+	for round in 1 2 3 4 5 6; do \
+	  last=$$( [ $$round = 6 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=25 ); \
+	  env ECO_ROUTE_ITERATIONS=12 $$last ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDIR)/$(HOOKS) \
 	    $(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round \
 	    && break; \
 	  grep -q 'released for the next round' $(REV2_LOGS)/7_eco_route_$$round.log || exit 1; \
 	done
+	ECO_BASE_RESULTS=$(RESULTS) $(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/eco/merge.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_merge
 	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=rev2 do-6_report do-gds
 	# Both modes timed on the ECO's own extraction
