@@ -1476,12 +1476,14 @@ chain list that the shift simulation reads grows by one cell in each of
 the two chains.
 
 Each new flip-flop takes its clock from an ungated leaf buffer of its own
-clock that has fewer than 8 sinks and lies near its place, so the leaf
-stays within the fanout limit of 8 (section 11). ``AUTO_CODE_AIDED`` takes
-the leaf that clocks ``ENABLE`` and ``CODE_AIDED``, which have no gate
-because they are fewer than 16 bits. The request takes an ungated
-``clk_core`` leaf near the delay channel. The script checks that no clock
-gate lies between the root and the chosen leaf. A leaf behind the gate of
+clock that has fewer than 8 sinks, all of them flip-flops, and whose sinks
+lie nearest its place, so the leaf stays within the fanout limit of 8
+(section 11). The script checks that no clock gate lies between the root
+and the chosen leaf. ``AUTO_CODE_AIDED`` thus takes an ungated
+``clk_axil`` leaf of the write channel's registers beside it, as
+``ENABLE`` and ``CODE_AIDED`` have ungated leaves of their own (one sink
+each), and the request takes an ungated ``clk_core`` leaf near the delay
+channel. A leaf behind the gate of
 a configuration group gets no edge when ``CONTROL`` is written, so the
 bit would read back 0, while scan shift forces the gates open and would
 not show it. The leaf net is rerouted with its new pin, so the arrivals
