@@ -157,8 +157,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_antennas -ratio_margin 30
-detailed_placement
+
+# A diode that finds no free site beside its pin is taken out again, and
+# the last round's repair after detailed routing covers its net
+if {[catch {detailed_placement} message]} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  record antenna_diodes_not_placed $removed $message
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] \
