@@ -62,6 +62,10 @@ set cleared 0
 # router only avoids. The router takes their own wires out of this database,
 # so the merge step (eco/merge.tcl) puts the routed nets into the repaired
 # database, which keeps them.
+set layers_by_number [dict create]
+foreach layer [[ord::get_db_tech] getLayers] { dict set layers_by_number [$layer getNumber] $layer }
+set patches 0
+set unread_patches 0
 set held {}
 set path  [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
@@ -115,6 +119,37 @@ foreach net [$block getNets] {
     continue
   }
 
+  # The router's patches (a rectangle on the path's layer, relative to the
+  # path's last point) are not shapes of the path iterator, so they are read
+  # from the wire's codes: a path code carries its layer number, the X and Y
+  # codes the point, and a rectangle code with three operands the offsets
+  set layer ""
+  set x 0
+  set y 0
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set code [expr {[$wire getOpcode $index] & 0x1f}]
+    set value [$wire getData $index]
+    switch -- $code {
+      0 { set layer [dict get $layers_by_number $value] }
+      2 { set layer "" }
+      4 { set x $value }
+      5 { set y $value }
+      7 - 8 { set layer "" }
+      14 {
+        if {$layer eq ""} { incr unread_patches; continue }
+        set x1 [expr {$x + $value}]
+        set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
+        set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
+        set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
+        lappend shapes [list wire $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                                         [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+        incr patches
+        incr index 3
+      }
+    }
+  }
+
   # Held: its shapes as special wires
   set swire [odb::dbSWire_create $net ROUTED]
   foreach item $shapes {
@@ -130,7 +165,7 @@ foreach net [$block getNets] {
   lappend held $net
 }
 record cleared_over_pins $cleared
-record held_nets [llength $held] shapes $boxes
+record held_nets [llength $held] shapes $boxes patches $patches unread_patches $unread_patches
 record routed_nets [dict size $changed]
 
 # The router writes access points for every pin, and stops on a pin of a
