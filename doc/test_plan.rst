@@ -160,3 +160,48 @@ a reading, not as a check of the project. The front-end harness used the
 behavioural clock gate of the project's own simulations, not the kit's
 cell. The harnesses and the ``z0`` builds ran on the runs of their time,
 before ``workload`` and ``registers`` took their present stimulus.
+
+5. Revision 2
+=============
+
+Revision 2's model, bench, cases and unit vectors are patches on the
+frozen ones (``eco/model.patch``, ``eco/tb.patch``, ``eco/cases.patch``),
+and its sign-off configuration reads the patched copy that
+``make rev2-source`` writes. The bench keeps its twelve runs, and the
+checks of revision 2 are folded into four of them, as the following table
+gives. Every other run's cases come out of the patched model unchanged,
+because ``CODE_AIDED`` is written before the first soft symbol, so the
+request's one-cycle lag never shows.
+
+=============================================  ================================================
+Check                                          Run
+=============================================  ================================================
+``CONTROL`` bit 3 written and read back,       ``registers`` (bit 3 written alone, kept by a
+kept without ``wstrb[0]`` (review, R2.2)       write without ``wstrb[0]``, cleared), and the
+                                               register bank's unit vectors (bit 3 toggled 66
+                                               times)
+automatic entry once both lock bits are set,   ``reset_axil``: ``TIMING_LOCK`` alone, then
+and none with one                              ``CARRIER_LOCK`` alone, then both, by ``LOCK``
+fallback with ``FALLBACK`` when a lock bit     ``reset_core``: ``LOCK`` clears ``CARRIER_LOCK``
+clears in code-aided mode (R2.4)               in automatic code-aided mode, ``STATUS`` reads
+                                               0x102, then entry again
+disable and re-enable with                     ``restart``: ``TIMING_LOCK`` alone for two
+``AUTO_CODE_AIDED`` set (R2.4)                 windows after the re-enable, so 328 soft
+                                               symbols meet a low request
+AXI4-Lite reset alone, core reset alone,       ``reset_axil`` and ``reset_core``, with reads in
+each with an access in the first cycle         the first cycle after each: ``CONTROL`` reads 0,
+after it                                       and 0x9 after the core reset; ``IDENT`` reads
+                                               0x5346_0002
+``CODE_AIDED`` still forcing the request       every code-aided run of release 1.2
+=============================================  ================================================
+
+The bench was seen to fail on the release 1.2 RTL (``registers``,
+``restart``, ``reset_core``, ``reset_axil``) and on four broken copies of
+the revision 2 RTL, each in the runs that its fault touches: the carrier
+lock left out of the request, the timing lock left out, the request
+without its flip-flop, and bit 3 never loading. The unit bench fails on
+the last of them in 14,764 of 38,000 cycles. On the patched copy, coverage
+is 98.87% of lines and 96.30% of branches, and the mutants are caught 28
+of 30 (all) and 19 of 20 (control), with the survivors of section 4. No
+drawn mutant fell in the request or bit 3's logic, which the four broken
+copies above cover.
