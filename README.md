@@ -9,12 +9,21 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-![Routed layout, run 12](runs/img/run12_release.png)
+The block is now revision 2: release 1.2 with automatic code-aided entry
+(`CONTROL.AUTO_CODE_AIDED`, `IDENT` 0x5346_0002), made as a functional ECO
+on release 1.2's routed database (plan, section 13; interface description,
+section 6). Revision 2 is **not signed off**: its first sign-off (run 13)
+failed on routing and DRC faults at the ECO's wires, on six fanout pins
+and on its frozen table, and the second ECO (run 14) is open (section
+below). Release 1.2 is the signed-off base and stays buildable.
 
-The routed block (run 12, release 1.2): six SRAM macros, the traceback
+![Routed layout of revision 2, run 13](runs/img/run13_rev2.png)
+
+Revision 2 after the ECO (run 13): the six SRAM macros, the traceback
 banks on the south edge and the two delay rows in the northeast, with the
-logic band between them. The core is 1,782.24 x 1,273.86 um; the placed
-cells fill 67% of it.
+logic band between them. The ECO's 55 cells lie in the register bank in
+the northwest and beside the pairing logic. The core is 1,782.24 x
+1,273.86 um; the placed cells fill 67% of it.
 
 ## Targets and results
 
@@ -23,81 +32,66 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
-Release 1.2 is commit 155c2db, built as run 12
-(runs/2026-12-25-run12-release.rst) by one `make signoff NUM_CORES=8`
-in a clean checkout of commit 7c41352, with the default global-route gate
-and nothing advanced or resumed. Its sign-off gave SIGNOFF PASS (29
-passed) and every own check passed. A second clean checkout of 7c41352 in
-another folder wrote the same synthesized netlist and the same database
-at every stage through the clock tree, and the same gate figure, but a
-global-routed database 417 bytes different (run 11's record, section 4). Commit 155c2db adds run 12's figure record,
-the pending list and the documents to 7c41352, and no stage input of the
-flow. `signoff run signoff/swordfish_demod.toml --release` at 155c2db,
-on run 12's build, gave SIGNOFF PASS (30 passed, the record check
-included), with mutants at 28 of 30 and 19 of 20 by the design's bench
-alone.
+Revision 2's figures come from run 13 (runs/2026-12-25-run13-rev2-eco.rst):
+the ECO on a clean rebuild of release 1.2 (commit 341d64f, whose base
+build wrote run 12's routed and final database to the byte), signed off
+with `make signoff-rev2` at commit 77c70e7 on
+`signoff/swordfish_demod_rev2.toml`. Its ECO ran step by step, not as one
+`make` run (the record says why). Release 1.2's figures come from run 12
+(commit 7c41352, release commit 155c2db).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Revision 2 (run 13) | Release 1.2 (run 12) |
 |---|---|---|---|
-| Throughput | 133 Msym/s | 133.01 Msym/s | run 12 (7c41352) |
-| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles (tentative; code-aided 14 by the plan's count) | run 12 (7c41352) |
-| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | run 12 (7c41352) |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.160 ns | run 12 (7c41352) |
-| Add-compare-select recursion, slow and fast | positive, no exception | +1.233 ns and +4.906 ns | run 12 (7c41352) |
-| Hold slack, fast corner | at least 0 | +0.050 ns | run 12 (7c41352) |
-| Clock insertion delay (own) | at most 2.7 ns | 2.287 ns | run 12 (7c41352) |
-| Clock skew, all sinks (own) | at most 0.6 ns | 0.386 ns | run 12 (7c41352) |
-| `clk_axil` balance (own) | within 0.3 ns | 0.063 ns | run 12 (7c41352) |
-| Slew, capacitance, fanout | Liberty's limits | pass | run 12 (7c41352) |
-| Static IR drop | at most 2% per rail | 0.143% | run 12 (7c41352) |
-| Power, workload | | 132.57 mW (clock tree 43.04 mW) | run 12 (7c41352) |
-| Die area | at most 2,336,884 um2 | 2,336,884 um2 | run 12 (7c41352) |
-| Routing, antennas | no marker, no overflow | 0 markers, 0 overflow, pass | run 12 (7c41352) |
-| DRC and LVS | clean | pass (KLayout DRC; LVS) | run 12 (7c41352) |
-| Equivalence, RTL, gate simulation | pass | pass | run 12 (7c41352) |
-| Scan shift, 8 chains (own) | every chain | 8 passed | run 12 (7c41352) |
-| Reset four-state check (own) | no unknown output | 19 passed | run 12 (7c41352) |
-| Liberty views against the block (own) | within 0.1 ns at every port | 0 of 178 ports beyond 0.1 ns at both corners; worst `rst_axil_n`, 0.043 ns pessimistic | run 12 (7c41352) |
-| Coverage, lines and branches | 90% | 98.86% and 96.29% | run 12 (7c41352) |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20, by the design's bench alone | run 12 (7c41352) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (25 passed; routing, DRC, LVS, fanout, frozen failed) | SIGNOFF PASS (29 passed) |
+| Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
+| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles | 15 cycles |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.163 ns | +0.160 ns |
+| Setup slack, `shift` | at least 0 at 40 ns | +2.009 ns | +2.010 ns |
+| Hold slack, fast corner, both modes | at least 0 | +0.051 ns | +0.050 ns |
+| Slew, capacitance | Liberty's limits | pass | pass |
+| Fanout | at most 8 | 6 pins over (9 to 11 loads) | pass |
+| Static IR drop | at most 2% per rail | 0.143% | 0.143% |
+| Power, workload | | 132.59 mW (clock tree 43.05 mW) | 132.57 mW (clock tree 43.04 mW) |
+| Die area | at most 2,336,884 um2 | 2,336,884 um2 | 2,336,884 um2 |
+| Routing | no marker | 47 spacing faults, 6 shorts | 0 markers |
+| DRC and LVS | clean | DRC 44 (M2.b 40, M4.b 4); LVS 5 shorts | pass |
+| Equivalence, RTL, gate simulation | pass | pass (against the resynthesized patched RTL) | pass |
+| Scan shift, 8 chains (own) | every chain | 8 passed (chains 6 and 7 one cell longer) | 8 passed |
+| Reset four-state check (own) | no unknown output | 19 passed | 19 passed |
+| Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.86% and 96.29% |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
+| ECO: cells added, removed, resized, moved | | 55, 46, 0, 0 | |
+| ECO: nets rerouted | at most 510 (goal) | 422 | |
 
-Closed: function, throughput, loop latency, setup and hold at every
-corner and mode, the electrical limits, IR drop, routing, DRC and LVS, all
-by the sign-off command in run 12, and every own check. Open: the global-route step wrote one of
-two databases, 417 bytes apart, in five runs from the same input, while
-the gate figures and the routes, placement and access points that the
-later stages read were equal (run 11's record, section 4). Three draws
-of the final RTL with release 1.1's varying synthesis gave +0.107,
-+0.234 and -0.012 ns at the routing gate, the last on the pairing's
-`zero_count` behind the same run compare that binds run 12's setup
-(+0.160 ns on `code_aided_mode`; run 11's record, section 3).
+The ECO's goals (cells moved 0, cells added at most 110 and nets rerouted
+at most 510, twice the plan's derived 55 cells and 255 nets) held. The
+routing faults come from the way the ECO keeps the base's wires: every
+unchanged net is held as a special net while the changed nets are routed,
+and run 13's held wires left out the router's patch rectangles, so the
+router routed through them. The fanout pins are base address decodes to
+which several new gates connect. Both have fixes in the ECO scripts
+(run 13's record, section 7), which run 14 is testing; revision 2 stays
+on the pending list until one sign-off passes.
 
-Release 1.1 (commit 1f59569, run 10) also gave SIGNOFF PASS, but a clean
-rebuild of it did not repeat run 10. `make signoff` at 8 threads from two
-clean checkouts of commit 4b1d8a9 in different folders stopped at the
-global-route gate in both, at -0.255 ns and -0.202 ns of setup on the
-estimates (run 10: +0.089 ns). Carried on past the gate with
-`ROUTE_GATE_WNS=-0.3` only to see where they end, the first gave SIGNOFF
-PASS (setup +0.4065 ns) and the second missed setup by 0.099 ns at the
-sign-off on two endpoints (`u_delay_line.u_run_queue.head[1]` to
-`u_delay_line.u_pairing.late_discard[9]`). Synthesis wrote the netlist's
-instances in an order that changed from run to run, so each build was a
-different placement, and the flow timed `test_mode` and `scan_en` as
-free inputs at the functional period, paths that no mode has. Release
-1.2 fixes both (runs 11 and 12), and its own Liberty views, which
-release 1.1's check failed on 21 ports, now pass (integration notes,
-section 1.1).
+Release 1.2 (commit 155c2db, run 12) was built by one `make signoff
+NUM_CORES=8` in a clean checkout of commit 7c41352 and gave SIGNOFF PASS
+(29 passed) with every own check passing; `signoff run --release` at
+155c2db gave SIGNOFF PASS (30 passed). A clean rebuild of its base in
+this session (run 13) wrote the same netlist and the same databases from
+the clock tree to the final database, `5_2_route.odb` included, although
+the global-route step writes one of two files 417 bytes apart (run 11's
+record, section 4): the routed database repeats in the three checkouts
+compared. Three draws of release 1.2's RTL with release 1.1's varying
+synthesis gave +0.107, +0.234 and -0.012 ns at the routing gate, the last
+on the pairing's `zero_count` behind the same run compare that binds the
+setup of both revisions (run 11's record, section 3).
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
 changes need a reason from a report, a review or a failing test; those of
-commit d213cd2 rest on run 5's timing and a failing full-rate run at span
-3 (design review, findings 15, 16 and 19), and those of release 1.0 on the
-stage reports and timing of runs 6 to 9 (design review, findings 24 to
-34), the one of release 1.1 (commit f79716a) on run 9's setup miss
-(design review, section 2, finding 9), and the three of release 1.2 on
-the draws of run 11 and the repeat of synthesis (design review, section
-3).
+release 1.2 rest on the draws of run 11 and the repeat of synthesis
+(design review, section 3). Revision 2's RTL change is a patch in eco/
+that `make` applies to a copy (design review, section 4).
 
 ## Tools
 
