@@ -168,7 +168,9 @@ and antennas. It failed on the following items.
 * ``frozen``: the table excepted the 88 removed filler cells by name, and
   the check counts no filler cell, so it failed on 88 names that match no
   change. The placement (46 removed gates) and the clock tree (2 new
-  sinks) held within the table's exceptions.
+  sinks) held within the table's exceptions. With the table regenerated
+  without filler (commit 5c3a4e7), ``--only frozen`` on run 13's database
+  passed every frozen item.
 * ``routing`` (43 Metal2 and 4 Metal4 spacing faults, 6 Metal3 shorts) and
   ``lvs`` (5 shorts, the same ones): the held wires were built from the
   path iterator's shapes, which leave out the router's patch rectangles,
@@ -176,7 +178,17 @@ and antennas. It failed on the following items.
   ``_067383_`` lies on ``_067383_``'s Metal3 patch at 412.23 to 412.80,
   916.76 to 916.96 um.
 
-The figures and the DRC deck's result are given in section 7.
+* ``drc``: 44 faults of the kit's deck, M2.b (40) and M4.b (4), Metal2
+  and Metal4 spacing at the same places.
+
+The sign-off's ECO figures were 55 cells added, 46 removed, 0 resized, 0
+moved and 422 nets rerouted, so the goals (at most 0, 110 and 510) held.
+It read setup +0.163 ns (``func``, slow) and +2.009 ns (``shift``), hold
++0.051 ns (fast), power 132.59 mW (clock tree 43.05 mW), IR drop 0.143%,
+68,726 placed cells, 133.01 Msym/s and a carrier loop of 15 cycles, with
+coverage 98.87% and 96.30% and mutants 28 of 30 and 19 of 20. The own
+checks on revision 2's netlist gave scan shift 8 of 8 (chains 6 and 7 one
+cell longer) and the four-state reset check 19 of 19.
 
 7. Fixes that followed
 ======================

@@ -42,7 +42,7 @@ with `make signoff-rev2` at commit 77c70e7 on
 
 | Target | Limit | Revision 2 (run 13) | Release 1.2 (run 12) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (25 passed; routing, DRC, LVS, fanout, frozen failed) | SIGNOFF PASS (29 passed) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (25 passed; routing, DRC, LVS, fanout, frozen failed; frozen passes with the corrected table) | SIGNOFF PASS (29 passed) |
 | Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
 | Carrier-loop latency, RTL | at most 16 cycles | 15 cycles | 15 cycles |
 | Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.163 ns | +0.160 ns |
