@@ -1502,7 +1502,11 @@ It takes the following steps.
 2. Filler cells are removed in windows around the places intended for the
    new cells, because the final database is filled and has no free site.
    The cones' cells are added with an ``eco_`` prefix and connected, and
-   gates that no longer drive anything are removed. The new cells are
+   gates that no longer drive anything are removed. Each new input takes
+   the net of its base signal nearest to it that has a load to spare under
+   the fanout limit of 8; a signal with none gets a copy of its driving
+   gate beside the new cells (run 13 loaded six address decodes to 9 to 11
+   loads). The new cells are
    placed in the windows with every base cell locked.
 3. With the base cells still locked, slew, capacitance, fanout, setup and
    hold are repaired on the nets that the ECO created or loaded, with the
@@ -1516,11 +1520,14 @@ It takes the following steps.
    net is held as a special net with its wires copied as special wires,
    which the router avoids and does not change. The nets whose Metal1 or
    Metal2 wires lie over a new cell's pin are routed again too, since they
-   would leave the pin without access. The changed nets get a global route
-   and are routed in detail, and antenna repair acts on them alone, with
-   every cell locked. A held net found in a routing violation beside a
-   changed net is released, and the routing is run again from the
-   repaired database, up to four rounds. The router takes the held nets'
+   would leave the pin without access. The held wires carry the router's
+   patch rectangles too, which the path iterator does not give and which
+   are read from the wire's codes; without them the router routed through
+   the patches (run 13). The changed nets get a global route and are
+   routed in detail, and antenna repair acts on them alone, with every
+   cell locked. Every held net within 2 um of a routing violation is
+   released, and the routing is run again from the repaired database, up
+   to six rounds. The router takes the held nets'
    wires out of its own database, so the routed nets' wires are then
    appended to the repaired database, which keeps every other wire of the
    base, and the windows are filled again.
