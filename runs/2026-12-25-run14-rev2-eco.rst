@@ -77,4 +77,62 @@ run 13.
 5. Sign-off
 ===========
 
-See section 6 (filled in when the sign-off ends).
+``signoff run signoff/swordfish_demod_rev2.toml -j 8`` gave SIGNOFF FAIL,
+25 passed, with the figures given in the following table beside run 13's
+and release 1.2's.
+
+===============================  ===============  ===============  ===============
+Item                             Release 1.2      Run 13           Run 14
+===============================  ===============  ===============  ===============
+setup, ``func``, slow            +0.160 ns        +0.163 ns        +0.156 ns
+setup, ``shift``, slow           +2.010 ns        +2.009 ns        +2.010 ns
+hold, fast, both modes           +0.050 ns        +0.051 ns        +0.050 ns
+clock insertion, skew (own)      2.287, 0.386 ns  2.287, 0.384 ns  2.287, 0.385 ns
+power (clock tree)               132.57 (43.04)   132.59 (43.05)   132.60 (43.05)
+IR drop                          0.143%           0.143%           0.143%
+placed cells                     68,715           68,726           68,733
+cells added, removed, moved      --               55, 46, 0        61, 46, 0
+nets rerouted                    --               422              724
+fanout pins over 8               0                6                0
+routing faults                   0                47 + 6 shorts    5
+DRC (kit's deck)                 0                44               6 (M2.b)
+LVS                              pass             5 shorts         pass
+antennas                         pass             pass             1 net, 225.5
+frozen                           --               fail (filler)    pass
+equivalence                      pass             pass             pass
+===============================  ===============  ===============  ===============
+
+Every check other than the following passed: bench (16 of 16), coverage,
+mutants (28 of 30, 19 of 20), gate simulation, RTL, equivalence, the
+timing groups, crossings, placement, grid, power, IR drop, electrical,
+LVS, frozen and the figure record.
+
+* ``antenna``: ``eco_net_23`` (the new cone into read data bit 1) on
+  Metal4, ratio 225.53 at ``u_register_bank.s_axil_rdata[1]$_DFF_PN0_/D``
+  against 200. Both the diode before detailed routing and the one after
+  found no free site beside the register (DPL-0036), since the rows there
+  are filled.
+* ``routing`` and ``drc``: 5 Metal2 spacing faults and 6 M2.b markers, at
+  the same places, between changed nets and held base wires (for example
+  ``_026278_`` and the ``clk_axil`` leaf ``clknet_leaf_0_..._018807`` at
+  264.785, 992.178 um).
+* ``goals``: 724 nets rerouted against 510.
+* ``lvs`` and ``electrical`` failed only on pending rows that no longer
+  had a failure under them; the rows were removed.
+
+The own checks on run 14's netlist gave scan shift 8 of 8 and the reset
+check 19 of 19, and the clock report insertion 2.287 ns, skew 0.385 ns and
+``clk_axil`` balance 0.048 ns. The phase-step runs on the netlist, the
+abstract and Liberty checks were run on run 13's netlist and views (phase
+step 15 cycles in both cases, every verdict as on RTL), not on run 14's.
+
+6. Next
+=======
+
+* Leave a free site beside the sink of each long new net when the new
+  cells take their filler runs, so that a diode can be placed.
+* Release fewer held nets: those whose wire lies within 2 um of a
+  violation and on its layer, instead of on any layer, and give the router
+  more iterations before a release (the last round reached 5 violations
+  after 5 of 10 iterations).
+* Run the ECO as one ``make signoff`` from a clean checkout.

@@ -35,6 +35,8 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-25  run 10, release 1.1    GDS, sign-off   +0.263    0         0.044      0         0        1,032,279
 2026-12-25  run 11, draws to GRT   global route    +0.258    0         0.055      0         not run  not read
 2026-12-25  run 12, release 1.2    GDS, sign-off   +0.160    0         0.050      0         0        1,020,778
+2026-12-25  run 13, rev. 2 ECO     GDS, sign-off   +0.163    0         0.051      0         44       1,020,957
+2026-12-25  run 14, rev. 2 ECO     GDS, sign-off   +0.156    0         0.050      0         6        1,021,003
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -43,6 +45,13 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Runs 13 and 14 are revision 2's functional ECO on release 1.2's final
+database, rebuilt clean in run 13 (to the byte the same as run 12's), with
+the ECO's steps run by hand while its routing step was mended. Both gave
+SIGNOFF FAIL: run 13 on routing faults at the router's patches, fanout and
+its frozen table, run 14 on 6 DRC markers, one antenna ratio and the
+rerouted-net goal (724 against 510).
 
 Run 12 is release 1.2, one ``make signoff NUM_CORES=8`` in a clean
 checkout of 7c41352 with the default gate: SIGNOFF PASS, and every own
