@@ -688,4 +688,11 @@ given in the following table.
        the slew and capacitance checks of its sign-off.
 
 The bench cases in the last column come with revision 2's patches, and
-none of the tests or runs named there has been made on revision 2 yet.
+pass on the patched RTL and in the sign-off's gate simulation of
+revision 2's netlist (runs 13 and 14). On run 14's database the ECO moved
+no base cell (the frozen placement check passed, R2.1), the clock report
+passed with the new sinks on ungated leaves (R2.2), the scan shift passed
+through every chain with the new cells one place after their nearest
+neighbours, 8.1 and 6.2 um away, and slew and capacitance passed (R2.5).
+R2.3's placement and frozen checks passed, and its routing and DRC checks
+are open with 5 and 6 faults (run 14's record).
