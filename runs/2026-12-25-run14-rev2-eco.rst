@@ -16,7 +16,7 @@ build, whose final database is release 1.2's to the byte. It is
 the plan and the ECO's first step. The first routing round stopped when
 antenna diodes found no free site (DPL-0036), so the routing ran again
 from the repaired database by the recipe's commands at commits 9262adc and
-f1c52b5: one round of 12 iterations, then, to finish within the session,
+f1c52b5: one round of 12 iterations, then, to finish sooner,
 two of 6 and a last one of 10, followed by the merge, the report and GDS
 steps and the judge. The sign-off ran at commit 52b8f2b. It is therefore
 not one ``make`` run either.
