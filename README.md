@@ -85,7 +85,9 @@ sign-off passes; the records give the causes and the next fixes.
 Release 1.2 (commit 155c2db, run 12) was built by one `make signoff
 NUM_CORES=8` in a clean checkout of commit 7c41352 and gave SIGNOFF PASS
 (29 passed) with every own check passing; `signoff run --release` at
-155c2db gave SIGNOFF PASS (30 passed). A clean rebuild of its base
+155c2db gave SIGNOFF PASS (30 passed), and so did `signoff run
+signoff/swordfish_demod.toml --release` at commit c216927 on run 13's
+rebuild of it (30 passed). A clean rebuild of its base
 (run 13) wrote the same netlist and the same databases from
 the clock tree to the final database, `5_2_route.odb` included, although
 the global-route step writes one of two files 417 bytes apart (run 11's
@@ -141,8 +143,8 @@ unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks, the same for revision 2 on its
 patched copy (`make rev2-unit-vectors signoff-rtl-rev2`), the flow
 through placement, the early sign-off run on the placed database, and the
-placement and floorplan checks. It took 15.7 min on a clean clone with an
-empty HOME (commit 3f49f0d, while other jobs shared the machine).
+placement and floorplan checks. It took 13.6 min on a clean clone with an
+empty HOME (commit 6f667e7, while other jobs shared the machine).
 
 `make signoff` builds release 1.2 to its views (`make views-base`, into
 build/views_base/), applies revision 2's ECO and writes its hand-off views
