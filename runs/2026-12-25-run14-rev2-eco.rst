@@ -126,6 +126,10 @@ check 19 of 19, and the clock report insertion 2.287 ns, skew 0.385 ns and
 abstract and Liberty checks were run on run 13's netlist and views (phase
 step 15 cycles in both cases, every verdict as on RTL), not on run 14's.
 
+``signoff run signoff/swordfish_demod_rev2.toml --release`` at commit
+c216927 on the same database gave SIGNOFF FAIL, 27 passed, with routing,
+antenna, DRC and the rerouted-net goal failed.
+
 6. Next
 =======
 

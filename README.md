@@ -35,6 +35,10 @@ runs/ and the commit it was built from. Timing, clock, power and IR
 figures are sign-off's own, on extracted parasitics; those marked "own"
 come from the project's scripts.
 
+`signoff run signoff/swordfish_demod_rev2.toml --release` at commit
+c216927 on run 14's database gave SIGNOFF FAIL (27 passed; routing,
+antenna, DRC and the rerouted-net goal failed), as the pending list says.
+
 Revision 2's figures come from run 14 (runs/2026-12-25-run14-rev2-eco.rst),
 the second ECO, on a copy of run 13's base build: a clean rebuild of
 release 1.2 (commit 341d64f) that wrote run 12's routed and final database
