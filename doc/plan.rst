@@ -1525,12 +1525,21 @@ It takes the following steps.
    are read from the wire's codes; without them the router routed through
    the patches (run 13). The changed nets get a global route and are
    routed in detail, and antenna repair acts on them alone, with every
-   cell locked. Every held net within 2 um of a routing violation is
-   released, and the routing is run again from the repaired database, up
-   to six rounds. The router takes the held nets'
+   cell locked. The repair's own legalizer can't serve on a filled
+   database whose held Metal1 wires read as blockages (it put a diode 84
+   rows from its pin), so each diode is moved into the nearest run of
+   filler beside the net's sink, where no held Metal1 wire lies within
+   0.2 um and each held Metal2 wire over the cell costs 10 um of
+   distance, and that filler is taken out. A held net that a routing
+   violation names is released, and the routing is run again from the
+   repaired database, up to six rounds; a violation that names no held
+   net releases the held nets with a wire on its layer within 0.5 um.
+   Releasing every held net within 2 um, on any layer, took run 14 from
+   264 routed nets to 719 in four rounds. The router takes the held nets'
    wires out of its own database, so the routed nets' wires are then
    appended to the repaired database, which keeps every other wire of the
-   base, and the windows are filled again.
+   base, the filler taken for diodes is taken out of it too, and the
+   windows are filled again.
 5. The result is timed in ``func`` and ``shift``. A miss goes back to step
    2 or 3 and is routed again, and is never patched on the routed
    database.

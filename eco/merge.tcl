@@ -26,6 +26,16 @@ set routed [[$routed_db getChip] getBlock]
 # Cells that the routing step added
 # ----------------------------------------------------------------------------
 
+# Filler that the routing step took out to make room for antenna diodes
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+  if {[$routed findInst [$inst getName]] ne "NULL"} continue
+  odb::dbInst_destroy $inst
+  incr cleared
+}
+record filler_cleared_for_diodes $cleared
+
 # Antenna diodes, each with its place and net
 set diodes 0
 foreach inst [$routed getInsts] {

@@ -56,6 +56,38 @@ close $file
 set lower_layers {Metal1 Metal2}
 set cleared 0
 
+# Held wires on Metal1 and Metal2, by 5 um square, for placing diodes
+set held_lower [dict create]
+proc note_lower {layer box} {
+  global held_lower
+  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+  for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+    for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+      dict lappend held_lower $bx,$by [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+# Held Metal1 and Metal2 shapes that overlap a box, by layer
+proc lower_overlaps {x1 y1 x2 y2} {
+  global held_lower
+  set count [dict create Metal1 0 Metal2 0]
+  set seen [dict create]
+  for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+    for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+      if {![dict exists $held_lower $bx,$by]} continue
+      foreach item [dict get $held_lower $bx,$by] {
+        lassign $item layer sx1 sy1 sx2 sy2
+        if {$sx2 <= $x1 || $sx1 >= $x2 || $sy2 <= $y1 || $sy1 >= $y2} continue
+        if {[dict exists $seen $item]} continue
+        dict set seen $item 1
+        dict incr count $layer
+      }
+    }
+  }
+  return $count
+}
+
 # The detailed router routes every regular net again, also in a session of
 # its own. Every net whose pins did not change is therefore held for the
 # routing as a special net, with its wires copied as special wires, which the
@@ -154,9 +186,15 @@ foreach net [$block getNets] {
   set swire [odb::dbSWire_create $net ROUTED]
   foreach item $shapes {
     if {[lindex $item 0] eq "via"} {
-      odb::dbSBox_create $swire [lindex $item 1] [lindex $item 2] [lindex $item 3] NONE
+      set via [lindex $item 1]
+      set sbox [odb::dbSBox_create $swire $via [lindex $item 2] [lindex $item 3] NONE]
+      set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
     } else {
-      odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+      set sbox [odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE]
+      set names [list [[lindex $item 1] getName]]
+    }
+    foreach name $names {
+      if {$name in $lower_layers} { note_lower $name $sbox }
     }
     incr boxes
   }
@@ -183,6 +221,87 @@ foreach inst [$block getInsts] {
 source [file join $::env(FLOW_HOOKS) global_route.tcl]
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_rev2.rpt]
 
+# The final database is filled, so the antenna repair's own legaliser puts
+# a diode wherever a free site is left, which can be far from the pin (84
+# rows in a trial on run 14's database). Each new diode is therefore moved into the
+# nearest run of abutting filler cells beside the net's sink pin nearest to
+# it, and that filler is taken out. The legaliser and check_placement
+# can't serve here, since the held nets' special wires on Metal1 read as
+# blockages over every cell. The merge step (eco/merge.tcl) takes the
+# same filler out of the repaired database and fills the gaps again.
+proc place_diodes_in_filler {before} {
+  set block [ord::get_db_block]
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend new $inst }
+  }
+  if {[llength $new] == 0} return
+  set fillers [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  dict for {row list} $fillers { dict set fillers $row [lsort -integer -index 0 $list] }
+  foreach diode $new {
+    lassign [$diode getLocation] dx dy
+    set target ""
+    set best inf
+    foreach iterm [$diode getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach sink [$net getITerms] {
+        # Another new diode is no sink
+        if {![dict exists $before [[$sink getInst] getName]] || ![$sink isInputSignal]} continue
+        lassign [$sink getAvgXY] ok x y
+        if {!$ok} continue
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance < $best} { set best $distance; set target [list $x $y [[$sink getInst] getName]] }
+      }
+    }
+    if {$target eq ""} { error "ECO route: diode [$diode getName] has no sink pin" }
+    lassign $target x y sink
+    set width [[$diode getMaster] getWidth]
+    set height [[$diode getMaster] getHeight]
+    set slot ""
+    set best inf
+    dict for {row list} $fillers {
+      set row_cost [expr {abs($row - $y)}]
+      if {$row_cost > 20000 || $row_cost >= $best} continue
+      set count [llength $list]
+      for {set first 0} {$first < $count} {incr first} {
+        set start [lindex $list $first 0]
+        set end [lindex $list $first 1]
+        set last $first
+        while {$end - $start < $width && $last + 1 < $count && [lindex $list [expr {$last + 1}] 0] == $end} {
+          incr last
+          set end [lindex $list $last 1]
+        }
+        if {$end - $start < $width} continue
+        # No held Metal1 wire within 0.2 um of the cell, and each held
+        # Metal2 wire over it costs 10 um, since the pin needs an access
+        set overlaps [lower_overlaps [expr {$start - 200}] $row [expr {$start + $width + 200}] [expr {$row + $height}]]
+        if {[dict get $overlaps Metal1] > 0} continue
+        set cost [expr {$row_cost + abs($start + $width / 2 - $x) + 10000 * [dict get $overlaps Metal2]}]
+        if {$cost < $best} { set best $cost; set slot [list $row $first $last $start] }
+      }
+    }
+    if {$slot eq ""} { error "ECO route: no filler run near $sink for diode [$diode getName]" }
+    lassign $slot row first last start
+    set list [dict get $fillers $row]
+    set orient [[lindex $list $first 2] getOrient]
+    foreach item [lrange $list $first $last] { odb::dbInst_destroy [lindex $item 2] }
+    dict set fillers $row [lreplace $list $first $last]
+    # The repair after detailed routing leaves its diodes FIRM, which
+    # can't be moved
+    $diode setPlacementStatus PLACED
+    $diode setOrient $orient
+    $diode setLocation $start $row
+    record diode [$diode getName] beside $sink at [expr {$start / 1000.0}] [expr {$row / 1000.0}] \
+      moved_from [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] fillers_taken [expr {$last - $first + 1}]
+  }
+}
+
 # Antenna diodes on the global routes go in ahead of detailed routing, with
 # every other cell locked, so that their pins are routed with the rest
 set locked {}
@@ -195,18 +314,7 @@ foreach inst [$block getInsts] {
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_antennas -ratio_margin 30
-
-# A diode that finds no free site beside its pin is taken out again, and
-# the last round's repair after detailed routing covers its net
-if {[catch {detailed_placement} message]} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  record antenna_diodes_not_placed $removed $message
-}
+place_diodes_in_filler $before
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] \
@@ -216,62 +324,85 @@ detailed_route {*}$route_args
 set antennas [check_antennas]
 record antenna_violations $antennas
 
-# Held nets with a wire within 2 um of a violation are released for the next
-# round, so the router can move both sides
+# A violation that names a held net releases that net for the next round,
+# so that the router can move both sides. One between routed nets, or with
+# a cell, releases the held nets with a wire on its layer within 0.5 um.
+# Releasing every held net within 2 um of a violation, on any layer (run
+# 14), took the routed nets from 264 to 719 in four rounds.
 proc read_violations {report} {
-  set windows {}
+  set violations {}
+  set srcs {}
   set file [open $report]
   foreach line [split [read $file] \n] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend windows [list [expr {int(($x1 - 2) * 1000)}] [expr {int(($y1 - 2) * 1000)}] \
-                            [expr {int(($x2 + 2) * 1000)}] [expr {int(($y2 + 2) * 1000)}]]
+    if {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+      set srcs {}
+      foreach item [split [string trim $names]] {
+        if {[regexp {^net:(.+)$} $item -> name]} { lappend srcs $name }
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend violations [list [list [expr {int(round(($x1 - 0.5) * 1000))}] [expr {int(round(($y1 - 0.5) * 1000))}] \
+                                     [expr {int(round(($x2 + 0.5) * 1000))}] [expr {int(round(($y2 + 0.5) * 1000))}]] \
+                               $layer $srcs]
+      set srcs {}
     }
   }
   close $file
-  return $windows
+  return $violations
 }
 
-proc release_near {windows} {
-  global held changed
-  set grid [dict create]
-  foreach window $windows {
-    lassign $window x1 y1 x2 y2
-    for {set bx [expr {$x1 / 10000}]} {$bx <= $x2 / 10000} {incr bx} {
-      for {set by [expr {$y1 / 10000}]} {$by <= $y2 / 10000} {incr by} {
-        dict lappend grid $bx,$by $window
+proc box_layers {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$box getTechLayer] getName]]
+}
+
+proc release_near {violations} {
+  global held
+  set held_names [dict create]
+  foreach net $held { dict set held_names [$net getName] $net }
+  set release [dict create]
+  set windows {}
+  foreach violation $violations {
+    lassign $violation window layer srcs
+    set named 0
+    foreach name $srcs {
+      if {[dict exists $held_names $name]} {
+        dict set release $name 1
+        set named 1
       }
     }
+    if {!$named} { lappend windows [list $window $layer] }
   }
-  set release {}
   foreach net $held {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength $windows] == 0} break
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $release [$net getName]]} continue
     set near 0
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-        for {set bx [expr {$x1 / 10000}]} {!$near && $bx <= $x2 / 10000} {incr bx} {
-          for {set by [expr {$y1 / 10000}]} {!$near && $by <= $y2 / 10000} {incr by} {
-            if {![dict exists $grid $bx,$by]} continue
-            foreach window [dict get $grid $bx,$by] {
-              lassign $window wx1 wy1 wx2 wy2
-              if {$x2 < $wx1 || $x1 > $wx2 || $y2 < $wy1 || $y1 > $wy2} continue
-              set near 1
-              break
-            }
-          }
+        foreach item $windows {
+          lassign $item window layer
+          lassign $window wx1 wy1 wx2 wy2
+          if {[$box xMax] < $wx1 || [$box xMin] > $wx2 || [$box yMax] < $wy1 || [$box yMin] > $wy2} continue
+          if {$layer ni [box_layers $box]} continue
+          set near 1
+          break
         }
         if {$near} break
       }
       if {$near} break
     }
-    if {$near} { lappend release [$net getName] }
+    if {$near} { dict set release [$net getName] 1 }
   }
-  return $release
+  return [dict keys $release]
 }
 
 set report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
-set windows [expr {[file exists $report] ? [read_violations $report] : {}}]
-set violations [llength $windows]
+set found [expr {[file exists $report] ? [read_violations $report] : {}}]
+set violations [llength $found]
 
 # Antenna diodes go in with every other cell locked, and only their nets are
 # routed again, in this session's incremental mode. It is done once the
@@ -285,17 +416,19 @@ if {$antennas > 0 && ($violations == 0 || [info exists ::env(ECO_ROUTE_LAST)])} 
       lappend locked $inst
     }
   }
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
   repair_antennas -ratio_margin 30
-  detailed_placement
+  place_diodes_in_filler $before
   foreach inst $locked { $inst setPlacementStatus PLACED }
   detailed_route {*}$route_args
   set antennas [check_antennas]
   record antenna_violations_after_repair $antennas
-  set windows [read_violations $report]
-  set violations [llength $windows]
+  set found [read_violations $report]
+  set violations [llength $found]
 }
 
-set release [release_near $windows]
+set release [release_near $found]
 record drc_violations $violations released [llength $release]
 if {$violations > 0 || $antennas > 0} {
   set file [open [file join $::env(RESULTS_DIR) eco_released_nets.txt] a]
