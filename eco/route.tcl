@@ -94,8 +94,8 @@ proc lower_overlaps {x1 y1 x2 y2} {
 # router only avoids. The router takes their own wires out of this database,
 # so the merge step (eco/merge.tcl) puts the routed nets into the repaired
 # database, which keeps them.
-set layers_by_number [dict create]
-foreach layer [[ord::get_db_tech] getLayers] { dict set layers_by_number [$layer getNumber] $layer }
+set layers_by_id [dict create]
+foreach layer [[ord::get_db_tech] getLayers] { dict set layers_by_id [$layer getId] $layer }
 set patches 0
 set unread_patches 0
 set held {}
@@ -153,7 +153,9 @@ foreach net [$block getNets] {
 
   # The router's patches (a rectangle on the path's layer, relative to the
   # path's last point) are not shapes of the path iterator, so they are read
-  # from the wire's codes: a path code carries its layer number, the X and Y
+  # from the wire's codes: a path code carries its layer's database id (not
+  # its number: read by number, runs 13 and 14 put every patch on the cut
+  # layer above its metal, where the router did not see it), the X and Y
   # codes the point, and a rectangle code with three operands the offsets
   set layer ""
   set x 0
@@ -163,13 +165,16 @@ foreach net [$block getNets] {
     set code [expr {[$wire getOpcode $index] & 0x1f}]
     set value [$wire getData $index]
     switch -- $code {
-      0 { set layer [dict get $layers_by_number $value] }
+      0 { set layer [dict get $layers_by_id $value] }
       2 { set layer "" }
       4 { set x $value }
       5 { set y $value }
       7 - 8 { set layer "" }
       14 {
         if {$layer eq ""} { incr unread_patches; continue }
+        if {[$layer getType] ne "ROUTING"} {
+          error "ECO route: a patch of [$net getName] reads as on [$layer getName], not a routing layer"
+        }
         set x1 [expr {$x + $value}]
         set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
         set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
