@@ -11,8 +11,11 @@ RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/swordfish_demod/base
 LOGS       := $(FLOW_WORK)/logs/ihp-sg13g2/swordfish_demod/base
 VIEWS      := $(CURDIR)/build/views
 
-# Yosys's abc hangs with a long TMPDIR
-ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Yosys's abc hangs with a long TMPDIR. The flow's do- targets named in one
+# call have no order among themselves, so the flow runs one job at a time
+# even under make -j2 signoff (a clean run at commit c658713 linked the
+# netlist while synthesis still wrote it).
+ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts grt route eco final views FORCE
