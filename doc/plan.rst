@@ -1523,7 +1523,9 @@ It takes the following steps.
    would leave the pin without access. The held wires carry the router's
    patch rectangles too, which the path iterator does not give and which
    are read from the wire's codes; without them the router routed through
-   the patches (run 13). The changed nets get a global route and are
+   the patches (run 13). A path code carries its layer's database id: read
+   as the layer's number, as in run 14, every patch went onto the cut
+   layer above its metal, where the router did not see it. The changed nets get a global route and are
    routed in detail, and antenna repair acts on them alone, with every
    cell locked. The repair's own legalizer can't serve on a filled
    database whose held Metal1 wires read as blockages (it put a diode 84

@@ -47,7 +47,12 @@ cannot be copied and kept its driver's net:
 ==========
 
 The held wires now carry the router's patches (108,261 to 109,737 of them
-in the rounds, none left unread). The rounds gave the following figures,
+in the rounds, none left unread). Correction, found after this run: the
+routing step read each patch's layer from the path code as a layer
+number, while the code carries the layer's database id, so every patch
+went onto the cut layer above its metal and the router did not see it as
+metal. Run 15's routing step reads it by id and stops on a patch that
+reads as on any other than a routing layer. The rounds gave the following figures,
 the router's violation count after each iteration among them.
 
 =====  ===========  ====================================  ==========
