@@ -16,16 +16,16 @@ swordfish_demod,timed_endpoints,32704
 swordfish_demod,wire_length_um,2.44204e+06
 swordfish_demod_rev2,bench_carrier_loop_cycles,15
 swordfish_demod_rev2,bench_msym_per_s,133.01
-swordfish_demod_rev2,cell_area_um2,1.02096e+06
+swordfish_demod_rev2,cell_area_um2,1.021e+06
 swordfish_demod_rev2,core_area_um2,2.27032e+06
 swordfish_demod_rev2,die_area_um2,2.33688e+06
 swordfish_demod_rev2,excepted_endpoints,9206
 swordfish_demod_rev2,exceptions,8
-swordfish_demod_rev2,hold_slack_ns,0.050759
+swordfish_demod_rev2,hold_slack_ns,0.050309
 swordfish_demod_rev2,max_delays_ns,7.5
 swordfish_demod_rev2,period_ns,7.518
-swordfish_demod_rev2,power_mw,132.593
-swordfish_demod_rev2,setup_slack_ns,0.162959
+swordfish_demod_rev2,power_mw,132.588
+swordfish_demod_rev2,setup_slack_ns,0.15698
 swordfish_demod_rev2,synth_cells,119863
 swordfish_demod_rev2,timed_endpoints,32716
-swordfish_demod_rev2,wire_length_um,2.44804e+06
+swordfish_demod_rev2,wire_length_um,2.44894e+06
