@@ -650,9 +650,11 @@ given in the following table.
        check reports.
      - high
      - The ECO removes filler cells in windows around the new cells'
-       places and fills the windows again after routing. The frozen table
-       excepts the removed filler cells by name with that reason
-       (specification 13.3 and 13.5).
+       places and fills the windows again after routing. Sign-off's
+       frozen placement check does not count filler cells, so the frozen
+       table names none (the names listed in run 13 failed the check as
+       unmatched); the ECO writes the removed filler to
+       ``eco_removed_filler.txt`` (specification 13.3 and 13.5).
      - Revision 2's sign-off (placement, frozen, routing, DRC); the ECO's
        run record (cells added, removed and moved).
    * - R2.4
@@ -689,10 +691,14 @@ given in the following table.
 
 The bench cases in the last column come with revision 2's patches, and
 pass on the patched RTL and in the sign-off's gate simulation of
-revision 2's netlist (runs 13 and 14). On run 14's database the ECO moved
-no base cell (the frozen placement check passed, R2.1), the clock report
-passed with the new sinks on ungated leaves (R2.2), the scan shift passed
-through every chain with the new cells one place after their nearest
-neighbours, 8.1 and 6.2 um away, and slew and capacitance passed (R2.5).
-R2.3's placement and frozen checks passed, and its routing and DRC checks
-are open with 5 and 6 faults (run 14's record).
+revision 2's netlist (runs 13 to 15). On run 15's database, which one
+``make signoff`` built from a clean clone, the ECO moved no base cell (the
+frozen placement check passed, R2.1), the clock report passed with the
+new sinks on ungated leaves, whose other sinks moved by at most 3 ps
+(R2.2), the scan shift passed through every chain with the new cells one
+place after their nearest neighbours, 8.1 and 6.2 um away, and slew and
+capacitance passed (R2.5). R2.3's placement, frozen, routing and DRC
+checks passed: the filler taken for the new cells and for 3 antenna
+diodes was filled again, and sign-off's placement check does not count
+filler, so no filler is excepted by name (run 15's record). Runs 13 and 14
+had left routing and DRC open.

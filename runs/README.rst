@@ -37,6 +37,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-25  run 12, release 1.2    GDS, sign-off   +0.160    0         0.050      0         0        1,020,778
 2026-12-25  run 13, rev. 2 ECO     GDS, sign-off   +0.163    0         0.051      0         44       1,020,957
 2026-12-25  run 14, rev. 2 ECO     GDS, sign-off   +0.156    0         0.050      0         6        1,021,003
+2026-12-25  run 15, release 1.3    GDS, sign-off   +0.157    0         0.050      0         0        1,021,003
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -45,6 +46,14 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 15 is release 1.3, one ``make -j2 signoff NUM_CORES=8`` in a clean
+clone (commit e7ec8ba, moved to 92393b2 before its sign-offs, a change of
+the pending list and texts only): it rebuilt release 1.2 to the byte and
+signed it off (SIGNOFF PASS, 29 passed), applied revision 2's ECO (61
+cells added, 46 removed, none moved, 328 nets rerouted) and signed it off
+(SIGNOFF PASS, 30 passed), and every own check passed on both. The row
+gives revision 2's figures.
 
 Runs 13 and 14 are revision 2's functional ECO on release 1.2's final
 database, rebuilt clean in run 13 (to the byte the same as run 12's), with
