@@ -21,7 +21,7 @@ plan's text and run 14's record; no stage of the build reads any of them,
 and the sign-offs ran at 92393b2.
 
 Two earlier starts did not finish and are not runs: one of commit ec86028
-was stopped during the base's routing when the trial below showed the
+was stopped during the base's timing ECO step when the trial below showed the
 held wires' patches on the wrong layers (fixed in c658713), and one of
 c658713 stopped in synthesis, where under ``make -j2`` the flow linked the
 netlist while Yosys still wrote it (STA-1398; the flow now runs one job at
@@ -40,7 +40,9 @@ repaired database (``7_3_eco_repair.odb``) before this run:
   nets with a wire on its layer within 0.5 um), instead of every held net
   within 2 um on any layer. The first trial routed 264, 283 and 288 nets in
   three rounds (20, 5 and 0 violations), against 264, 445, 612 and 719 in
-  run 14.
+  run 14; its third round ran twice, since the first stopped on a diode
+  that the repair after detailed routing leaves FIRM (ODB-0360), which
+  the step now sets PLACED before moving it.
 * The antenna repair's legalizer put a diode 84 rows from its pin, since
   the held nets' special wires on Metal1 read as blockages over every
   cell and the rows are filled. Each new diode now takes the nearest run of
@@ -129,15 +131,15 @@ The clock leaves' other sinks moved by at most 3 ps, read with
 corner (release 1.2's extracted after the run with the ECO's extraction
 script):
 
-=================================================================  ==========  ===========
-Sink                                                               Base (ns)   Rev. 2 (ns)
-=================================================================  ==========  ===========
-``clk_core`` leaf: ``phase_1[23]``, ``upper_half_2[9..11]``         2.076-2.077 2.078-2.079
-``clk_core`` leaf: ``code_aided_request`` (new)                    --          2.079
-``clk_axil`` leaf: ``w_held``, ``s_axil_wready``, ``s_axil_bvalid``,  2.097-2.098 2.099-2.100
-``request_status_clear[0..1]``
-``clk_axil`` leaf: ``control_auto_code_aided`` (new)                --          2.099
-=================================================================  ==========  ===========
+===================================================================  ===========  ===========
+Sink                                                                 Base (ns)    Rev. 2 (ns)
+===================================================================  ===========  ===========
+``clk_core`` leaf: ``phase_1[23]``, ``upper_half_2[9..11]``          2.076-2.077  2.078-2.079
+``clk_core`` leaf: ``code_aided_request`` (new)                      --           2.079
+``clk_axil`` leaf: ``w_held``, ``s_axil_wready``, ``s_axil_bvalid``  2.097-2.098  2.099-2.100
+``clk_axil`` leaf: ``request_status_clear[0..1]``                    2.097        2.100
+``clk_axil`` leaf: ``control_auto_code_aided`` (new)                 --           2.099
+===================================================================  ===========  ===========
 
 5. Revision 2's sign-off
 ========================
@@ -147,28 +149,27 @@ SIGNOFF PASS, 30 passed (not applicable: rebuilt, levels, faults, record),
 with the figures given in the following table beside release 1.2's from
 the same run and run 14's.
 
-===============================  ===================  ===================  ===============
-Item                             Release 1.2 (run 15)  Revision 2 (run 15)  Run 14
-===============================  ===================  ===================  ===============
-setup, ``func``, slow            +0.160 ns            +0.157 ns            +0.156 ns
-setup, ``shift``, slow           +2.010 ns            +2.010 ns            +2.010 ns
-hold, ``func``, fast             +0.050 ns            +0.050 ns            +0.050 ns
-hold, ``shift``, fast            +0.050 ns            +0.050 ns            +0.050 ns
-worst setup path                 ``head[1]`` to       the same             the same
-                                 ``code_aided_mode``
-clock insertion, skew (own)      2.287, 0.386 ns      2.287, 0.385 ns      2.287, 0.385 ns
-power (clock tree)               132.57 (43.04) mW    132.59 (43.04) mW    132.60 (43.05)
-IR drop                          0.143%               0.143%               0.143%
-placed cells                     68,715               68,733               68,733
-cell area                        1,020,778 um2        1,021,003 um2        1,021,003 um2
-wire length                      2,442,044 um         2,448,939 um         --
-cells added, removed             --                   61, 46               61, 46
-cells resized, moved             --                   0, 0                 0, 0
-nets rerouted                    --                   328 (goal 510)       724
-routing faults, DRC              0, 0                 0, 0                 5, 6 (M2.b)
-antennas                         pass                 pass                 225.5 on 1 net
-LVS, equivalence, frozen         pass, pass, --       pass, pass, pass     pass
-===============================  ===================  ===================  ===============
+===========================  ==================================  ===================  =================
+Item                         Release 1.2 (run 15)                Revision 2 (run 15)  Run 14
+===========================  ==================================  ===================  =================
+setup, ``func``, slow        +0.160 ns                           +0.157 ns            +0.156 ns
+setup, ``shift``, slow       +2.010 ns                           +2.010 ns            +2.010 ns
+hold, ``func``, fast         +0.050 ns                           +0.050 ns            +0.050 ns
+hold, ``shift``, fast        +0.050 ns                           +0.050 ns            +0.050 ns
+worst setup path             ``head[1]`` to ``code_aided_mode``  the same             the same
+clock insertion, skew (own)  2.287, 0.386 ns                     2.287, 0.385 ns      2.287, 0.385 ns
+power (clock tree)           132.57 (43.04) mW                   132.59 (43.04) mW    132.60 (43.05) mW
+IR drop                      0.143%                              0.143%               0.143%
+placed cells                 68,715                              68,733               68,733
+cell area                    1,020,778 um2                       1,021,003 um2        1,021,003 um2
+wire length                  2,442,044 um                        2,448,939 um         --
+cells added, removed         --                                  61, 46               61, 46
+cells resized, moved         --                                  0, 0                 0, 0
+nets rerouted                --                                  328 (goal 510)       724
+routing faults, DRC          0, 0                                0, 0                 5, 6 (M2.b)
+antennas                     pass                                pass                 225.5 on 1 net
+LVS, equivalence, frozen     pass, pass, --                      pass, pass, pass     pass, pass, pass
+===========================  ==================================  ===================  =================
 
 The worst setup path of both is the base's: the run queue's ``head[1]``
 into the pairing's ``code_aided_mode`` (+0.1596 ns in release 1.2, +0.1570
