@@ -21,7 +21,7 @@ stays buildable (`make views-base`).
 ![Routed layout of revision 2, run 15](runs/img/run15_rev2.png)
 
 Revision 2 after the ECO (run 15): the six SRAM macros, the traceback
-banks on the south edge and the two delay rows in the north, with the
+banks on the south edge and the two delay rows in the northeast, with the
 logic band between them. The ECO's 61 cells and 3 diodes lie in the
 register bank in the northwest and beside the pairing logic; 328 nets
 were routed again and every other wire is the base's. The core is
