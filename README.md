@@ -144,8 +144,8 @@ unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks, the same for revision 2 on its
 patched copy (`make rev2-unit-vectors signoff-rtl-rev2`), the flow
 through placement, the early sign-off run on the placed database, and the
-placement and floorplan checks. It took 13.9 min on a clean clone with an
-empty HOME (commit 92393b2, while run 15 ran on the same machine).
+placement and floorplan checks. It took 14.2 min on a clean clone with an
+empty HOME (commit 9809a70; 13.9 min at 92393b2 while run 15 ran).
 
 `make signoff` builds release 1.2 to its views (`make views-base`, into
 build/views_base/), applies revision 2's ECO and writes its hand-off views
