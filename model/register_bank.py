@@ -33,11 +33,11 @@ SYMBOLS = 0x40
 OWED = 0x44
 IDENT = 0x48
 
-IDENT_VALUE = 0x5346_0001
+IDENT_VALUE = 0x5346_0002
 
 # Configuration registers: name, reset value, stored bits
 CONFIG = {
-    CONTROL: ("control", 0x0000_0000, 0x0000_0003),
+    CONTROL: ("control", 0x0000_0000, 0x0000_000B),
     CARRIER_TENTATIVE: ("carrier_tentative_gains", 0x0008_4000, 0xFFFF_FFFF),
     CARRIER_CODE_AIDED: ("carrier_code_aided_gains", 0x0010_2000, 0xFFFF_FFFF),
     TIMING_TENTATIVE: ("timing_tentative_gains", 0x0002_8000, 0xFFFF_FFFF),
@@ -176,6 +176,7 @@ class RegisterBank:
             "s_axil_rvalid": self.rvalid,
             "control_enable": control & 1,
             "control_code_aided": control >> 1 & 1,
+            "control_auto_code_aided": control >> 3 & 1,
             "flush_request": self.flush_request,
         }
         for offset, (name, _, _) in CONFIG.items():

@@ -21,7 +21,8 @@ class SwordfishDemod:
     clock(inputs) commits one clk_core rising edge. clk_axil rises on the
     first edge after reset() and on every second edge from then on, which is
     the bench's clock generation. The reset synchronizers, the data-path
-    enable register and the unit models start in their reset state.
+    enable register, the code-aided request and the unit models start in
+    their reset state.
 
     While test_mode is high the reset ports act directly, and rst_core_n is
     the data-path reset in place of the enable register. They then change
@@ -44,6 +45,7 @@ class SwordfishDemod:
         self.core_sync = [0, 0]
         self.axil_sync = [0, 0]
         self.datapath_enable = 0
+        self.code_aided_request = 0
         self.test_mode = 0
         self.reset_ports = (1, 1)
         self.register_bank.reset()
@@ -77,6 +79,7 @@ class SwordfishDemod:
     def apply_resets(self):
         if not self.resets()["core_reset_n"]:
             self.datapath_enable = 0
+            self.code_aided_request = 0
         levels = self.resets()
         self.register_bank.apply_resets(levels)
         self.llr_output.apply_resets(levels)
@@ -212,7 +215,7 @@ class SwordfishDemod:
             "llr_pending": llr["llr_pending"],
             "llr_dropped": llr["llr_dropped"],
             "llr_dropped_index": llr["llr_dropped_index"],
-            "code_aided_enable": bank["control_code_aided"],
+            "code_aided_enable": self.code_aided_request,
             "zero_run_limit": limits & 0x3FF,
         }
 
@@ -225,9 +228,12 @@ class SwordfishDemod:
         self.llr_output.clock(llr_inputs)
         self.delay_line.clock(line_inputs)
 
-        # Synchronizers and the data-path enable register
+        # Synchronizers, the data-path enable and the code-aided request
         if levels["core_reset_n"]:
             self.datapath_enable = bank["control_enable"]
+            locked = recovery["carrier_lock"] & recovery["timing_lock"]
+            self.code_aided_request = (bank["control_code_aided"]
+                                       | (bank["control_auto_code_aided"] & locked))
         self.core_sync = [inputs["rst_core_n"] & 1, self.core_sync[0]]
         if axil_edge:
             self.axil_sync = [inputs["rst_axil_n"] & 1, self.axil_sync[0]]

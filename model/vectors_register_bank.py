@@ -29,7 +29,8 @@ OUTPUTS = [
     ("s_axil_awready", 1), ("s_axil_wready", 1), ("s_axil_bresp", 2),
     ("s_axil_bvalid", 1), ("s_axil_arready", 1), ("s_axil_rdata", 32),
     ("s_axil_rresp", 2), ("s_axil_rvalid", 1),
-    ("control_enable", 1), ("control_code_aided", 1), ("flush_request", 1),
+    ("control_enable", 1), ("control_code_aided", 1), ("control_auto_code_aided", 1),
+    ("flush_request", 1),
     ("carrier_tentative_gains", 32), ("carrier_code_aided_gains", 32),
     ("timing_tentative_gains", 32), ("timing_code_aided_gains", 32),
     ("carrier_shifts", 32), ("timing_shifts", 32), ("isi_config", 32),
@@ -68,7 +69,7 @@ class Master:
             offset |= rnd.randint(1, 3)
         data = rnd.getrandbits(32)
         if offset == rb.CONTROL:
-            data = rnd.choice([0x1, 0x3, 0x5, 0x7, 0x2, 0x0, 0x4]) | (data & ~0xFF & 0xFFFFFFFF)
+            data = rnd.getrandbits(4) | (data & ~0xFF & 0xFFFFFFFF)
         if offset == rb.STATUS_CLEAR:
             data = rnd.getrandbits(4) << 8
         strobe = 0xF if rnd.random() < 0.7 else rnd.getrandbits(4)

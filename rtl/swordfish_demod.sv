@@ -92,6 +92,7 @@ module swordfish_demod #(
   // --------------------------------------------------------------------------
 
   logic        control_code_aided;
+  logic        control_auto_code_aided;
   logic        flush_request;
   logic [31:0] carrier_tentative_gains;
   logic [31:0] carrier_code_aided_gains;
@@ -142,6 +143,7 @@ module swordfish_demod #(
     .s_axil_rready            (s_axil_rready),
     .control_enable           (control_enable),
     .control_code_aided       (control_code_aided),
+    .control_auto_code_aided  (control_auto_code_aided),
     .flush_request            (flush_request),
     .carrier_tentative_gains  (carrier_tentative_gains),
     .carrier_code_aided_gains (carrier_code_aided_gains),
@@ -165,6 +167,23 @@ module swordfish_demod #(
     .timing_frequency         (timing_frequency),
     .owed_count               (owed_count)
   );
+
+  // --------------------------------------------------------------------------
+  // Code-aided request
+  // --------------------------------------------------------------------------
+
+  // The request is registered in the core domain beside the pairing, so the
+  // pairing's mode input still comes from one flip-flop. It follows CONTROL
+  // and the lock bits one core cycle late.
+  logic code_aided_request;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      code_aided_request <= 1'b0;
+    end else begin
+      code_aided_request <= control_code_aided | (control_auto_code_aided & carrier_lock & timing_lock);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Front end: sample buffer, timing NCO, interpolator, filters
@@ -343,7 +362,7 @@ module swordfish_demod #(
     .llr_next_index      (llr_next_index),
     .llr_dropped         (llr_dropped),
     .llr_dropped_index   (llr_dropped_index),
-    .code_aided_enable   (control_code_aided),
+    .code_aided_enable   (code_aided_request),
     .zero_run_limit      (limits_config[9:0]),
     .pair_valid          (pair_valid),
     .pair_soft           (pair_soft),
