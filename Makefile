@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.t
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
 PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
-CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/test_pins.tcl
+CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/clock_tree.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/test_pins.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/test_pins.tcl \
                     $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     :=

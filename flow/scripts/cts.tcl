@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl  Clock trunk, branches and taps ahead of the tree builder
+# cts.tcl  Clock trunk, branches, taps and the tree below them
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -71,21 +71,14 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# A buf_16 at x y that takes over the given loads of one net. The tool
-# appends a number to the names, so the instance it returns is used. The
-# tree builder skips a net whose driver it takes for one of its own buffers,
-# so these are marked as netlist cells.
+# A trunk buf_16 at x y that takes over the given loads of one net
 proc drive {name loads x y} {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name $name]
-  [sta::sta_to_db_inst $buffer] setSourceType NETLIST
+  lappend ::clock_trunk [sta::sta_to_db_inst $buffer]
   return [get_pins -of_objects $buffer -filter "direction == input"]
 }
-
-proc driven_net {input} {
-  set output [get_pins -of_objects [$input instance] -filter "direction == output"]
-  return [sta::sta_to_db_net [get_nets -of_objects $output]]
-}
+set ::clock_trunk {}
 
 proc centroid {pins} {
   set sx 0.0
@@ -99,117 +92,33 @@ proc centroid {pins} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gate clones
+# Tree below the taps
 # ----------------------------------------------------------------------------
 
-# A gate is cloned for each group of at most 16 sinks within 150 um
-# (half perimeter), so that every gate sits at the leaves of the tree.
-# Behind a single gate, a large group arrived up to 1.1 ns after the
-# ungated registers, and the gate itself, clocked that much earlier, took
-# as much from the time its enable had. A scattered group gave a leaf net
-# of 1 mm whose clock pins missed the slew limit.
-set clone_size   16
-set clone_extent [expr {150 * $dbu}]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
-proc location_of {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# Gates first, since their groups follow the regions, then the registers
+# that hang on the ports directly
+set gate_inputs [clock_tree::gates $regions]
 
-# Halves a group across its wider side until each part is small enough
-proc split_sinks {sinks size extent} {
-  if {[llength $sinks] <= 1} { return [list $sinks] }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $size && $width + $height <= $extent} { return [list $sinks] }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
-                 [split_sinks [lrange $sorted $half end] $size $extent]]
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-set clones 0
-foreach gate $gates {
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm getInst] eq $gate} continue
-    lappend sinks [list $iterm {*}[location_of $iterm]]
-  }
-  set groups [split_sinks $sinks $clone_size $clone_extent]
-  if {[llength $groups] == 1} continue
-  for {set k 1} {$k < [llength $groups]} {incr k} {
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$k"]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$gated getName]_clone_$k"]
-    [$clone findITerm GCLK] connect $net
-    set sx 0
-    set sy 0
-    foreach sink [lindex $groups $k] {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      incr sx $x
-      incr sy $y
-    }
-    set count [llength [lindex $groups $k]]
-    $clone setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-  # The original keeps the first group and moves to its centre
-  set sx 0
-  set sy 0
-  foreach sink [lindex $groups 0] {
-    incr sx [lindex $sink 1]
-    incr sy [lindex $sink 2]
-  }
-  set count [llength [lindex $groups 0]]
-  $gate setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-}
-global_connect
-puts "Clock: [llength $gates] clock gates, $clones clones added"
-
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-
-# Every sink of a port net goes to the tap of its region. A tap stands at the
-# centroid of its sinks, which the tree builder then serves.
-set tap_nets {}
 set ::clock_taps [dict create]
 foreach clock {clk_core clk_axil} {
-  set groups [dict create]
-  foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
-    lassign [pin_centre $pin] x y
-    foreach {region x1 y1 x2 y2} $regions {
-      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-        dict lappend groups $region $pin
-        break
-      }
-    }
+  set by_region [dict create]
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {![$iterm isInputSignal] || [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+    set entry [clock_tree::item $iterm]
+    dict lappend by_region [clock_tree::region_of $regions [lindex $entry 1] [lindex $entry 2]] $entry
   }
-  dict for {region pins} $groups {
+  foreach {region x1 y1 x2 y2} $regions {
+    set sinks [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : {}}]
+    set top [clock_tree::build $clock $region $sinks $gate_inputs]
+    if {![llength $top]} continue
     set name clock_tap_${clock}_$region
-    lassign [centroid $pins] x y
-    set input [drive $name $pins $x $y]
-    dict set ::clock_taps $clock $region $input
-    lappend tap_nets [[driven_net $input] getName]
+    clock_tree::add_driver sg13g2_buf_16 "" [lmap iterm $top {clock_tree::item $iterm}] $name
+    dict set ::clock_taps $clock $region [get_pins $name/A]
   }
 }
+puts "Clock: cells below the taps: $clock_tree::cells"
 
 # ----------------------------------------------------------------------------
 # clk_core branches
@@ -265,8 +174,8 @@ drive clock_root [list $trunk] $trunk_x $root_y
 # clk_axil trunk
 # ----------------------------------------------------------------------------
 
-# The AXI4-Lite sinks are few, so their local trees are shallow. The trunk
-# carries extra stages to bring the mean insertion level with clk_core.
+# The AXI4-Lite taps sit near the trunk. Two extra stages bring their mean
+# insertion level with clk_core.
 set axil_delay_stages 2
 set axil_taps [dict values [dict get $::clock_taps clk_axil]]
 lassign [centroid $axil_taps] x y
@@ -281,29 +190,25 @@ drive clock_axil_root [list $axil] [expr {$trunk_x + 20.0}] $root_y
 # Trunk wiring rule
 # ----------------------------------------------------------------------------
 
-# Trunk and branch nets are routed at double width and spacing. The taps and
-# everything below them are left to the tree builder.
+# Trunk and branch nets are routed at double width and spacing
 create_ndr -name clock_trunk -width {Metal2:0.4 Metal3:0.4 Metal4:0.4 Metal5:0.4} \
   -spacing {Metal2:0.42 Metal3:0.42 Metal4:0.42 Metal5:0.42}
-foreach inst [$block getInsts] {
-  if {![string match clock_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} continue
-  assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
-  assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+foreach inst $::clock_trunk {
+  foreach pin {A X} {
+    set net [[$inst findITerm $pin] getNet]
+    $net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Tree builder arguments
+# Tree builder
 # ----------------------------------------------------------------------------
 
-# The builder serves the tap nets and every gated net, and leaves the trunk
-# as placed. CTS_ARGS replaces the stage settings, so they are repeated here.
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-  lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
+# The whole tree stands now. The flow's clock step has no switch to leave
+# its tree builder out, and the builder would buffer the finished nets once
+# more, so its command is replaced for this step.
+rename clock_tree_synthesis {}
+proc clock_tree_synthesis {args} {
+  puts "Clock: tree built by the clock hook, tree builder not run"
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -clk_nets [join $tap_nets]]
-puts "Clock: [dict size [dict get $::clock_taps clk_core]] clk_core taps, [llength $axil_taps] clk_axil taps, [llength $tap_nets] nets for the tree builder"
