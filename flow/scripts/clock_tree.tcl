@@ -41,6 +41,10 @@ namespace eval clock_tree {
   variable gate_extent 100
   variable gate_direct_cap 17.0
 
+  # Levels below every tap. The largest regions need four, and a region with
+  # fewer would run a stage early.
+  variable levels 4
+
   variable count 0
   variable cells [dict create]
 }
@@ -92,11 +96,14 @@ proc clock_tree::split {items size extent} {
                  [split [lrange $sorted $cut end] $size $extent]]
 }
 
-# Smallest buffer that drives the load within the slew target
-proc clock_tree::size_for {cap} {
+# Smallest buffer that drives the load within the slew target. Above the
+# leaves it is at least a buf_8: a buf_4 there runs about 0.1 ns behind a
+# clock gate that drives one leaf buffer from the same level.
+proc clock_tree::size_for {cap {level 1}} {
   variable drivers
   variable slew_target
   foreach {master intercept slope} $drivers {
+    if {$level > 1 && $master eq "sg13g2_buf_4"} continue
     if {$intercept + $slope * $cap <= $slew_target} { return $master }
   }
   return sg13g2_buf_16
@@ -235,26 +242,27 @@ proc clock_tree::region_of {regions x y} {
 }
 
 # Builds the levels of one tap region bottom up and returns the inputs of
-# the top level, which the tap drives. Every region gets at least three
-# levels, so that a gate with a leaf buffer finds a level above it.
+# the top level, which the tap drives
 proc clock_tree::build {clock region sinks gate_inputs} {
   variable group_size
   variable extents
+  variable levels
   set items $sinks
   set level 0
   while {1} {
     if {[dict exists $gate_inputs $clock,$region,$level]} {
       lappend items {*}[dict get $gate_inputs $clock,$region,$level]
     }
-    if {$level >= 3 && [llength $items] <= $group_size} break
+    if {$level >= $levels && [llength $items] <= $group_size} break
     incr level
     set extent [expr {[dict exists $extents $level] ? [dict get $extents $level] : 1e9}]
     set next {}
     if {![llength $items]} continue
     foreach group [split $items $group_size $extent] {
-      lappend next [add_driver [size_for [load $group]] clock_${clock}_l$level $group]
+      lappend next [add_driver [size_for [load $group] $level] clock_${clock}_l$level $group]
     }
     set items $next
   }
+  if {$level > $levels} { puts "Clock: $clock $region needs $level levels" }
   return [lmap entry $items {lindex $entry 0}]
 }
