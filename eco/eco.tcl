@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Revision 2 as a functional ECO on the final database
+# eco.tcl  Functional ECO on a final database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -628,7 +628,7 @@ foreach cell $cells {
   set chains [linsert $chains [expr {$best + 1}] [list $chain x $name]]
 }
 
-# The chain map of revision 2
+# Chain map with the new cells
 set map [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 set position 0
 set last ""

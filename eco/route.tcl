@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Revision 2's changed nets routed, every other wire kept
+# route.tcl  Changed nets of an ECO routed, every other wire kept
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -224,7 +224,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 source [file join $::env(FLOW_HOOKS) global_route.tcl]
-global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_rev2.rpt]
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_route.rpt]
 
 # The final database is filled, so the antenna repair's own legaliser puts
 # a diode wherever a free site is left, which can be far from the pin (84

@@ -3,9 +3,8 @@
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
-SIGNOFF_REV2   := signoff/swordfish_demod_rev2.toml
 
-.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff signoff-base signoff-rev2 signoff-rtl-rev2 ci
+.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -59,42 +58,23 @@ clock-report-bad: final
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
 
-# Revision 2's lock, design, bench, mutants and coverage on the patched copy
-signoff-rtl-rev2: rev2-source
-	signoff run $(SIGNOFF_REV2) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl_rev2
-
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
 # The sign-off command judges every check that it has; the project's own
 # scripts cover scan shift, the four-state reset check, the phase-step runs on
 # the final netlist, the clock tree limits and the abstract and Liberty views.
-# Release 1.2 and revision 2 are signed off side by side (make -j2 signoff).
-# Every own check runs even when the sign-off command fails, and a target
+# Every own check runs even when the sign-off command fails, and the target
 # fails if any of them did.
 OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
               scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
               check-abstract-bad check-liberty-bad
 
-signoff: signoff-base signoff-rev2
-
-signoff-base: views-base
+signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 7 --record --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check VIEWS=$(VIEWS_BASE) || status=1; \
-	done; \
-	exit $$status
-
-signoff-rev2: views
-	status=0; \
-	signoff run $(SIGNOFF_REV2) -j 7 --record --out build/signoff/rev2 || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(REV2_RESULTS)/6_final.v \
-	    PHASE_STEP_CASES=$(REV2_SRC)/tests/cases RTL_DIR=$(REV2_SRC)/rtl CLOCK_RESULTS=$(REV2_RESULTS) \
-	    VIEWS_RESULTS=$(REV2_RESULTS) SIGNOFF_TIMING=$(CURDIR)/build/signoff/rev2/timing/func \
-	    NETCHECK_BUILD=build/netcheck_rev2 CLOCK_BUILD=build/clock_report_rev2 \
-	    VIEWS_BUILD=$(CURDIR)/build/views_check_rev2 || status=1; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
@@ -102,5 +82,4 @@ signoff-rev2: views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: unit-vectors signoff-rtl rev2-unit-vectors signoff-rtl-rev2 signoff-early check-placed check-floorplan \
-    check-floorplan-bad
+ci: unit-vectors signoff-rtl signoff-early check-placed check-floorplan check-floorplan-bad
