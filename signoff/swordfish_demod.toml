@@ -62,3 +62,15 @@ reason = "every AXI4-Lite response is OKAY; unmapped addresses read as zero"
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit and word-aligned, so the byte-address bits 1..0 select nothing"
+
+# Power at the workload
+# Clock network 42% below release 1.3's 43.04 mW
+[[goal]]
+figure = "clock_power_mw"
+max    = 25.0
+
+# Rest of the block within 1% of release 1.3's 89.55 mW
+[[goal]]
+figure = "other_power_mw"
+value  = "power_mw - clock_power_mw"
+max    = 90.45
