@@ -689,9 +689,11 @@ given in the following table.
      - The shift simulation through every chain of revision 2's netlist;
        the slew and capacitance checks of its sign-off.
 
-The bench cases in the last column come with revision 2's patches, and
-pass on the patched RTL and in the sign-off's gate simulation of
-revision 2's netlist (runs 13 to 15). On run 15's database, which one
+The bench cases in the last column came with revision 2's patches. They
+passed on the patched RTL and in the sign-off's gate simulation of
+revision 2's netlist (runs 13 to 15), and they pass on ``rtl/`` since
+release 1.4 folded the patches into the sources. On run 15's database,
+which one
 ``make signoff`` built from a clean clone, the ECO moved no base cell (the
 frozen placement check passed, R2.1), the clock report passed with the
 new sinks on ungated leaves, whose other sinks moved by at most 3 ps

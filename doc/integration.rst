@@ -10,9 +10,9 @@ swordfish-demod integration notes
 ========
 
 The block is delivered as a hard macro with the views given in the
-following table. ``make views`` writes them into ``build/views/`` from
-revision 2's final database (section 8), and ``make views-base`` writes
-release 1.2's into ``build/views_base/``.
+following table. ``make views`` writes them into ``build/views/`` from the
+final database of the base flow, which builds revision 2 (section 8) from
+``rtl/`` since release 1.4.
 
 ==========================  ==========================================================
 View                        File
@@ -355,10 +355,11 @@ The code-aided request is registered in the core domain, so it follows
 section 6). A driver that sets ``CODE_AIDED`` keeps working as with
 release 1.2.
 
-The views of revision 2 are written from its own final database and
-extraction, in the same way as release 1.2's (section 1). Its timing
-differs from release 1.2's on the paths through the new cells and the
-rerouted nets. At the ports, the arcs that change are those of
+In release 1.3 the views of revision 2 were written from the ECO's final
+database and extraction, in the same way as release 1.2's (section 1).
+Their timing differs from release 1.2's on the paths through the new cells
+and the rerouted nets. At the ports, the arcs that change are those of
 ``s_axil_araddr`` into bits 0, 1 and 3 of the read data, whose cones are
-new, and the Liberty check of section 1.1 is run on revision 2's views
-too.
+new, and the Liberty check of section 1.1 was run on revision 2's views
+too. From release 1.4 on, revision 2 is built from ``rtl/`` by the base
+flow, and ``make views`` writes its views as in section 1.

@@ -1403,8 +1403,9 @@ net with ``insert_buffer``, diodes among the moved loads, with every other
 cell locked, followed by an incremental detailed route in the same
 session, and a fanout report after ``repair_antennas`` at global route as
 a gate check. The base ECO's reroute would then hold the unchanged nets as
-revision 2's routing step does (13.3). The base flow is not changed in
-revision 2, so release 1.2 still builds as it was signed off.
+revision 2's routing step does (13.3). The base flow was not changed in
+revision 2, so release 1.2 rebuilt as it was signed off until release 1.4
+folded revision 2 into the sources (13.1).
 
 13. Revision 2
 ==============
@@ -1425,12 +1426,17 @@ the automatic term waits for a new window of lock. ``IDENT`` reads
 0x5346_0002. The behaviour at the registers is specified in the interface
 description, section 6.
 
-Release 1.2 is the base. Revision 2 is made as a functional ECO on its
-final database, so the base layout is kept apart from the new cells and
-the nets that reach them. The base RTL and flow scripts stay as release
-1.2 has them, and ``make`` still rebuilds release 1.2's database. The RTL,
-model, testbench and case changes of revision 2 are patches in ``eco/``
-that ``make`` applies to a copy of the sources (``make rev2-source``).
+Release 1.2 is the base. Revision 2 was made as a functional ECO on its
+final database for release 1.3, so the base layout was kept apart from
+the new cells and the nets that reach them. The base RTL and flow scripts
+stayed as release 1.2 had them, and the RTL, model, testbench and case
+changes of revision 2 were patches in ``eco/`` that ``make`` applied to a
+copy of the sources. Release 1.4 builds revision 2 from ``rtl/``. The
+patches are folded into ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/``, and the base flow synthesizes and lays out the folded
+RTL. The patches, the copy and its make targets are no longer in the
+tree, because their base no longer builds there. Release 1.3 is rebuilt
+from its own commit, 45444ae.
 
 13.2 Logic and timing
 ---------------------
@@ -1553,8 +1559,9 @@ It takes the following steps.
 The counts of the ECO are derived from the patch before its first run, and
 the goals of its sign-off (13.5) are set from them. ``eco/derive.py``
 compares the patched synthesis with the base synthesis register by
-register (``make rev2-plan``). Registers that synthesis named differently,
-or merged under another name, are matched by the values of their inputs.
+register (``make rev2-plan`` in release 1.3). Registers that synthesis
+named differently, or merged under another name, are matched by the
+values of their inputs.
 It finds 21 compare points new or changed: the two new registers' inputs,
 bits 0, 1 and 3 of the read data, and 12 registers of the pairing whose
 only change is that ``CODE_AIDED`` is read from the request. For those 12
@@ -1590,11 +1597,12 @@ goal ``nets_rerouted``                  510      twice the nets whose pins chang
 13.5 Sign-off
 -------------
 
-Revision 2 has its own sign-off configuration,
-``signoff/swordfish_demod_rev2.toml``. It includes the specification's
-locked limits, the same as release 1.2, and equivalence is proved against
-the resynthesized patched RTL. Its ``[frozen]`` table starts from release
-1.2's final database and keeps the items given in the following table.
+In release 1.3, revision 2 had its own sign-off configuration,
+``signoff/swordfish_demod_rev2.toml``. It included the specification's
+locked limits, the same as release 1.2, and equivalence was proved
+against the resynthesized patched RTL. Its ``[frozen]`` table started from
+release 1.2's final database and kept the items given in the following
+table.
 
 =================  ================================================================
 Kept item          Exceptions
@@ -1607,15 +1615,19 @@ Kept item          Exceptions
 ``clock_tree``     the two new sinks
 =================  ================================================================
 
-Its own targets are the three goals of 13.4. No base cell may move, and
-the cells added and the nets rerouted may reach at most twice the counts
-derived there.
+Its own targets were the three goals of 13.4. No base cell could move,
+and the cells added and the nets rerouted could reach at most twice the
+counts derived there.
 
-``make signoff`` builds release 1.2 and signs it off, then applies the
-ECO and signs revision 2 off, and runs the project's own checks on both.
-The bench, coverage and mutants of revision 2 run on the patched copy,
-and the bench must cover the write and read-back of ``CONTROL`` bit 3,
-automatic entry, a lock loss under ``AUTO_CODE_AIDED`` that sets
-``FALLBACK``, and a disable and re-enable after which the request waits
-for a new window of lock. The phase-step run keeps the carrier loop at 15
-cycles on revision 2's netlist.
+In release 1.3, ``make signoff`` built release 1.2 and signed it off, then
+applied the ECO and signed revision 2 off, and ran the project's own
+checks on both. The bench, coverage and mutants of revision 2 ran on the
+patched copy. From release 1.4 on, revision 2 is built from ``rtl/`` and
+signed off with ``signoff/swordfish_demod.toml``, and the configuration of
+revision 2 and its frozen table are no longer in the tree. The bench, its
+coverage and its mutants run on ``rtl/``, and the bench must cover the
+write and read-back of ``CONTROL`` bit 3, automatic entry, a lock loss
+under ``AUTO_CODE_AIDED`` that sets ``FALLBACK``, and a disable and
+re-enable after which the request waits for a new window of lock. The
+phase-step run keeps the carrier loop at 15 cycles on revision 2's
+netlist.

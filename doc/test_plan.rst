@@ -164,14 +164,16 @@ before ``workload`` and ``registers`` took their present stimulus.
 5. Revision 2
 =============
 
-Revision 2's model, bench, cases and unit vectors are patches on the
-frozen ones (``eco/model.patch``, ``eco/tb.patch``, ``eco/cases.patch``),
-and its sign-off configuration reads the patched copy that
-``make rev2-source`` writes. The bench keeps its twelve runs, and the
-checks of revision 2 are folded into four of them, as the following table
-gives. Every other run's cases come out of the patched model unchanged,
-because ``CODE_AIDED`` is written before the first soft symbol, so the
-request's one-cycle lag never shows.
+In release 1.3, revision 2's model, bench, cases and unit vectors were
+patches on the frozen ones in ``eco/``, and its sign-off configuration
+read the patched copy that ``make`` wrote. Release 1.4 folds them into
+``model/``, ``tb/`` and ``tests/cases/``, so the bench, the unit
+vectors, coverage and mutants run on ``rtl/`` (``make unit-vectors
+signoff-rtl``). The bench keeps its twelve runs, and the checks of
+revision 2 are folded into four of them, as the following table gives.
+Every other run's cases come out of the patched model unchanged, because
+``CODE_AIDED`` is written before the first soft symbol, so the request's
+one-cycle lag never shows.
 
 =============================================  ================================================
 Check                                          Run
@@ -200,8 +202,9 @@ The bench was seen to fail on the release 1.2 RTL (``registers``,
 the revision 2 RTL, each in the runs that its fault touches: the carrier
 lock left out of the request, the timing lock left out, the request
 without its flip-flop, and bit 3 never loading. The unit bench fails on
-the last of them in 14,764 of 38,000 cycles. On the patched copy, coverage
-is 98.87% of lines and 96.30% of branches, and the mutants are caught 28
-of 30 (all) and 19 of 20 (control), with the survivors of section 4. No
-drawn mutant fell in the request or bit 3's logic, which the four broken
-copies above cover.
+the last of them in 14,764 of 38,000 cycles. On the patched copy of
+release 1.3, and on ``rtl/`` after the fold, coverage is 98.87% of lines
+and 96.30% of branches, and the mutants are caught 28 of 30 (all) and 19
+of 20 (control), with the three survivors of section 4. No drawn mutant
+fell in the request or bit 3's logic, which the four broken copies above
+cover.

@@ -102,8 +102,11 @@ RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
 changes need a reason from a report, a review or a failing test; those of
 release 1.2 rest on the draws of run 11 and the repeat of synthesis
-(design review, section 3). Revision 2's RTL change is a patch in eco/
-that `make` applies to a copy (design review, section 4).
+(design review, section 3). Revision 2's RTL change was a patch in eco/
+that `make` applied to a copy for release 1.3 (design review, section 4).
+For release 1.4 revision 2's patches to the RTL, model, testbench and
+cases were folded into rtl/, model/, tb/ and tests/cases/. This is the only
+RTL change of release 1.4, and its reason is the released revision 2.
 
 ## Tools
 
@@ -141,25 +144,30 @@ make ci
 
 runs what CI runs: the unit benches against the unit models (`make
 unit-vectors`, every output in every cycle), the sign-off command's lock,
-design, bench, coverage and mutant checks, the same for revision 2 on its
-patched copy (`make rev2-unit-vectors signoff-rtl-rev2`), the flow
-through placement, the early sign-off run on the placed database, and the
-placement and floorplan checks. It took 14.2 min on a clean clone with an
-empty HOME (commit 9809a70; 13.9 min at 92393b2 while run 15 ran).
+design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
+the flow through placement, the early sign-off run on the placed
+database, and the placement and floorplan checks. It took 14.2 min on a
+clean clone with an empty HOME at commit 9809a70, before the fold.
 
-`make signoff` builds release 1.2 to its views (`make views-base`, into
-build/views_base/), applies revision 2's ECO and writes its hand-off views
-(`make views`, into build/views/), and signs both off side by side with
-`make -j2 signoff` (`signoff-base`, `signoff-rev2`), each with `--record`
-and then every own check and its bad case; it fails if any of them fails.
-In run 15 the whole took 2 h 12 min at 8 threads from a clean clone. The revision 2 stages
-are `rev2-source rev2-synth rev2-plan rev2-eco` (mk/rev2.mk), each rerun
-only when the content of its inputs changes. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
+`make signoff` builds the block from rtl/ to its hand-off views (`make
+views`, into build/views/), runs the sign-off command once with
+`--record`, and then every own check and its bad case on those views. It
+fails if any of them fails. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
 stages are `synth floorplan place cts grt route eco final views`, each
 rerun only when the content of its inputs changes. The `eco` stage is the
 timing ECO on the routed database, in one round that is kept only when
 its extraction clears or improves a failing class in both modes and opens
 none (plan, section 12).
+
+Release 1.3 stays reproducible from its own commit. In a clean clone,
+`git checkout 45444ae` and `make -j2 signoff NUM_CORES=8` rebuild
+release 1.2, apply revision 2's ECO and sign both off. Run 15 took about
+2 h 12 min at 8 threads.
+
+The ECO stage's scripts in eco/ stay for the next change that is made as
+a functional ECO on a signed-off database, which keeps the base layout
+and needs them again. No make target runs them now. Commit 45444ae shows
+how mk/rev2.mk drove them for revision 2.
 
 ## Layout of the repository
 
@@ -174,4 +182,4 @@ none (plan, section 12).
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
-| eco/ | revision 2: RTL, model, bench and case patches, the cone derivation and the ECO scripts |
+| eco/ | scripts of a functional ECO on a final database (cone derivation, cell insertion, routing of the changed nets, merge, clock-leaf report), not run by make |
