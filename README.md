@@ -146,8 +146,9 @@ runs what CI runs: the unit benches against the unit models (`make
 unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
 the flow through placement, the early sign-off run on the placed
-database, and the placement and floorplan checks. It took 14.2 min on a
-clean clone with an empty HOME at commit 9809a70, before the fold.
+database, and the placement and floorplan checks. It took 10.4 min on a
+clean clone with an empty HOME at commit ca7869a (14.2 min at 9809a70,
+which also ran revision 2's checks on the patched copy).
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
