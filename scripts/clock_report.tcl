@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl  Clock insertion, skew and balance at the slow corner
+# clock_report.tcl  Clock insertion, skew, balance and slew at the slow corner
 # ============================================================================
 
 # Usage: DB=build/flow/.../4_cts.odb [SPEF=...] [CORNER=fast] openroad -exit scripts/clock_report.tcl
@@ -61,6 +61,35 @@ foreach pin [dict values $sinks] {
   dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
 }
 
+# Tap region of each sink, and whether a clock gate lies above it
+source $root/scripts/clock_network.tcl
+clock_network::walk
+set spread [dict create]
+foreach {name pin} $sinks {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set tap   -
+  set kind  ungated
+  if {[dict exists $clock_network::sinks $pin]} {
+    set sink [dict get $clock_network::sinks $pin]
+    if {[dict get $sink tap] ne ""} { set tap [dict get $sink tap] }
+    if {[dict get $sink gate] ne ""} { set kind gated }
+  }
+  dict lappend spread [list [get_name [lindex $clocks 0]] $tap] $kind [get_property $pin arrival_max_rise]
+}
+
+# Worst clock-pin slew, rise or fall
+set slew_worst -1.0
+set slew_pin ""
+foreach {name pin} $sinks {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} { error "no slew at $name" }
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_pin $name
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -68,6 +97,7 @@ foreach pin [dict values $sinks] {
 set insertion_limit 2.7
 set skew_limit      0.6
 set balance_limit   0.3
+set slew_limit      0.15
 
 puts [format "%-10s %7s %9s %9s %9s %9s" clock sinks min_ns mean_ns max_ns skew_ns]
 set all {}
@@ -87,6 +117,37 @@ puts [format "%-10s %7d %9.3f %9s %9.3f %9.3f" all [llength $all] $low "" $high 
 set balance [expr {[dict get $mean clk_axil] - [dict get $mean clk_core]}]
 puts [format "clk_axil mean less clk_core mean: %.3f ns" $balance]
 
+# Arrival spread per tap region
+puts ""
+puts "Arrivals per tap region in ns; the gap is the latest gated sink less the latest ungated one"
+puts [format "%-3s %-8s %-14s %7s %8s %8s %7s %8s %8s %8s" "" clock tap ungated earliest latest \
+  gated earliest latest gap]
+foreach key [lsort [dict keys $spread]] {
+  lassign $key clock tap
+  set row [format "tap %-8s %-14s" $clock $tap]
+  set latest {}
+  foreach kind {ungated gated} {
+    set times {}
+    foreach {sink_kind time} [dict get $spread $key] {
+      if {$sink_kind eq $kind} { lappend times $time }
+    }
+    if {[llength $times]} {
+      set last [tcl::mathfunc::max {*}$times]
+      append row [format " %7d %8.3f %8.3f" [llength $times] [tcl::mathfunc::min {*}$times] $last]
+      lappend latest $last
+    } else {
+      append row [format " %7d %8s %8s" 0 - -]
+    }
+  }
+  if {[llength $latest] == 2} {
+    append row [format " %8.3f" [expr {[lindex $latest 1] - [lindex $latest 0]}]]
+  } else {
+    append row [format " %8s" -]
+  }
+  puts $row
+}
+puts ""
+
 set failed 0
 foreach {name value limit} [list insertion $high $insertion_limit skew [expr {$high - $low}] $skew_limit \
                                  balance [expr {abs($balance)}] $balance_limit] {
@@ -94,4 +155,8 @@ foreach {name value limit} [list insertion $high $insertion_limit skew [expr {$h
   if {$verdict eq "FAIL"} { set failed 1 }
   puts [format "%s %-9s %.3f ns (limit %.1f)" $verdict $name $value $limit]
 }
+
+set verdict [expr {$slew_worst <= $slew_limit ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} { set failed 1 }
+puts [format "%s %-9s %.3f ns (limit %.2f) at %s" $verdict slew $slew_worst $slew_limit $slew_pin]
 exit $failed
