@@ -1,0 +1,57 @@
+# ============================================================================
+# clock.mk  Clock network power and the clock report's slew case
+# ============================================================================
+
+.PHONY: clock-power clock-power-estimate clock-slew-bad
+
+# These targets never start the flow or the sign-off: their inputs must be
+# there already, and a missing one stops the script.
+CLOCK_POWER_BUILD ?= build/clock_power
+
+# ----------------------------------------------------------------------------
+# Clock network power
+# ----------------------------------------------------------------------------
+
+# Sign-off's own instance power, split by component. CLOCK_SIGNOFF names a
+# sign-off folder (release 1.3's was build/signoff/rev2).
+CLOCK_SIGNOFF      ?= build/signoff/full
+CLOCK_POWER_DB     ?= $(CLOCK_SIGNOFF)/layout/final.odb
+CLOCK_POWER_TABLE  ?= $(CLOCK_SIGNOFF)/power/instances.tsv
+CLOCK_POWER_SPEF   ?= $(CLOCK_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+CLOCK_POWER_REPORT ?= $(CLOCK_SIGNOFF)/report.json
+
+clock-power:
+	@mkdir -p $(CLOCK_POWER_BUILD)
+	@DB=$(CLOCK_POWER_DB) SPEF=$(CLOCK_POWER_SPEF) POWER_TABLE=$(CLOCK_POWER_TABLE) \
+	  SIGNOFF_REPORT=$(CLOCK_POWER_REPORT) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl \
+	  > $(CLOCK_POWER_BUILD)/signoff.log 2>&1; \
+	  status=$$?; cat $(CLOCK_POWER_BUILD)/signoff.log; exit $$status
+
+# An estimate on a flow database with OpenSTA's power and a workload's
+# activity. Without CLOCK_ESTIMATE_SPEF the wires are estimated from the
+# placement. The sign-off report, where there is one, is compared.
+CLOCK_ESTIMATE_DB   ?= $(RESULTS)/4_cts.odb
+CLOCK_ESTIMATE_SPEF ?=
+CLOCK_ACTIVITY      ?= $(CLOCK_SIGNOFF)/activity/activity.tcl
+CLOCK_ESTIMATE_LOG  ?= $(CLOCK_POWER_BUILD)/estimate.log
+
+clock-power-estimate:
+	@mkdir -p $(CLOCK_POWER_BUILD)
+	@DB=$(CLOCK_ESTIMATE_DB) SPEF=$(CLOCK_ESTIMATE_SPEF) ACTIVITY=$(CLOCK_ACTIVITY) \
+	  SIGNOFF_REPORT=$(wildcard $(CLOCK_POWER_REPORT)) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl \
+	  > $(CLOCK_ESTIMATE_LOG) 2>&1; \
+	  status=$$?; cat $(CLOCK_ESTIMATE_LOG); exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock report, slew case
+# ----------------------------------------------------------------------------
+
+# Passes only when the report rejects the bad case on its slew line. The
+# copy keeps every net, so the final extraction still fits it.
+clock-slew-bad:
+	@mkdir -p $(CLOCK_BUILD)
+	DB=$(CLOCK_RESULTS)/6_final.odb OUT=$(CLOCK_BUILD)/weak_leaf.odb \
+	  $(OPENROAD) -exit tests/cases/clock_bad/weak_leaf.tcl
+	@DB=$(CLOCK_BUILD)/weak_leaf.odb SPEF=$(CLOCK_RESULTS)/6_final.spef $(OPENROAD) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_BUILD)/weak_leaf.log 2>&1; status=$$?; cat $(CLOCK_BUILD)/weak_leaf.log; test $$status -ne 0
+	@grep -q '^FAIL slew ' $(CLOCK_BUILD)/weak_leaf.log
