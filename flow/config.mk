@@ -66,6 +66,7 @@ export SYNTH_HDL_FRONTEND     = slang
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_CANONICALIZE_TCL = $(HOOKS)/synth_keep.tcl
 
 # sg13g2_slgcp_1 stays in the platform's DONT_USE_CELLS: the clock gate
 # wrapper instantiates it by name, and no new gate is inferred.

@@ -2,14 +2,14 @@
 # clock_balance.tcl  Latency balancing of the built clock trees
 # ============================================================================
 
-# The tree builder serves each tap and each gated clock net on its own, so a
-# register behind a clock gate and a large gated tree arrives up to 1.1 ns
-# after an ungated register of the same tap. This pass walks each tree from
-# its port, takes the latest sink arrival below every clock cell (slow
-# corner, placement parasitics), and puts delay cells ahead of each subtree
-# that arrives early, as high in the tree as the subtree's own latest sink
-# allows. Direct sinks of a net that arrive early share one delay chain that
-# ends in a buffer, so that their clock pins keep a sharp slew.
+# Wire and load differences leave the sinks of the built tree up to about
+# 0.2 ns apart within a tap region, and the regions' trunk paths differ by
+# up to half a nanosecond. This pass walks each tree from its port, takes
+# the latest sink arrival below every clock cell (slow corner, placement
+# parasitics), and puts delay cells ahead of each subtree that arrives
+# early, as high in the tree as the subtree's own latest sink allows. Direct
+# sinks of a net that arrive early share one delay chain that ends in a
+# buffer, so that their clock pins keep a sharp slew.
 #
 # clock_balance {target quantum} brings every sink up to the target, or to
 # the latest arrival when the target is empty, and returns the target used.
@@ -19,7 +19,8 @@ namespace eval clock_balance {
   # Delay of each cell at the slow corner, in ns, read from the Liberty
   # tables at 0.1 ns input slew and about 20 fF. The figures lean long, so
   # that a pass falls short of the target and the next one tops it up; a
-  # delay that overshoots can't be taken back.
+  # delay that overshoots can't be taken back. A buf_1 measures 0.12 ns on
+  # its own, but its weak edge slows the cell it drives as well.
   variable cells {
     sg13g2_dlygate4sd3_1 0.72
     sg13g2_dlygate4sd2_1 0.40
