@@ -67,8 +67,8 @@ signoff-early: place
 # Every own check runs even when the sign-off command fails, and the target
 # fails if any of them did.
 OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
-              scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
-              check-abstract-bad check-liberty-bad
+              clock-power scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
+              clock-slew-bad check-abstract-bad check-liberty-bad
 
 signoff: views
 	status=0; \

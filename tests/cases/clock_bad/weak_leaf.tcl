@@ -7,13 +7,13 @@
 read_db $::env(DB)
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# The tree builder's buffer that drives the most register clock pins
+# The leaf buffer that drives the most register clock pins
 set registers [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set registers $pin 1
 }
 set names {}
-foreach buffer [get_cells -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
+foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" {clock_* clkbuf_*}] {
   lappend names [get_full_name $buffer]
 }
 set leaf ""
