@@ -1187,10 +1187,71 @@ generator is. The limits are 2.7 ns of insertion delay and 0.6 ns of skew
 over all sinks at the slow corner, the macros' clock pins included, so the
 tree must cross the logic band to the traceback banks on the east and the
 delay rows in the northeast within its insertion cap. The Liberty fanout
-limit of 8 binds the clock nets, so a leaf drives at most 8 sinks. The
-``clk_axil`` tree is balanced to the mean insertion delay of the
-``clk_core`` tree within 0.3 ns, so that hold repair stays off the
+limit of 8 binds the clock nets, so no clock cell drives more than 8
+loads. The slew at every clock pin is at most 0.15 ns at the slow corner
+(14.3). The ``clk_axil`` tree is balanced to the mean insertion delay of
+the ``clk_core`` tree within 0.3 ns, so that hold repair stays off the
 configuration paths.
+
+The whole tree is built by the flow's clock hook (``cts.tcl`` and
+``clock_tree.tcl``). The flow's tree builder is not run, so it adds no
+buffers of its own and no dummy loads.
+
+The ``clk_core`` trunk is a chain of ``sg13g2_buf_16`` cells routed at
+double width and spacing on Metal2 to Metal5. It runs north along the west
+edge from the root buffer and branches east at the centre line of the logic
+band and at the centre of the delay channel, so that no branch crosses a
+macro or doubles back. The band branch feeds one buffer for each of the
+four band columns. The channel branch feeds the three channel columns
+through a repeater at the channel's mouth, and the north-west regions
+through two buffers of their own, since those regions lie close to the
+trunk and would otherwise arrive early. The ``clk_axil`` trunk runs beside
+it with two extra stages, which bring its mean insertion level with
+``clk_core``.
+
+Every tap region has one tap, an ``sg13g2_buf_16``, for each clock with
+sinks in it. The ``clk_core`` taps hang on the column and north-west
+buffers, and the ``clk_axil`` taps on one buffer at their centre. The
+regions are given in the following table.
+
+=========================  =====  ================================================
+Regions                    Count  Area
+=========================  =====  ================================================
+``band_south_0`` to ``3``  4      four equal columns of the core, south of the
+                                  band's centre line
+``band_north_0`` to ``3``  4      the same columns, from the centre line up to the
+                                  delay rows
+``north_west_0``, ``1``    2      west of the delay rows, split at the channel's
+                                  centre
+``channel_0`` to ``2``     3      three equal columns from the channel's mouth to
+                                  the east edge, over the delay rows
+=========================  =====  ================================================
+
+Below every tap there are four levels of clock cells for every sink, built
+from the sinks upwards. Each level splits its loads by place, across the
+wider side of the group, into groups of at most 8 within the extent given
+in the following table.
+
+=====  ===============================================  ==============
+Level  Cell                                             Extent (um)
+=====  ===============================================  ==============
+1      leaf: ``sg13g2_buf_4``, ``sg13g2_buf_8`` where   100
+       the load needs it, or a clock gate (11.1)
+2      ``sg13g2_buf_8`` or larger, or a clock gate      250
+       ahead of one leaf buffer (11.1)
+3      ``sg13g2_buf_8`` or larger                       600
+4      ``sg13g2_buf_8`` or larger                       region
+tap    ``sg13g2_buf_16``                                region
+=====  ===============================================  ==============
+
+Each buffer is the smallest whose output slew at the slow corner, estimated
+from the Liberty tables for its pins and wire, stays within 0.12 ns, which
+leaves routing a margin to the 0.15 ns limit. The wire is taken as 1.2
+times the group's half perimeter at 0.145 fF/um. Above the leaves the
+smallest cell is ``sg13g2_buf_8``, because a ``sg13g2_buf_4`` there ran
+about 0.1 ns behind a clock gate that drives one leaf buffer from the same
+level. ``sg13g2_buf_16`` is used in the trunk and the taps, and below them
+only where a load needs it.
 
 The insertion budget to the farthest sink is given in the following table.
 
@@ -1199,34 +1260,43 @@ Segment                                             Budget (ns)
 ==================================================  ===========
 port and root buffer                                0.15
 west trunk to a branch point, up to 1.3 mm          0.30
-branch east to the farthest cluster, up to 1.8 mm   0.45
-local tree, three fanout-8 levels and a gate        1.10
+branch east to the farthest tap, up to 1.8 mm       0.45
+four levels below the tap, a clock gate in one      1.10
 total, before 5% derate                             2.00
 ==================================================  ===========
 
 11.1 Clock gates and latency balancing
 --------------------------------------
 
-The RTL places 127 clock gates (``sg13g2_slgcp_1``), which clock 3,244 of
-the 5,519 sinks. Before the tree is built, each gate is cloned for every
-group of at most 16 of its sinks that lie within 150 um (half perimeter),
-so that every gate stands at a leaf of its tap's tree. The delay line's
-gated registers are scattered over the die, and a group of them left on one
-gate gave a 1 mm leaf net whose clock pins missed the slew limit. The gated registers then arrive within one
-buffer level of the ungated ones, and each gate is clocked close to the
-registers that launch its enable. A single gate for a large group arrived
-up to 1.1 ns after the ungated registers and took the same time from its
-enable path.
+The RTL places 127 clock gates (``sg13g2_slgcp_1``). In release 1.3 they
+clocked 3,185 of the 5,632 sinks (run 16). Before the tree is built, the
+registers of each gate are split by tap region and then by place into
+groups of at most 8 within 100 um (half perimeter), and each group gets a
+copy of the gate on the same clock, enable and test enable. The delay
+line's gated registers are scattered over the die, and a group of them left
+on one gate gave a 1 mm net whose clock pins missed the slew limit (run 4).
+
+A gate stands where a leaf buffer would stand. A group whose pin and wire
+load is at most 17 fF, about four registers close together, is driven by
+its gate directly (about 0.13 ns of slew at the slow corner), and the gate
+takes a place at level 1. A larger group gets one leaf buffer after its
+gate, and the gate takes a place at level 2. Gated and ungated registers
+therefore pass through the same number of cells, and each gate is clocked
+one or two cells above its registers, close to the registers that launch
+its enable.
 
 After the tree is built, the latest sink arrival below every clock cell is
 read at the slow corner. Delay cells (``sg13g2_dlygate4sd1_1`` to
 ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``) are put ahead of each
 subtree that arrives early, as high in the tree as its own latest sink
 allows, until every sink is within one quantum (0.1 ns) of the latest
-arrival. Sinks that share a leaf with later ones get one delay chain that
-ends in a ``sg13g2_buf_2``, so that their clock pins keep a sharp slew. The
-delay estimates lean long, so a pass falls short and the second pass tops
-it up.
+arrival. Sinks that share a net with later ones get one delay chain that
+ends in a ``sg13g2_buf_2``, so that their clock pins keep a sharp slew. A
+second pass to the same target tops up what the first leaves short. The
+rule and the target are the same wherever the flow balances, at the clock
+tree and in the timing repair on the routed database (section 12). With
+the levels above, the delay cells take up only what differences of wire,
+load and trunk path leave.
 
 12. Timing
 ==========
