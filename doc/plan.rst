@@ -1701,3 +1701,227 @@ under ``AUTO_CODE_AIDED`` that sets ``FALLBACK``, and a disable and
 re-enable after which the request waits for a new window of lock. The
 phase-step run keeps the carrier loop at 15 cycles on revision 2's
 netlist.
+
+14. Release 1.4
+===============
+
+Release 1.3 is revision 2 made by ECO on release 1.2's routed database,
+so it kept release 1.2's clock tree. Release 1.4 builds revision 2 from
+its RTL with the tree of section 11 and recovers the power of the clock
+network, which drew 43.04 mW of the block's 132.59 mW at the workload in
+release 1.3 (run 15). The function, the ports and registers, the outline,
+the pins, the macro places and the power grid do not change. Every limit
+of this specification holds, and the power goals of 14.7 are the
+release's own.
+
+14.1 Sources
+------------
+
+Revision 2's patches to the RTL, the model, the testbench and the cases
+are folded into the sources (13.1), so that ``make`` builds revision 2
+from its RTL. The fold is the only RTL change of release 1.4, and its
+reason is that revision 2 is the released function. The testbench is
+locked as it was for release 1.3, so it can't be weakened while the power
+is recovered. For the same reason no register gets a new clock gate: an
+enable stuck high changes no output wherever the register keeps its load
+enable in its data path, so the mutants of such a gate could survive, and
+a better test would need a change to the locked testbench. The power goal
+does not need more gating. Release 1.3 is rebuilt from its own commit,
+45444ae, and the ECO stage's general scripts stay in ``eco/`` for the next
+functional change.
+
+14.2 Where the clock power goes
+-------------------------------
+
+Run 16 split release 1.3's clock network by component with
+``scripts/clock_power.tcl``, on sign-off's own power of each instance at
+the typical corner with the workload's activity. The script walks both
+clocks from their ports through buffers, inverters, delay cells and clock
+gates. A clock cell is charged with its internal and leakage power and
+the switching power of its clock input, and the switching power of each
+clock net is divided over its wire and pins by capacitance. The walk
+found the same 2,868 cells as sign-off's clock group, and its total
+equals sign-off's ``clock_power_mw``. The components are given in the
+following table.
+
+==============================  ===========  ==========  =======
+Component                       Count        Power (mW)  Share
+==============================  ===========  ==========  =======
+register clock pins             5,620        2.67        6.2%
+SRAM clock pins                 12           0.01        0.0%
+clock wire                      2,497 nets   3.53        8.2%
+``sg13g2_buf_16`` with loads    1,919        33.68       78.2%
+clock gates                     385          1.58        3.7%
+delay cells                     193          0.44        1.0%
+dummy loads                     371          1.14        2.6%
+clock network                   2,868 cells  43.04       100%
+==============================  ===========  ==========  =======
+
+The dummy loads are the cells with no sink beneath them: 321 inverters,
+27 ``sg13g2_buf_16``, 17 ``sg13g2_buf_8`` and 6 ``sg13g2_buf_1``. The
+tree builder added the inverters to even out its loads, and the buffers
+drive no net. Release 1.2's tree had 2,797 of these cells at the clock
+tree stage, and the timing repair on the routed database added 71
+``sg13g2_buf_1`` for balancing.
+
+By place in the tree, with each cell counted together with the wire and
+pins that it drives, the power divides as given in the following table.
+
+==============================  =====  ==========  =======
+Part                            Cells  Power (mW)  Share
+==============================  =====  ==========  =======
+trunk and taps                  44     0.99        2.3%
+below the taps, ungated         1,086  21.20       49.3%
+clock gates and beneath them    1,738  20.86       48.5%
+==============================  =====  ==========  =======
+
+The 385 gates clock 3,185 sinks. Beneath them stand 1,154
+``sg13g2_buf_16``, 186 inverters as dummy loads and 13 ``sg13g2_buf_1``.
+The tree builder built a tree for the net of every gate, up to 16 sinks,
+and was given no list of buffers, so it used ``sg13g2_buf_16``
+throughout. Most gates drive three ``sg13g2_buf_16``, and a gate of 16
+sinks drives five, which draw about 0.13 mW with their wire and sinks.
+
+14.3 Clock tree changes
+-----------------------
+
+Release 1.4 keeps the trunk, its branches and the tap regions, and builds
+the tree below the taps for its load (section 11). The changes are the
+following.
+
+1. Below the taps, trees of ``sg13g2_buf_16`` give way to leaves of
+   ``sg13g2_buf_4`` and levels of ``sg13g2_buf_8`` above them, each sized
+   for a slew of 0.12 ns.
+2. No tree is built under a clock gate. A gate takes the place of a leaf
+   buffer and drives a group of at most 8 registers, directly up to
+   17 fF and otherwise through one leaf buffer, from one level higher
+   (11.1). Gated and ungated registers pass through the same number of
+   cells.
+3. The tree builder is not run, so there are no dummy loads.
+4. Every sink is still balanced to within one quantum (0.1 ns) of the
+   latest arrival, as in release 1.2, and the run record counts the delay
+   cells. A gate that drives 8 registers puts them 0.37 to 0.40 ns after
+   the ungated leaves, and a gated launch into an ungated capture then
+   loses about 0.54 ns of setup, so the balancing stays.
+5. The slew at every clock pin is at most 0.15 ns at the slow corner. At
+   the 0.33 ns that a gate driving 8 registers gives, which the Liberty
+   limit allows, the clock-to-output of ``sg13g2_sdfrbpq_1`` grows from
+   0.406 to 0.521 ns.
+6. The limits of section 11 hold: insertion, skew, ``clk_axil`` balance
+   and fanout. The enable paths into the gates keep at least release
+   1.2's slack.
+
+Each change is estimated from run 16's figures in the following table.
+The estimate takes release 1.3's mean power of an ``sg13g2_buf_16`` that
+drives loads (33.68 mW over 1,919 cells, 17.5 uW) and scales it by the
+internal energy and input capacitance of the typical Liberty, half for an
+``sg13g2_buf_8`` and a quarter for an ``sg13g2_buf_4``, at the same
+activity. Gates and delay cells keep release 1.3's mean power (4.1 uW and
+2.3 uW). The counts for release 1.4 are those of a trial build of the
+folded RTL at the clock tree stage, not of the release.
+
+==========================  ==========================  ===========================  ============
+Change                      Release 1.3 (run 16)        Release 1.4 (estimate)       Saving (mW)
+==========================  ==========================  ===========================  ============
+buffers below the taps      about 1,880 ``buf_16``,     883 ``buf_4``, 202           about 27
+(items 1 and 2)             33.0 mW                     ``buf_8``, 28 ``buf_16``,
+                                                        6.1 mW
+a gate for each group       385 gates, 1.58 mW          628 gates, 2.6 mW            about -1.0
+(item 2)
+no dummy loads (item 3)     371 cells, 1.14 mW          none                         1.14
+delay cells (item 4)        193 cells, 0.44 mW          121 at the clock tree,       about 0.16
+                                                        0.28 mW
+sink pins, wire, trunk      6.9 mW                      unchanged                    0
+clock network               43.04 mW                    about 16 mW                  about 27
+==========================  ==========================  ===========================  ============
+
+Routing lengthens the clock wire and the timing repair adds delay cells
+(71 in release 1.3), and the goal of 25.0 mW (14.7) leaves about 9 mW for
+them.
+
+The trial build placed the folded RTL and built the tree, with placement
+parasitics and release 1.3's workload activity wherever the names match.
+Its 127 gates made 628 groups, 172 of which drive their registers directly
+and 456 through a leaf buffer. Below the trunk it used 883 ``buf_4``, 202
+``buf_8`` and 28 ``buf_16``, and balancing added 121 delay cells. The
+sinks arrived from 1.797 to 1.992 ns after balancing, and the worst
+clock-pin slew was 0.130 ns. OpenSTA's clock group drew 16.1 mW, against
+43.4 mW for release 1.2's tree measured the same way. These are trial
+figures, and the release's run record gives the release's own.
+
+14.4 Clock report
+-----------------
+
+The project's clock report (``scripts/clock_report.tcl``) reads the tree
+at the slow corner, after the clock tree stage on placement parasitics and
+on the final database with its extraction. Besides insertion, skew and
+``clk_axil`` balance it gives the following figures.
+
+* The worst slew over all clock pins, with the pin named. It fails above
+  0.15 ns. A copy of the final database whose fullest leaf buffer is
+  weakened to ``sg13g2_buf_1`` fails on this line alone (0.231 ns), which
+  ``make clock-slew-bad`` checks.
+* For each tap region and clock, the earliest and latest arrival of the
+  gated sinks and of the ungated sinks, and the latest gated arrival less
+  the latest ungated one.
+
+On release 1.3's final database (run 16) the worst slew is 0.103 ns, at
+the clock pin of delay bank 0 low, and 0.090 ns at a flip-flop. Insertion
+is 2.287 ns, skew 0.385 ns and balance 0.056 ns. The latest gated sink of
+a tap region arrives from 0.112 ns before to 0.159 ns after the latest
+ungated one.
+
+14.5 Base flow
+--------------
+
+Release 1.4's base flow takes the fix of 12.3: the fanout is checked after
+the antenna repair at global route, and a hook after the route stage's own
+antenna repair splits every net above the fanout limit before the timing
+repair on the routed database. That repair routes only the nets that it
+changes and holds every other wire, as revision 2's routing step does
+(13.3, step 4). It balances the clock by the rule and target of the tree
+(11.1), not by a rule of its own, because leaves that the tree left early
+would otherwise each take a delay chain after routing, up to about 600
+cells and 2 mW, each one cutting a routed clock net. Its judge counts the
+clock network's power as a class. A round that raises ``clock_power_mw``
+by more than 0.2 mW is refused unless it clears a failing class.
+
+14.6 Integrator prefix trees
+----------------------------
+
+Each loop filter's integrator adds its correction to a 33-bit register in
+one cycle (``u_frequency_adder``). On the folded RTL, area mapping built
+the carrier filter's adder as a ripple chain of about 6.4 ns, and setup at
+global route was -0.024 ns at ``u_recovery.u_carrier_filter.frequency[30]``.
+In release 1.2 those endpoints had +1.02 ns at sign-off. The RTL writes a
+prefix tree, but area mapping builds a ripple chain for an adder off the
+block's longest cone (12.1). A synthesis hook (``synth_keep.tcl``, read
+through ``SYNTH_CANONICALIZE_TCL``) keeps the combining nodes of both
+integrators' trees as nets, as ``KEEP_TREE`` does for the NCO adders. The
+RTL is not changed, because the fold is its only change in this release.
+
+14.7 Targets and sign-off
+-------------------------
+
+The power goals are given in the following table. Both are goals in the
+project's sign-off configuration, and the clock goal stands in the pending
+list with release 1.3's figure until release 1.4 is signed off.
+
+=====================================  ==========  ====================
+Figure at the workload                 Goal (mW)   Release 1.3 (run 15)
+=====================================  ==========  ====================
+``clock_power_mw``                     25.0        43.04
+``power_mw`` less ``clock_power_mw``   90.45       89.55
+=====================================  ==========  ====================
+
+The clock goal is 42% below release 1.3. The rest of the block may grow
+by 1%, because a fresh synthesis, placement and repair move it by more
+than 0.1 mW either way and hold buffers land in it, while a larger margin
+would let a saving move into the data path. Every limit of this
+specification holds as before, and release 1.4 is signed off as release
+1.2 was: one clean ``make signoff`` with SIGNOFF PASS, ``--release``, and
+every own check, the clock report's slew line among them. Its run record
+compares it with release 1.3 by power group and by clock component, clock
+cells by size, insertion, skew, balance and clock-pin slew, setup and hold
+in both modes, cells and cell area, and IR drop, and names the cause of
+every figure that goes the wrong way.
