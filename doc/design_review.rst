@@ -704,3 +704,108 @@ checks passed: the filler taken for the new cells and for 3 antenna
 diodes was filled again, and sign-off's placement check does not count
 filler, so no filler is excepted by name (run 15's record). Runs 13 and 14
 had left routing and DRC open.
+
+
+5. Review of release 1.4
+========================
+
+The plan of release 1.4 (specification, sections 11 and 14) was worked
+through case by case against the requirements and the rest of the
+specification. The reference case is one ``sg13g2_slgcp_1`` that drives 8
+``sg13g2_sdfrbpq_1`` clock pins within 150 um at the slow corner: about
+50 fF, 0.37 to 0.40 ns of gate delay and 0.33 ns of output slew by the
+Liberty tables (0.164 ns at the fast corner). All five findings changed
+the plan, and they are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first plan kept delay cells only for the skew limit, the
+       ``clk_axil`` balance or hold. A gate that drives its own sinks puts
+       them 0.37 to 0.40 ns after the ungated leaves, which triggers none
+       of these. A gated launch into an ungated capture then loses about
+       0.54 ns (0.40 ns of later launch, 0.115 ns more clock-to-output and
+       0.02 ns of OCV), so the worst stage (+0.160 ns into the one-bit
+       ``code_aided_mode``) would fall to about -0.38 ns with a gated
+       launch. An ungated launch into a gated capture keeps about -0.02 ns
+       of hold at the fast corner with OCV, so every such link, scan links
+       included, would take a hold buffer. The balancing cells that the
+       first plan removed draw under 1.7 mW with the dummy loads, of the
+       18 mW to recover.
+     - high
+     - A gate takes the place of a leaf buffer and is clocked from the
+       level above the leaves, and every sink is balanced to within the
+       0.1 ns quantum as in release 1.2 (specification 11.1, 14.3 items 2
+       and 4).
+     - The clock report's latest gated less latest ungated arrival per tap
+       region, on the tree and on the final database; sign-off's setup and
+       hold in both modes.
+   * - C2
+     - The gate's 0.33 ns of output slew passes the Liberty limit (2.51 ns,
+       1.50 ns with the flow's margin) but raises the clock-to-output of
+       ``sg13g2_sdfrbpq_1`` from 0.406 to 0.521 ns, even with balanced
+       arrivals. Stages from gated to ungated registers lose about
+       0.12 ns, so a gated launch at the present +0.16 ns would keep only
+       +0.03 to +0.05 ns.
+     - medium
+     - The slew at every clock pin is at most 0.15 ns at the slow corner.
+       A gate drives a nearby group of up to 17 fF directly, and a larger
+       group gets one small buffer after the gate (specification 11, 11.1
+       and 14.3 item 5).
+     - The clock report's worst clock-pin slew at the slow corner on the
+       final database, and its bad case (``make clock-slew-bad``, a leaf
+       weakened to 0.231 ns).
+   * - C3
+     - The timing repair on the routed database rebalanced by a rule of
+       its own (to the latest arrival but for the last 0.2% of sinks, in one
+       pass, direct sinks at least 0.3 ns early) and kept a round that improved setup when nothing
+       failed. Leaves that the tree left early would each take a delay
+       chain after routing, up to about 600 cells and 2 mW, each one
+       cutting a routed clock net, with no check of the power. In run 12 one
+       balancing buffer at this stage cost the worst endpoint 0.112 ns
+       (specification 12.3).
+     - medium
+     - One balancing rule and target at the tree and in the routed repair,
+       and the repair's judge refuses a round that raises
+       ``clock_power_mw`` by more than 0.2 mW unless it clears a failing
+       class (specification 11.1, 14.5).
+     - The timing ECO's record lines (cells added by class, clock power
+       before and after the round) and its judge's verdict.
+   * - C4
+     - The first goal asked ``power_mw`` to fall by at least as much as
+       ``clock_power_mw``, so the rest of the block had to stay at or
+       below release 1.3's 89.55 mW. A fresh synthesis, placement and
+       repair move it by more than 0.1 mW either way, and hold buffers land
+       there, so the goal could fail with the clock work done.
+     - medium
+     - The rest of the block (``power_mw`` less ``clock_power_mw``) is at
+       most 90.45 mW, release 1.3's figure and 1% (specification 14.7).
+     - The goal in the project's sign-off configuration; the power by
+       group in the release's run record.
+   * - C5
+     - The first plan allowed new RTL gates on registers that hold their
+       value at the workload, while the testbench is locked. An enable
+       stuck high changes no output wherever the register keeps its load
+       enable in its data path, so such mutants may survive, and the
+       answer, a better test, is closed by the lock.
+     - low
+     - No RTL change beyond the fold of revision 2. The power goal does
+       not need more gating (specification 14.1).
+     - Mutants and coverage on the folded RTL: 28 of 30 (all) and 19 of
+       20 (control), 98.87% of lines and 96.30% of branches, the same as
+       revision 2's on the patched copy.
+
+C5 is covered now: the folded RTL holds no new gate, and its mutant and
+coverage figures equal revision 2's. C2's slew line exists and fails on
+its bad case, and on release 1.3 it reads 0.103 ns (run 16). The other
+checks in the last column run on release 1.4's tree and final database,
+which a trial build has reached only at the clock tree stage (worst
+clock-pin slew 0.130 ns, sinks from 1.797 to 1.992 ns after balancing).
+The release's run record gives their figures.
