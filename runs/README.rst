@@ -38,6 +38,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-25  run 13, rev. 2 ECO     GDS, sign-off   +0.163    0         0.051      0         44       1,020,957
 2026-12-25  run 14, rev. 2 ECO     GDS, sign-off   +0.156    0         0.050      0         6        1,021,003
 2026-12-25  run 15, release 1.3    GDS, sign-off   +0.157    0         0.050      0         0        1,021,003
+2026-12-26  run 16, clock power    measurement     not run   not run   not run    not run   not run  1,021,003
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -46,6 +47,12 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 16 is a measurement, not a build: the clock power script and the
+clock report read run 15's revision 2 database, extraction and sign-off
+power, so its cell area is run 15's and no stage was timed, routed or
+checked. It split the clock network's 43.04 mW by component (plan,
+section 14.2).
 
 Run 15 is release 1.3, one ``make -j2 signoff NUM_CORES=8`` in a clean
 clone (commit e7ec8ba, moved to 92393b2 before its sign-offs, a change of
