@@ -110,8 +110,10 @@ proc clock_tree::size_for {cap {level 1}} {
 }
 
 # A driver of the given master at the centre of the items. Its input joins
-# the net that the items were on, and the items move to a new net of the
-# same name as the driver. Returns the driver's input as an item.
+# the net that the items were on, and the items move to a new net named
+# after the driver. A net must not take the driver's own name, because a
+# SPEF reader then takes the net's nodes (name:index) for the instance's
+# pins and drops the net's parasitics.
 proc clock_tree::add_driver {master prefix items {name ""}} {
   variable count
   variable cells
@@ -123,7 +125,7 @@ proc clock_tree::add_driver {master prefix items {name ""}} {
   dict incr cells $master
   set parent [[lindex $items 0 0] getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   set sx 0
   set sy 0
