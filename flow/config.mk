@@ -146,6 +146,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL  = $(HOOKS)/post_grt.tcl
 
+# The route stage's antenna repair after detailed routing keeps the flow's
+# default of 5 rounds, and its diodes count as loads, so the hook after it
+# splits the nets that they take above the fanout limit
+export POST_DETAIL_ROUTE_TCL  = $(HOOKS)/post_route.tcl
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

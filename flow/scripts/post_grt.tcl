@@ -24,6 +24,21 @@ free_test_pins
 
 # The margin of 30% leaves room for the detours that detailed routing adds
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Fanout after antenna repair
+# Each diode is one more load against the Liberty limit of 8, and the
+# repair counts none of them
+source [file join [file dirname [info script]] fanout.tcl]
+set over [fanout::report 8 "after antenna repair"]
+if {[llength $over]} {
+  global_route -start_incremental
+  fanout::split 8 $over
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_fanout.rpt
+}
+if {[llength [fanout::report 8 "after split"]]} {
+  error "Fanout: nets above the limit after the split at global route"
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
