@@ -35,7 +35,7 @@ CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balanc
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/fanout.tcl \
                     $(HOOKS)/test_pins.tcl $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     := $(HOOKS)/post_route.tcl $(HOOKS)/fanout.tcl
-ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl \
+ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl eco/route.tcl eco/merge.tcl \
                     $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl \
                     $(HOOKS)/test_pins.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
@@ -125,30 +125,58 @@ route: $(STAMPS)/route.done
 
 # The timing ECO runs on the routed database ahead of fill, in the flow's
 # fill step, so that a change to it reruns only this stage and the last.
-# Its result is judged on its own extraction in both modes
-# (flow/scripts/eco_judge.tcl) and kept when it opens no failing class and
+# Only the nets that it changes are routed again, with every other wire
+# held, in rounds that release the held nets a routing violation names
+# (eco/route.tcl, up to six), and the routed nets are then merged into the
+# repaired and filled database (eco/merge.tcl), which becomes the fill
+# step's result. The round is judged on its own extraction in both modes
+# (flow/scripts/eco_judge.tcl), and kept when it opens no failing class and
 # clears or improves one. Otherwise, or when the round stops with a tool
-# error, the routed database is filled without it. A second round was
-# taken out: its design repair stopped with RSZ-0074 in two builds of
-# three (doc/plan.rst, section 12).
+# error, the routed database is filled without it. A second round was taken
+# out: its design repair stopped with RSZ-0074 in two builds of three
+# (doc/plan.rst, section 12).
+ECO_ROUTE_ENV = ECO_REPAIR_DB=5_3_eco_repair.odb ECO_ROUTE_DB=5_3_eco_route.odb \
+                ECO_RESULT_DB=5_3_fillcell.odb FLOW_HOOKS=$(CURDIR)/$(HOOKS)
+
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
 	$(call judge,5_2_route.odb,5_2_eco,5_2_route.figures,5_2_eco_judge_route)
-	@if $(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl; then \
+	@rm -f $(LOGS)/5_3_eco_route_*.log $(LOGS)/5_3_eco_merge.log $(LOGS)/5_3_eco_judge_before*.log \
+	  $(LOGS)/5_3_eco.log; \
+	start=$$(date +%s); \
+	if $(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl && \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_repair.odb && \
+	  ( for round in 1 2 3 4 5 6; do \
+	      last=$$( [ $$round = 6 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=25 ); \
+	      env ECO_ROUTE_ITERATIONS=12 $$last $(ECO_ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
+	        RUN_LOG_NAME_STEM=5_3_eco_route_$$round && exit 0; \
+	      grep -q 'released for the next round' $(LOGS)/5_3_eco_route_$$round.log || exit 1; \
+	    done ) && \
+	  env $(ECO_ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/merge.tcl RUN_LOG_NAME_STEM=5_3_eco_merge; then \
+	  echo "ECO round: repair, routing and merge in $$(( $$(date +%s) - start )) s" > $(LOGS)/5_3_eco.log; \
 	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb && \
 	  $(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_before,5_2_route.figures) || exit 1; \
 	else \
-	  echo "ECO stopped with a tool error (5_3_fillcell.log)" > $(LOGS)/5_3_eco_judge_before.log; \
+	  echo "ECO stopped with a tool error (5_3_fillcell.log, 5_3_eco_route_*.log, 5_3_eco_merge.log)" \
+	    | tee $(LOGS)/5_3_eco.log > $(LOGS)/5_3_eco_judge_before.log; \
 	fi
+	@# The round's record: cells by class, routing and verdict
+	@cd $(LOGS) && { \
+	  grep -h '^ECO cells:\|^ECO changes:' 5_3_fillcell.log; \
+	  grep -h '^ECO route: \(routed_nets\|held_nets\|drc_violations\|antenna_violations\)' 5_3_eco_route_*.log; \
+	  grep -h '^ECO merge: \(nets_copied\|antenna_violations\)' 5_3_eco_merge.log; \
+	  grep -h '^ECO judge: \(keep\|restore\)' 5_3_eco_judge_before.log; \
+	} 2>/dev/null >> 5_3_eco.log; cat 5_3_eco.log
 	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \
-	  echo "ECO round kept"; \
+	  echo "ECO round kept" | tee -a $(LOGS)/5_3_eco.log; \
 	else \
-	  echo "ECO round discarded: $$(grep -h '^ECO judge: restore\|^ECO stopped' $(LOGS)/5_3_eco_judge_before.log)" && \
+	  echo "ECO round discarded: $$(grep -h '^ECO judge: restore\|^ECO stopped' $(LOGS)/5_3_eco_judge_before.log)" \
+	    | tee -a $(LOGS)/5_3_eco.log && \
 	  $(ORFS) do-5_3_fillcell; \
 	fi
 	$(ORFS) do-5_route do-5_route.sdc

@@ -2,9 +2,18 @@
 # merge.tcl  Routed changed nets merged into the ECO database
 # ============================================================================
 
+# ECO_REPAIR_DB, ECO_ROUTE_DB and ECO_RESULT_DB name the repaired database,
+# the routing step's result and this step's result, by default revision 2's
+set repair_db 7_3_eco_repair.odb
+set route_db  7_4_eco_route.odb
+set result_db 6_1_fill.odb
+if {[info exists ::env(ECO_REPAIR_DB)]} { set repair_db $::env(ECO_REPAIR_DB) }
+if {[info exists ::env(ECO_ROUTE_DB)]}  { set route_db $::env(ECO_ROUTE_DB) }
+if {[info exists ::env(ECO_RESULT_DB)]} { set result_db $::env(ECO_RESULT_DB) }
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [file join $::env(RESULTS_DIR) 7_3_eco_repair.odb]
+read_db [file join $::env(RESULTS_DIR) $repair_db]
 source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
@@ -19,7 +28,7 @@ proc record {args} {
 
 # The routing step's database holds the new wires of the routed nets
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db [file join $::env(RESULTS_DIR) 7_4_eco_route.odb]
+odb::read_db $routed_db [file join $::env(RESULTS_DIR) $route_db]
 set routed [[$routed_db getChip] getBlock]
 
 # ----------------------------------------------------------------------------
@@ -96,7 +105,12 @@ global_connect
 check_placement -verbose
 set antennas [check_antennas]
 record antenna_violations $antennas
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-file copy -force [file join $::env(ECO_BASE_RESULTS) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-record database 6_1_fill.odb
+write_db [file join $::env(RESULTS_DIR) $result_db]
+record database $result_db
+
+# A functional ECO on a final database takes that database's constraints
+if {[info exists ::env(ECO_BASE_RESULTS)]} {
+  file copy -force [file join $::env(ECO_BASE_RESULTS) 6_final.sdc] \
+    [file join $::env(RESULTS_DIR) [file rootname $result_db].sdc]
+}
 close $log

@@ -1,10 +1,17 @@
 # ============================================================================
-# route.tcl  Revision 2's changed nets routed, every other wire kept
+# route.tcl  An ECO's changed nets routed, every other wire kept
 # ============================================================================
+
+# ECO_REPAIR_DB and ECO_ROUTE_DB name the repaired database and this step's
+# result in the results folder, by default revision 2's
+set repair_db 7_3_eco_repair.odb
+set route_db  7_4_eco_route.odb
+if {[info exists ::env(ECO_REPAIR_DB)]} { set repair_db $::env(ECO_REPAIR_DB) }
+if {[info exists ::env(ECO_ROUTE_DB)]}  { set route_db $::env(ECO_ROUTE_DB) }
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [file join $::env(RESULTS_DIR) 7_3_eco_repair.odb]
+read_db [file join $::env(RESULTS_DIR) $repair_db]
 source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
@@ -224,9 +231,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 source [file join $::env(FLOW_HOOKS) global_route.tcl]
-global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_rev2.rpt]
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_[file rootname $route_db].rpt]
 
-# The final database is filled, so the antenna repair's own legaliser puts
+# The repaired database is filled, so the antenna repair's own legaliser puts
 # a diode wherever a free site is left, which can be far from the pin (84
 # rows in a trial on run 14's database). Each new diode is therefore moved into the
 # nearest run of abutting filler cells beside the net's sink pin nearest to
@@ -322,7 +329,8 @@ repair_antennas -ratio_margin 30
 place_diodes_in_filler $before
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] \
+set report [file join $::env(REPORTS_DIR) [file rootname $route_db]_drc.rpt]
+set route_args [list -output_drc $report \
   -or_seed $::env(OR_SEED) -verbose 1]
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} { lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) }
 detailed_route {*}$route_args
@@ -405,7 +413,6 @@ proc release_near {violations} {
   return [dict keys $release]
 }
 
-set report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
 set found [expr {[file exists $report] ? [read_violations $report] : {}}]
 set violations [llength $found]
 
@@ -453,6 +460,6 @@ if {$violations > 0 || $antennas > 0} {
 set file [open [file join $::env(RESULTS_DIR) eco_routed_nets.txt] w]
 foreach name [lsort [dict keys $changed]] { puts $file $name }
 close $file
-write_db [file join $::env(RESULTS_DIR) 7_4_eco_route.odb]
-record database 7_4_eco_route.odb
+write_db [file join $::env(RESULTS_DIR) $route_db]
+record database $route_db
 close $log

@@ -5,11 +5,14 @@
 # Global-route parasitics misjudge the nets that detour round the delay rows
 # (five times the capacitance of their estimate) and the clock arrivals, so
 # the last repair runs here, on parasitics extracted from the routed wires
-# (flow/scripts/eco_extract.tcl). Only the nets that the repair changed are
-# routed again.
+# (flow/scripts/eco_extract.tcl). It runs ahead of the fill step's filler
+# placement. Only the nets that it changes are routed again afterwards, in
+# sessions of their own with every other wire held (eco/route.tcl and
+# eco/merge.tcl), so this script writes their names for those steps.
 
 set block [ord::get_db_block]
 set hooks [file dirname [info script]]
+file delete -force [file join $::env(RESULTS_DIR) eco_released_nets.txt]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -19,15 +22,38 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The global router follows every change from here on, so that only the
-# changed nets are routed again at the end
-source [file join $hooks global_route.tcl]
-global_route -start_incremental
-
-# Every instance's master and place before the changes
+# Every instance's master and place, and every net's pins, before the changes
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# New cells by the class of the step that added them, for the run record.
+# The fill step sources this script inside a procedure, so the counts live
+# in the caller's frame.
+set known $before
+set added [dict create]
+proc count_new {class} {
+  upvar 1 known known added added
+  dict incr added $class 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $known [$inst getName]]} continue
+    dict set known [$inst getName] 1
+    dict incr added $class
+  }
 }
 
 # Clock nets above the Liberty fanout limit of 8 are split ahead of the
@@ -35,6 +61,7 @@ foreach inst [$block getInsts] {
 # keep their extracted values, which count the wire to every former load.
 source [file join $hooks clock_balance.tcl]
 clock_balance::split_fanout 8
+count_new "clock balance"
 
 # Placement estimates first, so that the nets the repair changes are
 # estimated from their pins, then the extracted values for the rest.
@@ -54,28 +81,30 @@ free_test_pins
 # Changes
 # ----------------------------------------------------------------------------
 
-# Clock arrivals read from the routed tree, brought once more to the latest
-# but for the last 0.2%, since a delay once inserted can't be taken back
-set clock_balance::share 0.998
+# Clock arrivals read from the routed tree, brought to the latest arrival
+# with the tree's own rule and quantum (flow/scripts/post_cts.tcl)
 clock_balance "" 0.10
 if {[clock_balance::check_fanout 8]} {
   error "ECO: clock nets above the fanout limit"
 }
+count_new "clock balance"
 
 # Slew and capacitance first, held to 60% of the slew limit and 80% of the
 # capacitance limit so that the long detours get stronger drivers, then
 # setup with 0.1 ns in hand, then hold with the margin of the earlier stages
 #
-# No buffer is removed here. With the global router following the changes,
-# a removal merges the routes of the buffer's two nets at its pins, and a
-# route loaded from the guides need not have a segment that ends there:
-# the repair stopped with GRT-0703 ("No segment was found in the routing
-# that connects to the pin position") on run 5's and run 7's databases.
+# No buffer is removed here. While the global router followed the repair,
+# as it did up to run 15, a removal stopped it with GRT-0703 ("No segment
+# was found in the routing that connects to the pin position") on run 5's
+# and run 7's databases, and the repair has not been tried with removals
+# since.
 set moves [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUENCE) ,] unbuffer] ,]
 repair_design -slew_margin 40 -cap_margin 20 -verbose
+count_new "electrical repair"
 hold_test_pins
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
+count_new "setup repair"
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # The fill step that runs this script does not carry the flow's hold
@@ -83,11 +112,13 @@ repair_timing -hold -hold_margin 0.05 -verbose
 set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_shift_hold
 free_test_pins
+count_new "hold buffers"
 
 # Setup repair clones and rebuffers onto existing buffers, which left nets
 # of 9 to 13 loads against the fanout limit of 8 (run 9a). A second design
 # repair splits them.
 repair_design -slew_margin 40 -cap_margin 20 -verbose
+count_new "electrical repair"
 
 # Only new and resized cells move in legalization. The others are locked
 # and put back to placed afterwards.
@@ -106,42 +137,51 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Reroute
+# Changed cells and nets
 # ----------------------------------------------------------------------------
 
-# Only the nets whose pins changed or moved get new global routes. Every
-# signal wire then goes and the detailed router follows the kept guides:
-# with the other wires in place it found no access point on pins of cells
-# beside the moved ones (DRT-1231), also after their own nets and those of
-# every neighbour in the row lost their wires.
-set changed 0
+# A cell is changed when it is new, resized or moved, and a net when its
+# pins changed or one of its cells did. Only these nets are routed again.
+set changed_cells [dict create]
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  incr changed
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} continue
+    if {[lindex [dict get $before $name] 0] ne [lindex $now 0]} { incr resized }
+  }
+  dict set changed_cells $name 1
 }
-puts "ECO: $changed instances new, resized or moved"
+set changed_nets [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed_nets $name 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      dict set changed_nets $name 1
+      break
+    }
+  }
 }
 
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
-repair_antennas -iterations 5 -ratio_margin 30
+set file [open [file join $::env(RESULTS_DIR) eco_new_cells.txt] w]
+puts $file [join [lsort [dict keys $changed_cells]] \n]
+close $file
+set file [open [file join $::env(RESULTS_DIR) eco_changed_nets.txt] w]
+puts $file [join [lsort [dict keys $changed_nets]] \n]
+close $file
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
-  -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
-global_connect
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
+puts [format "ECO cells: clock balance %d, electrical repair %d, setup repair %d, hold buffers %d, resized %d" \
+  [dict get $added "clock balance"] [dict get $added "electrical repair"] \
+  [dict get $added "setup repair"] [dict get $added "hold buffers"] $resized]
+puts [format "ECO changes: %d cells new, resized or moved, %d nets to route of %d" \
+  [dict size $changed_cells] [dict size $changed_nets] [dict size $pins_before]]
 
 # New and changed nets carry estimates only, so these figures lean hopeful
 hold_test_pins
