@@ -52,10 +52,15 @@ define stage_sum
 	  || mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum
 endef
 
-# Timing of both modes on a database, shift first, since the functional
-# run gives the verdict: database, its extraction, figures, log stem, and
-# the figures before the round for a verdict
-judge = ECO_DB=$(1) ECO_SPEF=$(2) ECO_FIGURES=$(RESULTS)/$(3) ECO_MODE=shift \
+# Clock power, then timing of both modes on a database, shift before func,
+# since the functional run gives the verdict: database, its extraction,
+# figures, log stem, and the figures before the round for a verdict.
+# ECO_ACTIVITY names sign-off's activity.tcl of the workload for the clock
+# power; left empty, OpenSTA's default activity is used.
+ECO_ACTIVITY ?=
+judge = ECO_DB=$(1) ECO_SPEF=$(2) ECO_FIGURES=$(RESULTS)/$(3) ECO_MODE=power ECO_ACTIVITY=$(ECO_ACTIVITY) \
+          $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=$(4)_power && \
+        ECO_DB=$(1) ECO_SPEF=$(2) ECO_FIGURES=$(RESULTS)/$(3) ECO_MODE=shift \
           $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=$(4)_shift && \
         ECO_DB=$(1) ECO_SPEF=$(2) ECO_FIGURES=$(RESULTS)/$(3) ECO_MODE=func $(if $(5),ECO_BASELINE=$(RESULTS)/$(5)) \
           $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=$(4)
@@ -130,18 +135,18 @@ route: $(STAMPS)/route.done
 # (eco/route.tcl, up to six), and the routed nets are then merged into the
 # repaired and filled database (eco/merge.tcl), which becomes the fill
 # step's result. The round is judged on its own extraction in both modes
-# (flow/scripts/eco_judge.tcl), and kept when it opens no failing class and
-# clears or improves one. Otherwise, or when the round stops with a tool
-# error, the routed database is filled without it. A second round was taken
-# out: its design repair stopped with RSZ-0074 in two builds of three
-# (doc/plan.rst, section 12).
+# and on the clock network's power (flow/scripts/eco_judge.tcl), and kept
+# when it opens no failing class and clears or improves one. Otherwise, or
+# when the round stops with a tool error, the routed database is filled
+# without it. A second round was taken out: its design repair stopped with
+# RSZ-0074 in two builds of three (doc/plan.rst, section 12).
 ECO_ROUTE_ENV = ECO_REPAIR_DB=5_3_eco_repair.odb ECO_ROUTE_DB=5_3_eco_route.odb \
                 ECO_RESULT_DB=5_3_fillcell.odb FLOW_HOOKS=$(CURDIR)/$(HOOKS)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
-	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco FLOW_HOME=$(FLOW_HOME) \
+	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
 	$(call judge,5_2_route.odb,5_2_eco,5_2_route.figures,5_2_eco_judge_route)
 	@rm -f $(LOGS)/5_3_eco_route_*.log $(LOGS)/5_3_eco_merge.log $(LOGS)/5_3_eco_judge_before*.log \
@@ -157,7 +162,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	    done ) && \
 	  env $(ECO_ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/merge.tcl RUN_LOG_NAME_STEM=5_3_eco_merge; then \
 	  echo "ECO round: repair, routing and merge in $$(( $$(date +%s) - start )) s" > $(LOGS)/5_3_eco.log; \
-	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco FLOW_HOME=$(FLOW_HOME) \
+	  DB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_3_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb && \
 	  $(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_before,5_2_route.figures) || exit 1; \
@@ -165,12 +170,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	  echo "ECO stopped with a tool error (5_3_fillcell.log, 5_3_eco_route_*.log, 5_3_eco_merge.log)" \
 	    | tee $(LOGS)/5_3_eco.log > $(LOGS)/5_3_eco_judge_before.log; \
 	fi
-	@# The round's record: cells by class, routing and verdict
+	@# The round's record: cells by class, routing, clock power and verdict
 	@cd $(LOGS) && { \
 	  grep -h '^ECO cells:\|^ECO changes:' 5_3_fillcell.log; \
 	  grep -h '^ECO route: \(routed_nets\|held_nets\|drc_violations\|antenna_violations\)' 5_3_eco_route_*.log; \
 	  grep -h '^ECO merge: \(nets_copied\|antenna_violations\)' 5_3_eco_merge.log; \
-	  grep -h '^ECO judge: \(keep\|restore\)' 5_3_eco_judge_before.log; \
+	  grep -h '^ECO judge: power' 5_2_eco_judge_route_power.log 5_3_eco_judge_before_power.log; \
+	  grep -h '^ECO judge: \(clock power\|keep\|restore\)' 5_3_eco_judge_before.log; \
 	} 2>/dev/null >> 5_3_eco.log; cat 5_3_eco.log
 	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \
 	  echo "ECO round kept" | tee -a $(LOGS)/5_3_eco.log; \

@@ -2,7 +2,7 @@
 # eco_extract.tcl  Parasitics of the routed database for the ECO
 # ============================================================================
 
-# Usage: DB=5_2_route.odb OUT=prefix openroad -exit flow/scripts/eco_extract.tcl
+# Usage: DB=5_2_route.odb OUT=prefix [EXTRACT_CORNERS="slow fast typ"] openroad -exit flow/scripts/eco_extract.tcl
 
 # Runs in a session of its own, because extraction drops the router's patches
 # from the database it works on. Rules, cut resistances and corner scaling
@@ -27,7 +27,13 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 # Corners
 # Sign-off scales capacitance 12% up and down and leaves resistance nominal.
 # Each adjust_rc applies to the nominal extraction, not to the one before.
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(OUT)_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(OUT)_fast.spef
+# The typical corner, which the ECO judge's clock power reads, keeps the
+# nominal values and is written only when EXTRACT_CORNERS names it.
+set corners {slow fast}
+if {[info exists ::env(EXTRACT_CORNERS)]} { set corners $::env(EXTRACT_CORNERS) }
+set factors [dict create slow 1.12 typ 1.0 fast 0.88]
+foreach corner $corners {
+  set factor [dict get $factors $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(OUT)_$corner.spef
+}

@@ -1,21 +1,31 @@
 # ============================================================================
-# eco_judge.tcl  Timing of one mode on a database, and the ECO verdict
+# eco_judge.tcl  Timing or clock power of a database, and the ECO verdict
 # ============================================================================
 
 # Run by the flow's 'run' target with ECO_DB (a database in the results),
-# ECO_MODE (func or shift) and ECO_FIGURES (the prefix of the figure files,
-# which get the mode as their extension). ECO_SPEF names the prefix of the
-# database's extraction; without it the global routes are estimated. With
+# ECO_MODE (func, shift or power) and ECO_FIGURES (the prefix of the figure
+# files, which get the mode as their extension). ECO_SPEF names the prefix
+# of the database's extraction; without it the global routes are estimated.
+# The power mode needs the extraction and times the functional constraints
+# at the typical corner alone, as sign-off's power check does. With
 # ECO_BASELINE, the prefix of the figures before a round, the functional
-# run also gives the verdict on the round from both modes' figures, so the
-# shift run goes first.
+# run also gives the verdict on the round from every mode's figures, so the
+# power and shift runs go first.
+set mode $::env(ECO_MODE)
+if {$mode eq "power"} {
+  set ::env(CORNERS) typ
+  set corners {typ}
+} else {
+  set corners {slow fast}
+}
+package require json
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_DB)
 source $::env(LAYER_PARASITICS_FILE)
 
-set mode $::env(ECO_MODE)
-set sdc [dict get [dict create func $::env(FUNC_SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+set sdc [dict get [dict create func $::env(FUNC_SDC_FILE) shift $::env(SHIFT_SDC_FILE) \
+  power $::env(FUNC_SDC_FILE)] $mode]
 set ::clock_tree_built 1
 set ::env(FREE_TEST_PINS) 0
 read_sdc $sdc
@@ -25,7 +35,7 @@ read_sdc $sdc
 # ----------------------------------------------------------------------------
 
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  foreach corner {slow fast} {
+  foreach corner $corners {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(ECO_SPEF)_$corner.spef]
   }
   set source $::env(ECO_SPEF)
@@ -54,9 +64,54 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   if {[llength $missing]} {
     error "ECO judge: [llength $missing] loaded drivers without parasitics in $::env(ECO_SPEF), such as [lrange $missing 0 4]"
   }
+} elseif {$mode eq "power"} {
+  error "ECO judge: the power mode needs an extraction (ECO_SPEF)"
 } else {
   estimate_parasitics -global_routing
   set source "global routes"
+}
+
+# ----------------------------------------------------------------------------
+# Clock power
+# ----------------------------------------------------------------------------
+
+# The clock network is OpenSTA's clock group, the cells that carry a clock
+# on an output. ECO_ACTIVITY names the workload's activity as sign-off
+# writes it (activity.tcl of its activity check); without it OpenSTA's
+# default activity is used, and the figures of the two sides of a round
+# must come from the same source.
+if {$mode eq "power"} {
+  if {[info exists ::env(ECO_ACTIVITY)] && $::env(ECO_ACTIVITY) ne ""} {
+    namespace eval ::so {}
+    source $::env(ECO_ACTIVITY)
+    set activity "workload activity $::env(ECO_ACTIVITY)"
+  } else {
+    set activity "OpenSTA default activity"
+  }
+  set pins 0
+  set annotated 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ni {input output}} continue
+    incr pins
+    if {[lindex [get_property $pin activity] 2] eq "user"} { incr annotated }
+  }
+
+  report_power -digits 6
+  sta::redirect_string_begin
+  report_power -format json -digits 6
+  set groups [json::json2dict [sta::redirect_string_end]]
+  set clock_mw [expr {1000.0 * [dict get $groups Clock total]}]
+  set total_mw [expr {1000.0 * [dict get $groups Total total]}]
+  if {$clock_mw <= 0.0} {
+    error "ECO judge: no clock network power in $::env(ECO_DB)"
+  }
+  puts [format "ECO judge: power, %s on %s: clock network %.3f mW of %.3f mW, typical corner, %s (%d of %d pins annotated)" \
+    $::env(ECO_DB) $source $clock_mw $total_mw $activity $annotated $pins]
+  set channel [open $::env(ECO_FIGURES).power w]
+  puts $channel [dict create clock_power_mw [format %.3f $clock_mw] power_mw [format %.3f $total_mw] \
+    activity $activity]
+  close $channel
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -104,7 +159,8 @@ close $channel
 # mode, or any slew, capacitance or fanout violation. A round is kept when
 # it opens no class and worsens no failing one, and it clears or improves a
 # failing class. With no class failing before it, a round is kept only for
-# a better setup WNS.
+# a better setup WNS. A round that raises the clock network's power by more
+# than 0.2 mW is kept only when it clears a failing class.
 proc read_figures {prefix} {
   set figures {}
   foreach mode {func shift} {
@@ -124,6 +180,16 @@ proc read_figures {prefix} {
     fanout      [expr {max([dict get $figures func fanout], [dict get $figures shift fanout])}]]
 }
 
+proc read_power {prefix} {
+  set channel [open $prefix.power]
+  set values [read $channel]
+  close $channel
+  foreach key {clock_power_mw activity} {
+    if {![dict exists $values $key]} { error "ECO judge: $key missing from $prefix.power" }
+  }
+  return $values
+}
+
 proc class_fails {class value} {
   expr {$class in {setup hold} ? $value < 0.0 : $value > 0}
 }
@@ -135,9 +201,19 @@ proc class_better {class now before} {
 if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq "func"} {
   set before [read_figures $::env(ECO_BASELINE)]
   set after  [read_figures $::env(ECO_FIGURES)]
+  set power_before [read_power $::env(ECO_BASELINE)]
+  set power_after  [read_power $::env(ECO_FIGURES)]
+  if {[dict get $power_before activity] ne [dict get $power_after activity]} {
+    error "ECO judge: clock power before and after the round come from different activity"
+  }
+  set clock_before [dict get $power_before clock_power_mw]
+  set clock_after  [dict get $power_after clock_power_mw]
+  puts [format "ECO judge: clock power %.3f mW before the round, %.3f mW after (%+.3f mW), %s" \
+    $clock_before $clock_after [expr {$clock_after - $clock_before}] [dict get $power_after activity]]
   set reasons {}
   set gains {}
   set failing 0
+  set cleared 0
   foreach class {setup hold slew capacitance fanout} {
     set was [dict get $before $class]
     set now [dict get $after $class]
@@ -145,6 +221,7 @@ if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq 
       incr failing
       if {![class_fails $class $now]} {
         lappend gains "$class cleared ($was to $now)"
+        incr cleared
       } elseif {[class_better $class $now $was]} {
         lappend gains "$class improved ($was to $now)"
       } elseif {[class_better $class $was $now]} {
@@ -153,6 +230,10 @@ if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq 
     } elseif {[class_fails $class $now]} {
       lappend reasons "$class opened ($was to $now)"
     }
+  }
+  if {$clock_after - $clock_before > 0.2 && !$cleared} {
+    lappend reasons [format "clock power up %.3f mW (%.3f to %.3f mW) with no class cleared" \
+      [expr {$clock_after - $clock_before}] $clock_before $clock_after]
   }
   if {!$failing && ![llength $reasons]} {
     if {[class_better setup [dict get $after setup] [dict get $before setup]]} {
