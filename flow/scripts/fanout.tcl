@@ -28,16 +28,24 @@ proc fanout::load_count {net} {
   return $count
 }
 
-# Signal and clock nets above the limit, each printed with its load count
+# Nets of both clock trees, from the ports through the clock cells
+proc fanout::tree_names {} {
+  set names [dict create]
+  foreach net [clock_balance::tree_nets] { dict set names [$net getName] 1 }
+  return $names
+}
+
+# Nets above the limit, each printed with its load count
 proc fanout::report {limit stage} {
+  set tree [tree_names]
   set over {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set count [load_count $net]
     if {$count <= $limit} continue
     lappend over $net
     puts [format "Fanout %s: %s drives %d loads (%s)" $stage [$net getName] $count \
-      [string tolower [$net getSigType]]]
+      [expr {[dict exists $tree [$net getName]] ? "clock tree" : "signal"}]]
   }
   puts [format "Fanout %s: %d nets above %d loads" $stage [llength $over] $limit]
   return $over
@@ -75,6 +83,10 @@ proc fanout::split_net {net limit} {
     set take [expr {min($limit, $total - $limit + 1)}]
     set group [lrange $loads 0 [expr {$take - 1}]]
     set loads [lrange $loads $take end]
+    set take [llength $group]
+    if {$take < 2} {
+      error "Fanout: [$net getName] has too few cell loads left to split"
+    }
     set pins {}
     set sx 0.0
     set sy 0.0
@@ -92,11 +104,14 @@ proc fanout::split_net {net limit} {
 }
 
 # Splits every net above the limit and returns their number. New and moved
-# cells are left PLACED for the caller's legalization.
+# cells are left PLACED for the caller's legalization. A copy of a clock
+# cell loads the net above it, which the caller's next count finds.
 proc fanout::split {limit over} {
+  if {$limit < 2} { error "Fanout: no split meets a limit of $limit" }
+  set tree [tree_names]
   set clock 0
   foreach net $over {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[dict exists $tree [$net getName]]} {
       incr clock
     } else {
       split_net $net $limit

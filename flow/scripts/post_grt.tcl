@@ -30,14 +30,15 @@ repair_antennas -iterations 5 -ratio_margin 30
 # repair counts none of them
 source [file join [file dirname [info script]] fanout.tcl]
 set over [fanout::report 8 "after antenna repair"]
-if {[llength $over]} {
+for {set round 1} {$round <= 3 && [llength $over]} {incr round} {
   global_route -start_incremental
   fanout::split 8 $over
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_fanout.rpt
+  set over [fanout::report 8 "after split $round"]
 }
-if {[llength [fanout::report 8 "after split"]]} {
-  error "Fanout: nets above the limit after the split at global route"
+if {[llength $over]} {
+  error "Fanout: [llength $over] nets above the limit after the split at global route"
 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
