@@ -1266,17 +1266,26 @@ session of its own.
 
 The last timing repair runs on the routed database ahead of fill, on
 parasitics extracted as the sign-off extracts them. It splits clock nets
-above a fanout of 8, rebalances the clock arrivals and repairs slew and
-capacitance, setup with 0.1 ns in hand, and then hold of both modes. Only
-the changed and new cells move. The global router follows every change,
-so that only the nets that changed get new global routes, and the
-detailed router then routes the block along the kept routes. The result
-is extracted again and judged in both modes on every class that the
-sign-off fails on: setup and hold slack, and slew, capacitance and fanout
-violations. It is kept when it opens no class, worsens no failing class,
-and clears or improves one; with no class failing before it, only a
-better setup slack keeps it. Otherwise, or when the repair stops with a
-tool error, the routed database is filled without it.
+above a fanout of 8 and brings every clock sink to within one quantum
+(0.1 ns) of the latest arrival, by the rule and target of the tree
+(11.1). It then repairs slew and capacitance, setup with 0.1 ns in hand,
+and hold of both modes. Only the new and resized cells move. The nets
+whose pins were added, removed, resized or moved are routed again, and
+every other wire is held, as in revision 2's routing step (13.3, step
+4). Antenna repair acts on the routed nets alone.
+
+The result is extracted again and judged in both modes on every class
+that the sign-off fails on: setup and hold slack, and slew, capacitance
+and fanout violations. It is kept when it opens no class, worsens no
+failing class, and clears or improves one. With no class failing before
+it, only a better setup slack keeps it. The clock network's power is
+judged as well, since a balancing cell after routing costs power with no
+failing class to show for it. It is estimated before and after the round
+in the same way, at the typical corner on the extraction, as OpenSTA's
+clock group, with the workload's activity from sign-off when it is given.
+A round that raises it by more than 0.2 mW is refused unless it clears a
+failing class. Otherwise, or when the repair stops with a tool error, the
+routed database is filled without it.
 
 An earlier flow repeated the repair in a second round on the filled
 result. Its second design repair stopped with RSZ-0074 in run 10, in its
@@ -1389,22 +1398,56 @@ net, and each diode counts as one load. Nothing after that step repairs
 design rules, so the routed database held the violation, and the ECO's
 design repair cleared it with one buffer.
 
-The ECO then routed every signal net again, because ``eco.tcl`` removes
+The ECO then routed every signal net again, because ``eco.tcl`` removed
 every wire ahead of detailed routing, and a detailed route started in a
 new session reroutes every regular net in any case (revision 2's ECO saw
 2.45 m of wire routed again for 189 changed nets). The worst endpoint lost
 0.195 ns in the round: 0.112 ns from a clock balancing buffer above the
 launching register and 0.085 ns from the rerouted wires.
 
-The fix for the next base release is a hook after the route stage's
-antenna loop (``POST_DETAIL_ROUTE_TCL``) that reads
-``report_check_types -max_fanout -violators`` and splits each violating
-net with ``insert_buffer``, diodes among the moved loads, with every other
-cell locked, followed by an incremental detailed route in the same
-session, and a fanout report after ``repair_antennas`` at global route as
-a gate check. The base ECO's reroute would then hold the unchanged nets as
-revision 2's routing step does (13.3). The base flow is not changed in
-revision 2, so release 1.2 still builds as it was signed off.
+Both antenna repairs are therefore followed by a fanout check
+(``flow/scripts/fanout.tcl``), which counts the input pins of every signal
+and clock net, diodes included. At global route it runs after
+``repair_antennas``. After detailed routing a hook
+(``POST_DETAIL_ROUTE_TCL``, ``flow/scripts/post_route.tcl``) runs it after
+the route stage's own antenna loop. A signal net above the limit gives its
+loads farthest from the driver, diodes among them, to a ``sg13g2_buf_4``
+at their centre, so that each diode stays on the wire that it protects. A
+clock net is split by the tree's twin copies (11.1), which load the net
+above them, so both steps count again after a split and split up to three
+times. Only the new and moved cells are legalized. The hook routes in the
+router's own session, where a detailed route is incremental, as after the
+stage's antenna repair, and repairs antennas on what changed before it
+counts again. Either step fails when a net is left above the limit. The
+timing ECO holds the wires of the nets that it does not change (section
+12).
+
+The route stage was run again with the hook from run 15's global-routed
+database of release 1.2 at 4 threads. It reached the same routing
+violation counts and the same 7 diodes as run 15 (and run 12), and the
+hook gave the figures in the following table.
+
+========================================  ==================  ===============
+Figure                                    Run 15              With the hook
+========================================  ==================  ===============
+nets above 8 loads after routing          1 (11 loads)        0
+loads of ``u_detector.metric_valid``      11                  8
+nets with new wires after the split                           5 and 1 new
+nets held                                                     68,541
+routing and antenna violations            0 and 0             0 and 0
+time of the hook                                              685 s
+========================================  ==================  ===============
+
+The new buffer took 4 loads (two clock gate clones and their two diodes),
+and the ECO's judge read no fanout violation on the routed database in
+either mode. The timing ECO on that database added 73 clock balancing
+cells and 26 hold buffers, and routed 276 nets in three rounds (13, 1 and
+0 violations) while it held 68,370. Repair, routing and merge took 1,548 s
+at 4 threads, against 1,292 s at 8 threads for the round of run 15's
+release 1.2 build, which routed every net. The clock network's power at the workload rose from
+42.884 to 43.053 mW, within the 0.2 mW bar, and setup fell from 0.355 to
+0.215 ns. No class failed before the round, so the judge refused it and
+the routed database was filled without it.
 
 13. Revision 2
 ==============

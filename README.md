@@ -157,9 +157,12 @@ are `rev2-source rev2-synth rev2-plan rev2-eco` (mk/rev2.mk), each rerun
 only when the content of its inputs changes. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
 stages are `synth floorplan place cts grt route eco final views`, each
 rerun only when the content of its inputs changes. The `eco` stage is the
-timing ECO on the routed database, in one round that is kept only when
-its extraction clears or improves a failing class in both modes and opens
-none (plan, section 12).
+timing ECO on the routed database, in one round that routes only the nets
+it changes and is kept only when its extraction clears or improves a
+failing class in both modes and opens none. A round that raises the clock
+network's power by more than 0.2 mW is kept only when it clears a class
+(plan, section 12). `make eco ECO_ACTIVITY=FILE` estimates that power with
+the workload's activity as sign-off writes it.
 
 ## Layout of the repository
 
@@ -174,4 +177,4 @@ none (plan, section 12).
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
-| eco/ | revision 2: RTL, model, bench and case patches, the cone derivation and the ECO scripts |
+| eco/ | revision 2: RTL, model, bench and case patches, the cone derivation and the ECO scripts, whose routing and merge steps the timing ECO uses too |
