@@ -156,9 +156,12 @@ views`, into build/views/), runs the sign-off command once with
 fails if any of them fails. `scripts/stage_paths.tcl` with `scripts/stage_report.py` lists the register-to-register stages over a cell-delay budget (plan, section 12.1), and `scripts/rc_correlation.tcl` compares estimates with an extraction (section 12.2). The flow's
 stages are `synth floorplan place cts grt route eco final views`, each
 rerun only when the content of its inputs changes. The `eco` stage is the
-timing ECO on the routed database, in one round that is kept only when
-its extraction clears or improves a failing class in both modes and opens
-none (plan, section 12).
+timing ECO on the routed database, in one round that routes only the nets
+it changes and is kept only when its extraction clears or improves a
+failing class in both modes and opens none. A round that raises the clock
+network's power by more than 0.2 mW is kept only when it clears a class
+(plan, section 12). `make eco ECO_ACTIVITY=FILE` estimates that power with
+the workload's activity as sign-off writes it.
 
 Release 1.3 stays reproducible from its own commit. In a clean clone,
 `git checkout 45444ae` and `make -j2 signoff NUM_CORES=8` rebuild
@@ -167,8 +170,9 @@ release 1.2, apply revision 2's ECO and sign both off. Run 15 took about
 
 The ECO stage's scripts in eco/ stay for the next change that is made as
 a functional ECO on a signed-off database, which keeps the base layout
-and needs them again. No make target runs them now. Commit 45444ae shows
-how mk/rev2.mk drove them for revision 2.
+and needs them again. Of them, only the routing and merge steps
+(eco/route.tcl, eco/merge.tcl) run in `make`, for the flow's timing ECO.
+Commit 45444ae shows how mk/rev2.mk drove all of them for revision 2.
 
 ## Layout of the repository
 
@@ -183,4 +187,4 @@ how mk/rev2.mk drove them for revision 2.
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
-| eco/ | scripts of a functional ECO on a final database (cone derivation, cell insertion, routing of the changed nets, merge, clock-leaf report), not run by make |
+| eco/ | scripts of a functional ECO on a final database (cone derivation, cell insertion, routing of the changed nets, merge, clock-leaf report); the timing ECO of the flow uses its routing and merge steps |
