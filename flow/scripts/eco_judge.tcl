@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_judge.tcl  Timing or clock power of a database, and the ECO verdict
+# eco_judge.tcl  Timing, clock power and ECO verdict on a database
 # ============================================================================
 
 # Run by the flow's 'run' target with ECO_DB (a database in the results),

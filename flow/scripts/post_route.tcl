@@ -35,8 +35,9 @@ foreach net [$block getNets] {
 # Split and incremental route
 # ----------------------------------------------------------------------------
 
-# A buffer on the end of a long wire can take a diode of its own, which
-# loads the net again, so the split is repeated up to three times
+# A buffer at the end of a long wire can take a diode of its own, and a
+# clock cell's copy loads the net above it, so the split is repeated up to
+# three times
 source [file join [file dirname [info script]] global_route.tcl]
 for {set round 1} {$round <= 3 && [llength $over]} {incr round} {
   global_route -start_incremental
@@ -56,7 +57,7 @@ for {set round 1} {$round <= 3 && [llength $over]} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt
 
-  # The stage's own arguments, from flow/scripts/detail_route.tcl of the flow
+  # The stage's own router arguments (all_args of the flow's detail_route.tcl)
   detailed_route {*}$::all_args
   if {[check_antennas]} {
     repair_antennas
@@ -69,6 +70,7 @@ for {set round 1} {$round <= 3 && [llength $over]} {incr round} {
 # Result
 # ----------------------------------------------------------------------------
 
+# Nets whose wires the split changed, against those it held
 set rerouted 0
 set held 0
 dict for {name signature} $wires {
