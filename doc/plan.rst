@@ -1447,7 +1447,10 @@ at 4 threads, against 1,292 s at 8 threads for the round of run 15's
 release 1.2 build, which routed every net. The clock network's power at the workload rose from
 42.884 to 43.053 mW, within the 0.2 mW bar, and setup fell from 0.355 to
 0.215 ns. No class failed before the round, so the judge refused it and
-the routed database was filled without it.
+the routed database was filled without it. Sign-off's routing, antenna
+and timing checks passed on that filled database, and the same checks
+with DRC and LVS passed on the refused round's database, so the held
+wires and the routed nets join cleanly.
 
 13. Revision 2
 ==============
