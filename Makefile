@@ -149,10 +149,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
 	$(call judge,5_2_route.odb,5_2_eco,5_2_route.figures,5_2_eco_judge_route)
-	@rm -f $(LOGS)/5_3_eco_route_*.log $(LOGS)/5_3_eco_merge.log $(LOGS)/5_3_eco_judge_before*.log \
-	  $(LOGS)/5_3_eco.log; \
+	@rm -f $(LOGS)/5_3_eco_repair.log $(LOGS)/5_3_eco_route_*.log $(LOGS)/5_3_eco_merge.log \
+	  $(LOGS)/5_3_eco_judge_before*.log $(LOGS)/5_3_eco.log; \
 	start=$$(date +%s); \
 	if $(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl && \
+	  cp $(LOGS)/5_3_fillcell.log $(LOGS)/5_3_eco_repair.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_repair.odb && \
 	  ( for round in 1 2 3 4 5 6; do \
 	      last=$$( [ $$round = 6 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=25 ); \
@@ -172,7 +173,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	fi
 	@# The round's record: cells by class, routing, clock power and verdict
 	@cd $(LOGS) && { \
-	  grep -h '^ECO cells:\|^ECO changes:' 5_3_fillcell.log; \
+	  grep -h '^ECO cells:\|^ECO changes:' 5_3_eco_repair.log; \
 	  grep -h '^ECO route: \(routed_nets\|held_nets\|drc_violations\|antenna_violations\)' 5_3_eco_route_*.log; \
 	  grep -h '^ECO merge: \(nets_copied\|antenna_violations\)' 5_3_eco_merge.log; \
 	  grep -h '^ECO judge: power' 5_2_eco_judge_route_power.log 5_3_eco_judge_before_power.log; \
