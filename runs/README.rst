@@ -39,6 +39,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-25  run 14, rev. 2 ECO     GDS, sign-off   +0.156    0         0.050      0         6        1,021,003
 2026-12-25  run 15, release 1.3    GDS, sign-off   +0.157    0         0.050      0         0        1,021,003
 2026-12-26  run 16, clock power    measurement     not run   not run   not run    not run   not run  1,021,003
+2026-12-26  run 17, tree trial     GDS, sign-off   +0.015    0         0.041      0         0        967,667
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -47,6 +48,12 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 17 tried release 1.4's clock tree on the folded RTL: three forms of
+the tree judged at the clock tree and global route stages, the integrator
+prefix trees kept in synthesis, and the last form taken to sign-off with
+release 1.3's timing ECO and one step mended by hand (its record, section
+5). Its sign-off failed only on a pending row with nothing left under it.
 
 Run 16 is a measurement, not a build: the clock power script and the
 clock report read run 15's revision 2 database, extraction and sign-off
