@@ -9,94 +9,76 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The block is now revision 2: release 1.2 with automatic code-aided entry
-(`CONTROL.AUTO_CODE_AIDED`, `IDENT` 0x5346_0002), made as a functional ECO
-on release 1.2's routed database (plan, section 13; interface description,
-section 6). Release 1.3 is revision 2 as run 15 built it: one `make -j2
-signoff NUM_CORES=8` in a clean clone, which rebuilt release 1.2, signed it
-off (SIGNOFF PASS, 29 passed), applied the ECO and signed revision 2 off
-(SIGNOFF PASS, 30 passed), and ran every own check on both. Release 1.2
-stays buildable (`make views-base`).
+The block is release 1.4: revision 2 (release 1.2 with automatic
+code-aided entry, `CONTROL.AUTO_CODE_AIDED`, `IDENT` 0x5346_0002) built
+from its RTL, with the clock network's power recovered (plan, section 14).
+Below every tap of the trunk the clock tree is now built from `buf_4` and
+`buf_8` cells, with the clock gates in the places of leaf buffers and no
+dummy loads, and the clock network draws 15.88 mW at the workload against
+release 1.3's 43.04 mW. Release 1.4 is run 18: one `make signoff
+NUM_CORES=8` in a clean clone of commit e110b19, which gave SIGNOFF PASS
+(29 passed) with every own check passing.
 
-![Routed layout of revision 2, run 15](runs/img/run15_rev2.png)
+![Routed layout of release 1.4, run 18](runs/img/run18_release.png)
 
-Revision 2 after the ECO (run 15): the six SRAM macros, the traceback
-banks on the south edge and the two delay rows in the northeast, with the
-logic band between them. The ECO's 61 cells and 3 diodes lie in the
-register bank in the northwest and beside the pairing logic; 328 nets
-were routed again and every other wire is the base's. The core is
-1,782.24 x 1,273.86 um; the placed cells fill 67% of it.
+Release 1.4 as run 18 built it: the six SRAM macros, the traceback banks
+on the south edge and the two delay rows in the northeast, with the logic
+band between them. The core is 1,782.24 x 1,273.86 um; the placed cells,
+taps and macros fill 64.5% of it.
 
 ## Targets and results
 
-The targets are the specification's. Each measured figure names its run in
-runs/ and the commit it was built from. Timing, clock, power and IR
-figures are sign-off's own, on extracted parasitics; those marked "own"
-come from the project's scripts.
+The targets are the specification's, and the two power goals are the
+project's own (plan, section 14.7). Each measured figure names its run in
+runs/. Timing, clock, power and IR figures are sign-off's own, on
+extracted parasitics; those marked "own" come from the project's scripts.
 
-Release 1.3's figures come from run 15
-(runs/2026-12-25-run15-release-1.3.rst): one `make -j2 signoff
-NUM_CORES=8` in a clean clone of commit e7ec8ba, moved forward during
-the base's build to 92393b2, which changes only the pending list and two
-texts that no stage reads; both sign-offs ran at 92393b2. It took 2 h 12
-min (18:26 to 20:38 UTC). At commit c1bcca6, on run 15's
-build, `signoff run --release` gave SIGNOFF PASS for both:
-`signoff/swordfish_demod_rev2.toml` with 31 passed and
-`signoff/swordfish_demod.toml` with 30 passed.
+Release 1.4's figures come from run 18
+(runs/2026-12-26-run18-release-1.4.rst): one `make signoff NUM_CORES=8`
+in a clean clone of commit e110b19, started at 02:41 UTC, with nothing
+advanced or resumed. Release 1.3's come from run 15.
 
-| Target | Limit | Revision 2 (run 15) | Release 1.2 (run 15) |
+| Target | Limit | Release 1.4 (run 18) | Release 1.3 (run 15) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+| Clock network power, workload | at most 25.0 mW (goal) | 15.88 mW | 43.04 mW |
+| Rest of the block's power | at most 90.45 mW (goal) | 90.26 mW | 89.55 mW |
+| Power, workload (typical) | | 106.14 mW | 132.59 mW |
 | Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
 | Carrier-loop latency, RTL | at most 16 cycles | 15 cycles | 15 cycles |
 | Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | 15 cycles in both cases |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.157 ns | +0.160 ns |
-| Setup slack, `shift` | at least 0 at 40 ns | +2.010 ns | +2.010 ns |
-| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.050 ns | +0.050 ns |
-| Worst setup path (both) | | `u_run_queue.head[1]` to `u_pairing.code_aided_mode` | the same |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 2.287, 0.385 and 0.056 ns | 2.287, 0.386 and 0.063 ns |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.099 ns | +0.157 ns |
+| Setup slack, `shift` | at least 0 at 40 ns | +2.313 ns | +2.010 ns |
+| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.058 and +0.067 ns | +0.050 ns |
+| Worst setup path | | `u_run_queue.head[1]` to the delay bank's `B_MEN` | `u_run_queue.head[1]` to `u_pairing.code_aided_mode` |
+| Clock gate enables, worst setup slack | at least release 1.2's +0.720 ns | +0.804 ns | +0.720 ns |
+| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | see below | 2.287, 0.385 and 0.056 ns |
+| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | see below | 0.103 ns |
 | Slew, capacitance, fanout | Liberty's limits | pass | pass |
-| Static IR drop | at most 2% per rail | 0.143% | 0.143% |
-| Power, workload | | 132.59 mW (clock tree 43.04 mW) | 132.57 mW (clock tree 43.04 mW) |
+| Static IR drop | at most 2% per rail | 0.101% | 0.143% |
 | Die area | at most 2,336,884 um2 | 2,336,884 um2 | 2,336,884 um2 |
-| Placed cells, cell area | | 68,733; 1,021,003 um2 | 68,715; 1,020,778 um2 |
+| Placed cells, cell area | | 68,184; 964,898 um2 | 68,733; 1,021,003 um2 |
 | Routing, antennas, DRC, LVS | clean | pass | pass |
-| Equivalence, RTL, gate simulation | pass | pass (against the resynthesized patched RTL) | pass |
-| Frozen ports, pins, outline, placement, clock tree | kept | pass (46 removed gates and 2 new sinks excepted) | |
-| Scan shift, 8 chains (own) | every chain | 8 passed (chains 6 and 7 one cell longer) | 8 passed |
-| Reset four-state check (own) | no unknown output | 19 passed | 19 passed |
-| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass (revision 2's views) | pass |
-| Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.86% and 96.29% |
+| Equivalence, RTL, gate simulation | pass | pass | pass |
+| Scan shift, 8 chains (own) | every chain | see below | 8 passed |
+| Reset four-state check (own) | no unknown output | see below | 19 passed |
+| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | see below | pass |
+| Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.87% and 96.30% |
 | Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
-| ECO: cells added, removed, resized, moved | 110 added, 0 moved (goals) | 61, 46, 0, 0 (and 3 antenna diodes) | |
-| ECO: nets rerouted | at most 510 (goal) | 328 | |
 
-The plan derives 55 cells and 255 nets whose pins change, so the goals
-are cells moved 0, cells added at most 110 and nets rerouted at most 510.
-The ECO adds the plan's 55 cells and 6 copies of address decode gates
-whose signals had no load to spare, and keeps the base's wires by holding
-every unchanged net as a special net, with the router's patch rectangles,
-while the changed nets are routed; a held net is routed again only when a
-router violation names it. Run 15 routed 264, 283 and 288 nets in three
-rounds and ended with no violation. Runs 13 and 14 (SIGNOFF FAIL) read
-the patches' layers wrongly and released every held net near a
-violation; their records give the figures.
-
-Release 1.2 (commit 155c2db, run 12) was built by one `make signoff
-NUM_CORES=8` in a clean checkout of commit 7c41352 and gave SIGNOFF PASS
-(29 passed) with every own check passing; `signoff run --release` at
-155c2db gave SIGNOFF PASS (30 passed), and so did `signoff run
-signoff/swordfish_demod.toml --release` at commit c216927 on run 13's
-rebuild of it (30 passed). A clean rebuild of its base
-(run 13) wrote the same netlist and the same databases from
-the clock tree to the final database, `5_2_route.odb` included, although
-the global-route step writes one of two files 417 bytes apart (run 11's
-record, section 4): the routed database repeats in the three checkouts
-compared, and run 15's clean clone wrote the same `5_2_route.odb`,
-`6_final.odb` and `6_final.v` again. Three draws of release 1.2's RTL with release 1.1's varying
-synthesis gave +0.107, +0.234 and -0.012 ns at the routing gate, the last
-on the pairing's `zero_count` behind the same run compare that binds the
-setup of both revisions (run 11's record, section 3).
+The clock network fell from 2,868 cells to 1,878: 876 `buf_4`, 199
+`buf_8`, 580 clock gates (the RTL's 127 and their copies), 175 delay cells
+and 48 `buf_16` in the trunk, the taps and the heaviest upper levels,
+against 1,946 `buf_16` and 371 dummy loads in release 1.3. The rest of the
+block rose by 0.71 mW, most of it in combinational logic (27.62 against
+26.71 mW), from the new synthesis of the folded RTL with the integrators'
+prefix trees kept (plan, section 14.6). Setup fell from +0.157 to
++0.099 ns: the worst path now runs from the run queue's head register,
+clocked at 1.75 ns in the band, to a delay bank's read enable, whose
+clock pin arrives 0.11 ns earlier through the channel's lighter tree. The
+timing ECO after routing stopped at the antenna repair's legalizer
+(DPL-0036), so the routed database was filled without it (run 18's
+record, section 4).
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
