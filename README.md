@@ -36,7 +36,9 @@ extracted parasitics; those marked "own" come from the project's scripts.
 Release 1.4's figures come from run 18
 (runs/2026-12-26-run18-release-1.4.rst): one `make signoff NUM_CORES=8`
 in a clean clone of commit e110b19, started at 02:41 UTC, with nothing
-advanced or resumed. Release 1.3's come from run 15.
+advanced or resumed; it ended at 04:25 with every own check passing and
+every bad case failing as it should. `signoff run --release` on its build
+gave SIGNOFF PASS (30 passed). Release 1.3's figures come from run 15.
 
 | Target | Limit | Release 1.4 (run 18) | Release 1.3 (run 15) |
 |---|---|---|---|
@@ -51,18 +53,19 @@ advanced or resumed. Release 1.3's come from run 15.
 | Setup slack, `shift` | at least 0 at 40 ns | +2.313 ns | +2.010 ns |
 | Hold slack, fast corner, `func` and `shift` | at least 0 | +0.058 and +0.067 ns | +0.050 ns |
 | Worst setup path | | `u_run_queue.head[1]` to the delay bank's `B_MEN` | `u_run_queue.head[1]` to `u_pairing.code_aided_mode` |
-| Clock gate enables, worst setup slack | at least release 1.2's +0.720 ns | +0.804 ns | +0.720 ns |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | see below | 2.287, 0.385 and 0.056 ns |
-| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | see below | 0.103 ns |
+| Clock gate enables, worst setup slack | at least release 1.2's +0.720 ns | +0.804 ns | +0.720 ns (release 1.2) |
+| Clock network power by the project's split (own) | equal to sign-off's | 15.8794 mW, no difference | 43.0427 mW, no difference |
+| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.903, 0.287 and 0.097 ns | 2.287, 0.385 and 0.056 ns |
+| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.135 ns | 0.103 ns |
 | Slew, capacitance, fanout | Liberty's limits | pass | pass |
 | Static IR drop | at most 2% per rail | 0.101% | 0.143% |
 | Die area | at most 2,336,884 um2 | 2,336,884 um2 | 2,336,884 um2 |
 | Placed cells, cell area | | 68,184; 964,898 um2 | 68,733; 1,021,003 um2 |
 | Routing, antennas, DRC, LVS | clean | pass | pass |
 | Equivalence, RTL, gate simulation | pass | pass | pass |
-| Scan shift, 8 chains (own) | every chain | see below | 8 passed |
-| Reset four-state check (own) | no unknown output | see below | 19 passed |
-| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | see below | pass |
+| Scan shift, 8 chains (own) | every chain | 8 passed | 8 passed |
+| Reset four-state check (own) | no unknown output | 19 passed | 19 passed |
+| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass | pass |
 | Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.87% and 96.30% |
 | Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
 
@@ -113,9 +116,14 @@ database and its SPEF, and `scripts/check_floorplan.tcl` and
 `scripts/check_placed.tcl` hold the placed design to the floorplan, scan and
 supply targets. `make check-abstract` and `make check-liberty` hold the LEF
 and Liberty views to the outline, the pin plan and the routed block's port
-timing (integration notes, section 1.1). Each is shown failing on a
-deliberately broken input (`make scan-sim-bad reset-xcheck-bad
-netlist-phase-step-bad clock-report-bad check-floorplan-bad
+timing (integration notes, section 1.1). The clock report also holds the
+worst clock-pin slew to 0.15 ns and lists the arrivals of gated and
+ungated sinks per tap region, and `make clock-power`
+(`scripts/clock_power.tcl`) splits sign-off's clock network power by
+component, cell size, tree level and clock gate, and fails unless its
+walk of the network accounts for sign-off's figure. Each is shown failing
+on a deliberately broken input (`make scan-sim-bad reset-xcheck-bad
+netlist-phase-step-bad clock-report-bad clock-slew-bad check-floorplan-bad
 check-abstract-bad check-liberty-bad`).
 
 ## Test command
@@ -128,9 +136,9 @@ runs what CI runs: the unit benches against the unit models (`make
 unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
 the flow through placement, the early sign-off run on the placed
-database, and the placement and floorplan checks. It took 10.4 min on a
-clean clone with an empty HOME at commit ca7869a (14.2 min at 9809a70,
-which also ran revision 2's checks on the patched copy).
+database, and the placement and floorplan checks. It took 8.8 min on a
+clean clone with an empty HOME and NUM_CORES=4 at commit b980a05 (10.4
+min at 8 threads at ca7869a).
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
