@@ -40,6 +40,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-25  run 15, release 1.3    GDS, sign-off   +0.157    0         0.050      0         0        1,021,003
 2026-12-26  run 16, clock power    measurement     not run   not run   not run    not run   not run  1,021,003
 2026-12-26  run 17, tree trial     GDS, sign-off   +0.015    0         0.041      0         0        967,667
+2026-12-26  run 18, release 1.4    GDS, sign-off   +0.099    0         0.058      0         0        964,898
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -48,6 +49,12 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 18 is release 1.4, one ``make signoff NUM_CORES=8`` in a clean clone
+of commit e110b19: SIGNOFF PASS (29 passed; 30 with ``--release``), every
+own check passing, the clock network at 15.88 mW against release 1.3's
+43.04 mW. Its timing ECO stopped at the antenna repair's legalizer, so its
+final database is the routed one, filled.
 
 Run 17 tried release 1.4's clock tree on the folded RTL: three forms of
 the tree judged at the clock tree and global route stages, the integrator
