@@ -17,7 +17,8 @@ from rtl/ to GDS and the hand-off views, ran the sign-off command with
 ``--record``, and then every own check and its bad case. An earlier start
 of the same commit in a folder under /var/cache was stopped after one
 minute, in synthesis, because the lock's relative path did not exist
-there; its shell left one stray line ``rc=2`` in the shared log file.
+there. It wrote to the same log file, which holds one stray line
+``rc=2`` amid the route stage's output that no step of run 18 prints.
 
 The stages took the times in the following table (wall clock, 8
 threads).
