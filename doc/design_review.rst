@@ -746,7 +746,8 @@ the plan, and they are given in the following table.
        and 4).
      - The clock report's latest gated less latest ungated arrival per tap
        region, on the tree and on the final database; sign-off's setup and
-       hold in both modes.
+       hold in both modes. Run 18: -0.112 to +0.102 ns, setup +0.099 ns
+       (``func``) and +2.313 ns (``shift``), hold +0.058 and +0.067 ns.
    * - C2
      - The gate's 0.33 ns of output slew passes the Liberty limit (2.51 ns,
        1.50 ns with the flow's margin) but raises the clock-to-output of
@@ -761,7 +762,8 @@ the plan, and they are given in the following table.
        and 14.3 item 5).
      - The clock report's worst clock-pin slew at the slow corner on the
        final database, and its bad case (``make clock-slew-bad``, a leaf
-       weakened to 0.231 ns).
+       weakened). Run 18: 0.135 ns at a flip-flop, and 0.234 ns on the bad
+       case.
    * - C3
      - The timing repair on the routed database rebalanced by a rule of
        its own (to the latest arrival but for the last 0.2% of sinks, in one
@@ -777,7 +779,9 @@ the plan, and they are given in the following table.
        ``clock_power_mw`` by more than 0.2 mW unless it clears a failing
        class (specification 11.1, 14.5).
      - The timing ECO's record lines (cells added by class, clock power
-       before and after the round) and its judge's verdict.
+       before and after the round) and its judge's verdict. Run 18: the
+       round stopped at the antenna repair and was discarded, so the judge
+       did not rule.
    * - C4
      - The first goal asked ``power_mw`` to fall by at least as much as
        ``clock_power_mw``, so the rest of the block had to stay at or
@@ -788,7 +792,7 @@ the plan, and they are given in the following table.
      - The rest of the block (``power_mw`` less ``clock_power_mw``) is at
        most 90.45 mW, release 1.3's figure and 1% (specification 14.7).
      - The goal in the project's sign-off configuration; the power by
-       group in the release's run record.
+       group in the release's run record. Run 18: 90.26 mW.
    * - C5
      - The first plan allowed new RTL gates on registers that hold their
        value at the workload, while the testbench is locked. An enable
@@ -799,13 +803,25 @@ the plan, and they are given in the following table.
      - No RTL change beyond the fold of revision 2. The power goal does
        not need more gating (specification 14.1).
      - Mutants and coverage on the folded RTL: 28 of 30 (all) and 19 of
-       20 (control), 98.87% of lines and 96.30% of branches, the same as
-       revision 2's on the patched copy.
+       20 (control), 98.87% of lines and 96.30% of branches in run 18, the
+       same as revision 2's on the patched copy.
 
-C5 is covered now: the folded RTL holds no new gate, and its mutant and
-coverage figures equal revision 2's. C2's slew line exists and fails on
-its bad case, and on release 1.3 it reads 0.103 ns (run 16). The other
-checks in the last column run on release 1.4's tree and final database,
-which a trial build has reached only at the clock tree stage (worst
-clock-pin slew 0.130 ns, sinks from 1.797 to 1.992 ns after balancing).
-The release's run record gives their figures.
+Run 18 built release 1.4 and ran the checks of the last column, the
+clock report on the final database only. C5 is covered, since the folded
+RTL holds no new gate and its mutant and coverage figures equal revision
+2's. The latest gated sink of a tap region arrived from 0.112 ns before
+to 0.102 ns after the latest ungated one, and setup and hold passed in
+both modes (C1). The worst
+clock-pin slew was 0.135 ns, and the bad case failed on the slew line
+alone at 0.234 ns (C2). The rest of the block drew 90.26 mW against its
+goal of 90.45 mW (C4).
+
+C3 is covered only in part. The timing ECO wrote its record lines. Its
+round put in 364 balancing cells for routed sinks from 1.666 to 1.950 ns,
+5 hold buffers and 1 electrical repair, and the clock network read
+15.42 mW before the round, with OpenSTA's default activity because the
+build gave the ECO no activity file. The ECO then stopped in its first
+routing round, where the antenna repair's legalizer could not place two
+diodes in the filled database (DPL-0036). The round was discarded and the
+routed database was filled without it, so the judge did not rule on it,
+and its clock power rule has not yet judged a round of the release flow.

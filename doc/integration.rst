@@ -42,10 +42,9 @@ are written from the final constraints without ``set_driving_cell``,
 because the writer counts a port's driver into every arc and the chip puts
 its own driver in front of the pin again. The SPEF of each corner is
 extracted as the sign-off extracts it, with the kit's cut resistances and
-capacitance 12% up (slow) and 12% down (fast); run 6's views took the
-nominal rules 11% up and down. ``make views VIEWS_RUN=NAME`` names the run
-in the manifest. The views and figures below come from run 12, release 1.2
-(section 7).
+capacitance 12% up (slow) and 12% down (fast). ``make views
+VIEWS_RUN=NAME`` names the run in the manifest. The views and figures
+below come from run 18, release 1.4 (section 7).
 
 The writer gives a clock pin the earliest and the latest latency of all the
 clock's sinks as its minimum and maximum clock tree paths. The port budgets
@@ -96,34 +95,33 @@ characterized ones. These stay within a few tens of picoseconds. An error of 0.1
 uncertainty and about 1.3% of the core period, so a larger one would take
 a real share of the margin that a chip's timing gets from the view.
 
-The check's results are given in the following table, for the views of
-release 1.1 on run 10's database and for those of release 1.2 on run
-12's. A difference is the view's slack minus the block's, so a positive
-one is optimistic.
+The check's results for the views of release 1.4 on run 18's database
+are given in the following table. A difference is the view's slack minus
+the block's, so a positive one is optimistic.
 
-==============================  =============  =============  =============  =============
-Figure                          Slow, 1.1      Slow, 1.2      Fast, 1.1      Fast, 1.2
-==============================  =============  =============  =============  =============
-ports beyond 0.1 ns             21 of 178      0 of 178       2 of 178       0 of 178
-``clk_core`` insertion, view    1.909 ns       2.037 ns       0.885 ns       0.968 ns
-``clk_core`` reference, block   1.995 ns       2.037 ns       0.919 ns       0.968 ns
-``rst_core_n``                  -1.000 ns      -0.004 ns      -0.324 ns      -0.002 ns
-``rst_axil_n``                  +0.598 ns      -0.043 ns      +0.313 ns      -0.018 ns
-largest, other ports            -0.102 ns      +0.027 ns      -0.042 ns      +0.011 ns
-==============================  =============  =============  =============  =============
+==============================  ========================  ========================
+Figure                          Slow corner               Fast corner
+==============================  ========================  ========================
+ports beyond 0.1 ns             0 of 178                  0 of 178
+``clk_core`` insertion, view    1.637 ns                  0.745 ns
+``clk_core`` reference, block   1.637 ns                  0.745 ns
+``clk_axil`` insertion, view    1.728 ns                  0.772 ns
+``clk_axil`` reference, block   1.729 ns                  0.772 ns
+``rst_core_n``                  -0.006 ns                 -0.003 ns
+``rst_axil_n``                  -0.039 ns                 -0.017 ns
+largest, other ports            +0.022 ns                 +0.007 ns
+==============================  ========================  ========================
 
-In the views of release 1.1 the ``clk_core`` insertion was the midpoint of
-the tree's two outlying sinks, 0.086 ns early at the slow corner, and every
-``clk_core`` port was off in the same direction by up to 0.102 ns (hold of
-the LLR, ``tready`` and scan outputs optimistic by up to 0.093 ns). The
-views of release 1.2 carry the reference register's latency and agree
-with the block within 0.027 ns at every other port
-(``s_axis_sample_tdata[24]``, setup). The rest comes from the edge at the
-pins. The models are written without drivers, so their arcs assume an
+The largest difference at the other ports is the setup slack of
+``m_axis_llr_tvalid`` at both corners. What remains comes from the edge at
+the pins. The models are written without drivers, so their arcs assume an
 ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
 an edge of about 0.035 ns, which slows the tree's root buffer by about
 0.02 ns at the slow corner. ``s_axis_sample_tready`` is driven by a
 flip-flop, so its one clock-to-output arc is exact for setup and hold.
+The views of release 1.1 took the midpoint of the tree's two outlying
+sinks as the insertion delay instead, and 21 ports missed the block by
+more than 0.1 ns at the slow corner (run 10).
 
 1.2 Reset ports
 ---------------
@@ -139,16 +137,16 @@ setup or recovery time, late derated and with no credit for clock latency.
 There are two arcs, conditional on ``test_mode``. With ``test_mode`` low
 the reset reaches only the first stage of its synchronizer, and with
 ``test_mode`` high it reaches the registers' clears directly. The arcs of
-run 12 are given in the following table, in ns for the release and the
+run 18 are given in the following table, in ns for the release and the
 assertion edge.
 
 ==============  =============  ================  ================
 Port            ``test_mode``  Slow corner       Fast corner
 ==============  =============  ================  ================
-``rst_core_n``  0              1.213, 1.125      0.494, 0.453
-``rst_core_n``  1              5.307, 4.457      2.205, 1.855
-``rst_axil_n``  0              1.006, 0.929      0.408, 0.373
-``rst_axil_n``  1              2.626, 0.929      1.085, 0.373
+``rst_core_n``  0              1.163, 1.048      0.479, 0.428
+``rst_core_n``  1              5.018, 3.942      2.088, 1.653
+``rst_axil_n``  0              1.150, 1.070      0.468, 0.432
+``rst_axil_n``  1              2.685, 1.070      1.108, 0.432
 ==============  =============  ================  ================
 
 A chip times a reset port as the block does, with a maximum delay from the
@@ -161,17 +159,17 @@ The pessimism that remains is given in the following table.
 ==============================  ================  ==================================
 Item                            Figure            Reason
 ==============================  ================  ==================================
-driver delay                    up to 0.043 ns    the arcs are measured with the
-                                slow, 0.018 ns    constraints' ``sg13g2_buf_4`` at
+driver delay                    up to 0.039 ns    the arcs are measured with the
+                                slow, 0.017 ns    constraints' ``sg13g2_buf_4`` at
                                 fast              the pin, and the chip adds its own
                                                   driver again
-``test_mode`` left free         up to 4.094 ns    both arcs apply, and the larger
+``test_mode`` left free         up to 3.854 ns    both arcs apply, and the larger
                                 slow              one of test mode binds
 timed against the clock         about the clock   a chip that times the port
 without                         latency at the    without ``-ignore_clock_latency``
 ``-ignore_clock_latency``       synchronizer      gets no credit for the block's
-                                (about 2.0 ns     clock latency at the synchronizer
-                                slow, 0.9 ns
+                                (1.6 to 1.7 ns    clock latency at the synchronizer
+                                slow, 0.7 ns
                                 fast)
 ==============================  ================  ==================================
 
@@ -216,23 +214,25 @@ timed as synchronous. The block's own tree balances ``clk_axil`` to
 ``clk_core`` inside the block, so the two must arrive at the block's pins
 with the same latency. The insertion delay and skew of the block's tree,
 for balancing with the sibling channel, are given in the following table
-(run 12, slow corner, on the sign-off's SPEF).
+(run 18, slow corner, on the final database and its extraction).
 
 =====================================  ================
 Figure (own clock report, all sinks)   Slow corner
 =====================================  ================
-``clk_core`` insertion, min to max     1.901 to 2.287
+``clk_core`` insertion, min to max     1.616 to 1.903
                                        ns
-``clk_core`` mean insertion            2.139 ns
-``clk_axil`` mean insertion            2.076 ns
-skew over all 5,630 sinks              0.386 ns
+``clk_axil`` insertion, min to max     1.751 to 1.895
+                                       ns
+``clk_core`` mean insertion            1.718 ns
+``clk_axil`` mean insertion            1.815 ns
+skew over all 5,632 sinks              0.287 ns
 limit (specification)                  2.7 ns, 0.6 ns
 =====================================  ================
 
 The Liberty views carry the latency of the reference register that the
-port budgets count from (section 1), at the slow corner 2.037 ns for
-``clk_core`` and 1.977 ns for ``clk_axil``, and at the fast corner
-0.968 ns and 0.901 ns.
+port budgets count from (section 1), at the slow corner 1.637 ns for
+``clk_core`` and 1.728 ns for ``clk_axil``, and at the fast corner
+0.745 ns and 0.772 ns.
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
@@ -270,20 +270,21 @@ ports in place of the synchronizers and disables the SRAM macros.
 ========
 
 The block's figures for the chip's power plan are given in the following
-table (run 12). The static IR drop limit of the specification is 2% per
+table (run 18). The static IR drop limit of the specification is 2% per
 rail, and the chip's own drop to the straps comes on top of the block's.
 The block's drop was computed with ideal supplies on every TopMetal1
-strap, and it uses 0.143% of a 2% budget, which leaves about 1.86% to the
+strap, and it uses 0.101% of a 2% budget, which leaves about 1.90% to the
 chip's grid down to the straps if the chip holds the sum to 2%.
 
 ======================================  ====================================
 Figure                                  Value
 ======================================  ====================================
-static IR drop, worst rail              0.143% (1.7 mV of 1.2 V), against
+static IR drop, worst rail              0.101% (1.2 mV of 1.2 V), against
                                         the block's limit of 2%
-power at the workload (typical)         132.6 mW, of which the clock tree
-                                        43.0 mW and the SRAMs 22.1 mW
-leakage (typical)                       0.015 mW
+power at the workload (typical)         106.1 mW, of which the clock
+                                        network 15.9 mW and the SRAMs
+                                        22.1 mW
+leakage (typical)                       0.013 mW
 ======================================  ====================================
 
 5. Decoder
@@ -307,34 +308,44 @@ their LEF are taken as given, and DRC and LVS check only their pins,
 spacing and shorts to their metal. The power figure is at the typical
 corner with the workload's activity, and the macros' share of it rests on
 their Liberty power tables. The Liberty views of the block are abstracts
-written by OpenSTA's timing model writer; how far they agree with the
-routed block at its ports is the subject of the check in section 1.1 and
-of run 12's record.
+written by OpenSTA's timing model writer, and how far they agree with
+the routed block at its ports is the subject of the check in section 1.1.
 
 7. Release
 ==========
 
-Release 1.2 is commit 155c2db (run 12). Its databases and views were
-built by one ``make signoff NUM_CORES=8`` in a clean checkout of 7c41352,
-which also ran the sign-off with ``--record`` and every own check, and all
-passed. Commit 155c2db adds the figure record and the documents, and
-``signoff run --release`` at 155c2db gave SIGNOFF PASS. The views'
-manifest names the commit 7c41352 and run 12.
+Release 1.4 is revision 2 (section 8) built from ``rtl/`` with the clock
+tree of the plan, section 14, whose clock network draws 15.9 mW at the
+workload against release 1.3's 43.0 mW. Its databases and views were
+built by one ``make signoff NUM_CORES=8`` in a clean clone of commit
+e110b19 (run 18). The sign-off with ``--record`` gave SIGNOFF PASS with
+29 checks passed, every own check passed, and every bad case failed as it
+should. ``signoff run --release`` on the same build, with the figures
+that the run recorded, gave SIGNOFF PASS with 30 checks passed. The
+views' manifest names the commit e110b19, and its run reads
+``unrecorded``, because the build was not given ``VIEWS_RUN``.
 
-Release 1.1 (commit 1f59569, run 10) passed the sign-off too, but its
-Liberty views missed the block by more than 0.1 ns at 21 ports (section
-1.1), and a clean rebuild of it did not repeat run 10. Release 1.0
-(commit c467aad, run 9) missed setup by 0.366 ns. Both are replaced by
-release 1.2.
+The timing ECO on the routed database stopped in its first routing round,
+where the antenna repair's legalizer could not place two diodes in the
+filled database (DPL-0036). The round was discarded, and the routed
+database was filled without it, so the views hold none of its cells.
+
+Release 1.3 (commit 45444ae, run 15) made revision 2 by ECO on release
+1.2's routed database and kept release 1.2's clock tree. Release 1.2
+(commit 155c2db, run 12) has no automatic code-aided entry. Both passed
+the sign-off, and both are replaced by release 1.4. Releases 1.0 and 1.1
+(runs 9 and 10) were replaced by release 1.2.
 
 8. Revision 2
 =============
 
-Revision 2 is the block with automatic code-aided entry, made as a
+Revision 2 is the block with automatic code-aided entry, first made as a
 functional ECO on release 1.2's final database (plan, section 13). Its
 ports, pin shapes and order, outline, abstract and power grid are those
-of release 1.2, so a chip floorplanned with release 1.2's LEF takes it
-without change. Software tells the revisions apart by ``IDENT``.
+of release 1.2, and the LEF view of release 1.4 (run 18) is byte for
+byte that of releases 1.2 and 1.3 (run 15), so a chip floorplanned with
+release 1.2's LEF takes it without change. Software tells the revisions
+apart by ``IDENT``.
 
 The register map differs from release 1.2's in the two rows given in the
 following table. Every other register, and every port's function, is the
@@ -356,10 +367,5 @@ section 6). A driver that sets ``CODE_AIDED`` keeps working as with
 release 1.2.
 
 In release 1.3 the views of revision 2 were written from the ECO's final
-database and extraction, in the same way as release 1.2's (section 1).
-Their timing differs from release 1.2's on the paths through the new cells
-and the rerouted nets. At the ports, the arcs that change are those of
-``s_axil_araddr`` into bits 0, 1 and 3 of the read data, whose cones are
-new, and the Liberty check of section 1.1 was run on revision 2's views
-too. From release 1.4 on, revision 2 is built from ``rtl/`` by the base
-flow, and ``make views`` writes its views as in section 1.
+database. From release 1.4 on, revision 2 is built from ``rtl/`` by the
+base flow, and ``make views`` writes its views as in section 1.

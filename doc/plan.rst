@@ -1863,7 +1863,7 @@ internal energy and input capacitance of the typical Liberty, half for an
 ``sg13g2_buf_8`` and a quarter for an ``sg13g2_buf_4``, at the same
 activity. Gates and delay cells keep release 1.3's mean power (4.1 uW and
 2.3 uW). The counts for release 1.4 are those of a trial build of the
-folded RTL at the clock tree stage, not of the release.
+folded RTL at the clock tree stage (run 17), not of the release.
 
 ==========================  ==========================  ===========================  ============
 Change                      Release 1.3 (run 16)        Release 1.4 (estimate)       Saving (mW)
@@ -1884,15 +1884,38 @@ Routing lengthens the clock wire and the timing repair adds delay cells
 (71 in release 1.3), and the goal of 25.0 mW (14.7) leaves about 9 mW for
 them.
 
-The trial build placed the folded RTL and built the tree, with placement
-parasitics and release 1.3's workload activity wherever the names match.
-Its 127 gates made 628 groups, 172 of which drive their registers directly
-and 456 through a leaf buffer. Below the trunk it used 883 ``buf_4``, 202
-``buf_8`` and 28 ``buf_16``, and balancing added 121 delay cells. The
-sinks arrived from 1.797 to 1.992 ns after balancing, and the worst
-clock-pin slew was 0.130 ns. OpenSTA's clock group drew 16.1 mW, against
-43.4 mW for release 1.2's tree measured the same way. These are trial
-figures, and the release's run record gives the release's own.
+Release 1.4 (run 18) measured its clock network with the same script on
+the power of each instance from its sign-off, and the walk again equals
+sign-off's ``clock_power_mw``. The components are given in the following
+table beside release 1.3's.
+
+==============================  =====================  =====================
+Component                       Release 1.3 (run 16)   Release 1.4 (run 18)
+==============================  =====================  =====================
+register clock pins             5,620, 2.67 mW         5,620, 2.67 mW
+SRAM clock pins                 12, 0.01 mW            12, 0.01 mW
+clock wire                      2,497 nets, 3.53 mW    1,878 nets, 3.22 mW
+``sg13g2_buf_16`` with loads    1,919, 33.68 mW        48, 0.99 mW
+``sg13g2_buf_8`` with loads     none                   199, 2.19 mW
+``sg13g2_buf_4``                none                   876, 4.09 mW
+clock gates                     385, 1.58 mW           580, 2.36 mW
+delay cells                     193, 0.44 mW           175, 0.34 mW
+dummy loads                     371, 1.14 mW           none
+clock network                   2,868 cells, 43.04 mW  1,878 cells, 15.88 mW
+==============================  =====================  =====================
+
+The RTL's 127 gates made 580 groups. Of these, 453 are clocked through
+one leaf buffer (2,905 sinks) and 127 directly by their gate (280 sinks).
+By place in the tree, the trunk and taps draw 1.01 mW (41 cells), the
+ungated part below the taps 8.68 mW (804 cells), and the gates with the
+cells beneath them 6.19 mW (1,033 cells). The tree stage's balancing
+put in 175 delay cells (173 ``sg13g2_buf_1``), and no cell was added to
+the clock after routing, because the timing repair on the routed database
+was discarded (14.5). The saving, 27.16 mW, matches the estimate above.
+
+The four levels below every tap (section 11) were chosen in the trials of
+run 17. With three levels the sinks spread over 0.7 ns before balancing,
+and balancing took 333 delay cells against 121 with four.
 
 14.4 Clock report
 -----------------
@@ -1904,17 +1927,32 @@ on the final database with its extraction. Besides insertion, skew and
 
 * The worst slew over all clock pins, with the pin named. It fails above
   0.15 ns. A copy of the final database whose fullest leaf buffer is
-  weakened to ``sg13g2_buf_1`` fails on this line alone (0.231 ns), which
-  ``make clock-slew-bad`` checks.
+  weakened to ``sg13g2_buf_1`` fails on this line alone (0.234 ns in
+  run 18), which ``make clock-slew-bad`` checks.
 * For each tap region and clock, the earliest and latest arrival of the
   gated sinks and of the ungated sinks, and the latest gated arrival less
   the latest ungated one.
 
-On release 1.3's final database (run 16) the worst slew is 0.103 ns, at
-the clock pin of delay bank 0 low, and 0.090 ns at a flip-flop. Insertion
-is 2.287 ns, skew 0.385 ns and balance 0.056 ns. The latest gated sink of
-a tap region arrives from 0.112 ns before to 0.159 ns after the latest
-ungated one.
+The figures on the final databases of release 1.3 (run 16) and release
+1.4 (run 18) are given in the following table.
+
+=============================================  =======================  =========================
+Figure (slow corner, final database)           Release 1.3 (run 16)     Release 1.4 (run 18)
+=============================================  =======================  =========================
+insertion, latest sink                         2.287 ns                 1.903 ns
+skew over all 5,632 sinks                      0.385 ns                 0.287 ns
+``clk_axil`` mean less ``clk_core`` mean       -0.056 ns                +0.097 ns
+worst clock-pin slew                           0.103 ns (delay bank 0   0.135 ns (a flip-flop,
+                                               low), 0.090 ns at a      ``z_q[5]`` of
+                                               flip-flop                ``u_matched_filter_c0``)
+latest gated less latest ungated, per region   -0.112 to +0.159 ns      -0.112 to +0.102 ns
+=============================================  =======================  =========================
+
+In release 1.4 the gap per tap region is -0.112 to +0.102 ns for
+``clk_core`` (``channel_2`` to ``band_south_0``) and -0.046 to +0.064 ns
+for ``clk_axil``, against the 0.37 to 0.40 ns that a gate driving 8
+registers would give without balancing (14.3, item 4). The worst slew
+leaves 0.015 ns to the limit.
 
 14.5 Base flow
 --------------
@@ -1930,6 +1968,14 @@ would otherwise each take a delay chain after routing, up to about 600
 cells and 2 mW, each one cutting a routed clock net. Its judge counts the
 clock network's power as a class. A round that raises ``clock_power_mw``
 by more than 0.2 mW is refused unless it clears a failing class.
+
+In run 18 the repair read the routed sinks from 1.666 to 1.950 ns and put
+in 364 balancing cells, 5 hold buffers and 1 electrical repair, and it
+resized 10 cells. Its first routing round then stopped, because the
+antenna repair's legalizer could not place two diodes in the filled
+database (DPL-0036). The round was discarded and the routed database was
+filled without it, so the judge did not rule on it. The release signed
+off without the round, with +0.099 ns of setup and +0.058 ns of hold.
 
 14.6 Integrator prefix trees
 ----------------------------
@@ -1949,15 +1995,16 @@ RTL is not changed, because the fold is its only change in this release.
 -------------------------
 
 The power goals are given in the following table. Both are goals in the
-project's sign-off configuration, and the clock goal stands in the pending
-list with release 1.3's figure until release 1.4 is signed off.
+project's sign-off configuration. The clock goal stood in the pending list
+with release 1.3's figure until a trial met it (run 17), and release 1.4
+meets both (run 18).
 
-=====================================  ==========  ====================
-Figure at the workload                 Goal (mW)   Release 1.3 (run 15)
-=====================================  ==========  ====================
-``clock_power_mw``                     25.0        43.04
-``power_mw`` less ``clock_power_mw``   90.45       89.55
-=====================================  ==========  ====================
+=====================================  ==========  ====================  ====================
+Figure at the workload                 Goal (mW)   Release 1.3 (run 15)  Release 1.4 (run 18)
+=====================================  ==========  ====================  ====================
+``clock_power_mw``                     25.0        43.04                 15.88
+``power_mw`` less ``clock_power_mw``   90.45       89.55                 90.26
+=====================================  ==========  ====================  ====================
 
 The clock goal is 42% below release 1.3. The rest of the block may grow
 by 1%, because a fresh synthesis, placement and repair move it by more
