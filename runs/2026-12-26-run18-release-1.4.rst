@@ -34,7 +34,7 @@ detailed route, antenna repair, split hook  03:06
 timing ECO (stopped, see 4), fill, final    03:11
 hand-off views                              03:14
 sign-off (``--record``)                     03:38
-own checks and bad cases                    about 04:25
+own checks and bad cases                    03:55
 ==========================================  ===================
 
 ``signoff run signoff/swordfish_demod.toml --release`` on run 18's build,

@@ -36,7 +36,7 @@ extracted parasitics; those marked "own" come from the project's scripts.
 Release 1.4's figures come from run 18
 (runs/2026-12-26-run18-release-1.4.rst): one `make signoff NUM_CORES=8`
 in a clean clone of commit e110b19, started at 02:41 UTC, with nothing
-advanced or resumed; it ended at 04:25 with every own check passing and
+advanced or resumed; it ended at 03:55 (rc 0) with every own check passing and
 every bad case failing as it should. `signoff run --release` on its build
 gave SIGNOFF PASS (30 passed). Release 1.3's figures come from run 15.
 
