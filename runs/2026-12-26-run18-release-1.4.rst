@@ -173,5 +173,7 @@ runs on the netlist with slow SDF (15 cycles in both cases, every
 candidate's verdict as on RTL), the clock report, the abstract and both
 Liberty views, and the clock power split.
 
-Not run here: CI on the release commit (it ran on commit b980a05, 8.8 min
-at 4 threads with an empty HOME).
+Not run here: CI on the release commit itself. It passed on commits
+b980a05 and d0518b9 (8.8 min each at 4 threads, clean clone, empty HOME),
+which differ from e110b19 in texts, comments of two flow hooks and the ECO
+record's log name.

@@ -137,7 +137,7 @@ unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
 the flow through placement, the early sign-off run on the placed
 database, and the placement and floorplan checks. It took 8.8 min on a
-clean clone with an empty HOME and NUM_CORES=4 at commit b980a05 (10.4
+clean clone with an empty HOME and NUM_CORES=4 at commits b980a05 and d0518b9 (10.4
 min at 8 threads at ca7869a).
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
