@@ -233,15 +233,17 @@ foreach inst [$block getInsts] {
 source [file join $::env(FLOW_HOOKS) global_route.tcl]
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_[file rootname $route_db].rpt]
 
-# The repaired database is filled, so the antenna repair's own legaliser puts
-# a diode wherever a free site is left, which can be far from the pin (84
-# rows in a trial on run 14's database). Each new diode is therefore moved into the
-# nearest run of abutting filler cells beside the net's sink pin nearest to
-# it, and that filler is taken out. The legaliser and check_placement
-# can't serve here, since the held nets' special wires on Metal1 read as
-# blockages over every cell. The merge step (eco/merge.tcl) takes the
-# same filler out of the repaired database and fills the gaps again.
-proc place_diodes_in_filler {before} {
+# The antenna repair's own legaliser puts a diode wherever a free site is
+# left, which on the filled database can be far from the pin (84 rows in a
+# trial on run 14's database). Each new diode is therefore moved into the
+# nearest run of abutting filler cells, or of sites cleared of filler
+# (given by row, start, end and orientation), beside the net's sink pin
+# nearest to it, and that filler is taken out. The legaliser and
+# check_placement can't serve here, since the held nets' special wires on
+# Metal1 read as blockages over every cell. The merge step (eco/merge.tcl)
+# takes the same filler out of the repaired database and fills the gaps
+# again.
+proc place_diodes_in_filler {before cleared} {
   set block [ord::get_db_block]
   set new {}
   foreach inst [$block getInsts] {
@@ -252,7 +254,11 @@ proc place_diodes_in_filler {before} {
   foreach inst [$block getInsts] {
     if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] [$inst getOrient] $inst]
+  }
+  foreach item $cleared {
+    lassign $item row start end orient
+    dict lappend fillers $row [list $start $end $orient ""]
   }
   dict for {row list} $fillers { dict set fillers $row [lsort -integer -index 0 $list] }
   foreach diode $new {
@@ -301,8 +307,10 @@ proc place_diodes_in_filler {before} {
     if {$slot eq ""} { error "ECO route: no filler run near $sink for diode [$diode getName]" }
     lassign $slot row first last start
     set list [dict get $fillers $row]
-    set orient [[lindex $list $first 2] getOrient]
-    foreach item [lrange $list $first $last] { odb::dbInst_destroy [lindex $item 2] }
+    set orient [lindex $list $first 2]
+    foreach item [lrange $list $first $last] {
+      if {[lindex $item 3] ne ""} { odb::dbInst_destroy [lindex $item 3] }
+    }
     dict set fillers $row [lreplace $list $first $last]
     # The repair after detailed routing leaves its diodes FIRM, which
     # can't be moved
@@ -310,24 +318,65 @@ proc place_diodes_in_filler {before} {
     $diode setOrient $orient
     $diode setLocation $start $row
     record diode [$diode getName] beside $sink at [expr {$start / 1000.0}] [expr {$row / 1000.0}] \
-      moved_from [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] fillers_taken [expr {$last - $first + 1}]
+      moved_from [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] fillers_taken [expr {$last - $first + 1}] \
+      pin_distance [expr {(abs($start + $width / 2 - $x) + abs($row + $height / 2 - $y)) / 1000.0}]
   }
 }
 
-# Antenna diodes on the global routes go in ahead of detailed routing, with
-# every other cell locked, so that their pins are routed with the rest
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Antenna repair with every other cell locked. The repaired database is
+# filled, so the repair's legaliser finds no free site for a diode
+# (DPL-0036) unless the filler within 10 um and one row of each sink pin of
+# a violating net is taken out first.
+proc repair_antennas_in_filler {} {
+  set block [ord::get_db_block]
+
+  # Sink pins of the violating nets
+  set report [file join $::env(REPORTS_DIR) [file rootname $::route_db]_antennas.rpt]
+  set violating [check_antennas -report_file $report]
+  set windows {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^Net: (\S+)} $line -> name]} continue
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} { lappend windows [list [expr {$x - 10000}] [expr {$y - 4000}] [expr {$x + 10000}] [expr {$y + 4000}]] }
+    }
   }
+  close $file
+
+  # Filler near them taken out
+  set cleared {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+      lappend cleared [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+  record antenna_nets $violating sink_pins [llength $windows] filler_cleared [llength $cleared]
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  repair_antennas -ratio_margin 30
+  place_diodes_in_filler $before $cleared
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_antennas -ratio_margin 30
-place_diodes_in_filler $before
-foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Antenna diodes on the global routes go in ahead of detailed routing, so
+# that their pins are routed with the rest
+repair_antennas_in_filler
 
 set report [file join $::env(REPORTS_DIR) [file rootname $route_db]_drc.rpt]
 set route_args [list -output_drc $report \
@@ -421,18 +470,7 @@ set violations [llength $found]
 # route has no violation, or in the last round, because a diode's pin can
 # lie under a held wire.
 if {$antennas > 0 && ($violations == 0 || [info exists ::env(ECO_ROUTE_LAST)])} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-  repair_antennas -ratio_margin 30
-  place_diodes_in_filler $before
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  repair_antennas_in_filler
   detailed_route {*}$route_args
   set antennas [check_antennas]
   record antenna_violations_after_repair $antennas
