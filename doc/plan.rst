@@ -1977,6 +1977,18 @@ database (DPL-0036). The round was discarded and the routed database was
 filled without it, so the judge did not rule on it. The release signed
 off without the round, with +0.099 ns of setup and +0.058 ns of hold.
 
+The routing step now takes the filler out of a small window (10 um and
+one row) around the sink pins of every net that violates the antenna
+rule before the repair, so that the repair's legalizer finds sites beside
+the pins, and the merge fills the gaps again. On a copy of run 18's build
+the whole round then ran: three routing rounds (852, 889 and 892 nets;
+40, 3 and 0 router violations), four diodes within 4.4 to 12.1 um of
+their pins, no other instance moved, and no antenna violation. The round
+raised setup from +0.099 to +0.404 ns and the clock network's power from
+15.42 to 16.20 mW (OpenSTA's default activity), and the judge refused it,
+since no class had failed before it. Release 1.4 was built before this
+fix.
+
 14.6 Integrator prefix trees
 ----------------------------
 

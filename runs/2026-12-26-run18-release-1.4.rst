@@ -161,8 +161,21 @@ database. The round had no failing class to clear (fanout, slew,
 capacitance, setup and hold all passed on the routed extraction: setup
 +0.099 ns, hold +0.058 ns), and its 364 delay cells would have raised the
 clock network's power by more than the 0.2 mW bar, so the judge would have
-refused it. The fix of the routing step was made after this run and is
-described in the plan, section 12.3; it was not part of run 18.
+refused it.
+
+The routing step was fixed after this run (commit ce1ef59, plan section
+14.5): it takes the filler out of a window around the sink pins of every
+net that violates the antenna rule before the repair. The whole round
+then ran on a copy of run 18's build: three routing rounds (852, 889 and
+892 nets; 40, 3 and 0 violations), four diodes 4.4 to 12.1 um from their
+pins, no other instance moved. It raised setup to +0.404 ns and the clock
+network to 16.20 mW from 15.42 mW (default activity), and the judge
+refused it::
+
+  ECO judge: restore, clock power up 0.785 mW (15.419 to 16.204 mW) with no class cleared
+
+A build of the present head would therefore write the same final database
+as run 18. The merged database of that trial was not signed off.
 
 5. Own checks
 =============
