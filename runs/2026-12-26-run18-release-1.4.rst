@@ -174,8 +174,9 @@ refused it::
 
   ECO judge: restore, clock power up 0.785 mW (15.419 to 16.204 mW) with no class cleared
 
-A build of the present head would therefore write the same final database
-as run 18. The merged database of that trial was not signed off.
+A build with the fix is expected to refuse the round in the same way and
+to write run 18's final database again; that was not run. The merged
+database of the trial was not signed off.
 
 5. Own checks
 =============

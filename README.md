@@ -80,8 +80,10 @@ prefix trees kept (plan, section 14.6). Setup fell from +0.157 to
 clocked at 1.75 ns in the band, to a delay bank's read enable, whose
 clock pin arrives 0.11 ns earlier through the channel's lighter tree. The
 timing ECO after routing stopped at the antenna repair's legalizer
-(DPL-0036), so the routed database was filled without it (run 18's
-record, section 4).
+(DPL-0036), so the routed database was filled without it. The step was
+fixed after the run (commit ce1ef59); on a copy of run 18's build the
+round then completed, raised setup to +0.404 ns and the clock network by
+0.785 mW, and its judge refused it (run 18's record, section 4).
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
