@@ -54,7 +54,7 @@ gave SIGNOFF PASS (30 passed). Release 1.3's figures come from run 15.
 | Hold slack, fast corner, `func` and `shift` | at least 0 | +0.058 and +0.067 ns | +0.050 ns |
 | Worst setup path | | `u_run_queue.head[1]` to the delay bank's `B_MEN` | `u_run_queue.head[1]` to `u_pairing.code_aided_mode` |
 | Clock gate enables, worst setup slack | at least release 1.2's +0.720 ns | +0.804 ns | +0.720 ns (release 1.2) |
-| Clock network power by the project's split (own) | equal to sign-off's | 15.8794 mW, no difference | 43.0427 mW, no difference |
+| Clock network power by the project's split (own) | equal to sign-off's | 15.8794 mW, no difference | 43.0427 mW, no difference (run 16, on run 15's sign-off) |
 | Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.903, 0.287 and 0.097 ns | 2.287, 0.385 and 0.056 ns |
 | Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.135 ns | 0.103 ns |
 | Slew, capacitance, fanout | Liberty's limits | pass | pass |
