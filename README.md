@@ -138,9 +138,9 @@ runs what CI runs: the unit benches against the unit models (`make
 unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
 the flow through placement, the early sign-off run on the placed
-database, and the placement and floorplan checks. It took 8.8 min on a
-clean clone with an empty HOME and NUM_CORES=4 at commits b980a05 and d0518b9 (10.4
-min at 8 threads at ca7869a).
+database, and the placement and floorplan checks. It took 9.6 min on a
+clean clone with an empty HOME at commit f0f4fde (8 threads), and 8.8 min
+at 4 threads at b980a05 and d0518b9.
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
