@@ -30,7 +30,7 @@ SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/confi
 FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
-PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
+PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/spares.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/clock_tree.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl \
                     $(HOOKS)/test_pins.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/fanout.tcl \

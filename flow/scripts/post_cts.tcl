@@ -21,6 +21,17 @@ clock_balance $target 0.10
 detailed_placement
 clock_balance::check_fanout 8
 
+# Spare flip-flops and gates are held once the tree has reached their clock
+# pins
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_count
+  }
+}
+puts "Spares: $spare_count flip-flops and gates held after the tree"
+
 # Port budgets count from the mean clock arrival, which exists only now
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement

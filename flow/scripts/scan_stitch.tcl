@@ -176,3 +176,10 @@ close $chain_list
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] macro_buffers.tcl]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares come after the chains, so that none of them is stitched
+source [file join [file dirname [info script]] spares.tcl]
