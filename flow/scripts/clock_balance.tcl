@@ -52,9 +52,12 @@ proc clock_balance::output_of {pin} {
   return ""
 }
 
+# A spare flip-flop behind a gate whose enable is tied low has no clock
+# arrival (-inf), and is left out
 proc clock_balance::arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || ![string is double -strict $value]} { return "" }
+  if {abs($value) > 1e6} { return "" }
   return $value
 }
 
