@@ -101,8 +101,10 @@ Offset  Name                    Type  Reset           Fields
                                                       3 ``AUTO_CODE_AIDED`` (revision 2 only)
 0x04    ``STATUS``              RO    0x0000_0000     0 ``CARRIER_LOCK``, 1 ``TIMING_LOCK``, 2 ``CODE_AIDED_ACTIVE``,
                                                       3 ``FLUSH_BUSY``, 8 ``FALLBACK``, 9 ``LLR_DROP``,
-                                                      10 ``DELAY_DROP``, 11 ``LATE``
-0x08    ``STATUS_CLEAR``        W1C   0x0000_0000     writing 1 to a bit of 8..11 clears that ``STATUS`` bit; reads 0
+                                                      10 ``DELAY_DROP``, 11 ``LATE``, 12 ``LOCK_LOST``
+                                                      (revision 3 only)
+0x08    ``STATUS_CLEAR``        W1C   0x0000_0000     writing 1 to a bit of 8..11, or of 12 in revision 3, clears
+                                                      that ``STATUS`` bit; reads 0
 0x0C    ``CARRIER_TENTATIVE``   RW    0x0008_4000     15..0 ``kp``, 31..16 ``ki``
 0x10    ``CARRIER_CODE_AIDED``  RW    0x0010_2000     15..0 ``kp``, 31..16 ``ki``
 0x14    ``TIMING_TENTATIVE``    RW    0x0002_8000     15..0 ``kp``, 31..16 ``ki``
@@ -120,7 +122,8 @@ Offset  Name                    Type  Reset           Fields
 0x40    ``SYMBOLS``             RC    0               32-bit count of real symbols detected, wrapping
 0x44    ``OWED``                RO    0               10..0 owed soft symbols
 0x48    ``IDENT``               RO    by revision     block identifier and revision, 0x5346_0001 in
-                                                      revision 1 and 0x5346_0002 in revision 2
+                                                      revision 1, 0x5346_0002 in revision 2 and
+                                                      0x5346_0003 in revision 3
 ======  ======================  ====  ==============  =================================================
 
 The gain, shift and lock defaults come from the reference model's
@@ -261,18 +264,22 @@ minimum length. A change with a reset released can glitch that reset.
 6. Revisions
 ============
 
-The block exists in the two revisions given in the following table.
+The block exists in the three revisions given in the following table.
 Revision 2 is a functional ECO on the layout of release 1.2 and adds
-automatic entry to code-aided mode. Everything else at the ports and
-registers is the same in both, and software tells them apart by
-``IDENT``.
+automatic entry to code-aided mode. Releases 1.4 and 1.5 build it from its
+RTL, so the base of release 1.5 reads ``IDENT`` 0x5346_0002. Revision 3 is
+a metal-only ECO on that base and adds a sticky lock-loss bit. It reads
+``IDENT`` 0x5346_0003. Everything else at the ports and registers is the
+same in all three, and software tells them apart by ``IDENT``.
 
 ========  ==============  ===========  =========================================
 Revision  Release         ``IDENT``    Change
 ========  ==============  ===========  =========================================
 1         1.2             0x5346_0001  base design
-2         ECO on 1.2      0x5346_0002  ``CONTROL.AUTO_CODE_AIDED``, automatic
-                                       code-aided entry
+2         ECO on 1.2,     0x5346_0002  ``CONTROL.AUTO_CODE_AIDED``, automatic
+          from RTL in                  code-aided entry
+          1.4 and 1.5
+3         ECO on 1.5      0x5346_0003  ``STATUS.LOCK_LOST``, sticky lock loss
 ========  ==============  ===========  =========================================
 
 6.1 Code-aided request
@@ -386,3 +393,64 @@ re-enable           windows count from the data path's release, so the automatic
 With ``CODE_AIDED`` set the request stays high through a disable, and
 after a core reset it is high from the first core edge after the reset
 ends.
+
+6.3 Lock loss in revision 3
+---------------------------
+
+Revision 3 keeps every function of revision 2 and adds ``STATUS`` bit 12,
+``LOCK_LOST``. It is set when a lock bit that is set clears at the end of
+a 256-symbol window while ``CONTROL.ENABLE`` is set, so software that polls
+``STATUS`` sees a lock loss that recovered between two reads. The event is
+formed in the lock detector from the window-end register, both lock bits,
+the threshold results that they load and ``ENABLE``:
+
+.. code-block:: text
+
+   lock_lost_event = ENABLE & window_end
+                     & ((CARRIER_LOCK & ~carrier_pass) | (TIMING_LOCK & ~timing_pass))
+
+``window_end`` is high in the cycle after a window's last symbol has been
+summed, and ``carrier_pass`` and ``timing_pass`` are the threshold tests of
+the specification, section 5.5, which the lock bits load at the end of that
+cycle. ``ENABLE`` is the ``CONTROL`` bit that the data path's enable
+register loads. A disable or an AXI4-Lite reset lowers it one core cycle
+before the data path enters reset, so neither ever sets ``LOCK_LOST``, even
+when the data path enters reset at a window end at which a lock bit would
+fail its threshold. A core reset clears ``LOCK_LOST`` with the lock bits.
+
+``STATUS_CLEAR`` bit 12 clears ``LOCK_LOST`` in the same way as bits 8 to
+11 clear theirs, with a one-cycle pulse at ``E + 3``, and a set in the same
+core cycle wins. ``wstrb`` is ignored. Bit 0 of the read data at offset
+0x48 is 1, so ``IDENT`` reads 0x5346_0003.
+
+The edges at which the lock bits and ``LOCK_LOST`` change are given in the
+following table. ``L`` is the ``clk_core`` edge at the end of a window-end
+cycle, at which the lock bits load, ``E`` is the ``clk_axil`` edge that
+completes a write (section 4), and ``A`` is the ``clk_axil`` edge at which
+the AXI4-Lite reset takes effect. A ``STATUS`` read accepted at ``E``
+shows the state after edge ``E - 1``.
+
+============================================  ===================  ====================================
+Event                                         Lock bit             ``LOCK_LOST``
+============================================  ===================  ====================================
+``CARRIER_LOCK`` fails its threshold at a     cleared at ``L``     set at ``L``, shown by a read
+window end, data path enabled                                      accepted at ``L + 1`` or later
+``TIMING_LOCK`` fails its threshold at a      cleared at ``L``     set at ``L``
+window end, data path enabled
+a lock bit passes its threshold, or is clear  unchanged or set at  unchanged
+                                              ``L``
+``STATUS_CLEAR`` bit 12 written               unchanged            cleared at ``E + 3``
+lock loss and ``STATUS_CLEAR`` bit 12 in one  cleared at ``L``     set at ``L``
+core cycle (``E + 3 = L``)
+disable that reaches the data path at a       cleared at ``L``     unchanged
+window end with a lock bit set
+(``E + 3 = L``)
+AXI4-Lite reset whose data-path reset falls   cleared at ``L``     unchanged
+at a window end with a lock bit set
+(``A + 1 = L``)
+core reset                                    cleared when the     cleared when the reset takes effect
+                                              reset takes effect
+============================================  ===================  ====================================
+
+The AXI4-Lite reset keeps ``LOCK_LOST``, as it keeps the other status bits,
+and a clear request in flight when it takes effect is lost (section 5).
