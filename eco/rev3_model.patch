@@ -550,24 +550,30 @@ diff -ruN a/model/vectors_register_bank.py b/model/vectors_register_bank.py
          strobe = 0xF if rnd.random() < 0.7 else rnd.getrandbits(4)
          self.aw = [rnd.randint(0, profile["skew"]), offset]
          self.w = [rnd.randint(0, profile["skew"]), data, strobe]
-@@ -152,6 +152,7 @@
+@@ -152,6 +152,8 @@
      levels = {"carrier_lock": 0, "timing_lock": 0, "code_aided_mode": 0, "flush_busy": 0,
                "carrier_frequency": 0, "timing_frequency": 0, "owed_count": 0}
      idents = 0
 +    lock_lost_reads = [0, 0]
++    together = 0
      cycle = 0
  
      for _, cycles, profile in PROFILES:
-@@ -192,7 +193,7 @@
-                 levels["owed_count"] = rng.getrandbits(11)
+@@ -193,6 +195,13 @@
              events = {name: 1 if rng.random() < profile["event"] else 0
                        for name in ("fallback_event", "late_event", "llr_drop_event",
--                                   "delay_drop_event")}
-+                                   "delay_drop_event", "lock_lost_event")}
+                                    "delay_drop_event")}
++
++            # A lock loss comes at most once a window, so it is rare here,
++            # but it often meets its own clear pulse, where the set must win
++            clear = (model.requests & ~model.seen) >> rb.REQUEST_LOCK_LOST & 1
++            share = 0.5 if clear else profile["event"] / 8
++            events["lock_lost_event"] = 1 if rng.random() < share else 0
++            together += clear & events["lock_lost_event"]
              events["symbol_detected"] = 1 if rng.random() < max(profile["event"], 0.5) else 0
  
              inputs = {"axil_edge": axil_edge, "axil_reset_n": axil_reset_n,
-@@ -207,12 +208,14 @@
+@@ -207,12 +216,14 @@
                  if outputs["s_axil_rdata"] != rb.IDENT_VALUE:
                      raise SystemExit(f"cycle {cycle}: IDENT read {outputs['s_axil_rdata']:08x}")
                  idents += 1
@@ -579,21 +585,22 @@ diff -ruN a/model/vectors_register_bank.py b/model/vectors_register_bank.py
              model.clock(inputs)
              cycle += 1
 -    return rows, idents
-+    return rows, idents, lock_lost_reads
++    return rows, idents, lock_lost_reads, together
  
  
  def main():
-@@ -222,11 +225,12 @@
+@@ -222,11 +233,13 @@
      args = parser.parse_args()
      os.makedirs(args.out, exist_ok=True)
  
 -    rows, idents = run(args.seed)
-+    rows, idents, lock_lost_reads = run(args.seed)
++    rows, idents, lock_lost_reads, together = run(args.seed)
      write_vectors(args.out, "stimulus.hex", INPUTS, [row[0] for row in rows])
      write_vectors(args.out, "expected.hex", OUTPUTS, [row[1] for row in rows])
      write_cycles(args.out, len(rows))
      print(f"register_bank vectors: {len(rows)} cycles in {args.out}, {idents} IDENT reads")
-+    print(f"STATUS reads: {lock_lost_reads[1]} with LOCK_LOST set, {lock_lost_reads[0]} with it clear")
++    print(f"STATUS reads: {lock_lost_reads[1]} with LOCK_LOST set, {lock_lost_reads[0]} with it clear, "
++          f"{together} lock losses with their clear pulse")
      return 0
  
  
