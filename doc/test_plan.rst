@@ -208,3 +208,110 @@ and 96.30% of branches, and the mutants are caught 28 of 30 (all) and 19
 of 20 (control), with the three survivors of section 4. No drawn mutant
 fell in the request or bit 3's logic, which the four broken copies above
 cover.
+
+6. Revision 3
+=============
+
+Revision 3 adds ``STATUS.LOCK_LOST`` (interface, section 6.3). Its RTL,
+model, unit benches, cases and design description are patches in ``eco/``
+that ``make rev3-source`` applies to a copy of the sources in
+``build/rev3/src``. The project's own testbench files stay as they are, and
+the patches add checks to the copy and remove none. ``make rev3-bench``,
+``make rev3-unit-vectors`` and ``make signoff-rev3-rtl`` run the bench, the
+unit benches and the sign-off's bench, coverage and mutant checks on the
+copy.
+
+The bench keeps its twelve runs, because the sign-off takes no more, and
+revision 3's checks are folded into four of them, as the following table
+gives. Each is a register read that the bench compares with the patched
+model, and the case generator refuses a case in which the model misses the
+event that the check needs (testbench cases, section 2). The bench reads
+only the ports, so the same runs can be replayed on revision 3's gate
+netlist, as ``scripts/netlist_phase_step`` does for the phase-step runs.
+
+=============================================  ================================================
+Check                                          Run
+=============================================  ================================================
+``LOCK_LOST`` set by a real loss of            ``reset_core``: ``LOCK`` clears ``CARRIER_LOCK``
+``CARRIER_LOCK``                               at the window end in cycle 886, ``STATUS``
+                                               reads 0x1102
+``LOCK_LOST`` set by a real loss of            ``reset_axil``: the window end in cycle 636
+``TIMING_LOCK``                                after ``CARRIER_LOCK`` alone, ``STATUS`` reads
+                                               0x1001
+set and clear in the same core cycle           ``registers``: a ``LOCK`` loss and the clear
+                                               pulse in cycle 3,745, ``STATUS`` reads 0x1002,
+                                               then 0x2 after a clear alone
+disable in the window-end cycle with a lock    ``restart``: the data path enters reset at the
+bit set and failing its threshold              end of cycle 6,703 with ``CARRIER_LOCK`` set
+                                               and ``LOCK`` = 0x00D8_0FFF, ``LOCK_LOST`` stays
+                                               clear
+AXI4-Lite reset in the window-end cycle with   ``reset_axil``: the data path enters reset at
+a lock bit set and failing its threshold       the end of cycle 5,589 after a window of zero
+                                               samples, ``LOCK_LOST`` stays clear
+core reset clears ``LOCK_LOST``                ``reset_core``: set before the core reset in
+                                               cycle 1,201, clear in the read from cycle 1,205
+AXI4-Lite reset keeps ``LOCK_LOST``            ``reset_axil``: set in the read from cycle 1,209
+``IDENT`` reads 0x5346_0003                    ``registers``, ``reset_core``, ``reset_axil``
+=============================================  ================================================
+
+The other runs keep their stimulus. Their reads change only where a lock
+bit flaps in the signal, which sets ``LOCK_LOST`` in ``workload``,
+``decoder_stall``, ``round_trip_511`` and ``full_rate_span5``. The unit
+vectors give the recovery loops' lock-loss output in every cycle, with
+``ENABLE`` low for up to 300 cycles now and then (33 events, 11 more held
+off by ``ENABLE``). The register bank's vectors make lock losses rare and
+put half of them in the cycle of their own clear pulse (32 such cycles),
+so that 668 ``STATUS`` reads show ``LOCK_LOST`` set and 110 clear.
+
+Every new check was seen to fail on a bad input, as the following table
+gives. The broken copies were made by hand from the patched copy, each
+with one fault, and run with the twelve runs at the default span.
+
+=============================================  ================================================
+Bad input                                      Result
+=============================================  ================================================
+base RTL under the patched bench and cases     7 of 12 runs fail: ``workload``,
+                                               ``decoder_stall``, ``restart``,
+                                               ``round_trip_511``, ``reset_core``,
+                                               ``reset_axil``, ``registers``
+``ENABLE`` left out of the event               ``restart`` (0x1100 read for 0x100, cycle
+                                               6,726) and ``reset_axil`` (0x1000 for 0,
+                                               cycle 5,612) fail; the recovery unit bench
+                                               fails in 11 cycles
+clear wins over a set in the same cycle        ``registers`` fails (0x2 read for 0x1002,
+                                               cycle 3,768); the register bank's unit bench
+                                               fails in 162 cycles
+``LOCK_LOST`` without the core reset           ``reset_core`` (0x1000 for 0, cycle 1,212) and
+                                               ``reset_axil`` fail
+``CARRIER_LOCK`` term left out of the event    ``reset_core`` (0x102 for 0x1102, cycle 954)
+                                               and ``registers`` fail
+``TIMING_LOCK`` term left out of the event     ``reset_axil`` (0x1 for 0x1001, cycle 824) and
+                                               ``decoder_stall`` fail
+``STATUS_CLEAR`` bit 12 never decoded          ``restart`` and ``registers`` (0x1002 for 0x2,
+                                               cycle 3,828) fail; the register bank's unit
+                                               bench fails in 72 cycles
+``IDENT`` left at 0x5346_0002                  ``reset_core``, ``reset_axil`` and
+                                               ``registers`` fail
+=============================================  ================================================
+
+The case generator's new rules were seen to fail on a broken copy of the
+model or of a placement: the model without ``ENABLE`` (``restart`` and
+``reset_axil``: the disable and the AXI4-Lite reset set ``LOCK_LOST``),
+with the clear winning (``registers``), without the core reset of the bit
+(``reset_core``), and without either lock term (``reset_core`` and
+``reset_axil``), and with the ``STATUS_CLEAR`` or the disable placed two
+cycles late (``registers`` and ``restart``). The broken copies were run by
+hand and are not kept in the project.
+
+Before the register bank's vectors placed lock losses in their clear
+pulse's cycle, the clear-wins copy passed its unit bench, because a random
+loss almost never met its clear. The vectors were changed, and the copy
+then failed.
+
+On the patched copy the sign-off's coverage is 98.88% of lines and 96.32%
+of branches, with no point of revision 3's logic uncovered, and the
+mutants are caught 28 of 30 (all) and 19 of 20 (control), against bars of
+85% and 70%. The three survivors are those of section 4. No drawn mutant
+fell in revision 3's logic, which the broken copies above cover. The gate
+simulations, equivalence and the frozen-layout checks need revision 3's
+netlist and database, which the ECO builds, and were not run here.
