@@ -217,39 +217,45 @@ RESET_PORTS := rst_core_n rst_axil_n
 
 MODELS := $(FLOW_WORK)/timing_model
 
+# views_of: results, views folder, timing-model folder, flow variant
+define views_of
+	$(ORFS) FLOW_VARIANT=$(4) do-generate_abstract CORNERS=slow
+	@mkdir -p $(2)
+	cp $(1)/6_final.gds         $(2)/swordfish_demod.gds
+	cp $(1)/swordfish_demod.lef $(2)/swordfish_demod.lef
+	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(3)_libraries.txt
+	for corner in slow fast; do \
+	  for model in nominal ocv; do \
+	    MODEL=$$model CORNER=$$corner LIBRARIES=$(3)_libraries.txt DB=$(1)/6_final.odb \
+	      SPEF=$(1)/6_final.spef SDC=$(1)/6_final.sdc WORK=$(3)/$$corner/$$model \
+	      OUT=$(3)/swordfish_demod_$${corner}_$$model.lib FIGURES=$(3)/swordfish_demod_$$corner.figures \
+	      RESET_PORTS="$(RESET_PORTS)" \
+	      $(OPENROAD) -exit $(HOOKS)/timing_model.tcl > $(3)_$${corner}_$$model.log || exit 1; \
+	  done; \
+	  python3 scripts/liberty_merge.py $(3)/swordfish_demod_$${corner}_nominal.lib \
+	    $(3)/swordfish_demod_$${corner}_ocv.lib $(3)/swordfish_demod_$$corner.figures \
+	    $(2)/swordfish_demod_$$corner.lib || exit 1; \
+	done
+	cp $(1)/6_final.v           $(2)/swordfish_demod.v
+	DB=$(1)/6_final.odb OUT=$(2)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(3)_extract.log
+	# The flow writes its constraints with the test pins free; the hand-off
+	# copy holds them as the functional mode does
+	{ cat $(1)/6_final.sdc; echo "set_case_analysis 0 [get_ports {scan_en test_mode}]"; } \
+	  > $(2)/swordfish_demod_func.sdc
+	cp constraints/shift.sdc          $(2)/swordfish_demod_shift.sdc
+	{ echo "swordfish_demod views"; \
+	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' (with uncommitted changes)')"; \
+	  echo "variant $(4)"; \
+	  echo "run     $(VIEWS_RUN)"; \
+	  echo "written $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  cd $(2) && sha256sum swordfish_demod*; } > $(2)/MANIFEST
+endef
+
 $(STAMPS)/views.sum: $(STAMPS)/final.done FORCE
 	$(call stage_sum,views,final,$(VIEWS_INPUTS))
 $(STAMPS)/views.done: $(STAMPS)/views.sum
-	$(ORFS) do-generate_abstract CORNERS=slow
-	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds         $(VIEWS)/swordfish_demod.gds
-	cp $(RESULTS)/swordfish_demod.lef $(VIEWS)/swordfish_demod.lef
-	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(MODELS)_libraries.txt
-	for corner in slow fast; do \
-	  for model in nominal ocv; do \
-	    MODEL=$$model CORNER=$$corner LIBRARIES=$(MODELS)_libraries.txt DB=$(RESULTS)/6_final.odb \
-	      SPEF=$(RESULTS)/6_final.spef SDC=$(RESULTS)/6_final.sdc WORK=$(MODELS)/$$corner/$$model \
-	      OUT=$(MODELS)/swordfish_demod_$${corner}_$$model.lib FIGURES=$(MODELS)/swordfish_demod_$$corner.figures \
-	      RESET_PORTS="$(RESET_PORTS)" \
-	      $(OPENROAD) -exit $(HOOKS)/timing_model.tcl > $(MODELS)_$${corner}_$$model.log || exit 1; \
-	  done; \
-	  python3 scripts/liberty_merge.py $(MODELS)/swordfish_demod_$${corner}_nominal.lib \
-	    $(MODELS)/swordfish_demod_$${corner}_ocv.lib $(MODELS)/swordfish_demod_$$corner.figures \
-	    $(VIEWS)/swordfish_demod_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/6_final.v           $(VIEWS)/swordfish_demod.v
-	DB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(MODELS)_extract.log
-	# The flow writes its constraints with the test pins free; the hand-off
-	# copy holds them as the functional mode does
-	{ cat $(RESULTS)/6_final.sdc; echo "set_case_analysis 0 [get_ports {scan_en test_mode}]"; } \
-	  > $(VIEWS)/swordfish_demod_func.sdc
-	cp constraints/shift.sdc              $(VIEWS)/swordfish_demod_shift.sdc
-	{ echo "swordfish_demod views"; \
-	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' (with uncommitted changes)')"; \
-	  echo "run     $(VIEWS_RUN)"; \
-	  echo "written $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
-	  cd $(VIEWS) && sha256sum swordfish_demod*; } > $(VIEWS)/MANIFEST
+	$(call views_of,$(RESULTS),$(VIEWS),$(MODELS),base)
 	@touch $@
 views: $(STAMPS)/views.done
 

@@ -2029,3 +2029,75 @@ compares it with release 1.3 by power group and by clock component, clock
 cells by size, insertion, skew, balance and clock-pin slew, setup and hold
 in both modes, cells and cell area, and IR drop, and names the cause of
 every figure that goes the wrong way.
+
+
+15. Release 1.5
+===============
+
+Once a block is released, a later fix is made in the metal and via
+layers alone, so that the base-layer masks are kept. Release 1.5 carries
+spare cells in its base layout for such fixes and makes the first one,
+revision 3 (interface description, section 6.3), on the base's final
+database. The base is release 1.4's RTL built with the spares and signed
+off as release 1.4 was. The function of revision 2, the ports, the
+outline, the pins, the macro places and the power grid do not change, and
+every limit and both power goals of 14.7 hold for the base and for
+revision 3.
+
+15.1 Spare groups
+-----------------
+
+The spares stand in groups on a triangular grid of 200 um pitch over the
+standard-cell area, the delay channel included. A grid point on a macro
+or its 12 um halo moves to the nearest edge of the halo. Sites left
+farther than 115 um from every grid point, at the core's edges and round
+the macros, get a group of their own, the farthest first. On the trial
+placement this gave 81 groups, 8 of them over the register bank, where
+the ``clk_axil`` registers lie.
+
+Each group holds the cells of the following table. The mix follows what a
+status or control change needs: a register with its enable and clear,
+decodes of existing nets, a read-data OR term and a constant. The scan
+flip-flop is the base's own type, so a used one joins a chain as any
+other. Every spare input is tied low through the group's tie cells, each
+of which drives at most the Liberty fanout limit of 8.
+
+================================  ======================  =====  ==============
+Kind                              Cell                    Count  Area (um2)
+================================  ======================  =====  ==============
+scan flip-flop, ``clk_core``      ``sg13g2_sdfrbpq_1``    1      63.5
+clock gate, ``clk_core``          ``sg13g2_slgcp_1``      1      30.8
+two-input NAND                    ``sg13g2_nand2_1``      2      14.5
+two-input NOR                     ``sg13g2_nor2_1``       1      7.3
+inverter                          ``sg13g2_inv_1``        2      10.9
+AND-OR-invert                     ``sg13g2_a21oi_1``      1      9.1
+OR-AND-invert                     ``sg13g2_o21ai_1``      1      9.1
+multiplexer                       ``sg13g2_mux2_1``       1      18.1
+exclusive OR                      ``sg13g2_xor2_1``       1      14.5
+buffer                            ``sg13g2_buf_2``        1      9.1
+delay cell                        ``sg13g2_dlygate4sd3_1``  1    16.3
+antenna diode                     ``sg13g2_antennanp``    1      5.4
+tie high (a constant for the ECO) ``sg13g2_tiehi``        1      7.3
+tie low (ties the inputs)         ``sg13g2_tielo``        4      29.0
+================================  ======================  =====  ==============
+
+A group over the register bank also holds a ``clk_axil`` flip-flop
+behind its own ``clk_axil`` gate and a fifth tie cell. The 81 groups
+take 1,563 cells and 20,653 um2, about 2.1% of the base's cell area.
+
+The spares are created by ``flow/scripts/spares.tcl`` after global
+placement and scan stitching, so no chain holds them, and the detailed
+placement legalizes them with the rest. The combinational spares and the
+tie cells and nets get ``dont_touch`` at once, so that no repair uses or
+removes them. The flip-flops and gates get it only after the clock tree
+and its balancing (``flow/scripts/post_cts.tcl``), because the tree step
+connects their clock pins. Each spare gate is a leaf of the tree like the
+functional gates (11.1) and drives its flip-flop directly. Its enable and
+test enable are tied low, so the timer sees no clock at the spare
+flip-flops, and the balancing leaves them out.
+
+The spares' power is that of the gates' clock pins. At the typical
+corner with propagated clocks on the trial tree, a ``clk_core`` gate
+draws 3.9 uW and a ``clk_axil`` gate 2.3 uW, about 0.33 mW for all of
+them, which falls in the clock network's share. The rest of the spares
+leak under 1 uW in total.
