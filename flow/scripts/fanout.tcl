@@ -96,8 +96,11 @@ proc fanout::split_net {net limit} {
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
+    # The net's name must differ from every instance name, since a SPEF
+    # reader takes a net node (name:index) that matches an instance for that
+    # instance's pin and drops the net's parasitics
     set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name fanout_split \
-      -net_name fanout_split -location [list [expr {$sx / $take / $dbu}] [expr {$sy / $take / $dbu}]]]
+      -net_name fanout_split_net -location [list [expr {$sx / $take / $dbu}] [expr {$sy / $take / $dbu}]]]
     puts "Fanout split: [$net getName] gives $take loads to [get_full_name $inst]"
     set total [expr {$total - $take + 1}]
   }
