@@ -12,7 +12,7 @@ REV3_PATCHES := eco/rev3_rtl.patch eco/rev3_model.patch eco/rev3_tb.patch eco/re
 REV3_COPY    := rtl model tb tests scripts constraints design.json
 REV3_CONFIG  := signoff/swordfish_demod_rev3.toml
 
-.PHONY: rev3-source rev3-bench rev3-unit-vectors signoff-rev3-rtl
+.PHONY: rev3-source rev3-bench rev3-unit-vectors signoff-rev3-rtl signoff-rev3-bench
 
 # ----------------------------------------------------------------------------
 # Source copy
@@ -47,3 +47,8 @@ rev3-unit-vectors: rev3-source
 
 signoff-rev3-rtl: rev3-source
 	signoff run $(REV3_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rev3_rtl
+
+# Lock, design and bench of the patched copy, for CI; mutants and coverage
+# run with the full sign-off
+signoff-rev3-bench: rev3-source
+	signoff run $(REV3_CONFIG) --only lock,design,bench -j 4 --out build/signoff/rev3_bench

@@ -82,4 +82,5 @@ signoff: views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: unit-vectors signoff-rtl signoff-early check-placed check-floorplan check-floorplan-bad
+ci: unit-vectors signoff-rtl rev3-unit-vectors signoff-rev3-bench signoff-early check-placed check-floorplan \
+    check-floorplan-bad
