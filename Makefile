@@ -141,8 +141,15 @@ route: $(STAMPS)/route.done
 # when the round stops with a tool error, the routed database is filled
 # without it. A second round was taken out: its design repair stopped with
 # RSZ-0074 in two builds of three (doc/plan.rst, section 12).
+#
+# The clock power of the repaired database is judged before its routing,
+# on placement estimates against the same estimate of the routed database.
+# A round that this early verdict refuses is never routed, which saves the
+# routing rounds (43 minutes on release 1.4's round of 364 balancing cells).
 ECO_ROUTE_ENV = ECO_REPAIR_DB=5_3_eco_repair.odb ECO_ROUTE_DB=5_3_eco_route.odb \
                 ECO_RESULT_DB=5_3_fillcell.odb FLOW_HOOKS=$(CURDIR)/$(HOOKS)
+ECO_ESTIMATE  = ECO_MODE=power ECO_SPEF= ECO_ACTIVITY=$(ECO_ACTIVITY) \
+                $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call stage_sum,eco,route,$(ECO_INPUTS))
@@ -150,12 +157,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DB=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_2_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_extract.log
 	$(call judge,5_2_route.odb,5_2_eco,5_2_route.figures,5_2_eco_judge_route)
+	ECO_DB=5_2_route.odb ECO_FIGURES=$(RESULTS)/5_2_route.figures $(ECO_ESTIMATE) \
+	  RUN_LOG_NAME_STEM=5_2_eco_judge_route_estimate
 	@rm -f $(LOGS)/5_3_eco_repair.log $(LOGS)/5_3_eco_route_*.log $(LOGS)/5_3_eco_merge.log \
-	  $(LOGS)/5_3_eco_judge_before*.log $(LOGS)/5_3_eco.log; \
+	  $(LOGS)/5_3_eco_judge_repair.log $(LOGS)/5_3_eco_judge_before*.log $(LOGS)/5_3_eco.log; \
 	start=$$(date +%s); \
 	if $(ORFS) do-5_3_fillcell PRE_FILLCELL_TCL=$(CURDIR)/$(HOOKS)/eco.tcl && \
 	  cp $(LOGS)/5_3_fillcell.log $(LOGS)/5_3_eco_repair.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_repair.odb && \
+	  ECO_DB=5_3_eco_repair.odb ECO_FIGURES=$(RESULTS)/5_3_eco_repair.figures \
+	    ECO_BASELINE=$(RESULTS)/5_2_route.figures $(ECO_ESTIMATE) RUN_LOG_NAME_STEM=5_3_eco_judge_repair && \
+	  grep -q '^ECO judge: route,' $(LOGS)/5_3_eco_judge_repair.log && \
 	  ( for round in 1 2 3 4 5 6; do \
 	      last=$$( [ $$round = 6 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=25 ); \
 	      env ECO_ROUTE_ITERATIONS=12 $$last $(ECO_ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
@@ -168,8 +180,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	    $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(FLOW_WORK)/eco_round_extract.log && \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_eco_before.odb && \
 	  $(call judge,5_3_eco_before.odb,5_3_eco,5_3_eco_before.figures,5_3_eco_judge_before,5_2_route.figures) || exit 1; \
+	elif grep -q '^ECO judge: restore' $(LOGS)/5_3_eco_judge_repair.log 2>/dev/null; then \
+	  echo "ECO round: repair and early verdict in $$(( $$(date +%s) - start )) s, not routed" > $(LOGS)/5_3_eco.log; \
+	  grep '^ECO judge: restore' $(LOGS)/5_3_eco_judge_repair.log > $(LOGS)/5_3_eco_judge_before.log; \
 	else \
-	  echo "ECO stopped with a tool error (5_3_fillcell.log, 5_3_eco_route_*.log, 5_3_eco_merge.log)" \
+	  echo "ECO stopped with a tool error (5_3_fillcell.log, 5_3_eco_judge_repair.log, 5_3_eco_route_*.log, 5_3_eco_merge.log)" \
 	    | tee $(LOGS)/5_3_eco.log > $(LOGS)/5_3_eco_judge_before.log; \
 	fi
 	@# The round's record: cells by class, routing, clock power and verdict
@@ -177,7 +192,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	  grep -h '^ECO cells:\|^ECO changes:' 5_3_eco_repair.log; \
 	  grep -h '^ECO route: \(routed_nets\|held_nets\|drc_violations\|antenna_violations\)' 5_3_eco_route_*.log; \
 	  grep -h '^ECO merge: \(nets_copied\|antenna_violations\)' 5_3_eco_merge.log; \
-	  grep -h '^ECO judge: power' 5_2_eco_judge_route_power.log 5_3_eco_judge_before_power.log; \
+	  grep -h '^ECO judge: power' 5_2_eco_judge_route_power.log 5_2_eco_judge_route_estimate.log \
+	    5_3_eco_judge_repair.log 5_3_eco_judge_before_power.log; \
+	  grep -h '^ECO judge: route,' 5_3_eco_judge_repair.log; \
 	  grep -h '^ECO judge: \(clock power\|keep\|restore\)' 5_3_eco_judge_before.log; \
 	} 2>/dev/null >> 5_3_eco.log; cat 5_3_eco.log
 	@if grep -q '^ECO judge: keep' $(LOGS)/5_3_eco_judge_before.log; then \

@@ -5,12 +5,13 @@
 # Run by the flow's 'run' target with ECO_DB (a database in the results),
 # ECO_MODE (func, shift or power) and ECO_FIGURES (the prefix of the figure
 # files, which get the mode as their extension). ECO_SPEF names the prefix
-# of the database's extraction; without it the global routes are estimated.
-# The power mode needs the extraction and times the functional constraints
-# at the typical corner alone, as sign-off's power check does. With
-# ECO_BASELINE, the prefix of the figures before a round, the functional
-# run also gives the verdict on the round from every mode's figures, so the
-# power and shift runs go first.
+# of the database's extraction; without it the global routes are estimated,
+# or in the power mode the placement. The power mode times the functional
+# constraints at the typical corner alone, as sign-off's power check does.
+# With ECO_BASELINE, the prefix of the figures before a round, the
+# functional run also gives the verdict on the round from every mode's
+# figures, so the power and shift runs go first, and the power mode on
+# placement estimates gives the early verdict on the repaired database.
 set mode $::env(ECO_MODE)
 if {$mode eq "power"} {
   set ::env(CORNERS) typ
@@ -65,7 +66,8 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     error "ECO judge: [llength $missing] loaded drivers without parasitics in $::env(ECO_SPEF), such as [lrange $missing 0 4]"
   }
 } elseif {$mode eq "power"} {
-  error "ECO judge: the power mode needs an extraction (ECO_SPEF)"
+  estimate_parasitics -placement
+  set source "placement estimates"
 } else {
   estimate_parasitics -global_routing
   set source "global routes"
@@ -107,49 +109,55 @@ if {$mode eq "power"} {
   }
   puts [format "ECO judge: power, %s on %s: clock network %.3f mW of %.3f mW, typical corner, %s (%d of %d pins annotated)" \
     $::env(ECO_DB) $source $clock_mw $total_mw $activity $annotated $pins]
-  set channel [open $::env(ECO_FIGURES).power w]
+  set extension [expr {$source eq "placement estimates" ? "power_estimate" : "power"}]
+  set channel [open $::env(ECO_FIGURES).$extension w]
   puts $channel [dict create clock_power_mw [format %.3f $clock_mw] power_mw [format %.3f $total_mw] \
-    activity $activity]
+    activity $activity parasitics $source]
   close $channel
-  exit
+  if {$extension eq "power" || ![info exists ::env(ECO_BASELINE)] || $::env(ECO_BASELINE) eq ""} {
+    exit
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
-# sta::max_fanout_violation_count crashes in this build (signal 11 in
-# CheckFanouts), so fanout violators are counted from the report.
-sta::redirect_string_begin
-report_check_types -max_fanout -violators
-set fanout_report [sta::redirect_string_end]
+# The early power verdict has no timing of its own
+if {$mode ne "power"} {
+  # sta::max_fanout_violation_count crashes in this build (signal 11 in
+  # CheckFanouts), so fanout violators are counted from the report.
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set fanout_report [sta::redirect_string_end]
 
-set figures [dict create \
-  setup_wns   [sta::worst_slack -max -scene slow] \
-  setup_tns   [sta::total_negative_slack -max -scene slow] \
-  hold_wns    [sta::worst_slack -min -scene fast] \
-  hold_count  [sta::endpoint_violation_count min] \
-  slew        [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count] \
-  fanout      [regexp -all {\(VIOLATED\)} $fanout_report]]
+  set figures [dict create \
+    setup_wns   [sta::worst_slack -max -scene slow] \
+    setup_tns   [sta::total_negative_slack -max -scene slow] \
+    hold_wns    [sta::worst_slack -min -scene fast] \
+    hold_count  [sta::endpoint_violation_count min] \
+    slew        [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout      [regexp -all {\(VIOLATED\)} $fanout_report]]
 
-# An unconstrained design reports an infinite slack
-foreach key {setup_wns setup_tns hold_wns} {
-  set value [dict get $figures $key]
-  if {![string is double -strict $value] || abs($value) > 1000.0} {
-    error "ECO judge: $mode $key of $::env(ECO_DB) reads $value, so nothing was timed"
+  # An unconstrained design reports an infinite slack
+  foreach key {setup_wns setup_tns hold_wns} {
+    set value [dict get $figures $key]
+    if {![string is double -strict $value] || abs($value) > 1000.0} {
+      error "ECO judge: $mode $key of $::env(ECO_DB) reads $value, so nothing was timed"
+    }
+    dict set figures $key [format %.3f $value]
   }
-  dict set figures $key [format %.3f $value]
-}
 
-set summary [format "setup WNS %s ns, TNS %s ns, hold WNS %s ns (%d endpoints), slew %d, capacitance %d, fanout %d" \
-  {*}[dict values $figures]]
-puts "ECO judge: $mode, $::env(ECO_DB) on $source: $summary"
-report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -scene fast -digits 3
-set channel [open $::env(ECO_FIGURES).$mode w]
-puts $channel $figures
-close $channel
+  set summary [format "setup WNS %s ns, TNS %s ns, hold WNS %s ns (%d endpoints), slew %d, capacitance %d, fanout %d" \
+    {*}[dict values $figures]]
+  puts "ECO judge: $mode, $::env(ECO_DB) on $source: $summary"
+  report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -scene fast -digits 3
+  set channel [open $::env(ECO_FIGURES).$mode w]
+  puts $channel $figures
+  close $channel
+}
 
 # ----------------------------------------------------------------------------
 # Verdict
@@ -180,12 +188,12 @@ proc read_figures {prefix} {
     fanout      [expr {max([dict get $figures func fanout], [dict get $figures shift fanout])}]]
 }
 
-proc read_power {prefix} {
-  set channel [open $prefix.power]
+proc read_power {prefix {extension power}} {
+  set channel [open $prefix.$extension]
   set values [read $channel]
   close $channel
   foreach key {clock_power_mw activity} {
-    if {![dict exists $values $key]} { error "ECO judge: $key missing from $prefix.power" }
+    if {![dict exists $values $key]} { error "ECO judge: $key missing from $prefix.$extension" }
   }
   return $values
 }
@@ -196,6 +204,41 @@ proc class_fails {class value} {
 
 proc class_better {class now before} {
   expr {$class in {setup hold} ? $now > $before : $now < $before}
+}
+
+# Early verdict on the repaired database, before its routing
+#
+# Both sides are estimated from the placement, so the unchanged nets cancel
+# and the rise is that of the new and resized cells and the nets that they
+# changed. The bar is the routed verdict's own 0.2 mW, with no margin: on
+# release 1.4's round the estimates gave +0.789 mW (15.615 to 16.404 mW)
+# where the routed extraction gave +0.785 mW, because a balancing cell's
+# cost is its internal power and pin capacitance, which the wires barely
+# change. A round is refused here only when no class fails before it,
+# since a round that might clear a failing class is always routed and
+# judged on its extraction.
+if {$mode eq "power"} {
+  set before [read_figures $::env(ECO_BASELINE)]
+  set power_before [read_power $::env(ECO_BASELINE) power_estimate]
+  set power_after  [read_power $::env(ECO_FIGURES) power_estimate]
+  if {[dict get $power_before activity] ne [dict get $power_after activity]} {
+    error "ECO judge: estimated clock power before and after the repair come from different activity"
+  }
+  set clock_before [dict get $power_before clock_power_mw]
+  set clock_after  [dict get $power_after clock_power_mw]
+  set rise [expr {$clock_after - $clock_before}]
+  set failing {}
+  foreach class {setup hold slew capacitance fanout} {
+    if {[class_fails $class [dict get $before $class]]} { lappend failing $class }
+  }
+  if {![llength $failing] && $rise > 0.2} {
+    puts [format "ECO judge: restore before routing, clock power up %.3f mW on placement estimates (%.3f to %.3f mW) with no class failing" \
+      $rise $clock_before $clock_after]
+  } else {
+    puts [format "ECO judge: route, clock power %+.3f mW on placement estimates (%.3f to %.3f mW), failing classes: %s" \
+      $rise $clock_before $clock_after [expr {[llength $failing] ? [join $failing {, }] : "none"}]]
+  }
+  exit
 }
 
 if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq "func"} {
