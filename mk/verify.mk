@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
 
-.PHONY: bench unit-vectors cases check-placed clock-report clock-report-bad signoff-rtl signoff-early signoff ci
+.PHONY: bench unit-vectors cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -29,8 +29,27 @@ unit-vectors:
 # Placement checks
 # ----------------------------------------------------------------------------
 
+PLACED_DB ?= $(RESULTS)/3_place.odb
+SPARES_BAD := build/spares_bad
+
 check-placed: place
-	DB=$(RESULTS)/3_place.odb $(OPENROAD) -exit scripts/check_placed.tcl
+	DB=$(PLACED_DB) $(OPENROAD) -exit scripts/check_placed.tcl
+
+# Passes only when the check rejects the bad case on every line that the
+# case breaks
+check-placed-bad: place
+	@mkdir -p $(SPARES_BAD)
+	DB=$(RESULTS)/3_place.odb OUT=$(CURDIR)/$(SPARES_BAD)/placed.odb \
+	  $(OPENROAD) -exit tests/cases/spares_bad/break_groups.tcl
+	@DB=$(SPARES_BAD)/placed.odb $(OPENROAD) -exit scripts/check_placed.tcl > $(SPARES_BAD)/check.log 2>&1; \
+	  status=$$?; cat $(SPARES_BAD)/check.log; test $$status -ne 0
+	@for line in '^FAIL 1 spare cells with an unknown name' '^FAIL 2 spare groups off their mix' \
+	             '^FAIL spares inv ' '^FAIL 1 combinational spares and ties without dont_touch' \
+	             '^FAIL 1 spare flip-flops and gates whose dont_touch' '^FAIL 1 spare inputs off' \
+	             '^FAIL 1 ties above' '^FAIL 1 spare clock pins off'; do \
+	  grep -q "$$line" $(SPARES_BAD)/check.log || { echo "check-placed-bad: no line $$line"; exit 1; }; \
+	done
+	@! grep -q '^PASS reach ' $(SPARES_BAD)/check.log || { echo "check-placed-bad: a kind within reach"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock tree report
@@ -68,7 +87,7 @@ signoff-early: place
 # fails if any of them did.
 OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
               clock-power scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
-              clock-slew-bad check-abstract-bad check-liberty-bad
+              clock-slew-bad check-abstract-bad check-liberty-bad check-placed-bad
 
 signoff: views
 	status=0; \
@@ -82,4 +101,4 @@ signoff: views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: unit-vectors signoff-rtl signoff-early check-placed check-floorplan check-floorplan-bad
+ci: unit-vectors signoff-rtl signoff-early check-placed check-placed-bad check-floorplan check-floorplan-bad
