@@ -2,7 +2,7 @@
 # clock.mk  Clock network power and the clock report's slew case
 # ============================================================================
 
-.PHONY: clock-power clock-power-estimate clock-slew-bad
+.PHONY: clock-power clock-power-estimate clock-slew-bad clock-spares-bad
 
 # These targets never start the flow or the sign-off: their inputs must be
 # there already, and a missing one stops the script.
@@ -55,3 +55,17 @@ clock-slew-bad:
 	@DB=$(CLOCK_BUILD)/weak_leaf.odb SPEF=$(CLOCK_RESULTS)/6_final.spef $(OPENROAD) -exit scripts/clock_report.tcl \
 	  > $(CLOCK_BUILD)/weak_leaf.log 2>&1; status=$$?; cat $(CLOCK_BUILD)/weak_leaf.log; test $$status -ne 0
 	@grep -q '^FAIL slew ' $(CLOCK_BUILD)/weak_leaf.log
+
+# ----------------------------------------------------------------------------
+# Clock report, spare case
+# ----------------------------------------------------------------------------
+
+# Passes only when the report rejects the bad case on its spares line. One
+# net gains a pin, so the copy is read with placement estimates.
+clock-spares-bad:
+	@mkdir -p $(CLOCK_BUILD)
+	DB=$(CLOCK_RESULTS)/6_final.odb OUT=$(CLOCK_BUILD)/spare_bypass.odb \
+	  $(OPENROAD) -exit tests/cases/clock_bad/spare_bypass.tcl
+	@DB=$(CLOCK_BUILD)/spare_bypass.odb $(OPENROAD) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_BUILD)/spare_bypass.log 2>&1; status=$$?; cat $(CLOCK_BUILD)/spare_bypass.log; test $$status -ne 0
+	@grep -q '^FAIL spares ' $(CLOCK_BUILD)/spare_bypass.log

@@ -87,7 +87,7 @@ signoff-early: place
 # fails if any of them did.
 OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
               clock-power scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
-              clock-slew-bad check-abstract-bad check-liberty-bad check-placed-bad
+              clock-slew-bad clock-spares-bad check-abstract-bad check-liberty-bad check-placed-bad
 
 signoff: views
 	status=0; \

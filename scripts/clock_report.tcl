@@ -28,6 +28,13 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 
+# A spare gate's enable is tied low, which stops the clock at the gate in
+# the analysis. The enables are set to 1 here by case analysis, so that the
+# spare flip-flops count among the sinks with the arrival that a revision
+# using them will see.
+set spare_enables [get_pins -quiet spare_*_gate_*/GATE]
+if {[llength $spare_enables]} { set_case_analysis 1 $spare_enables }
+
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
@@ -76,6 +83,33 @@ foreach {name pin} $sinks {
     if {[dict get $sink gate] ne ""} { set kind gated }
   }
   dict lappend spread [list [get_name [lindex $clocks 0]] $tap] $kind [get_property $pin arrival_max_rise]
+}
+
+# Spare flip-flops are sinks like the others, each behind its own spare
+# gate on the clock of its name
+set spare_flops 0
+set spare_reached 0
+set spare_stray {}
+set spare_arrivals {}
+foreach {name pin} $sinks {
+  if {![regexp {^spare_([0-9]+)_flop_(core|axil)/CLK$} [string map {\\ {}} $name] -> group clock]} continue
+  incr spare_flops
+  set gate spare_${group}_gate_$clock
+  if {[dict exists $clock_network::sinks $pin]
+      && [dict get $clock_network::sinks $pin gate] eq $gate
+      && [dict get $clock_network::sinks $pin clock] eq "clk_$clock"
+      && [dict exists $clock_network::cells $gate]
+      && [llength [get_property $pin clocks]] == 1} {
+    incr spare_reached
+    lappend spare_arrivals [get_property $pin arrival_max_rise]
+  } else {
+    lappend spare_stray $name
+  }
+}
+set spare_instances [llength [get_cells -quiet spare_*_flop_*]]
+set spare_gates 0
+dict for {cell_name cell} $clock_network::cells {
+  if {[regexp {^spare_[0-9]+_gate_(core|axil)$} $cell_name]} { incr spare_gates }
 }
 
 # Worst clock-pin slew, rise or fall
@@ -159,4 +193,12 @@ foreach {name value limit} [list insertion $high $insertion_limit skew [expr {$h
 set verdict [expr {$slew_worst <= $slew_limit ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} { set failed 1 }
 puts [format "%s %-9s %.3f ns (limit %.2f) at %s" $verdict slew $slew_worst $slew_limit $slew_pin]
+
+set verdict [expr {$spare_instances > 0 && $spare_reached == $spare_instances ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} { set failed 1 }
+puts [format "%s %-9s %d of %d spare flip-flops reached through their own gates, %d spare gates in the tree%s%s" \
+  $verdict spares $spare_reached $spare_instances $spare_gates \
+  [expr {[llength $spare_arrivals] ? [format ", arrivals %.3f to %.3f ns" [tcl::mathfunc::min {*}$spare_arrivals] \
+    [tcl::mathfunc::max {*}$spare_arrivals]] : ""}] \
+  [expr {[llength $spare_stray] ? ", not reached: [lrange $spare_stray 0 4]" : ""}]]
 exit $failed
