@@ -182,6 +182,24 @@ dict for {name cell} $cells {
   if {![dict exists $power $name]} { fail "no power for clock cell $name" }
 }
 
+# Spare gates, with the clock pins and wire beneath them, are a component of
+# their own. A spare gate whose enable is tied low carries no clock on its
+# output in the analysis, so sign-off books its own power outside the clock
+# group and only its clock pin's load on the net above counts. Such a gate
+# is kept in the walk with no power of its own, and its power is reported
+# apart.
+proc spare_cell {name} {
+  return [regexp {^spare_[0-9]+_gate_(core|axil)$} $name]
+}
+set closed_spares [dict create]
+set closed_watts 0.0
+dict for {name cell} $cells {
+  if {![spare_cell $name] || [dict exists $group $name]} continue
+  dict set closed_spares $name 1
+  set closed_watts [expr {$closed_watts + [tcl::mathop::+ {*}[dict get $power $name]]}]
+  dict set power $name {0.0 0.0 0.0}
+}
+
 proc watts {name part} {
   return [lindex [dict get $::power $name] [lsearch {internal switching leakage} $part]]
 }
@@ -255,6 +273,7 @@ dict for {net driver} $nets {
 
 proc role_of {name cell} {
   set master [dict get $cell master]
+  if {[spare_cell $name]} { return spare }
   if {[dict get $cell sinks] == 0} { return dummy_load }
   if {[string match sg13g2_slgcp_* $master]} { return clock_gate }
   if {[string match sg13g2_dlygate* $master] || [string match clock_balance* $name]} { return delay_cell }
@@ -276,22 +295,32 @@ proc add {component count internal switching} {
 # Clock cells
 set figure [dict create]
 set by_master [dict create]
+set spare_parts [dict create gates 0.0 pins 0.0 wire 0.0]
 dict for {name cell} $cells {
   set own [expr {[watts $name internal] + [watts $name leakage]}]
   set input [expr {[dict exists $input_share $name] ? [dict get $input_share $name] : 0.0}]
   dict set figure $name [expr {$own + $input}]
   add [role_of $name $cell] 1 $own $input
+  if {[spare_cell $name]} { dict set spare_parts gates [expr {[dict get $spare_parts gates] + $own + $input}] }
   set master [dict get $cell master]
   dict lappend by_master $master [list $own $input]
 }
-dict for {pin share} $sink_share {
-  add sink_[dict get $sinks $pin kind] 1 0.0 $share
-}
 dict for {pin sink} $sinks {
-  if {![dict exists $sink_share $pin]} { add sink_[dict get $sink kind] 1 0.0 0.0 }
+  set share [expr {[dict exists $sink_share $pin] ? [dict get $sink_share $pin] : 0.0}]
+  if {[spare_cell [dict get $sink gate]]} {
+    add spare 0 0.0 $share
+    dict set spare_parts pins [expr {[dict get $spare_parts pins] + $share}]
+  } else {
+    add sink_[dict get $sink kind] 1 0.0 $share
+  }
 }
 dict for {net share} $wire_share {
-  add wire 1 0.0 $share
+  if {[spare_cell [dict get $nets $net]]} {
+    add spare 0 0.0 $share
+    dict set spare_parts wire [expr {[dict get $spare_parts wire] + $share}]
+  } else {
+    add wire 1 0.0 $share
+  }
 }
 
 set network 0.0
@@ -332,9 +361,11 @@ dict for {pin share} $sink_share {
   }
 }
 
-# Order: sinks, wire, buffers by size and level, gates, delay, dummy loads
+# Order: sinks, wire, buffers by size and level, gates, delay, dummy loads,
+# spares
 proc component_order {a b} {
-  set rank {sink_flop 0 sink_sram 1 sink_other 2 wire 3 buffer 4 inverter 5 clock_gate 6 delay_cell 7 dummy_load 8}
+  set rank {sink_flop 0 sink_sram 1 sink_other 2 wire 3 buffer 4 inverter 5 clock_gate 6 delay_cell 7 dummy_load 8
+            spare 9}
   foreach name [list $a $b] key {ka kb} {
     if {[regexp {^(buffer|inverter)_([0-9]+)_level_([0-9]+)$} $name -> kind size level]} {
       set $key [list [dict get $rank $kind] [expr {-$size}] $level]
@@ -356,6 +387,7 @@ set labels {
   clock_gate "Clock gates"
   delay_cell "Delay cells"
   dummy_load "Dummy loads"
+  spare      "Spare gates and beneath"
 }
 
 proc mw {watts} {
@@ -396,6 +428,11 @@ foreach component $ordered {
     [expr {100.0 * ($internal + $switching) / $network}]]
 }
 puts [format "%-30s %7d %12s %12s %10.4f" "Clock network" [dict size $cells] "" "" [expr {$network * 1e3}]]
+
+puts [format "Spares: gates %.4f mW, flip-flop clock pins %.4f mW, wire %.4f mW" \
+  {*}[lmap part {gates pins wire} { expr {[dict get $spare_parts $part] * 1e3} }]]
+puts [format "Spare gates with no clock on their output, outside the network: %d, %.4f mW of their own" \
+  [dict size $closed_spares] [expr {$closed_watts * 1e3}]]
 
 puts ""
 puts "By place in the tree (cells, with the wire and pins that they drive)"
@@ -533,7 +570,7 @@ dict for {name _} $group {
 }
 set walked_only {}
 dict for {name cell} $cells {
-  if {![dict exists $group $name]} { lappend walked_only $name }
+  if {![dict exists $group $name] && ![dict exists $closed_spares $name]} { lappend walked_only $name }
 }
 puts ""
 puts "Sign-off's clock group: [dict size $group] instances with an output on a clock, [mw $group_watts] mW"
@@ -556,6 +593,9 @@ foreach component $ordered {
   puts "CLOCK_POWER component $component count $count mw [mw [expr {$internal + $switching}]]"
 }
 puts "CLOCK_POWER total count [dict size $cells] mw [mw $network]"
+puts "CLOCK_POWER spare gates mw [mw [dict get $spare_parts gates]] pins mw [mw [dict get $spare_parts pins]]\
+  wire mw [mw [dict get $spare_parts wire]]"
+puts "CLOCK_POWER spare_closed count [dict size $closed_spares] mw [mw $closed_watts]"
 dict for {part values} $parts {
   puts "CLOCK_POWER part $part count [lindex $values 0] mw [mw [lindex $values 1]]"
 }
