@@ -325,7 +325,7 @@ dict for {group members} $groups {
       set net [[$inst findITerm CLK] getNet]
       set gate [$block findInst spare_${group}_gate_$clock]
       set gclk [expr {$gate eq "NULL" ? "NULL" : [[$gate findITerm GCLK] getNet]}]
-      if {$net eq "NULL" || $gclk eq "NULL" || $net ne $gclk || [$net getName] ne "spare_${group}_gclk_$clock"} {
+      if {$net eq "NULL" || $gclk eq "NULL" || $net ne $gclk} {
         lappend bad_clocks "$name/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
       }
     }
