@@ -107,25 +107,29 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 The sign-off command judges every check that it has. The project's own
 scripts cover what it leaves out: `make scan-sim` shifts a pattern through
-every scan chain of the final netlist, `make reset-xcheck` runs a
-four-state Icarus simulation in which no control output may be unknown
-after reset, `make netlist-phase-step` runs the two phase-step cases on the
-final netlist with its slow-corner SDF and holds every candidate latency's
-verdict and the carrier-loop figure to those of the RTL, `make
-clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew
-and the `clk_axil` balance over all sinks, macros included, on the final
-database and its SPEF, and `scripts/check_floorplan.tcl` and
+every scan chain of the final netlist, `make reset-xcheck` runs a four-state
+Icarus simulation in which no control output may be unknown after reset,
+`make netlist-phase-step` runs the two phase-step cases on the final netlist
+with its slow-corner SDF and holds every candidate latency's verdict and the
+carrier-loop figure to those of the RTL, `make clock-report`
+(`scripts/clock_report.tcl`) measures insertion delay, skew and the
+`clk_axil` balance over all sinks, macros included, on the final database
+and its SPEF, and `scripts/check_floorplan.tcl` and
 `scripts/check_placed.tcl` hold the placed design to the floorplan, scan and
-supply targets. `make check-abstract` and `make check-liberty` hold the LEF
-and Liberty views to the outline, the pin plan and the routed block's port
-timing (integration notes, section 1.1). The clock report also holds the
-worst clock-pin slew to 0.15 ns and lists the arrivals of gated and
-ungated sinks per tap region, and `make clock-power`
-(`scripts/clock_power.tcl`) splits sign-off's clock network power by
-component, cell size, tree level and clock gate, and fails unless its
-walk of the network accounts for sign-off's figure. Each is shown failing
-on a deliberately broken input (`make scan-sim-bad reset-xcheck-bad
-netlist-phase-step-bad clock-report-bad clock-slew-bad check-floorplan-bad
+supply targets. The placement check also counts the spare cells by type,
+holds every group to its mix, ties, `dont_touch` and clocks, and measures
+the farthest row site from a spare of each kind (at most 125 um). `make
+check-abstract` and `make check-liberty` hold the LEF and Liberty views to
+the outline, the pin plan and the routed block's port timing (integration
+notes, section 1.1). The clock report also holds the worst clock-pin slew to
+0.15 ns, lists the arrivals of gated and ungated sinks per tap region and
+fails when a spare flip-flop is not clocked through its own spare gate, and
+`make clock-power` (`scripts/clock_power.tcl`) splits sign-off's clock
+network power by component (the spare gates among them), cell size, tree
+level and clock gate, and fails unless its walk of the network accounts for
+sign-off's figure. Each is shown failing on a deliberately broken input
+(`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad
+clock-slew-bad clock-spares-bad check-placed-bad check-floorplan-bad
 check-abstract-bad check-liberty-bad`).
 
 ## Test command
@@ -152,7 +156,9 @@ timing ECO on the routed database, in one round that routes only the nets
 it changes and is kept only when its extraction clears or improves a
 failing class in both modes and opens none. A round that raises the clock
 network's power by more than 0.2 mW is kept only when it clears a class
-(plan, section 12). `make eco ECO_ACTIVITY=FILE` estimates that power with
+(plan, section 12). While no class fails, that rise is judged on placement
+estimates right after the repair, and a round over the bar is refused
+before it is routed. `make eco ECO_ACTIVITY=FILE` estimates that power with
 the workload's activity as sign-off writes it.
 
 Release 1.3 stays reproducible from its own commit. In a clean clone,
