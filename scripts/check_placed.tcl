@@ -239,10 +239,7 @@ verdict [expr {[llength $bad_groups] == 0}] "[llength $bad_groups] spare groups 
 
 # Count of each type against the groups found
 set group_count [dict size $groups]
-set tie_count 0
-dict for {group members} $groups {
-  foreach {kind inst} $members { if {$kind eq "tie"} { incr tie_count } }
-}
+set tie_count [expr {[dict exists $counts tie] ? [dict get $counts tie] : 0}]
 set expected_counts [dict create]
 foreach {kind master count} $spare_mix { dict set expected_counts $kind [expr {$count * $group_count}] }
 dict set expected_counts gate_core $group_count
@@ -266,7 +263,7 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
 }
 puts [format "INFO spares %d groups, %d with clk_axil, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
-  $group_count $axil_groups [expr {[tcl::mathop::+ {*}[dict values $counts]]}] $spare_area \
+  $group_count $axil_groups [tcl::mathop::+ {*}[dict values $counts]] $spare_area \
   [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 
 # Held cells, tied inputs and clocks
