@@ -210,13 +210,14 @@ proc class_better {class now before} {
 #
 # Both sides are estimated from the placement, so the unchanged nets cancel
 # and the rise is that of the new and resized cells and the nets that they
-# changed. The bar is the routed verdict's own 0.2 mW, with no margin: on
-# release 1.4's round the estimates gave +0.789 mW (15.615 to 16.404 mW)
-# where the routed extraction gave +0.785 mW, because a balancing cell's
-# cost is its internal power and pin capacitance, which the wires barely
-# change. A round is refused here only when no class fails before it,
-# since a round that might clear a failing class is always routed and
-# judged on its extraction.
+# changed. The bar is the routed verdict's own 0.2 mW, with no margin,
+# because the estimated rise has come within 0.006 mW of the extracted one:
+# +0.789 against +0.785 mW on release 1.4's round (364 balancing cells) and
+# +0.224 against +0.230 mW on the first build with spares (106 cells). A
+# balancing cell's cost is its internal power and pin capacitance, which the
+# wires barely change. A round is refused here only when no class fails
+# before it, since a round that might clear a failing class is always
+# routed and judged on its extraction.
 if {$mode eq "power"} {
   set before [read_figures $::env(ECO_BASELINE)]
   set power_before [read_power $::env(ECO_BASELINE) power_estimate]
