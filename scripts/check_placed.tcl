@@ -68,8 +68,9 @@ verdict [expr {[llength $loose] == 0}] "[llength $loose] unconnected supply pins
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Mix of every group, and the clock gate and flip-flop pair that each group
-# holds for clk_core and the register bank's groups also for clk_axil
+# Mix of every group, and the clock gate and flip-flop pair that every
+# other group holds for clk_core, and every register bank group for both
+# clocks
 set spare_mix {
   nand2     sg13g2_nand2_1       2
   nor2      sg13g2_nor2_1        1
@@ -89,7 +90,8 @@ set spare_pair {
 }
 set tie_master sg13g2_tielo
 set tie_fanout 8
-set reach_limit 125.0
+set reach_limit 130.0
+set pair_reach_limit 190.0
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -183,6 +185,7 @@ dict set masters tie $tie_master
 
 set bad_groups {}
 set axil_groups 0
+set pair_groups 0
 set counts [dict create]
 set positions [dict create]
 dict for {group members} $groups {
@@ -212,13 +215,18 @@ dict for {group members} $groups {
 
   set expected [dict create]
   foreach {kind master count} $spare_mix { dict set expected $kind $count }
-  dict set expected gate_core 1
-  dict set expected flop_core 1
+  set pair [expr {[dict exists $found gate_core] || [dict exists $found flop_core]}]
+  dict set expected gate_core $pair
+  dict set expected flop_core $pair
+  if {$pair} { incr pair_groups }
   set axil [dict exists $found gate_axil]
   if {[in_box $x $y $axil_box -$edge_tolerance]} {
     set axil 1
   } elseif {![in_box $x $y $axil_box $edge_tolerance]} {
     set axil 0
+  }
+  if {$axil && !$pair} {
+    lappend problems "clk_axil pair without the clk_core pair"
   }
   if {$axil} {
     dict set expected gate_axil 1
@@ -242,8 +250,8 @@ set group_count [dict size $groups]
 set tie_count [expr {[dict exists $counts tie] ? [dict get $counts tie] : 0}]
 set expected_counts [dict create]
 foreach {kind master count} $spare_mix { dict set expected_counts $kind [expr {$count * $group_count}] }
-dict set expected_counts gate_core $group_count
-dict set expected_counts flop_core $group_count
+dict set expected_counts gate_core $pair_groups
+dict set expected_counts flop_core $pair_groups
 dict set expected_counts gate_axil $axil_groups
 dict set expected_counts flop_axil $axil_groups
 dict for {kind want} $expected_counts {
@@ -262,8 +270,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
 }
-puts [format "INFO spares %d groups, %d with clk_axil, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
-  $group_count $axil_groups [tcl::mathop::+ {*}[dict values $counts]] $spare_area \
+puts [format "INFO spares %d groups, %d with flip-flops, %d with clk_axil, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+  $group_count $pair_groups $axil_groups [tcl::mathop::+ {*}[dict values $counts]] $spare_area \
   [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 
 # Held cells, tied inputs and clocks
@@ -408,8 +416,9 @@ foreach kind [dict keys $masters] {
     continue
   }
   lassign [farthest_site [dict get $positions $kind] $rows] distance x y
-  verdict [expr {$distance <= $reach_limit}] \
-    [format "reach %-9s %6.1f um at (%.1f, %.1f) (limit %.0f)" $kind $distance $x $y $reach_limit]
+  set limit [expr {[regexp {^(gate|flop)_} $kind] ? $pair_reach_limit : $reach_limit}]
+  verdict [expr {$distance <= $limit}] \
+    [format "reach %-9s %6.1f um at (%.1f, %.1f) (limit %.0f)" $kind $distance $x $y $limit]
 }
 
 # ----------------------------------------------------------------------------

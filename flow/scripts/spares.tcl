@@ -9,13 +9,13 @@
 
 # The flow sources hooks inside a procedure, and the procedures below share
 # these
-global macros core_lx core_ly core_ux core_uy spare_ties spare_cells spare_group_ties
+global macros macro_halo core_lx core_ly core_ux core_uy spare_ties spare_cells spare_group_ties
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
-set spare_pitch 200.0
+set spare_pitch 190.0
 set macro_halo  12.0
 
 set spare_mix {
@@ -54,6 +54,16 @@ proc spare_blocked {x y} {
   foreach box $::macros {
     lassign $box lx ly ux uy
     if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} { return $box }
+  }
+  return ""
+}
+
+proc spare_inside_macro {x y} {
+  foreach box $::macros {
+    lassign $box lx ly ux uy
+    if {$x > $lx + $::macro_halo && $x < $ux - $::macro_halo && $y > $ly + $::macro_halo && $y < $uy - $::macro_halo} {
+      return $box
+    }
   }
   return ""
 }
@@ -100,9 +110,20 @@ set axil_box [list [expr {[tcl::mathfunc::min {*}$axil_x] - 60}] [expr {[tcl::ma
 puts [format "Spares: register bank region %.0f %.0f %.0f %.0f um" {*}$axil_box]
 
 # ----------------------------------------------------------------------------
-# Grid
+# Group places
 # ----------------------------------------------------------------------------
 
+# Sample points every 20 um over the standard-cell area
+set samples {}
+for {set x [expr {$core_lx + 10.0}]} {$x < $core_ux} {set x [expr {$x + 20.0}]} {
+  for {set y [expr {$core_ly + 10.0}]} {$y < $core_uy} {set y [expr {$y + 20.0}]} {
+    if {[spare_inside_macro $x $y] eq ""} { lappend samples [list $x $y] }
+  }
+}
+
+# A triangular grid is the start. Each group then moves to the centre of
+# the samples nearest to it, a few times over, which pulls the groups at
+# the core's edges and round the macros out to them.
 set row_pitch [expr {$spare_pitch * sqrt(3.0) / 2.0}]
 set points {}
 set row 0
@@ -110,44 +131,59 @@ for {set y [expr {$core_ly + $row_pitch / 2.0}]} {$y < $core_uy} {set y [expr {$
   set offset [expr {($row % 2) ? $spare_pitch / 2.0 : 0.0}]
   for {set x [expr {$core_lx + $spare_pitch / 4.0 + $offset}]} {$x < $core_ux} {set x [expr {$x + $spare_pitch}]} {
     set point [spare_clear $x $y]
-    if {$point eq ""} continue
-    set near 0
-    foreach other $points {
-      if {hypot([lindex $other 0] - [lindex $point 0], [lindex $other 1] - [lindex $point 1]) < $spare_pitch / 2.0} {
-        set near 1
-      }
-    }
-    if {!$near} { lappend points $point }
+    if {$point ne ""} { lappend points $point }
   }
   incr row
 }
 
-# Sites left farther than the reach from every grid point, at the core's
-# edges and round the macros, get a group of their own, the farthest first
-set reach 115.0
-set samples {}
-for {set x [expr {$core_lx + 5.0}]} {$x < $core_ux} {set x [expr {$x + 10.0}]} {
-  for {set y [expr {$core_ly + 5.0}]} {$y < $core_uy} {set y [expr {$y + 10.0}]} {
-    if {[spare_blocked $x $y] ne ""} continue
-    set nearest 1e9
-    foreach point $points {
-      set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+proc spare_nearest {points x y} {
+  set best 0
+  set distance 1e9
+  set index 0
+  foreach point $points {
+    set d [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $index
     }
-    lappend samples [list $x $y $nearest]
+    incr index
   }
+  return [list $best $distance]
 }
+
+for {set pass 0} {$pass < 12} {incr pass} {
+  set sums [lrepeat [llength $points] {0.0 0.0 0}]
+  foreach sample $samples {
+    lassign $sample x y
+    set index [lindex [spare_nearest $points $x $y] 0]
+    lassign [lindex $sums $index] sx sy count
+    lset sums $index [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+  }
+  set moved {}
+  foreach point $points sum $sums {
+    lassign $sum sx sy count
+    if {$count == 0} continue
+    set point [spare_clear [expr {$sx / $count}] [expr {$sy / $count}]]
+    if {$point ne ""} { lappend moved $point }
+  }
+  set points $moved
+}
+
+# Samples still farther than the reach get a group of their own, the
+# farthest first
+set reach 115.0
+set distances [lmap sample $samples { lindex [spare_nearest $points {*}$sample] 1 }]
 while {1} {
-  set far [lindex [lsort -real -decreasing -index 2 $samples] 0]
-  if {[lindex $far 2] <= $reach} break
-  lassign $far x y
-  set x [expr {min(max($x, $core_lx + 15.0), $core_ux - 15.0)}]
-  set y [expr {min(max($y, $core_ly + 6.0), $core_uy - 6.0)}]
+  set far [lindex [lsort -real -decreasing -indices $distances] 0]
+  if {[lindex $distances $far] <= $reach} break
+  lassign [lindex $samples $far] x y
   lappend points [list $x $y]
-  set samples [lmap sample $samples {
-    lassign $sample sx sy nearest
-    list $sx $sy [expr {min($nearest, hypot($x - $sx, $y - $sy))}]
+  set distances [lmap sample $samples distance $distances {
+    expr {min($distance, hypot([lindex $sample 0] - $x, [lindex $sample 1] - $y))}
   }]
 }
+puts [format "Spares: %d group places, every sample within %.1f um" [llength $points] \
+  [tcl::mathfunc::max {*}$distances]]
 
 # ----------------------------------------------------------------------------
 # Groups
@@ -175,6 +211,49 @@ proc spare_tie {group iterm} {
   dict set ties $group load [expr {[dict get $ties $group load] + 1}]
 }
 
+# Each spare gate draws about 2 uW at the workload with its enable held
+# low, and the timer files it with the rest of the block, not the clock
+# network, since no clock leaves it. Only some groups therefore hold a
+# flip-flop and its gate: the register bank's groups, with both clocks'
+# pairs, and then, one at a time, the group that brings the most samples
+# within the pair reach, until every sample is within it.
+set pair_reach 170.0
+lassign $axil_box ax1 ay1 ax2 ay2
+set flopped {}
+set covers {}
+foreach point $points {
+  lassign $point x y
+  set near {}
+  set index 0
+  foreach sample $samples {
+    if {hypot([lindex $sample 0] - $x, [lindex $sample 1] - $y) <= $pair_reach} { lappend near $index }
+    incr index
+  }
+  lappend covers $near
+  if {$x >= $ax1 && $x <= $ax2 && $y >= $ay1 && $y <= $ay2} { lappend flopped $point }
+}
+set covered [dict create]
+foreach point $points near $covers {
+  if {$point in $flopped} { foreach index $near { dict set covered $index 1 } }
+}
+while {[dict size $covered] < [llength $samples]} {
+  set best ""
+  set gain 0
+  foreach point $points near $covers {
+    if {$point in $flopped} continue
+    set count 0
+    foreach index $near { if {![dict exists $covered $index]} { incr count } }
+    if {$count > $gain} {
+      set gain $count
+      set best $point
+      set best_near $near
+    }
+  }
+  if {$best eq ""} break
+  lappend flopped $best
+  foreach index $best_near { dict set covered $index 1 }
+}
+
 set spare_ties [dict create]
 set spare_group_ties [dict create]
 set spare_cells {}
@@ -187,9 +266,11 @@ foreach point $points {
   set members {}
 
   # Flip-flops behind their clock gate
-  set clocks clk_core
-  lassign $axil_box ax1 ay1 ax2 ay2
-  if {$x >= $ax1 && $x <= $ax2 && $y >= $ay1 && $y <= $ay2} { lappend clocks clk_axil }
+  set clocks {}
+  if {$point in $flopped} {
+    set clocks clk_core
+    if {$x >= $ax1 && $x <= $ax2 && $y >= $ay1 && $y <= $ay2} { lappend clocks clk_axil }
+  }
   foreach clock $clocks {
     set tag [expr {$clock eq "clk_core" ? "core" : "axil"}]
     set gate [spare_inst sg13g2_slgcp_1 ${group}_gate_$tag]
@@ -218,21 +299,25 @@ foreach point $points {
   }
   lappend members {*}[dict get $spare_group_ties $group]
 
-  # Cells side by side in rows of about 30 um round the point, for the
+  # Cells side by side in rows of about 16 um round the point, for the
   # legalizer
   set width 0.0
   set line 0
   foreach inst $members {
     set master [$inst getMaster]
-    if {$width > 30.0} {
+    if {$width > 16.0} {
       set width 0.0
       incr line
     }
-    $inst setLocation [expr {round(($x - 15.0 + $width) * $dbu)}] [expr {round(($y + ($line - 1) * 3.78) * $dbu)}]
+    $inst setLocation [expr {round(($x - 8.0 + $width) * $dbu)}] [expr {round(($y + ($line - 2) * 3.78) * $dbu)}]
     $inst setPlacementStatus PLACED
     set width [expr {$width + [$master getWidth] / double($dbu)}]
   }
 }
+
+# The supply pins are connected first, since global_connect passes over
+# cells that are held (ODB-0383)
+global_connect
 
 # Combinational spares and every tie are held at once. The flip-flops and
 # their gates are held only once the clock tree has connected their clock
@@ -247,4 +332,4 @@ foreach inst [concat $spare_cells $sequential] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
-puts [format "Spares: %d groups, %d cells, %.0f um2" [llength $points] [llength [concat $spare_cells $sequential]] $area]
+puts [format "Spares: %d groups, %d with flip-flops, %d cells, %.0f um2" [llength $points] [llength $flopped] [llength [concat $spare_cells $sequential]] $area]
