@@ -62,6 +62,26 @@ foreach inst [$routed getInsts] {
 }
 record cells_from_routing $diodes
 
+# Spare diodes that the routing step joined to a violating net
+set joined [file join $::env(RESULTS_DIR) eco_spare_diodes.txt]
+set spare_diodes 0
+if {[file exists $joined]} {
+  set file [open $joined]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 3} continue
+    lassign $line diode_name net_name tie_name
+    set iterm [[$block findInst $diode_name] findITerm A]
+    [$iterm getInst] setDoNotTouch 0
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+    [$block findNet $tie_name] setDoNotTouch 1
+    incr spare_diodes
+  }
+  close $file
+}
+record spare_diodes $spare_diodes
+
 # ----------------------------------------------------------------------------
 # Wires
 # ----------------------------------------------------------------------------
@@ -100,7 +120,10 @@ record nets_with_wires $wired
 # Fill and result
 # ----------------------------------------------------------------------------
 
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+# A metal-only change keeps the base's filler as it is
+if {!([info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY))} {
+  filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 set antennas [check_antennas]

@@ -40,10 +40,36 @@ foreach list {eco_changed_nets.txt eco_released_nets.txt} {
   close $file
 }
 
+# A metal-only change (ECO_METAL_ONLY) adds no cell: antenna violations
+# take jumpers or free spare diodes, and a clock net is never released
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+
+# Spare diodes that an earlier round joined to a net, with their tie nets
+set joined [file join $::env(RESULTS_DIR) eco_spare_diodes.txt]
+if {[file exists $joined]} {
+  set file [open $joined]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 3} continue
+    lassign $line diode_name net_name tie_name
+    set iterm [[$block findInst $diode_name] findITerm A]
+    [$iterm getInst] setDoNotTouch 0
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+    [$block findNet $tie_name] setDoNotTouch 1
+    dict set changed $net_name 1
+    dict set changed $tie_name 1
+  }
+  close $file
+}
+
 # A held wire on Metal1 or Metal2 over a new cell's pin would leave the pin
-# without access, so the nets of such wires are routed again too
+# without access, so the nets of such wires are routed again too. A
+# metal-only change has no new cell, and its spares' pins kept the access
+# of their tie nets.
 set pins [dict create]
-set file [open [file join $::env(RESULTS_DIR) eco_new_cells.txt]]
+set new_cells [file join $::env(RESULTS_DIR) eco_new_cells.txt]
+set file [open [expr {[file exists $new_cells] ? $new_cells : "/dev/null"}]]
 foreach name [split [read $file] \n] {
   if {$name eq ""} continue
   set inst [$block findInst $name]
@@ -230,6 +256,7 @@ foreach inst [$block getInsts] {
 # Routing
 # ----------------------------------------------------------------------------
 
+set insts_before [llength [$block getInsts]]
 source [file join $::env(FLOW_HOOKS) global_route.tcl]
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_[file rootname $route_db].rpt]
 
@@ -374,9 +401,89 @@ proc repair_antennas_in_filler {} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-# Antenna diodes on the global routes go in ahead of detailed routing, so
-# that their pins are routed with the rest
-repair_antennas_in_filler
+# Metal-only antenna repair: jumpers to a higher layer on the global
+# routes, then a free spare diode for each net that still fails, joined
+# with its tie net released and both routed incrementally. The tie net and
+# the diode's new net go to the merge step with the connection.
+proc spare_diode_free {inst} {
+  set net [[$inst findITerm A] getNet]
+  return [expr {$net ne "NULL" && [string match spare_*_low* [$net getName]]}]
+}
+
+proc release_held {net} {
+  global held changed
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  set index [lsearch -exact $held $net]
+  if {$index >= 0} { set held [lreplace $held $index $index] }
+  dict set changed [$net getName] 1
+}
+
+proc repair_antennas_metal_only {} {
+  set block [ord::get_db_block]
+  repair_antennas -jumper_only -ratio_margin 30
+  set report [file join $::env(REPORTS_DIR) [file rootname $::route_db]_antennas.rpt]
+  set violating [check_antennas -report_file $report]
+  record antenna_nets_after_jumpers $violating
+  if {$violating == 0} return
+
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_diode\d+$} [$inst getName]] && [spare_diode_free $inst]} { lappend diodes $inst }
+  }
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend nets [$block findNet $name] }
+  }
+  close $file
+
+  global_route -start_incremental
+  set joined [open [file join $::env(RESULTS_DIR) eco_spare_diodes.txt] a]
+  foreach net $nets {
+    set best ""
+    set best_distance inf
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} continue
+      foreach diode $diodes {
+        if {![spare_diode_free $diode]} continue
+        set box [$diode getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance < $best_distance} { set best $diode; set best_distance $distance }
+      }
+    }
+    if {$best eq "" || $best_distance > 200000} {
+      record antenna_net [$net getName] no_free_spare_diode_within_200um
+      continue
+    }
+    set iterm [$best findITerm A]
+    set tie [$iterm getNet]
+    release_held $tie
+    foreach object [list $best $tie] { $object setDoNotTouch 0 }
+    $iterm disconnect
+    $iterm connect $net
+    $tie setDoNotTouch 1
+    dict set ::changed [$net getName] 1
+    puts $joined "[$best getName] [$net getName] [$tie getName]"
+    record spare_diode [$best getName] net [$net getName] from [$tie getName] [expr {$best_distance / 1000.0}] um
+  }
+  close $joined
+  global_route -end_incremental
+}
+
+proc repair_antennas_here {} {
+  if {$::metal_only} {
+    repair_antennas_metal_only
+  } else {
+    repair_antennas_in_filler
+  }
+}
+
+# Antenna diodes or jumpers on the global routes go in ahead of detailed
+# routing, so that their pins and wires are routed with the rest
+repair_antennas_here
 
 set report [file join $::env(REPORTS_DIR) [file rootname $route_db]_drc.rpt]
 set route_args [list -output_drc $report \
@@ -422,6 +529,14 @@ proc box_layers {box} {
   return [list [[$box getTechLayer] getName]]
 }
 
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 proc release_near {violations} {
   global held
   set held_names [dict create]
@@ -442,6 +557,7 @@ proc release_near {violations} {
   foreach net $held {
     if {[llength $windows] == 0} break
     if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $release [$net getName]]} continue
+    if {$::metal_only && [is_clock_net $net]} continue
     set near 0
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -470,7 +586,7 @@ set violations [llength $found]
 # route has no violation, or in the last round, because a diode's pin can
 # lie under a held wire.
 if {$antennas > 0 && ($violations == 0 || [info exists ::env(ECO_ROUTE_LAST)])} {
-  repair_antennas_in_filler
+  repair_antennas_here
   detailed_route {*}$route_args
   set antennas [check_antennas]
   record antenna_violations_after_repair $antennas
@@ -480,6 +596,14 @@ if {$antennas > 0 && ($violations == 0 || [info exists ::env(ECO_ROUTE_LAST)])} 
 
 set release [release_near $found]
 record drc_violations $violations released [llength $release]
+if {$metal_only} {
+  foreach name $release {
+    if {[is_clock_net [$block findNet $name]]} { error "ECO route: clock net $name would be released" }
+  }
+  if {[llength [$block getInsts]] != $insts_before} {
+    error "ECO route: the routing step changed the cell count"
+  }
+}
 if {$violations > 0 || $antennas > 0} {
   set file [open [file join $::env(RESULTS_DIR) eco_released_nets.txt] a]
   foreach name $release { puts $file $name }
