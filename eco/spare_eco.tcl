@@ -577,12 +577,28 @@ close $file
 
 # Endpoints on the nets that the patch made or loaded are timed for hold at
 # the fast corner in both modes, on placement estimates for those nets. A
-# pin that misses the margin moves behind the nearest free spare delay cell.
+# pin that misses the margin moves behind the nearest free spare delay cell,
+# and so does at once a pin that missed hold on the routed extraction of an
+# earlier pass (ECO_HOLD_MISSES).
 set hold_margin 0.05
+set earlier [dict create]
+if {[info exists ::env(ECO_HOLD_MISSES)] && [file exists $::env(ECO_HOLD_MISSES)]} {
+  set file [open $::env(ECO_HOLD_MISSES)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] < 2} continue
+    lassign $line pin_name slack
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { error "ECO: hold miss at $pin_name, which is not in the base" }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set earlier $pin_name [list $iterm $slack]
+  }
+  close $file
+}
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   if {[file exists $base_spef]} { read_spef $base_spef }
-  set misses [dict create]
+  set misses $earlier
+  set earlier [dict create]
   foreach case {0 1} {
     set_case_analysis $case [get_ports {scan_en test_mode}]
     dict for {net_name net} $changed_nets {
