@@ -33,7 +33,8 @@ REV3_ECO_INPUTS := eco/spare_eco.tcl eco/route.tcl eco/merge.tcl eco/layer_repor
 # six rounds, and the sixth keeps what is left for the sign-off. The routed
 # wires then go into the rewired database, which is the variant's filled
 # database. Both modes are timed on its own extraction, as sign-off extracts
-# it, and the paths through the used spares are reported.
+# it, the clock network's power is read at the typical corner, and the
+# paths through the used spares are reported.
 REV3_ROUTE_ENV = ECO_METAL_ONLY=1 ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDIR)/$(HOOKS)
 
 define rev3_pass
@@ -47,14 +48,15 @@ define rev3_pass
 	done && \
 	env ECO_RESULT_DB=6_1_fill.odb $(REV3_ROUTE_ENV) \
 	  $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/merge.tcl RUN_LOG_NAME_STEM=7_eco_merge && \
-	DB=$(REV3_RESULTS)/6_1_fill.odb OUT=$(REV3_RESULTS)/6_1_fill_eco FLOW_HOME=$(FLOW_HOME) \
+	DB=$(REV3_RESULTS)/6_1_fill.odb OUT=$(REV3_RESULTS)/6_1_fill_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads $(REV3_CORES) -exit $(HOOKS)/eco_extract.tcl > $(REV3_LOGS)/7_eco_extract.log && \
 	rm -f $(REV3_RESULTS)/eco_hold_misses.txt && \
-	for mode in shift func; do \
+	for mode in power shift func; do \
 	  ECO_DB=6_1_fill.odb ECO_SPEF=6_1_fill_eco ECO_FIGURES=$(REV3_RESULTS)/6_1_fill.figures ECO_MODE=$$mode \
+	    ECO_ACTIVITY=$(ECO_ACTIVITY) \
 	    $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=7_eco_judge_$$mode \
 	    || exit 1; \
-	  ECO_DB=6_1_fill.odb ECO_SPEF=6_1_fill_eco ECO_MODE=$$mode \
+	  test $$mode = power || ECO_DB=6_1_fill.odb ECO_SPEF=6_1_fill_eco ECO_MODE=$$mode \
 	    $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/patch_paths.tcl RUN_LOG_NAME_STEM=7_eco_paths_$$mode \
 	    || exit 1; \
 	done
@@ -86,11 +88,11 @@ $(STAMPS)/rev3_eco.done: $(STAMPS)/rev3_eco.sum
 	  $(REV3_RESULTS)/eco_hold_misses*.txt
 	# The base timed on its own extraction, so that a class that the base
 	# already fails is not laid to the patch
-	DB=$(RESULTS)/6_final.odb OUT=$(REV3_RESULTS)/base_eco FLOW_HOME=$(FLOW_HOME) \
+	DB=$(RESULTS)/6_final.odb OUT=$(REV3_RESULTS)/base_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads $(REV3_CORES) -exit $(HOOKS)/eco_extract.tcl > $(REV3_LOGS)/7_eco_extract_base.log
-	for mode in shift func; do \
+	for mode in power shift func; do \
 	  ECO_DB=$$(realpath -m --relative-to=$(REV3_RESULTS) $(RESULTS)/6_final.odb) ECO_SPEF=base_eco \
-	    ECO_FIGURES=$(REV3_RESULTS)/base.figures ECO_MODE=$$mode \
+	    ECO_FIGURES=$(REV3_RESULTS)/base.figures ECO_MODE=$$mode ECO_ACTIVITY=$(ECO_ACTIVITY) \
 	    $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=7_eco_judge_base_$$mode \
 	    || exit 1; \
 	done
