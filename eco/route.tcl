@@ -135,11 +135,20 @@ set held {}
 set path  [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set boxes 0
+set single_pin 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {[dict exists $changed [$net getName]]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    # A net left with one pin, such as a spare's tie net whose loads all
+    # went to the patch, loses its wire and is held, since the router stops
+    # on a pin that no guide reaches (DRT-0222)
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      $net setSpecial
+      $net clearGuides
+      incr single_pin
+    }
     continue
   }
   if {$wire eq "NULL"} continue
@@ -242,7 +251,7 @@ foreach net [$block getNets] {
 }
 record cleared_over_pins $cleared
 record held_nets [llength $held] shapes $boxes patches $patches unread_patches $unread_patches
-record routed_nets [dict size $changed]
+record routed_nets [dict size $changed] single_pin $single_pin
 
 # The router writes access points for every pin, and stops on a pin of a
 # held net that still has the ones of the base route (signal 11 in
