@@ -38,6 +38,7 @@ REV3_ECO_INPUTS := eco/spare_eco.tcl eco/route.tcl eco/merge.tcl eco/layer_repor
 REV3_ROUTE_ENV = ECO_METAL_ONLY=1 ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDIR)/$(HOOKS)
 
 define rev3_pass
+	rm -f $(REV3_LOGS)/7_eco_route_*.log && \
 	ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_PLAN=$(REV3_PLAN) FLOW_HOOKS=$(CURDIR)/$(HOOKS) $(1) \
 	  $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/spare_eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 	for round in 1 2 3 4 5 6; do \
