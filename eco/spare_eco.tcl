@@ -251,52 +251,35 @@ proc nearest_room {net xy} {
   return $best
 }
 
-# A net of the signal with room near the pin, or else a spare buffer beside
-# the pin driven from the nearest net of the signal. Where no net of the
-# signal has room, the buffer takes over one load of the nearest net, so
-# that net keeps its count.
-set branches [dict create]
+# The net of the signal with room nearest to the pin, or else a spare
+# buffer beside the pin that takes over one load of the nearest net of the
+# signal, so that net keeps its count, and drives the new loads
 proc tap {net xy} {
-  global branches block
   set room [nearest_room $net $xy]
-  if {$room ne "" && [distance [source_xy $room] $xy] <= 150 * $::dbu} { return $room }
+  if {$room ne ""} { return $room }
   set key [$net getName]
-  if {[dict exists $branches $key]} {
-    foreach branch [dict get $branches $key] {
-      if {[load_count $branch] < $::fanout_limit && [distance [source_xy $branch] $xy] <= 150 * $::dbu} {
-        return $branch
-      }
-    }
-  }
   set buffer [nearest_free [dict get $::spares buf] $xy]
-  if {$buffer eq ""} {
-    if {$room ne ""} { return $room }
-    error "ECO: no room on $key and no free spare buffer"
-  }
+  if {$buffer eq ""} { error "ECO: no room on $key and no free spare buffer" }
   use_spare $buffer buf "branch of $key"
-  set output [odb::dbNet_create $block eco_branch_[dict size $::used]]
-  if {$room ne ""} {
-    connect_pin $buffer A $room
-  } else {
-    set full ""
-    set best inf
-    foreach candidate [signal_tree $net] {
-      set gap [distance [source_xy $candidate] [inst_xy $buffer]]
-      if {$gap < $best} { set full $candidate; set best $gap }
-    }
-    set moved ""
-    foreach iterm [$full getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} { set moved $iterm }
-    }
-    set moved_inst [$moved getInst]
-    set moved_pin [[$moved getMTerm] getName]
-    connect_pin $moved_inst $moved_pin $output
-    connect_pin $buffer A $full
-    record branch_load [$moved_inst getName]/$moved_pin from [$full getName] to [$output getName]
+  set output [odb::dbNet_create $::block eco_branch_[dict size $::used]]
+
+  set full ""
+  set best inf
+  foreach candidate [signal_tree $net] {
+    set gap [distance [source_xy $candidate] [inst_xy $buffer]]
+    if {$gap < $best} { set full $candidate; set best $gap }
   }
+  set moved ""
+  foreach iterm [$full getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} { set moved $iterm }
+  }
+  set moved_inst [$moved getInst]
+  set moved_pin [[$moved getMTerm] getName]
+  connect_pin $moved_inst $moved_pin $output
+  connect_pin $buffer A $full
   connect_pin $buffer X $output
-  dict lappend branches $key $output
-  record branch [$buffer getName] of $key from [[[$buffer findITerm A] getNet] getName] net [$output getName]
+  record branch [$buffer getName] of $key from [$full getName] net [$output getName] \
+    taking [$moved_inst getName]/$moved_pin
   return $output
 }
 
@@ -306,7 +289,9 @@ proc tap {net xy} {
 
 # Every patch cell and flip-flop by name, with its pins and their nets
 set items [dict create]
+set plan_flops [dict create]
 foreach flop [dict get $plan flops] {
+  dict set plan_flops [dict get $flop name] $flop
   dict set items [dict get $flop name] [dict create kind flop clock [dict get $flop clock] \
     pins [dict create D [dict get $flop d] Q [dict get $flop q] RESET_B [dict get $flop reset]]]
 }
@@ -530,7 +515,12 @@ dict for {name spare} $assigned {
   use_spare $gate gate "clock gate of $name"
   set xy [inst_xy $spare]
 
-  connect_pin $gate GATE [tie_high [inst_xy $gate]]
+  set enable [expr {[dict exists $plan_flops $name enable] ? [dict get $plan_flops $name enable] : "tiehi"}]
+  if {$enable eq "tiehi"} {
+    connect_pin $gate GATE [tie_high [inst_xy $gate]]
+  } else {
+    connect_pin $gate GATE [expr {[string match eco_net_* $enable] ? [plan_net $enable] : [tap [plan_net $enable] [inst_xy $gate]]}]
+  }
   connect_pin $gate SCE [tap $scan_en [inst_xy $gate]]
   connect_pin $spare SCE [tap $scan_en $xy]
 

@@ -5,7 +5,7 @@
 REV3_VARIANT ?= rev3
 REV3_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/swordfish_demod/$(REV3_VARIANT)
 REV3_LOGS    ?= $(FLOW_WORK)/logs/ihp-sg13g2/swordfish_demod/$(REV3_VARIANT)
-REV3_PLAN    ?= $(REV3_RESULTS)/eco_plan.json
+REV3_PLAN_FILE ?= $(REV3_RESULTS)/eco_plan.json
 
 # OpenROAD runs on at most four threads here
 REV3_CORES   ?= 4
@@ -39,7 +39,7 @@ REV3_ROUTE_ENV = ECO_METAL_ONLY=1 ECO_BASE_RESULTS=$(RESULTS) FLOW_HOOKS=$(CURDI
 
 define rev3_pass
 	rm -f $(REV3_LOGS)/7_eco_route_*.log && \
-	ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_PLAN=$(REV3_PLAN) FLOW_HOOKS=$(CURDIR)/$(HOOKS) $(1) \
+	ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_PLAN=$(REV3_PLAN_FILE) FLOW_HOOKS=$(CURDIR)/$(HOOKS) $(1) \
 	  $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/spare_eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 	for round in 1 2 3 4 5 6; do \
 	  last=$$( [ $$round = 6 ] && echo ECO_ROUTE_LAST=1 ECO_ROUTE_ITERATIONS=25 ); \
@@ -82,21 +82,24 @@ define rev3_met
 endef
 
 $(STAMPS)/rev3_eco.sum: $(REV3_BASE_STAGE) $(REV3_PLAN_STAGE) FORCE
-	$(call stage_sum,rev3_eco,,$(RESULTS)/6_final.odb $(REV3_PLAN) $(REV3_ECO_INPUTS))
+	$(call stage_sum,rev3_eco,,$(RESULTS)/6_final.odb $(REV3_PLAN_FILE) $(REV3_ECO_INPUTS))
 $(STAMPS)/rev3_eco.done: $(STAMPS)/rev3_eco.sum
 	@mkdir -p $(REV3_LOGS)
-	@rm -f $(REV3_LOGS)/7_eco*.log $(REV3_RESULTS)/6_1_fill.odb $(REV3_RESULTS)/6_final.* \
+	@rm -f $(filter-out %_base_power.log %_base_shift.log %_base_func.log %_base.log,$(wildcard $(REV3_LOGS)/7_eco*.log)) \
+	  $(REV3_RESULTS)/6_1_fill.odb $(REV3_RESULTS)/6_final.* \
 	  $(REV3_RESULTS)/eco_hold_misses*.txt
 	# The base timed on its own extraction, so that a class that the base
-	# already fails is not laid to the patch
+	# already fails is not laid to the patch. Its figures are kept while they
+	# are newer than its database.
+	test $(REV3_RESULTS)/base.figures.func -nt $(RESULTS)/6_final.odb || { \
 	DB=$(RESULTS)/6_final.odb OUT=$(REV3_RESULTS)/base_eco EXTRACT_CORNERS="slow fast typ" FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -threads $(REV3_CORES) -exit $(HOOKS)/eco_extract.tcl > $(REV3_LOGS)/7_eco_extract_base.log
+	  $(OPENROAD) -threads $(REV3_CORES) -exit $(HOOKS)/eco_extract.tcl > $(REV3_LOGS)/7_eco_extract_base.log && \
 	for mode in power shift func; do \
 	  ECO_DB=$$(realpath -m --relative-to=$(REV3_RESULTS) $(RESULTS)/6_final.odb) ECO_SPEF=base_eco \
 	    ECO_FIGURES=$(REV3_RESULTS)/base.figures ECO_MODE=$$mode ECO_ACTIVITY=$(ECO_ACTIVITY) \
 	    $(REV3_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_judge.tcl RUN_LOG_NAME_STEM=7_eco_judge_base_$$mode \
 	    || exit 1; \
-	done
+	done; }
 	# A hold miss through the patch sends it back to assignment once, with
 	# the missing pins behind spare delay cells. Any other miss stops here.
 	$(call rev3_pass,)
