@@ -21,7 +21,7 @@ REV3_ECO_INPUTS := eco/spare_eco.tcl eco/route.tcl eco/merge.tcl eco/layer_repor
                    eco/patch_paths.tcl eco/gds_layers.py $(HOOKS)/global_route.tcl $(HOOKS)/test_pins.tcl \
                    $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 
-.PHONY: rev3-eco
+.PHONY: rev3-eco views-rev3
 
 # ----------------------------------------------------------------------------
 # Passes
@@ -144,3 +144,16 @@ $(STAMPS)/rev3_eco.done: $(STAMPS)/rev3_eco.sum
 	  || { echo "ECO: a GDS layer other than Metal1 to Metal5 and Via1 to Via4 changed"; exit 1; }
 	@touch $@
 rev3-eco: $(STAMPS)/rev3_eco.done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_REV3 := $(CURDIR)/build/views_rev3
+
+$(STAMPS)/views_rev3.sum: $(STAMPS)/rev3_eco.done FORCE
+	$(call stage_sum,views_rev3,rev3_eco,$(VIEWS_INPUTS))
+$(STAMPS)/views_rev3.done: $(STAMPS)/views_rev3.sum
+	$(call views_of,$(REV3_RESULTS),$(VIEWS_REV3),$(MODELS)_rev3,rev3)
+	@touch $@
+views-rev3: $(STAMPS)/views_rev3.done

@@ -4,7 +4,8 @@
 
 SIGNOFF_CONFIG := signoff/swordfish_demod.toml
 
-.PHONY: bench unit-vectors cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff ci
+.PHONY: bench unit-vectors cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff \
+        signoff-base signoff-rev3 signoff-release ci
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -89,12 +90,40 @@ OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstra
               clock-power scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
               clock-slew-bad clock-spares-bad check-abstract-bad check-liberty-bad check-placed-bad
 
-signoff: views
+# The base and revision 3 are signed off one after the other's flow, each
+# with every own check on its own results
+signoff: signoff-base signoff-rev3
+
+signoff-base: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 7 --record --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+# The placed-design check and its bad case are the base's alone, since
+# revision 3 changes no placement
+OWN_CHECKS_REV3 := $(filter-out check-placed-bad,$(OWN_CHECKS))
+REV3_CHECK_VARS  = NETLIST=$(REV3_RESULTS)/6_final.v PHASE_STEP_CASES=$(REV3_SRC)/tests/cases \
+                   CLOCK_RESULTS=$(REV3_RESULTS) CLOCK_BUILD=build/clock_report_rev3 \
+                   CLOCK_SIGNOFF=build/signoff/rev3 CLOCK_POWER_BUILD=build/clock_power_rev3 \
+                   VIEWS=$(VIEWS_REV3) VIEWS_RESULTS=$(REV3_RESULTS) VIEWS_BUILD=$(CURDIR)/build/views_check_rev3 \
+                   SIGNOFF_TIMING=$(CURDIR)/build/signoff/rev3/timing/func NETCHECK_BUILD=build/netcheck_rev3
+
+signoff-rev3: views-rev3
+	status=0; \
+	signoff run $(REV3_CONFIG) -j 7 --record --out build/signoff/rev3 || status=1; \
+	for check in $(OWN_CHECKS_REV3); do \
+	  $(MAKE) --no-print-directory $$check $(REV3_CHECK_VARS) || status=1; \
+	done; \
+	exit $$status
+
+# The release bars on both configurations, after make signoff
+signoff-release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j 7 --out build/signoff/release || status=1; \
+	signoff run $(REV3_CONFIG) --release -j 7 --out build/signoff/release_rev3 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

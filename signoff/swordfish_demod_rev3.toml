@@ -99,8 +99,8 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Placeholder at twice the rerouted nets that the ECO plan derives from the
-# patch; the plan's own count replaces it before the first ECO run
+# Twice the 57 nets whose pins the ECO plan changes: 17 patch nets, 14 base
+# nets that gain a load, 9 scan and enable nets and 17 tie nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 114
