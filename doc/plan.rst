@@ -2047,13 +2047,16 @@ revision 3.
 15.1 Spare groups
 -----------------
 
-The spares stand in groups on a triangular grid of 200 um pitch over the
-standard-cell area, the delay channel included. A grid point on a macro
-or its 12 um halo moves to the nearest edge of the halo. Sites left
-farther than 115 um from every grid point, at the core's edges and round
-the macros, get a group of their own, the farthest first. On the trial
-placement this gave 81 groups, 8 of them over the register bank, where
-the ``clk_axil`` registers lie.
+The spares stand in 81 groups over the standard-cell area, the delay
+channel included. The groups start on a triangular grid of 190 um pitch.
+Each then moves, twelve times over, to the centre of the sample points
+(every 20 um) that lie nearest to it, which pulls the groups at the core's
+edges and round the macros out to them, and a point on a macro or its
+12 um halo moves to the halo's nearest edge. Sample points still farther
+than 115 um from every group get a group of their own, the farthest
+first. On the trial placement every sample point lay within 114.4 um of a
+group, and every site within 128 um of a spare of each combinational kind
+once the legalizer had placed the group's cells round its point.
 
 Each group holds the cells of the following table. The mix follows what a
 status or control change needs: a register with its enable and clear,
@@ -2062,42 +2065,53 @@ flip-flop is the base's own type, so a used one joins a chain as any
 other. Every spare input is tied low through the group's tie cells, each
 of which drives at most the Liberty fanout limit of 8.
 
-================================  ======================  =====  ==============
-Kind                              Cell                    Count  Area (um2)
-================================  ======================  =====  ==============
-scan flip-flop, ``clk_core``      ``sg13g2_sdfrbpq_1``    1      63.5
-clock gate, ``clk_core``          ``sg13g2_slgcp_1``      1      30.8
-two-input NAND                    ``sg13g2_nand2_1``      2      14.5
-two-input NOR                     ``sg13g2_nor2_1``       1      7.3
-inverter                          ``sg13g2_inv_1``        2      10.9
-AND-OR-invert                     ``sg13g2_a21oi_1``      1      9.1
-OR-AND-invert                     ``sg13g2_o21ai_1``      1      9.1
-multiplexer                       ``sg13g2_mux2_1``       1      18.1
-exclusive OR                      ``sg13g2_xor2_1``       1      14.5
-buffer                            ``sg13g2_buf_2``        1      9.1
-delay cell                        ``sg13g2_dlygate4sd3_1``  1    16.3
-antenna diode                     ``sg13g2_antennanp``    1      5.4
-tie high (a constant for the ECO) ``sg13g2_tiehi``        1      7.3
-tie low (ties the inputs)         ``sg13g2_tielo``        4      29.0
-================================  ======================  =====  ==============
+==================================  ==========================  ========  ==========
+Kind                                Cell                        Count     Area (um2)
+==================================  ==========================  ========  ==========
+two-input NAND                      ``sg13g2_nand2_1``          2         14.5
+two-input NOR                       ``sg13g2_nor2_1``           1         7.3
+inverter                            ``sg13g2_inv_1``            2         10.9
+AND-OR-invert                       ``sg13g2_a21oi_1``          1         9.1
+OR-AND-invert                       ``sg13g2_o21ai_1``          1         9.1
+multiplexer                         ``sg13g2_mux2_1``           1         18.1
+exclusive OR                        ``sg13g2_xor2_1``           1         14.5
+buffer                              ``sg13g2_buf_2``            1         9.1
+delay cell                          ``sg13g2_dlygate4sd3_1``    1         16.3
+antenna diode                       ``sg13g2_antennanp``        1         5.4
+tie high, a constant for the ECO    ``sg13g2_tiehi``            1         7.3
+tie low, ties the inputs            ``sg13g2_tielo``            3 to 5    7.3 each
+scan flip-flop                      ``sg13g2_sdfrbpq_1``        0 or 1    63.5
+clock gate                          ``sg13g2_slgcp_1``          0 or 1    30.8
+==================================  ==========================  ========  ==========
 
-A group over the register bank also holds a ``clk_axil`` flip-flop
-behind its own ``clk_axil`` gate and a fifth tie cell. The 81 groups
-take 1,563 cells and 20,653 um2, about 2.1% of the base's cell area.
+A spare clock gate draws about 2.0 uW at the workload with its enable held
+low. The timer files it with the rest of the block and not with the clock
+network, because no clock leaves it (run 19: 89 gates, 0.17 mW of the
+rest of the block's 90.42 mW, against a goal of 90.45 mW). The
+flip-flop and its gate therefore stand in only part of the groups: every
+group over the register bank, where the ``clk_axil`` registers lie, holds
+a ``clk_core`` pair and a ``clk_axil`` pair, and the other pairs go, one
+at a time, to the group that brings the most sample points within 170 um
+of a pair, until every sample point is. On the trial placement 53 groups
+held a ``clk_core`` pair and 9 of them a ``clk_axil`` pair too, and every
+site lay within 180 um of a spare flip-flop. The 81 groups take 1,482
+cells and 17,910 um2, 1.9% of the cell area, with three to five tie
+cells each.
 
 The spares are created by ``flow/scripts/spares.tcl`` after global
 placement and scan stitching, so no chain holds them, and the detailed
-placement legalizes them with the rest. The combinational spares and the
-tie cells and nets get ``dont_touch`` at once, so that no repair uses or
+placement legalizes them with the rest. Their supply pins are connected
+first, because ``global_connect`` passes over held cells (ODB-0383, seen
+as 2,770 loose supply pins in run 19). The combinational spares and the
+tie cells and nets then get ``dont_touch``, so that no repair uses or
 removes them. The flip-flops and gates get it only after the clock tree
 and its balancing (``flow/scripts/post_cts.tcl``), because the tree step
 connects their clock pins. Each spare gate is a leaf of the tree like the
 functional gates (11.1) and drives its flip-flop directly. Its enable and
 test enable are tied low, so the timer sees no clock at the spare
-flip-flops, and the balancing leaves them out.
+flip-flop, and the balancing leaves it out. The clock report times the
+spare flip-flops with the gates' enables set to 1.
 
-The spares' power is that of the gates' clock pins. At the typical
-corner with propagated clocks on the trial tree, a ``clk_core`` gate
-draws 3.9 uW and a ``clk_axil`` gate 2.3 uW, about 0.33 mW for all of
-them, which falls in the clock network's share. The rest of the spares
-leak under 1 uW in total.
+The spares' power is that of the gates' clock pins, about 0.12 mW at the
+workload for 62 gates, which sign-off counts in the rest of the block.
+The rest of the spares leak under 1 uW in total.
