@@ -2115,3 +2115,119 @@ spare flip-flops with the gates' enables set to 1.
 The spares' power is that of the gates' clock pins, about 0.12 mW at the
 workload for 62 gates, which sign-off counts in the rest of the block.
 The rest of the spares leak under 1 uW in total.
+
+15.2 Base flow
+--------------
+
+The base is release 1.4's flow with the spares. Three changes came from
+the trial build (run 19):
+
+1. The spares' supply pins are connected ahead of their hold (15.1).
+2. The clock balancing leaves out a sink without a clock arrival. A spare
+   flip-flop behind its held-off gate has none (``-inf``), which asked for
+   an endless delay chain and stopped the tree stage.
+3. The fanout split after the route stage's antenna repair names its new
+   net apart from its buffer (``fanout_split_net``). Run 19 split two
+   nets there, and a net that took the name of another split's buffer
+   lost its parasitics in the SPEF reader, which stopped the timing ECO's
+   judge (nine drivers without parasitics).
+
+The timing ECO on the routed database now judges a round's clock power
+twice. After the repair and before any routing, the repaired database and
+the routed one are both estimated on placement parasitics, and a round
+that raises the clock network by more than 0.2 mW with no failing class
+is refused there, at the cost of minutes. A round that passes is routed
+and judged on its extraction as before. On run 18's round of 364
+balancing cells the estimate read +0.789 mW against +0.785 mW extracted,
+and on run 19's round of 106 cells +0.224 mW against +0.230 mW, which run
+19 found only after 1,103 s of routing and merging.
+
+15.3 Revision 3
+---------------
+
+Revision 3 adds the sticky ``STATUS.LOCK_LOST`` bit and reads ``IDENT``
+0x5346_0003 (interface description, section 6.3). The logic is three
+flip-flops and about a dozen gates in two places: the lock-loss event in
+the lock detector at the centre of the band, and the sticky bit with its
+clear request and edge register in the register bank in the northwest.
+The RTL, model, unit bench, case and design-description changes are
+patches in ``eco/`` (``rev3_rtl``, ``rev3_model``, ``rev3_tb``,
+``rev3_cases`` and ``rev3_design``), which ``make rev3-source`` applies in
+that order to a copy in ``build/rev3/src``. The project's testbench stays
+as it is, since it is locked, and the patch adds checks to the copy's
+unit benches and folds the new cases into four of the existing runs
+(test plan, section 6).
+
+The event is qualified with ``CONTROL.ENABLE``, the value that the data
+path's enable register loads, rather than with that register. The data
+path's reset is asynchronous, so a disable or an AXI4-Lite reset clears
+the lock bits through it at the next edge, and only the ``CONTROL`` bit,
+which falls one core cycle earlier, can hold the event off at a window end
+(design review, finding D2). A real threshold failure at exactly that
+window end is then not recorded, as a disable must never record one.
+
+15.4 ECO plan
+-------------
+
+Revision 3 is synthesized from its patched copy with the base settings as
+flow variant ``rev3`` (``make rev3-synth``). ``make rev3-plan``
+(``eco/spare_plan.py``) compares that netlist with the base's final
+netlist register by register in the functional mode, with ``scan_en`` and
+``test_mode`` at 0, and writes the plan that the layout step reads. Each
+new or changed register's input is expressed as a function of its old
+input net and of nets that the base already has. Those nets are found by
+their values in a random simulation of both netlists, in which register
+outputs, macro outputs and input ports are shared variables, and the
+function is mapped onto the spare types alone, so no cone of the revision
+is copied. Three registers are new and two have a changed next state, as
+given in the following table for the trial base of run 19.
+
+==============================  ============  ==================================================  ================================
+Register                        Clock         Input in the patch                                  Spare cells
+==============================  ============  ==================================================  ================================
+``request_lock_lost_clear``     ``clk_axil``  ``w_data[12]`` and the ``STATUS_CLEAR`` write       inv, nor2
+(new)                                         strobe
+``lock_lost_seen`` (new)        ``clk_core``  ``request_lock_lost_clear``                         none
+``lock_lost`` (new)             ``clk_core``  ``ENABLE`` and (carrier loss or timing loss), or    2 inv, 2 nor2, 2 nand2, 2 o21ai
+                                              ``lock_lost`` and not the clear pulse
+``s_axil_rdata[0]``             ``clk_axil``  old input or the read decode of offset 0x48         nor2, inv
+``s_axil_rdata[12]``            ``clk_axil``  old input or (the read decode of offset 0x04 and    a21oi, inv
+                                              ``lock_lost``)
+==============================  ============  ==================================================  ================================
+
+The carrier loss is ``carrier_lock`` and not its old input net. That net
+carries the loaded value at a window end and ``carrier_lock`` otherwise,
+so the window-end register is not read. The timing loss is a product of
+three lock-detector nets. The new flip-flops are spare
+``sg13g2_sdfrbpq_1`` cells on the reset branches of the two
+synchronizers, with their gates' enables tied high. The patch uses 5
+inverters, 4 NOR, 2 NAND, 2 OR-AND-invert and 1 AND-OR-invert gates and 3
+flip-flops (2 on ``clk_core``, 1 on ``clk_axil``). The nets whose pins
+change, and the goals derived from them before the first ECO run, are
+given in the following table.
+
+=======================================================  =====  ===============================================
+Item                                                     Count  Derivation
+=======================================================  =====  ===============================================
+patch nets                                               17     14 gate outputs and 3 flip-flop outputs
+base nets that gain a load                               14     lock detector 4, register-bank decodes 3,
+                                                                ``carrier_lock``, ``ENABLE``,
+                                                                ``w_data[12]``, 2 reset branches, 2 old
+                                                                read-data inputs
+scan and enable nets                                     9      per flip-flop: gate enable, ``scan_en``
+                                                                branch, chain predecessor (estimate)
+tie nets                                                 17     one per used spare (estimate)
+nets whose pins change                                   57
+goals ``cells_added``, ``_removed``, ``_moved``,         0      metal-only change
+``_resized``
+goal ``nets_rerouted``                                   114    twice the nets whose pins change
+=======================================================  =====  ===============================================
+
+The ``STATUS`` read decode reaches the fanout limit of 8 with its new
+load, and every other tapped net stays at 5 or below. Before the plan is
+written, the base with the patch is simulated against the revision's
+netlist. On run 19's base, 524,288 random vectors on 13,015 compare points
+(5,623 next states, 50 outputs, and every reset, clock-gate enable and
+macro input) agreed, with resets also compared in test mode. With one
+gate of the patch swapped (``make rev3-plan-bad``), a next state differs
+in 262,464 vectors and the plan fails.
