@@ -825,3 +825,80 @@ routing round, where the antenna repair's legalizer could not place two
 diodes in the filled database (DPL-0036). The round was discarded and the
 routed database was filled without it, so the judge did not rule on it,
 and its clock power rule has not yet judged a round of the release flow.
+
+
+6. Review of release 1.5
+========================
+
+The plan of release 1.5 (specification, section 15) was worked through
+case by case against the requirements, the sign-off's rules for a
+``[frozen]`` start and the scan and clock structure of the base. The four
+findings changed the plan, and they are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first plan set ``dont_touch`` on every spare at creation and
+       also made the spare flip-flops sinks of the tree. The tree step must
+       connect their clock pins and the spare gates' clock pins, and a
+       held instance refuses the change (ODB-0370). With their clock pins
+       tied instead, revision 3 would have to add sinks to leaf nets,
+       which the ``[frozen]`` clock-tree keep forbids.
+     - high
+     - Spare flip-flops and gates are created with their clock pins on
+       the clock net and their other inputs tied, and are held only after
+       the tree and its balancing. Combinational spares and ties are held
+       at creation (specification 15.1).
+     - The base's tree stage with the spares and the clock report's spare
+       line (every spare flip-flop reached through its own gate), the
+       placed-design check's hold line, and revision 3's ``[frozen]``
+       clock-tree keep.
+   * - D2
+     - With the event formed from the window-end register and the lock
+       registers' loaded values, a disable that reaches a set lock
+       register in the window-end cycle clears it, so the event fires and
+       ``LOCK_LOST`` is set one cycle later. At one symbol a cycle that is
+       about 1 in 256 disables, and an AXI4-Lite reset does the same.
+     - medium
+     - The event is qualified with ``CONTROL.ENABLE``, which falls one core
+       cycle before the data path enters reset, so a core reset, an
+       AXI4-Lite reset or a disable never sets the bit (interface
+       description, section 6.3; specification 15.3).
+     - Revision 3's bench runs with a disable and an AXI4-Lite reset in the
+       window-end cycle with a lock bit set, and with a real loss of each
+       lock bit, on RTL and on revision 3's netlist (test plan, section 6).
+   * - D3
+     - The plan's routing step said only that the other wires are held as
+       revision 2's routing step holds them. A plain incremental route
+       moves neighbours and the clock trunk, so ``nets_rerouted`` would
+       miss its goal, the signed-off clock wiring would change, and the
+       changed masks would spread to every layer up to Metal5.
+     - medium
+     - Every unchanged net is held as a special net with its shapes as
+       special wires, a released neighbour is counted, and a clock net is
+       never released (specification 15.5).
+     - The ECO record's list of rerouted nets (patch nets and released
+       neighbours, no clock net), its changed-layer list, and the
+       ``nets_rerouted`` goal.
+   * - D4
+     - Stitching a used spare flip-flop by two connections (its scan input
+       and its successor's) leaves its own scan enable tied low, so in
+       shift mode it loads ``D`` and the chain breaks. In the northwest the
+       nearest scan cells are ``clk_axil`` registers in chain 7, so the
+       ``clk_core`` edge and sticky registers would join a ``clk_axil``
+       chain, and the groups there had only ``clk_axil`` flip-flops.
+     - medium
+     - A used flip-flop's scan enable and its gate's test enable go to
+       ``scan_en`` through a branch with room or a spare buffer, it joins
+       the nearest chain of its own clock, and the register bank's groups
+       carry both clocks' flip-flops (specification 15.1, 15.5).
+     - The scan shift simulation through every chain of revision 3's
+       netlist, the placed-design check's counts by clock, and sign-off's
+       shift-mode timing.
