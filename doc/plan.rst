@@ -2231,3 +2231,50 @@ netlist. On run 19's base, 524,288 random vectors on 13,015 compare points
 macro input) agreed, with resets also compared in test mode. With one
 gate of the patch swapped (``make rev3-plan-bad``), a next state differs
 in 262,464 vectors and the plan fails.
+
+15.5 Metal-only ECO flow
+------------------------
+
+The ECO is a scripted stage, ``make rev3-eco`` (``mk/rev3_layout.mk``), on
+the base's final database, which is filled. It takes the following steps.
+
+1. The base is extracted and timed in both modes as the ECO will be, so
+   that a class that the base already fails is not laid to the patch.
+2. ``eco/spare_eco.tcl`` puts the plan onto free spares. A spare is free
+   while every input sits on a tie net and its output drives nothing.
+   Flip-flops go first, each to a free spare flip-flop of its clock whose
+   gate is free too, nearest to the place that its ends pull it to; then
+   each gate, the most critical first, goes to the nearest free spare of
+   its type, and the items after it are placed again round it. The spare
+   inputs leave their tie nets, and the tie nets are held again.
+3. A base net that gains a load is tapped where it has room under the
+   fanout limit of 8: at its source or at any net below it through
+   buffers and delay cells, the nearest with room, or else through a spare
+   buffer. A base pin that the plan moves onto a patch net leaves its old
+   net, whose driver stays in place with its inputs connected.
+4. A used flip-flop's gate takes its enable from a spare tie-high with
+   room, its scan enable and the gate's test enable go to ``scan_en``, its
+   reset to the reset branch that the plan names, and it is stitched into
+   the nearest chain of its own clock (chain 7 for ``clk_axil``, one of
+   chains 0 to 6 for ``clk_core``), never after a synchronizer's first
+   stage. The chain map is written again. No cell is added, removed, moved
+   or resized, and the filler stays.
+5. Only the nets whose pins changed are routed, with every other net held
+   as a special net with its shapes as special wires (``eco/route.tcl`` in
+   its metal-only mode). A held neighbour that a violation names is
+   released and counted, up to six rounds, and a clock net is never
+   released: a violation against one releases the other nets beside it.
+   Antenna violations are repaired by jumpers (``repair_antennas
+   -jumper_only``) or by a free spare diode, never by a new one. The
+   routed wires are merged into the rewired database (``eco/merge.tcl``).
+6. Both modes and the clock network's power are read on the result's own
+   extraction, with the paths through the used spares. A hold miss
+   through the patch sends it back to step 2 once, with the missing pins
+   behind spare delay cells; any other miss stops the stage.
+7. The flow's report and GDS steps write revision 3's database, netlist,
+   SPEF and GDS, and ``make views-rev3`` its hand-off views. The stage
+   compares the result with the base net by net and layer by layer in the
+   databases and in the GDS (``eco/layer_report.tcl``,
+   ``eco/gds_layers.py``), stops on any cell change or any changed layer
+   outside Metal1 to Metal5 and Via1 to Via4, and writes the spare map
+   (``spare_map.csv``: place, type, used or free) for the next change.
