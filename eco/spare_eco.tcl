@@ -186,6 +186,50 @@ proc is_free {inst} {
   return 1
 }
 
+# Clock wires on Metal1 and Metal2 by 10 um square. A spare with such a
+# wire over one of its pins costs 200 um more in the choice below, because
+# the clock net is held in the routing and the pin may find no access.
+set clock_wires [dict create]
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || ![is_clock_net $net]} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] ni {Metal1 Metal2}} continue
+      set item [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[$box xMin] / 10000}]} {$bx <= [$box xMax] / 10000} {incr bx} {
+        for {set by [expr {[$box yMin] / 10000}]} {$by <= [$box yMax] / 10000} {incr by} {
+          dict lappend clock_wires $bx,$by $item
+        }
+      }
+    }
+  }
+}
+
+proc under_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set box [$iterm getBBox]
+    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+    for {set bx [expr {$x1 / 10000}]} {$bx <= $x2 / 10000} {incr bx} {
+      for {set by [expr {$y1 / 10000}]} {$by <= $y2 / 10000} {incr by} {
+        if {![dict exists $::clock_wires $bx,$by]} continue
+        foreach item [dict get $::clock_wires $bx,$by] {
+          lassign $item wx1 wy1 wx2 wy2
+          if {$wx2 > $x1 && $wx1 < $x2 && $wy2 > $y1 && $wy1 < $y2} { return 1 }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set used [dict create]
 proc use_spare {inst kind purpose} {
   $inst setDoNotTouch 0
@@ -197,7 +241,7 @@ proc nearest_free {list xy} {
   set best_distance inf
   foreach inst $list {
     if {[dict exists $::used [$inst getName]] || ![is_free $inst]} continue
-    set gap [distance [inst_xy $inst] $xy]
+    set gap [expr {[distance [inst_xy $inst] $xy] + ([under_clock $inst] ? 200 * $::dbu : 0)}]
     if {$gap < $best_distance} {
       set best $inst
       set best_distance $gap
@@ -467,7 +511,7 @@ proc tie_high {xy} {
     set net [[$tie findITerm L_HI] getNet]
     if {$net ne "NULL" && ![string match eco_* [$net getName]]} continue
     if {$net ne "NULL" && [load_count $net] >= $::fanout_limit} continue
-    set gap [distance [inst_xy $tie] $xy]
+    set gap [expr {[distance [inst_xy $tie] $xy] + ($net eq "NULL" && [under_clock $tie] ? 200 * $::dbu : 0)}]
     if {$gap < $best_distance} {
       set best $tie
       set best_distance $gap
