@@ -41,6 +41,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-26  run 16, clock power    measurement     not run   not run   not run    not run   not run  1,021,003
 2026-12-26  run 17, tree trial     GDS, sign-off   +0.015    0         0.041      0         0        967,667
 2026-12-26  run 18, release 1.4    GDS, sign-off   +0.099    0         0.058      0         0        964,898
+2026-12-26  run 19, revision 3     ECO routing     not run   not run   not run    0         1        not read
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -49,6 +50,11 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 19's row is revision 3's metal-only ECO on a copy of run 19's final
+database, the first base with spare cells. Its routing stopped on one
+Metal2 spacing violation against a held clock net, which the stage may not
+release, so no revision 3 database was written (the run's record).
 
 Run 18 is release 1.4, one ``make signoff NUM_CORES=8`` in a clean clone
 of commit e110b19: SIGNOFF PASS (29 passed; 30 with ``--release``), every
