@@ -178,8 +178,10 @@ The following items are open.
   branch from it, so that the base pins keep their access. Another patch
   gate or tap for ``eco_13`` would move the conflict, not remove it.
 - The timing of both modes, the clock power, the changed layers in the
-  GDS, the spare map and ``signoff run signoff/swordfish_demod_rev3.toml
-  --only frozen`` wait for that database.
+  GDS and ``signoff run signoff/swordfish_demod_rev3.toml --only frozen``
+  wait for that database. The spare map (``spare_map.csv`` in revision 3's
+  results, 1,563 rows) was written from the assigned database by hand,
+  since the stage writes it only at its end.
 - The spare diode path of the antenna repair has not run, since no
   antenna violation came up on the stand-ins.
 - The hold check before routing uses placement estimates for the new
