@@ -369,3 +369,53 @@ release 1.2.
 In release 1.3 the views of revision 2 were written from the ECO's final
 database. From release 1.4 on, revision 2 is built from ``rtl/`` by the
 base flow, and ``make views`` writes its views as in section 1.
+
+9. Revision 3 and the spare cells
+=================================
+
+Revision 3 adds the sticky ``STATUS.LOCK_LOST`` bit (interface
+description, section 6.3) and reads ``IDENT`` 0x5346_0003. It was made on
+release 1.5's base by a change in Metal1 to Metal5 and Via1 to Via4
+alone, so the base-layer masks, the ports, pins, outline, power grid and
+clock tree of the base are those of revision 3 too, and a chip that holds
+the base's LEF takes revision 3's without change. ``make signoff`` writes
+the base's views into ``build/views/`` and revision 3's, from its own
+final database, into ``build/views_rev3/``, with the files of section 1.
+
+9.1 Spare cells
+---------------
+
+Both configurations hold 81 groups of spare cells over the
+standard-cell area (plan, section 15.1), for the next change in metal
+alone. ``spare_map.csv`` in revision 3's results lists every spare with
+its group, kind, cell, place in um and state (``free``, ``used`` with
+the revision-3 cell that it stands in for, or ``tie``). Its counts after
+revision 3 are given in the following table.
+
+===================================  ====  ====  ======================
+Kind                                 Free  Used  Used by revision 3
+===================================  ====  ====  ======================
+``sg13g2_nand2_1``                   160   2     lock-loss event
+``sg13g2_nor2_1``                    77    4     event, clear, read
+``sg13g2_inv_1``                     157   5     event, clear, read
+``sg13g2_a21oi_1``                   80    1     ``STATUS`` read bit 12
+``sg13g2_o21ai_1``                   79    2     event, sticky bit
+``sg13g2_mux2_1``                    81    0
+``sg13g2_xor2_1``                    81    0
+``sg13g2_buf_2``                     81    0
+``sg13g2_dlygate4sd3_1``             81    0
+``sg13g2_antennanp``                 81    0
+``sg13g2_tiehi``                     79    2     enables of the gates
+flip-flop and gate, ``clk_core``     51    2     ``lock_lost``, ``lock_lost_seen``
+flip-flop and gate, ``clk_axil``     8     1     ``request_lock_lost_clear``
+===================================  ====  ====  ======================
+
+The picture ``runs/img/run20_spares.png`` shows the groups over the
+placement, with the pairs and the spares that revision 3 uses marked. A
+spare is free while every input sits on its group's tie net and its
+output drives nothing, and every spare input is tied low. A used
+flip-flop takes its gate's enable from a tie-high, its scan enable and
+the gate's test enable from ``scan_en``, and joins the nearest scan chain
+of its own clock, so the chains of revision 3 are longer by one cell in
+chains 5, 6 and 7, and the chain map beside revision 3's netlist gives
+their order.

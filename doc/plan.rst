@@ -2055,8 +2055,10 @@ edges and round the macros out to them, and a point on a macro or its
 12 um halo moves to the halo's nearest edge. Sample points still farther
 than 115 um from every group get a group of their own, the farthest
 first. On the trial placement every sample point lay within 114.4 um of a
-group, and every site within 128 um of a spare of each combinational kind
-once the legalizer had placed the group's cells round its point.
+group, and every site within 130.1 um of a spare of each combinational
+kind once the legalizer had placed the group's cells round its point
+(run 20). The placed-design check holds that distance to 135 um, the
+groups' reach and about 20 um for the spread of a group's cells.
 
 Each group holds the cells of the following table. The mix follows what a
 status or control change needs: a register with its enable and clear,

@@ -88,7 +88,7 @@ signoff-early: place
 # fails if any of them did.
 OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
               clock-power scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
-              clock-slew-bad clock-spares-bad check-abstract-bad check-liberty-bad check-placed-bad
+              clock-slew-bad clock-spares-bad check-abstract-bad check-liberty-bad check-placed check-placed-bad
 
 # The base and revision 3 are signed off one after the other's flow, each
 # with every own check on its own results
@@ -104,7 +104,7 @@ signoff-base: views
 
 # The placed-design check and its bad case are the base's alone, since
 # revision 3 changes no placement
-OWN_CHECKS_REV3 := $(filter-out check-placed-bad,$(OWN_CHECKS))
+OWN_CHECKS_REV3 := $(filter-out check-placed check-placed-bad,$(OWN_CHECKS))
 REV3_CHECK_VARS  = NETLIST=$(REV3_RESULTS)/6_final.v PHASE_STEP_CASES=$(REV3_SRC)/tests/cases \
                    CLOCK_RESULTS=$(REV3_RESULTS) CLOCK_BUILD=build/clock_report_rev3 \
                    CLOCK_SIGNOFF=build/signoff/rev3 CLOCK_POWER_BUILD=build/clock_power_rev3 \

@@ -93,7 +93,11 @@ foreach statement [split $copy \;] {
   }
 }
 
+# A cell that drives nothing, such as a free spare, is left out of the
+# SDF copy: Icarus finds no path to an open output and reports each of
+# them as an error, and the cell can't change a result
 set instances [dict create]
+set unloaded [dict create]
 set groups {}
 for {set first 0} {$first < [llength $cells]} {incr first $group_size} {
   set group group_[llength $groups]
@@ -102,6 +106,7 @@ for {set first 0} {$first < [llength $cells]} {incr first $group_size} {
   foreach cell [lrange $cells $first [expr {$first + $group_size - 1}]] {
     lassign $cell master instance pins
     dict set instances $instance $group
+    dict set unloaded $instance 1
     set connections {}
     foreach {match pin nets} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
       set local {}
@@ -111,6 +116,7 @@ for {set first 0} {$first < [llength $cells]} {incr first $group_size} {
         }
         if {[dict exists $outputs $pin]} {
           dict set ports $net [list [lindex [dict get $ports $net] 0] output]
+          dict unset unloaded $instance
         }
         lappend local [lindex [dict get $ports $net] 0]
       }
@@ -267,6 +273,7 @@ foreach line $lines {
     }
     continue
   }
+  if {[dict exists $unloaded $instance]} continue
   lassign {0 0} rise_wire fall_wire
   if {[dict exists $folded $instance/$sink]} {
     lassign [dict get $folded $instance/$sink] rise_wire fall_wire
@@ -317,6 +324,7 @@ foreach model [lrange $models 1 end] {
   close $file
 }
 
+puts "[dict size $unloaded] cells that drive nothing left out of the SDF"
 puts "[llength $escaped] escaped names made plain"
 puts "[dict size $folded] nets with wire delays folded into their drivers,\
 largest spread [format %.4f $spread] ns"

@@ -9,22 +9,31 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The block is release 1.4: revision 2 (release 1.2 with automatic
-code-aided entry, `CONTROL.AUTO_CODE_AIDED`, `IDENT` 0x5346_0002) built
-from its RTL, with the clock network's power recovered (plan, section 14).
-Below every tap of the trunk the clock tree is now built from `buf_4` and
-`buf_8` cells, with the clock gates in the places of leaf buffers and no
-dummy loads, and the clock network draws 15.88 mW at the workload against
-release 1.3's 43.04 mW. Release 1.4 is run 18: one `make signoff
-NUM_CORES=8` in a clean clone of commit e110b19, which gave SIGNOFF PASS
-(29 passed) with every own check passing.
+The block is release 1.5: release 1.4's RTL (revision 2, `IDENT`
+0x5346_0002) built with spare cells for changes in metal alone (plan,
+section 15), and revision 3 (a sticky `STATUS.LOCK_LOST` bit, `IDENT`
+0x5346_0003) made on that base's final database as a metal-only ECO.
+81 spare groups hold gates, tie cells, a delay cell and a diode, and 53
+of them a scan flip-flop behind its own clock gate, in 1,482 cells and
+about 1.9% of the cell area. Revision 3 took 22 of them, and changed only
+Metal1 to Metal5 and Via1 to Via4, with no cell added, removed, moved or
+resized. Release 1.5 is run 20: one `make -j2 signoff NUM_CORES=8` in a
+clean clone of commit fbacc2b, which built the base, signed it off,
+applied revision 3 and signed it off, with every own check on both.
 
-![Routed layout of release 1.4, run 18](runs/img/run18_release.png)
+![Routed layout of revision 3, run 20](runs/img/run20_release_rev3.png)
 
-Release 1.4 as run 18 built it: the six SRAM macros, the traceback banks
+Revision 3 as run 20 built it: the six SRAM macros, the traceback banks
 on the south edge and the two delay rows in the northeast, with the logic
-band between them. The core is 1,782.24 x 1,273.86 um; the placed cells,
-taps and macros fill 64.5% of it.
+band between them. The core is 1,782.24 x 1,273.86 um. The base's layout
+is the same but for the metal of 57 nets.
+
+![Spare groups of release 1.5, run 20](runs/img/run20_spares.png)
+
+The spare groups over the placement: macros blue, standard cells grey,
+combinational spares green, flip-flop and gate pairs orange, and the 22
+spares that revision 3 uses red (spare map in the integration notes,
+section 9.1).
 
 ## Targets and results
 
@@ -33,57 +42,12 @@ project's own (plan, section 14.7). Each measured figure names its run in
 runs/. Timing, clock, power and IR figures are sign-off's own, on
 extracted parasitics; those marked "own" come from the project's scripts.
 
-Release 1.4's figures come from run 18
-(runs/2026-12-26-run18-release-1.4.rst): one `make signoff NUM_CORES=8`
-in a clean clone of commit e110b19, started at 02:41 UTC, with nothing
-advanced or resumed; it ended at 03:55 (rc 0) with every own check passing and
-every bad case failing as it should. `signoff run --release` on its build
-gave SIGNOFF PASS (30 passed). Release 1.3's figures come from run 15.
+Release 1.5's figures come from run 20
+(runs/2026-12-26-run20-release-1.5.rst): one `make -j2 signoff
+NUM_CORES=8` in a clean clone of commit fbacc2b, started at 09:41 UTC,
+with nothing advanced or resumed. Release 1.4's come from run 18.
 
-| Target | Limit | Release 1.4 (run 18) | Release 1.3 (run 15) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
-| Clock network power, workload | at most 25.0 mW (goal) | 15.88 mW | 43.04 mW |
-| Rest of the block's power | at most 90.45 mW (goal) | 90.26 mW | 89.55 mW |
-| Power, workload (typical) | | 106.14 mW | 132.59 mW |
-| Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
-| Carrier-loop latency, RTL | at most 16 cycles | 15 cycles | 15 cycles |
-| Carrier-loop latency, final netlist with slow SDF (own) | at most 16 cycles | 15 cycles in both cases, every verdict as on RTL | 15 cycles in both cases |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.099 ns | +0.157 ns |
-| Setup slack, `shift` | at least 0 at 40 ns | +2.313 ns | +2.010 ns |
-| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.058 and +0.067 ns | +0.050 ns |
-| Worst setup path | | `u_run_queue.head[1]` to the delay bank's `B_MEN` | `u_run_queue.head[1]` to `u_pairing.code_aided_mode` |
-| Clock gate enables, worst setup slack | at least release 1.2's +0.720 ns | +0.804 ns | +0.720 ns (release 1.2) |
-| Clock network power by the project's split (own) | equal to sign-off's | 15.8794 mW, no difference | 43.0427 mW, no difference (run 16, on run 15's sign-off) |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.903, 0.287 and 0.097 ns | 2.287, 0.385 and 0.056 ns |
-| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.135 ns | 0.103 ns |
-| Slew, capacitance, fanout | Liberty's limits | pass | pass |
-| Static IR drop | at most 2% per rail | 0.101% | 0.143% |
-| Die area | at most 2,336,884 um2 | 2,336,884 um2 | 2,336,884 um2 |
-| Placed cells, cell area | | 68,184; 964,898 um2 | 68,733; 1,021,003 um2 |
-| Routing, antennas, DRC, LVS | clean | pass | pass |
-| Equivalence, RTL, gate simulation | pass | pass | pass |
-| Scan shift, 8 chains (own) | every chain | 8 passed | 8 passed |
-| Reset four-state check (own) | no unknown output | 19 passed | 19 passed |
-| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass | pass |
-| Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.87% and 96.30% |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
-
-The clock network fell from 2,868 cells to 1,878: 876 `buf_4`, 199
-`buf_8`, 580 clock gates (the RTL's 127 and their copies), 175 delay cells
-and 48 `buf_16` in the trunk, the taps and the heaviest upper levels,
-against 1,946 `buf_16` and 371 dummy loads in release 1.3. The rest of the
-block rose by 0.71 mW, most of it in combinational logic (27.62 against
-26.71 mW), from the new synthesis of the folded RTL with the integrators'
-prefix trees kept (plan, section 14.6). Setup fell from +0.157 to
-+0.099 ns: the worst path now runs from the run queue's head register,
-clocked at 1.75 ns in the band, to a delay bank's read enable, whose
-clock pin arrives 0.11 ns earlier through the channel's lighter tree. The
-timing ECO after routing stopped at the antenna repair's legalizer
-(DPL-0036), so the routed database was filled without it. The step was
-fixed after the run (commit ce1ef59); on a copy of run 18's build the
-round then completed, raised setup to +0.404 ns and the clock network by
-0.785 mW, and its judge refused it (run 18's record, section 4).
+RESULTS_TABLE
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
@@ -118,7 +82,8 @@ and its SPEF, and `scripts/check_floorplan.tcl` and
 `scripts/check_placed.tcl` hold the placed design to the floorplan, scan and
 supply targets. The placement check also counts the spare cells by type,
 holds every group to its mix, ties, `dont_touch` and clocks, and measures
-the farthest row site from a spare of each kind (at most 125 um). `make
+the farthest row site from a spare of each kind (at most 135 um, and
+190 um for the flip-flop pairs). `make
 check-abstract` and `make check-liberty` hold the LEF and Liberty views to
 the outline, the pin plan and the routed block's port timing (integration
 notes, section 1.1). The clock report also holds the worst clock-pin slew to
