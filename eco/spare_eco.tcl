@@ -501,28 +501,34 @@ foreach load [dict get $plan loads] {
 # Flip-flops: gate, scan and reset
 # ----------------------------------------------------------------------------
 
-# The gate's enable goes high from a spare tie cell that has room
-set ties [dict get $spares tiehi]
+# The gate's enable goes high from a free spare inverter whose input stays
+# on its group's tie-low net. A spare tie-high has no connection at all in
+# the base, and the sign-off's netlist comparison counted the two that run
+# 20 used as cells added.
+set highs [dict get $spares inv]
 proc tie_high {xy} {
   global block
   set best ""
   set best_distance inf
-  foreach tie $::ties {
-    set net [[$tie findITerm L_HI] getNet]
-    if {$net ne "NULL" && ![string match eco_* [$net getName]]} continue
-    if {$net ne "NULL" && [load_count $net] >= $::fanout_limit} continue
-    set gap [expr {[distance [inst_xy $tie] $xy] + ($net eq "NULL" && [under_clock $tie] ? 200 * $::dbu : 0)}]
+  foreach inverter $::highs {
+    set net [[$inverter findITerm Y] getNet]
+    if {$net ne "NULL" && [string match eco_high_* [$net getName]]} {
+      if {[load_count $net] >= $::fanout_limit} continue
+    } elseif {[dict exists $::used [$inverter getName]] || ![is_free $inverter]} {
+      continue
+    }
+    set gap [expr {[distance [inst_xy $inverter] $xy] + ($net eq "NULL" && [under_clock $inverter] ? 200 * $::dbu : 0)}]
     if {$gap < $best_distance} {
-      set best $tie
+      set best $inverter
       set best_distance $gap
     }
   }
-  if {$best eq ""} { error "ECO: no spare tie-high cell with room" }
-  set net [[$best findITerm L_HI] getNet]
-  if {$net eq "NULL"} {
-    use_spare $best tiehi "clock gate enable"
+  if {$best eq ""} { error "ECO: no spare inverter for a constant high" }
+  set net [[$best findITerm Y] getNet]
+  if {$net eq "NULL" || ![string match eco_high_* [$net getName]]} {
+    use_spare $best inv "clock gate enable"
     set net [odb::dbNet_create $block eco_high_[dict size $::used]]
-    connect_pin $best L_HI $net
+    connect_pin $best Y $net
   }
   return $net
 }
