@@ -76,11 +76,15 @@ stopped the stage on the second:
      srcs: net:_081501_ net:clock_gated_816_out
    Error: route.tcl, 615 ECO route: clock net clock_gated_816_out would be released
 
-Two changes followed. The assignment now adds 200 um to the cost of a
-spare with a clock wire on Metal1 or Metal2 over one of its pins, and a
-violation against a held clock net releases the other held nets beside it
-and fails only in the last round. The second attempt gave the rounds in
-the following table.
+Two changes followed (commit 4cf7737). The assignment adds 200 um to the
+cost of a spare with a clock wire on Metal1 or Metal2 over one of its
+pins, and a violation against a held clock net released the other held
+nets beside it and failed only in the last round. The second attempt gave
+the rounds in the following table. The first change stays. The second, in
+the routing step, was taken out again after run 20, whose revision 3
+routed without a clock conflict, because the routing step is also an
+input of the base flow's timing ECO and release 1.5's base was built
+without it.
 
 =====  ===========  ==========  ========  ======================================
 Round  Nets routed  Violations  Released  Held clock net in a violation
