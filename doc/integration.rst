@@ -314,27 +314,29 @@ the routed block at its ports is the subject of the check in section 1.1.
 7. Release
 ==========
 
-Release 1.4 is revision 2 (section 8) built from ``rtl/`` with the clock
-tree of the plan, section 14, whose clock network draws 15.9 mW at the
-workload against release 1.3's 43.0 mW. Its databases and views were
-built by one ``make signoff NUM_CORES=8`` in a clean clone of commit
-e110b19 (run 18). The sign-off with ``--record`` gave SIGNOFF PASS with
-29 checks passed, every own check passed, and every bad case failed as it
-should. ``signoff run --release`` on the same build, with the figures
-that the run recorded, gave SIGNOFF PASS with 30 checks passed. The
-views' manifest names the commit e110b19, and its run reads
-``unrecorded``, because the build was not given ``VIEWS_RUN``.
+Release 1.5 is release 1.4's RTL (revision 2) built with 81 groups of
+spare cells (plan, section 15), and revision 3 made on that base's final
+database as a change in Metal1 to Metal5 and Via1 to Via4 alone (section
+9). Both were built by one ``make -j2 signoff NUM_CORES=8`` in a clean
+clone of commit fbacc2b (run 20). The base's sign-off with ``--record``
+gave SIGNOFF PASS with 29 checks passed and ``--release`` SIGNOFF PASS
+with 30. Revision 3 was built again in the same build folder at commit
+ab5764c, since its first sign-off counted two spare tie-high cells as
+added (run 20's record, section 6), and its views and figures below are
+of that build. Release 1.4 (commit e110b19, run 18) is the same RTL
+without spares. The figures in sections 1 to 6 are those of run 18 unless
+a section says otherwise.
 
-The timing ECO on the routed database stopped in its first routing round,
-where the antenna repair's legalizer could not place two diodes in the
-filled database (DPL-0036). The round was discarded, and the routed
-database was filled without it, so the views hold none of its cells.
+The base's clock network draws 16.07 mW at the workload and the rest of
+the block 90.37 mW, of which the 62 spare clock gates draw 0.115 mW,
+since no clock leaves a gate whose enable is tied low.
 
 Release 1.3 (commit 45444ae, run 15) made revision 2 by ECO on release
 1.2's routed database and kept release 1.2's clock tree. Release 1.2
 (commit 155c2db, run 12) has no automatic code-aided entry. Both passed
-the sign-off, and both are replaced by release 1.4. Releases 1.0 and 1.1
-(runs 9 and 10) were replaced by release 1.2.
+the sign-off, and both are replaced by release 1.4, which release 1.5
+replaces in turn. Releases 1.0 and 1.1 (runs 9 and 10) were replaced by
+release 1.2.
 
 8. Revision 2
 =============

@@ -2280,3 +2280,34 @@ the base's final database, which is filled. It takes the following steps.
    ``eco/gds_layers.py``), stops on any cell change or any changed layer
    outside Metal1 to Metal5 and Via1 to Via4, and writes the spare map
    (``spare_map.csv``: place, type, used or free) for the next change.
+
+15.6 Sign-off and release
+-------------------------
+
+Revision 3 has its own sign-off configuration,
+``signoff/swordfish_demod_rev3.toml``, with the same locked limits and
+both power goals. Equivalence is proved against the resynthesized patched
+RTL (its ``files.synth``), and the bench, coverage and mutants run on the
+patched copy. Its ``[frozen]`` table starts from the base's final
+database and keeps the items given in the following table, and its goals
+follow from the ECO plan (15.4).
+
+=============================  ==============================================================
+Item                           Held
+=============================  ==============================================================
+``base_layers``                the same cells in the same places, fill included
+``ports``, ``pins``,           the ports, pin shapes and pin order
+``pin_order``
+``outline``                    die and core
+``clock_tree``                 the tree's cells, places and sinks
+layers                         ``TopVia1`` and ``TopMetal1``, which carry the power grid
+goals                          ``cells_added``, ``cells_removed``, ``cells_moved`` and
+                               ``cells_resized`` 0, ``nets_rerouted`` at most 114
+=============================  ==============================================================
+
+``make signoff`` builds the base, signs it off with every own check,
+applies revision 3 and signs it off with every own check on revision 3's
+netlist, database and views (scan shift through its chains, the reset
+four-state check, the phase-step runs with 15 cycles of carrier-loop
+latency, the clock report and power split, and the abstract and Liberty
+views). ``make signoff-release`` then gives the release bars on both.

@@ -47,7 +47,36 @@ Release 1.5's figures come from run 20
 NUM_CORES=8` in a clean clone of commit fbacc2b, started at 09:41 UTC,
 with nothing advanced or resumed. Release 1.4's come from run 18.
 
-RESULTS_TABLE
+The release's figures are given in the table below, for the base, for
+revision 3 and for release 1.4.
+
+| Target | Limit | Base (run 20) | Revision 3 (run 20) | Release 1.4 (run 18) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | R3_VERDICT | SIGNOFF PASS (29 passed) |
+| Clock network power, workload | at most 25.0 mW (goal) | 16.07 mW | R3_CLOCK | 15.88 mW |
+| Rest of the block's power | at most 90.45 mW (goal) | 90.37 mW | R3_OTHER | 90.26 mW |
+| Power, workload (typical) | | 106.44 mW | R3_POWER | 106.14 mW |
+| Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
+| Carrier-loop latency, RTL and final netlist (own) | at most 16 cycles | 15 cycles | 15 cycles | 15 cycles |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.125 ns | R3_SETUP | +0.099 ns |
+| Setup slack, `shift` | at least 0 at 40 ns | +2.829 ns | R3_SHIFT | +2.313 ns |
+| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.067 and +0.080 ns | R3_HOLD | +0.058 and +0.067 ns |
+| Worst paths through revision 3's logic (own) | | | R3_PATHS | |
+| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.948, 0.349 and 0.099 ns | R3_CLOCKREP | 1.903, 0.287 and 0.097 ns |
+| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.130 ns | R3_SLEW | 0.135 ns |
+| Slew, capacitance, fanout | Liberty's limits | pass | pass | pass |
+| Static IR drop | at most 2% per rail | 0.101% | R3_IR | 0.101% |
+| Placed cells, cell area | | 69,633; 982,835 um2 | the same cells | 68,184; 964,898 um2 |
+| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 81 groups, 1,482 cells, 17,910 um2 (1.9%); 130.1 um to each combinational kind, 179 um to a flip-flop | 22 used, 1,460 free | none |
+| Cells added, removed, moved, resized; nets rerouted | 0; at most 114 | | R3_FROZEN | |
+| Layers changed by revision 3 (own) | Metal1 to Metal5, Via1 to Via4 at most | | R3_LAYERS | |
+| Routing, antennas, DRC, LVS | clean | pass | pass | pass |
+| Equivalence, RTL, gate simulation | pass | pass | pass | pass |
+| Scan shift, 8 chains (own) | every chain | 8 passed | R3_SCAN | 8 passed |
+| Reset four-state check (own) | no unknown output | 19 passed | R3_RESET | 19 passed |
+| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass | R3_VIEWS | pass |
+| Coverage, lines and branches | 90% | 98.87% and 96.30% | R3_COVERAGE | 98.87% and 96.30% |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | R3_MUTANTS | 28 of 30 and 19 of 20 |
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
