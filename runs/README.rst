@@ -41,7 +41,10 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-26  run 16, clock power    measurement     not run   not run   not run    not run   not run  1,021,003
 2026-12-26  run 17, tree trial     GDS, sign-off   +0.015    0         0.041      0         0        967,667
 2026-12-26  run 18, release 1.4    GDS, sign-off   +0.099    0         0.058      0         0        964,898
+2026-12-26  run 19, spares trial    GDS, sign-off   +0.174    0         0.038      0         0        985,980
 2026-12-26  run 19, revision 3     ECO routing     not run   not run   not run    0         1        not read
+2026-12-26  run 20, release 1.5    GDS, sign-off   +0.125    0         0.067      0         0        982,835
+2026-12-26  run 20, revision 3     GDS, sign-off   R3_WNS    0         R3_HOLDV   0         0        982,835
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -51,7 +54,14 @@ ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
 
-Run 19's row is revision 3's metal-only ECO on a copy of run 19's final
+Run 20 is release 1.5, one ``make -j2 signoff NUM_CORES=8`` in a clean
+clone of commit fbacc2b: the base with 81 spare groups signed off (SIGNOFF
+PASS, 29 passed; 30 with ``--release``), and revision 3 made on it in
+metal alone and signed off after a rebuild of its stages at ab5764c (the
+run's record, section 6).
+
+Run 19's first row is the trial base with the first form of the spares
+(its record). Its second row is revision 3's metal-only ECO on a copy of run 19's final
 database, the first base with spare cells. Its routing stopped on one
 Metal2 spacing violation against a held clock net, which the stage may not
 release, so no revision 3 database was written (the run's record).
