@@ -2051,8 +2051,10 @@ The spares stand in 81 groups over the standard-cell area, the delay
 channel included. The groups start on a triangular grid of 190 um pitch.
 Each then moves, twelve times over, to the centre of the sample points
 (every 20 um) that lie nearest to it, which pulls the groups at the core's
-edges and round the macros out to them, and a point on a macro or its
-12 um halo moves to the halo's nearest edge. Sample points still farther
+edges and round the macros out to them, and a point on a macro, on a soft
+blockage (the clock root corner, the channels, the passages and the east
+opening, where no logic may stand) or within 12 um of either moves to the
+nearest edge of that area. Sample points still farther
 than 115 um from every group get a group of their own, the farthest
 first. On the trial placement every sample point lay within 114.4 um of a
 group, and every site within 130.1 um of a spare of each combinational
