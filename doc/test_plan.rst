@@ -315,3 +315,33 @@ mutants are caught 28 of 30 (all) and 19 of 20 (control), against bars of
 fell in revision 3's logic, which the broken copies above cover. The gate
 simulations, equivalence and the frozen-layout checks need revision 3's
 netlist and database, which the ECO builds, and were not run here.
+
+7. Spares and the metal-only ECO
+================================
+
+Release 1.5 adds the checks of the following table. Each runs with
+``make signoff`` or ``make ci`` and was seen to fail on the bad input
+given.
+
+=====================================  =======================================  ========================================
+Check                                  What it holds                            Bad input and result
+=====================================  =======================================  ========================================
+placed-design check, spare lines       every group's mix, count per kind,       ``make check-placed-bad``: nine groups
+(``make check-placed``)                ties at most 8 loads, ``dont_touch``     broken (one removed, one cell short,
+                                       by tree state, spare clocks through      one input untied, hold and clock
+                                       their own gates, reach of every kind     faults, a ninth load, a wrong cell,
+                                       (135 um, pairs 190 um)                   a stranger); 24 lines fail, every
+                                                                                kind's reach among them
+clock report, spare line               every spare flip-flop clocked            ``make clock-spares-bad``: one spare
+                                       through its own spare gate               flip-flop moved onto ``clk_core``;
+                                                                                ``FAIL spares 88 of 89``
+clock power split, spare component     the split still equals sign-off's        not run on a bad input in this
+                                       clock power with the spares              release; the split's sum check
+                                                                                was seen failing in release 1.4
+ECO plan check                         the base with the patch equals the       ``make rev3-plan-bad``: one gate of
+(``make rev3-plan``)                   revision's netlist on 524,288 random     the patch swapped, a next state
+                                       vectors                                  differs in 262,464 vectors
+ECO stage guards                       no cell added, removed, moved or         not seen failing on a bad input;
+(``make rev3-eco``)                    resized; no layer beyond Metal1 to       sign-off's ``[frozen]`` check and
+                                       Metal5 and Via1 to Via4 changed          goals hold the same items
+=====================================  =======================================  ========================================
