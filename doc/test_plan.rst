@@ -334,7 +334,7 @@ placed-design check, spare lines       every group's mix, count per kind,       
                                                                                 kind's reach among them
 clock report, spare line               every spare flip-flop clocked            ``make clock-spares-bad``: one spare
                                        through its own spare gate               flip-flop moved onto ``clk_core``;
-                                                                                ``FAIL spares 88 of 89``
+                                                                                the spares line fails on it
 clock power split, spare component     the split still equals sign-off's        not run on a bad input in this
                                        clock power with the spares              release; the split's sum check
                                                                                 was seen failing in release 1.4
