@@ -164,7 +164,28 @@ base flow's inputs stayed those of run 20.
 6. Revision 3 rebuilt on run 20's base
 ======================================
 
-REV3B_TEXT
+Revision 3's stages were run again in run 20's build folder at commit
+ab5764c (``make signoff-rev3 REV3_BASE_STAGE= REV3_PLAN_STAGE=``, which
+takes the base and the plan as built), with the base's stage inputs
+unchanged. The ECO took the same 22 spares, with two inverters in place
+of the tie-high cells, routed 50, 56 and 58 nets in three rounds (7, 2
+and 0 violations), and met both modes (setup through the patch +1.947 ns,
+hold +0.233 ns). Sign-off gave SIGNOFF PASS with 30 checks passed, and
+its figures are given in the following table.
+
+===========================================  ==================
+Figure                                       Revision 3
+===========================================  ==================
+``cells_added``, ``_removed``, ``_moved``,    0, 0, 0, 0
+``_resized`` (goal 0)
+``nets_rerouted`` (goal at most 114)         58
+``[frozen]`` keeps and layers                8 of 8 unchanged
+setup ``func`` / ``shift``, slow corner      +0.125 / +2.829 ns
+hold ``func`` / ``shift``, fast corner       +0.067 / +0.080 ns
+``clock_power_mw`` / rest of the block       16.08 / 90.38 mW
+coverage, lines / branches                   98.88% / 96.32%
+mutants, all / control                       28 of 30 / 19 of 20
+===========================================  ==================
 
 7. Not run
 ==========

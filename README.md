@@ -13,22 +13,24 @@ The block is release 1.5: release 1.4's RTL (revision 2, `IDENT`
 0x5346_0002) built with spare cells for changes in metal alone (plan,
 section 15), and revision 3 (a sticky `STATUS.LOCK_LOST` bit, `IDENT`
 0x5346_0003) made on that base's final database as a metal-only ECO.
-81 spare groups hold gates, tie cells, a delay cell and a diode, and 53
-of them a scan flip-flop behind its own clock gate, in 1,482 cells and
-about 1.9% of the cell area. Revision 3 took 22 of them, and changed only
+77 spare groups hold gates, tie cells, a delay cell and a diode, and 50
+of them a scan flip-flop behind its own clock gate, in 1,409 cells and
+about 1.85% of the cell area. Revision 3 took 22 of them, and changed only
 Metal1 to Metal5 and Via1 to Via4, with no cell added, removed, moved or
-resized. Release 1.5 is run 20: one `make -j2 signoff NUM_CORES=8` in a
-clean clone of commit fbacc2b, which built the base, signed it off,
-applied revision 3 and signed it off, with every own check on both.
+resized. Release 1.5 is run 21: one `make -j2 signoff NUM_CORES=8` in a
+clean clone of commit 32566c8, which built the base, signed it off,
+applied revision 3 and signed it off, with every own check on both. Run
+20, the first such build, found four faults that run 21 no longer has
+(its record).
 
-![Routed layout of revision 3, run 20](runs/img/run20_release_rev3.png)
+![Routed layout of revision 3, run 21](runs/img/run21_release_rev3.png)
 
-Revision 3 as run 20 built it: the six SRAM macros, the traceback banks
+Revision 3 as run 21 built it: the six SRAM macros, the traceback banks
 on the south edge and the two delay rows in the northeast, with the logic
 band between them. The core is 1,782.24 x 1,273.86 um. The base's layout
 is the same but for the metal of 57 nets.
 
-![Spare groups of release 1.5, run 20](runs/img/run20_spares.png)
+![Spare groups of release 1.5, run 21](runs/img/run21_spares.png)
 
 The spare groups over the placement: macros blue, standard cells grey,
 combinational spares green, flip-flop and gate pairs orange, and the 22
@@ -42,15 +44,15 @@ project's own (plan, section 14.7). Each measured figure names its run in
 runs/. Timing, clock, power and IR figures are sign-off's own, on
 extracted parasitics; those marked "own" come from the project's scripts.
 
-Release 1.5's figures come from run 20
-(runs/2026-12-26-run20-release-1.5.rst): one `make -j2 signoff
-NUM_CORES=8` in a clean clone of commit fbacc2b, started at 09:41 UTC,
+Release 1.5's figures come from run 21
+(runs/2026-12-26-run21-release-1.5.rst): one `make -j2 signoff
+NUM_CORES=8` in a clean clone of commit 32566c8, started at 11:32 UTC,
 with nothing advanced or resumed. Release 1.4's come from run 18.
 
 The release's figures are given in the table below, for the base, for
 revision 3 and for release 1.4.
 
-| Target | Limit | Base (run 20) | Revision 3 (run 20) | Release 1.4 (run 18) |
+| Target | Limit | Base (run 21) | Revision 3 (run 21) | Release 1.4 (run 18) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | R3_VERDICT | SIGNOFF PASS (29 passed) |
 | Clock network power, workload | at most 25.0 mW (goal) | 16.07 mW | R3_CLOCK | 15.88 mW |
