@@ -187,6 +187,16 @@ coverage, lines / branches                   98.88% / 96.32%
 mutants, all / control                       28 of 30 / 19 of 20
 ===========================================  ==================
 
+Every own check passed on revision 3's netlist, database and views, and
+every bad case failed as it should (make's exit status 0 at 12:27 UTC):
+the scan shift through revision 3's 8 chains (chains 5, 6 and 7 each one
+cell longer), the reset four-state check (19 outputs), both phase-step
+runs on the netlist with its slow SDF (15 cycles, every verdict as on
+RTL), the clock report (insertion 1.946 ns, skew 0.347 ns, balance
+0.102 ns, slew 0.130 ns, 62 of 62 spare flip-flops through their gates),
+the abstract and Liberty views (0 of 178 ports beyond 0.1 ns at either
+corner), and the clock power split (16.0842 mW, difference 0.0000 mW).
+
 7. Not run
 ==========
 
