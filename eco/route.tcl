@@ -556,10 +556,14 @@ proc release_near {violations} {
     lassign $violation window layer srcs
     set named 0
     foreach name $srcs {
-      if {[dict exists $held_names $name]} {
-        dict set release $name 1
-        set named 1
+      if {![dict exists $held_names $name]} continue
+      # A held clock net stays, and the other nets beside it are released
+      if {$::metal_only && [is_clock_net [dict get $held_names $name]]} {
+        dict set ::clock_conflicts $name 1
+        continue
       }
+      dict set release $name 1
+      set named 1
     }
     if {!$named} { lappend windows [list $window $layer] }
   }
@@ -603,11 +607,18 @@ if {$antennas > 0 && ($violations == 0 || [info exists ::env(ECO_ROUTE_LAST)])} 
   set violations [llength $found]
 }
 
+set clock_conflicts [dict create]
 set release [release_near $found]
 record drc_violations $violations released [llength $release]
 if {$metal_only} {
   foreach name $release {
     if {[is_clock_net [$block findNet $name]]} { error "ECO route: clock net $name would be released" }
+  }
+  if {[dict size $clock_conflicts]} {
+    record clock_conflicts [dict keys $clock_conflicts]
+    if {[info exists ::env(ECO_ROUTE_LAST)]} {
+      error "ECO route: violations with held clock nets remain: [dict keys $clock_conflicts]"
+    }
   }
   if {[llength [$block getInsts]] != $insts_before} {
     error "ECO route: the routing step changed the cell count"
