@@ -2056,10 +2056,10 @@ blockage (the clock root corner, the channels, the passages and the east
 opening, where no logic may stand) or within 12 um of either moves to the
 nearest edge of that area. Sample points still farther
 than 115 um from every group get a group of their own, the farthest
-first. On the trial placement every sample point lay within 114.4 um of a
-group, and every site within 130.1 um of a spare of each combinational
-kind once the legalizer had placed the group's cells round its point
-(run 20). The placed-design check holds that distance to 135 um, the
+first. On run 21's placement 77 groups stood, every sample point lay
+within 114.0 um of a group, and every site within BREACH um of a spare of
+each combinational kind once the legalizer had placed the group's cells
+round its point. The placed-design check holds that distance to 135 um, the
 groups' reach and about 20 um for the spread of a group's cells.
 
 Each group holds the cells of the following table. The mix follows what a
@@ -2096,11 +2096,12 @@ flip-flop and its gate therefore stand in only part of the groups: every
 group over the register bank, where the ``clk_axil`` registers lie, holds
 a ``clk_core`` pair and a ``clk_axil`` pair, and the other pairs go, one
 at a time, to the group that brings the most sample points within 170 um
-of a pair, until every sample point is. On the trial placement 53 groups
+of a pair, until every sample point is. On run 21's placement 50 groups
 held a ``clk_core`` pair and 9 of them a ``clk_axil`` pair too, and every
-site lay within 180 um of a spare flip-flop. The 81 groups take 1,482
-cells and 17,910 um2, 1.9% of the cell area, with three to five tie
-cells each.
+site lay within BPAIR um of a spare flip-flop. The 77 groups take 1,409
+cells and 17,032 um2, 1.85% of the cell area, with three to five tie
+cells each (run 20, before the groups kept off the soft blockages: 81
+groups, 53 pairs, 1,482 cells, 17,910 um2).
 
 The spares are created by ``flow/scripts/spares.tcl`` after global
 placement and scan stitching, so no chain holds them, and the detailed
@@ -2116,8 +2117,9 @@ test enable are tied low, so the timer sees no clock at the spare
 flip-flop, and the balancing leaves it out. The clock report times the
 spare flip-flops with the gates' enables set to 1.
 
-The spares' power is that of the gates' clock pins, about 0.12 mW at the
-workload for 62 gates, which sign-off counts in the rest of the block.
+The spares' power is that of the gates' clock pins, 0.115 mW at the
+workload for run 20's 62 gates, which sign-off counts in the rest of the
+block.
 The rest of the spares leak under 1 uW in total.
 
 15.2 Base flow

@@ -12,30 +12,38 @@ two-port SRAM macros hold the delay line and the traceback banks.
 The block is release 1.5: release 1.4's RTL (revision 2, `IDENT`
 0x5346_0002) built with spare cells for changes in metal alone (plan,
 section 15), and revision 3 (a sticky `STATUS.LOCK_LOST` bit, `IDENT`
-0x5346_0003) made on that base's final database as a metal-only ECO.
-77 spare groups hold gates, tie cells, a delay cell and a diode, and 50
-of them a scan flip-flop behind its own clock gate, in 1,409 cells and
-about 1.85% of the cell area. Revision 3 took 22 of them, and changed only
-Metal1 to Metal5 and Via1 to Via4, with no cell added, removed, moved or
-resized. Release 1.5 is run 21: one `make -j2 signoff NUM_CORES=8` in a
-clean clone of commit 32566c8, which built the base, signed it off,
-applied revision 3 and signed it off, with every own check on both. Run
-20, the first such build, found four faults that run 21 no longer has
-(its record).
+0x5346_0003) made on a base's final database as a metal-only ECO. 77
+spare groups hold gates, tie cells, a delay cell and a diode, and 50 of
+them a scan flip-flop behind its own clock gate, in 1,409 cells and 1.85%
+of the cell area.
 
-![Routed layout of revision 3, run 21](runs/img/run21_release_rev3.png)
+Release 1.5's base is run 21: one `make -j2 signoff NUM_CORES=8` in a
+clean clone of commit 32566c8, which built the base and signed it off
+(SIGNOFF PASS, 29 passed) with every own check passing. Its revision 3
+ECO stopped in the first routing round on a violation beside a held
+clock net (run 21's record, section 4), and revision 3 is not yet signed
+off on run 21's base. Revision 3 is signed off on the base of run 20, the
+first release build, whose spare groups stood partly in two keep-out
+areas of the floorplan (81 groups): with the ECO scripts of run 21's
+commit it took 22 spares, added, removed, moved and resized no cell,
+rerouted 58 nets in Metal1 to Metal5 and Via1 to Via4 only, and gave
+SIGNOFF PASS (30 passed; 31 with `--release`) with every own check.
 
-Revision 3 as run 21 built it: the six SRAM macros, the traceback banks
-on the south edge and the two delay rows in the northeast, with the logic
+![Routed layout of revision 3 on run 20's base](runs/img/run20_release_rev3.png)
+
+Revision 3 on run 20's base: the six SRAM macros, the traceback banks on
+the south edge and the two delay rows in the northeast, with the logic
 band between them. The core is 1,782.24 x 1,273.86 um. The base's layout
-is the same but for the metal of 57 nets.
+is the same but for the metal of 58 nets.
 
-![Spare groups of release 1.5, run 21](runs/img/run21_spares.png)
+![Spare groups of release 1.5's base, run 21](runs/img/run21_spares.png)
 
-The spare groups over the placement: macros blue, standard cells grey,
-combinational spares green, flip-flop and gate pairs orange, and the 22
-spares that revision 3 uses red (spare map in the integration notes,
-section 9.1).
+The spare groups of run 21's base over its placement: macros blue,
+standard cells grey, combinational spares green, flip-flop and gate pairs
+orange. None stands in the clock root corner (southwest) or the east
+opening beside the delay rows. `runs/img/run20_spares.png` shows run 20's
+groups with the 22 spares that revision 3 uses in red (spare map in the
+integration notes, section 9.1).
 
 ## Targets and results
 
@@ -44,41 +52,44 @@ project's own (plan, section 14.7). Each measured figure names its run in
 runs/. Timing, clock, power and IR figures are sign-off's own, on
 extracted parasitics; those marked "own" come from the project's scripts.
 
-Release 1.5's figures come from run 21
+The base's figures come from run 21
 (runs/2026-12-26-run21-release-1.5.rst): one `make -j2 signoff
 NUM_CORES=8` in a clean clone of commit 32566c8, started at 11:32 UTC,
-with nothing advanced or resumed. Release 1.4's come from run 18.
+with nothing advanced or resumed. Revision 3's come from its stages run
+again at commit ab5764c in run 20's build folder, on run 20's base
+(runs/2026-12-26-run20-release-1.5.rst, section 6). Release 1.4's come
+from run 18.
 
 The release's figures are given in the table below, for the base, for
 revision 3 and for release 1.4.
 
-| Target | Limit | Base (run 21) | Revision 3 (run 21) | Release 1.4 (run 18) |
+| Target | Limit | Base (run 21) | Revision 3 (on run 20) | Release 1.4 (run 18) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | R3_VERDICT | SIGNOFF PASS (29 passed) |
-| Clock network power, workload | at most 25.0 mW (goal) | 16.07 mW | R3_CLOCK | 15.88 mW |
-| Rest of the block's power | at most 90.45 mW (goal) | 90.37 mW | R3_OTHER | 90.26 mW |
-| Power, workload (typical) | | 106.44 mW | R3_POWER | 106.14 mW |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` B_REL | SIGNOFF PASS (30 passed), `--release` SIGNOFF PASS (31 passed) | SIGNOFF PASS (29 passed) |
+| Clock network power, workload | at most 25.0 mW (goal) | 15.91 mW | 16.08 mW | 15.88 mW |
+| Rest of the block's power | at most 90.45 mW (goal) | 90.35 mW | 90.38 mW | 90.26 mW |
+| Power, workload (typical) |  | 106.26 mW | 106.47 mW | 106.14 mW |
 | Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
-| Carrier-loop latency, RTL and final netlist (own) | at most 16 cycles | 15 cycles | 15 cycles | 15 cycles |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.125 ns | R3_SETUP | +0.099 ns |
-| Setup slack, `shift` | at least 0 at 40 ns | +2.829 ns | R3_SHIFT | +2.313 ns |
-| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.067 and +0.080 ns | R3_HOLD | +0.058 and +0.067 ns |
-| Worst paths through revision 3's logic (own) | | | R3_PATHS | |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.948, 0.349 and 0.099 ns | R3_CLOCKREP | 1.903, 0.287 and 0.097 ns |
-| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.130 ns | R3_SLEW | 0.135 ns |
+| Carrier-loop latency, RTL and final netlist with slow SDF (own) | at most 16 cycles | 15 cycles | 15 cycles | 15 cycles |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.076 ns | +0.125 ns | +0.099 ns |
+| Setup slack, `shift` | at least 0 at 40 ns | +2.818 ns | +2.829 ns | +2.313 ns |
+| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.041 and +0.077 ns | +0.067 and +0.080 ns | +0.058 and +0.067 ns |
+| Worst paths through revision 3's logic (own) |  |  | setup +1.947 ns (`s_axil_araddr[6]` to `s_axil_rdata[12]`), hold +0.233 ns (new scan link in chain 7) |  |
+| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | B_CLOCKREP | 1.946, 0.347 and 0.102 ns | 1.903, 0.287 and 0.097 ns |
+| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | B_SLEW | 0.130 ns | 0.135 ns |
 | Slew, capacitance, fanout | Liberty's limits | pass | pass | pass |
-| Static IR drop | at most 2% per rail | 0.101% | R3_IR | 0.101% |
-| Placed cells, cell area | | 69,633; 982,835 um2 | the same cells | 68,184; 964,898 um2 |
-| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 81 groups, 1,482 cells, 17,910 um2 (1.9%); 130.1 um to each combinational kind, 179 um to a flip-flop | 22 used, 1,460 free | none |
-| Cells added, removed, moved, resized; nets rerouted | 0; at most 114 | | R3_FROZEN | |
-| Layers changed by revision 3 (own) | Metal1 to Metal5, Via1 to Via4 at most | | R3_LAYERS | |
+| Static IR drop | at most 2% per rail | 0.128% | 0.101% | 0.101% |
+| Placed cells, cell area |  | 69,544; 982,008 um2 | run 20 base: 69,633; 982,835 um2 | 68,184; 964,898 um2 |
+| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 77 groups, 1,409 cells, 17,032 um2 (1.85%); B_REACH | 22 of run 20's 1,482 used | none |
+| Cells added, removed, moved, resized; nets rerouted (sign-off's frozen figures) | 0; at most 114 |  | 0, 0, 0, 0; 58 |  |
+| Layers changed by revision 3 (own) | Metal1 to Metal5, Via1 to Via4 at most |  | Metal1 to Metal5, Via1 to Via4 |  |
 | Routing, antennas, DRC, LVS | clean | pass | pass | pass |
 | Equivalence, RTL, gate simulation | pass | pass | pass | pass |
-| Scan shift, 8 chains (own) | every chain | 8 passed | R3_SCAN | 8 passed |
-| Reset four-state check (own) | no unknown output | 19 passed | R3_RESET | 19 passed |
-| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass | R3_VIEWS | pass |
-| Coverage, lines and branches | 90% | 98.87% and 96.30% | R3_COVERAGE | 98.87% and 96.30% |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | R3_MUTANTS | 28 of 30 and 19 of 20 |
+| Scan shift, 8 chains (own) | every chain | 8 passed | 8 passed | 8 passed |
+| Reset four-state check (own) | no unknown output | 19 passed | 19 passed | 19 passed |
+| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | B_VIEWS | pass | pass |
+| Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.88% and 96.32% | 98.87% and 96.30% |
+| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
 
 RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
 then from the frozen synthesis (specification, section 9.1). Later RTL
@@ -89,6 +100,9 @@ that `make` applied to a copy for release 1.3 (design review, section 4).
 For release 1.4 revision 2's patches to the RTL, model, testbench and
 cases were folded into rtl/, model/, tb/ and tests/cases/. This is the only
 RTL change of release 1.4, and its reason is the released revision 2.
+Release 1.5 leaves rtl/ as it is: revision 3's RTL, model, bench and case
+changes are patches in eco/ that `make rev3-source` applies to a copy in
+build/rev3/src (plan, section 15.3).
 
 ## Tools
 
@@ -138,9 +152,12 @@ runs what CI runs: the unit benches against the unit models (`make
 unit-vectors`, every output in every cycle), the sign-off command's lock,
 design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
 the flow through placement, the early sign-off run on the placed
-database, and the placement and floorplan checks. It took 9.6 min on a
-clean clone with an empty HOME at commit f0f4fde (8 threads), and 8.8 min
-at 4 threads at b980a05 and d0518b9.
+database, the placement and floorplan checks with the spare check's bad
+case, and revision 3's unit vectors and its lock, design and bench checks
+on the patched copy (`make rev3-unit-vectors signoff-rev3-bench`).
+Revision 3's coverage and mutants run with `make signoff`. CI took 13.9
+min (rc 0) on a clean clone with an empty HOME at commit 32566c8, at 8
+threads while a release build ran beside it.
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
@@ -157,16 +174,29 @@ estimates right after the repair, and a round over the bar is refused
 before it is routed. `make eco ECO_ACTIVITY=FILE` estimates that power with
 the workload's activity as sign-off writes it.
 
-Release 1.3 stays reproducible from its own commit. In a clean clone,
-`git checkout 45444ae` and `make -j2 signoff NUM_CORES=8` rebuild
-release 1.2, apply revision 2's ECO and sign both off. Run 15 took about
-2 h 12 min at 8 threads.
+Release 1.4 stays reproducible from its own commit. In a clean clone,
+`git checkout e110b19` and `make signoff NUM_CORES=8` rebuild it and
+sign it off (run 18 took 1 h 14 min at 8 threads). Release 1.3 likewise
+from 45444ae with `make -j2 signoff NUM_CORES=8` (run 15, about 2 h 12
+min).
 
-The ECO stage's scripts in eco/ stay for the next change that is made as
-a functional ECO on a signed-off database, which keeps the base layout
-and needs them again. Of them, only the routing and merge steps
-(eco/route.tcl, eco/merge.tcl) run in `make`, for the flow's timing ECO.
-Commit 45444ae shows how mk/rev2.mk drove all of them for revision 2.
+`make signoff` now builds the base, signs it off with every own check,
+synthesizes revision 3 from its patched copy, derives the ECO plan
+(`make rev3-plan`), applies the metal-only ECO to the base's final
+database (`make rev3-eco`), writes revision 3's views into
+build/views_rev3/ and signs revision 3 off with every own check on its
+netlist and views (`make signoff-rev3`). `make signoff-release` then runs
+the release bars on both configurations. Run 21 ran the first half in 1
+h 12 min at 8 threads.
+
+The routing and merge steps in eco/ (eco/route.tcl, eco/merge.tcl) serve
+both the flow's timing ECO and revision 3's metal-only ECO, which adds
+eco/spare_plan.py (the patch from net values, mapped on the spare types),
+eco/spare_eco.tcl (assignment and rewiring), eco/layer_report.tcl and
+eco/gds_layers.py (cells and layers against the base) and
+eco/spare_map.tcl. Revision 2's cone derivation and cell insertion
+(eco/derive.py, eco/eco.tcl) stay for a functional ECO that adds cells;
+commit 45444ae shows how mk/rev2.mk drove them.
 
 ## Layout of the repository
 
