@@ -2057,7 +2057,7 @@ opening, where no logic may stand) or within 12 um of either moves to the
 nearest edge of that area. Sample points still farther
 than 115 um from every group get a group of their own, the farthest
 first. On run 21's placement 77 groups stood, every sample point lay
-within 114.0 um of a group, and every site within BREACH um of a spare of
+within 114.0 um of a group, and every site within 131.2 um of a spare of
 each combinational kind once the legalizer had placed the group's cells
 round its point. The placed-design check holds that distance to 135 um, the
 groups' reach and about 20 um for the spread of a group's cells.
@@ -2098,8 +2098,8 @@ a ``clk_core`` pair and a ``clk_axil`` pair, and the other pairs go, one
 at a time, to the group that brings the most sample points within 170 um
 of a pair, until every sample point is. On run 21's placement 50 groups
 held a ``clk_core`` pair and 9 of them a ``clk_axil`` pair too, and every
-site lay within BPAIR um of a spare flip-flop. The 77 groups take 1,409
-cells and 17,032 um2, 1.85% of the cell area, with three to five tie
+site lay within 174.1 um of a spare flip-flop. The 77 groups take 1,409
+cells and 17,032 um2, 1.8% of the cell area, with three to five tie
 cells each (run 20, before the groups kept off the soft blockages: 81
 groups, 53 pairs, 1,482 cells, 17,910 um2).
 

@@ -73,7 +73,19 @@ The rest of the block rose by 0.09 mW, within the 0.115 mW that the spare
 gates draw with no clock leaving them, and the clock network stayed
 within 0.03 mW of release 1.4.
 
-OWN_CHECKS_TEXT
+``signoff run --release`` on the same build gave SIGNOFF PASS with 30
+checks passed. Every own check of the base passed and every bad case
+failed as it should: the scan shift through the 8 chains, the reset
+four-state check (19 outputs), both phase-step runs on the netlist with
+its slow SDF (15 cycles, every verdict as on RTL, 983 cells that drive
+nothing left out of the SDF), the clock report (insertion 1.921 ns, skew
+0.313 ns, balance 0.090 ns, slew 0.139 ns, 59 of 59 spare flip-flops
+through their own gates), the abstract and Liberty views (0 of 178 ports
+beyond 0.1 ns at either corner), the clock power split (15.9058 mW,
+difference 0.0000 mW) and the placed-design check (77 groups, 50 with
+pairs, 1,409 cells, 17,032 um2, 1.8% of the standard-cell area at
+placement; every combinational kind within 131.2 um of every site
+outside the keep-outs, a spare flip-flop within 174.1 um).
 
 3. Revision 3 plan
 ==================
@@ -102,7 +114,18 @@ in the last round) had been taken out of the routing step before run 21,
 so that the base flow's inputs stayed run 20's. It is back in commit
 08533c2.
 
-REV3_RETRY_TEXT
+The ECO stage was run again on run 21's base at commit 08533c2 (``make
+rev3-eco REV3_BASE_STAGE= REV3_PLAN_STAGE=`` in the same build folder).
+The first round released five held nets beside the violations and kept
+the clock net, and the rounds then gave 52, 57 and 58 routed nets, the
+last with one violation left, a spacing against the held
+``clock_clk_axil_l3_1535_out``. Round 3 released no net, so the rounds
+after it repeat its route, as they did on run 19's base, and the stage
+was still in them when the release was made. This is the fault of run 19's second attempt (its record, section 4): a tapped
+base net is routed again whole, so every base pin of it needs a new
+access beside the held clock wires. Revision 3 has no signed-off
+database on run 21's base. A step that keeps a tapped net's base wire and routes
+only the new branch from it is the next change to try.
 
 5. Not run
 ==========

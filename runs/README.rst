@@ -44,7 +44,9 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-26  run 19, spares trial    GDS, sign-off   +0.174    0         0.038      0         0        985,980
 2026-12-26  run 19, revision 3     ECO routing     not run   not run   not run    0         1        not read
 2026-12-26  run 20, release 1.5    GDS, sign-off   +0.125    0         0.067      0         0        982,835
-2026-12-26  run 20, revision 3     GDS, sign-off   R3_WNS    0         R3_HOLDV   0         0        982,835
+2026-12-26  run 20, revision 3     GDS, sign-off   +0.125    0         0.067      0         0        982,835
+2026-12-26  run 21, release 1.5    GDS, sign-off   +0.076    0         0.041      0         0        982,008
+2026-12-26  run 21, revision 3     ECO routing     not run   not run   not run    0         1        not read
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -54,11 +56,19 @@ ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
 
-Run 20 is release 1.5, one ``make -j2 signoff NUM_CORES=8`` in a clean
-clone of commit fbacc2b: the base with 81 spare groups signed off (SIGNOFF
-PASS, 29 passed; 30 with ``--release``), and revision 3 made on it in
-metal alone and signed off after a rebuild of its stages at ab5764c (the
-run's record, section 6).
+Run 21 is release 1.5's base, one ``make -j2 signoff NUM_CORES=8`` in a
+clean clone of commit 32566c8: 77 spare groups kept off the floorplan's
+keep-outs, SIGNOFF PASS (29 passed; 30 with ``--release``) and every own
+check passing. Its revision 3 ECO stopped in routing on a violation
+beside a held clock net, and again at commit 08533c2 with one violation
+left (its record, section 4).
+
+Run 20 is the first release build, one ``make -j2 signoff NUM_CORES=8``
+in a clean clone of commit fbacc2b: the base with 81 spare groups, some
+in the floorplan's keep-outs, signed off (SIGNOFF PASS, 29 passed; 30
+with ``--release``), and revision 3 made on it in metal alone and signed
+off after a rebuild of its stages at ab5764c (SIGNOFF PASS, 30 passed; 31
+with ``--release``; the run's record, section 6).
 
 Run 19's first row is the trial base with the first form of the spares
 (its record). Its second row is revision 3's metal-only ECO on a copy of run 19's final

@@ -14,7 +14,7 @@ The block is release 1.5: release 1.4's RTL (revision 2, `IDENT`
 section 15), and revision 3 (a sticky `STATUS.LOCK_LOST` bit, `IDENT`
 0x5346_0003) made on a base's final database as a metal-only ECO. 77
 spare groups hold gates, tie cells, a delay cell and a diode, and 50 of
-them a scan flip-flop behind its own clock gate, in 1,409 cells and 1.85%
+them a scan flip-flop behind its own clock gate, in 1,409 cells and 1.8%
 of the cell area.
 
 Release 1.5's base is run 21: one `make -j2 signoff NUM_CORES=8` in a
@@ -65,7 +65,7 @@ revision 3 and for release 1.4.
 
 | Target | Limit | Base (run 21) | Revision 3 (on run 20) | Release 1.4 (run 18) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` B_REL | SIGNOFF PASS (30 passed), `--release` SIGNOFF PASS (31 passed) | SIGNOFF PASS (29 passed) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), `--release` SIGNOFF PASS (31 passed) | SIGNOFF PASS (29 passed) |
 | Clock network power, workload | at most 25.0 mW (goal) | 15.91 mW | 16.08 mW | 15.88 mW |
 | Rest of the block's power | at most 90.45 mW (goal) | 90.35 mW | 90.38 mW | 90.26 mW |
 | Power, workload (typical) |  | 106.26 mW | 106.47 mW | 106.14 mW |
@@ -75,19 +75,19 @@ revision 3 and for release 1.4.
 | Setup slack, `shift` | at least 0 at 40 ns | +2.818 ns | +2.829 ns | +2.313 ns |
 | Hold slack, fast corner, `func` and `shift` | at least 0 | +0.041 and +0.077 ns | +0.067 and +0.080 ns | +0.058 and +0.067 ns |
 | Worst paths through revision 3's logic (own) |  |  | setup +1.947 ns (`s_axil_araddr[6]` to `s_axil_rdata[12]`), hold +0.233 ns (new scan link in chain 7) |  |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | B_CLOCKREP | 1.946, 0.347 and 0.102 ns | 1.903, 0.287 and 0.097 ns |
-| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | B_SLEW | 0.130 ns | 0.135 ns |
+| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.921, 0.313 and 0.090 ns | 1.946, 0.347 and 0.102 ns | 1.903, 0.287 and 0.097 ns |
+| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.139 ns | 0.130 ns | 0.135 ns |
 | Slew, capacitance, fanout | Liberty's limits | pass | pass | pass |
 | Static IR drop | at most 2% per rail | 0.128% | 0.101% | 0.101% |
 | Placed cells, cell area |  | 69,544; 982,008 um2 | run 20 base: 69,633; 982,835 um2 | 68,184; 964,898 um2 |
-| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 77 groups, 1,409 cells, 17,032 um2 (1.85%); B_REACH | 22 of run 20's 1,482 used | none |
+| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 77 groups, 1,409 cells, 17,032 um2 (1.8%); 131.2 um to each combinational kind, 174 um to a flip-flop | 22 of run 20's 1,482 used | none |
 | Cells added, removed, moved, resized; nets rerouted (sign-off's frozen figures) | 0; at most 114 |  | 0, 0, 0, 0; 58 |  |
 | Layers changed by revision 3 (own) | Metal1 to Metal5, Via1 to Via4 at most |  | Metal1 to Metal5, Via1 to Via4 |  |
 | Routing, antennas, DRC, LVS | clean | pass | pass | pass |
 | Equivalence, RTL, gate simulation | pass | pass | pass | pass |
 | Scan shift, 8 chains (own) | every chain | 8 passed | 8 passed | 8 passed |
 | Reset four-state check (own) | no unknown output | 19 passed | 19 passed | 19 passed |
-| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | B_VIEWS | pass | pass |
+| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass | pass | pass |
 | Coverage, lines and branches | 90% | 98.87% and 96.30% | 98.88% and 96.32% | 98.87% and 96.30% |
 | Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
 
@@ -186,8 +186,8 @@ synthesizes revision 3 from its patched copy, derives the ECO plan
 database (`make rev3-eco`), writes revision 3's views into
 build/views_rev3/ and signs revision 3 off with every own check on its
 netlist and views (`make signoff-rev3`). `make signoff-release` then runs
-the release bars on both configurations. Run 21 ran the first half in 1
-h 12 min at 8 threads.
+the release bars on both configurations. In run 21 the base's sign-off
+ended 71 min after the start (8 threads).
 
 The routing and merge steps in eco/ (eco/route.tcl, eco/merge.tcl) serve
 both the flow's timing ECO and revision 3's metal-only ECO, which adds
