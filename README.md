@@ -187,7 +187,13 @@ database (`make rev3-eco`), writes revision 3's views into
 build/views_rev3/ and signs revision 3 off with every own check on its
 netlist and views (`make signoff-rev3`). `make signoff-release` then runs
 the release bars on both configurations. In run 21 the base's sign-off
-ended 71 min after the start (8 threads).
+ended 71 min after the start (8 threads). On the base that this commit
+builds, revision 3's ECO stage stops in routing with one spacing
+violation beside a held clock net (run 21's record, section 4), so `make
+signoff` ends with an error after the base has passed. Revision 3 is
+signed off on run 20's base. This commit differs from run 21's (32566c8)
+in the routing step's metal-only branch, which releases the nets beside a
+held clock net, and in documents.
 
 The routing and merge steps in eco/ (eco/route.tcl, eco/merge.tcl) serve
 both the flow's timing ECO and revision 3's metal-only ECO, which adds
