@@ -155,9 +155,9 @@ the flow through placement, the early sign-off run on the placed
 database, the placement and floorplan checks with the spare check's bad
 case, and revision 3's unit vectors and its lock, design and bench checks
 on the patched copy (`make rev3-unit-vectors signoff-rev3-bench`).
-Revision 3's coverage and mutants run with `make signoff`. CI took 13.9
-min (rc 0) on a clean clone with an empty HOME at commit 32566c8, at 8
-threads while a release build ran beside it.
+Revision 3's coverage and mutants run with `make signoff`. CI took 11.3
+min (rc 0) on a clean clone with an empty HOME at commit fe58f0b, at 8
+threads while other runs shared the machine.
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
