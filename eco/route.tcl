@@ -229,15 +229,23 @@ foreach net [$block getNets] {
     }
   }
 
-  # Held: its shapes as special wires
+  # Held: its shapes as special wires. The detailed router reads a special
+  # wire of shape type NONE as a path extended by half its width at both
+  # ends, so a held wire would stand 0.1 um (Metal2 to Metal5) longer than
+  # its metal at each end. Run 21's revision 3 stopped on such a phantom end
+  # of a held clock wire's Metal2 jog (metal to x = 255.46 um, read to
+  # 255.56 um), 0.18 um from the Metal2 of a routed net at 255.74 um, where
+  # the base's own route had put it. Any other shape type is read
+  # truncated, as the box itself (COREWIRE here; the held wires live only
+  # in this session, and the merge step keeps the base's own wires).
   set swire [odb::dbSWire_create $net ROUTED]
   foreach item $shapes {
     if {[lindex $item 0] eq "via"} {
       set via [lindex $item 1]
-      set sbox [odb::dbSBox_create $swire $via [lindex $item 2] [lindex $item 3] NONE]
+      set sbox [odb::dbSBox_create $swire $via [lindex $item 2] [lindex $item 3] COREWIRE]
       set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
     } else {
-      set sbox [odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE]
+      set sbox [odb::dbSBox_create $swire {*}[lrange $item 1 end] COREWIRE]
       set names [list [[lindex $item 1] getName]]
     }
     foreach name $names {
