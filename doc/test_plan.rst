@@ -341,7 +341,11 @@ clock power split, spare component     the split still equals sign-off's        
 ECO plan check                         the base with the patch equals the       ``make rev3-plan-bad``: one gate of
 (``make rev3-plan``)                   revision's netlist on 524,288 random     the patch swapped, a next state
                                        vectors                                  differs in 262,464 vectors
-ECO stage guards                       no cell added, removed, moved or         not seen failing on a bad input;
-(``make rev3-eco``)                    resized; no layer beyond Metal1 to       sign-off's ``[frozen]`` check and
-                                       Metal5 and Via1 to Via4 changed          goals hold the same items
+ECO stage guards                       no cell added, removed, moved or         ``make eco-guard-bad``: revision 3's
+(``make rev3-eco``)                    resized; no TopVia1 or TopMetal1         database with a spare inverter moved,
+                                       change in the database; no GDS layer     a spare NAND gate resized and a
+                                       beyond Metal1 to Metal5 and Via1 to      TopMetal1 box added, and its GDS
+                                       Via4 changed                             with TopMetal1 and TopVia1 boxes;
+                                                                                both guards stop (on run 20's
+                                                                                build)
 =====================================  =======================================  ========================================

@@ -21,7 +21,7 @@ REV3_ECO_INPUTS := eco/spare_eco.tcl eco/route.tcl eco/merge.tcl eco/layer_repor
                    eco/patch_paths.tcl eco/gds_layers.py $(HOOKS)/global_route.tcl $(HOOKS)/test_pins.tcl \
                    $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 
-.PHONY: rev3-eco views-rev3
+.PHONY: rev3-eco views-rev3 eco-guard-bad
 
 # ----------------------------------------------------------------------------
 # Passes
@@ -81,6 +81,19 @@ define rev3_met
 	done )
 endef
 
+# The stage's guards: false on a cell added, removed, moved or resized, or a
+# TopVia1 or TopMetal1 change, in the database comparison; false on a GDS
+# change to any layer but Metal1 to Metal5 and Via1 to Via4. Their bad
+# case is eco-guard-bad below.
+define rev3_layer_guard
+{ ! grep -q 'ECO layers: cells_[a-z]* [1-9]\|ECO layers: layer Top[A-Za-z]*1 changed' $(1) \
+  || { echo "ECO: a cell, TopVia1 or TopMetal1 changed ($(notdir $(1)))"; false; }; }
+endef
+define rev3_gds_guard
+{ awk -F, 'NR > 1 && ($$2 > 0 || $$3 > 0) && $$1 !~ /^(Metal[1-5]|Via[1-4]) / { print; bad = 1 } END { exit bad }' $(1) \
+  || { echo "ECO: a GDS layer other than Metal1 to Metal5 and Via1 to Via4 changed"; false; }; }
+endef
+
 $(STAMPS)/rev3_eco.sum: $(REV3_BASE_STAGE) $(REV3_PLAN_STAGE) FORCE
 	$(call stage_sum,rev3_eco,,$(RESULTS)/6_final.odb $(REV3_PLAN_FILE) $(REV3_ECO_INPUTS))
 $(STAMPS)/rev3_eco.done: $(STAMPS)/rev3_eco.sum
@@ -137,11 +150,8 @@ $(STAMPS)/rev3_eco.done: $(STAMPS)/rev3_eco.sum
 	  grep -h '^GDS layers: .* changed' $(REV3_LOGS)/7_eco_gds_layers.log; \
 	  grep -h '^Spare map:' $(REV3_LOGS)/7_eco_spare_map.log; \
 	} > $(REV3_LOGS)/7_eco_record.log; cat $(REV3_LOGS)/7_eco_record.log
-	@! grep -q 'ECO layers: cells_[a-z]* [1-9]\|ECO layers: layer Top[A-Za-z]*1 changed' $(REV3_LOGS)/7_eco_layers.log \
-	  || { echo "ECO: a cell, TopVia1 or TopMetal1 changed (7_eco_layers.log)"; exit 1; }
-	@awk -F, 'NR > 1 && ($$2 > 0 || $$3 > 0) && $$1 !~ /^(Metal[1-5]|Via[1-4]) / { print; bad = 1 } END { exit bad }' \
-	  $(REV3_RESULTS)/eco_gds_layers.csv \
-	  || { echo "ECO: a GDS layer other than Metal1 to Metal5 and Via1 to Via4 changed"; exit 1; }
+	@$(call rev3_layer_guard,$(REV3_LOGS)/7_eco_layers.log)
+	@$(call rev3_gds_guard,$(REV3_RESULTS)/eco_gds_layers.csv)
 	@touch $@
 rev3-eco: $(STAMPS)/rev3_eco.done
 
@@ -157,3 +167,37 @@ $(STAMPS)/views_rev3.done: $(STAMPS)/views_rev3.sum
 	$(call views_of,$(REV3_RESULTS),$(VIEWS_REV3),$(MODELS)_rev3,rev3)
 	@touch $@
 views-rev3: $(STAMPS)/views_rev3.done
+
+# ----------------------------------------------------------------------------
+# Bad case of the stage's guards
+# ----------------------------------------------------------------------------
+
+# Passes only when both guards stop on a copy of revision 3 with a cell
+# moved and resized and TopMetal1 changed (tests/cases/eco_guard_bad), each
+# on the lines that the case breaks
+ECO_GUARD_BAD := build/eco_guard_bad
+
+eco-guard-bad:
+	@mkdir -p $(ECO_GUARD_BAD)
+	@for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(REV3_RESULTS)/6_final.odb $(REV3_RESULTS)/6_final.gds; do \
+	  test -s $$file || { echo "eco-guard-bad: no $$file"; exit 1; }; \
+	done
+	DB=$(REV3_RESULTS)/6_final.odb OUT=$(CURDIR)/$(ECO_GUARD_BAD)/eco_bad.odb \
+	  $(OPENROAD) -exit tests/cases/eco_guard_bad/edit_db.tcl
+	BASE=$(RESULTS)/6_final.odb ECO=$(ECO_GUARD_BAD)/eco_bad.odb RESULTS=$(ECO_GUARD_BAD) \
+	  $(OPENROAD) -exit eco/layer_report.tcl > $(ECO_GUARD_BAD)/layers.log
+	klayout -b -r tests/cases/eco_guard_bad/edit_gds.py -rd source=$(REV3_RESULTS)/6_final.gds \
+	  -rd target=$(ECO_GUARD_BAD)/eco_bad.gds
+	klayout -b -r eco/gds_layers.py -rd base=$(RESULTS)/6_final.gds -rd eco=$(ECO_GUARD_BAD)/eco_bad.gds \
+	  -rd out=$(ECO_GUARD_BAD)/gds_layers.csv > $(ECO_GUARD_BAD)/gds_layers.log
+	@if $(call rev3_layer_guard,$(ECO_GUARD_BAD)/layers.log); then \
+	  echo "eco-guard-bad: the database guard passed the bad copy"; exit 1; fi
+	@for line in 'ECO layers: cells_moved 1$$' 'ECO layers: cells_resized 1$$' 'ECO layers: layer TopMetal1 changed'; do \
+	  grep -q "$$line" $(ECO_GUARD_BAD)/layers.log || { echo "eco-guard-bad: no line $$line"; exit 1; }; \
+	done
+	@if $(call rev3_gds_guard,$(ECO_GUARD_BAD)/gds_layers.csv); then \
+	  echo "eco-guard-bad: the GDS guard passed the bad copy"; exit 1; fi
+	@for row in '^TopMetal1 126/0,' '^TopVia1 125/0,'; do \
+	  grep -q "$$row" $(ECO_GUARD_BAD)/gds_layers.csv || { echo "eco-guard-bad: no GDS row $$row"; exit 1; }; \
+	done
+	@echo "eco-guard-bad: both guards stopped on the bad copy"

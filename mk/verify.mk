@@ -103,8 +103,9 @@ signoff-base: views
 	exit $$status
 
 # The placed-design check and its bad case are the base's alone, since
-# revision 3 changes no placement
-OWN_CHECKS_REV3 := $(filter-out check-placed check-placed-bad,$(OWN_CHECKS))
+# revision 3 changes no placement; the ECO stage's guards have their bad
+# case on revision 3
+OWN_CHECKS_REV3 := $(filter-out check-placed check-placed-bad,$(OWN_CHECKS)) eco-guard-bad
 REV3_CHECK_VARS  = NETLIST=$(REV3_RESULTS)/6_final.v PHASE_STEP_CASES=$(REV3_SRC)/tests/cases \
                    CLOCK_RESULTS=$(REV3_RESULTS) CLOCK_BUILD=build/clock_report_rev3 \
                    CLOCK_SIGNOFF=build/signoff/rev3 CLOCK_POWER_BUILD=build/clock_power_rev3 \
