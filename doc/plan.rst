@@ -2258,8 +2258,10 @@ the base's final database, which is filled. It takes the following steps.
    buffers and delay cells, the nearest with room, or else through a spare
    buffer. A base pin that the plan moves onto a patch net leaves its old
    net, whose driver stays in place with its inputs connected.
-4. A used flip-flop's gate takes its enable from a spare tie-high with
-   room, its scan enable and the gate's test enable go to ``scan_en``, its
+4. A used flip-flop's gate takes its enable from a free spare inverter
+   whose input stays on its tie-low net (a spare tie-high has no
+   connection in the base, so sign-off's netlist count takes it as added
+   once it drives a net, as in run 20's first build), its scan enable and the gate's test enable go to ``scan_en``, its
    reset to the reset branch that the plan names, and it is stitched into
    the nearest chain of its own clock (chain 7 for ``clk_axil``, one of
    chains 0 to 6 for ``clk_core``), never after a synchronizer's first
@@ -2267,7 +2269,11 @@ the base's final database, which is filled. It takes the following steps.
    or resized, and the filler stays.
 5. Only the nets whose pins changed are routed, with every other net held
    as a special net with its shapes as special wires (``eco/route.tcl`` in
-   its metal-only mode). A held neighbour that a violation names is
+   its metal-only mode). The special wires carry a shape type other than
+   ``NONE``, since the detailed router reads a ``NONE`` wire as a path
+   extended by half its width at both ends: a held wire would then stand
+   0.1 um beyond its metal, as one held clock wire did in run 21's
+   revision 3, whose routing stopped on it. A held neighbour that a violation names is
    released and counted, up to six rounds, and a clock net is never
    released: a violation against one releases the other nets beside it.
    Antenna violations are repaired by jumpers (``repair_antennas
