@@ -127,6 +127,45 @@ access beside the held clock wires. Revision 3 has no signed-off
 database on run 21's base. A step that keeps a tapped net's base wire and routes
 only the new branch from it is the next change to try.
 
+4.1 Cause found, and the ECO stage again on run 21's base
+---------------------------------------------------------
+
+The violation of the first attempt was read against the base's wires:
+the base's route of ``control_enable`` reaches the pin A1 of ``_168432_``
+with Metal2 at x = 255.74 um, and the held clock net's Metal2 jog ends at
+x = 255.46 um, 0.28 um away. The violation's box ran from 255.56 to
+255.74 um. The detailed router reads a special wire of shape type
+``NONE`` as a path extended by half its width at both ends (OpenROAD's
+router source, its reading of special nets), so every held wire stood
+0.1 um beyond its metal at each end. Commit b85b260 writes the held
+wires with shape type ``COREWIRE``, which the router reads as their
+boxes.
+
+Two routing rounds run by hand on the first attempt's rewired database
+(13:29 to 13:35 UTC, eight threads) gave the counts below. The ECO stage
+was then run again whole on run 21's base at that routing step (``make
+rev3-eco views-rev3 REV3_BASE_STAGE= REV3_PLAN_STAGE=`` in the same build
+folder, 13:35 to 13:52 UTC, four threads). The figures were:
+
+- Assignment as before: 22 spares, 52 nets changed, no cell added,
+  removed, moved or resized.
+- Round 1: 52 nets routed, 2 violations, both one short at a spare
+  NAND gate's pin against the held ``timing_shifts[28]``, which was
+  released. Round 2: 53 nets, 0 violations, 0 antenna violations.
+- Layers: 53 nets rerouted, in Metal1 to Metal5 and Via1 to Via4 (GDS
+  and database); TopVia1, TopMetal1 and the base layers unchanged.
+- Timing on the ECO's own extraction: ``func`` setup +0.076 ns and hold
+  +0.041 ns, ``shift`` +2.254 and +0.065 ns (the base's own figures on
+  the same extraction). Through the patch: setup +2.015 ns
+  (``s_axil_araddr[6]`` to ``s_axil_rdata[12]``), hold +0.238 ns (the new
+  scan link from ``spare_68_flop_axil``).
+
+``signoff run signoff/swordfish_demod_rev3.toml -j 7`` on that result
+(14:00 to 14:25 UTC) passed 30 checks, DRC, LVS, frozen and goals among
+them. It failed ``record`` alone, because the clone's runs/signoff.csv
+at commit 08533c2 had no row for revision 3 and the run had no
+``--record``. The release build at the fixed commit is run 22.
+
 5. Not run
 ==========
 
