@@ -903,19 +903,22 @@ findings changed the plan, and they are given in the following table.
        netlist, the placed-design check's counts by clock, and sign-off's
        shift-mode timing.
 
-Runs 20 and 21 ran the checks of the last column. D1 is covered: both
-bases built their trees with the spare gates as leaves, the clock report
-reached every spare flip-flop through its own gate (62 of 62 in run 20),
-the placed-design check found the flip-flops and gates held only after
-the tree, and revision 3's ``[frozen]`` clock-tree keep passed. D2 is
-covered on RTL by the bench runs of the test plan, section 6, and on
-revision 3's netlist by sign-off's gate-level simulation of the same runs
-on run 20's base. D3 is covered on run 20's base: 58 nets rerouted
-against the goal of 114, no clock net among them, and only Metal1 to
-Metal5 and Via1 to Via4 changed. On run 21's base the routing step stopped
-instead of releasing a held clock net (run 21's record, section 4), as
-the finding asks, and the next step releases the other nets beside it.
-D4 is covered on run 20's base: the scan shift passed through all 8
-chains of revision 3's netlist, with the ``clk_axil`` flip-flop in chain 7
-and the two ``clk_core`` ones in chains 5 and 6, and ``shift`` timing held
-(+2.829 ns setup, +0.080 ns hold).
+Runs 20 to 22 ran the checks of the last column; run 22 is the release,
+base and revision 3 in one build. D1 is covered: every base built its
+tree with the spare gates as leaves, the clock report reached every
+spare flip-flop through its own gate (59 of 59 in run 22, on the base
+and on revision 3), the placed-design check found the flip-flops and
+gates held only after the tree, and revision 3's ``[frozen]`` clock-tree
+keep passed. D2 is covered on RTL by the bench runs of the test plan,
+section 6, and on revision 3's netlist by sign-off's gate-level
+simulation of the same runs (runs 20 and 22). D3 is covered in run 22:
+53 nets rerouted against the goal of 114, one released neighbour and no
+clock net among them, and only Metal1 to Metal5 and Via1 to Via4
+changed (run 20's base: 58 nets). On run 21's base the routing step had
+stopped instead of releasing a held clock net, as the finding asks; the
+cause was the router's reading of the held wires 0.1 um beyond their
+metal (run 21's record, section 4.1), fixed before run 22. D4 is covered
+in run 22: the scan shift passed through all 8 chains of revision 3's
+netlist, with the ``clk_axil`` flip-flop in chain 7 and the two
+``clk_core`` ones in chains 5 and 6, and ``shift`` timing held (+2.818 ns
+setup, +0.078 ns hold).

@@ -315,24 +315,22 @@ the routed block at its ports is the subject of the check in section 1.1.
 ==========
 
 Release 1.5 is release 1.4's RTL (revision 2) built with spare cells
-(plan, section 15), and revision 3 made on a base's final database as a
-change in Metal1 to Metal5 and Via1 to Via4 alone (section 9). The base
-was built by one ``make -j2 signoff NUM_CORES=8`` in a clean clone of
-commit 32566c8 (run 21), with 77 spare groups, and its sign-off with
-``--record`` gave SIGNOFF PASS with 29 checks passed and every own check
-passed. Its views in ``build/views/`` name that commit. Revision 3 is
-signed off on the base of run 20 (commit fbacc2b, 81 spare groups, some of
-which stood in the floorplan's keep-out areas), built again at commit
-ab5764c: SIGNOFF PASS with 30 checks passed, 31 with ``--release``, and
-every own check passed. Its views are in ``build/views_rev3/`` of that
-build. Revision 3 on run 21's base stopped in its first routing round and
-is not yet signed off. Release 1.4 (commit e110b19, run 18) is the same
-RTL without spares. The figures in sections 1 to 6 are those of run 18
-unless a section says otherwise.
+(plan, section 15), and revision 3 made on the base's final database as a
+change in Metal1 to Metal5 and Via1 to Via4 alone (section 9). Both were
+built by one ``make -j2 signoff NUM_CORES=8`` in a clean clone of commit
+36d6c27 (run 22), with 77 spare groups. The base's sign-off with
+``--record`` gave SIGNOFF PASS with 29 checks passed (30 with
+``--release``), revision 3's SIGNOFF PASS with 30 (31 with
+``--release``), and every own check passed on both. The base's views in
+``build/views/`` and revision 3's in ``build/views_rev3/`` name that
+commit. The base is run 21's (commit 32566c8) figure for figure. Release
+1.4 (commit e110b19, run 18) is the same RTL without spares. The figures
+in sections 1 to 6 are those of run 18 unless a section says otherwise.
 
-Run 21's base draws 15.91 mW in its clock network at the workload and
+Run 22's base draws 15.91 mW in its clock network at the workload and
 90.35 mW in the rest of the block, of which the spare clock gates draw
 about 0.1 mW, since no clock leaves a gate whose enable is tied low.
+Revision 3 draws 15.92 and 90.37 mW.
 
 Release 1.3 (commit 45444ae, run 15) made revision 2 by ECO on release
 1.2's routed database and kept release 1.2's clock tree. Release 1.2
@@ -390,36 +388,36 @@ final database, into ``build/views_rev3/``, with the files of section 1.
 9.1 Spare cells
 ---------------
 
-Run 21's base holds 77 groups of spare cells over the standard-cell
-area, and run 20's base, on which revision 3 is signed off, 81 (plan,
-section 15.1), for the next change in metal alone. ``spare_map.csv`` in
-revision 3's results lists every spare with
-its group, kind, cell, place in um and state (``free``, ``used`` with
-the revision-3 cell that it stands in for, or ``tie``). Its counts after
-revision 3 on run 20's base are given in the following table.
+Run 22's base holds 77 groups of spare cells over the standard-cell
+area (plan, section 15.1), for the next change in metal alone.
+``spare_map.csv`` in revision 3's results lists every spare with its
+group, kind, cell, place in um and state (``free``, ``used`` with the
+revision-3 cell that it stands in for, or ``tie``). Its counts after
+revision 3 (run 22) are given in the following table; the 290 tie-low
+cells hold the spares' inputs.
 
 ===================================  ====  ====  ======================
 Kind                                 Free  Used  Used by revision 3
 ===================================  ====  ====  ======================
-``sg13g2_nand2_1``                   160   2     lock-loss event
-``sg13g2_nor2_1``                    77    4     event, clear, read
-``sg13g2_inv_1``                     155   7     event, clear, read, the
+``sg13g2_nand2_1``                   152   2     lock-loss event
+``sg13g2_nor2_1``                    73    4     event, clear, read
+``sg13g2_inv_1``                     147   7     event, clear, read, the
                                                  gates' enables
-``sg13g2_a21oi_1``                   80    1     ``STATUS`` read bit 12
-``sg13g2_o21ai_1``                   79    2     event, sticky bit
-``sg13g2_mux2_1``                    81    0
-``sg13g2_xor2_1``                    81    0
-``sg13g2_buf_2``                     81    0
-``sg13g2_dlygate4sd3_1``             81    0
-``sg13g2_antennanp``                 81    0
-``sg13g2_tiehi``                     81    0
-flip-flop and gate, ``clk_core``     51    2     ``lock_lost``, ``lock_lost_seen``
+``sg13g2_a21oi_1``                   76    1     ``STATUS`` read bit 12
+``sg13g2_o21ai_1``                   75    2     event, sticky bit
+``sg13g2_mux2_1``                    77    0
+``sg13g2_xor2_1``                    77    0
+``sg13g2_buf_2``                     77    0
+``sg13g2_dlygate4sd3_1``             77    0
+``sg13g2_antennanp``                 77    0
+``sg13g2_tiehi``                     77    0
+flip-flop and gate, ``clk_core``     48    2     ``lock_lost``, ``lock_lost_seen``
 flip-flop and gate, ``clk_axil``     8     1     ``request_lock_lost_clear``
 ===================================  ====  ====  ======================
 
-The picture ``runs/img/run20_spares.png`` shows run 20's groups over the
-placement, with the pairs and the spares that revision 3 uses marked, and
-``runs/img/run21_spares.png`` run 21's. A spare is free while every
+The picture ``runs/img/run22_spares.png`` shows run 22's groups over the
+placement, with the pairs and the spares that revision 3 uses marked. A
+spare is free while every
 input sits on its group's tie net and its output drives nothing, and
 every spare input is tied low. A used flip-flop takes its gate's enable
 from a spare inverter whose input stays tied low, and its scan enable and

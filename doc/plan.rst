@@ -2261,11 +2261,11 @@ the base's final database, which is filled. It takes the following steps.
 4. A used flip-flop's gate takes its enable from a free spare inverter
    whose input stays on its tie-low net (a spare tie-high has no
    connection in the base, so sign-off's netlist count takes it as added
-   once it drives a net, as in run 20's first build), its scan enable and the gate's test enable go to ``scan_en``, its
-   reset to the reset branch that the plan names, and it is stitched into
-   the nearest chain of its own clock (chain 7 for ``clk_axil``, one of
-   chains 0 to 6 for ``clk_core``), never after a synchronizer's first
-   stage. The chain map is written again. No cell is added, removed, moved
+   once it drives a net, as in run 20's first build), its scan enable
+   and the gate's test enable go to ``scan_en``, its reset to the reset
+   branch that the plan names, and it is stitched into the nearest chain
+   of its own clock (chain 7 for ``clk_axil``, one of chains 0 to 6 for
+   ``clk_core``), never after a synchronizer's first stage. The chain map is written again. No cell is added, removed, moved
    or resized, and the filler stays.
 5. Only the nets whose pins changed are routed, with every other net held
    as a special net with its shapes as special wires (``eco/route.tcl`` in

@@ -47,6 +47,8 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-26  run 20, revision 3     GDS, sign-off   +0.125    0         0.067      0         0        982,835
 2026-12-26  run 21, release 1.5    GDS, sign-off   +0.076    0         0.041      0         0        982,008
 2026-12-26  run 21, revision 3     ECO routing     not run   not run   not run    0         1        not read
+2026-12-26  run 22, release 1.5    GDS, sign-off   +0.076    0         0.041      0         0        982,008
+2026-12-26  run 22, revision 3     GDS, sign-off   +0.076    0         0.041      0         0        982,008
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -56,12 +58,22 @@ ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
 
-Run 21 is release 1.5's base, one ``make -j2 signoff NUM_CORES=8`` in a
+Run 22 is release 1.5, one ``make -j2 signoff NUM_CORES=8`` in a clean
+clone of commit 36d6c27: the base (run 21's, figure for figure) signed
+off (SIGNOFF PASS, 29 passed; 30 with ``--release``), revision 3 made on
+its final database in metal alone (22 spares, no cell added, removed,
+moved or resized, 53 nets rerouted) and signed off (SIGNOFF PASS, 30
+passed; 31 with ``--release``), every own check passing on both, in
+1 h 39 min. Its first row is the base's, its second revision 3's.
+
+Run 21 was the first build of release 1.5's base, one ``make -j2 signoff NUM_CORES=8`` in a
 clean clone of commit 32566c8: 77 spare groups kept off the floorplan's
 keep-outs, SIGNOFF PASS (29 passed; 30 with ``--release``) and every own
 check passing. Its revision 3 ECO stopped in routing on a violation
 beside a held clock net, and again at commit 08533c2 with one violation
-left (its record, section 4).
+left (its record, section 4). Its section 4.1 gives the cause (held
+wires read 0.1 um beyond their metal) and the ECO stage and sign-off run
+again on its base with the fix.
 
 Run 20 is the first release build, one ``make -j2 signoff NUM_CORES=8``
 in a clean clone of commit fbacc2b: the base with 81 spare groups, some

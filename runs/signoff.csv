@@ -17,17 +17,17 @@ swordfish_demod,timed_endpoints,33120
 swordfish_demod,wire_length_um,2.49079e+06
 swordfish_demod_rev3,bench_carrier_loop_cycles,15
 swordfish_demod_rev3,bench_msym_per_s,133.01
-swordfish_demod_rev3,cell_area_um2,982835
+swordfish_demod_rev3,cell_area_um2,982008
 swordfish_demod_rev3,core_area_um2,2.27032e+06
 swordfish_demod_rev3,die_area_um2,2.33688e+06
 swordfish_demod_rev3,excepted_endpoints,9212
 swordfish_demod_rev3,exceptions,8
-swordfish_demod_rev3,hold_slack_ns,0.066729
+swordfish_demod_rev3,hold_slack_ns,0.041033
 swordfish_demod_rev3,max_delays_ns,7.5
-swordfish_demod_rev3,other_power_mw,90.3809
+swordfish_demod_rev3,other_power_mw,90.3675
 swordfish_demod_rev3,period_ns,7.518
-swordfish_demod_rev3,power_mw,106.465
-swordfish_demod_rev3,setup_slack_ns,0.125369
+swordfish_demod_rev3,power_mw,106.288
+swordfish_demod_rev3,setup_slack_ns,0.076441
 swordfish_demod_rev3,synth_cells,121331
-swordfish_demod_rev3,timed_endpoints,33154
-swordfish_demod_rev3,wire_length_um,2.49729e+06
+swordfish_demod_rev3,timed_endpoints,33138
+swordfish_demod_rev3,wire_length_um,2.49505e+06

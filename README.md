@@ -17,33 +17,32 @@ spare groups hold gates, tie cells, a delay cell and a diode, and 50 of
 them a scan flip-flop behind its own clock gate, in 1,409 cells and 1.8%
 of the cell area.
 
-Release 1.5's base is run 21: one `make -j2 signoff NUM_CORES=8` in a
-clean clone of commit 32566c8, which built the base and signed it off
-(SIGNOFF PASS, 29 passed) with every own check passing. Its revision 3
-ECO stopped in the first routing round on a violation beside a held
-clock net (run 21's record, section 4), and revision 3 is not yet signed
-off on run 21's base. Revision 3 is signed off on the base of run 20, the
-first release build, whose spare groups stood partly in two keep-out
-areas of the floorplan (81 groups): with the ECO scripts of run 21's
-commit it took 22 spares, added, removed, moved and resized no cell,
-rerouted 58 nets in Metal1 to Metal5 and Via1 to Via4 only, and gave
-SIGNOFF PASS (30 passed; 31 with `--release`) with every own check.
+Release 1.5 is run 22: one `make -j2 signoff NUM_CORES=8` in a clean
+clone of commit 36d6c27, started at 13:37 UTC with nothing advanced or
+resumed, which built the base, signed it off (SIGNOFF PASS, 29 passed),
+applied revision 3 as a metal-only ECO on the base's final database and
+signed it off (SIGNOFF PASS, 30 passed), with every own check passing on
+both, in 1 h 39 min. `signoff run --release` passed on both (30 and
+31 passed). Revision 3 took 22 spares, added, removed, moved and resized
+no cell, and rerouted 53 nets in Metal1 to Metal5 and Via1 to Via4 only.
+The base is run 21's, figure for figure. Run 21's revision 3 had stopped
+in routing: the router read every held wire 0.1 um longer than its metal
+at each end (run 21's record, section 4.1), which commit b85b260 fixed.
 
-![Routed layout of revision 3 on run 20's base](runs/img/run20_release_rev3.png)
+![Routed layout of revision 3, run 22](runs/img/run22_rev3.png)
 
-Revision 3 on run 20's base: the six SRAM macros, the traceback banks on
-the south edge and the two delay rows in the northeast, with the logic
-band between them. The core is 1,782.24 x 1,273.86 um. The base's layout
-is the same but for the metal of 58 nets.
+Revision 3 of run 22: the six SRAM macros, the traceback banks on the
+south edge and the two delay rows in the north, with the logic band
+between them. The core is 1,782.24 x 1,273.86 um. The base's layout is
+the same but for the metal of 53 nets.
 
-![Spare groups of release 1.5's base, run 21](runs/img/run21_spares.png)
+![Spare groups of release 1.5, run 22](runs/img/run22_spares.png)
 
-The spare groups of run 21's base over its placement: macros blue,
+The spare groups of run 22's base over its placement: macros blue,
 standard cells grey, combinational spares green, flip-flop and gate pairs
-orange. None stands in the clock root corner (southwest) or the east
-opening beside the delay rows. `runs/img/run20_spares.png` shows run 20's
-groups with the 22 spares that revision 3 uses in red (spare map in the
-integration notes, section 9.1).
+orange, and the 22 spares that revision 3 uses red (spare map in the
+integration notes, section 9.1). None stands in the clock root corner
+(southwest) or the east opening beside the delay rows.
 
 ## Targets and results
 
@@ -52,36 +51,33 @@ project's own (plan, section 14.7). Each measured figure names its run in
 runs/. Timing, clock, power and IR figures are sign-off's own, on
 extracted parasitics; those marked "own" come from the project's scripts.
 
-The base's figures come from run 21
-(runs/2026-12-26-run21-release-1.5.rst): one `make -j2 signoff
-NUM_CORES=8` in a clean clone of commit 32566c8, started at 11:32 UTC,
-with nothing advanced or resumed. Revision 3's come from its stages run
-again at commit ab5764c in run 20's build folder, on run 20's base
-(runs/2026-12-26-run20-release-1.5.rst, section 6). Release 1.4's come
-from run 18.
+The figures of both configurations come from run 22
+(runs/2026-12-26-run22-release-1.5.rst): one `make -j2 signoff
+NUM_CORES=8` in a clean clone of commit 36d6c27, started at 13:37 UTC,
+with nothing advanced or resumed. Release 1.4's come from run 18.
 
 The release's figures are given in the table below, for the base, for
 revision 3 and for release 1.4.
 
-| Target | Limit | Base (run 21) | Revision 3 (on run 20) | Release 1.4 (run 18) |
+| Target | Limit | Base (run 22) | Revision 3 (run 22) | Release 1.4 (run 18) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), `--release` SIGNOFF PASS (31 passed) | SIGNOFF PASS (29 passed) |
-| Clock network power, workload | at most 25.0 mW (goal) | 15.91 mW | 16.08 mW | 15.88 mW |
-| Rest of the block's power | at most 90.45 mW (goal) | 90.35 mW | 90.38 mW | 90.26 mW |
-| Power, workload (typical) |  | 106.26 mW | 106.47 mW | 106.14 mW |
+| Clock network power, workload | at most 25.0 mW (goal) | 15.91 mW | 15.92 mW | 15.88 mW |
+| Rest of the block's power | at most 90.45 mW (goal) | 90.35 mW | 90.37 mW | 90.26 mW |
+| Power, workload (typical) |  | 106.26 mW | 106.29 mW | 106.14 mW |
 | Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
 | Carrier-loop latency, RTL and final netlist with slow SDF (own) | at most 16 cycles | 15 cycles | 15 cycles | 15 cycles |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.076 ns | +0.125 ns | +0.099 ns |
-| Setup slack, `shift` | at least 0 at 40 ns | +2.818 ns | +2.829 ns | +2.313 ns |
-| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.041 and +0.077 ns | +0.067 and +0.080 ns | +0.058 and +0.067 ns |
-| Worst paths through revision 3's logic (own) |  |  | setup +1.947 ns (`s_axil_araddr[6]` to `s_axil_rdata[12]`), hold +0.233 ns (new scan link in chain 7) |  |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.921, 0.313 and 0.090 ns | 1.946, 0.347 and 0.102 ns | 1.903, 0.287 and 0.097 ns |
-| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.139 ns | 0.130 ns | 0.135 ns |
+| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.076 ns | +0.076 ns | +0.099 ns |
+| Setup slack, `shift` | at least 0 at 40 ns | +2.818 ns | +2.818 ns | +2.313 ns |
+| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.041 and +0.077 ns | +0.041 and +0.078 ns | +0.058 and +0.067 ns |
+| Worst paths through revision 3's logic (own) |  |  | setup +2.015 ns (`s_axil_araddr[6]` to `s_axil_rdata[12]`), hold +0.238 ns (new scan link in chain 7) |  |
+| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.921, 0.313 and 0.090 ns | 1.921, 0.313 and 0.092 ns | 1.903, 0.287 and 0.097 ns |
+| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.139 ns | 0.139 ns | 0.135 ns |
 | Slew, capacitance, fanout | Liberty's limits | pass | pass | pass |
-| Static IR drop | at most 2% per rail | 0.128% | 0.101% | 0.101% |
-| Placed cells, cell area |  | 69,544; 982,008 um2 | run 20 base: 69,633; 982,835 um2 | 68,184; 964,898 um2 |
-| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 77 groups, 1,409 cells, 17,032 um2 (1.8%); 131.2 um to each combinational kind, 174 um to a flip-flop | 22 of run 20's 1,482 used | none |
-| Cells added, removed, moved, resized; nets rerouted (sign-off's frozen figures) | 0; at most 114 |  | 0, 0, 0, 0; 58 |  |
+| Static IR drop | at most 2% per rail | 0.128% | 0.128% | 0.101% |
+| Placed cells, cell area |  | 69,544; 982,008 um2 | 69,544; 982,008 um2 | 68,184; 964,898 um2 |
+| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 77 groups, 1,409 cells, 17,032 um2 (1.8%); 131.2 um to each combinational kind, 174 um to a flip-flop | 22 of 1,409 used | none |
+| Cells added, removed, moved, resized; nets rerouted (sign-off's frozen figures) | 0; at most 114 |  | 0, 0, 0, 0; 53 |  |
 | Layers changed by revision 3 (own) | Metal1 to Metal5, Via1 to Via4 at most |  | Metal1 to Metal5, Via1 to Via4 |  |
 | Routing, antennas, DRC, LVS | clean | pass | pass | pass |
 | Equivalence, RTL, gate simulation | pass | pass | pass | pass |
@@ -140,7 +136,10 @@ level and clock gate, and fails unless its walk of the network accounts for
 sign-off's figure. Each is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad
 clock-slew-bad clock-spares-bad check-placed-bad check-floorplan-bad
-check-abstract-bad check-liberty-bad`).
+check-abstract-bad check-liberty-bad`, and for revision 3 `make
+eco-guard-bad`, whose copy of revision 3 moves and resizes a spare and
+adds TopMetal1 and TopVia1 shapes, on which the ECO stage's guards must
+stop).
 
 ## Test command
 
@@ -155,9 +154,10 @@ the flow through placement, the early sign-off run on the placed
 database, the placement and floorplan checks with the spare check's bad
 case, and revision 3's unit vectors and its lock, design and bench checks
 on the patched copy (`make rev3-unit-vectors signoff-rev3-bench`).
-Revision 3's coverage and mutants run with `make signoff`. CI took 11.3
-min (rc 0) on a clean clone with an empty HOME at commit fe58f0b, at 8
-threads while other runs shared the machine.
+Revision 3's coverage and mutants run with `make signoff`. CI took 12.7
+min (rc 0) on a clean clone with an empty HOME at commit 7f1c074, at 8
+threads while run 22's sign-off shared the machine; later commits change
+only documents and run records.
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
@@ -186,14 +186,10 @@ synthesizes revision 3 from its patched copy, derives the ECO plan
 database (`make rev3-eco`), writes revision 3's views into
 build/views_rev3/ and signs revision 3 off with every own check on its
 netlist and views (`make signoff-rev3`). `make signoff-release` then runs
-the release bars on both configurations. In run 21 the base's sign-off
-ended 71 min after the start (8 threads). On the base that this commit
-builds, revision 3's ECO stage stops in routing with one spacing
-violation beside a held clock net (run 21's record, section 4), so `make
-signoff` ends with an error after the base has passed. Revision 3 is
-signed off on run 20's base. This commit differs from run 21's (32566c8)
-in the routing step's metal-only branch, which releases the nets beside a
-held clock net, and in documents.
+the release bars on both configurations. Run 22 did all of `make
+signoff` in 1 h 39 min with `make -j2` at 8 threads, and `make
+signoff-release` took 22 min more (15:16 to 15:38 UTC). This commit
+differs from run 22's (36d6c27) in documents and run records only.
 
 The routing and merge steps in eco/ (eco/route.tcl, eco/merge.tcl) serve
 both the flow's timing ECO and revision 3's metal-only ECO, which adds
