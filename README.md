@@ -154,10 +154,9 @@ the flow through placement, the early sign-off run on the placed
 database, the placement and floorplan checks with the spare check's bad
 case, and revision 3's unit vectors and its lock, design and bench checks
 on the patched copy (`make rev3-unit-vectors signoff-rev3-bench`).
-Revision 3's coverage and mutants run with `make signoff`. CI took 12.7
-min (rc 0) on a clean clone with an empty HOME at commit 7f1c074, at 8
-threads while run 22's sign-off shared the machine; later commits change
-only documents and run records.
+Revision 3's coverage and mutants run with `make signoff`. CI took 11.3
+min (rc 0) on a clean clone with an empty HOME at commit 1f96eff, alone
+on the machine; later commits change only the README.
 
 `make signoff` builds the block from rtl/ to its hand-off views (`make
 views`, into build/views/), runs the sign-off command once with
