@@ -5,17 +5,17 @@
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 7
 
-# Two outlines of one design, each a flow variant with its own results:
-# base, the specification's outline, and compact, the derivative in a die
-# 10% smaller (flow/compact.mk). Every target below acts on VARIANT; the
-# build folders of the compact carry the suffix _compact.
+# One layout, the specification's outline, built for the speed grade's core
+# period and signed off at both grades. VARIANT names the flow variant
+# (results, logs, stamps); only base remains, since the compact derivative
+# stays at release 1.6 (README).
 VARIANT    ?= base
-VARIANTS   := base compact
+VARIANTS   := base
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT must be one of: $(VARIANTS))
 endif
-VSUFFIX    := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
-VARIANT_SETTINGS := flow/config.mk $(if $(filter compact,$(VARIANT)),flow/compact.mk)
+VSUFFIX    :=
+VARIANT_SETTINGS := flow/config.mk
 
 FLOW_WORK  := $(CURDIR)/build/flow
 STAMPS     := $(FLOW_WORK)/stamps/$(VARIANT)

@@ -6,7 +6,23 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 7.518 [get_ports clk_core]
+# One layout serves two grades, each signed off with its own core period:
+# 6.666 ns (150 MHz, the speed grade, for which the layout is built) and
+# 7.518 ns (133 MHz, the specification's). CORE_PERIOD, a Tcl or an
+# environment variable, names the grade's period; the flow exports it
+# (flow/config.mk) and each sign-off configuration sets it for its modes.
+# Without one, the speed grade's period applies.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 6.666
+}
+if {$core_period ni {6.666 7.518}} {
+  error "func.sdc: CORE_PERIOD $core_period is neither grade's (6.666 or 7.518 ns)"
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_axil is clk_core divided by two outside the block, rising edges aligned,
 # so every path between the domains is timed.
@@ -122,5 +138,7 @@ set_output_delay {*}$axil_clock -min 0.0 $scan_axil_out
 # Both resets are asynchronous to the block and enter through a two-stage
 # synchronizer on their own clock, so only the wire to the first stage is
 # bounded. Hold is not checked because the synchronizer tolerates any arrival.
-set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
+# The bound is 6.6 ns at both grades, within the speed grade's longest
+# set_max_delay (6.6 ns) and the specification's (7.5 ns).
+set_max_delay 6.6 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

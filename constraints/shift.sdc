@@ -92,5 +92,7 @@ set_output_delay {*}$axil_clock -min 0.0  $axil_out
 # In shift the reset ports reach the register clears directly. The tester
 # holds them inactive while it shifts, so only the wire is bounded, and the
 # removal check is dropped because no edge of a reset meets a shift edge.
-set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
+# One file serves both grades, so the bound is the speed grade's longest
+# set_max_delay, 6.6 ns (release 1.6's reset tree took 5.22 ns in shift).
+set_max_delay 6.6 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

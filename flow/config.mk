@@ -17,6 +17,10 @@ export PLATFORM        = ihp-sg13g2
 export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
 
+# The layout is built for the speed grade's core period, 6.666 ns (150 MHz),
+# and signed off at both grades (constraints/func.sdc reads this variable)
+export CORE_PERIOD    ?= 6.666
+
 # The flow forgets SDC_FILE after synthesis. The clock tree hook reads the
 # constraints again under this name.
 export FUNC_SDC_FILE   = $(PROJECT_ROOT)/constraints/func.sdc
@@ -64,7 +68,7 @@ export SYNTH_HDL_FRONTEND     = slang
 # filters' gain products behind the mode select) came out at 11.5 ns of cell
 # delay against 7.7 ns, since the unbuffered selects load it more.
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7518
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 export REMOVE_ABC_BUFFERS     = 1
 export SYNTH_CANONICALIZE_TCL = $(HOOKS)/synth_keep.tcl
 
@@ -167,12 +171,3 @@ export POST_DETAIL_ROUTE_TCL  = $(HOOKS)/post_route.tcl
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export SKIP_REPORT_METRICS    = 1
-
-# ----------------------------------------------------------------------------
-# Flow variant
-# ----------------------------------------------------------------------------
-
-# The compact derivative's outline, density and margins override the above
-ifeq ($(FLOW_VARIANT),compact)
-include $(PROJECT_ROOT)/flow/compact.mk
-endif

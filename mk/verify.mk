@@ -2,10 +2,14 @@
 # verify.mk  Bench, sign-off and CI targets
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/swordfish_demod$(VSUFFIX).toml
+# One layout, two grades: the speed grade (150 MHz), for which the layout is
+# built, and the specification's grade (133 MHz) on the same database
+GRADES         := 150 133
+grade_config    = signoff/swordfish_demod$(if $(filter 150,$(1)),_150).toml
+SIGNOFF_CONFIG := $(call grade_config,150)
 
 .PHONY: bench unit-vectors cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff \
-        signoff-variant signoff-release ci ci-layout
+        signoff-release ci ci-layout
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -38,8 +42,8 @@ check-placed: place
 
 # Passes only when the check rejects the bad case on every line that the
 # case breaks. The removed group takes every combinational kind out of
-# reach; the compact places its pairs for 160 um against the limit of
-# 190 um, so there the next pair can stay within it.
+# reach; the flip-flop pairs, placed for a shorter reach than the check's
+# limit, may stay within it.
 check-placed-bad: place
 	@mkdir -p $(SPARES_BAD)
 	DB=$(RESULTS)/3_place.odb OUT=$(CURDIR)/$(SPARES_BAD)/placed.odb \
@@ -95,43 +99,35 @@ OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstra
               clock-slew-bad clock-spares-bad check-abstract-bad check-liberty-bad check-placed check-placed-bad \
               check-floorplan check-floorplan-bad eco-guard-bad area-growth area-growth-bad
 
-# Both outlines are built and signed off side by side, each in a make of
-# its own at NUM_CORES threads, with its log in build/signoff_<variant>.log
-signoff:
-	$(MAKE) --no-print-directory -j2 $(addprefix signoff-,$(VARIANTS))
-
-$(addprefix signoff-,$(VARIANTS)): signoff-%:
-	@mkdir -p build
-	@{ $(MAKE) --no-print-directory VARIANT=$* signoff-variant; echo $$? > build/signoff_$*.status; } 2>&1 \
-	  | tee build/signoff_$*.log
-	@exit $$(cat build/signoff_$*.status)
-
-signoff-variant: views
+# One build of the layout, then both grades' sign-off side by side, each
+# at NUM_CORES threads, then the own checks
+signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out build/signoff/full$(VSUFFIX) || status=1; \
+	signoff run $(call grade_config,150) -j $(NUM_CORES) --record --out build/signoff/full_150 \
+	  > build/signoff_150.log 2>&1 & pid150=$$!; \
+	signoff run $(call grade_config,133) -j $(NUM_CORES) --record --out build/signoff/full \
+	  > build/signoff_133.log 2>&1 & pid133=$$!; \
+	wait $$pid150 || status=1; tail -3 build/signoff_150.log; \
+	wait $$pid133 || status=1; tail -3 build/signoff_133.log; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check ($(VARIANT))"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# The release bars on both configurations, after make signoff
+# The release bars on both grades, after make signoff
 signoff-release:
 	status=0; \
-	signoff run signoff/swordfish_demod.toml --release -j 7 --out build/signoff/release || status=1; \
-	signoff run signoff/swordfish_demod_compact.toml --release -j 7 --out build/signoff/release_compact || status=1; \
+	signoff run $(call grade_config,150) --release -j $(NUM_CORES) --out build/signoff/release_150 || status=1; \
+	signoff run $(call grade_config,133) --release -j $(NUM_CORES) --out build/signoff/release || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The checks on rtl/, then each outline through placement with the early
-# sign-off and the placement and floorplan checks, both outlines side by
-# side at four threads each
+# The checks on rtl/, then the layout through placement with the speed
+# grade's early sign-off and the placement and floorplan checks
 ci: unit-vectors signoff-rtl
-	$(MAKE) --no-print-directory -j2 $(addprefix ci-layout-,$(VARIANTS))
-
-$(addprefix ci-layout-,$(VARIANTS)): ci-layout-%:
-	$(MAKE) --no-print-directory VARIANT=$* NUM_CORES=4 ci-layout
+	$(MAKE) --no-print-directory NUM_CORES=4 ci-layout
 
 ci-layout: signoff-early check-placed check-placed-bad check-floorplan check-floorplan-bad

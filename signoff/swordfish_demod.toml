@@ -1,6 +1,8 @@
 # -----------------------------------------------------------------------------
 # swordfish_demod.toml
-# Sign-off configuration of the specification's outline
+# Sign-off configuration of the 133 MHz grade: the specification's limits,
+# judged on the one layout that is built for the 150 MHz speed grade
+# (swordfish_demod_150.toml)
 # -----------------------------------------------------------------------------
 
 include  = "signoff/swordfish_demod.limits.toml"
@@ -20,6 +22,7 @@ gds   = "$work/results/ihp-sg13g2/swordfish_demod/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "7.518" }
 
 [[mode]]
 name = "shift"
@@ -63,14 +66,15 @@ what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit and word-aligned, so the byte-address bits 1..0 select nothing"
 
-# Power at the workload
-# Clock network 42% below release 1.3's 43.04 mW
+# Power at the workload, at 133 MHz. The goals hold the energy per symbol
+# of release 1.4's goals (25.0 mW for the clock network, 90.45 mW for the
+# rest), with 2% more on the rest for the speed grade's added registers
+# and sizing (project plan, release 1.7).
 [[goal]]
 figure = "clock_power_mw"
 max    = 25.0
 
-# Rest of the block within 1% of release 1.3's 89.55 mW
 [[goal]]
 figure = "other_power_mw"
 value  = "power_mw - clock_power_mw"
-max    = 90.45
+max    = 92.2

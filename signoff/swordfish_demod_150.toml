@@ -1,10 +1,12 @@
 # -----------------------------------------------------------------------------
-# swordfish_demod_compact.toml
-# Sign-off configuration of the compact derivative
+# swordfish_demod_150.toml
+# Sign-off configuration of the 150 MHz speed grade, the grade for which the
+# layout is built; the same layout is signed off at 133 MHz against the
+# specification's limits (swordfish_demod.toml)
 # -----------------------------------------------------------------------------
 
-include  = "signoff/swordfish_demod_compact.limits.toml"
-design   = "design.json"
+include  = "signoff/swordfish_demod_150.limits.toml"
+design   = "design_150.json"
 patience = 6
 
 # The flow's work folder; another can be judged with -D work=FOLDER
@@ -12,14 +14,15 @@ patience = 6
 work = "build/flow"
 
 [files]
-synth = "$work/results/ihp-sg13g2/swordfish_demod/compact/1_2_yosys.v"
-odb   = "$work/results/ihp-sg13g2/swordfish_demod/compact/6_final.odb"
-gds   = "$work/results/ihp-sg13g2/swordfish_demod/compact/6_final.gds"
+synth = "$work/results/ihp-sg13g2/swordfish_demod/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/swordfish_demod/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/swordfish_demod/base/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "6.666" }
 
 [[mode]]
 name = "shift"
@@ -63,14 +66,15 @@ what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit and word-aligned, so the byte-address bits 1..0 select nothing"
 
-# Power at the workload
-# Clock network 42% below release 1.3's 43.04 mW
+# Power at the workload, at 150 MHz: release 1.4's energy per symbol
+# (25.0 mW for the clock network and 90.45 mW for the rest at 133.01 MHz)
+# scaled to 150.02 MHz, with 2% more on the rest for the speed grade's
+# added registers and sizing (project plan, release 1.7)
 [[goal]]
 figure = "clock_power_mw"
-max    = 25.0
+max    = 28.2
 
-# Rest of the block within 1% of release 1.3's 89.55 mW
 [[goal]]
 figure = "other_power_mw"
 value  = "power_mw - clock_power_mw"
-max    = 90.45
+max    = 104.0
