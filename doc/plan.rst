@@ -2627,3 +2627,141 @@ abstract and Liberty views, the metal-only ECO's guards and the area
 growth, each with its bad case. Both sets of hand-off views are written
 (``build/views`` and ``build/views_compact``). ``make signoff-release``
 then gives ``signoff run --release`` on both.
+
+
+17. Release 1.7
+===============
+
+Release 1.7 is a 150 MHz speed grade of revision 3 in the specification's
+outline. The layout is built for a core clock of 6.666 ns (150.02 MHz) at
+the slow corner with OCV and is signed off twice on the same database:
+against the speed grade's limits at 6.666 ns and against the
+specification's limits at 7.518 ns. One mask set then serves both grades,
+and a part that fails its 150 MHz test is sold as a 133 MHz part. The
+function, ports, register map and ``IDENT`` are revision 3's. The compact
+derivative stays at release 1.6 and has left the head (README).
+
+17.1 Targets
+------------
+
+Every physical requirement other than the core clock stays the
+specification's, in the same units. The targets of both grades are given
+in the following table.
+
+====================================  ======================  ======================
+Target                                150 MHz grade           133 MHz grade
+====================================  ======================  ======================
+``clk_core`` period                   6.666 ns                7.518 ns
+``clk_axil`` period                   13.332 ns               15.036 ns
+setup and hold uncertainty            0.23 and 0.05 ns        0.23 and 0.05 ns
+port delays (sample, LLR and soft     3.4, 3.0 and 7.5 ns     3.4, 3.0 and 7.5 ns
+symbols, AXI4-Lite)
+longest ``set_max_delay``             6.6 ns                  7.5 ns
+reset port bound, both modes          6.6 ns                  6.6 ns
+scan shift                            25 MHz                  25 MHz
+insertion and skew                    at most 2.7 and 0.6 ns  at most 2.7 and 0.6 ns
+static IR drop                        at most 2%              at most 2%
+throughput                            at least 150.0 Msym/s   at least 133.0 Msym/s
+carrier loop                          at most 16 cycles       at most 16 cycles
+die area                              at most 2,336,884 um2   at most 2,336,884 um2
+clock network power                   at most 28.2 mW         at most 25.0 mW
+rest of the block                     at most 104.0 mW        at most 92.2 mW
+====================================  ======================  ======================
+
+The port delays are the neighbours' own times and do not scale with this
+block's clock. ``constraints/func.sdc`` takes the core period from
+``CORE_PERIOD`` (6.666 or 7.518 ns), which the flow exports and each
+sign-off configuration sets for its modes, so both grades read one file.
+``shift.sdc`` bounds both reset ports at 6.6 ns, which both grades accept.
+Release 1.6's reset tree took 5.22 ns in shift.
+
+17.2 Stage budget
+-----------------
+
+The terms of 12.1 at 6.666 ns are given in the following table. The OCV
+term is 5% of about 6.2 ns of clock and data.
+
+====================================  ==========
+Term                                  ns
+====================================  ==========
+clock period                          6.666
+setup uncertainty                     -0.230
+setup time (``sg13g2_sdfrbpq_1``)     -0.36
+clock skew, worst case                -0.30
+5% OCV, less reconvergence credit     -0.31
+wire delay                            -0.08
+cell delay budget                     5.39
+====================================  ==========
+
+With routing adding up to 0.68 ns (12.1), a stage should stay under 4.7 ns
+of cell delay, under 4.2 ns where it drives a net that leaves its unit,
+and an enable into a clock gate 0.5 ns less. The add-compare-select
+recursion closes in one cycle with no exception.
+
+Paths between the two clocks are timed at the core period, since
+``clk_axil`` is ``clk_core`` divided by two with rising edges aligned.
+The AXI4-Lite ports keep their 7.5 ns budgets against the 13.332 ns
+period.
+
+17.3 Macro read budget
+----------------------
+
+The macros' clock-to-output is 5.07 to 5.40 ns at the slow corner, 5.3 to
+5.7 ns with OCV. At 6.666 ns, less the uncertainty and the read register's
+setup time, a read register has 0.2 to 0.6 ns for its wire and for the
+offset between its clock and the macro's. Every read register therefore
+stands at its macro's output pins, placed there by the flow, and the tree
+gives no macro a later clock arrival than its read registers. The
+traceback banks keep the clock lead over their read registers that they
+have in release 1.6. The delay banks' write-side
+registers (address, enable and data, whose setup reaches 0.85 ns) are
+placed at the pins as well.
+
+The access time sets the ceiling of any faster grade. With a read
+register at the pins, no wire and no offset, a read needs 5.67 ns of
+clock-to-output with OCV, the setup time and the uncertainty, about
+6.26 ns, so no grade much above 160 MHz can be built on these macros.
+
+17.7 Power goals
+----------------
+
+The goals hold the energy per symbol of release 1.4's goals, 25.0 mW for
+the clock network and 90.45 mW for the rest of the block at 133.01 MHz,
+with 2% more on the rest for the speed grade's added registers and sizing.
+The derivation is given in the following table.
+
+====================================  ==================  ==================
+Figure                                150.02 MHz          133.01 MHz
+====================================  ==================  ==================
+clock network, release 1.4's energy   28.197 mW           25.0 mW
+goal, clock network                   28.2 mW             25.0 mW
+rest of the block, release 1.4's      102.02 mW           90.45 mW
+energy
+the same, plus 2%                     104.06 mW           92.26 mW
+goal, rest of the block               104.0 mW            92.2 mW
+====================================  ==================  ==================
+
+Release 1.6's rest of the block was 90.405 mW at 133 MHz, which scales to
+101.97 mW at 150 MHz. Both grades are judged on the same layout with the
+workload of the bench at each grade's period, so the sign-off of each
+grade carries its own pair of goals (``signoff/swordfish_demod_150.toml``
+and ``signoff/swordfish_demod.toml``).
+
+17.8 Sign-off and release
+-------------------------
+
+One build gives one final database and two sign-off configurations:
+``swordfish_demod_150`` (the speed grade's locked limits, the bench at
+6.666 ns through ``design_150.json``) and ``swordfish_demod`` (the
+specification's locked limits, the bench at 7.518 ns). ``make signoff``
+builds the layout at a pinned thread count, signs both configurations off
+with ``--record`` side by side, and runs every own check once on the
+layout: scan shift, the reset four-state check, the clock report with each
+macro's offset against its read registers, the placed-design and floorplan
+checks, the abstract, the area growth and the metal-only ECO's guards,
+each with its bad case. The checks that depend on the period run at both:
+the phase-step runs and the speed grade's cases on the netlist with slow
+SDF, the Liberty views' port timing, the hand-off SDC and the clock power
+split against each grade's sign-off. The hand-off views are one GDS, LEF,
+netlist, SPEF and Liberty pair, with the SDC of each grade. ``make
+signoff-release`` then gives ``signoff run --release`` on both.
