@@ -340,9 +340,11 @@ floorplan check, outline lines         core equal to the outline's              
 clock report, spare line               every spare flip-flop clocked            ``make clock-spares-bad``: one spare
                                        through its own spare gate               flip-flop moved onto ``clk_core``;
                                                                                 the spares line fails on it
-clock power split, spare component     the split still equals sign-off's        not run on a bad input; the split's
-                                       clock power with the spares              sum check was seen failing in
-                                                                                release 1.4
+clock power split, spare component     the split still equals sign-off's        ``make clock-power-bad``: the largest
+                                       clock power with the spares              clock buffer's power booked to a
+                                                                                spare gate outside the clock group;
+                                                                                the sum line fails, short by exactly
+                                                                                the moved 0.0738 mW (release 1.6)
 area growth by class                   the classes add up to the growth         ``make area-growth-bad``: a netlist
 (``make area-growth``)                 from synthesis to the final database     that is not there, and a final copy
                                                                                 with one cell deleted; both fail

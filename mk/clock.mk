@@ -2,7 +2,7 @@
 # clock.mk  Clock network power and the clock report's slew case
 # ============================================================================
 
-.PHONY: clock-power clock-power-estimate clock-slew-bad clock-spares-bad
+.PHONY: clock-power clock-power-bad clock-power-estimate clock-slew-bad clock-spares-bad
 
 # These targets never start the flow or the sign-off: their inputs must be
 # there already, and a missing one stops the script.
@@ -26,6 +26,31 @@ clock-power:
 	  SIGNOFF_REPORT=$(CLOCK_POWER_REPORT) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl \
 	  > $(CLOCK_POWER_BUILD)/signoff.log 2>&1; \
 	  status=$$?; cat $(CLOCK_POWER_BUILD)/signoff.log; exit $$status
+
+# Passes only when the split fails on a copy of the instance table in which
+# the largest clock buffer's power is booked to a spare gate that sign-off
+# keeps outside the clock group. The shortfall must be exactly the power
+# moved, so that a failure for any other cause does not count.
+CLOCK_POWER_BAD := $(CLOCK_POWER_BUILD)/bad
+
+clock-power-bad:
+	@mkdir -p $(CLOCK_POWER_BAD)
+	TABLE=$(CLOCK_POWER_TABLE) OUT=$(CLOCK_POWER_BAD)/instances.tsv \
+	  tclsh tests/cases/clock_power_bad/move_power.tcl > $(CLOCK_POWER_BAD)/move.log
+	@cat $(CLOCK_POWER_BAD)/move.log
+	@DB=$(CLOCK_POWER_DB) SPEF=$(CLOCK_POWER_SPEF) POWER_TABLE=$(CLOCK_POWER_BAD)/instances.tsv \
+	  SIGNOFF_REPORT=$(CLOCK_POWER_REPORT) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl \
+	  > $(CLOCK_POWER_BAD)/signoff.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error)|^CLOCK_POWER (group_only|walk_only|signoff_report|difference)' $(CLOCK_POWER_BAD)/signoff.log; \
+	  test $$status -ne 0
+	@grep -q '^FAIL the clock network does not account for sign-off.s clock_power_mw' $(CLOCK_POWER_BAD)/signoff.log
+	@grep -q '^CLOCK_POWER group_only count 0$$' $(CLOCK_POWER_BAD)/signoff.log
+	@grep -q '^CLOCK_POWER walk_only count 0$$' $(CLOCK_POWER_BAD)/signoff.log
+	@moved=$$(sed -n 's/^move_power: \([0-9.]*\) mW moved .*/\1/p' $(CLOCK_POWER_BAD)/move.log); \
+	  difference=$$(sed -n 's/^CLOCK_POWER difference mw //p' $(CLOCK_POWER_BAD)/signoff.log); \
+	  echo "moved $$moved mW, difference $$difference mW"; \
+	  awk -v moved="$$moved" -v difference="$$difference" \
+	    'BEGIN { exit !(moved > 0.001 && difference != "" && (difference + moved) ^ 2 < 1e-6) }'
 
 # An estimate on a flow database with OpenSTA's power and a workload's
 # activity. Without CLOCK_ESTIMATE_SPEF the wires are estimated from the

@@ -153,7 +153,7 @@ notes, section 1.1). `make area-growth` splits the standard-cell area's
 growth from synthesis to the final database by class and fails unless the
 classes add up. Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
-clock-report-bad clock-slew-bad clock-spares-bad check-placed-bad
+clock-report-bad clock-slew-bad clock-spares-bad clock-power-bad check-placed-bad
 check-floorplan-bad check-abstract-bad check-liberty-bad area-growth-bad
 eco-guard-bad`). A target acts on the specification's outline, or on the
 compact's with `VARIANT=compact`.
