@@ -15,6 +15,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CUTS = ["Via1", "Via2", "Via3", "Via4"]
 CAP_SCALE = {"PF": 1e3, "FF": 1.0}
 RES_SCALE = {"OHM": 1.0, "KOHM": 1e3}
+WORST_ENDPOINTS = 20
 
 
 def read_spef(path):
@@ -242,6 +243,30 @@ def main():
     }
     print_ratio_table("Extracted over estimated, per net", extracted, sources, groups)
 
+    # Signal nets by extracted capacitance, where short nets and long ones
+    # part ways
+    print("\nExtracted over estimated C, signal nets by extracted C (median)")
+    classes = ((0, 5), (5, 20), (20, 50), (50, math.inf))
+    print(f"{'source':<14}" + "".join(f"{f'{low:g}-{high:g} fF':>14}" for low, high in classes))
+    for source, estimate in sources.items():
+        line = f"{source:<14}"
+        for low, high in classes:
+            names = [name for name in groups["signal"] if low <= extracted.get(name, (-1, 0))[0] < high]
+            row = ratio_rows(extracted, estimate, names, 0)
+            line += f"{row['median'] if row else math.nan:>8.3f} {row['count'] if row else 0:>5d}"
+        print(line)
+
+    # Every net, for other tables
+    with open(out / "nets_rc.tsv", "w") as table:
+        table.write("net\tkind\tC_extracted\t" + "\t".join(f"C_{source}" for source in sources)
+                    + "\tR_extracted\t" + "\t".join(f"R_{source}" for source in sources) + "\n")
+        for name, kind in sorted(kinds.items()):
+            if name not in extracted:
+                continue
+            values = [extracted[name][0]] + [estimate.get(name, (math.nan, math.nan))[0] for estimate in sources.values()]
+            values += [extracted[name][1]] + [estimate.get(name, (math.nan, math.nan))[1] for estimate in sources.values()]
+            table.write(f"{name}\t{kind}\t" + "\t".join(f"{value:.4g}" for value in values) + "\n")
+
     # Nets of the worst paths
     print("\nNets of the worst paths (C in fF, R in ohm)")
     header = f"{'net':<44}{'C ext':>8}" + "".join(f"{'C ' + source[:5]:>10}" for source in sources)
@@ -261,20 +286,27 @@ def main():
     for file in sorted(out.glob("slack_*.tsv")):
         tables[file.stem[6:]] = dict(line.split("\t") for line in file.read_text().splitlines())
     order = [source for source in ("extracted", "placement", "global_route", "eco") if source in tables]
-    print("\nSetup slack (ns) of the worst endpoints under each source")
-    print(f"{'endpoint':<48}" + "".join(f"{source[:12]:>14}" for source in order))
-    for key in tables["extracted"]:
-        line = f"{key[-47:]:<48}"
-        for source in order:
-            value = tables[source].get(key, "nan")
-            line += f"{float(value) * (1e9 if key in ('worst', 'tns') else 1.0):>14.3f}"
-        print(line)
+    if "extracted" not in tables:
+        raise SystemExit("FAIL no slack table of the extraction")
+    print("\nWorst and total negative setup slack (ns) under each source")
+    for key in ("worst", "tns"):
+        print(f"{key:<14}" + "".join(f"{source[:12]:>14}" for source in order))
+        print(f"{'':<14}" + "".join(f"{float(tables[source][key]) * 1e9:>14.3f}" for source in order))
     endpoints = [key for key in tables["extracted"] if key not in ("worst", "tns")]
-    for source in order[1:]:
-        gaps = [float(tables[source][key]) - float(tables["extracted"][key]) for key in endpoints]
-        print(f"{source}: estimated minus extracted slack on {len(gaps)} endpoints: "
-              f"mean {statistics.fmean(gaps):.3f} ns, max {max(gaps):.3f} ns, "
-              f"min {min(gaps):.3f} ns")
+    for source in order:
+        missing = [key for key in endpoints if key not in tables[source]]
+        if missing:
+            raise SystemExit(f"FAIL {source}: no slack for {len(missing)} endpoints, {missing[0]} first")
+    for ranking in [source for source in ("extracted", "global_route") if source in tables]:
+        worst = sorted(endpoints, key=lambda key: float(tables[ranking][key]))[:WORST_ENDPOINTS]
+        print(f"\nSetup slack (ns) of the {len(worst)} worst endpoints under {ranking}")
+        print(f"{'endpoint':<48}" + "".join(f"{source[:12]:>14}" for source in order))
+        for key in worst:
+            print(f"{key[-47:]:<48}" + "".join(f"{float(tables[source][key]):>14.3f}" for source in order))
+        for source in order[1:]:
+            leads = sorted(float(tables[source][key]) - float(tables["extracted"][key]) for key in worst)
+            print(f"LEAD {source} on the {len(worst)} worst under {ranking}: median {statistics.median(leads):.3f} ns,"
+                  f" mean {statistics.fmean(leads):.3f}, min {leads[0]:.3f}, max {leads[-1]:.3f}")
 
     if not arguments.fit:
         return
@@ -308,6 +340,39 @@ def main():
     for cut in CUTS:
         print(f"{cut:<10}{'':>10}{resistance[cut]:>10.2f} ohm per via")
     print(f"median relative error of the fit: C {cap_error:.3f}, R {res_error:.3f}")
+
+    # Layer values for the global-route estimate, fitted against its own
+    # lengths per layer and cut counts (pin stubs on Metal2 included), by
+    # least squares on each net's capacitance and summed resistance
+    unit_files = {name: out / f"unit_{name}.spef" for name in LAYERS[1:] + CUTS}
+    missing = [str(file) for file in unit_files.values() if not file.exists()]
+    if missing:
+        raise SystemExit(f"FAIL no unit estimate {missing[0]} (run rc_correlation.tcl with UNIT_RC=1)")
+    units = {name: read_spef(file) for name, file in unit_files.items()}
+    estimated = units[LAYERS[1]]
+    names = [name for name in signal if name in estimated
+             and sum(units[layer][name][0] for layer in LAYERS[1:]) > 0]
+    lengths = [[units[layer][name][0] for layer in LAYERS[1:]] for name in names]
+    counts = [[units[cut][name][1] for cut in CUTS] for name in names]
+    capacitance, cap_error = fit(lengths, [extracted[name][0] for name in names], LAYERS[1:])
+    resistance, res_error = fit([length + count for length, count in zip(lengths, counts)],
+                                [extracted[name][1] for name in names], LAYERS[1:] + CUTS)
+    print(f"\nGlobal route's own lengths and cuts over {len(names)} signal nets, against the routed wires")
+    print(f"{'layer':<10}{'estimate':>10}{'routed':>10}{'C fF/um':>10}{'R ohm/um':>10}")
+    for index, layer in enumerate(LAYERS[1:]):
+        total = sum(row[index] for row in lengths)
+        print(f"{layer:<10}{total / 1e3:>9.1f}m{sum(routes[name].get(layer, 0.0) for name in names) / 1e3:>9.1f}m"
+              f"{capacitance[layer]:>10.4f}{resistance[layer]:>10.4f}")
+    for index, cut in enumerate(CUTS):
+        print(f"{cut:<10}{sum(row[index] for row in counts):>10.0f}{sum(routes[name].get(cut, 0) for name in names):>10d}"
+              f"{'':>10}{resistance[cut]:>10.2f} ohm per via")
+    print(f"median relative error of the fit: C {cap_error:.3f}, R {res_error:.3f}")
+    print("set_layer_rc lines (kohm/um, pF/um, kohm per cut):")
+    for layer in LAYERS[1:]:
+        print(f"set_layer_rc -layer {layer} -resistance {resistance[layer] * 1e-3:.3E}"
+              f" -capacitance {capacitance[layer] * 1e-3:.3E}")
+    for cut in CUTS:
+        print(f"set_layer_rc -via {cut:<7} -resistance {resistance[cut] * 1e-3:.2E}")
 
     # Wire values for the placement estimate
     if arguments.rc and "placement" in sources:

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage: LIBS="..." DB=6_final.odb SDC=constraints/func.sdc SPEF=signoff.spef
-#   RC=flow/scripts/set_rc.tcl OUT=dir [ECO_SPEF=eco_slow.spef] [PATHS=20]
+#   RC=flow/scripts/set_rc.tcl OUT=dir [ECO_SPEF=eco_slow.spef] [PATHS=20] [UNIT_RC=1]
 #   openroad -threads 4 -exit scripts/rc_correlation.tcl
 # then python3 scripts/rc_correlation.py OUT for the tables.
 
@@ -39,8 +39,11 @@ foreach net [$block getNets] {
 }
 close $kinds
 
-# The database's own guides, so that the global-route estimate covers
-# exactly the nets of this netlist, ECO changes included
+# Guides as text, for the per-layer length table. The estimate itself
+# reads the guides from the database, with their via layers and pin
+# positions, as the flow's own session does: read_guides drops both, and
+# its estimate read the worst endpoint of release 1.6 0.15 ns better than
+# the flow's gate.
 set guide_file [file join $out guides.txt]
 set guides [open $guide_file w]
 foreach net [$block getNets] {
@@ -61,25 +64,29 @@ write_def [file join $out routed.def]
 # Slack under each parasitics source
 # ----------------------------------------------------------------------------
 
-# Worst endpoints and their nets come from the extracted parasitics. Every
-# later source reports on the same endpoints.
-proc record_slacks {source endpoints} {
+# Every constrained endpoint is recorded, so that the tables can take the
+# worst endpoints of any source
+proc record_slacks {source} {
   set file [open [file join $::out slack_$source.tsv] w]
   puts $file "worst\t[sta::worst_slack_cmd max]"
   puts $file "tns\t[sta::total_negative_slack_cmd max]"
-  foreach pin $endpoints {
-    puts $file "[get_full_name $pin]\t[get_property $pin slack_max]"
+  set count 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    puts $file "[get_full_name $pin]\t$slack"
+    incr count
   }
   close $file
-  puts "$source: worst slack [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns"
+  if {$count == 0} { error "$source: no constrained endpoint" }
+  puts "$source: worst slack [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns, $count endpoints"
 }
 
+# Nets of the worst paths under the extraction, for the per-net table
 read_spef $::env(SPEF)
-set endpoints {}
 set path_nets [open [file join $out path_nets.txt] w]
 foreach end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -sort_by_slack] {
   set endpoint [get_full_name [$end pin]]
-  lappend endpoints [$end pin]
   foreach pin [[$end path] pins] {
     if {[sta::pin_direction $pin] ne "output"} continue
     foreach net [get_nets -quiet -of_objects $pin] {
@@ -88,16 +95,39 @@ foreach end [find_timing_paths -path_delay max -group_path_count $paths -endpoin
   }
 }
 close $path_nets
-record_slacks extracted $endpoints
+record_slacks extracted
 
 estimate_parasitics -placement -spef_file [file join $out placement.spef]
-record_slacks placement $endpoints
+record_slacks placement
 
-grt::read_guides $guide_file
 estimate_parasitics -global_routing -spef_file [file join $out global_route.spef]
-record_slacks global_route $endpoints
+record_slacks global_route
 
 if {[info exists ::env(ECO_SPEF)]} {
   read_spef $::env(ECO_SPEF)
-  record_slacks eco $endpoints
+  record_slacks eco
+}
+
+# ----------------------------------------------------------------------------
+# Global route's lengths, for the layer fit
+# ----------------------------------------------------------------------------
+
+# With one layer or cut at a unit value and every other near zero, each
+# net's estimated capacitance is its length on that layer as the estimate
+# sees it, pin stubs included, and its summed resistance the same length
+# or the cut count.
+if {[info exists ::env(UNIT_RC)] && $::env(UNIT_RC)} {
+  set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+  set cuts {Via1 Via2 Via3 Via4}
+  foreach unit [concat $layers $cuts] {
+    foreach layer $layers { set_layer_rc -layer $layer -resistance 1e-12 -capacitance 1e-12 }
+    foreach cut $cuts { set_layer_rc -via $cut -resistance 1e-12 }
+    if {$unit in $layers} {
+      set_layer_rc -layer $unit -resistance 1e-3 -capacitance 1e-3
+    } else {
+      set_layer_rc -via $unit -resistance 1e-3
+    }
+    estimate_parasitics -global_routing -spef_file [file join $out unit_$unit.spef]
+    puts "unit estimate: $unit"
+  }
 }
