@@ -343,7 +343,10 @@ def main():
 
     # Layer values for the global-route estimate, fitted against its own
     # lengths per layer and cut counts (pin stubs on Metal2 included), by
-    # least squares on each net's capacitance and summed resistance
+    # least squares on each net's capacitance and summed resistance. Via2 to
+    # Via4 keep the extraction's values, because the placement estimate
+    # takes each pin's resistance from their mean.
+    routed_cuts = {cut: resistance[cut] for cut in CUTS[1:]}
     unit_files = {name: out / f"unit_{name}.spef" for name in LAYERS[1:] + CUTS}
     missing = [str(file) for file in unit_files.values() if not file.exists()]
     if missing:
@@ -355,8 +358,14 @@ def main():
     lengths = [[units[layer][name][0] for layer in LAYERS[1:]] for name in names]
     counts = [[units[cut][name][1] for cut in CUTS] for name in names]
     capacitance, cap_error = fit(lengths, [extracted[name][0] for name in names], LAYERS[1:])
-    resistance, res_error = fit([length + count for length, count in zip(lengths, counts)],
-                                [extracted[name][1] for name in names], LAYERS[1:] + CUTS)
+    held = [sum(routed_cuts[cut] * row[index + 1] for index, cut in enumerate(CUTS[1:])) for row in counts]
+    resistance, res_error = fit([length + row[:1] for length, row in zip(lengths, counts)],
+                                [extracted[name][1] - offset for name, offset in zip(names, held)],
+                                LAYERS[1:] + CUTS[:1])
+    resistance.update(routed_cuts)
+    res_error = statistics.median(
+        abs(sum(resistance[key] * value for key, value in zip(LAYERS[1:] + CUTS, length + row)) - extracted[name][1])
+        / extracted[name][1] for name, length, row in zip(names, lengths, counts) if extracted[name][1] > 0)
     print(f"\nGlobal route's own lengths and cuts over {len(names)} signal nets, against the routed wires")
     print(f"{'layer':<10}{'estimate':>10}{'routed':>10}{'C fF/um':>10}{'R ohm/um':>10}")
     for index, layer in enumerate(LAYERS[1:]):

@@ -18,17 +18,23 @@
 # (1,401 mm against 688 mm routed) with a Via1 at each pin (392,191 against
 # 211,421). A long Metal2 run with few pins therefore reads about a third
 # low, and the buffering of nets over 250 um after placement bounds it.
-# The estimate puts no wire on Metal1, which keeps the Metal2 values.
-set_layer_rc -layer Metal1 -resistance 6.243E-04 -capacitance 1.039E-04
-set_layer_rc -layer Metal2 -resistance 6.243E-04 -capacitance 1.039E-04
-set_layer_rc -layer Metal3 -resistance 4.961E-04 -capacitance 1.719E-04
-set_layer_rc -layer Metal4 -resistance 4.681E-04 -capacitance 1.576E-04
-set_layer_rc -layer Metal5 -resistance 4.850E-04 -capacitance 1.856E-04
+# Metal3 and Metal4 resistance come out about a fifth below the routed
+# wire's 0.44 ohm/um, which moves a net's delay little against its
+# driver's. The estimate puts no wire on Metal1, which keeps the Metal2
+# values.
+set_layer_rc -layer Metal1 -resistance 5.828E-04 -capacitance 1.039E-04
+set_layer_rc -layer Metal2 -resistance 5.828E-04 -capacitance 1.039E-04
+set_layer_rc -layer Metal3 -resistance 3.418E-04 -capacitance 1.719E-04
+set_layer_rc -layer Metal4 -resistance 3.774E-04 -capacitance 1.576E-04
+set_layer_rc -layer Metal5 -resistance 4.333E-04 -capacitance 1.856E-04
 
-set_layer_rc -via Via1    -resistance 1.42E-02
-set_layer_rc -via Via2    -resistance 1.47E-02
-set_layer_rc -via Via3    -resistance 1.74E-02
-set_layer_rc -via Via4    -resistance 1.93E-02
+# Via2 to Via4 hold the extraction's 20 ohm, because the placement
+# estimate gives each pin the mean of these three, and the fit moves only
+# Via1
+set_layer_rc -via Via1    -resistance 1.29E-02
+set_layer_rc -via Via2    -resistance 2.00E-02
+set_layer_rc -via Via3    -resistance 2.00E-02
+set_layer_rc -via Via4    -resistance 2.01E-02
 
 # No signal reaches the top layers, so their cuts keep the extraction's
 # values
