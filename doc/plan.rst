@@ -1432,27 +1432,57 @@ are left to the mapper.
 12.2 Estimate correlation
 -------------------------
 
-The layer values for estimates were fitted on run 7's routed database
-against its sign-off extraction (``scripts/rc_correlation.tcl``). The
-ratios of extracted to estimated values over every signal net are given
-in the following table, as medians, before and after the fit.
+The placement values (``set_wire_rc``) were fitted on run 7's routed
+database against its sign-off extraction. The global-route values
+(``set_layer_rc``) were fitted again on run 28's routed database against
+the timing ECO's slow-corner extraction of it (``make rc-correlation
+RC_FIT=1``), over the lengths and cuts that global route's estimate itself
+sees. That estimate runs a stub from every pin to its gcell centre on
+Metal2, with a Via1 at the pin. It held 1,401 mm of Metal2 against 688 mm
+routed and 392,191 Via1 cuts against 211,421, while Metal3 to Metal5
+agreed with the routed wire within 2%. Metal2 therefore takes 0.104 fF/um
+against the routed wire's 0.160, and Via1 12.9 ohm against 20. Via2 to
+Via4 keep the extraction's 20 ohm, because the placement estimate gives
+each pin the mean of these three.
 
-==============================  ==============  ==============
-Estimate                        Capacitance     Resistance
-==============================  ==============  ==============
-placement, platform values      0.998           3.19
-placement, fitted values        0.971           1.34
-global route, platform values   0.574           1.52
-global route, fitted values     0.562           0.695
-==============================  ==============  ==============
+The ratios of extracted to estimated values over every signal net of run
+28, and the setup leads of the estimates over the extraction (estimated
+less extracted slack, with ``func.sdc`` at 6.666 ns), are given in the
+following table. A positive lead is optimistic.
 
-Global route overstates the capacitance of short nets about twice with
-any layer values, which is pessimistic. On the 20 worst sign-off
-endpoints, the fitted estimates still lead the extraction by 0.45 to
-0.55 ns of setup slack (median), and by up to 1.3 ns on single endpoints
-whose nets detour round the delay rows. The median sets the setup margin
-of the pre-route repairs, and the long-net buffering covers the detours.
+==================================================  ==============  ==============
+Figure (run 28, slow corner)                        Before the fit  After the fit
+==================================================  ==============  ==============
+placement C, median and p90                         0.975, 1.349    0.975, 1.349
+placement R, median                                 1.317           1.316
+global route C, median and p90                      0.575, 0.952    0.807, 1.240
+global route C, nets under 5 fF and over 50 fF      0.468, 1.188    0.685, 1.192
+global route R, median and p90                      0.703, 0.967    0.902, 1.304
+worst setup, global route (extraction -0.367 ns)    -0.954 ns       -0.670 ns
+global route's lead on the 20 worst extracted       -0.151 ns       +0.085 ns
+endpoints, median
+global route's lead on its own 20 worst             -0.497 ns       -0.108 ns
+endpoints, median
+placement's lead on the 20 worst extracted          +0.094 ns       +0.094 ns
+endpoints, median
+==================================================  ==============  ==============
 
+Global route still reads nets under 5 fF about 1.5 times high and nets over
+50 fF about a sixth low. No set of layer values removes both, because the
+stub belongs to the pin and not to the layer. The median lead of both
+estimates on the 20 worst extracted endpoints is 0.09 ns, so the rule of
+this section gives a setup margin of 0.1 ns at the tree and at global
+route. The flow keeps 0.4 ns until a build at 6.666 ns has been routed with
+these values and correlated again. The buffering of every net over 250 um
+covers the detours round the delay rows, on which single endpoints led the
+extraction by up to 1.3 ns in run 7.
+
+Earlier correlations (runs 7 and 23) read global route's guides into the
+router from a text file, which keeps neither the via layers nor the pin
+positions. On run 28 that estimate read the worst endpoint at -0.806 ns,
+against -0.954 ns from the database's own guides, which the flow's routing
+gate reads (-0.102 ns at 7.518 ns). The correlation now estimates from the
+database's guides.
 
 12.3 Fanout after the route stage's antenna repair
 --------------------------------------------------

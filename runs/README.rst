@@ -58,6 +58,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-26  run 27, compact        GDS, sign-off   +0.513    0         0.037      0         0        978,372
 2026-12-26  run 28, release 1.6    GDS, sign-off   +0.485    0         0.038      0         0        984,922
 2026-12-26  run 28, compact        GDS, sign-off   +0.513    0         0.037      0         0        978,372
+2026-12-27  RC calibration         measurement     not run   not run   not run    not run   not run  984,922
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
