@@ -75,7 +75,8 @@ def write_cycles(directory, cycles):
 Phase = collections.namedtuple("Phase", [
     "name", "cycles", "symbol_rate", "detector_latency", "decoder_latency",
     "stall", "soft_gap", "zero_soft", "code_aided", "zero_run_limit",
-    "extra_soft", "disable", "core_reset", "consistent",
+    "extra_soft", "disable", "core_reset", "consistent", "run_pairs",
+    "inject_drop",
 ])
 
 
@@ -83,7 +84,8 @@ def phase(name, cycles, **changes):
     base = dict(symbol_rate=0.9, detector_latency=120, decoder_latency=150,
                 stall=None, soft_gap=0.05, zero_soft=None, code_aided=1,
                 zero_run_limit=64, extra_soft=0.0, disable=None,
-                core_reset=None, consistent=True)
+                core_reset=None, consistent=True, run_pairs=None,
+                inject_drop=0.0)
     base.update(changes)
     return Phase(name, cycles, **base)
 
@@ -103,6 +105,15 @@ def schedule():
         phases.append(phase(f"round_trip_{latency}", 1400, symbol_rate=1.0,
                             detector_latency=120, decoder_latency=latency,
                             soft_gap=0.0))
+
+    # Two dropped runs one entry apart, met by back-to-back soft symbols,
+    # then the same with the line full, so that runs shrink from the front
+    phases += [
+        phase("adjacent_runs", 6000, symbol_rate=1.0, soft_gap=0.0, run_pairs=(120, 200)),
+        phase("adjacent_runs_full", 6000, symbol_rate=1.0, soft_gap=0.0,
+              decoder_latency=391, run_pairs=(120, 200)),
+        phase("adjacent_recover", 1500),
+    ]
     phases += [
         phase("zero_runs", 4000, zero_soft=(0.002, 4, 30), zero_run_limit=8),
         phase("zero_limit_off", 1500, zero_soft=(0.01, 20, 60), zero_run_limit=0),
@@ -116,11 +127,21 @@ def schedule():
               decoder_latency=20),
         phase("stall_restart", 8000, stall=(0.0005, 1500, 4000),
               disable=(0.0003, 10, 40)),
+        phase("injected_drops", 6000, symbol_rate=1.0, soft_gap=0.0, inject_drop=0.02,
+              consistent=False),
         phase("extra_soft", 2000, extra_soft=0.01, consistent=False),
         phase("final_reset", 20, core_reset=(1.0, 12, 13), consistent=False),
         phase("after", 3000),
     ]
     return phases
+
+
+# Soft symbols and drops that meet a run in the cycle after it became the
+# head, each of which the vectors must hold
+HEAD_CHANGE_CASES = [
+    "soft_at_new_head_pop", "soft_at_new_head_shrink", "soft_at_new_head_push_into_empty",
+    "soft_at_new_head_pop_then_push", "drop_at_new_head_shrink",
+]
 
 
 def soft_value(epoch, index, zero):
@@ -153,6 +174,9 @@ class Traffic:
         self.zero_left = 0
         self.code_aided = 1
         self.pending_soft = None
+        self.ready_plan = collections.deque()
+        self.plan_wait = 0
+        self.head_change = None
 
     def draw(self, setting, counter):
         if setting is None or counter > 0:
@@ -229,6 +253,7 @@ class Traffic:
         tready = 0 if self.stall_left > 0 else 1
         if self.stall_left > 0:
             self.stall_left -= 1
+        tready &= self.run_pair_ready(item)
         if not core_reset_n:
             tready = 0
         if llr_out["m_axis_llr_tvalid"] and tready:
@@ -269,6 +294,16 @@ class Traffic:
         if delay_out["pair_valid"] and delay_out["pair_age"] == 512:
             self.events["age_512"] += 1
 
+        # Drops at the read pointer and at the ends of the queued runs,
+        # against the protocol, so that runs become the head in every way
+        dropped = llr_out["llr_dropped"]
+        dropped_index = llr_out["llr_dropped_index"]
+        if not dropped and item.inject_drop and rnd.random() < max(item.inject_drop, self.skip_chance()):
+            dropped = 1
+            dropped_index = self.injected_index()
+
+        self.count_head_changes(delay_out, symbol_valid)
+
         # Records
         llr_in = {"rst_n": rst_n, "core_reset_n": core_reset_n,
                   "llr_valid": llr_valid, "llr": llr, "m_axis_llr_tready": tready}
@@ -280,28 +315,121 @@ class Traffic:
             "llr_accepted": llr_out["llr_accepted"],
             "llr_next_index": llr_out["llr_next_index"],
             "llr_pending": llr_out["llr_pending"],
-            "llr_dropped": llr_out["llr_dropped"],
-            "llr_dropped_index": llr_out["llr_dropped_index"],
+            "llr_dropped": dropped,
+            "llr_dropped_index": dropped_index,
             "code_aided_enable": self.code_aided,
             "zero_run_limit": item.zero_run_limit,
         }
         self.llr_rows.append((llr_in, llr_out))
         self.delay_rows.append((delay_in, delay_out))
 
+        before = self.queue_state()
         self.llr_output.clock(llr_in)
         self.delay_line.clock(delay_in)
+        self.head_change = self.classify_head_change(before, self.queue_state())
         self.cycle += 1
+
+    # ------------------------------------------------------------------------
+    # Run pairs
+    # ------------------------------------------------------------------------
+
+    def run_pair_ready(self, item):
+        """Decoder ready for two dropped runs one written LLR apart.
+
+        The FIFO fills in 16 cycles of stall. A single ready cycle then
+        takes the head while the arriving LLR is still dropped, so the
+        LLR after it is written, and the stall goes on for the second run.
+        """
+        if item.run_pairs is None:
+            self.ready_plan.clear()
+            return 1
+        if not self.ready_plan:
+            if self.plan_wait > 0:
+                self.plan_wait -= 1
+                return 1
+            first = self.random.randint(1, 4)
+            second = self.random.randint(1, 3)
+            self.ready_plan.extend([0] * (15 + first) + [1] + [0] * second)
+            self.plan_wait = self.random.randint(*item.run_pairs)
+        return self.ready_plan.popleft()
+
+    def skip_chance(self):
+        line = self.delay_line
+        head = line.run_head
+        if line.run_count == 1 and line.soft_valid and line.read_pointer == line.run_start[head]:
+            return 0.5
+        return 0.0
+
+    def injected_index(self):
+        line = self.delay_line
+        choices = [line.read_pointer, line.read_pointer + 1]
+        if not line.run_count:
+            # The waiting soft symbol moves the pointer on
+            choices = [line.read_pointer + 1] if line.soft_valid else [line.read_pointer]
+        else:
+            head = line.run_head
+            tail = (head + line.run_count - 1) % 4
+            choices += [line.run_end[head] + 1, line.run_end[tail], line.run_end[tail] + 1]
+            # A single head run that the waiting soft symbol skips
+            if self.skip_chance():
+                choices = [line.run_end[head] + 1]
+        return self.random.choice(choices) & 0x3FF
+
+    # ------------------------------------------------------------------------
+    # Coverage of head changes
+    # ------------------------------------------------------------------------
+
+    def queue_state(self):
+        line = self.delay_line
+        return (line.run_count, line.run_head, line.run_start[line.run_head])
+
+    @staticmethod
+    def classify_head_change(before, after):
+        count, head, start = before
+        count_after, head_after, start_after = after
+        if count_after == 0:
+            return None
+        if count == 0:
+            return "push_into_empty"
+        if head_after != head:
+            return "pop_then_push" if count == 1 else "pop"
+        if start_after != start:
+            return "shrink"
+        return None
+
+    def count_head_changes(self, delay_out, symbol_valid):
+        """Soft symbols and full-line drops at a run that became the head
+        in the previous cycle."""
+        line = self.delay_line
+        if self.head_change is None or not line.run_count:
+            return
+        if line.read_pointer != line.run_start[line.run_head]:
+            return
+        full = (line.write_pointer ^ line.read_pointer) == 512
+        if line.soft_valid and not line.restart_pending and line.discard == 0 and line.late_discard == 0:
+            self.events["soft_at_new_head_" + self.head_change] += 1
+        elif symbol_valid and full:
+            self.events["drop_at_new_head_" + self.head_change] += 1
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "delay_line"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--only", help="comma-separated phases to run after the start phase")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
+    phases = schedule()
+    if args.only:
+        names = args.only.split(",")
+        unknown = set(names) - {item.name for item in phases}
+        if unknown:
+            parser.error("no phase " + ", ".join(sorted(unknown)))
+        phases = [item for item in phases if item.name == "start" or item.name in names]
+
     traffic = Traffic(args.seed)
-    traffic.run(schedule())
+    traffic.run(phases)
     write_vectors(args.out, "stimulus.hex", DELAY_LINE_INPUTS, [row[0] for row in traffic.delay_rows])
     write_vectors(args.out, "expected.hex", DELAY_LINE_OUTPUTS, [row[1] for row in traffic.delay_rows])
     write_cycles(args.out, len(traffic.delay_rows))
@@ -311,10 +439,15 @@ def main():
     summary["mismatched"] = traffic.mismatched
     print(f"delay_line vectors: {len(traffic.delay_rows)} cycles in {args.out}")
     print("  " + ", ".join(f"{name} {value}" for name, value in sorted(summary.items())))
+    status = 0
     if traffic.mismatched:
         print("FAIL: pairs whose soft symbol belongs to another entry")
-        return 1
-    return 0
+        status = 1
+    for name in HEAD_CHANGE_CASES:
+        if not args.only and not summary.get(name):
+            print(f"FAIL: no cycle with {name.replace('_', ' ')}")
+            status = 1
+    return status
 
 
 if __name__ == "__main__":

@@ -101,9 +101,13 @@ module delay_line (
   logic [9:0] read_index;
   logic [9:0] read_age;
   logic       run_valid;
-  logic [9:0] run_start;
   logic [9:0] run_end;
+  logic       run_last;
   logic       run_overflow;
+  logic       stay_valid;
+  logic [9:0] stay_start;
+  logic       following_valid;
+  logic [9:0] following_start;
   logic       run_clear;
   logic       run_skip;
   logic       run_advance;
@@ -123,9 +127,13 @@ module delay_line (
     .code_aided_enable (code_aided_enable),
     .zero_run_limit    (zero_run_limit),
     .run_valid         (run_valid),
-    .run_start         (run_start),
     .run_end           (run_end),
+    .run_last          (run_last),
     .run_overflow      (run_overflow),
+    .stay_valid        (stay_valid),
+    .stay_start        (stay_start),
+    .following_valid   (following_valid),
+    .following_start   (following_start),
     .run_clear         (run_clear),
     .run_skip          (run_skip),
     .run_advance       (run_advance),
@@ -147,9 +155,13 @@ module delay_line (
     .skip              (run_skip),
     .advance           (run_advance),
     .run_valid         (run_valid),
-    .run_start         (run_start),
     .run_end           (run_end),
-    .overflow          (run_overflow)
+    .run_last          (run_last),
+    .overflow          (run_overflow),
+    .stay_valid        (stay_valid),
+    .stay_start        (stay_start),
+    .following_valid   (following_valid),
+    .following_start   (following_start)
   );
 
   // --------------------------------------------------------------------------

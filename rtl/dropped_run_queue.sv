@@ -14,9 +14,15 @@ module dropped_run_queue (
   input  logic       advance,
 
   output logic       run_valid,
-  output logic [9:0] run_start,
   output logic [9:0] run_end,
-  output logic       overflow
+  output logic       run_last,
+  output logic       overflow,
+
+  // Head in the next cycle, without and with a pop
+  output logic       stay_valid,
+  output logic [9:0] stay_start,
+  output logic       following_valid,
+  output logic [9:0] following_start
 );
 
   // --------------------------------------------------------------------------
@@ -28,13 +34,14 @@ module dropped_run_queue (
   logic [9:0] slot_end   [4];
   logic [1:0] head;
   logic [2:0] count;
+  logic [9:0] run_start;
 
   logic [1:0] tail;
   logic [1:0] free_slot;
+  logic [1:0] second;
   logic [9:0] tail_end;
   logic       extend;
   logic       push;
-  logic       last;
   logic       pop;
   logic       shrink;
 
@@ -60,9 +67,20 @@ module dropped_run_queue (
 
   // The read pointer skips the whole head run, or a full line drops its
   // first entry
-  assign last   = (run_start + 10'd1 == run_end);
-  assign pop    = skip | (advance & last);
-  assign shrink = advance & ~last;
+  assign run_last = (run_start + 10'd1 == run_end);
+  assign pop      = skip | (advance & run_last);
+  assign shrink   = advance & ~run_last;
+
+  // Next head
+  //
+  // A run pushed into an empty queue is the head in the next cycle. One
+  // pushed behind a single run becomes the head only if that run is popped,
+  // and an extension of a popped run is lost with it.
+  assign second          = head + 2'd1;
+  assign stay_valid      = run_valid | push;
+  assign stay_start      = run_valid ? run_start : llr_dropped_index;
+  assign following_valid = (count >= 3'd2) | ((count == 3'd1) & push);
+  assign following_start = (count >= 3'd2) ? slot_start[second] : llr_dropped_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

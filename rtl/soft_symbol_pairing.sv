@@ -27,9 +27,13 @@ module soft_symbol_pairing (
 
   // Run queue
   input  logic              run_valid,
-  input  logic [9:0]        run_start,
   input  logic [9:0]        run_end,
+  input  logic              run_last,
   input  logic              run_overflow,
+  input  logic              stay_valid,
+  input  logic [9:0]        stay_start,
+  input  logic              following_valid,
+  input  logic [9:0]        following_start,
   output logic              run_clear,
   output logic              run_skip,
   output logic              run_advance,
@@ -70,15 +74,15 @@ module soft_symbol_pairing (
   // Entry to pair
   // --------------------------------------------------------------------------
 
-  // The entry in the write register reaches its macro at the next edge, so
-  // it is not readable yet. Both candidates are judged before the mux to
-  // keep the compare off the macro address path.
-  (* keep *) logic at_run;
+  // at_run is a register, prepared a cycle ahead (below). The entry in the
+  // write register reaches its macro at the next edge, so it is not
+  // readable yet. Both candidates are judged before the mux to keep the
+  // compare off the macro address path.
+  logic at_run;
   logic pointer_readable;
   logic run_end_readable;
   logic readable;
 
-  assign at_run           = run_valid & (read_pointer == run_start);
   assign read_index       = at_run ? run_end : read_pointer;
   assign pointer_readable = (read_pointer != write_pointer) & ~(write_pending & (read_pointer == write_index));
   assign run_end_readable = (run_end != write_pointer) & ~(write_pending & (run_end == write_index));
@@ -135,48 +139,60 @@ module soft_symbol_pairing (
   assign fallback_cause = run_overflow | ~code_aided_enable | late | zero_hit;
 
   // --------------------------------------------------------------------------
-  // Registers
+  // Run compare for the next cycle
   // --------------------------------------------------------------------------
 
-  // The late count's next value is formed for both outcomes of the run
-  // compare, which arrives last from the queue's head slot, and each is
-  // kept bit by bit. Only the compare then selects, since area mapping
-  // otherwise folds it into the count's incrementer (26 cells from head to
-  // late_discard).
-  logic        late_free_increment;
-  logic [10:0] late_up;
-  logic [10:0] late_down;
-  logic [10:0] late_at_run;
-  logic [10:0] late_off_run;
-  logic [10:0] late_next;
+  // The read pointer's next value is compared with the head run that the
+  // queue will have after this edge, for each way that both can move, and
+  // the decision only selects. A compare against the present head misses a
+  // run that becomes the head in this cycle.
+  logic [9:0] pointer_step;
+  logic [9:0] skip_step;
+  logic       stay_hit;
+  logic       step_hit;
+  logic       skip_hit;
+  logic       last_hit;
+  logic       at_run_next;
 
-  assign late_free_increment = symbol_valid & line_full &
-                               ~(arrival & discard_empty & late_empty & pointer_readable);
-  assign late_up             = late_discard + 11'd1;
-  assign late_down           = late_discard - 11'd1;
+  assign pointer_step = read_pointer + 10'd1;
+  assign skip_step    = run_end + 10'd1;
+  assign stay_hit     = stay_valid & (read_pointer == stay_start);
+  assign step_hit     = stay_valid & (pointer_step == stay_start);
+  assign skip_hit     = following_valid & (skip_step == following_start);
+  assign last_hit     = following_valid & (pointer_step == following_start);
 
   always_comb begin
     if (restart) begin
-      late_at_run  = 11'd0;
-      late_off_run = 11'd0;
+      at_run_next = 1'b0;
+    end else if (pair) begin
+      at_run_next = at_run ? skip_hit : step_hit;
+    end else if (drop) begin
+      at_run_next = at_run ? (~run_last | last_hit) : step_hit;
     end else begin
-      late_at_run  = late_hit ? late_down : late_discard;
-      late_off_run = late_discard;
-      if (late_hit && !late_free_increment) begin
-        late_off_run = late_down;
-      end else if (late_free_increment && !late_hit && late_discard != COUNT_MAX) begin
-        late_off_run = late_up;
-      end
+      at_run_next = stay_hit;
     end
   end
 
-  for (genvar position = 0; position < 11; position++) begin : g_late
-    (* keep *) logic kept_at_run;
-    (* keep *) logic kept_off_run;
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
 
-    assign kept_at_run         = late_at_run[position];
-    assign kept_off_run        = late_off_run[position];
-    assign late_next[position] = at_run ? kept_at_run : kept_off_run;
+  // A full line that drops an entry off the head run shrinks the run, and
+  // any other dropped entry leaves its soft symbol late
+  logic        late_increment;
+  logic [10:0] late_next;
+
+  assign late_increment = drop & ~at_run;
+
+  always_comb begin
+    late_next = late_discard;
+    if (restart) begin
+      late_next = 11'd0;
+    end else if (late_hit && !late_increment) begin
+      late_next = late_discard - 11'd1;
+    end else if (late_increment && !late_hit && late_discard != COUNT_MAX) begin
+      late_next = late_discard + 11'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,6 +200,7 @@ module soft_symbol_pairing (
       restart_pending  <= 1'b1;
       write_pointer    <= 10'd0;
       read_pointer     <= 10'd0;
+      at_run           <= 1'b0;
       discard          <= 11'd0;
       late_discard     <= 11'd0;
       code_aided_mode  <= 1'b0;
@@ -212,6 +229,7 @@ module soft_symbol_pairing (
         discard <= discard - 11'd1;
       end
 
+      at_run       <= at_run_next;
       late_discard <= late_next;
 
       if (code_aided_mode) begin
