@@ -47,7 +47,6 @@ module dropped_run_queue (
 
   assign tail      = head + count[1:0] - 2'd1;
   assign free_slot = head + count[1:0];
-  assign tail_end  = slot_end[tail];
 
   assign run_valid = (count != 3'd0);
   assign run_start = slot_start[head];
@@ -97,7 +96,18 @@ module dropped_run_queue (
     end
   end
 
-  // Slot contents are used only while counted, so they are not reset
+  // Slot contents are used only while counted, so they are not reset. The
+  // tail run's end has a register of its own, because the extend compare
+  // decides a fifth run, and so a restart, and must not wait for the slot
+  // mux.
+  always_ff @(posedge clk) begin
+    if (!clear && push) begin
+      tail_end <= llr_dropped_index + 10'd1;
+    end else if (!clear && extend) begin
+      tail_end <= tail_end + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
       if (!clear && push && free_slot == 2'(slot)) begin
