@@ -75,7 +75,7 @@ def write_cycles(directory, cycles):
 Phase = collections.namedtuple("Phase", [
     "name", "cycles", "symbol_rate", "detector_latency", "decoder_latency",
     "stall", "soft_gap", "zero_soft", "code_aided", "zero_run_limit",
-    "extra_soft", "disable", "core_reset", "consistent", "run_pairs",
+    "extra_soft", "disable", "core_reset", "consistent", "stall_plan",
     "inject_drop",
 ])
 
@@ -84,7 +84,7 @@ def phase(name, cycles, **changes):
     base = dict(symbol_rate=0.9, detector_latency=120, decoder_latency=150,
                 stall=None, soft_gap=0.05, zero_soft=None, code_aided=1,
                 zero_run_limit=64, extra_soft=0.0, disable=None,
-                core_reset=None, consistent=True, run_pairs=None,
+                core_reset=None, consistent=True, stall_plan=None,
                 inject_drop=0.0)
     base.update(changes)
     return Phase(name, cycles, **base)
@@ -109,9 +109,12 @@ def schedule():
     # Two dropped runs one entry apart, met by back-to-back soft symbols,
     # then the same with the line full, so that runs shrink from the front
     phases += [
-        phase("adjacent_runs", 6000, symbol_rate=1.0, soft_gap=0.0, run_pairs=(120, 200)),
+        phase("adjacent_runs", 6000, symbol_rate=1.0, soft_gap=0.0,
+              stall_plan=(adjacent_runs, 120, 200)),
         phase("adjacent_runs_full", 6000, symbol_rate=1.0, soft_gap=0.0,
-              decoder_latency=391, run_pairs=(120, 200)),
+              decoder_latency=391, stall_plan=(adjacent_runs, 120, 200)),
+        phase("run_behind_long_stall", 6000, symbol_rate=1.0, soft_gap=0.0,
+              stall_plan=(run_behind_long_stall, 200, 400)),
         phase("adjacent_recover", 1500),
     ]
     phases += [
@@ -127,6 +130,8 @@ def schedule():
               decoder_latency=20),
         phase("stall_restart", 8000, stall=(0.0005, 1500, 4000),
               disable=(0.0003, 10, 40)),
+        phase("injected_settle", 4500, consistent=False),
+        phase("injected_start", 30, disable=(1.0, 20, 21), consistent=False),
         phase("injected_drops", 6000, symbol_rate=1.0, soft_gap=0.0, inject_drop=0.02,
               consistent=False),
         phase("extra_soft", 2000, extra_soft=0.01, consistent=False),
@@ -141,7 +146,26 @@ def schedule():
 HEAD_CHANGE_CASES = [
     "soft_at_new_head_pop", "soft_at_new_head_shrink", "soft_at_new_head_push_into_empty",
     "soft_at_new_head_pop_then_push", "drop_at_new_head_shrink",
+    "pop_while_new_head_extends",
 ]
+
+
+def adjacent_runs(rnd):
+    """Two dropped runs one written LLR apart.
+
+    The FIFO fills in 16 cycles of stall. A single ready cycle then takes
+    the head while the arriving LLR is still dropped, so the LLR after it
+    is written, and the stall goes on for the second run.
+    """
+    first = rnd.randint(1, 4)
+    second = rnd.randint(1, 3)
+    return [0] * (15 + first) + [1] + [0] * second
+
+
+def run_behind_long_stall(rnd):
+    """A short run, a few LLRs taken, then a stall longer than the decoder's
+    latency, so that the short run is skipped while the next one grows."""
+    return [0] * rnd.randint(17, 30) + [1] * rnd.randint(2, 8) + [0] * rnd.randint(200, 300)
 
 
 def soft_value(epoch, index, zero):
@@ -298,7 +322,8 @@ class Traffic:
         # against the protocol, so that runs become the head in every way
         dropped = llr_out["llr_dropped"]
         dropped_index = llr_out["llr_dropped_index"]
-        if not dropped and item.inject_drop and rnd.random() < max(item.inject_drop, self.skip_chance()):
+        chance = max(item.inject_drop, self.skip_chance(), self.second_run_chance())
+        if not dropped and item.inject_drop and rnd.random() < chance:
             dropped = 1
             dropped_index = self.injected_index()
 
@@ -324,9 +349,14 @@ class Traffic:
         self.delay_rows.append((delay_in, delay_out))
 
         before = self.queue_state()
+        line = self.delay_line
+        tail = (line.run_head + line.run_count - 1) % 4
+        extending = dropped and line.run_count == 2 and dropped_index == line.run_end[tail]
         self.llr_output.clock(llr_in)
         self.delay_line.clock(delay_in)
         self.head_change = self.classify_head_change(before, self.queue_state())
+        if self.head_change == "pop" and extending:
+            self.events["pop_while_new_head_extends"] += 1
         self.cycle += 1
 
     # ------------------------------------------------------------------------
@@ -334,45 +364,53 @@ class Traffic:
     # ------------------------------------------------------------------------
 
     def run_pair_ready(self, item):
-        """Decoder ready for two dropped runs one written LLR apart.
-
-        The FIFO fills in 16 cycles of stall. A single ready cycle then
-        takes the head while the arriving LLR is still dropped, so the
-        LLR after it is written, and the stall goes on for the second run.
-        """
-        if item.run_pairs is None:
+        """Decoder ready from the phase's stall plan, between waits."""
+        if item.stall_plan is None:
             self.ready_plan.clear()
             return 1
+        plan, wait_low, wait_high = item.stall_plan
         if not self.ready_plan:
             if self.plan_wait > 0:
                 self.plan_wait -= 1
                 return 1
-            first = self.random.randint(1, 4)
-            second = self.random.randint(1, 3)
-            self.ready_plan.extend([0] * (15 + first) + [1] + [0] * second)
-            self.plan_wait = self.random.randint(*item.run_pairs)
+            self.ready_plan.extend(plan(self.random))
+            self.plan_wait = self.random.randint(wait_low, wait_high)
         return self.ready_plan.popleft()
 
     def skip_chance(self):
         line = self.delay_line
         head = line.run_head
-        if line.run_count == 1 and line.soft_valid and line.read_pointer == line.run_start[head]:
+        if line.run_count in (1, 2) and line.soft_valid and line.read_pointer == line.run_start[head]:
             return 0.5
+        return 0.0
+
+    def second_run_chance(self):
+        line = self.delay_line
+        if line.run_count == 1 and line.read_pointer != line.run_start[line.run_head]:
+            return 0.2
         return 0.0
 
     def injected_index(self):
         line = self.delay_line
-        choices = [line.read_pointer, line.read_pointer + 1]
+        pointer = line.read_pointer
         if not line.run_count:
-            # The waiting soft symbol moves the pointer on
-            choices = [line.read_pointer + 1] if line.soft_valid else [line.read_pointer]
+            # At the pointer, after the waiting soft symbol moves it on, or
+            # a little ahead of it
+            here = pointer + 1 if line.soft_valid else pointer
+            choices = [here, pointer + self.random.randint(2, 6)]
         else:
             head = line.run_head
             tail = (head + line.run_count - 1) % 4
-            choices += [line.run_end[head] + 1, line.run_end[tail], line.run_end[tail] + 1]
-            # A single head run that the waiting soft symbol skips
+            tail_end = line.run_end[tail]
+            choices = [line.run_end[head] + 1, tail_end, tail_end + self.random.randint(1, 4)]
+            # The waiting soft symbol skips the head run: a run pushed behind
+            # a single one, or the following run extended as it becomes the head
             if self.skip_chance():
-                choices = [line.run_end[head] + 1]
+                choices = [line.run_end[head] + 1] if line.run_count == 1 else [tail_end]
+            elif self.second_run_chance():
+                choices = [tail_end + self.random.randint(1, 4)]
+            elif line.run_count >= 3:
+                choices = [tail_end]
         return self.random.choice(choices) & 0x3FF
 
     # ------------------------------------------------------------------------

@@ -50,7 +50,6 @@ module dropped_run_queue (
 
   assign run_valid = (count != 3'd0);
   assign run_start = slot_start[head];
-  assign run_end   = slot_end[head];
 
   // --------------------------------------------------------------------------
   // Drops
@@ -97,14 +96,26 @@ module dropped_run_queue (
   end
 
   // Slot contents are used only while counted, so they are not reset. The
-  // tail run's end has a register of its own, because the extend compare
-  // decides a fifth run, and so a restart, and must not wait for the slot
-  // mux.
+  // ends of the head and tail runs have registers of their own, so that
+  // the pairing's read decision and the extend compare, which decides a
+  // fifth run and so a restart, do not wait for the slot mux.
   always_ff @(posedge clk) begin
     if (!clear && push) begin
       tail_end <= llr_dropped_index + 10'd1;
     end else if (!clear && extend) begin
       tail_end <= tail_end + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      if (pop && count >= 3'd2) begin
+        run_end <= (count == 3'd2 && extend) ? tail_end + 10'd1 : slot_end[second];
+      end else if (push && (count == 3'd0 || (count == 3'd1 && pop))) begin
+        run_end <= llr_dropped_index + 10'd1;
+      end else if (extend && count == 3'd1 && !pop) begin
+        run_end <= tail_end + 10'd1;
+      end
     end
   end
 
