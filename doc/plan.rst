@@ -898,6 +898,21 @@ returns the loops to tentative errors. A run needs no length limit,
 because a full line shrinks it from the front, so it never holds more
 entries than the line.
 
+The test of step 3 in 7.2, whether ``rd`` is at the start of the head
+run, is a register. It is formed in the cycle before, from ``rd``'s next
+value and the head that the queue will have after the edge: the following
+run after a pop, the start plus one after a full line shrinks the head
+run, a run pushed into an empty queue or behind a single run that is
+popped, and no run after a restart. The ends of the head and tail runs are
+kept in registers beside the slots. At 6.666 ns, after the flow's own
+repair, the compare against the head slot missed setup by 1.079 ns on
+global-route estimates (trial A of release 1.7, run queue ``count`` to a
+delay bank's ``B_MEN``), through the read decision to ``rd``, ``late``, the
+zero run and the banks' memory enables. A compare prepared against the
+present head would miss a run that becomes the head in that cycle: with
+runs 100 to 103 and 105 to 107 and soft symbols for entries 99, 104 and
+108 in consecutive cycles, the third would be paired with entry 105.
+
 A drop is judged against the queue as it stands at the start of its cycle.
 A run that the reader leaves in the same cycle still counts toward the
 fifth run, and a drop that would extend it is lost with it. The latter
