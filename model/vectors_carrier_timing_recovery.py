@@ -167,11 +167,17 @@ class Stimulus:
 # and pairs are placed on both sides of each change, including the cycle in
 # which the port has changed and the registered copy has not. From cycle 220
 # the two sources alternate, so that every short pulse of the mode shows.
+# The code-aided ki changes in cycle GAIN_WRITE, while pairs run in code-aided
+# mode, so that the pairs of cycles GAIN_WRITE - 8 and GAIN_WRITE - 7 take
+# D * ki with the old ki and their loop filter step with the new one.
 MODE_CYCLES = 400
 SWITCH_RISE = 60
 SWITCH_PAIR = 62
 FALLBACK = 140
 PAIR_TO_ERROR = 9
+GAIN_WRITE = 100
+GAIN_BEFORE = 0x000C_1800
+GAIN_AFTER = 0x0093_1800
 
 
 def mode_switch_stimulus(seed):
@@ -193,7 +199,7 @@ def mode_switch_stimulus(seed):
             "pair_index": rng.getrandbits(10),
             "code_aided_mode": int(cycle in code_aided),
             "carrier_tentative_gains": 0x000C_1800,
-            "carrier_code_aided_gains": 0x000C_1800,
+            "carrier_code_aided_gains": GAIN_AFTER if cycle >= GAIN_WRITE else GAIN_BEFORE,
             "timing_tentative_gains": 0x0017_9000,
             "timing_code_aided_gains": 0x0017_9000,
             "carrier_shifts": 0,
