@@ -136,7 +136,13 @@ generated tables (``ISI1_DEFAULT``, ``ISI2_DEFAULT``). Bits outside the
 listed fields are not stored, read as zero and ignore writes. The data path
 registers the selected gain set and the ISI terms, so a new gain or ``ISI``
 value applies to errors and metrics one core cycle after the core domain
-sees the write.
+sees the write. The code-aided carrier correction's age term ``D * ki``
+takes ``ki`` from a core-domain copy one core cycle earlier than the loop
+filter does. A write of ``CARRIER_CODE_AIDED.ki`` that completes at edge
+``E`` (section 4) therefore gives a correction with the old ``ki`` in the
+age term and the new one in the integrator step for the soft symbols
+accepted in cycles ``E - 10`` and ``E - 9``. This window is two core
+cycles at either core clock.
 
 ``wstrb`` applies to RW registers byte by byte, ``CONTROL.FLUSH`` included,
 so a flush needs ``wstrb[0]``. It is ignored by ``STATUS_CLEAR`` and by the

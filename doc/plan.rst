@@ -318,8 +318,11 @@ pointer advancing in this way and on its being zero when the reset ends.
 
 The derotator takes three cycles. The first forms each product in two
 halves, the coefficient being split into its signed upper 5 bits and
-unsigned lower 5 bits. The second adds and rounds, and the third
-saturates. ``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three
+unsigned lower 5 bits, and reduces the partial products of each half to a
+carry-save pair, with the rounding constant among the rows. The second adds
+the two pairs and rounds in one 23-bit adder, and the third saturates. The
+first stage thus ends without a carry chain, because it starts at the
+coefficient register, whose outputs fan out to all four products. ``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three
 cycles after the symbol was in the derotator input register.
 
 The pipeline registers load in every cycle. In a cycle without a symbol
@@ -474,7 +477,7 @@ Cycle      Registered at the end of the cycle
 ``p + 3``  table magnitudes
 ``p + 4``  cos, sin and ``-sin`` with their signs, used as the
            coefficients
-``p + 5``  rotation, half products
+``p + 5``  rotation, carry-save pairs of the half products
 ``p + 6``  rotation, sum and round
 ``p + 7``  saturation, ``s * w0_q``, ``s * wd_i`` and ``D * ki`` in two
            halves
@@ -487,8 +490,10 @@ stage holds a carry chain longer than 21 bits.
 A step of ``k mod 4`` in the table quadrant gives exactly the rotated
 coefficients of 4.1, because the table of 4.2 is symmetric under a
 quarter turn, so no separate quarter-turn select or coefficient register
-is needed. ``ki`` is the carrier loop's code-aided ``ki``, read in cycle
-``p + 7``. The error leaves the error detector in cycle ``p + 9``, and the
+is needed. ``ki`` is the carrier loop's code-aided ``ki``, taken from a
+core-domain copy of ``CARRIER_CODE_AIDED`` that loads in every cycle with
+no enable. The product of cycle ``p + 7`` thus uses the value that the
+configuration register held in cycle ``p + 6``. The error leaves the error detector in cycle ``p + 9``, and the
 correction that it causes is seen by a pair in the input register in
 cycle ``p + 14``, so the code-aided loop is 14 cycles long against the
 limit of 16.
@@ -561,8 +566,17 @@ and ``timing_frequency`` are the integrators.
 
 The carrier loop forms its code-aided term as
 ``wrap32((e * Dk) << ki_shift)``, with ``Dk = D * ki`` (25 bits) from the
-code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki`` is
-written between cycles ``p + 7`` and ``p + 9``.
+code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki``
+changes between the two reads. ``Dk`` takes the ``ki`` of cycle ``p + 6``
+(5.2), and ``iterm`` the ``ki`` that the gain register loaded at the end of
+cycle ``p + 8``. A write that completes at ``clk_axil`` edge ``E`` changes
+the configuration register at edge ``E + 2`` (interface description,
+section 4), so the pairs in the input register in cycles ``E - 6`` and
+``E - 5`` take ``Dk`` with the old ``ki`` and ``iterm`` with the new one.
+These are the pairs whose soft symbols were accepted in cycles ``E - 10``
+and ``E - 9``. The window is two core cycles, one ``clk_axil`` cycle, in
+both grades (13.332 ns at 150 MHz, 15.036 ns at 133 MHz). Without the copy
+it was the one pair of cycle ``E - 6``.
 
 The gains and shifts given in the following table acquire a carrier offset
 of 1e-4 cycles a symbol at the nominal level (384 LSB) and Eb/N0 = 8 dB in
@@ -739,6 +753,14 @@ step at symbol ``t``:
 differs from that of ``m`` and step 3 skips ``m``. The condition
 ``s != m`` in step 3 only changes ``C`` of the next ML state, so the
 hardware leaves it out without changing any LLR.
+
+The states whose survivor predecessor can be ``p`` are ``s = p[1]`` and
+``s = 2 + p[1]``, and ``p`` is the competitor of ``m`` only when ``m`` is
+one of them with its survivor elsewhere. Each of the two states therefore
+offers at most one candidate, ``C[s]`` or ``delta[m]``, and the hardware
+takes the smaller of two in one compare. The first step's flag is a
+register loaded with the step count, so no compare of the count stands in
+front of the update.
 
 Let ``T`` be the cycle in which the last word of block ``b`` is written.
 Engine ``b mod 2`` presents the address of step ``k`` (0 to 127) in cycle

@@ -315,6 +315,26 @@ survivors are those of section 4. No drawn mutant fell in revision 3's
 logic, which the broken copies above cover. The gate simulations and
 equivalence run on each outline's netlist in ``make signoff``.
 
+The speed grade's code-aided gain copy moves a write of the code-aided
+``ki`` one core cycle earlier on ``D * ki`` (plan, section 5.4). The
+recovery unit vectors write that ``ki`` in cycle 100 of their opening
+sequence, while pairs run in code-aided mode, so the pairs of cycles 92 and
+93 fall in the window. Two broken copies fail, as the following table
+gives. Both are patches kept outside the project and applied to a copy.
+
+=============================================  ================================================
+Bad input                                      Result
+=============================================  ================================================
+copy that loads only when the configuration    recovery unit bench fails (56,138 mismatches,
+value changes, so a reset leaves it stale      the first in cycle 87); 11 of 14 bench runs
+                                               fail
+model reading ``ki`` in the product's own      recovery unit bench fails (268,073 mismatches,
+cycle, as before the copy                      the first in cycle 113)
+=============================================  ================================================
+
+``make unit-vectors`` builds and runs the detector's and the front end's
+unit benches as well as writing their vectors.
+
 7. Spares, outlines and the metal-only ECO
 ==========================================
 

@@ -27,8 +27,8 @@ unit-vectors:
 	tb/unit/run_llr_output.sh
 	tb/unit/run_register_bank.sh
 	python3 model/vectors_carrier_timing_recovery.py
-	python3 model/vectors_detector.py
-	python3 model/vectors_front_end.py
+	python3 model/vectors_detector.py --run
+	python3 model/vectors_front_end.py --run
 
 # ----------------------------------------------------------------------------
 # Placement checks
