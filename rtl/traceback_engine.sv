@@ -70,14 +70,11 @@ module traceback_engine (
   // Read latency
   // --------------------------------------------------------------------------
 
-  // A word reaches the bank's read register two cycles after its address.
-  // The first-step flag is registered beside step2, so that no compare of
-  // step2 stands in front of the reliability update.
+  // A word reaches the bank's read register two cycles after its address
   logic       valid1;
   logic [6:0] step1;
   logic       valid2;
   logic [6:0] step2;
-  logic       first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,13 +82,11 @@ module traceback_engine (
       step1  <= 7'd0;
       valid2 <= 1'b0;
       step2  <= 7'd0;
-      first  <= 1'b1;
     end else begin
       valid1 <= active;
       step1  <= step;
       valid2 <= valid1;
       step2  <= step1;
-      first  <= (step1 == 7'd0);
     end
   end
 
@@ -99,6 +94,7 @@ module traceback_engine (
   // Step inputs
   // --------------------------------------------------------------------------
 
+  logic            first;
   logic            decoding;
   logic [31:0]     word;
   logic [3:0]      decision;
@@ -107,8 +103,8 @@ module traceback_engine (
   logic [3:0][5:0] reliability;
   logic [1:0]      state_now;
   logic [3:0][5:0] reliability_now;
-  logic [3:0][5:0] reliability_next;
 
+  assign first    = (step2 == 7'd0);
   assign decoding = step2[6];
   assign word     = decoding ? decode_data : merge_data;
   assign decision = word[3:0];
@@ -144,50 +140,35 @@ module traceback_engine (
   // Reliability update
   // --------------------------------------------------------------------------
 
-  logic       survivor_decision;
+  function automatic logic [5:0] minimum(input logic [5:0] first_value, input logic [5:0] second_value);
+    return (second_value < first_value) ? second_value : first_value;
+  endfunction
+
+  logic            survivor_decision;
+  logic [1:0]      ml_competitor;
+  logic [5:0]      ml_delta;
+  logic [3:0][5:0] reliability_next;
 
   assign survivor_decision = decision[state_now];
+  assign ml_competitor     = {state_now[0], ~survivor_decision};
+  assign ml_delta          = delta[state_now];
 
-  // State p takes the minimum over the reliabilities of the states
-  // (L = {0, p[1]}, H = {1, p[1]}) whose survivor comes from p, and the ML
-  // state's path-metric difference when its competitor is p. The ML state
-  // is then L or H with a survivor from elsewhere, so each of L and H offers
-  // at most one candidate and one compare settles the update. The exclusion
-  // of the ML state is left out on purpose. It changes only the reliability
-  // of the next ML state, which no LLR and no later step reads.
+  // The states whose survivor predecessor can be p are b = p[1] with a = 0 or 1.
+  // The exclusion of the ML state is left out on purpose. It changes only the
+  // reliability of the next ML state, which no LLR and no later step reads.
   for (genvar p = 0; p < 4; p++) begin : g_update
     localparam logic [1:0] LOW  = {1'b0, 1'(p / 2)};
     localparam logic [1:0] HIGH = {1'b1, 1'(p / 2)};
 
-    logic       low_survives;
-    logic       high_survives;
     logic [5:0] from_low;
     logic [5:0] from_high;
+    logic [5:0] from_delta;
 
-    assign low_survives  = (decision[LOW] == 1'(p % 2));
-    assign high_survives = (decision[HIGH] == 1'(p % 2));
+    assign from_low   = (decision[LOW] == 1'(p % 2)) ? reliability_now[LOW] : 6'd63;
+    assign from_high  = (decision[HIGH] == 1'(p % 2)) ? reliability_now[HIGH] : 6'd63;
+    assign from_delta = (ml_competitor == 2'(p)) ? ml_delta : 6'd63;
 
-    always_comb begin
-      if (low_survives) begin
-        from_low = reliability_now[LOW];
-      end else if (state_now == LOW) begin
-        from_low = delta[LOW];
-      end else begin
-        from_low = 6'd63;
-      end
-    end
-
-    always_comb begin
-      if (high_survives) begin
-        from_high = reliability_now[HIGH];
-      end else if (state_now == HIGH) begin
-        from_high = delta[HIGH];
-      end else begin
-        from_high = 6'd63;
-      end
-    end
-
-    assign reliability_next[p] = (from_high < from_low) ? from_high : from_low;
+    assign reliability_next[p] = minimum(minimum(from_low, from_high), from_delta);
   end
 
   // --------------------------------------------------------------------------
