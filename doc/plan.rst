@@ -318,12 +318,34 @@ pointer advancing in this way and on its being zero when the reset ends.
 
 The derotator takes three cycles. The first forms each product in two
 halves, the coefficient being split into its signed upper 5 bits and
-unsigned lower 5 bits, and reduces the partial products of each half to a
-carry-save pair, with the rounding constant among the rows. The second adds
-the two pairs and rounds in one 23-bit adder, and the third saturates. The
-first stage thus ends without a carry chain, because it starts at the
-coefficient register, whose outputs fan out to all four products. ``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three
-cycles after the symbol was in the derotator input register.
+unsigned lower 5 bits, and reduces the partial products of each half in
+carry-save rows. Bits 0 to 9 of each half are then added in a prefix tree
+whose combining nodes are kept through synthesis, and bits 10 to 17 are
+registered as a carry-save pair with the carry into bit 10. The second
+stage adds that pair and carry modulo ``2**18``, so that the completed half
+keeps its sign, and then adds the two halves and rounds in one 23-bit
+adder. The third saturates. ``w0_i`` (as ``y0``) and ``w1_q`` reach the
+detector three cycles after the symbol was in the derotator input register.
+
+The first stage starts at the coefficient register, whose outputs fan out
+to all four products. With the whole 18-bit adders in that stage, the top
+bits of the half sums missed setup at 6.666 ns by up to 0.465 ns at global
+route after the flow's repair. The split adds 17 flip-flops a product (9 in
+the low half and 8 in the high half, after synthesis removes the bits that
+the rounding never reads), 68 in all. Its effect on the stage delays is
+given in the following table, as estimated at the slow corner on the
+derotator synthesized alone with the flow's area mapping and timed without
+wires.
+
+==============================  ===============  ===============
+Stage                           18-bit adders    Split at bit 10
+==============================  ===============  ===============
+partial products to half sums   3.99 to 4.15 ns  3.24 to 3.37 ns
+half sums to rounded sum        3.16 to 3.30 ns  3.06 to 3.15 ns
+==============================  ===============  ===============
+
+The code-aided derotator's two rotation terms (5.2) keep the whole 18-bit
+adders in their first stage.
 
 The pipeline registers load in every cycle. In a cycle without a symbol
 the outputs hold values computed from the inputs of three cycles before,
@@ -477,7 +499,7 @@ Cycle      Registered at the end of the cycle
 ``p + 3``  table magnitudes
 ``p + 4``  cos, sin and ``-sin`` with their signs, used as the
            coefficients
-``p + 5``  rotation, carry-save pairs of the half products
+``p + 5``  rotation, half products
 ``p + 6``  rotation, sum and round
 ``p + 7``  saturation, ``s * w0_q``, ``s * wd_i`` and ``D * ki`` in two
            halves
@@ -493,10 +515,10 @@ quarter turn, so no separate quarter-turn select or coefficient register
 is needed. ``ki`` is the carrier loop's code-aided ``ki``, taken from a
 core-domain copy of ``CARRIER_CODE_AIDED`` that loads in every cycle with
 no enable. The product of cycle ``p + 7`` thus uses the value that the
-configuration register held in cycle ``p + 6``. The error leaves the error detector in cycle ``p + 9``, and the
-correction that it causes is seen by a pair in the input register in
-cycle ``p + 14``, so the code-aided loop is 14 cycles long against the
-limit of 16.
+configuration register held in cycle ``p + 6``. The error leaves the error
+detector in cycle ``p + 9``, and the correction that it causes is seen by
+a pair in the input register in cycle ``p + 14``, so the code-aided loop
+is 14 cycles long against the limit of 16.
 
 5.3 Mode
 --------
@@ -753,14 +775,6 @@ step at symbol ``t``:
 differs from that of ``m`` and step 3 skips ``m``. The condition
 ``s != m`` in step 3 only changes ``C`` of the next ML state, so the
 hardware leaves it out without changing any LLR.
-
-The states whose survivor predecessor can be ``p`` are ``s = p[1]`` and
-``s = 2 + p[1]``, and ``p`` is the competitor of ``m`` only when ``m`` is
-one of them with its survivor elsewhere. Each of the two states therefore
-offers at most one candidate, ``C[s]`` or ``delta[m]``, and the hardware
-takes the smaller of two in one compare. The first step's flag is a
-register loaded with the step count, so no compare of the count stands in
-front of the update.
 
 Let ``T`` be the cycle in which the last word of block ``b`` is written.
 Engine ``b mod 2`` presents the address of step ``k`` (0 to 127) in cycle

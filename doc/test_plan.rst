@@ -335,6 +335,16 @@ cycle, as before the copy                      the first in cycle 113)
 ``make unit-vectors`` builds and runs the detector's and the front end's
 unit benches as well as writing their vectors.
 
+The derotator's products finish the upper bits of each half sum in their
+second stage (plan, section 4.1). The recovery unit bench compares the
+derotator's outputs with the model in every cycle, and a copy whose second
+stage drops the carry into bit 10 of the low half fails it with 391,094
+mismatches, the first in cycle 11 (``detector_w1_q``). A bounded proof in
+Yosys (``sat`` over four cycles from reset, inputs free in every cycle)
+found the split term equal to the whole-adder term of release 1.6 and
+failed on the same broken copy. The copy and the proof were run by hand and
+are not kept in the project.
+
 7. Spares, outlines and the metal-only ECO
 ==========================================
 
