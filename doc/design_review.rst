@@ -1015,3 +1015,71 @@ specification's outline, 0.045 mW under the goal, and run 28 gave the
 same, so no pending row was needed. E5 is covered by the region table of
 the specification (16.3), measured on both outlines' placements by one
 script.
+
+
+8. Review of release 1.7
+========================
+
+The plan of release 1.7 (specification, section 17), a 150 MHz speed grade
+signed off at both grades on one layout, was worked through against the
+requirements, the speed grade's locked limits and release 1.6's layout
+timed at 6.666 ns. The three findings changed the plan, and they are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In code-aided mode the run queue holds run A (entries 100 to 103)
+       and run B (105 to 107), and entry 104 was sent. Soft symbols for
+       99, 104 and 108 arrive in consecutive cycles. A read decision
+       prepared against the present head compares the third against A's
+       start, so 108 is paired with entry 105, B is never skipped, and
+       every later soft symbol pairs with an entry three symbols older
+       until a fifth run. A full-line drop at a run's start fails alike.
+     - high
+     - The compare is prepared against the head that the queue will have
+       after the edge: the following run after a pop, the start plus one
+       after a shrink, the new run after a push into an empty queue or
+       behind a single popped run, and no run after a restart (7.4). The
+       ends of the head and tail runs are registers of their own.
+     - The delay line's unit vectors (phases with runs one entry apart,
+       full-line shrinks and injected drops, each way a run becomes the
+       head counted), and the bench's speed-grade cases on RTL and on the
+       final netlist.
+   * - F2
+     - ``shift.sdc`` bounded both reset ports at 7.5 ns, above the speed
+       grade's longest ``set_max_delay`` of 6.6 ns, so the speed grade
+       failed sign-off's sdc check in shift and CI's early sign-off failed.
+       A bound of one core period in ``func`` (6.666 ns) is over the limit
+       as well.
+     - medium
+     - Both reset ports are bounded at 6.6 ns in both modes, which the
+       specification's 7.5 ns limit also accepts, so one ``shift.sdc``
+       serves both grades (17.1).
+     - Sign-off's sdc and slack checks on both configurations, and CI's
+       early sign-off of the speed grade.
+   * - F3
+     - A core-domain copy of the code-aided ``ki`` makes the age term use
+       the gain of one core cycle earlier than the model did, so a write
+       landing between the two reads gives a different correction and
+       later LLRs that differ from the model. A copy that loads only on a
+       write would also get a clock gate, and a core reset alone would
+       leave it at its reset value while the register keeps the written
+       gain.
+     - low
+     - The copy loads in every core cycle with no enable and no clock
+       gate. The model reads ``ki`` from the same copy, the recovery unit
+       vectors write ``ki`` in code-aided mode inside the window, and the
+       interface description gives the two-cycle window (sections 3 and
+       7).
+     - The recovery unit vectors, and the bench's speed-grade cases with a
+       gain write in code-aided mode at every offset across the window and
+       a core reset alone after a gain write, on RTL and on the final
+       netlist.

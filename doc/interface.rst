@@ -459,3 +459,42 @@ core reset                                    cleared when the     cleared when 
 
 The AXI4-Lite reset keeps ``LOCK_LOST``, as it keeps the other status bits,
 and a clear request in flight when it takes effect is lost (section 5).
+
+7. Speed grades
+===============
+
+From release 1.7 the block is built for a core clock of 6.666 ns (150.02
+MHz) and is sold in two grades from one layout. The function, ports,
+register map and ``IDENT`` (0x5346_0003) are revision 3's in both. The
+grades are given in the following table.
+
+=====================  ==============  ===============  ===================
+Grade                  ``clk_core``    ``clk_axil``     Throughput
+=====================  ==============  ===============  ===================
+150 MHz                6.666 ns        13.332 ns        150.02 Msym/s
+133 MHz                7.518 ns        15.036 ns        133.01 Msym/s
+=====================  ==============  ===============  ===================
+
+``clk_axil`` is ``clk_core`` divided by two with rising edges aligned in
+both grades. The port budgets of section 1 are the neighbours' own times
+and do not change with the grade, and both reset ports are bounded at
+6.6 ns from the port to the synchronizer's first stage.
+
+Every latency is counted in core cycles and is the same in both grades.
+Release 1.7 changes none of them. The sample input's ``tready`` follows
+the rule of section 2, a sample's LLR leaves as many cycles after its beat
+as in release 1.6, the carrier loop is 15 cycles long in tentative mode
+and 14 in code-aided mode, and the timing loop is unchanged. Two internal
+changes meet the faster clock without moving a port (a read decision of
+the delay line prepared a cycle ahead, and the derotator's products cut
+differently within their three cycles).
+
+The one change seen from outside is the window for a write of
+``CARRIER_CODE_AIDED.ki`` in code-aided mode, given in section 3. The
+age term of the code-aided carrier correction takes ``ki`` from a copy
+that the core domain loads in every cycle, so the window is two core
+cycles wide (13.332 ns at 150 MHz, 15.036 ns at 133 MHz), against one in
+release 1.6. A core reset alone leaves the copy in step with the
+register, because the copy has no enable. Software that changes ``ki``
+while code-aided pairs flow sees at most the pairs of these two cycles
+corrected with mixed gains, as it saw one pair before.
