@@ -1074,12 +1074,15 @@ in the following table.
        leave it at its reset value while the register keeps the written
        gain.
      - low
-     - The copy loads in every core cycle with no enable and no clock
-       gate. The model reads ``ki`` from the same copy, the recovery unit
-       vectors write ``ki`` in code-aided mode inside the window, and the
-       interface description gives the two-cycle window (sections 3 and
-       7).
-     - The recovery unit vectors, and the bench's speed-grade cases with a
+     - No copy is built. After the flow's own repair at 6.666 ns the gain
+       path from the ``clk_axil`` register into the age-gain product met
+       setup by 0.150 ns on the extraction (trial A, specification 17.4),
+       so the product keeps reading the register as in release 1.6, and
+       the model, the unit vectors and the write window are unchanged. A
+       copy, if a later grade needs one, loads in every core cycle with
+       no enable and no clock gate, and the model and window follow it.
+     - The recovery unit vectors, which now write ``ki`` in code-aided
+       mode inside the window, and the bench's speed-grade cases with a
        gain write in code-aided mode at every offset across the window and
        a core reset alone after a gain write, on RTL and on the final
-       netlist.
+       netlist, which fail on a copy that the model does not follow.

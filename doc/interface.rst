@@ -136,13 +136,7 @@ generated tables (``ISI1_DEFAULT``, ``ISI2_DEFAULT``). Bits outside the
 listed fields are not stored, read as zero and ignore writes. The data path
 registers the selected gain set and the ISI terms, so a new gain or ``ISI``
 value applies to errors and metrics one core cycle after the core domain
-sees the write. The code-aided carrier correction's age term ``D * ki``
-takes ``ki`` from a core-domain copy one core cycle earlier than the loop
-filter does. A write of ``CARRIER_CODE_AIDED.ki`` that completes at edge
-``E`` (section 4) therefore gives a correction with the old ``ki`` in the
-age term and the new one in the integrator step for the soft symbols
-accepted in cycles ``E - 10`` and ``E - 9``. This window is two core
-cycles at either core clock.
+sees the write.
 
 ``wstrb`` applies to RW registers byte by byte, ``CONTROL.FLUSH`` included,
 so a flush needs ``wstrb[0]``. It is ignored by ``STATUS_CLEAR`` and by the
@@ -484,17 +478,11 @@ Every latency is counted in core cycles and is the same in both grades.
 Release 1.7 changes none of them. The sample input's ``tready`` follows
 the rule of section 2, a sample's LLR leaves as many cycles after its beat
 as in release 1.6, the carrier loop is 15 cycles long in tentative mode
-and 14 in code-aided mode, and the timing loop is unchanged. Two internal
-changes meet the faster clock without moving a port (a read decision of
-the delay line prepared a cycle ahead, and the derotator's products cut
-differently within their three cycles).
+and 14 in code-aided mode, and the timing loop is unchanged. The one RTL
+change, a read decision of the delay line prepared a cycle ahead, moves no
+port and no register's timing.
 
-The one change seen from outside is the window for a write of
-``CARRIER_CODE_AIDED.ki`` in code-aided mode, given in section 3. The
-age term of the code-aided carrier correction takes ``ki`` from a copy
-that the core domain loads in every cycle, so the window is two core
-cycles wide (13.332 ns at 150 MHz, 15.036 ns at 133 MHz), against one in
-release 1.6. A core reset alone leaves the copy in step with the
-register, because the copy has no enable. Software that changes ``ki``
-while code-aided pairs flow sees at most the pairs of these two cycles
-corrected with mixed gains, as it saw one pair before.
+A write of ``CARRIER_CODE_AIDED.ki`` takes effect as in release 1.6
+(section 3). In code-aided mode, the one pair whose age term and
+integrator step read ``ki`` on either side of the write (plan, section
+5.4) is corrected with mixed gains, in both grades.

@@ -318,34 +318,9 @@ pointer advancing in this way and on its being zero when the reset ends.
 
 The derotator takes three cycles. The first forms each product in two
 halves, the coefficient being split into its signed upper 5 bits and
-unsigned lower 5 bits, and reduces the partial products of each half in
-carry-save rows. Bits 0 to 9 of each half are then added in a prefix tree
-whose combining nodes are kept through synthesis, and bits 10 to 17 are
-registered as a carry-save pair with the carry into bit 10. The second
-stage adds that pair and carry modulo ``2**18``, so that the completed half
-keeps its sign, and then adds the two halves and rounds in one 23-bit
-adder. The third saturates. ``w0_i`` (as ``y0``) and ``w1_q`` reach the
-detector three cycles after the symbol was in the derotator input register.
-
-The first stage starts at the coefficient register, whose outputs fan out
-to all four products. With the whole 18-bit adders in that stage, the top
-bits of the half sums missed setup at 6.666 ns by up to 0.465 ns at global
-route after the flow's repair. The split adds 17 flip-flops a product (9 in
-the low half and 8 in the high half, after synthesis removes the bits that
-the rounding never reads), 68 in all. Its effect on the stage delays is
-given in the following table, as estimated at the slow corner on the
-derotator synthesized alone with the flow's area mapping and timed without
-wires.
-
-==============================  ===============  ===============
-Stage                           18-bit adders    Split at bit 10
-==============================  ===============  ===============
-partial products to half sums   3.99 to 4.15 ns  3.24 to 3.37 ns
-half sums to rounded sum        3.16 to 3.30 ns  3.06 to 3.15 ns
-==============================  ===============  ===============
-
-The code-aided derotator's two rotation terms (5.2) keep the whole 18-bit
-adders in their first stage.
+unsigned lower 5 bits. The second adds and rounds, and the third
+saturates. ``w0_i`` (as ``y0``) and ``w1_q`` reach the detector three
+cycles after the symbol was in the derotator input register.
 
 The pipeline registers load in every cycle. In a cycle without a symbol
 the outputs hold values computed from the inputs of three cycles before,
@@ -512,13 +487,11 @@ stage holds a carry chain longer than 21 bits.
 A step of ``k mod 4`` in the table quadrant gives exactly the rotated
 coefficients of 4.1, because the table of 4.2 is symmetric under a
 quarter turn, so no separate quarter-turn select or coefficient register
-is needed. ``ki`` is the carrier loop's code-aided ``ki``, taken from a
-core-domain copy of ``CARRIER_CODE_AIDED`` that loads in every cycle with
-no enable. The product of cycle ``p + 7`` thus uses the value that the
-configuration register held in cycle ``p + 6``. The error leaves the error
-detector in cycle ``p + 9``, and the correction that it causes is seen by
-a pair in the input register in cycle ``p + 14``, so the code-aided loop
-is 14 cycles long against the limit of 16.
+is needed. ``ki`` is the carrier loop's code-aided ``ki``, read in cycle
+``p + 7``. The error leaves the error detector in cycle ``p + 9``, and the
+correction that it causes is seen by a pair in the input register in
+cycle ``p + 14``, so the code-aided loop is 14 cycles long against the
+limit of 16.
 
 5.3 Mode
 --------
@@ -588,17 +561,8 @@ and ``timing_frequency`` are the integrators.
 
 The carrier loop forms its code-aided term as
 ``wrap32((e * Dk) << ki_shift)``, with ``Dk = D * ki`` (25 bits) from the
-code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki``
-changes between the two reads. ``Dk`` takes the ``ki`` of cycle ``p + 6``
-(5.2), and ``iterm`` the ``ki`` that the gain register loaded at the end of
-cycle ``p + 8``. A write that completes at ``clk_axil`` edge ``E`` changes
-the configuration register at edge ``E + 2`` (interface description,
-section 4), so the pairs in the input register in cycles ``E - 6`` and
-``E - 5`` take ``Dk`` with the old ``ki`` and ``iterm`` with the new one.
-These are the pairs whose soft symbols were accepted in cycles ``E - 10``
-and ``E - 9``. The window is two core cycles, one ``clk_axil`` cycle, in
-both grades (13.332 ns at 150 MHz, 15.036 ns at 133 MHz). Without the copy
-it was the one pair of cycle ``E - 6``.
+code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki`` is
+written between cycles ``p + 7`` and ``p + 9``.
 
 The gains and shifts given in the following table acquire a carrier offset
 of 1e-4 cycles a symbol at the nominal level (384 LSB) and Eb/N0 = 8 dB in

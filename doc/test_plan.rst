@@ -315,36 +315,6 @@ survivors are those of section 4. No drawn mutant fell in revision 3's
 logic, which the broken copies above cover. The gate simulations and
 equivalence run on each outline's netlist in ``make signoff``.
 
-The speed grade's code-aided gain copy moves a write of the code-aided
-``ki`` one core cycle earlier on ``D * ki`` (plan, section 5.4). The
-recovery unit vectors write that ``ki`` in cycle 100 of their opening
-sequence, while pairs run in code-aided mode, so the pairs of cycles 92 and
-93 fall in the window. Two broken copies fail, as the following table
-gives. Both are patches kept outside the project and applied to a copy.
-
-=============================================  ================================================
-Bad input                                      Result
-=============================================  ================================================
-copy that loads only when the configuration    recovery unit bench fails (56,138 mismatches,
-value changes, so a reset leaves it stale      the first in cycle 87); 11 of 14 bench runs
-                                               fail
-model reading ``ki`` in the product's own      recovery unit bench fails (268,073 mismatches,
-cycle, as before the copy                      the first in cycle 113)
-=============================================  ================================================
-
-``make unit-vectors`` builds and runs the detector's and the front end's
-unit benches as well as writing their vectors.
-
-The derotator's products finish the upper bits of each half sum in their
-second stage (plan, section 4.1). The recovery unit bench compares the
-derotator's outputs with the model in every cycle, and a copy whose second
-stage drops the carry into bit 10 of the low half fails it with 391,094
-mismatches, the first in cycle 11 (``detector_w1_q``). A bounded proof in
-Yosys (``sat`` over four cycles from reset, inputs free in every cycle)
-found the split term equal to the whole-adder term of release 1.6 and
-failed on the same broken copy. The copy and the proof were run by hand and
-are not kept in the project.
-
 7. Spares, outlines and the metal-only ECO
 ==========================================
 

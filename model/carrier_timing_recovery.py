@@ -202,7 +202,6 @@ class CarrierTimingRecovery:
         self.pair6 = (0, 0, 0, [(0, 0)] * 2)
         self.pair7 = (0, 0, 0, [0] * 2)
         self.pair8 = (0, 0, 0, 0, 0)
-        self.gain_copy = 0
 
         # Mode register and error detectors
         self.mode = 0
@@ -339,8 +338,7 @@ class CarrierTimingRecovery:
         pair7 = (valid, soft, age6, [term_stage2(*t) for t in terms])
 
         valid, soft, age7, sums = self.pair7
-        # ki from the core-domain copy, which holds the gain of the cycle before
-        ki = self.gain_copy
+        ki = (x["carrier_code_aided_gains"] >> 16) & 0xFFFF
         pair8 = (valid,
                  soft * sat(sums[0], 12),
                  soft * sat(sums[1], 12),
@@ -425,7 +423,6 @@ class CarrierTimingRecovery:
         self.pair6 = pair6
         self.pair7 = pair7
         self.pair8 = pair8
-        self.gain_copy = (x["carrier_code_aided_gains"] >> 16) & 0xFFFF
         self.delayed = delayed
         self.tentative_error = tentative_error
         self.code_aided_error = code_aided_error

@@ -207,20 +207,6 @@ module code_aided_derotator (
     .product (timing_next)
   );
 
-  // The gain is copied into the core domain in every cycle, with no enable
-  // and so no clock gate, because a copy that loads only on a write would
-  // keep its reset value after a core reset alone. The copy delays a gain
-  // write's effect on D * ki by one cycle against the loop filter's gains.
-  logic [15:0] gain_copy;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_copy <= '0;
-    end else begin
-      gain_copy <= integral_gain;
-    end
-  end
-
   // D * ki for the carrier correction, in byte halves of ki
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,8 +219,8 @@ module code_aided_derotator (
       product_valid   <= valid_delay[7];
       carrier_product <= carrier_next;
       timing_product  <= timing_next;
-      age_gain_low    <= age_delay[7] * gain_copy[7:0];
-      age_gain_high   <= age_delay[7] * gain_copy[15:8];
+      age_gain_low    <= age_delay[7] * integral_gain[7:0];
+      age_gain_high   <= age_delay[7] * integral_gain[15:8];
     end
   end
 

@@ -26,20 +26,12 @@ module derotator (
   // Products
   // --------------------------------------------------------------------------
 
-  // Each half sum is completed in the first stage up to bit 9 only, and its
-  // upper bits are finished in the second, because the 18-bit adders behind
-  // the coefficient register missed setup at 6.666 ns. The code-aided
-  // derotator's terms keep the whole adders.
-  localparam int COMPLETED_BITS = 10;
-
   logic signed [12:0] w0_i_sum;
   logic signed [12:0] w0_q_sum;
   logic signed [12:0] w1_q_sum;
   logic signed [12:0] wd_i_sum;
 
-  rotation_term #(
-    .COMPLETED_BITS (COMPLETED_BITS)
-  ) u_w0_i (
+  rotation_term u_w0_i (
     .clk   (clk),
     .rst_n (rst_n),
     .a     (z0_i),
@@ -49,9 +41,7 @@ module derotator (
     .sum   (w0_i_sum)
   );
 
-  rotation_term #(
-    .COMPLETED_BITS (COMPLETED_BITS)
-  ) u_w0_q (
+  rotation_term u_w0_q (
     .clk   (clk),
     .rst_n (rst_n),
     .a     (z0_q),
@@ -61,9 +51,7 @@ module derotator (
     .sum   (w0_q_sum)
   );
 
-  rotation_term #(
-    .COMPLETED_BITS (COMPLETED_BITS)
-  ) u_w1_q (
+  rotation_term u_w1_q (
     .clk   (clk),
     .rst_n (rst_n),
     .a     (z1_q),
@@ -73,9 +61,7 @@ module derotator (
     .sum   (w1_q_sum)
   );
 
-  rotation_term #(
-    .COMPLETED_BITS (COMPLETED_BITS)
-  ) u_wd_i (
+  rotation_term u_wd_i (
     .clk   (clk),
     .rst_n (rst_n),
     .a     (zd_i),

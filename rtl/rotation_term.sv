@@ -2,9 +2,7 @@
 // rotation_term.sv  Rounded sum of two products, two stages
 // ============================================================================
 
-module rotation_term #(
-  parameter int COMPLETED_BITS = 18
-) (
+module rotation_term (
   input  logic               clk,
   input  logic               rst_n,
   input  logic signed [11:0] a,
@@ -26,6 +24,8 @@ module rotation_term #(
   logic [17:0] b_wide;
   logic [9:0][17:0]  low_rows;
   logic [10:0][17:0] high_rows;
+  logic [17:0] low_next;
+  logic [17:0] high_next;
   logic signed [17:0] low_sum;
   logic signed [17:0] high_sum;
 
@@ -70,6 +70,15 @@ module rotation_term #(
 
   assign low_4 = compress(low_3[17:0], low_3[35:18], low_2[1][35:18]);
 
+  prefix_adder #(
+    .WIDTH (18)
+  ) u_low_adder (
+    .a   (low_4[17:0]),
+    .b   (low_4[35:18]),
+    .c   (low_rows[9]),
+    .sum (low_next)
+  );
+
   // Eleven high rows to three
   logic [35:0] high_1 [3];
   logic [35:0] high_2 [2];
@@ -87,129 +96,23 @@ module rotation_term #(
 
   assign high_4 = compress(high_3[0][17:0], high_3[0][35:18], high_3[1][17:0]);
 
-  // --------------------------------------------------------------------------
-  // Half sums
-  // --------------------------------------------------------------------------
+  prefix_adder #(
+    .WIDTH (18)
+  ) u_high_adder (
+    .a   (high_4[17:0]),
+    .b   (high_4[35:18]),
+    .c   (high_3[1][35:18]),
+    .sum (high_next)
+  );
 
-  if (COMPLETED_BITS >= 18) begin : g_whole
-    logic [17:0] low_next;
-    logic [17:0] high_next;
-
-    prefix_adder #(
-      .WIDTH (18)
-    ) u_low_adder (
-      .a   (low_4[17:0]),
-      .b   (low_4[35:18]),
-      .c   (low_rows[9]),
-      .sum (low_next)
-    );
-
-    prefix_adder #(
-      .WIDTH (18)
-    ) u_high_adder (
-      .a   (high_4[17:0]),
-      .b   (high_4[35:18]),
-      .c   (high_3[1][35:18]),
-      .sum (high_next)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        low_sum  <= '0;
-        high_sum <= '0;
-      end else begin
-        low_sum  <= low_next;
-        high_sum <= high_next;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_sum  <= '0;
+      high_sum <= '0;
+    end else begin
+      low_sum  <= low_next;
+      high_sum <= high_next;
     end
-  end else begin : g_split
-    // Only the lower bits of each half are added in the first stage. The
-    // upper bits are registered as a carry-save pair with the carry into
-    // them, and the second stage adds them modulo 2**18 before the half is
-    // sign-extended. Each adder is one bit wider than its operands, so that
-    // its top sum bit is the carry.
-    localparam int UPPER_BITS = 18 - COMPLETED_BITS;
-
-    logic [35:0] low_5;
-    logic [35:0] high_5;
-
-    assign low_5  = compress(low_4[17:0], low_4[35:18], low_rows[9]);
-    assign high_5 = compress(high_4[17:0], high_4[35:18], high_3[1][35:18]);
-
-    logic [COMPLETED_BITS:0] low_lower_next;
-    logic [COMPLETED_BITS:0] high_lower_next;
-
-    prefix_adder #(
-      .WIDTH     (COMPLETED_BITS + 1),
-      .OPERANDS  (2),
-      .KEEP_TREE (1)
-    ) u_low_adder (
-      .a   ({1'b0, low_5[COMPLETED_BITS-1:0]}),
-      .b   ({1'b0, low_5[18 +: COMPLETED_BITS]}),
-      .c   ('0),
-      .sum (low_lower_next)
-    );
-
-    prefix_adder #(
-      .WIDTH     (COMPLETED_BITS + 1),
-      .OPERANDS  (2),
-      .KEEP_TREE (1)
-    ) u_high_adder (
-      .a   ({1'b0, high_5[COMPLETED_BITS-1:0]}),
-      .b   ({1'b0, high_5[18 +: COMPLETED_BITS]}),
-      .c   ('0),
-      .sum (high_lower_next)
-    );
-
-    logic [COMPLETED_BITS:0] low_lower;
-    logic [COMPLETED_BITS:0] high_lower;
-    logic [UPPER_BITS-1:0]   low_upper_sum;
-    logic [UPPER_BITS-1:0]   low_upper_carry;
-    logic [UPPER_BITS-1:0]   high_upper_sum;
-    logic [UPPER_BITS-1:0]   high_upper_carry;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        low_lower        <= '0;
-        high_lower       <= '0;
-        low_upper_sum    <= '0;
-        low_upper_carry  <= '0;
-        high_upper_sum   <= '0;
-        high_upper_carry <= '0;
-      end else begin
-        low_lower        <= low_lower_next;
-        high_lower       <= high_lower_next;
-        low_upper_sum    <= low_5[17 -: UPPER_BITS];
-        low_upper_carry  <= low_5[35 -: UPPER_BITS];
-        high_upper_sum   <= high_5[17 -: UPPER_BITS];
-        high_upper_carry <= high_5[35 -: UPPER_BITS];
-      end
-    end
-
-    // Upper bits
-    logic [UPPER_BITS-1:0] low_upper;
-    logic [UPPER_BITS-1:0] high_upper;
-
-    prefix_adder #(
-      .WIDTH (UPPER_BITS)
-    ) u_low_upper_adder (
-      .a   (low_upper_sum),
-      .b   (low_upper_carry),
-      .c   (UPPER_BITS'(low_lower[COMPLETED_BITS])),
-      .sum (low_upper)
-    );
-
-    prefix_adder #(
-      .WIDTH (UPPER_BITS)
-    ) u_high_upper_adder (
-      .a   (high_upper_sum),
-      .b   (high_upper_carry),
-      .c   (UPPER_BITS'(high_lower[COMPLETED_BITS])),
-      .sum (high_upper)
-    );
-
-    assign low_sum  = {low_upper, low_lower[COMPLETED_BITS-1:0]};
-    assign high_sum = {high_upper, high_lower[COMPLETED_BITS-1:0]};
   end
 
   // --------------------------------------------------------------------------
