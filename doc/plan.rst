@@ -2767,6 +2767,42 @@ register at the pins, no wire and no offset, a read needs 5.67 ns of
 clock-to-output with OCV, the setup time and the uncertainty, about
 6.26 ns, so no grade much above 160 MHz can be built on these macros.
 
+17.4 Failing classes at 6.666 ns
+--------------------------------
+
+Release 1.6's final database, timed at 6.666 ns on its own extraction,
+missed setup by 0.367 ns over 149 endpoints, since its flow repaired for
+7.518 ns. Trial A of release 1.7 built release 1.6's RTL with the flow's
+targets at 6.666 ns (commit 71d2168, layer values and margins of release
+1.6) and was routed with the routing gate set aside. Its routed database,
+extracted as the timing ECO extracts it and timed at the slow corner in
+``func``, gives the classes of release 1.6's table after the flow's own
+repair. Both are given in the following table, as the worst setup slack of
+each class.
+
+==========================  ===========================  ===========================
+Class                       Release 1.6 at 6.666 ns      Trial A, routed, extracted
+==========================  ===========================  ===========================
+sample input                -0.301 ns                    +0.452 ns
+delay-line read decision    -0.360 ns, 24 endpoints      -1.018 ns, 24 endpoints
+derotator products          -0.367 ns                    +0.044 ns
+traceback read              -0.296 ns                    +0.152 ns
+traceback engine            -0.216 ns                    +0.568 ns
+code-aided derotator gain   -0.201 ns                    +0.150 ns
+LLR output, loop filters    -0.019 ns                    +0.519 ns
+==========================  ===========================  ===========================
+
+Only the delay line's read decision needs the RTL: from the run queue's
+head through the pairing's compare chain to ``rd``, ``late``, the zero run,
+the stage gate's enable and the delay banks' memory enables across the
+channel, which no sizing shortens. Every other class meets after the
+flow's repair, so its RTL stays as it was, since each added flip-flop costs
+about 9 uW of the rest of the block's power at the workload. The read
+decision is split as 7.4 describes, with no change of latency at any port.
+At global route the same trial read the derotator's sums at -0.465 ns and
+the code-aided gain at -0.421 ns with release 1.6's layer values, which
+overstated short wires about twice (12.2).
+
 17.7 Power goals
 ----------------
 
