@@ -43,14 +43,14 @@ SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc $(VARIANT_
 FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.tcl $(HOOKS)/fastroute.tcl \
                     $(HOOKS)/pins.tcl $(HOOKS)/scan_swap.tcl $(HOOKS)/macros.tcl $(HOOKS)/rows.tcl \
                     $(HOOKS)/pdn.tcl
-PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/spares.tcl $(HOOKS)/macro_buffers.tcl $(HOOKS)/post_place.tcl
+PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/spares.tcl $(HOOKS)/macro_registers.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/clock_tree.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl \
-                    $(HOOKS)/test_pins.tcl
+                    $(HOOKS)/macro_registers.tcl $(HOOKS)/test_pins.tcl
 GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/fanout.tcl \
                     $(HOOKS)/test_pins.tcl $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     := $(HOOKS)/post_route.tcl $(HOOKS)/fanout.tcl
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl eco/route.tcl eco/merge.tcl \
-                    $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/global_route.tcl \
+                    $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/macro_registers.tcl $(HOOKS)/global_route.tcl \
                     $(HOOKS)/test_pins.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
 VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \

@@ -35,6 +35,15 @@ proc pin_net {inst pin} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM data registers
+# ----------------------------------------------------------------------------
+
+# Fixed at the macro pins ahead of the chains, so that the chains are
+# ordered by their final places
+source [file join [file dirname [info script]] macro_registers.tcl]
+macro_registers::place
+
+# ----------------------------------------------------------------------------
 # Scan cells by clock
 # ----------------------------------------------------------------------------
 
@@ -170,12 +179,6 @@ foreach chain $chains {
   incr index
 }
 close $chain_list
-
-# ----------------------------------------------------------------------------
-# SRAM read-data buffers
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] macro_buffers.tcl]
 
 # ----------------------------------------------------------------------------
 # Spare cells
