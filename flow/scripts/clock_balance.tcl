@@ -62,7 +62,9 @@ proc clock_balance::arrival {pin} {
 }
 
 # Latest sink arrival below a net, memoized by net name. Fills the child
-# lists: internal loads (clock cells) and direct sinks.
+# lists: internal loads (clock cells) and direct sinks. Macro clock pins are
+# left out, since each macro is set against its own read registers
+# (macro_lead below).
 proc clock_balance::walk {net} {
   variable latest
   variable internal
@@ -74,6 +76,7 @@ proc clock_balance::walk {net} {
   set sinks($name) {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {[string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set output [output_of $pin]
     if {$output ne ""} {
       set child [get_nets -quiet -of_objects $output]
@@ -209,6 +212,71 @@ proc clock_balance {target quantum} {
   set inserted [expr {$clock_balance::count - $clock_balance::count_start}]
   puts "Clock balance: $inserted cells inserted"
   return $target
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+
+# A macro whose clock comes later than one of its read registers takes that
+# time out of a read path that has only 0.2 to 0.6 ns to spare at 6.666 ns.
+# The tree hangs every macro above its registers (cts.tcl), and this pass
+# delays each one up to its earliest read register less the margin. The
+# traceback banks stop at the lead below the balancing target as well,
+# since their read paths gain from it and their address and enable paths
+# have nanoseconds to spare. A delay bank gets no more lead than that,
+# because its read enable arrives late from the pairing logic.
+namespace eval clock_balance {
+  variable macro_margin   0.05
+  variable traceback_lead 0.30
+}
+
+source [file join [file dirname [info script]] macro_registers.tcl]
+
+proc clock_balance::macro_lead {target} {
+  variable macro_margin
+  variable traceback_lead
+  variable count
+  set start $count
+  set registers [macro_registers::register_cells]
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    set inst [sta::sta_to_db_inst $macro]
+    set earliest ""
+    foreach cell [dict keys [macro_registers::read_registers $macro $registers]] {
+      foreach pin [get_pins -of_objects [dict get $registers $cell] -filter "is_register_clock"] {
+        set time [arrival $pin]
+        if {$time ne "" && ($earliest eq "" || $time < $earliest)} { set earliest $time }
+      }
+    }
+    if {$earliest eq ""} {
+      puts "Clock lead: [get_full_name $macro] has no clocked read register"
+      continue
+    }
+    set goal [expr {$earliest - $macro_margin}]
+    if {![macro_registers::write_only $inst]} { set goal [expr {min($goal, $target - $traceback_lead)}] }
+
+    # Clock pins by net, so that one chain serves the pins of a net
+    set nets [dict create]
+    set latest ""
+    foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
+      set time [arrival $pin]
+      if {$time eq ""} continue
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] [list $pin $time]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    set added 0
+    dict for {net entries} $nets {
+      set late [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+      set chain [chain_for [expr {$goal - $late}]]
+      if {[llength $chain]} {
+        insert $chain [lmap entry $entries {lindex $entry 0}]
+        incr added [llength $chain]
+      }
+    }
+    puts [format "Clock lead: %s at %.3f ns, read registers from %.3f ns, goal %.3f ns, %d cells" \
+      [get_full_name $macro] $latest $earliest $goal $added]
+  }
+  return [expr {$count - $start}]
 }
 
 # ----------------------------------------------------------------------------

@@ -101,13 +101,26 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 # that hang on the ports directly
 set gate_inputs [clock_tree::gates $regions]
 
+# A macro's clock pins hang one level above the registers, so that the
+# macro is clocked a leaf stage ahead of its read registers. The traceback
+# banks hang two levels up, for a lead of about 0.3 ns. The balancing then
+# sets each macro against its own read registers (clock_balance.tcl).
+source [file join [file dirname [info script]] macro_registers.tcl]
+
 set ::clock_taps [dict create]
 foreach clock {clk_core clk_axil} {
   set by_region [dict create]
   foreach iterm [[$block findNet $clock] getITerms] {
-    if {![$iterm isInputSignal] || [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
     set entry [clock_tree::item $iterm]
-    dict lappend by_region [clock_tree::region_of $regions [lindex $entry 1] [lindex $entry 2]] $entry
+    set region [clock_tree::region_of $regions [lindex $entry 1] [lindex $entry 2]]
+    if {[[$inst getMaster] isBlock]} {
+      set level [expr {[macro_registers::write_only $inst] ? 1 : 2}]
+      dict lappend gate_inputs $clock,$region,$level $entry
+      continue
+    }
+    dict lappend by_region $region $entry
   }
   foreach {region x1 y1 x2 y2} $regions {
     set sinks [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : {}}]

@@ -19,6 +19,14 @@ detailed_placement
 estimate_parasitics -placement
 clock_balance $target 0.10
 detailed_placement
+
+# Macros against their read registers, in two passes as well
+estimate_parasitics -placement
+clock_balance::macro_lead $target
+detailed_placement
+estimate_parasitics -placement
+clock_balance::macro_lead $target
+detailed_placement
 clock_balance::check_fanout 8
 
 # Spare flip-flops and gates are held once the tree has reached their clock
