@@ -1,8 +1,8 @@
 # ============================================================================
-# clock.mk  Clock network power and the clock report's slew case
+# clock.mk  Clock network power and the clock report's bad cases
 # ============================================================================
 
-.PHONY: clock-power clock-power-estimate clock-slew-bad clock-spares-bad
+.PHONY: clock-power clock-power-estimate clock-slew-bad clock-spares-bad clock-macro-bad
 
 # These targets never start the flow or the sign-off: their inputs must be
 # there already, and a missing one stops the script.
@@ -69,3 +69,24 @@ clock-spares-bad:
 	@DB=$(CLOCK_BUILD)/spare_bypass.odb $(OPENROAD) -exit scripts/clock_report.tcl \
 	  > $(CLOCK_BUILD)/spare_bypass.log 2>&1; status=$$?; cat $(CLOCK_BUILD)/spare_bypass.log; test $$status -ne 0
 	@grep -q '^FAIL spares ' $(CLOCK_BUILD)/spare_bypass.log
+
+# ----------------------------------------------------------------------------
+# Clock report, macro case
+# ----------------------------------------------------------------------------
+
+# Passes only when the report rejects the bad case on the line of the macro
+# that the copy delays. The copy gains a net, so it is read with placement
+# estimates. Any database with the tree will do.
+CLOCK_MACRO_DB ?= $(CLOCK_RESULTS)/6_final.odb
+
+clock-macro-bad:
+	@mkdir -p $(CLOCK_BUILD)
+	DB=$(CLOCK_MACRO_DB) OUT=$(CLOCK_BUILD)/late_macro.odb \
+	  $(OPENROAD) -exit tests/cases/clock_bad/late_macro.tcl > $(CLOCK_BUILD)/late_macro_copy.log 2>&1; \
+	  status=$$?; cat $(CLOCK_BUILD)/late_macro_copy.log; test $$status -eq 0
+	@DB=$(CLOCK_BUILD)/late_macro.odb $(OPENROAD) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_BUILD)/late_macro.log 2>&1; status=$$?; cat $(CLOCK_BUILD)/late_macro.log; test $$status -ne 0
+	@macro=$$(sed -n 's/^late_macro: //p' $(CLOCK_BUILD)/late_macro_copy.log); \
+	  test -n "$$macro" || { echo "clock-macro-bad: the copy names no macro"; exit 1; }; \
+	  grep -F "FAIL macro     $$macro " $(CLOCK_BUILD)/late_macro.log > /dev/null \
+	    || { echo "clock-macro-bad: no FAIL line for $$macro"; exit 1; }

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl  Clock insertion, skew, balance and slew at the slow corner
+# clock_report.tcl  Clock insertion, skew, balance, slew and macro offsets
 # ============================================================================
 
 # Usage: DB=build/flow/.../4_cts.odb [SPEF=...] [CORNER=fast] openroad -exit scripts/clock_report.tcl
@@ -125,6 +125,81 @@ foreach {name pin} $sinks {
 }
 
 # ----------------------------------------------------------------------------
+# Macros against their read registers
+# ----------------------------------------------------------------------------
+
+# Every read-data pin is followed through buffers and inverters to the pins
+# that it loads. Each register data pin found there is compared with the
+# macro's clock pin of the same port. A macro with no read register, or
+# whose read data reaches anything else, fails as well.
+set data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set data_pins [get_full_name $pin] 1
+}
+
+proc read_loads {pin} {
+  set loads {}
+  set queue [list [get_nets -quiet -of_objects $pin]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend queue [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+proc pin_distance {a b} {
+  set box_a [[sta::sta_to_db_pin $a] getBBox]
+  set box_b [[sta::sta_to_db_pin $b] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [expr {(abs([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) \
+               + abs([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax])) / 2.0 / $dbu}]
+}
+
+set macros [dict create]
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  dict set macros [get_full_name $cell] $cell
+}
+set macro_rows {}
+foreach macro [lsort [dict keys $macros]] {
+  set cell [dict get $macros $macro]
+  set clock_times {}
+  set register_times {}
+  set offsets {}
+  set farthest 0.0
+  set others 0
+  foreach port {A B} {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == ${port}_CLK"]
+    set clock_time [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $clock_time] || abs($clock_time) > 1e6} { error "no clock arrival at $macro/${port}_CLK" }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {![string match ${port}_DOUT* [get_property $pin lib_pin_name]]} continue
+      foreach load [read_loads $pin] {
+        if {![dict exists $data_pins [get_full_name $load]]} {
+          incr others
+          continue
+        }
+        set register_clock [get_pins -of_objects [get_cells -of_objects $load] -filter "is_register_clock"]
+        set time [get_property $register_clock arrival_max_rise]
+        if {![string is double -strict $time] || abs($time) > 1e6} { error "no clock arrival at [get_full_name $register_clock]" }
+        lappend clock_times $clock_time
+        lappend register_times $time
+        lappend offsets [expr {$clock_time - $time}]
+        set farthest [expr {max($farthest, [pin_distance $pin $load])}]
+      }
+    }
+  }
+  lappend macro_rows [list $macro $clock_times $register_times $offsets $farthest $others]
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -201,4 +276,22 @@ puts [format "%s %-9s %d of %d spare flip-flops reached through their own gates,
   [expr {[llength $spare_arrivals] ? [format ", arrivals %.3f to %.3f ns" [tcl::mathfunc::min {*}$spare_arrivals] \
     [tcl::mathfunc::max {*}$spare_arrivals]] : ""}] \
   [expr {[llength $spare_stray] ? ", not reached: [lrange $spare_stray 0 4]" : ""}]]
+
+# Offset is the macro's clock arrival less its read register's, so a macro
+# clocked ahead of every read register shows a negative offset
+foreach row $macro_rows {
+  lassign $row macro clock_times register_times offsets farthest others
+  if {![llength $offsets]} {
+    set failed 1
+    puts [format "FAIL %-9s %s has no read register, %d other loads" macro $macro $others]
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$offsets]
+  set verdict [expr {$latest <= 0.0 && $others == 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { set failed 1 }
+  puts [format "%s %-9s %-48s clock %.3f to %.3f ns, %3d read registers %.3f to %.3f ns, offset %+.3f to %+.3f ns, farthest %.1f um%s" \
+    $verdict macro $macro [tcl::mathfunc::min {*}$clock_times] [tcl::mathfunc::max {*}$clock_times] \
+    [llength $offsets] [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] \
+    [tcl::mathfunc::min {*}$offsets] $latest $farthest [expr {$others ? ", $others other loads" : ""}]]
+}
 exit $failed
