@@ -62,9 +62,10 @@ proc clock_balance::arrival {pin} {
 }
 
 # Latest sink arrival below a net, memoized by net name. Fills the child
-# lists: internal loads (clock cells) and direct sinks. Macro clock pins are
-# left out, since each macro is set against its own read registers
-# (macro_lead below).
+# lists: internal loads (clock cells) and direct sinks. A macro clock pin
+# counts as later than any sink, so that no delay goes in above a macro.
+# Each macro is set against its own read registers instead (macro_lead
+# below).
 proc clock_balance::walk {net} {
   variable latest
   variable internal
@@ -76,7 +77,10 @@ proc clock_balance::walk {net} {
   set sinks($name) {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {[string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set late 1e3
+      continue
+    }
     set output [output_of $pin]
     if {$output ne ""} {
       set child [get_nets -quiet -of_objects $output]
@@ -222,13 +226,15 @@ proc clock_balance {target quantum} {
 # time out of a read path that has only 0.2 to 0.6 ns to spare at 6.666 ns.
 # The tree hangs every macro above its registers (cts.tcl), and this pass
 # delays each one up to its earliest read register less the margin. The
-# traceback banks stop at the lead below the balancing target as well,
+# traceback banks stop at the lead below the balancing target instead,
 # since their read paths gain from it and their address and enable paths
-# have nanoseconds to spare. A delay bank gets no more lead than that,
-# because its read enable arrives late from the pairing logic.
+# have nanoseconds to spare. A delay bank's read enable arrives late from
+# the pairing logic, so it gets no lead beyond the margin and its place in
+# the tree.
 namespace eval clock_balance {
   variable macro_margin   0.05
   variable traceback_lead 0.30
+  variable half_step      0.10
 }
 
 source [file join [file dirname [info script]] macro_registers.tcl]
@@ -236,6 +242,9 @@ source [file join [file dirname [info script]] macro_registers.tcl]
 proc clock_balance::macro_lead {target} {
   variable macro_margin
   variable traceback_lead
+  variable half_step
+  variable sink_driver
+  variable sink_driver_delay
   variable count
   set start $count
   set registers [macro_registers::register_cells]
@@ -252,7 +261,8 @@ proc clock_balance::macro_lead {target} {
       puts "Clock lead: [get_full_name $macro] has no clocked read register"
       continue
     }
-    set goal [expr {$earliest - $macro_margin}]
+    set bound [expr {$earliest - $macro_margin}]
+    set goal $bound
     if {![macro_registers::write_only $inst]} { set goal [expr {min($goal, $target - $traceback_lead)}] }
 
     # Clock pins by net, so that one chain serves the pins of a net
@@ -264,10 +274,18 @@ proc clock_balance::macro_lead {target} {
       dict lappend nets [get_full_name [get_nets -of_objects $pin]] [list $pin $time]
       if {$latest eq "" || $time > $latest} { set latest $time }
     }
+
+    # The chain ends in the sink driver, as for registers, and is rounded
+    # to the nearest step below the goal, but never past the bound, which
+    # the delay figures, leaning long, then keep
     set added 0
     dict for {net entries} $nets {
       set late [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
-      set chain [chain_for [expr {$goal - $late}]]
+      set need [expr {min($goal - $late + $half_step, $bound - $late)}]
+      set chain {}
+      if {$need >= $sink_driver_delay} {
+        set chain [list {*}[chain_for [expr {$need - $sink_driver_delay}]] $sink_driver]
+      }
       if {[llength $chain]} {
         insert $chain [lmap entry $entries {lindex $entry 0}]
         incr added [llength $chain]

@@ -57,8 +57,9 @@ proc macro_registers::write_registers {macro registers} {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {![regexp {^A_(ADDR|DIN|MEN)} [get_property $pin lib_pin_name]]} continue
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
-      if {[get_property $start direction] eq "input" && [get_cells -quiet -of_objects $start] eq ""} continue
-      set cell [get_full_name [get_cells -of_objects $start]]
+      set cell [get_cells -quiet -of_objects $start]
+      if {$cell eq ""} continue
+      set cell [get_full_name $cell]
       if {[dict exists $registers $cell]} { dict lappend found $cell $pin }
     }
   }
@@ -190,6 +191,10 @@ proc macro_registers::place {} {
   }
   set order [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $order]]]
 
+  # A register fixed by an earlier run gives its site up first
+  dict for {cell found} $pins {
+    [sta::sta_to_db_inst [dict get $registers $cell]] setPlacementStatus PLACED
+  }
   set rows [free_rows]
   set reach_dbu [expr {round($reach * $dbu)}]
   set unplaced {}
@@ -222,7 +227,6 @@ proc macro_registers::place {} {
     lassign $best index x
     set row [lindex $rows $index]
     lassign $row db_row lx ly ux uy site intervals
-    $inst setPlacementStatus PLACED
     $inst setOrient [$db_row getOrient]
     $inst setLocation $x $ly
     $inst setPlacementStatus FIRM
