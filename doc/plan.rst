@@ -1101,6 +1101,35 @@ and read registers between the two pins of each bit. The core west of the
 traceback strip on the south edge is kept free for the clock roots. Each
 macro has a hard halo of 5.04 um.
 
+At 6.666 ns the macros' clock-to-output is 5.07 to 5.40 ns at the slow
+corner (5.3 to 5.7 ns with OCV), which leaves a read register 0.2 to
+0.6 ns for its wire and clock offset. Every read register therefore stands
+at its read-data pin. The placement hook finds the registers through the
+timing graph after global placement, as the endpoints of each ``A_DOUT``
+and ``B_DOUT`` pin, puts each on the free site nearest its pin and fixes
+it there, so that no later legalization or repair moves or resizes it.
+A delay bank's write port gets the same treatment: the registers that
+launch into its address, enable and data pins (the start points of
+``A_ADDR``, ``A_DIN`` and ``A_MEN``) stand at the centre of the pins that
+they drive, which for the data bits lies in the channel between the two
+banks. A macro whose ``A_DOUT`` pins have no load is taken for a delay
+bank. All this is done before the scan chains are stitched, so the chains
+follow the registers to the pins. The figures on this layout's placement
+are given in the following table.
+
+==========================================  ======================  ======================
+Registers, global placement at 6.666 ns     Before                  At the pins
+==========================================  ======================  ======================
+211 read registers, distance to the pin     85.6 um mean,           9.8 um mean,
+                                            512.8 um largest        14.4 um largest
+58 write registers, distance to the         559.5 um mean,          105.9 um mean,
+farthest pin that they drive                889.7 um largest        373.2 um largest
+==========================================  ======================  ======================
+
+A write address bit drives the same pin of all four delay macros, whose
+address pins lie 620 um apart, so its register stands halfway and the
+long-net repair buffers both sides.
+
 No layer below Metal5 crosses a macro, so a net from the channel reaches
 the logic band only through an opening in the rows. With the channel open
 to the west alone, such nets detoured round the second row, up to about
@@ -1298,6 +1327,59 @@ tree and in the timing repair on the routed database (section 12). With
 the levels above, the delay cells take up only what differences of wire,
 load and trunk path leave.
 
+11.2 Macro clocks
+-----------------
+
+No macro is clocked later than any of its read registers, because a late
+macro clock comes straight out of the 0.2 to 0.6 ns that a read path has
+at 6.666 ns (9.2). Each macro's clock pins hang one level above the
+registers, in the place of a leaf buffer's input, so they arrive about
+one leaf stage (0.15 to 0.2 ns) ahead of them. The traceback banks hang
+two levels up.
+
+The balancing above takes a macro clock pin for the latest sink of its
+net, so it never puts a delay cell above a macro. After the balancing, a
+pass of its own reads each macro's clock arrival and the earliest clock
+arrival of its read registers, and puts a delay chain that ends in a
+``sg13g2_buf_2`` ahead of the macro's clock pins. The chain brings a delay
+bank up to 0.05 ns before that register, and a traceback bank up to 0.3 ns
+before the balancing target (the lead of the architecture plan, section
+8), rounded to the nearest step but never past the 0.05 ns bound. A
+traceback bank's address and enable paths have more than 2.5 ns to spare
+at 6.666 ns, so they pay nothing for its lead. A delay bank's read enable
+(``B_MEN``) comes late from the pairing logic, so a delay bank gets no
+more lead than its place in the tree gives. The pass runs twice, as the
+balancing does. The timing repair after routing (section 12) balances by
+the same rule, so it leaves the macros alone too, and the clock report
+checks every macro's offset again on the final database (14.4).
+
+Trial builds of release 1.6's flow and of this one at 6.666 ns, both on
+revision 3's RTL, were compared after the clock tree stage, with the
+clock report and OpenSTA on placement estimates at the slow corner. The
+figures are given in the following table.
+
+==============================================  ======================  ======================
+Figure                                          Release 1.6's flow      Registers at the pins
+==============================================  ======================  ======================
+read registers, distance from their pins        81.7 um mean,           15.7 um mean,
+                                                506.7 um largest        20.7 um largest
+offset of the delay banks                       -0.100 to +0.072 ns     -0.247 to -0.148 ns
+offset of the traceback banks                   -0.134 to +0.118 ns     -0.360 to -0.166 ns
+worst read path, traceback banks                +0.152 ns               +0.631 ns
+worst read path, delay banks                    +0.299 ns               +0.637 ns
+worst path into a delay bank (``B_MEN``)        +0.069 ns               -0.183 ns
+setup WNS and TNS                               -0.149 ns, -0.60 ns     -0.183 ns, -1.00 ns
+skew over all sinks                             0.256 ns                0.397 ns
+==============================================  ======================  ======================
+
+The read paths gain about 0.35 to 0.48 ns, of which the wire buffers that
+the registers no longer need give about 0.3 ns and the lead the rest. The
+delay banks' read enable pays for their lead, and it leads the failing
+endpoints of this trial, ahead of the pairing's read pointer (-0.175 ns)
+and the derotator's sums (-0.127 ns). That class is to be closed in the
+RTL, where the read decision is split for this speed grade (architecture
+plan, section 15.3).
+
 12. Timing
 ==========
 
@@ -1316,7 +1398,7 @@ Every repair of the flow holds slew to 60% and capacitance to 80% of the
 Liberty limits, macro input pins included, so that a route that comes out
 longer than its estimate still meets them. After placement, every net
 longer than 250 um is buffered along its length, and every SRAM read-data
-pin drives only a buffer beside the macro. Estimates use layer values
+pin drives only its read register, fixed beside the pin (9.2). Estimates use layer values
 fitted to the sign-off extraction of a routed database (12.2), and setup
 is repaired at the clock tree and at global route with 0.4 ns in hand.
 Detailed routing starts only when setup at global route, after repair, is
@@ -1932,6 +2014,16 @@ on the final database with its extraction. Besides insertion, skew and
 * For each tap region and clock, the earliest and latest arrival of the
   gated sinks and of the ungated sinks, and the latest gated arrival less
   the latest ungated one.
+* For each macro, the clock arrival of its clock pins and of its read
+  registers, and the offset between them (the macro's arrival less the
+  register's, over every read register, so that a lead is negative), with
+  the farthest register's distance from its pin. The read registers are
+  found from each read-data pin through buffers and inverters, and each is
+  compared with the clock pin of its own port. The line fails when a macro
+  is clocked after any of its read registers, has none, or drives anything
+  but a register from a read-data pin (11.2). A copy with a delay cell
+  ahead of one macro's clock pins fails on that macro's line, which
+  ``make clock-macro-bad`` checks.
 
 The figures on the final databases of release 1.3 (run 16) and release
 1.4 (run 18) are given in the following table.

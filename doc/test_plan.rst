@@ -340,6 +340,9 @@ floorplan check, outline lines         core equal to the outline's              
 clock report, spare line               every spare flip-flop clocked            ``make clock-spares-bad``: one spare
                                        through its own spare gate               flip-flop moved onto ``clk_core``;
                                                                                 the spares line fails on it
+clock report, macro lines              no macro clocked after any of its        ``make clock-macro-bad``: a delay cell
+                                       read registers, and every read-data      ahead of one macro's clock pins; that
+                                       pin loading registers only               macro's line fails
 clock power split, spare component     the split still equals sign-off's        not run on a bad input; the split's
                                        clock power with the spares              sum check was seen failing in
                                                                                 release 1.4
