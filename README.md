@@ -138,7 +138,8 @@ latency's verdict and the carrier-loop figure to those of the RTL, `make
 clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew,
 the `clk_axil` balance and the worst clock-pin slew over all sinks on the
 final database and its SPEF and fails when a spare flip-flop is not clocked
-through its own spare gate, and `make clock-power` splits sign-off's clock
+through its own spare gate or a macro is clocked after one of its read
+registers, and `make clock-power` splits sign-off's clock
 network power by component and fails unless its walk accounts for
 sign-off's figure. `scripts/check_floorplan.tcl` holds the placed design to
 its outline (`CORE_SIZE` and the utilization bounds of the outline's
@@ -153,7 +154,7 @@ notes, section 1.1). `make area-growth` splits the standard-cell area's
 growth from synthesis to the final database by class and fails unless the
 classes add up. Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
-clock-report-bad clock-slew-bad clock-spares-bad check-placed-bad
+clock-report-bad clock-slew-bad clock-spares-bad clock-macro-bad check-placed-bad
 check-floorplan-bad check-abstract-bad check-liberty-bad area-growth-bad
 eco-guard-bad`). A target acts on the specification's outline, or on the
 compact's with `VARIANT=compact`.
