@@ -2895,6 +2895,57 @@ At global route the same trial read the derotator's sums at -0.465 ns and
 the code-aided gain at -0.421 ns with release 1.6's layer values, which
 overstated short wires about twice (12.2).
 
+17.5 Read registers and macro clocks
+------------------------------------
+
+After global placement and ahead of scan stitching,
+``flow/scripts/macro_registers.tcl`` finds every register that a macro's
+read-data pin loads (211) and every register that starts a path into a
+delay bank's address, data or enable pins (58), through the timing graph,
+and fixes each on the nearest free site to its pin or to the centre of the
+pins that it drives. The read-data buffers of release 1.6 go, since each
+pin now drives a register about 10 um away. On this flow's tree at
+6.666 ns the read registers stood 81.7 um from their pins on average and
+506.7 um at most before, and 15.7 and 20.7 um after.
+
+The tree hangs each macro's clock pins one level above its read
+registers, and the traceback banks two. The balancing never puts a delay
+above a macro, and a step after the tree delays each delay bank to within
+0.05 ns before its earliest read register and each traceback bank to about
+0.3 ns before the latest sink. The clock report gives each macro's offset
+against its read registers at the slow corner and fails on a macro clocked
+after any of them (bad case ``make clock-macro-bad``). On release 1.6's
+tree all six macros were 0.030 to 0.104 ns late.
+
+17.6 Estimate calibration and margins
+-------------------------------------
+
+Release 1.6's global route read the worst setup 0.59 ns below the
+extraction, and its capacitance at 1.7 times the extraction's, because its
+estimate runs a Metal2 stub from every pin to its gcell's centre (12.2).
+The layer values were fitted again so that the estimate's sum over a net
+matches the extraction (``flow/scripts/set_rc.tcl``). The figures of
+``make rc-correlation`` are given in the following table, on run 28's
+routed database and on trial A's, both timed at 6.666 ns.
+
+===================================================  ================  ================  ================
+Figure                                               Run 28, before    Run 28, after     Trial A, after
+===================================================  ================  ================  ================
+C, extracted over global route, median and p90       0.575, 0.952      0.807, 1.240      0.803, 1.239
+R, extracted over global route, median               0.703             0.902             0.900
+C, extracted over placement, median                  0.975             0.975             0.974
+worst setup under global route (extracted)           -0.954 (-0.367)   -0.670 (-0.367)   -0.859 (-1.018)
+global route's lead on the 20 worst endpoints,       -0.151 ns         +0.085 ns         +0.118 ns
+median
+===================================================  ================  ================  ================
+
+The estimate still reads nets under 5 fF about 1.5 times high, since the
+stub belongs to the pin and no layer value removes it. The setup margin at
+the tree and at global route is the median lead of 12.2's rule, 0.1 ns,
+against 0.4 ns before, so that the repair no longer spends area and power
+on estimates that the routed block does not reach. The long-net length
+(250 um) and the slew and capacitance margins stay.
+
 17.7 Power goals
 ----------------
 
