@@ -27,8 +27,10 @@ timing, slow corner         ``swordfish_demod_slow.lib`` (1.08 V, 125 C)
 timing, fast corner         ``swordfish_demod_fast.lib`` (1.32 V, -40 C)
 netlist                     ``swordfish_demod.v``
 parasitics                  ``swordfish_demod_slow.spef``, ``swordfish_demod_fast.spef``
-constraints, ``func``       ``swordfish_demod_func.sdc`` (the flow's final SDC, with
-                            ``constraints/func.sdc`` as its source)
+constraints, ``func``       ``swordfish_demod_func_150.sdc`` (150 MHz) and
+                            ``swordfish_demod_func_133.sdc`` (133 MHz), each written
+                            from the final database with ``constraints/func.sdc``
+                            at the grade's core period and the test pins held low
 constraints, ``shift``      ``swordfish_demod_shift.sdc`` (``constraints/shift.sdc``)
 manifest                    ``MANIFEST``: the commit and run that made the views and
                             the SHA-256 sum of each
@@ -127,6 +129,22 @@ flip-flop, so its one clock-to-output arc is exact for setup and hold.
 The views of release 1.1 took the midpoint of the tree's two outlying
 sinks as the insertion delay instead, and 21 ports missed the block by
 more than 0.1 ns at the slow corner (run 10).
+
+``make check-sdc`` reads each grade's functional SDC in OpenSTA on the
+hand-off netlist and fails unless the SDC reads without error and carries
+the figures given in the following table. ``make check-sdc-bad`` shows it
+failing on a copy with the other grade's figures
+(``tests/cases/sdc_bad``).
+
+==========================  ==================  ==================
+Item                        150 MHz             133 MHz
+==========================  ==================  ==================
+``clk_core`` period         6.666 ns            7.518 ns
+``clk_axil`` period         13.332 ns           15.036 ns
+reset ports                 6.6 ns, without     6.6 ns, without
+                            clock latency       clock latency
+``scan_en``, ``test_mode``  held at 0           held at 0
+==========================  ==================  ==================
 
 1.2 Reset ports
 ---------------

@@ -6,6 +6,8 @@
 # built, and the specification's grade (133 MHz) on the same database
 GRADES         := 150 133
 grade_config    = signoff/swordfish_demod$(if $(filter 150,$(1)),_150).toml
+grade_period    = $(if $(filter 150,$(1)),6.666,$(if $(filter 133,$(1)),7.518,$(error no grade $(1))))
+grade_signoff   = build/signoff/full$(if $(filter 150,$(1)),_150)
 SIGNOFF_CONFIG := $(call grade_config,150)
 
 .PHONY: bench unit-vectors cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff \

@@ -224,6 +224,8 @@ puts "Liberty model against the routed block at the $corner corner ($corner_name
 puts "  model        $::env(LIB)"
 puts "  block        $::env(DB), $::env(SPEF)"
 puts "  constraints  [file tail $sdc_file], with the libraries of the sign-off's timing run at $corner_name"
+puts [format "  periods      clk_core %.3f ns, clk_axil %.3f ns" \
+  [sta::time_sta_ui [[sta::find_clock clk_core] period]] [sta::time_sta_ui [[sta::find_clock clk_axil] period]]]
 foreach clock {clk_core clk_axil} {
   puts [format "  %-12s insertion %.3f ns in the model, mean arrival %s ns in the block" $clock \
     [dict get $reference $clock] [expr {[dict exists $means $clock] ? [format %.3f [dict get $means $clock]] : "missing"}]]
