@@ -250,17 +250,6 @@ RESET_PORTS := rst_core_n rst_axil_n
 
 MODELS := $(FLOW_WORK)/timing_model$(VSUFFIX)
 
-# The functional SDC of each grade is written from the final database in a
-# session of its own, with the grade's core period and the test pins held
-# low as in functional mode. The flow's 6_final.sdc serves neither, since
-# it leaves the test pins free and carries only the flow's period.
-# func_sdc_of: results, views folder, log stem
-define func_sdc_of
-$(foreach grade,$(GRADES),CORE_PERIOD=$(call grade_period,$(grade)) DB=$(1)/6_final.odb SPEF=$(1)/6_final.spef \
-	  OUT=$(2)/swordfish_demod_func_$(grade).sdc FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -exit scripts/write_func_sdc.tcl > $(3)_func_$(grade).log || exit 1;)
-endef
-
 # views_of: results, views folder, timing-model folder, flow variant
 define views_of
 	$(ORFS) FLOW_VARIANT=$(4) do-generate_abstract CORNERS=slow
@@ -283,7 +272,15 @@ define views_of
 	cp $(1)/6_final.v           $(2)/swordfish_demod.v
 	DB=$(1)/6_final.odb OUT=$(2)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(3)_extract.log
-	$(call func_sdc_of,$(1),$(2),$(3))
+	# The functional SDC of each grade is written from the final database
+	# with the grade's core period and the test pins held low. The flow's
+	# 6_final.sdc serves neither grade, since it leaves the test pins free
+	# and carries only the flow's period. The single SDC of earlier views is
+	# removed, so that the manifest lists only these.
+	rm -f $(2)/swordfish_demod_func.sdc
+	$(foreach grade,$(GRADES),CORE_PERIOD=$(call grade_period,$(grade)) DB=$(1)/6_final.odb SPEF=$(1)/6_final.spef \
+	  OUT=$(2)/swordfish_demod_func_$(grade).sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit scripts/write_func_sdc.tcl > $(3)_func_$(grade).log || exit 1;)
 	cp constraints/shift.sdc          $(2)/swordfish_demod_shift.sdc
 	{ echo "swordfish_demod views"; \
 	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' (with uncommitted changes)')"; \

@@ -2,7 +2,7 @@
 # clock.mk  Clock network power and the clock report's slew case
 # ============================================================================
 
-.PHONY: clock-power clock-power-estimate clock-slew-bad clock-spares-bad
+.PHONY: clock-power clock-power-150 clock-power-133 clock-power-estimate clock-slew-bad clock-spares-bad
 
 # These targets never start the flow or the sign-off: their inputs must be
 # there already, and a missing one stops the script.
@@ -26,6 +26,14 @@ clock-power:
 	  SIGNOFF_REPORT=$(CLOCK_POWER_REPORT) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl \
 	  > $(CLOCK_POWER_BUILD)/signoff.log 2>&1; \
 	  status=$$?; cat $(CLOCK_POWER_BUILD)/signoff.log; exit $$status
+
+# Each grade's sign-off reports its own clock power at its own frequency,
+# so the split runs once against each grade's sign-off folder
+CLOCK_SIGNOFF_150 ?= $(call grade_signoff,150)
+CLOCK_SIGNOFF_133 ?= $(call grade_signoff,133)
+
+clock-power-150 clock-power-133: clock-power-%:
+	$(MAKE) --no-print-directory clock-power CLOCK_SIGNOFF=$(CLOCK_SIGNOFF_$*) CLOCK_POWER_BUILD=build/clock_power_$*
 
 # An estimate on a flow database with OpenSTA's power and a workload's
 # activity. Without CLOCK_ESTIMATE_SPEF the wires are estimated from the

@@ -16,7 +16,7 @@ PHASE_STEP_CASES   ?= tests/cases
 PHASE_STEP_TIMING  ?= slow
 PHASE_STEP_LATENCY ?= 15
 
-.PHONY: scan-sim reset-xcheck netlist-phase-step netcheck-netlist
+.PHONY: scan-sim reset-xcheck netlist-phase-step netlist-phase-step-133 netcheck-netlist
 .PHONY: scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
 
 netcheck-netlist:
@@ -30,9 +30,21 @@ scan-sim: netcheck-netlist
 reset-xcheck: netcheck-netlist
 	NETSIM_BUILD=$(NETCHECK_BUILD)/reset_xcheck scripts/reset_xcheck $(NETLIST)
 
+# The phase-step runs clock the netlist at each grade's period against the
+# same slow SDF. A run must report the period that it was given, since the
+# script falls back to 7.518 ns without PERIOD_NS.
+phase_step_at = @mkdir -p $(NETCHECK_BUILD); \
+  PERIOD_NS=$(call grade_period,$(1)) TIMING=$(PHASE_STEP_TIMING) NETSIM_BUILD=$(NETCHECK_BUILD)/$(2) \
+  scripts/netlist_phase_step $(NETLIST) $(3) > $(NETCHECK_BUILD)/$(2).log; \
+  status=$$?; cat $(NETCHECK_BUILD)/$(2).log; \
+  grep -q '^Timing .* clock period $(call grade_period,$(1)) ns$$' $(NETCHECK_BUILD)/$(2).log \
+    || { echo "FAIL $(2) not run at $(call grade_period,$(1)) ns"; exit 1; }
+
 netlist-phase-step: netcheck-netlist
-	TIMING=$(PHASE_STEP_TIMING) NETSIM_BUILD=$(NETCHECK_BUILD)/phase_step \
-	  scripts/netlist_phase_step $(NETLIST) $(PHASE_STEP_CASES)
+	$(call phase_step_at,150,phase_step,$(PHASE_STEP_CASES)); exit $$status
+
+netlist-phase-step-133: netcheck-netlist
+	$(call phase_step_at,133,phase_step_133,$(PHASE_STEP_CASES)); exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -60,9 +72,6 @@ netlist-phase-step-bad: netcheck-netlist
 	@mkdir -p $(NETCHECK_BUILD)
 	tclsh tests/cases/phase_step_bad/wrong_latency.tcl $(PHASE_STEP_CASES) $(PHASE_STEP_LATENCY) \
 	  $(NETCHECK_BUILD)/phase_step_bad
-	@TIMING=$(PHASE_STEP_TIMING) NETSIM_BUILD=$(NETCHECK_BUILD)/phase_step_bad_run \
-	  scripts/netlist_phase_step $(NETLIST) $(NETCHECK_BUILD)/phase_step_bad \
-	  > $(NETCHECK_BUILD)/phase_step_bad.log; status=$$?; cat $(NETCHECK_BUILD)/phase_step_bad.log; \
-	  test $$status -ne 0
+	$(call phase_step_at,150,phase_step_bad_run,$(NETCHECK_BUILD)/phase_step_bad); test $$status -ne 0
 	@grep -q '^FAIL phase_step .*netlist: BENCH FAIL the LLR stream matches no carrier-loop latency' \
-	  $(NETCHECK_BUILD)/phase_step_bad.log
+	  $(NETCHECK_BUILD)/phase_step_bad_run.log
