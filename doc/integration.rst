@@ -149,7 +149,7 @@ reset ports                 6.6 ns, without     6.6 ns, without
 1.2 Reset ports
 ---------------
 
-Each reset port is bounded only by a maximum delay of 7.5 ns from the pin,
+Each reset port is bounded only by a maximum delay of 6.6 ns from the pin,
 with clock latency ignored and no hold check (``constraints/func.sdc`` and
 ``constraints/shift.sdc``, Resets). The writer turns such a bound into a
 setup arc from which the clock tree's latency has been subtracted, which

@@ -84,8 +84,15 @@ clock-report-bad: final
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The speed grade's configuration runs every check on rtl/, and the 133 MHz
+# configuration its design and bench checks, the bench at 7.518 ns. Both
+# run even when the first fails.
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
+	status=0; \
+	signoff run $(call grade_config,150) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl_150 \
+	  || status=1; \
+	signoff run $(call grade_config,133) --only design,bench -j 4 --out build/signoff/rtl || status=1; \
+	exit $$status
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff/early$(VSUFFIX)
@@ -93,13 +100,18 @@ signoff-early: place
 # The sign-off command judges every check that it has; the project's own
 # scripts cover scan shift, the four-state reset check, the phase-step runs on
 # the final netlist, the clock tree limits, the clock power split, the
-# placed-design and floorplan checks, the abstract and Liberty views and the
-# metal-only ECO's guards. Every own check runs even when the sign-off
-# command fails, and the target fails if any of them did.
-OWN_CHECKS := scan-sim reset-xcheck netlist-phase-step clock-report check-abstract check-liberty \
-              clock-power scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad \
-              clock-slew-bad clock-spares-bad check-abstract-bad check-liberty-bad check-placed check-placed-bad \
-              check-floorplan check-floorplan-bad eco-guard-bad area-growth area-growth-bad
+# placed-design and floorplan checks, the abstract, Liberty and SDC views,
+# the grade cases on the netlist and the metal-only ECO's guards. A check
+# of the layout alone runs once. The phase-step runs, the Liberty check,
+# the SDC of each grade and the clock power split run at both grades, the
+# last against each grade's own sign-off. Every own check runs even when
+# the sign-off command fails, and the target fails if any of them did.
+OWN_CHECKS := scan-sim reset-xcheck clock-report check-abstract check-placed check-floorplan area-growth \
+              netlist-phase-step netlist-phase-step-133 check-liberty check-liberty-133 check-sdc \
+              clock-power-150 clock-power-133 netlist-grade-cases \
+              scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad clock-slew-bad \
+              clock-spares-bad clock-macro-bad clock-power-bad check-abstract-bad check-liberty-bad check-sdc-bad \
+              check-placed-bad check-floorplan-bad eco-guard-bad area-growth-bad netlist-grade-cases-bad
 
 # One build of the layout, then both grades' sign-off side by side, each
 # at NUM_CORES threads, then the own checks

@@ -133,14 +133,15 @@ scripts cover what it leaves out, on both outlines: `make scan-sim` shifts a
 pattern through every scan chain of the final netlist, `make reset-xcheck`
 runs a four-state Icarus simulation in which no control output may be
 unknown after reset, `make netlist-phase-step` runs the two phase-step cases
-on the final netlist with its slow-corner SDF and holds every candidate
-latency's verdict and the carrier-loop figure to those of the RTL, `make
+on the final netlist with its slow-corner SDF at 6.666 ns (`make
+netlist-phase-step-133` at 7.518 ns) and holds every candidate latency's
+verdict and the carrier-loop figure to those of the RTL, `make
 clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew,
 the `clk_axil` balance and the worst clock-pin slew over all sinks on the
 final database and its SPEF and fails when a spare flip-flop is not clocked
-through its own spare gate, and `make clock-power` splits sign-off's clock
-network power by component and fails unless its walk accounts for
-sign-off's figure. `scripts/check_floorplan.tcl` holds the placed design to
+through its own spare gate, and `make clock-power-150` and `make
+clock-power-133` split each grade's sign-off clock network power by
+component and fail unless the walk accounts for that sign-off's figure. `scripts/check_floorplan.tcl` holds the placed design to
 its outline (`CORE_SIZE` and the utilization bounds of the outline's
 settings), macro places and orientations, keep-outs, pin sides, layers and
 scan chains, and `scripts/check_placed.tcl` holds it to the supply
@@ -148,13 +149,15 @@ targets and the spare plan: every group's mix, ties and tie-high loads,
 `dont_touch` and clocks, and the farthest row site from a spare of each
 kind (at most 135 um, and 190 um for the flip-flop pairs). `make
 check-abstract` and `make check-liberty` hold the LEF and Liberty views to
-the outline, the pin plan and the routed block's port timing (integration
-notes, section 1.1). `make area-growth` splits the standard-cell area's
+the outline, the pin plan and the routed block's port timing at 6.666 ns
+(`make check-liberty-133` at 7.518 ns), and `make check-sdc` holds each
+grade's hand-off SDC to its clock periods, reset bound and test-pin values
+(integration notes, section 1.1). `make area-growth` splits the standard-cell area's
 growth from synthesis to the final database by class and fails unless the
 classes add up. Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
 clock-report-bad clock-slew-bad clock-spares-bad check-placed-bad
-check-floorplan-bad check-abstract-bad check-liberty-bad area-growth-bad
+check-floorplan-bad check-abstract-bad check-liberty-bad check-sdc-bad area-growth-bad
 eco-guard-bad`). A target acts on the specification's outline, or on the
 compact's with `VARIANT=compact`.
 
@@ -166,7 +169,8 @@ make ci
 
 runs what CI runs: the unit benches against the unit models (`make
 unit-vectors`, every output in every cycle), the sign-off command's lock,
-design, bench, coverage and mutant checks on rtl/ (`make signoff-rtl`),
+design, bench, coverage and mutant checks on rtl/ for the speed grade and
+the design and bench checks for the 133 MHz grade (`make signoff-rtl`),
 and then both outlines side by side at four threads each through
 placement, with the early sign-off run on each placed database and the
 placement and floorplan checks with their bad cases (`make ci-layout
