@@ -275,10 +275,13 @@ define views_of
 	# The functional SDC of each grade is written from the final database
 	# with the grade's core period and the test pins held low. The flow's
 	# 6_final.sdc serves neither grade, since it leaves the test pins free
-	# and carries only the flow's period. The single SDC of earlier views is
-	# removed, so that the manifest lists only these.
+	# and carries only the flow's period. The view's slow SPEF, extracted as
+	# the sign-off extracts, gives the port budgets the reference registers
+	# that the sign-off chooses, which 6_final.spef did not on release 1.6's
+	# database. The single SDC of earlier views is removed, so that the
+	# manifest lists only these.
 	rm -f $(2)/swordfish_demod_func.sdc
-	$(foreach grade,$(GRADES),CORE_PERIOD=$(call grade_period,$(grade)) DB=$(1)/6_final.odb SPEF=$(1)/6_final.spef \
+	$(foreach grade,$(GRADES),CORE_PERIOD=$(call grade_period,$(grade)) DB=$(1)/6_final.odb SPEF=$(2)/swordfish_demod_slow.spef \
 	  OUT=$(2)/swordfish_demod_func_$(grade).sdc FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit scripts/write_func_sdc.tcl > $(3)_func_$(grade).log || exit 1;)
 	cp constraints/shift.sdc          $(2)/swordfish_demod_shift.sdc

@@ -2,7 +2,7 @@
 # write_func_sdc.tcl  Functional SDC of one grade from the final database
 # ============================================================================
 
-# Usage: DB=6_final.odb SPEF=6_final.spef CORE_PERIOD=6.666 OUT=func.sdc
+# Usage: DB=6_final.odb SPEF=swordfish_demod_slow.spef CORE_PERIOD=6.666 OUT=func.sdc
 #        openroad -exit scripts/write_func_sdc.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -27,7 +27,7 @@ read_spef $::env(SPEF)
 # The flow's own SDC leaves the test pins free and carries the flow's
 # period, so the grade's copy is written afresh from the source with the
 # test pins held low. The reference registers of the port budgets are
-# chosen on the final tree and its extraction, as the sign-off chooses them.
+# chosen on the final tree and the SPEF given, at the slow corner.
 set ::clock_tree_built 1
 set ::CORE_PERIOD $::env(CORE_PERIOD)
 set ::env(FREE_TEST_PINS) 0
