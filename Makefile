@@ -53,8 +53,8 @@ ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl eco/route.tcl eco/
                     $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/macro_registers.tcl $(HOOKS)/global_route.tcl \
                     $(HOOKS)/test_pins.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
-VIEWS_INPUTS     := constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
-                    scripts/liberty_scale.py scripts/liberty_merge.py
+VIEWS_INPUTS     := constraints/func.sdc constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
+                    scripts/liberty_scale.py scripts/liberty_merge.py scripts/write_func_sdc.tcl
 
 # A stage's sum covers its own inputs and the sum of the stage before. The
 # file is rewritten only when that content changes, so a stage reruns on a
@@ -272,10 +272,18 @@ define views_of
 	cp $(1)/6_final.v           $(2)/swordfish_demod.v
 	DB=$(1)/6_final.odb OUT=$(2)/swordfish_demod FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit $(HOOKS)/eco_extract.tcl > $(3)_extract.log
-	# The flow writes its constraints with the test pins free; the hand-off
-	# copy holds them as the functional mode does
-	{ cat $(1)/6_final.sdc; echo "set_case_analysis 0 [get_ports {scan_en test_mode}]"; } \
-	  > $(2)/swordfish_demod_func.sdc
+	# The functional SDC of each grade is written from the final database
+	# with the grade's core period and the test pins held low. The flow's
+	# 6_final.sdc serves neither grade, since it leaves the test pins free
+	# and carries only the flow's period. The view's slow SPEF, extracted as
+	# the sign-off extracts, gives the port budgets the reference registers
+	# that the sign-off chooses, which 6_final.spef did not on release 1.6's
+	# database. The single SDC of earlier views is removed, so that the
+	# manifest lists only these.
+	rm -f $(2)/swordfish_demod_func.sdc
+	$(foreach grade,$(GRADES),CORE_PERIOD=$(call grade_period,$(grade)) DB=$(1)/6_final.odb SPEF=$(2)/swordfish_demod_slow.spef \
+	  OUT=$(2)/swordfish_demod_func_$(grade).sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit scripts/write_func_sdc.tcl > $(3)_func_$(grade).log || exit 1;)
 	cp constraints/shift.sdc          $(2)/swordfish_demod_shift.sdc
 	{ echo "swordfish_demod views"; \
 	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' (with uncommitted changes)')"; \

@@ -2,7 +2,7 @@
 # clock.mk  Clock network power and the clock report's bad cases
 # ============================================================================
 
-.PHONY: clock-power clock-power-bad clock-power-estimate clock-slew-bad clock-spares-bad clock-macro-bad
+.PHONY: clock-power clock-power-150 clock-power-133 clock-power-bad clock-power-estimate clock-slew-bad clock-spares-bad clock-macro-bad
 
 # These targets never start the flow or the sign-off: their inputs must be
 # there already, and a missing one stops the script.
@@ -51,6 +51,14 @@ clock-power-bad:
 	  echo "moved $$moved mW, difference $$difference mW"; \
 	  awk -v moved="$$moved" -v difference="$$difference" \
 	    'BEGIN { exit !(moved > 0.001 && difference != "" && (difference + moved) ^ 2 < 1e-6) }'
+
+# Each grade's sign-off reports its own clock power at its own frequency,
+# so the split runs once against each grade's sign-off folder
+CLOCK_SIGNOFF_150 ?= $(call grade_signoff,150)
+CLOCK_SIGNOFF_133 ?= $(call grade_signoff,133)
+
+clock-power-150 clock-power-133: clock-power-%:
+	$(MAKE) --no-print-directory clock-power CLOCK_SIGNOFF=$(CLOCK_SIGNOFF_$*) CLOCK_POWER_BUILD=build/clock_power_$*
 
 # An estimate on a flow database with OpenSTA's power and a workload's
 # activity. Without CLOCK_ESTIMATE_SPEF the wires are estimated from the
