@@ -106,33 +106,51 @@ signoff-early: place
 # the SDC of each grade and the clock power split run at both grades, the
 # last against each grade's own sign-off. Every own check runs even when
 # the sign-off command fails, and the target fails if any of them did.
-OWN_CHECKS := scan-sim reset-xcheck clock-report check-abstract check-placed check-floorplan area-growth \
-              netlist-phase-step netlist-phase-step-133 check-liberty check-liberty-133 check-sdc \
-              clock-power-150 clock-power-133 netlist-grade-cases \
-              scan-sim-bad reset-xcheck-bad netlist-phase-step-bad clock-report-bad clock-slew-bad \
-              clock-spares-bad clock-macro-bad clock-power-bad check-abstract-bad check-liberty-bad check-sdc-bad \
-              check-placed-bad check-floorplan-bad eco-guard-bad area-growth-bad netlist-grade-cases-bad
+NETSIM_CHECKS := netlist-phase-step netlist-phase-step-133 netlist-grade-cases \
+                 netlist-phase-step-bad netlist-grade-cases-bad
+OWN_CHECKS    := scan-sim reset-xcheck clock-report check-abstract check-placed check-floorplan area-growth \
+                 check-liberty check-liberty-133 check-sdc clock-power-150 clock-power-133 \
+                 scan-sim-bad reset-xcheck-bad clock-report-bad clock-slew-bad clock-spares-bad \
+                 clock-macro-bad clock-power-bad check-abstract-bad check-liberty-bad check-sdc-bad \
+                 check-placed-bad check-floorplan-bad eco-guard-bad area-growth-bad
 
-# One build of the layout, then both grades' sign-off side by side, each
-# at NUM_CORES threads, then the own checks
+# One build of the layout, then both grades' sign-off side by side at
+# SIGNOFF_JOBS threads each, while the netlist simulations (single-threaded,
+# two runs at a time each) run beside them with their logs in build/own/,
+# then the other own checks one after another
+SIGNOFF_JOBS ?= 4
+
 signoff: views
+	@mkdir -p build/own
 	status=0; \
-	signoff run $(call grade_config,150) -j $(NUM_CORES) --record --out build/signoff/full_150 \
+	for check in $(NETSIM_CHECKS); do \
+	  { $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; echo $$? > build/own/$$check.status; } & \
+	done; \
+	signoff run $(call grade_config,150) -j $(SIGNOFF_JOBS) --record --out build/signoff/full_150 \
 	  > build/signoff_150.log 2>&1 & pid150=$$!; \
-	signoff run $(call grade_config,133) -j $(NUM_CORES) --record --out build/signoff/full \
+	signoff run $(call grade_config,133) -j $(SIGNOFF_JOBS) --record --out build/signoff/full \
 	  > build/signoff_133.log 2>&1 & pid133=$$!; \
 	wait $$pid150 || status=1; tail -3 build/signoff_150.log; \
 	wait $$pid133 || status=1; tail -3 build/signoff_133.log; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
 	done; \
+	wait; \
+	for check in $(NETSIM_CHECKS); do \
+	  cat build/own/$$check.log; \
+	  test "$$(cat build/own/$$check.status 2>/dev/null)" = 0 || { echo "OWN CHECK FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
-# The release bars on both grades, after make signoff
+# The release bars on both grades, after make signoff, side by side
 signoff-release:
 	status=0; \
-	signoff run $(call grade_config,150) --release -j $(NUM_CORES) --out build/signoff/release_150 || status=1; \
-	signoff run $(call grade_config,133) --release -j $(NUM_CORES) --out build/signoff/release || status=1; \
+	signoff run $(call grade_config,150) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_150 \
+	  > build/signoff_release_150.log 2>&1 & pid150=$$!; \
+	signoff run $(call grade_config,133) --release -j $(SIGNOFF_JOBS) --out build/signoff/release \
+	  > build/signoff_release_133.log 2>&1 & pid133=$$!; \
+	wait $$pid150 || status=1; tail -3 build/signoff_release_150.log; \
+	wait $$pid133 || status=1; tail -3 build/signoff_release_133.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
