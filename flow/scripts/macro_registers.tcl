@@ -6,9 +6,11 @@
 # 0.6 ns for wire and clock offset, so every register that captures read
 # data stands at its pin. The write port of a delay bank gets the same
 # treatment for its address, enable and data registers. The registers are
-# found from the macro pins through the timing graph, placed on free sites
-# near those pins and fixed, so that neither detailed placement nor any
-# repair moves or resizes them.
+# found from the macro pins through the timing graph and placed on free
+# sites near those pins. They stay movable, because repair upsizes some of
+# them, and a fixed register that grows overlaps its fixed neighbour (trial C
+# of release 1.7 stopped so at global route, DPL-0033); legalization then
+# moves them by a site or two.
 
 namespace eval macro_registers {
   # Rows searched above and below a register's target, in um
@@ -229,7 +231,7 @@ proc macro_registers::place {} {
     lassign $row db_row lx ly ux uy site intervals
     $inst setOrient [$db_row getOrient]
     $inst setLocation $x $ly
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
     lappend intervals [list $x [expr {$x + $width}]]
     lset rows $index [list $db_row $lx $ly $ux $uy $site $intervals]
   }
