@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import inspect
 import os
 import sys
 
@@ -1735,6 +1736,543 @@ def generate_candidates(case):
 
 
 # ----------------------------------------------------------------------------
+# Pairing at the head of the run queue
+# ----------------------------------------------------------------------------
+
+class PairingTrace(Monitor):
+    """Monitor that also keeps LLR arrival cycles, drops and pairing state.
+
+    arrival_cycles[k] is the cycle in which LLR k since the last data-path
+    reset reaches the LLR FIFO. states holds, for every cycle, the read
+    pointer, the queue count, the head run's start and end, and whether a
+    soft symbol is presented to the pairing with nothing to discard.
+    """
+
+    def __init__(self, case):
+        super().__init__(case)
+        self.arrival_cycles = []
+        self.held = []
+        self.drops = []
+        self.states = []
+
+    def __call__(self, cycle, model, inputs, outputs, result):
+        line = model.delay_line
+        head = line.run_head
+        presented = line.soft_valid and not line.discard and not line.late_discard
+        self.states.append((line.read_pointer, line.run_count, line.run_start[head],
+                            line.run_end[head], int(presented and not line.restart_pending)))
+        self.held.append(len(self.fifo))
+        llr = model.llr_output.outputs()
+        if llr["llr_dropped"]:
+            self.drops.append((cycle, llr["llr_dropped_index"]))
+        if not model.resets()["rst_n"]:
+            self.arrival_cycles = []
+        elif model.detector.outputs()["llr_valid"]:
+            self.arrival_cycles.append(cycle)
+        super().__call__(cycle, model, inputs, outputs, result)
+
+    def head_events(self):
+        """Cycles in which the read pointer stood at the head run's start.
+
+        Returns the pairs that skipped the run and the full-line drops of
+        its first entry, each as a dict from cycle to the run's end.
+        """
+        skips = {}
+        drops = {}
+        for c in range(len(self.states) - 1):
+            pointer, count, start, end, presented = self.states[c]
+            if not count or pointer != start:
+                continue
+            following = self.states[c + 1][0]
+            if presented and following == (end + 1) & INDEX_MASK:
+                skips[c] = end
+            elif following == (pointer + 1) & INDEX_MASK:
+                drops[c] = end
+        return skips, drops
+
+
+def run_outcomes(first, lengths):
+    """Dropped (True) or sent for each LLR index from first.
+
+    lengths alternate dropped and sent LLRs and start with a dropped run.
+    """
+    outcomes = {}
+    index = first
+    for k, length in enumerate(lengths):
+        for _ in range(length):
+            outcomes[index] = k % 2 == 0
+            index += 1
+    return outcomes
+
+
+def place_runs(case, trace, first, lengths, lead=24):
+    """Sets tready so that the LLRs from index first are dropped and sent in turn.
+
+    A full FIFO drops an arrival even when it is read in the same cycle, so
+    the FIFO is filled from lead LLRs before, and tready is raised for one
+    cycle ahead of each LLR to be sent while the FIFO is full. After the last
+    run tready stays high, and the FIFO keeps 15 LLRs at full rate, so the
+    LLRs on either side of each run are taken in consecutive cycles.
+    """
+    outcomes = run_outcomes(first, lengths)
+    last = max(outcomes)
+    arrivals = trace.arrival_cycles
+    check(first >= lead and last + 1 < len(arrivals),
+          "%s: LLRs %d to %d do not all arrive" % (case.name, first - lead, last + 1))
+    index_at = {cycle: index for index, cycle in enumerate(arrivals)}
+    start = arrivals[first - lead]
+    held = trace.held[start]
+    upcoming = first - lead
+    for c in range(start, arrivals[last] + 1):
+        arriving = index_at.get(c)
+        push = arriving is not None and held < FIFO_DEPTH
+        if arriving is not None:
+            upcoming = arriving + 1
+            check(push != outcomes.get(arriving, False),
+                  "%s: LLR %d cannot be %s" % (
+                      case.name, arriving, "dropped" if outcomes.get(arriving) else "sent"))
+        ready = int(not outcomes.get(upcoming, False) and held + push >= FIFO_DEPTH)
+        case.llr_ready[c] = ready
+        held += push - (1 if ready and held else 0)
+    return outcomes
+
+
+def trace_run(case):
+    trace = PairingTrace(case)
+    trace.result = simulate(case, demodulator(case), trace)
+    return trace
+
+
+def dropped_as_placed(case, trace, outcomes):
+    """Checks that the model drops exactly the LLRs that the placement meant to."""
+    indices = sorted(outcomes)
+    start = trace.arrival_cycles[indices[0]]
+    stop = trace.arrival_cycles[indices[-1]] + 2
+    dropped = {index for cycle, index in trace.drops if start <= cycle <= stop}
+    for index in indices:
+        check(((index & INDEX_MASK) in dropped) == outcomes[index],
+              "%s: LLR %d is %s" % (case.name, index, "sent" if outcomes[index] else "dropped"))
+
+
+ADJACENT = (
+    (400, (4, 1, 3)),
+    (600, (1, 1, 1)),
+    (800, (2, 1, 5)),
+    (1021, (3, 1, 1, 1, 2)),
+    (1250, (2, 12, 4, 1, 3)),
+    (1450, (1, 1, 4)),
+)
+
+
+def adjacent_runs():
+    case = Case("adjacent_runs", 2400, round_trip=150)
+    case.beats = signal(2400, seed=21)
+    configure(case, START, ENABLE | CODE_AIDED)
+    case.samples(START)
+    status_reads(case, 2250)
+    case.place = place_adjacent
+    case.verify = verify_adjacent
+    return case
+
+
+def place_adjacent(case):
+    # One scenario at a time, since each moves the soft symbols after it
+    case.outcomes = []
+    for first, lengths in ADJACENT:
+        case.outcomes.append(place_runs(case, trace_run(case), first, lengths))
+
+
+def met_runs(case, trace, outcomes):
+    """Pairs of the LLRs around the runs of one scenario.
+
+    Returns the pairing cycle of each LLR sent after a run, checks that its
+    pair skipped that run, and the number of skips in the cycle after
+    another skip.
+    """
+    skips, _ = trace.head_events()
+    by_end = {}
+    for c, end in skips.items():
+        by_end.setdefault(end, []).append(c)
+    indices = sorted(outcomes)
+    after = [index + 1 for index in indices if outcomes[index] and not outcomes.get(index + 1)]
+    start = trace.arrival_cycles[indices[0]]
+    cycles = []
+    for index in after:
+        found = [c for c in by_end.get(index & INDEX_MASK, []) if c > start]
+        check(found, "%s: no pair of LLR %d skips the run before it" % (case.name, index))
+        cycles.append(found[0])
+    back_to_back = sum(1 for a, b in zip(cycles, cycles[1:]) if b == a + 1)
+    return cycles, back_to_back
+
+
+def verify_adjacent(case, result, monitor):
+    trace = trace_run(case)
+    check(trace.result.expected == result.expected, "%s: the traced run differs" % case.name)
+    check(not trace.overflows, "%s: a fifth run" % case.name)
+    entry = monitor.first(monitor.mode, START, 1)
+    check(entry is not None and all(monitor.mode[entry:]),
+          "%s: code-aided mode is left" % case.name)
+    text = ""
+    for (first, lengths), outcomes in zip(ADJACENT, case.outcomes):
+        dropped_as_placed(case, trace, outcomes)
+        cycles, back_to_back = met_runs(case, trace, outcomes)
+        singles = sum(1 for k in range(1, len(lengths) - 1, 2) if lengths[k] == 1)
+        check(back_to_back == singles, "%s: %d of %d skips at %d follow a skip in the cycle "
+              "before" % (case.name, back_to_back, singles, first))
+        text += "  %s from LLR %d skipped at %d" % (
+            "-".join("%d" % n for n in lengths), first, cycles[0])
+    return text
+
+
+RUN_START_DROPS = (
+    (600, (), 1),
+    (1000, (1, 3), 2),
+    (1400, (1, 1), 5),
+)
+
+
+def run_start_drop():
+    case = Case("run_start_drop", 2300, round_trip=150)
+    case.beats = signal(2300, seed=23)
+    configure(case, START, ENABLE | CODE_AIDED)
+    case.samples(START)
+    status_reads(case, 2150)
+    case.place = place_run_start_drop
+    case.verify = verify_run_start_drop
+    return case
+
+
+def start_drops(case, trace, outcomes):
+    """Full-line drops at the head run's start in the cycles before the pair
+    that skips the first run, and that pair's cycle."""
+    skips, drops = trace.head_events()
+    first = min(outcomes)
+    end = first
+    while outcomes.get(end):
+        end += 1
+    start = trace.arrival_cycles[first]
+    found = [c for c, run_end in sorted(skips.items()) if run_end == end & INDEX_MASK and c > start]
+    check(found, "%s: no pair skips the run from LLR %d" % (case.name, first))
+    skip = found[0]
+    count = 0
+    while skip - count - 1 in drops:
+        count += 1
+    return skip, count
+
+
+def place_run_start_drop(case):
+    """Lengthens each scenario's first run until the full line drops the
+    wanted number of its entries just before the pair that skips it.
+
+    The line fills while the decoder stalls, drops the entries whose LLRs
+    wait in the FIFO, and then the run's own, one a cycle, until the first
+    soft symbol after the run arrives. The first run is the stall less the
+    FIFO, so the drops into it follow its length one for one.
+    """
+    case.outcomes = []
+    case.start_drops = []
+    for first, rest, wanted in RUN_START_DROPS:
+        length = 80
+        for _ in range(6):
+            lengths = (length,) + rest
+            saved = list(case.llr_ready)
+            outcomes = place_runs(case, trace_run(case), first, lengths)
+            skip, count = start_drops(case, trace_run(case), outcomes)
+            if count == wanted:
+                break
+            case.llr_ready = saved
+            length += wanted - count
+        else:
+            raise SystemExit("make_cases: %s: no run from LLR %d gives %d drops at its start" % (
+                case.name, first, wanted))
+        case.outcomes.append(outcomes)
+        case.start_drops.append((lengths, skip, count))
+
+
+def verify_run_start_drop(case, result, monitor):
+    trace = trace_run(case)
+    check(trace.result.expected == result.expected, "%s: the traced run differs" % case.name)
+    check(not trace.overflows, "%s: a fifth run" % case.name)
+    text = ""
+    for (first, rest, wanted), outcomes, (lengths, _, _) in zip(
+            RUN_START_DROPS, case.outcomes, case.start_drops):
+        dropped_as_placed(case, trace, outcomes)
+        skip, count = start_drops(case, trace, outcomes)
+        check(count == wanted, "%s: %d drops at the run's start before cycle %d, not %d" % (
+            case.name, count, skip, wanted))
+        cycles, back_to_back = met_runs(case, trace, outcomes)
+        singles = sum(1 for k in range(1, len(lengths) - 1, 2) if lengths[k] == 1)
+        check(back_to_back == singles, "%s: %d of %d skips from LLR %d follow a skip in the "
+              "cycle before" % (case.name, back_to_back, singles, first))
+        off = monitor.first(monitor.mode, trace.arrival_cycles[first], 0)
+        on = monitor.first(monitor.mode, skip, 1)
+        check(off is not None and off < skip and on == skip + 1,
+              "%s: code-aided mode is not left before cycle %d and entered with its pair" % (
+                  case.name, skip))
+        text += "  %s from LLR %d: %d drops at the start, skipped at %d" % (
+            "-".join("%d" % n for n in lengths), first, count, skip)
+    return text
+
+
+# ----------------------------------------------------------------------------
+# The code-aided integral gain's timing
+# ----------------------------------------------------------------------------
+
+class GainView:
+    """Moves the gain that the code-aided derotator's age product takes.
+
+    The model's carrier recovery is wrapped so that the product takes the
+    ``CARRIER_CODE_AIDED`` value of another cycle while the loop filter
+    keeps the value of its own cycle. lag 1 takes the value of the cycle
+    before, lag -1 the value of the cycle after from an earlier run's trace,
+    and stale keeps a copy that loads only when the value changes and that
+    a data-path reset sets to stale. It also notes the cycles in which the
+    carrier filter takes a nonzero error.
+    """
+
+    def __init__(self, model, lag=0, future=None, stale=None):
+        self.model = model
+        self.lag = lag
+        self.future = future
+        self.stale = stale
+        self.copy = stale
+        self.trace = []
+        self.errors = []
+        self.current = 0
+        self.recovery_clock = model.recovery.clock
+        self.filter_clock = model.recovery.carrier_filter.clock
+        self.signature = inspect.signature(self.filter_clock)
+        model.recovery.clock = self.clock_recovery
+        model.recovery.carrier_filter.clock = self.clock_filter
+
+    def product_gains(self, cycle, gains):
+        if self.stale is not None:
+            if not self.model.resets()["core_reset_n"]:
+                self.copy = self.stale
+            elif cycle and gains != self.trace[cycle - 1]:
+                self.copy = gains
+            return self.copy
+        if self.lag == 1 and cycle:
+            return self.trace[cycle - 1]
+        if self.lag == -1 and cycle + 1 < len(self.future):
+            return self.future[cycle + 1]
+        return gains
+
+    def clock_recovery(self, inputs):
+        cycle = len(self.trace)
+        gains = inputs["carrier_code_aided_gains"]
+        self.trace.append(gains)
+        self.current = gains
+        view = dict(inputs)
+        view["carrier_code_aided_gains"] = self.product_gains(cycle, gains)
+        self.recovery_clock(view)
+
+    def clock_filter(self, *args, **kwargs):
+        bound = self.signature.bind(*args, **kwargs)
+        bound.arguments["code_aided_gains"] = self.current
+        if bound.arguments["valid"] and bound.arguments["error"]:
+            self.errors.append(len(self.trace) - 1)
+        return self.filter_clock(*bound.args, **bound.kwargs)
+
+
+def gain_run(case, **options):
+    model = demodulator(case)
+    view = GainView(model, **options)
+    monitor = Monitor(case)
+    result = simulate(case, model, monitor)
+    return result, view, monitor
+
+
+def first_difference(a, b):
+    for k, (x, y) in enumerate(zip(a, b)):
+        if x != y:
+            return k
+    return None if len(a) == len(b) else min(len(a), len(b))
+
+
+def gain_value(ki):
+    return ki << 16 | GAINS[CARRIER_CODE_AIDED] & 0xFFFF
+
+
+# The written integral gains alternate, and every write lands a set number
+# of cycles from the age product of a lone nonzero soft symbol. The carrier
+# error reaches the filter two cycles after that product.
+GAIN_OFFSETS = range(-4, 5)
+GAIN_VALUES = (GAINS[CARRIER_CODE_AIDED] >> 16, 1400)
+GAIN_FIRST = 900
+GAIN_SPACING = 48
+GAIN_QUIET = 20
+PRODUCT_TO_FILTER = 2
+
+
+def gain_window():
+    case = Case("gain_window", 2100, round_trip=150)
+    case.beats = signal(2100, seed=22)
+    configure(case, START, ENABLE | CODE_AIDED)
+    case.samples(START)
+    status_reads(case, 1950)
+    case.targets = [GAIN_FIRST + GAIN_SPACING * j for j in range(len(GAIN_OFFSETS))]
+    case.gain_requests = list(case.requests)
+    case.gain_writes = [None] * len(GAIN_OFFSETS)
+    case.soft_policy = lone_soft(case)
+    case.place = place_gain_window
+    case.verify = verify_gain_window
+    return case
+
+
+def lone_soft(case):
+    """Decision-directed soft symbols, zero around each target but its own."""
+    def policy(index, llr):
+        for target in case.targets:
+            if index == target:
+                return 127 if llr >= 0 else -127
+            if abs(index - target) <= GAIN_QUIET:
+                return 0
+        return 96 if llr >= 0 else -96
+    return policy
+
+
+def gain_requests(case):
+    writes = [(cycle, WRITE, 0, 0xF, CARRIER_CODE_AIDED, gain_value(GAIN_VALUES[(j + 1) % 2]))
+              for j, cycle in enumerate(case.gain_writes) if cycle is not None]
+    case.requests = sorted(case.gain_requests + writes, key=lambda request: request[0])
+
+
+def gain_landings(case, view, monitor):
+    """Product cycle of each target and the cycle from which each write is seen."""
+    pairs = {number: cycle for cycle, number, _ in monitor.pairs}
+    products = []
+    for target in case.targets:
+        check(target in pairs, "%s: soft symbol %d is not paired" % (case.name, target))
+        errors = [c for c in view.errors if c > pairs[target]]
+        check(errors, "%s: soft symbol %d gives no carrier error" % (case.name, target))
+        products.append(errors[0] - PRODUCT_TO_FILTER)
+    seen = []
+    for j, cycle in enumerate(case.gain_writes):
+        value = gain_value(GAIN_VALUES[(j + 1) % 2])
+        landed = None
+        if cycle is not None:
+            landed = next((c for c in range(cycle, len(view.trace))
+                           if view.trace[c] == value), None)
+        seen.append(landed)
+    return products, seen
+
+
+def place_gain_window(case):
+    for _ in range(8):
+        result, view, monitor = gain_run(case)
+        products, seen = gain_landings(case, view, monitor)
+        moved = False
+        for j, offset in enumerate(GAIN_OFFSETS):
+            wanted = products[j] + offset
+            if seen[j] is None:
+                case.gain_writes[j] = wanted - 6
+                moved = True
+            elif seen[j] != wanted:
+                difference = wanted - seen[j]
+                if difference % 2:
+                    # A write is seen only from the cycle after a clk_axil edge
+                    case.targets[j] += 1
+                else:
+                    case.gain_writes[j] += difference
+                moved = True
+        if not moved:
+            return
+        gain_requests(case)
+    raise SystemExit("make_cases: %s: the gain writes do not reach their offsets" % case.name)
+
+
+def verify_gain_window(case, result, monitor):
+    nominal, view, _ = gain_run(case)
+    check(nominal.expected == result.expected and nominal.llrs == result.llrs,
+          "%s: the wrapped model differs from the model" % case.name)
+    products, seen = gain_landings(case, view, monitor)
+    offsets = [s - p for s, p in zip(seen, products)]
+    check(offsets == list(GAIN_OFFSETS), "%s: writes land at %s" % (case.name, offsets))
+    entry = monitor.first(monitor.mode, START, 1)
+    check(entry is not None and all(monitor.mode[entry:]),
+          "%s: code-aided mode is left" % case.name)
+
+    # A one-cycle move of the gain at the product must change the LLRs
+    text = "  writes at %d to %d, products %d to %d" % (
+        min(seen), max(seen), min(products), max(products))
+    for label, options in (("a cycle late", {"lag": 1}),
+                           ("a cycle early", {"lag": -1, "future": view.trace})):
+        moved, _, _ = gain_run(case, **options)
+        difference = first_difference(moved.llrs, result.llrs)
+        check(difference is not None and result.llr_cycles[difference] > min(seen),
+              "%s: the gain %s changes %s" % (
+                  case.name, label, "no LLR" if difference is None else "LLR %d" % difference))
+        text += ", %s from LLR %d" % (label, difference)
+    return text
+
+
+# A core reset clears the detector with the symbols in it, so the resets are
+# far enough apart that symbols derotated in code-aided mode leave as LLRs
+RESET_GAIN_CYCLES = 9400
+RESET_GAIN_FIRST = 701
+RESET_GAIN_SPACING = 960
+RESET_GAIN_VALUES = (600, GAINS[CARRIER_CODE_AIDED] >> 16)
+
+
+def reset_core_gain():
+    case = Case("reset_core_gain", RESET_GAIN_CYCLES, round_trip=100)
+    case.beats = signal(RESET_GAIN_CYCLES, seed=24, frequency=1e-4, ebn0=7.0)
+    configure(case, START, ENABLE | CODE_AIDED)
+    case.samples(START)
+
+    # A core reset alone in each of 9 core cycles around a gain write
+    case.resets = []
+    case.gain_writes = []
+    for k in range(9):
+        start = RESET_GAIN_FIRST + RESET_GAIN_SPACING * k
+        case.write(start, CARRIER_CODE_AIDED, gain_value(RESET_GAIN_VALUES[k % 2]))
+        case.reset_core(start + k - 2, RESET_CYCLES)
+        case.read(start + 30, CARRIER_CODE_AIDED)
+        case.read(start + 30, STATUS)
+        case.gain_writes.append(start)
+        case.resets.append(start + k - 2)
+    status_reads(case, RESET_GAIN_CYCLES - 150)
+    case.verify = verify_reset_core_gain
+    return case
+
+
+def verify_reset_core_gain(case, result, monitor):
+    nominal, view, _ = gain_run(case)
+    check(nominal.expected == result.expected and nominal.llrs == result.llrs,
+          "%s: the wrapped model differs from the model" % case.name)
+    text = ""
+    for k, start in enumerate(case.resets):
+        value = gain_value(RESET_GAIN_VALUES[k % 2])
+        landed = next(c for c in range(case.gain_writes[k], len(view.trace))
+                      if view.trace[c] == value)
+        restart = monitor.first(monitor.enabled, monitor.first(monitor.enabled, start, 0), 1)
+        stop = case.resets[k + 1] if k + 1 < len(case.resets) else case.cycles
+        pairs = [pair for pair in monitor.pairs_after(restart) if pair[0] < stop]
+        check(len(pairs) > 100, "%s: %d pairs after the core reset at %d" % (
+            case.name, len(pairs), start))
+        check(monitor.mode[stop - 1], "%s: not in code-aided mode before cycle %d" % (
+            case.name, stop))
+        text += " %+d" % (landed - start)
+    text = "  gain seen at" + text + " cycles from each reset"
+
+    # A copy that only a write loads would keep its reset value
+    for label, stale in (("default", register_bank.CONFIG[CARRIER_CODE_AIDED][1]), ("zero", 0)):
+        moved, _, _ = gain_run(case, stale=stale)
+        difference = first_difference(moved.llrs, result.llrs)
+        check(difference is not None and result.llr_cycles[difference] > case.resets[0],
+              "%s: a %s copy changes %s" % (
+                  case.name, label, "no LLR" if difference is None else "LLR %d" % difference))
+        bounds = case.resets + [case.cycles]
+        changed = sum(1 for k in range(len(case.resets)) if any(
+            a != b for a, b, c in zip(moved.llrs, result.llrs, result.llr_cycles)
+            if bounds[k] <= c < bounds[k + 1]))
+        text += ", %s copy from LLR %d (after %d of %d resets)" % (
+            label, difference, changed, len(case.resets))
+    return text
+
+
+# ----------------------------------------------------------------------------
 # Acquisition with the proposed register defaults
 # ----------------------------------------------------------------------------
 
@@ -1862,6 +2400,10 @@ RUNS = {
     "reset_core": reset_core,
     "reset_axil": reset_axil,
     "registers": registers,
+    "adjacent_runs": adjacent_runs,
+    "run_start_drop": run_start_drop,
+    "gain_window": gain_window,
+    "reset_core_gain": reset_core_gain,
     "full_rate_span3": lambda: full_rate(3),
     "full_rate_span5": lambda: full_rate(5),
 }

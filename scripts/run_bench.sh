@@ -26,6 +26,15 @@ runs=(
   "+test=registers"
 )
 
+# Pairing at the run queue's head and the code-aided gain's timing, beyond
+# the twelve runs that the sign-off's bench may take
+grade_runs=(
+  "+test=adjacent_runs"
+  "+test=run_start_drop"
+  "+test=gain_window"
+  "+test=reset_core_gain"
+)
+
 # Runs at the other accepted spans, each on its own build
 span_runs=(
   "3 +test=full_rate_span3"
@@ -114,7 +123,7 @@ run_case() {
   grep '^FIGURE' "$log"
 }
 
-for run in "${runs[@]}"; do
+for run in "${runs[@]}" "${grade_runs[@]}"; do
   run_case "$build/obj" $default_built "$run" $default_span
 done
 
