@@ -356,3 +356,58 @@ ECO stage guards                       no cell added, removed, moved or         
                                        Via4 changed                             and its GDS with TopMetal1 and
                                                                                 TopVia1 boxes; both guards stop
 =====================================  =======================================  ========================================
+
+8. Release 1.7: pairing and gain timing
+=======================================
+
+The speed grade splits the delay line's read decision and gives the
+code-aided derotator a core-domain copy of its integral gain (plan, section
+15.3). Neither may change an output, so four runs check them against the
+model at the ports, as the following table gives. The sign-off's bench
+keeps its twelve runs, so these run in ``scripts/run_bench.sh`` on the RTL
+and in ``make netlist-grade-cases`` on the final netlist with the
+slow-corner SDF at the grade's period (6.666 ns unless ``CORE_PERIOD``
+gives another). Each case is placed from the model's own run, so it is
+regenerated with the model, and the generator refuses a case that misses
+its event (testbench cases, section 2).
+
+=============================================  ================================================
+Check                                          Run
+=============================================  ================================================
+two dropped runs one entry apart met by        ``adjacent_runs``: runs of 4 and 3 (design
+soft symbols in consecutive cycles (design     review F1), 1 and 1, 2 and 5, four runs across
+review, F1)                                    the index wrap, three runs, 1 and 4
+full-line drop of the head run's first entry   ``run_start_drop``: 1, 2 and 5 such drops, two
+in the cycle before a soft symbol skips the    of them followed in the next cycle by a pair
+run (F1)                                       that skips a second run
+gain write seen in each cycle from 4 before    ``gain_window``: a one-cycle move of the gain at
+to 4 after the age product (F3)                the product, either way, changes the LLRs
+core reset alone in each of 9 cycles around    ``reset_core_gain``: a copy that only a change
+a gain write, the written gain in use after    loads and the reset clears changes the LLRs
+it (F3)                                        after 8 of the 9 resets
+=============================================  ================================================
+
+Each run was seen to fail on a broken copy of the RTL, built with the
+bench in the build folder and run on the four cases, as the following
+table gives. The copies are not kept in the project.
+
+=============================================  ================================================
+Broken copy                                    Result
+=============================================  ================================================
+pairing compare made against the head run of   ``adjacent_runs`` fails in cycle 1,253 and
+the cycle before (review F1's fault)           ``run_start_drop`` in cycle 1,533; the gain runs
+                                               pass
+integral gain taken through a copy loaded in   ``gain_window`` fails in cycle 1,910; the other
+every cycle, the model unchanged               three pass
+integral gain taken through a copy that loads  all four fail, ``reset_core_gain`` in cycle
+only when the gain changes and that the data   1,374, after its first core reset
+path's reset clears
+=============================================  ================================================
+
+The generator's checks were seen to fail on a broken placement: ``tready``
+a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the
+first run left at 80 entries (``run_start_drop``: no drop at the run's
+start) and a wrapper that moves nothing (both gain runs: no LLR changes).
+``make netlist-grade-cases-bad`` runs ``adjacent_runs`` with every soft
+symbol from the first scenario on moved one LLR earlier, and passes only if
+the netlist's outputs leave the model's once the moved symbols arrive.
