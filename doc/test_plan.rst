@@ -400,9 +400,17 @@ the cycle before (review F1's fault)           ``run_start_drop`` in cycle 1,533
 integral gain taken through a copy loaded in   ``gain_window`` fails in cycle 1,910; the other
 every cycle, the model unchanged               three pass
 integral gain taken through a copy that loads  all four fail, ``reset_core_gain`` in cycle
-only when the gain changes and that the data   1,374, after its first core reset
-path's reset clears
+only when the gain changes and that the data   689, because the data path starts with the copy
+path's reset clears                            clear
+the same copy cleared by the core reset alone  ``reset_core_gain`` fails in cycle 1,895, after
+                                               its second core reset (the first write is seen
+                                               after its reset ends), and ``gain_window`` in
+                                               cycle 1,910
 =============================================  ================================================
+
+Of the twelve earlier runs, ``decoder_stall`` also fails on the first copy
+(a read after its 1,000-cycle stall) and ``reset_core`` on the last, and
+none fails on the copy loaded in every cycle.
 
 The generator's checks were seen to fail on a broken placement: ``tready``
 a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the

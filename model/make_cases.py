@@ -2209,14 +2209,14 @@ def verify_gain_window(case, result, monitor):
 
 # A core reset clears the detector with the symbols in it, so the resets are
 # far enough apart that symbols derotated in code-aided mode leave as LLRs
-RESET_GAIN_CYCLES = 9400
+RESET_GAIN_CYCLES = 6200
 RESET_GAIN_FIRST = 701
-RESET_GAIN_SPACING = 960
+RESET_GAIN_SPACING = 600
 RESET_GAIN_VALUES = (600, GAINS[CARRIER_CODE_AIDED] >> 16)
 
 
 def reset_core_gain():
-    case = Case("reset_core_gain", RESET_GAIN_CYCLES, round_trip=100)
+    case = Case("reset_core_gain", RESET_GAIN_CYCLES, round_trip=20)
     case.beats = signal(RESET_GAIN_CYCLES, seed=24, frequency=1e-4, ebn0=7.0)
     configure(case, START, ENABLE | CODE_AIDED)
     case.samples(START)
