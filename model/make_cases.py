@@ -2043,7 +2043,12 @@ class GainView:
         self.filter_clock = model.recovery.carrier_filter.clock
         self.signature = inspect.signature(self.filter_clock)
         model.recovery.clock = self.clock_recovery
-        model.recovery.carrier_filter.clock = self.clock_filter
+
+        # The wrapper carries the filter's own signature, so that views nest
+        def clock_filter(*args, **kwargs):
+            return self.clock_filter(*args, **kwargs)
+        clock_filter.__signature__ = self.signature
+        model.recovery.carrier_filter.clock = clock_filter
 
     def product_gains(self, cycle, gains):
         if self.stale is not None:
