@@ -412,6 +412,12 @@ Of the twelve earlier runs, ``decoder_stall`` also fails on the first copy
 (a read after its 1,000-cycle stall) and ``reset_core`` on the last, and
 none fails on the copy loaded in every cycle.
 
+The cases follow the model. With the model's age product taking the gain
+one cycle late, as the plan's section 15.3 asks, ``gain_window`` was
+written again into the build folder. It then passed on the RTL copy whose
+gain copy loads in every cycle and failed on the present RTL in cycle
+1,910, and ``adjacent_runs`` and ``reset_core_gain`` passed on both.
+
 The generator's checks were seen to fail on a broken placement: ``tready``
 a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the
 first run left at 80 entries (``run_start_drop``: no drop at the run's
