@@ -418,10 +418,30 @@ written again into the build folder. It then passed on the RTL copy whose
 gain copy loads in every cycle and failed on the present RTL in cycle
 1,910, and ``adjacent_runs`` and ``reset_core_gain`` passed on both.
 
+The four runs passed on release 1.6's final netlist (run 28, the
+specification's outline) with the slow-corner SDF at 6.666 ns, as the
+following table gives. That netlist was repaired for 7.518 ns, and the
+simulation checks no setup or hold time, so the runs hold its function at
+the port timing of the bench and not its timing at the speed grade. Each
+run takes about 5.7 cycles a second there, two at a time, so the target
+takes about 24 minutes. The Verilator runs of the RTL take 0.02 to 0.09 s
+of CPU each.
+
+=====================  ======  =====  ===============
+Run                    Cycles  LLRs   Netlist run (s)
+=====================  ======  =====  ===============
+``adjacent_runs``      2,400   1,970  482
+``run_start_drop``     2,300   1,655  445
+``gain_window``        2,100   1,720  396
+``reset_core_gain``    6,200   3,255  957
+=====================  ======  =====  ===============
+
 The generator's checks were seen to fail on a broken placement: ``tready``
 a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the
 first run left at 80 entries (``run_start_drop``: no drop at the run's
 start) and a wrapper that moves nothing (both gain runs: no LLR changes).
 ``make netlist-grade-cases-bad`` runs ``adjacent_runs`` with every soft
 symbol from the first scenario on moved one LLR earlier, and passes only if
-the netlist's outputs leave the model's once the moved symbols arrive.
+the netlist's outputs leave the model's once the moved symbols arrive. On
+release 1.6's netlist at 6.666 ns the moved symbols arrive from cycle 951,
+and the RTL and the netlist both fail in cycle 1,253, so the target passes.
