@@ -361,3 +361,92 @@ ECO stage guards                       no cell added, removed, moved or         
                                        Via4 changed                             and its GDS with TopMetal1 and
                                                                                 TopVia1 boxes; both guards stop
 =====================================  =======================================  ========================================
+
+8. Release 1.7: pairing and gain timing
+=======================================
+
+The speed grade splits the delay line's read decision and gives the
+code-aided derotator a core-domain copy of its integral gain (plan, section
+15.3). Neither may change an output, so four runs check them against the
+model at the ports, as the following table gives. The sign-off's bench
+keeps its twelve runs, so these run in ``scripts/run_bench.sh`` on the RTL
+and in ``make netlist-grade-cases`` on the final netlist with the
+slow-corner SDF at the grade's period (6.666 ns unless ``CORE_PERIOD``
+gives another). Each case is placed from the model's own run, so it is
+regenerated with the model, and the generator refuses a case that misses
+its event (testbench cases, section 2).
+
+=============================================  ================================================
+Check                                          Run
+=============================================  ================================================
+two dropped runs one entry apart met by        ``adjacent_runs``: runs of 4 and 3 (design
+soft symbols in consecutive cycles (design     review F1), 1 and 1, 2 and 5, four runs across
+review, F1)                                    the index wrap, three runs, 1 and 4
+full-line drop of the head run's first entry   ``run_start_drop``: 1, 2 and 5 such drops, two
+in the cycle before a soft symbol skips the    of them followed in the next cycle by a pair
+run (F1)                                       that skips a second run
+gain write seen in each cycle from 4 before    ``gain_window``: a one-cycle move of the gain at
+to 4 after the age product (F3)                the product, either way, changes the LLRs
+core reset alone in each of 9 cycles around    ``reset_core_gain``: a copy that only a change
+a gain write, the written gain in use after    loads and the reset clears changes the LLRs
+it (F3)                                        after 8 of the 9 resets
+=============================================  ================================================
+
+Each run was seen to fail on a broken copy of the RTL, built with the
+bench in the build folder and run on the four cases, as the following
+table gives. The copies are not kept in the project.
+
+=============================================  ================================================
+Broken copy                                    Result
+=============================================  ================================================
+pairing compare made against the head run of   ``adjacent_runs`` fails in cycle 1,253 and
+the cycle before (review F1's fault)           ``run_start_drop`` in cycle 1,533; the gain runs
+                                               pass
+integral gain taken through a copy loaded in   ``gain_window`` fails in cycle 1,910; the other
+every cycle, the model unchanged               three pass
+integral gain taken through a copy that loads  all four fail, ``reset_core_gain`` in cycle
+only when the gain changes and that the data   689, because the data path starts with the copy
+path's reset clears                            clear
+the same copy cleared by the core reset alone  ``reset_core_gain`` fails in cycle 1,895, after
+                                               its second core reset (the first write is seen
+                                               after its reset ends), and ``gain_window`` in
+                                               cycle 1,910
+=============================================  ================================================
+
+Of the twelve earlier runs, ``decoder_stall`` also fails on the first copy
+(a read after its 1,000-cycle stall) and ``reset_core`` on the last, and
+none fails on the copy loaded in every cycle.
+
+The cases follow the model. With the model's age product taking the gain
+one cycle late, as the plan's section 15.3 asks, ``gain_window`` was
+written again into the build folder. It then passed on the RTL copy whose
+gain copy loads in every cycle and failed on the present RTL in cycle
+1,910, and ``adjacent_runs`` and ``reset_core_gain`` passed on both.
+
+The four runs passed on release 1.6's final netlist (run 28, the
+specification's outline) with the slow-corner SDF at 6.666 ns, as the
+following table gives. That netlist was repaired for 7.518 ns, and the
+simulation checks no setup or hold time, so the runs hold its function at
+the port timing of the bench and not its timing at the speed grade. Each
+run takes about 5.7 cycles a second there, two at a time, so the target
+takes about 24 minutes. The Verilator runs of the RTL take 0.02 to 0.09 s
+of CPU each.
+
+=====================  ======  =====  ===============
+Run                    Cycles  LLRs   Netlist run (s)
+=====================  ======  =====  ===============
+``adjacent_runs``      2,400   1,970  482
+``run_start_drop``     2,300   1,655  445
+``gain_window``        2,100   1,720  396
+``reset_core_gain``    6,200   3,255  957
+=====================  ======  =====  ===============
+
+The generator's checks were seen to fail on a broken placement: ``tready``
+a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the
+first run left at 80 entries (``run_start_drop``: no drop at the run's
+start) and a wrapper that moves nothing (both gain runs: no LLR changes).
+``make netlist-grade-cases-bad`` runs ``adjacent_runs`` with every soft
+symbol from the first scenario on moved one LLR earlier, and passes only if
+the netlist's outputs leave the model's once the moved symbols arrive. On
+release 1.6's netlist at 6.666 ns the moved symbols arrive from cycle 951,
+and the RTL and the netlist both fail in cycle 1,253, so the target passes.
