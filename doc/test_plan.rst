@@ -436,6 +436,13 @@ Run                    Cycles  LLRs   Netlist run (s)
 ``reset_core_gain``    6,200   3,255  957
 =====================  ======  =====  ===============
 
+With ``CORE_PERIOD=7.518`` the target runs at the specification's period,
+where ``adjacent_runs`` and ``gain_window`` passed on the same netlist (399
+and 328 s), and ``run_start_drop`` and ``reset_core_gain`` were not run.
+With ``RUNS`` unset the script runs the two phase-step runs as before, and
+both passed on that netlist at 7.518 ns with a carrier loop of 15 cycles
+and every candidate's verdict as on the RTL.
+
 The generator's checks were seen to fail on a broken placement: ``tready``
 a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the
 first run left at 80 entries (``run_start_drop``: no drop at the run's
