@@ -84,13 +84,13 @@
       "+test=phase_step_code_aided",
       "+test=decoder_stall",
       "+test=restart",
-      "+test=round_trip_511",
       "+test=round_trip_512",
-      "+test=round_trip_513",
       "+test=flush",
       "+test=reset_core",
       "+test=reset_axil +verilator+rand+reset+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=adjacent_runs",
+      "+test=run_start_drop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -157,9 +157,10 @@ signoff-release:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The checks on rtl/, then the layout through placement with the speed
+# The checks on rtl/ (the bench script runs every case, sign-off's bench
+# takes at most twelve), then the layout through placement with the speed
 # grade's early sign-off and the placement and floorplan checks
-ci: unit-vectors signoff-rtl
+ci: unit-vectors bench signoff-rtl
 	$(MAKE) --no-print-directory NUM_CORES=4 ci-layout
 
 ci-layout: signoff-early check-placed check-placed-bad check-floorplan check-floorplan-bad
