@@ -129,18 +129,22 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 ## Own checks
 
 The sign-off command judges every check that it has. The project's own
-scripts cover what it leaves out, on both outlines: `make scan-sim` shifts a
+scripts cover what it leaves out, once on the layout and at both grades
+where the period matters: `make scan-sim` shifts a
 pattern through every scan chain of the final netlist, `make reset-xcheck`
 runs a four-state Icarus simulation in which no control output may be
 unknown after reset, `make netlist-phase-step` runs the two phase-step cases
 on the final netlist with its slow-corner SDF at 6.666 ns (`make
 netlist-phase-step-133` at 7.518 ns) and holds every candidate latency's
 verdict and the carrier-loop figure to those of the RTL, `make
+netlist-grade-cases` runs the speed grade's pairing and gain cases on the
+same netlist and SDF at 6.666 ns, `make
 clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew,
 the `clk_axil` balance and the worst clock-pin slew over all sinks on the
 final database and its SPEF and fails when a spare flip-flop is not clocked
 through its own spare gate or a macro is clocked after one of its read
-registers, and `make clock-power-150` and `make clock-power-133` split each
+registers (each macro's offset against its read registers is printed), and
+`make clock-power-150` and `make clock-power-133` split each
 grade's sign-off clock network power by component and fail unless the walk
 accounts for that sign-off's figure. `scripts/check_floorplan.tcl` holds the placed design to
 its outline (`CORE_SIZE` and the utilization bounds of the outline's
@@ -157,10 +161,10 @@ grade's hand-off SDC to its clock periods, reset bound and test-pin values
 growth from synthesis to the final database by class and fails unless the
 classes add up. Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
-clock-report-bad clock-slew-bad clock-spares-bad clock-macro-bad clock-power-bad check-placed-bad
-check-floorplan-bad check-abstract-bad check-liberty-bad check-sdc-bad area-growth-bad
-eco-guard-bad`). A target acts on the specification's outline, or on the
-compact's with `VARIANT=compact`.
+netlist-grade-cases-bad clock-report-bad clock-slew-bad clock-spares-bad
+clock-macro-bad clock-power-bad check-placed-bad check-floorplan-bad
+check-abstract-bad check-liberty-bad check-sdc-bad area-growth-bad
+eco-guard-bad`).
 
 ## Test command
 
@@ -169,42 +173,48 @@ make ci
 ```
 
 runs what CI runs: the unit benches against the unit models (`make
-unit-vectors`, every output in every cycle), the sign-off command's lock,
+unit-vectors`, every output in every cycle), every bench case on rtl/
+(`make bench`, including the two round trips and the gain cases that
+sign-off's twelve-run bench leaves out), the sign-off command's lock,
 design, bench, coverage and mutant checks on rtl/ for the speed grade and
 the design and bench checks for the 133 MHz grade (`make signoff-rtl`),
-and then both outlines side by side at four threads each through
-placement, with the early sign-off run on each placed database and the
-placement and floorplan checks with their bad cases (`make ci-layout
-VARIANT=...`). CI took 12.4 min (rc 0) on a clean clone with an empty
-HOME at commit 9add4fb, alone on the machine, and 11.2 min at fbfaccc
-beside run 28's build. The last commit changes only this README.
+and then the layout at four threads through placement, with the speed
+grade's early sign-off on the placed database and the placement and
+floorplan checks with their bad cases (`make ci-layout`).
 
-`make signoff` builds both outlines side by side, each in a make of its
-own at `NUM_CORES` threads (7 by default, 14 of the machine's 15 cores),
-with its log in build/signoff_base.log and build/signoff_compact.log. Each
-goes from rtl/ to its hand-off views (build/views/ and
-build/views_compact/), runs the sign-off command once with `--record`
-(signoff/swordfish_demod.toml and signoff/swordfish_demod_compact.toml),
-and then every own check and its bad case. It fails if any of them fails.
-`make signoff-release` then runs `signoff run --release` on both. The
-flow's stages are `synth floorplan place cts grt route eco final views`,
-each rerun only when the content of its inputs changes. Detailed routing
-starts only when setup after the repair at global route is at least -0.2
-ns on global route's estimates (plan, section 16.5). The `eco` stage is
-the timing ECO on the routed database, kept only when its extraction
-clears or improves a failing class and opens none (plan, section 12).
-`make rc-correlation` compares the routed database's estimates with the
-timing ECO's extraction, and `scripts/region_figures.tcl` measures the
-floorplan's regions and their density.
+`make signoff` builds the one layout at `NUM_CORES` threads (7 by
+default) from rtl/ to its hand-off views (build/views/), then runs the
+sign-off command with `--record` for both grades side by side at
+`SIGNOFF_JOBS` threads each (4 by default; signoff/swordfish_demod_150.toml
+and signoff/swordfish_demod.toml, logs build/signoff_150.log and
+build/signoff_133.log), with the netlist simulations beside them (logs in
+build/own/), and then every other own check and its bad case. It fails if
+any of them fails. `make signoff-release` then runs `signoff run
+--release` on both grades. The flow's stages are `synth floorplan place
+cts grt route eco final views`, each rerun only when the content of its
+inputs changes. Detailed routing starts only when setup after the repair
+at global route is at least -0.2 ns on global route's estimates. The `eco`
+stage is the timing ECO on the routed database, kept only when its
+extraction clears or improves a failing class and opens none (plan,
+section 12). `make rc-correlation` compares the routed database's
+estimates with the timing ECO's extraction (plan, section 17.6), and
+`scripts/region_figures.tcl` measures the floorplan's regions and their
+density.
 
 Earlier releases stay reproducible from their own commits, in a clone as
-the repository is delivered, with no lock beside it, or with the locked
-files of their own time: the lock now holds revision 3's testbench, and
-the sign-off command fails an older commit's lock check against it.
-Release 1.5 is `git checkout 36d6c27` and `make -j2 signoff NUM_CORES=8`
-(run 22, 1 h 39 min, then `make signoff-release`), and release 1.4 is
-`git checkout e110b19` and `make signoff NUM_CORES=8` (run 18, 1 h 14
-min).
+the repository is delivered with no lock beside it, or with the locked
+files of their own time. The lock now holds the speed grade's limits and
+no longer the compact derivative's, so the sign-off command fails an
+older commit's lock check against it. Release 1.6, both outlines with the
+compact derivative, is `git checkout fbfaccc` and `make signoff
+NUM_CORES=7` (run 28, 1 h 36 min, then `make signoff-release`), with no
+lock beside the clone or with the lock of its time, which held
+swordfish_demod.limits.toml, swordfish_demod_compact.limits.toml and
+revision 3's testbench. Release 1.5 is `git checkout 36d6c27` and `make
+-j2 signoff NUM_CORES=8` (run 22, 1 h 39 min, then `make
+signoff-release`), and release 1.4 is `git checkout e110b19` and `make
+signoff NUM_CORES=8` (run 18, 1 h 14 min), each with no lock beside the
+clone or the lock of its own time.
 
 The metal-only ECO of release 1.5 stays for the next change
 (mk/metal_eco.mk): eco/spare_plan.py derives the patch from the revised
@@ -225,9 +235,9 @@ release 1.5. Revision 2's cone derivation and cell insertion
 | model/ | bit-exact Python reference model, table and case generators |
 | tb/ | top-level testbench, unit benches, pending list |
 | tests/cases/ | test inputs and expected results written by the model, bad inputs of the own checks |
-| constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | OpenROAD-flow-scripts configuration (config.mk, and compact.mk for the compact) and hook scripts |
-| signoff/ | sign-off configurations of both outlines, locked limits, pending list |
+| constraints/ | SDC by mode (`func`, `shift`); `func` takes each grade's core period from `CORE_PERIOD` |
+| flow/ | OpenROAD-flow-scripts configuration (config.mk) and hook scripts |
+| signoff/ | sign-off configurations of both grades, locked limits, pending list |
 | doc/ | specification, interface, design review, test plan, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | eco/ | scripts of a functional or metal-only ECO on a final database; the timing ECO of the flow uses its routing and merge steps |
