@@ -9,14 +9,13 @@ swordfish-demod integration notes
 1. Views
 ========
 
-The block is delivered as a hard macro in two outlines of the same
-design, revision 3: the specification's (die 1,802.40 x 1,296.54 um) and
-the compact derivative (die 1,708.32 x 1,228.50 um), each with the views
-given in the following table. ``make views`` writes the specification's
-into ``build/views/`` and ``make views VARIANT=compact`` the compact's
-into ``build/views_compact/``, each from its own final database. Both
-have the same ports, pin sides and pin order, and a chip takes the one
-that fits its room.
+The block is delivered as one hard macro, revision 3, in the
+specification's outline (die 1,802.40 x 1,296.54 um). The layout is built
+for a core clock of 6.666 ns and is signed off at two grades on the same
+database: 150 MHz (6.666 ns) and 133 MHz (7.518 ns). ``make views`` writes
+the views given in the following table into ``build/views/`` from the
+final database. Both grades take the same layout, abstract, netlist,
+parasitics and Liberty pair, and only the functional SDC differs.
 
 ==========================  ==========================================================
 View                        File
@@ -44,14 +43,16 @@ arcs, but no derate reaches a setup or hold arc, so the views take their
 check arcs from a second model written from libraries whose late delays
 are 5% up and early delays 5% down (``flow/scripts/timing_model.tcl``,
 ``scripts/liberty_merge.py``). Their delay arcs stay nominal. Both models
-are written from the final constraints without ``set_driving_cell``,
-because the writer counts a port's driver into every arc and the chip puts
-its own driver in front of the pin again. The SPEF of each corner is
-extracted as the sign-off extracts it, with the kit's cut resistances and
+are written from the flow's final constraints at 6.666 ns without
+``set_driving_cell``, because the writer counts a port's driver into every
+arc and the chip puts its own driver in front of the pin again. The arcs
+are delays and check times, which do not depend on the clock period, so
+one Liberty pair serves both grades. The SPEF of each corner is extracted
+as the sign-off extracts it, with the kit's cut resistances and
 capacitance 12% up (slow) and 12% down (fast). ``make views
-VIEWS_RUN=NAME`` names the run in the manifest. The views and figures
-below come from run 18, release 1.4, unless a section says otherwise
-(section 7 gives release 1.6's).
+VIEWS_RUN=NAME`` names the run in the manifest. The detailed figures of
+sections 1 to 3 come from run 18 (release 1.4) unless a section says
+otherwise, and section 7 gives those of the present release.
 
 The writer gives a clock pin the earliest and the latest latency of all the
 clock's sinks as its minimum and maximum clock tree paths. The port budgets
@@ -85,26 +86,31 @@ TopMetal2           no obstruction and no pin shape
 
 ``make check-liberty`` times each Liberty view in OpenSTA, instantiated
 once in a generated top-level netlist whose ports carry the block's pin
-names, with ``constraints/func.sdc`` and the sign-off's libraries of the
-same corner. The port budgets count from the mean clock arrival at the
-block's registers, so each port delay is moved by the insertion delay that
-the view carries (midway between its minimum and maximum clock tree paths),
-derated as the constraints derate cell delays. The clock-to-output arcs of
-the views are nominal, and the constraints' derates apply to them as to
-any other cell. The routed block is timed in OpenROAD with the same
-constraints on the final database and its SPEF. The worst setup and hold
-slack at every port must agree within 0.1 ns at both corners, and a port
-that is timed in only one of the two fails.
+names, with ``constraints/func.sdc`` at 6.666 ns and the libraries of the
+150 MHz sign-off at the same corner. ``make check-liberty-133`` does the
+same at 7.518 ns with the libraries of the 133 MHz sign-off, and each
+fails unless it reports the period that it was given. The port budgets
+count from the mean clock arrival at the block's registers, so each port
+delay is moved by the insertion delay that the view carries (midway
+between its minimum and maximum clock tree paths), derated as the
+constraints derate cell delays. The clock-to-output arcs of the views are
+nominal, and the constraints' derates apply to them as to any other cell.
+The routed block is timed in OpenROAD with the same constraints on the
+final database and its SPEF. The worst setup and hold slack at every port
+must agree within 0.1 ns at both corners, and a port that is timed in only
+one of the two fails.
 
 The tolerance covers what a view cannot hold exactly: table interpolation
 at the port loads, and input and clock slews that differ from the
-characterized ones. These stay within a few tens of picoseconds. An error of 0.1 ns is under half of the 0.23 ns setup
-uncertainty and about 1.3% of the core period, so a larger one would take
-a real share of the margin that a chip's timing gets from the view.
+characterized ones. These stay within a few tens of picoseconds. An error
+of 0.1 ns is under half of the 0.23 ns setup uncertainty and 1.5% of the
+6.666 ns period, so a larger one would take a real share of the margin
+that a chip's timing gets from the view. On release 1.6's views the check
+found 0 of 178 ports beyond 0.1 ns at both corners and at both periods.
 
-The check's results for the views of release 1.4 on run 18's database
-are given in the following table. A difference is the view's slack minus
-the block's, so a positive one is optimistic.
+The check's detailed results for the views of release 1.4 on run 18's
+database, at 7.518 ns, are given in the following table. A difference is
+the view's slack minus the block's, so a positive one is optimistic.
 
 ==============================  ========================  ========================
 Figure                          Slow corner               Fast corner
@@ -133,8 +139,9 @@ more than 0.1 ns at the slow corner (run 10).
 ``make check-sdc`` reads each grade's functional SDC in OpenSTA on the
 hand-off netlist and fails unless the SDC reads without error and carries
 the figures given in the following table. ``make check-sdc-bad`` shows it
-failing on a copy with the other grade's figures
-(``tests/cases/sdc_bad``).
+failing on a copy of the 150 MHz SDC with the other grade's clock periods,
+a reset bound of 7.5 ns and ``test_mode`` left free
+(``tests/cases/sdc_bad``), on each of those five lines.
 
 ==========================  ==================  ==================
 Item                        150 MHz             133 MHz
@@ -150,18 +157,25 @@ reset ports                 6.6 ns, without     6.6 ns, without
 ---------------
 
 Each reset port is bounded only by a maximum delay of 6.6 ns from the pin,
-with clock latency ignored and no hold check (``constraints/func.sdc`` and
-``constraints/shift.sdc``, Resets). The writer turns such a bound into a
-setup arc from which the clock tree's latency has been subtracted, which
-made ``rst_axil_n`` optimistic in the views of release 1.1. The views
-therefore give each reset port a setup arc on its own clock whose value is
-the delay from the pin to the registers that the reset reaches, plus their
-setup or recovery time, late derated and with no credit for clock latency.
-There are two arcs, conditional on ``test_mode``. With ``test_mode`` low
-the reset reaches only the first stage of its synchronizer, and with
-``test_mode`` high it reaches the registers' clears directly. The arcs of
-run 18 are given in the following table, in ns for the release and the
-assertion edge.
+with clock latency ignored and no hold check, in ``func`` and ``shift`` at
+both grades (``constraints/func.sdc`` and ``constraints/shift.sdc``,
+Resets). In ``func`` the bound covers the wire to the first stage of the
+synchronizer, and in ``shift`` the reset tree to the registers' clears,
+which took 5.22 ns in release 1.6. The bound is the speed grade's longest
+``set_max_delay``, which the specification's 7.5 ns limit also accepts, so
+one ``shift.sdc`` serves both grades.
+
+The timing model writer turns such a bound into a setup arc from which the
+clock tree's latency has been subtracted, which made ``rst_axil_n``
+optimistic in the views of release 1.1. The views therefore give each
+reset port a setup arc on its own clock whose value is the delay from the
+pin to the registers that the reset reaches, plus their setup or recovery
+time, late derated and with no credit for clock latency. There are two
+arcs, conditional on ``test_mode``. With ``test_mode`` low the reset
+reaches only the first stage of its synchronizer, and with ``test_mode``
+high it reaches the registers' clears directly. The arcs of run 18 are
+given in the following table, in ns for the release and the assertion
+edge. Every arc lies within the 6.6 ns bound.
 
 ==============  =============  ================  ================
 Port            ``test_mode``  Slow corner       Fast corner
@@ -255,7 +269,26 @@ limit (specification)                  2.7 ns, 0.6 ns
 The Liberty views carry the latency of the reference register that the
 port budgets count from (section 1), at the slow corner 1.637 ns for
 ``clk_core`` and 1.728 ns for ``clk_axil``, and at the fast corner
-0.745 ns and 0.772 ns.
+0.745 ns and 0.772 ns (run 18). Section 7 gives the insertion delay and
+skew of the present release.
+
+From release 1.7 every SRAM macro is clocked no later than the registers
+that its read data loads, because at 6.666 ns a read register has only
+0.2 to 0.6 ns left after the macro's clock-to-output. Each read register
+is placed at its macro's read-data pins. Each macro's clock pins hang one
+level above its read registers in the tree (the traceback banks two), and
+a delay chain after the tree brings a delay bank to within 0.05 ns before
+its earliest read register and a traceback bank to about 0.3 ns before
+the tree's balancing target. The block's own clock report prints every macro's offset
+against its read registers and fails on a macro clocked after any of them.
+
+Nothing of this shows at the block's boundary. The clock ports, their
+place at the southwest corner, the relation of ``clk_axil`` to
+``clk_core``, the limits of 2.7 ns insertion and 0.6 ns skew and the clock
+latency that the Liberty views carry are as in earlier releases, so a chip
+balances its tree to the view's insertion delay as before. The macros'
+clock pins count among the sinks of the skew figure, so the traceback
+banks' lead is inside the 0.6 ns.
 
 Each reset is synchronized inside the block on its own clock, for both
 assertion and release. A reset must stay low for at least four cycles of
@@ -266,19 +299,28 @@ clears the count of soft symbols owed by the decoder.
 3.1 Port budgets
 ----------------
 
-The port budgets are given in the following table. Each counts from the
-mean clock arrival at the block's registers, which the Liberty views carry
-as their insertion delay, so the chip's paths to and from the block are
-timed against the clock at the block's pins plus that delay.
+Each port budget counts from the mean clock arrival at the block's
+registers, which the Liberty views carry as their insertion delay, so the
+chip's paths to and from the block are timed against the clock at the
+block's pins plus that delay. The delays outside the block are the
+neighbours' own times, so they stay the same at both grades, and the
+block keeps the rest of the period. The decoder's streams have the
+smaller budget because the decoder abuts the block. The budgets against
+the period of each grade are given in the following table, in ns.
 
-==========================  ============  =============================
-Interface                   Clock         Delay outside the block (ns)
-==========================  ============  =============================
-samples                     ``clk_core``  3.4 of 7.518
-LLRs and soft symbols       ``clk_core``  3.0 of 7.518 (the decoder abuts)
-AXI4-Lite                   ``clk_axil``  7.5 of 15.036
-scan, in ``shift``          both          12.0 of 40
-==========================  ============  =============================
+==========================  ============  ==================  ==================
+Interface                   Clock         150 MHz             133 MHz
+==========================  ============  ==================  ==================
+samples                     ``clk_core``  3.4 of 6.666        3.4 of 7.518
+LLRs and soft symbols       ``clk_core``  3.0 of 6.666        3.0 of 7.518
+AXI4-Lite                   ``clk_axil``  7.5 of 13.332       7.5 of 15.036
+scan, in ``shift``          both          12.0 of 40          12.0 of 40
+==========================  ============  ==================  ==================
+
+A chip that runs the block at 133 MHz times it with
+``swordfish_demod_func_133.sdc`` and the budgets of that column, and a
+chip at 150 MHz with ``swordfish_demod_func_150.sdc``. Paths between the
+two clocks are timed at the core period in both grades.
 
 3.2 Modes
 ---------
@@ -292,23 +334,25 @@ ports in place of the synchronizers and disables the SRAM macros.
 4. Power
 ========
 
-The block's figures for the chip's power plan are given in the following
-table (run 18). The static IR drop limit of the specification is 2% per
-rail, and the chip's own drop to the straps comes on top of the block's.
-The block's drop was computed with ideal supplies on every TopMetal1
-strap, and it uses 0.101% of a 2% budget, which leaves about 1.90% to the
-chip's grid down to the straps if the chip holds the sum to 2%.
+The block's power scales with the clock, so each grade has its own power
+goals, which are the project's own and serve the chip's power plan. They
+are given in the following table, at the typical corner with the
+workload's activity at the grade's period. The
+figures of the present release are given in section 7.
 
-======================================  ====================================
-Figure                                  Value
-======================================  ====================================
-static IR drop, worst rail              0.101% (1.2 mV of 1.2 V), against
-                                        the block's limit of 2%
-power at the workload (typical)         106.1 mW, of which the clock
-                                        network 15.9 mW and the SRAMs
-                                        22.1 mW
-leakage (typical)                       0.013 mW
-======================================  ====================================
+======================================  ==============  ==============
+Goal                                    150 MHz         133 MHz
+======================================  ==============  ==============
+clock network, at most                  28.2 mW         25.0 mW
+rest of the block, at most              104.0 mW        92.2 mW
+======================================  ==============  ==============
+
+The static IR drop limit of the specification is 2% per rail, and the
+chip's own drop to the straps comes on top of the block's. The block's
+drop is computed with ideal supplies on every TopMetal1 strap. In release
+1.6 it was 0.110% at 133 MHz, which left about 1.89% to the chip's grid
+down to the straps if the chip holds the sum to 2%. Leakage is negligible
+at the typical corner (0.013 mW in release 1.4).
 
 5. Decoder
 ==========
@@ -328,7 +372,7 @@ decisions) but gives no code-aided errors.
 The SRAM macros are the kit's black boxes: their Liberty views (slow,
 typical and fast, the fast one at -55 C, since no -40 C view exists) and
 their LEF are taken as given, and DRC and LVS check only their pins,
-spacing and shorts to their metal. The power figure is at the typical
+spacing and shorts to their metal. The power figures are at the typical
 corner with the workload's activity, and the macros' share of it rests on
 their Liberty power tables. The Liberty views of the block are abstracts
 written by OpenSTA's timing model writer, and how far they agree with
@@ -337,24 +381,53 @@ the routed block at its ports is the subject of the check in section 1.1.
 7. Release
 ==========
 
-Release 1.6 is revision 3 built from its RTL in two outlines (plan,
-section 16), both by one ``make signoff NUM_CORES=7`` in a clean clone of
-commit fbfaccc (run 28). Each outline's sign-off with ``--record`` gave
-SIGNOFF PASS with 29 checks passed, and every own check passed on both.
-The specification's views in ``build/views/`` and the compact's in
-``build/views_compact/`` name that commit. The figures of both are given
-in the following table.
+Release 1.7 is the 150 MHz speed grade of revision 3 in the
+specification's outline (plan, section 17). Its function, ports, register
+map and ``IDENT`` are those of release 1.6, and no port latency changed.
+It is run 29, one ``make signoff`` in a clean clone of the release commit,
+which builds the layout once, signs it off with ``--record`` as
+``swordfish_demod_150`` at 6.666 ns and as ``swordfish_demod`` at
+7.518 ns, and runs every own check, those that depend on the period at
+both grades. ``make signoff-release`` then runs ``signoff run --release``
+on both configurations. The manifest of the views in ``build/views/``
+names the release commit. The figures of each grade are given in the
+following table, beside those of release 1.6 in the same outline at
+133 MHz.
 
-=====================================  =====================  =====================
-Figure (run 28)                        Specification          Compact
-=====================================  =====================  =====================
-die                                    1,802.40 x 1,296.54 um 1,708.32 x 1,228.50 um
-setup, ``func`` and ``shift``          +0.485 and +1.966 ns   +0.513 and +2.087 ns
-hold, ``func`` and ``shift``           +0.038 and +0.075 ns   +0.037 and +0.052 ns
-clock network, rest of the block       15.94 and 90.40 mW     15.31 and 89.97 mW
-insertion, skew (own)                  1.906 and 0.310 ns     1.879 and 0.297 ns
-static IR drop                         0.110%                 0.131%
-=====================================  =====================  =====================
+====================================  ============  ============  ========================
+Figure                                150 MHz       133 MHz       Release 1.6 (run 28)
+====================================  ============  ============  ========================
+sign-off, ``--record``                run 29        run 29        SIGNOFF PASS, 29 passed
+sign-off, ``--release``               run 29        run 29        SIGNOFF PASS, 30 passed
+setup, ``func``                       run 29        run 29        +0.485 ns
+setup, ``shift``                      run 29        run 29        +1.966 ns
+hold, ``func`` and ``shift``          run 29        run 29        +0.038 and +0.075 ns
+clock network power                   run 29        run 29        15.94 mW
+rest of the block                     run 29        run 29        90.40 mW
+static IR drop                        run 29        run 29        0.110%
+throughput                            run 29        run 29        133.01 Msym/s
+carrier loop, final netlist (own)     run 29        run 29        15 cycles
+Liberty ports beyond 0.1 ns (own)     run 29        run 29        0 of 178
+====================================  ============  ============  ========================
+
+The figures of the layout, which both grades share, are given in the
+following table.
+
+=========================================  ============  ===============================
+Figure                                     Release 1.7   Release 1.6 (run 28)
+=========================================  ============  ===============================
+placed cells, cell area                    run 29        69,719, 984,922 um2
+insertion and skew, all sinks (own)        run 29        1.906 and 0.310 ns
+macros against their read registers (own)  run 29        all six 0.030 to 0.104 ns late
+=========================================  ============  ===============================
+
+Release 1.6 (commit fbfaccc, run 28) built revision 3 from its RTL in two
+outlines, the specification's and a compact derivative (die 1,708.32 x
+1,228.50 um) for a chip with less room for the channel. The compact
+derivative stays at release 1.6. It is rebuilt with ``git checkout
+fbfaccc`` and ``make signoff NUM_CORES=7`` in a clone with no lock beside
+it, or with the lock of its time, and that build writes its views into
+``build/views_compact/``.
 
 Release 1.5 (commit 36d6c27, run 22) is revision 2 built with spare
 cells, and revision 3 made on its final database in metal alone. Release
@@ -364,8 +437,8 @@ database. Release 1.2 (commit 155c2db, run 12) has no automatic
 code-aided entry. Each is replaced by the next, and releases 1.0 and 1.1
 (runs 9 and 10) were replaced by release 1.2. An earlier release is
 rebuilt from its commit in a clone with no lock beside it, or with the
-locked files of its own time, since the lock now holds revision 3's
-testbench.
+locked files of its own time, since the lock now holds the speed grade's
+limits and revision 3's testbench.
 
 8. Revision 2
 =============
@@ -398,14 +471,18 @@ section 6). A driver that sets ``CODE_AIDED`` keeps working as with
 release 1.2.
 
 In release 1.3 the views of revision 2 were written from the ECO's final
-database. From release 1.4 on, revision 2 is built from ``rtl/`` by the
-base flow, and ``make views`` writes its views as in section 1.
+database, and releases 1.4 and 1.5 built revision 2 from ``rtl/`` with the
+base flow. From release 1.6 on the block is revision 3 (``IDENT``
+0x5346_0003), which adds ``STATUS.LOCK_LOST`` (interface description,
+section 6.3) and keeps revision 2's ports and pins. ``make views`` writes
+its views as in section 1.
 
 9. Spare cells
 ==============
 
-Both outlines carry spare cells for the next change in metal alone (plan,
-sections 15.1 and 16.6). Each group holds two NAND gates, a NOR gate, two
+The block carries spare cells for the next change in metal alone (plan,
+sections 15.1 and 16.6), on the same grid and with the same groups as in
+release 1.6. Each group holds two NAND gates, a NOR gate, two
 inverters, an ``a21oi``, an ``o21ai``, a multiplexer, an XOR gate, a
 buffer, a delay cell, an antenna diode, a tie-high cell and its tie-low
 cells, and most groups a scan flip-flop behind its own clock gate. The
@@ -414,8 +491,8 @@ other spare input, so every spare type, the tie-high included, is in the
 netlist and can be used with no cell added. A spare is free while every
 input sits on its group's tie nets and its output drives nothing.
 ``eco/spare_map.tcl`` lists every spare of a final database with its
-group, kind, cell, place and state. The counts of run 27 are given in the
-run's record.
+group, kind, cell, place and state. The counts of each build are given in
+its run record (release 1.6, run 28: 77 groups, 1,367 cells).
 
 The metal-only ECO stage of release 1.5 (``mk/metal_eco.mk``, scripts in
 ``eco/``) stays for the next change. A used flip-flop takes its gate's
@@ -424,6 +501,6 @@ group's tie-high net, its scan enable and the gate's test enable from
 ``scan_en``, and it joins the nearest scan chain of its own clock. The
 stage's guards stop on a cell added, removed, moved or resized and on a
 change to a layer other than Metal1 to Metal5 and Via1 to Via4, and their
-bad case (``make eco-guard-bad``) runs on a copy of each outline's final
-database in ``make signoff``. The stage itself has not run since release
+bad case (``make eco-guard-bad``) runs on a copy of the final database in
+``make signoff``. The stage itself has not run since release
 1.5 (run 22).
