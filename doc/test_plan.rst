@@ -16,15 +16,42 @@ testbench (``tb/swordfish_demod_tb.sv``) replays cases that
 own drivers. Each run compares every output port in every cycle, every LLR
 in value and order and every register read, and holds the LLR port to the
 AXI4-Stream rule. The runs, their case files and the checks that the
-generator makes on the model are described in the swordfish-demod testbench
-cases. Unit benches compare each unit against its own model
-(``make unit-vectors``).
+generator makes on the model are described in the swordfish-demod
+testbench cases.
 
-The sign-off's bench is the twelve runs at the default ``MF0_SPAN``. The
-sign-off runs them on the RTL, on both netlists and under mutants, and
-measures coverage with them. The two span runs (``full_rate_span3`` and
-``full_rate_span5``) are run by ``scripts/run_bench.sh`` alone, because
-each needs its own build.
+Unit benches compare each unit against its own model in every cycle.
+``make unit-vectors`` writes the vectors from the unit models and builds
+and runs all six unit benches: the delay line, the LLR output, the
+register bank, carrier and timing recovery, the detector and the front
+end. Up to release 1.6 it only wrote the detector's and the front end's
+vectors and did not run their benches.
+
+The sign-off's bench takes at most twelve runs at the default
+``MF0_SPAN``. The sign-off runs them on the RTL, on both netlists and
+under mutants, and measures coverage with them, in both configurations:
+``swordfish_demod_150`` with the bench at 6.666 ns (``design_150.json``)
+and ``swordfish_demod`` at 7.518 ns (``design.json``). ``make bench``
+(``scripts/run_bench.sh``) runs every run on the RTL, and CI runs it. The
+two sets are given in the following table.
+
+=========================  ==========================================================
+Set                        Runs
+=========================  ==========================================================
+sign-off's bench           ``workload``, ``phase_step``, ``phase_step_code_aided``,
+                           ``decoder_stall``, ``restart``, ``round_trip_512``,
+                           ``flush``, ``reset_core``, ``reset_axil``, ``registers``,
+                           ``adjacent_runs``, ``run_start_drop``
+``make bench`` only        ``round_trip_511``, ``round_trip_513``, ``gain_window``,
+                           ``reset_core_gain``, and the two span runs
+                           (``full_rate_span3`` and ``full_rate_span5``), each span
+                           on its own build
+=========================  ==========================================================
+
+In release 1.7 ``adjacent_runs`` and ``run_start_drop`` took the places of
+``round_trip_511`` and ``round_trip_513`` in the sign-off's bench, because
+the bench then catches the two control mutants in the run queue's new end
+registers that survived the round trips (section 4). The round trips keep
+their checks in ``make bench``.
 
 2. Coverage of the specification
 ================================
@@ -36,7 +63,8 @@ following table.
 Function                                           Runs
 =================================================  ==============================================
 One symbol a cycle at full input rate              ``workload``, ``full_rate_span3``,
-(specification, section 3.1)                       ``full_rate_span5``, the round-trip runs
+(specification, section 3.1), at each grade's      ``full_rate_span5``, the round-trip runs
+period in the sign-off
 Timing NCO with ``f_t`` negative and the step      ``registers``
 formed in input gaps (section 3.2)
 Carrier-loop latency of at most 16 cycles          ``phase_step``, ``phase_step_code_aided``
@@ -47,9 +75,14 @@ Mode change and fallback (sections 5.3 and 7.6)    ``decoder_stall``, ``restart`
 Flush by command and idle flush (section 6.5)      ``flush``, ``registers``
 Round trip at 511, 512 and 513 symbols             ``round_trip_511``, ``round_trip_512``,
 (sections 7.1 to 7.3)                              ``round_trip_513``
+Read decision prepared a cycle ahead: dropped      ``adjacent_runs``, ``run_start_drop``,
+runs one entry apart and a full-line drop at a     the delay line's unit vectors
+run's start (section 7.4)
 Dropped LLRs, dropped runs and the fifth run       ``decoder_stall``
 (sections 7.4 and 7.5)
 Owed count and restart (section 7.5)               ``restart``, ``reset_core``, ``reset_axil``
+Code-aided ``ki`` written inside its window        ``gain_window``, ``reset_core_gain``,
+(interface, section 7)                             the recovery unit vectors
 Register access, ``wstrb``, read-only and          ``registers``
 unmapped addresses, requests that meet
 (interface, sections 3 and 4)
@@ -92,13 +125,14 @@ Each reset acting at once in test mode         ``registers``
 ==========
 
 The sign-off draws 30 mutants over all modules and 20 more in control
-logic, and replaces one that a proof shows to change no output. The
-design's bench catches 28 of 30 and 19 of 20, against bars of 85% and 70%.
-``registers`` catches the mutant in the carry-save row of the timing NCO
-(``timing_nco.sv``, line 56), and ``workload`` the one in the rows of the
-carrier product (``soft_product.sv``, line 19). Three mutants survive every
-run. Each changes no output under any stimulus that the interface allows,
-so no run can catch it. They are given in the following table.
+logic, and replaces one that a proof shows to change no output. The bars
+are 85% and 70%. On release 1.6's RTL the design's bench caught 28 of 30
+and 19 of 20. ``registers`` caught the mutant in the carry-save row of the
+timing NCO (``timing_nco.sv``, line 56), and ``workload`` the one in the
+rows of the carrier product (``soft_product.sv``, line 19). Three mutants
+survived every run. Each changes no output under any stimulus that the
+interface allows, so no run can catch it. They are given in the following
+table, with the line numbers of release 1.6's RTL.
 
 =====================================  ======================================================================
 Mutant                                 Why no output changes
@@ -160,6 +194,15 @@ a reading, not as a check of the project. The front-end harness used the
 behavioural clock gate of the project's own simulations, not the kit's
 cell. The harnesses and the ``z0`` builds ran on the runs of their time,
 before ``workload`` and ``registers`` took their present stimulus.
+
+The RTL of release 1.7 gives a new draw. With the round trips in the
+sign-off's bench, two control mutants in the run queue's registers for the
+ends of the head and tail runs survived, and control stood at 17 of 20.
+With ``adjacent_runs`` and ``run_start_drop`` in their places, the bench
+catches 28 of 30 (93.3%) and 19 of 20 (95%), and coverage is 99.09% of
+lines and 96.67% of branches (the sign-off's mutant and coverage checks on
+``rtl/``). Whether the survivors of this draw are those of the table above
+has not been checked, so the table's arguments are not claimed for them.
 
 5. Revision 2
 =============
@@ -307,21 +350,23 @@ pulse's cycle, the clear-wins copy passed its unit bench, because a random
 loss almost never met its clear. The vectors were changed, and the copy
 then failed.
 
-On ``rtl/`` after the fold-in the sign-off's coverage is 98.88% of lines
+On ``rtl/`` after the fold-in the sign-off's coverage was 98.88% of lines
 and 96.32% of branches, with no point of revision 3's logic uncovered, and
-the mutants are caught 28 of 30 (all) and 19 of 20 (control), against bars
-of 85% and 70% (``make signoff-rtl`` on commit 9abf626). The three
+the mutants were caught 28 of 30 (all) and 19 of 20 (control), against
+bars of 85% and 70% (``make signoff-rtl`` on commit 9abf626). The three
 survivors are those of section 4. No drawn mutant fell in revision 3's
-logic, which the broken copies above cover. The gate simulations and
-equivalence run on each outline's netlist in ``make signoff``.
+logic, which the broken copies above cover. In release 1.6 the gate
+simulations and equivalence ran on each outline's netlist in ``make
+signoff``.
 
-7. Spares, outlines and the metal-only ECO
-==========================================
+7. Spares, floorplan and the metal-only ECO
+===========================================
 
 Releases 1.5 and 1.6 add the checks of the following table. Each runs on
-both outlines with ``make signoff``, and the placement and floorplan
-checks with ``make ci`` as well, and each was seen to fail on the bad
-input given.
+the layout with ``make signoff``, and the placement and floorplan checks
+with ``make ci`` as well, and each was seen to fail on the bad input
+given. Release 1.6 ran them on both of its outlines, and the clock power
+split's bad case came with release 1.7.
 
 =====================================  =======================================  ========================================
 Check                                  What it holds                            Bad input and result
@@ -335,46 +380,55 @@ placed-design check, spare lines       every group's mix, count per kind,       
                                        pairs 190 um)                            every kind's reach among them
 floorplan check, outline lines         core equal to the outline's              ``make check-floorplan-bad``: a pin
 (``make check-floorplan``)             ``CORE_SIZE``, utilization within its    moved, a top layer of TopMetal1 and a
-                                       bounds, the keep-outs free of logic,     core size of neither outline; the
-                                       the east opening's blockage as set       core, pin and layer lines fail
+                                       bounds, the keep-outs free of logic,     core 1,205.82 um high (the compact
+                                       the east opening's blockage as set       derivative's); the core, pin and
+                                                                                layer lines fail
 clock report, spare line               every spare flip-flop clocked            ``make clock-spares-bad``: one spare
                                        through its own spare gate               flip-flop moved onto ``clk_core``;
                                                                                 the spares line fails on it
-clock report, macro lines              no macro clocked after any of its        ``make clock-macro-bad``: a delay cell
-                                       read registers, and every read-data      ahead of one macro's clock pins; that
-                                       pin loading registers only               macro's line fails
 clock power split, spare component     the split still equals sign-off's        ``make clock-power-bad``: the largest
                                        clock power with the spares              clock buffer's power booked to a
                                                                                 spare gate outside the clock group;
                                                                                 the sum line fails, short by exactly
-                                                                                the moved 0.0738 mW (release 1.6)
+                                                                                the moved power (section 8.4)
 area growth by class                   the classes add up to the growth         ``make area-growth-bad``: a netlist
 (``make area-growth``)                 from synthesis to the final database     that is not there, and a final copy
                                                                                 with one cell deleted; both fail
 ECO plan check (``eco/spare_plan.py``  the base with the patch equals the       ``--swap-gate`` failed in release 1.5
 in ``make metal-eco-plan``)            revision's netlist on random vectors     (run 22); not run since, because it
                                                                                 needs a revised netlist
-ECO stage guards                       no cell added, removed, moved or         ``make eco-guard-bad``: a copy of each
-(``make metal-eco``)                   resized; no TopVia1 or TopMetal1         outline's final database with a spare
+ECO stage guards                       no cell added, removed, moved or         ``make eco-guard-bad``: a copy of the
+(``make metal-eco``)                   resized; no TopVia1 or TopMetal1         final database with a spare
                                        change in the database; no GDS layer     inverter moved, a spare NAND gate
                                        beyond Metal1 to Metal5 and Via1 to      resized and a TopMetal1 box added,
                                        Via4 changed                             and its GDS with TopMetal1 and
                                                                                 TopVia1 boxes; both guards stop
 =====================================  =======================================  ========================================
 
-8. Release 1.7: pairing and gain timing
-=======================================
+8. Release 1.7
+==============
 
-The speed grade splits the delay line's read decision and gives the
-code-aided derotator a core-domain copy of its integral gain (plan, section
-15.3). Neither may change an output, so four runs check them against the
-model at the ports, as the following table gives. The sign-off's bench
-keeps its twelve runs, so these run in ``scripts/run_bench.sh`` on the RTL
-and in ``make netlist-grade-cases`` on the final netlist with the
-slow-corner SDF at the grade's period (6.666 ns unless ``CORE_PERIOD``
-gives another). Each case is placed from the model's own run, so it is
-regenerated with the model, and the generator refuses a case that misses
-its event (testbench cases, section 2).
+Release 1.7 builds the one layout for 6.666 ns and signs it off at 150 and
+133 MHz (plan, section 17). Its only RTL change is the delay line's read
+decision, which is prepared a cycle ahead against the head that the run
+queue will have after the edge (plan, section 7.4). The code-aided
+derotator reads its integral gain as in release 1.6, because that path
+met setup after the flow's own repair at 6.666 ns (plan, section 17.4).
+
+8.1 Pairing and gain runs
+-------------------------
+
+Neither the split read decision nor the gain's timing may change an
+output, so four runs check them against the model at the ports, as the
+following table gives. The gain runs hold the write window of release 1.6,
+and they fail on a gain copy that the model does not follow (design
+review, F3). ``adjacent_runs`` and ``run_start_drop`` are in the
+sign-off's bench, and ``make bench`` runs all four on the RTL. ``make
+netlist-grade-cases`` runs them on the final netlist with the slow-corner
+SDF at 6.666 ns, or at the period that ``CORE_PERIOD`` gives. Each case is
+placed from the model's own run, so it is regenerated with the model, and
+the generator refuses a case that misses its event (testbench cases,
+section 2).
 
 =============================================  ================================================
 Check                                          Run
@@ -413,15 +467,16 @@ the same copy cleared by the core reset alone  ``reset_core_gain`` fails in cycl
                                                cycle 1,910
 =============================================  ================================================
 
-Of the twelve earlier runs, ``decoder_stall`` also fails on the first copy
-(a read after its 1,000-cycle stall) and ``reset_core`` on the last, and
-none fails on the copy loaded in every cycle.
+Of the twelve runs of release 1.6's bench, ``decoder_stall`` also fails on
+the first copy (a read after its 1,000-cycle stall) and ``reset_core`` on
+the last, and none fails on the copy loaded in every cycle.
 
-The cases follow the model. With the model's age product taking the gain
-one cycle late, as the plan's section 15.3 asks, ``gain_window`` was
-written again into the build folder. It then passed on the RTL copy whose
-gain copy loads in every cycle and failed on the present RTL in cycle
-1,910, and ``adjacent_runs`` and ``reset_core_gain`` passed on both.
+The cases follow the model. ``gain_window``, written again into the build
+folder from a model whose age product takes the gain one cycle late,
+passed on the RTL copy whose gain copy loads in every cycle and failed on
+the present RTL in cycle 1,910, and ``adjacent_runs`` and
+``reset_core_gain`` passed on both. The recovery unit vectors write the
+code-aided ``ki`` inside its window while pairs run in code-aided mode.
 
 The four runs passed on release 1.6's final netlist (run 28, the
 specification's outline) with the slow-corner SDF at 6.666 ns, as the
@@ -452,8 +507,106 @@ The generator's checks were seen to fail on a broken placement: ``tready``
 a cycle late around the runs (``adjacent_runs``: LLR 400 is sent), the
 first run left at 80 entries (``run_start_drop``: no drop at the run's
 start) and a wrapper that moves nothing (both gain runs: no LLR changes).
-``make netlist-grade-cases-bad`` runs ``adjacent_runs`` with every soft
-symbol from the first scenario on moved one LLR earlier, and passes only if
-the netlist's outputs leave the model's once the moved symbols arrive. On
-release 1.6's netlist at 6.666 ns the moved symbols arrive from cycle 951,
-and the RTL and the netlist both fail in cycle 1,253, so the target passes.
+The target's own bad case is given in section 8.4.
+
+8.2 Delay-line unit vectors
+---------------------------
+
+The delay line's unit vectors gain phases for the design review's F1:
+dropped runs one written LLR apart met by soft symbols in consecutive
+cycles (``adjacent_runs``), the same with a round trip that fills the
+line, so that runs shrink from the front (``adjacent_runs_full``), a short
+run skipped while a stall longer than the decoder's latency grows the next
+one (``run_behind_long_stall``), and injected drops steered so that a run
+is extended in the cycle in which it becomes the head. The generator
+counts each way in which a run becomes the head and is then met by a soft
+symbol or a drop, and it fails when one of them is missing. The counts of
+the present vectors (100,650 cycles) are given in the following table.
+The unit bench passed on them on the present RTL, with every output
+compared in every cycle.
+
+================================================================  ======
+Event at a run that became the head in the cycle before           Cycles
+================================================================  ======
+soft symbol, after a pop                                          38
+soft symbol, after a full line shrank the head run                17
+soft symbol, after a push into an empty queue                     49
+soft symbol, after a push behind a single run that was popped     86
+drop, after a full line shrank the head run                       8,489
+pop while the new head run is extended                            25
+================================================================  ======
+
+A run queue whose register for the head run's end missed an extension in
+the cycle of a pop passed the earlier vectors and fails these in 7,172
+cycles.
+
+8.3 Checks at both grades
+-------------------------
+
+One build gives one final database, which ``make signoff`` signs off as
+``swordfish_demod_150`` (the bench at 6.666 ns) and as ``swordfish_demod``
+(the bench at 7.518 ns). Every own check runs once on the layout, and
+those that depend on the period run at both grades, as the following table
+gives. Each bad case runs at 6.666 ns, and the clock power split's against
+the 133 MHz sign-off.
+
+==============================  ==========================  ==========================  ============================
+Check                           150 MHz                     133 MHz                     Bad case
+==============================  ==========================  ==========================  ============================
+phase-step runs, final netlist  ``netlist-phase-step``      ``netlist-phase-step-133``  ``netlist-phase-step-bad``
+with slow SDF
+pairing and gain runs, final    ``netlist-grade-cases``     by hand, with               ``netlist-grade-cases-bad``
+netlist with slow SDF                                       ``CORE_PERIOD=7.518``
+Liberty views' port timing      ``check-liberty``           ``check-liberty-133``       ``check-liberty-bad``
+hand-off functional SDC         ``check-sdc``, both files   ``check-sdc``, both files   ``check-sdc-bad``
+clock power split               ``clock-power-150``         ``clock-power-133``         ``clock-power-bad``
+==============================  ==========================  ==========================  ============================
+
+The phase-step runs and the Liberty checks fail unless their logs report
+the period that they were given. The pairing and gain target passes its
+period to the script but does not hold the log to it. ``make signoff``
+runs the netlist simulations beside the two sign-offs, and the other own
+checks after them: scan shift, the reset four-state check, the clock
+report with its macro lines, the abstract, the placed-design and
+floorplan checks, the area growth and the metal-only ECO's guards, each
+with its bad case.
+
+On release 1.6's netlist both phase-step runs passed at 6.666 ns with a
+carrier loop of 15 cycles and every candidate's verdict as on the RTL
+(774 and 824 s). On release 1.6's views the Liberty check found 0 of 178
+ports beyond 0.1 ns at both corners and both periods, and ``check-sdc``
+passed both grades' SDCs. ``clock-power-133`` accounted for release 1.6's
+sign-off clock power (15.936 mW) exactly. Release 1.6 has no 150 MHz
+sign-off, and no result of ``clock-power-150`` is recorded.
+
+8.4 New bad cases
+-----------------
+
+Release 1.7 adds the bad cases of the following table. Each was run on
+release 1.6's final database, netlist or sign-off, and none has yet run
+on a final database of release 1.7.
+
+===========================  =======================================  ========================================
+Bad case                     Bad input                                Result
+===========================  =======================================  ========================================
+``clock-macro-bad``          a delay cell ahead of one macro's clock  passes only on that macro's FAIL line;
+                             pins, on a copy of the final database    release 1.6's tree fails all six macro
+                                                                      lines anyway (0.030 to 0.104 ns late),
+                                                                      so no result on a database whose macro
+                                                                      lines pass is recorded yet
+``clock-power-bad``          the largest clock buffer's power         passes only on the sum line's FAIL with
+                             booked to a spare gate outside the       the shortfall equal to the power moved
+                             clock group, in a copy of the            (0.0738 mW from ``clock_band19088`` to
+                             sign-off's instance table                ``spare_0_gate_core``); the good table
+                                                                      gives 0.0000 mW
+``check-sdc-bad``            the 150 MHz SDC with the other grade's   5 FAIL lines (``clk_core``,
+                             periods, a reset bound of 7.5 ns and     ``clk_axil``, ``rst_core_n``,
+                             ``test_mode`` left free                  ``rst_axil_n``, ``test_mode``) and
+                                                                      ``scan_en`` passing
+``netlist-grade-cases-bad``  ``adjacent_runs`` with every soft        passes only if the netlist's outputs
+                             symbol from the first scenario on        leave the model's once the moved
+                             moved one LLR earlier                    symbols arrive; at 6.666 ns they
+                                                                      arrive from cycle 951, and the RTL
+                                                                      and the netlist both fail in cycle
+                                                                      1,253
+===========================  =======================================  ========================================
