@@ -589,24 +589,24 @@ on a final database of release 1.7.
 ===========================  =======================================  ========================================
 Bad case                     Bad input                                Result
 ===========================  =======================================  ========================================
-``clock-macro-bad``          a delay cell ahead of one macro's clock  passes only on that macro's FAIL line;
-                             pins, on a copy of the final database    release 1.6's tree fails all six macro
+``clock-macro-bad``          a delay cell ahead of one macro's clock  Passes only on that macro's FAIL line.
+                             pins, on a copy of the final database    Release 1.6's tree fails all six macro
                                                                       lines anyway (0.030 to 0.104 ns late),
                                                                       so no result on a database whose macro
-                                                                      lines pass is recorded yet
-``clock-power-bad``          the largest clock buffer's power         passes only on the sum line's FAIL with
+                                                                      lines pass is recorded yet.
+``clock-power-bad``          the largest clock buffer's power         Passes only on the sum line's FAIL with
                              booked to a spare gate outside the       the shortfall equal to the power moved
                              clock group, in a copy of the            (0.0738 mW from ``clock_band19088`` to
-                             sign-off's instance table                ``spare_0_gate_core``); the good table
-                                                                      gives 0.0000 mW
+                             sign-off's instance table                ``spare_0_gate_core``). The good table
+                                                                      gives 0.0000 mW.
 ``check-sdc-bad``            the 150 MHz SDC with the other grade's   5 FAIL lines (``clk_core``,
                              periods, a reset bound of 7.5 ns and     ``clk_axil``, ``rst_core_n``,
                              ``test_mode`` left free                  ``rst_axil_n``, ``test_mode``) and
-                                                                      ``scan_en`` passing
-``netlist-grade-cases-bad``  ``adjacent_runs`` with every soft        passes only if the netlist's outputs
+                                                                      ``scan_en`` passing.
+``netlist-grade-cases-bad``  ``adjacent_runs`` with every soft        Passes only if the netlist's outputs
                              symbol from the first scenario on        leave the model's once the moved
-                             moved one LLR earlier                    symbols arrive; at 6.666 ns they
+                             moved one LLR earlier                    symbols arrive. At 6.666 ns they
                                                                       arrive from cycle 951, and the RTL
                                                                       and the netlist both fail in cycle
-                                                                      1,253
+                                                                      1,253.
 ===========================  =======================================  ========================================
