@@ -269,8 +269,10 @@ the ports and registers is the same in all three. Revision 2 added
 automatic entry to code-aided mode (6.1 and 6.2) and revision 3 adds the
 sticky lock-loss bit ``STATUS.LOCK_LOST`` (6.3). Revision 3 was first built
 as a metal-only ECO on the spare cells of release 1.5. From release 1.6 it
-is the RTL itself, built in the specification's outline and in the compact
-derivative. The revisions are given in the following table.
+is the RTL itself. Release 1.6 built it in the specification's outline and
+in a compact derivative, and release 1.7 builds it for the 150 MHz speed
+grade (section 7) with no change at the ports or registers. The revisions
+are given in the following table.
 
 ========  ===================  ===========  =========================================
 Revision  Releases             ``IDENT``    Change
@@ -279,7 +281,7 @@ Revision  Releases             ``IDENT``    Change
 2         ECO on 1.2, from     0x5346_0002  ``CONTROL.AUTO_CODE_AIDED``, automatic
           RTL in 1.4 and 1.5                code-aided entry
 3         ECO on 1.5, from     0x5346_0003  ``STATUS.LOCK_LOST``, sticky lock loss
-          RTL in 1.6
+          RTL in 1.6 and 1.7
 ========  ===================  ===========  =========================================
 
 6.1 Code-aided request

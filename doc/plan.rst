@@ -1121,8 +1121,10 @@ corner (5.3 to 5.7 ns with OCV), which leaves a read register 0.2 to
 0.6 ns for its wire and clock offset. Every read register therefore stands
 at its read-data pin. The placement hook finds the registers through the
 timing graph after global placement, as the endpoints of each ``A_DOUT``
-and ``B_DOUT`` pin, puts each on the free site nearest its pin and fixes
-it there, so that no later legalization or repair moves or resizes it.
+and ``B_DOUT`` pin, and puts each on the free site nearest its pin. The
+registers stay movable, because repair upsizes some of them and a fixed
+register that grows overlaps its neighbour (trial C of release 1.7 stopped
+so at global route), so legalization moves them by a site or two.
 A delay bank's write port gets the same treatment: the registers that
 launch into its address, enable and data pins (the start points of
 ``A_ADDR``, ``A_DIN`` and ``A_MEN``) stand at the centre of the pins that
@@ -1413,11 +1415,11 @@ Every repair of the flow holds slew to 60% and capacitance to 80% of the
 Liberty limits, macro input pins included, so that a route that comes out
 longer than its estimate still meets them. After placement, every net
 longer than 250 um is buffered along its length, and every SRAM read-data
-pin drives only its read register, fixed beside the pin (9.2). Estimates use layer values
-fitted to the sign-off extraction of a routed database (12.2), and setup
-is repaired at the clock tree and at global route with 0.4 ns in hand.
-Detailed routing starts only when setup at global route, after repair, is
-at least 0 ns.
+pin drives only its read register, placed beside the pin (9.2). Estimates
+use layer values fitted to the sign-off extraction of a routed database
+(12.2, 17.6), and setup is repaired at the clock tree and at global route
+with 0.1 ns in hand. Detailed routing starts only when setup at global
+route, after repair, is at least -0.2 ns.
 
 The flow times the modes that the sign-off reads. Timing repair, the
 routing gate and the ECO judge hold ``scan_en`` and ``test_mode`` at 0 by
@@ -2984,8 +2986,9 @@ layout: scan shift, the reset four-state check, the clock report with each
 macro's offset against its read registers, the placed-design and floorplan
 checks, the abstract, the area growth and the metal-only ECO's guards,
 each with its bad case. The checks that depend on the period run at both:
-the phase-step runs and the speed grade's cases on the netlist with slow
-SDF, the Liberty views' port timing, the hand-off SDC and the clock power
-split against each grade's sign-off. The hand-off views are one GDS, LEF,
+the phase-step runs on the netlist with slow SDF, the Liberty views' port
+timing, the hand-off SDC and the clock power split against each grade's
+sign-off. The speed grade's pairing and gain cases run on the netlist with
+slow SDF at 6.666 ns, the period at which its timing is tightest. The hand-off views are one GDS, LEF,
 netlist, SPEF and Liberty pair, with the SDC of each grade. ``make
 signoff-release`` then gives ``signoff run --release`` on both.

@@ -132,7 +132,13 @@ timing NCO (``timing_nco.sv``, line 56), and ``workload`` the one in the
 rows of the carrier product (``soft_product.sv``, line 19). Three mutants
 survived every run. Each changes no output under any stimulus that the
 interface allows, so no run can catch it. They are given in the following
-table, with the line numbers of release 1.6's RTL.
+table, with the line numbers of release 1.6's RTL. Release 1.7's draw (its
+sign-off's mutant run on rtl/) left the same three, the queue's at line 87
+of the changed file. The run queue's new end registers load under
+``!clear`` from slots addressed from ``head`` (``run_end`` from the slot
+after ``head``, ``tail_end`` from the pushed index), so the argument below
+still holds, but the k-induction was run on release 1.6's RTL and not
+again.
 
 =====================================  ======================================================================
 Mutant                                 Why no output changes

@@ -10,7 +10,8 @@ build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
-# Runs, as in the bench section of design.json, at the default MF0_SPAN
+# Runs of the bench sections of both design descriptions, with the two
+# round trips that they leave out, at the default MF0_SPAN
 runs=(
   "+test=workload"
   "+test=phase_step"
