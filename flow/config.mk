@@ -134,11 +134,11 @@ export PRE_CTS_TCL            = $(HOOKS)/cts.tcl
 export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
-# Setup is repaired at the tree and at global route with 0.1 ns in hand,
+# Setup is repaired at the tree and at global route with 0.25 ns in hand,
 # the median by which the fitted global-route estimate leads the
-# extraction on the 20 worst endpoints (0.118 ns on trial A of release 1.7,
-# 0.085 ns on run 28)
-export SETUP_SLACK_MARGIN     = 0.1
+# extraction on the 20 worst endpoints of this layout (trial C of release
+# 1.7: 0.267 ns; long nets across the core read up to 0.66 ns optimistic)
+export SETUP_SLACK_MARGIN     = 0.25
 
 # Repair without its rebuffer move, which strings dozens of buffers on side
 # paths and then fails on them (one chain of 60 cost 1.1 ns after the tree).
