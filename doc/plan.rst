@@ -1418,7 +1418,7 @@ longer than 250 um is buffered along its length, and every SRAM read-data
 pin drives only its read register, placed beside the pin (9.2). Estimates
 use layer values fitted to the sign-off extraction of a routed database
 (12.2, 17.6), and setup is repaired at the clock tree and at global route
-with 0.1 ns in hand. Detailed routing starts only when setup at global
+with 0.25 ns in hand. Detailed routing starts only when setup at global
 route, after repair, is at least -0.2 ns.
 
 The flow times the modes that the sign-off reads. Timing repair, the
@@ -2903,9 +2903,12 @@ overstated short wires about twice (12.2).
 After global placement and ahead of scan stitching,
 ``flow/scripts/macro_registers.tcl`` finds every register that a macro's
 read-data pin loads (211) and every register that starts a path into a
-delay bank's address, data or enable pins (58), through the timing graph,
-and fixes each on the nearest free site to its pin or to the centre of the
-pins that it drives. The read-data buffers of release 1.6 go, since each
+delay bank's address, data or enable pins and drives nothing else (48,
+the write data), through the timing graph, and puts each on the nearest
+free site to its pin or to the centre of the pins that it drives. A
+register that also feeds logic stays where the placer put it: trial C
+moved ``write_pending`` to the enable pins, and its path back to the
+pairing's ``late_discard`` missed setup by 0.201 ns on the extraction. The read-data buffers of release 1.6 go, since each
 pin now drives a register about 10 um away. On this flow's tree at
 6.666 ns the read registers stood 81.7 um from their pins on average and
 506.7 um at most before, and 15.7 and 20.7 um after.
@@ -2942,11 +2945,19 @@ median
 ===================================================  ================  ================  ================
 
 The estimate still reads nets under 5 fF about 1.5 times high, since the
-stub belongs to the pin and no layer value removes it. The setup margin at
-the tree and at global route is the median lead of 12.2's rule, 0.1 ns,
-against 0.4 ns before, so that the repair no longer spends area and power
-on estimates that the routed block does not reach. The long-net length
-(250 um) and the slew and capacitance margins stay.
+stub belongs to the pin and no layer value removes it, and long nets
+across the core low. Trial A's median lead gave a setup margin of 0.1 ns
+by 12.2's rule, and trial C, the first layout built with it, was routed
+and extracted. Its global route had read the worst setup at -0.058 ns (the
+derotator's sums, which the extraction put at +0.093 ns), but the
+extraction missed by 0.201 ns on paths that global route read at +0.06 to
++0.51 ns: the pairing's ``late_discard`` from a register moved to the
+enable pins, the run queue's new end registers, the stage gate's enables
+and the carrier NCO's increment. Trial C's own correlation gives a median
+lead of 0.267 ns on its 20 worst extracted endpoints (0.109 to 0.657 ns),
+so the setup margin at the tree and at global route is 0.25 ns, against
+0.4 ns with release 1.6's layer values. The long-net length (250 um) and
+the slew and capacitance margins stay.
 
 17.7 Power goals
 ----------------
