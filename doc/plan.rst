@@ -1571,8 +1571,9 @@ Global route still reads nets under 5 fF about 1.5 times high and nets over
 stub belongs to the pin and not to the layer. The median lead of both
 estimates on the 20 worst extracted endpoints is 0.09 ns, so the rule of
 this section gives a setup margin of 0.1 ns at the tree and at global
-route. The flow keeps 0.4 ns until a build at 6.666 ns has been routed with
-these values and correlated again. The buffering of every net over 250 um
+route on run 28. Release 1.7's trial C, routed with these values at
+6.666 ns, led by a median of 0.267 ns on its own 20 worst endpoints, and
+the flow takes 0.25 ns (17.6). The buffering of every net over 250 um
 covers the detours round the delay rows, on which single endpoints led the
 extraction by up to 1.3 ns in run 7.
 
