@@ -125,15 +125,12 @@ grt: $(STAMPS)/grt.done
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	$(call stage_sum,route,grt,$(ROUTE_INPUTS))
 # Detailed routing starts only when functional setup after repair at
-# global route, on the fitted estimates, is at least ROUTE_GATE_WNS, and
-# shift-mode setup at its own period is met. The fitted estimate still
-# reads some classes pessimistic: the derotator's sums (-0.058 ns at global
-# route, +0.093 ns extracted in trial C of release 1.7) and the long
-# buffered net to scan_out[6] (-0.613 ns against +1.364 ns in trial A), on
-# which release 1.7's second release build stopped at -0.202 ns. The gate
-# stands at -0.3 ns, which still stops a placement whose setup is far off,
-# and sign-off judges the routed block.
-ROUTE_GATE_WNS ?= -0.3
+# global route, on the calibrated estimates, is at least ROUTE_GATE_WNS,
+# and shift-mode setup at its own period is met. Global route's estimate
+# overstates the capacitance of short nets, and the derotator's sums read
+# -0.102 and -0.015 ns there in run 23 but +0.532 and +0.524 ns extracted
+# after routing, so the gate stands at -0.2 ns (plan, section 16.5).
+ROUTE_GATE_WNS ?= -0.2
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	@wns=$$(sed -n 's/^GRT gate: setup WNS \(.*\) ns$$/\1/p' $(LOGS)/5_1_grt.log | tail -1); \
 	  test -n "$$wns" || { echo "GRT gate: no setup figure in 5_1_grt.log"; exit 1; }; \

@@ -134,19 +134,16 @@ export PRE_CTS_TCL            = $(HOOKS)/cts.tcl
 export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
-# Setup is repaired at the tree and at global route with 0.25 ns in hand,
+# Setup is repaired at the tree and at global route with 0.1 ns in hand,
 # the median by which the fitted global-route estimate leads the
-# extraction on the 20 worst endpoints of this layout (trial C of release
-# 1.7: 0.267 ns; long nets across the core read up to 0.66 ns optimistic)
-export SETUP_SLACK_MARGIN     = 0.25
+# extraction on the 20 worst endpoints (0.118 ns on trial A of release 1.7,
+# 0.085 ns on run 28)
+export SETUP_SLACK_MARGIN     = 0.1
 
-# Repair with its rebuffer move. At 6.666 ns the run queue's new end
-# registers sit behind the pairing's decision, whose start, write_pending,
-# drives 285 fF across the channel to the delay banks' enables and back to
-# the pairing, and sizing, cloning and splitting left them at -0.291 ns at
-# global route (release 1.7's first release build). The compact derivative
-# of release 1.6 repaired a like enable net so (-0.675 to +0.309 ns).
-export SETUP_MOVE_SEQUENCE    = unbuffer,sizeup,swap,buffer,clone,split
+# Repair without its rebuffer move, which strings dozens of buffers on side
+# paths and then fails on them (one chain of 60 cost 1.1 ns after the tree).
+# Sizing, cloning and load splitting reached -0.12 ns there without them.
+export SETUP_MOVE_SEQUENCE    = unbuffer,sizeup,swap,clone,split
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -53,41 +53,19 @@ proc macro_registers::write_only {inst} {
   return 1
 }
 
-# Registers that launch into port A's address, enable and data pins and
-# into nothing else. A register that also feeds logic stays where the
-# placer put it: trial C of release 1.7 moved write_pending to the enable
-# pins, and its path back to the pairing's late_discard missed setup by
-# 0.201 ns on the extraction.
+# Registers that launch into port A's address, enable and data pins
 proc macro_registers::write_registers {macro registers} {
   set found [dict create]
-  set shared [dict create]
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {![regexp {^A_(ADDR|DIN|MEN)} [get_property $pin lib_pin_name]]} continue
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
       set cell [get_cells -quiet -of_objects $start]
       if {$cell eq ""} continue
       set cell [get_full_name $cell]
-      if {![dict exists $registers $cell] || [dict exists $shared $cell]} continue
-      if {![dict exists $found $cell] && ![macro_loads_only [dict get $registers $cell]]} {
-        dict set shared $cell 1
-        continue
-      }
-      dict lappend found $cell $pin
+      if {[dict exists $registers $cell]} { dict lappend found $cell $pin }
     }
   }
   return $found
-}
-
-# Whether every endpoint that a register's outputs reach is a macro pin.
-# Scan inputs do not count, since the chains are stitched by place later.
-proc macro_registers::macro_loads_only {cell} {
-  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    foreach end [get_fanout -from $output -endpoints_only -flat] {
-      if {[get_property $end lib_pin_name] eq "SCD"} continue
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isBlock]} { return 0 }
-    }
-  }
-  return 1
 }
 
 proc macro_registers::pin_point {pin} {
