@@ -1,7 +1,8 @@
 # swordfish-demod
 
 swordfish-demod is one polarization channel of a code-aided GMSK (BT 0.25)
-telemetry demodulator, hardened as a block on IHP SG13G2 at 133 MHz. It
+telemetry demodulator, hardened as a block on IHP SG13G2 for 150 and
+133 MHz. It
 takes two complex 10-bit samples a cycle at two samples per symbol,
 recovers timing with a Farrow interpolator and carrier phase with a 32-bit
 NCO, detects symbols in a four-state reduced-state trellis with
@@ -9,114 +10,93 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The block is release 1.6: revision 3 (`IDENT` 0x5346_0003, with the
-sticky `STATUS.LOCK_LOST` bit) built from its RTL in two outlines. The
-specification's outline keeps release 1.5's floorplan, pins, grid, clock
-structure, spare grid and repair settings. The compact derivative, for a
-receiver chip with less room for the channel, has a die of 1,708.32 x
-1,228.50 um (2,098,671 um2), 10.2% below the specification's, and
-departs from the specification's outline clause (54% starting
-utilization) by design: its outline is the second chip's requirement,
-held by its own locked limits, which are otherwise the specification's
-(plan, section 16). Both carry release 1.5's spare cells, each group's
-tie-high cell now driving spare inputs of its own group.
+The block is release 1.7: revision 3 (`IDENT` 0x5346_0003) built for a
+150 MHz speed grade (core clock 6.666 ns) in the specification's outline,
+and signed off on the one layout at both grades: against the speed
+grade's limits at 150 MHz (signoff/swordfish_demod_150.toml) and against
+the specification's limits at 133 MHz (signoff/swordfish_demod.toml), so
+that one mask set serves both. The function, ports, registers and every
+latency are revision 3's. The only RTL change prepares the delay line's
+read decision a cycle ahead (plan, section 7.4). The flow places every
+macro read register at its pin, clocks no macro after its read
+registers, and estimates wires with layer values fitted to the
+extraction (plan, sections 17.5 and 17.6). The compact derivative stays
+at release 1.6 and has left the head (see below for its rebuild).
 
-Release 1.6 is run 28: one `make signoff NUM_CORES=7` in a clean clone
-of commit fbfaccc, started at 21:57 UTC with nothing advanced or resumed,
-which built both outlines side by side, signed each off with `--record`
-and ran every own check on each. Both gave SIGNOFF PASS with 29 checks
-passed, and `signoff run --release` gave SIGNOFF PASS on both (30 passed
-each). The build took 1 h 36 min (21:57 to 23:33 UTC, make exit status
-0), and the two release checks 13 min beside its own checks. Run 27, the
-same build at commit
-51a1931, gave the same figures, but one own check's harness failed on
-the compact (its record).
+Release 1.7 is run 29: one `make signoff NUM_CORES=7` in a clean clone of
+commit 2f38bdc, started at 03:45 UTC with nothing advanced or resumed.
+The 133 MHz grade gave SIGNOFF PASS (29 passed), and `signoff run
+--release` SIGNOFF PASS (30 passed). The 150 MHz grade passed every check
+but setup, which misses by 0.041 ns on one endpoint of 12,192 (from
+`write_pending` to the pairing's `late_discard[9]`, in the delay line's
+read decision). That item stands on the pending list with its cause, and
+with it the speed grade's sign-off of run 29's database gives SIGNOFF
+OPEN. Three later builds (runs 30 to 32) came out no better, and the head's
+flow is run 29's. Every own check passed and every bad case failed. The
+build took 2 h (03:45 to 05:45 UTC), and the release checks 23 min more.
+Records: runs/2026-12-27-run29-release-1.7.rst and
+runs/2026-12-27-trials-release-1.7.rst.
 
-![Routed layout of the specification's outline, run 28](runs/img/run28_base.png)
+![Routed layout, run 29](runs/img/run29_layout.png)
 
 The specification's outline (core 1,782.24 x 1,273.86 um): the six SRAM
 macros, the traceback banks on the south edge and the two delay rows in
 the north with the delay channel between them, and the logic band in the
 middle.
 
-![Routed layout of the compact derivative, run 28](runs/img/run28_compact.png)
-
-The compact derivative (core 1,688.16 x 1,205.82 um), drawn at the same
-scale: the same arrangement, with the logic band 694 um high against 762
-um and the region west of the delay rows 445 um wide against 539 um.
-
-![Spare groups of the compact, run 28](runs/img/run28_compact_spares.png)
-
-The compact's 67 spare groups over its placement: macros blue, standard
-cells grey, combinational spares green and flip-flop and gate pairs
-orange. None stands in the clock root corner or the east opening.
-
 ## Targets and results
 
-The targets are the specification's, and the two power goals are the
-project's own (plan, section 14.7). The compact's outline goal is its
-own locked limit. Each measured figure names its run in runs/. Timing,
-clock power, IR and area figures are sign-off's own, on extracted
-parasitics; those marked "own" come from the project's scripts. The
-figures of both outlines come from run 28
-(runs/2026-12-26-run28-release-1.6.rst), release 1.5's base from run 22.
+The targets are the specification's at each grade, and the power goals
+are the project's own (plan, section 17.7). Each measured figure names
+its run in runs/. Timing, clock power, IR and area figures are sign-off's
+own, on extracted parasitics; those marked "own" come from the project's
+scripts. Both grades' figures come from run 29, on one database, and
+release 1.6's from run 28 (the specification's outline at 133 MHz).
 
 The release's figures are given in the table below.
 
-| Target | Limit | Specification's outline (run 28) | Compact (run 28) | Release 1.5 base (run 22) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), `--release` 30 passed |
-| Die area | at most 2,336,884 um2; compact at most 2,103,196 um2 | 1,802.40 x 1,296.54 um, 2,336,884 um2 | 1,708.32 x 1,228.50 um, 2,098,671 um2 | 2,336,884 um2 |
-| Utilization at the floorplan, frozen synthesis / this synthesis | 54% (specification's outline) | 54.0% / 56.1% | 60.2% / 62.6% | 54.0% / 56.0% |
-| Utilization, final (cells and macros over the core) |  | 65.4% | 72.6% | 65.3% |
-| Setup slack, slow corner, `func` | at least 0 at 7.518 ns | +0.485 ns | +0.513 ns | +0.076 ns |
-| Setup slack, slow corner, `shift` | at least 0 | +1.966 ns | +2.087 ns | +2.254 ns |
-| Hold slack, fast corner, `func` and `shift` | at least 0 | +0.038 and +0.075 ns | +0.037 and +0.052 ns | +0.041 and +0.078 ns |
-| Clock network power, workload | at most 25.0 mW (goal) | 15.94 mW | 15.31 mW | 15.91 mW |
-| Rest of the block's power | at most 90.45 mW (goal) | 90.40 mW | 89.97 mW | 90.35 mW |
-| Power, workload (typical) |  | 106.34 mW | 105.27 mW | 106.26 mW |
-| Static IR drop | at most 2% per rail | 0.110% | 0.131% | 0.128% |
-| Clock insertion, skew, `clk_axil` balance (own) | 2.7, 0.6 and 0.3 ns | 1.906, 0.310 and 0.052 ns | 1.879, 0.297 and 0.082 ns | 1.921, 0.313 and 0.090 ns |
-| Worst clock-pin slew, slow corner (own) | at most 0.15 ns | 0.135 ns | 0.126 ns | 0.139 ns |
-| Placed cells, cell area |  | 69,719; 984,922 um2 | 69,398; 978,372 um2 | 69,544; 982,008 um2 |
-| Spare cells (own) | about 1.5 to 2% of cell area, sites within about 100 um | 77 groups, 1,367 cells, 16,966 um2 (1.8%), 62 flip-flop pairs; 129.1 um to each combinational kind, 174.1 um to a pair | 67 groups, 1,196 cells, 15,134 um2 (1.6%), 58 pairs; 127.3 um and 164.2 um | 77 groups, 1,409 cells, 17,032 um2 (1.8%); 131.2 um and 174.1 um |
-| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow |  | 57.6 / 53.8 / 10.6 / 9.7%, 0 | 59.1 / 56.1 / 13.0 / 12.3%, 0 | 57.2 / 53.7 / 10.7 / 10.3%, 0 |
-| Throughput | 133 Msym/s | 133.01 Msym/s | 133.01 Msym/s | 133.01 Msym/s |
-| Carrier-loop latency, RTL and final netlist with slow SDF (own) | at most 16 cycles | 15 cycles | 15 cycles | 15 cycles |
-| Slew, capacitance, fanout | Liberty's limits | pass | pass | pass |
-| Routing, antennas, DRC, LVS | clean | pass | pass | pass |
-| Equivalence, RTL, gate simulation | pass | pass | pass | pass |
-| Scan shift, 8 chains (own) | every chain | 8 passed | 8 passed | 8 passed |
-| Reset four-state check (own) | no unknown output | pass | pass | pass |
-| Abstract and Liberty views (own) | outline, pins; ports within 0.1 ns | pass | pass | pass |
-| Coverage, lines and branches | 90% | 98.88% and 96.32% | 98.88% and 96.32% | 98.87% and 96.30% |
-| Mutants, all and control | 85% and 70% | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
+| Target | 150 MHz grade (run 29) | 133 MHz grade (run 29) | Release 1.6 (run 28) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF FAIL on setup alone (28 passed), SIGNOFF OPEN with the pending row | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29), `--release` 30 |
+| Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | 2,336,884 um2 |
+| Utilization, floorplan (frozen synthesis / this synthesis) and final | 54.0% / 56.1%, final 66.1% | same layout | 54.0% / 56.1%, final 65.4% |
+| Setup slack, slow corner, `func` (at least 0) | -0.041 ns at 6.666 ns | +0.811 ns at 7.518 ns | +0.485 ns at 7.518 ns |
+| Setup slack, slow corner, `shift` | +0.925 ns | +0.925 ns | +1.966 ns |
+| Hold slack, fast corner, `func` and `shift` | +0.053 and +0.059 ns | +0.053 and +0.059 ns | +0.038 and +0.075 ns |
+| Clock network power, workload (goal) | 18.78 mW (28.2) | 16.65 mW (25.0) | 15.94 mW (25.0) |
+| Rest of the block's power (goal) | 103.41 mW (104.0) | 91.69 mW (92.2) | 90.40 mW (90.45) |
+| Power, workload (typical) | 122.19 mW | 108.34 mW | 106.34 mW |
+| Static IR drop (at most 2% per rail) | 0.152% | 0.135% | 0.110% |
+| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.889, 0.481 and 0.023 ns | same layout | 1.906, 0.310 and 0.052 ns |
+| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.130 ns | same layout | 0.135 ns |
+| Macros against their read registers (own) | every macro earlier, -0.390 to -0.098 ns | same layout | six macros 0.030 to 0.104 ns late (measured on its database by this release's report) |
+| Placed cells, cell area | 71,517; 1,000,574 um2 | same layout | 69,719; 984,922 um2 |
+| Spare cells (own) | 77 groups, 1,367 cells, 16,966 um2; 128.7 um to each combinational kind, 172.6 um to a pair | same layout | 77 groups, 1,367 cells; 129.1 and 174.1 um |
+| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 58.4 / 55.0 / 13.1 / 13.2%, 0 | same layout | 57.6 / 53.8 / 10.6 / 9.7%, 0 |
+| Throughput | 150.02 Msym/s (at least 150.0) | 133.01 Msym/s (at least 133.0) | 133.01 Msym/s |
+| Carrier-loop latency, RTL and final netlist with slow SDF (own; at most 16) | 15 cycles | 15 cycles | 15 cycles |
+| Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation | pass | pass | pass |
+| Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
+| Abstract, Liberty and hand-off SDC views (own) | pass at 6.666 ns | pass at 7.518 ns | pass |
+| Coverage, lines and branches (90%) | 99.09% and 96.67% | same RTL | 98.88% and 96.32% |
+| Mutants, all and control (85% and 70%) | 28 of 30 and 19 of 20 | same RTL | 28 of 30 and 19 of 20 |
 
-Release 1.5's README gave its `shift` setup as +2.818 ns; run 22's
-sign-off report has +2.254 ns, which this table uses. Against release
-1.5's base, the specification's outline loses 0.29 ns of `shift` setup,
-on the reset tree from `rst_core_n` to a derotator register (its max-delay
-path, 5.22 ns arrival against 7.5 ns), 0.003 ns of hold in each mode, and
-0.05 mW in the rest of the block (90.405 against 90.355 mW); the new
-synthesis of revision 3's RTL and its placement account for all three
-(3,012 um2 more synthesized cells). Its `func` setup rises by 0.41 ns,
-since the delay banks' memory enables, release 1.5's worst paths, come
-out better in this placement. The compact draws 1.07 mW less, from 5%
-shorter wires (2.36 against 2.47 m), and its IR drop is 0.02 points above the specification's outline's,
-from its denser rows. Both flip-flop pair reaches (164 and 174
-um) and the combinational reaches (127 and 129 um) stay above the plan's
-"about 100 um", within the checks' limits of 190 and 135 um.
+Against release 1.6, the `shift` setup falls by 1.04 ns because both reset
+ports are bounded at 6.6 ns in place of 7.5 ns, and the skew rises by
+0.17 ns because every macro is now clocked ahead of its read registers.
+The rest of the block draws 1.29 mW more at 133 MHz, from 15,652 um2 more
+cells (the repair at 6.666 ns and the long-net buffers) and 211 mm more
+wire, and stays 0.51 mW under its goal at 133 MHz and 0.59 mW at
+150 MHz.
 
-RTL freeze: the RTL was frozen at commit 9d1de5e. The outline was fixed
-then from the frozen synthesis (plan, section 9.1). Later RTL changes need
-a reason from a report, a review or a failing test; those of release 1.2
-rest on the draws of run 11 and the repeat of synthesis (design review,
-section 3). Revision 2's RTL change was a patch in eco/ that `make`
-applied to a copy for release 1.3, and release 1.4 folded it into rtl/.
-Revision 3's RTL, model, unit bench and case changes were patches in eco/
-applied to a copy in release 1.5, and release 1.6 folds them into rtl/,
-model/, tb/ and tests/cases/. This is release 1.6's only RTL change, and
-its reason is the released revision 3.
+RTL freeze: the RTL was frozen at commit 9d1de5e, and the outline was
+fixed then from the frozen synthesis (plan, section 9.1). Later RTL
+changes need a reason from a report, a review or a failing test. Release
+1.7's one change, the delay line's read decision prepared a cycle ahead,
+rests on trial A's routed extraction at 6.666 ns, where that class alone
+failed after the flow's own repair (-1.018 ns, plan section 17.4). Cuts
+of the derotator products and a core-domain copy of the code-aided gain
+were written and taken out again, since those classes met without them.
 
 ## Tools
 
