@@ -1086,3 +1086,16 @@ in the following table.
        gain write in code-aided mode at every offset across the window and
        a core reset alone after a gain write, on RTL and on the final
        netlist, which fail on a copy that the model does not follow.
+
+Run 29, the release build, ran the checks of the last column. F1 is
+covered: the delay line's unit vectors met every way a run becomes the
+head (38 soft symbols after a pop, 17 after a shrink, 49 after a push
+into an empty queue), ``adjacent_runs`` and ``run_start_drop`` passed on
+RTL and on the final netlist with slow SDF at 6.666 ns and failed on a
+copy whose compare is prepared against the present head, and sign-off's
+bench now carries both. F2 is covered: both configurations' sdc and
+slack checks passed on shift (+0.925 ns), and CI's early sign-off of the
+speed grade passed. F3 is covered without a copy: ``gain_window`` and
+``reset_core_gain`` passed on RTL and on the final netlist, and failed on
+a copy loaded in every cycle that the model does not follow and on one
+loaded only on a change.

@@ -384,42 +384,48 @@ the routed block at its ports is the subject of the check in section 1.1.
 Release 1.7 is the 150 MHz speed grade of revision 3 in the
 specification's outline (plan, section 17). Its function, ports, register
 map and ``IDENT`` are those of release 1.6, and no port latency changed.
-It is run 29, one ``make signoff`` in a clean clone of the release commit,
+It is run 29, one ``make signoff`` in a clean clone of the release commit
+(2f38bdc),
 which builds the layout once, signs it off with ``--record`` as
 ``swordfish_demod_150`` at 6.666 ns and as ``swordfish_demod`` at
 7.518 ns, and runs every own check, those that depend on the period at
 both grades. ``make signoff-release`` then runs ``signoff run --release``
 on both configurations. The manifest of the views in ``build/views/``
-names the release commit. The figures of each grade are given in the
-following table, beside those of release 1.6 in the same outline at
-133 MHz.
+names the release commit. The 133 MHz grade is signed off. The 150 MHz
+grade passes every check but setup, which misses by 0.041 ns on one
+endpoint (the delay line's ``write_pending`` to the pairing's
+``late_discard[9]``) and stands on the pending list, so a part tested at
+150 MHz needs that path's margin screened until a later release closes
+it. The figures of each grade are given in the following table, beside
+those of release 1.6 in the same outline at 133 MHz.
 
-====================================  ============  ============  ========================
-Figure                                150 MHz       133 MHz       Release 1.6 (run 28)
-====================================  ============  ============  ========================
-sign-off, ``--record``                run 29        run 29        SIGNOFF PASS, 29 passed
-sign-off, ``--release``               run 29        run 29        SIGNOFF PASS, 30 passed
-setup, ``func``                       run 29        run 29        +0.485 ns
-setup, ``shift``                      run 29        run 29        +1.966 ns
-hold, ``func`` and ``shift``          run 29        run 29        +0.038 and +0.075 ns
-clock network power                   run 29        run 29        15.94 mW
-rest of the block                     run 29        run 29        90.40 mW
-static IR drop                        run 29        run 29        0.110%
-throughput                            run 29        run 29        133.01 Msym/s
-carrier loop, final netlist (own)     run 29        run 29        15 cycles
-Liberty ports beyond 0.1 ns (own)     run 29        run 29        0 of 178
-====================================  ============  ============  ========================
+====================================  ===============  ===============  ========================
+Figure                                150 MHz          133 MHz          Release 1.6 (run 28)
+====================================  ===============  ===============  ========================
+sign-off, ``--record``                FAIL, slack      PASS, 29 passed  SIGNOFF PASS, 29 passed
+sign-off, ``--release``               FAIL, slack      PASS, 30 passed  SIGNOFF PASS, 30 passed
+setup, ``func``                       -0.041 ns        +0.811 ns        +0.485 ns
+setup, ``shift``                      +0.925 ns        +0.925 ns        +1.966 ns
+hold, ``func`` and ``shift``          +0.053, +0.059   +0.053, +0.059   +0.038 and +0.075 ns
+clock network power                   18.78 mW         16.65 mW         15.94 mW
+rest of the block                     103.41 mW        91.69 mW         90.40 mW
+static IR drop                        0.152%           0.135%           0.110%
+throughput                            150.02 Msym/s    133.01 Msym/s    133.01 Msym/s
+carrier loop, final netlist (own)     15 cycles        15 cycles        15 cycles
+Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         0 of 178
+====================================  ===============  ===============  ========================
 
 The figures of the layout, which both grades share, are given in the
 following table.
 
-=========================================  ============  ===============================
-Figure                                     Release 1.7   Release 1.6 (run 28)
-=========================================  ============  ===============================
-placed cells, cell area                    run 29        69,719, 984,922 um2
-insertion and skew, all sinks (own)        run 29        1.906 and 0.310 ns
-macros against their read registers (own)  run 29        all six 0.030 to 0.104 ns late
-=========================================  ============  ===============================
+=========================================  =========================  ===============================
+Figure                                     Release 1.7 (run 29)       Release 1.6 (run 28)
+=========================================  =========================  ===============================
+placed cells, cell area                    71,517, 1,000,574 um2      69,719, 984,922 um2
+insertion and skew, all sinks (own)        1.889 and 0.481 ns         1.906 and 0.310 ns
+macros against their read registers (own)  all earlier, -0.390 to     all six 0.030 to 0.104 ns late
+                                           -0.098 ns
+=========================================  =========================  ===============================
 
 Release 1.6 (commit fbfaccc, run 28) built revision 3 from its RTL in two
 outlines, the specification's and a compact derivative (die 1,708.32 x

@@ -2513,17 +2513,17 @@ to 320 rows. The core would then be 3,523 sites by 320 rows (1,691.04 x
 1,209.60 um), and the die 1,711.20 x 1,232.28 um = 2,108,678 um2, 5,482 um2
 over the goal. The table below gives both outlines.
 
-====================================  =====================  =====================
-Quantity                              Specification          Compact
-====================================  =====================  =====================
-core                                  1,782.24 x 1,273.86 um 1,688.16 x 1,205.82 um
-sites by rows                         3,713 x 337            3,517 x 319
-die                                   1,802.40 x 1,296.54 um 1,708.32 x 1,228.50 um
-die area                              2,336,884 um2          2,098,671 um2
-utilization, frozen synthesis         54.0%                  60.2%
-utilization, release 1.6 synthesis    56.1%                  62.6%
-``PLACE_DENSITY``                     0.60                   0.72
-====================================  =====================  =====================
+====================================  ========================  ========================
+Quantity                              Specification             Compact
+====================================  ========================  ========================
+core                                  1,782.24 x 1,273.86 um    1,688.16 x 1,205.82 um
+sites by rows                         3,713 x 337               3,517 x 319
+die                                   1,802.40 x 1,296.54 um    1,708.32 x 1,228.50 um
+die area                              2,336,884 um2             2,098,671 um2
+utilization, frozen synthesis         54.0%                     60.2%
+utilization, release 1.6 synthesis    56.1%                     62.6%
+``PLACE_DENSITY``                     0.60                      0.72
+====================================  ========================  ========================
 
 The floorplan scripts find every object by query from the core and the
 macros (``flow/scripts/macros.tcl``, ``pins.tcl``, ``pdn.tcl``, ``cts.tcl``
@@ -2546,17 +2546,17 @@ edge, the placeable area with a 12 um halo round each macro and the soft
 blockages taken off, and release 1.5's final standard-cell area (982,008
 um2) spread over the core less the macros and over the placeable area.
 
-===================================================  =============  ===========
-Region                                               Specification  Compact
-===================================================  =============  ===========
-logic band height, traceback strip to delay rows     762.2 um       694.2 um
-clock corner west of the traceback strip             356.2 um       262.2 um
-region west of the delay rows (mouth, register bank) 539.1 um       445.0 um
-core less the macros                                 1,770,217 um2  1,535,509 um2
-placeable area                                       1,617,440 um2  1,396,204 um2
-release 1.5's cell area over the core less macros    55.5%          64.0%
-the same over the placeable area                     60.7%          70.3%
-===================================================  =============  ===========
+=====================================================  =============  ===========
+Region                                                 Specification  Compact
+=====================================================  =============  ===========
+logic band height, traceback strip to delay rows       762.2 um       694.2 um
+clock corner west of the traceback strip               356.2 um       262.2 um
+region west of the delay rows (mouth, register bank)   539.1 um       445.0 um
+core less the macros                                   1,770,217 um2  1,535,509 um2
+placeable area                                         1,617,440 um2  1,396,204 um2
+release 1.5's cell area over the core less macros      55.5%          64.0%
+the same over the placeable area                       60.7%          70.3%
+=====================================================  =============  ===========
 
 The placer's target density keeps the proportion that the specification's
 outline has to its placeable utilization (0.60 against 57.3% counted by the
@@ -2584,15 +2584,15 @@ Run 23's first global routes, before any change of 16.6, are given in the
 following table. Neither outline overflows, and the compact's Metal2 and
 Metal3 rise by about two points.
 
-==========  =====================  =====================  =====================
-Layer       Release 1.5 (run 22)   Specification (run 23) Compact (run 23)
-==========  =====================  =====================  =====================
-Metal2      57.2%                  57.6%                  59.4%
-Metal3      53.7%                  53.8%                  56.0%
-Metal4      10.7%                  10.6%                  13.0%
-Metal5      10.3%                  9.7%                   12.4%
-overflow    0                      0                      0
-==========  =====================  =====================  =====================
+==========  ======================  ======================  ======================
+Layer       Release 1.5 (run 22)    Specification (run 23)  Compact (run 23)
+==========  ======================  ======================  ======================
+Metal2      57.2%                   57.6%                   59.4%
+Metal3      53.7%                   53.8%                   56.0%
+Metal4      10.7%                   10.6%                   13.0%
+Metal5      10.3%                   9.7%                    12.4%
+overflow    0                       0                       0
+==========  ======================  ======================  ======================
 
 The upper layers carry about a fifth of the lower layers' demand in both
 outlines. The global router assigns layers by its cost, and with no
@@ -3004,3 +3004,35 @@ sign-off. The speed grade's pairing and gain cases run on the netlist with
 slow SDF at 6.666 ns, the period at which its timing is tightest. The hand-off views are one GDS, LEF,
 netlist, SPEF and Liberty pair, with the SDC of each grade. ``make
 signoff-release`` then gives ``signoff run --release`` on both.
+
+17.9 Release build
+------------------
+
+Release 1.7 is run 29, one ``make signoff NUM_CORES=7`` in a clean clone
+of commit 2f38bdc. The 133 MHz grade passes every check (SIGNOFF PASS, 30
+with ``--release``). The 150 MHz grade passes every check but setup, which
+misses by 0.041 ns on one endpoint of the delay line's read decision, from
+``write_pending`` (placed at the delay banks' enable pins, with 285 fF of
+net back to the pairing) to ``late_discard[9]``. The timing ECO had taken
+that path from -0.201 to -0.041 ns. Three later builds changed one cause
+each and came out no better, as given in the following table, and the
+item stands on the pending list with run 29's figure.
+
+=====  ==============================================  ====================================
+Run    Change from run 29                              Result
+=====  ==============================================  ====================================
+30     write registers moved only where the macro      -0.276 ns at global route on the run
+       pins are all that they drive, and a setup       queue's ``run_end[2]``, stopped at
+       margin of 0.25 ns                               the routing gate
+31     as run 30, with setup repair's rebuffer move    -0.202 ns at global route; routed
+                                                       past the gate by hand, -0.047 ns
+                                                       with 6 slew and 2 capacitance
+                                                       misses, the ECO's round discarded at
+                                                       -0.069 ns
+32     as run 31, with a routing gate of -0.3 ns       the routed extraction equal to run
+                                                       31's, stopped in the ECO
+=====  ==============================================  ====================================
+
+The head's flow is run 29's. A later release can move ``write_pending``'s
+loads in the pairing to a copy of the register placed there, which the
+RTL would have to keep from synthesis's merging of equal registers.

@@ -85,16 +85,16 @@ pair.
 gives the lines of the following table. Every macro is clocked ahead of
 all its read registers.
 
-===============================  ==========  =================  =====================  =========
-Macro                            Clock (ns)  Read registers     Offset (ns)            Farthest
-===============================  ==========  =================  =====================  =========
-delay bank 0, high               1.607       16, 1.705-1.829    -0.222 to -0.098       22.0 um
-delay bank 0, low                1.568       32, 1.724-1.853    -0.285 to -0.156       32.7 um
-delay bank 1, high               1.607       16, 1.786-1.842    -0.236 to -0.180       20.2 um
-delay bank 1, low                1.567       32, 1.751-1.843    -0.276 to -0.184       33.6 um
-traceback bank 0                 1.498       58, 1.711-1.824    -0.326 to -0.214       36.5 um
-traceback bank 1                 1.408-1.536 57, 1.711-1.798    -0.390 to -0.175       36.5 um
-===============================  ==========  =================  =====================  =========
+===============================  ============  =================  =====================  =========
+Macro                            Clock (ns)    Read registers     Offset (ns)            Farthest
+===============================  ============  =================  =====================  =========
+delay bank 0, high               1.607         16, 1.705-1.829    -0.222 to -0.098       22.0 um
+delay bank 0, low                1.568         32, 1.724-1.853    -0.285 to -0.156       32.7 um
+delay bank 1, high               1.607         16, 1.786-1.842    -0.236 to -0.180       20.2 um
+delay bank 1, low                1.567         32, 1.751-1.843    -0.276 to -0.184       33.6 um
+traceback bank 0                 1.498         58, 1.711-1.824    -0.326 to -0.214       36.5 um
+traceback bank 1                 1.408-1.536   57, 1.711-1.798    -0.390 to -0.175       36.5 um
+===============================  ============  =================  =====================  =========
 
 The traceback read, -0.296 ns in release 1.6's layout at 6.666 ns, passes.
 
