@@ -59,6 +59,13 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-26  run 28, release 1.6    GDS, sign-off   +0.485    0         0.038      0         0        984,922
 2026-12-26  run 28, compact        GDS, sign-off   +0.513    0         0.037      0         0        978,372
 2026-12-27  RC calibration         measurement     not run   not run   not run    not run   not run  984,922
+2026-12-27  trial A, 150 MHz       route, extr.    -1.018    -11.29    not read   0         not run  not read
+2026-12-27  trial C, 150 MHz       timing ECO      -0.041    -0.041    0.053      0         not run  not read
+2026-12-27  run 29, release 1.7    GDS, sign-off   -0.041    -0.041    0.053      0         0        1,000,574
+2026-12-27  run 29, 133 MHz        GDS, sign-off   +0.811    0         0.053      0         0        1,000,574
+2026-12-27  run 30, 150 MHz        global route    -0.276    not read  0.051      0         not run  not read
+2026-12-27  run 31, 150 MHz        route, extr.    -0.047    -0.108    0.038      0         not run  not read
+2026-12-27  run 32, 150 MHz        route, extr.    -0.047    -0.108    0.038      0         not run  not read
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -67,6 +74,15 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 29 is release 1.7, one ``make signoff NUM_CORES=7`` in a clean clone
+of commit 2f38bdc: the one layout built for 6.666 ns and signed off at
+150 MHz (first row: every check but setup, which misses by 0.041 ns on one
+endpoint) and at 133 MHz (second row: SIGNOFF PASS, 29 passed; 30 with
+``--release``). Trials A and C, and runs 30 to 32, which tried to close the
+150 MHz grade's last endpoint, are in the record of release 1.7's trials
+and in run 29's record. Their timing is at 6.666 ns on the timing ECO's
+extraction or on global route's fitted estimate.
 
 Run 28 is release 1.6, one ``make signoff NUM_CORES=7`` in a clean clone
 of commit fbfaccc: both outlines built side by side and signed off
