@@ -63,7 +63,7 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-27  trial C, 150 MHz       timing ECO      -0.041    -0.041    0.053      0         not run  not read
 2026-12-27  run 29, release 1.7    GDS, sign-off   -0.041    -0.041    0.053      0         0        1,000,574
 2026-12-27  run 29, 133 MHz        GDS, sign-off   +0.811    0         0.053      0         0        1,000,574
-2026-12-27  run 30, 150 MHz        global route    -0.276    not read  0.051      0         not run  not read
+2026-12-27  run 30, 150 MHz        global route    -0.276    not read  0.055      0         not run  not read
 2026-12-27  run 31, 150 MHz        route, extr.    -0.047    -0.108    0.038      0         not run  not read
 2026-12-27  run 32, 150 MHz        route, extr.    -0.047    -0.108    0.038      0         not run  not read
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
