@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 2026-12-27-trials-release-1.7.rst  Trials A, C and D of release 1.7
+.. 2026-12-27-trials-release-1.7.rst  Trials A and C of release 1.7
 .. ===========================================================================
 
 ==================================================================
@@ -19,9 +19,9 @@ stopped in placement when the read registers' placement landed, and trial
 C took its place. Trial C built commit 2f38bdc (read decision prepared a
 cycle ahead, read and write registers at the macro pins, macro clocks no
 later than their read registers, fitted layer values, 0.1 ns setup margin)
-through the timing ECO and the final database. Trial D was the same
-commit's full ``make signoff NUM_CORES=7``, started as the release build
-before trial C's extraction was read.
+through the timing ECO and the final database. Run 29, the same commit's
+full ``make signoff NUM_CORES=7``, was started as the release build before
+trial C's extraction was read, and it is release 1.7.
 
 2. Trial A: the classes after the flow's own repair
 ===================================================
@@ -87,8 +87,9 @@ at +0.093 ns. The release build therefore moves a write register only
 where the macro pins are all that it drives (``write_pending`` and the
 write index stay with the placer), and repairs with 0.25 ns in hand.
 
-4. Trial D
-==========
+4. Run 29
+=========
 
-Trial D's figures are given in section 4 of the release record, beside
-the release build's.
+Run 29 is trial C's flow built again by ``make signoff``. Its routed
+extraction, ECO and final timing equal trial C's, and its figures, with
+those of runs 30 to 32, are in run 29's record.
