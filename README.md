@@ -160,7 +160,10 @@ design, bench, coverage and mutant checks on rtl/ for the speed grade and
 the design and bench checks for the 133 MHz grade (`make signoff-rtl`),
 and then the layout at four threads through placement, with the speed
 grade's early sign-off on the placed database and the placement and
-floorplan checks with their bad cases (`make ci-layout`).
+floorplan checks with their bad cases (`make ci-layout`). CI took
+16.1 min (rc 0) on a clean clone with an empty HOME at commit b6be3e9,
+beside a sign-off run and a trial build; the later commits change
+documents, run records and the pending list only.
 
 `make signoff` builds the one layout at `NUM_CORES` threads (7 by
 default) from rtl/ to its hand-off views (build/views/), then runs the
