@@ -35,8 +35,9 @@ The speed grade's one miss is setup at the slow corner in ``func``:
 
 With that row on the pending list, the speed grade's sign-off of the same
 database, run from the head with ``-D work=`` pointing at run 29's flow
-folder, gives SIGNOFF OPEN (section 6). Every own check passed and every
-bad case failed for the reason it was made for.
+folder, gives SIGNOFF OPEN (29 passed, open: slack; 06:12 to 06:49 UTC at
+eight threads). Every own check passed and every bad case failed for the
+reason it was made for.
 
 2. Figures
 ==========

@@ -57,7 +57,7 @@ The release's figures are given in the table below.
 
 | Target | 150 MHz grade (run 29) | 133 MHz grade (run 29) | Release 1.6 (run 28) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF FAIL on setup alone (28 passed), SIGNOFF OPEN with the pending row | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29), `--release` 30 |
+| Sign-off verdict | SIGNOFF FAIL on setup alone (28 passed); with the pending row SIGNOFF OPEN (29 passed, open: slack) | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29), `--release` 30 |
 | Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | 2,336,884 um2 |
 | Utilization, floorplan (frozen synthesis / this synthesis) and final | 54.0% / 56.1%, final 66.1% | same layout | 54.0% / 56.1%, final 65.4% |
 | Setup slack, slow corner, `func` (at least 0) | -0.041 ns at 6.666 ns | +0.811 ns at 7.518 ns | +0.485 ns at 7.518 ns |
