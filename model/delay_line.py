@@ -4,7 +4,8 @@
 
 LINE_ENTRIES = 512
 POINTER_MASK = 0x3FF
-COUNT_MAX = 2047
+COUNT_MAX = (1 << 24) - 1
+OWED_VIEW_MAX = 2047
 RUN_SLOTS = 4
 
 
@@ -124,7 +125,7 @@ class DelayLine:
             "fallback_event": self.fallback_event,
             "late_event": self.late_event,
             "delay_drop_event": self.delay_drop_event,
-            "owed_count": self.owed,
+            "owed_count": min(OWED_VIEW_MAX, self.owed),
         }
 
     def clock(self, inputs):

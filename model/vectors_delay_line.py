@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from delay_line import DelayLine  # noqa: E402
+from delay_line import OWED_VIEW_MAX, DelayLine  # noqa: E402
 from llr_output import LlrOutput  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -138,6 +138,15 @@ def schedule():
         phase("final_reset", 20, core_reset=(1.0, 12, 13), consistent=False),
         phase("after", 3000),
     ]
+
+    # A decoder that holds more LLRs than OWED shows, with and without
+    # restarts, so that the owed, discard and late counts pass 2,047
+    phases += [
+        phase("long_hold", 9000, symbol_rate=1.0, soft_gap=0.0, decoder_latency=3000),
+        phase("long_hold_restart", 9000, symbol_rate=1.0, soft_gap=0.0, decoder_latency=2600,
+              disable=(0.0004, 10, 40)),
+        phase("long_hold_recover", 4000),
+    ]
     return phases
 
 
@@ -184,6 +193,7 @@ class Traffic:
         self.checked = 0
         self.mismatched = 0
         self.events = collections.Counter()
+        self.peaks = collections.Counter()
 
         self.cycle = 0
         self.epoch = 0
@@ -314,6 +324,10 @@ class Traffic:
         for name in ("fallback_event", "late_event", "delay_drop_event"):
             self.events[name] += delay_out[name]
         self.events["llr_dropped"] += llr_out["llr_dropped"]
+        for name, value in (("owed_peak", self.delay_line.owed),
+                            ("discard_peak", self.delay_line.discard),
+                            ("late_peak", self.delay_line.late_discard)):
+            self.peaks[name] = max(self.peaks[name], value)
         self.events["pairs"] += delay_out["pair_valid"]
         if delay_out["pair_valid"] and delay_out["pair_age"] == 512:
             self.events["age_512"] += 1
@@ -484,6 +498,11 @@ def main():
     for name in HEAD_CHANGE_CASES:
         if not args.only and not summary.get(name):
             print(f"FAIL: no cycle with {name.replace('_', ' ')}")
+            status = 1
+    print("  " + ", ".join(f"{name} {value}" for name, value in sorted(traffic.peaks.items())))
+    for name in ("owed_peak", "discard_peak", "late_peak"):
+        if not args.only and traffic.peaks[name] <= OWED_VIEW_MAX:
+            print(f"FAIL: {name.replace('_', ' ')} {traffic.peaks[name]} within the 11-bit view")
             status = 1
     return status
 

@@ -56,21 +56,27 @@ module delay_line (
   // --------------------------------------------------------------------------
 
   // These stay on the core reset so that soft symbols keep arriving and
-  // being counted while the data path is disabled.
-  logic              soft_valid;
-  logic signed [7:0] soft_data;
-  logic [10:0]       owed_next;
-  logic              soft_accept;
+  // being counted while the data path is disabled. The owed count is as
+  // wide as the pairing's counts, and OWED shows it saturated to 11 bits.
+  localparam int                     COUNT_WIDTH = 24;
+  localparam logic [COUNT_WIDTH-1:0] COUNT_MAX   = '1;
+
+  logic                   soft_valid;
+  logic signed [7:0]      soft_data;
+  logic [COUNT_WIDTH-1:0] owed;
+  logic [COUNT_WIDTH-1:0] owed_next;
+  logic                   soft_accept;
 
   assign soft_accept = s_axis_soft_tvalid & s_axis_soft_tready;
+  assign owed_count  = (owed > COUNT_WIDTH'(11'h7FF)) ? 11'h7FF : owed[10:0];
 
   always_comb begin
-    owed_next = owed_count;
-    if (llr_accepted && !soft_valid && owed_count != 11'h7FF) begin
-      owed_next = owed_count + 11'd1;
+    owed_next = owed;
+    if (llr_accepted && !soft_valid && owed != COUNT_MAX) begin
+      owed_next = owed + 1'b1;
     end
-    if (!llr_accepted && soft_valid && owed_count != 11'd0) begin
-      owed_next = owed_count - 11'd1;
+    if (!llr_accepted && soft_valid && owed != '0) begin
+      owed_next = owed - 1'b1;
     end
   end
 
@@ -79,11 +85,11 @@ module delay_line (
       s_axis_soft_tready <= 1'b0;
       soft_valid         <= 1'b0;
       soft_data          <= 8'sd0;
-      owed_count         <= 11'd0;
+      owed               <= '0;
     end else begin
       s_axis_soft_tready <= 1'b1;
       soft_valid         <= soft_accept;
-      owed_count         <= owed_next;
+      owed               <= owed_next;
       if (soft_accept) begin
         soft_data <= s_axis_soft_tdata;
       end
@@ -112,7 +118,9 @@ module delay_line (
   logic       run_skip;
   logic       run_advance;
 
-  soft_symbol_pairing u_pairing (
+  soft_symbol_pairing #(
+    .COUNT_WIDTH       (COUNT_WIDTH)
+  ) u_pairing (
     .clk               (clk),
     .rst_n             (rst_n),
     .soft_valid        (soft_valid),

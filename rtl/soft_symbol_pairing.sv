@@ -2,14 +2,16 @@
 // soft_symbol_pairing.sv  Delay-line pointers, pairing, discards and mode
 // ============================================================================
 
-module soft_symbol_pairing (
+module soft_symbol_pairing #(
+  parameter int COUNT_WIDTH = 24
+) (
   input  logic              clk,
   input  logic              rst_n,
 
   // Soft symbol from the input register
   input  logic              soft_valid,
   input  logic signed [7:0] soft_symbol,
-  input  logic [10:0]       owed_next,
+  input  logic [COUNT_WIDTH-1:0] owed_next,
 
   // New symbol and the write register
   input  logic              symbol_valid,
@@ -50,25 +52,27 @@ module soft_symbol_pairing (
   output logic              delay_drop_event
 );
 
-  localparam logic [10:0] COUNT_MAX = 11'h7FF;
+  // The discard and late counts never saturate in use: 2^24 - 1 LLRs are
+  // more than 250 codewords of 64,800 bits held by the decoder.
+  localparam logic [COUNT_WIDTH-1:0] COUNT_MAX = '1;
 
-  logic        restart_pending;
-  logic [9:0]  read_pointer;
-  logic [10:0] discard;
-  logic [10:0] late_discard;
-  logic [9:0]  zero_count;
+  logic                   restart_pending;
+  logic [9:0]             read_pointer;
+  logic [COUNT_WIDTH-1:0] discard;
+  logic [COUNT_WIDTH-1:0] late_discard;
+  logic [9:0]             zero_count;
 
   // --------------------------------------------------------------------------
   // Restart
   // --------------------------------------------------------------------------
 
-  logic        restart;
-  logic [11:0] discard_sum;
-  logic [10:0] discard_load;
+  logic                   restart;
+  logic [COUNT_WIDTH:0]   discard_sum;
+  logic [COUNT_WIDTH-1:0] discard_load;
 
   assign restart      = restart_pending | run_overflow;
-  assign discard_sum  = {1'b0, owed_next} + {7'd0, llr_pending};
-  assign discard_load = discard_sum[11] ? COUNT_MAX : discard_sum[10:0];
+  assign discard_sum  = {1'b0, owed_next} + (COUNT_WIDTH + 1)'(llr_pending);
+  assign discard_load = discard_sum[COUNT_WIDTH] ? COUNT_MAX : discard_sum[COUNT_WIDTH-1:0];
 
   // --------------------------------------------------------------------------
   // Entry to pair
@@ -103,8 +107,8 @@ module soft_symbol_pairing (
   logic soft_zero;
 
   assign arrival       = soft_valid & ~restart;
-  assign discard_empty = (discard == 11'd0);
-  assign late_empty    = (late_discard == 11'd0);
+  assign discard_empty = (discard == '0);
+  assign late_empty    = (late_discard == '0);
   assign discard_hit   = arrival & ~discard_empty;
   assign late_hit      = arrival & discard_empty & ~late_empty;
   assign pair          = arrival & discard_empty & late_empty & readable;
@@ -179,19 +183,28 @@ module soft_symbol_pairing (
 
   // A full line that drops an entry off the head run shrinks the run, and
   // any other dropped entry leaves its soft symbol late
-  logic        late_increment;
-  logic [10:0] late_next;
+  logic                   late_increment;
+  logic [COUNT_WIDTH-1:0] late_next;
 
-  assign late_increment = drop & ~at_run;
+  // Off a run the read pointer's entry is always readable in a full line,
+  // since the write register holds the newest entry, 511 places on. So the
+  // increment does not wait for the readable compare.
+  assign late_increment = symbol_valid & line_full & ~at_run & ~(arrival & discard_empty & late_empty);
 
   always_comb begin
     late_next = late_discard;
     if (restart) begin
-      late_next = 11'd0;
+      late_next = '0;
     end else if (late_hit && !late_increment) begin
-      late_next = late_discard - 11'd1;
+      late_next = late_discard - 1'b1;
     end else if (late_increment && !late_hit && late_discard != COUNT_MAX) begin
-      late_next = late_discard + 11'd1;
+      late_next = late_discard + 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (late_increment == (drop & ~at_run));
     end
   end
 
@@ -201,8 +214,8 @@ module soft_symbol_pairing (
       write_pointer    <= 10'd0;
       read_pointer     <= 10'd0;
       at_run           <= 1'b0;
-      discard          <= 11'd0;
-      late_discard     <= 11'd0;
+      discard          <= '0;
+      late_discard     <= '0;
       code_aided_mode  <= 1'b0;
       zero_count       <= 10'd0;
       fallback_event   <= 1'b0;
@@ -226,7 +239,7 @@ module soft_symbol_pairing (
       if (restart) begin
         discard <= discard_load;
       end else if (discard_hit) begin
-        discard <= discard - 11'd1;
+        discard <= discard - 1'b1;
       end
 
       at_run       <= at_run_next;
