@@ -564,26 +564,27 @@ The carrier loop forms its code-aided term as
 code-aided derotator. This equals ``wrap32(D * iterm)`` unless ``ki`` is
 written between cycles ``p + 7`` and ``p + 9``.
 
-The gains and shifts given in the following table acquire a carrier offset
-of 1e-4 cycles a symbol at the nominal level (384 LSB) and Eb/N0 = 8 dB in
-the reference models. With a carrier loop of 14 cycles, both loops
-acquired within 400 symbols from ten starting points, among them the
-unstable points of both detectors. With the present 15 cycles, tentative
-acquisition from ten random starts of phase and timing took at most 326
-symbols. The carrier loop's proportional gain is 0.0076 of the phase error
-a symbol with a damping factor near 1, and the spread of ``f_c`` after
-acquisition is about 7% of the offset.
+The register defaults (interface description, section 3) set the loop
+gains given in the following table, with the shifts applied. The gains are
+per symbol for an error of ``|y0|`` = 840 at the nominal level (384 LSB), a
+timing error slope of 295 per sample and, in the code-aided sets, a soft
+symbol of magnitude 128. The closed-loop runs that acquired with these
+defaults are given in the same section.
 
-=============================================  ===========
-Registers                                      Value
-=============================================  ===========
-``CARRIER_TENTATIVE``, ``CARRIER_CODE_AIDED``  0x000C_1800
-``TIMING_TENTATIVE``, ``TIMING_CODE_AIDED``    0x0017_9000
-``CARRIER_SHIFTS``, ``TIMING_SHIFTS``          0x0000_0000
-=============================================  ===========
+==================  ==========================  ==========
+Gain set            Proportional                Integrator
+==================  ==========================  ==========
+carrier tentative   0.020 of the phase error    9.8e-6
+carrier code-aided  0.010 of the phase error    2.0e-5
+timing tentative    0.009 of the timing error   1.4e-7
+timing code-aided   5.6e-4 of the timing error  6.9e-8
+==================  ==========================  ==========
 
-The code-aided sets equal the tentative ones because a soft symbol of
-+127 gives nearly the error of a tentative decision.
+A code-aided error is a round trip old, so the code-aided timing set keeps
+its gain times the age near 0.25 at 450 symbols. The code-aided carrier set
+halves ``kp`` because its correction also carries ``D`` times the
+integrator step, which at a round trip of 451 symbols brings the phase
+move of a code-aided error to about 0.019 of the error.
 
 5.5 Lock detectors
 ------------------
@@ -613,8 +614,11 @@ none (both loops locked)        256 to 290                  178
 0.5 symbol                      -2                          310
 ==============================  ==========================  ================
 
-``CARRIER_LOCK`` = 128 and ``TIMING_LOCK`` = 200 (``LOCK`` = 0x00C8_0080)
-separate these cases. Both means scale with the signal level.
+The defaults (interface description, section 3) are ``CARRIER_LOCK`` =
+128 and ``TIMING_LOCK`` = 216. ``TIMING_LOCK`` lies above the largest
+locked window measured (202 at 8 dB and 208 at 6 dB), so an offset of 0.5
+symbol clears the timing bit, while the mean at 0.2 symbol (211) lies below
+the threshold. Both means scale with the signal level.
 
 6. Trellis detector
 ===================
