@@ -113,7 +113,8 @@ Offset  Name                    Type  Reset           Fields
                                                       20..16 code-aided ``kp_shift``, 28..24 code-aided ``ki_shift``
 0x20    ``TIMING_SHIFTS``       RW    0x0000_0002     as ``CARRIER_SHIFTS``
 0x24    ``ISI``                 RW    table           11..0 ``ISI1``, 27..16 ``ISI2``
-0x28    ``LOCK``                RW    0x00D8_0080     11..0 ``CARRIER_LOCK``, 27..16 ``TIMING_LOCK``
+0x28    ``LOCK``                RW    0x00D8_0080     11..0 ``CARRIER_LOCK``, 27..16 ``TIMING_LOCK``,
+                                                      both thresholds unsigned
 0x2C    ``LIMITS``              RW    0x0400_0040     9..0 ``ZERO_RUN`` (0 turns it off), 31..16 ``IDLE_FLUSH`` (0 turns it off)
 0x30    ``LLR_DROPS``           RC    0               16-bit count of dropped LLRs, saturating
 0x34    ``DELAY_DROPS``         RC    0               16-bit count of dropped delay-line entries, saturating
