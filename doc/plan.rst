@@ -878,8 +878,10 @@ it in ``DELAY_DROPS`` and sets ``STATUS.DELAY_DROP``. The detector's
 latency is under 300 symbols, so the dropped entry's LLR has always been
 emitted by then. If that LLR was dropped too, the entry lies at the start
 of the head dropped run, and the run's start advances by one (the run
-still being extended counts as well). Otherwise the entry's soft symbol
-will still arrive and is late, so ``late`` is incremented.
+still being extended counts as well). A run that this leaves empty leaves
+the queue at once and no longer counts toward the fifth run. Otherwise the
+entry's soft symbol will still arrive and is late, so ``late`` is
+incremented.
 
 The soft symbols that a restart discards are not late, which is why
 dropped entries are counted apart from ``discard``. Arrivals use up
