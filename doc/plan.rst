@@ -948,9 +948,11 @@ between them were recorded only in the abandoned queue.
 
 The restart after an enable is taken in the first cycle after the data
 path leaves reset. A cycle with a restart pairs nothing, and its soft
-symbol is counted in ``owed`` and so in ``discard``. Soft symbols that
-arrive while the data path is disabled are not paired and decrement
-``owed`` only.
+symbol is counted in ``owed`` and so in ``discard``. A write into a full
+line in that cycle still drops the oldest entry and counts it in
+``DELAY_DROPS`` and ``STATUS.DELAY_DROP``, while ``rd`` and ``late`` take
+the restart's values. Soft symbols that arrive while the data path is
+disabled are not paired and decrement ``owed`` only.
 
 7.6 Mode control
 ----------------
