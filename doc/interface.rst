@@ -158,26 +158,32 @@ function.
 The AXI4-Lite slave takes a write's address and data in holding registers,
 each as soon as it is offered, and writes the register at the next
 ``clk_axil`` edge. A read samples its register at the edge that accepts
-its address. The cycles at which a write reaches the core and a read
-samples the core are given in the following table. ``E`` is the
-``clk_axil`` edge that completes a write (the later of its address and
-data handshakes) or accepts a read address, and ``E + n`` lies ``n``
-``clk_core`` cycles later.
+its address. The cycles at which a write reaches the core, a read samples
+the core and a data-path event is counted are given in the following
+table. ``E`` is the ``clk_axil`` edge that completes a write (the later of
+its address and data handshakes) or accepts a read address, and ``E + n``
+lies ``n`` ``clk_core`` cycles later. ``V`` is the core cycle in which an
+event is judged.
 
-===================================  =========  ==================================================
-Event                                Edge       Note
-===================================  =========  ==================================================
-configuration register and           ``E + 2``  the next ``clk_axil`` edge
+===================================  ================  ==================================================
+Event                                Edge              Note
+===================================  ================  ==================================================
+configuration register and           ``E + 2``         the next ``clk_axil`` edge
 ``bvalid`` change
-core logic uses a new configuration  ``E + 3``  first core edge that captures it
+core logic uses a new configuration  ``E + 3``         first core edge that captures it
 value
-``STATUS`` bit or RC counter         ``E + 3``  one core-cycle clear pulse
+``STATUS`` bit or RC counter         ``E + 3``         one core-cycle clear pulse
 cleared
-``flush_request`` high               ``E + 3``  for one core cycle, until ``E + 4``
-``ENABLE`` change reaches the data   ``E + 3``  the data path enters or leaves reset at this edge
+``flush_request`` high               ``E + 3``         for one core cycle, until ``E + 4``
+``ENABLE`` change reaches the data   ``E + 3``         the data path enters or leaves reset at this edge
 path reset
-read data and ``rvalid``             ``E``      core state as it stands after edge ``E - 1``
-===================================  =========  ==================================================
+read data and ``rvalid``             ``E``             core state as it stands after edge ``E - 1``
+LLR that arrives at a full FIFO,     end of ``V + 1``  its ``STATUS`` bit (``LLR_DROP``, ``DELAY_DROP`` or
+full-line write or late soft                           ``LATE``) is set, and a drop is counted in
+symbol, judged in cycle ``V``                          ``LLR_DROPS`` or ``DELAY_DROPS``
+real LLR that leaves the detector    end of ``V``      ``SYMBOLS`` counts it, at the edge at which
+in cycle ``V`` (``llr_valid``)                         ``tvalid`` rises if the FIFO was empty
+===================================  ================  ==================================================
 
 A write is answered at ``E + 2`` at the earliest, and ``awready`` and
 ``wready`` stay low from their handshake until the response has been
