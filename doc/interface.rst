@@ -393,7 +393,9 @@ Event               Effect
                     and ``FALLBACK`` is not set
 disable             lock bits and code-aided mode cleared with the data path at
                     ``E + 3``, and ``FALLBACK`` not set; the request is not reset and
-                    holds ``CODE_AIDED`` alone from ``E + 4``
+                    holds ``CODE_AIDED`` alone from ``E + 4``; ``SYMBOLS``, the drop
+                    counters and the sticky bits may miss the events of the last core
+                    cycle before the data path enters reset
 re-enable           windows count from the data path's release, so the automatic term
                     stays low for at least the first window of 256 real symbols and
                     rises at ``L + 1`` of the first window end with both lock bits set
