@@ -107,8 +107,8 @@ cycle after it is released. The reset empties the buffer.
 
 The timing position is an integer basepoint ``m`` (absolute sample index)
 and a 32-bit unsigned fraction ``frac``. The fractional delay is
-``mu = frac[31:24]`` (unsigned, 8 bits, truncated). After a reset or a
-restart ``m = 1`` and ``frac = 0``.
+``mu = frac[31:24]`` (unsigned, 8 bits, truncated). After a data-path
+reset ``m = 1`` and ``frac = 0``.
 
 The NCO registers ``timing_frequency``, ``timing_adjust`` and
 ``timing_adjust_valid`` as they arrive, and the rules below apply to the
@@ -202,7 +202,7 @@ symbol (two entries) older than matched filter 0's, because the C1 pulse
 peaks one symbol before C0. The three outputs of a symbol (``z0``, ``z1``,
 ``zd``) leave the filter bank together. The window holds
 ``C + max(S + 1, 5)`` entries, and entries that the stream has not filled
-since a reset or restart read as zero.
+since a data-path reset read as zero.
 
 ``MF0_SPAN`` is 3. The requirements accept a span of 3 to 5 and leave the
 throughput unchanged by it, and the span chosen is the one whose
@@ -804,13 +804,14 @@ blocks after it, so that its LLR leaves the reversal buffer. In the first
 cycle of the dummy phase in which no real symbol is inside, the detector
 restarts. Its metrics return to zero, the symbols in its pipeline are
 dropped, the block and position counts and the engines restart, and
-``flush_busy`` falls in the next cycle. The count of symbols inside is
-decremented by ``llr_valid``, so ``flush_busy`` falls two cycles after the
-``llr_valid`` cycle of the last real LLR. A flush that starts right after
-the last real symbol keeps ``flush_busy`` high for 279 cycles, and a flush
-with no real symbol inside for 17 cycles. At a restart no buffer entry
-holds an unsent real LLR, so the reversal buffer needs no clear. Dummy
-symbols are not written to the delay line and give no loop error.
+``flush_busy`` falls in the next cycle. The front end is not restarted. The
+count of symbols inside is decremented by ``llr_valid``, so ``flush_busy``
+falls two cycles after the ``llr_valid`` cycle of the last real LLR. A
+flush that starts right after the last real symbol keeps ``flush_busy``
+high for 279 cycles, and a flush with no real symbol inside for 17 cycles.
+At a restart no buffer entry holds an unsent real LLR, so the reversal
+buffer needs no clear. Dummy symbols are not written to the delay line and
+give no loop error.
 
 7. Delay line and pairing
 =========================
