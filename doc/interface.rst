@@ -251,11 +251,14 @@ from then until it ends. A clear or flush request that is in flight when
 the AXI4-Lite reset takes effect is lost.
 
 ``s_axis_soft_tready`` rises at the first ``clk_core`` edge after the core
-synchronizer releases the reset. ``awready``, ``wready`` and ``arready``
-rise at the first ``clk_axil`` edge after the AXI4-Lite synchronizer
-releases its reset, so an address offered in the first cycle after the
-release is accepted at the second edge. After a core reset ends, the
-sample input's ``tready`` rises once the data path is enabled.
+synchronizer releases the reset. With ``ENABLE`` set, the data path leaves
+reset at the same edge, and the sample input's ``tready`` rises at the next
+edge. With ``ENABLE`` clear, the data path leaves reset when a later
+enable reaches it at ``E + 3`` (section 4), and ``tready`` again rises at
+the next edge. ``awready``, ``wready`` and ``arready`` rise at the first
+``clk_axil`` edge after the AXI4-Lite synchronizer releases its reset, so
+an address offered in the first cycle after the release is accepted at the
+second edge.
 
 While ``test_mode`` is high, each reset port acts at once, without its
 synchronizer, and ``rst_core_n`` also takes the place of ``CONTROL.ENABLE``
