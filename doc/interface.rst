@@ -262,13 +262,14 @@ second edge.
 
 While ``test_mode`` is high, each reset port acts at once, without its
 synchronizer, and ``rst_core_n`` also takes the place of ``CONTROL.ENABLE``
-as the data-path reset, so that scan test controls every reset from a
-port. The data path then leaves reset whenever ``rst_core_n`` is high,
-and the sample input's ``tready`` follows as after an enable. The macros
-are disabled in this mode, so no result is defined for a symbol that
-passes while it is high. ``test_mode`` selects the reset nets, so it may
-change only while both reset ports have been low for at least their
-minimum length. A change with a reset released can glitch that reset.
+as the data-path reset, so that scan test controls every reset from a port.
+The data path then leaves reset whenever ``rst_core_n`` is high, and the
+sample input's ``tready`` rises at the first ``clk_core`` edge after
+``rst_core_n`` rises. The macros are disabled in this mode, so no result is
+defined for a symbol that passes while it is high. ``test_mode`` selects
+the reset nets, so it may change only while both reset ports have been low
+for at least their minimum length. A change with a reset released can
+glitch that reset.
 
 6. Revisions
 ============
