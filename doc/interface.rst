@@ -185,11 +185,12 @@ real LLR that leaves the detector    end of ``V``      ``SYMBOLS`` counts it, at
 in cycle ``V`` (``llr_valid``)                         ``tvalid`` rises if the FIFO was empty
 ===================================  ================  ==================================================
 
-A write is answered at ``E + 2`` at the earliest, and ``awready`` and
+A write is answered at ``E + 2`` at the earliest. ``awready`` and
 ``wready`` stay low from their handshake until the response has been
-accepted. ``arready`` stays low from its handshake until the read data has
-been accepted. The outcome wherever two requests meet on one register or
-resource is given in the following table.
+accepted, and ``arready`` from its handshake until the read data has been
+accepted. Each rises at the edge that accepts its response. The outcome
+wherever two requests meet on one register or resource is given in the
+following table.
 
 ============================================  ==========================================================
 Requests                                      Outcome
