@@ -963,8 +963,10 @@ it is off, and it is cleared, with one pulse of ``fallback_event``, by the
 causes of section 5.3 while it is on. Each cause acts in the cycle in
 which it occurs. The zero run counts consecutive zero soft symbols among
 the pairs sent in code-aided mode and is cleared by a nonzero one and by
-every fallback. The pair that brings the count to ``ZERO_RUN`` is still
-sent. ``ZERO_RUN = 0`` turns the zero-run fallback off.
+every fallback. The zero-run fallback is taken with the pair that brings
+the count to ``ZERO_RUN`` or past it, which also covers a limit lowered
+below the count, and that pair is still sent. ``ZERO_RUN = 0`` turns the
+zero-run fallback off.
 
 7.7 LLR output
 --------------
