@@ -42,8 +42,10 @@ module llr_output (
   // Handshakes
   // --------------------------------------------------------------------------
 
-  // rst_n gates the arrivals because the output register keeps running on
-  // the core reset while the data path is disabled.
+  // rst_n gates the arrivals and the count because the output register
+  // keeps running on the core reset while the data path is disabled. The
+  // gated count is what the clear gives, reached by a timed path.
+  logic [3:0] count_seen;
   logic accept;
   logic full;
   logic arrive;
@@ -53,14 +55,15 @@ module llr_output (
   logic load_storage;
   logic store;
 
+  assign count_seen   = count & {4{rst_n}};
   assign accept       = m_axis_llr_tvalid & m_axis_llr_tready;
-  assign full         = m_axis_llr_tvalid & (count == 4'(STORAGE));
+  assign full         = m_axis_llr_tvalid & (count_seen == 4'(STORAGE));
   assign arrive       = llr_valid & rst_n;
   assign push         = arrive & ~full;
   assign drop         = arrive & full;
   assign take         = ~m_axis_llr_tvalid | accept;
-  assign load_storage = take & (count != 4'd0);
-  assign store        = push & ~(take & (count == 4'd0));
+  assign load_storage = take & (count_seen != 4'd0);
+  assign store        = push & ~(take & (count_seen == 4'd0));
 
   // --------------------------------------------------------------------------
   // Output register
@@ -74,7 +77,7 @@ module llr_output (
 
   assign valid_next   = ~take | load_storage | push;
   assign counted_next = m_axis_llr_tvalid & ~accept & (out_counted | ~rst_n);
-  assign count_next   = count + {3'd0, store} - {3'd0, load_storage};
+  assign count_next   = count_seen + {3'd0, store} - {3'd0, load_storage};
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin

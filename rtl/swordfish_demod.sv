@@ -87,6 +87,34 @@ module swordfish_demod #(
 
   assign datapath_reset_n = test_mode ? rst_core_n : datapath_enable_q;
 
+  // A disable clears the data path at its registers' clear pins, and the
+  // timing analysis does not follow a clear to the registers that keep
+  // running on the core or AXI4-Lite reset. So each data-path output that
+  // such a register samples is gated with the data-path reset net, which
+  // gives the value that the clear gives and is an ordinary timed path.
+  // The sample input's ready is gated by a copy of the enable register,
+  // kept apart by synthesis, so that the port is not timed through the
+  // whole reset tree.
+  logic sample_enable_q;
+  logic sample_ready;
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sample_enable_q <= 1'b0;
+    end else begin
+      sample_enable_q <= control_enable;
+    end
+  end
+
+  assign s_axis_sample_tready = sample_ready & (test_mode ? rst_core_n : sample_enable_q);
+
+  always @(posedge clk_core) begin
+    if (core_reset_n) begin
+      assert (sample_enable_q == datapath_enable_q);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Configuration and status
   // --------------------------------------------------------------------------
@@ -118,6 +146,33 @@ module swordfish_demod #(
   logic [31:0] carrier_frequency;
   logic [31:0] timing_frequency;
   logic [10:0] owed_count;
+
+  // Data-path values seen by the register bank and the code-aided request
+  logic        carrier_lock_seen;
+  logic        timing_lock_seen;
+  logic        code_aided_mode_seen;
+  logic        flush_busy_seen;
+  logic        fallback_event_seen;
+  logic        late_event_seen;
+  logic        llr_drop_event_seen;
+  logic        delay_drop_event_seen;
+  logic        symbol_detected_seen;
+  logic        lock_lost_event_seen;
+  logic [31:0] carrier_frequency_seen;
+  logic [31:0] timing_frequency_seen;
+
+  assign carrier_lock_seen      = carrier_lock & datapath_reset_n;
+  assign timing_lock_seen       = timing_lock & datapath_reset_n;
+  assign code_aided_mode_seen   = code_aided_mode & datapath_reset_n;
+  assign flush_busy_seen        = flush_busy & datapath_reset_n;
+  assign fallback_event_seen    = fallback_event & datapath_reset_n;
+  assign late_event_seen        = late_event & datapath_reset_n;
+  assign llr_drop_event_seen    = llr_drop_event & datapath_reset_n;
+  assign delay_drop_event_seen  = delay_drop_event & datapath_reset_n;
+  assign symbol_detected_seen   = symbol_detected & datapath_reset_n;
+  assign lock_lost_event_seen   = lock_lost_event & datapath_reset_n;
+  assign carrier_frequency_seen = carrier_frequency & {32{datapath_reset_n}};
+  assign timing_frequency_seen  = timing_frequency & {32{datapath_reset_n}};
 
   register_bank u_register_bank (
     .clk_axil                 (clk_axil),
@@ -155,18 +210,18 @@ module swordfish_demod #(
     .isi_config               (isi_config),
     .lock_config              (lock_config),
     .limits_config            (limits_config),
-    .carrier_lock             (carrier_lock),
-    .timing_lock              (timing_lock),
-    .code_aided_mode          (code_aided_mode),
-    .flush_busy               (flush_busy),
-    .fallback_event           (fallback_event),
-    .late_event               (late_event),
-    .llr_drop_event           (llr_drop_event),
-    .delay_drop_event         (delay_drop_event),
-    .symbol_detected          (symbol_detected),
-    .lock_lost_event          (lock_lost_event),
-    .carrier_frequency        (carrier_frequency),
-    .timing_frequency         (timing_frequency),
+    .carrier_lock             (carrier_lock_seen),
+    .timing_lock              (timing_lock_seen),
+    .code_aided_mode          (code_aided_mode_seen),
+    .flush_busy               (flush_busy_seen),
+    .fallback_event           (fallback_event_seen),
+    .late_event               (late_event_seen),
+    .llr_drop_event           (llr_drop_event_seen),
+    .delay_drop_event         (delay_drop_event_seen),
+    .symbol_detected          (symbol_detected_seen),
+    .lock_lost_event          (lock_lost_event_seen),
+    .carrier_frequency        (carrier_frequency_seen),
+    .timing_frequency         (timing_frequency_seen),
     .owed_count               (owed_count)
   );
 
@@ -183,7 +238,7 @@ module swordfish_demod #(
     if (!core_reset_n) begin
       code_aided_request <= 1'b0;
     end else begin
-      code_aided_request <= control_code_aided | (control_auto_code_aided & carrier_lock & timing_lock);
+      code_aided_request <= control_code_aided | (control_auto_code_aided & carrier_lock_seen & timing_lock_seen);
     end
   end
 
@@ -209,7 +264,7 @@ module swordfish_demod #(
     .scan_enable          (scan_en),
     .s_axis_sample_tdata  (s_axis_sample_tdata),
     .s_axis_sample_tvalid (s_axis_sample_tvalid),
-    .s_axis_sample_tready (s_axis_sample_tready),
+    .s_axis_sample_tready (sample_ready),
     .hold                 (flush_busy),
     .hold_next            (flush_busy_next),
     .timing_frequency     (timing_frequency),
