@@ -81,6 +81,8 @@ run's start (section 7.4)
 Dropped LLRs, dropped runs and the fifth run       ``decoder_stall``
 (sections 7.4 and 7.5)
 Owed count and restart (section 7.5)               ``restart``, ``reset_core``, ``reset_axil``
+Pairing with more than 2,047 LLRs held             ``disable_enable``, ``fifth_run``,
+(sections 7.2 to 7.6)                              ``late_return`` (section 9)
 Code-aided ``ki`` written inside its window        ``gain_window``, ``reset_core_gain``,
 (interface, section 7)                             the recovery unit vectors
 Register access, ``wstrb``, read-only and          ``registers``
@@ -616,3 +618,98 @@ Bad case                     Bad input                                Result
                                                                       and the netlist both fail in cycle
                                                                       1,253.
 ===========================  =======================================  ========================================
+
+9. Pairing with more than 2,047 LLRs held
+=========================================
+
+The k-th real LLR after a data-path reset belongs to the entry written
+k-th after that reset (specification, section 7.2), however many LLRs the
+decoder holds. The pairing-count testbench (``tb/pairing_count_tb.sv``)
+holds the pairing to this rule with no use of the block's own counts. It
+numbers the delay line's writes and the detector's LLRs from each
+data-path reset, follows every LLR through its own model of the 16-entry
+LLR FIFO, taken or dropped, to the decoder stand-in, and keeps its own
+dropped runs, full-line drops and read position. Every soft symbol carries
+the restart epoch and the rank of its LLR, and the rank names its entry.
+In the cycle in which the pairing handles a soft symbol, the bench expects
+the outcome given in the following table.
+
+=================================================  ===========================================
+Soft symbol                                        Expected outcome
+=================================================  ===========================================
+handled in a restart cycle, or while the data      none
+path is in reset
+answers an LLR that reached the LLR FIFO before    discarded
+the last restart
+its entry was dropped by the full line, or is not  late
+readable yet
+any other                                          paired with the entry of its own LLR
+=================================================  ===========================================
+
+A wrong outcome is counted once. It is a misaligned pair when the pairing
+made a pair, a wrong discard when either outcome is a discard, and a wrong
+late judgement otherwise. The bench also compares the pairing's restart in
+every cycle with its own (the first cycle after a data-path reset, and a
+drop that needs a fifth run against the runs as they stand at the start of
+the cycle), and every LLR taken at the port with its FIFO model. Any count
+above zero fails the run.
+
+Every run starts with a core reset, then writes ``LIMITS`` = 0 and
+``CONTROL`` = ``ENABLE`` | ``CODE_AIDED``, and offers samples in every
+cycle from ``tests/cases/pairing_count``. The decoder stand-in returns the
+soft symbols in LLR order, at most one a cycle, as 100 with the sign of the
+LLR. The runs are given in the following table.
+
+==================  ============================================================  ========================================
+Run                 Stimulus                                                      Expected
+==================  ============================================================  ========================================
+``disable_enable``  ``tready`` always high and no soft symbol returned. Samples   Every soft symbol from before the
+                    stop once 2,300 LLRs have been taken, and 600 cycles later    enable is discarded, and the k-th LLR
+                    ``OWED`` is read with 2,432 LLRs held. ``CONTROL`` =          after it pairs with entry k. ``OWED``
+                    ``CODE_AIDED``, then ``ENABLE`` | ``CODE_AIDED``. Samples     reads the held count saturated at
+                    for 500 more cycles, and every soft symbol returned from      2,047.
+                    the enable, one a cycle.
+``fifth_run``       No soft symbol returned until 2,040 LLRs have been taken.     Every pair aligned.
+                    ``tready`` then low for 40 cycles and high in one cycle of
+                    four for six LLRs, so that the full FIFO drops a fifth run
+                    with 2,044 LLRs held and 16 in the FIFO. Samples stop for
+                    300 cycles while every soft symbol is returned, then run
+                    for 600 cycles, in which the full line drops entries.
+``late_return``     Every LLR taken, and its soft symbol returned 3,000 cycles    Every soft symbol of a dropped entry
+                    later, so every entry is dropped by the full line before its  late, every later pair aligned, and
+                    soft symbol returns and up to 2,755 soft symbols are late at  ``STATUS.CODE_AIDED_ACTIVE`` clear at
+                    once. Samples stop after 7,000 cycles. ``STATUS`` is read     the read, because no pair is due
+                    9,400 cycles after the enable.                                before about 9,760 cycles after the
+                                                                                  enable.
+==================  ============================================================  ========================================
+
+The results on the RTL of release 1.7 (commit 0c0e64d) are given in the
+following table. The owed count, ``discard`` and ``late`` stop at 2,047.
+In ``disable_enable`` the 385 answers from before the enable that
+``discard`` misses are paired with new entries. In ``fifth_run`` the 13
+answers from before the fifth run that it misses are taken as late, so the
+last 13 soft symbols of dropped entries are paired and every later pair
+lies 13 entries ahead. In ``late_return`` 708 soft symbols of dropped
+entries are paired with later entries. The offset is the distance from the
+soft symbol's own entry to the entry read, over the misaligned pairs of
+the current epoch.
+
+==================  ======  =======  ==========  ========  =====  ======  ==========================================
+Run                 Cycles  CPU (s)  Misaligned  Wrong     Wrong  Offset  Other
+                                     pairs       discards  late
+==================  ======  =======  ==========  ========  =====  ======  ==========================================
+``disable_enable``  6,422   0.11     499         0         206    385     ``OWED`` 2,047 with 2,432 held, as
+                                                                          expected; 320 pairs due, 499 made
+``fifth_run``       5,629   0.08     362         13        0      13      349 pairs due, 362 made
+``late_return``     10,601  0.14     512         0         361    708     ``CODE_AIDED_ACTIVE`` set at the read;
+                                                                          first pair made 708 cycles before the
+                                                                          first one due
+==================  ======  =======  ==========  ========  =====  ======  ==========================================
+
+A copy of that RTL with 16-bit counts and ``OWED`` still saturated at
+2,047, built in the build folder and not kept, passed all three runs with
+every count at zero, the restarts and the FIFO model included. ``make
+pairing-count`` builds the bench (about 25 s at two threads) and runs the
+three cases. ``RTL_DIR`` builds it from a copy of ``rtl/``. CI runs the
+target after the layout checks, so that a failure here hides none of
+theirs.

@@ -10,7 +10,7 @@ grade_period    = $(if $(filter 150,$(1)),6.666,$(if $(filter 133,$(1)),7.518,$(
 grade_signoff   = build/signoff/full$(if $(filter 150,$(1)),_150)
 SIGNOFF_CONFIG := $(call grade_config,150)
 
-.PHONY: bench unit-vectors cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff \
+.PHONY: bench unit-vectors pairing-count cases check-placed check-placed-bad clock-report clock-report-bad signoff-rtl signoff-early signoff \
         signoff-release ci ci-layout
 
 # ----------------------------------------------------------------------------
@@ -22,6 +22,11 @@ cases:
 
 bench:
 	scripts/run_bench.sh
+
+# Pairing judged against each soft symbol's own LLR, with more than 2,047
+# LLRs held by the decoder
+pairing-count:
+	tb/run_pairing_count.sh
 
 # Unit benches against the unit models, every output in every cycle
 unit-vectors:
@@ -159,8 +164,10 @@ signoff-release:
 
 # The checks on rtl/ (the bench script runs every case, sign-off's bench
 # takes at most twelve), then the layout through placement with the speed
-# grade's early sign-off and the placement and floorplan checks
+# grade's early sign-off and the placement and floorplan checks, then the
+# pairing-count runs
 ci: unit-vectors bench signoff-rtl
 	$(MAKE) --no-print-directory NUM_CORES=4 ci-layout
+	$(MAKE) --no-print-directory pairing-count
 
 ci-layout: signoff-early check-placed check-placed-bad check-floorplan check-floorplan-bad

@@ -160,7 +160,10 @@ design, bench, coverage and mutant checks on rtl/ for the speed grade and
 the design and bench checks for the 133 MHz grade (`make signoff-rtl`),
 and then the layout at four threads through placement, with the speed
 grade's early sign-off on the placed database and the placement and
-floorplan checks with their bad cases (`make ci-layout`). CI took
+floorplan checks with their bad cases (`make ci-layout`), and last the
+pairing-count runs (`make pairing-count`), which judge every soft symbol
+against its own LLR's entry with more than 2,047 LLRs held and fail on
+release 1.7's RTL (test plan, section 9). CI took
 16.1 min (rc 0) on a clean clone with an empty HOME at commit b6be3e9,
 beside a sign-off run and a trial build; the later commits change
 documents, run records and the pending list only.
