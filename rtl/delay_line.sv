@@ -85,14 +85,29 @@ module delay_line (
       s_axis_soft_tready <= 1'b0;
       soft_valid         <= 1'b0;
       soft_data          <= 8'sd0;
-      owed               <= '0;
     end else begin
       s_axis_soft_tready <= 1'b1;
       soft_valid         <= soft_accept;
-      owed               <= owed_next;
       if (soft_accept) begin
         soft_data <= s_axis_soft_tdata;
       end
+    end
+  end
+
+  logic owed_clk;
+
+  clock_gate u_owed_gate (
+    .clk         (clk),
+    .enable      (llr_accepted ^ soft_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (owed_clk)
+  );
+
+  always_ff @(posedge owed_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      owed <= '0;
+    end else begin
+      owed <= owed_next;
     end
   end
 
@@ -123,6 +138,7 @@ module delay_line (
   ) u_pairing (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
     .soft_valid        (soft_valid),
     .soft_symbol       (soft_data),
     .owed_next         (owed_next),

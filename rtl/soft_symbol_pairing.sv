@@ -7,6 +7,7 @@ module soft_symbol_pairing #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_enable,
 
   // Soft symbol from the input register
   input  logic              soft_valid,
@@ -208,13 +209,31 @@ module soft_symbol_pairing #(
     end
   end
 
+  logic discard_clk;
+
+  clock_gate u_discard_gate (
+    .clk         (clk),
+    .enable      (restart | discard_hit),
+    .test_enable (scan_enable),
+    .gated_clk   (discard_clk)
+  );
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= '0;
+    end else if (restart) begin
+      discard <= discard_load;
+    end else begin
+      discard <= discard - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending  <= 1'b1;
       write_pointer    <= 10'd0;
       read_pointer     <= 10'd0;
       at_run           <= 1'b0;
-      discard          <= '0;
       late_discard     <= '0;
       code_aided_mode  <= 1'b0;
       zero_count       <= 10'd0;
@@ -236,11 +255,6 @@ module soft_symbol_pairing #(
         read_pointer <= read_pointer + 10'd1;
       end
 
-      if (restart) begin
-        discard <= discard_load;
-      end else if (discard_hit) begin
-        discard <= discard - 1'b1;
-      end
 
       at_run       <= at_run_next;
       late_discard <= late_next;
