@@ -121,7 +121,8 @@ Offset  Name                    Type  Reset           Fields
 0x38    ``CARRIER_FREQUENCY``   RO    0               the carrier integrator ``f_c``
 0x3C    ``TIMING_FREQUENCY``    RO    0               the timing integrator ``f_t``
 0x40    ``SYMBOLS``             RC    0               32-bit count of real symbols detected, wrapping
-0x44    ``OWED``                RO    0               10..0 owed soft symbols
+0x44    ``OWED``                RO    0               10..0 owed soft symbols, the 24-bit count saturated
+                                                      at 2047
 0x48    ``IDENT``               RO    0x5346_0003     block identifier and revision (0x5346_0001 in
                                                       revision 1, 0x5346_0002 in revision 2)
 ======  ======================  ====  ==============  =================================================

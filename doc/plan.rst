@@ -930,7 +930,18 @@ decoder keeps the protocol.
 --------------------------
 
 ``owed`` counts LLRs accepted by the decoder less soft symbols received.
-It saturates at 0 and 2047. A disable keeps it and a core reset clears it.
+A disable keeps it and a core reset clears it. The three counts that
+decide discards and late soft symbols are given in the following table.
+Each is 24 bits wide, so a soft symbol keeps its place while the decoder
+holds up to 16,777,215 LLRs, more than 250 codewords of 64,800 bits.
+
+=============  =========================================  ==============================
+Count          Limits                                     Register
+=============  =========================================  ==============================
+``owed``       saturates at 0 and at 2\ :sup:`24` - 1     ``OWED``, saturated at 2047
+``discard``    loaded saturating at 2\ :sup:`24` - 1      none
+``late``       saturates at 2\ :sup:`24` - 1              none
+=============  =========================================  ==============================
 
 The LLR offered on the port when the data path is disabled stays offered
 until the decoder accepts it, because AXI4-Stream does not allow a valid
@@ -941,8 +952,8 @@ are cleared.
 A restart empties the run queue, clears ``late`` and sets ``rd`` to the
 entry of the next LLR that will reach the LLR FIFO, whether it is then
 written or dropped. It sets ``discard`` to ``owed``, as updated in that
-cycle, plus the LLRs in the FIFO that ``owed`` does not count yet,
-saturating at 2047. After an enable the FIFO holds at most the offered
+cycle, plus the LLRs in the FIFO that ``owed`` does not count yet. After
+an enable the FIFO holds at most the offered
 LLR, which ``owed`` already counts, so ``discard = owed``. After a fifth
 run the FIFO is full, and its LLRs are discarded as well, because the gaps
 between them were recorded only in the abandoned queue.
@@ -1037,6 +1048,36 @@ soft-symbol input, the owed count and the LLR FIFO's output register are
 reset by the core reset alone, so soft symbols are still taken and counted,
 and an offered LLR stays offered, while the data path is disabled. While
 its reset is active a port accepts nothing.
+
+Each reset reaches its registers from one register at a clock edge: a
+synchronizer's second stage, or for the data path the enable register,
+which the core reset clears and which samples ``CONTROL.ENABLE``. An
+assertion clears registers at their clear pins, and what they feed is
+sampled at the next edge by registers that the same reset does not hold.
+The registers that keep running across a data-path reset (the core-reset
+and AXI4-Lite registers) take data-path values only through a gate with
+the data-path reset net, which gives the value that the clear gives and is
+an ordinary timed path. The sample input's ``tready`` is gated by a copy of
+the enable register, so that the port is not timed through the whole reset
+tree. The sign-off's timing analysis leaves the clear pins' arcs off, so
+the paths through them are timed by ``make clear-arc-timing`` with the arcs
+on, on the sign-off's own views of ``func`` at both grades and at the slow
+and fast corners, with each reset's gate inputs held at their asserted
+values. Its endpoints fall in the classes given in the following table.
+
+=================  ====================================================  ==============
+Class              Endpoints                                             Judged
+=================  ====================================================  ==============
+held               registers that the same reset clears, at or just      not timed
+                   after the edge (a core or AXI4-Lite reset also clears
+                   the data path)
+live               registers of another reset, ports, and clock gates   setup and hold
+                   of such registers
+dead               macro pins, registers without reset, and clock gates  reported only
+                   of those alone, whose contents a data-path reset
+                   makes unused
+scan               scan data pins and ``scan_out``                       not timed
+=================  ====================================================  ==============
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en``
 and ``test_mode`` are high, both clocks run at 25 MHz in phase, the clock

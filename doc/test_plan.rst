@@ -706,8 +706,7 @@ Run                 Cycles  CPU (s)  Misaligned  Wrong     Wrong  Offset  Other
                                                                           first one due
 ==================  ======  =======  ==========  ========  =====  ======  ==========================================
 
-A copy of that RTL with 16-bit counts and ``OWED`` still saturated at
-2,047, built in the build folder and not kept, passed all three runs with
+With the counts 24 bits wide (commit be46916) all three runs pass with
 every count at zero, the restarts and the FIFO model included. ``make
 pairing-count`` builds the bench (about 25 s at two threads) and runs the
 three cases. ``RTL_DIR`` builds it from a copy of ``rtl/``. CI runs the

@@ -13,7 +13,9 @@ module reset_synchronizer (
   logic stage2_n;
 
   // Assertion and release are both sampled, so the reset reaches the
-  // domain on a clock edge and its effect on the other domain is timed.
+  // domain at a clock edge from one register. The sign-off's timing leaves
+  // the clear pins' arcs off, so the paths through the registers that the
+  // assertion clears are timed by scripts/clear_arc_timing.tcl.
   always_ff @(posedge clk) begin
     stage1_n <= reset_in_n;
     stage2_n <= stage1_n;
