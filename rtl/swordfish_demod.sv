@@ -77,6 +77,8 @@ module swordfish_demod #(
 
   // The data path is held in reset while it is disabled. The register is
   // the only source of that reset, so its release is timed like any other.
+  // It and its copy below carry keep, because synthesis would merge them.
+  (* keep *)
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       datapath_enable_q <= 1'b0;
@@ -147,7 +149,12 @@ module swordfish_demod #(
   logic [31:0] timing_frequency;
   logic [10:0] owed_count;
 
-  // Data-path values seen by the register bank and the code-aided request
+  // Data-path values seen by the register bank and the code-aided request.
+  // A core reset clears the data path through the enable register's clear
+  // pin, so the gates take the core reset net as well.
+  logic        datapath_seen_n;
+
+  assign datapath_seen_n = datapath_reset_n & core_reset_n;
   logic        carrier_lock_seen;
   logic        timing_lock_seen;
   logic        code_aided_mode_seen;
@@ -161,18 +168,18 @@ module swordfish_demod #(
   logic [31:0] carrier_frequency_seen;
   logic [31:0] timing_frequency_seen;
 
-  assign carrier_lock_seen      = carrier_lock & datapath_reset_n;
-  assign timing_lock_seen       = timing_lock & datapath_reset_n;
-  assign code_aided_mode_seen   = code_aided_mode & datapath_reset_n;
-  assign flush_busy_seen        = flush_busy & datapath_reset_n;
-  assign fallback_event_seen    = fallback_event & datapath_reset_n;
-  assign late_event_seen        = late_event & datapath_reset_n;
-  assign llr_drop_event_seen    = llr_drop_event & datapath_reset_n;
-  assign delay_drop_event_seen  = delay_drop_event & datapath_reset_n;
-  assign symbol_detected_seen   = symbol_detected & datapath_reset_n;
-  assign lock_lost_event_seen   = lock_lost_event & datapath_reset_n;
-  assign carrier_frequency_seen = carrier_frequency & {32{datapath_reset_n}};
-  assign timing_frequency_seen  = timing_frequency & {32{datapath_reset_n}};
+  assign carrier_lock_seen      = carrier_lock & datapath_seen_n;
+  assign timing_lock_seen       = timing_lock & datapath_seen_n;
+  assign code_aided_mode_seen   = code_aided_mode & datapath_seen_n;
+  assign flush_busy_seen        = flush_busy & datapath_seen_n;
+  assign fallback_event_seen    = fallback_event & datapath_seen_n;
+  assign late_event_seen        = late_event & datapath_seen_n;
+  assign llr_drop_event_seen    = llr_drop_event & datapath_seen_n;
+  assign delay_drop_event_seen  = delay_drop_event & datapath_seen_n;
+  assign symbol_detected_seen   = symbol_detected & datapath_seen_n;
+  assign lock_lost_event_seen   = lock_lost_event & datapath_seen_n;
+  assign carrier_frequency_seen = carrier_frequency & {32{datapath_seen_n}};
+  assign timing_frequency_seen  = timing_frequency & {32{datapath_seen_n}};
 
   register_bank u_register_bank (
     .clk_axil                 (clk_axil),
