@@ -476,7 +476,7 @@ findings are given in the following table.
        phase -149.9 degrees) and 232 with the switch, against the limit of
        2,000, with a BER of 0.00096, 0.00156 and 0.00236 after it. Starts at
        the detectors' unstable points and the spread of ``f_c`` were not
-       repeated.
+       repeated. Plan 5.4 and 5.5 now give the interface's defaults.
      - risk
      - ``make_cases.py --acquisition`` (model only, not in CI)
    * - 9

@@ -130,7 +130,7 @@ Offset  Name                    Type  Reset           Fields
 The gain, shift and lock defaults come from the reference model's
 closed-loop runs at the nominal level (384 LSB envelope, Eb/N0 of 8 dB,
 a carrier offset of 1e-4 cycles a symbol, random phase and timing, a
-round trip of 451 symbols), in which ten seeds acquired within 270
+round trip of 451 symbols), in which ten seeds acquired within 151
 symbols in tentative mode and within 1,636 symbols with ``CODE_AIDED`` set
 together with ``ENABLE``. ``CODE_AIDED`` is best set once both lock bits
 are set (``python3 model/make_cases.py --acquisition`` repeats the runs). ``ISI``'s default comes from the
@@ -382,9 +382,9 @@ symbol is paired
 6.2 Resets and disable
 ----------------------
 
-The effect of each reset and of a disable on the request, the lock bits
-and ``AUTO_CODE_AIDED`` is given in the following table. It adds to the
-table of section 5.
+The effect of each reset and of a disable on the request, the lock bits,
+``AUTO_CODE_AIDED`` and the event counts is given in the following table.
+It adds to the table of section 5.
 
 ==================  ====================================================================
 Event               Effect
