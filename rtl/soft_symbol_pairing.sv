@@ -61,6 +61,8 @@ module soft_symbol_pairing #(
   logic [9:0]             read_pointer;
   logic [COUNT_WIDTH-1:0] discard;
   logic [COUNT_WIDTH-1:0] late_discard;
+  logic                   discard_empty;
+  logic                   late_empty;
   logic [9:0]             zero_count;
 
   // --------------------------------------------------------------------------
@@ -99,8 +101,6 @@ module soft_symbol_pairing #(
   // --------------------------------------------------------------------------
 
   logic arrival;
-  logic discard_empty;
-  logic late_empty;
   logic discard_hit;
   logic late_hit;
   logic pair;
@@ -108,8 +108,6 @@ module soft_symbol_pairing #(
   logic soft_zero;
 
   assign arrival       = soft_valid & ~restart;
-  assign discard_empty = (discard == '0);
-  assign late_empty    = (late_discard == '0);
   assign discard_hit   = arrival & ~discard_empty;
   assign late_hit      = arrival & discard_empty & ~late_empty;
   assign pair          = arrival & discard_empty & late_empty & readable;
@@ -192,20 +190,30 @@ module soft_symbol_pairing #(
   // increment does not wait for the readable compare.
   assign late_increment = symbol_valid & line_full & ~at_run & ~(arrival & discard_empty & late_empty);
 
+  logic late_empty_next;
+
   always_comb begin
-    late_next = late_discard;
+    late_next       = late_discard;
+    late_empty_next = late_empty;
     if (restart) begin
-      late_next = '0;
+      late_next       = '0;
+      late_empty_next = 1'b1;
     end else if (late_hit && !late_increment) begin
-      late_next = late_discard - 1'b1;
-    end else if (late_increment && !late_hit && late_discard != COUNT_MAX) begin
-      late_next = late_discard + 1'b1;
+      late_next       = late_discard - 1'b1;
+      late_empty_next = (late_discard == COUNT_WIDTH'(1));
+    end else if (late_increment && !late_hit) begin
+      late_empty_next = 1'b0;
+      if (late_discard != COUNT_MAX) begin
+        late_next = late_discard + 1'b1;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (rst_n) begin
       assert (late_increment == (drop & ~at_run));
+      assert (discard_empty == (discard == '0));
+      assert (late_empty == (late_discard == '0));
     end
   end
 
@@ -218,13 +226,18 @@ module soft_symbol_pairing #(
     .gated_clk   (discard_clk)
   );
 
+  // Both counts' zero tests are registers, loaded beside the counts, so
+  // that the 24-bit compares stay off the read decision.
   always_ff @(posedge discard_clk or negedge rst_n) begin
     if (!rst_n) begin
-      discard <= '0;
+      discard       <= '0;
+      discard_empty <= 1'b1;
     end else if (restart) begin
-      discard <= discard_load;
+      discard       <= discard_load;
+      discard_empty <= (owed_next == '0) & (llr_pending == '0);
     end else begin
-      discard <= discard - 1'b1;
+      discard       <= discard - 1'b1;
+      discard_empty <= (discard == COUNT_WIDTH'(1));
     end
   end
 
@@ -235,6 +248,7 @@ module soft_symbol_pairing #(
       read_pointer     <= 10'd0;
       at_run           <= 1'b0;
       late_discard     <= '0;
+      late_empty       <= 1'b1;
       code_aided_mode  <= 1'b0;
       zero_count       <= 10'd0;
       fallback_event   <= 1'b0;
@@ -258,6 +272,7 @@ module soft_symbol_pairing #(
 
       at_run       <= at_run_next;
       late_discard <= late_next;
+      late_empty   <= late_empty_next;
 
       if (code_aided_mode) begin
         code_aided_mode <= ~fallback_cause;

@@ -96,7 +96,8 @@ module swordfish_demod #(
   // gives the value that the clear gives and is an ordinary timed path.
   // The sample input's ready is gated by a copy of the enable register,
   // kept apart by synthesis, so that the port is not timed through the
-  // whole reset tree.
+  // whole reset tree. In test_mode the ready register alone drives the
+  // port, so no path runs from a reset port to an output.
   logic sample_enable_q;
   logic sample_ready;
 
@@ -109,7 +110,7 @@ module swordfish_demod #(
     end
   end
 
-  assign s_axis_sample_tready = sample_ready & (test_mode ? rst_core_n : sample_enable_q);
+  assign s_axis_sample_tready = sample_ready & (sample_enable_q | test_mode);
 
   always @(posedge clk_core) begin
     if (core_reset_n) begin
