@@ -943,6 +943,10 @@ Count          Limits                                     Register
 ``late``       saturates at 2\ :sup:`24` - 1              none
 =============  =========================================  ==============================
 
+The zero tests of ``discard`` and ``late`` are registers, loaded beside
+the counts, so that the 24-bit compares stay off the read decision (7.4).
+``owed`` and ``discard`` are clock-gated on their loads.
+
 The LLR offered on the port when the data path is disabled stays offered
 until the decoder accepts it, because AXI4-Stream does not allow a valid
 beat to be withdrawn. It is counted in ``owed`` from the first cycle of
@@ -1055,11 +1059,13 @@ which the core reset clears and which samples ``CONTROL.ENABLE``. An
 assertion clears registers at their clear pins, and what they feed is
 sampled at the next edge by registers that the same reset does not hold.
 The registers that keep running across a data-path reset (the core-reset
-and AXI4-Lite registers) take data-path values only through a gate with
-the data-path reset net, which gives the value that the clear gives and is
-an ordinary timed path. The sample input's ``tready`` is gated by a copy of
-the enable register, so that the port is not timed through the whole reset
-tree. The sign-off's timing analysis leaves the clear pins' arcs off, so
+and AXI4-Lite registers) take data-path values only through a gate with a
+copy of the enable register and the core reset net, which gives the value
+that the clear gives and is an ordinary timed path (the LLR FIFO's count
+is gated with the data-path reset net inside the LLR output). A second
+copy gates the sample input's ``tready``, so that the port is not timed
+through the whole reset tree. The copies keep the gates off the reset
+tree, and in ``test_mode`` the gates pass their values. The sign-off's timing analysis leaves the clear pins' arcs off, so
 the paths through them are timed by ``make clear-arc-timing`` with the arcs
 on, on the sign-off's own views of ``func`` at both grades and at the slow
 and fast corners, with each reset's gate inputs held at their asserted

@@ -92,13 +92,15 @@ module swordfish_demod #(
   // A disable clears the data path at its registers' clear pins, and the
   // timing analysis does not follow a clear to the registers that keep
   // running on the core or AXI4-Lite reset. So each data-path output that
-  // such a register samples is gated with the data-path reset net, which
-  // gives the value that the clear gives and is an ordinary timed path.
-  // The sample input's ready is gated by a copy of the enable register,
-  // kept apart by synthesis, so that the port is not timed through the
-  // whole reset tree. In test_mode the ready register alone drives the
-  // port, so no path runs from a reset port to an output.
+  // such a register samples is gated with a copy of the enable register,
+  // which gives the value that the clear gives and is an ordinary timed
+  // path. The copies, kept apart by synthesis, keep the gates off the reset
+  // tree: one beside the register bank and one for the sample input's
+  // ready, so that the port is not timed through the tree. In test_mode the
+  // data path is reset by rst_core_n directly, and the gates pass their
+  // values, so that no path runs from a reset port to an output.
   logic sample_enable_q;
+  logic status_enable_q;
   logic sample_ready;
 
   (* keep *)
@@ -110,11 +112,21 @@ module swordfish_demod #(
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      status_enable_q <= 1'b0;
+    end else begin
+      status_enable_q <= control_enable;
+    end
+  end
+
   assign s_axis_sample_tready = sample_ready & (sample_enable_q | test_mode);
 
   always @(posedge clk_core) begin
     if (core_reset_n) begin
       assert (sample_enable_q == datapath_enable_q);
+      assert (status_enable_q == datapath_enable_q);
     end
   end
 
@@ -155,7 +167,7 @@ module swordfish_demod #(
   // pin, so the gates take the core reset net as well.
   logic        datapath_seen_n;
 
-  assign datapath_seen_n = datapath_reset_n & core_reset_n;
+  assign datapath_seen_n = (status_enable_q | test_mode) & core_reset_n;
   logic        carrier_lock_seen;
   logic        timing_lock_seen;
   logic        code_aided_mode_seen;

@@ -79,15 +79,16 @@ if {[info exists ::env(EXTRA_TCL)]} { source $::env(EXTRA_TCL) }
 # ----------------------------------------------------------------------------
 
 # The two synchronizers' second stages, and the data-path enable register
-# with its copy that gates the sample input's ready. The core reset clears
-# both enable registers, and the AXI4-Lite reset clears CONTROL.ENABLE,
+# with its copies that gate the values seen by the core and AXI4-Lite
+# registers and the sample input's ready. The core reset clears the enable
+# registers, and the AXI4-Lite reset clears CONTROL.ENABLE,
 # which they sample at the next core edge (that path is checked here as
 # well). So every source also holds the data path's registers, which are
 # cleared at or just after the capture edge.
 set source_patterns {
   core     {u_core_reset.stage2_n*}
   axil     {u_axil_reset.stage2_n*}
-  datapath {datapath_enable_q* sample_enable_q*}
+  datapath {datapath_enable_q* status_enable_q* sample_enable_q*}
 }
 set also_holds {core datapath axil datapath}
 
