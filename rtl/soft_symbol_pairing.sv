@@ -12,7 +12,9 @@ module soft_symbol_pairing #(
   // Soft symbol from the input register
   input  logic              soft_valid,
   input  logic signed [7:0] soft_symbol,
-  input  logic [COUNT_WIDTH-1:0] owed_next,
+  input  logic [COUNT_WIDTH-1:0] owed,
+  input  logic              owed_up,
+  input  logic              owed_down,
 
   // New symbol and the write register
   input  logic              symbol_valid,
@@ -69,13 +71,29 @@ module soft_symbol_pairing #(
   // Restart
   // --------------------------------------------------------------------------
 
+  // The load is owed's next value plus the FIFO's LLRs. The three sums of
+  // owed and the FIFO count (with the step up, none, or down) are formed
+  // beside the owed count's own step, so that its saturation tests stay
+  // off the adder. A step up from the largest count saturates in the sum.
   logic                   restart;
+  logic [COUNT_WIDTH:0]   pending;
+  logic [COUNT_WIDTH:0]   pending_sum;
+  logic [COUNT_WIDTH:0]   pending_up;
+  logic [COUNT_WIDTH:0]   pending_down;
   logic [COUNT_WIDTH:0]   discard_sum;
   logic [COUNT_WIDTH-1:0] discard_load;
+  logic                   owed_zero_next;
 
-  assign restart      = restart_pending | run_overflow;
-  assign discard_sum  = {1'b0, owed_next} + (COUNT_WIDTH + 1)'(llr_pending);
-  assign discard_load = discard_sum[COUNT_WIDTH] ? COUNT_MAX : discard_sum[COUNT_WIDTH-1:0];
+  assign restart        = restart_pending | run_overflow;
+  assign pending        = (COUNT_WIDTH + 1)'(llr_pending);
+  assign pending_sum    = {1'b0, owed} + pending;
+  assign pending_up     = {1'b0, owed} + (pending + 1'b1);
+  assign pending_down   = {1'b0, owed} + (pending - 1'b1);
+  assign discard_sum    = owed_up                      ? pending_up
+                        : (owed_down && owed != '0)    ? pending_down
+                        :                                pending_sum;
+  assign discard_load   = discard_sum[COUNT_WIDTH] ? COUNT_MAX : discard_sum[COUNT_WIDTH-1:0];
+  assign owed_zero_next = owed_up ? 1'b0 : owed_down ? (owed <= COUNT_WIDTH'(1)) : (owed == '0);
 
   // --------------------------------------------------------------------------
   // Entry to pair
@@ -234,7 +252,7 @@ module soft_symbol_pairing #(
       discard_empty <= 1'b1;
     end else if (restart) begin
       discard       <= discard_load;
-      discard_empty <= (owed_next == '0) & (llr_pending == '0);
+      discard_empty <= owed_zero_next & (llr_pending == '0);
     end else begin
       discard       <= discard - 1'b1;
       discard_empty <= (discard == COUNT_WIDTH'(1));
