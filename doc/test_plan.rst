@@ -123,6 +123,42 @@ symbols owed and an LLR waiting
 Each reset acting at once in test mode         ``registers``
 =============================================  ================================================
 
+3.1 Registers without reset
+---------------------------
+
+A data-path reset is asserted by the enable register at a ``clk_core``
+edge and clears the data path at its registers' clear pins. The timing
+analysis does not follow a clear through the cleared register to the
+registers without reset, so these can capture any value at the next edge.
+The design relies on each of them holding data whose validity is carried
+by a reset register, so that its content is not used before it is written
+again. ``make netlist-xinject`` holds the netlist to this. It runs
+``restart``, ``reset_core`` and ``reset_axil`` on the final netlist with
+the slow-corner SDF at 6.666 ns, and sets every register without reset to
+X through its cell's timing-check notifier after each fall of the enable
+register. A register takes the X at its own first clock edge after the
+edge that follows the fall, or at the next falling edge of ``clk_core`` if
+its clock gate stays closed. The rest of each run is unchanged, so an X
+that reaches an output port or a register read fails the run.
+
+``scripts/unreset_xinject.py`` writes the injection module from the netlist
+that Icarus compiles. A register without reset is a flip-flop whose
+``RESET_B`` is tied high. The script leaves out each such register whose
+``D`` input comes through buffers from an input port, a tie cell or
+another register so left out, because no data-path register reaches it.
+These are the four stages of the two reset synchronizers, whose X would
+reach the reset nets. It fails when it finds no register without reset or
+no enable register. Each injection prints one ``XINJECT`` line with the
+cycle and the number of registers set to X, and the injection module
+checks that every register's output is still X at the next edge.
+``scripts/netlist_phase_step`` fails a run with no injection or with a
+failed check.
+
+``make netlist-xinject-bad`` also injects the LLR output register of
+``m_axis_llr_tdata[0]``, which only the core reset clears and which holds a
+waiting LLR across each disable of ``restart``. It passes only when the run
+fails in the cycle of an injection or later.
+
 4. Mutants
 ==========
 

@@ -1,0 +1,36 @@
+# ============================================================================
+# xinject.mk  Reset runs with X in registers without reset
+# ============================================================================
+
+# The runs take their cases from XINJECT_CASES, with the slow-corner SDF
+# unless XINJECT_TIMING is none, at the period of the grade in CORE_PERIOD
+XINJECT_CASES  ?= tests/cases
+XINJECT_RUNS   ?= restart reset_core reset_axil
+XINJECT_TIMING ?= slow
+XINJECT_PERIOD ?= $(or $(CORE_PERIOD),6.666)
+XINJECT_BUILD   = $(NETCHECK_BUILD)/xinject
+XINJECT_BAD     = $(NETCHECK_BUILD)/xinject_bad
+
+.PHONY: netlist-xinject netlist-xinject-bad
+
+netlist-xinject: netcheck-netlist
+	RUNS="$(XINJECT_RUNS)" JOBS=2 PERIOD_NS=$(XINJECT_PERIOD) TIMING=$(XINJECT_TIMING) \
+	  INJECT="python3 scripts/unreset_xinject.py" NETSIM_BUILD=$(XINJECT_BUILD) \
+	  scripts/netlist_phase_step $(NETLIST) $(XINJECT_CASES)
+
+# The LLR output register is reset by the core reset alone and holds a
+# waiting LLR across each disable of restart. Passes only when the run
+# fails in the cycle of an injection or later.
+netlist-xinject-bad: netcheck-netlist
+	@mkdir -p $(NETCHECK_BUILD)
+	@RUNS=restart JOBS=1 PERIOD_NS=$(XINJECT_PERIOD) TIMING=$(XINJECT_TIMING) \
+	  INJECT="python3 scripts/unreset_xinject.py --extra-port m_axis_llr_tdata[0]" \
+	  NETSIM_BUILD=$(XINJECT_BAD) scripts/netlist_phase_step $(NETLIST) $(XINJECT_CASES) \
+	  > $(XINJECT_BAD).log; \
+	  status=$$?; cat $(XINJECT_BAD).log; test $$status -ne 0
+	@cycle=$$(sed -n 's/^FAIL restart .*netlist: BENCH FAIL .* in cycle \([0-9]*\).*/\1/p' $(XINJECT_BAD).log); \
+	  injection=$$(sed -n 's/^restart  [0-9]* injections, in cycles //p' $(XINJECT_BAD).log | \
+	    tr ' ' '\n' | awk -v cycle="$$cycle" 'NF && $$1 <= cycle + 0' | tail -1); \
+	  test -n "$$cycle" && test -n "$$injection" || \
+	    { echo "FAIL the netlist run does not fail at or after an injection"; exit 1; }; \
+	  echo "PASS the netlist run fails in cycle $$cycle, after the injection in cycle $$injection"

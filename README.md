@@ -118,7 +118,9 @@ on the final netlist with its slow-corner SDF at 6.666 ns (`make
 netlist-phase-step-133` at 7.518 ns) and holds every candidate latency's
 verdict and the carrier-loop figure to those of the RTL, `make
 netlist-grade-cases` runs the speed grade's pairing and gain cases on the
-same netlist and SDF at 6.666 ns, `make
+same netlist and SDF at 6.666 ns, `make netlist-xinject` runs the three
+reset cases there with every register without reset set to X after each
+data-path reset, `make
 clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew,
 the `clk_axil` balance and the worst clock-pin slew over all sinks on the
 final database and its SPEF and fails when a spare flip-flop is not clocked
@@ -141,7 +143,7 @@ grade's hand-off SDC to its clock periods, reset bound and test-pin values
 growth from synthesis to the final database by class and fails unless the
 classes add up. Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
-netlist-grade-cases-bad clock-report-bad clock-slew-bad clock-spares-bad
+netlist-grade-cases-bad netlist-xinject-bad clock-report-bad clock-slew-bad clock-spares-bad
 clock-macro-bad clock-power-bad check-placed-bad check-floorplan-bad
 check-abstract-bad check-liberty-bad check-sdc-bad area-growth-bad
 eco-guard-bad`).
