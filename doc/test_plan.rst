@@ -159,6 +159,55 @@ failed check.
 waiting LLR across each disable of ``restart``. It passes only when the run
 fails in the cycle of an injection or later.
 
+The netlist of the present RTL has 1,092 registers without reset, of which
+1,088 are injected. They are given by unit in the following table.
+
+=================================================  =========
+Registers                                          Count
+=================================================  =========
+traceback reversal buffer, LLR entries             384
+traceback banks, read data                         115
+delay-line banks, read data                        96
+LLR FIFO entries                                   90
+branch metrics                                     72
+run queue slots and end registers                  100
+delay-line write data                              48
+delay-line stages (age, soft symbol, index) and    52
+write index
+add-compare-select metric differences and          48
+decision bits
+traceback engines, reliability and state           52
+best state, survivor word and best state           31
+=================================================  =========
+
+The three runs passed on the netlist of the clock-tree database
+(``4_cts.odb``) of a build of the present RTL, as the following table
+gives. A clock-tree database has no SPEF, so these runs had no SDF
+(``XINJECT_TIMING=none``).
+
+==================  ======  ==========  ======  ===============
+Run                 Cycles  Injections  Result  Netlist run (s)
+==================  ======  ==========  ======  ===============
+``restart``         8,000   6           PASS    695
+``reset_core``      5,400   22          PASS    434
+``reset_axil``      6,400   6           PASS    467
+==================  ======  ==========  ======  ===============
+
+Every injection set all 1,088 registers to X, 311 at their own clock edge
+and 777 at the falling edge behind closed clock gates, and no X reached an
+output port or a register read. The first two injections of each run fall
+in the reset sequence at its start. The bad case failed in cycle 1,507,
+the first disable of ``restart``, with ``m_axis_llr_tdata`` changed while
+an LLR waited. On a placed netlist, ``gain_window`` with an empty module
+in place of the generator's failed with no injection made, and the check
+at the next edge failed on the LLR output register while the core reset
+held it at 0, before registers in reset were excepted from that check.
+
+The runs set no X in the SRAM contents, the clock gates' latches or the
+registers that the core or AXI4-Lite reset keeps across a data-path reset.
+Icarus checks no timing, so a run shows where an X can go and not the
+values that a clear gives in silicon.
+
 4. Mutants
 ==========
 
