@@ -180,28 +180,31 @@ traceback engines, reliability and state           52
 best state, survivor word and best state           31
 =================================================  =========
 
-The three runs passed on the netlist of the clock-tree database
-(``4_cts.odb``) of a build of the present RTL, as the following table
-gives. A clock-tree database has no SPEF, so these runs had no SDF
-(``XINJECT_TIMING=none``).
+The three runs passed on the final netlist of a build of the present RTL
+(commit ee3709b) with the slow-corner SDF at 6.666 ns, and on the netlist
+of the same build's clock-tree database (``4_cts.odb``) without SDF
+(``XINJECT_TIMING=none``), as the following table gives. The target took
+26 minutes with the SDF, two runs at a time.
 
-==================  ======  ==========  ======  ===============
-Run                 Cycles  Injections  Result  Netlist run (s)
-==================  ======  ==========  ======  ===============
-``restart``         8,000   6           PASS    695
-``reset_core``      5,400   22          PASS    434
-``reset_axil``      6,400   6           PASS    467
-==================  ======  ==========  ======  ===============
+==================  ======  ==========  ====================  ====================
+Run                 Cycles  Injections  Final netlist, slow   Clock-tree netlist,
+                                        SDF (s)               no SDF (s)
+==================  ======  ==========  ====================  ====================
+``restart``         8,000   6           PASS, 1,131           PASS, 695
+``reset_core``      5,400   22          PASS, 770             PASS, 434
+``reset_axil``      6,400   6           PASS, 676             PASS, 467
+==================  ======  ==========  ====================  ====================
 
 Every injection set all 1,088 registers to X, 311 at their own clock edge
 and 777 at the falling edge behind closed clock gates, and no X reached an
 output port or a register read. The first two injections of each run fall
-in the reset sequence at its start. The bad case failed in cycle 1,507,
-the first disable of ``restart``, with ``m_axis_llr_tdata`` changed while
-an LLR waited. On a placed netlist, ``gain_window`` with an empty module
-in place of the generator's failed with no injection made, and the check
-at the next edge failed on the LLR output register while the core reset
-held it at 0, before registers in reset were excepted from that check.
+in the reset sequence at its start. On both netlists the bad case failed
+in cycle 1,507, the first disable of ``restart``, with
+``m_axis_llr_tdata`` changed while an LLR waited. On a placed netlist,
+``gain_window`` with an empty module in place of the generator's failed
+with no injection made, and the check at the next edge failed on the LLR
+output register while the core reset held it at 0, before registers in
+reset were excepted from that check.
 
 The runs set no X in the SRAM contents, the clock gates' latches or the
 registers that the core or AXI4-Lite reset keeps across a data-path reset.
