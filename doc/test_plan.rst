@@ -159,8 +159,9 @@ failed check.
 waiting LLR across each disable of ``restart``. It passes only when the run
 fails in the cycle of an injection or later.
 
-The netlist of the present RTL has 1,092 registers without reset, of which
-1,088 are injected. They are given by unit in the following table.
+Run 35's final netlist (commit ee3709b) has 1,092 registers without
+reset, of which 1,088 are injected. They are given by unit in the
+following table.
 
 =================================================  =========
 Registers                                          Count
@@ -180,11 +181,10 @@ traceback engines, reliability and state           52
 best state, survivor word and best state           31
 =================================================  =========
 
-The three runs passed on the final netlist of a build of the present RTL
-(commit ee3709b) with the slow-corner SDF at 6.666 ns, and on the netlist
-of the same build's clock-tree database (``4_cts.odb``) without SDF
-(``XINJECT_TIMING=none``), as the following table gives. The target took
-26 minutes with the SDF, two runs at a time.
+The three runs passed on that netlist with the slow-corner SDF at
+6.666 ns, and on the netlist of run 35's clock-tree database
+(``4_cts.odb``) without SDF (``XINJECT_TIMING=none``), as the following
+table gives. The target took 26 minutes with the SDF, two runs at a time.
 
 ==================  ======  ==========  ====================  ====================
 Run                 Cycles  Injections  Final netlist, slow   Clock-tree netlist,
