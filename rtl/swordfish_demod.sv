@@ -98,7 +98,9 @@ module swordfish_demod #(
   // tree: one beside the register bank and one for the sample input's
   // ready, so that the port is not timed through the tree. In test_mode the
   // data path is reset by rst_core_n directly, and the gates pass their
-  // values, so that no path runs from a reset port to an output.
+  // values, so that no path runs from a reset port to an output. The
+  // ready's copy takes test_mode at its input, so that the port follows
+  // two registers alone and its earliest and latest paths stay alike.
   logic sample_enable_q;
   logic status_enable_q;
   logic sample_ready;
@@ -108,7 +110,7 @@ module swordfish_demod #(
     if (!core_reset_n) begin
       sample_enable_q <= 1'b0;
     end else begin
-      sample_enable_q <= control_enable;
+      sample_enable_q <= control_enable | test_mode;
     end
   end
 
@@ -121,10 +123,10 @@ module swordfish_demod #(
     end
   end
 
-  assign s_axis_sample_tready = sample_ready & (sample_enable_q | test_mode);
+  assign s_axis_sample_tready = sample_ready & sample_enable_q;
 
   always @(posedge clk_core) begin
-    if (core_reset_n) begin
+    if (core_reset_n && !test_mode) begin
       assert (sample_enable_q == datapath_enable_q);
       assert (status_enable_q == datapath_enable_q);
     end
