@@ -182,6 +182,7 @@ module swordfish_demod #(
   logic        lock_lost_event_seen;
   logic [31:0] carrier_frequency_seen;
   logic [31:0] timing_frequency_seen;
+  logic [10:0] owed_count_seen;
 
   assign carrier_lock_seen      = carrier_lock & datapath_seen_n;
   assign timing_lock_seen       = timing_lock & datapath_seen_n;
@@ -195,6 +196,10 @@ module swordfish_demod #(
   assign lock_lost_event_seen   = lock_lost_event & datapath_seen_n;
   assign carrier_frequency_seen = carrier_frequency & {32{datapath_seen_n}};
   assign timing_frequency_seen  = timing_frequency & {32{datapath_seen_n}};
+
+  // The owed count is on the core reset, and its read reaches the
+  // AXI4-Lite read data, so it is gated with the core reset net alike
+  assign owed_count_seen = owed_count & {11{core_reset_n}};
 
   register_bank u_register_bank (
     .clk_axil                 (clk_axil),
@@ -244,7 +249,7 @@ module swordfish_demod #(
     .lock_lost_event          (lock_lost_event_seen),
     .carrier_frequency        (carrier_frequency_seen),
     .timing_frequency         (timing_frequency_seen),
-    .owed_count               (owed_count)
+    .owed_count               (owed_count_seen)
   );
 
   // --------------------------------------------------------------------------

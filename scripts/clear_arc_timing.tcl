@@ -295,18 +295,33 @@ proc crossing_register {path} {
 # reach in time by the ordinary timing of the tree.
 set sta_preset_clear_arcs_enabled 1
 
-set results [dict create]
-set misses 0
-set report_lines {}
-foreach {name registers} $sources {
-  set clock_pins {}
-  foreach inst $registers { lappend clock_pins [get_pins $inst/CLK] }
-  set held [held_by $name]
-  foreach {pin value} [dict get $asserted_values $name] {
-    set_case_analysis $value [get_pins $pin]
+# A source that clears another source's registers (the core reset clears
+# the data path's enable register and its copies) is timed in two passes.
+# The first takes the paths through those registers' own clears, with the
+# clear arcs of the registers that they clear in turn set aside, so that
+# their outputs are timed to every live endpoint. The second holds their
+# outputs at the reset value, as the first pass has shown them to be by the
+# edge, and takes every path through the clear pins, so that the gates
+# driven by them mask the later clears behind them.
+proc other_sources_cleared {name} {
+  global sources clear_owner
+  set registers {}
+  foreach {other members} $sources {
+    if {$other eq $name} continue
+    foreach inst $members {
+      set db_name [[$::block findInst $inst] getName]
+      if {[dict exists $clear_owner $db_name] && [dict get $clear_owner $db_name] eq $name} {
+        lappend registers $inst
+      }
+    }
   }
+  return $registers
+}
+
+proc time_pass {name clock_pins through held label} {
+  global max_paths misses report_lines results
   foreach delay {max min} {
-    set paths [find_timing_paths -from $clock_pins -through $all_clear_pins \
+    set paths [find_timing_paths -from $clock_pins -through $through \
                  -path_delay $delay -group_path_count $max_paths -endpoint_path_count 1 \
                  -unique_paths_to_endpoint]
     set counts [dict create]
@@ -324,18 +339,47 @@ foreach {name registers} $sources {
       }
       if {[string match live_* $class] && $slack < 0} {
         incr misses
-        lappend report_lines [format "MISS %-8s %s %-22s %8.3f %s via %s" $name $delay $class $slack \
-                                [get_full_name $pin] [crossing_register $path]]
+        lappend report_lines [format "MISS %-8s %s %-22s %8.3f %s via %s (%s)" $name $delay $class $slack \
+                                [get_full_name $pin] [crossing_register $path] $label]
       }
     }
-    dict set results $name $delay [dict create paths [llength $paths] endpoints $counts worst $worst]
-    puts [format "%-8s %s: %d paths, %d to registers held" $name $delay [llength $paths] \
+    dict set results $name $label $delay [dict create paths [llength $paths] endpoints $counts worst $worst]
+    puts [format "%-8s %s, %s: %d paths, %d to registers held" $name $delay $label [llength $paths] \
             [expr {[dict exists $counts held] ? [dict get $counts held] : 0}]]
     foreach class [lsort [dict keys $worst]] {
       set path [dict get $worst_path $class]
       puts [format "    %-24s %5d endpoints, worst %8.3f at %s via %s" $class [dict get $counts $class] \
               [dict get $worst $class] [get_full_name [get_property $path endpoint]] [crossing_register $path]]
     }
+  }
+}
+
+set results [dict create]
+set misses 0
+set report_lines {}
+foreach {name registers} $sources {
+  set clock_pins {}
+  foreach inst $registers { lappend clock_pins [get_pins $inst/CLK] }
+  set held [held_by $name]
+  foreach {pin value} [dict get $asserted_values $name] {
+    set_case_analysis $value [get_pins $pin]
+  }
+  set cleared_sources [other_sources_cleared $name]
+  if {[llength $cleared_sources]} {
+    set outputs {}
+    foreach inst $cleared_sources { lappend outputs [get_pins $inst/Q] }
+    set later {}
+    foreach {inst owner} $clear_owner {
+      if {$owner ne $name} { lappend later [get_cells $inst] }
+    }
+    set_disable_timing -from RESET_B -to Q $later
+    time_pass $name $clock_pins $outputs $held "through [llength $outputs] source registers"
+    unset_disable_timing -from RESET_B -to Q $later
+    foreach pin $outputs { set_case_analysis 0 $pin }
+    time_pass $name $clock_pins $all_clear_pins $held "those registers cleared"
+    foreach pin $outputs { unset_case_analysis $pin }
+  } else {
+    time_pass $name $clock_pins $all_clear_pins $held "all paths"
   }
   foreach {pin value} [dict get $asserted_values $name] {
     unset_case_analysis [get_pins $pin]
@@ -349,22 +393,22 @@ foreach line $report_lines { puts $line }
 
 if {[info exists ::env(OUT)]} {
   set out [open $::env(OUT) w]
-  puts $out "\{\"view\": \"$view\", \"live_misses\": $misses, \"sources\": \{"
-  set source_items {}
-  foreach {name registers} $sources {
-    set delay_items {}
-    foreach delay {max min} {
-      set entry [dict get $results $name $delay]
-      set worst_items {}
-      foreach {class slack} [dict get $entry worst] { lappend worst_items "\"$class\": [format %.4f $slack]" }
-      set count_items {}
-      foreach {class count} [dict get $entry endpoints] { lappend count_items "\"$class\": $count" }
-      lappend delay_items "\"$delay\": \{\"paths\": [dict get $entry paths], \"endpoints\": \{[join $count_items {, }]\},\
-        \"worst\": \{[join $worst_items {, }]\}\}"
+  puts $out "\{\"view\": \"$view\", \"live_misses\": $misses, \"passes\": \["
+  set pass_items {}
+  dict for {name passes} $results {
+    dict for {label delays} $passes {
+      dict for {delay entry} $delays {
+        set worst_items {}
+        foreach {class slack} [dict get $entry worst] { lappend worst_items "\"$class\": [format %.4f $slack]" }
+        set count_items {}
+        foreach {class count} [dict get $entry endpoints] { lappend count_items "\"$class\": $count" }
+        lappend pass_items "  \{\"source\": \"$name\", \"pass\": \"$label\", \"delay\": \"$delay\",\
+          \"paths\": [dict get $entry paths], \"endpoints\": \{[join $count_items {, }]\},\
+          \"worst\": \{[join $worst_items {, }]\}\}"
+      }
     }
-    lappend source_items "  \"$name\": \{[join $delay_items {, }]\}"
   }
-  puts $out "[join $source_items ",\n"]\n\}\}"
+  puts $out "[join $pass_items ",\n"]\n\]\}"
   close $out
 }
 
