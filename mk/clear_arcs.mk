@@ -26,14 +26,15 @@ clear-arc-timing:
 	done; \
 	exit $$status
 
-# Passes only when the check fails on the speed grade's slow view with the
-# AXI4-Lite reset's register made 3 ns late, which its paths into the core
-# registers (CONTROL.ENABLE to the data-path enable among them) cannot take.
+# Passes only when the check fails on the speed grade's slow view with 2 ns
+# more setup uncertainty from clk_axil to clk_core, which the AXI4-Lite
+# reset's paths into the core registers (CONTROL.ENABLE to the data-path
+# enable among them) cannot take.
 clear-arc-timing-bad:
 	@mkdir -p $(CLEAR_ARC_BUILD)
 	@view=$$(ls -d $(call grade_signoff,150)/timing/func/slow* 2>/dev/null | head -1); \
 	test -n "$$view" || { echo "FAIL no slow timing view"; exit 1; }; \
-	TIMING=$$view EXTRA_TCL=tests/cases/clear_arc_bad/late_axil_reset.tcl \
+	TIMING=$$view EXTRA_TCL=tests/cases/clear_arc_bad/late_axil_crossing.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/clear_arc_timing.tcl > $(CLEAR_ARC_BUILD)/bad.log 2>&1; \
 	status=$$?; grep -v '^\[WARNING' $(CLEAR_ARC_BUILD)/bad.log | grep -v '^$$' | head -40; \
 	test $$status -ne 0 && grep -q '^MISS axil .* live_register_core' $(CLEAR_ARC_BUILD)/bad.log

@@ -106,14 +106,15 @@ signoff-early: place
 # scripts cover scan shift, the four-state reset check, the phase-step runs on
 # the final netlist, the clock tree limits, the clock power split, the
 # placed-design and floorplan checks, the abstract, Liberty and SDC views,
-# the grade cases on the netlist, the reset paths through clear pins and
-# the metal-only ECO's guards. A check of the layout alone runs once. The
-# phase-step runs, the Liberty check, the SDC of each grade, the clock power
-# split and the clear-pin paths run at both grades, the last two against
-# each grade's own sign-off. Every own check runs even when
-# the sign-off command fails, and the target fails if any of them did.
+# the grade cases and the X-injection reset runs on the netlist, the reset
+# paths through clear pins and the metal-only ECO's guards. A check of the
+# layout alone runs once. The phase-step runs, the Liberty check, the SDC of
+# each grade, the clock power split and the clear-pin paths run at both
+# grades, the last two against each grade's own sign-off. Every own check
+# runs even when the sign-off command fails, and the target fails if any of
+# them did.
 NETSIM_CHECKS := netlist-phase-step netlist-phase-step-133 netlist-grade-cases \
-                 netlist-phase-step-bad netlist-grade-cases-bad
+                 netlist-phase-step-bad netlist-grade-cases-bad netlist-xinject netlist-xinject-bad
 OWN_CHECKS    := scan-sim reset-xcheck clock-report check-abstract check-placed check-floorplan area-growth \
                  check-liberty check-liberty-133 check-sdc clock-power-150 clock-power-133 \
                  scan-sim-bad reset-xcheck-bad clock-report-bad clock-slew-bad clock-spares-bad \
