@@ -130,8 +130,10 @@ The largest difference at the other ports is the setup slack of
 the pins. The models are written without drivers, so their arcs assume an
 ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
 an edge of about 0.035 ns, which slows the tree's root buffer by about
-0.02 ns at the slow corner. ``s_axis_sample_tready`` is driven by a
-flip-flop, so its one clock-to-output arc is exact for setup and hold.
+0.02 ns at the slow corner. ``s_axis_sample_tready`` is the AND of the
+sample input's ready register and a copy of the data-path enable
+register, whose paths to the port differ by less than the check's 0.1 ns
+(run 37), so its one clock-to-output arc holds for setup and hold.
 The views of release 1.1 took the midpoint of the tree's two outlying
 sinks as the insertion delay instead, and 21 ports missed the block by
 more than 0.1 ns at the slow corner (run 10).
@@ -364,7 +366,9 @@ round trip from an LLR leaving the block to its soft symbol arriving must
 stay under about 240 symbols, because the delay line holds 512 symbols and
 the detector takes about 270 of them. A longer round trip is handled
 (entries are dropped and counted, and the loops fall back to tentative
-decisions) but gives no code-aided errors.
+decisions) but gives no code-aided errors. Every soft symbol keeps its
+place while the decoder holds up to 16,777,215 LLRs, and ``OWED`` reads
+the count saturated at 2047 (plan, section 7.5).
 
 6. What the views rest on
 =========================
@@ -381,36 +385,42 @@ the routed block at its ports is the subject of the check in section 1.1.
 7. Release
 ==========
 
-Release 1.7 is the 150 MHz speed grade of revision 3 in the
+Release 1.8 is the 150 MHz speed grade of revision 3 in the
 specification's outline (plan, section 17). Its function, ports, register
-map and ``IDENT`` are those of release 1.6, and no port latency changed.
-It is run 29, one ``make signoff`` in a clean clone of the release commit
-(2f38bdc),
-which builds the layout once, signs it off with ``--record`` as
+map and ``IDENT`` are those of release 1.7, and no port latency changed.
+It widens the pairing's counts to 24 bits (``OWED`` reads the count
+saturated at 2047, plan 7.5) and gates every data-path value that the
+core and AXI4-Lite registers sample (plan, section 8). It is run 37, one
+``make signoff`` in a clean clone of the release commit (0836074), which
+builds the layout once, signs it off with ``--record`` as
 ``swordfish_demod_150`` at 6.666 ns and as ``swordfish_demod`` at
 7.518 ns, and runs every own check, those that depend on the period at
-both grades. ``make signoff-release`` then runs ``signoff run --release``
-on both configurations. The manifest of the views in ``build/views/``
-names the release commit. The 133 MHz grade is signed off. The 150 MHz
-grade passes every check but setup, which misses by 0.041 ns on one
-endpoint (the delay line's ``write_pending`` to the pairing's
-``late_discard[9]``) and stands on the pending list, so a part tested at
-150 MHz needs that path's margin screened until a later release closes
-it. The figures of each grade are given in the following table, beside
-those of release 1.6 in the same outline at 133 MHz.
+both grades. ``make signoff-release`` runs ``signoff run --release`` on
+both configurations (run 37 started them by hand as each ``--record`` run
+ended). The manifest of the views in ``build/views/`` names the release
+commit. The 133 MHz grade is signed off. The 150 MHz grade passes every
+check but setup, which misses by 0.265 ns on 10 endpoints (worst the
+carrier NCO's ``phase[26]`` to its sine table) and stands on the pending
+list, so a part tested at 150 MHz needs those paths' margin screened
+until a later release closes them. At 150 MHz and the slow corner the
+core reset's clears reach ``m_axis_llr_tdata`` and ``s_axis_soft_tready``
+up to 0.387 ns after the 3.0 ns output budget, so the decoder must be in
+reset by ``rst_core_n`` when the block's core reset asserts (section 3).
+The figures of each grade are given in the following table, beside those
+of release 1.7.
 
 ====================================  ===============  ===============  ========================
-Figure                                150 MHz          133 MHz          Release 1.6 (run 28)
+Figure                                150 MHz          133 MHz          Release 1.7 (run 29)
 ====================================  ===============  ===============  ========================
-sign-off, ``--record``                FAIL, slack      PASS, 29 passed  SIGNOFF PASS, 29 passed
-sign-off, ``--release``               FAIL, slack      PASS, 30 passed  SIGNOFF PASS, 30 passed
-setup, ``func``                       -0.041 ns        +0.811 ns        +0.485 ns
-setup, ``shift``                      +0.925 ns        +0.925 ns        +1.966 ns
-hold, ``func`` and ``shift``          +0.053, +0.059   +0.053, +0.059   +0.038 and +0.075 ns
-clock network power                   18.78 mW         16.65 mW         15.94 mW
-rest of the block                     103.41 mW        91.69 mW         90.40 mW
-static IR drop                        0.152%           0.135%           0.110%
-throughput                            150.02 Msym/s    133.01 Msym/s    133.01 Msym/s
+sign-off, ``--record``                OPEN, slack      PASS, 29 passed  OPEN / PASS
+sign-off, ``--release``               FAIL, slack      PASS, 30 passed  FAIL / PASS
+setup, ``func``                       -0.265 ns        +0.587 ns        -0.041 / +0.811 ns
+setup, ``shift``                      +1.129 ns        +1.129 ns        +0.925 ns
+hold, ``func`` and ``shift``          +0.056, +0.073   +0.056, +0.073   +0.053, +0.059
+clock network power                   18.50 mW         16.40 mW         18.78 / 16.65 mW
+rest of the block                     103.44 mW        91.72 mW         103.41 / 91.69 mW
+static IR drop                        0.137%           0.122%           0.152 / 0.135%
+throughput                            150.02 Msym/s    133.01 Msym/s    150.02 / 133.01 Msym/s
 carrier loop, final netlist (own)     15 cycles        15 cycles        15 cycles
 Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         0 of 178
 ====================================  ===============  ===============  ========================
@@ -419,14 +429,16 @@ The figures of the layout, which both grades share, are given in the
 following table.
 
 =========================================  =========================  ===============================
-Figure                                     Release 1.7 (run 29)       Release 1.6 (run 28)
+Figure                                     Release 1.8 (run 37)       Release 1.7 (run 29)
 =========================================  =========================  ===============================
-placed cells, cell area                    71,517, 1,000,574 um2      69,719, 984,922 um2
-insertion and skew, all sinks (own)        1.889 and 0.481 ns         1.906 and 0.310 ns
-macros against their read registers (own)  all earlier, -0.390 to     all six 0.030 to 0.104 ns late
-                                           -0.098 ns
+placed cells, cell area                    72,054, 1,007,943 um2      71,517, 1,000,574 um2
+insertion and skew, all sinks (own)        1.902 and 0.513 ns         1.889 and 0.481 ns
+macros against their read registers (own)  all earlier, -0.363 to     all earlier, -0.390 to
+                                           -0.146 ns                  -0.098 ns
 =========================================  =========================  ===============================
 
+Release 1.7 (commit 2f38bdc, run 29) is the same outline and grades with
+11-bit pairing counts and without the gates.
 Release 1.6 (commit fbfaccc, run 28) built revision 3 from its RTL in two
 outlines, the specification's and a compact derivative (die 1,708.32 x
 1,228.50 um) for a chip with less room for the channel. The compact

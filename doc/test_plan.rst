@@ -211,6 +211,31 @@ registers that the core or AXI4-Lite reset keeps across a data-path reset.
 Icarus checks no timing, so a run shows where an X can go and not the
 values that a clear gives in silicon.
 
+3.2 Reset paths through clear pins
+----------------------------------
+
+``make clear-arc-timing`` times the paths that a reset's assertion takes
+through the clear pins of the registers it clears, with OpenSTA's preset
+and clear arcs on, on each grade's sign-off views of ``func`` at the slow
+and fast corners (plan, section 8). Each reset's gate inputs are held at
+their asserted values, and the core reset, which clears the data path's
+enable register and its copies, is timed in two passes: first through
+those registers alone, then with them held at their reset value. A live
+endpoint (a register of another reset, a port, or a clock gate of such
+registers) that misses setup or hold fails the check. ``make
+clear-arc-timing-bad`` adds 2 ns of setup uncertainty from ``clk_axil`` to
+``clk_core`` on the speed grade's slow view and passes only when the check
+then fails on the AXI4-Lite reset's paths into the core registers.
+
+On run 37 (commit 0836074) the data path's reset reached no live endpoint
+in any view. The check passed at 133 MHz at both corners (worst +0.465 ns)
+and at 150 MHz at the fast corner, and missed at 150 MHz at the slow
+corner on seven ports of the decoder interface, which the core reset
+clears at their own registers (``m_axis_llr_tdata``, -0.387 ns worst, and
+``s_axis_soft_tready``). The bad case failed as required (-1.663 ns on
+``lock_lost``). On release 1.7's RTL at placement the check gave 66 live
+misses (runs record of release 1.8's trials).
+
 4. Mutants
 ==========
 

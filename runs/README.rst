@@ -66,6 +66,13 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-27  run 30, 150 MHz        global route    -0.276    not read  0.055      0         not run  not read
 2026-12-27  run 31, 150 MHz        route, extr.    -0.047    -0.108    0.038      0         not run  not read
 2026-12-27  run 32, 150 MHz        route, extr.    -0.047    -0.108    0.038      0         not run  not read
+2026-12-27  trial G, 150 MHz       global route    -0.509    not read  not read   0         not run  not read
+2026-12-27  run 33, 150 MHz        global route    -0.509    not read  not read   0         not run  not read
+2026-12-27  run 34, 150 MHz        global route    -0.393    not read  not read   0         not run  not read
+2026-12-27  run 35, 150 MHz        GDS, sign-off   -0.114    -1.07     0.045      0         0        1,000,885
+2026-12-27  run 36, 150 MHz        timing ECO      -0.147    -0.147    not read   0         not run  not read
+2026-12-27  run 37, release 1.8    GDS, sign-off   -0.265    -0.713    0.056      0         0        1,007,943
+2026-12-27  run 37, 133 MHz        GDS, sign-off   +0.587    0         0.056      0         0        1,007,943
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -74,6 +81,13 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 37 is release 1.8, one ``make signoff NUM_CORES=7`` in a clean clone
+of commit 0836074: the one layout built for 6.666 ns and signed off at
+150 MHz (first row: every check but setup, which misses by 0.265 ns on 10
+endpoints) and at 133 MHz (second row: SIGNOFF PASS, 29 passed; 30 with
+``--release``). Trial G and runs 33 to 36 read the new RTL before it, as
+its trials record gives (trial F stopped at placement and has no row).
 
 Run 29 is release 1.7, one ``make signoff NUM_CORES=7`` in a clean clone
 of commit 2f38bdc: the one layout built for 6.666 ns and signed off at

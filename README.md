@@ -10,34 +10,35 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The block is release 1.7: revision 3 (`IDENT` 0x5346_0003) built for a
+The block is release 1.8: revision 3 (`IDENT` 0x5346_0003) built for a
 150 MHz speed grade (core clock 6.666 ns) in the specification's outline,
 and signed off on the one layout at both grades: against the speed
 grade's limits at 150 MHz (signoff/swordfish_demod_150.toml) and against
-the specification's limits at 133 MHz (signoff/swordfish_demod.toml), so
-that one mask set serves both. The function, ports, registers and every
-latency are revision 3's. The only RTL change prepares the delay line's
-read decision a cycle ahead (plan, section 7.4). The flow places every
-macro read register at its pin, clocks no macro after its read
-registers, and estimates wires with layer values fitted to the
-extraction (plan, sections 17.5 and 17.6). The compact derivative stays
-at release 1.6 and has left the head (see below for its rebuild).
+the specification's limits at 133 MHz (signoff/swordfish_demod.toml). The
+function, ports, registers and every latency are revision 3's. Release 1.8
+mends two faults of release 1.7. The counts that decide discards and late
+soft symbols (the owed count, `discard` and `late`) are 24 bits wide, so
+a soft symbol keeps its place while the decoder holds up to 16,777,215
+LLRs, and `OWED` reads the count saturated at 2047 (plan, section 7.5).
+Every data-path value that a core or AXI4-Lite register samples passes a
+gate with a copy of the data-path enable register, and the reset paths
+through clear pins, which the sign-off's timing leaves out, are timed by
+an own check at both grades and corners (plan, section 8).
 
-Release 1.7 is run 29: one `make signoff NUM_CORES=7` in a clean clone of
-commit 2f38bdc, started at 03:45 UTC with nothing advanced or resumed.
-The 133 MHz grade gave SIGNOFF PASS (29 passed), and `signoff run
---release` SIGNOFF PASS (30 passed). The 150 MHz grade passed every check
-but setup, which misses by 0.041 ns on one endpoint of 12,192 (from
-`write_pending` to the pairing's `late_discard[9]`, in the delay line's
-read decision). That item stands on the pending list with its cause, and
-with it the speed grade's sign-off of run 29's database gives SIGNOFF
-OPEN. Three later builds (runs 30 to 32) came out no better, and the head's
-flow is run 29's. Every own check passed and every bad case failed. The
-build took 2 h (03:45 to 05:45 UTC), and the release checks 23 min more.
-Records: runs/2026-12-27-run29-release-1.7.rst and
-runs/2026-12-27-trials-release-1.7.rst.
+Release 1.8 is run 37: one `make signoff NUM_CORES=7` in a clean clone of
+commit 0836074, started at 15:37 UTC with nothing advanced or resumed, and
+`signoff run --release` on both grades in the same clone once both
+`--record` runs had finished. The 133 MHz grade gave SIGNOFF PASS (29
+passed), and `--release` SIGNOFF PASS (30 passed). The 150 MHz grade
+passed every check but setup, which misses by 0.265 ns on 10 endpoints of
+12,268 (worst the carrier NCO's `phase[26]` to its sine table), worse than
+release 1.7's 0.041 ns; the item stands on the pending list with its
+cause, and the grade's sign-off is SIGNOFF OPEN. Run 37's clear-pin check
+misses at 150 MHz on seven decoder-interface ports at a core reset (see
+below). Records: runs/2026-12-27-run37-release-1.8.rst and
+runs/2026-12-27-trials-release-1.8.rst.
 
-![Routed layout, run 29](runs/img/run29_layout.png)
+![Routed layout, run 37](runs/img/run37_layout.png)
 
 The specification's outline (core 1,782.24 x 1,273.86 um): the six SRAM
 macros, the traceback banks on the south edge and the two delay rows in
@@ -50,44 +51,46 @@ The targets are the specification's at each grade, and the power goals
 are the project's own (plan, section 17.7). Each measured figure names
 its run in runs/. Timing, clock power, IR and area figures are sign-off's
 own, on extracted parasitics; those marked "own" come from the project's
-scripts. Both grades' figures come from run 29, on one database, and
-release 1.6's from run 28 (the specification's outline at 133 MHz).
+scripts. Both grades' figures come from run 37, on one database, and
+release 1.7's from run 29 (the same outline, both grades on one database).
 
 The release's figures are given in the table below.
 
-| Target | 150 MHz grade (run 29) | 133 MHz grade (run 29) | Release 1.6 (run 28) |
+| Target | 150 MHz grade (run 37) | 133 MHz grade (run 37) | Release 1.7 (run 29), 150 / 133 MHz |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF FAIL on setup alone (28 passed); with the pending row SIGNOFF OPEN (29 passed, open: slack) | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29), `--release` 30 |
-| Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | 2,336,884 um2 |
-| Utilization, floorplan (frozen synthesis / this synthesis) and final | 54.0% / 56.1%, final 66.1% | same layout | 54.0% / 56.1%, final 65.4% |
-| Setup slack, slow corner, `func` (at least 0) | -0.041 ns at 6.666 ns | +0.811 ns at 7.518 ns | +0.485 ns at 7.518 ns |
-| Setup slack, slow corner, `shift` | +0.925 ns | +0.925 ns | +1.966 ns |
-| Hold slack, fast corner, `func` and `shift` | +0.053 and +0.059 ns | +0.053 and +0.059 ns | +0.038 and +0.075 ns |
-| Clock network power, workload (goal) | 18.78 mW (28.2) | 16.65 mW (25.0) | 15.94 mW (25.0) |
-| Rest of the block's power (goal) | 103.41 mW (104.0) | 91.69 mW (92.2) | 90.40 mW (90.45) |
-| Power, workload (typical) | 122.19 mW | 108.34 mW | 106.34 mW |
-| Static IR drop (at most 2% per rail) | 0.152% | 0.135% | 0.110% |
-| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.889, 0.481 and 0.023 ns | same layout | 1.906, 0.310 and 0.052 ns |
-| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.130 ns | same layout | 0.135 ns |
-| Macros against their read registers (own) | every macro earlier, -0.390 to -0.098 ns | same layout | six macros 0.030 to 0.104 ns late (measured on its database by this release's report) |
-| Placed cells, cell area | 71,517; 1,000,574 um2 | same layout | 69,719; 984,922 um2 |
-| Spare cells (own) | 77 groups, 1,367 cells, 16,966 um2; 128.7 um to each combinational kind, 172.6 um to a pair | same layout | 77 groups, 1,367 cells; 129.1 and 174.1 um |
-| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 58.4 / 55.0 / 13.1 / 13.2%, 0 | same layout | 57.6 / 53.8 / 10.6 / 9.7%, 0 |
-| Throughput | 150.02 Msym/s (at least 150.0) | 133.01 Msym/s (at least 133.0) | 133.01 Msym/s |
+| Sign-off verdict | SIGNOFF OPEN (28 passed; open: slack, on the pending list) | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | OPEN (29 passed) / PASS (29), `--release` 30 |
+| Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | same outline |
+| Utilization, final | 66.4% | same layout | 66.1% |
+| Setup slack, slow corner, `func` (at least 0) | -0.265 ns at 6.666 ns, 10 endpoints | +0.587 ns at 7.518 ns | -0.041 / +0.811 ns |
+| Setup slack, slow corner, `shift` | +1.129 ns | +1.129 ns | +0.925 ns |
+| Hold slack, fast corner, `func` and `shift` | +0.056 and +0.073 ns | +0.056 and +0.073 ns | +0.053 and +0.059 ns |
+| Clock network power, workload (goal) | 18.50 mW (28.2) | 16.40 mW (25.0) | 18.78 / 16.65 mW |
+| Rest of the block's power (goal) | 103.44 mW (104.0) | 91.72 mW (92.2) | 103.41 / 91.69 mW |
+| Power, workload (typical) | 121.94 mW | 108.12 mW | 122.19 / 108.34 mW |
+| Static IR drop (at most 2% per rail) | 0.137% | 0.122% | 0.152 / 0.135% |
+| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.902, 0.513 and 0.065 ns | same layout | 1.889, 0.481 and 0.023 ns |
+| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.136 ns | same layout | 0.130 ns |
+| Macros against their read registers (own) | every macro earlier, -0.363 to -0.146 ns | same layout | -0.390 to -0.098 ns |
+| Placed cells, cell area | 72,054; 1,007,943 um2 | same layout | 71,517; 1,000,574 um2 |
+| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 58.8 / 55.5 / 13.7 / 13.6%, 0 | same layout | 58.4 / 55.0 / 13.1 / 13.2%, 0 |
+| Throughput | 150.02 Msym/s (at least 150.0) | 133.01 Msym/s (at least 133.0) | 150.02 / 133.01 Msym/s |
 | Carrier-loop latency, RTL and final netlist with slow SDF (own; at most 16) | 15 cycles | 15 cycles | 15 cycles |
+| Reset paths through clear pins, live endpoints (own) | slow: 7 misses, -0.387 ns (core reset to decoder-interface ports); fast: 0 | 0 misses at both corners (worst +0.465 ns) | not timed (66 misses at placement) |
+| Registers without reset set to X after each data-path reset, netlist (own) | pass: 3 runs, 1,088 registers, no X at an output or read | same netlist | not run |
+| Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 fail |
 | Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation | pass | pass | pass |
 | Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
 | Abstract, Liberty and hand-off SDC views (own) | pass at 6.666 ns | pass at 7.518 ns | pass |
-| Coverage, lines and branches (90%) | 99.09% and 96.67% | same RTL | 98.88% and 96.32% |
+| Coverage, lines and branches (90%) | 99.12% and 96.61% | same RTL | 99.09% and 96.67% |
 | Mutants, all and control (85% and 70%) | 28 of 30 and 19 of 20 | same RTL | 28 of 30 and 19 of 20 |
 
-Against release 1.6, the `shift` setup falls by 1.04 ns because both reset
-ports are bounded at 6.6 ns in place of 7.5 ns, and the skew rises by
-0.17 ns because every macro is now clocked ahead of its read registers.
-The rest of the block draws 1.29 mW more at 133 MHz, from 15,652 um2 more
-cells (the repair at 6.666 ns and the long-net buffers) and 211 mm more
-wire, and stays 0.51 mW under its goal at 133 MHz and 0.59 mW at
-150 MHz.
+The 150 MHz grade's setup miss is worse than release 1.7's: the routed
+carrier NCO's `phase[26]` register (a `sg13g2_sdfrbpq_1`) drives 278 fF
+at a 1.74 ns slew, which global route had read at +0.027 ns; the timing
+ECO's round took the block to -0.085 ns (the delay line's read decision)
+and was discarded by its judge, because clock power rose 0.59 mW with no
+class cleared. The rest of the block stays 0.56 mW under its goal at
+150 MHz and 0.48 mW at 133 MHz.
 
 RTL freeze: the RTL was frozen at commit 9d1de5e, and the outline was
 fixed then from the frozen synthesis (plan, section 9.1). Later RTL
@@ -97,6 +100,11 @@ rests on trial A's routed extraction at 6.666 ns, where that class alone
 failed after the flow's own repair (-1.018 ns, plan section 17.4). Cuts
 of the derotator products and a core-domain copy of the code-aided gain
 were written and taken out again, since those classes met without them.
+Release 1.8's changes rest on failing tests and checks: the pairing-count
+runs (499, 362 and 512 misaligned pairs on release 1.7's RTL) and the
+clear-pin check (66 live misses on release 1.7's RTL at placement); its
+zero-test registers, the discard load's form and the gates' copies rest
+on the trials' global routes (runs record of its trials).
 
 ## Tools
 
@@ -141,12 +149,15 @@ the outline, the pin plan and the routed block's port timing at 6.666 ns
 grade's hand-off SDC to its clock periods, reset bound and test-pin values
 (integration notes, section 1.1). `make area-growth` splits the standard-cell area's
 growth from synthesis to the final database by class and fails unless the
-classes add up. Each check is shown failing on a deliberately broken input
+classes add up. `make clear-arc-timing` times the reset paths through
+clear pins, with OpenSTA's preset and clear arcs on, on each grade's
+sign-off views of `func` at the slow and fast corners, and fails on a live
+endpoint that misses (test plan, section 3.2). Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
 netlist-grade-cases-bad netlist-xinject-bad clock-report-bad clock-slew-bad clock-spares-bad
 clock-macro-bad clock-power-bad check-placed-bad check-floorplan-bad
 check-abstract-bad check-liberty-bad check-sdc-bad area-growth-bad
-eco-guard-bad`).
+eco-guard-bad clear-arc-timing-bad`).
 
 ## Test command
 
@@ -166,9 +177,9 @@ floorplan checks with their bad cases (`make ci-layout`), and last the
 pairing-count runs (`make pairing-count`), which judge every soft symbol
 against its own LLR's entry with more than 2,047 LLRs held and fail on
 release 1.7's RTL (test plan, section 9). CI took
-16.1 min (rc 0) on a clean clone with an empty HOME at commit b6be3e9,
-beside a sign-off run and a trial build; the later commits change
-documents, run records and the pending list only.
+14.5 min (rc 0) on a clean clone with an empty HOME at commit 0836074,
+beside run 37's build; the later commits change documents, run records,
+the picture and the pending list only.
 
 `make signoff` builds the one layout at `NUM_CORES` threads (7 by
 default) from rtl/ to its hand-off views (build/views/), then runs the
