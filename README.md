@@ -204,7 +204,9 @@ Earlier releases stay reproducible from their own commits, in a clone as
 the repository is delivered with no lock beside it, or with the locked
 files of their own time. The lock now holds the speed grade's limits and
 no longer the compact derivative's, so the sign-off command fails an
-older commit's lock check against it. Release 1.6, both outlines with the
+older commit's lock check against it. Release 1.7 is `git checkout
+2f38bdc` and `make signoff NUM_CORES=7` (run 29, 2 h, then `make
+signoff-release`), whose lock is the present one. Release 1.6, both outlines with the
 compact derivative, is `git checkout fbfaccc` and `make signoff
 NUM_CORES=7` (run 28, 1 h 36 min, then `make signoff-release`), with no
 lock beside the clone or with the lock of its time, which held
