@@ -27,8 +27,8 @@ an own check at both grades and corners (plan, section 8).
 
 Release 1.8 is run 37: one `make signoff NUM_CORES=7` in a clean clone of
 commit 0836074, started at 15:37 UTC with nothing advanced or resumed, and
-`signoff run --release` on both grades in the same clone once both
-`--record` runs had finished. The 133 MHz grade gave SIGNOFF PASS (29
+`signoff run --release` on both grades in the same clone, each started
+as its grade's `--record` run ended. The 133 MHz grade gave SIGNOFF PASS (29
 passed), and `--release` SIGNOFF PASS (30 passed). The 150 MHz grade
 passed every check but setup, which misses by 0.265 ns on 10 endpoints of
 12,268 (worst the carrier NCO's `phase[26]` to its sine table), worse than
