@@ -177,9 +177,9 @@ floorplan checks with their bad cases (`make ci-layout`), and last the
 pairing-count runs (`make pairing-count`), which judge every soft symbol
 against its own LLR's entry with more than 2,047 LLRs held and fail on
 release 1.7's RTL (test plan, section 9). CI took
-14.5 min (rc 0) on a clean clone with an empty HOME at commit 0836074,
-beside run 37's build; the later commits change documents, run records,
-the picture and the pending list only.
+11.8 min (rc 0) on a clean clone with an empty HOME at commit 03a2262,
+beside run 37's release checks (14.5 min at 0836074, beside its build);
+the later commits change the README only.
 
 `make signoff` builds the one layout at `NUM_CORES` threads (7 by
 default) from rtl/ to its hand-off views (build/views/), then runs the
