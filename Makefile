@@ -46,10 +46,10 @@ FLOORPLAN_INPUTS := $(HOOKS)/set_rc.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/tracks.t
 PLACE_INPUTS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/spares.tcl $(HOOKS)/macro_registers.tcl $(HOOKS)/post_place.tcl
 CTS_INPUTS       := $(HOOKS)/cts.tcl $(HOOKS)/clock_tree.tcl $(HOOKS)/post_cts.tcl $(HOOKS)/clock_balance.tcl \
                     $(HOOKS)/macro_registers.tcl $(HOOKS)/test_pins.tcl
-GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/fanout.tcl \
+GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/fanout.tcl $(HOOKS)/reset_budget.tcl \
                     $(HOOKS)/test_pins.tcl $(HOOKS)/eco_judge.tcl constraints/shift.sdc
 ROUTE_INPUTS     := $(HOOKS)/post_route.tcl $(HOOKS)/fanout.tcl
-ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl eco/route.tcl eco/merge.tcl \
+ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/eco.tcl $(HOOKS)/reset_budget.tcl eco/route.tcl eco/merge.tcl \
                     $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/macro_registers.tcl $(HOOKS)/global_route.tcl \
                     $(HOOKS)/test_pins.tcl constraints/shift.sdc
 FINAL_INPUTS     :=

@@ -102,8 +102,11 @@ set moves [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUE
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 count_new "electrical repair"
 hold_test_pins
+source [file join $hooks reset_budget.tcl]
+reset_budget::apply
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
+reset_budget::remove
 count_new "setup repair"
 repair_timing -hold -hold_margin 0.05 -verbose
 

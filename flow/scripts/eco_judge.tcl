@@ -168,7 +168,13 @@ if {$mode ne "power"} {
 # it opens no class and worsens no failing one, and it clears or improves a
 # failing class. With no class failing before it, a round is kept only for
 # a better setup WNS. A round that raises the clock network's power by more
-# than 0.2 mW is kept only when it clears a failing class.
+# than 0.2 mW is kept only when it clears a failing class, or improves one
+# with a rise of at most 1.0 mW. The bar of 0.2 mW keeps balancing cells
+# that buy no failing class out of the layout. The 1.0 mW step leaves both
+# grades far under their clock power goals (run 37: 18.50 mW against
+# 28.2 mW at 150 MHz, 16.40 mW against 25.0 mW at 133 MHz); run 37's
+# round, which it refused at +0.594 mW, had taken setup from -0.265 to
+# -0.085 ns.
 proc read_figures {prefix} {
   set figures {}
   foreach mode {func shift} {
@@ -258,6 +264,7 @@ if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq 
   set gains {}
   set failing 0
   set cleared 0
+  set improved 0
   foreach class {setup hold slew capacitance fanout} {
     set was [dict get $before $class]
     set now [dict get $after $class]
@@ -268,6 +275,7 @@ if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq 
         incr cleared
       } elseif {[class_better $class $now $was]} {
         lappend gains "$class improved ($was to $now)"
+        incr improved
       } elseif {[class_better $class $was $now]} {
         lappend reasons "$class worse ($was to $now)"
       }
@@ -275,9 +283,13 @@ if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne "" && $mode eq 
       lappend reasons "$class opened ($was to $now)"
     }
   }
-  if {$clock_after - $clock_before > 0.2 && !$cleared} {
-    lappend reasons [format "clock power up %.3f mW (%.3f to %.3f mW) with no class cleared" \
-      [expr {$clock_after - $clock_before}] $clock_before $clock_after]
+  set rise [expr {$clock_after - $clock_before}]
+  if {$rise > 0.2 && !$cleared && !$improved} {
+    lappend reasons [format "clock power up %.3f mW (%.3f to %.3f mW) with no class cleared or improved" \
+      $rise $clock_before $clock_after]
+  } elseif {$rise > 1.0 && !$cleared} {
+    lappend reasons [format "clock power up %.3f mW (%.3f to %.3f mW), above 1.0 mW, with no class cleared" \
+      $rise $clock_before $clock_after]
   }
   if {!$failing && ![llength $reasons]} {
     if {[class_better setup [dict get $after setup] [dict get $before setup]]} {

@@ -13,10 +13,15 @@ repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# The reset assertion paths to the ports are bounded for this repair only
+# (flow/scripts/reset_budget.tcl)
+source [file join [file dirname [info script]] reset_budget.tcl]
 estimate_parasitics -global_routing
 hold_test_pins
+reset_budget::apply
 global_route -start_incremental
 repair_timing_helper
+reset_budget::remove
 repair_shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
