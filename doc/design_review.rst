@@ -777,7 +777,8 @@ the plan, and they are given in the following table.
      - One balancing rule and target at the tree and in the routed repair,
        and the repair's judge refuses a round that raises
        ``clock_power_mw`` by more than 0.2 mW unless it clears a failing
-       class (specification 11.1, 14.5).
+       class, or improves one with a rise of at most 1.0 mW (specification
+       11.1, 12, 14.5).
      - The timing ECO's record lines (cells added by class, clock power
        before and after the round) and its judge's verdict. Run 18: the
        round stopped at the antenna repair and was discarded, so the judge

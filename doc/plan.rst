@@ -1476,7 +1476,7 @@ longer than 250 um is buffered along its length, and every SRAM read-data
 pin drives only its read register, placed beside the pin (9.2). Estimates
 use layer values fitted to the sign-off extraction of a routed database
 (12.2, 17.6), and setup is repaired at the clock tree and at global route
-with 0.25 ns in hand. Detailed routing starts only when setup at global
+with 0.1 ns in hand. Detailed routing starts only when setup at global
 route, after repair, is at least -0.2 ns.
 
 The flow times the modes that the sign-off reads. Timing repair, the
@@ -1490,6 +1490,20 @@ at the fast corner. The scan flops' hold checks on their scan data pins
 carry no condition in the Liberty, so the functional repair covers the
 chains. The gate also reads ``shift`` at its own 40 ns period in a
 session of its own.
+
+A register that a synchronizer's second stage clears, and that drives an
+output port, passes the reset's assertion to the port through its
+clear-to-output arc, which the sign-off's timing leaves off (section 8).
+Repair would otherwise see only the recovery check at the clear pin, which
+is several nanoseconds loose. In run 37 the core reset reached the LLR and
+soft-symbol port registers through eleven buffers of drive 1 to 4 and
+missed their output budget by 0.387 ns at 150 MHz. The repairs at global
+route and in the ECO therefore bound the delay from each synchronizer's
+clock pin to such a register's clear pin by the port's required time,
+less the synchronizer's output arrival, the register's output-to-port
+delay and 0.1 ns. The bounds are taken out again before any figure is
+read, so the gate, the judge and the written constraints are the
+sign-off's own.
 
 The last timing repair runs on the routed database ahead of fill, on
 parasitics extracted as the sign-off extracts them. It splits clock nets
@@ -1511,8 +1525,12 @@ failing class to show for it. It is estimated before and after the round
 in the same way, at the typical corner on the extraction, as OpenSTA's
 clock group, with the workload's activity from sign-off when it is given.
 A round that raises it by more than 0.2 mW is refused unless it clears a
-failing class. Otherwise, or when the repair stops with a tool error, the
-routed database is filled without it.
+failing class, or improves one with a rise of at most 1.0 mW. That step
+leaves both grades well under their clock power goals (run 37: 18.50 mW
+against 28.2 mW at 150 MHz, 16.40 mW against 25.0 mW at 133 MHz). Run
+37's round, which the former rule refused at +0.594 mW, had taken setup
+from -0.265 to -0.085 ns. Otherwise, or when the repair stops with a tool
+error, the routed database is filled without it.
 
 An earlier flow repeated the repair in a second round on the filled
 result. Its second design repair stopped with RSZ-0074 in run 10, in its
