@@ -69,7 +69,8 @@ proc reset_budget::apply {} {
     if {[string match scan_* [get_full_name $port]]} continue
     set port_end [worst_end -to $port]
     if {$port_end eq "" || [get_property $port_end endpoint_clock] eq ""} continue
-    set port_required [point_time [lindex [get_property $port_end points] end] required]
+    set port_required [expr {[point_time [lindex [get_property $port_end points] end] arrival]
+                             + [get_property $port_end slack]}]
     foreach start [get_fanin -to $port -startpoints_only -only_cells] {
       set reset_pin [get_pins -quiet [get_full_name $start]/RESET_B]
       if {$reset_pin eq ""} continue
