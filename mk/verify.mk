@@ -114,7 +114,8 @@ signoff-early: place
 # runs even when the sign-off command fails, and the target fails if any of
 # them did.
 NETSIM_CHECKS := netlist-phase-step netlist-phase-step-133 netlist-grade-cases \
-                 netlist-phase-step-bad netlist-grade-cases-bad netlist-xinject netlist-xinject-bad
+                 netlist-phase-step-bad netlist-grade-cases-bad netlist-xinject netlist-xinject-bad \
+                 netlist-xinject-sram-bad
 OWN_CHECKS    := scan-sim reset-xcheck clock-report check-abstract check-placed check-floorplan area-growth \
                  check-liberty check-liberty-133 check-sdc clock-power-150 clock-power-133 \
                  scan-sim-bad reset-xcheck-bad clock-report-bad clock-slew-bad clock-spares-bad \

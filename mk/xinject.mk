@@ -1,21 +1,30 @@
 # ============================================================================
-# xinject.mk  Reset runs with X in registers without reset
+# xinject.mk  Reset runs with X in unreset registers and SRAMs
 # ============================================================================
 
 # The runs take their cases from XINJECT_CASES, with the slow-corner SDF
 # unless XINJECT_TIMING is none, at the period of the grade in CORE_PERIOD
-XINJECT_CASES  ?= tests/cases
-XINJECT_RUNS   ?= restart reset_core reset_axil
-XINJECT_TIMING ?= slow
-XINJECT_PERIOD ?= $(or $(CORE_PERIOD),6.666)
-XINJECT_BUILD   = $(NETCHECK_BUILD)/xinject
-XINJECT_BAD     = $(NETCHECK_BUILD)/xinject_bad
+XINJECT_CASES    ?= tests/cases
+XINJECT_RUNS     ?= restart reset_core reset_axil
+XINJECT_TIMING   ?= slow
+XINJECT_PERIOD   ?= $(or $(CORE_PERIOD),6.666)
+XINJECT_BUILD     = $(NETCHECK_BUILD)/xinject
+XINJECT_BAD       = $(NETCHECK_BUILD)/xinject_bad
+XINJECT_SRAM      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+XINJECT_SRAM_BAD  = $(NETCHECK_BUILD)/xinject_sram_bad
 
-.PHONY: netlist-xinject netlist-xinject-bad
+# Every SRAM macro's words and read-data registers go to X with the
+# registers. The bad case sets them to X once more in the middle of
+# reset_axil, 1,296 cycles after its last data-path reset and 1,591
+# cycles before the next.
+XINJECT_SRAM_RUN   ?= reset_axil
+XINJECT_SRAM_CYCLE ?= 4000
+
+.PHONY: netlist-xinject netlist-xinject-bad netlist-xinject-sram-bad
 
 netlist-xinject: netcheck-netlist
 	RUNS="$(XINJECT_RUNS)" JOBS=2 PERIOD_NS=$(XINJECT_PERIOD) TIMING=$(XINJECT_TIMING) \
-	  INJECT="python3 scripts/unreset_xinject.py" NETSIM_BUILD=$(XINJECT_BUILD) \
+	  INJECT="python3 scripts/unreset_xinject.py --sram $(XINJECT_SRAM)" NETSIM_BUILD=$(XINJECT_BUILD) \
 	  scripts/netlist_phase_step $(NETLIST) $(XINJECT_CASES)
 
 # The LLR output register is reset by the core reset alone and holds a
@@ -34,3 +43,21 @@ netlist-xinject-bad: netcheck-netlist
 	  test -n "$$cycle" && test -n "$$injection" || \
 	    { echo "FAIL the netlist run does not fail at or after an injection"; exit 1; }; \
 	  echo "PASS the netlist run fails in cycle $$cycle, after the injection in cycle $$injection"
+
+# Passes only when the run fails in the cycle of the SRAMs' second
+# injection or later
+netlist-xinject-sram-bad: netcheck-netlist
+	@mkdir -p $(NETCHECK_BUILD)
+	@RUNS=$(XINJECT_SRAM_RUN) JOBS=1 PERIOD_NS=$(XINJECT_PERIOD) TIMING=$(XINJECT_TIMING) \
+	  INJECT="python3 scripts/unreset_xinject.py --sram $(XINJECT_SRAM) --sram-cycle $(XINJECT_SRAM_CYCLE)" \
+	  NETSIM_BUILD=$(XINJECT_SRAM_BAD) scripts/netlist_phase_step $(NETLIST) $(XINJECT_CASES) \
+	  > $(XINJECT_SRAM_BAD).log; \
+	  status=$$?; cat $(XINJECT_SRAM_BAD).log; test $$status -ne 0
+	@grep -q '^XINJECT [0-9]* cycle $(XINJECT_SRAM_CYCLE): .* SRAMs .* with their contents in use' \
+	    $(XINJECT_SRAM_BAD)/netlist_$(XINJECT_SRAM_RUN).log || \
+	  { echo "FAIL no injection of the SRAMs in cycle $(XINJECT_SRAM_CYCLE)"; exit 1; }
+	@cycle=$$(sed -n 's/^FAIL $(XINJECT_SRAM_RUN) .*netlist: BENCH FAIL .* in cycle \([0-9]*\).*/\1/p' \
+	    $(XINJECT_SRAM_BAD).log); \
+	  test -n "$$cycle" && test "$$cycle" -ge $(XINJECT_SRAM_CYCLE) || \
+	    { echo "FAIL the netlist run does not fail at or after cycle $(XINJECT_SRAM_CYCLE)"; exit 1; }; \
+	  echo "PASS the netlist run fails in cycle $$cycle, after the SRAMs were set to X in cycle $(XINJECT_SRAM_CYCLE)"

@@ -3,7 +3,7 @@
 # unreset_xinject.py  X injection into registers without reset
 # ============================================================================
 
-"""Usage: unreset_xinject.py [--extra-port PORT] NETLIST OUT
+"""Usage: unreset_xinject.py [--extra-port PORT] [--sram DIR [--sram-cycle N]] NETLIST OUT
 
 Writes OUT, a Verilog module (unreset_xinject) that sets every register
 without reset in the testbench's DUT to X at the first clk_core edge after
@@ -18,9 +18,17 @@ or another such register takes nothing from the data path, so it is left
 out (the reset synchronizers and unused spares). --extra-port also injects
 the register that drives the output port PORT through buffers, such as
 m_axis_llr_tdata[0], whatever its reset.
+
+--sram also sets every word of each SRAM macro's memory array, and the
+macro's two read-data registers, to X at the same instants. DIR holds the
+kit's SRAM models: the macros are the netlist's cells with a model
+DIR/MASTER.v, and the array and registers are found in the behavioural
+module that it instantiates. --sram-cycle sets the macros to X once more in
+cycle N of the run, which must lie where their contents are in use.
 """
 
 import argparse
+import glob
 import re
 import sys
 
@@ -31,6 +39,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 TIE_HIGH = "sg13g2_tiehi"
 TIE_LOW = "sg13g2_tielo"
 BENCH = "swordfish_demod_tb"
+SRAM_ARRAY = "mem_arr"
+SRAM_READS = ("dr_a_r", "dr_b_r")
+SRAM_CLOCKS = ("A_CLK", "B_CLK")
 
 
 def fail(message):
@@ -161,15 +172,62 @@ def name(instance):
 
 
 # ----------------------------------------------------------------------------
+# SRAM models
+# ----------------------------------------------------------------------------
+
+def read_model(path):
+    try:
+        with open(path) as file:
+            return re.sub(r"//[^\n]*", " ", file.read())
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+
+
+def sram_model(folder, master, cores):
+    """Instance, data width and word count of the array inside MASTER's model."""
+    text = read_model(f"{folder}/{master}.v")
+    if not re.search(rf"\bmodule\s+{master}\b", text):
+        fail(f"{folder}/{master}.v has no module {master}")
+
+    # The model instantiates its core once in each branch of FUNCTIONAL
+    found = set()
+    for core, overrides, instance in re.findall(r"\b(\w+)\s*#\s*\(((?:[^()]|\([^()]*\))*)\)\s*(\w+)\s*\(", text):
+        parameters = dict(re.findall(r"\.(\w+)\s*\(\s*(\d+)\s*\)", overrides))
+        if "P_DATA_WIDTH" in parameters and "P_ADDR_WIDTH" in parameters:
+            found.add((core, instance, int(parameters["P_DATA_WIDTH"]), int(parameters["P_ADDR_WIDTH"])))
+    if len(found) != 1:
+        fail(f"{folder}/{master}.v: {len(found)} different core instances with P_DATA_WIDTH and P_ADDR_WIDTH")
+    core, instance, width, address_width = found.pop()
+
+    if core not in cores:
+        defining = []
+        for model in sorted(glob.glob(f"{folder}/*.v")):
+            if re.search(rf"\bmodule\s+{core}\b", read_model(model)):
+                defining.append(model)
+        if len(defining) != 1:
+            fail(f"{len(defining)} models in {folder} define {core}, one expected")
+        body = read_model(defining[0])
+        for register in (SRAM_ARRAY,) + SRAM_READS:
+            if not re.search(rf"\breg\b[^;]*\b{register}\b", body):
+                fail(f"{defining[0]}: no register {register} in {core}")
+        cores[core] = defining[0]
+    return instance, width, 2 ** address_width
+
+
+# ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--extra-port")
+    parser.add_argument("--sram")
+    parser.add_argument("--sram-cycle", type=int)
     parser.add_argument("netlist")
     parser.add_argument("out")
     arguments = parser.parse_args()
+    if arguments.sram_cycle is not None and (arguments.sram is None or arguments.sram_cycle < 2):
+        fail("--sram-cycle needs --sram and a cycle after the first")
 
     try:
         with open(arguments.netlist) as file:
@@ -250,6 +308,24 @@ def main():
     if not injected:
         fail("every register without reset is left out, nothing to inject")
 
+    # SRAM macros, by the kit's model of their master
+    macros = []
+    cores = {}
+    if arguments.sram:
+        masters = sorted({cell[0] for cell in cells})
+        models = {master: sram_model(arguments.sram, master, cores) for master in masters
+                  if master.startswith("RM_IHPSG13_")}
+        for cell in cells:
+            if cell[0] not in models:
+                continue
+            missing = [pin for pin in SRAM_CLOCKS if not cell[2].get(pin)]
+            if missing:
+                fail(f"SRAM {name(cell[1])} has no net on {' '.join(missing)}")
+            macros.append((cell, *models[cell[0]]))
+        if not macros:
+            fail(f"no cell of {arguments.netlist} has a model in {arguments.sram}")
+    words = sum(macro[3] for macro in macros)
+
     # ------------------------------------------------------------------------
     # Injection module
     # ------------------------------------------------------------------------
@@ -257,7 +333,8 @@ def main():
     clock = f"{BENCH}.clk_core"
     lines = [
         "// " + "=" * 76,
-        "// unreset_xinject.v  X on registers without reset after a data-path reset",
+        "// unreset_xinject.v  X on registers without reset after a data-path reset"
+        + (", and on SRAMs" if macros else ""),
         "// " + "=" * 76,
         "",
         f"// Written by scripts/unreset_xinject.py from {arguments.netlist}",
@@ -267,6 +344,13 @@ def main():
         "module unreset_xinject;",
         "",
         f"  localparam int REGISTERS = {len(injected)};",
+    ]
+    if macros:
+        lines += [
+            f"  localparam int MACROS    = {len(macros)};",
+            f"  localparam int WORDS     = {words};",
+        ]
+    lines += [
         "",
         "  real     period_ns;",
         "  realtime last_edge;",
@@ -279,6 +363,15 @@ def main():
         "  bit      window_reached;",
         "  event    start;",
         "  event    window_end;",
+    ]
+    if macros:
+        lines += [
+            "  int      macros_injected;",
+            "  int      macros_unknown;",
+            "  int      macros_at_edge;",
+            "  event    live_start;",
+        ]
+    lines += [
         "",
         "  initial begin",
         "    if (!$value$plusargs(\"period_ns=%f\", period_ns)) begin",
@@ -299,6 +392,14 @@ def main():
         "    injected       = 0;",
         "    unknown        = 0;",
         "    at_edge        = 0;",
+    ]
+    if macros:
+        lines += [
+            "    macros_injected = 0;",
+            "    macros_unknown  = 0;",
+            "    macros_at_edge  = 0;",
+        ]
+    lines += [
         "    window_reached = 1'b0;",
         "    -> start;",
         f"    @(posedge {clock});",
@@ -308,13 +409,31 @@ def main():
         "    -> window_end;",
         "    #0.05;",
         "    events = events + 1;",
-        "    $display(\"XINJECT %0d cycle %0d: %0d of %0d registers without reset set to X, %0d at their own clock edge\",",
-        "             events, cycle, injected, REGISTERS, at_edge);",
+    ]
+    if macros:
+        lines += [
+            "    $display(\"XINJECT %0d cycle %0d: %0d of %0d registers without reset set to X, %0d at their own clock edge, %0d of %0d SRAMs (%0d words) set to X, %0d at their own clock edge\",",
+            "             events, cycle, injected, REGISTERS, at_edge, macros_injected, MACROS, WORDS, macros_at_edge);",
+        ]
+    else:
+        lines += [
+            "    $display(\"XINJECT %0d cycle %0d: %0d of %0d registers without reset set to X, %0d at their own clock edge\",",
+            "             events, cycle, injected, REGISTERS, at_edge);",
+        ]
+    lines += [
         f"    @(posedge {clock});",
         "    #0.05;",
         "    if (unknown != REGISTERS) begin",
         "      $display(\"XINJECT ERROR %0d registers not X at the next edge\", REGISTERS - unknown);",
         "    end",
+    ]
+    if macros:
+        lines += [
+            "    if (macros_unknown != MACROS) begin",
+            "      $display(\"XINJECT ERROR %0d SRAMs not X at the next edge\", MACROS - macros_unknown);",
+            "    end",
+        ]
+    lines += [
         "  end",
         "",
         "  // Registers",
@@ -339,6 +458,87 @@ def main():
             f"    unknown = unknown + ({path}.Q === 1'bx || {path}.RESET_B !== 1'b1);",
             "  end",
         ]
+
+    if arguments.sram_cycle is not None:
+        lines += [
+            "",
+            "  // Live contents",
+            "  // The SRAMs alone are set to X in the given cycle, with no reset near,",
+            "  // so that the run must fail from that cycle on.",
+            "  initial begin",
+            "    do begin",
+            f"      @(negedge {clock});",
+            f"    end while ({BENCH}.cycle != {arguments.sram_cycle - 1});",
+            "    threshold       = $realtime;",
+            "    macros_injected = 0;",
+            "    macros_unknown  = 0;",
+            "    macros_at_edge  = 0;",
+            "    window_reached  = 1'b0;",
+            "    -> live_start;",
+            f"    @(posedge {clock});",
+            f"    @(negedge {clock});",
+            f"    cycle           = {BENCH}.cycle;",
+            "    window_reached  = 1'b1;",
+            "    -> window_end;",
+            "    #0.05;",
+            "    events = events + 1;",
+            "    $display(\"XINJECT %0d cycle %0d: %0d of %0d SRAMs (%0d words) set to X with their contents in use, %0d at their own clock edge\",",
+            "             events, cycle, macros_injected, MACROS, WORDS, macros_at_edge);",
+            f"    @(posedge {clock});",
+            "    #0.05;",
+            "    if (macros_unknown != MACROS) begin",
+            "      $display(\"XINJECT ERROR %0d SRAMs not X at the next edge\", MACROS - macros_unknown);",
+            "    end",
+            "  end",
+        ]
+
+    if macros:
+        lines += [
+            "",
+            "  // SRAMs",
+            "  // Every word and both read-data registers go to X 10 ps after the",
+            "  // later of the two port clocks' edges, so that a write or read at",
+            "  // that edge is lost as well.",
+        ]
+    for index, (cell, instance, width, count) in enumerate(macros):
+        path = reference(cell[1])
+        core = f"{path}.{instance}"
+        unknown_word = f"{{{width}{{1'bx}}}}"
+        lines += [
+            "",
+            f"  initial forever begin : macro_{index}",
+            "    int word;",
+            "    int unknown_words;",
+            "    @(start or live_start);",
+            "    fork",
+        ]
+        for pin in SRAM_CLOCKS:
+            lines += [
+                "      do begin",
+                f"        @(posedge {path}.{pin} or window_end);",
+                "      end while ($realtime <= threshold);",
+            ]
+        lines += [
+            "    join",
+            "    macros_at_edge = macros_at_edge + !window_reached;",
+            "    #0.01;",
+            f"    for (word = 0; word < {count}; word = word + 1) begin",
+            f"      {core}.{SRAM_ARRAY}[word] = {unknown_word};",
+            "    end",
+        ]
+        lines += [f"    {core}.{register} = {unknown_word};" for register in SRAM_READS]
+        lines += [
+            "    macros_injected = macros_injected + 1;",
+            f"    @(posedge {clock});",
+            "    unknown_words = 0;",
+            f"    for (word = 0; word < {count}; word = word + 1) begin",
+            f"      unknown_words = unknown_words + ({core}.{SRAM_ARRAY}[word] === {unknown_word});",
+            "    end",
+            "    macros_unknown = macros_unknown + (unknown_words == "
+            + f"{count} && "
+            + " && ".join(f"{core}.{register} === {unknown_word}" for register in SRAM_READS) + ");",
+            "  end",
+        ]
     lines += ["", "endmodule", ""]
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines))
@@ -351,6 +551,14 @@ def main():
     if extra is not None:
         print(f"Extra      {name(extra[1])} (drives {arguments.extra_port}, RESET_B {extra[2].get('RESET_B')})")
     print(f"Injected   {len(injected)} registers")
+    for core, model in sorted(cores.items()):
+        print(f"SRAM model {core} in {model}")
+    for cell, instance, width, count in macros:
+        print(f"  SRAM     {name(cell[1])} ({cell[0]}, {count}x{width} in {instance})")
+    if macros:
+        print(f"Injected   {len(macros)} SRAMs, {words} words")
+    if arguments.sram_cycle is not None:
+        print(f"Live       SRAMs set to X once more in cycle {arguments.sram_cycle}")
 
 
 if __name__ == "__main__":
