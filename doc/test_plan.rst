@@ -123,8 +123,8 @@ symbols owed and an LLR waiting
 Each reset acting at once in test mode         ``registers``
 =============================================  ================================================
 
-3.1 Registers without reset
----------------------------
+3.1 Registers without reset and SRAM contents
+---------------------------------------------
 
 A data-path reset is asserted by the enable register at a ``clk_core``
 edge and clears the data path at its registers' clear pins. The timing
@@ -138,8 +138,14 @@ the slow-corner SDF at 6.666 ns, and sets every register without reset to
 X through its cell's timing-check notifier after each fall of the enable
 register. A register takes the X at its own first clock edge after the
 edge that follows the fall, or at the next falling edge of ``clk_core`` if
-its clock gate stays closed. The rest of each run is unchanged, so an X
-that reaches an output port or a register read fails the run.
+its clock gate stays closed. The six SRAM macros hold dead contents in
+the same sense (plan, section 8), so at the same instants every word of
+each macro's array and both of its read-data registers are set to X in
+the kit's behavioural model. A macro takes the X 10 ps after the later of
+its two port clocks' edges in the same cycle as the registers, so that a
+write or read at that edge is lost as well. The rest of each run is
+unchanged, so an X that reaches an output port or a register read fails
+the run.
 
 ``scripts/unreset_xinject.py`` writes the injection module from the netlist
 that Icarus compiles. A register without reset is a flip-flop whose
@@ -154,10 +160,25 @@ checks that every register's output is still X at the next edge.
 ``scripts/netlist_phase_step`` fails a run with no injection or with a
 failed check.
 
+With ``--sram`` the script also injects every cell whose master is one
+of the kit's SRAMs (``RM_IHPSG13_*``). It finds the array (``mem_arr``)
+and the read-data registers (``dr_a_r``, ``dr_b_r``) in the behavioural
+module that the master's model instantiates, and the word count from the
+model's address width. It fails when the netlist has no SRAM, when a
+master has no model or its core instance or these registers are not
+found, or when a macro's clock pin is unconnected. The ``XINJECT`` line then also gives the macros and words set
+to X, and the module checks that every word and both read registers of
+each macro are still X at the next edge.
+
 ``make netlist-xinject-bad`` also injects the LLR output register of
 ``m_axis_llr_tdata[0]``, which only the core reset clears and which holds a
 waiting LLR across each disable of ``restart``. It passes only when the run
-fails in the cycle of an injection or later.
+fails in the cycle of an injection or later. ``make
+netlist-xinject-sram-bad`` runs ``reset_axil`` with the SRAMs set to X once
+more in cycle 4,000, 1,296 cycles after the run's last data-path reset and
+1,591 cycles before the next, while the delay line and the traceback banks
+hold symbols in use. It passes only when the run fails in that cycle or
+later.
 
 Run 35's final netlist (commit ee3709b) has 1,092 registers without
 reset, of which 1,088 are injected. They are given by unit in the
@@ -181,35 +202,48 @@ traceback engines, reliability and state           52
 best state, survivor word and best state           31
 =================================================  =========
 
-The three runs passed on that netlist with the slow-corner SDF at
-6.666 ns, and on the netlist of run 35's clock-tree database
-(``4_cts.odb``) without SDF (``XINJECT_TIMING=none``), as the following
-table gives. The target took 26 minutes with the SDF, two runs at a time.
+Run 37's final netlist (release 1.8) has the same 1,088 injected
+registers and six macros, four 256x32 and two 256x16, which hold 1,536
+words. With the SRAMs injected as well, the three runs passed on that
+netlist with the slow-corner SDF at 6.666 ns, as the following table gives
+(commit e98a686, run on 2026-12-27). The target took 25 minutes, two runs
+at a time.
 
-==================  ======  ==========  ====================  ====================
-Run                 Cycles  Injections  Final netlist, slow   Clock-tree netlist,
-                                        SDF (s)               no SDF (s)
-==================  ======  ==========  ====================  ====================
-``restart``         8,000   6           PASS, 1,131           PASS, 695
-``reset_core``      5,400   22          PASS, 770             PASS, 434
-``reset_axil``      6,400   6           PASS, 676             PASS, 467
-==================  ======  ==========  ====================  ====================
+==================  ======  ==========  ==============  ==================
+Run                 Cycles  Injections  Words set to X  Result, run (s)
+==================  ======  ==========  ==============  ==================
+``restart``         8,000   6           9,216           PASS, 1,091
+``reset_core``      5,400   22          33,792          PASS, 759
+``reset_axil``      6,400   6           9,216           PASS, 678
+==================  ======  ==========  ==============  ==================
 
 Every injection set all 1,088 registers to X, 311 at their own clock edge
-and 777 at the falling edge behind closed clock gates, and no X reached an
-output port or a register read. The first two injections of each run fall
-in the reset sequence at its start. On both netlists the bad case failed
-in cycle 1,507, the first disable of ``restart``, with
-``m_axis_llr_tdata`` changed while an LLR waited. On a placed netlist,
-``gain_window`` with an empty module in place of the generator's failed
-with no injection made, and the check at the next edge failed on the LLR
-output register while the core reset held it at 0, before registers in
-reset were excepted from that check.
+and 777 at the falling edge behind closed clock gates, and all six macros
+at their own clock edges. No X reached an output port or a register read.
+The first two injections of each run fall in the reset sequence at its
+start. ``make netlist-xinject-sram-bad`` failed as required in cycle
+4,017, 17 cycles after the SRAMs were set to X in cycle 4,000. Its
+outputs were ``017Xf`` against the model's ``017df``, an unknown among
+``m_axis_llr_tdata[5:4]``, ``m_axis_llr_tvalid`` and
+``s_axis_sample_tready``. It took 7.4 minutes. ``make netlist-xinject-bad``,
+which runs without the SRAMs, again failed in cycle 1,507.
 
-The runs set no X in the SRAM contents, the clock gates' latches or the
-registers that the core or AXI4-Lite reset keeps across a data-path reset.
-Icarus checks no timing, so a run shows where an X can go and not the
-values that a clear gives in silicon.
+Run 35's netlists were run with the registers alone. The three runs passed
+on its final netlist with the slow-corner SDF (1,131, 770 and 676 s) and
+on the netlist of its clock-tree database (``4_cts.odb``) without SDF
+(``XINJECT_TIMING=none``, 695, 434 and 467 s). On both netlists the
+register bad case failed in cycle 1,507, the first disable of
+``restart``, with ``m_axis_llr_tdata`` changed while an LLR waited. On a
+placed netlist, ``gain_window`` with an empty module in place of the
+generator's failed with no injection made, and the check at the next edge
+failed on the LLR output register while the core reset held it at 0,
+before registers in reset were excepted from that check.
+
+The runs set no X in the clock gates' latches or the registers that the
+core or AXI4-Lite reset keeps across a data-path reset, and the SRAM
+injection has not been run without SDF. The SRAMs are the kit's
+behavioural model and Icarus checks no timing, so a run shows where an X
+can go and not the values that a clear gives in silicon.
 
 3.2 Reset paths through clear pins
 ----------------------------------

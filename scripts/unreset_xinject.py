@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# unreset_xinject.py  X injection into registers without reset
+# unreset_xinject.py  X injection into unreset registers and SRAMs
 # ============================================================================
 
 """Usage: unreset_xinject.py [--extra-port PORT] [--sram DIR [--sram-cycle N]] NETLIST OUT
@@ -21,9 +21,9 @@ m_axis_llr_tdata[0], whatever its reset.
 
 --sram also sets every word of each SRAM macro's memory array, and the
 macro's two read-data registers, to X at the same instants. DIR holds the
-kit's SRAM models: the macros are the netlist's cells with a model
-DIR/MASTER.v, and the array and registers are found in the behavioural
-module that it instantiates. --sram-cycle sets the macros to X once more in
+kit's SRAM models: the macros are the netlist's cells whose master is a
+kit SRAM (RM_IHPSG13_*), each with its model DIR/MASTER.v, and the array
+and registers are found in the behavioural module that it instantiates. --sram-cycle sets the macros to X once more in
 cycle N of the run, which must lie where their contents are in use.
 """
 
@@ -323,7 +323,7 @@ def main():
                 fail(f"SRAM {name(cell[1])} has no net on {' '.join(missing)}")
             macros.append((cell, *models[cell[0]]))
         if not macros:
-            fail(f"no cell of {arguments.netlist} has a model in {arguments.sram}")
+            fail(f"no SRAM cell (RM_IHPSG13_*) in {arguments.netlist}")
     words = sum(macro[3] for macro in macros)
 
     # ------------------------------------------------------------------------

@@ -76,7 +76,7 @@ The release's figures are given in the table below.
 | Throughput | 150.02 Msym/s (at least 150.0) | 133.01 Msym/s (at least 133.0) | 150.02 / 133.01 Msym/s |
 | Carrier-loop latency, RTL and final netlist with slow SDF (own; at most 16) | 15 cycles | 15 cycles | 15 cycles |
 | Reset paths through clear pins, live endpoints (own) | slow: 7 misses, -0.387 ns (core reset to decoder-interface ports); fast: 0 | 0 misses at both corners (worst +0.465 ns) | not timed (66 misses at placement) |
-| Registers without reset set to X after each data-path reset, netlist (own) | pass: 3 runs, 1,088 registers, no X at an output or read | same netlist | not run |
+| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | pass: 3 runs, 1,088 registers and 6 SRAMs (1,536 words), no X at an output or read | same netlist | not run |
 | Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 fail |
 | Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation | pass | pass | pass |
 | Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
@@ -127,8 +127,8 @@ netlist-phase-step-133` at 7.518 ns) and holds every candidate latency's
 verdict and the carrier-loop figure to those of the RTL, `make
 netlist-grade-cases` runs the speed grade's pairing and gain cases on the
 same netlist and SDF at 6.666 ns, `make netlist-xinject` runs the three
-reset cases there with every register without reset set to X after each
-data-path reset, `make
+reset cases there with every register without reset and every SRAM word
+set to X after each data-path reset, `make
 clock-report` (`scripts/clock_report.tcl`) measures insertion delay, skew,
 the `clk_axil` balance and the worst clock-pin slew over all sinks on the
 final database and its SPEF and fails when a spare flip-flop is not clocked
@@ -154,7 +154,7 @@ clear pins, with OpenSTA's preset and clear arcs on, on each grade's
 sign-off views of `func` at the slow and fast corners, and fails on a live
 endpoint that misses (test plan, section 3.2). Each check is shown failing on a deliberately broken input
 (`make scan-sim-bad reset-xcheck-bad netlist-phase-step-bad
-netlist-grade-cases-bad netlist-xinject-bad clock-report-bad clock-slew-bad clock-spares-bad
+netlist-grade-cases-bad netlist-xinject-bad netlist-xinject-sram-bad clock-report-bad clock-slew-bad clock-spares-bad
 clock-macro-bad clock-power-bad check-placed-bad check-floorplan-bad
 check-abstract-bad check-liberty-bad check-sdc-bad area-growth-bad
 eco-guard-bad clear-arc-timing-bad`).
