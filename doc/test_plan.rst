@@ -206,7 +206,7 @@ Run 37's final netlist (release 1.8) has the same 1,088 injected
 registers and six macros, four 256x32 and two 256x16, which hold 1,536
 words. With the SRAMs injected as well, the three runs passed on that
 netlist with the slow-corner SDF at 6.666 ns, as the following table gives
-(commit e98a686, run on 2026-12-27). The target took 25 minutes, two runs
+(commit a1d0d4a, run on 2026-12-27). The target took 25 minutes, two runs
 at a time.
 
 ==================  ======  ==========  ==============  ==================
