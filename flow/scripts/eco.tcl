@@ -91,7 +91,12 @@ count_new "clock balance"
 
 # Slew and capacitance first, held to 60% of the slew limit and 80% of the
 # capacitance limit so that the long detours get stronger drivers, then
-# setup with 0.1 ns in hand, then hold with the margin of the earlier stages
+# setup with 0.2 ns in hand, then hold with the margin of the earlier stages
+#
+# The setup margin covers the lead of the round's own estimate over its
+# extraction: run 37's repair left -0.001 ns on placement estimates of the
+# nets that it changed, and the extraction of the routed round read
+# -0.085 ns.
 #
 # No buffer is removed here. While the global router followed the repair,
 # as it did up to run 15, a removal stopped it with GRT-0703 ("No segment
@@ -104,7 +109,7 @@ count_new "electrical repair"
 hold_test_pins
 source [file join $hooks reset_budget.tcl]
 reset_budget::apply
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 \
+repair_timing -setup -setup_margin 0.20 -repair_tns 100 \
   -sequence $moves -skip_buffer_removal -verbose
 reset_budget::remove
 count_new "setup repair"
