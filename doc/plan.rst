@@ -1509,8 +1509,10 @@ The last timing repair runs on the routed database ahead of fill, on
 parasitics extracted as the sign-off extracts them. It splits clock nets
 above a fanout of 8 and brings every clock sink to within one quantum
 (0.1 ns) of the latest arrival, by the rule and target of the tree
-(11.1). It then repairs slew and capacitance, setup with 0.1 ns in hand,
-and hold of both modes. Only the new and resized cells move. The nets
+(11.1). It then repairs slew and capacitance, setup with 0.2 ns in hand,
+and hold of both modes. The setup margin covers the lead of the round's
+own estimate over its extraction (run 37: -0.001 ns estimated, -0.085 ns
+extracted). Only the new and resized cells move. The nets
 whose pins were added, removed, resized or moved are routed again, and
 every other wire is held, as in revision 2's routing step (13.3, step
 4). Antenna repair acts on the routed nets alone.
