@@ -132,8 +132,13 @@ ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
 an edge of about 0.035 ns, which slows the tree's root buffer by about
 0.02 ns at the slow corner. ``s_axis_sample_tready`` is the AND of the
 sample input's ready register and a copy of the data-path enable
-register, whose paths to the port differ by less than the check's 0.1 ns
-(run 37), so its one clock-to-output arc holds for setup and hold.
+register. The view holds one clock-to-output arc for the port, which
+follows the enable register's path, while the earliest path starts at the
+ready register. In run 40 the two reach the port 0.12 ns apart at the
+slow corner, and the view's hold slack at the port reads 0.102 ns above
+the block's, which fails the check (0.089 ns in run 37). A hold check at
+the receiver of ``s_axis_sample_tready`` must therefore take 0.12 ns off
+the view's minimum delay at the slow corner.
 The views of release 1.1 took the midpoint of the tree's two outlying
 sinks as the insertion delay instead, and 21 ports missed the block by
 more than 0.1 ns at the slow corner (run 10).
@@ -385,58 +390,58 @@ the routed block at its ports is the subject of the check in section 1.1.
 7. Release
 ==========
 
-Release 1.8 is the 150 MHz speed grade of revision 3 in the
+Release 1.9 is the 150 MHz speed grade of revision 3 in the
 specification's outline (plan, section 17). Its function, ports, register
-map and ``IDENT`` are those of release 1.7, and no port latency changed.
-It widens the pairing's counts to 24 bits (``OWED`` reads the count
-saturated at 2047, plan 7.5) and gates every data-path value that the
-core and AXI4-Lite registers sample (plan, section 8). It is run 37, one
-``make signoff`` in a clean clone of the release commit (0836074), which
-builds the layout once, signs it off with ``--record`` as
-``swordfish_demod_150`` at 6.666 ns and as ``swordfish_demod`` at
-7.518 ns, and runs every own check, those that depend on the period at
-both grades. ``make signoff-release`` runs ``signoff run --release`` on
-both configurations (run 37 started them by hand as each ``--record`` run
-ended). The manifest of the views in ``build/views/`` names the release
-commit. The 133 MHz grade is signed off. The 150 MHz grade passes every
-check but setup, which misses by 0.265 ns on 10 endpoints (worst the
-carrier NCO's ``phase[26]`` to its sine table) and stands on the pending
-list, so a part tested at 150 MHz needs those paths' margin screened
-until a later release closes them. At 150 MHz and the slow corner the
-core reset's clears reach ``m_axis_llr_tdata`` and ``s_axis_soft_tready``
-up to 0.387 ns after the 3.0 ns output budget, so the decoder must be in
-reset by ``rst_core_n`` when the block's core reset asserts (section 3).
-The figures of each grade are given in the following table, beside those
-of release 1.7.
+map, ``IDENT`` and RTL are those of release 1.8, which widened the
+pairing's counts to 24 bits (``OWED`` reads the count saturated at 2047,
+plan 7.5) and gated every data-path value that the core and AXI4-Lite
+registers sample (plan, section 8), and no port latency changed. Release
+1.9 changes the flow: repair bounds each reset's assertion path to the
+ports, and the timing ECO repairs setup with 0.2 ns in hand (plan,
+section 12). It is run 40, one ``make signoff`` in a clean clone of
+commit d47bff9, which builds the layout once, signs it off with
+``--record`` as ``swordfish_demod_150`` at 6.666 ns and as
+``swordfish_demod`` at 7.518 ns, and runs every own check, those that
+depend on the period at both grades. The 150 MHz grade's sign-off was run
+again from commit 2c4991a, whose pending list no longer holds release
+1.8's setup row, on run 40's database. ``make signoff-release`` runs
+``signoff run --release`` on both configurations (run 40 started them by
+hand). The manifest of the views in ``build/views/`` names the build's
+commit. Both grades are signed off, and every reset path through clear
+pins meets at both grades and corners. The figures of each grade are
+given in the following table, beside those of release 1.8.
 
 ====================================  ===============  ===============  ========================
-Figure                                150 MHz          133 MHz          Release 1.7 (run 29)
+Figure                                150 MHz          133 MHz          Release 1.8 (run 37)
 ====================================  ===============  ===============  ========================
-sign-off, ``--record``                OPEN, slack      PASS, 29 passed  OPEN / PASS
-sign-off, ``--release``               FAIL, slack      PASS, 30 passed  FAIL / PASS
-setup, ``func``                       -0.265 ns        +0.587 ns        -0.041 / +0.811 ns
-setup, ``shift``                      +1.129 ns        +1.129 ns        +0.925 ns
-hold, ``func`` and ``shift``          +0.056, +0.073   +0.056, +0.073   +0.053, +0.059
-clock network power                   18.50 mW         16.40 mW         18.78 / 16.65 mW
-rest of the block                     103.44 mW        91.72 mW         103.41 / 91.69 mW
-static IR drop                        0.137%           0.122%           0.152 / 0.135%
+sign-off, ``--record``                PASS, 29 passed  PASS, 29 passed  OPEN / PASS
+sign-off, ``--release``               PASS, 30 passed  PASS, 30 passed  FAIL / PASS
+setup, ``func``                       +0.008 ns        +0.860 ns        -0.265 / +0.587 ns
+setup, ``shift``                      +1.139 ns        +1.139 ns        +1.129 ns
+hold, ``func`` and ``shift``          +0.065, +0.065   +0.065, +0.065   +0.056, +0.073
+clock network power                   19.18 mW         17.00 mW         18.50 / 16.40 mW
+rest of the block                     103.38 mW        91.67 mW         103.44 / 91.72 mW
+static IR drop                        0.135%           0.119%           0.137 / 0.122%
 throughput                            150.02 Msym/s    133.01 Msym/s    150.02 / 133.01 Msym/s
 carrier loop, final netlist (own)     15 cycles        15 cycles        15 cycles
-Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         0 of 178
+reset clears, live misses (own)       0                0                7 / 0
+Liberty ports beyond 0.1 ns (own)     1 of 178         1 of 178         0 of 178
 ====================================  ===============  ===============  ========================
 
 The figures of the layout, which both grades share, are given in the
 following table.
 
 =========================================  =========================  ===============================
-Figure                                     Release 1.8 (run 37)       Release 1.7 (run 29)
+Figure                                     Release 1.9 (run 40)       Release 1.8 (run 37)
 =========================================  =========================  ===============================
-placed cells, cell area                    72,054, 1,007,943 um2      71,517, 1,000,574 um2
-insertion and skew, all sinks (own)        1.902 and 0.513 ns         1.889 and 0.481 ns
-macros against their read registers (own)  all earlier, -0.363 to     all earlier, -0.390 to
-                                           -0.146 ns                  -0.098 ns
+placed cells, cell area                    72,326, 1,010,447 um2      72,054, 1,007,943 um2
+insertion and skew, all sinks (own)        1.901 and 0.527 ns         1.902 and 0.513 ns
+macros against their read registers (own)  all earlier, -0.441 to     all earlier, -0.363 to
+                                           -0.094 ns                  -0.146 ns
 =========================================  =========================  ===============================
 
+Release 1.8 (commit 0836074, run 37) is the same outline, grades and RTL,
+built without the reset bounds and with the ECO's round discarded.
 Release 1.7 (commit 2f38bdc, run 29) is the same outline and grades with
 11-bit pairing counts and without the gates.
 Release 1.6 (commit fbfaccc, run 28) built revision 3 from its RTL in two

@@ -1075,15 +1075,20 @@ values. Its endpoints fall in the classes given in the following table.
 Class              Endpoints                                             Judged
 =================  ====================================================  ==============
 held               registers that the same reset clears, at or just      not timed
-                   after the edge (a core or AXI4-Lite reset also clears
-                   the data path)
-live               registers of another reset, ports, and clock gates   setup and hold
+                   after the edge (a core or AXI4-Lite reset also
+                   clears the data path)
+live               registers of another reset, ports, and clock gates    setup and hold
                    of such registers
 dead               macro pins, registers without reset, and clock gates  reported only
                    of those alone, whose contents a data-path reset
                    makes unused
 scan               scan data pins and ``scan_out``                       not timed
 =================  ====================================================  ==============
+
+The dead class rests on the netlist runs of the test plan, section 3.1,
+which set every register without reset and every SRAM word to X after
+each data-path reset and compare every output in every cycle with the
+model. The clock-gate latches are not injected.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en``
 and ``test_mode`` are high, both clocks run at 25 MHz in phase, the clock

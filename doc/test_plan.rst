@@ -261,12 +261,13 @@ clear-arc-timing-bad`` adds 2 ns of setup uncertainty from ``clk_axil`` to
 ``clk_core`` on the speed grade's slow view and passes only when the check
 then fails on the AXI4-Lite reset's paths into the core registers.
 
-On run 37 (commit 0836074) the data path's reset reached no live endpoint
-in any view. The check passed at 133 MHz at both corners (worst +0.465 ns)
-and at 150 MHz at the fast corner, and missed at 150 MHz at the slow
-corner on seven ports of the decoder interface, which the core reset
-clears at their own registers (``m_axis_llr_tdata``, -0.387 ns worst, and
-``s_axis_soft_tready``). The bad case failed as required (-1.663 ns on
+On run 40 (commit d47bff9, release 1.9) the check passed in all four
+views: the data path's reset reached no live endpoint, and the worst live
+endpoint was the AXI4-Lite reset's path to ``lock_lost`` at 150 MHz and
+the slow corner (+0.036 ns). The core reset's clears at the decoder
+interface's port registers, which missed by up to 0.387 ns on run 37
+(commit 0836074), met by +0.713 ns, since repair now bounds those paths
+(plan, section 12). The bad case failed as required (-1.734 ns on
 ``lock_lost``). On release 1.7's RTL at placement the check gave 66 live
 misses (runs record of release 1.8's trials).
 
