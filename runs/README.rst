@@ -73,6 +73,10 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-27  run 36, 150 MHz        timing ECO      -0.147    -0.147    not read   0         not run  not read
 2026-12-27  run 37, release 1.8    GDS, sign-off   -0.265    -0.713    0.056      0         0        1,007,943
 2026-12-27  run 37, 133 MHz        GDS, sign-off   +0.587    0         0.056      0         0        1,007,943
+2026-12-27  run 38, 150 MHz        global route    +0.027    not read  0.068      0         not run  not read
+2026-12-27  run 39, 150 MHz        route, extr.    -0.142    -0.663    0.057      0         not run  not read
+2026-12-27  run 40, release 1.9    GDS, sign-off   +0.008    0         0.065      0         0        1,010,447
+2026-12-27  run 40, 133 MHz        GDS, sign-off   +0.860    0         0.065      0         0        1,010,447
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -81,6 +85,14 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 40 is release 1.9, one ``make signoff NUM_CORES=7`` in a clean clone
+of commit d47bff9: release 1.8's RTL with reset bounds in repair and the
+timing ECO's round kept at 0.2 ns of setup margin, signed off at 150 MHz
+(first row: SIGNOFF PASS, 29 passed, from commit 2c4991a on the build's
+database) and at 133 MHz (second row: SIGNOFF PASS, 29 passed). Runs 38
+and 39 are its stopped builds (trials record of release 1.9); run 38's
+two copies read the same figures at global route.
 
 Run 37 is release 1.8, one ``make signoff NUM_CORES=7`` in a clean clone
 of commit 0836074: the one layout built for 6.666 ns and signed off at

@@ -10,35 +10,39 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The block is release 1.8: revision 3 (`IDENT` 0x5346_0003) built for a
+The block is release 1.9: revision 3 (`IDENT` 0x5346_0003) built for a
 150 MHz speed grade (core clock 6.666 ns) in the specification's outline,
 and signed off on the one layout at both grades: against the speed
 grade's limits at 150 MHz (signoff/swordfish_demod_150.toml) and against
 the specification's limits at 133 MHz (signoff/swordfish_demod.toml). The
-function, ports, registers and every latency are revision 3's. Release 1.8
-mends two faults of release 1.7. The counts that decide discards and late
-soft symbols (the owed count, `discard` and `late`) are 24 bits wide, so
-a soft symbol keeps its place while the decoder holds up to 16,777,215
-LLRs, and `OWED` reads the count saturated at 2047 (plan, section 7.5).
-Every data-path value that a core or AXI4-Lite register samples passes a
-gate with a copy of the data-path enable register, and the reset paths
-through clear pins, which the sign-off's timing leaves out, are timed by
-an own check at both grades and corners (plan, section 8).
+function, ports, registers and every latency are revision 3's, and the
+RTL is release 1.8's. The counts that decide discards and late soft
+symbols (the owed count, `discard` and `late`) are 24 bits wide, so a soft
+symbol keeps its place while the decoder holds up to 16,777,215 LLRs, and
+`OWED` reads the count saturated at 2047 (plan, section 7.5). Every
+data-path value that a core or AXI4-Lite register samples passes a gate
+with a copy of the data-path enable register, and the reset paths through
+clear pins, which the sign-off's timing leaves out, are timed by an own
+check at both grades and corners (plan, section 8). Release 1.9 changes
+the flow only: repair bounds each reset's assertion path to the ports,
+and the timing ECO repairs setup with 0.2 ns in hand and is kept for a
+failing class that it clears or improves at up to 1.0 mW of clock power
+(plan, section 12).
 
-Release 1.8 is run 37: one `make signoff NUM_CORES=7` in a clean clone of
-commit 0836074, started at 15:37 UTC with nothing advanced or resumed, and
-`signoff run --release` on both grades in the same clone, each started
-as its grade's `--record` run ended. The 133 MHz grade gave SIGNOFF PASS (29
-passed), and `--release` SIGNOFF PASS (30 passed). The 150 MHz grade
-passed every check but setup, which misses by 0.265 ns on 10 endpoints of
-12,268 (worst the carrier NCO's `phase[26]` to its sine table), worse than
-release 1.7's 0.041 ns; the item stands on the pending list with its
-cause, and the grade's sign-off is SIGNOFF OPEN. Run 37's clear-pin check
-misses at 150 MHz on seven decoder-interface ports at a core reset (see
-below). Records: runs/2026-12-27-run37-release-1.8.rst and
-runs/2026-12-27-trials-release-1.8.rst.
+Release 1.9 is run 40: one `make signoff NUM_CORES=7` in a clean clone of
+commit d47bff9, started at 18:26 UTC with nothing advanced or resumed.
+Both grades gave SIGNOFF PASS with 29 passed: the 133 MHz grade in the
+build, and the 150 MHz grade from commit 2c4991a on the build's database,
+because the build's own 150 MHz sign-off failed only on release 1.8's
+pending row, which nothing failed under any more. `--release` gave
+SIGNOFF PASS with 30 passed at both grades. Every own check passed and every bad case failed as
+required, except the Liberty check of the hand-off view, which misses its
+0.100 ns tolerance by 0.002 ns on the hold figure of
+`s_axis_sample_tready` at the slow corner (see below). Records:
+runs/2026-12-27-run40-release-1.9.rst and
+runs/2026-12-27-trials-release-1.9.rst.
 
-![Routed layout, run 37](runs/img/run37_layout.png)
+![Routed layout, run 40](runs/img/run40_layout.png)
 
 The specification's outline (core 1,782.24 x 1,273.86 um): the six SRAM
 macros, the traceback banks on the south edge and the two delay rows in
@@ -51,46 +55,51 @@ The targets are the specification's at each grade, and the power goals
 are the project's own (plan, section 17.7). Each measured figure names
 its run in runs/. Timing, clock power, IR and area figures are sign-off's
 own, on extracted parasitics; those marked "own" come from the project's
-scripts. Both grades' figures come from run 37, on one database, and
-release 1.7's from run 29 (the same outline, both grades on one database).
+scripts. Both grades' figures come from run 40, on one database, and
+release 1.8's from run 37 (the same outline and RTL, both grades on one
+database).
 
 The release's figures are given in the table below.
 
-| Target | 150 MHz grade (run 37) | 133 MHz grade (run 37) | Release 1.7 (run 29), 150 / 133 MHz |
+| Target | 150 MHz grade (run 40) | 133 MHz grade (run 40) | Release 1.8 (run 37), 150 / 133 MHz |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF OPEN (28 passed; open: slack, on the pending list) | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | OPEN (29 passed) / PASS (29), `--release` 30 |
+| Sign-off verdict | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed) | OPEN (28 passed; open: slack) / PASS (29), `--release` FAIL / PASS |
 | Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | same outline |
-| Utilization, final | 66.4% | same layout | 66.1% |
-| Setup slack, slow corner, `func` (at least 0) | -0.265 ns at 6.666 ns, 10 endpoints | +0.587 ns at 7.518 ns | -0.041 / +0.811 ns |
-| Setup slack, slow corner, `shift` | +1.129 ns | +1.129 ns | +0.925 ns |
-| Hold slack, fast corner, `func` and `shift` | +0.056 and +0.073 ns | +0.056 and +0.073 ns | +0.053 and +0.059 ns |
-| Clock network power, workload (goal) | 18.50 mW (28.2) | 16.40 mW (25.0) | 18.78 / 16.65 mW |
-| Rest of the block's power (goal) | 103.44 mW (104.0) | 91.72 mW (92.2) | 103.41 / 91.69 mW |
-| Power, workload (typical) | 121.94 mW | 108.12 mW | 122.19 / 108.34 mW |
-| Static IR drop (at most 2% per rail) | 0.137% | 0.122% | 0.152 / 0.135% |
-| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.902, 0.513 and 0.065 ns | same layout | 1.889, 0.481 and 0.023 ns |
-| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.136 ns | same layout | 0.130 ns |
-| Macros against their read registers (own) | every macro earlier, -0.363 to -0.146 ns | same layout | -0.390 to -0.098 ns |
-| Placed cells, cell area | 72,054; 1,007,943 um2 | same layout | 71,517; 1,000,574 um2 |
-| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 58.8 / 55.5 / 13.7 / 13.6%, 0 | same layout | 58.4 / 55.0 / 13.1 / 13.2%, 0 |
+| Utilization, final | 66.5% | same layout | 66.4% |
+| Setup slack, slow corner, `func` (at least 0) | +0.008 ns at 6.666 ns | +0.860 ns at 7.518 ns | -0.265 / +0.587 ns |
+| Setup slack, slow corner, `shift` | +1.139 ns | +1.139 ns | +1.129 ns |
+| Hold slack, fast corner, `func` and `shift` | +0.065 and +0.065 ns | +0.065 and +0.065 ns | +0.056 and +0.073 ns |
+| Clock network power, workload (goal) | 19.18 mW (28.2) | 17.00 mW (25.0) | 18.50 / 16.40 mW |
+| Rest of the block's power (goal) | 103.38 mW (104.0) | 91.67 mW (92.2) | 103.44 / 91.72 mW |
+| Power, workload (typical) | 122.56 mW | 108.67 mW | 121.94 / 108.12 mW |
+| Static IR drop (at most 2% per rail) | 0.135% | 0.119% | 0.137 / 0.122% |
+| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.901, 0.527 and 0.045 ns | same layout | 1.902, 0.513 and 0.065 ns |
+| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.135 ns | same layout | 0.136 ns |
+| Macros against their read registers (own) | every macro earlier, -0.441 to -0.094 ns | same layout | -0.363 to -0.146 ns |
+| Placed cells, cell area | 72,326; 1,010,447 um2 | same layout | 72,054; 1,007,943 um2 |
+| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 58.8 / 55.5 / 13.7 / 13.6%, 0 | same layout | the same placement |
 | Throughput | 150.02 Msym/s (at least 150.0) | 133.01 Msym/s (at least 133.0) | 150.02 / 133.01 Msym/s |
 | Carrier-loop latency, RTL and final netlist with slow SDF (own; at most 16) | 15 cycles | 15 cycles | 15 cycles |
-| Reset paths through clear pins, live endpoints (own) | slow: 7 misses, -0.387 ns (core reset to decoder-interface ports); fast: 0 | 0 misses at both corners (worst +0.465 ns) | not timed (66 misses at placement) |
-| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | pass: 3 runs, 1,088 registers and 6 SRAMs (1,536 words), no X at an output or read | same netlist | not run |
-| Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 fail |
+| Reset paths through clear pins, live endpoints (own) | 0 misses at both corners (worst +0.036 ns, slow) | 0 misses at both corners (worst +0.639 ns) | 7 misses at 150 MHz slow (-0.387 ns) |
+| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | pass: 3 runs, 1,088 registers and 6 SRAMs (1,536 words) at each of 34 injections | same netlist | registers alone: pass |
+| Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 pass |
 | Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation | pass | pass | pass |
 | Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
-| Abstract, Liberty and hand-off SDC views (own) | pass at 6.666 ns | pass at 7.518 ns | pass |
-| Coverage, lines and branches (90%) | 99.12% and 96.61% | same RTL | 99.09% and 96.67% |
+| Abstract and hand-off SDC views (own) | pass at 6.666 ns | pass at 7.518 ns | pass |
+| Liberty view against the block's port timing (own; 0.100 ns) | fail: 1 of 178 ports, `s_axis_sample_tready` hold +0.102 ns at the slow corner | the same port, +0.102 ns | pass (+0.089 ns at that port) |
+| Coverage, lines and branches (90%) | 99.12% and 96.61% | same RTL | 99.12% and 96.61% |
 | Mutants, all and control (85% and 70%) | 28 of 30 and 19 of 20 | same RTL | 28 of 30 and 19 of 20 |
 
-The 150 MHz grade's setup miss is worse than release 1.7's: the routed
-carrier NCO's `phase[26]` register (a `sg13g2_sdfrbpq_1`) drives 278 fF
-at a 1.74 ns slew, which global route had read at +0.027 ns; the timing
-ECO's round took the block to -0.085 ns (the delay line's read decision)
-and was discarded by its judge, because clock power rose 0.59 mW with no
-class cleared. The rest of the block stays 0.56 mW under its goal at
-150 MHz and 0.48 mW at 133 MHz.
+The Liberty view holds one arc for each output. At `s_axis_sample_tready`,
+the AND of the sample input's ready register and `sample_enable_q`, that
+arc follows the enable register's path, while the block's earliest path
+starts at the ready register 0.12 ns sooner, so a receiver's hold check
+against the view is about 0.1 ns optimistic at this port; the view was
+not changed. The rest of the block stays 0.62 mW under its goal at
+150 MHz and 0.53 mW at 133 MHz. The last path to meet at 150 MHz is the
+code-aided derotator's sum, whose logic lies in the delay channel and
+whose result is routed round the lower delay row's west end (+0.008 ns
+after the timing ECO).
 
 RTL freeze: the RTL was frozen at commit 9d1de5e, and the outline was
 fixed then from the frozen synthesis (plan, section 9.1). Later RTL
@@ -104,7 +113,9 @@ Release 1.8's changes rest on failing tests and checks: the pairing-count
 runs (499, 362 and 512 misaligned pairs on release 1.7's RTL) and the
 clear-pin check (66 live misses on release 1.7's RTL at placement); its
 zero-test registers, the discard load's form and the gates' copies rest
-on the trials' global routes (runs record of its trials).
+on the trials' global routes (runs record of its trials). Release 1.9
+changes no RTL. Its flow changes rest on run 37's clear-pin misses and on
+its discarded ECO round (plan, section 12).
 
 ## Tools
 
@@ -177,9 +188,9 @@ floorplan checks with their bad cases (`make ci-layout`), and last the
 pairing-count runs (`make pairing-count`), which judge every soft symbol
 against its own LLR's entry with more than 2,047 LLRs held and fail on
 release 1.7's RTL (test plan, section 9). CI took
-11.8 min (rc 0) on a clean clone with an empty HOME at commit 03a2262,
-beside run 37's release checks (14.5 min at 0836074, beside its build);
-the later commits change the README only.
+14.6 min (rc 0) on a clean clone with an empty HOME at commit 2c4991a,
+beside run 40's release checks; the later commits change documents, run
+records, the picture and runs/signoff.csv only.
 
 `make signoff` builds the one layout at `NUM_CORES` threads (7 by
 default) from rtl/ to its hand-off views (build/views/), then runs the
@@ -204,9 +215,14 @@ Earlier releases stay reproducible from their own commits, in a clone as
 the repository is delivered with no lock beside it, or with the locked
 files of their own time. The lock now holds the speed grade's limits and
 no longer the compact derivative's, so the sign-off command fails an
-older commit's lock check against it. Release 1.7 is `git checkout
-2f38bdc` and `make signoff NUM_CORES=7` (run 29, 2 h, then `make
-signoff-release`), whose lock is the present one. Release 1.6, both outlines with the
+older commit's lock check against it. Release 1.9 is the head: `make
+signoff NUM_CORES=7` there runs run 40's flow (every flow file equals
+commit d47bff9's) with the pending list empty and the SRAM X-injection in
+the own checks (run 40, 1 h 53 min to the end of the own checks, then
+`make signoff-release`). Release 1.8 is `git checkout 0836074` and `make
+signoff NUM_CORES=7` (run 37, 1 h 37 min), and release 1.7 is `git
+checkout 2f38bdc` and `make signoff NUM_CORES=7` (run 29, 2 h), each then
+`make signoff-release`, with the present lock. Release 1.6, both outlines with the
 compact derivative, is `git checkout fbfaccc` and `make signoff
 NUM_CORES=7` (run 28, 1 h 36 min, then `make signoff-release`), with no
 lock beside the clone or with the lock of its time, which held
