@@ -418,9 +418,23 @@ rest of the block (goal)              104.20 mW (104)  92.39 mW (92.2)  103.38 /
 static IR drop                        0.146%           0.130%           0.135 / 0.119%
 throughput                            150.02 Msym/s    133.01 Msym/s    150.02 / 133.01 Msym/s
 carrier loop, final netlist (own)     15 cycles        15 cycles        15 cycles
-reset clears, live misses (own)       INTEG_CLEAR      INTEG_CLEAR      0 / 0
+reset clears, live misses (own)       1 at slow,       1 at slow,       0 / 0
+                                      -1.678 ns;       -0.826 ns;
+                                      0 two-pass       0 two-pass
+                                      (+0.655 ns)      (+1.507 ns)
 Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         1 of 178
 ====================================  ===============  ===============  ========================
+
+The row of reset clears gives the live misses of ``make clear-arc-timing``
+at the slow corner, worst slack in brackets, with the check as it ran in
+the build: one live endpoint, the register of ``s_axis_sample_tready``,
+reached from the ``LIMITS`` register's clear through the flush controller
+and the sample input's ready logic, where the cleared ``CONTROL.ENABLE``
+masks it. Below it are the figures of the check of commit 8ffd9cd, which
+times the AXI4-Lite reset through ``CONTROL.ENABLE`` and then with it held,
+run on the same timing views after the build: no live miss, worst live
+endpoint ``m_axis_llr_tdata[4]``. The fast corner has no live miss in
+either form.
 
 The figures of the layout, which both grades share, are given in the
 following table.
