@@ -51,7 +51,7 @@ GRT_INPUTS       := $(HOOKS)/global_route.tcl $(HOOKS)/post_grt.tcl $(HOOKS)/fan
 ROUTE_INPUTS     := $(HOOKS)/post_route.tcl $(HOOKS)/fanout.tcl
 ECO_INPUTS       := $(HOOKS)/eco_extract.tcl $(HOOKS)/extraction_gaps.tcl $(HOOKS)/eco.tcl $(HOOKS)/reset_budget.tcl eco/route.tcl eco/merge.tcl \
                     $(HOOKS)/eco_judge.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/macro_registers.tcl $(HOOKS)/global_route.tcl \
-                    $(HOOKS)/test_pins.tcl constraints/shift.sdc
+                    $(HOOKS)/test_pins.tcl $(HOOKS)/power_recovery.tcl constraints/shift.sdc
 FINAL_INPUTS     :=
 VIEWS_INPUTS     := constraints/func.sdc constraints/shift.sdc $(HOOKS)/eco_extract.tcl $(HOOKS)/timing_model.tcl \
                     scripts/liberty_scale.py scripts/liberty_merge.py scripts/write_func_sdc.tcl
@@ -230,7 +230,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	fi
 	@# The round's record: cells by class, routing, clock power and verdict
 	@cd $(LOGS) && { \
-	  grep -h '^ECO cells:\|^ECO changes:' 5_3_eco_repair.log; \
+	  grep -h '^ECO cells:\|^ECO changes:\|^Power recovery:' 5_3_eco_repair.log; \
 	  grep -h '^ECO route: \(routed_nets\|held_nets\|drc_violations\|antenna_violations\)' 5_3_eco_route_*.log; \
 	  grep -h '^ECO merge: \(nets_copied\|antenna_violations\)' 5_3_eco_merge.log; \
 	  grep -h '^ECO judge: power' 5_2_eco_judge_route_power.log 5_2_eco_judge_route_estimate.log \

@@ -139,6 +139,20 @@ count_new "hold buffers"
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 count_new "electrical repair"
 
+# Power recovery: combinational cells with a path slack of 0.6 ns or more
+# step down one size, and go back where a path through them falls below
+# 0.3 ns of setup slack or a driver of their inputs below the hold margin
+# (flow/scripts/power_recovery.tcl). The rest of the block's power is a
+# goal of the project, and run 44 missed it by 0.2 mW at both grades. On
+# run 44's final database, with sign-off's extraction and workload, these
+# bars stepped down 2,504 cells for 0.735 mW at 150 MHz (1.0 and 0.5 ns:
+# 1,445 cells, 0.446 mW), with setup and hold unchanged at +0.003 and
+# +0.049 ns.
+hold_test_pins
+source [file join $hooks power_recovery.tcl]
+set stepped_down [power_recovery::run 0.6 0.3 0.05]
+free_test_pins
+
 # Only new and resized cells move in legalization. The others are locked
 # and put back to placed afterwards.
 set locked {}
@@ -196,9 +210,9 @@ set file [open [file join $::env(RESULTS_DIR) eco_changed_nets.txt] w]
 puts $file [join [lsort [dict keys $changed_nets]] \n]
 close $file
 
-puts [format "ECO cells: clock balance %d, electrical repair %d, setup repair %d, hold buffers %d, resized %d" \
+puts [format "ECO cells: clock balance %d, electrical repair %d, setup repair %d, hold buffers %d, resized %d, of them stepped down for power %d" \
   [dict get $added "clock balance"] [dict get $added "electrical repair"] \
-  [dict get $added "setup repair"] [dict get $added "hold buffers"] $resized]
+  [dict get $added "setup repair"] [dict get $added "hold buffers"] $resized [llength $stepped_down]]
 puts [format "ECO changes: %d cells new, resized or moved, %d nets to route of %d" \
   [dict size $changed_cells] [dict size $changed_nets] [dict size $pins_before]]
 
