@@ -1548,6 +1548,27 @@ whose pins were added, removed, resized or moved are routed again, and
 every other wire is held, as in revision 2's routing step (13.3, step
 4). Antenna repair acts on the routed nets alone.
 
+After the repairs and before legalization, the round recovers power
+(``flow/scripts/power_recovery.tcl``). A combinational cell steps down one
+size of its own family, in place, when every path through it has 0.6 ns
+of setup slack or more, its load stays under 40% of the smaller cell's
+capacitance limit, and no load's slew rises above 0.6 ns. A changed cell
+goes back to its size when a path through it falls below 0.3 ns of setup
+slack, or a driver of its inputs below the hold margin. Cells of the
+clock network keep their size (clock buffers that feed a clock gate carry
+data slack through the gate's enable check), and so do the cells in the
+cone of any asynchronous reset pin, whose shift-mode paths from the reset
+port are the shift mode's worst, the drivers of macro pins, the spares,
+and the loads of any net on a hold path within 0.15 ns. The rest of the
+block's power is a goal of its own (17.7), and repair leaves many cells
+above the size that their paths need. On run 44's final database, with
+sign-off's extraction and workload in a session of its own, these bars
+stepped down 2,504 cells and took the power at 150 MHz from 123.107 to
+122.372 mW, with setup and hold unchanged (+0.003 and +0.049 ns); bars of
+1.0 and 0.5 ns stepped down 1,445 cells for 0.446 mW. OpenROAD's
+``repair_timing -recover_power`` stopped with a segmentation fault on
+that database twice.
+
 Before the round, every loaded net that the extraction of the routed
 database left without parasitics is routed again, with every other wire
 held and no cell added (the round's own routing steps, metal only), and

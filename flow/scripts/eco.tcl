@@ -139,15 +139,18 @@ count_new "hold buffers"
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 count_new "electrical repair"
 
-# Power recovery: combinational cells with a path slack of 0.6 ns or more
-# step down one size, and go back where a path through them falls below
-# 0.3 ns of setup slack or a driver of their inputs below the hold margin
-# (flow/scripts/power_recovery.tcl). The rest of the block's power is a
-# goal of the project, and run 44 missed it by 0.2 mW at both grades. On
-# run 44's final database, with sign-off's extraction and workload, these
-# bars stepped down 2,504 cells for 0.735 mW at 150 MHz (1.0 and 0.5 ns:
-# 1,445 cells, 0.446 mW), with setup and hold unchanged at +0.003 and
-# +0.049 ns.
+# Power recovery: combinational cells with a path slack of 0.6 ns or more,
+# on their own pins and on the drivers of their inputs, and with no net
+# above 0.05 pF on their pins, step down one size, and go back where a
+# path through them falls below 0.3 ns of setup slack or a driver of their
+# inputs below the hold margin (flow/scripts/power_recovery.tcl). The rest
+# of the block's power is a goal of the project, and run 44 missed it by
+# 0.2 mW at both grades. On run 44's final database, with sign-off's
+# extraction and workload, these bars stepped down 1,557 cells for
+# 0.400 mW at 150 MHz, with setup and hold unchanged at +0.003 and
+# +0.049 ns. Without the net bound, 2,526 cells stepped down in the round,
+# and the routing again of their nets took one from 0.079 to 0.190 pF and
+# setup to -0.235 ns.
 hold_test_pins
 source [file join $hooks power_recovery.tcl]
 set stepped_down [power_recovery::run 0.6 0.3 0.05]

@@ -10,9 +10,16 @@
 # OpenROAD's repair_timing -recover_power stopped with a segmentation
 # fault on that database twice, so this script does the one move that it
 # needs by itself: a cell steps down one size of its own family when every
-# path through it has more setup slack than MIN_SLACK and its load stays
-# well inside the smaller cell's limits. Cells are changed in place
-# (replace_cell), so a smaller cell stays inside the larger one's outline.
+# path through it and through the drivers of its inputs has more setup
+# slack than MIN_SLACK, every net on its pins is short (at most MAX_LOAD)
+# and its load stays well inside the smaller cell's limits. Cells are
+# changed in place (replace_cell), so a smaller cell stays inside the
+# larger one's outline, but its pins move, and the nets on them are routed
+# again with every other wire held. Some of those take a detour: in the
+# first trial on run 44's routed database the output net of a buf_2 made
+# buf_1 grew from 0.079 to 0.190 pF, and the path through it fell from
+# +0.808 to -0.235 ns. Hence the short nets, and the slack of the nets
+# into the cell, which other paths share.
 #
 # No cell steps down that loads a net of a hold path with less than
 # HOLD_MARGIN + 0.1 ns of slack. After the step-down, a changed cell goes
@@ -26,7 +33,7 @@
 #
 # Usage, in a session with the design, its parasitics and its constraints:
 #   source power_recovery.tcl
-#   power_recovery::run MIN_SLACK KEEP_SLACK HOLD_MARGIN ?LOAD_SHARE? ?MAX_SLEW?
+#   power_recovery::run MIN_SLACK KEEP_SLACK HOLD_MARGIN ?MAX_LOAD? ?LOAD_SHARE? ?MAX_SLEW?
 # It returns the names of the cells that it changed and prints one summary
 # line that starts with "Power recovery:".
 
@@ -80,6 +87,25 @@ namespace eval power_recovery {
       set worst [expr {min($worst, $slack)}]
     }
     expr {$worst == 1e30 ? "" : $worst}
+  }
+
+  # Worst setup slack and largest load (pF) over the nets into a cell's
+  # inputs. A changed cell's input nets are routed again with the rest
+  # held, so they must be short and off the critical paths as well.
+  proc input_nets {inst} {
+    set worst 1e30
+    set load 0.0
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL}} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set slack [get_property $driver slack_max]
+        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+        set worst [expr {min($worst, $slack)}]
+        set load [expr {max($load, [load_of $driver])}]
+      }
+    }
+    list $worst $load
   }
 
   # A net's load in pF, pins and wire, in the command scene
@@ -191,7 +217,7 @@ namespace eval power_recovery {
     return 0
   }
 
-  proc run {min_slack keep_slack hold_margin {load_share 0.4} {max_slew 0.6}} {
+  proc run {min_slack keep_slack hold_margin {max_load 0.05} {load_share 0.4} {max_slew 0.6}} {
     set block [ord::get_db_block]
     set changed [dict create]
     set considered 0
@@ -199,6 +225,7 @@ namespace eval power_recovery {
     set cone [reset_cone]
     set refused_reset 0
     set refused_clock 0
+    set refused_long 0
     set near_hold [hold_nets [expr {$hold_margin + 0.1}]]
     set refused_hold 0
     # Candidates, from the timing before any change
@@ -218,6 +245,13 @@ namespace eval power_recovery {
       if {[on_hold_nets $name $near_hold]} { incr refused_hold; continue }
       set slack [cell_slack $name]
       if {$slack eq "" || $slack < $min_slack} continue
+      lassign [input_nets $name] input_slack input_load
+      if {$input_slack < $min_slack} continue
+      set long 0
+      foreach pin [output_pins $name] {
+        if {[load_of $pin] > $max_load} { set long 1 }
+      }
+      if {$long || $input_load > $max_load} { incr refused_long; continue }
       lappend candidates [list $name $master $target $slack]
     }
     # Step down, then undo any that load the smaller cell too much or slow
@@ -270,8 +304,8 @@ namespace eval power_recovery {
       puts "Power recovery: paths below the bars after 20 rounds, every step-down undone"
       set changed [dict create]
     }
-    puts [format "Power recovery: %d cells stepped down of %d with a smaller size (%d on the clock network, %d in the reset cone and %d on nets of hold paths within %.2f ns left out, %d candidates with %.2f ns of slack, %d refused for load, %d for slew, %d given back in %d rounds)" \
-      [dict size $changed] $considered $refused_clock $refused_reset $refused_hold [expr {$hold_margin + 0.1}] [llength $candidates] $min_slack $refused_load $refused_slew $given_back $round]
+    puts [format "Power recovery: %d cells stepped down of %d with a smaller size (%d on the clock network, %d in the reset cone and %d on nets of hold paths within %.2f ns left out, %d with a net above %.3f pF, %d candidates with %.2f ns of slack, %d refused for load, %d for slew, %d given back in %d rounds)" \
+      [dict size $changed] $considered $refused_clock $refused_reset $refused_hold [expr {$hold_margin + 0.1}] $refused_long $max_load [llength $candidates] $min_slack $refused_load $refused_slew $given_back $round]
     return [dict keys $changed]
   }
 }
