@@ -1550,8 +1550,9 @@ every other wire is held, as in revision 2's routing step (13.3, step
 
 After the repairs and before legalization, the round recovers power
 (``flow/scripts/power_recovery.tcl``). A combinational cell steps down one
-size of its own family, in place, when every path through it has 0.6 ns
-of setup slack or more, its load stays under 40% of the smaller cell's
+size of its own family, in place, when every path through it and through
+the drivers of its inputs has 0.6 ns of setup slack or more, no net on its
+pins is above 0.05 pF, its load stays under 40% of the smaller cell's
 capacitance limit, and no load's slew rises above 0.6 ns. A changed cell
 goes back to its size when a path through it falls below 0.3 ns of setup
 slack, or a driver of its inputs below the hold margin. Cells of the
@@ -1561,13 +1562,18 @@ cone of any asynchronous reset pin, whose shift-mode paths from the reset
 port are the shift mode's worst, the drivers of macro pins, the spares,
 and the loads of any net on a hold path within 0.15 ns. The rest of the
 block's power is a goal of its own (17.7), and repair leaves many cells
-above the size that their paths need. On run 44's final database, with
-sign-off's extraction and workload in a session of its own, these bars
-stepped down 2,504 cells and took the power at 150 MHz from 123.107 to
-122.372 mW, with setup and hold unchanged (+0.003 and +0.049 ns); bars of
-1.0 and 0.5 ns stepped down 1,445 cells for 0.446 mW. OpenROAD's
-``repair_timing -recover_power`` stopped with a segmentation fault on
-that database twice.
+above the size that their paths need. A changed cell's pins move, so the
+nets on them are routed again with every other wire held, and some take
+a detour. Without the bound on the nets, the first round on run 44's
+routed database stepped down 2,526 cells, routed 5,640 nets again, and 22
+of them grew by more than 20 fF; one, behind a ``buf_2`` made ``buf_1``,
+grew from 0.079 to 0.190 pF, and its path fell from +0.808 to -0.235 ns,
+so the judge refused the round. With the bound, on run 44's final
+database with sign-off's extraction and workload in a session of its own,
+1,557 cells stepped down and the power at 150 MHz fell from 123.107 to
+122.707 mW, with setup and hold unchanged (+0.003 and +0.049 ns).
+OpenROAD's ``repair_timing -recover_power`` stopped with a segmentation
+fault on that database twice.
 
 Before the round, every loaded net that the extraction of the routed
 database left without parasitics is routed again, with every other wire
