@@ -17,13 +17,18 @@ XINJECT_SRAM_BAD  = $(NETCHECK_BUILD)/xinject_sram_bad
 # registers. The bad case sets them to X once more in the middle of
 # reset_axil, 1,296 cycles after its last data-path reset and 1,591
 # cycles before the next.
+# Each netlist run's time limit. Beside both grades' sign-offs in make
+# signoff, restart took 1,594 s in run 44's clone and ran out of the former
+# 1,800 s in run 48's (its other two runs: 1,588 and 1,343 s).
+XINJECT_TIMEOUT    ?= 3600
+
 XINJECT_SRAM_RUN   ?= reset_axil
 XINJECT_SRAM_CYCLE ?= 4000
 
 .PHONY: netlist-xinject netlist-xinject-bad netlist-xinject-sram-bad
 
 netlist-xinject: netcheck-netlist
-	RUNS="$(XINJECT_RUNS)" JOBS=2 PERIOD_NS=$(XINJECT_PERIOD) TIMING=$(XINJECT_TIMING) \
+	RUNS="$(XINJECT_RUNS)" JOBS=2 NETLIST_TIMEOUT=$(XINJECT_TIMEOUT) PERIOD_NS=$(XINJECT_PERIOD) TIMING=$(XINJECT_TIMING) \
 	  INJECT="python3 scripts/unreset_xinject.py --sram $(XINJECT_SRAM)" NETSIM_BUILD=$(XINJECT_BUILD) \
 	  scripts/netlist_phase_step $(NETLIST) $(XINJECT_CASES)
 
