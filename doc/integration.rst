@@ -132,8 +132,9 @@ the pins. The models are written without drivers, so their arcs assume an
 ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
 an edge of about 0.035 ns, which slows the tree's root buffer by about
 0.02 ns at the slow corner. ``s_axis_sample_tready``, like every other
-output, comes from a register of its own. In run 44 the check found 0 of
-178 ports beyond 0.1 ns at both corners and at both periods; at
+output, comes from a register of its own. In run 48 the check found 0 of
+178 ports beyond 0.1 ns at both corners and at both periods, as in run
+44; at
 ``s_axis_sample_tready`` the view's hold slack read 0.019 ns below the
 block's at the slow corner and 0.006 ns below at the fast corner. The views of release 1.1 took the midpoint of the tree's two outlying
 sinks as the insertion delay instead, and 21 ports missed the block by
@@ -386,68 +387,77 @@ the routed block at its ports is the subject of the check in section 1.1.
 7. Release
 ==========
 
-Release 1.10 is the 150 MHz speed grade of revision 3 in the
+Release 1.11 is the 150 MHz speed grade of revision 3 in the
 specification's outline (plan, section 17), and **it is not signed off**.
-Its function, register map, ``IDENT`` and every port latency are those of
-release 1.9. Every output, ``s_axis_sample_tready`` included, comes from a
-register of its own (interface, section 1), so each Liberty view holds the
-port's one clock-to-output path. Its flow adds a setup pass with
-buffering at global route and in the timing ECO, and routes again any net
-that the extraction leaves without parasitics (plan, section 12). It is
-run 44, one ``make signoff`` in a clean clone of commit 3239dda, which
-builds the layout once, signs it off with ``--record`` as
-``swordfish_demod_150`` at 6.666 ns and as ``swordfish_demod`` at
-7.518 ns, and runs every own check, those that depend on the period at
-both grades. Both sign-offs gave SIGNOFF FAIL on the project's power goal
-for the rest of the block alone (104.20 mW against 104.0 mW at 150 MHz,
-92.39 mW against 92.2 mW at 133 MHz), and the misses stand in
-signoff/pending. ``make signoff-release`` was not run on it. The manifest
-of the views in ``build/views/`` names the build's commit. The figures of
-each grade are given in the following table, beside those of release 1.9.
+Its function, register map, ``IDENT``, every port latency and its RTL are
+those of release 1.10. Every output, ``s_axis_sample_tready`` included,
+comes from a register of its own (interface, section 1), so each Liberty
+view holds the port's one clock-to-output path. Its timing ECO steps
+combinational cells with setup slack to spare and short nets down one
+size (plan, section 12). It is run 48, one ``make signoff`` in a clean
+clone of commit 6498cd7, which builds the layout once, signs it off with
+``--record`` as ``swordfish_demod_150`` at 6.666 ns and as
+``swordfish_demod`` at 7.518 ns, and runs every own check, those that
+depend on the period at both grades. Every check of the layout passed at
+both grades, the project's power goal for the rest of the block among
+them (103.83 mW against 104.0 mW at 150 MHz, 92.06 mW against 92.2 mW at
+133 MHz); both sign-offs gave SIGNOFF FAIL on the pending rows of that
+goal left from release 1.10 alone, which commit ba69a34 removes. One own
+check failed: the X-injection's ``restart`` run reached its time limit of
+1,800 s beside both sign-offs (signoff/pending). ``make
+signoff-release`` was not run on it. The manifest of the views in
+``build/views/`` names the build's commit. The figures of each grade are
+given in the following table, beside those of release 1.10.
 
 ====================================  ===============  ===============  ========================
-Figure                                150 MHz          133 MHz          Release 1.9 (run 40)
+Figure                                150 MHz          133 MHz          Release 1.10 (run 44)
 ====================================  ===============  ===============  ========================
-sign-off, ``--record``                FAIL, 27 passed  FAIL, 27 passed  PASS (second sign-off) /
-                                      (goals)          (goals)          PASS
-setup, ``func``                       +0.003 ns        +0.855 ns        +0.008 / +0.860 ns
-setup, ``shift``                      +0.455 ns        +0.455 ns        +1.139 ns
-hold, ``func`` and ``shift``          +0.049, +0.068   +0.049, +0.068   +0.065, +0.065
-clock network power                   18.91 mW         16.77 mW         19.18 / 17.00 mW
-rest of the block (goal)              104.20 mW (104)  92.39 mW (92.2)  103.38 / 91.67 mW
-static IR drop                        0.146%           0.130%           0.135 / 0.119%
+sign-off, ``--record``                FAIL, 27 passed  FAIL, 27 passed  FAIL, 27 passed /
+                                      (stale pending   (stale pending   FAIL, 27 passed
+                                      row of goals)    row of goals)    (goals)
+setup, ``func``                       +0.008 ns        +0.860 ns        +0.003 / +0.855 ns
+setup, ``shift``                      +0.521 ns        +0.521 ns        +0.455 ns
+hold, ``func`` and ``shift``          +0.048, +0.070   +0.048, +0.070   +0.049, +0.068
+clock network power                   18.93 mW         16.78 mW         18.91 / 16.77 mW
+rest of the block (goal)              103.83 mW (104)  92.06 mW (92.2)  104.20 / 92.39 mW
+static IR drop                        0.146%           0.130%           0.146 / 0.130%
 throughput                            150.02 Msym/s    133.01 Msym/s    150.02 / 133.01 Msym/s
 carrier loop, final netlist (own)     15 cycles        15 cycles        15 cycles
-reset clears, live misses (own)       1 at slow,       1 at slow,       0 / 0
-                                      -1.678 ns;       -0.826 ns;
-                                      0 two-pass       0 two-pass
-                                      (+0.655 ns)      (+1.507 ns)
-Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         1 of 178
+reset clears, live misses (own)       0, worst         0, worst         1 / 1 in the build
+                                      +0.450 ns        +1.302 ns        (-1.678 / -0.826 ns);
+                                                                        0 / 0 two-pass
+X-injection, netlist (own)            2 of 3 runs      same netlist     timed out in the build,
+                                      pass; restart                     pass after it
+                                      timed out
+Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         0 of 178
 ====================================  ===============  ===============  ========================
 
 The row of reset clears gives the live misses of ``make clear-arc-timing``
-at the slow corner, worst slack in brackets, with the check as it ran in
-the build: one live endpoint, the register of ``s_axis_sample_tready``,
-reached from the ``LIMITS`` register's clear through the flush controller
-and the sample input's ready logic, where the cleared ``CONTROL.ENABLE``
-masks it. Below it are the figures of the check of commit 8ffd9cd, which
-times the AXI4-Lite reset through ``CONTROL.ENABLE`` and then with it held,
-run on the same timing views after the build: no live miss, worst live
-endpoint ``m_axis_llr_tdata[4]``. The fast corner has no live miss in
-either form.
+at the slow corner, worst live endpoint in brackets or below (both at
+``m_axis_llr_tvalid`` in run 48; +0.690 ns at both fast corners). Run
+44's build ran the check in one pass for the AXI4-Lite reset and found one
+live endpoint, the register of ``s_axis_sample_tready``, reached from the
+``LIMITS`` register's clear, which the cleared ``CONTROL.ENABLE`` masks;
+the two-pass check of commit 8ffd9cd, which times that reset through
+``CONTROL.ENABLE`` and then with it held, found none on the same views
+and ran in run 48's build.
 
 The figures of the layout, which both grades share, are given in the
 following table.
 
 =========================================  =========================  ===============================
-Figure                                     Release 1.10 (run 44)      Release 1.9 (run 40)
+Figure                                     Release 1.11 (run 48)      Release 1.10 (run 44)
 =========================================  =========================  ===============================
-placed cells, cell area                    72,539, 1,014,233 um2      72,326, 1,010,447 um2
-insertion and skew, all sinks (own)        1.916 and 0.410 ns         1.901 and 0.527 ns
-macros against their read registers (own)  all earlier, -0.308 to     all earlier, -0.441 to
-                                           -0.136 ns                  -0.094 ns
+placed cells, cell area                    72,552, 1,009,284 um2      72,539, 1,014,233 um2
+insertion and skew, all sinks (own)        1.900 and 0.383 ns         1.916 and 0.410 ns
+macros against their read registers (own)  all earlier, -0.300 to     all earlier, -0.308 to
+                                           -0.136 ns                  -0.136 ns
 =========================================  =========================  ===============================
 
+Release 1.10 (commit 3239dda, run 44) is the same RTL, outline and
+grades without the ECO's power recovery; both sign-offs of its build
+missed the rest of the block's power goal by 0.2 mW, and it is not signed
+off.
 Release 1.9 (commit d47bff9, run 40) is the same outline and grades with
 ``s_axis_sample_tready`` through a gate; its build's ``make signoff``
 ended with status 2, and it is not signed off either.

@@ -82,6 +82,11 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-27  run 43, 150 MHz        route, extr.    -0.183    -0.715    0.045      0         0        not read
 2026-12-27  run 44, release 1.10   GDS, sign-off   +0.003    0         0.049      0         0        1,014,233
 2026-12-27  run 44, 133 MHz        GDS, sign-off   +0.855    0         0.049      0         0        1,014,233
+2026-12-28  run 45, 150 MHz        timing ECO      -0.235    -0.497    0.044      0         0        not read
+2026-12-28  run 46, 150 MHz        detailed route  not read  not read  not read   0         not run  not read
+2026-12-28  run 47, 150 MHz        GDS             +0.008    0         0.048      0         not run  not read
+2026-12-28  run 48, release 1.11   GDS, sign-off   +0.008    0         0.048      0         0        1,009,284
+2026-12-28  run 48, 133 MHz        GDS, sign-off   +0.860    0         0.048      0         0        1,009,284
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -90,6 +95,18 @@ since the gate for it was not met. The placement figures were read with
 ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
+
+Run 48 is release 1.11, one ``make signoff NUM_CORES=7`` in a clean clone
+of commit 6498cd7: release 1.10's RTL and layout up to routing, with power
+recovery in the timing ECO. Both grades passed every check of the layout,
+the rest of the block's power goal among them, and both sign-offs failed
+only on release 1.10's pending rows of that goal, which nothing failed
+under any more; the X-injection's ``restart`` run ran out of its time
+limit. It is not signed off. Runs 45 and 47 are the ECO stage and the
+final steps run again on a copy of run 44's flow folder (its routed
+database is byte for byte run 48's), and run 46 is a clean build of
+commit 3dddab3 stopped in detailed routing when run 45's judge refused
+its round (trials record of release 1.11).
 
 Run 44 is release 1.10, one ``make signoff NUM_CORES=7`` in a clean clone
 of commit 3239dda: ``s_axis_sample_tready`` from a register of its own,

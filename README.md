@@ -10,17 +10,22 @@ soft-output traceback, and sends a 6-bit LLR per symbol to the LDPC
 decoder. The decoder's soft symbols come back to steer both loops. Six
 two-port SRAM macros hold the delay line and the traceback banks.
 
-The block is release 1.10 of revision 3 (`IDENT` 0x5346_0003), built
+The block is release 1.11 of revision 3 (`IDENT` 0x5346_0003), built
 for a 150 MHz speed grade (core clock 6.666 ns) in the specification's
 outline, to be signed off on the one layout at both grades: against the
 speed grade's limits at 150 MHz (signoff/swordfish_demod_150.toml) and
 against the specification's limits at 133 MHz
 (signoff/swordfish_demod.toml). **It is not signed off.** The
 requirements ask for one clean `make signoff` that gives SIGNOFF PASS at
-both grades with every own script passing. The release build, run 44,
-missed the project's power goal for the rest of the block at both grades
-by 0.2 mW, and two own checks failed in it; each miss stands in
-signoff/pending with its figure.
+both grades with every own script passing. In the release build, run 48,
+every check of the layout passed at both grades, the project's power goal
+for the rest of the block among them, but both sign-offs failed on the
+two pending rows of that goal left from release 1.10, which nothing
+failed under any more, and one of the X-injection's three netlist runs
+ran out of its 30-minute limit. The rows are gone and that run's limit is
+one hour from commit ba69a34; the X-injection's miss stands in
+signoff/pending with its figure. No clean `make signoff` of that commit
+has run.
 
 Every output comes from a flip-flop or is tied to a constant (interface,
 section 1): `s_axis_sample_tready` comes from a register of its own on
@@ -30,24 +35,24 @@ register and the enable copy take at the same edge (plan, section 8).
 output of the synthesized netlist to its driver and fails on anything but
 a flip-flop or a constant (test plan, section 10).
 
-Release 1.10 is run 44: one `make signoff NUM_CORES=7` in a clean clone of
-commit 3239dda, started at 22:57 UTC with nothing advanced or resumed.
-Both grades gave SIGNOFF FAIL with 27 passed and one check failed, goals:
-the rest of the block drew 104.20 mW against the goal of 104.0 mW at
-150 MHz and 92.39 mW against 92.2 mW at 133 MHz. Every other check of the
-sign-off passed at both grades, setup at 150 MHz by +0.003 ns. Every own
-script passed and every bad case failed as required, except two. `make clear-arc-timing` found one live miss at the slow corner of
-both grades (the LIMITS register's clear through the sample input's ready
-logic into the port register, -1.678 ns at 150 MHz, a path that the
-cleared `CONTROL.ENABLE` masks there); the check's two-pass form for the
-AXI4-Lite reset (commit 8ffd9cd) passes on the same views. `make
-netlist-xinject` ran out of its 30-minute limit on two of its three runs
-while a second build ran beside it; run again in the build's clone after
-the build (01:13 to 01:49 UTC), all three passed (1,594, 1,147 and
-898 s). Records: runs/2026-12-27-run44-release-1.10.rst and
-runs/2026-12-27-trials-release-1.10.rst.
+Release 1.11 is run 48: one `make signoff NUM_CORES=7` in a clean clone of
+commit 6498cd7, started at 04:52 UTC with nothing advanced or resumed and
+ended at 07:11 with status 2. Its RTL is release 1.10's; the timing ECO
+now recovers power, stepping combinational cells with 0.6 ns of setup
+slack and short nets down one size (plan, section 12), 1,566 cells in
+this build. Both grades gave SIGNOFF FAIL with 27 passed and one check
+failed, goals, on the item `pending/other_power_mw` alone ("nothing fails
+under the pending row ... remove the row"): the rest of the block drew
+103.83 mW against the goal of 104.0 mW at 150 MHz and 92.06 mW against
+92.2 mW at 133 MHz. Setup at 150 MHz met by +0.008 ns. Every own script
+passed and every bad case failed as required, `make clear-arc-timing`
+(no live miss in the four views) among them, except `make
+netlist-xinject`, whose `restart` run reached the limit of 1,800 s beside
+both sign-offs (`reset_core` and `reset_axil` passed in 1,588 and
+1,343 s). Records: runs/2026-12-28-run48-release-1.11.rst and
+runs/2026-12-28-trials-release-1.11.rst.
 
-![Routed layout, run 44](runs/img/run44_layout.png)
+![Routed layout, run 48](runs/img/run48_layout.png)
 
 The specification's outline (core 1,782.24 x 1,273.86 um): the six SRAM
 macros, the traceback banks on the south edge and the two delay rows in
@@ -60,50 +65,51 @@ The targets are the specification's at each grade, and the power goals
 are the project's own (plan, section 17.7). Each measured figure names
 its run in runs/. Timing, clock power, IR and area figures are sign-off's
 own, on extracted parasitics; those marked "own" come from the project's
-scripts. Both grades' figures come from run 44, on one database, and
-release 1.9's from run 40 (the same outline, both grades on one
+scripts. Both grades' figures come from run 48, on one database, and
+release 1.10's from run 44 (the same RTL and outline, both grades on one
 database).
 
 The release's figures are given in the table below.
 
-| Target | 150 MHz grade (run 44) | 133 MHz grade (run 44) | Release 1.9 (run 40), 150 / 133 MHz |
+| Target | 150 MHz grade (run 48) | 133 MHz grade (run 48) | Release 1.10 (run 44), 150 / 133 MHz |
 |---|---|---|---|
-| Sign-off verdict (`--record`) | **SIGNOFF FAIL** (27 passed; failed: goals) | **SIGNOFF FAIL** (27 passed; failed: goals) | FAIL in the build on a stale pending row, PASS (29) from 2c4991a / PASS (29) |
+| Sign-off verdict (`--record`) | **SIGNOFF FAIL** (27 passed; failed: goals, on the stale pending row alone) | **SIGNOFF FAIL** (27 passed; failed: goals, on the stale pending row alone) | FAIL (27; goals) / FAIL (27; goals) |
 | Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | same outline |
-| Utilization, final | 66.7% | same layout | 66.5% |
-| Setup slack, slow corner, `func` (at least 0) | +0.003 ns at 6.666 ns | +0.855 ns at 7.518 ns | +0.008 / +0.860 ns |
-| Setup slack, slow corner, `shift` | +0.455 ns | +0.455 ns | +1.139 ns |
-| Hold slack, fast corner, `func` and `shift` | +0.049 and +0.068 ns | +0.049 and +0.068 ns | +0.065 and +0.065 ns |
-| Clock network power, workload (goal) | 18.91 mW (28.2) | 16.77 mW (25.0) | 19.18 / 17.00 mW |
-| Rest of the block's power (goal) | **104.20 mW (104.0), missed** | **92.39 mW (92.2), missed** | 103.38 / 91.67 mW |
-| Power, workload (typical) | 123.11 mW | 109.16 mW | 122.56 / 108.67 mW |
-| Static IR drop (at most 2% per rail) | 0.146% | 0.130% | 0.135 / 0.119% |
-| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.916, 0.410 and 0.016 ns | same layout | 1.901, 0.527 and 0.045 ns |
-| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.140 ns | same layout | 0.135 ns |
-| Macros against their read registers (own) | every macro earlier, -0.308 to -0.136 ns | same layout | -0.441 to -0.094 ns |
-| Placed cells, cell area | 72,539; 1,014,233 um2 | same layout | 72,326; 1,010,447 um2 |
-| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 59.2 / 55.7 / 13.9 / 13.8%, 0 | same layout | 58.8 / 55.5 / 13.7 / 13.6%, 0 |
+| Utilization, final | 66.5% | same layout | 66.7% |
+| Setup slack, slow corner, `func` (at least 0) | +0.008 ns at 6.666 ns | +0.860 ns at 7.518 ns | +0.003 / +0.855 ns |
+| Setup slack, slow corner, `shift` | +0.521 ns | +0.521 ns | +0.455 ns |
+| Hold slack, fast corner, `func` and `shift` | +0.048 and +0.070 ns | +0.048 and +0.070 ns | +0.049 and +0.068 ns |
+| Clock network power, workload (goal) | 18.93 mW (28.2) | 16.78 mW (25.0) | 18.91 / 16.77 mW |
+| Rest of the block's power (goal) | 103.83 mW (104.0), met | 92.06 mW (92.2), met | 104.20 / 92.39 mW, missed |
+| Power, workload (typical) | 122.76 mW | 108.85 mW | 123.11 / 109.16 mW |
+| Static IR drop (at most 2% per rail) | 0.146% | 0.130% | 0.146 / 0.130% |
+| Clock insertion, skew, `clk_axil` balance (own; 2.7, 0.6, 0.3 ns) | 1.900, 0.383 and 0.008 ns | same layout | 1.916, 0.410 and 0.016 ns |
+| Worst clock-pin slew, slow corner (own; 0.15 ns) | 0.134 ns | same layout | 0.140 ns |
+| Macros against their read registers (own) | every macro earlier, -0.300 to -0.136 ns | same layout | -0.308 to -0.136 ns |
+| Placed cells, cell area | 72,552; 1,009,284 um2 | same layout | 72,539; 1,014,233 um2 |
+| Global route, Metal2 / Metal3 / Metal4 / Metal5, overflow | 59.2 / 55.7 / 13.9 / 13.8%, 0 | same layout | the same (same database up to routing) |
 | Throughput | 150.02 Msym/s (at least 150.0) | 133.01 Msym/s (at least 133.0) | 150.02 / 133.01 Msym/s |
 | Carrier-loop latency, RTL and final netlist with slow SDF (own; at most 16) | 15 cycles | 15 cycles | 15 cycles |
-| Output ports from a flip-flop or a constant, synthesized netlist (own) | 58 of 58 bits (46 flip-flops, 12 constant) | same netlist | 57 of 58 (`s_axis_sample_tready` through a gate) |
-| Liberty view against the block's port timing (own; 0.100 ns) | 0 of 178 ports beyond, both corners | 0 of 178 ports beyond, both corners | 1 of 178 (`s_axis_sample_tready`, +0.102 ns) |
-| Reset paths through clear pins, live endpoints (own) | 1 miss with the check of 3239dda (-1.678 ns, slow); 0 with that of 8ffd9cd (worst +0.655 ns) | the same miss (slow); 0 with that of 8ffd9cd | 0 misses |
-| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | timed out in the build (2 of 3 runs, beside a second build); run again after it: pass, 3 runs, 1,088 registers and 6 SRAMs (1,536 words) at 34 injections | same netlist | pass |
+| Output ports from a flip-flop or a constant, synthesized netlist (own) | 58 of 58 bits (46 flip-flops, 12 constant) | same netlist | 58 of 58 |
+| Liberty view against the block's port timing (own; 0.100 ns) | 0 of 178 ports beyond, both corners | 0 of 178 ports beyond, both corners | 0 of 178 |
+| Reset paths through clear pins, live endpoints (own) | 0 misses, worst +0.450 ns (slow), +0.690 ns (fast) | 0 misses, worst +1.302 ns (slow), +0.690 ns (fast) | 1 miss in the build (-1.678 ns); 0 with the check of 8ffd9cd after it |
+| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | **failed in the build**: `restart` timed out at 1,800 s beside both sign-offs; `reset_core`, `reset_axil` pass (1,088 registers, 6 SRAMs, 1,536 words) | same netlist | timed out in the build; pass after it |
 | Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 pass |
 | Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation; parasitics | pass | pass | pass |
 | Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
 | Abstract and hand-off SDC views (own) | pass at 6.666 ns | pass at 7.518 ns | pass |
-| Coverage, lines and branches (90%) | 99.12% and 96.64% | same RTL | 99.12% and 96.61% |
+| Coverage, lines and branches (90%) | 99.12% and 96.64% | same RTL | 99.12% and 96.64% |
 | Mutants, all and control (85% and 70%) | 28 of 30 and 19 of 20 | same RTL | 28 of 30 and 19 of 20 |
 
-The rest of the block drew 0.81 mW more than in run 40 at 150 MHz (0.72 mW
-at 133 MHz), 0.68 mW of it in combinational cells. Synthesis of the new
-RTL gave 675 more cells before buffer removal and the placement moved
-throughout; the second repair pass at global route and the timing ECO
-added 74 and 42 buffers for setup. The clock network drew 0.27 mW less.
-No power recovery was tried. The last paths to meet at 150 MHz are the
-derotator's products, fed by the carrier NCO's rotated cosine and sine
-through fanout trees (+0.003 ns after the timing ECO).
+The rest of the block drew 0.37 mW less than in run 44 at 150 MHz
+(0.33 mW at 133 MHz): the timing ECO's power recovery stepped down 1,566
+combinational cells (cell area -4,949 um2, combinational power -0.36 mW
+at 150 MHz), and the rest of the layout up to routing is run 44's. The
+goals are met by 0.17 mW (150 MHz) and 0.14 mW (133 MHz). The worst path
+at 150 MHz is `u_recovery.u_carrier_nco.rotated_cosine[2]` to
+`u_recovery.u_derotator.u_w1_q.low_sum[5]` (+0.008 ns), a derotator
+product fed through a fanout tree, then the delay line's run queue into a
+delay bank's macro (+0.087 ns).
 
 RTL freeze: the RTL was frozen at commit 9d1de5e, and the outline was
 fixed then from the frozen synthesis (plan, section 9.1). Later RTL
@@ -124,7 +130,9 @@ the register of `s_axis_sample_tready`, rests on run 40's Liberty check
 and on the output-driver check, which fails on release 1.9's synthesized
 netlist. Its flow changes rest on its trials' global route (run 41, -0.266
 ns), on run 40's ECO estimate and on run 43's routed database (runs record
-of its trials, plan section 12).
+of its trials, plan section 12). Release 1.11 changes no RTL; its flow change, power recovery in the
+timing ECO, rests on run 44's power miss and on its trials on run 44's
+databases (runs record of its trials).
 
 ## Tools
 
@@ -219,8 +227,10 @@ inputs changes. Detailed routing starts only when setup after the repair
 at global route is at least -0.2 ns on global route's estimates. The `eco`
 stage first routes again any loaded net that the extraction of the routed
 database left without parasitics, then runs the timing ECO on the routed
-database, kept only when its extraction clears or improves a failing
-class and opens none (plan, section 12). `make rc-correlation` compares the routed database's
+database, with power recovery (combinational cells with setup slack to
+spare and short nets stepped down one size), kept only when its
+extraction clears or improves a failing class and opens none (plan,
+section 12). `make rc-correlation` compares the routed database's
 estimates with the timing ECO's extraction (plan, section 17.6), and
 `scripts/region_figures.tcl` measures the floorplan's regions and their
 density.
@@ -229,10 +239,12 @@ Earlier releases stay reproducible from their own commits, in a clone as
 the repository is delivered with no lock beside it, or with the locked
 files of their own time. The lock now holds the speed grade's limits and
 no longer the compact derivative's, so the sign-off command fails an
-older commit's lock check against it. Release 1.10 is the head: `make
-signoff NUM_CORES=7` there runs run 44's flow (every flow file equals
-commit 3239dda's) with the own clear-pin check of commit 8ffd9cd (run 44,
-2 h 36 min to the end of the own checks, beside run 43). Release 1.9 is `git checkout d47bff9` and `make signoff
+older commit's lock check against it. Release 1.11 is the head: `make
+signoff NUM_CORES=7` there runs run 48's flow (every flow file equals
+commit 6498cd7's), with the pending list and the X-injection's time limit
+of commit ba69a34 (run 48, 2 h 19 min to the end of the own checks).
+Release 1.10 is `git checkout 3239dda` and `make signoff NUM_CORES=7`
+(run 44, 2 h 36 min, beside run 43). Release 1.9 is `git checkout d47bff9` and `make signoff
 NUM_CORES=7` (run 40, 1 h 53 min). Release 1.8 is `git checkout 0836074` and `make
 signoff NUM_CORES=7` (run 37, 1 h 37 min), and release 1.7 is `git
 checkout 2f38bdc` and `make signoff NUM_CORES=7` (run 29, 2 h), each then
