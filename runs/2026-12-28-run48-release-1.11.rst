@@ -114,7 +114,24 @@ grades (15 cycles), the grade cases and every bad case of the netlist
 runs passed or failed as required. The X-injection's own row stays in
 signoff/pending.
 
-5. Not done
+5. Sign-off of run 48's database from commit ba69a34
+====================================================
+
+Both grades were signed off again from commit ba69a34 (the pending rows
+of the goal removed) in a clean clone, on run 48's flow folder (``-D
+work=``), four threads each, 07:12 to 08:00 UTC, beside the X-injection's
+rerun and a CI run. The goals passed at both grades (5 of 5 items), and
+both gave SIGNOFF FAIL, 28 passed, on one item of ``record``::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 9538, recorded as 9536 (within 0.02)
+
+At that commit runs/signoff.csv still held run 44's figures; the build's
+``--record`` figures of run 48 are committed in a273380. That sign-off is
+not the clean ``make signoff`` that the requirements ask for, and was not
+run again from a273380.
+
+6. Not done
 ===========
 
 - One clean ``make signoff`` of commit ba69a34 or later, which the

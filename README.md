@@ -49,7 +49,11 @@ passed and every bad case failed as required, `make clear-arc-timing`
 (no live miss in the four views) among them, except `make
 netlist-xinject`, whose `restart` run reached the limit of 1,800 s beside
 both sign-offs (`reset_core` and `reset_axil` passed in 1,588 and
-1,343 s). Records: runs/2026-12-28-run48-release-1.11.rst and
+1,343 s). A sign-off of run 48's database from commit ba69a34 (the rows
+removed, not a clean build) passed the goals at both grades and failed
+only the `record` check, on `excepted_endpoints` (9,538 against run 44's
+9,536 in runs/signoff.csv at that commit; run 48's own figures are
+committed since). Records: runs/2026-12-28-run48-release-1.11.rst and
 runs/2026-12-28-trials-release-1.11.rst.
 
 ![Routed layout, run 48](runs/img/run48_layout.png)
