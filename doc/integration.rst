@@ -428,7 +428,8 @@ reset clears, live misses (own)       0, worst         0, worst         1 / 1 in
                                                                         0 / 0 two-pass
 X-injection, netlist (own)            2 of 3 runs      same netlist     timed out in the build,
                                       pass; restart                     pass after it
-                                      timed out
+                                      timed out; 3 of
+                                      3 after it
 Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         0 of 178
 ====================================  ===============  ===============  ========================
 

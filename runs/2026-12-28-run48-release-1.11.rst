@@ -111,8 +111,18 @@ run of three::
 It ran beside both grades' sign-offs, with nothing else on the machine.
 ``restart`` took 1,594 s in run 44's rerun. The phase-step runs at both
 grades (15 cycles), the grade cases and every bad case of the netlist
-runs passed or failed as required. The X-injection's own row stays in
-signoff/pending.
+runs passed or failed as required. Run again from commit ba69a34 in the
+build's clone (``make netlist-xinject``, 3,600 s a run, 07:13 to 08:05
+UTC, beside the two sign-offs of section 5 and a CI run), all three runs
+passed::
+
+   PASS restart  every output in every cycle as the model, 6 injections, netlist run 1964 s
+   PASS reset_core  every output in every cycle as the model, 22 injections, netlist run 1413 s
+   PASS reset_axil  every output in every cycle as the model, 6 injections, netlist run 1388 s
+
+``restart`` took 1,964 s, more than the former limit. The X-injection's
+own row stays in signoff/pending, since it passed outside a clean ``make
+signoff``.
 
 5. Sign-off of run 48's database from commit ba69a34
 ====================================================

@@ -23,8 +23,9 @@ for the rest of the block among them, but both sign-offs failed on the
 two pending rows of that goal left from release 1.10, which nothing
 failed under any more, and one of the X-injection's three netlist runs
 ran out of its 30-minute limit. The rows are gone and that run's limit is
-one hour from commit ba69a34; the X-injection's miss stands in
-signoff/pending with its figure. No clean `make signoff` of that commit
+one hour from commit ba69a34, with which the X-injection, run again in the
+build's clone after it, passed all three runs (`restart` in 1,964 s); its
+miss in the build stands in signoff/pending with its figures. No clean `make signoff` of that commit
 has run.
 
 Every output comes from a flip-flop or is tied to a constant (interface,
@@ -97,7 +98,7 @@ The release's figures are given in the table below.
 | Output ports from a flip-flop or a constant, synthesized netlist (own) | 58 of 58 bits (46 flip-flops, 12 constant) | same netlist | 58 of 58 |
 | Liberty view against the block's port timing (own; 0.100 ns) | 0 of 178 ports beyond, both corners | 0 of 178 ports beyond, both corners | 0 of 178 |
 | Reset paths through clear pins, live endpoints (own) | 0 misses, worst +0.450 ns (slow), +0.690 ns (fast) | 0 misses, worst +1.302 ns (slow), +0.690 ns (fast) | 1 miss in the build (-1.678 ns); 0 with the check of 8ffd9cd after it |
-| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | **failed in the build**: `restart` timed out at 1,800 s beside both sign-offs; `reset_core`, `reset_axil` pass (1,088 registers, 6 SRAMs, 1,536 words) | same netlist | timed out in the build; pass after it |
+| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | **failed in the build**: `restart` timed out at 1,800 s beside both sign-offs; `reset_core`, `reset_axil` pass (1,088 registers, 6 SRAMs, 1,536 words); run again from ba69a34 with 3,600 s a run: 3 of 3 pass (`restart` 1,964 s) | same netlist | timed out in the build; pass after it |
 | Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 pass |
 | Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation; parasitics | pass | pass | pass |
 | Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
