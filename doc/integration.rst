@@ -11,9 +11,9 @@ swordfish-demod integration notes
 
 The block is delivered as one hard macro, revision 3, in the
 specification's outline (die 1,802.40 x 1,296.54 um). The layout is built
-for a core clock of 6.666 ns and is to be signed off at two grades on the
-same database: 150 MHz (6.666 ns) and 133 MHz (7.518 ns). It is not signed
-off yet (section 7). ``make views`` writes
+for a core clock of 6.666 ns and is signed off at two grades on the
+same database: 150 MHz (6.666 ns) and 133 MHz (7.518 ns) (section 7).
+``make views`` writes
 the views given in the following table into ``build/views/`` from the
 final database. Both grades take the same layout, abstract, netlist,
 parasitics and Liberty pair, and only the functional SDC differs.
@@ -132,7 +132,7 @@ the pins. The models are written without drivers, so their arcs assume an
 ideal edge, whereas the constraints' ``sg13g2_buf_8`` gives ``clk_core``
 an edge of about 0.035 ns, which slows the tree's root buffer by about
 0.02 ns at the slow corner. ``s_axis_sample_tready``, like every other
-output, comes from a register of its own. In run 48 the check found 0 of
+output, comes from a register of its own. In run 49 the check found 0 of
 178 ports beyond 0.1 ns at both corners and at both periods, as in run
 44; at
 ``s_axis_sample_tready`` the view's hold slack read 0.019 ns below the
@@ -388,33 +388,33 @@ the routed block at its ports is the subject of the check in section 1.1.
 ==========
 
 Release 1.11 is the 150 MHz speed grade of revision 3 in the
-specification's outline (plan, section 17), and **it is not signed off**.
-Its function, register map, ``IDENT``, every port latency and its RTL are
-those of release 1.10. Every output, ``s_axis_sample_tready`` included,
-comes from a register of its own (interface, section 1), so each Liberty
-view holds the port's one clock-to-output path. Its timing ECO steps
-combinational cells with setup slack to spare and short nets down one
-size (plan, section 12). It is run 48, one ``make signoff`` in a clean
-clone of commit 6498cd7, which builds the layout once, signs it off with
-``--record`` as ``swordfish_demod_150`` at 6.666 ns and as
-``swordfish_demod`` at 7.518 ns, and runs every own check, those that
-depend on the period at both grades. Every check of the layout passed at
-both grades, the project's power goal for the rest of the block among
-them (103.83 mW against 104.0 mW at 150 MHz, 92.06 mW against 92.2 mW at
-133 MHz); both sign-offs gave SIGNOFF FAIL on the pending rows of that
-goal left from release 1.10 alone, which commit ba69a34 removes. One own
-check failed: the X-injection's ``restart`` run reached its time limit of
-1,800 s beside both sign-offs (signoff/pending). ``make
-signoff-release`` was not run on it. The manifest of the views in
+specification's outline (plan, section 17), and **it is signed off at
+both grades**. Its function, register map, ``IDENT``, every port latency
+and its RTL are those of release 1.10. Every output,
+``s_axis_sample_tready`` included, comes from a register of its own
+(interface, section 1), so each Liberty view holds the port's one
+clock-to-output path. Its timing ECO steps combinational cells with
+setup slack to spare and short nets down one size (plan, section 12). It
+is run 49, one ``make signoff`` in a clean clone of commit c2ada40, which
+builds the layout once, signs it off with ``--record`` as
+``swordfish_demod_150`` at 6.666 ns and as ``swordfish_demod`` at
+7.518 ns, and runs every own check, those that depend on the period at
+both grades. Both grades gave SIGNOFF PASS, every own script passed, and
+``make`` ended with status 0; the project's power goal for the rest of
+the block is met (103.83 mW against 104.0 mW at 150 MHz, 92.06 mW against
+92.2 mW at 133 MHz). ``make signoff-release`` in the build's clone, from commit d531445
+(the pending list emptied), gave SIGNOFF PASS with 29 passed at both
+grades, the ``record`` check among them. The manifest of the views in
 ``build/views/`` names the build's commit. The figures of each grade are
 given in the following table, beside those of release 1.10.
 
 ====================================  ===============  ===============  ========================
 Figure                                150 MHz          133 MHz          Release 1.10 (run 44)
 ====================================  ===============  ===============  ========================
-sign-off, ``--record``                FAIL, 27 passed  FAIL, 27 passed  FAIL, 27 passed /
-                                      (stale pending   (stale pending   FAIL, 27 passed
-                                      row of goals)    row of goals)    (goals)
+sign-off, ``--record``                PASS, 28 passed  PASS, 28 passed  FAIL, 27 passed /
+                                                                        FAIL, 27 passed
+                                                                        (goals)
+sign-off, ``--release``               PASS, 29 passed  PASS, 29 passed  not run        
 setup, ``func``                       +0.008 ns        +0.860 ns        +0.003 / +0.855 ns
 setup, ``shift``                      +0.521 ns        +0.521 ns        +0.455 ns
 hold, ``func`` and ``shift``          +0.048, +0.070   +0.048, +0.070   +0.049, +0.068
@@ -426,28 +426,26 @@ carrier loop, final netlist (own)     15 cycles        15 cycles        15 cycle
 reset clears, live misses (own)       0, worst         0, worst         1 / 1 in the build
                                       +0.450 ns        +1.302 ns        (-1.678 / -0.826 ns);
                                                                         0 / 0 two-pass
-X-injection, netlist (own)            2 of 3 runs      same netlist     timed out in the build,
-                                      pass; restart                     pass after it
-                                      timed out; 3 of
-                                      3 after it
+X-injection, netlist (own)            3 of 3 runs      same netlist     timed out in the build,
+                                      pass                              pass after it
 Liberty ports beyond 0.1 ns (own)     0 of 178         0 of 178         0 of 178
 ====================================  ===============  ===============  ========================
 
 The row of reset clears gives the live misses of ``make clear-arc-timing``
 at the slow corner, worst live endpoint in brackets or below (both at
-``m_axis_llr_tvalid`` in run 48; +0.690 ns at both fast corners). Run
+``m_axis_llr_tvalid`` in run 49; +0.690 ns at both fast corners). Run
 44's build ran the check in one pass for the AXI4-Lite reset and found one
 live endpoint, the register of ``s_axis_sample_tready``, reached from the
 ``LIMITS`` register's clear, which the cleared ``CONTROL.ENABLE`` masks;
 the two-pass check of commit 8ffd9cd, which times that reset through
 ``CONTROL.ENABLE`` and then with it held, found none on the same views
-and ran in run 48's build.
+and ran in run 49's build.
 
 The figures of the layout, which both grades share, are given in the
 following table.
 
 =========================================  =========================  ===============================
-Figure                                     Release 1.11 (run 48)      Release 1.10 (run 44)
+Figure                                     Release 1.11 (run 49)      Release 1.10 (run 44)
 =========================================  =========================  ===============================
 placed cells, cell area                    72,552, 1,009,284 um2      72,539, 1,014,233 um2
 insertion and skew, all sinks (own)        1.900 and 0.383 ns         1.916 and 0.410 ns
@@ -459,8 +457,9 @@ Release 1.10 (commit 3239dda, run 44) is the same RTL, outline and
 grades without the ECO's power recovery; both sign-offs of its build
 missed the rest of the block's power goal by 0.2 mW, and it is not signed
 off.
-Release 1.9 (commit d47bff9, run 40) is the same outline and grades with
-``s_axis_sample_tready`` through a gate; its build's ``make signoff``
+Release 1.9 (run 40, built from commit d47bff9, which the history no
+longer holds; commit 2c4991a has its RTL and flow files) is the same
+outline and grades with ``s_axis_sample_tready`` through a gate; its build's ``make signoff``
 ended with status 2, and it is not signed off either.
 Release 1.8 (commit 0836074, run 37) is the same outline, grades and RTL,
 built without the reset bounds and with the ECO's round discarded.

@@ -87,6 +87,8 @@ Date        Record                 Stage reached   WNS (ns)  TNS (ns)  Hold (ns)
 2026-12-28  run 47, 150 MHz        GDS             +0.008    0         0.048      0         not run  not read
 2026-12-28  run 48, release 1.11   GDS, sign-off   +0.008    0         0.048      0         0        1,009,284
 2026-12-28  run 48, 133 MHz        GDS, sign-off   +0.860    0         0.048      0         0        1,009,284
+2026-12-28  run 49, release 1.11   GDS, sign-off   +0.008    0         0.048      0         0        1,009,284
+2026-12-28  run 49, 133 MHz        GDS, sign-off   +0.860    0         0.048      0         0        1,009,284
 ==========  =====================  ==============  ========  ========  =========  ========  =======  ===========
 
 Run 8's figures are trial D's (8 threads) at global route after repair, on the fitted
@@ -96,13 +98,20 @@ ideal clocks. The first pass ran the
 stock clock tree, which misses the insertion, skew and balance limits, so
 its timing will change once the scripted trunk is in the flow.
 
-Run 48 is release 1.11, one ``make signoff NUM_CORES=7`` in a clean clone
+Run 49 is release 1.11, one ``make signoff NUM_CORES=7`` in a clean
+clone of commit c2ada40, which ended with status 0: both grades gave
+SIGNOFF PASS (28 passed) and every own script passed; ``make
+signoff-release`` from commit d531445 gave SIGNOFF PASS (29 passed) at
+both grades. It is the release's sign-off. Its databases up to the final
+one are byte for byte run 48's.
+
+Run 48 was release 1.11's first build, one ``make signoff NUM_CORES=7`` in a clean clone
 of commit 6498cd7: release 1.10's RTL and layout up to routing, with power
 recovery in the timing ECO. Both grades passed every check of the layout,
 the rest of the block's power goal among them, and both sign-offs failed
 only on release 1.10's pending rows of that goal, which nothing failed
 under any more; the X-injection's ``restart`` run ran out of its time
-limit. It is not signed off. Runs 45 and 47 are the ECO stage and the
+limit. It was not signed off; run 49 is. Runs 45 and 47 are the ECO stage and the
 final steps run again on a copy of run 44's flow folder (its routed
 database is byte for byte run 48's), and run 46 is a clean build of
 commit 3dddab3 stopped in detailed routing when run 45's judge refused

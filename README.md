@@ -12,21 +12,15 @@ two-port SRAM macros hold the delay line and the traceback banks.
 
 The block is release 1.11 of revision 3 (`IDENT` 0x5346_0003), built
 for a 150 MHz speed grade (core clock 6.666 ns) in the specification's
-outline, to be signed off on the one layout at both grades: against the
+outline, and **signed off on the one layout at both grades**: against the
 speed grade's limits at 150 MHz (signoff/swordfish_demod_150.toml) and
 against the specification's limits at 133 MHz
-(signoff/swordfish_demod.toml). **It is not signed off.** The
-requirements ask for one clean `make signoff` that gives SIGNOFF PASS at
-both grades with every own script passing. In the release build, run 48,
-every check of the layout passed at both grades, the project's power goal
-for the rest of the block among them, but both sign-offs failed on the
-two pending rows of that goal left from release 1.10, which nothing
-failed under any more, and one of the X-injection's three netlist runs
-ran out of its 30-minute limit. The rows are gone and that run's limit is
-one hour from commit ba69a34, with which the X-injection, run again in the
-build's clone after it, passed all three runs (`restart` in 1,964 s); its
-miss in the build stands in signoff/pending with its figures. No clean `make signoff` of that commit
-has run.
+(signoff/swordfish_demod.toml). The release build, run 49, is one clean
+`make signoff NUM_CORES=7` of commit c2ada40: both grades gave SIGNOFF
+PASS and every own script passed, so `make` ended with status 0.
+`make signoff-release` then gave SIGNOFF PASS at both grades from commit
+d531445, which only empties the pending list. signoff/pending holds no
+row.
 
 Every output comes from a flip-flop or is tied to a constant (interface,
 section 1): `s_axis_sample_tready` comes from a register of its own on
@@ -36,28 +30,26 @@ register and the enable copy take at the same edge (plan, section 8).
 output of the synthesized netlist to its driver and fails on anything but
 a flip-flop or a constant (test plan, section 10).
 
-Release 1.11 is run 48: one `make signoff NUM_CORES=7` in a clean clone of
-commit 6498cd7, started at 04:52 UTC with nothing advanced or resumed and
-ended at 07:11 with status 2. Its RTL is release 1.10's; the timing ECO
-now recovers power, stepping combinational cells with 0.6 ns of setup
-slack and short nets down one size (plan, section 12), 1,566 cells in
-this build. Both grades gave SIGNOFF FAIL with 27 passed and one check
-failed, goals, on the item `pending/other_power_mw` alone ("nothing fails
-under the pending row ... remove the row"): the rest of the block drew
-103.83 mW against the goal of 104.0 mW at 150 MHz and 92.06 mW against
-92.2 mW at 133 MHz. Setup at 150 MHz met by +0.008 ns. Every own script
-passed and every bad case failed as required, `make clear-arc-timing`
-(no live miss in the four views) among them, except `make
-netlist-xinject`, whose `restart` run reached the limit of 1,800 s beside
-both sign-offs (`reset_core` and `reset_axil` passed in 1,588 and
-1,343 s). A sign-off of run 48's database from commit ba69a34 (the rows
-removed, not a clean build) passed the goals at both grades and failed
-only the `record` check, on `excepted_endpoints` (9,538 against run 44's
-9,536 in runs/signoff.csv at that commit; run 48's own figures are
-committed since). Records: runs/2026-12-28-run48-release-1.11.rst and
+Release 1.11 is run 49: one `make signoff NUM_CORES=7` in a clean clone of
+commit c2ada40, started at 08:51 UTC with nothing advanced or resumed and
+ended at 10:59 with status 0. Its RTL is release 1.10's; the timing ECO
+recovers power, stepping combinational cells with 0.6 ns of setup slack
+and short nets down one size (plan, section 12), 1,566 cells in this
+build. Both grades gave SIGNOFF PASS with 28 passed (`--record`); the
+rest of the block drew 103.83 mW against the goal of 104.0 mW at 150 MHz
+and 92.06 mW against 92.2 mW at 133 MHz, and setup at 150 MHz is met by
++0.008 ns. Every own script passed and every bad case failed as
+required, `make netlist-xinject` among them (`restart` in 1,661 s of its
+3,600 s). `make signoff-release` in the same clone, from commit d531445,
+gave SIGNOFF PASS with 29 passed at both grades, its `record` check
+among them (11:05 to 11:23 UTC). Run 49 repeats run 48 (commit 6498cd7,
+the same flow files) byte for byte up to the final database; run 48's
+sign-offs had failed on stale pending rows and its X-injection on the
+former 1,800 s limit. Records: runs/2026-12-28-run49-release-1.11.rst,
+runs/2026-12-28-run48-release-1.11.rst and
 runs/2026-12-28-trials-release-1.11.rst.
 
-![Routed layout, run 48](runs/img/run48_layout.png)
+![Routed layout, run 49](runs/img/run49_layout.png)
 
 The specification's outline (core 1,782.24 x 1,273.86 um): the six SRAM
 macros, the traceback banks on the south edge and the two delay rows in
@@ -70,15 +62,17 @@ The targets are the specification's at each grade, and the power goals
 are the project's own (plan, section 17.7). Each measured figure names
 its run in runs/. Timing, clock power, IR and area figures are sign-off's
 own, on extracted parasitics; those marked "own" come from the project's
-scripts. Both grades' figures come from run 48, on one database, and
+scripts. Both grades' figures come from run 49, on one database (they equal
+run 48's), and
 release 1.10's from run 44 (the same RTL and outline, both grades on one
 database).
 
 The release's figures are given in the table below.
 
-| Target | 150 MHz grade (run 48) | 133 MHz grade (run 48) | Release 1.10 (run 44), 150 / 133 MHz |
+| Target | 150 MHz grade (run 49) | 133 MHz grade (run 49) | Release 1.10 (run 44), 150 / 133 MHz |
 |---|---|---|---|
-| Sign-off verdict (`--record`) | **SIGNOFF FAIL** (27 passed; failed: goals, on the stale pending row alone) | **SIGNOFF FAIL** (27 passed; failed: goals, on the stale pending row alone) | FAIL (27; goals) / FAIL (27; goals) |
+| Sign-off verdict (`--record`) | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (28 passed) | FAIL (27; goals) / FAIL (27; goals) |
+| Sign-off verdict (`--release`) | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (29 passed) | not run |
 | Die area (at most 2,336,884 um2) | 1,802.40 x 1,296.54 um, 2,336,884 um2 | same layout | same outline |
 | Utilization, final | 66.5% | same layout | 66.7% |
 | Setup slack, slow corner, `func` (at least 0) | +0.008 ns at 6.666 ns | +0.860 ns at 7.518 ns | +0.003 / +0.855 ns |
@@ -98,7 +92,7 @@ The release's figures are given in the table below.
 | Output ports from a flip-flop or a constant, synthesized netlist (own) | 58 of 58 bits (46 flip-flops, 12 constant) | same netlist | 58 of 58 |
 | Liberty view against the block's port timing (own; 0.100 ns) | 0 of 178 ports beyond, both corners | 0 of 178 ports beyond, both corners | 0 of 178 |
 | Reset paths through clear pins, live endpoints (own) | 0 misses, worst +0.450 ns (slow), +0.690 ns (fast) | 0 misses, worst +1.302 ns (slow), +0.690 ns (fast) | 1 miss in the build (-1.678 ns); 0 with the check of 8ffd9cd after it |
-| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | **failed in the build**: `restart` timed out at 1,800 s beside both sign-offs; `reset_core`, `reset_axil` pass (1,088 registers, 6 SRAMs, 1,536 words); run again from ba69a34 with 3,600 s a run: 3 of 3 pass (`restart` 1,964 s) | same netlist | timed out in the build; pass after it |
+| Registers without reset and SRAM contents set to X after each data-path reset, netlist (own) | 3 of 3 runs pass (`restart` 1,661 s, `reset_core` 1,194 s, `reset_axil` 896 s; 1,088 registers, 6 SRAMs, 1,536 words) | same netlist | timed out in the build; pass after it |
 | Pairing with more than 2,047 LLRs held (`make pairing-count`) | 3 of 3 pass | same RTL | 3 of 3 pass |
 | Slew, capacitance, fanout; routing, antennas, DRC, LVS; equivalence, gate simulation; parasitics | pass | pass | pass |
 | Scan shift, 8 chains; reset four-state check (own) | pass | same layout | pass |
@@ -115,6 +109,17 @@ at 150 MHz is `u_recovery.u_carrier_nco.rotated_cosine[2]` to
 `u_recovery.u_derotator.u_w1_q.low_sum[5]` (+0.008 ns), a derotator
 product fed through a fanout tree, then the delay line's run queue into a
 delay bank's macro (+0.087 ns).
+
+What stays open, with the release signed off: the 150 MHz setup margin
+is +0.008 ns and the power goals are met by 0.17 and 0.14 mW. Shift
+setup fell from release 1.9's +1.139 ns to +0.521 ns; run 49's record
+(section 6) traces it to the shape of the core reset's buffer tree that
+placement builds for release 1.10's netlist, without finding which
+netlist change moved the tree's root. The clock-gate latches are not set
+to X in the X-injection runs, the SRAM injection runs with the
+slow-corner SDF only, and the k-induction of the queue's equivalent
+mutant, the spare cells' reach beyond about 100 um, the metal-only ECO
+stage and the E2 ECO have not been run for this release.
 
 RTL freeze: the RTL was frozen at commit 9d1de5e, and the outline was
 fixed then from the frozen synthesis (plan, section 9.1). Later RTL
@@ -245,12 +250,17 @@ the repository is delivered with no lock beside it, or with the locked
 files of their own time. The lock now holds the speed grade's limits and
 no longer the compact derivative's, so the sign-off command fails an
 older commit's lock check against it. Release 1.11 is the head: `make
-signoff NUM_CORES=7` there runs run 48's flow (every flow file equals
-commit 6498cd7's), with the pending list and the X-injection's time limit
-of commit ba69a34 (run 48, 2 h 19 min to the end of the own checks).
+signoff NUM_CORES=7` there runs run 49's build (run 49 was built from
+commit c2ada40; every later commit changes the pending list, records and
+documents only), 2 h 08 min to the end of the own checks, then `make
+signoff-release` (18 min).
 Release 1.10 is `git checkout 3239dda` and `make signoff NUM_CORES=7`
-(run 44, 2 h 36 min, beside run 43). Release 1.9 is `git checkout d47bff9` and `make signoff
-NUM_CORES=7` (run 40, 1 h 53 min). Release 1.8 is `git checkout 0836074` and `make
+(run 44, 2 h 36 min, beside run 43). Release 1.9 was built from commit d47bff9 (run 40, 1 h 53 min), which the
+history no longer holds; `git checkout 2c4991a` and `make signoff
+NUM_CORES=7` give its RTL and flow files (run 40's record: between the two
+only the pending list, the X-injection's own-check files and documents
+differ); 2c4991a was placed again at four threads for run 49's record
+(section 6 there), not built to the end. Release 1.8 is `git checkout 0836074` and `make
 signoff NUM_CORES=7` (run 37, 1 h 37 min), and release 1.7 is `git
 checkout 2f38bdc` and `make signoff NUM_CORES=7` (run 29, 2 h), each then
 `make signoff-release`, with the present lock. Release 1.6, both outlines with the
