@@ -281,8 +281,9 @@ eco/spare_eco.tcl assigns it to free spares and rewires them,
 eco/route.tcl and eco/merge.tcl route only the changed nets with every
 other wire held, and eco/layer_report.tcl, eco/gds_layers.py and
 eco/spare_map.tcl compare the result with the base and list the spares.
-Its guards' bad case runs in `make signoff`; the stage itself last ran in
-release 1.5. Revision 2's cone derivation and cell insertion
+Its guards' bad case runs in `make signoff`; the stage itself, outside
+the build and CI, last ran in release 1.5 and runs as it did there at
+commit 36d6c27 (run 22). Revision 2's cone derivation and cell insertion
 (eco/derive.py, eco/eco.tcl) stay for a functional ECO that adds cells.
 
 ## Layout of the repository
