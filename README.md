@@ -219,9 +219,8 @@ each with its bad case (`make ci-layout`), and last the
 pairing-count runs (`make pairing-count`), which judge every soft symbol
 against its own LLR's entry with more than 2,047 LLRs held and fail on
 release 1.7's RTL (test plan, section 9). CI took
-14.6 min (rc 0) on a clean clone with an empty HOME at commit 8ffd9cd;
-the later commits change documents, run records, the picture, the
-pending list and runs/signoff.csv only.
+18.3 min (rc 0) on a clean clone with an empty HOME at commit 4ad858e
+(11:33 to 11:51 UTC); the later commits change the README only.
 
 `make signoff` builds the one layout at `NUM_CORES` threads (7 by
 default) from rtl/ to its hand-off views (build/views/), then runs the
